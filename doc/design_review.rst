@@ -1,0 +1,67 @@
+Chachalaca-SRIF design review
+=============================
+
+The plan was reviewed before design work by reviewers who had no part in it and who had
+only the requirements and the plan. They worked concrete cases through it and reported
+faults with a failing case. A second review of the plan followed with five more cases.
+Each finding below was checked against the plan, and the plan was fixed. The last column
+names the bench run (Chachalaca-SRIF verification, section Runs) or the flow run that
+covers the finding.
+
+First review
+------------
+
+=====  ========  ===========================================================  ==============================================  =====================================
+id     severity  failing case                                                 fix                                             covered by
+=====  ========  ===========================================================  ==============================================  =====================================
+R1     serious   R = [[2,0,1],[0,2,0],[0,0,2]], x = [1,0,0]: pivot 0 fills    skip only the columns before the first          ``check_fold`` in the model;
+                 x(2) with -0.447; skipping column 2 because x(2) was zero    non-zero entry, and after that a pivot only     bench run sparse
+                 on arrival gives R'R(2,2) = 4.8 instead of 5                 when the current x(j) returned by its cell is 0
+R2     serious   three cells need 4,872 cycles a row (8.1 ms a frame), and    NUM_CELLS is 4 to 6, four being the floor; if   trial-synthesis run record;
+                 "nearest 50,000 cells" would pick three                      four place above 50,000 the size is corrected   bench run workload (row_cycles)
+R3     serious   wptr = 7, rptr = 5, core reset alone sets rptr = 0: the      either reset clears both pointers and their     bench runs reset_core, reset_imu
+                 read side sees seven entries in a four-entry FIFO            synchronized copies, imu_ready waits for both
+R4     serious   gated pipelines see no clock edge in reset, so valid bits    every clock gate is forced open in reset, and   four-state run after reset;
+                 stay X after release                                         the reset outlasts the deepest gated pipeline   gate-level runs from random starts
+R5     serious   the first row after reset reads R(0,0) from an              the cells clear every bank word after each      bench run reset_core
+                 uninitialized bank                                           core reset before the first pivot
+R6     serious   a one-cycle clk_cfg strobe is seen on two clk_core edges,    a clk_cfg toggle sampled in clk_core qualifies  bench runs cfg, reset_cfg
+                 so one write queues two commands                             every cfg-to-core strobe; core-to-cfg events
+                                                                              are held as levels
+R7     serious   rows of frame n+1 arrive before the keyframe command and     frame-start flag in the first row; a queued     bench run marginalize (command
+                 are folded into the old layout                               KEYFRAME takes effect exactly at that row       before and after the row)
+R8     minor     a zero-diagonal swap with s = 1 leaves R(j,j) negative for   s = sign of x(j), every diagonal positive       bench run zero_pivot
+                 negative x(j)
+R9     minor     HAxp5, MAJIxp5 and about 25 AOI/OAI families exist only in   remap to groups of allowed cells, proved equal  ECO run (not built yet)
+                 banned drives; FILLERxp5 is the only one-site filler
+R10    minor     clk_cfg enters on its own pin, so the SoC's misalignment     clk_cfg source latency (min and max) in the     sign-off timing
+                 appears nowhere in the SDC                                   SDC, from the integration notes
+R11    minor     bank 0 also holds z, so cell 0 rotates 924 pairs a row       the plan states the per-cell bound              bench run workload
+R12    minor     an 8-bit seed with a full Newton step takes about 23 cycles  cycle allotment in the plan, with the Newton    assertion in the boundary cell
+                                                                              step merged with the coefficient multiplies
+R13    minor     69 um beside bank B0 for about 281 pins                      west pins above the bank row, on M4 and M6      floorplan check
+R14    minor     one feed point per bump reads 4 to 5% of drop                each bump is a 16 um pad of feed points         sign-off ir (not run yet)
+R15    minor     z is not defined after a solve, so a host that applies       SOLVE leaves z; SOLVE_APPLY clears it           bench run solve
+                 each increment gets it again
+=====  ========  ===========================================================  ==============================================  =====================================
+
+Second review
+-------------
+
+=====  ========  ===========================================================  ==============================================  =====================================
+id     severity  failing case                                                 fix                                             covered by
+=====  ========  ===========================================================  ==============================================  =====================================
+S1     serious   an interval closed by the keyframe command takes 12          ``interval_end`` flag on the last sample        bench run imu_block (deltas read
+                 samples from after a 33 ms exposure when the frame's first   before each exposure; the command names the     before the command)
+                 row arrives at 45 ms, and the host cannot read the deltas    closed interval; DELTA_SEL and DELTA_DATA
+                 it needs for the residual
+S2     serious   a solve at the head of the queue runs after 600 of 1,500     ``frame_end`` flag; a solve covers every row    bench run solve (solve written in
+                 rows, or waits for a frame-start row that never comes        up to the last frame-end row and none after     mid-frame)
+S3     serious   a frame-start row waits with S1 full and S0 holding 58 free  S1 words 126 to 245 are reserved for the IMU    bench run marginalize (staging full
+                 words; the IMU block needs 120 and the array hangs           block and never given to rows                   while the command is late)
+S4     serious   rst_imu_n asserted just before a clk_core edge clears some   two plain flops after each reset                timing of the synchronized resets;
+                 pointer bits on this edge and some on the next, so the       synchronizer's cleared flops, so both edges     crossings check; reset runs
+                 FIFO looks non-empty                                         are synchronous in every running domain
+S5     serious   a core reset after beat 10 of a 22-beat row lets beats 11    after a core reset ingest drops beats until     bench run reset_core
+                 to 22 fold as a row with columns 0 to 39 zero                the first beat of a frame-start row
+=====  ========  ===========================================================  ==============================================  =====================================
