@@ -1,0 +1,34 @@
+BUILD ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)/build/units/backsub
+ROOT  := $(abspath ../../..)
+include $(ROOT)/tools/tools.mk
+SEED  ?= 1
+KINDS ?= dense sparse wide edge spread
+DUT   ?= $(ROOT)/rtl/srif_backsub.sv
+KIT_SEQ := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SOURCES := $(DUT) $(ROOT)/rtl/srif_clock_gate.sv $(KIT_SEQ) $(CURDIR)/tb_backsub.sv
+
+.PHONY: all cases lint verilator fourstate
+all: lint verilator fourstate
+
+cases: backsub_case.py $(ROOT)/model/srif_backsub.py
+	for kind in $(KINDS); do python3 backsub_case.py $(BUILD)/$$kind $(SEED) $$kind; done
+
+verilator: cases
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --top-module tb \
+	  -Mdir $(BUILD)/obj $(SOURCES) > $(BUILD)/verilator_build.log
+	(for kind in $(KINDS); do $(BUILD)/obj/Vtb +verilator+seed+$(SEED) +case=$(BUILD)/$$kind; done; \
+	  $(BUILD)/obj/Vtb +verilator+seed+$(SEED) +case=$(BUILD)/dense +burst=400) | tee $(BUILD)/verilator.log
+	! grep -q FAIL $(BUILD)/verilator.log
+
+fourstate: cases
+	mkdir -p $(BUILD)
+	printf '%s\n' $(SOURCES) > $(BUILD)/files.f
+	for kind in $(KINDS); do (cd $(BUILD) && $(call run_sim,$(BUILD)/files.f,tb,$(SEED)) +case=$(BUILD)/$$kind); done \
+	  | tee $(BUILD)/fourstate.log
+	! grep -q FAIL $(BUILD)/fourstate.log
+	test $$(grep -c PASS $(BUILD)/fourstate.log) -eq $(words $(KINDS))
+
+lint:
+	mkdir -p $(BUILD)
+	printf '`verilator_config\nlint_off -file "$(FLOW_HOME)/*"\n' > $(BUILD)/kit.vlt
+	verilator --lint-only -Wall -Wno-SPECIFYIGN -Wno-TIMESCALEMOD $(BUILD)/kit.vlt $(ROOT)/rtl/srif_backsub.sv $(ROOT)/rtl/srif_clock_gate.sv $(KIT_SEQ) --top-module srif_backsub
