@@ -1,0 +1,261 @@
+import argparse
+import random
+import sys
+
+import numpy as np
+
+import srif_arith as arith
+
+STATES = 84
+WIDTH = 85
+HEADROOM = 1
+
+
+def value(mant, exp):
+    return mant * 2.0 ** (exp - 22)
+
+
+def exponent_for(values):
+    peak = max(abs(v) for v in values)
+    if peak == 0.0:
+        return 0
+    exp = 0
+    while peak >= 2.0 ** exp:
+        exp += 1
+    while peak < 2.0 ** (exp - 1):
+        exp -= 1
+    return exp
+
+
+def quantize(values, exp):
+    return [arith.sat24(int(round(v * 2.0 ** (22 - exp)))) for v in values]
+
+
+class Factor:
+    """Fixed-point factor: mantissas per row, one exponent per row."""
+
+    def __init__(self, width, prior=False):
+        self.width = width
+        self.mant = [[0] * width for _ in range(width - 1)]
+        self.exp = [0] * (width - 1)
+        if prior:
+            for j in range(width - 1):
+                self.mant[j][j] = 1 << 21
+                self.exp[j] = 1
+
+    def dense(self):
+        out = np.zeros((self.width - 1, self.width))
+        for j in range(self.width - 1):
+            for k in range(self.width):
+                out[j, k] = value(self.mant[j][k], self.exp[j])
+        return out
+
+    def fold_row(self, x_mant, x_exp, arrival_skip=False):
+        """Givens fold of one row, pivots from its first non-zero column."""
+        nonzero = [k for k in range(self.width - 1) if x_mant[k] != 0]
+        if not nonzero:
+            return x_mant
+        first = nonzero[0]
+        arrival = list(x_mant)
+        x = list(x_mant)
+        for j in range(first, self.width - 1):
+            probe = arrival[j] if arrival_skip else x[j]
+            if probe == 0:
+                continue
+            coefs = arith.givens(self.mant[j][j], self.exp[j], x[j], x_exp)
+            if coefs["op"] == "skip":
+                continue
+            row = self.mant[j]
+            for k in range(j + 1, self.width):
+                row[k], x[k] = arith.rotate(coefs, row[k], x[k])
+            row[j] = coefs["diag"]
+            x[j] = 0
+            self.exp[j] = coefs["e_new"]
+        return x
+
+    def fold_block(self, block_mant, block_exp, columns):
+        """Householder fold of a block over the given columns, in order."""
+        rows = len(block_mant)
+        block = [list(r) for r in block_mant]
+        for q, p in enumerate(columns[:-1]):
+            pivot = [block[i][p] for i in range(rows)]
+            params = arith.hh_params(self.mant[p][p], self.exp[p], pivot, block_exp)
+            if params["op"] == "skip":
+                continue
+            for k in columns[q + 1:]:
+                bcol = [block[i][k] for i in range(rows)]
+                r_new, b_new = arith.hh_update(params, params["vector"], self.mant[p][k], bcol)
+                self.mant[p][k] = r_new
+                for i in range(rows):
+                    block[i][k] = b_new[i]
+            self.mant[p][p] = params["diag"]
+            self.exp[p] = params["e_new"]
+            for i in range(rows):
+                block[i][p] = 0
+        return block
+
+
+def gram(rows):
+    return rows.T @ rows
+
+
+def relative_miss(before, after):
+    scale = max(np.max(np.abs(before)), 1e-30)
+    return float(np.max(np.abs(after - before)) / scale)
+
+
+def random_row(rng, width, first, density, headroom):
+    vals = [0.0] * width
+    for k in range(first, width):
+        if k == first or rng.random() < density:
+            vals[k] = rng.uniform(-1.0, 1.0) * 2.0 ** rng.randint(-3, 3)
+    exp = exponent_for(vals) + headroom
+    return quantize(vals, exp), exp
+
+
+def run_rows(rng, factor, count, density, arrival_skip, headroom, first_low=0):
+    worst = 0.0
+    for _ in range(count):
+        first = rng.randint(first_low, STATES - 1)
+        x_mant, x_exp = random_row(rng, WIDTH, first, density, headroom)
+        before = gram(factor.dense()) + np.outer(
+            [value(m, x_exp) for m in x_mant], [value(m, x_exp) for m in x_mant])
+        residual = factor.fold_row(x_mant, x_exp, arrival_skip)
+        after = gram(factor.dense()) + np.outer(
+            [value(m, x_exp) for m in residual], [value(m, x_exp) for m in residual])
+        worst = max(worst, relative_miss(before, after))
+    return worst
+
+
+def review_case(arrival_skip):
+    factor = Factor(4)
+    diag = 1 << 22
+    factor.mant = [[diag >> 1, 0, diag >> 2, 0], [0, diag >> 1, 0, 0], [0, 0, diag >> 1, 0]]
+    factor.exp = [2, 2, 2]
+    x_mant = [1 << 21, 0, 0, 0]
+    x_exp = 1
+    factor.fold_row(x_mant, x_exp, arrival_skip)
+    r = factor.dense()[:, :3]
+    return float((r.T @ r)[2, 2])
+
+
+def block_case(rng, factor, slot):
+    columns = [arith.block_column(q, slot) for q in range(40)]
+    vals = [[0.0] * WIDTH for _ in range(arith.HH_ENTRIES)]
+    for i in range(arith.HH_ENTRIES):
+        for k in columns:
+            vals[i][k] = rng.uniform(-1.0, 1.0)
+    exp = exponent_for([v for row in vals for v in row]) + 1
+    block = [quantize(row, exp) for row in vals]
+    dense_block = np.array([[value(m, exp) for m in row] for row in block])
+    before = gram(factor.dense()) + gram(dense_block)
+    residual = factor.fold_block(block, exp, columns)
+    dense_res = np.array([[value(m, exp) for m in row] for row in residual])
+    after = gram(factor.dense()) + gram(dense_res)
+    pivots = columns[:-1]
+    leftover = float(np.max(np.abs(dense_res[:, pivots])))
+    positive = all(factor.mant[p][p] > 0 for p in pivots)
+    return relative_miss(before, after), leftover, positive
+
+
+def coefficient_errors(rng, count):
+    """Largest errors of the Givens outputs and the reciprocal against floating point.
+
+    Coefficients in units of 2^-20 times the larger of 1 and the exact magnitude, the
+    diagonal in units of its last place, the reciprocal relative, in units of 2^-22.
+    sX above the Q3.20 range is left out.
+    """
+    one = float(1 << arith.COEF_FRAC)
+    worst = {"coef": 0.0, "diag": 0.0, "rcp": 0.0}
+    while count > 0:
+        e_d = rng.randint(-8, 8)
+        e_x = rng.randint(-8, 8)
+        d = rng.randint(-arith.MANT_MAX, arith.MANT_MAX) >> rng.randint(0, 20)
+        x = rng.randint(-arith.MANT_MAX, arith.MANT_MAX) >> rng.randint(0, 20)
+        if d == 0 or x == 0:
+            continue
+        count -= 1
+        coefs = arith.givens(d, e_d, x, e_x)
+        big_d = value(d, e_d)
+        big_x = value(x, e_x)
+        root = (big_d * big_d + big_x * big_x) ** 0.5
+        cos = big_d / root
+        sin = big_x / root
+        e_new = coefs["e_new"]
+        wanted = {"cR": cos * 2.0 ** (e_d - e_new), "sR": sin * 2.0 ** (e_x - e_new),
+                  "cX": cos, "sX": sin * 2.0 ** (e_d - e_x)}
+        for key, exact in wanted.items():
+            if abs(exact) < 7.9:
+                scale = max(1.0, abs(exact))
+                worst["coef"] = max(worst["coef"], abs(coefs[key] / one - exact) * one / scale)
+        worst["diag"] = max(worst["diag"], abs(value(coefs["diag"], e_new) - root) / 2.0 ** (e_new - 22))
+        m_inv, e_inv = arith.reciprocal(d, e_d)
+        worst["rcp"] = max(worst["rcp"], abs(value(m_inv, e_inv) * big_d - 1.0) * 2.0 ** 22)
+    return worst
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--rows", type=int, default=60)
+    parser.add_argument("--tolerance", type=float, default=2e-5)
+    parser.add_argument("--empty-factor", action="store_true",
+                        help="fold the dense and sparse rows into a cleared factor instead of a prior")
+    parser.add_argument("--arrival-skip", action="store_true",
+                        help="decide skips on the arrival value of x(j) (wrong rule, for the negative test)")
+    args = parser.parse_args()
+    rng = random.Random(args.seed)
+    misses = 0
+
+    # COEFFICIENT ACCURACY
+    worst = coefficient_errors(rng, 5000)
+    print(f"5000 random pairs: coefficients within {worst['coef']:.2f} scaled units of 2^-20, diagonal within "
+          f"{worst['diag']:.2f} units, reciprocal within {worst['rcp']:.2f} units of 2^-22")
+    if worst["coef"] > 1.5 or worst["diag"] > 1.5 or worst["rcp"] > 3.0:
+        print("MISS coefficient accuracy")
+        misses += 1
+
+    # REVIEW CASE
+    r22 = review_case(args.arrival_skip)
+    print(f"review case R'R(2,2) = {r22:.6f} (expect 5)")
+    if abs(r22 - 5.0) > 1e-4:
+        print("MISS review case")
+        misses += 1
+
+    # DENSE ROWS
+    factor = Factor(WIDTH, prior=not args.empty_factor)
+    dense = run_rows(rng, factor, args.rows, 1.0, args.arrival_skip, HEADROOM)
+    print(f"dense rows: worst relative change of R'R + xx' {dense:.3g}")
+    if dense > args.tolerance:
+        print("MISS dense rows")
+        misses += 1
+
+    # SPARSE ROWS
+    sparse = run_rows(rng, factor, args.rows, 0.1, args.arrival_skip, HEADROOM)
+    print(f"sparse rows: worst relative change of R'R + xx' {sparse:.3g}")
+    if sparse > args.tolerance:
+        print("MISS sparse rows")
+        misses += 1
+
+    # IMU BLOCK
+    miss, leftover, positive = block_case(rng, factor, 3)
+    print(f"block fold: worst relative change {miss:.3g}, largest pivot leftover {leftover:.3g}")
+    if miss > args.tolerance or leftover != 0.0 or not positive:
+        print("MISS block fold")
+        misses += 1
+
+    # ZERO DIAGONAL ON AN EMPTY FACTOR
+    empty = Factor(WIDTH)
+    swap = run_rows(rng, empty, 8, 0.5, args.arrival_skip, HEADROOM, first_low=40)
+    diag_ok = all(empty.mant[j][j] >= 0 for j in range(STATES))
+    print(f"rows into an empty factor: worst relative change {swap:.3g}")
+    if swap > args.tolerance or not diag_ok:
+        print("MISS empty factor")
+        misses += 1
+
+    print("PASS" if misses == 0 else f"FAIL {misses} miss(es)")
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

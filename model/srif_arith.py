@@ -1,0 +1,433 @@
+MANT_MAX = (1 << 23) - 1
+EXP_MIN = -128
+EXP_MAX = 127
+COEF_FRAC = 20
+COEF_ONE = 1 << COEF_FRAC
+
+SEED_FRAC_BITS = 17
+SEED_FIRST = 32
+SEED_LAST = 127
+
+HH_ENTRIES = 15
+HH_VECTOR_PACKETS = 7
+HH_VECTOR_LEN = 5 * HH_VECTOR_PACKETS
+
+
+# ROUNDING AND RANGE
+
+def rnd_shift(value, shift):
+    """Round value / 2^shift to nearest, ties towards plus infinity.
+
+    For shift > 0 this is (value + 2^(shift-1)) >> shift with an arithmetic
+    (floor) shift. For shift <= 0 the value is shifted left exactly. Hardware
+    may clamp a large shift to 63, which gives the same result for every
+    operand below 2^62 in magnitude.
+    """
+    if shift <= 0:
+        return value << (-shift)
+    return (value + (1 << (shift - 1))) >> shift
+
+
+def sat24(value):
+    """Saturate to the mantissa range -(2^23 - 1) .. 2^23 - 1."""
+    if value > MANT_MAX:
+        return MANT_MAX
+    if value < -MANT_MAX:
+        return -MANT_MAX
+    return value
+
+
+def read24(value):
+    """Read a 24-bit field as a mantissa: -2^23 is taken as -(2^23 - 1)."""
+    value &= (1 << 24) - 1
+    if value >= 1 << 23:
+        value -= 1 << 24
+    return sat24(value)
+
+
+def sat_exp(value):
+    """Clamp an exponent to -128 .. 127."""
+    return max(EXP_MIN, min(EXP_MAX, value))
+
+
+def to_bits(value, width):
+    """Two's complement field of the given width."""
+    return value & ((1 << width) - 1)
+
+
+def from_bits(value, width):
+    """Signed value of a two's complement field."""
+    value &= (1 << width) - 1
+    if value >= 1 << (width - 1):
+        value -= 1 << width
+    return value
+
+
+# RECIPROCAL SQUARE ROOT CORE
+
+def _isqrt(value):
+    """Integer square root, floor."""
+    if value < 0:
+        raise ValueError("negative")
+    root = 0
+    bit = 1 << ((value.bit_length() + 1) & ~1)
+    while bit > value:
+        bit >>= 2
+    while bit:
+        if value >= root + bit:
+            value -= root + bit
+            root = (root >> 1) + bit
+        else:
+            root >>= 1
+        bit >>= 2
+    return root
+
+
+def seed_base(index):
+    """Seed table base for index 32..128: round(2^22 / sqrt(index / 128)).
+
+    Defined in integers as (isqrt(2^53 // index) + 1) >> 1, so index 32 gives
+    2^23 and index 128 gives 2^22.
+    """
+    return (_isqrt((1 << 53) // index) + 1) >> 1
+
+
+SEED_BASE = [seed_base(i) for i in range(SEED_FIRST, SEED_LAST + 2)]
+SEED_BASE_TABLE = SEED_BASE[:-1]
+SEED_STEP_TABLE = [SEED_BASE[i] - SEED_BASE[i + 1] for i in range(len(SEED_BASE) - 1)]
+
+
+def normalize_even(total):
+    """Normalize a positive sum of squares by an even shift.
+
+    total is at most 52 bits. k = floor((46 - L) / 2), L the bit length of
+    total, so total * 4^k lies in [2^44, 2^46). The 24-bit radicand is
+    m24 = rnd_shift(total, 22 - 2k), clamped to 2^24 - 1 when the rounding
+    carries out. Returns (m24, k); m24 is in [2^22, 2^24).
+    """
+    length = total.bit_length()
+    k = (46 - length) // 2
+    m24 = rnd_shift(total, 22 - 2 * k)
+    if m24 > (1 << 24) - 1:
+        m24 = (1 << 24) - 1
+    return m24, k
+
+
+def rsqrt_seed(m24):
+    """Seed y0 of 1 / sqrt(u), u = m24 / 2^24, as Y0 = y0 * 2^22.
+
+    index = m24 >> 17 (32 .. 127), frac = m24 & (2^17 - 1),
+    Y0 = BASE[index] - rnd_shift(STEP[index] * frac, 17), where
+    STEP[index] = BASE[index] - BASE[index + 1]. Y0 <= 2^23.
+    """
+    index = m24 >> SEED_FRAC_BITS
+    frac = m24 & ((1 << SEED_FRAC_BITS) - 1)
+    base = SEED_BASE_TABLE[index - SEED_FIRST]
+    step = SEED_STEP_TABLE[index - SEED_FIRST]
+    return base - rnd_shift(step * frac, SEED_FRAC_BITS)
+
+
+def rsqrt_core(total):
+    """One Newton step on the seed; returns the core values.
+
+    Q  = rnd_shift(Y0 * Y0, 23)          y0^2 * 2^21
+    P  = m24 * Q                         u y0^2 * 2^45
+    T  = rnd_shift(3 * 2^45 - P, 23)     t * 2^23, t = (3 - u y0^2) / 2
+    U0 = rnd_shift(m24 * Y0, 23)         u y0 * 2^23
+    The refined 1/sqrt(u) is y0 * t. Returns dict with m24, k, y0, t, u0.
+    """
+    m24, k = normalize_even(total)
+    y0 = rsqrt_seed(m24)
+    q = rnd_shift(y0 * y0, 23)
+    p = m24 * q
+    t = rnd_shift(3 * (1 << 45) - p, 23)
+    u0 = rnd_shift(m24 * y0, 23)
+    return {"m24": m24, "k": k, "y0": y0, "t": t, "u0": u0}
+
+
+def lead_shift(value):
+    """Left shift that brings |value| into [2^22, 2^23): 23 - bit length of |value| (0 for 0)."""
+    if value == 0:
+        return 0
+    return 23 - abs(value).bit_length()
+
+
+def square_shift(squares):
+    """Even shift 2z that brings a sum of squares to at least 2^44: z = max(0, (46 - L) // 2)."""
+    if squares == 0:
+        return 0
+    return max(0, (46 - squares.bit_length()) // 2)
+
+
+def lane_product(value, e_value, core):
+    """value * y * 2^(22 + z) as the coefficient multipliers form it.
+
+    The value is normalized first, vn = value << z with z = lead_shift(value),
+    then rnd_shift(vn * Y0, 23) is rounded to 24 bits and multiplied by T.
+    Returns (product, e_value - z), the second being the exponent of vn.
+    """
+    shift = lead_shift(value)
+    return rnd_shift((value << shift) * core["y0"], 23) * core["t"], e_value - shift
+
+
+def align_squares(first, e_first, rest_squares, e_rest):
+    """Aligned sum of squares for the core.
+
+    first is normalized to fn = first << z_f (exponent e_f = e_first - z_f) and
+    rest_squares to rn = rest_squares << 2 z_r (exponent e_r = e_rest - z_r),
+    with z_f = lead_shift(first) and z_r = square_shift(rest_squares). Then
+    E = max(e_f, e_r) over the non-zero parts, and
+    S = rnd_shift(fn^2, 2(E - e_f)) + rnd_shift(rn, 2(E - e_r)).
+    Returns (S, E).
+    """
+    shift_first = lead_shift(first)
+    shift_rest = square_shift(rest_squares)
+    exps = []
+    if first != 0:
+        exps.append(e_first - shift_first)
+    if rest_squares != 0:
+        exps.append(e_rest - shift_rest)
+    big = max(exps)
+    total = 0
+    if first != 0:
+        norm = first << shift_first
+        total += rnd_shift(norm * norm, 2 * (big - (e_first - shift_first)))
+    if rest_squares != 0:
+        total += rnd_shift(rest_squares << (2 * shift_rest), 2 * (big - (e_rest - shift_rest)))
+    return total, big
+
+
+def fit_exponent(e_row, e_norm, big, k):
+    """Lowest row exponent at which an input row, scaled by its coefficient, still fits.
+
+    The coefficient of a row with exponent e_row and normalized pivot exponent
+    e_norm (e_row - lead shift) is below 2^(e_norm - E + k + 1) in magnitude,
+    and never above 1, so the row fits from e_row + min(0, e_norm - E + k + 1).
+    """
+    return e_row + min(0, e_norm - big + k + 1)
+
+
+def new_exponent(big, k, floor):
+    """Row exponent after a rotation or reflection.
+
+    e_new = min(127, max(E + 1 - k, floor)). E + 1 - k normalizes the new
+    diagonal into [2^21, 2^22); floor is the larger fit_exponent of the input
+    rows, so that no scaled input row overflows the new row.
+    """
+    return sat_exp(max(big + 1 - k, floor))
+
+
+def diag_of(core, big, e_new):
+    """New diagonal sqrt(S) at e_new: sat24(rnd_shift(U0 * T, 23 + k + e_new - E))."""
+    return sat24(rnd_shift(core["u0"] * core["t"], 23 + core["k"] + e_new - big))
+
+
+def coef(lane, core, big, scale):
+    """Coefficient value / r * 2^(20 + scale) from a lane product (Q3.20).
+
+    sat24(rnd_shift(P, 25 - k + (E - e_vn) - scale)) (25 = 45 - F, F = 20), where (P, e_vn) is the
+    lane product and its normalized exponent. A shift at or below zero always
+    saturates, because |P| >= 2^44.
+    """
+    product, e_norm = lane
+    return sat24(rnd_shift(product, 45 - COEF_FRAC - core["k"] + (big - e_norm) - scale))
+
+
+# GIVENS
+
+def givens(d, e_d, x, e_x):
+    """Givens coefficients for pivot j.
+
+    d = R(j,j) with row exponent e_d, x = the row's current x(j) with row
+    exponent e_x (both read with read24). Rules:
+
+    - skip when x == 0: op 'skip', cR = cX = 2^20, sR = sX = 0, diag = d,
+      e_new = e_d (the cells leave both rows alone).
+    - swap when d == 0 and x != 0: op 'rotate', cR = 0, sR = sign(x) * 2^20,
+      cX = 0, sX = 0, diag = |x|, e_new = e_x. A zero diagonal only occurs on a
+      zero factor row, so the row takes x exactly and x becomes zero.
+    - otherwise S, E = align_squares(d, e_d, x^2, e_x), core = rsqrt_core(S),
+      with the lane products of d and x, floor = the larger fit_exponent of
+      the two rows, e_new = new_exponent(E, k, floor), and
+        cR = coef(d, e_d - e_new)   sR = coef(x, e_x - e_new)
+        cX = coef(d, 0)             sX = coef(x, e_d - e_x)
+        diag = diag_of(core)
+
+    With c = D / r and s = X / r for D = d 2^(e_d-22), X = x 2^(e_x-22),
+    r = sqrt(D^2 + X^2): cR ~ c 2^(20 + e_d - e_new), sR ~ s 2^(20 + e_x - e_new),
+    cX ~ c 2^20, sX ~ s 2^(20 + e_d - e_x). |cR|, |sR|, |cX| never exceed 2^20;
+    sX saturates when |X| 2^(e_d - e_x) >= 4 r.
+    """
+    d = sat24(d)
+    x = sat24(x)
+    if x == 0:
+        return {"op": "skip", "cR": COEF_ONE, "sR": 0, "cX": COEF_ONE, "sX": 0,
+                "diag": d, "e_new": e_d}
+    if d == 0:
+        sign = 1 if x > 0 else -1
+        return {"op": "rotate", "cR": 0, "sR": sign * COEF_ONE, "cX": 0, "sX": 0,
+                "diag": abs(x), "e_new": e_x}
+    total, big = align_squares(d, e_d, x * x, e_x)
+    core = rsqrt_core(total)
+    dy = lane_product(d, e_d, core)
+    xy = lane_product(x, e_x, core)
+    floor = max(fit_exponent(e_d, dy[1], big, core["k"]), fit_exponent(e_x, xy[1], big, core["k"]))
+    e_new = new_exponent(big, core["k"], floor)
+    return {"op": "rotate",
+            "cR": coef(dy, core, big, e_d - e_new),
+            "sR": coef(xy, core, big, e_x - e_new),
+            "cX": coef(dy, core, big, 0),
+            "sX": coef(xy, core, big, e_d - e_x),
+            "diag": diag_of(core, big, e_new),
+            "e_new": e_new}
+
+
+def rotate(coef, r, x):
+    """Element operation of a rotation cell on the pair (R(j,k), x(k)).
+
+    r_new = sat24(rnd_shift(cR*r + sR*x, 20)), at the new row exponent e_new;
+    x_new = sat24(rnd_shift(cX*x - sX*r, 20)), at the unchanged row exponent.
+    Inputs are read with read24 semantics (sat24).
+    """
+    r = sat24(r)
+    x = sat24(x)
+    r_new = sat24(rnd_shift(coef["cR"] * r + coef["sR"] * x, COEF_FRAC))
+    x_new = sat24(rnd_shift(coef["cX"] * x - coef["sX"] * r, COEF_FRAC))
+    return r_new, x_new
+
+
+# RECIPROCAL
+
+def reciprocal(m, e):
+    """1 / (m 2^(e-22)) as (m_inv, e_inv), |m_inv| in (2^21, 2^22].
+
+    S, E = align_squares(m, e, 0, 0) (so S = (m << z)^2, E = e - z),
+    core = rsqrt_core(S), P = lane product of sign(m) * 2^22,
+    m_inv = sat24(rnd_shift(P, 23)), e_inv = k - E. When k - E > 127 the
+    result is (sign(m) (2^23 - 1), 127). m == 0 gives (2^23 - 1, 127).
+    """
+    m = sat24(m)
+    if m == 0:
+        return MANT_MAX, EXP_MAX
+    total, big = align_squares(m, e, 0, 0)
+    core = rsqrt_core(total)
+    sign = 1 if m > 0 else -1
+    m_inv = sat24(rnd_shift(lane_product(sign * (1 << 22), 0, core)[0], 23))
+    e_inv = core["k"] - big
+    if e_inv > EXP_MAX:
+        return sign * MANT_MAX, EXP_MAX
+    return m_inv, e_inv
+
+
+# HOUSEHOLDER
+
+def hh_params(d, e_d, b, e_b):
+    """Householder parameters for pivot p of the block fold.
+
+    d = R(p,p) at e_d; b = the 15 block entries of the pivot column at the
+    block exponent e_b. With sigma = sign(d) (+1 for d >= 0), n the column norm
+    and D = d 2^(e_d - 22), the reflection maps the column onto +n e0 (the
+    reflected factor row is negated where needed), so for every later column
+    k with a0 = R(p,k) and a_i the block entries of column k:
+
+        R'(p,k) = (D a0 + sum b_i a_i) / n
+        g       = R'(p,k) + sigma a0
+        B'(i,k) = a_i - b_i g / (n + |D|)
+
+    Bit rules:
+    - skip when every b_i == 0.
+    - S, E = align_squares(d, e_d, sum b_i^2, e_b); core = rsqrt_core(S);
+      floor = max(e_d, e_b), or e_b when d == 0; e_new = new_exponent(E, k,
+      floor); diag = diag_of(core).
+    - c0 = coef(d, e_d - e_new) (0 when d == 0); c_i = coef(b_i, e_b - e_new).
+    - g0 = sat24(c0 + sigma * rnd_shift(2^20, e_new - e_d)), or 0 when d == 0.
+    - m = sat24(diag + rnd_shift(|d|, e_new - e_d)) (diag when d == 0);
+      (m_inv, e_inv) = reciprocal(m, e_new).
+    - W = bit length of max |b_i|; u_i = sat24(rnd_shift(b_i * m_inv, W)),
+      which puts the largest |u_i| in [2^20, 2^22]; u_i stands for
+      b_i 2^(e_b-22) / (n + |D|) * 2^(20 + L) with L = 24 - e_b - e_inv - W.
+    - g_shift = clamp(44 - W - e_new - e_inv, 0, 63), the shift that brings
+      the cell's g accumulator to the scale of u (g 2^(22 - e_b - L)).
+
+    The vector as broadcast (35 entries, seven packets of five) is
+    [c0, c_0..c_14, g0, u_0..u_14, g_shift, 0, 0].
+    """
+    d = sat24(d)
+    b = [sat24(v) for v in b]
+    if len(b) != HH_ENTRIES:
+        raise ValueError("block column needs 15 entries")
+    if all(v == 0 for v in b):
+        return {"op": "skip", "diag": d, "e_new": e_d, "vector": [0] * HH_VECTOR_LEN}
+    squares = sum(v * v for v in b)
+    total, big = align_squares(d, e_d, squares, e_b)
+    core = rsqrt_core(total)
+    floor = e_b if d == 0 else max(e_d, e_b)
+    e_new = new_exponent(big, core["k"], floor)
+    diag = diag_of(core, big, e_new)
+    coefs = [coef(lane_product(v, e_b, core), core, big, e_b - e_new) for v in b]
+    if d == 0:
+        c0 = 0
+        g0 = 0
+        denom = diag
+    else:
+        sigma = 1 if d > 0 else -1
+        c0 = coef(lane_product(d, e_d, core), core, big, e_d - e_new)
+        g0 = sat24(c0 + sigma * rnd_shift(COEF_ONE, e_new - e_d))
+        denom = sat24(diag + rnd_shift(abs(d), e_new - e_d))
+    m_inv, e_inv = reciprocal(denom, e_new)
+    width = max(abs(v) for v in b).bit_length()
+    updates = [sat24(rnd_shift(v * m_inv, width)) for v in b]
+    g_shift = max(0, min(63, 44 - width - e_new - e_inv))
+    vector = [c0] + coefs + [g0] + updates + [g_shift, 0, 0]
+    return {"op": "hh", "diag": diag, "e_new": e_new, "e_b": e_b,
+            "c0": c0, "g0": g0, "coefs": coefs, "updates": updates,
+            "denom": denom, "m_inv": m_inv, "e_inv": e_inv, "core": core,
+            "big": big, "total": total, "vector": vector}
+
+
+def hh_update(params, vector, r, bcol):
+    """Householder update of one later block column k in a rotation cell.
+
+    vector is the 35-entry broadcast [c0, c_0..c_14, g0, u_0..u_14, g_shift, 0, 0];
+    r = R(p,k) at the old row exponent, bcol = the 15 block entries of
+    column k at e_b. With P_i = c_i * a_i summed exactly:
+
+        acc_R = c0 * r + sum P_i       R'(p,k) = sat24(rnd_shift(acc_R, 20))
+        acc_G = g0 * r + sum P_i       G       = sat24(rnd_shift(acc_G, g_shift))
+        B'(i,k) = sat24(rnd_shift(a_i * 2^20 - u_i * G, 20))
+
+    R'(p,k) is at the new row exponent of the update packet; B' stays at e_b.
+    A skipped pivot (params op 'skip') leaves both unchanged.
+    """
+    r = sat24(r)
+    bcol = [sat24(v) for v in bcol]
+    if params is not None and params.get("op") == "skip":
+        return r, list(bcol)
+    c0 = vector[0]
+    coefs = vector[1:16]
+    g0 = vector[16]
+    updates = vector[17:32]
+    partial = sum(c * a for c, a in zip(coefs, bcol))
+    acc_r = c0 * r + partial
+    acc_g = g0 * r + partial
+    r_new = sat24(rnd_shift(acc_r, COEF_FRAC))
+    g = sat24(rnd_shift(acc_g, vector[32]))
+    b_new = [sat24(rnd_shift((a << COEF_FRAC) - u * g, COEF_FRAC)) for a, u in zip(bcol, updates)]
+    return r_new, b_new
+
+
+# BROADCAST PACKING
+
+def pack_lanes(entries):
+    """Five 24-bit entries into a 120-bit field, lane l in bits 24l+23:24l."""
+    word = 0
+    for lane, value in enumerate(entries):
+        word |= to_bits(value, 24) << (24 * lane)
+    return word
+
+
+def block_column(q, slot):
+    """R column of block column q for newest keyframe slot s."""
+    if q < 30:
+        return 15 * slot + q
+    return 75 + q - 30

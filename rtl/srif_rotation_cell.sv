@@ -1,0 +1,1749 @@
+// Rotation cell: one factor bank with its Givens, Householder, move, clear, load and solve access.
+module srif_rotation_cell #(
+  parameter int NUM_CELLS = 4,
+  parameter int CELL      = 0
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         cg_force,
+
+  // BROADCAST
+  input  logic         bc_valid,
+  input  logic [2:0]   bc_op,
+  input  logic         bc_slot,
+  input  logic [6:0]   bc_pivot,
+  input  logic [119:0] bc_data,
+  input  logic [7:0]   bc_exp,
+  output logic         cell_full,
+
+  // PIVOT PAIR
+  output logic         pp_valid,
+  output logic         pp_slot,
+  output logic [6:0]   pp_pivot,
+  output logic [23:0]  pp_diag,
+  output logic [7:0]   pp_diag_exp,
+  output logic [23:0]  pp_x,
+  output logic [7:0]   pp_x_exp,
+
+  // ROW LOADS
+  input  logic         ld_valid,
+  input  logic         ld_slot,
+  input  logic         ld_first,
+  input  logic [6:0]   ld_col0,
+  input  logic [119:0] ld_data,
+  input  logic [7:0]   ld_exp,
+
+  // STATUS
+  output logic [1:0]   cell_slot_busy,
+  output logic         cell_idle,
+
+  // CLEAR
+  input  logic         clr_start,
+  output logic         clr_done,
+
+  // MOVE
+  input  logic         mv_start,
+  output logic         mv_done,
+  output logic         mv_out_valid,
+  output logic [6:0]   mv_out_col,
+  output logic [127:0] mv_out_data,
+  input  logic         mv_in_valid,
+  input  logic [6:0]   mv_in_col,
+  input  logic [127:0] mv_in_data,
+
+  // BLOCK FOLD
+  input  logic [2:0]   blk_slot,
+  output logic         cell_stg_req,
+  output logic         cell_stg_we,
+  output logic [7:0]   cell_stg_addr,
+  output logic [127:0] cell_stg_wdata,
+  input  logic         cell_stg_gnt,
+  input  logic         cell_stg_rvalid,
+  input  logic [127:0] cell_stg_rdata,
+
+  // SOLVE ACCESS
+  input  logic         ext_valid,
+  input  logic         ext_we,
+  input  logic [7:0]   ext_addr,
+  input  logic [127:0] ext_wdata,
+  output logic [127:0] ext_rdata
+);
+
+  // CONSTANTS
+  localparam int COLUMNS = 85;
+  localparam int MCOUNT  = (COLUMNS - CELL + NUM_CELLS - 1) / NUM_CELLS;  // columns of this bank
+  localparam int MCALIB  = (75 - CELL + NUM_CELLS - 1) / NUM_CELLS;       // index of the first calibration column
+  localparam int NCALIB  = MCOUNT - MCALIB;
+  localparam int MW      = 5;                                             // store index width, NUM_CELLS >= 3
+  localparam int COEF_FRAC = 20;                                          // fraction bits of a coefficient
+
+  localparam logic [2:0] OP_ROTATE = 3'd0;
+  localparam logic [2:0] OP_SKIP   = 3'd1;
+  localparam logic [2:0] OP_START  = 3'd2;
+  localparam logic [2:0] OP_VECTOR = 3'd3;
+  localparam logic [2:0] OP_UPDATE = 3'd4;
+  localparam logic [2:0] OP_DONE   = 3'd5;
+
+  // Householder vector as broadcast: c0, c_i, g0, u_i, then padding.
+  localparam int VEC_C0 = 0;
+  localparam int VEC_C  = 1;
+  localparam int VEC_G0 = 16;
+  localparam int VEC_U  = 17;
+  localparam int VEC_G_SHIFT = 32;
+  localparam int VEC_LAST = 32;         // entries 33 and 34 are padding
+  localparam int BLOCK_BASE = 126;      // S1 word of block column 0
+
+  // TABLES
+  // Tables have 128 rows, so a lookup by any 7-bit row is defined; rows past 84 are empty.
+  localparam int TABLE_ROWS = 128;
+
+  function automatic int bank_columns(input int row);
+    int count;
+    count = 0;
+    for (int k = row; k < COLUMNS; k++) begin
+      if (k % NUM_CELLS == CELL) begin
+        count = count + 1;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic logic [TABLE_ROWS*8-1:0] make_base();
+    logic [TABLE_ROWS*8-1:0] table_bits;
+    int words;
+    words = 0;
+    table_bits = '0;
+    for (int j = 0; j < COLUMNS; j++) begin
+      table_bits[j*8 +: 8] = 8'(words);
+      words = words + (bank_columns(j) + 4) / 5;
+    end
+    return table_bits;
+  endfunction
+
+  function automatic logic [TABLE_ROWS*MW-1:0] make_first();
+    logic [TABLE_ROWS*MW-1:0] table_bits;
+    table_bits = '0;
+    for (int j = 0; j < COLUMNS; j++) begin
+      table_bits[j*MW +: MW] = MW'(MCOUNT - bank_columns(j));
+    end
+    return table_bits;
+  endfunction
+
+  function automatic logic [TABLE_ROWS*3-1:0] make_words();
+    logic [TABLE_ROWS*3-1:0] table_bits;
+    table_bits = '0;
+    for (int j = 0; j < COLUMNS; j++) begin
+      table_bits[j*3 +: 3] = 3'((bank_columns(j) + 4) / 5);
+    end
+    return table_bits;
+  endfunction
+
+  // A move step covers the widest bank's row, so every cell runs the same schedule.
+  function automatic logic [TABLE_ROWS*3-1:0] make_span();
+    logic [TABLE_ROWS*3-1:0] table_bits;
+    table_bits = '0;
+    for (int j = 0; j < COLUMNS; j++) begin
+      table_bits[j*3 +: 3] = 3'(((COLUMNS - j + NUM_CELLS - 1) / NUM_CELLS + 4) / 5);
+    end
+    return table_bits;
+  endfunction
+
+  function automatic logic [TABLE_ROWS-1:0] make_hold();
+    logic [TABLE_ROWS-1:0] table_bits;
+    table_bits = '0;
+    for (int j = 0; j < COLUMNS; j++) begin
+      table_bits[j] = (j % NUM_CELLS == CELL);
+    end
+    return table_bits;
+  endfunction
+
+  localparam logic [TABLE_ROWS*8-1:0]  BASE_TABLE  = make_base();
+  localparam logic [TABLE_ROWS*MW-1:0] FIRST_TABLE = make_first();
+  localparam logic [TABLE_ROWS*3-1:0]  WORDS_TABLE = make_words();
+  localparam logic [TABLE_ROWS*3-1:0]  SPAN_TABLE  = make_span();
+  localparam logic [TABLE_ROWS-1:0]    HOLD_TABLE  = make_hold();
+
+  function automatic logic [7:0] base_of(input logic [6:0] row);
+    return BASE_TABLE[row*8 +: 8];
+  endfunction
+
+  function automatic logic [MW-1:0] first_of(input logic [6:0] row);
+    return FIRST_TABLE[row*MW +: MW];
+  endfunction
+
+  function automatic logic [2:0] words_of(input logic [6:0] row);
+    return WORDS_TABLE[row*3 +: 3];
+  endfunction
+
+  function automatic logic [2:0] span_of(input logic [6:0] row);
+    return SPAN_TABLE[row*3 +: 3];
+  endfunction
+
+  function automatic logic hold_of(input logic [6:0] row);
+    return HOLD_TABLE[row];
+  endfunction
+
+  // Last lane of a word whose lane 0 is store index m.
+  function automatic logic [2:0] last_lane_of(input logic [MW-1:0] m);
+    logic [MW-1:0] remaining;
+    remaining = MW'(MCOUNT - 1) - m;
+    if (remaining > MW'(4)) begin
+      return 3'd4;
+    end
+    return remaining[2:0];
+  endfunction
+
+  // Mantissa as an operand: the code -2^23 is taken as -(2^23 - 1).
+  function automatic logic [23:0] read24(input logic [23:0] value);
+    if (value == 24'h800000) begin
+      return 24'h800001;
+    end
+    return value;
+  endfunction
+
+  function automatic logic [23:0] lane_of(input logic [119:0] word, input logic [2:0] lane);
+    case (lane)
+      3'd0: return word[23:0];
+      3'd1: return word[47:24];
+      3'd2: return word[71:48];
+      3'd3: return word[95:72];
+      3'd4: return word[119:96];
+      default: return '0;
+    endcase
+  endfunction
+
+  // PACKET QUEUE
+  // Table lookups are done on entry, so the engines start a packet without a setup cycle.
+  logic [2:0]    queue_op     [4];
+  logic          queue_slot   [4];
+  logic [6:0]    queue_pivot  [4];
+  logic [119:0]  queue_data   [4];
+  logic [7:0]    queue_exp    [4];
+  logic [7:0]    queue_base   [4];  // first word of the packet row
+  logic [MW-1:0] queue_first  [4];  // store index of lane 0 of that row
+  logic [2:0]    queue_words  [4];
+  logic          queue_diag   [4];  // this bank holds the pivot column
+  logic          queue_pair   [4];  // this cell sends the next pivot pair
+  logic [3:0]    queue_lanes_busy;  // words issued whose pairs have not all started
+
+  logic [2:0]    queue_wr_ptr;
+  logic [2:0]    queue_rd_ptr;
+  logic [2:0]    queue_count;
+  logic          queue_push;
+  logic          queue_pop;
+  logic [1:0]    head;
+  logic [3:0]    queue_live;
+
+  logic [6:0]    enq_next_pivot;
+  logic          enq_pair;
+
+  assign queue_push = bc_valid;
+  assign head = queue_rd_ptr[1:0];
+  assign enq_next_pivot = bc_pivot + 7'd1;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      queue_live[i] = (3'(2'(i) - queue_rd_ptr[1:0]) < queue_count);
+    end
+  end
+
+  always_comb begin
+    if (bc_op == OP_START) begin
+      enq_pair = hold_of(bc_pivot);
+    end else if (bc_op == OP_ROTATE || bc_op == OP_SKIP) begin
+      enq_pair = hold_of(enq_next_pivot) && (bc_pivot <= 7'd82);
+    end else begin
+      enq_pair = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue_op[queue_wr_ptr[1:0]]    <= bc_op;
+      queue_slot[queue_wr_ptr[1:0]]  <= bc_slot;
+      queue_pivot[queue_wr_ptr[1:0]] <= bc_pivot;
+      queue_data[queue_wr_ptr[1:0]]  <= bc_data;
+      queue_exp[queue_wr_ptr[1:0]]   <= bc_exp;
+      queue_base[queue_wr_ptr[1:0]]  <= base_of(bc_pivot);
+      queue_first[queue_wr_ptr[1:0]] <= first_of(bc_pivot);
+      queue_words[queue_wr_ptr[1:0]] <= words_of(bc_pivot);
+      queue_diag[queue_wr_ptr[1:0]]  <= hold_of(bc_pivot) && (bc_op == OP_ROTATE);
+      queue_pair[queue_wr_ptr[1:0]]  <= enq_pair;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_wr_ptr <= '0;
+      queue_rd_ptr <= '0;
+      queue_count  <= '0;
+      cell_full    <= 1'b0;
+    end else begin
+      queue_wr_ptr <= queue_wr_ptr + 3'(queue_push);
+      queue_rd_ptr <= queue_rd_ptr + 3'(queue_pop);
+      queue_count  <= queue_count + 3'(queue_push) - 3'(queue_pop);
+      cell_full    <= (queue_count + 3'(queue_push) - 3'(queue_pop)) >= 3'd3;
+    end
+  end
+
+  // BANK PORT SIGNALS
+  logic         bank_ce;
+  logic         bank_we;
+  logic [7:0]   bank_addr;
+  logic [127:0] bank_wdata;
+  logic [127:0] bank_rdata;
+
+  // MODES
+  logic         clr_active;
+  logic [7:0]   clr_addr;
+  logic         mv_active;
+  logic         mv_read;
+
+  // WORD SEQUENCER STATE
+  logic [2:0]    ws_ptr;
+  logic [1:0]    ws_index;
+  logic [2:0]    ws_offset;
+  logic          ws_valid;
+  logic [2:0]    ws_word;
+  logic          ws_advance;
+  logic          ws_step_done;
+  logic          ws_read_req;
+  logic          ws_read_grant;
+  logic [7:0]    ws_addr;
+  logic [MW-1:0] ws_m;
+  logic          ws_diag_word;
+  logic [2:0]    ws_last_lane;
+  logic          ws_last_word;
+  logic          ws_diag_only;
+  logic          ws_diag_only_fire;
+  logic          ws_pair_fire;
+  logic [6:0]    ws_pair_pivot;
+  logic [7:0]    ws_pair_addr;
+  logic [MW-1:0] ws_pair_m;
+  logic          ws_zero;
+  logic          ws_zero_slot;
+  logic [MW-1:0] ws_zero_m;
+
+  // LANE SEQUENCER STATE
+  logic [127:0]  rword;                // bank word register, also the solve read data
+  logic          rword_valid;
+  logic [1:0]    rword_pkt;
+  logic          rword_slot;
+  logic [MW-1:0] rword_m;
+  logic [2:0]    rword_last_lane;
+  logic          rword_last_word;
+  logic          rword_pair_word;
+  logic [2:0]    ls_lane;
+
+  logic          read_word_pending;    // word read issued last cycle
+  logic [1:0]    read_pkt;
+  logic          read_slot;
+  logic [MW-1:0] read_m;
+  logic [2:0]    read_first_lane;
+  logic [2:0]    read_last_lane;
+  logic          read_last_word;
+  logic          read_pair_word;
+  logic          read_pair_pending;    // pivot pair read issued last cycle
+  logic          read_move_pending;
+  logic          read_ext_pending;
+
+  logic          pair_active;
+  logic [1:0]    pair_phase;
+  logic [1:0]    pair_pkt;
+  logic          pair_last_of_packet;
+  logic          ls_fire;
+  logic          ls_consume;
+  logic          ls_pair_lane;
+  logic          ls_pair_waiting;      // a word with a pivot pair lane is read but not started
+  logic [MW-1:0] ls_m;
+  logic          x_hazard_ls;
+  logic          x_hazard_ws;
+
+  logic          prev_valid;
+  logic          prev_slot;
+  logic [MW-1:0] prev_m;
+  logic [2:0]    prev_age;
+
+  // PIVOT PAIR STATE
+  logic          pp_x_ok;
+  logic          pp_x_wait;
+  logic          pp_d_ok;
+  logic          pp_d_req;
+  logic [1:0]    pp_d_delay;
+  logic [7:0]    pp_d_addr;
+  logic          pp_busy;
+  logic          pp_read_grant;
+  logic          pp_read_ready;
+
+  // WRITE-BACK STATE
+  logic [7:0]    desc_addr      [4];
+  logic [7:0]    desc_exp       [4];
+  logic          desc_diag_en   [4];
+  logic [23:0]   desc_diag      [4];
+  logic [2:0]    desc_last_lane [4];
+  logic          desc_slot      [4];
+  logic [2:0]    desc_wr_ptr;
+  logic [2:0]    desc_rd_ptr;
+  logic          desc_full;
+  logic          desc_push;
+  logic          desc_pop;
+  logic [3:0]    desc_live;
+  logic [1:0]    desc_head;
+
+  logic [23:0]   out_word [5];
+  logic          complete_pending;
+  logic          wq_valid;
+  logic [7:0]    wq_addr;
+  logic [127:0]  wq_data;
+  logic          wq_slot;
+  logic          wq_grant;
+  logic          wq_load_complete;
+
+  // LOCAL STORE
+  logic [MCOUNT*24-1:0] store_view [2];
+  logic [7:0]    store_exp [2];
+  logic [23:0]   store_read;
+  logic          store_read_slot;
+  logic [MW-1:0] store_read_m;
+
+  // ARITHMETIC PIPELINE
+  logic          result_x_valid;       // x part of a pair leaves the rounding stage
+  logic          result_r_valid;       // R part of a pair leaves the rounding stage
+  logic [23:0]   result;
+  logic          tag_slot   [2];
+  logic [MW-1:0] tag_m      [2];
+  logic [2:0]    tag_lane   [2];
+  logic          tag_last   [2];
+  logic          tag_pair   [2];
+  logic          tag_sel;
+  logic [7:1]    stage_valid;
+  logic [7:1]    stage_tag;
+
+  // HOUSEHOLDER STATE
+  localparam logic [3:0] HH_IDLE      = 4'd0;
+  localparam logic [3:0] HH_ROW_READ  = 4'd1;
+  localparam logic [3:0] HH_ROW_WAIT  = 4'd2;
+  localparam logic [3:0] HH_LANE      = 4'd3;
+  localparam logic [3:0] HH_DOT_READ  = 4'd4;
+  localparam logic [3:0] HH_DOT_WAIT  = 4'd5;
+  localparam logic [3:0] HH_DOT_ISSUE = 4'd6;
+  localparam logic [3:0] HH_FINAL     = 4'd7;
+  localparam logic [3:0] HH_G_WAIT    = 4'd8;
+  localparam logic [3:0] HH_UPD_READ  = 4'd9;
+  localparam logic [3:0] HH_UPD_WAIT  = 4'd10;
+  localparam logic [3:0] HH_UPD_ISSUE = 4'd11;
+  localparam logic [3:0] HH_UPD_WRITE = 4'd12;
+  localparam logic [3:0] HH_PAIR      = 4'd13;
+  localparam logic [3:0] HH_ROW_WRITE = 4'd14;
+
+  localparam logic [2:0] MODE_FIRST   = 3'd0;  // first product of a dot product
+  localparam logic [2:0] MODE_ACC     = 3'd1;
+  localparam logic [2:0] MODE_FINAL_R = 3'd2;  // partial + c0 r
+  localparam logic [2:0] MODE_FINAL_G = 3'd3;  // partial + g0 r, rounded by the G shift
+  localparam logic [2:0] MODE_UPDATE  = 3'd4;  // a_i 2^20 - u_i G
+
+  logic [3:0]    hh_state;
+  logic [6:0]    hh_row;
+  logic [7:0]    hh_exp;
+  logic [23:0]   hh_diag;
+  logic [7:0]    hh_addr;
+  logic [2:0]    hh_words_left;
+  logic [MW-1:0] hh_m;
+  logic [2:0]    hh_lane;
+  logic [2:0]    hh_last_lane;
+  logic [6:0]    hh_column;
+  logic          hh_in_block;
+  logic [6:0]    hh_block_first;
+  logic [7:0]    hh_block_word;
+  logic [7:0]    hh_stg_base;
+  logic [6:0]    hh_next_pivot;
+  logic          hh_pair_column;
+  logic [1:0]    hh_part;
+  logic [2:0]    hh_issue;
+  logic          hh_issue_valid;
+  logic [2:0]    hh_issue_mode;
+  logic [5:0]    hh_issue_vector;
+  logic [23:0]   hh_issue_data;
+  logic [23:0]   hh_r;
+  logic [23:0]   hh_g;
+  logic          hh_g_ready;
+  logic [127:0]  hh_stg_word;
+  logic          hh_vec_write;
+  logic          hh_start;
+  logic signed [52:0] hh_partial;
+  logic [4:1]    hh_stage_valid;
+  logic [2:0]    hh_stage_mode [1:4];
+  logic [2:0]    hh_stage_lane [1:4];
+  logic          hh_pipe_busy;
+
+  logic          hh_ws_advance;
+  logic          hh_read_pending;
+  logic          hh_mul_active;
+  logic [23:0]   hh_operand_a;
+  logic [23:0]   hh_operand_b;
+  logic          hh_add_active;
+  logic          hh_product_mask;
+  logic signed [52:0] hh_addend;
+  logic signed [52:0] hh_round_half;
+  logic [5:0]    hh_shift;
+  logic [5:0]    hh_g_shift;
+  logic          hh_idle;
+  logic          hh_bank_req;
+  logic          hh_bank_we;
+  logic [7:0]    hh_bank_addr;
+  logic [127:0]  hh_bank_wdata;
+  logic          hh_bank_grant;
+  logic          hh_pair_fire;
+
+  // HAZARDS
+  // A bank read must not pass a write of the same word that is still being assembled.
+  logic ws_write_pending;
+  logic pp_write_pending;
+
+  always_comb begin
+    ws_write_pending = wq_valid && (wq_addr == ws_addr);
+    pp_write_pending = wq_valid && (wq_addr == pp_d_addr);
+    for (int i = 0; i < 4; i++) begin
+      if (desc_live[i] && (desc_addr[i] == ws_addr)) begin
+        ws_write_pending = 1'b1;
+      end
+      if (desc_live[i] && (desc_addr[i] == pp_d_addr)) begin
+        pp_write_pending = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      desc_live[i] = (3'(2'(i) - desc_rd_ptr[1:0]) < (desc_wr_ptr - desc_rd_ptr));
+    end
+  end
+
+  assign desc_full = (desc_wr_ptr - desc_rd_ptr) == 3'd4;
+  assign desc_head = desc_rd_ptr[1:0];
+
+  // An x entry is written five cycles after phase 0 of its pair.
+  assign x_hazard_ls = prev_valid && (prev_slot == rword_slot) && (prev_m == ls_m) && (prev_age <= 3'd5);
+
+  // The word sequencer runs ahead of the pairs, so a pivot pair read of x from the store
+  // waits for every earlier pair on that entry: in flight, in the word register or on
+  // its way from the bank.
+  always_comb begin
+    x_hazard_ws = 1'b0;
+    for (int i = 1; i <= 5; i++) begin
+      if (stage_valid[i] && tag_slot[stage_tag[i]] == queue_slot[ws_index] && tag_m[stage_tag[i]] == ws_pair_m) begin
+        x_hazard_ws = 1'b1;
+      end
+    end
+    if (rword_valid && rword_slot == queue_slot[ws_index]
+        && ws_pair_m >= ls_m && ws_pair_m <= rword_m + MW'(rword_last_lane)) begin
+      x_hazard_ws = 1'b1;
+    end
+    if (read_word_pending && read_slot == queue_slot[ws_index]
+        && ws_pair_m >= read_m + MW'(read_first_lane) && ws_pair_m <= read_m + MW'(read_last_lane)) begin
+      x_hazard_ws = 1'b1;
+    end
+  end
+
+  // WORD SEQUENCER
+  assign ws_index     = ws_ptr[1:0];
+  assign ws_offset    = ws_ptr - queue_rd_ptr;
+  assign ws_valid     = (ws_offset < queue_count) && !clr_active && !mv_active;
+  assign ws_addr      = queue_base[ws_index] + 8'(ws_word);
+  assign ws_m         = queue_first[ws_index] + MW'(ws_word) * MW'(5);
+  assign ws_diag_word = queue_diag[ws_index] && (ws_word == 3'd0);
+  assign ws_last_lane = last_lane_of(ws_m);
+  assign ws_last_word = (ws_word + 3'd1 == queue_words[ws_index]);
+  assign ws_diag_only = ws_diag_word && (ws_last_lane == 3'd0);
+
+  // Pivot pair of a skip or start packet: the row of the pair and its store index.
+  always_comb begin
+    if (queue_op[ws_index] == OP_START) begin
+      ws_pair_pivot = queue_pivot[ws_index];
+      ws_pair_addr  = queue_base[ws_index];
+      ws_pair_m     = queue_first[ws_index];
+    end else begin
+      ws_pair_pivot = queue_pivot[ws_index] + 7'd1;
+      ws_pair_addr  = queue_base[ws_index] + 8'(queue_words[ws_index]);
+      ws_pair_m     = queue_first[ws_index] + MW'(queue_diag[ws_index]);
+    end
+  end
+
+  always_comb begin
+    ws_read_req       = 1'b0;
+    ws_diag_only_fire = 1'b0;
+    ws_pair_fire      = 1'b0;
+    ws_step_done      = 1'b0;
+    if (ws_valid) begin
+      case (queue_op[ws_index])
+        OP_ROTATE: begin
+          if (queue_words[ws_index] == 3'd0) begin
+            ws_step_done = 1'b1;
+          end else if (ws_diag_only) begin
+            ws_diag_only_fire = !complete_pending && (!wq_valid || wq_grant) && !ws_write_pending;
+            ws_step_done = ws_diag_only_fire;
+          end else begin
+            ws_read_req = !desc_full && !read_word_pending && (!rword_valid || ls_consume) && !ws_write_pending;
+          end
+        end
+        OP_SKIP, OP_START: begin
+          if (queue_pair[ws_index]) begin
+            ws_pair_fire = !pp_busy && !ls_fire && !x_hazard_ws && !ls_pair_waiting && hh_idle;
+            ws_step_done = ws_pair_fire;
+          end else begin
+            ws_step_done = 1'b1;
+          end
+        end
+        OP_VECTOR, OP_UPDATE, OP_DONE: begin
+          ws_step_done = hh_ws_advance;
+        end
+        default: begin
+          ws_step_done = 1'b1;
+        end
+      endcase
+    end
+  end
+
+  assign ws_advance   = ws_step_done || (ws_read_grant && ws_last_word);
+  assign ws_zero      = ws_diag_only_fire || (ws_read_grant && ws_diag_word);
+  assign ws_zero_slot = queue_slot[ws_index];
+  assign ws_zero_m    = queue_first[ws_index];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ws_ptr  <= '0;
+      ws_word <= '0;
+    end else if (ws_advance) begin
+      ws_ptr  <= ws_ptr + 3'd1;
+      ws_word <= '0;
+    end else if (ws_read_grant) begin
+      ws_word <= ws_word + 3'd1;
+    end
+  end
+
+  // A packet stays in the queue until the last pair of its last word has started.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_lanes_busy <= '0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        if (ws_read_grant && ws_index == 2'(i)) begin
+          queue_lanes_busy[i] <= 1'b1;
+        end else if (pair_active && pair_phase == 2'd3 && pair_last_of_packet && pair_pkt == 2'(i)) begin
+          queue_lanes_busy[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign queue_pop = (queue_count != 3'd0) && (ws_offset != 3'd0) && !queue_lanes_busy[head];
+
+  // READ TRACKING
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_word_pending <= 1'b0;
+      read_pair_pending <= 1'b0;
+      hh_read_pending   <= 1'b0;
+      read_move_pending <= 1'b0;
+      read_ext_pending  <= 1'b0;
+    end else begin
+      read_word_pending <= ws_read_grant;
+      read_pair_pending <= pp_read_grant;
+      read_move_pending <= mv_read;
+      hh_read_pending   <= hh_bank_grant && !hh_bank_we;
+      read_ext_pending  <= ext_valid && !ext_we && !clr_active && !mv_active;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ws_read_grant) begin
+      read_pkt        <= ws_index;
+      read_slot       <= queue_slot[ws_index];
+      read_m          <= ws_m;
+      read_first_lane <= ws_diag_word ? 3'd1 : 3'd0;
+      read_last_lane  <= ws_last_lane;
+      read_last_word  <= ws_last_word;
+      read_pair_word  <= queue_pair[ws_index] && (ws_word == 3'd0);
+    end
+  end
+
+  // BANK WORD REGISTER
+  always_ff @(posedge clk) begin
+    if (read_word_pending || read_move_pending || read_ext_pending || hh_read_pending) begin
+      rword <= bank_rdata;
+    end else if (hh_state == HH_LANE && hh_column == hh_row) begin
+      rword[hh_lane*24 +: 24] <= hh_diag;
+    end else if (hh_stage_valid[4] && hh_stage_mode[4] == MODE_FINAL_R) begin
+      rword[hh_lane*24 +: 24] <= result;
+    end
+  end
+
+  assign ext_rdata = rword;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rword_valid <= 1'b0;
+    end else if (read_word_pending) begin
+      rword_valid <= 1'b1;
+    end else if (ls_consume) begin
+      rword_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_word_pending) begin
+      rword_pkt       <= read_pkt;
+      rword_slot      <= read_slot;
+      rword_m         <= read_m;
+      rword_last_lane <= read_last_lane;
+      rword_last_word <= read_last_word;
+      rword_pair_word <= read_pair_word;
+      ls_lane         <= read_first_lane;
+    end else if (ls_fire) begin
+      ls_lane <= ls_lane + 3'd1;
+    end
+  end
+
+  // LANE SEQUENCER
+  assign ls_m            = rword_m + MW'(ls_lane);
+  assign ls_pair_lane    = rword_pair_word && (ls_lane == 3'd0);
+  assign ls_fire         = rword_valid && !pair_active && !x_hazard_ls && !(ls_pair_lane && pp_busy);
+  assign ls_consume      = ls_fire && (ls_lane == rword_last_lane);
+  assign ls_pair_waiting = (rword_valid && ls_pair_lane) || (read_word_pending && read_pair_word);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pair_active <= 1'b0;
+      pair_phase  <= '0;
+    end else if (ls_fire) begin
+      pair_active <= 1'b1;
+      pair_phase  <= 2'd1;
+    end else if (pair_active) begin
+      pair_active <= (pair_phase != 2'd3);
+      pair_phase  <= pair_phase + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ls_fire) begin
+      pair_pkt            <= rword_pkt;
+      pair_last_of_packet <= rword_last_word && (ls_lane == rword_last_lane);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prev_valid <= 1'b0;
+      prev_age   <= '0;
+    end else if (ls_fire) begin
+      prev_valid <= 1'b1;
+      prev_age   <= 3'd1;
+    end else if (prev_age != 3'd7) begin
+      prev_age <= prev_age + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ls_fire) begin
+      prev_slot <= rword_slot;
+      prev_m    <= ls_m;
+    end
+  end
+
+  // OPERAND SELECT
+  // Phase 0 multiplies cX by x from the store, phase 1 sX by -R, phase 2 cR by R and
+  // phase 3 sR by x, so the x result comes first and the pivot pair leaves early.
+  logic [23:0] r_hold;
+  logic [23:0] r_negated;
+  logic [23:0] x_hold;
+  logic [23:0] x_operand;
+  logic [23:0] r_operand;
+  logic [23:0] operand_coef;
+  logic [23:0] operand_data;
+  logic [1:0]  coef_pkt;
+  logic [1:0]  coef_lane;
+  logic [23:0] operand_a;
+  logic [23:0] operand_b;
+
+  always_comb begin
+    if (hh_mul_active) begin
+      store_read_slot = (hh_issue_vector >= 6'(MCOUNT));
+      store_read_m    = store_read_slot ? MW'(hh_issue_vector - 6'(MCOUNT)) : MW'(hh_issue_vector);
+    end else if (ls_fire) begin
+      store_read_slot = rword_slot;
+      store_read_m    = ls_m;
+    end else begin
+      store_read_slot = queue_slot[ws_index];
+      store_read_m    = ws_pair_m;
+    end
+  end
+
+  always_comb begin
+    store_read = '0;
+    for (int m = 0; m < MCOUNT; m++) begin
+      if (store_read_m == MW'(m)) begin
+        store_read = store_view[store_read_slot][m*24 +: 24];
+      end
+    end
+  end
+
+  assign x_operand = read24(store_read);
+  assign r_operand = read24(lane_of(rword[119:0], ls_lane));
+
+  always_ff @(posedge clk) begin
+    if (ls_fire) begin
+      r_hold    <= r_operand;
+      r_negated <= -r_operand;
+      x_hold    <= x_operand;
+    end
+  end
+
+  always_comb begin
+    coef_pkt = ls_fire ? rword_pkt : pair_pkt;
+    case (ls_fire ? 2'd0 : pair_phase)
+      2'd0: coef_lane = 2'd2;
+      2'd1: coef_lane = 2'd3;
+      2'd2: coef_lane = 2'd0;
+      default: coef_lane = 2'd1;
+    endcase
+    operand_coef = queue_data[coef_pkt][coef_lane*24 +: 24];
+    if (ls_fire) begin
+      operand_data = x_operand;
+    end else if (pair_phase == 2'd1) begin
+      operand_data = r_negated;
+    end else if (pair_phase == 2'd2) begin
+      operand_data = r_hold;
+    end else begin
+      operand_data = x_hold;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hh_mul_active) begin
+      operand_a <= hh_operand_a;
+      operand_b <= hh_operand_b;
+    end else begin
+      operand_a <= operand_coef;
+      operand_b <= operand_data;
+    end
+  end
+
+  // MULTIPLIER
+  // The product is split at bit 12 of b, so each stage holds one 24x12 multiply or one add.
+  logic signed [36:0] product_low;
+  logic signed [35:0] product_high;
+  logic signed [47:0] product;
+  logic signed [47:0] product_prev;
+
+  always_ff @(posedge clk) begin
+    product_low  <= $signed(operand_a) * $signed({1'b0, operand_b[11:0]});
+    product_high <= $signed(operand_a) * $signed(operand_b[23:12]);
+  end
+
+  always_ff @(posedge clk) begin
+    product      <= (48'(product_high) <<< 12) + 48'(product_low);
+    product_prev <= product;
+  end
+
+  // ADDER AND ROUNDING
+  logic signed [52:0] addend;
+  logic signed [52:0] round_half;
+  logic signed [52:0] product_term;
+  logic signed [52:0] sum;
+  logic [5:0]         shift;
+  logic [5:0]         sum_shift;
+  logic signed [52:0] sum_shifted;
+  logic [23:0]        sum_saturated;
+
+  always_comb begin
+    addend       = 53'(product_prev);
+    round_half   = 53'sd1 <<< (COEF_FRAC - 1);
+    shift        = 6'(COEF_FRAC);
+    product_term = 53'(product);
+    if (hh_add_active) begin
+      addend     = hh_addend;
+      round_half = hh_round_half;
+      shift      = hh_shift;
+      if (hh_product_mask) begin
+        product_term = '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sum       <= addend + product_term + round_half;
+    sum_shift <= shift;
+  end
+
+  assign sum_shifted = sum >>> sum_shift;
+
+  always_comb begin
+    if (sum_shifted > 53'sd8388607) begin
+      sum_saturated = 24'h7fffff;
+    end else if (sum_shifted < -53'sd8388607) begin
+      sum_saturated = 24'h800001;
+    end else begin
+      sum_saturated = sum_shifted[23:0];
+    end
+  end
+
+  assign result = sum_saturated;
+
+  // PAIR TAGS
+  // At most two pairs are between phase 0 and write-back, so two tag registers alternate.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid <= '0;
+      tag_sel     <= 1'b0;
+    end else begin
+      stage_valid <= {stage_valid[6:1], ls_fire};
+      if (ls_fire) begin
+        tag_sel <= !tag_sel;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_tag <= {stage_tag[6:1], tag_sel};
+    if (ls_fire) begin
+      tag_slot[tag_sel] <= rword_slot;
+      tag_m[tag_sel]    <= ls_m;
+      tag_lane[tag_sel] <= ls_lane;
+      tag_last[tag_sel] <= (ls_lane == rword_last_lane);
+      tag_pair[tag_sel] <= ls_pair_lane;
+    end
+  end
+
+  assign result_x_valid = stage_valid[5];
+  assign result_r_valid = stage_valid[7];
+
+  // STORE
+  logic [1:0] store_clock;
+  logic [1:0] store_enable;
+
+  for (genvar s = 0; s < 2; s++) begin : gen_slot
+    logic [7:0]  slot_exp;
+    logic [23:0] slot_x [MCOUNT];
+
+    assign store_enable[s] = (ld_valid && ld_slot == 1'(s))
+                          || (result_x_valid && tag_slot[stage_tag[5]] == 1'(s))
+                          || (ws_zero && ws_zero_slot == 1'(s))
+                          || hh_vec_write;
+
+    srif_clock_gate u_store_gate (
+      .clk         (clk),
+      .enable      (store_enable[s]),
+      .test_enable (cg_force),
+      .clk_gated   (store_clock[s])
+    );
+
+    always_ff @(posedge store_clock[s]) begin
+      if (ld_valid && ld_slot == 1'(s)) begin
+        slot_exp <= ld_exp;
+      end
+    end
+
+    assign store_exp[s] = slot_exp;
+
+    for (genvar m = 0; m < MCOUNT; m++) begin : gen_entry
+      localparam int COLUMN = CELL + NUM_CELLS * m;
+      localparam int LANE   = COLUMN % 5;
+      localparam int VECTOR = MCOUNT * s + m;  // vector entry kept here in a block fold
+
+      always_ff @(posedge store_clock[s]) begin
+        if (ld_valid && ld_slot == 1'(s) && ld_col0 == 7'(COLUMN - LANE)) begin
+          slot_x[m] <= ld_data[LANE*24 +: 24];
+        end else if (ld_valid && ld_slot == 1'(s) && ld_first) begin
+          slot_x[m] <= '0;
+        end else if (result_x_valid && tag_slot[stage_tag[5]] == 1'(s) && tag_m[stage_tag[5]] == MW'(m)) begin
+          slot_x[m] <= result;
+        end else if (ws_zero && ws_zero_slot == 1'(s) && ws_zero_m == MW'(m)) begin
+          slot_x[m] <= '0;
+        end else if (hh_vec_write && VECTOR <= VEC_LAST && queue_pivot[ws_index][2:0] == 3'(VECTOR / 5)) begin
+          slot_x[m] <= queue_data[ws_index][(VECTOR % 5)*24 +: 24];
+        end
+      end
+
+      assign store_view[s][m*24 +: 24] = slot_x[m];
+    end
+  end
+
+  // PIVOT PAIR
+  assign pp_busy = pp_x_ok || pp_x_wait || pp_d_ok || pp_d_req || read_pair_pending;
+  assign pp_read_ready = pp_d_req && (pp_d_delay == 2'd0) && !pp_write_pending;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pp_x_ok    <= 1'b0;
+      pp_x_wait  <= 1'b0;
+      pp_d_ok    <= 1'b0;
+      pp_d_req   <= 1'b0;
+      pp_d_delay <= '0;
+    end else if (ls_fire && ls_pair_lane) begin
+      pp_x_wait  <= 1'b1;
+      pp_d_req   <= 1'b1;
+      pp_d_delay <= 2'd3;
+    end else if (ws_pair_fire || hh_pair_fire) begin
+      pp_x_ok    <= 1'b1;
+      pp_d_req   <= 1'b1;
+      pp_d_delay <= 2'd0;
+    end else begin
+      if (pp_d_delay != 2'd0) begin
+        pp_d_delay <= pp_d_delay - 2'd1;
+      end
+      if (pp_read_grant) begin
+        pp_d_req <= 1'b0;
+      end
+      if (result_x_valid && tag_pair[stage_tag[5]]) begin
+        pp_x_wait <= 1'b0;
+        pp_x_ok   <= 1'b1;
+      end else if (pp_valid) begin
+        pp_x_ok <= 1'b0;
+      end
+      if (read_pair_pending) begin
+        pp_d_ok <= 1'b1;
+      end else if (pp_valid) begin
+        pp_d_ok <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ls_fire && ls_pair_lane) begin
+      pp_slot   <= rword_slot;
+      pp_pivot  <= queue_pivot[rword_pkt] + 7'd1;
+      pp_d_addr <= queue_base[rword_pkt] + 8'(queue_words[rword_pkt]);
+    end else if (ws_pair_fire) begin
+      pp_slot   <= queue_slot[ws_index];
+      pp_pivot  <= ws_pair_pivot;
+      pp_d_addr <= ws_pair_addr;
+      pp_x      <= store_read;
+    end else if (hh_pair_fire) begin
+      pp_slot   <= 1'b0;
+      pp_pivot  <= hh_column;
+      pp_d_addr <= base_of(hh_column);
+      pp_x      <= '0;
+    end else if (result_x_valid && tag_pair[stage_tag[5]]) begin
+      pp_x <= result;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pair_pending) begin
+      pp_diag     <= bank_rdata[23:0];
+      pp_diag_exp <= bank_rdata[127:120];
+    end
+  end
+
+  assign pp_valid = pp_x_ok && pp_d_ok;
+  assign pp_x_exp = store_exp[pp_slot];
+
+  // WORD DESCRIPTORS
+  assign desc_push = ws_read_grant;
+  assign desc_pop  = wq_load_complete;
+
+  always_ff @(posedge clk) begin
+    if (desc_push) begin
+      desc_addr[desc_wr_ptr[1:0]]      <= ws_addr;
+      desc_exp[desc_wr_ptr[1:0]]       <= queue_exp[ws_index];
+      desc_diag_en[desc_wr_ptr[1:0]]   <= ws_diag_word;
+      desc_diag[desc_wr_ptr[1:0]]      <= queue_data[ws_index][119:96];
+      desc_last_lane[desc_wr_ptr[1:0]] <= ws_last_lane;
+      desc_slot[desc_wr_ptr[1:0]]      <= queue_slot[ws_index];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      desc_wr_ptr <= '0;
+      desc_rd_ptr <= '0;
+    end else begin
+      desc_wr_ptr <= desc_wr_ptr + 3'(desc_push);
+      desc_rd_ptr <= desc_rd_ptr + 3'(desc_pop);
+    end
+  end
+
+  // RESULT ASSEMBLY
+  logic [127:0] complete_word;
+
+  always_ff @(posedge clk) begin
+    if (result_r_valid) begin
+      out_word[tag_lane[stage_tag[7]]] <= result;
+    end else if (hh_stage_valid[4] && hh_stage_mode[4] == MODE_UPDATE) begin
+      out_word[hh_stage_lane[4]] <= result;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      complete_pending <= 1'b0;
+    end else if (result_r_valid && tag_last[stage_tag[7]]) begin
+      complete_pending <= 1'b1;
+    end else if (wq_load_complete) begin
+      complete_pending <= 1'b0;
+    end
+  end
+
+  assign wq_load_complete = complete_pending && (!wq_valid || wq_grant);
+
+  always_comb begin
+    complete_word = '0;
+    complete_word[127:120] = desc_exp[desc_head];
+    for (int l = 0; l < 5; l++) begin
+      if (l == 0 && desc_diag_en[desc_head]) begin
+        complete_word[23:0] = desc_diag[desc_head];
+      end else if (3'(l) <= desc_last_lane[desc_head]) begin
+        complete_word[l*24 +: 24] = out_word[l];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wq_valid <= 1'b0;
+    end else if (wq_load_complete || ws_diag_only_fire) begin
+      wq_valid <= 1'b1;
+    end else if (wq_grant) begin
+      wq_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wq_load_complete) begin
+      wq_addr <= desc_addr[desc_head];
+      wq_data <= complete_word;
+      wq_slot <= desc_slot[desc_head];
+    end else if (ws_diag_only_fire) begin
+      wq_addr <= ws_addr;
+      wq_data <= {queue_exp[ws_index], 96'd0, queue_data[ws_index][119:96]};
+      wq_slot <= queue_slot[ws_index];
+    end
+  end
+
+  // CLEAR
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clr_active <= 1'b0;
+      clr_done   <= 1'b0;
+      clr_addr   <= '0;
+    end else if (clr_start) begin
+      clr_active <= 1'b1;
+      clr_done   <= 1'b0;
+      clr_addr   <= '0;
+    end else if (clr_active) begin
+      clr_addr <= clr_addr + 8'd1;
+      if (clr_addr == 8'd255) begin
+        clr_active <= 1'b0;
+        clr_done   <= 1'b1;
+      end
+    end
+  end
+
+  // MOVE
+  // Destination row r takes source row r + 15. The keyframe lanes of a destination word
+  // come from the same word index of the neighbour's source row, so every cell steps
+  // through the same schedule, a read and a write per step, and the ring needs no handshake.
+  logic [5:0]    mv_row;
+  logic [2:0]    mv_word;
+  logic          mv_phase;             // 0 read slot, 1 write slot
+  logic          mv_steps;             // stepping through rows 0 to 59
+  logic          mv_zeroing;           // clearing rows 60 to 74
+  logic [7:0]    mv_zero_addr;
+  logic [7:0]    mv_zero_end;
+  logic [1:0]    mv_drain;
+  logic [127:0]  mv_wdata;
+  logic [6:0]    mv_src_row;
+  logic          mv_step_last;
+
+  // Step information, delayed to the cycles of read data, ring and write.
+  logic          mv_now_read;
+  logic          mv_now_write;
+  logic [7:0]    mv_now_addr;
+  logic [MW-1:0] mv_now_src_m;
+  logic [MW-1:0] mv_now_dst_m;
+  logic          mv_now_first;
+  logic          mv_info_read   [1:3];
+  logic          mv_info_write  [1:3];
+  logic [7:0]    mv_info_addr   [1:3];
+  logic [MW-1:0] mv_info_src_m  [1:3];
+  logic [MW-1:0] mv_info_dst_m  [1:3];
+  logic          mv_info_first  [1:3];
+
+  logic [23:0]   mv_calib [NCALIB];
+  logic [7:0]    mv_exp;
+
+  assign mv_src_row   = 7'(mv_row) + 7'd15;
+  assign mv_step_last = (mv_word + 3'd1 == span_of(7'(mv_row)));
+
+  assign mv_now_read  = mv_steps && !mv_phase && (mv_word < words_of(mv_src_row));
+  assign mv_now_write = mv_steps && !mv_phase && (mv_word < words_of(7'(mv_row)));
+  assign mv_now_addr  = base_of(7'(mv_row)) + 8'(mv_word);
+  assign mv_now_src_m = first_of(mv_src_row) + MW'(mv_word) * MW'(5);
+  assign mv_now_dst_m = first_of(7'(mv_row)) + MW'(mv_word) * MW'(5);
+  assign mv_now_first = (mv_word == 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int i = 1; i <= 3; i++) begin
+        mv_info_read[i]  <= 1'b0;
+        mv_info_write[i] <= 1'b0;
+      end
+    end else begin
+      mv_info_read[1]  <= mv_now_read;
+      mv_info_write[1] <= mv_now_write;
+      for (int i = 2; i <= 3; i++) begin
+        mv_info_read[i]  <= mv_info_read[i-1];
+        mv_info_write[i] <= mv_info_write[i-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mv_info_addr[1]  <= mv_now_addr;
+    mv_info_src_m[1] <= mv_now_src_m;
+    mv_info_dst_m[1] <= mv_now_dst_m;
+    mv_info_first[1] <= mv_now_first;
+    for (int i = 2; i <= 3; i++) begin
+      mv_info_addr[i]  <= mv_info_addr[i-1];
+      mv_info_src_m[i] <= mv_info_src_m[i-1];
+      mv_info_dst_m[i] <= mv_info_dst_m[i-1];
+      mv_info_first[i] <= mv_info_first[i-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mv_active  <= 1'b0;
+      mv_done    <= 1'b0;
+      mv_steps   <= 1'b0;
+      mv_zeroing <= 1'b0;
+      mv_drain   <= '0;
+      mv_phase   <= 1'b0;
+      mv_row     <= '0;
+      mv_word    <= '0;
+    end else if (mv_start) begin
+      mv_active  <= 1'b1;
+      mv_done    <= 1'b0;
+      mv_steps   <= 1'b1;
+      mv_zeroing <= 1'b0;
+      mv_drain   <= '0;
+      mv_phase   <= 1'b0;
+      mv_row     <= '0;
+      mv_word    <= '0;
+    end else if (mv_steps) begin
+      mv_phase <= !mv_phase;
+      if (mv_phase) begin
+        if (mv_step_last) begin
+          mv_word <= '0;
+          if (mv_row == 6'd59) begin
+            mv_steps <= 1'b0;
+            mv_drain <= 2'd3;
+          end else begin
+            mv_row <= mv_row + 6'd1;
+          end
+        end else begin
+          mv_word <= mv_word + 3'd1;
+        end
+      end
+    end else if (mv_drain != 2'd0) begin
+      mv_drain <= mv_drain - 2'd1;
+      if (mv_drain == 2'd1) begin
+        mv_zeroing <= 1'b1;
+      end
+    end else if (mv_zeroing) begin
+      if (mv_zero_addr + 8'd1 >= mv_zero_end) begin
+        mv_zeroing <= 1'b0;
+        mv_active  <= 1'b0;
+        mv_done    <= 1'b1;
+      end
+    end
+  end
+
+  assign mv_zero_end = base_of(7'd75);
+  assign mv_read     = mv_now_read;
+
+  always_ff @(posedge clk) begin
+    if (mv_start) begin
+      mv_zero_addr <= base_of(7'd60);
+    end else if (mv_zeroing) begin
+      mv_zero_addr <= mv_zero_addr + 8'd1;
+    end
+  end
+
+  // Ring word: the source word is sent the cycle after its read data is registered and
+  // stays on the ring for two cycles, the second being the neighbour's write slot.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mv_out_valid <= 1'b0;
+    end else if (mv_steps && mv_phase) begin
+      mv_out_valid <= mv_info_read[1] && (mv_info_src_m[1] < MW'(MCALIB));
+    end else if (!mv_steps && mv_drain == 2'd0) begin
+      mv_out_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mv_info_read[1]) begin
+      mv_out_col <= 7'(CELL) + 7'(NUM_CELLS) * 7'(mv_info_src_m[1]) - 7'd15;
+    end
+  end
+
+  assign mv_out_data = rword;
+
+  // Calibration entries and the row exponent are kept from the own source row.
+  always_ff @(posedge clk) begin
+    if (mv_info_read[2]) begin
+      if (mv_info_first[2]) begin
+        mv_exp <= rword[127:120];
+      end
+      for (int l = 0; l < 5; l++) begin
+        for (int c = 0; c < NCALIB; c++) begin
+          if (mv_info_src_m[2] + MW'(l) == MW'(MCALIB + c)) begin
+            mv_calib[c] <= rword[l*24 +: 24];
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    mv_wdata = '0;
+    mv_wdata[127:120] = mv_exp;
+    for (int l = 0; l < 5; l++) begin
+      if (mv_in_valid && (mv_in_col + 7'(NUM_CELLS * l) <= 7'd59)) begin
+        mv_wdata[l*24 +: 24] = mv_in_data[l*24 +: 24];
+      end
+      for (int c = 0; c < NCALIB; c++) begin
+        if (mv_info_dst_m[3] + MW'(l) == MW'(MCALIB + c)) begin
+          mv_wdata[l*24 +: 24] = mv_calib[c];
+        end
+      end
+    end
+  end
+
+  // HOUSEHOLDER
+  // Pivot p of the block fold: every word of row p in this bank is read, each block column
+  // k > p in it is updated against the broadcast vector, and the word is written back at
+  // the new row exponent. The holder of the next pivot column updates that column first
+  // and then sends its pivot pair, so the boundary can read it from S1.
+  assign hh_block_first = 7'(blk_slot) * 7'd15;
+  assign hh_column      = 7'(CELL) + 7'(NUM_CELLS) * 7'(hh_m + MW'(hh_lane));
+  assign hh_in_block    = ((hh_column >= hh_block_first) && (hh_column < hh_block_first + 7'd30))
+                       || (hh_column >= 7'd75);
+  assign hh_block_word  = (hh_column >= 7'd75) ? 8'(hh_column) - 8'd45 : 8'(hh_column - hh_block_first);
+  assign hh_stg_base    = 8'(BLOCK_BASE) + hh_block_word * 8'd3;
+  assign hh_next_pivot  = (hh_row + 7'd1 == hh_block_first + 7'd30) ? 7'd75 : hh_row + 7'd1;
+  assign hh_pair_column = (hh_column == hh_next_pivot) && (hh_next_pivot <= 7'd83);
+  assign hh_last_lane   = last_lane_of(hh_m);
+  assign hh_pipe_busy   = (hh_stage_valid != '0);
+  assign hh_idle        = (hh_state == HH_IDLE) && !hh_pipe_busy;
+
+  // Packets of the block fold wait in order until the pivot before them is finished.
+  assign hh_vec_write  = ws_valid && (queue_op[ws_index] == OP_VECTOR) && hh_idle;
+  assign hh_start      = ws_valid && (queue_op[ws_index] == OP_UPDATE) && hh_idle;
+  assign hh_ws_advance = hh_idle;
+  assign hh_pair_fire  = (hh_state == HH_PAIR) && !pp_busy;
+
+  // The G shift rides in vector entry 32 and is kept aside, as it is needed at the adder.
+  always_ff @(posedge clk) begin
+    if (hh_vec_write && queue_pivot[ws_index][2:0] == 3'(VEC_G_SHIFT / 5)) begin
+      hh_g_shift <= queue_data[ws_index][(VEC_G_SHIFT % 5)*24 +: 6];
+    end
+  end
+
+  // Product issue: vector entry, data operand and accumulation mode.
+  always_comb begin
+    hh_issue_valid  = 1'b0;
+    hh_issue_mode   = MODE_ACC;
+    hh_issue_vector = '0;
+    hh_issue_data   = '0;
+    case (hh_state)
+      HH_DOT_ISSUE: begin
+        hh_issue_valid  = 1'b1;
+        hh_issue_mode   = (hh_part == 2'd0 && hh_issue == 3'd0) ? MODE_FIRST : MODE_ACC;
+        hh_issue_vector = 6'(VEC_C) + 6'(hh_part) * 6'd5 + 6'(hh_issue);
+        hh_issue_data   = read24(lane_of(hh_stg_word[119:0], hh_issue));
+      end
+      HH_FINAL: begin
+        hh_issue_valid  = 1'b1;
+        hh_issue_mode   = (hh_issue == 3'd0) ? MODE_FINAL_R : MODE_FINAL_G;
+        hh_issue_vector = (hh_issue == 3'd0) ? 6'(VEC_C0) : 6'(VEC_G0);
+        hh_issue_data   = hh_r;
+      end
+      HH_UPD_ISSUE: begin
+        hh_issue_valid  = 1'b1;
+        hh_issue_mode   = MODE_UPDATE;
+        hh_issue_vector = 6'(VEC_U) + 6'(hh_part) * 6'd5 + 6'(hh_issue);
+        hh_issue_data   = -hh_g;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign hh_mul_active = hh_issue_valid;
+  assign hh_operand_a  = store_read;
+  assign hh_operand_b  = hh_issue_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hh_stage_valid <= '0;
+    end else begin
+      hh_stage_valid <= {hh_stage_valid[3:1], hh_issue_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hh_stage_mode[1] <= hh_issue_mode;
+    hh_stage_lane[1] <= hh_issue;
+    for (int i = 2; i <= 4; i++) begin
+      hh_stage_mode[i] <= hh_stage_mode[i-1];
+      hh_stage_lane[i] <= hh_stage_lane[i-1];
+    end
+  end
+
+  // Adder control, three cycles after issue. Between products the sum is held.
+  assign hh_add_active   = (hh_state != HH_IDLE) || hh_pipe_busy;
+  assign hh_product_mask = !hh_stage_valid[3];
+
+  always_comb begin
+    hh_addend     = sum;
+    hh_round_half = '0;
+    hh_shift      = 6'(COEF_FRAC);
+    if (hh_stage_valid[3]) begin
+      case (hh_stage_mode[3])
+        MODE_FIRST: begin
+          hh_addend = '0;
+        end
+        MODE_FINAL_R: begin
+          hh_round_half = 53'sd1 <<< (COEF_FRAC - 1);
+        end
+        MODE_FINAL_G: begin
+          hh_addend     = hh_partial;
+          hh_round_half = (hh_g_shift == 6'd0) ? 53'sd0 : 53'sd1 <<< (hh_g_shift - 6'd1);
+          hh_shift      = hh_g_shift;
+        end
+        MODE_UPDATE: begin
+          hh_addend     = 53'($signed(read24(lane_of(hh_stg_word[119:0], hh_stage_lane[3])))) <<< COEF_FRAC;
+          hh_round_half = 53'sd1 <<< (COEF_FRAC - 1);
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hh_stage_valid[3] && hh_stage_mode[3] == MODE_FINAL_R) begin
+      hh_partial <= sum;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hh_state == HH_LANE && hh_in_block && hh_column != hh_row) begin
+      hh_r <= read24(lane_of(rword[119:0], hh_lane));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hh_g_ready <= 1'b0;
+    end else if (hh_stage_valid[4] && hh_stage_mode[4] == MODE_FINAL_G) begin
+      hh_g_ready <= 1'b1;
+      hh_g       <= result;
+    end else if (hh_state == HH_UPD_READ) begin
+      hh_g_ready <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((hh_state == HH_DOT_WAIT || hh_state == HH_UPD_WAIT) && cell_stg_rvalid) begin
+      hh_stg_word <= cell_stg_rdata;
+    end
+  end
+
+  // Sequence of a pivot
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hh_state <= HH_IDLE;
+    end else begin
+      case (hh_state)
+        HH_IDLE: begin
+          if (hh_start && queue_words[ws_index] != 3'd0) begin
+            hh_state <= HH_ROW_READ;
+          end
+        end
+        HH_ROW_READ: begin
+          if (hh_bank_grant) begin
+            hh_state <= HH_ROW_WAIT;
+          end
+        end
+        HH_ROW_WAIT: begin
+          hh_state <= HH_LANE;
+        end
+        HH_LANE: begin
+          if (hh_in_block && hh_column != hh_row) begin
+            hh_state <= HH_DOT_READ;
+          end else if (hh_lane == hh_last_lane) begin
+            hh_state <= HH_ROW_WRITE;
+          end
+        end
+        HH_DOT_READ: begin
+          if (cell_stg_gnt) begin
+            hh_state <= HH_DOT_WAIT;
+          end
+        end
+        HH_DOT_WAIT: begin
+          if (cell_stg_rvalid) begin
+            hh_state <= HH_DOT_ISSUE;
+          end
+        end
+        HH_DOT_ISSUE: begin
+          if (hh_issue == 3'd4) begin
+            hh_state <= (hh_part == 2'd2) ? HH_FINAL : HH_DOT_READ;
+          end
+        end
+        HH_FINAL: begin
+          if (hh_issue == 3'd1) begin
+            hh_state <= HH_G_WAIT;
+          end
+        end
+        HH_G_WAIT: begin
+          if (hh_g_ready) begin
+            hh_state <= HH_UPD_READ;
+          end
+        end
+        HH_UPD_READ: begin
+          if (cell_stg_gnt) begin
+            hh_state <= HH_UPD_WAIT;
+          end
+        end
+        HH_UPD_WAIT: begin
+          if (cell_stg_rvalid) begin
+            hh_state <= HH_UPD_ISSUE;
+          end
+        end
+        HH_UPD_ISSUE: begin
+          if (hh_issue == 3'd4) begin
+            hh_state <= HH_UPD_WRITE;
+          end
+        end
+        HH_UPD_WRITE: begin
+          if (!hh_pipe_busy && cell_stg_gnt) begin
+            if (hh_part != 2'd2) begin
+              hh_state <= HH_UPD_READ;
+            end else if (hh_pair_column) begin
+              hh_state <= HH_PAIR;
+            end else if (hh_lane == hh_last_lane) begin
+              hh_state <= HH_ROW_WRITE;
+            end else begin
+              hh_state <= HH_LANE;
+            end
+          end
+        end
+        HH_PAIR: begin
+          if (hh_pair_fire) begin
+            hh_state <= (hh_lane == hh_last_lane) ? HH_ROW_WRITE : HH_LANE;
+          end
+        end
+        HH_ROW_WRITE: begin
+          if (hh_bank_grant) begin
+            hh_state <= (hh_words_left == 3'd1) ? HH_IDLE : HH_ROW_READ;
+          end
+        end
+        default: begin
+          hh_state <= HH_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Position within the row, the block column and its product count.
+  always_ff @(posedge clk) begin
+    if (hh_state == HH_IDLE) begin
+      hh_row        <= queue_pivot[ws_index];
+      hh_exp        <= queue_exp[ws_index];
+      hh_diag       <= queue_data[ws_index][119:96];
+      hh_addr       <= queue_base[ws_index];
+      hh_m          <= queue_first[ws_index];
+      hh_words_left <= queue_words[ws_index];
+    end else if (hh_state == HH_ROW_WRITE && hh_bank_grant) begin
+      hh_addr       <= hh_addr + 8'd1;
+      hh_m          <= hh_m + MW'(5);
+      hh_words_left <= hh_words_left - 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    case (hh_state)
+      HH_ROW_WAIT: begin
+        hh_lane <= '0;
+      end
+      HH_LANE: begin
+        hh_part  <= '0;
+        hh_issue <= '0;
+        if (!(hh_in_block && hh_column != hh_row) && hh_lane != hh_last_lane) begin
+          hh_lane <= hh_lane + 3'd1;
+        end
+      end
+      HH_DOT_ISSUE, HH_UPD_ISSUE: begin
+        hh_issue <= (hh_issue == 3'd4) ? 3'd0 : hh_issue + 3'd1;
+        if (hh_issue == 3'd4 && hh_state == HH_DOT_ISSUE && hh_part != 2'd2) begin
+          hh_part <= hh_part + 2'd1;
+        end
+        if (hh_issue == 3'd4 && hh_state == HH_DOT_ISSUE && hh_part == 2'd2) begin
+          hh_part <= '0;
+        end
+      end
+      HH_FINAL: begin
+        hh_issue <= (hh_issue == 3'd1) ? 3'd0 : hh_issue + 3'd1;
+      end
+      HH_PAIR: begin
+        if (hh_pair_fire && hh_lane != hh_last_lane) begin
+          hh_lane <= hh_lane + 3'd1;
+        end
+      end
+      HH_UPD_WRITE: begin
+        if (!hh_pipe_busy && cell_stg_gnt) begin
+          hh_part <= hh_part + 2'd1;
+          if (hh_part == 2'd2 && !hh_pair_column && hh_lane != hh_last_lane) begin
+            hh_lane <= hh_lane + 3'd1;
+          end
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // Bank and staging requests
+  assign hh_bank_req   = (hh_state == HH_ROW_READ) || (hh_state == HH_ROW_WRITE);
+  assign hh_bank_we    = (hh_state == HH_ROW_WRITE);
+  assign hh_bank_addr  = hh_addr;
+  assign hh_bank_wdata = {hh_exp, rword[119:0]};
+
+  assign cell_stg_req   = (hh_state == HH_DOT_READ) || (hh_state == HH_UPD_READ)
+                       || ((hh_state == HH_UPD_WRITE) && !hh_pipe_busy);
+  assign cell_stg_we    = (hh_state == HH_UPD_WRITE);
+  assign cell_stg_addr  = hh_stg_base + 8'(hh_part);
+  assign cell_stg_wdata = {hh_stg_word[127:120], out_word[4], out_word[3], out_word[2], out_word[1], out_word[0]};
+
+  // BANK PORT
+  // Priority: pivot pair read, then a finished word, then the next word read, then the
+  // block fold engine. Clear, move and solve accesses take the port outright.
+  logic normal_port;
+
+  assign normal_port   = !clr_active && !mv_active && !ext_valid;
+  assign pp_read_grant = normal_port && pp_read_ready;
+  assign wq_grant      = normal_port && wq_valid && !pp_read_ready;
+  assign ws_read_grant = normal_port && ws_read_req && !pp_read_ready && !wq_valid;
+  assign hh_bank_grant = normal_port && hh_bank_req && !pp_read_ready && !wq_valid && !ws_read_req;
+
+  always_comb begin
+    bank_ce    = 1'b0;
+    bank_we    = 1'b0;
+    bank_addr  = '0;
+    bank_wdata = '0;
+    if (clr_active) begin
+      bank_ce   = 1'b1;
+      bank_we   = 1'b1;
+      bank_addr = clr_addr;
+    end else if (mv_active) begin
+      if (mv_zeroing) begin
+        bank_ce   = 1'b1;
+        bank_we   = 1'b1;
+        bank_addr = mv_zero_addr;
+      end else if (mv_info_write[3]) begin
+        bank_ce    = 1'b1;
+        bank_we    = 1'b1;
+        bank_addr  = mv_info_addr[3];
+        bank_wdata = mv_wdata;
+      end else if (mv_read) begin
+        bank_ce   = 1'b1;
+        bank_addr = base_of(mv_src_row) + 8'(mv_word);
+      end
+    end else if (ext_valid) begin
+      bank_ce    = 1'b1;
+      bank_we    = ext_we;
+      bank_addr  = ext_addr;
+      bank_wdata = ext_wdata;
+    end else if (pp_read_grant) begin
+      bank_ce   = 1'b1;
+      bank_addr = pp_d_addr;
+    end else if (wq_grant) begin
+      bank_ce    = 1'b1;
+      bank_we    = 1'b1;
+      bank_addr  = wq_addr;
+      bank_wdata = wq_data;
+    end else if (ws_read_grant) begin
+      bank_ce   = 1'b1;
+      bank_addr = ws_addr;
+    end else if (hh_bank_grant) begin
+      bank_ce    = 1'b1;
+      bank_we    = hh_bank_we;
+      bank_addr  = hh_bank_addr;
+      bank_wdata = hh_bank_wdata;
+    end
+  end
+
+  srif_sram_256x128 u_bank (
+    .clk   (clk),
+    .ce    (bank_ce),
+    .we    (bank_we),
+    .addr  (bank_addr),
+    .wdata (bank_wdata),
+    .rdata (bank_rdata)
+  );
+
+  // STATUS
+  logic [1:0] busy_now;
+  logic       idle_now;
+  logic       pipe_busy;
+
+  assign pipe_busy = rword_valid || read_word_pending || pair_active || (stage_valid != '0)
+                  || complete_pending || (desc_wr_ptr != desc_rd_ptr);
+
+  always_comb begin
+    busy_now = '0;
+    for (int s = 0; s < 2; s++) begin
+      if (bc_valid && bc_slot == 1'(s) && bc_op <= OP_START) begin
+        busy_now[s] = 1'b1;
+      end
+      for (int i = 0; i < 4; i++) begin
+        if (queue_live[i] && queue_slot[i] == 1'(s) && queue_op[i] <= OP_START) begin
+          busy_now[s] = 1'b1;
+        end
+      end
+      for (int i = 0; i < 4; i++) begin
+        if (desc_live[i] && desc_slot[i] == 1'(s)) begin
+          busy_now[s] = 1'b1;
+        end
+      end
+      for (int i = 1; i <= 7; i++) begin
+        if (stage_valid[i] && tag_slot[stage_tag[i]] == 1'(s)) begin
+          busy_now[s] = 1'b1;
+        end
+      end
+      if ((rword_valid && rword_slot == 1'(s)) || (read_word_pending && read_slot == 1'(s))) begin
+        busy_now[s] = 1'b1;
+      end
+      if ((wq_valid && wq_slot == 1'(s)) || (pp_busy && pp_slot == 1'(s))) begin
+        busy_now[s] = 1'b1;
+      end
+    end
+  end
+
+  assign idle_now = (queue_count == 3'd0) && !bc_valid && !clr_active && !clr_start && !mv_active && !mv_start
+                 && !pipe_busy && !wq_valid && !pp_busy && hh_idle;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cell_slot_busy <= '0;
+      cell_idle      <= 1'b0;
+    end else begin
+      cell_slot_busy <= busy_now;
+      cell_idle      <= idle_now;
+    end
+  end
+
+endmodule

@@ -1,0 +1,82 @@
+BUILD   ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)/build/units/boundary
+ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
+HERE    := $(ROOT)/tests/units/boundary
+SEED    ?= 1
+VECTORS := $(BUILD)/vectors
+RTL     := $(ROOT)/rtl/srif_boundary.sv $(ROOT)/rtl/srif_clock_gate.sv $(HERE)/icg_model.sv
+SOURCES := $(RTL) $(HERE)/tb_boundary.sv
+
+MUTANT  := $(BUILD)/mutant
+
+include $(ROOT)/tools/tools.mk
+
+ARRAY   := $(ROOT)/rtl/srif_boundary.sv $(ROOT)/rtl/srif_rotation_cell.sv $(ROOT)/rtl/srif_sram_256x128.sv \
+           $(ROOT)/rtl/srif_clock_gate.sv $(ROOT)/tb/models/fakeram_256x128.v $(HERE)/icg_model.sv \
+           $(HERE)/tb_array.sv
+
+.PHONY: all vectors model model-empty lint verilator fourstate array array-fourstate array-dense negative clean
+
+all: model lint verilator fourstate array
+
+vectors:
+	python3 $(HERE)/gen_vectors.py --out $(VECTORS) --seed $(SEED)
+	python3 $(HERE)/gen_array.py --out $(VECTORS) --seed $(SEED)
+
+model:
+	cd $(ROOT)/model && python3 check_fold.py --seed $(SEED)
+
+# The boundary cell with the four rotation cells, against the array model.
+array: vectors
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --assert +define+FAKERAM_IDLE_X \
+	  --top-module tb -Mdir $(BUILD)/array_obj $(ARRAY) -o tb_array
+	$(BUILD)/array_obj/tb_array +vectors=$(VECTORS)
+
+array-fourstate: vectors
+	printf '%s\n' +define+FAKERAM_IDLE_X $(ARRAY) > $(BUILD)/array_files.f
+	cd $(BUILD) && $(call run_sim,$(BUILD)/array_files.f,tb,$(SEED)) +vectors=$(VECTORS)
+
+# Dense rows into a full factor, two in flight: cycles a row.
+array-dense: array
+	python3 $(HERE)/gen_array.py --out $(BUILD)/dense --seed $(SEED) --rows 16 --dense --prior
+	$(BUILD)/array_obj/tb_array +vectors=$(BUILD)/dense
+
+# Listed miss: rows folded into a cleared factor (see the Arithmetic section).
+model-empty:
+	cd $(ROOT)/model && python3 check_fold.py --seed $(SEED) --empty-factor
+
+lint:
+	verilator --lint-only -Wall --top-module srif_boundary -Wno-DECLFILENAME $(RTL)
+
+verilator: vectors
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --assert \
+	  --top-module tb -Mdir $(BUILD)/obj $(SOURCES) -o tb_boundary
+	$(BUILD)/obj/tb_boundary +vectors=$(VECTORS)
+
+fourstate: vectors
+	printf '%s\n' $(SOURCES) > $(BUILD)/files.f
+	cd $(BUILD) && $(call run_sim,$(BUILD)/files.f,tb,$(SEED)) +vectors=$(VECTORS)
+
+# A copy of the RTL with one change, built and run; the run must fail.
+# $(1) folder name, $(2) sed expression
+define mutant_fails
+	mkdir -p $(MUTANT)/$(1)
+	sed "$(2)" $(ROOT)/rtl/srif_boundary.sv > $(MUTANT)/$(1)/srif_boundary.sv
+	! cmp -s $(ROOT)/rtl/srif_boundary.sv $(MUTANT)/$(1)/srif_boundary.sv
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --assert --top-module tb \
+	  -Mdir $(MUTANT)/$(1)/obj $(MUTANT)/$(1)/srif_boundary.sv $(ROOT)/rtl/srif_clock_gate.sv \
+	  $(HERE)/icg_model.sv $(HERE)/tb_boundary.sv -o tb_$(1) > /dev/null
+	! $(MUTANT)/$(1)/obj/tb_$(1) +vectors=$(VECTORS)
+endef
+
+# Each of these must fail: the skip decided on the arrival value, one rounding of the seed
+# made a truncation, the order rule off by one pivot, and the recurrence assertion
+# tightened by one cycle.
+negative: vectors
+	cd $(ROOT)/model && ! python3 check_fold.py --seed $(SEED) --arrival-skip
+	$(call mutant_fails,round,s/s1_base - 24'(rnd_shift(64'(s1_seed_product), 6'd17))/s1_base - 24'(64'(s1_seed_product) >> 17)/)
+	$(call mutant_fails,order,s/(progress\[1 - slot\] > cand_order\[slot\])/(progress[1 - slot] >= cand_order[slot])/)
+	$(call mutant_fails,budget,s/assert (f2_age <= 5'd2);/assert (f2_age <= 5'd1);/)
+	@echo "negative checks failed as they should"
+
+clean:
+	rm -rf $(BUILD)/obj $(BUILD)/array_obj $(VECTORS) $(BUILD)/files.f $(BUILD)/array_files.f $(MUTANT)

@@ -1,0 +1,622 @@
+// Unit testbench of the boundary cell against vectors from the arithmetic model.
+`timescale 1ns / 1ps
+
+module tb;
+
+  localparam int N = 4;
+  localparam int MAX_ROWS = 64;
+  localparam int MAX_PAIRS = 84;
+
+  // CLOCK AND RESET
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+
+  always #0.5 clk = ~clk;
+
+  // DUT
+  logic [N-1:0]    pp_valid;
+  logic [N-1:0]    pp_slot;
+  logic [N*7-1:0]  pp_pivot;
+  logic [N*24-1:0] pp_diag;
+  logic [N*8-1:0]  pp_diag_exp;
+  logic [N*24-1:0] pp_x;
+  logic [N*8-1:0]  pp_x_exp;
+  logic            row_start;
+  logic            row_slot;
+  logic [6:0]      row_first;
+  logic            row_older;
+  logic [1:0]      row_done;
+  logic            blk_start;
+  logic [2:0]      blk_slot;
+  logic            blk_done;
+  logic [N-1:0]    cell_full;
+  logic [2*N-1:0]  cell_slot_busy;
+  logic [N-1:0]    cell_idle;
+  logic            bc_valid;
+  logic [2:0]      bc_op;
+  logic            bc_slot;
+  logic [6:0]      bc_pivot;
+  logic [119:0]    bc_data;
+  logic [7:0]      bc_exp;
+  logic            bd_stg_req;
+  logic            bd_stg_we;
+  logic [7:0]      bd_stg_addr;
+  logic [127:0]    bd_stg_wdata;
+  logic            bd_stg_gnt;
+  logic            bd_stg_rvalid;
+  logic [127:0]    bd_stg_rdata;
+  logic            rcp_valid;
+  logic [23:0]     rcp_m;
+  logic [7:0]      rcp_e;
+  logic            rcp_out_valid;
+  logic [23:0]     rcp_out_m;
+  logic [7:0]      rcp_out_e;
+
+  srif_boundary #(.NUM_CELLS(N)) dut (
+    .clk            (clk),
+    .rst            (rst),
+    .cg_force       (rst),
+    .pp_valid       (pp_valid),
+    .pp_slot        (pp_slot),
+    .pp_pivot       (pp_pivot),
+    .pp_diag        (pp_diag),
+    .pp_diag_exp    (pp_diag_exp),
+    .pp_x           (pp_x),
+    .pp_x_exp       (pp_x_exp),
+    .row_start      (row_start),
+    .row_slot       (row_slot),
+    .row_first      (row_first),
+    .row_older      (row_older),
+    .row_done       (row_done),
+    .blk_start      (blk_start),
+    .blk_slot       (blk_slot),
+    .blk_done       (blk_done),
+    .cell_full      (cell_full),
+    .cell_slot_busy (cell_slot_busy),
+    .cell_idle      (cell_idle),
+    .bc_valid       (bc_valid),
+    .bc_op          (bc_op),
+    .bc_slot        (bc_slot),
+    .bc_pivot       (bc_pivot),
+    .bc_data        (bc_data),
+    .bc_exp         (bc_exp),
+    .bd_stg_req     (bd_stg_req),
+    .bd_stg_we      (bd_stg_we),
+    .bd_stg_addr    (bd_stg_addr),
+    .bd_stg_wdata   (bd_stg_wdata),
+    .bd_stg_gnt     (bd_stg_gnt),
+    .bd_stg_rvalid  (bd_stg_rvalid),
+    .bd_stg_rdata   (bd_stg_rdata),
+    .rcp_valid      (rcp_valid),
+    .rcp_m          (rcp_m),
+    .rcp_e          (rcp_e),
+    .rcp_out_valid  (rcp_out_valid),
+    .rcp_out_m      (rcp_out_m),
+    .rcp_out_e      (rcp_out_e)
+  );
+
+  // VECTORS
+  string  vector_dir;
+  int     errors = 0;
+  int     checks = 0;
+  int     block_checks = 0;
+  int     cycle = 0;
+
+  int          row_count;
+  int          row_first_col [MAX_ROWS];
+  logic [23:0] pair_d [MAX_ROWS][MAX_PAIRS];
+  logic [7:0]  pair_ed [MAX_ROWS][MAX_PAIRS];
+  logic [23:0] pair_x [MAX_ROWS][MAX_PAIRS];
+  logic [7:0]  pair_ex [MAX_ROWS][MAX_PAIRS];
+  logic [2:0]  want_op [MAX_ROWS][MAX_PAIRS];
+  logic [119:0] want_data [MAX_ROWS][MAX_PAIRS];
+  logic [7:0]  want_exp [MAX_ROWS][MAX_PAIRS];
+
+  int          rcp_count;
+  logic [23:0] rcp_in_m [1024];
+  logic [7:0]  rcp_in_e [1024];
+  logic [23:0] rcp_want_m [1024];
+  logic [7:0]  rcp_want_e [1024];
+
+  int          blk_slot_value;
+  int          blk_pivot [39];
+  logic [23:0] blk_d [39];
+  logic [7:0]  blk_ed [39];
+  logic [7:0]  blk_eb [39];
+  int          blk_zero [39];
+  logic [127:0] blk_word [117];
+  logic [119:0] blk_vector [39][7];
+  logic [23:0] blk_diag [39];
+  logic [7:0]  blk_new_exp [39];
+
+  task automatic load_vectors();
+    int fd;
+    int code;
+    int first;
+    int value_a;
+    int value_b;
+    int value_c;
+    int value_d;
+    int op;
+    logic [119:0] data;
+    int exp_value;
+    fd = $fopen({vector_dir, "/rows.hex"}, "r");
+    code = $fscanf(fd, "%h", row_count);
+    for (int row = 0; row < row_count; row++) begin
+      code = $fscanf(fd, "%h", first);
+      row_first_col[row] = first;
+      for (int pivot = first; pivot < 84; pivot++) begin
+        code = $fscanf(fd, "%h %h %h %h %h %h %h", value_a, value_b, value_c, value_d, op, data, exp_value);
+        pair_d[row][pivot - first] = 24'(value_a);
+        pair_ed[row][pivot - first] = 8'(value_b);
+        pair_x[row][pivot - first] = 24'(value_c);
+        pair_ex[row][pivot - first] = 8'(value_d);
+        want_op[row][pivot - first] = 3'(op);
+        want_data[row][pivot - first] = data;
+        want_exp[row][pivot - first] = 8'(exp_value);
+      end
+    end
+    $fclose(fd);
+
+    fd = $fopen({vector_dir, "/rcp.hex"}, "r");
+    code = $fscanf(fd, "%h", rcp_count);
+    for (int index = 0; index < rcp_count; index++) begin
+      code = $fscanf(fd, "%h %h %h %h", value_a, value_b, value_c, value_d);
+      rcp_in_m[index] = 24'(value_a);
+      rcp_in_e[index] = 8'(value_b);
+      rcp_want_m[index] = 24'(value_c);
+      rcp_want_e[index] = 8'(value_d);
+    end
+    $fclose(fd);
+
+    fd = $fopen({vector_dir, "/block.hex"}, "r");
+    code = $fscanf(fd, "%h", blk_slot_value);
+    for (int q = 0; q < 39; q++) begin
+      code = $fscanf(fd, "%h %h %h %h %h", value_a, value_b, value_c, value_d, op);
+      blk_pivot[q] = value_a;
+      blk_d[q] = 24'(value_b);
+      blk_ed[q] = 8'(value_c);
+      blk_eb[q] = 8'(value_d);
+      blk_zero[q] = op;
+      for (int word = 0; word < 3; word++) begin
+        code = $fscanf(fd, "%h", blk_word[3 * q + word]);
+      end
+      if (op == 0) begin
+        for (int packet = 0; packet < 7; packet++) begin
+          code = $fscanf(fd, "%h", blk_vector[q][packet]);
+        end
+        code = $fscanf(fd, "%h %h", value_a, value_b);
+        blk_diag[q] = 24'(value_a);
+        blk_new_exp[q] = 8'(value_b);
+      end
+    end
+    $fclose(fd);
+  endtask
+
+  function automatic void fail(input string what);
+    errors++;
+    if (errors < 20) begin
+      $display("MISS cycle %0d: %s", cycle, what);
+    end
+  endfunction
+
+  // CELL STATUS MODEL
+  int  full_left = 0;
+  int  busy_left [2];
+  int  idle_left = 0;
+  logic full_seen;
+
+  // Results held back by the order rule, seen inside the DUT, to show the rule is exercised.
+  int order_holds = 0;
+  int full_holds = 0;
+
+  always_ff @(posedge clk) begin
+    cycle <= cycle + 1;
+    for (int slot = 0; slot < 2; slot++) begin
+      if (!rst && dut.cand_fresh[slot] && !dut.send_hit[slot]) begin
+        if (dut.any_full) begin
+          full_holds <= full_holds + 1;
+        end else begin
+          order_holds <= order_holds + 1;
+        end
+      end
+    end
+  end
+
+  // PAIR SCHEDULE
+  // Each slot has at most one pair on its way, sent by the cell that holds the pivot column.
+  int   due_at [2];
+  int   due_pivot [2];
+  int   due_row [2];
+  logic due_live [2];
+  int   slot_row [2];
+  logic slot_live [2];
+  int   slot_last [2];      // last broadcast pivot, start counts as f - 1
+  logic slot_sent_last [2];
+  int   older_slot = 0;
+  int   rows_done = 0;
+  int   next_row = 0;
+  logic rows_phase = 1'b0;
+  int   sent_at [2];
+  int   latency_min = 1000;
+  int   latency_max = 0;
+
+  task automatic drive_pairs();
+    logic [N-1:0] used;
+    pp_valid = '0;
+    pp_slot = '0;
+    used = '0;
+    for (int slot = 0; slot < 2; slot++) begin
+      if (due_live[slot] && cycle >= due_at[slot]) begin
+        int owner;
+        int index;
+        owner = due_pivot[slot] % N;
+        if (!used[owner]) begin
+          used[owner] = 1'b1;
+          index = due_pivot[slot] - row_first_col[due_row[slot]];
+          pp_valid[owner] = 1'b1;
+          pp_slot[owner] = slot[0];
+          pp_pivot[owner*7 +: 7] = 7'(due_pivot[slot]);
+          pp_diag[owner*24 +: 24] = pair_d[due_row[slot]][index];
+          pp_diag_exp[owner*8 +: 8] = pair_ed[due_row[slot]][index];
+          pp_x[owner*24 +: 24] = pair_x[due_row[slot]][index];
+          pp_x_exp[owner*8 +: 8] = pair_ex[due_row[slot]][index];
+          due_live[slot] = 1'b0;
+          sent_at[slot] = cycle;
+        end
+      end
+    end
+  endtask
+
+  task automatic check_row_packet();
+    int slot;
+    int row;
+    int index;
+    int pivot_seen;
+    slot = int'(bc_slot);
+    row = slot_row[slot];
+    if (!slot_live[slot]) begin
+      fail($sformatf("packet for idle slot %0d", slot));
+      return;
+    end
+    if (bc_op == 3'd2) begin
+      pivot_seen = int'(bc_pivot) - 1;
+      if (int'(bc_pivot) != row_first_col[row]) begin
+        fail($sformatf("start pivot %0d, want %0d", bc_pivot, row_first_col[row]));
+      end
+    end else begin
+      pivot_seen = int'(bc_pivot);
+      index = pivot_seen - row_first_col[row];
+      checks++;
+      if (cycle - sent_at[slot] < latency_min) begin
+        latency_min = cycle - sent_at[slot];
+      end
+      if (cycle - sent_at[slot] > latency_max) begin
+        latency_max = cycle - sent_at[slot];
+      end
+      if (pivot_seen != slot_last[slot] + 1) begin
+        fail($sformatf("slot %0d pivot %0d after %0d", slot, pivot_seen, slot_last[slot]));
+      end else if (bc_op != want_op[row][index] || bc_data != want_data[row][index]
+                   || bc_exp != want_exp[row][index]) begin
+        fail($sformatf("row %0d pivot %0d: got op %0d data %030h exp %02h, want op %0d data %030h exp %02h",
+                       row, pivot_seen, bc_op, bc_data, bc_exp, want_op[row][index],
+                       want_data[row][index], want_exp[row][index]));
+      end
+    end
+    if (slot != older_slot && slot_live[older_slot] && !slot_sent_last[older_slot]) begin
+      if (slot_last[older_slot] < pivot_seen + 1) begin
+        fail($sformatf("order: later slot %0d pivot %0d before earlier pivot %0d", slot, pivot_seen,
+                       pivot_seen + 1));
+      end
+    end
+    slot_last[slot] = pivot_seen;
+    busy_left[slot] = 2 + ($urandom % 6);
+    if (pivot_seen == 83) begin
+      slot_sent_last[slot] = 1'b1;
+    end else begin
+      due_live[slot] = 1'b1;
+      due_pivot[slot] = pivot_seen + 1;
+      due_row[slot] = row;
+      due_at[slot] = cycle + 1 + ($urandom % 5);
+    end
+  endtask
+
+  // BLOCK MODEL
+  // Expected packets: 0 start, 1..7 vector packets, 8 update, 9 hh_done.
+  int   blk_kind [400];
+  int   blk_col [400];
+  int   blk_total = 0;
+  int   blk_next = 0;
+  logic blk_phase = 1'b0;
+  logic blk_done_seen = 1'b0;
+  logic blk_kick = 1'b0;
+  int   fetch_due = -1;
+  int   fetch_q = 0;
+  int   stg_pipe_addr [2];
+  logic stg_pipe_valid [2];
+
+  task automatic plan_block();
+    logic need_start;
+    need_start = 1'b1;
+    blk_total = 0;
+    for (int q = 0; q < 39; q++) begin
+      if (blk_zero[q] != 0) begin
+        need_start = 1'b1;
+      end else begin
+        if (need_start) begin
+          blk_kind[blk_total] = 0;
+          blk_col[blk_total] = q;
+          blk_total++;
+        end
+        for (int step = 1; step <= 8; step++) begin
+          blk_kind[blk_total] = step;
+          blk_col[blk_total] = q;
+          blk_total++;
+        end
+        need_start = 1'b0;
+      end
+    end
+    blk_kind[blk_total] = 9;
+    blk_col[blk_total] = 39;
+    blk_total++;
+  endtask
+
+  task automatic check_block_packet();
+    int q;
+    int kind;
+    checks++;
+    block_checks++;
+    if (blk_next >= blk_total) begin
+      fail("block: packet after hh_done");
+      return;
+    end
+    q = blk_col[blk_next];
+    kind = blk_kind[blk_next];
+    blk_next++;
+    if (kind == 9) begin
+      if (bc_op != 3'd5) begin
+        fail($sformatf("block: op %0d, want hh_done", bc_op));
+      end
+      idle_left = 3;
+    end else if (kind == 0) begin
+      if (bc_op != 3'd2 || int'(bc_pivot) != blk_pivot[q]) begin
+        fail($sformatf("block q %0d: op %0d pivot %0d, want start %0d", q, bc_op, bc_pivot, blk_pivot[q]));
+      end
+      fetch_due = cycle + 2 + ($urandom % 4);
+      fetch_q = q;
+    end else if (kind <= 7) begin
+      if (bc_op != 3'd3 || int'(bc_pivot) != kind - 1 || bc_data != blk_vector[q][kind - 1]
+          || bc_exp != blk_eb[q]) begin
+        fail($sformatf("block q %0d vector %0d: op %0d data %030h exp %02h, want %030h exp %02h", q,
+                       kind - 1, bc_op, bc_data, bc_exp, blk_vector[q][kind - 1], blk_eb[q]));
+      end
+    end else begin
+      if (bc_op != 3'd4 || int'(bc_pivot) != blk_pivot[q] || bc_data[119:96] != blk_diag[q]
+          || bc_data[95:0] != 96'd0 || bc_exp != blk_new_exp[q]) begin
+        fail($sformatf("block q %0d update: op %0d pivot %0d diag %06h exp %02h, want diag %06h exp %02h", q,
+                       bc_op, bc_pivot, bc_data[119:96], bc_exp, blk_diag[q], blk_new_exp[q]));
+      end
+      idle_left = 3 + ($urandom % 10);
+      // The holder of the next pivot column answers the update with its pair.
+      if (q < 38) begin
+        fetch_due = cycle + 4 + ($urandom % 8);
+        fetch_q = q + 1;
+      end
+    end
+  endtask
+
+  // STIMULUS AND CHECKS, ONE CYCLE AT A TIME
+  int rcp_sent = 0;
+  int rcp_seen = 0;
+  logic rcp_phase = 1'b0;
+
+  always @(negedge clk) begin
+    if (!rst) begin
+      // Broadcast checks, on what the DUT launched at the last edge.
+      if (bc_valid) begin
+        if (full_seen) begin
+          fail("broadcast while a cell was full");
+        end
+        if (blk_phase) begin
+          check_block_packet();
+        end else begin
+          check_row_packet();
+        end
+      end
+
+      if (rcp_out_valid) begin
+        if (rcp_out_m != rcp_want_m[rcp_seen] || rcp_out_e != rcp_want_e[rcp_seen]) begin
+          fail($sformatf("reciprocal %0d of %06h e %02h: got %06h %02h, want %06h %02h", rcp_seen,
+                         rcp_in_m[rcp_seen], rcp_in_e[rcp_seen], rcp_out_m, rcp_out_e,
+                         rcp_want_m[rcp_seen], rcp_want_e[rcp_seen]));
+        end
+        checks++;
+        rcp_seen++;
+      end
+
+      for (int slot = 0; slot < 2; slot++) begin
+        if (row_done[slot]) begin
+          if (!slot_live[slot] || !slot_sent_last[slot]) begin
+            fail($sformatf("row_done on slot %0d before its last pivot", slot));
+          end
+          if (busy_left[slot] > 0) begin
+            fail($sformatf("row_done on slot %0d while a cell is busy", slot));
+          end
+          slot_live[slot] = 1'b0;
+          rows_done++;
+          if (slot == older_slot) begin
+            older_slot = 1 - slot;
+          end
+        end
+      end
+
+      if (blk_done) begin
+        if (blk_next < blk_total || idle_left > 0) begin
+          fail("blk_done early");
+        end
+        blk_done_seen = 1'b1;
+      end
+
+      // Next cycle's inputs.
+      row_start = 1'b0;
+      rcp_valid = 1'b0;
+      blk_start = blk_kick;
+      blk_kick = 1'b0;
+      bd_stg_gnt = 1'b0;
+      bd_stg_rvalid = stg_pipe_valid[1];
+      bd_stg_rdata = stg_pipe_valid[1] ? blk_word[stg_pipe_addr[1] - 126] : 128'd0;
+      stg_pipe_valid[1] = stg_pipe_valid[0];
+      stg_pipe_addr[1] = stg_pipe_addr[0];
+      stg_pipe_valid[0] = 1'b0;
+      if (bd_stg_req && ($urandom % 4 != 0)) begin
+        bd_stg_gnt = 1'b1;
+        stg_pipe_valid[0] = 1'b1;
+        stg_pipe_addr[0] = int'(bd_stg_addr);
+      end
+
+      if (rcp_phase && rcp_sent < rcp_count) begin
+        rcp_valid = 1'b1;
+        rcp_m = rcp_in_m[rcp_sent];
+        rcp_e = rcp_in_e[rcp_sent];
+        rcp_sent++;
+      end
+
+      if (rows_phase) begin
+        for (int slot = 0; slot < 2; slot++) begin
+          if (!slot_live[slot] && next_row < row_count && !row_start) begin
+            row_start = 1'b1;
+            row_slot = slot[0];
+            row_first = 7'(row_first_col[next_row]);
+            row_older = slot_live[1 - slot] ? 1'(1 - slot) : slot[0];
+            if (!slot_live[1 - slot]) begin
+              older_slot = slot;
+            end
+            slot_live[slot] = 1'b1;
+            slot_row[slot] = next_row;
+            slot_last[slot] = -100;
+            slot_sent_last[slot] = 1'b0;
+            next_row++;
+          end
+        end
+      end
+
+      drive_pairs();
+
+      if (blk_phase && fetch_due >= 0 && cycle >= fetch_due) begin
+        int owner;
+        owner = blk_pivot[fetch_q] % N;
+        pp_valid[owner] = 1'b1;
+        pp_slot[owner] = 1'b0;
+        pp_pivot[owner*7 +: 7] = 7'(blk_pivot[fetch_q]);
+        pp_diag[owner*24 +: 24] = blk_d[fetch_q];
+        pp_diag_exp[owner*8 +: 8] = blk_ed[fetch_q];
+        pp_x[owner*24 +: 24] = 24'd0;
+        pp_x_exp[owner*8 +: 8] = 8'd0;
+        fetch_due = -1;
+      end
+
+      // Cell queues fill now and then, and cells stay busy a few cycles after each packet.
+      if (full_left > 0) begin
+        full_left--;
+      end else if ($urandom % 100 < 8) begin
+        full_left = 1 + ($urandom % 4);
+      end
+      cell_full = (full_left > 0) ? 4'b0100 : 4'b0000;
+      full_seen = |cell_full;
+      cell_slot_busy = '0;
+      for (int slot = 0; slot < 2; slot++) begin
+        if (busy_left[slot] > 0) begin
+          busy_left[slot]--;
+          cell_slot_busy[2 + slot] = 1'b1;
+        end
+      end
+      if (idle_left > 0) begin
+        idle_left--;
+      end
+      cell_idle = (idle_left > 0) ? 4'b1101 : 4'b1111;
+    end
+  end
+
+  // SEQUENCE
+  initial begin
+    if (!$value$plusargs("vectors=%s", vector_dir)) begin
+      vector_dir = "vectors";
+    end
+    load_vectors();
+    pp_valid = '0;
+    pp_slot = '0;
+    pp_pivot = '0;
+    pp_diag = '0;
+    pp_diag_exp = '0;
+    pp_x = '0;
+    pp_x_exp = '0;
+    row_start = 1'b0;
+    row_slot = 1'b0;
+    row_first = 7'd0;
+    row_older = 1'b0;
+    blk_start = 1'b0;
+    blk_slot = 3'd0;
+    cell_full = '0;
+    cell_slot_busy = '0;
+    cell_idle = '1;
+    bd_stg_gnt = 1'b0;
+    bd_stg_rvalid = 1'b0;
+    bd_stg_rdata = '0;
+    rcp_valid = 1'b0;
+    rcp_m = '0;
+    rcp_e = '0;
+    full_seen = 1'b0;
+    for (int slot = 0; slot < 2; slot++) begin
+      due_live[slot] = 1'b0;
+      slot_live[slot] = 1'b0;
+      slot_sent_last[slot] = 1'b0;
+      busy_left[slot] = 0;
+      stg_pipe_valid[slot] = 1'b0;
+      stg_pipe_addr[slot] = 0;
+    end
+    repeat (20) @(posedge clk);
+    @(negedge clk);
+    rst = 1'b0;
+
+    // Reciprocals, one every cycle.
+    rcp_phase = 1'b1;
+    wait (rcp_seen == rcp_count || cycle > 5000);
+    rcp_phase = 1'b0;
+
+    // Rows, two in flight.
+    rows_phase = 1'b1;
+    wait (rows_done == row_count || cycle > 200000);
+    rows_phase = 1'b0;
+    if (rows_done != row_count) begin
+      fail($sformatf("only %0d of %0d rows done", rows_done, row_count));
+    end
+
+    // IMU block.
+    repeat (5) @(negedge clk);
+    blk_phase = 1'b1;
+    plan_block();
+    blk_slot = 3'(blk_slot_value);
+    blk_kick = 1'b1;
+    wait (blk_done_seen || cycle > 400000);
+    if (!blk_done_seen) begin
+      fail("no blk_done");
+    end
+    repeat (5) @(negedge clk);
+
+    $display("pair to broadcast: %0d to %0d cycles, %0d results held by the order rule, %0d by a full cell",
+             latency_min, latency_max, order_holds, full_holds);
+    if (order_holds == 0 || full_holds == 0) begin
+      fail("the order rule or cell_full was never exercised");
+    end
+    $display("boundary unit: %0d checks (%0d block packets), %0d rows, %0d reciprocals, %0d misses", checks,
+             block_checks, rows_done, rcp_seen, errors);
+    if (errors == 0) begin
+      $display("PASS");
+    end else begin
+      $display("FAIL");
+      $fatal(1, "boundary unit failed");
+    end
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,265 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import random
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "..", "..", "model"))
+
+from srif_arith import block_column, to_bits  # noqa: E402
+from srif_array import BLOCK_COLUMNS, COLUMNS, Factor, coefficient_lanes  # noqa: E402
+
+OP_CODE = {"rotate": 0, "skip": 1, "start": 2, "vector": 3, "update": 4, "done": 5}
+BLOCK_BASE = 126
+BOUNDARY_LATENCY = 12
+
+
+def dense_row(rng, exponent=2):
+    return [rng.randint(-(1 << 22), 1 << 22) for _ in range(COLUMNS)], exponent, 0
+
+
+def sparse_row(rng, columns, exponent=1):
+    entries = [0] * COLUMNS
+    for k in columns:
+        entries[k] = rng.randint(-(1 << 22), 1 << 22)
+    return entries, exponent, min(columns)
+
+
+class Writer:
+    def __init__(self, folder, num_cells):
+        self.folder = folder
+        self.num_cells = num_cells
+        self.factor = Factor(num_cells)
+        self.events = []
+        self.pairs = []
+        self.pair_count = [0, 0]
+        self.images = 0
+        self.stages = 0
+        self.slot_next = 0
+        self.stage = {}
+
+    def clear(self):
+        self.events.append("C")
+        self.factor.clear()
+
+    def move(self):
+        self.events.append("M")
+        self.factor.marginalize()
+
+    def dump(self):
+        name = os.path.join(self.folder, "image_%d.hex" % self.images)
+        with open(name, "w") as handle:
+            for image in self.factor.bank_images():
+                for word in image:
+                    handle.write("%032x\n" % word)
+        self.events.append("D %d" % self.images)
+        self.images += 1
+
+    def ext_check(self, addresses):
+        for address in addresses:
+            self.events.append("X %02x" % address)
+
+    def _loads(self, slot, entries, exponent, skip_zero_words):
+        words = []
+        for w in range(17):
+            lanes = entries[5 * w:5 * w + 5]
+            if skip_zero_words and not any(lanes) and w != 0:
+                continue
+            words.append((w, lanes))
+        lines = []
+        for index, (w, lanes) in enumerate(words):
+            data = 0
+            for lane, value in enumerate(lanes):
+                data |= to_bits(value, 24) << (24 * lane)
+            lines.append("L %x %x %02x %02x %030x" % (slot, int(index == 0), 5 * w,
+                                                     to_bits(exponent, 8), data))
+        return lines
+
+    def _packets(self, slot, trace):
+        """Packets of one row with their pivot pair dependency counts."""
+        packets = []
+        base_count = self.pair_count[slot]
+        first = trace[0]["pivot"]
+        for record in trace:
+            if record["op"] == "start":
+                line = (first - 1, "P %x %x %02x %02x %030x %x %x %x" % (
+                    OP_CODE["start"], slot, first, 0, 0, slot, 0, 0))
+            else:
+                j = record["pivot"]
+                coef = record["coef"]
+                need = base_count + (j - first + 1)
+                data = coefficient_lanes(coef) if record["op"] == "rotate" else 0
+                line = (j, "P %x %x %02x %02x %030x %x %x %x" % (
+                    OP_CODE[record["op"]], slot, j, to_bits(coef["e_new"], 8), data,
+                    slot, need, BOUNDARY_LATENCY))
+            packets.append(line)
+        for record in trace:
+            pair = record["pair"]
+            if pair is None:
+                continue
+            self._pair(slot, pair["pivot"], pair["diag"], pair["diag_exp"], pair["x"], pair["x_exp"], 1)
+        return packets
+
+    def _pair(self, slot, pivot, diag, diag_exp, x, x_exp, care):
+        self.pairs.append("%x %02x %06x %02x %06x %02x %x" % (
+            slot, pivot, to_bits(diag, 24), to_bits(diag_exp, 8), to_bits(x, 24), to_bits(x_exp, 8), care))
+        self.pair_count[slot] += 1
+
+    def _packet(self, op, pivot, exp_value, data, need):
+        latency = BOUNDARY_LATENCY if need else 0
+        self.events.append("P %x 0 %02x %02x %030x 0 %x %x" % (OP_CODE[op], pivot, to_bits(exp_value, 8),
+                                                              data, need, latency))
+
+    def block(self, block, e_b, slot):
+        """Householder fold of an IMU block kept in S1, with the packet order of the boundary."""
+        self.events.append("B %x" % slot)
+        for q in range(BLOCK_COLUMNS):
+            for w in range(3):
+                word = to_bits(e_b, 8) << 120
+                for lane in range(5):
+                    word |= to_bits(block[5 * w + lane][q], 24) << (24 * lane)
+                self.stage[BLOCK_BASE + 3 * q + w] = word
+                self.events.append("S %02x %032x" % (BLOCK_BASE + 3 * q + w, word))
+        trace = []
+        result = self.factor.fold_block(block, e_b, slot, trace)
+        columns = [block_column(q, slot) for q in range(BLOCK_COLUMNS)]
+        have_pair = False
+        for q, record in enumerate(trace):
+            params = record["params"]
+            if params["op"] == "skip":
+                # The boundary lets every cell finish before it reads the next column.
+                have_pair = False
+                self.events.append("I")
+                continue
+            if not have_pair:
+                self._packet("start", columns[q], 0, 0, 0)
+                self._pair(0, columns[q], record["diag_in"], record["exp_in"], 0, 0, 0)
+            need = self.pair_count[0]
+            vector = params["vector"]
+            for packet in range(7):
+                data = 0
+                for lane in range(5):
+                    data |= to_bits(vector[5 * packet + lane], 24) << (24 * lane)
+                self._packet("vector", packet, e_b, data, need if packet == 0 else 0)
+            self._packet("update", columns[q], params["e_new"], to_bits(params["diag"], 24) << 96, 0)
+            # The holder of the next pivot column answers the update on its own.
+            have_pair = q + 1 < len(trace)
+            if have_pair:
+                following = trace[q + 1]
+                self._pair(0, columns[q + 1], following["diag_in"], following["exp_in"], 0, 0, 0)
+        self._packet("done", 0, 0, 0, self.pair_count[0])
+        for q in range(BLOCK_COLUMNS):
+            for w in range(3):
+                word = to_bits(e_b, 8) << 120
+                for lane in range(5):
+                    word |= to_bits(result[5 * w + lane][q], 24) << (24 * lane)
+                self.stage[BLOCK_BASE + 3 * q + w] = word
+        name = os.path.join(self.folder, "stage_%d.hex" % self.stages)
+        with open(name, "w") as handle:
+            for address in range(BLOCK_BASE, BLOCK_BASE + 3 * BLOCK_COLUMNS):
+                handle.write("%032x\n" % self.stage[address])
+        self.events.append("T %d" % self.stages)
+        self.stages += 1
+
+    def rows(self, rows, skip_zero_words=False):
+        """Fold rows two at a time in flight, interleaved by the ordering rule."""
+        in_flight = []
+        for entries, exponent, first in rows:
+            slot = self.slot_next
+            self.slot_next ^= 1
+            trace = []
+            self.factor.fold_row(entries, exponent, first, trace)
+            self.events.append("W %x" % slot)
+            self.events.extend(self._loads(slot, entries, exponent, skip_zero_words))
+            in_flight.append(self._packets(slot, trace))
+            if len(in_flight) == 2:
+                self._interleave(*in_flight)
+                in_flight = []
+        if in_flight:
+            self.events.extend(line for _, line in in_flight[0])
+
+    def _interleave(self, older, newer):
+        # The newer row's packet for pivot p follows the older row's packet for p + 1.
+        i = 0
+        n = 0
+        while i < len(older) or n < len(newer):
+            if n < len(newer):
+                pivot = newer[n][0]
+                sent = older[i - 1][0] if i > 0 else -2
+                if i == len(older) or sent >= pivot + 1:
+                    self.events.append(newer[n][1])
+                    n += 1
+                    continue
+            self.events.append(older[i][1])
+            i += 1
+
+    def write(self):
+        with open(os.path.join(self.folder, "events.txt"), "w") as handle:
+            handle.write("\n".join(self.events + ["Q"]) + "\n")
+        with open(os.path.join(self.folder, "pairs.txt"), "w") as handle:
+            handle.write("\n".join(self.pairs) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--cells", type=int, default=4)
+    parser.add_argument("--dense", type=int, default=0, help="only this many dense rows")
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+    rng = random.Random(args.seed)
+    writer = Writer(args.out, args.cells)
+
+    if args.dense:
+        # A full factor first, then the measured rows, marked at both ends.
+        writer.clear()
+        writer.rows([dense_row(rng, 2) for _ in range(86)])
+        writer.events.append("K")
+        writer.rows([dense_row(rng, 2) for _ in range(args.dense)])
+        writer.events.append("K")
+        writer.dump()
+        writer.write()
+        return
+
+    # CLEAR
+    writer.clear()
+    writer.dump()
+
+    # FOLDS
+    rows = [dense_row(rng, 3), dense_row(rng, 2), dense_row(rng, 2), sparse_row(rng, [10, 40, 84])]
+    rows[3][0][40] = -(1 << 23)  # read as -(2^23 - 1)
+    rows += [sparse_row(rng, [80, 81, 82, 83, 84]), dense_row(rng, 4)]
+    rows += [sparse_row(rng, [83, 84], 0), sparse_row(rng, [1, 2, 30, 77])]
+    writer.rows(rows)
+    writer.dump()
+
+    # A FULL FACTOR, SO THAT EVERY ENTRY MOVES
+    writer.rows([dense_row(rng, 2) for _ in range(80)])
+    writer.dump()
+
+    # BLOCK FOLD, FIRST COLUMN ZERO
+    block = [[rng.randint(-(1 << 21), 1 << 21) for _ in range(40)] for _ in range(15)]
+    for i in range(15):
+        block[i][0] = 0
+    writer.block(block, 1, 1)
+    writer.dump()
+
+    # MOVE
+    writer.move()
+    writer.dump()
+
+    # FOLDS AFTER THE MOVE, WITH PARTIAL LOADS
+    rows = [sparse_row(rng, [5, 20, 50, 70, 84], 2), dense_row(rng, 1), sparse_row(rng, [62, 74, 76])]
+    writer.rows(rows, skip_zero_words=True)
+    writer.dump()
+    writer.ext_check([0, 1, 37, 100, 223])
+    writer.events.append("Y 25 %032x" % 0x7f0123456789abcdef0011223344556677)
+    writer.events.append("Y ff %032x" % 0x80fedcba98765432100123456789abcdef)
+    writer.ext_check([0x25, 0xff, 0x24])
+    writer.write()
+
+
+if __name__ == "__main__":
+    main()

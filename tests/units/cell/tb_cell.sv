@@ -1,0 +1,468 @@
+// Array testbench: all rotation cells with a scripted boundary, checked against the array model.
+module tb #(
+  parameter int N = 4
+);
+
+  localparam int MAX_PAIRS = 4096;
+
+  // CLOCK AND RESET
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+
+  always #5 clk = !clk;
+
+  // CELL SIGNALS
+  logic             bc_valid;
+  logic [2:0]       bc_op;
+  logic             bc_slot;
+  logic [6:0]       bc_pivot;
+  logic [119:0]     bc_data;
+  logic [7:0]       bc_exp;
+  logic [N-1:0]     cell_full;
+  logic [N-1:0]     pp_valid;
+  logic [N-1:0]     pp_slot;
+  logic [6:0]       pp_pivot    [N];
+  logic [23:0]      pp_diag     [N];
+  logic [7:0]       pp_diag_exp [N];
+  logic [23:0]      pp_x        [N];
+  logic [7:0]       pp_x_exp    [N];
+  logic             ld_valid;
+  logic             ld_slot;
+  logic             ld_first;
+  logic [6:0]       ld_col0;
+  logic [119:0]     ld_data;
+  logic [7:0]       ld_exp;
+  logic [1:0]       slot_busy   [N];
+  logic [N-1:0]     cell_idle;
+  logic             clr_start;
+  logic [N-1:0]     clr_done;
+  logic             mv_start;
+  logic [N-1:0]     mv_done;
+  logic [N-1:0]     mv_out_valid;
+  logic [6:0]       mv_out_col  [N];
+  logic [127:0]     mv_out_data [N];
+  logic             ext_valid;
+  logic             ext_we;
+  logic [7:0]       ext_addr;
+  logic [127:0]     ext_wdata;
+  logic [127:0]     ext_rdata   [N];
+  logic [2:0]       blk_slot;
+
+  int               cell_errors [N];
+  logic             compare_now;
+  logic [127:0]     expect_image [N*256];
+  logic [127:0]     expect_stage [120];
+
+  // STAGING MODEL
+  // Cells in index order, granted in the cycle of the request, read data two cycles later.
+  logic [N-1:0]     stg_req;
+  logic [N-1:0]     stg_we;
+  logic [7:0]       stg_addr  [N];
+  logic [127:0]     stg_wdata [N];
+  logic [N-1:0]     stg_gnt;
+  logic [N-1:0]     stg_rvalid;
+  logic [N-1:0]     read_tag [2];
+  logic [127:0]     read_data [2];
+  logic [127:0]     stage_mem [256];
+  logic [127:0]     stg_rdata;
+  int               stg_pick;
+
+  always_comb begin
+    stg_gnt  = '0;
+    stg_pick = -1;
+    for (int c = N - 1; c >= 0; c--) begin
+      if (stg_req[c]) begin
+        stg_pick = c;
+      end
+    end
+    if (stg_pick >= 0) begin
+      stg_gnt[stg_pick] = 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    read_tag[0]  <= stg_gnt & ~stg_we;
+    read_tag[1]  <= read_tag[0];
+    read_data[1] <= read_data[0];
+    if (stg_pick >= 0) begin
+      if (stg_we[stg_pick]) begin
+        stage_mem[stg_addr[stg_pick]] <= stg_wdata[stg_pick];
+      end
+      read_data[0] <= stage_mem[stg_addr[stg_pick]];
+    end
+  end
+
+  assign stg_rvalid = read_tag[1];
+  assign stg_rdata  = read_data[1];
+
+  for (genvar c = 0; c < N; c++) begin : gen_cells
+    localparam int SOURCE = (c + 15) % N;
+
+    srif_rotation_cell #(.NUM_CELLS(N), .CELL(c)) u_cell (
+      .clk            (clk),
+      .rst            (rst),
+      .cg_force       (rst),
+      .bc_valid       (bc_valid),
+      .bc_op          (bc_op),
+      .bc_slot        (bc_slot),
+      .bc_pivot       (bc_pivot),
+      .bc_data        (bc_data),
+      .bc_exp         (bc_exp),
+      .cell_full      (cell_full[c]),
+      .pp_valid       (pp_valid[c]),
+      .pp_slot        (pp_slot[c]),
+      .pp_pivot       (pp_pivot[c]),
+      .pp_diag        (pp_diag[c]),
+      .pp_diag_exp    (pp_diag_exp[c]),
+      .pp_x           (pp_x[c]),
+      .pp_x_exp       (pp_x_exp[c]),
+      .ld_valid       (ld_valid),
+      .ld_slot        (ld_slot),
+      .ld_first       (ld_first),
+      .ld_col0        (ld_col0),
+      .ld_data        (ld_data),
+      .ld_exp         (ld_exp),
+      .cell_slot_busy (slot_busy[c]),
+      .cell_idle      (cell_idle[c]),
+      .clr_start      (clr_start),
+      .clr_done       (clr_done[c]),
+      .mv_start       (mv_start),
+      .mv_done        (mv_done[c]),
+      .mv_out_valid   (mv_out_valid[c]),
+      .mv_out_col     (mv_out_col[c]),
+      .mv_out_data    (mv_out_data[c]),
+      .mv_in_valid    (mv_out_valid[SOURCE]),
+      .mv_in_col      (mv_out_col[SOURCE]),
+      .mv_in_data     (mv_out_data[SOURCE]),
+      .blk_slot       (blk_slot),
+      .cell_stg_req   (stg_req[c]),
+      .cell_stg_we    (stg_we[c]),
+      .cell_stg_addr  (stg_addr[c]),
+      .cell_stg_wdata (stg_wdata[c]),
+      .cell_stg_gnt   (stg_gnt[c]),
+      .cell_stg_rvalid(stg_rvalid[c]),
+      .cell_stg_rdata (stg_rdata),
+      .ext_valid      (ext_valid),
+      .ext_we         (ext_we),
+      .ext_addr       (ext_addr),
+      .ext_wdata      (ext_wdata),
+      .ext_rdata      (ext_rdata[c])
+    );
+
+    // BANK COMPARE
+    always @(posedge clk) begin
+      if (compare_now) begin
+        for (int w = 0; w < 256; w++) begin
+          if (u_cell.u_bank.u_macro.mem[w] !== expect_image[c*256 + w]) begin
+            if (cell_errors[c] < 8) begin
+              $display("MISMATCH bank %0d word %0d: got %032x expected %032x", c, w,
+                       u_cell.u_bank.u_macro.mem[w], expect_image[c*256 + w]);
+            end
+            cell_errors[c] = cell_errors[c] + 1;
+          end
+        end
+      end
+    end
+  end
+
+  // EXPECTED PIVOT PAIRS
+  logic [6:0]  expect_pivot [2][MAX_PAIRS];
+  logic [23:0] expect_diag  [2][MAX_PAIRS];
+  logic [7:0]  expect_dexp  [2][MAX_PAIRS];
+  logic [23:0] expect_x     [2][MAX_PAIRS];
+  logic [7:0]  expect_xexp  [2][MAX_PAIRS];
+  logic        expect_care  [2][MAX_PAIRS];
+  int          expect_count [2];
+  int          pair_count   [2];
+  int          pair_errors;
+
+  initial begin
+    int fd;
+    int slot;
+    int pivot;
+    int diag;
+    int dexp;
+    int x;
+    int xexp;
+    int care;
+    string folder;
+    expect_count[0] = 0;
+    expect_count[1] = 0;
+    if (!$value$plusargs("vectors=%s", folder)) begin
+      folder = ".";
+    end
+    fd = $fopen({folder, "/pairs.txt"}, "r");
+    while ($fscanf(fd, "%h %h %h %h %h %h %h", slot, pivot, diag, dexp, x, xexp, care) == 7) begin
+      expect_care[slot][expect_count[slot]]  = 1'(care);
+      expect_pivot[slot][expect_count[slot]] = 7'(pivot);
+      expect_diag[slot][expect_count[slot]]  = 24'(diag);
+      expect_dexp[slot][expect_count[slot]]  = 8'(dexp);
+      expect_x[slot][expect_count[slot]]     = 24'(x);
+      expect_xexp[slot][expect_count[slot]]  = 8'(xexp);
+      expect_count[slot] = expect_count[slot] + 1;
+    end
+    $fclose(fd);
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      pair_count[0] <= 0;
+      pair_count[1] <= 0;
+      pair_errors   <= 0;
+    end else begin
+      for (int c = 0; c < N; c++) begin
+        if (pp_valid[c]) begin
+          automatic int s = int'(pp_slot[c]);
+          automatic int n = pair_count[s];
+          if (n >= expect_count[s] || pp_pivot[c] !== expect_pivot[s][n] || pp_diag[c] !== expect_diag[s][n]
+              || pp_diag_exp[c] !== expect_dexp[s][n]
+              || (expect_care[s][n] && (pp_x[c] !== expect_x[s][n] || pp_x_exp[c] !== expect_xexp[s][n]))) begin
+            $display("PAIR MISMATCH cell %0d slot %0d #%0d: pivot %0d diag %06x/%02x x %06x/%02x, expected pivot %0d diag %06x/%02x x %06x/%02x",
+                     c, s, n, pp_pivot[c], pp_diag[c], pp_diag_exp[c], pp_x[c], pp_x_exp[c],
+                     expect_pivot[s][n], expect_diag[s][n], expect_dexp[s][n], expect_x[s][n], expect_xexp[s][n]);
+            pair_errors <= pair_errors + 1;
+          end
+          pair_count[s] <= pair_count[s] + 1;
+        end
+      end
+    end
+  end
+
+  // DRIVER
+  int cycle;
+  int packets;
+  int first_packet_cycle;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_idle();
+    int quiet;
+    quiet = 0;
+    while (quiet < 4) begin
+      @(posedge clk);
+      quiet = (&cell_idle && !bc_valid) ? quiet + 1 : 0;
+    end
+  endtask
+
+  initial begin
+    int fd;
+    string folder;
+    string command;
+    string name;
+    int op;
+    int slot;
+    int pivot;
+    int exp_value;
+    logic [119:0] data;
+    int dep_slot;
+    int dep_count;
+    int latency;
+    int first;
+    int col0;
+    int number;
+    int address;
+    int errors;
+    int busy;
+    logic [127:0] word;
+
+    cycle = 0;
+    packets = 0;
+    compare_now = 1'b0;
+    bc_valid = 1'b0;
+    bc_op = '0;
+    bc_slot = '0;
+    bc_pivot = '0;
+    bc_data = '0;
+    bc_exp = '0;
+    ld_valid = 1'b0;
+    ld_slot = 1'b0;
+    ld_first = 1'b0;
+    ld_col0 = '0;
+    ld_data = '0;
+    ld_exp = '0;
+    clr_start = 1'b0;
+    mv_start = 1'b0;
+    ext_valid = 1'b0;
+    ext_we = 1'b0;
+    ext_addr = '0;
+    ext_wdata = '0;
+    blk_slot = '0;
+    for (int c = 0; c < N; c++) begin
+      cell_errors[c] = 0;
+    end
+    if (!$value$plusargs("vectors=%s", folder)) begin
+      folder = ".";
+    end
+    wait_cycles(20);
+    rst = 1'b0;
+    wait_cycles(2);
+
+    fd = $fopen({folder, "/events.txt"}, "r");
+    while ($fscanf(fd, "%s", command) == 1) begin
+      if (command == "Q") begin
+        break;
+      end else if (command == "C") begin
+        @(negedge clk);
+        clr_start = 1'b1;
+        @(negedge clk);
+        clr_start = 1'b0;
+        while (!(&clr_done)) @(negedge clk);
+      end else if (command == "M") begin
+        wait_idle();
+        @(negedge clk);
+        mv_start = 1'b1;
+        @(negedge clk);
+        mv_start = 1'b0;
+        while (!(&mv_done)) @(negedge clk);
+      end else if (command == "W") begin
+        void'($fscanf(fd, "%h", slot));
+        wait_cycles(3);
+        busy = 1;
+        while (busy != 0) begin
+          @(negedge clk);
+          busy = 0;
+          for (int c = 0; c < N; c++) begin
+            if (slot_busy[c][slot]) begin
+              busy = 1;
+            end
+          end
+        end
+      end else if (command == "L") begin
+        void'($fscanf(fd, "%h %h %h %h %h", slot, first, col0, exp_value, data));
+        @(negedge clk);
+        ld_valid = 1'b1;
+        ld_slot  = 1'(slot);
+        ld_first = 1'(first);
+        ld_col0  = 7'(col0);
+        ld_exp   = 8'(exp_value);
+        ld_data  = data;
+        @(negedge clk);
+        ld_valid = 1'b0;
+      end else if (command == "P") begin
+        void'($fscanf(fd, "%h %h %h %h %h %h %h %h", op, slot, pivot, exp_value, data, dep_slot, dep_count, latency));
+        if (pair_count[dep_slot] < dep_count) begin
+          while (pair_count[dep_slot] < dep_count) @(negedge clk);
+          wait_cycles(latency);
+        end
+        @(negedge clk);
+        while (|cell_full) @(negedge clk);
+        if (packets == 0) begin
+          first_packet_cycle = cycle;
+        end
+        bc_valid = 1'b1;
+        bc_op    = 3'(op);
+        bc_slot  = 1'(slot);
+        bc_pivot = 7'(pivot);
+        bc_exp   = 8'(exp_value);
+        bc_data  = data;
+        packets  = packets + 1;
+        @(negedge clk);
+        bc_valid = 1'b0;
+      end else if (command == "D") begin
+        void'($fscanf(fd, "%d", number));
+        wait_idle();
+        $sformat(name, "%s/image_%0d.hex", folder, number);
+        $readmemh(name, expect_image);
+        @(negedge clk);
+        compare_now = 1'b1;
+        @(negedge clk);
+        compare_now = 1'b0;
+        errors = 0;
+        for (int c = 0; c < N; c++) begin
+          errors = errors + cell_errors[c];
+        end
+        $display("IMAGE %0d compared at cycle %0d, %0d mismatches so far", number, cycle, errors);
+      end else if (command == "K") begin
+        $display("MARK cycle %0d", cycle);
+      end else if (command == "I") begin
+        wait_idle();
+      end else if (command == "B") begin
+        void'($fscanf(fd, "%h", slot));
+        blk_slot = 3'(slot);
+      end else if (command == "S") begin
+        void'($fscanf(fd, "%h %h", address, word));
+        stage_mem[address] = word;
+      end else if (command == "T") begin
+        void'($fscanf(fd, "%d", number));
+        wait_idle();
+        $sformat(name, "%s/stage_%0d.hex", folder, number);
+        $readmemh(name, expect_stage);
+        errors = 0;
+        for (int w = 0; w < 120; w++) begin
+          if (stage_mem[126 + w] !== expect_stage[w]) begin
+            if (errors < 8) begin
+              $display("STAGE MISMATCH word %0d: got %032x expected %032x", 126 + w, stage_mem[126 + w], expect_stage[w]);
+            end
+            errors = errors + 1;
+          end
+        end
+        cell_errors[0] = cell_errors[0] + errors;
+        $display("STAGE %0d compared at cycle %0d, %0d mismatches", number, cycle, errors);
+      end else if (command == "Y") begin
+        void'($fscanf(fd, "%h %h", address, word));
+        @(negedge clk);
+        ext_valid = 1'b1;
+        ext_we    = 1'b1;
+        ext_addr  = 8'(address);
+        ext_wdata = word;
+        @(negedge clk);
+        ext_valid = 1'b0;
+        ext_we    = 1'b0;
+        for (int c = 0; c < N; c++) begin
+          expect_image[c*256 + address] = word;
+        end
+      end else if (command == "X") begin
+        void'($fscanf(fd, "%h", address));
+        @(negedge clk);
+        ext_valid = 1'b1;
+        ext_we    = 1'b0;
+        ext_addr  = 8'(address);
+        @(negedge clk);
+        ext_valid = 1'b0;
+        @(negedge clk);
+        for (int c = 0; c < N; c++) begin
+          if (ext_rdata[c] !== expect_image[c*256 + address]) begin
+            $display("EXT MISMATCH bank %0d word %0d: %032x", c, address, ext_rdata[c]);
+            cell_errors[c] = cell_errors[c] + 1;
+          end
+        end
+      end
+    end
+    $fclose(fd);
+    wait_idle();
+
+    errors = pair_errors;
+    for (int c = 0; c < N; c++) begin
+      errors = errors + cell_errors[c];
+    end
+    for (int s = 0; s < 2; s++) begin
+      if (pair_count[s] != expect_count[s]) begin
+        $display("PAIR COUNT slot %0d: %0d of %0d", s, pair_count[s], expect_count[s]);
+        errors = errors + 1;
+      end
+    end
+    $display("packets %0d, cycles %0d", packets, cycle - first_packet_cycle);
+    if (errors == 0) begin
+      $display("PASS cell array");
+    end else begin
+      $display("FAIL cell array: %0d errors", errors);
+      $error("cell array mismatches");
+    end
+    $finish;
+  end
+
+  // WATCHDOG
+  initial begin
+    #20000000;
+    $display("FAIL cell array: timeout");
+    $error("timeout");
+    $finish;
+  end
+
+endmodule
