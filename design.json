@@ -9,6 +9,7 @@
     "rtl/srif_imu_link.sv",
     "rtl/srif_cfg.sv",
     "rtl/srif_ingest.sv",
+    "rtl/srif_preint_program.sv",
     "rtl/srif_preint.sv",
     "rtl/srif_boundary.sv",
     "rtl/srif_rotation_cell.sv",
@@ -18,20 +19,48 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "clk_cfg", "period_ns": 2.222, "target_ns": 2.222},
-    {"port": "clk_imu", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 2.222,
+      "target_ns": 2.222
+    },
+    {
+      "port": "clk_imu",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_cfg_n", "active": "low", "sync": false},
-    {"port": "rst_imu_n", "active": "low", "sync": false}
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_imu_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "srif_tb",
-    "files": ["tb/srif_tb.sv"],
+    "files": [
+      "tb/srif_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -49,9 +78,23 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/srif_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_row_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_row_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

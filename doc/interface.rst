@@ -13,37 +13,37 @@ Ports
 Every port is synchronous to the clock in its row. Resets are active low and may be
 asserted asynchronously.
 
-=================  =====  ========  ====================================================
-port               dir    clock     use
-=================  =====  ========  ====================================================
-``clk_core``       in               core clock, 900 MHz
-``clk_cfg``        in               AXI4-Lite clock, 450 MHz, clk_core divided by 2
-``clk_imu``        in               sensor-hub clock, 200 MHz, asynchronous
-``rst_core_n``     in     async     core domain reset
-``rst_cfg_n``      in     async     configuration domain reset
-``rst_imu_n``      in     async     IMU domain reset
-``meas_tdata``     in     clk_core  measurement beat, 128 bits (below)
-``meas_tuser``     in     clk_core  track id, 16 bits
-``meas_tlast``     in     clk_core  last beat of a row
-``meas_tvalid``    in     clk_core
-``meas_tready``    out    clk_core
-``inc_tdata``      out    clk_core  two increments, 64 bits (below)
-``inc_tlast``      out    clk_core  last beat of a solve
-``inc_tvalid``     out    clk_core
-``inc_tready``     in     clk_core
-``imu_data``       in     clk_imu   one IMU sample, 160 bits (below)
-``imu_valid``      in     clk_imu
-``imu_ready``      out    clk_imu
-``cfg_aw*``        in     clk_cfg   ``cfg_awaddr[15:0]``, ``cfg_awvalid``; ``cfg_awready`` out
-``cfg_w*``         in     clk_cfg   ``cfg_wdata[31:0]``, ``cfg_wstrb[3:0]``, ``cfg_wvalid``; ``cfg_wready`` out
-``cfg_b*``         out    clk_cfg   ``cfg_bresp[1:0]``, ``cfg_bvalid``; ``cfg_bready`` in
-``cfg_ar*``        in     clk_cfg   ``cfg_araddr[15:0]``, ``cfg_arvalid``; ``cfg_arready`` out
-``cfg_r*``         out    clk_cfg   ``cfg_rdata[31:0]``, ``cfg_rresp[1:0]``, ``cfg_rvalid``; ``cfg_rready`` in
-``scan_en``        in     shift     scan shift enable, 0 in functional mode
-``scan_mode``      in     static    test mode: resets released, clock gates open; 0 in functional mode
-``scan_in[19:0]``  in     shift     chain inputs
-``scan_out[19:0]`` out    shift     chain outputs
-=================  =====  ========  ====================================================
+===================  =====  ========  ====================================================
+port                 dir    clock     use
+===================  =====  ========  ====================================================
+``clk_core``         in               core clock, 900 MHz
+``clk_cfg``          in               AXI4-Lite clock, 450 MHz, clk_core divided by 2
+``clk_imu``          in               sensor-hub clock, 200 MHz, asynchronous
+``rst_core_n``       in     async     core domain reset
+``rst_cfg_n``        in     async     configuration domain reset
+``rst_imu_n``        in     async     IMU domain reset
+``meas_tdata``       in     clk_core  measurement beat, 128 bits (below)
+``meas_tuser``       in     clk_core  track id, 16 bits
+``meas_tlast``       in     clk_core  last beat of a row
+``meas_tvalid``      in     clk_core
+``meas_tready``      out    clk_core
+``inc_tdata``        out    clk_core  two increments, 64 bits (below)
+``inc_tlast``        out    clk_core  last beat of a solve
+``inc_tvalid``       out    clk_core
+``inc_tready``       in     clk_core
+``imu_data``         in     clk_imu   one IMU sample, 160 bits (below)
+``imu_valid``        in     clk_imu
+``imu_ready``        out    clk_imu
+``cfg_aw*``          in     clk_cfg   ``cfg_awaddr[15:0]``, ``cfg_awvalid``; ``cfg_awready`` out
+``cfg_w*``           in     clk_cfg   ``cfg_wdata[31:0]``, ``cfg_wstrb[3:0]``, ``cfg_wvalid``; ``cfg_wready`` out
+``cfg_b*``           out    clk_cfg   ``cfg_bresp[1:0]``, ``cfg_bvalid``; ``cfg_bready`` in
+``cfg_ar*``          in     clk_cfg   ``cfg_araddr[15:0]``, ``cfg_arvalid``; ``cfg_arready`` out
+``cfg_r*``           out    clk_cfg   ``cfg_rdata[31:0]``, ``cfg_rresp[1:0]``, ``cfg_rvalid``; ``cfg_rready`` in
+``scan_en``          in     shift     scan shift enable, 0 in functional mode
+``scan_mode``        in     static    test mode: resets released, clock gates open; 0 in functional mode
+``scan_in[19:0]``    in     shift     chain inputs
+``scan_out[19:0]``   out    shift     chain outputs
+===================  =====  ========  ====================================================
 
 Numbers
 -------
@@ -82,6 +82,8 @@ bits       field         use
   ``ERROR.row_format`` and the whole row is dropped.
 - A row of zeros (no non-zero entry in columns 0 to 83) is counted and dropped.
 - ``meas_tready`` is low during core reset and while the staging memories are full.
+- Every mantissa of a row must lie below 2^22 in magnitude (one bit of headroom), which the
+  front end gets by its choice of the row exponent. The fold saturates otherwise.
 
 Frames
 ~~~~~~
@@ -112,14 +114,47 @@ bits       field         use
 =========  ============  ============================================================
 
 Scales and the integration rule are in the specification (section IMU preintegration).
-Samples are integrated into the open interval. A sample with ``interval_end`` is the last
-one of its interval, which is then closed and kept under the next interval index (0 to 5,
-in turn); its deltas can be read before any keyframe command names it. Six intervals are
-held; a seventh closed interval overwrites the oldest.
+Samples are integrated into the open interval, which occupies one of six interval slots
+(index 0 to 5, in turn). A sample with ``interval_end`` is the last one of its interval,
+which is then closed and keeps its index; its deltas can be read before any keyframe
+command names it. The first sample of the next interval takes the following slot and
+discards the closed interval held there, so five closed intervals can be named while one
+is open.
 
 ``imu_ready`` is low while either the IMU domain or the core domain is in reset, and for
 the few cycles after both are released until the FIFO pointers have been cleared on both
-sides. Samples held in the FIFO when either reset is asserted are dropped.
+sides. The IMU domain sees a core reset through its own reset synchronizer, so up to four
+clk_imu edges pass after ``rst_core_n`` falls before ``imu_ready`` is low; samples taken
+in that window are dropped with the FIFO. Samples held in the FIFO when either reset is asserted are dropped.
+
+IMU scales
+~~~~~~~~~~
+
+Every field below is a 24-bit two's complement value unless said otherwise.
+
+==============  ====================================================================
+field           value
+==============  ====================================================================
+gyro x, y, z    angular rate, LSB 2^-18 rad/s
+accel x, y, z   specific force, LSB 2^-16 m/s^2
+IMU_DT          unsigned sample interval, LSB 2^-30 s, with bit 0 ignored. The reset
+                value 0x10624E is 1 ms (1 kHz)
+BIAS[0..2]      gyro bias, scale of the gyro fields
+BIAS[3..5]      accelerometer bias, scale of the accel fields
+RESIDUAL[i]     mantissa of residual entry i, value ``m * 2^(RESIDUAL_EXP - 22)``
+RESIDUAL_EXP    8-bit two's complement exponent shared by the 15 residual entries
+ROT_I[i]        rotation matrix entry, LSB 2^-22, row-major (world from body)
+GRAVITY[i]      gravity in the world frame, scale of the accel fields
+DELTA_DATA      the selected term as a mantissa ``m`` in bits 23:0 and an exponent ``e``
+                in bits 31:24, value ``m * 2^(e - 22)``. Rotation terms are unitless,
+                velocity is in m/s, position in m and the interval length in s
+==============  ====================================================================
+
+The 15 states of a keyframe, and the 15 entries of RESIDUAL, are in this order: rotation
+error (0 to 2, radians, applied on the body side), velocity (3 to 5, m/s, world frame),
+position (6 to 8, m, world frame), gyro bias (9 to 11) and accelerometer bias (12 to 14).
+The IMU factor's rows read ``J d = RESIDUAL``, so the host gives the residual with the sign
+that the right-hand side needs.
 
 Increments
 ----------
@@ -148,32 +183,32 @@ AXI4-Lite, 32-bit data, 16-bit byte address. Only aligned whole-word accesses ar
 map gives DECERR. A write to a read-only register gives SLVERR and changes nothing. Reads
 of write-only registers return 0 with OKAY.
 
-=======  ==============  ====  ==========================================================
-addr     name            acc   fields
-=======  ==============  ====  ==========================================================
-0x000    ID              RO    0x53524946
-0x004    PARAMS          RO    [3:0] NUM_CELLS, [15:8] states (84), [19:16] keyframe slots (5)
-0x008    STATUS          RO    [0] clearing, [1] folding, [2] block fold, [3] moving,
-                               [4] solving, [7:5] queued commands, [10:8] keyframes held,
-                               [11] frame-start row waiting for a command, [12] idle
-0x00C    ERROR           W1C   [0] command queue overflow, [1] bad opcode, [2] row_format,
-                               [3] frame_order, [4] keyframe with no closed interval
-0x010    COMMAND         WO    [3:0] opcode, [10:8] interval index (KEYFRAME)
-0x014    COUNTS          RO    [15:0] commands accepted, [31:16] commands completed
-0x018    ROWS            RO    rows folded since core reset
-0x01C    TRACK           RO    [15:0] track id of the last folded row, [31:16] frames started
-0x020    DROPPED         RO    [15:0] rows dropped, [31:16] zero rows
-0x100    IMU_DT          RW    [23:0] sample interval
-0x104+4i BIAS[i]         RW    [23:0] linearization bias, i = 0..5 (gyro x y z, accel x y z)
-0x120+4i RESIDUAL[i]     RW    [23:0] IMU factor residual, i = 0..14
-0x15C    RESIDUAL_EXP    RW    [7:0] exponent of RESIDUAL
-0x160+4i ROT_I[i]        RW    [23:0] previous keyframe's nominal rotation, row-major, i = 0..8
-0x184+4i GRAVITY[i]      RW    [23:0] gravity in the world frame, i = 0..2
-0x1C0    INTERVALS       RO    [2:0] index of the open interval, [8:3] closed-interval mask,
-                               [31:16] samples in the open interval
-0x1C4    DELTA_SEL       RW    [2:0] interval, [12:8] term
-0x1C8    DELTA_DATA      RO    [23:0] mantissa, [31:24] exponent of the selected term
-=======  ==============  ====  ==========================================================
+=========  ==============  ====  ==========================================================
+addr       name            acc   fields
+=========  ==============  ====  ==========================================================
+0x000      ID              RO    0x53524946
+0x004      PARAMS          RO    [3:0] NUM_CELLS, [15:8] states (84), [19:16] keyframe slots (5)
+0x008      STATUS          RO    [0] clearing, [1] folding, [2] block fold, [3] moving,
+                                 [4] solving, [7:5] queued commands, [10:8] keyframes held,
+                                 [11] frame-start row waiting for a command, [12] idle
+0x00C      ERROR           W1C   [0] command queue overflow, [1] bad opcode, [2] row_format,
+                                 [3] frame_order, [4] keyframe with no closed interval
+0x010      COMMAND         WO    [3:0] opcode, [10:8] interval index (KEYFRAME)
+0x014      COUNTS          RO    [15:0] commands accepted, [31:16] commands completed
+0x018      ROWS            RO    rows folded since core reset
+0x01C      TRACK           RO    [15:0] track id of the last folded row, [31:16] frames started
+0x020      DROPPED         RO    [15:0] rows dropped, [31:16] zero rows
+0x100      IMU_DT          RW    [23:0] sample interval
+0x104+4i   BIAS[i]         RW    [23:0] linearization bias, i = 0..5 (gyro x y z, accel x y z)
+0x120+4i   RESIDUAL[i]     RW    [23:0] IMU factor residual, i = 0..14
+0x15C      RESIDUAL_EXP    RW    [7:0] exponent of RESIDUAL
+0x160+4i   ROT_I[i]        RW    [23:0] previous keyframe's nominal rotation, row-major, i = 0..8
+0x184+4i   GRAVITY[i]      RW    [23:0] gravity in the world frame, i = 0..2
+0x1C0      INTERVALS       RO    [2:0] index of the open interval, [8:3] closed-interval mask,
+                                 [31:16] samples in the open interval
+0x1C4      DELTA_SEL       RW    [2:0] interval, [12:8] term
+0x1C8      DELTA_DATA      RO    [23:0] mantissa, [31:24] exponent of the selected term
+=========  ==============  ====  ==========================================================
 
 Register resets: every RW register resets to 0 on core reset, except IMU_DT, which resets
 to the 1 kHz value given in the specification. The registers live in the core domain; a
@@ -213,9 +248,11 @@ Where requests meet
 
 - **Keyframe command and frame-start row.** The row waits for the command; the command
   waits for the row. Either may come first, with the same result.
-- **Solve and rows.** A solve covers every row up to and including the last frame-end row
-  folded, and no later row. A row that arrives while a solve is queued or running is
-  staged, and folds after the solve ends.
+- **Solve and rows.** A solve covers every row up to and including the frame-end row of
+  the frame in progress when it reaches the head of the queue, and no later row. Rows of
+  that frame keep folding until its frame-end row has folded; the solve then runs, and a
+  row of the next frame is staged and folds after the solve ends. If the last folded row
+  already carried ``frame_end``, the solve runs at once.
 - **Two rows on one factor row.** Rows are folded in arrival order; a later row meets
   factor row j only after the earlier one has written it back, so the result is that of
   folding the rows one at a time.
@@ -233,10 +270,11 @@ reset          effect
 =============  =====================================================================
 rst_core_n     Clears the command queue, staging, rows in flight, the keyframe map,
                counters and every RW register; the IMU FIFO is emptied and imu_ready is
-               low. The factor banks are then cleared (about 224 cycles), so R and z are
+               low. The factor banks are then cleared (256 cycles), so R and z are
                discarded. Rows may be staged during the clear; the first one accepted is
                the first beat of a frame-start row. AXI4-Lite ready signals are low while
-               the core domain is in reset.
+               the core domain is in reset, and an access that the slave had already
+               handed to the core domain is answered with SLVERR and read data 0.
 rst_cfg_n      Resets the AXI4-Lite slave only. An access in progress is lost; the
                register file and the core are unchanged, and a command already written
                is not repeated or lost.
