@@ -1,17 +1,94 @@
 Chachalaca-SRIF verification
 ============================
 
-The top-level testbench in ``tb/`` is self-checking and is written from the interface note
-and the plan. The expected increments and register values of the directed cases come from
-the bit-exact reference model in ``model/``, which writes each case into ``tests/cases/``
-(``make cases``; the files are committed with their generator). The bench runs in Verilator,
-as sign-off runs it, and in the four-state simulator.
+The top-level testbench ``tb/srif_tb.sv`` is self-checking and is written from the
+interface note and the plan, without reference to the RTL's internals. It instantiates the
+design once, as ``dut``, with its default parameters, and drives it only through its
+ports. Each run reads one case folder, plays its script against the design, and compares
+every increment beat and every register read with the values that the bit-exact reference
+model in ``model/`` gave for the same stimulus.
+
+The cases are written by ``tests/gen_cases.py``, which builds each scenario, feeds it to
+``model/srif_model.py`` in script order, and writes the folder. The files are committed
+with their generator, and each one begins with a comment line that names it. We rebuild
+them with::
+
+    python3 tests/gen_cases.py            # every case
+    python3 tests/gen_cases.py solve cfg  # some cases
+
+Building and running
+--------------------
+
+Sign-off builds the bench with Verilator (``--binary --timing``) and runs it from the
+project root once for each run below, with ``+period_ns=1.111`` appended. A run passes
+when its last line is ``BENCH PASS`` and no ``BENCH FAIL`` line, ``$error`` or failed
+assertion appears. The bench also runs in the four-state simulator, where the X checks
+below take effect. A build by hand looks like this, with the kit's cell models added for
+the clock gate::
+
+    verilator --binary --timing -Wno-fatal --top-module srif_tb -Mdir /var/cache/srif-build/bench/obj \
+        tb/srif_tb.sv rtl/*.sv tb/models/*.v \
+        -v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+    /var/cache/srif-build/bench/obj/Vsrif_tb +test=workload +period_ns=1.111
+
+Plusargs:
+
+========================  ===========  ==============================================================
+plusarg                   default      use
+========================  ===========  ==============================================================
+``+test=NAME``            (required)   case folder ``tests/cases/NAME``
+``+period_ns=P``          1.111        clk_core period; clk_cfg is twice it
+``+case_dir=D``           tests/cases  where the case folders are
+``+seed=N``               1            seed of the gaps in the streams and of inc_tready
+``+inc_stall=P``          0            percent of cycles with inc_tready low (``STALL`` overrides)
+``+meas_gap=P``           15           percent of beats preceded by an idle cycle (``GAP`` overrides)
+``+imu_gap=N``            0            clk_imu cycles between samples (``GAP`` overrides)
+``+watchdog_cycles=N``    2000000      watchdog in core cycles (``LIMIT`` overrides)
+``+trace``                             print every script step with its cycle
+========================  ===========  ==============================================================
+
+Clocks and resets
+-----------------
+
+clk_core toggles at ``+period_ns``. clk_cfg is generated in the same process with twice
+the period, so its rising edges fall in the same time step as every other rising edge of
+clk_core. clk_imu runs at 5.0 ns and starts 1.37 ns late, so its edges drift against the
+core clock. All three resets are held low for the first 48 core cycles. A mid-run reset is
+asserted between clock edges and released just after an edge of its own domain.
+
+The AXI4-Lite master drives 100 ps after a clk_cfg edge and samples 100 ps before the next
+one, so no handshake depends on the order of processes within a time step. The stream
+drivers and the increment monitor work on the clock edge with nonblocking assignments.
+
+Checks
+------
+
+Besides the script's own comparisons, these checks run in every case:
+
+- Every increment beat is compared in order with ``expect_inc.hex`` as it is taken. A beat
+  beyond the file fails at once, and at ``END`` the number of beats must equal the file.
+- An increment beat must stay unchanged while inc_tready is low.
+- No port accepts a transfer while the logic behind it is in reset. From the sixth edge
+  of a domain clock after a reset pin falls until the pin rises, meas_tready and
+  inc_tvalid are low in core reset, cfg_awready, cfg_wready and cfg_arready are low in
+  core or cfg reset, cfg_bvalid and cfg_rvalid are low in cfg reset, and imu_ready is low
+  in IMU or core reset. The six edges cover the reset synchronizers.
+- imu_ready stays low for the first two clk_imu edges after both IMU-side resets are
+  released, because the FIFO pointers must be cleared on both sides first.
+- No write or read response arrives without an access that owes it, so a response left
+  over from before a reset fails.
+- After the first reset has acted (16 core cycles), no control output is unknown:
+  meas_tready, inc_tvalid, imu_ready, the AXI4-Lite ready and valid signals, and inc_tlast,
+  cfg_bresp and cfg_rresp while their valid is high.
+- A watchdog ends the run after the case's ``LIMIT`` in core cycles (2,000,000 when the
+  script sets none). A run also ends 2,000 core cycles after its first failure, which
+  keeps failing runs short.
 
 Case files
 ----------
 
 A case is a folder ``tests/cases/NAME/`` with these files. Every number is hexadecimal
-without a prefix.
+without a prefix. A line that begins with ``#`` is a comment.
 
 =================  ==========================================================================
 file               lines
@@ -24,49 +101,125 @@ script.txt         host steps, one a line, run in order (below)
 
 Script steps:
 
-======================  ==================================================================
-step                    action
-======================  ==================================================================
-``W A D``               AXI4-Lite write of D to A; the response must be OKAY
-``WE A D RESP``         write that expects response RESP (0 OKAY, 2 SLVERR, 3 DECERR)
-``R A D M``             read A; ``(data & M) == D`` and the response must be OKAY
-``RE A RESP``           read that expects response RESP
-``POLL A M D N``        read A until ``(data & M) == D``, failing after N core cycles
-``MEAS N``              hand the next N rows of meas.hex to the row driver and go on
-``IMU N``               hand the next N samples of imu.hex to the IMU driver and go on
-``WAIT_MEAS``           wait until every row handed over has been accepted
-``WAIT_IMU``            wait until every sample handed over has been accepted
-``INC N``               wait until N more increment beats have arrived; every beat is
-                        compared in order with expect_inc.hex as it arrives
-``IDLE N``              wait N core cycles
-``MARK NAME``           print ``MARK NAME`` and the cycle, for the run record
-``END``                 the case passes if every check held
-======================  ==================================================================
+============================  ===============================================================
+step                          action
+============================  ===============================================================
+``W A D``                     AXI4-Lite write of D to A; the response must be OKAY
+``WE A D RESP``               write that expects response RESP (0 OKAY, 2 SLVERR, 3 DECERR)
+``WS A D S RESP``             write with strobe S that expects response RESP
+``WO A D ORDER RESP``         write with AW first (ORDER 1) or W first (ORDER 2), the other
+                              two cycles after the first handshake
+``WR A D RA RD M``            write of D to A and read of RA offered in the same cycle; the
+                              write must be answered first, then ``(data & M) == RD``
+``WP A D``                    write whose response is left pending (bready low)
+``R A D M``                   read A; ``(data & M) == D`` and the response must be OKAY (with
+                              M of 0 the value is printed, not checked)
+``RE A RESP``                 read that expects response RESP
+``RP A``                      read whose response is left pending (rready low)
+``POLL A M D N``              read A until ``(data & M) == D``, failing after N core cycles
+``MEAS N``                    hand the next N rows of meas.hex to the row driver and go on
+``IMU N``                     hand the next N samples of imu.hex to the IMU driver and go on
+``WAIT_MEAS``                 wait until every row handed over has been accepted
+``WAIT_ROWS N``               wait until N rows of the case have been accepted
+``WAIT_IMU``                  wait until every sample handed over has been accepted
+``WAIT_SAMPLES N``            wait until N samples of the case have been accepted
+``INC N``                     wait until N more increment beats have arrived
+``RESET DOMAIN N``            hold rst_core_n, rst_cfg_n or rst_imu_n (DOMAIN core, cfg or
+                              imu) low for N edges of its clock; the next step starts in the
+                              first cycle after the release
+``STALL P``                   inc_tready low in P percent of cycles from now on
+``GAP P N``                   P percent of beats preceded by an idle cycle, and N clk_imu
+                              cycles between samples
+``LIMIT N``                   watchdog at N core cycles from now
+``RATE FIRST LAST N``         poll ROWS until it reaches FIRST and then LAST, and print
+                              ``FIGURE row_cycles`` with the mean cycles per row between
+                              them; fail if LAST is not reached in N core cycles
+``IDLE N``                    wait N core cycles
+``MARK NAME``                 print ``MARK NAME`` and the cycle, for the run record
+``END``                       wait 200 core cycles, then check that every row, sample and
+                              increment beat is accounted for
+============================  ===============================================================
 
-Drivers and monitors run beside the script: the row driver sends beats with gaps and
-the IMU driver samples at the case's rate; the increment monitor applies back-pressure
-when the case asks for it (plusarg ``+inc_stall=P``, percent of cycles with inc_tready
-low).
+A pending response left by ``WP`` or ``RP`` is taken without a check before the next
+access, unless a ``RESET cfg`` comes first, after which the bench expects none.
+
+The row driver sends every beat of a row as soon as the previous one is taken, except
+for the random idle cycles that ``GAP`` sets. Dense rows have 22 beats (first_col 0, 4, up
+to 84), and sparse rows have one beat for each group of four columns that holds a
+non-zero entry. The row exponent and the frame flags are only in the first beat, and the
+lanes beyond column 84 carry filler, which the block must ignore.
 
 Runs
 ----
 
-=======================  ======================================================  ========
-run (plusargs)           what it shows                                           review
-=======================  ======================================================  ========
-+test=workload           sustained dense rows; ``FIGURE row_cycles N``; power    R2, R11
-+test=sparse             sparse rows with non-zero fill-in                       R1
-+test=zero_pivot         zero diagonals and negative x(j) in a swap              R8
-+test=imu_block          an IMU block and its Householder fold                   R3
-+test=marginalize        keyframe command before and after the frame-start row   R7
-+test=solve              solve and solve-apply with back-pressure on inc         R15
-+test=cfg                one write gives one command; back-to-back accesses;     R6
-                         SLVERR and DECERR
-+test=reset_core         rst_core_n alone in mid-traffic, access in the first    R5
-                         cycle after release
-+test=reset_cfg          rst_cfg_n alone in mid-traffic                          R6
-+test=reset_imu          rst_imu_n alone in mid-traffic                          R3
-=======================  ======================================================  ========
+=======================  ==============================================================  ========
+run (plusargs)           what it shows                                                   review
+=======================  ==============================================================  ========
++test=workload           84 rows fill the factor, then 14 dense rows of 22 beats         R2, R11
+                         follow. The mean cycles per row from dense row 3 to dense row
+                         12 gives ``FIGURE row_cycles N``. The window holds an even
+                         number of rows because two rows in flight may finish as a
+                         pair, and the last two rows are left out because they drain
+                         with no row behind them. The run also gives the activity for
+                         power.
++test=sparse             the case R = [[2,0,1],[0,2,0],[0,0,2]], x = [1,0,0] at states   R1
+                         40 and 60, rows with late first columns and fill-in, a zero
+                         row, a row with a bad beat order and a row outside a frame
++test=zero_pivot         negative x(j) into empty diagonals, directly and after          R8
+                         fill-in, and a zero x(j) over an empty diagonal
++test=imu_block          IMU samples closing an interval, DELTA_DATA of every term, the  R3
+                         residual and rotation registers, and a KEYFRAME with its IMU
+                         block
++test=marginalize        six keyframes, so the oldest is marginalized, with KEYFRAME     R7
+                         before the frame-start row in frames 0, 2 and 4 and after it
+                         in frames 1, 3 and 5, and IMU blocks in frames 1 and 5
++test=solve              SOLVE, SOLVE_APPLY and SOLVE with inc_tready low in 30% and     R15
+                         50% of cycles, and rows that arrive during a solve and fold
+                         after it
++test=cfg                back-to-back writes and reads, AW and W in either order, a      R6
+                         write and a read in one cycle, partial strobes, SLVERR for
+                         read-only registers, bad opcodes and a full queue, DECERR, and
+                         COUNTS after every command
++test=reset_core         rst_core_n in mid-traffic with rows and samples in flight,      R5
+                         register resets, the factor clear, the dropped rows of the cut
+                         frame and the lost samples (the open interval then counts only
+                         the two samples sent after the reset), and accesses in the
+                         first cycle after release
++test=reset_cfg          rst_cfg_n right after a SOLVE is written, then with a read      R6
+                         pending and with a write pending; the SOLVE runs exactly once
+                         and no stale response follows
++test=reset_imu          rst_imu_n during a burst of samples; the open interval is kept  R3
+                         and a later interval folds as the model says
+=======================  ==============================================================  ========
+
+Status registers that the block updates a few cycles after an event (ROWS, COUNTS,
+TRACK, DROPPED, ERROR and STATUS after a fold or a solve) are read with ``POLL`` and a
+limit of 5,000 cycles, so the check does not depend on that latency. Reads in the first
+cycle after a reset use ``R``.
+
+IMU preintegration takes tens of thousands of core cycles a sample, which is well inside
+the 1 kHz sample rate but long for simulation. The cases therefore send only a few samples
+an interval and poll INTERVALS with a limit of 60,000 cycles for each sample and one more
+for the close.
+
+The generator checks the model too. In marginalize it replays the traffic with every
+KEYFRAME ahead of its frame-start row and requires the same increments. In solve it
+requires SOLVE_APPLY to stream the same increments as the SOLVE before it, and the next
+SOLVE to stream different ones, since z is then cleared.
 
 An assertion in the boundary cell's RTL holds the recurrence to 18 cycles (R12), from each
-pivot pair taken to its broadcast; every bench run carries it.
+pivot pair taken to its broadcast, and every run carries it.
+
+What the cases leave out
+------------------------
+
+- The samples of an interval cut by an IMU reset depend on how many preintegration had
+  taken from the FIFO, which the ports do not show. reset_imu therefore checks that
+  interval's index and the closed-interval mask, not its sample count or deltas, and
+  folds only an interval that was closed without a reset.
+- After a core reset, the rows of the cut frame are dropped without a check of DROPPED,
+  because the number of its beats that arrive after the release depends on timing.
+- A write whose response is still pending when rst_cfg_n falls may or may not have taken
+  effect, so reset_cfg never reads that register again.
+- A SOLVE written while rows of the open frame are still arriving is not used, because
+  the interface note leaves the fold of those rows open (see Where requests meet).
