@@ -283,5 +283,8 @@ rst_imu_n      Empties the IMU FIFO on both sides and holds imu_ready low; the o
                otherwise unchanged.
 =============  =====================================================================
 
-No port accepts a transfer while the logic behind it is in reset. An access in the first
-cycle after a reset ends is either accepted normally or held off by its ready signal.
+No port accepts a transfer while the logic behind it is in reset. A port sees a reset
+through its own domain's reset synchronizer, so its ready falls a few of its clock edges
+after the reset pin (the AXI4-Lite readies are flops and fall on the first clk_cfg edge
+after the slave sees the reset). An access in the first cycle after a reset ends is either
+accepted normally or held off by its ready signal.

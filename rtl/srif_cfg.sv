@@ -64,17 +64,14 @@ module srif_cfg #(
   // CFG DOMAIN
 
   // CORE RESET SEEN FROM CLK_CFG
-  // The core reset comes from a clk_core flop, and clk_cfg is clk_core
-  // divided by two with aligned edges, so it is sampled here without a
-  // synchronizer. The direct term covers the clk_core cycle before the copy.
-  logic core_down_q;
+  // The synchronized core reset is a clk_core flop, and every clk_cfg edge
+  // is also a clk_core edge, so this one flop samples it as an ordinary timed
+  // path. The slave reads only this copy, never the core reset itself.
   logic core_down;
 
   always_ff @(posedge clk_cfg) begin
-    core_down_q <= rst;
+    core_down <= rst;
   end
-
-  assign core_down = core_down_q || rst;
 
   // PHASE TOGGLE
   logic cfg_toggle;
@@ -101,10 +98,17 @@ module srif_cfg #(
   logic        w_held;
   logic [23:0] w_data;
   logic [3:0]  w_strb;
-  logic        link_ok;
+  logic        ar_held;
+  logic [15:0] ar_addr;
   logic        aw_fire;
   logic        w_fire;
   logic        ar_fire;
+  logic        start_write;
+  logic        start_read;
+  logic        aw_held_next;
+  logic        w_held_next;
+  logic        ar_held_next;
+  logic        idle_next;
 
   // Handshake toward the core: req_toggle flips once per access and the
   // payload is held until the answer returns on rsp_toggle.
@@ -118,50 +122,91 @@ module srif_cfg #(
   logic [1:0]  rsp_resp;
   logic [31:0] rsp_rdata;
 
-  assign link_ok     = !rst_cfg && !core_down;
-  assign cfg_awready = link_ok && (axi_state == AX_IDLE) && !aw_held;
-  assign cfg_wready  = link_ok && (axi_state == AX_IDLE) && !w_held;
-  assign cfg_arready = link_ok && (axi_state == AX_IDLE) && !aw_held && !w_held
-                       && !cfg_awvalid && !cfg_wvalid;
-  assign aw_fire     = cfg_awvalid && cfg_awready;
-  assign w_fire      = cfg_wvalid && cfg_wready;
-  assign ar_fire     = cfg_arvalid && cfg_arready;
+  // HANDSHAKES AND HAND-OVER
+  // A write half held in the slave always goes before a held read, which
+  // serves the write first when both were taken in the same cycle.
+  assign aw_fire      = cfg_awvalid && cfg_awready;
+  assign w_fire       = cfg_wvalid && cfg_wready;
+  assign ar_fire      = cfg_arvalid && cfg_arready;
+  assign start_write  = (axi_state == AX_IDLE) && !core_down && aw_held && w_held;
+  assign start_read   = (axi_state == AX_IDLE) && !core_down && ar_held && !aw_held && !w_held;
+  assign aw_held_next = (aw_held || aw_fire) && !start_write;
+  assign w_held_next  = (w_held || w_fire) && !start_write;
+  assign ar_held_next = (ar_held || ar_fire) && !start_read;
 
+  always_comb begin
+    case (axi_state)
+      AX_IDLE:  idle_next = !start_write && !start_read;
+      AX_BRESP: idle_next = cfg_bready;
+      AX_RRESP: idle_next = cfg_rready;
+      default:  idle_next = 1'b0;
+    endcase
+  end
+
+  // READY FLOPS
+  // The ready outputs are flops, so each one falls on the clk_cfg edge after
+  // the slave sees a reset. A handshake in that last cycle is either cleared
+  // with the slave (cfg reset) or held until the core is back (core reset).
+  always_ff @(posedge clk_cfg) begin
+    if (rst_cfg) begin
+      cfg_awready <= 1'b0;
+      cfg_wready  <= 1'b0;
+      cfg_arready <= 1'b0;
+    end else begin
+      cfg_awready <= !core_down && idle_next && !aw_held_next;
+      cfg_wready  <= !core_down && idle_next && !w_held_next;
+      cfg_arready <= !core_down && idle_next && !ar_held_next && !aw_held_next && !w_held_next;
+    end
+  end
+
+  // HOLD REGISTERS
+  always_ff @(posedge clk_cfg) begin
+    if (rst_cfg) begin
+      aw_held <= 1'b0;
+      w_held  <= 1'b0;
+      ar_held <= 1'b0;
+    end else begin
+      aw_held <= aw_held_next;
+      w_held  <= w_held_next;
+      ar_held <= ar_held_next;
+    end
+  end
+
+  always_ff @(posedge clk_cfg) begin
+    if (aw_fire) begin
+      aw_addr <= cfg_awaddr;
+    end
+    if (w_fire) begin
+      w_data <= cfg_wdata[23:0];
+      w_strb <= cfg_wstrb;
+    end
+    if (ar_fire) begin
+      ar_addr <= cfg_araddr;
+    end
+  end
+
+  // ACCESS AND RESPONSE
   always_ff @(posedge clk_cfg) begin
     if (rst_cfg) begin
       axi_state  <= AX_IDLE;
-      aw_held    <= 1'b0;
-      w_held     <= 1'b0;
       req_toggle <= 1'b0;
       ack_seen   <= 1'b0;
       cfg_bvalid <= 1'b0;
       cfg_rvalid <= 1'b0;
     end else begin
-      if (aw_fire) begin
-        aw_held <= 1'b1;
-        aw_addr <= cfg_awaddr;
-      end
-      if (w_fire) begin
-        w_held <= 1'b1;
-        w_data <= cfg_wdata[23:0];
-        w_strb <= cfg_wstrb;
-      end
-
       case (axi_state)
         AX_IDLE: begin
-          if (ar_fire) begin
-            req_toggle <= !req_toggle;
-            req_write  <= 1'b0;
-            req_addr   <= cfg_araddr;
-            axi_state  <= AX_BUSY;
-          end else if (aw_held && w_held && !core_down) begin
+          if (start_write) begin
             req_toggle <= !req_toggle;
             req_write  <= 1'b1;
             req_addr   <= aw_addr;
             req_wdata  <= w_data;
             req_wstrb  <= w_strb;
-            aw_held    <= 1'b0;
-            w_held     <= 1'b0;
+            axi_state  <= AX_BUSY;
+          end else if (start_read) begin
+            req_toggle <= !req_toggle;
+            req_write  <= 1'b0;
+            req_addr   <= ar_addr;
             axi_state  <= AX_BUSY;
           end
         end
@@ -195,7 +240,7 @@ module srif_cfg #(
       endcase
 
       // An access that the core can no longer answer is closed with SLVERR
-      // above; the handshake restarts from zero on both sides.
+      // above, and the handshake restarts from zero on both sides.
       if (core_down) begin
         req_toggle <= 1'b0;
         ack_seen   <= 1'b0;
@@ -501,8 +546,11 @@ module srif_cfg #(
     end
   end
 
+  // The response toggle is cleared by the slave's copy of the core reset,
+  // not by the core reset itself. Cleared any earlier, it could change under
+  // a slave that does not yet know of the reset and pass as a response.
   always_ff @(posedge clk) begin
-    if (rst || rst_cfg) begin
+    if (core_down || rst_cfg) begin
       rsp_toggle <= 1'b0;
     end else if (exe_valid) begin
       rsp_toggle <= !rsp_toggle;

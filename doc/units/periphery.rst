@@ -93,29 +93,51 @@ takes about four clk_cfg cycles from its last handshake to its response.
 Resets
 ^^^^^^
 
-The core reset is a clk_core flop, and clk_cfg's rising edges fall on clk_core edges, so the
-slave samples the synchronized core reset directly with a clk_cfg flop. Its handshake logic
-also looks at the core reset itself, which covers the one clk_core cycle before the copy
-rises. Likewise the core looks at the cfg domain's synchronized reset directly.
+The synchronized core reset is a clk_core flop, and every clk_cfg edge is also a clk_core
+edge, so a single clk_cfg flop (``core_down``) samples it as an ordinary timed path. The slave
+reads only this copy. The core clears its response toggle with the same copy and not with
+the core reset itself. A toggle cleared by the core reset could change in the clk_cfg cycle
+before the copy rises, and a slave that is waiting for a response would take it as one. The
+core looks at the cfg domain's synchronized reset directly.
 
-- While either domain is in reset, ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` are
-  low.
 - A configuration reset clears the slave, and the core clears its copy of the handshake as
   long as it sees the configuration reset. An access that the core has already taken runs
-  to its end, so a command write gives its command once; its response is lost with the
+  to its end, so a command write gives its command once, and its response is lost with the
   slave. An access that the core has not taken is lost whole.
 - A core reset clears the register file and the core side of the handshake. An access that
-  the slave has already handed over is answered with SLVERR and read data 0. A write whose
-  address or data alone has been taken stays on the slave and is handed over after the
-  reset.
+  the slave has already handed over is answered with SLVERR and read data 0. An address,
+  write data or read address that the slave holds but has not handed over stays there and
+  is handed over after the reset.
+
+The ready outputs are flops, so they follow a reset one clk_cfg edge late. The port sees
+the following:
+
+==================  ==============================================================
+reset               ``cfg_awready``, ``cfg_wready``, ``cfg_arready``
+==================  ==============================================================
+cfg, asserted       low from the first clk_cfg edge after the synchronized reset
+                    rises. A handshake on that edge is lost with the slave.
+                    ``cfg_bvalid`` and ``cfg_rvalid`` fall on the same edge.
+core, asserted      low from the second clk_cfg edge after the synchronized core
+                    reset rises (the first sets ``core_down``), which is three or
+                    four clk_core cycles. A handshake on the second edge is held
+                    in the slave until the reset ends.
+either, released    high again from the first clk_cfg edge after the reset, or
+                    ``core_down``, falls
+==================  ==============================================================
 
 Access order
 ^^^^^^^^^^^^
 
-Accesses are served one at a time. AW and W are taken in either order and held until both
-are there. ``cfg_arready`` is also low while ``cfg_awvalid`` or ``cfg_wvalid`` is high or a
-write half is held, so a write offered in the same cycle as a read goes first. The ready
-signals stay low from the hand-over of an access until its response has been taken.
+Accesses are served one at a time. Every AXI4-Lite output comes straight from a clk_cfg
+flop, so no path runs from an input port to an output port, and the slave holds each
+channel in a register of its own (AW, W and AR). A ready is high while the slave is idle
+and its channel's register is empty, and ``cfg_arready`` is also low while a write half is
+held. AW, W and AR can therefore all be taken on one edge. A held write always goes before
+a held read, so a write offered in the same cycle as a read is answered first and the read
+returns the written value. AW and W are taken in either order and held until both are
+there. The ready signals fall on the edge that hands an access to the core and rise on the
+edge that sees its response taken.
 
 A write is decided by the first rule that applies:
 

@@ -1,4 +1,5 @@
-BUILD   ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)/build/units/boundary
+UNIT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
+BUILD ?= $(UNIT_ROOT)/build/units/boundary
 ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
 HERE    := $(ROOT)/tests/units/boundary
 SEED    ?= 1

@@ -1,4 +1,5 @@
-BUILD   ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)/build/units/cell
+UNIT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
+BUILD ?= $(UNIT_ROOT)/build/units/cell
 ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
 HERE    := $(ROOT)/tests/units/cell
 SEED    ?= 1

@@ -1,5 +1,5 @@
-BUILD ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)/build/units/cfg
 ROOT  := $(abspath ../../..)
+BUILD ?= $(ROOT)/build/units/cfg
 include $(ROOT)/tools/tools.mk
 SEED  ?= 1
 STEPS ?= 400

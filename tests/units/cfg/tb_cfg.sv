@@ -78,6 +78,7 @@ module tb;
   );
 
   int errors = 0;
+  int same_cycle_taken = 0;            // write and read both taken in one cycle
 
   task automatic fail(string what);
     errors++;
@@ -111,10 +112,46 @@ module tb;
   end
 
   // READY CHECK
+  // The readies are flops and fall on the clk_cfg edge after the slave sees a
+  // reset. The slave sees the cfg reset at once and the core reset through a
+  // clk_cfg flop, one edge late.
+  logic cfg_reset_seen = 1'b0;
+  logic core_reset_seen = 1'b0;
+  logic core_reset_copy = 1'b0;
+  logic ready_any;
+  int   cfg_ready_drops = 0;           // cfg resets met with a ready high
+  int   core_ready_drops = 0;          // core resets met with a ready high
+
+  assign ready_any = cfg_awready || cfg_wready || cfg_arready;
+
   always @(posedge clk_cfg) begin
-    if ($time > 20000 && (rst || rst_cfg) && (cfg_awready || cfg_wready || cfg_arready)) begin
-      fail("ready high while a domain is in reset");
+    if ((cfg_reset_seen || core_reset_copy) && ready_any) begin
+      fail("ready high in the cycle after the slave saw a reset");
     end
+    if (rst_cfg && !cfg_reset_seen && ready_any) cfg_ready_drops++;
+    if (core_reset_seen && !core_reset_copy && ready_any) core_ready_drops++;
+    cfg_reset_seen  <= rst_cfg;
+    core_reset_seen <= rst;
+    core_reset_copy <= core_reset_seen;
+  end
+
+  // OUTPUTS FROM FLOPS
+  // Every AXI4-Lite output must hold between clk_cfg edges, while the inputs
+  // change at the falling edge and the core reset on clk_core.
+  logic [40:0] outputs_now;
+  logic [40:0] outputs_after_edge;
+  logic        outputs_sampled = 1'b0;
+
+  assign outputs_now = {cfg_awready, cfg_wready, cfg_arready, cfg_bvalid, cfg_bresp,
+                        cfg_rvalid, cfg_rresp, cfg_rdata};
+
+  always @(posedge clk_cfg) begin
+    if (outputs_sampled && outputs_now !== outputs_after_edge) begin
+      fail("AXI4-Lite output changed between clk_cfg edges");
+    end
+    #50;
+    outputs_after_edge = outputs_now;
+    outputs_sampled = 1'b1;
   end
 
   // MASTER
@@ -260,12 +297,12 @@ module tb;
         rseen = 1'b0;
         while (!rseen) begin
           #10;
-          if (cfg_arvalid && cfg_arready && !wseen) fail("read taken before the write answered");
           if (cfg_bvalid) begin
             wseen = 1'b1;
             wresp = cfg_bresp;
           end
           if (cfg_rvalid) begin
+            if (!wseen) fail("read answered before the write");
             rseen = 1'b1;
             rdata = cfg_rdata;
             rresp = cfg_rresp;
@@ -277,6 +314,7 @@ module tb;
             aw_fire = cfg_awvalid && cfg_awready;
             w_fire = cfg_wvalid && cfg_wready;
             ar_fire = cfg_arvalid && cfg_arready;
+            if (aw_fire && w_fire && ar_fire) same_cycle_taken++;
             @(negedge clk_cfg);
             if (aw_fire) cfg_awvalid = 1'b0;
             if (w_fire) cfg_wvalid = 1'b0;
@@ -356,6 +394,10 @@ module tb;
         if (is_read) axi_read(16'h104, data, resp, done);
         else axi_write(16'h108, 32'h123, 4'hF, resp, done);
         if (!done) fail("access lost in core reset");
+        // A read cut by the reset is SLVERR with data 0, any other answer is the register.
+        if (is_read && done && !((resp == 2'd2 && data == 32'd0) || (resp == 2'd0 && data == 32'h00abcdef))) begin
+          fail($sformatf("read in core reset answered %h/%0d", data, resp));
+        end
       end
     join
     // offer a write from the first cycle after the reset ends
@@ -386,6 +428,24 @@ module tb;
     if (data != 32'h456) fail($sformatf("BIAS2 %h after core reset", data));
   endtask
 
+  // The core reset rises with the slave idle, at each phase of clk_core
+  // against clk_cfg, so that the readies are high when it arrives.
+  task automatic reset_core_idle(int phase);
+    logic [1:0]  resp;
+    logic [31:0] data;
+    logic        done;
+    @(posedge clk_cfg);
+    repeat (phase) @(posedge clk_core);
+    #100;
+    rst_core_n = 1'b0;
+    #3000;
+    rst_core_n = 1'b1;
+    wait (!rst);
+    repeat (2) @(posedge clk_cfg);
+    axi_read(16'h100, data, resp, done);
+    if (data != 32'h10624E || resp != 2'd0) fail($sformatf("IMU_DT %h/%0d after idle core reset", data, resp));
+  endtask
+
   initial begin
     string       path;
     logic [1:0]  resp;
@@ -403,10 +463,17 @@ module tb;
     for (int delay = 0; delay < 16; delay++) begin
       reset_cfg_mid(delay);
     end
-    for (int delay = 0; delay < 12; delay++) begin
+    for (int delay = 0; delay < 24; delay++) begin
       axi_write(16'h104, 32'h00abcdef, 4'hF, resp, done);
-      reset_core_mid(delay * 2, delay[0]);
+      reset_core_mid(delay % 12, delay < 12);
     end
+    for (int phase = 0; phase < 4; phase++) begin
+      reset_core_idle(phase);
+    end
+    if (same_cycle_taken == 0) fail("no write and read were taken in one cycle");
+    if (cfg_ready_drops == 0 || core_ready_drops == 0) fail("no reset met a high ready");
+    $display("write and read taken in one cycle %0d times, resets met with a ready high %0d cfg, %0d core",
+             same_cycle_taken, cfg_ready_drops, core_ready_drops);
     if (errors == 0) $display("PASS tb_cfg, %0d commands", commands_seen);
     else $display("FAIL tb_cfg, %0d errors", errors);
     $finish;

@@ -1,4 +1,5 @@
-BUILD ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)/build/units/imu_link
+UNIT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
+BUILD ?= $(UNIT_ROOT)/build/units/imu_link
 ROOT  := $(abspath ../../..)
 include $(ROOT)/tools/tools.mk
 SEED  ?= 1

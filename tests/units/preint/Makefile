@@ -1,4 +1,5 @@
-BUILD ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)/build/units/preint
+UNIT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
+BUILD ?= $(UNIT_ROOT)/build/units/preint
 RTL_DIR := ../../../rtl
 KIT := $(FLOW_HOME)/platforms/asap7/verilog
 RTL := $(RTL_DIR)/srif_preint.sv $(RTL_DIR)/srif_preint_program.sv \

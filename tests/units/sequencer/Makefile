@@ -1,4 +1,5 @@
-BUILD ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)/build/units/sequencer
+UNIT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
+BUILD ?= $(UNIT_ROOT)/build/units/sequencer
 RTL   := ../../../rtl/srif_sequencer.sv
 SEED  ?= 1
 
