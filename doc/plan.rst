@@ -151,6 +151,7 @@ bc_pivot      7      pivot column j (start: f, the column to fetch)
 bc_data       120    rotate: cR, sR, cX, sX in lanes 0 to 3, new R(j,j) in lane 4;
                      hh ops: five entries
 bc_exp        8      new row exponent of R(j, .) (rotate), block data exponent (hh)
+bc_xexp       8      new exponent of the slot's x (rotate), its present one (skip), else 0
 cell_full     N      a cell's packet queue can take at most one more packet; the boundary
                      stops broadcasting while any bit is set
 ============  =====  ======================================================================

@@ -50,28 +50,33 @@ class Factor:
                 out[j, k] = value(self.mant[j][k], self.exp[j])
         return out
 
-    def fold_row(self, x_mant, x_exp, arrival_skip=False):
-        """Givens fold of one row, pivots from its first non-zero column."""
+    def fold_row(self, x_mant, x_exp, rules):
+        """Givens fold of one row, pivots from its first non-zero column.
+
+        Returns the final x and its exponent, and counts saturated entries in rules.
+        """
         nonzero = [k for k in range(self.width - 1) if x_mant[k] != 0]
         if not nonzero:
-            return x_mant
+            return x_mant, x_exp
         first = nonzero[0]
         arrival = list(x_mant)
         x = list(x_mant)
         for j in range(first, self.width - 1):
-            probe = arrival[j] if arrival_skip else x[j]
+            probe = arrival[j] if rules.arrival_skip else x[j]
             if probe == 0:
                 continue
-            coefs = arith.givens(self.mant[j][j], self.exp[j], x[j], x_exp)
+            coefs = rules.givens(self.mant[j][j], self.exp[j], x[j], x_exp)
             if coefs["op"] == "skip":
                 continue
             row = self.mant[j]
             for k in range(j + 1, self.width):
                 row[k], x[k] = arith.rotate(coefs, row[k], x[k])
+                rules.saturated += (abs(x[k]) == arith.MANT_MAX) + (abs(row[k]) == arith.MANT_MAX)
             row[j] = coefs["diag"]
             x[j] = 0
             self.exp[j] = coefs["e_new"]
-        return x
+            x_exp = coefs["e_x_new"]
+        return x, x_exp
 
     def fold_block(self, block_mant, block_exp, columns):
         """Householder fold of a block over the given columns, in order."""
@@ -95,6 +100,27 @@ class Factor:
         return block
 
 
+class Rules:
+    """The fold rules under test, with the wrong ones that the negative checks use."""
+
+    def __init__(self, arrival_skip=False, fixed_x_exponent=False):
+        self.arrival_skip = arrival_skip
+        self.fixed_x_exponent = fixed_x_exponent
+        self.saturated = 0
+
+    def givens(self, d, e_d, x, e_x):
+        coefs = arith.givens(d, e_d, x, e_x)
+        if not self.fixed_x_exponent or coefs["op"] == "skip" or d == 0:
+            return coefs
+        # x kept at its arrival exponent: cX = c 2^20, sX = s 2^(20 + e_d - e_x)
+        total, big = arith.align_squares(d, e_d, x * x, e_x)
+        core = arith.rsqrt_core(total)
+        d_lane = arith.lane_product(d, e_d, core)
+        x_lane = arith.lane_product(x, e_x, core)
+        return dict(coefs, cX=arith.coef(d_lane, core, big, 0),
+                    sX=arith.coef(x_lane, core, big, e_d - e_x), e_x_new=e_x)
+
+
 def gram(rows):
     return rows.T @ rows
 
@@ -113,28 +139,28 @@ def random_row(rng, width, first, density, headroom):
     return quantize(vals, exp), exp
 
 
-def run_rows(rng, factor, count, density, arrival_skip, headroom, first_low=0):
+def run_rows(rng, factor, count, density, rules, headroom, first_low=0):
     worst = 0.0
     for _ in range(count):
         first = rng.randint(first_low, STATES - 1)
         x_mant, x_exp = random_row(rng, WIDTH, first, density, headroom)
         before = gram(factor.dense()) + np.outer(
             [value(m, x_exp) for m in x_mant], [value(m, x_exp) for m in x_mant])
-        residual = factor.fold_row(x_mant, x_exp, arrival_skip)
+        residual, residual_exp = factor.fold_row(x_mant, x_exp, rules)
         after = gram(factor.dense()) + np.outer(
-            [value(m, x_exp) for m in residual], [value(m, x_exp) for m in residual])
+            [value(m, residual_exp) for m in residual], [value(m, residual_exp) for m in residual])
         worst = max(worst, relative_miss(before, after))
     return worst
 
 
-def review_case(arrival_skip):
+def review_case(rules):
     factor = Factor(4)
     diag = 1 << 22
     factor.mant = [[diag >> 1, 0, diag >> 2, 0], [0, diag >> 1, 0, 0], [0, 0, diag >> 1, 0]]
     factor.exp = [2, 2, 2]
     x_mant = [1 << 21, 0, 0, 0]
     x_exp = 1
-    factor.fold_row(x_mant, x_exp, arrival_skip)
+    factor.fold_row(x_mant, x_exp, rules)
     r = factor.dense()[:, :3]
     return float((r.T @ r)[2, 2])
 
@@ -163,10 +189,10 @@ def coefficient_errors(rng, count):
 
     Coefficients in units of 2^-20 times the larger of 1 and the exact magnitude, the
     diagonal in units of its last place, the reciprocal relative, in units of 2^-22.
-    sX above the Q3.20 range is left out.
+    Also the largest coefficient code, which must stay within 2^20 up to rounding.
     """
     one = float(1 << arith.COEF_FRAC)
-    worst = {"coef": 0.0, "diag": 0.0, "rcp": 0.0}
+    worst = {"coef": 0.0, "diag": 0.0, "rcp": 0.0, "largest": 0}
     while count > 0:
         e_d = rng.randint(-8, 8)
         e_x = rng.randint(-8, 8)
@@ -182,12 +208,13 @@ def coefficient_errors(rng, count):
         cos = big_d / root
         sin = big_x / root
         e_new = coefs["e_new"]
+        e_x_new = coefs["e_x_new"]
         wanted = {"cR": cos * 2.0 ** (e_d - e_new), "sR": sin * 2.0 ** (e_x - e_new),
-                  "cX": cos, "sX": sin * 2.0 ** (e_d - e_x)}
+                  "cX": cos * 2.0 ** (e_x - e_x_new), "sX": sin * 2.0 ** (e_d - e_x_new)}
         for key, exact in wanted.items():
-            if abs(exact) < 7.9:
-                scale = max(1.0, abs(exact))
-                worst["coef"] = max(worst["coef"], abs(coefs[key] / one - exact) * one / scale)
+            scale = max(1.0, abs(exact))
+            worst["coef"] = max(worst["coef"], abs(coefs[key] / one - exact) * one / scale)
+            worst["largest"] = max(worst["largest"], abs(coefs[key]))
         worst["diag"] = max(worst["diag"], abs(value(coefs["diag"], e_new) - root) / 2.0 ** (e_new - 22))
         m_inv, e_inv = arith.reciprocal(d, e_d)
         worst["rcp"] = max(worst["rcp"], abs(value(m_inv, e_inv) * big_d - 1.0) * 2.0 ** 22)
@@ -200,45 +227,52 @@ def main():
     parser.add_argument("--rows", type=int, default=60)
     parser.add_argument("--tolerance", type=float, default=2e-5)
     parser.add_argument("--empty-factor", action="store_true",
-                        help="fold the dense and sparse rows into a cleared factor instead of a prior")
+                        help="fold the dense and sparse rows into a cleared factor only, without the prior")
     parser.add_argument("--arrival-skip", action="store_true",
                         help="decide skips on the arrival value of x(j) (wrong rule, for the negative test)")
+    parser.add_argument("--fixed-x-exponent", action="store_true",
+                        help="keep x at its arrival exponent (wrong rule, for the negative test)")
     args = parser.parse_args()
     rng = random.Random(args.seed)
+    rules = Rules(args.arrival_skip, args.fixed_x_exponent)
     misses = 0
 
     # COEFFICIENT ACCURACY
     worst = coefficient_errors(rng, 5000)
     print(f"5000 random pairs: coefficients within {worst['coef']:.2f} scaled units of 2^-20, diagonal within "
-          f"{worst['diag']:.2f} units, reciprocal within {worst['rcp']:.2f} units of 2^-22")
-    if worst["coef"] > 1.5 or worst["diag"] > 1.5 or worst["rcp"] > 3.0:
+          f"{worst['diag']:.2f} units, reciprocal within {worst['rcp']:.2f} units of 2^-22, "
+          f"largest coefficient {worst['largest'] / float(arith.COEF_ONE):.6f}")
+    if worst["coef"] > 1.5 or worst["diag"] > 1.5 or worst["rcp"] > 3.0 or worst["largest"] > arith.COEF_ONE + 1:
         print("MISS coefficient accuracy")
         misses += 1
 
     # REVIEW CASE
-    r22 = review_case(args.arrival_skip)
+    r22 = review_case(rules)
     print(f"review case R'R(2,2) = {r22:.6f} (expect 5)")
     if abs(r22 - 5.0) > 1e-4:
         print("MISS review case")
         misses += 1
 
-    # DENSE ROWS
-    factor = Factor(WIDTH, prior=not args.empty_factor)
-    dense = run_rows(rng, factor, args.rows, 1.0, args.arrival_skip, HEADROOM)
-    print(f"dense rows: worst relative change of R'R + xx' {dense:.3g}")
-    if dense > args.tolerance:
-        print("MISS dense rows")
-        misses += 1
-
-    # SPARSE ROWS
-    sparse = run_rows(rng, factor, args.rows, 0.1, args.arrival_skip, HEADROOM)
-    print(f"sparse rows: worst relative change of R'R + xx' {sparse:.3g}")
-    if sparse > args.tolerance:
-        print("MISS sparse rows")
-        misses += 1
+    # ROWS FROM A PRIOR AND FROM A CLEARED FACTOR
+    starts = [("cleared", False)] if args.empty_factor else [("prior", True), ("cleared", False)]
+    block_factor = None
+    for name, prior in starts:
+        factor = Factor(WIDTH, prior=prior)
+        for kind, density in (("dense", 1.0), ("sparse", 0.1)):
+            miss = run_rows(rng, factor, args.rows, density, rules, HEADROOM)
+            print(f"{kind} rows into a {name} factor: worst relative change of R'R + xx' {miss:.3g}")
+            if miss > args.tolerance:
+                print(f"MISS {kind} rows, {name} factor")
+                misses += 1
+        diag_ok = all(factor.mant[j][j] >= 0 for j in range(STATES))
+        if not diag_ok:
+            print(f"MISS negative diagonal, {name} factor")
+            misses += 1
+        if block_factor is None:
+            block_factor = factor
 
     # IMU BLOCK
-    miss, leftover, positive = block_case(rng, factor, 3)
+    miss, leftover, positive = block_case(rng, block_factor, 3)
     print(f"block fold: worst relative change {miss:.3g}, largest pivot leftover {leftover:.3g}")
     if miss > args.tolerance or leftover != 0.0 or not positive:
         print("MISS block fold")
@@ -246,13 +280,14 @@ def main():
 
     # ZERO DIAGONAL ON AN EMPTY FACTOR
     empty = Factor(WIDTH)
-    swap = run_rows(rng, empty, 8, 0.5, args.arrival_skip, HEADROOM, first_low=40)
+    swap = run_rows(rng, empty, 8, 0.5, rules, HEADROOM, first_low=40)
     diag_ok = all(empty.mant[j][j] >= 0 for j in range(STATES))
-    print(f"rows into an empty factor: worst relative change {swap:.3g}")
+    print(f"rows into an empty factor from column 40: worst relative change {swap:.3g}")
     if swap > args.tolerance or not diag_ok:
         print("MISS empty factor")
         misses += 1
 
+    print(f"saturated entries of R and x: {rules.saturated}")
     print("PASS" if misses == 0 else f"FAIL {misses} miss(es)")
     return 1 if misses else 0
 

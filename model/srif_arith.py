@@ -198,11 +198,14 @@ def align_squares(first, e_first, rest_squares, e_rest):
 
 
 def fit_exponent(e_row, e_norm, big, k):
-    """Lowest row exponent at which an input row, scaled by its coefficient, still fits.
+    """Lowest exponent at which an input row, scaled by a coefficient, still fits.
 
-    The coefficient of a row with exponent e_row and normalized pivot exponent
-    e_norm (e_row - lead shift) is below 2^(e_norm - E + k + 1) in magnitude,
-    and never above 1, so the row fits from e_row + min(0, e_norm - E + k + 1).
+    A coefficient v / r whose pivot entry v has the normalized exponent e_norm
+    is below 2^(e_norm - E + k + 1) in magnitude, and never above 1, so a row
+    at e_row times it fits from e_row + min(0, e_norm - E + k + 1). For the new
+    factor row, each input row is scaled by its own pivot entry (c for R, s for
+    x). For the new x, the factor row is scaled by s, so e_row = e_d and e_norm
+    is the normalized exponent of x(j).
     """
     return e_row + min(0, e_norm - big + k + 1)
 
@@ -238,55 +241,67 @@ def coef(lane, core, big, scale):
 def givens(d, e_d, x, e_x):
     """Givens coefficients for pivot j.
 
-    d = R(j,j) with row exponent e_d, x = the row's current x(j) with row
-    exponent e_x (both read with read24). Rules:
+    d = R(j,j) with row exponent e_d, x = the row's current x(j) with the
+    row's current x exponent e_x (both read with read24). The result carries
+    e_new, the new exponent of factor row j, and e_x_new, the exponent of the
+    row's entries x(k), k > j, after the rotation. Rules:
 
     - skip when x == 0: op 'skip', cR = cX = 2^20, sR = sX = 0, diag = d,
-      e_new = e_d (the cells leave both rows alone).
+      e_new = e_d, e_x_new = e_x (the cells leave both rows alone).
     - swap when d == 0 and x != 0: op 'rotate', cR = 0, sR = sign(x) * 2^20,
-      cX = 0, sX = 0, diag = |x|, e_new = e_x. A zero diagonal only occurs on a
-      zero factor row, so the row takes x exactly and x becomes zero.
+      cX = 0, sX = 0, diag = |x|, e_new = e_x_new = e_x. A zero diagonal only
+      occurs on a zero factor row, so the row takes x exactly and x becomes
+      zero.
     - otherwise S, E = align_squares(d, e_d, x^2, e_x), core = rsqrt_core(S),
       with the lane products of d and x, floor = the larger fit_exponent of
-      the two rows, e_new = new_exponent(E, k, floor), and
+      the two rows, e_new = new_exponent(E, k, floor),
+        e_x_new = min(127, max(e_x, fit_exponent(e_d, e_xn, E, k)))
+      for e_xn the normalized exponent of x, and
         cR = coef(d, e_d - e_new)   sR = coef(x, e_x - e_new)
-        cX = coef(d, 0)             sX = coef(x, e_d - e_x)
+        cX = coef(d, e_x - e_x_new) sX = coef(x, e_d - e_x_new)
         diag = diag_of(core)
 
     With c = D / r and s = X / r for D = d 2^(e_d-22), X = x 2^(e_x-22),
     r = sqrt(D^2 + X^2): cR ~ c 2^(20 + e_d - e_new), sR ~ s 2^(20 + e_x - e_new),
-    cX ~ c 2^20, sX ~ s 2^(20 + e_d - e_x). |cR|, |sR|, |cX| never exceed 2^20;
-    sX saturates when |X| 2^(e_d - e_x) >= 4 r.
+    cX ~ c 2^(20 + e_x - e_x_new), sX ~ s 2^(20 + e_d - e_x_new).
+
+    The x exponent rises only when the factor row, scaled by s, would not fit
+    at e_x (the same test that fit_exponent makes for the factor row), and it
+    never falls. So cX <= c 2^20, and sX stays within 2^20 up to rounding
+    unless e_x_new is clamped at 127. Every x entry k > j is rotated by the
+    same packet, so all of them move to e_x_new together.
     """
     d = sat24(d)
     x = sat24(x)
     if x == 0:
         return {"op": "skip", "cR": COEF_ONE, "sR": 0, "cX": COEF_ONE, "sX": 0,
-                "diag": d, "e_new": e_d}
+                "diag": d, "e_new": e_d, "e_x_new": e_x}
     if d == 0:
         sign = 1 if x > 0 else -1
         return {"op": "rotate", "cR": 0, "sR": sign * COEF_ONE, "cX": 0, "sX": 0,
-                "diag": abs(x), "e_new": e_x}
+                "diag": abs(x), "e_new": e_x, "e_x_new": e_x}
     total, big = align_squares(d, e_d, x * x, e_x)
     core = rsqrt_core(total)
     dy = lane_product(d, e_d, core)
     xy = lane_product(x, e_x, core)
     floor = max(fit_exponent(e_d, dy[1], big, core["k"]), fit_exponent(e_x, xy[1], big, core["k"]))
     e_new = new_exponent(big, core["k"], floor)
+    e_x_new = sat_exp(max(e_x, fit_exponent(e_d, xy[1], big, core["k"])))
     return {"op": "rotate",
             "cR": coef(dy, core, big, e_d - e_new),
             "sR": coef(xy, core, big, e_x - e_new),
-            "cX": coef(dy, core, big, 0),
-            "sX": coef(xy, core, big, e_d - e_x),
+            "cX": coef(dy, core, big, e_x - e_x_new),
+            "sX": coef(xy, core, big, e_d - e_x_new),
             "diag": diag_of(core, big, e_new),
-            "e_new": e_new}
+            "e_new": e_new,
+            "e_x_new": e_x_new}
 
 
 def rotate(coef, r, x):
     """Element operation of a rotation cell on the pair (R(j,k), x(k)).
 
     r_new = sat24(rnd_shift(cR*r + sR*x, 20)), at the new row exponent e_new;
-    x_new = sat24(rnd_shift(cX*x - sX*r, 20)), at the unchanged row exponent.
+    x_new = sat24(rnd_shift(cX*x - sX*r, 20)), at the new x exponent e_x_new.
     Inputs are read with read24 semantics (sat24).
     """
     r = sat24(r)

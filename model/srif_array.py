@@ -62,10 +62,11 @@ class Factor:
     def fold_row(self, entries, exponent, first, trace=None):
         """Fold one staged row (85 mantissas at one exponent) from pivot first on.
 
-        Mantissas may be given as 24-bit fields or signed values. trace, when a
-        list, receives one record per broadcast packet: the start packet and
-        then every pivot, with the Givens result and the pivot pair that
-        follows it, as the cells see them.
+        Mantissas may be given as 24-bit fields or signed values. A rotation
+        moves the row's x entries to the exponent e_x_new of its packet. trace,
+        when a list, receives one record per broadcast packet: the start packet
+        and then every pivot, with the Givens result and the pivot pair that
+        follows it, as the cells see them. Returns the final x and its exponent.
         """
         x = [from_bits(v, 24) for v in entries]
         e_x = from_bits(exponent, 8)
@@ -80,10 +81,11 @@ class Factor:
                 self.r[j][j] = coef["diag"]
                 self.exp[j] = coef["e_new"]
                 x[j] = 0
+                e_x = coef["e_x_new"]
             if trace is not None:
                 pair = self._pair(j + 1, x, e_x) if j <= PIVOT_LIMIT else None
                 trace.append({"op": coef["op"], "pivot": j, "coef": coef, "pair": pair})
-        return x
+        return x, e_x
 
     def _pair(self, j, x, e_x):
         return {"pivot": j, "diag": self.r[j][j], "diag_exp": self.exp[j],

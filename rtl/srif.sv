@@ -388,6 +388,7 @@ module srif #(
   logic [6:0]         bc_pivot;
   logic [119:0]       bc_data;
   logic [7:0]         bc_exp;
+  logic [7:0]         bc_xexp;
   logic [N-1:0]       cell_full;
   logic [N-1:0]       pp_valid;
   logic [N-1:0]       pp_slot;
@@ -414,6 +415,7 @@ module srif #(
     .bc_pivot       (bc_pivot),
     .bc_data        (bc_data),
     .bc_exp         (bc_exp),
+    .bc_xexp        (bc_xexp),
     .cell_full      (cell_full),
     .pp_valid       (pp_valid),
     .pp_slot        (pp_slot),
@@ -471,6 +473,7 @@ module srif #(
       .bc_pivot        (bc_pivot),
       .bc_data         (bc_data),
       .bc_exp          (bc_exp),
+      .bc_xexp         (bc_xexp),
       .cell_full       (cell_full[c]),
       .pp_valid        (pp_valid[c]),
       .pp_slot         (pp_slot[c]),

@@ -39,6 +39,7 @@ module srif_boundary #(
   output logic [6:0]             bc_pivot,
   output logic [119:0]           bc_data,
   output logic [7:0]             bc_exp,
+  output logic [7:0]             bc_xexp,
 
   // STAGING CLIENT
   output logic                   bd_stg_req,
@@ -650,6 +651,7 @@ module srif_boundary #(
   logic signed [9:0]      n_norm_exp_d;
   logic signed [9:0]      n_norm_exp_x;
   logic signed [9:0]      n_big;
+  logic signed [9:0]      n_factor_base;
   logic signed [2:0]      n_k;
   logic [23:0]            n_radicand;
   logic [23:0]            n_base;
@@ -681,6 +683,7 @@ module srif_boundary #(
     n_norm_exp_d <= c_norm_exp_d;
     n_norm_exp_x <= c_norm_exp_x;
     n_big <= c_big;
+    n_factor_base <= c_exp_d + c_norm_exp_x - c_big;
     n_k <= c_k;
     n_radicand <= c_radicand;
     n_base <= SEED_BASE[int'(c_index) * 24 +: 24];
@@ -695,6 +698,8 @@ module srif_boundary #(
   logic signed [9:0]      n_new_exp;
   logic signed [9:0]      n_head_d;
   logic signed [9:0]      n_head_x;
+  logic signed [9:0]      n_fit_factor;
+  logic signed [9:0]      n_new_xexp;
 
   assign n_norm_exp = n_big + 10'sd1 - 10'(n_k);
   assign n_head_d = n_norm_exp_d - n_big + 10'(n_k) + 10'sd1;
@@ -702,6 +707,11 @@ module srif_boundary #(
   assign n_fit_d = n_exp_d + ((n_head_d < 10'sd0) ? n_head_d : 10'sd0);
   assign n_fit_x = n_exp_x + ((n_head_x < 10'sd0) ? n_head_x : 10'sd0);
   assign n_floor = (n_mode == MODE_HH) ? hh_floor : max10(n_fit_d, n_fit_x);
+
+  // The factor row enters x scaled by s, so x moves up when that product does not fit.
+  // The exponent sum without k is formed a stage early to keep this path short.
+  assign n_fit_factor = (n_head_x < 10'sd0) ? n_factor_base + 10'(n_k) + 10'sd1 : n_exp_d;
+
   always_comb begin
     if (n_mode == MODE_RCP) begin
       n_new_exp = 10'(n_k) - n_big;
@@ -711,6 +721,14 @@ module srif_boundary #(
       n_new_exp = n_exp_x;
     end else begin
       n_new_exp = sat_exp(12'(max10(n_norm_exp, n_floor)));
+    end
+  end
+
+  always_comb begin
+    if (n_skip || n_swap) begin
+      n_new_xexp = n_exp_x;
+    end else begin
+      n_new_xexp = sat_exp(12'(max10(n_exp_x, n_fit_factor)));
     end
   end
 
@@ -734,6 +752,7 @@ module srif_boundary #(
   logic signed [9:0]      s1_big;
   logic signed [2:0]      s1_k;
   logic signed [9:0]      s1_new_exp;
+  logic signed [9:0]      s1_new_xexp;
   logic [23:0]            s1_radicand;
   logic [23:0]            s1_base;
   logic [33:0]            s1_seed_product;
@@ -766,6 +785,7 @@ module srif_boundary #(
     s1_big <= n_big;
     s1_k <= n_k;
     s1_new_exp <= n_new_exp;
+    s1_new_xexp <= n_new_xexp;
     s1_radicand <= n_radicand;
     s1_base <= n_base;
     s1_seed_product <= 34'(n_step) * 34'(n_radicand[16:0]);
@@ -797,6 +817,7 @@ module srif_boundary #(
   logic signed [23:0]     s2_norm_d;
   logic signed [23:0]     s2_norm_x;
   logic signed [9:0]      s2_new_exp;
+  logic [7:0]             s2_new_xexp;
   logic signed [23:0]     s2_special;
   logic                   s2_neg;
   logic [23:0]            s2_radicand;
@@ -827,14 +848,15 @@ module srif_boundary #(
     s2_norm_d <= s1_norm_d;
     s2_norm_x <= s1_norm_x;
     s2_new_exp <= s1_new_exp;
+    s2_new_xexp <= s1_new_xexp[7:0];
     s2_special <= s1_special;
     s2_neg <= s1_norm_x[23];
     s2_radicand <= s1_radicand;
     s2_seed <= s1_seed;
     s2_shift_cr <= clamp_shift(s1_base_shift - 12'(s1_norm_exp_d) - 12'(s1_exp_d) + 12'(s1_new_exp));
     s2_shift_sr <= clamp_shift(s1_base_shift - 12'(s1_norm_exp_x) - 12'(s1_exp_x) + 12'(s1_new_exp));
-    s2_shift_cx <= clamp_shift(s1_base_shift - 12'(s1_norm_exp_d));
-    s2_shift_sx <= clamp_shift(s1_base_shift - 12'(s1_norm_exp_x) - 12'(s1_exp_d) + 12'(s1_exp_x));
+    s2_shift_cx <= clamp_shift(s1_base_shift - 12'(s1_norm_exp_d) - 12'(s1_exp_x) + 12'(s1_new_xexp));
+    s2_shift_sx <= clamp_shift(s1_base_shift - 12'(s1_norm_exp_x) - 12'(s1_exp_d) + 12'(s1_new_xexp));
     s2_shift_diag <= clamp_shift(12'sd23 + 12'(s1_k) + 12'(s1_new_exp) - 12'(s1_big));
   end
 
@@ -849,6 +871,7 @@ module srif_boundary #(
   logic                   w1_zero;
   logic [4:0]             w1_age;
   logic signed [9:0]      w1_new_exp;
+  logic [7:0]             w1_new_xexp;
   logic signed [23:0]     w1_special;
   logic                   w1_neg;
   logic [23:0]            w1_radicand;
@@ -888,6 +911,7 @@ module srif_boundary #(
     w1_zero <= s2_zero;
     w1_age <= s2_age;
     w1_new_exp <= s2_new_exp;
+    w1_new_xexp <= s2_new_xexp;
     w1_special <= s2_special;
     w1_neg <= s2_neg;
     w1_radicand <= s2_radicand;
@@ -920,6 +944,7 @@ module srif_boundary #(
   logic                   w2_zero;
   logic [4:0]             w2_age;
   logic signed [9:0]      w2_new_exp;
+  logic [7:0]             w2_new_xexp;
   logic signed [23:0]     w2_special;
   logic                   w2_neg;
   logic [23:0]            w2_radicand;
@@ -951,6 +976,7 @@ module srif_boundary #(
     w2_zero <= w1_zero;
     w2_age <= w1_age;
     w2_new_exp <= w1_new_exp;
+    w2_new_xexp <= w1_new_xexp;
     w2_special <= w1_special;
     w2_neg <= w1_neg;
     w2_radicand <= w1_radicand;
@@ -976,6 +1002,7 @@ module srif_boundary #(
   logic                   t1_zero;
   logic [4:0]             t1_age;
   logic signed [9:0]      t1_new_exp;
+  logic [7:0]             t1_new_xexp;
   logic signed [23:0]     t1_special;
   logic                   t1_neg;
   logic [6:0]             t1_shift_cr;
@@ -1008,6 +1035,7 @@ module srif_boundary #(
     t1_zero <= w2_zero;
     t1_age <= w2_age;
     t1_new_exp <= w2_new_exp;
+    t1_new_xexp <= w2_new_xexp;
     t1_special <= w2_special;
     t1_neg <= w2_neg;
     t1_shift_cr <= w2_shift_cr;
@@ -1033,6 +1061,7 @@ module srif_boundary #(
   logic                   t2_zero;
   logic [4:0]             t2_age;
   logic signed [9:0]      t2_new_exp;
+  logic [7:0]             t2_new_xexp;
   logic signed [23:0]     t2_special;
   logic                   t2_neg;
   logic [6:0]             t2_shift_cr;
@@ -1066,6 +1095,7 @@ module srif_boundary #(
     t2_zero <= t1_zero;
     t2_age <= t1_age;
     t2_new_exp <= t1_new_exp;
+    t2_new_xexp <= t1_new_xexp;
     t2_special <= t1_special;
     t2_neg <= t1_neg;
     t2_shift_cr <= t1_shift_cr;
@@ -1090,6 +1120,7 @@ module srif_boundary #(
   logic                   f1_zero;
   logic [4:0]             f1_age;
   logic signed [9:0]      f1_new_exp;
+  logic [7:0]             f1_new_xexp;
   logic signed [23:0]     f1_special;
   logic                   f1_neg;
   logic [6:0]             f1_shift_cr;
@@ -1125,6 +1156,7 @@ module srif_boundary #(
     f1_zero <= t2_zero;
     f1_age <= t2_age;
     f1_new_exp <= t2_new_exp;
+    f1_new_xexp <= t2_new_xexp;
     f1_special <= t2_special;
     f1_neg <= t2_neg;
     f1_shift_cr <= t2_shift_cr;
@@ -1153,6 +1185,7 @@ module srif_boundary #(
   logic                   f2_zero;
   logic [4:0]             f2_age;
   logic signed [9:0]      f2_new_exp;
+  logic [7:0]             f2_new_xexp;
   logic signed [23:0]     f2_special;
   logic                   f2_neg;
   logic [6:0]             f2_shift_cr;
@@ -1182,6 +1215,7 @@ module srif_boundary #(
     f2_zero <= f1_zero;
     f2_age <= f1_age;
     f2_new_exp <= f1_new_exp;
+    f2_new_xexp <= f1_new_xexp;
     f2_special <= f1_special;
     f2_neg <= f1_neg;
     f2_shift_cr <= f1_shift_cr;
@@ -1201,6 +1235,7 @@ module srif_boundary #(
   logic signed [23:0]     r_sin_x;
   logic signed [23:0]     r_diag;
   logic [7:0]             r_new_exp;
+  logic [7:0]             r_new_xexp;
   logic [2:0]             r_op;
   logic signed [23:0]     r_rcp_m;
   logic [7:0]             r_rcp_e;
@@ -1216,6 +1251,7 @@ module srif_boundary #(
     r_sin_x = round_coef(f2_prod_x, f2_shift_sx);
     r_diag = round_coef(48'(f2_prod_u), f2_shift_diag);
     r_new_exp = f2_new_exp[7:0];
+    r_new_xexp = f2_new_xexp;
     if (f2_skip) begin
       r_op = OP_SKIP;
       r_coef_r = COEF_ONE;
@@ -1278,6 +1314,7 @@ module srif_boundary #(
   logic [6:0]             hold_pivot [2];
   logic [119:0]           hold_data [2];
   logic [7:0]             hold_exp [2];
+  logic [7:0]             hold_xexp [2];
 
   logic [1:0]             cand_valid;
   logic [1:0]             cand_fresh;
@@ -1286,6 +1323,7 @@ module srif_boundary #(
   logic [6:0]             cand_pivot [2];
   logic [119:0]           cand_data [2];
   logic [7:0]             cand_exp [2];
+  logic [7:0]             cand_xexp [2];
   logic [7:0]             cand_order [2];
   logic [1:0]             cand_permit;
   logic                   any_full;
@@ -1303,6 +1341,7 @@ module srif_boundary #(
       cand_pivot[slot] = 7'd0;
       cand_data[slot] = 120'd0;
       cand_exp[slot] = 8'd0;
+      cand_xexp[slot] = 8'd0;
       cand_order[slot] = 8'd0;
       if (start_pending[slot]) begin
         cand_valid[slot] = 1'b1;
@@ -1315,6 +1354,7 @@ module srif_boundary #(
         cand_pivot[slot] = hold_pivot[slot];
         cand_data[slot] = hold_data[slot];
         cand_exp[slot] = hold_exp[slot];
+        cand_xexp[slot] = hold_xexp[slot];
         cand_order[slot] = 8'(hold_pivot[slot]) + 8'd1;
       end else if (r_row && (f2_slot == slot[0])) begin
         cand_valid[slot] = 1'b1;
@@ -1323,6 +1363,7 @@ module srif_boundary #(
         cand_pivot[slot] = f2_pivot;
         cand_data[slot] = r_data;
         cand_exp[slot] = r_new_exp;
+        cand_xexp[slot] = r_new_xexp;
         cand_order[slot] = 8'(f2_pivot) + 8'd1;
       end
     end
@@ -1384,6 +1425,7 @@ module srif_boundary #(
       bc_pivot <= 7'd0;
       bc_data <= 120'd0;
       bc_exp <= 8'd0;
+      bc_xexp <= 8'd0;
     end else begin
       bc_valid <= row_send || hh_send;
       if (row_send) begin
@@ -1392,12 +1434,14 @@ module srif_boundary #(
         bc_pivot <= cand_pivot[row_send_slot];
         bc_data <= cand_data[row_send_slot];
         bc_exp <= cand_exp[row_send_slot];
+        bc_xexp <= cand_xexp[row_send_slot];
       end else if (hh_send) begin
         bc_op <= hh_bc_op;
         bc_slot <= 1'b0;
         bc_pivot <= hh_bc_pivot;
         bc_data <= hh_bc_data;
         bc_exp <= hh_bc_exp;
+        bc_xexp <= 8'd0;
       end
     end
   end
@@ -1436,6 +1480,7 @@ module srif_boundary #(
         hold_pivot[slot] <= 7'd0;
         hold_data[slot] <= 120'd0;
         hold_exp[slot] <= 8'd0;
+        hold_xexp[slot] <= 8'd0;
       end
     end else begin
       row_done <= 2'b00;
@@ -1485,6 +1530,7 @@ module srif_boundary #(
           hold_pivot[slot] <= cand_pivot[slot];
           hold_data[slot] <= cand_data[slot];
           hold_exp[slot] <= cand_exp[slot];
+          hold_xexp[slot] <= cand_xexp[slot];
         end else if (send_hit[slot] && hold_valid[slot] && !cand_start[slot]) begin
           hold_valid[slot] <= 1'b0;
         end

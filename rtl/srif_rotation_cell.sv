@@ -14,6 +14,7 @@ module srif_rotation_cell #(
   input  logic [6:0]   bc_pivot,
   input  logic [119:0] bc_data,
   input  logic [7:0]   bc_exp,
+  input  logic [7:0]   bc_xexp,
   output logic         cell_full,
 
   // PIVOT PAIR
@@ -937,9 +938,13 @@ module srif_rotation_cell #(
       .clk_gated   (store_clock[s])
     );
 
-    always_ff @(posedge store_clock[s]) begin
+    // The x exponent runs on the free clock, so the broadcast stays off the store's gate
+    // enable. A rotate packet sets it on entry, which is before the pair that reports it.
+    always_ff @(posedge clk) begin
       if (ld_valid && ld_slot == 1'(s)) begin
         slot_exp <= ld_exp;
+      end else if (bc_valid && bc_op == OP_ROTATE && bc_slot == 1'(s)) begin
+        slot_exp <= bc_xexp;
       end
     end
 

@@ -62,7 +62,7 @@ For a rotate packet at pivot j the cell works every word of row j, with the pair
 (R(j,k), x(k)) for its columns k > j in increasing k. One multiplier and one adder form,
 with ``COEF_FRAC`` = 20 (section Arithmetic):
 
-- x'(k) = sat24(rnd_shift(cX x - sX R, 20)), at the slot's unchanged exponent,
+- x'(k) = sat24(rnd_shift(cX x - sX R, 20)), at the new x exponent ``bc_xexp``,
 - R'(j,k) = sat24(rnd_shift(cR R + sR x, 20)), at the new exponent ``bc_exp``.
 
 R and x are read as operands with the rule that the code -2^23 stands for -(2^23 - 1).
@@ -91,6 +91,12 @@ of column j writes ``bc_data`` lane 4 as the new diagonal into lane 0 of word 0 
 x(j) to zero, without a multiply. Where row j has only the diagonal in this bank, the word
 is written without a read.
 
+Every cell sets the slot's x exponent to ``bc_xexp`` when a rotate packet of that slot
+enters its queue, whether or not it holds columns of the row. The packet rotates every x
+entry k > j of the slot, so all of them move to the new exponent together, and x(j) is
+zero. The next packet of the slot is broadcast only after the pivot pair of this one, so
+the early update never relabels entries that a pair in flight still reports.
+
 A skip packet rotates nothing and writes nothing.
 
 Pivot pairs
@@ -104,9 +110,9 @@ starts at that read. For a skip packet, and for a start packet at the holder of
 its pivot column, x comes straight from the store and the bank read is issued at once.
 
 ``pp_x`` and ``pp_diag`` are the stored codes, not read through the -2^23 rule.
-``pp_diag_exp`` is bits 127:120 of the word read, and ``pp_x_exp`` is the slot's exponent
-from its last load. A cell has one pair in flight, and the pairs of a cell leave in packet
-order.
+``pp_diag_exp`` is bits 127:120 of the word read, and ``pp_x_exp`` is the slot's x
+exponent, set by its last load and by every rotate packet of the slot since. A cell has one
+pair in flight, and the pairs of a cell leave in packet order.
 
 Ordering and hazards
 ~~~~~~~~~~~~~~~~~~~~
@@ -138,7 +144,8 @@ that slot is low.
 
 The store is two slots of 24-bit entries with an 8-bit exponent each, one clock gate per
 slot (``srif_clock_gate``, test enable ``cg_force``). The gate opens for a load of the
-slot, an x write, the x(j) clear and a Householder vector write.
+slot, an x write, the x(j) clear and a Householder vector write. The two exponents run on
+the free clock, so the broadcast does not reach the gate enables.
 
 Clear
 ~~~~~
@@ -273,7 +280,8 @@ function                          result
 ``ring_target(cell)``             (cell - 15) mod N, the cell that takes the ring
 ``Factor.clear()``                all zero, exponents 0
 ``Factor.fold_row(entries,        folds one row from pivot ``first``, returns the
-exponent, first, trace)``         final x; ``trace`` gets every packet and pair
+exponent, first, trace)``         final x and its exponent; ``trace`` gets every
+                                  packet and pair
 ``Factor.fold_block(block, e_b,   Householder fold of the 15 x 40 block, returns
 slot, trace)``                    the block columns as left in S1
 ``Factor.marginalize()``          the move pass (also ``move``)
@@ -284,8 +292,9 @@ slot, trace)``                    the block columns as left in S1
 
 ``fold_row`` visits pivots ``first`` to 83. A pivot is skipped when ``givens`` returns a
 skip (x(j) is zero), and otherwise every k > j is rotated, the diagonal and exponent are
-replaced and x(j) becomes zero. The result does not depend on the interleaving of two rows
-in flight, because of the ordering rule of the plan, so the model folds rows one at a time.
+replaced, x(j) becomes zero and the row's x exponent becomes ``e_x_new``. The result does
+not depend on the interleaving of two rows in flight, because of the ordering rule of the
+plan, so the model folds rows one at a time.
 Load values are taken as 24-bit codes, and the -2^23 rule applies only where an element
 operation reads them.
 
@@ -304,7 +313,9 @@ factor, so the first ones swap and then skip, and 80 dense rows fill the factor 
 block fold and the move. ``make`` in that folder lints the cell and runs the bench under
 Verilator and the four-state simulator, and ``make dense`` measures dense rows.
 ``CELLS=5`` runs the same bench with five cells, and ``SEED`` changes the data. The bench
-is seen to fail on a broken rounding constant and on a broken move ring.
+is seen to fail on a broken rounding constant, on a broken move ring and on a cell that
+keeps the load exponent of x (6,914 pair errors). Over the bench's rows, 164 of the 3,850
+rotate packets raise the x exponent.
 
 These are weak or unchecked:
 
@@ -385,16 +396,18 @@ with slot s. A cell must therefore raise ``cell_slot_busy`` within three cycles 
 
 Broadcast packets of rows:
 
-========  =======  ============================================  ==========================
-op        bc_slot  bc_pivot                                      bc_data, bc_exp
-========  =======  ============================================  ==========================
-rotate    s        pivot j                                       cR, sR, cX, sX in lanes 0
-                                                                 to 3, new R(j,j) in lane
-                                                                 4; new row exponent
-skip      s        pivot j                                       lanes 2^20, 0, 2^20, 0,
-                                                                 R(j,j); exponent of R(j,.)
-start     s        f, the first pivot of the row                 0, 0
-========  =======  ============================================  ==========================
+========  =======  ===============================  ========================================
+op        bc_slot  bc_pivot                         bc_data, bc_exp, bc_xexp
+========  =======  ===============================  ========================================
+rotate    s        pivot j                          cR, sR, cX, sX in lanes 0 to 3, new
+                                                    R(j,j) in lane 4; new row exponent; new
+                                                    x exponent
+skip      s        pivot j                          lanes 2^20, 0, 2^20, 0, R(j,j); exponent
+                                                    of R(j,.); x exponent of the pair
+start     s        f, the first pivot of the row    0, 0, 0
+========  =======  ===============================  ========================================
+
+Block fold packets carry ``bc_xexp`` = 0.
 
 Coefficient pipeline
 ~~~~~~~~~~~~~~~~~~~~
@@ -414,7 +427,7 @@ cycle  stage   work
 4-5    B       squares of the normalized d and x, 2-stage multipliers
 6      C       align and add, S in [2^44, 2^51)
 7      N       even normalization (k, radicand m24) and seed table read
-8      S1      seed interpolation product, row exponent e_new
+8      S1      seed interpolation product, row exponent e_new, x exponent e_x'
 9      S2      seed Y0, the five output shifts
 10-11  W       Y0^2 with d Y0, x Y0 and m24 Y0 beside it
 12-13  T       m24 Q, Newton factor T
@@ -499,9 +512,11 @@ Size
 ~~~~
 
 Trial synthesis of the boundary cell alone (SS, LVT first, 1.111 ns, 33 ps uncertainty,
-300 ps on the ports, before scan) gives 39,700 cells with 5,135 registers. The estimate of
-the layout meets the clock with 11 ps to spare, and 15 percent of the cells are SLVT. The
-latest paths are the first stages of the multipliers. The cells are mostly the 34 partial
+300 ps on the ports, before scan) gives 41,300 cells with 5,237 registers. The estimate of
+the layout meets the clock with 5 ps to spare, and 18 percent of the cells are SLVT. The x
+exponent adds about 100 registers, and its path into stage S1 arrives at 969 ps, under the
+1,053 ps of the row exponent beside it. The latest paths are the first stages of the
+multipliers and the align and add of stage C. The cells are mostly the 34 partial
 products of the eleven 24-bit multipliers (ten in the pipeline, one in the block fold) and
 the seed product, and about ten 64-bit rounding shifters. This is four times the planned
 10,000 cells, because every multiply of the recurrence needs its own multiplier to accept a
@@ -514,30 +529,31 @@ Unit tests
 lint, both benches under Verilator and the first under the four-state simulator, in about
 half a minute. ``make array-fourstate`` runs the second under the four-state simulator.
 
-- ``tb_boundary.sv`` plays the sequencer and the cells. ``gen_vectors.py`` writes 25 rows
-  of random pivot pairs (zero, negative, unnormalized and saturated mantissas, exponents up
-  to -128 and 127, and the review case as pairs of pivots 81 to 83), 400 reciprocals and an
+- ``tb_boundary.sv`` plays the sequencer and the cells. ``gen_vectors.py`` writes 26 rows
+  of pivot pairs (random pairs with zero, negative, unnormalized and saturated mantissas and
+  exponents up to -128 and 127, the review case as pairs of pivots 81 to 83, and two pairs
+  of an empty start that saturated sX with the x exponent held), 400 reciprocals and an
   IMU block with two zero columns, each with the expected packet from
   ``model/srif_arith.py``. The bench keeps two rows in flight, answers each packet with the
   next pair after one to five cycles, fills the cell queues at random and models the busy
   and idle bits and the staging port. It compares every packet and reciprocal bit for bit,
   checks the order rule on every packet of the later row, checks that nothing goes out
   while a cell is full and that ``row_done`` and ``blk_done`` come after the cells are done,
-  and fails when neither an order hold nor a full-cell hold happened. Seed 1 gives 1,275
-  checked packets and results, 19 results held by the order rule and 98 by a full cell, and
-  15 to 21 cycles from pair to broadcast.
+  and fails when neither an order hold nor a full-cell hold happened. Seed 1 gives 1,277
+  checked packets and results, 2 results held by the order rule and 97 by a full cell, and
+  15 to 19 cycles from pair to broadcast (7 and 85 under the four-state simulator).
 - ``tb_array.sv`` connects the boundary cell with the four rotation cells and their banks,
   a model of S1 and a sequencer that loads and starts rows into both slots. ``gen_array.py``
-  gives ten rows and an IMU block, and the bank images and S1 words from
-  ``model/srif_array.py``. After the rows and after the block every bank word is read back
-  through the solve port and compared, and the block's S1 words too. ``make array-dense``
-  folds 16 dense rows into a full factor loaded through the bank ports and gives 3,740
-  cycles a row (rows 3 to 16, rows loaded as soon as their slot is done).
-- ``make negative`` must fail four times and does: the float check with skips decided on
-  the arrival value, the bench with the seed rounding made a truncation (151 misses), with
-  the order rule one pivot early (76 misses), and with the budget assertion one cycle
+  gives ten rows into a cleared factor and an IMU block, and the bank images and S1 words
+  from ``model/srif_array.py``. After the rows and after the block every bank word is read
+  back through the solve port and compared, and the block's S1 words too.
+  ``make array-dense`` folds 16 dense rows into a full factor loaded through the bank ports
+  and gives 3,740 cycles a row (rows 3 to 16, rows loaded as soon as their slot is done).
+- ``make negative`` must fail six times and does: the float check with skips decided on
+  the arrival value and with x held at its arrival exponent, the bench with x held at its
+  arrival exponent (157 misses), with the seed rounding made a truncation (149 misses),
+  with the order rule one pivot early (78 misses), and with the budget assertion one cycle
   tighter (the assertion fires).
-- ``make model-empty`` is the listed miss of section Arithmetic.
 
 Arithmetic
 ----------
@@ -555,8 +571,7 @@ Element operation of a rotation cell
 For the pair (R(j,k), x(k)) and a rotate packet:
 
 - R'(j,k) = sat24(rnd_shift(cR R + sR x, 20)), at the new row exponent,
-- x'(k) = sat24(rnd_shift(cX x - sX R, 20)), at the row's own exponent, which stays fixed
-  for the whole fold of the row.
+- x'(k) = sat24(rnd_shift(cX x - sX R, 20)), at the new x exponent of the incoming row.
 
 Each output has one rounding, so a cell needs one 24x24 multiplier and one wide adder.
 
@@ -606,21 +621,53 @@ For pivot j with d = R(j,j) at e_d and x = x(j) at e_x:
   puts the new diagonal in [2^21, 2^22). fit(e) is the lowest exponent at which that input
   row, times its coefficient, still fits, so the row exponent falls only when the row's own
   coefficient is small.
-- cR = coef(d, e_d - e_new), sR = coef(x, e_x - e_new), cX = coef(d, 0),
-  sX = coef(x, e_d - e_x) and diag = sat24(rnd_shift(U0 T, 23 + k + e_new - E)).
+- The incoming row's x exponent becomes e_x' = min(127, max(e_x, fit_s(e_d))), with
+  fit_s(e_d) = e_d + min(0, e_xn - E + k + 1) for the normalized exponent e_xn of x. A skip
+  and a swap keep e_x.
+- cR = coef(d, e_d - e_new), sR = coef(x, e_x - e_new), cX = coef(d, e_x - e_x'),
+  sX = coef(x, e_d - e_x') and diag = sat24(rnd_shift(U0 T, 23 + k + e_new - E)).
 
 With c = D/r and s = X/r for the values D, X and r = sqrt(D^2 + X^2), these are
-c 2^(20 + e_d - e_new), s 2^(20 + e_x - e_new), c 2^20 and s 2^(20 + e_d - e_x). The first
-three stay within 2^20 up to rounding. Entries saturate in these cases:
+c 2^(20 + e_d - e_new), s 2^(20 + e_x - e_new), c 2^(20 + e_x - e_x') and
+s 2^(20 + e_d - e_x'). All four stay within 2^20 up to rounding, unless e_x' is clamped
+at 127.
+
+The x exponent follows the same fit test as the new factor row. The factor row enters x'
+scaled by s, so x moves to a higher exponent when s R would not fit at e_x, and keeps e_x
+otherwise. It never falls, so cX is at most c. We need this because a row swapped into an
+empty factor row keeps its own exponent. A row whose leading entry is far below its largest
+entry then leaves a small diagonal at a large exponent, and a later row with x(j) far above
+that diagonal gets s near 1, so x' takes over the large entries of the factor row. With e_x
+held for the whole fold, sX = s 2^(20 + e_d - e_x) was large or past the Q3.20 range, and
+x' saturated although its entries would have fitted at a higher exponent. The factor is
+cleared after every core reset, so the first rows after a reset meet this case.
+
+Every x entry k > j of the row is rotated by the same packet, so all of them move to e_x'
+together, and x(j) becomes zero. The boundary broadcasts e_x' in ``bc_xexp``, every cell
+takes it as the slot's x exponent, and the pairs of later pivots carry it in ``pp_x_exp``.
+The boundary forms e_x' in stage S1 beside e_new, with the sum e_d + e_xn - E formed one
+stage earlier, and folds it into the cX and sX shifts of stage S2, so the recurrence keeps
+its 18 cycles.
+
+A rule that also covered the sum of the two terms of x' would need one more bit at nearly
+every pivot, because c is close to 1 in most rotations. In the float check that cost the
+dense rows into a prior 0.26 of the largest Gram entry, so the rule covers each term alone.
+Entries still saturate in these cases:
 
 - A new factor row entry whose value exceeds about 2 2^e_new, which happens when both
   inputs of the pair are near full scale, or when an off-diagonal entry is far larger than
   the new diagonal and the new row is dominated by the incoming row.
-- sX saturates when |X| 2^(e_d - e_x) >= 8 r, that is when the factor row sits at a much
-  larger exponent than the incoming row and its diagonal is small against its own exponent.
-- An entry of the incoming row saturates when it grows past 2 2^e_x, since its exponent is
-  fixed. We give incoming rows at least one bit of headroom (largest mantissa below 2^22)
-  for this reason.
+- An entry of the incoming row whose two terms c x and s R are both near full scale at
+  e_x', so that their sum passes 2 2^e_x'. Incoming rows have at least one bit of headroom
+  (largest mantissa below 2^22) for this reason.
+- sX, when e_x' is clamped at 127.
+
+Because e_x' never falls, a row whose entries shrink during its fold keeps the coarser
+grid for the rest of the fold. This costs precision, not range. It matters where a factor
+row has a small diagonal against its own exponent, as the block fold leaves in empty
+keyframe rows when the block's largest entries are far above those of the pivot column. A
+row that pivots on such a row takes x' at that high exponent, and its small entries are
+lost.
 
 Reciprocal
 ~~~~~~~~~~
@@ -669,23 +716,27 @@ Floating-point check
 ~~~~~~~~~~~~~~~~~~~~
 
 ``model/check_fold.py`` folds rows and a block through these rules and compares R'R + x x'
-(and R'R + B'B for the block) before and after each fold in double precision. It starts
-from a prior R = I at exponent 1, folds 60 dense and 60 sparse rows with one bit of
-headroom, folds a block of 15 rows over the block columns of slot 3, and folds rows into an
-empty factor. The largest change relative to the largest entry of the Gram matrix must stay
-below 2e-5, every pivot column of the block must be zero afterwards and every diagonal
-positive. It also folds the case R = [[2,0,1],[0,2,0],[0,0,2]], x = [1,0,0], where
-R'R(2,2) must stay 5. Seed 1 gives 1.4e-6 for the rows and 5.4e-7 for the block. With
-``--arrival-skip`` the check decides skips on the value of x(j) at arrival, and fails with
-R'R(2,2) = 4.8 and a sparse-row miss of 4e-2.
+(and R'R + B'B for the block) before and after each fold in double precision. It folds 60
+dense and 60 sparse rows with one bit of headroom twice, first into a prior R = I at
+exponent 1 and then into a cleared factor, folds a block of 15 rows over the block columns
+of slot 3 into the first factor, and folds eight more rows into an empty factor from column
+40. The largest change relative to the largest entry of the Gram matrix must stay below
+2e-5, about ten times the worst value of seeds 1 to 10 (1.75e-6), every pivot column of
+the block must be zero afterwards and no diagonal negative. It also folds the case
+R = [[2,0,1],[0,2,0],[0,0,2]], x = [1,0,0], where R'R(2,2) must stay 5, and it prints the
+number of saturated R and x entries. ``--empty-factor`` runs the cleared start alone.
 
-Folds into an empty factor are a weak case. A row swapped into an empty factor row keeps
-its own exponent, so a row whose leading entry is far below its largest entry leaves a small
-diagonal at a large exponent, and the row exponent does not fall later because the
-boundary sees only the diagonal. A later row at a smaller exponent then needs
-sX = s 2^(20 + e_d - e_x) above the Q3.20 range, and sX saturates while the entries it
-produces would have fitted. Without the prior, the sparse rows of seeds 1 to 3 changed the
-Gram matrix by 3.5 to 14 percent, and more headroom in the rows did not help. The factor is
-cleared after every core reset, so the first rows after a reset meet this case.
-``check_fold.py --empty-factor`` folds the same rows into a cleared factor and is a listed
-miss (7.3 percent on the sparse rows of seed 1).
+==================  ===========  ===========  ============  ============  ===========
+seed 1              dense,       sparse,      dense,        sparse,       saturated
+                    prior        prior        cleared       cleared       entries
+==================  ===========  ===========  ============  ============  ===========
+x exponent held     1.4e-6       1.0e-6       6.7e-7        1.4e-1        14
+x exponent e_x'     1.4e-6       5.8e-7       7.0e-7        6.0e-7        0
+==================  ===========  ===========  ============  ============  ===========
+
+The block gives 5.9e-7. With the x exponent held, seeds 2 and 3 give 15 and 9.5 percent on
+the sparse rows into the cleared factor (57 and 74 saturated entries), and both pass with
+e_x'. Two negative runs must fail and do. With ``--arrival-skip`` the check decides skips
+on the value of x(j) at arrival, and fails with R'R(2,2) = 4.8 and a sparse-row miss of
+4e-2. ``--fixed-x-exponent`` holds x at its arrival exponent, which is the first row of the
+table.

@@ -15,7 +15,7 @@ ARRAY   := $(ROOT)/rtl/srif_boundary.sv $(ROOT)/rtl/srif_rotation_cell.sv $(ROOT
            $(ROOT)/rtl/srif_clock_gate.sv $(ROOT)/tb/models/fakeram_256x128.v $(HERE)/icg_model.sv \
            $(HERE)/tb_array.sv
 
-.PHONY: all vectors model model-empty lint verilator fourstate array array-fourstate array-dense negative clean
+.PHONY: all vectors model lint verilator fourstate array array-fourstate array-dense negative clean
 
 all: model lint verilator fourstate array
 
@@ -41,10 +41,6 @@ array-dense: array
 	python3 $(HERE)/gen_array.py --out $(BUILD)/dense --seed $(SEED) --rows 16 --dense --prior
 	$(BUILD)/array_obj/tb_array +vectors=$(BUILD)/dense
 
-# Listed miss: rows folded into a cleared factor (see the Arithmetic section).
-model-empty:
-	cd $(ROOT)/model && python3 check_fold.py --seed $(SEED) --empty-factor
-
 lint:
 	verilator --lint-only -Wall --top-module srif_boundary -Wno-DECLFILENAME $(RTL)
 
@@ -69,11 +65,14 @@ define mutant_fails
 	! $(MUTANT)/$(1)/obj/tb_$(1) +vectors=$(VECTORS)
 endef
 
-# Each of these must fail: the skip decided on the arrival value, one rounding of the seed
-# made a truncation, the order rule off by one pivot, and the recurrence assertion
-# tightened by one cycle.
+# Each of these must fail: the skip decided on the arrival value, x held at its arrival
+# exponent (in the float check and in the boundary), one rounding of the seed made a
+# truncation, the order rule off by one pivot, and the recurrence assertion tightened by
+# one cycle.
 negative: vectors
 	cd $(ROOT)/model && ! python3 check_fold.py --seed $(SEED) --arrival-skip
+	cd $(ROOT)/model && ! python3 check_fold.py --seed $(SEED) --fixed-x-exponent
+	$(call mutant_fails,xexp,s/n_new_xexp = sat_exp(12'(max10(n_exp_x, n_fit_factor)));/n_new_xexp = n_exp_x;/)
 	$(call mutant_fails,round,s/s1_base - 24'(rnd_shift(64'(s1_seed_product), 6'd17))/s1_base - 24'(64'(s1_seed_product) >> 17)/)
 	$(call mutant_fails,order,s/(progress\[1 - slot\] > cand_order\[slot\])/(progress[1 - slot] >= cand_order[slot])/)
 	$(call mutant_fails,budget,s/assert (f2_age <= 5'd2);/assert (f2_age <= 5'd1);/)

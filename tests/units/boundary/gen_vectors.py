@@ -58,13 +58,20 @@ def review_pairs():
         mant[j][j] = coefs["diag"]
         exps[j] = coefs["e_new"]
         x[j] = 0
+        x_exp = coefs["e_x_new"]
     return pairs
+
+
+def empty_start_pairs():
+    # Small diagonals left by swaps into a cleared factor, met by rows at a lower exponent.
+    return [(389704, 4, -3938773, -4), (529741, 3, 5384697, -4)]
 
 
 def write_rows(path, rng, count):
     rows = []
     review = review_pairs()
     rows.append((81, review))
+    rows.append((82, empty_start_pairs()))
     for index in range(count):
         if index % 4 == 0:
             first = rng.randint(0, 83)
@@ -84,7 +91,7 @@ def write_rows(path, rng, count):
                 coefs = arith.givens(arith.read24(d), e_d, arith.read24(x), e_x)
                 data = arith.pack_lanes([coefs["cR"], coefs["sR"], coefs["cX"], coefs["sX"], coefs["diag"]])
                 out.write(f"{hex24(d)} {hex8(e_d)} {hex24(x)} {hex8(e_x)} "
-                          f"{OPS[coefs['op']]:x} {data:030x} {hex8(coefs['e_new'])}\n")
+                          f"{OPS[coefs['op']]:x} {data:030x} {hex8(coefs['e_new'])} {hex8(coefs['e_x_new'])}\n")
 
 
 def write_reciprocals(path, rng, count):

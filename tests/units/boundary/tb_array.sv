@@ -18,6 +18,7 @@ module tb;
   logic [6:0]      bc_pivot;
   logic [119:0]    bc_data;
   logic [7:0]      bc_exp;
+  logic [7:0]      bc_xexp;
   logic [N-1:0]    cell_full;
   logic [N-1:0]    pp_valid;
   logic [N-1:0]    pp_slot;
@@ -98,6 +99,7 @@ module tb;
     .bc_pivot       (bc_pivot),
     .bc_data        (bc_data),
     .bc_exp         (bc_exp),
+    .bc_xexp        (bc_xexp),
     .bd_stg_req     (bd_stg_req),
     .bd_stg_we      (bd_stg_we),
     .bd_stg_addr    (bd_stg_addr),
@@ -126,6 +128,7 @@ module tb;
       .bc_pivot        (bc_pivot),
       .bc_data         (bc_data),
       .bc_exp          (bc_exp),
+      .bc_xexp         (bc_xexp),
       .cell_full       (cell_full[c]),
       .pp_valid        (pp_valid[c]),
       .pp_slot         (pp_slot[c]),

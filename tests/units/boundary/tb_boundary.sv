@@ -38,6 +38,7 @@ module tb;
   logic [6:0]      bc_pivot;
   logic [119:0]    bc_data;
   logic [7:0]      bc_exp;
+  logic [7:0]      bc_xexp;
   logic            bd_stg_req;
   logic            bd_stg_we;
   logic [7:0]      bd_stg_addr;
@@ -80,6 +81,7 @@ module tb;
     .bc_pivot       (bc_pivot),
     .bc_data        (bc_data),
     .bc_exp         (bc_exp),
+    .bc_xexp        (bc_xexp),
     .bd_stg_req     (bd_stg_req),
     .bd_stg_we      (bd_stg_we),
     .bd_stg_addr    (bd_stg_addr),
@@ -111,6 +113,7 @@ module tb;
   logic [2:0]  want_op [MAX_ROWS][MAX_PAIRS];
   logic [119:0] want_data [MAX_ROWS][MAX_PAIRS];
   logic [7:0]  want_exp [MAX_ROWS][MAX_PAIRS];
+  logic [7:0]  want_xexp [MAX_ROWS][MAX_PAIRS];
 
   int          rcp_count;
   logic [23:0] rcp_in_m [1024];
@@ -140,13 +143,15 @@ module tb;
     int op;
     logic [119:0] data;
     int exp_value;
+    int xexp_value;
     fd = $fopen({vector_dir, "/rows.hex"}, "r");
     code = $fscanf(fd, "%h", row_count);
     for (int row = 0; row < row_count; row++) begin
       code = $fscanf(fd, "%h", first);
       row_first_col[row] = first;
       for (int pivot = first; pivot < 84; pivot++) begin
-        code = $fscanf(fd, "%h %h %h %h %h %h %h", value_a, value_b, value_c, value_d, op, data, exp_value);
+        code = $fscanf(fd, "%h %h %h %h %h %h %h %h", value_a, value_b, value_c, value_d, op, data, exp_value,
+                       xexp_value);
         pair_d[row][pivot - first] = 24'(value_a);
         pair_ed[row][pivot - first] = 8'(value_b);
         pair_x[row][pivot - first] = 24'(value_c);
@@ -154,6 +159,7 @@ module tb;
         want_op[row][pivot - first] = 3'(op);
         want_data[row][pivot - first] = data;
         want_exp[row][pivot - first] = 8'(exp_value);
+        want_xexp[row][pivot - first] = 8'(xexp_value);
       end
     end
     $fclose(fd);
@@ -297,10 +303,10 @@ module tb;
       if (pivot_seen != slot_last[slot] + 1) begin
         fail($sformatf("slot %0d pivot %0d after %0d", slot, pivot_seen, slot_last[slot]));
       end else if (bc_op != want_op[row][index] || bc_data != want_data[row][index]
-                   || bc_exp != want_exp[row][index]) begin
-        fail($sformatf("row %0d pivot %0d: got op %0d data %030h exp %02h, want op %0d data %030h exp %02h",
-                       row, pivot_seen, bc_op, bc_data, bc_exp, want_op[row][index],
-                       want_data[row][index], want_exp[row][index]));
+                   || bc_exp != want_exp[row][index] || bc_xexp != want_xexp[row][index]) begin
+        fail($sformatf("row %0d pivot %0d: got op %0d data %030h exp %02h x exp %02h, want op %0d data %030h exp %02h x exp %02h",
+                       row, pivot_seen, bc_op, bc_data, bc_exp, bc_xexp, want_op[row][index],
+                       want_data[row][index], want_exp[row][index], want_xexp[row][index]));
       end
     end
     if (slot != older_slot && slot_live[older_slot] && !slot_sent_last[older_slot]) begin

@@ -83,16 +83,16 @@ class Writer:
         first = trace[0]["pivot"]
         for record in trace:
             if record["op"] == "start":
-                line = (first - 1, "P %x %x %02x %02x %030x %x %x %x" % (
-                    OP_CODE["start"], slot, first, 0, 0, slot, 0, 0))
+                line = (first - 1, "P %x %x %02x %02x %02x %030x %x %x %x" % (
+                    OP_CODE["start"], slot, first, 0, 0, 0, slot, 0, 0))
             else:
                 j = record["pivot"]
                 coef = record["coef"]
                 need = base_count + (j - first + 1)
                 data = coefficient_lanes(coef) if record["op"] == "rotate" else 0
-                line = (j, "P %x %x %02x %02x %030x %x %x %x" % (
-                    OP_CODE[record["op"]], slot, j, to_bits(coef["e_new"], 8), data,
-                    slot, need, BOUNDARY_LATENCY))
+                line = (j, "P %x %x %02x %02x %02x %030x %x %x %x" % (
+                    OP_CODE[record["op"]], slot, j, to_bits(coef["e_new"], 8), to_bits(coef["e_x_new"], 8),
+                    data, slot, need, BOUNDARY_LATENCY))
             packets.append(line)
         for record in trace:
             pair = record["pair"]
@@ -108,8 +108,8 @@ class Writer:
 
     def _packet(self, op, pivot, exp_value, data, need):
         latency = BOUNDARY_LATENCY if need else 0
-        self.events.append("P %x 0 %02x %02x %030x 0 %x %x" % (OP_CODE[op], pivot, to_bits(exp_value, 8),
-                                                              data, need, latency))
+        self.events.append("P %x 0 %02x %02x 00 %030x 0 %x %x" % (OP_CODE[op], pivot, to_bits(exp_value, 8),
+                                                                 data, need, latency))
 
     def block(self, block, e_b, slot):
         """Householder fold of an IMU block kept in S1, with the packet order of the boundary."""

@@ -18,6 +18,7 @@ module tb #(
   logic [6:0]       bc_pivot;
   logic [119:0]     bc_data;
   logic [7:0]       bc_exp;
+  logic [7:0]       bc_xexp;
   logic [N-1:0]     cell_full;
   logic [N-1:0]     pp_valid;
   logic [N-1:0]     pp_slot;
@@ -108,6 +109,7 @@ module tb #(
       .bc_pivot       (bc_pivot),
       .bc_data        (bc_data),
       .bc_exp         (bc_exp),
+      .bc_xexp        (bc_xexp),
       .cell_full      (cell_full[c]),
       .pp_valid       (pp_valid[c]),
       .pp_slot        (pp_slot[c]),
@@ -259,6 +261,7 @@ module tb #(
     int slot;
     int pivot;
     int exp_value;
+    int xexp_value;
     logic [119:0] data;
     int dep_slot;
     int dep_count;
@@ -280,6 +283,7 @@ module tb #(
     bc_pivot = '0;
     bc_data = '0;
     bc_exp = '0;
+    bc_xexp = '0;
     ld_valid = 1'b0;
     ld_slot = 1'b0;
     ld_first = 1'b0;
@@ -345,7 +349,8 @@ module tb #(
         @(negedge clk);
         ld_valid = 1'b0;
       end else if (command == "P") begin
-        void'($fscanf(fd, "%h %h %h %h %h %h %h %h", op, slot, pivot, exp_value, data, dep_slot, dep_count, latency));
+        void'($fscanf(fd, "%h %h %h %h %h %h %h %h %h", op, slot, pivot, exp_value, xexp_value, data, dep_slot, dep_count,
+                      latency));
         if (pair_count[dep_slot] < dep_count) begin
           while (pair_count[dep_slot] < dep_count) @(negedge clk);
           wait_cycles(latency);
@@ -360,6 +365,7 @@ module tb #(
         bc_slot  = 1'(slot);
         bc_pivot = 7'(pivot);
         bc_exp   = 8'(exp_value);
+        bc_xexp  = 8'(xexp_value);
         bc_data  = data;
         packets  = packets + 1;
         @(negedge clk);
