@@ -242,9 +242,10 @@ module srif_rotation_cell #(
   assign head = queue_rd_ptr[1:0];
   assign enq_next_pivot = bc_pivot + 7'd1;
 
+  // The distance from the read pointer is taken in two bits, so that it wraps with the entry index.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      queue_live[i] = (3'(2'(i) - queue_rd_ptr[1:0]) < queue_count);
+      queue_live[i] = ({1'b0, 2'(i) - queue_rd_ptr[1:0]} < queue_count);
     end
   end
 
@@ -514,9 +515,10 @@ module srif_rotation_cell #(
     end
   end
 
+  // The distance from the read pointer is taken in two bits, so that it wraps with the entry index.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      desc_live[i] = (3'(2'(i) - desc_rd_ptr[1:0]) < (desc_wr_ptr - desc_rd_ptr));
+      desc_live[i] = ({1'b0, 2'(i) - desc_rd_ptr[1:0]} < (desc_wr_ptr - desc_rd_ptr));
     end
   end
 

@@ -310,12 +310,19 @@ every pivot pair as it arrives and every bank word after the clear, the folds, t
 fold (and the S1 block), the move and the folds with partial loads after it, and it
 writes two words and reads eight through the solve port. The rows start in a cleared
 factor, so the first ones swap and then skip, and 80 dense rows fill the factor before the
-block fold and the move. ``make`` in that folder lints the cell and runs the bench under
+block fold and the move. Four pairs of rows follow in which the later row starts at column
+68 right after the earlier row's packet for that pivot, so the start pair reads R(68, 68)
+while the new diagonal is still in the write-back queue, at each of its four places. The
+bench also checks that a cell's ``cell_slot_busy`` is high in the cycle after a packet of
+that slot is in its queue. ``make`` in that folder lints the cell and runs the bench under
 Verilator and the four-state simulator, and ``make dense`` measures dense rows.
 ``CELLS=5`` runs the same bench with five cells, and ``SEED`` changes the data. The bench
-is seen to fail on a broken rounding constant, on a broken move ring and on a cell that
-keeps the load exponent of x (6,914 pair errors). Over the bench's rows, 164 of the 3,850
-rotate packets raise the x exponent.
+is seen to fail on a broken rounding constant, on a broken move ring, on a cell that
+keeps the load exponent of x (6,914 pair errors), and on the live entries of the packet and
+write-back queues counted in three bits, which misses every entry past the wrap of the
+two-bit index (the start pair then reads the old diagonal, and a slot reads as idle with
+its last packet still queued). Over the bench's rows, 164 of the 3,850 rotate packets raise
+the x exponent.
 
 These are weak or unchecked:
 

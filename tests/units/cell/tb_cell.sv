@@ -165,6 +165,39 @@ module tb #(
         end
       end
     end
+
+    // SLOT BUSY
+    // A row packet of a slot in the queue keeps that slot busy one cycle later.
+    logic [1:0] queued;
+    logic [1:0] queued_before;
+    logic [1:0] entry;
+
+    always_comb begin
+      queued = '0;
+      entry = '0;
+      for (int n = 0; n < 4; n++) begin
+        entry = u_cell.queue_rd_ptr[1:0] + 2'(n);
+        if (3'(n) < u_cell.queue_count && u_cell.queue_op[entry] <= 3'd2) begin
+          queued[u_cell.queue_slot[entry]] = 1'b1;
+        end
+      end
+    end
+
+    always @(posedge clk) begin
+      if (rst) begin
+        queued_before <= '0;
+      end else begin
+        queued_before <= queued;
+        for (int s = 0; s < 2; s++) begin
+          if (queued_before[s] && !slot_busy[c][s]) begin
+            if (cell_errors[c] < 8) begin
+              $display("BUSY MISSING cell %0d slot %0d at %0t", c, s, $time);
+            end
+            cell_errors[c] = cell_errors[c] + 1;
+          end
+        end
+      end
+    end
   end
 
   // EXPECTED PIVOT PAIRS
