@@ -1,0 +1,33 @@
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+POPPY ?= poppy
+
+# SYNTHESIS
+# $(1) output folder, $(2) constraints, $(3) sources
+run_synth = THREADS=$(THREADS) $(GATESYN) --run-record $(1)/run.json tools/synth.tcl $(1) $(2) $(3) \
+	> $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+
+# LAYOUT
+# $(1) stage script, $(2) log name; further settings come in the environment
+run_layout = THREADS=$(THREADS) FLOW_DIR=$(FLOW) $(LAYPNR) -exit $(1) > $(FLOW)/logs/$(2).log 2>&1 \
+	|| { tail -20 $(FLOW)/logs/$(2).log; exit 1; }
+
+# A stage check also fails on a constraint that names nothing. The layout
+# tool reports those as warnings only, so its log is searched for them.
+run_stage_check = THREADS=$(THREADS) FLOW_DIR=$(FLOW) STAGE=$(1) MODE=$(2) $(LAYPNR) -exit flow/check_stage.tcl \
+	> $(FLOW)/logs/check_$(1)_$(2).log 2>&1 || { tail -20 $(FLOW)/logs/check_$(1)_$(2).log; exit 1; }; \
+	sh tools/hooks/sdc_matches.sh $(FLOW)/logs/check_$(1)_$(2).log
+
+# EQUIVALENCE
+# $(1) working folder (no symbolic link on its path), holding in/ with the
+# reference, the netlist and the job
+LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+run_ref = $(GATESYN) ref --top srif --lib $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+	--lib $(LIB_DIR)/fakeram_256x128.lib --lib $(LIB_DIR)/fakeram_256x64.lib --remove-port scan_out --all-boxes \
+	--findings $(1)/in/ref.findings -o $(1)/in/ref.v $(RTL_FILES)
+run_equiv = cd $(1) && $(EQCHECK) --config in/job.yaml > equiv.log 2>&1 \
+	|| { tail -30 equiv.log; exit 1; }; tail -5 equiv.log
+
+# SIMULATION
+run_sim = $(POPPY) sim -f $(1) --top $(2) --seed $(3)
