@@ -41,8 +41,8 @@ port                 dir    clock     use
 ``cfg_r*``           out    clk_cfg   ``cfg_rdata[31:0]``, ``cfg_rresp[1:0]``, ``cfg_rvalid``; ``cfg_rready`` in
 ``scan_en``          in     shift     scan shift enable, 0 in functional mode
 ``scan_mode``        in     static    test mode: resets released, clock gates open; 0 in functional mode
-``scan_in[19:0]``    in     shift     chain inputs
-``scan_out[19:0]``   out    shift     chain outputs
+``scan_in[43:0]``    in     shift     chain inputs
+``scan_out[43:0]``   out    shift     chain outputs
 ===================  =====  ========  ====================================================
 
 Numbers

@@ -39,8 +39,9 @@ wrappers                 srif_sram_256x128,   the only modules that name kit cel
                          srif_reset_sync
 =======================  ===================  =========================================================
 
-``NUM_CELLS`` is 4. Trial synthesis counts the cells (see runs/), and the value stays 4
-because three cells miss the throughput and four already place above 50,000 cells.
+``NUM_CELLS`` is 4. Three cells miss the throughput (4,872 cycles a row), and four
+already place far above 50,000 cells, so the value stays 4 and the planned size is
+corrected instead (section Size).
 
 Numbers
 -------
@@ -65,7 +66,8 @@ let ``n_b(j)`` be the number of columns k >= j with k mod 4 = b. Row j then star
 and R(j, k) is lane ``idx mod 5`` of word ``base_b(j) + idx div 5``, where idx is the
 position of k among the bank's columns >= j. The row exponent is written in every word of
 the row. Rows 0 to 83 need 224 words in bank 0 (which holds z) and fewer in the others, so
-words 224 to 255 are unused. The factor banks have no reset; after every core reset the
+words 224 to 249 are unused. Back-substitution keeps the increments of a solve in words
+250 to 255 (d(k) in bank k mod 4, word 250 + (k div 4) div 4, lane (k div 4) mod 4). The factor banks have no reset; after every core reset the
 rotation cells write zero into all 256 words (256 cycles, banks in parallel).
 
 Staging
@@ -129,7 +131,9 @@ Pivot j rotates 84 - j pairs over the cells, and bank 0 also holds z, so cell 0 
 924 pairs of a dense row, 3,696 cycles at four cycles a pair. The limit is 3,880 cycles a
 row (6.5 ms x 900 MHz / 1,500 rows, less about 30,000 cycles a frame for the IMU block,
 the move and the solve), which leaves about 180 cycles a row for stalls. The testbench's
-dense-row run prints ``FIGURE row_cycles N``, the mean over the rows after the first two.
+dense-row run prints ``FIGURE row_cycles N``, the mean over an even number of dense rows
+after the first two, leaving out the last two, which finish early with nothing behind
+them. Rows finish in pairs, so an odd window would count one pair's gap twice.
 
 Internal interfaces
 -------------------
@@ -177,6 +181,7 @@ Loads (sequencer to every cell)
 ``ld_valid``, ``ld_slot``, ``ld_col0[6:0]`` (column of lane 0), ``ld_data[119:0]``,
 ``ld_exp[7:0]``: one staging word of a row; each cell keeps the lanes of its columns.
 ``ld_first`` marks the first word of a row, which clears the slot's store first.
+``ld_col0`` is always a multiple of 5.
 
 Sequencer to array
 ~~~~~~~~~~~~~~~~~~
@@ -195,9 +200,9 @@ blk_start           1      sequencer to boundary: fold the IMU block, newest slo
 blk_slot            3
 blk_done            1      boundary to sequencer
 mv_start            1      sequencer to cells: marginalization move pass
-mv_done             N      cells to sequencer
+mv_done             N      cells to sequencer, a level until the next mv_start
 clr_start           1      sequencer to cells: clear the bank
-clr_done            N      cells to sequencer
+clr_done            N      cells to sequencer, a level until the next clr_start
 ==================  =====  ==============================================================
 
 Staging port (ingest, used by sequencer, boundary, cells and preintegration)
@@ -265,7 +270,7 @@ core_rst_imu         clk_imu     rst_core_n, clears the FIFO write side
 DFT
 ---
 
-Full scan with the kit's mux-D scan flops, 20 chains, each within one clock domain. The
+Full scan with the kit's mux-D scan flops, 44 chains of at most 600 flops, each within one clock domain. The
 swap runs after the floorplan and the stitch by location after the first global
 placement. Reset synchronizer flops are not scanned. ``scan_mode`` holds the synchronized
 resets released and sets every clock gate's test enable. In shift mode all three clock

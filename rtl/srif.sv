@@ -50,8 +50,8 @@ module srif #(
   // SCAN
   input  logic         scan_en,
   input  logic         scan_mode,
-  input  logic [19:0]  scan_in,
-  output logic [19:0]  scan_out
+  input  logic [43:0]  scan_in,
+  output logic [43:0]  scan_out
 );
 
   localparam int N = NUM_CELLS;
@@ -103,7 +103,7 @@ module srif #(
 
   // SCAN
   // Chains are stitched after placement, so the outputs are tied here.
-  assign scan_out = 20'd0;
+  assign scan_out = 44'd0;
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic scan_unused;

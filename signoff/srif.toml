@@ -2,8 +2,8 @@ include = "signoff/srif.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/synth.v"
-def = "build/flow/final.def"
+synth = "build/flow/synth/srif.v"
+def = "build/flow/place_detail.def"
 gds = "build/flow/final.gds"
 
 [[mode]]

@@ -1,0 +1,147 @@
+BUILD := build
+FLOW ?= $(BUILD)/flow
+THREADS := 8
+PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+SDC_FUNC := constraints/func.sdc
+SDC_SHIFT := constraints/shift.sdc
+SETTINGS := flow/settings.tcl
+
+include tools/tools.mk
+
+.PHONY: all synth outline floorplan pdn place placed-report picture ci-flow equiv early \
+        check-floorplan check-floorplan-bad check-stage-bad clean-flow
+
+all: placed-report check-floorplan
+
+$(FLOW)/logs:
+	mkdir -p $@
+
+# SYNTHESIS
+synth: $(FLOW)/synth/srif.v
+
+$(FLOW)/synth/srif.v: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl | $(FLOW)/logs
+	rm -rf $(FLOW)/synth && mkdir -p $(FLOW)/synth
+	$(call run_synth,$(FLOW)/synth,$(SDC_FUNC),$(RTL_FILES))
+	$(PYTHON) scripts/cell_counts.py --netlist $@ > $(FLOW)/synth/unit_cells.txt
+	cat $(FLOW)/synth/unit_cells.txt
+
+# FLOORPLAN AND GRID
+# outline prints the rows and sites that the present synthesis needs for
+# the target utilization; flow/settings.tcl holds the ones in use.
+outline: $(FLOW)/synth/srif.v
+	$(PYTHON) scripts/outline.py --netlist $<
+
+floorplan: $(FLOW)/floorplan.odb
+pdn: $(FLOW)/pdn.odb
+
+$(FLOW)/floorplan.odb: $(FLOW)/synth/srif.v flow/floorplan.tcl $(SETTINGS) $(SDC_FUNC)
+	NETLIST=$< $(call run_layout,flow/floorplan.tcl,floorplan)
+
+$(FLOW)/pdn.odb: $(FLOW)/floorplan.odb flow/pdn.tcl $(SETTINGS)
+	$(call run_layout,flow/pdn.tcl,pdn)
+
+# PLACEMENT
+$(FLOW)/scan_swap.odb: $(FLOW)/pdn.odb flow/scan_swap.tcl
+	$(call run_layout,flow/scan_swap.tcl,scan_swap)
+
+$(FLOW)/place_global.odb: $(FLOW)/scan_swap.odb flow/place_global.tcl flow/rc.tcl $(SETTINGS)
+	$(call run_layout,flow/place_global.tcl,place_global)
+
+$(FLOW)/scan_stitch.odb: $(FLOW)/place_global.odb flow/scan_stitch.tcl $(SETTINGS)
+	$(call run_layout,flow/scan_stitch.tcl,scan_stitch)
+	cat $(FLOW)/scan_chains.txt
+
+$(FLOW)/place_detail.odb: $(FLOW)/scan_stitch.odb flow/place_detail.tcl flow/rc.tcl
+	$(call run_layout,flow/place_detail.tcl,place_detail)
+
+place: $(FLOW)/place_detail.odb
+
+$(FLOW)/reports/placed_wns.txt: $(FLOW)/place_detail.odb flow/report_placed.tcl flow/rc.tcl
+	$(call run_layout,flow/report_placed.tcl,report_placed)
+
+placed-report: $(FLOW)/reports/placed_wns.txt
+	cat $(FLOW)/reports/placed_wns.txt $(FLOW)/reports/placed_area.txt
+	$(PYTHON) scripts/cell_counts.py --def $(FLOW)/place_detail.def | tee $(FLOW)/reports/placed_cells.txt
+
+picture: $(FLOW)/placed.png
+
+$(FLOW)/placed.png: $(FLOW)/place_detail.odb scripts/picture.py
+	$(KLAYOUT_PYTHON) scripts/picture.py --settings $(SETTINGS) --def $(FLOW)/place_detail.def --out $@
+
+# CI FLOW
+# Synthesis through global placement and the scan stitch, then the stage
+# check in both modes.
+ci-flow: $(FLOW)/scan_stitch.odb flow/check_stage.tcl $(SDC_SHIFT)
+	$(call run_stage_check,scan_stitch,func)
+	$(call run_stage_check,scan_stitch,shift)
+
+# EQUIVALENCE
+# The last netlist of the CI flow against the RTL, with scan_en held low and
+# the scan outputs taken off both sides. The checker refuses paths through
+# the build link, so it works in the folder behind it.
+EQUIV_DIR = $(shell mkdir -p $(FLOW) && cd $(FLOW) && pwd -P)/equiv
+
+equiv: $(FLOW)/scan_stitch.odb
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	cp -r $(FLOW)/synth/stages $(EQUIV_DIR)/in/stages
+	$(PYTHON) scripts/drop_port.py --port scan_out $(FLOW)/scan_stitch.v > $(EQUIV_DIR)/in/net.v
+	$(call run_ref,$(EQUIV_DIR)) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	$(PYTHON) tools/equiv_job.py --threads $(THREADS) > $(EQUIV_DIR)/in/job.yaml
+	$(call run_equiv,$(EQUIV_DIR))
+
+# EARLY SIGN-OFF
+early: $(FLOW)/scan_stitch.odb
+	signoff run signoff/srif.toml --early $(FLOW)/scan_stitch.def --out $(BUILD)/signoff-early -j $(THREADS)
+
+# FLOORPLAN CHECK
+check-floorplan: $(FLOW)/place_detail.odb
+	$(PYTHON) scripts/check_floorplan.py --settings $(SETTINGS) --floorplan $(FLOW)/floorplan.def \
+	    --placed $(FLOW)/place_detail.def
+
+# The check must refuse a placement with a bank moved into the keep-out.
+check-floorplan-bad: $(FLOW)/place_detail.odb
+	$(PYTHON) tests/cases/floorplan_bad/make_bad_def.py --settings $(SETTINGS) \
+	    $(FLOW)/place_detail.def > $(FLOW)/floorplan_bad.def
+	! $(PYTHON) scripts/check_floorplan.py --settings $(SETTINGS) --floorplan $(FLOW)/floorplan.def \
+	    --placed $(FLOW)/floorplan_bad.def
+
+# The stage check must refuse constraints with missing budgets, constraints
+# with a misspelt port, and a bank moved into the keep-out.
+check-stage-bad: $(FLOW)/scan_stitch.odb
+	$(PYTHON) tests/cases/stage_bad/make_bad_inputs.py --out $(FLOW)/stage_bad
+	! ( SDC_FILE=$(FLOW)/stage_bad/func_unbudgeted.sdc $(call run_stage_check,scan_stitch,func) )
+	! ( SDC_FILE=$(FLOW)/stage_bad/func_misspelt.sdc $(call run_stage_check,scan_stitch,func) )
+	$(call run_layout,$(FLOW)/stage_bad/move_bank.tcl,move_bank)
+	! ( $(call run_stage_check,stage_bad,func) )
+
+clean-flow:
+	rm -rf $(FLOW)
+
+# TESTBENCH, CASES AND SIGN-OFF
+# Targets of the testbench, the reference model's cases and the sign-off
+# run stand below this line.
+
+cases:
+	$(PYTHON) tests/gen_cases.py
+
+model-check:
+	$(PYTHON) model/check_fold.py
+
+bench:
+	signoff run signoff/srif.toml --only lock,design,bench --out $(BUILD)/signoff-bench -j $(THREADS)
+
+# The checks that need only the sources, with the mutants once the bench passes.
+signoff-sources:
+	signoff run signoff/srif.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-sources -j $(THREADS)
+
+# Every check of the command on what the flow has built so far.
+signoff:
+	signoff run signoff/srif.toml --out $(BUILD)/signoff -j $(THREADS)
+
+# CONTINUOUS INTEGRATION
+ci: model-check signoff-sources ci-flow equiv early place check-floorplan check-floorplan-bad check-stage-bad
+
+.PHONY: cases model-check bench signoff-sources signoff ci

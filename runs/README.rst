@@ -1,0 +1,49 @@
+Runs
+====
+
+One line for each run of the flow on the top level. Timing is at SS with 5% OCV,
+uncertainty and ideal clocks. Overflow is that of a global route taken on the placed
+design, in tracks, where one was run. Area is the design area of
+``report_design_area`` (cells and macros), and cells are the placed cells without
+taps. The record of a run that decided something is in the file named in the last
+column.
+
+==========  ===============  ========  =========  =======  ========  =====  ==========  =======  =======================
+run         stage reached    WNS (ps)  TNS (ps)   hold     overflow  DRC    area (um2)  cells    record
+==========  ===============  ========  =========  =======  ========  =====  ==========  =======  =======================
+1           detailed         -239.7    -819.9     -28.9    n/a       n/a    21,587      84,555   ``first_placement.rst``
+            placement
+2           detailed         -254.2    -1,667.9   -26.6    0         n/a    31,354      154,990  ``full_rtl_placement.rst``
+            placement
+3           detailed         -240.4    -3,320.0   -27.5    n/a       n/a    29,733      147,056  ``synthesis_margin.rst``
+            placement
+4           detailed         -236.7    -1,238.0   -28.7    n/a       n/a    29,793      147,886  ``synthesis_margin.rst``
+            placement
+5           detailed         -254.0    -742.7     -28.5    n/a       n/a    29,842      147,627
+            placement
+6           detailed         -61.3     -712.7     -29.3    n/a       n/a    29,881      148,395  ``clock_estimate.rst``
+            placement
+7           detailed         +2.9      0          -28.7    n/a       n/a    29,876      147,205  ``clock_estimate.rst``
+            placement
+8           detailed         +10.7     0          -28.6    n/a       n/a    29,976      148,285
+            placement
+9           detailed         -47.1     -146.7     -29.1    n/a       n/a    29,998      148,334  ``scan_chains.rst``
+            placement
+==========  ===============  ========  =========  =======  ========  =====  ==========  =======  =======================
+
+DRC is not counted before routing. Up to run 5 the worst setup path is an AXI4-Lite
+ready output driven from the core reset (see ``first_placement.rst``). The runs differ
+as follows:
+
+- Run 1 took the RTL of 05:16, with back-substitution and the boundary cell still stubs,
+  at the first outline (610 rows).
+- Run 2 took the first complete RTL (05:30) and set the present outline (732 rows).
+- Runs 3 and 4 took the RTL of 05:44 without and with the 5% synthesis margin. The worst
+  clk_core endpoint went from -106.2 to -52.1 ps.
+- Run 5 took the RTL of 05:47 with the margin. The worst clk_core endpoint was -19.5 ps.
+- Runs 6 and 7 took the RTL of 06:30, whose ready outputs come from clk_cfg flops, with
+  the clock tree in and out of the synthesis estimate.
+- Run 8 took the RTL of 07:01 with both settings. Equivalence of its stitched netlist
+  to the RTL was proved, and the early sign-off run passed on it.
+- Run 9 took the same RTL with 44 scan chains in place of 20 (``scan_chains.rst``). Its
+  picture is ``placed.png``.
