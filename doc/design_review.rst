@@ -11,57 +11,125 @@ covers the finding.
 First review
 ------------
 
-=====  ========  ===========================================================  ==============================================  =====================================
-id     severity  failing case                                                 fix                                             covered by
-=====  ========  ===========================================================  ==============================================  =====================================
-R1     serious   R = [[2,0,1],[0,2,0],[0,0,2]], x = [1,0,0]: pivot 0 fills    skip only the columns before the first          ``check_fold`` in the model;
-                 x(2) with -0.447; skipping column 2 because x(2) was zero    non-zero entry, and after that a pivot only     bench run sparse
-                 on arrival gives R'R(2,2) = 4.8 instead of 5                 when the current x(j) returned by its cell is 0
-R2     serious   three cells need 4,872 cycles a row (8.1 ms a frame), and    NUM_CELLS is 4 to 6, four being the floor; if   trial-synthesis run record;
-                 "nearest 50,000 cells" would pick three                      four place above 50,000 the size is corrected   bench run workload (row_cycles)
-R3     serious   wptr = 7, rptr = 5, core reset alone sets rptr = 0: the      either reset clears both pointers and their     bench runs reset_core, reset_imu
-                 read side sees seven entries in a four-entry FIFO            synchronized copies, imu_ready waits for both
-R4     serious   gated pipelines see no clock edge in reset, so valid bits    every clock gate is forced open in reset, and   four-state run after reset;
-                 stay X after release                                         the reset outlasts the deepest gated pipeline   gate-level runs from random starts
-R5     serious   the first row after reset reads R(0,0) from an              the cells clear every bank word after each      bench run reset_core
-                 uninitialized bank                                           core reset before the first pivot
-R6     serious   a one-cycle clk_cfg strobe is seen on two clk_core edges,    a clk_cfg toggle sampled in clk_core qualifies  bench runs cfg, reset_cfg
-                 so one write queues two commands                             every cfg-to-core strobe; core-to-cfg events
-                                                                              are held as levels
-R7     serious   rows of frame n+1 arrive before the keyframe command and     frame-start flag in the first row; a queued     bench run marginalize (command
-                 are folded into the old layout                               KEYFRAME takes effect exactly at that row       before and after the row)
-R8     minor     a zero-diagonal swap with s = 1 leaves R(j,j) negative for   s = sign of x(j), every diagonal positive       bench run zero_pivot
-                 negative x(j)
-R9     minor     HAxp5, MAJIxp5 and about 25 AOI/OAI families exist only in   remap to groups of allowed cells, proved equal  ECO run (not built yet)
-                 banned drives; FILLERxp5 is the only one-site filler
-R10    minor     clk_cfg enters on its own pin, so the SoC's misalignment     clk_cfg source latency (min and max) in the     sign-off timing
-                 appears nowhere in the SDC                                   SDC, from the integration notes
-R11    minor     bank 0 also holds z, so cell 0 rotates 924 pairs a row       the plan states the per-cell bound              bench run workload
-R12    minor     an 8-bit seed with a full Newton step takes about 23 cycles  cycle allotment in the plan, with the Newton    assertion in the boundary cell
-                                                                              step merged with the coefficient multiplies
-R13    minor     69 um beside bank B0 for about 281 pins                      west pins above the bank row, on M4 and M6      floorplan check
-R14    minor     one feed point per bump reads 4 to 5% of drop                each bump is a 16 um pad of feed points         sign-off ir (not run yet)
-R15    minor     z is not defined after a solve, so a host that applies       SOLVE leaves z; SOLVE_APPLY clears it           bench run solve
-                 each increment gets it again
-=====  ========  ===========================================================  ==============================================  =====================================
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - R = [[2,0,1],[0,2,0],[0,0,2]], x = [1,0,0]: pivot 0 fills x(2) with -0.447; skipping column 2 because x(2) was zero on arrival gives R'R(2,2) = 4.8 instead of 5
+     - skip only the columns before the first non-zero entry, and after that a pivot only when the current x(j) returned by its cell is 0
+     - ``check_fold`` in the model; bench run sparse
+   * - R2
+     - serious
+     - three cells need 4,872 cycles a row (8.1 ms a frame), and "nearest 50,000 cells" would pick three
+     - NUM_CELLS is 4 to 6, four being the floor; if four place above 50,000 the size is corrected
+     - trial-synthesis run record; bench run workload (row_cycles)
+   * - R3
+     - serious
+     - wptr = 7, rptr = 5, core reset alone sets rptr = 0: the read side sees seven entries in a four-entry FIFO
+     - either reset clears both pointers and their synchronized copies, imu_ready waits for both
+     - bench runs reset_core, reset_imu
+   * - R4
+     - serious
+     - gated pipelines see no clock edge in reset, so valid bits stay X after release
+     - every clock gate is forced open in reset, and the reset outlasts the deepest gated pipeline
+     - four-state run after reset; gate-level runs from random starts
+   * - R5
+     - serious
+     - the first row after reset reads R(0,0) from an              t uninitialized bank
+     - he cells clear every bank word after each      b core reset before the first pivot
+     - ench run reset_core
+   * - R6
+     - serious
+     - a one-cycle clk_cfg strobe is seen on two clk_core edges, so one write queues two commands
+     - a clk_cfg toggle sampled in clk_core qualifies every cfg-to-core strobe; core-to-cfg events are held as levels
+     - bench runs cfg, reset_cfg
+   * - R7
+     - serious
+     - rows of frame n+1 arrive before the keyframe command and are folded into the old layout
+     - frame-start flag in the first row; a queued KEYFRAME takes effect exactly at that row
+     - bench run marginalize (command before and after the row)
+   * - R8
+     - minor
+     - a zero-diagonal swap with s = 1 leaves R(j,j) negative for negative x(j)
+     - s = sign of x(j), every diagonal positive
+     - bench run zero_pivot
+   * - R9
+     - minor
+     - HAxp5, MAJIxp5 and about 25 AOI/OAI families exist only in banned drives; FILLERxp5 is the only one-site filler
+     - remap to groups of allowed cells, proved equal
+     - ECO run (not built yet)
+   * - R10
+     - minor
+     - clk_cfg enters on its own pin, so the SoC's misalignment appears nowhere in the SDC
+     - clk_cfg source latency (min and max) in the SDC, from the integration notes
+     - sign-off timing
+   * - R11
+     - minor
+     - bank 0 also holds z, so cell 0 rotates 924 pairs a row
+     - the plan states the per-cell bound
+     - bench run workload
+   * - R12
+     - minor
+     - an 8-bit seed with a full Newton step takes about 23 cycles
+     - cycle allotment in the plan, with the Newton step merged with the coefficient multiplies
+     - assertion in the boundary cell
+   * - R13
+     - minor
+     - 69 um beside bank B0 for about 281 pins
+     - west pins above the bank row, on M4 and M6
+     - floorplan check
+   * - R14
+     - minor
+     - one feed point per bump reads 4 to 5% of drop
+     - each bump is a 16 um pad of feed points
+     - sign-off ir (not run yet)
+   * - R15
+     - minor
+     - z is not defined after a solve, so a host that applies each increment gets it again
+     - SOLVE leaves z; SOLVE_APPLY clears it
+     - bench run solve
 
 Second review
 -------------
 
-=====  ========  ===========================================================  ==============================================  =====================================
-id     severity  failing case                                                 fix                                             covered by
-=====  ========  ===========================================================  ==============================================  =====================================
-S1     serious   an interval closed by the keyframe command takes 12          ``interval_end`` flag on the last sample        bench run imu_block (deltas read
-                 samples from after a 33 ms exposure when the frame's first   before each exposure; the command names the     before the command)
-                 row arrives at 45 ms, and the host cannot read the deltas    closed interval; DELTA_SEL and DELTA_DATA
-                 it needs for the residual
-S2     serious   a solve at the head of the queue runs after 600 of 1,500     ``frame_end`` flag; a solve covers every row    bench run solve (solve written in
-                 rows, or waits for a frame-start row that never comes        up to the last frame-end row and none after     mid-frame)
-S3     serious   a frame-start row waits with S1 full and S0 holding 58 free  S1 words 126 to 245 are reserved for the IMU    bench run marginalize (staging full
-                 words; the IMU block needs 120 and the array hangs           block and never given to rows                   while the command is late)
-S4     serious   rst_imu_n asserted just before a clk_core edge clears some   two plain flops after each reset                timing of the synchronized resets;
-                 pointer bits on this edge and some on the next, so the       synchronizer's cleared flops, so both edges     crossings check; reset runs
-                 FIFO looks non-empty                                         are synchronous in every running domain
-S5     serious   a core reset after beat 10 of a 22-beat row lets beats 11    after a core reset ingest drops beats until     bench run reset_core
-                 to 22 fold as a row with columns 0 to 39 zero                the first beat of a frame-start row
-=====  ========  ===========================================================  ==============================================  =====================================
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - serious
+     - an interval closed by the keyframe command takes 12 samples from after a 33 ms exposure when the frame's first row arrives at 45 ms, and the host cannot read the deltas it needs for the residual
+     - ``interval_end`` flag on the last sample before each exposure; the command names the closed interval; DELTA_SEL and DELTA_DATA
+     - bench run imu_block (deltas read before the command)
+   * - S2
+     - serious
+     - a solve at the head of the queue runs after 600 of 1,500 rows, or waits for a frame-start row that never comes
+     - ``frame_end`` flag; a solve covers every row up to the last frame-end row and none after
+     - open: no run yet writes SOLVE while the frame's rows still arrive
+   * - S3
+     - serious
+     - a frame-start row waits with S1 full and S0 holding 58 free words; the IMU block needs 120 and the array hangs
+     - S1 words 126 to 245 are reserved for the IMU block and never given to rows
+     - open: no run yet fills the staging ring while a frame-start row waits
+   * - S4
+     - serious
+     - rst_imu_n asserted just before a clk_core edge clears some pointer bits on this edge and some on the next, so the FIFO looks non-empty
+     - two plain flops after each reset synchronizer's cleared flops, so both edges are synchronous in every running domain
+     - timing of the synchronized resets; crossings check; reset runs
+   * - S5
+     - serious
+     - a core reset after beat 10 of a 22-beat row lets beats 11 to 22 fold as a row with columns 0 to 39 zero
+     - after a core reset ingest drops beats until the first beat of a frame-start row
+     - bench run reset_core

@@ -167,7 +167,7 @@ run (plusargs)           what it shows                                          
                          row, a row with a bad beat order and a row outside a frame
 +test=zero_pivot         negative x(j) into empty diagonals, directly and after          R8
                          fill-in, and a zero x(j) over an empty diagonal
-+test=imu_block          IMU samples closing an interval, DELTA_DATA of every term, the  R3
++test=imu_block          IMU samples closing an interval, DELTA_DATA of every term, the  S1
                          residual and rotation registers, and a KEYFRAME with its IMU
                          block
 +test=marginalize        six keyframes, so the oldest is marginalized, with KEYFRAME     R7
@@ -180,7 +180,7 @@ run (plusargs)           what it shows                                          
                          write and a read in one cycle, partial strobes, SLVERR for
                          read-only registers, bad opcodes and a full queue, DECERR, and
                          COUNTS after every command
-+test=reset_core         rst_core_n in mid-traffic with rows and samples in flight,      R5
++test=reset_core         rst_core_n in mid-traffic with rows and samples in flight,      R5, S5
                          register resets, the factor clear, the dropped rows of the cut
                          frame and the lost samples (the open interval then counts only
                          the two samples sent after the reset), and accesses in the

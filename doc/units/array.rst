@@ -279,11 +279,12 @@ function                          result
 ``move_steps(row)``               move steps W(r) of a destination row
 ``ring_target(cell)``             (cell - 15) mod N, the cell that takes the ring
 ``Factor.clear()``                all zero, exponents 0
-``Factor.fold_row(entries,        folds one row from pivot ``first``, returns the
-exponent, first, trace)``         final x and its exponent; ``trace`` gets every
+``Factor.fold_row(...)``          folds one row (entries, exponent, first, trace)
+                                  from pivot ``first``, returns the final x and its
+                                  exponent; ``trace`` gets every
                                   packet and pair
-``Factor.fold_block(block, e_b,   Householder fold of the 15 x 40 block, returns
-slot, trace)``                    the block columns as left in S1
+``Factor.fold_block(...)``        Householder fold of the 15 x 40 block (block, e_b,
+                                  slot, trace), returns the block columns as left in S1
 ``Factor.marginalize()``          the move pass (also ``move``)
 ``Factor.bank_images()``          256 words per bank, unused lanes and words zero
 ``Factor.load_images(images)``    the inverse of ``bank_images``
@@ -350,29 +351,29 @@ Ports
 The broadcast, pivot pair and sequencer signals are those of the plan (section Internal
 interfaces). Per-cell pair buses are flattened, cell c in bits ``W*c+W-1:W*c``.
 
-==================  =====  ==============================================================
-port                width  use
-==================  =====  ==============================================================
-pp_*                N x W  pivot pairs, one per cell (W = 1, 1, 7, 24, 8, 24, 8)
-row_start           1      start slot ``row_slot`` at pivot ``row_first``
-row_older           1      slot of the earlier row while both are in flight (checked by an
-                           assertion, the order itself is kept internally)
-row_done            2      one-cycle pulse per row, bit s for slot s
-blk_start           1      fold the IMU block of newest slot ``blk_slot``
-blk_done            1      one-cycle pulse at the end of the block fold
-cell_full           N      no broadcast in a cycle in which any bit is set
-cell_slot_busy      2N     bit 2c+s: cell c still has packets of slot s
-cell_idle           N      cell c has nothing queued or in progress
-bc_*                       broadcast, registered
-bd_stg_req          1      read request to S1, held until ``bd_stg_gnt``
-bd_stg_addr         8      S1 word
-bd_stg_we           1      always 0 (the boundary only reads)
-bd_stg_wdata        128    always 0
-bd_stg_rvalid       1      read data valid, two cycles after a grant
-bd_stg_rdata        128    read data
-rcp_valid           1      1 / (rcp_m 2^(rcp_e - 22)) wanted, one per cycle at most
-rcp_out_*           1+24+8 the result, 15 cycles after ``rcp_valid``, in request order
-==================  =====  ==============================================================
+==================  ======  ==============================================================
+port                width   use
+==================  ======  ==============================================================
+pp_*                N x W   pivot pairs, one per cell (W = 1, 1, 7, 24, 8, 24, 8)
+row_start           1       start slot ``row_slot`` at pivot ``row_first``
+row_older           1       slot of the earlier row while both are in flight (checked by an
+                            assertion, the order itself is kept internally)
+row_done            2       one-cycle pulse per row, bit s for slot s
+blk_start           1       fold the IMU block of newest slot ``blk_slot``
+blk_done            1       one-cycle pulse at the end of the block fold
+cell_full           N       no broadcast in a cycle in which any bit is set
+cell_slot_busy      2N      bit 2c+s: cell c still has packets of slot s
+cell_idle           N       cell c has nothing queued or in progress
+bc_*                        broadcast, registered
+bd_stg_req          1       read request to S1, held until ``bd_stg_gnt``
+bd_stg_addr         8       S1 word
+bd_stg_we           1       always 0 (the boundary only reads)
+bd_stg_wdata        128     always 0
+bd_stg_rvalid       1       read data valid, two cycles after a grant
+bd_stg_rdata        128     read data
+rcp_valid           1       1 / (rcp_m 2^(rcp_e - 22)) wanted, one per cycle at most
+rcp_out_*           1+24+8  the result, 15 cycles after ``rcp_valid``, in request order
+==================  ======  ==============================================================
 
 Pair intake and order
 ~~~~~~~~~~~~~~~~~~~~~
@@ -587,7 +588,7 @@ Reciprocal square root
 
 Every quantity of the boundary comes from one reciprocal square root of a sum of squares.
 
-- Lead shift: z(v) = 23 - bit length of |v| (0 for v = 0), so that v 2^z lies in
+- Lead shift: z(v) = 23 - bit length of abs(v) (0 for v = 0), so that v 2^z lies in
   [2^22, 2^23) in magnitude, with exponent e - z.
 - Aligned sum: the first value is normalized as above and the rest (a sum of squares) by an
   even shift 2z, z = max(0, (46 - L) div 2), L its bit length. E is the larger of the two
@@ -605,7 +606,7 @@ Every quantity of the boundary comes from one reciprocal square root of a sum of
   v 2^z y 2^22, with normalized exponent e - z.
 - A coefficient v / r 2^(20 + a) is sat24(rnd_shift(P(v), 25 - k + (E - e_vn) - a)), where
   e_vn is the lane's normalized exponent. A shift of zero or less saturates, because
-  |P(v)| >= 2^43 for v != 0.
+  abs(P(v)) >= 2^43 for v != 0.
 
 The seed alone is good to about 2^-13. After the Newton step ``model/check_fold.py``
 finds, over 5,000 random pairs, the coefficients within 0.8 units of 2^-20 (scaled by the
@@ -619,7 +620,7 @@ For pivot j with d = R(j,j) at e_d and x = x(j) at e_x:
 
 - x = 0 gives a skip: cR = cX = 2^20, sR = sX = 0, diag = d, e_new = e_d. The current x(j),
   after the fill-in of the earlier pivots, decides; the value at arrival never does.
-- d = 0 and x != 0 gives a swap: cR = cX = sX = 0, sR = sign(x) 2^20, diag = |x|,
+- d = 0 and x != 0 gives a swap: cR = cX = sX = 0, sR = sign(x) 2^20, diag = abs(x),
   e_new = e_x. A zero diagonal belongs to a zero factor row, so the row takes x exactly, the
   diagonal stays positive and x becomes zero.
 - Otherwise S and E come from the aligned sum of d and x^2, and the new row exponent is
@@ -693,7 +694,7 @@ of the pivot column and sigma = sign(d) (+1 for d >= 0). The reflection takes th
 
 - R'(p,k) = (D a0 + sum b_i a_i) / n,
 - g = R'(p,k) + sigma a0,
-- B'(i,k) = a_i - b_i g / (n + |D|).
+- B'(i,k) = a_i - b_i g / (n + abs(D)).
 
 Bit rules:
 
@@ -702,10 +703,10 @@ Bit rules:
   e_new = min(127, max(E + 1 - k, floor)), diag = sat24(rnd_shift(U0 T, 23 + k + e_new - E)).
 - c0 = coef(d, e_d - e_new) (0 when d = 0), c_i = coef(b_i, e_b - e_new).
 - g0 = sat24(c0 + sigma rnd_shift(2^20, e_new - e_d)) (0 when d = 0).
-- The denominator m = sat24(diag + rnd_shift(|d|, e_new - e_d)) (diag when d = 0) goes
+- The denominator m = sat24(diag + rnd_shift(abs(d), e_new - e_d)) (diag when d = 0) goes
   through the reciprocal, giving (m_inv, e_inv).
-- W is the bit length of the largest |b_i|, u_i = sat24(rnd_shift(b_i m_inv, W)), so the
-  largest |u_i| lies in [2^20, 2^22].
+- W is the bit length of the largest abs(b_i), u_i = sat24(rnd_shift(b_i m_inv, W)), so the
+  largest abs(u_i) lies in [2^20, 2^22].
 - g_shift = min(63, max(0, 44 - W - e_new - e_inv)).
 
 The cell's update of one later column, with every product exact:
