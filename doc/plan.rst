@@ -276,6 +276,18 @@ placement. Reset synchronizer flops are not scanned. ``scan_mode`` holds the syn
 resets released and sets every clock gate's test enable. In shift mode all three clock
 pins are driven at 100 MHz.
 
+Size
+----
+
+The first estimate was about 50,500 cells before scan, tree and repair. Trial synthesis
+counts 140,476 cells with 24,689 flops, and run 9 places 148,334, so the planned size is
+corrected to about 150,000 cells as placed (the limits plan 100,000 and allow 1.5 times
+that at synthesis). The boundary cell (42,000, eleven pipelined multipliers for the
+18-cycle recurrence) and the four rotation cells (16,000 each, two staged rows and the
+Householder engine) take three quarters. The counts by unit and the reasons are in the
+run record "Trial synthesis and the number of rotation cells". The outline follows the
+corrected size (section Floorplan).
+
 Unit sections
 -------------
 

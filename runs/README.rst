@@ -47,3 +47,6 @@ as follows:
   to the RTL was proved, and the early sign-off run passed on it.
 - Run 9 took the same RTL with 44 scan chains in place of 20 (``scan_chains.rst``). Its
   picture is ``placed.png``.
+
+The cell counts of the trial synthesis by unit, and why NUM_CELLS stays 4, are in
+``trial_synthesis.rst``.

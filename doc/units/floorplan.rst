@@ -4,7 +4,7 @@ Floorplan
 The block is one flat level with the eight SRAM macros along the south and west of the
 die and the north-east corner kept free for the SoC. The flow that builds it is in
 ``flow/`` (one script a stage, with the shared settings in ``flow/settings.tcl``), and the
-tools that run each stage are listed in ``tools/README.rst``. ``make check-floorplan``
+tools that run each stage are listed in the Tools note in tools/. ``make check-floorplan``
 holds the placed design and the settings to the targets of this section.
 
 Outline
@@ -230,12 +230,12 @@ total                  141,103         24,687   148,285
 Setup was met at SS with ideal clocks in run 8. Two settings of the synthesis script brought it
 there: 5% of margin over the derate on register-to-register paths, and no clock tree in
 the synthesis estimate, since port budgets count from the mean clock arrival
-(``runs/synthesis_margin.rst``, ``runs/clock_estimate.rst``). The synthesis count has
+(runs 3 to 7 of the run table). The synthesis count has
 fallen by 3% since the outline was derived, which the utilization tolerance still
 covers.
 
 The chain count follows the flop count. 24,637 scan flops do not fit the first plan's 20
 chains of at most 600, so the design has 44 chains (41 in clk_core of 582 flops at most,
 2 in clk_imu, 1 in clk_cfg), and the floorplan check passes (run 9,
-``runs/scan_chains.rst``). Run 9 placed with a WNS of -47.1 ps at SS, inside the 56 ps
+run record "Run 9: scan chains sized by the flop count"). Run 9 placed with a WNS of -47.1 ps at SS, inside the 56 ps
 allowed at placement; its worst path is the second multiplier stage of a rotation cell.
