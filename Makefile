@@ -11,7 +11,7 @@ SETTINGS := flow/settings.tcl
 
 include tools/tools.mk
 
-.PHONY: all synth outline floorplan pdn place placed-report picture ci-flow equiv early \
+.PHONY: all synth outline floorplan pdn place placed-report picture cts route final ci-flow equiv early \
         check-floorplan check-floorplan-bad check-stage-bad clean-flow
 
 all: placed-report check-floorplan
@@ -70,6 +70,39 @@ picture: $(FLOW)/placed.png
 
 $(FLOW)/placed.png: $(FLOW)/place_detail.odb scripts/picture.py
 	$(KLAYOUT_PYTHON) scripts/picture.py --settings $(SETTINGS) --def $(FLOW)/place_detail.def --out $@
+
+# CLOCK TREE
+$(FLOW)/cts_tree.odb: $(FLOW)/place_detail.odb flow/cts.tcl flow/rc.tcl $(SETTINGS) $(SDC_FUNC)
+	$(call run_layout,flow/cts.tcl,cts)
+
+$(FLOW)/cts.odb: $(FLOW)/cts_tree.odb flow/cts_repair.tcl flow/rc.tcl $(SETTINGS) $(SDC_FUNC)
+	$(call run_layout,flow/cts_repair.tcl,cts_repair)
+
+cts: $(FLOW)/cts.odb
+
+# ROUTING
+$(FLOW)/route_global.odb: $(FLOW)/cts.odb flow/route_global.tcl flow/rc.tcl $(SETTINGS) $(SDC_FUNC)
+	$(call run_layout,flow/route_global.tcl,route_global)
+
+$(FLOW)/route_detail.odb: $(FLOW)/route_global.odb flow/route_detail.tcl
+	$(call run_layout,flow/route_detail.tcl,route_detail)
+
+$(FLOW)/final.odb: $(FLOW)/route_detail.odb flow/final.tcl flow/rc.tcl
+	$(call run_layout,flow/final.tcl,final)
+
+# GDS MERGE
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LEF_FILES = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef)
+GDS_FILES = $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds \
+	asap7sc7p5t_28_R_220121a.gds)
+
+$(FLOW)/final.gds: $(FLOW)/final.odb scripts/gds_merge.py
+	$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $(FLOW)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(addprefix --lef ,$(LEF_FILES)) $(addprefix --gds ,$(GDS_FILES)) --allow-empty 'fakeram_.*' --out $@
+
+route: $(FLOW)/route_global.odb
+final: $(FLOW)/final.gds
 
 # CI FLOW
 # Synthesis through global placement and the scan stitch, then the stage

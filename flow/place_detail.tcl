@@ -9,6 +9,19 @@ source flow/rc.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
+# SCAN PORT BUFFERS
+# The scan ports were constant or unread when the ports were buffered, and
+# switch in shift mode now that the chains are stitched.
+foreach port [get_ports {scan_in* scan_out*}] {
+    if {[get_property $port direction] eq "input"} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects $port] \
+            -buffer_name scan_port_buffer -net_name scan_port_net
+    } else {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $port \
+            -buffer_name scan_port_buffer -net_name scan_port_net
+    }
+}
+
 # REPAIR
 # The scan enable and the chain nets are new since global placement, so
 # slew, load and fan-out are repaired once more before legalizing.

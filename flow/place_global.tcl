@@ -10,6 +10,11 @@ source flow/rc.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
+# PORT BUFFERS
+# Every switching port gets a buffer of its own, so that the SoC sees one
+# known cell at each pin and repairs keep the port's load off the logic.
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement

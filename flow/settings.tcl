@@ -22,6 +22,13 @@ foreach vt {LVT SLVT RVT} {
     }
 }
 lappend lib_files $platform_dir/lib/NLDM/fakeram_256x128.lib $platform_dir/lib/NLDM/fakeram_256x64.lib
+
+# From the clock tree on, hold is repaired at FF too. The macros have one
+# view, which serves both corners.
+set fast_lib_files {}
+foreach file $lib_files {
+    lappend fast_lib_files [string map {_SS_ _FF_} $file]
+}
 set dont_use_cells {*_ASAP7_75t_R *xp33* DFFHQx4* DFFLQ* DHL* DLL* ICG* DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL}
 
 # OUTLINE

@@ -1,0 +1,102 @@
+source flow/settings.tcl
+set_thread_count $threads
+
+define_corners slow fast
+foreach lib $lib_files { read_liberty -corner slow $lib }
+foreach lib $fast_lib_files { read_liberty -corner fast $lib }
+read_db $flow_dir/place_detail.odb
+read_sdc constraints/func.sdc
+
+source flow/rc.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# MACRO CLOCK PINS
+# Left on the net, the macros would get a branch of their own and be
+# clocked well before their registers. They are taken off here and joined
+# to the nearest leaf of the register tree once it stands.
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    dict set macro_pins $pin [[$pin getNet] getName]
+    $pin disconnect
+}
+
+# CLOCK TREES
+# Clock buffers are LVT. The sink slew aim at SS keeps clock pins well
+# under the 60 ps that the specification allows at typical.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $clock_buffers -max_sink_slew 70 -max_skew 25
+
+# MACROS ON THE REGISTER TREE
+# A leaf of the macro's own clock is a net that the tree built from that
+# clock's net (named after it), or that net itself, and that reaches registers. Nets behind
+# other clock gates are named after those gates and are not taken.
+proc leaf_nets {block root} {
+    regsub -all {[^A-Za-z0-9_]} $root _ key
+    set leaves {}
+    foreach net [$block getNets] {
+        set name [$net getName]
+        set built [expr {[string match clknet_* $name] && [string range $name end-[string length $key] end] eq "_$key"}]
+        if {!$built && $name ne $root} continue
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal] && [[[$term getInst] getMaster] isSequential]} {
+                lappend leaves $net
+                break
+            }
+        }
+    }
+    return $leaves
+}
+
+dict for {pin root} $macro_pins {
+    set box [$pin getBBox]
+    set best ""
+    set best_distance 1e18
+    foreach net [leaf_nets $block $root] {
+        lassign [[[$net getFirstOutput] getInst] getLocation] x y
+        set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { error "no leaf of $root for [[$pin getInst] getName]" }
+    $pin connect $best
+    puts "macro clock [[$pin getInst] getName] on [$best getName], [expr {$best_distance / 1000.0}] um from its driver"
+}
+
+# CLK_CFG AGAINST CLK_CORE
+# The two clocks cross as one, so the small clk_cfg tree is delayed at its
+# root by a chain of buffers until its mean register latency at SS lies
+# within half a buffer of clk_core's.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc latency_gap {} {
+    expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival clk_cfg slow]}
+}
+
+set gap [latency_gap]
+set port_box [[lindex [[$block findBTerm clk_cfg] getBPins] 0] getBBox]
+set location [list [expr {[$port_box xMax] / 1000.0 + 3.0}] [expr {[$port_box yMin] / 1000.0}]]
+set step 15.0
+set count 0
+while {$gap > $step / 2 && $count < 40} {
+    set net [get_nets -of_objects [get_ports clk_cfg]]
+    insert_buffer -net $net -buffer_cell BUFx4_ASAP7_75t_L -location $location \
+        -buffer_name clk_cfg_balance -net_name clk_cfg_balance
+    incr count
+    estimate_parasitics -placement
+    set next [latency_gap]
+    set step [expr {$gap - $next}]
+    set gap $next
+}
+puts "clk_cfg latency gap to clk_core after $count buffers: [format %.1f $gap] ps at SS"
+detailed_placement
+
+# CHECKPOINT
+write_db $flow_dir/cts_tree.odb

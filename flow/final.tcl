@@ -1,0 +1,41 @@
+source flow/settings.tcl
+set_thread_count $threads
+
+define_corners slow fast
+foreach lib $lib_files { read_liberty -corner slow $lib }
+foreach lib $fast_lib_files { read_liberty -corner fast $lib }
+read_db $flow_dir/route_detail.odb
+
+source flow/rc.tcl
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+# FILLERS
+# Decaps go first, in the gaps that the larger ones fit, then plain fillers.
+filler_placement {DECAP*_ASAP7_75t_L FILLER*_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+# WIRING
+set report_dir $flow_dir/reports
+file mkdir $report_dir
+set opens [check_wiring]
+set markers [detailed_route -check_only -output_drc $report_dir/final_drc.rpt]
+puts "final wiring faults $opens"
+
+# ROUTED TIMING
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 5 -format end -digits 1 > $report_dir/final_setup_ends.txt
+report_checks -path_delay max -group_path_count 2 -fields {slew cap fanout} -digits 1 > $report_dir/final_setup_paths.txt
+report_checks -path_delay min -group_path_count 5 -format end -digits 1 > $report_dir/final_hold_ends.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_electrical.txt
+report_design_area
+
+# CHECKPOINT
+write_db $flow_dir/final.odb
+write_def $flow_dir/final.def
+write_verilog -remove_cells [list $tap_cell FILLER* DECAP*] $flow_dir/final.v
