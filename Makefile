@@ -87,7 +87,10 @@ $(FLOW)/route_global.odb: $(FLOW)/cts.odb flow/route_global.tcl flow/rc.tcl $(SE
 $(FLOW)/route_detail.odb: $(FLOW)/route_global.odb flow/route_detail.tcl
 	$(call run_layout,flow/route_detail.tcl,route_detail)
 
-$(FLOW)/final.odb: $(FLOW)/route_detail.odb flow/final.tcl flow/rc.tcl
+$(FLOW)/route_repair.odb: $(FLOW)/route_detail.odb flow/route_repair.tcl flow/rc.tcl $(SDC_FUNC)
+	$(call run_layout,flow/route_repair.tcl,route_repair)
+
+$(FLOW)/final.odb: $(FLOW)/route_repair.odb flow/final.tcl flow/rc.tcl
 	$(call run_layout,flow/final.tcl,final)
 
 # GDS MERGE
@@ -173,6 +176,42 @@ signoff-sources:
 # Every check of the command on what the flow has built so far.
 signoff:
 	signoff run signoff/srif.toml --out $(BUILD)/signoff -j $(THREADS)
+
+# RESET CHECK
+# A four-state run from X through the power-up reset and each domain's reset
+# alone. The bad run leaves rst_cfg_n high at power-up, and it must end on
+# the testbench's own failure line, not on a build error.
+RESET_X_DIR = $(BUILD)/reset_x
+RESET_X_FILES = $(RTL_FILES) tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v \
+	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/srif_reset_x_tb.sv
+
+reset-x:
+	mkdir -p $(RESET_X_DIR)
+	printf '%s\n' $(RESET_X_FILES) > $(RESET_X_DIR)/files.f
+	$(call run_sim,$(RESET_X_DIR)/files.f,srif_reset_x_tb,1) > $(RESET_X_DIR)/run.log 2>&1 \
+	    || { tail -30 $(RESET_X_DIR)/run.log; exit 1; }
+	grep '^RESET-X' $(RESET_X_DIR)/run.log
+	tail -1 $(RESET_X_DIR)/run.log | grep -qx 'RESET-X PASS'
+
+reset-x-bad:
+	mkdir -p $(RESET_X_DIR)
+	printf '%s\n' +skip_reset=cfg $(RESET_X_FILES) > $(RESET_X_DIR)/files_bad.f
+	! $(call run_sim,$(RESET_X_DIR)/files_bad.f,srif_reset_x_tb,1) > $(RESET_X_DIR)/bad.log 2>&1
+	grep '^RESET-X' $(RESET_X_DIR)/bad.log | head -8
+	tail -1 $(RESET_X_DIR)/bad.log | grep -q '^RESET-X FAIL'
+
+# SLVT SHARE
+check-slvt: $(FLOW)/final.odb
+	$(PYTHON) scripts/check_slvt.py $(FLOW)/final.def
+
+# The check must refuse a layout with 30% of its cells renamed to SLVT.
+check-slvt-bad: $(FLOW)/place_detail.odb
+	$(PYTHON) tests/cases/slvt_bad/make_slvt_def.py $(FLOW)/place_detail.def > $(FLOW)/slvt_bad.def
+	! $(PYTHON) scripts/check_slvt.py $(FLOW)/slvt_bad.def > $(FLOW)/slvt_bad.txt
+	cat $(FLOW)/slvt_bad.txt
+	grep -q '^FAIL SLVT share' $(FLOW)/slvt_bad.txt
+
+.PHONY: reset-x reset-x-bad check-slvt check-slvt-bad
 
 # CONTINUOUS INTEGRATION
 ci: model-check signoff-sources ci-flow equiv early place check-floorplan check-floorplan-bad check-stage-bad

@@ -4,7 +4,7 @@ set_thread_count $threads
 define_corners slow fast
 foreach lib $lib_files { read_liberty -corner slow $lib }
 foreach lib $fast_lib_files { read_liberty -corner fast $lib }
-read_db $flow_dir/route_detail.odb
+read_db $flow_dir/route_repair.odb
 
 source flow/rc.tcl
 set ::clock_tree_built 1
@@ -12,8 +12,9 @@ read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 
 # FILLERS
-# Decaps go first, in the gaps that the larger ones fit, then plain fillers.
-filler_placement {DECAP*_ASAP7_75t_L FILLER*_ASAP7_75t_L}
+# Each threshold flavour needs fillers of its own implant. No decaps are
+# placed, since those added to a routed design can break spacing to wires.
+filler_placement {FILLER*_ASAP7_75t_*}
 global_connect
 check_placement -verbose
 
