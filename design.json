@@ -73,7 +73,9 @@
       "+test=cfg",
       "+test=reset_core",
       "+test=reset_cfg",
-      "+test=reset_imu"
+      "+test=reset_imu",
+      "+test=solve_open_frame",
+      "+test=staging_full_keyframe"
     ]
   },
   "spec": "doc/plan.rst",

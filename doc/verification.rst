@@ -124,6 +124,10 @@ step                          action
 ``WAIT_IMU``                  wait until every sample handed over has been accepted
 ``WAIT_SAMPLES N``            wait until N samples of the case have been accepted
 ``INC N``                     wait until N more increment beats have arrived
+``BEATS N``                   exactly N increment beats have arrived so far
+``FULL N C``                  staging full: N rows of the case are accepted within C core
+                              cycles, then, after 64 cycles, meas_tready stays low and no
+                              further row is accepted for C cycles
 ``RESET DOMAIN N``            hold rst_core_n, rst_cfg_n or rst_imu_n (DOMAIN core, cfg or
                               imu) low for N edges of its clock; the next step starts in the
                               first cycle after the release
@@ -152,45 +156,70 @@ lanes beyond column 84 carry filler, which the block must ignore.
 Runs
 ----
 
-=======================  ==============================================================  ========
-run (plusargs)           what it shows                                                   review
-=======================  ==============================================================  ========
-+test=workload           84 rows fill the factor, then 14 dense rows of 22 beats         R2, R11
-                         follow. The mean cycles per row from dense row 3 to dense row
-                         12 gives ``FIGURE row_cycles N``. The window holds an even
-                         number of rows because two rows in flight may finish as a
-                         pair, and the last two rows are left out because they drain
-                         with no row behind them. The run also gives the activity for
-                         power.
-+test=sparse             the case R = [[2,0,1],[0,2,0],[0,0,2]], x = [1,0,0] at states   R1
-                         40 and 60, rows with late first columns and fill-in, a zero
-                         row, a row with a bad beat order and a row outside a frame
-+test=zero_pivot         negative x(j) into empty diagonals, directly and after          R8
-                         fill-in, and a zero x(j) over an empty diagonal
-+test=imu_block          IMU samples closing an interval, DELTA_DATA of every term, the  S1
-                         residual and rotation registers, and a KEYFRAME with its IMU
-                         block
-+test=marginalize        six keyframes, so the oldest is marginalized, with KEYFRAME     R7
-                         before the frame-start row in frames 0, 2 and 4 and after it
-                         in frames 1, 3 and 5, and IMU blocks in frames 1 and 5
-+test=solve              SOLVE, SOLVE_APPLY and SOLVE with inc_tready low in 30% and     R15
-                         50% of cycles, and rows that arrive during a solve and fold
-                         after it
-+test=cfg                back-to-back writes and reads, AW and W in either order, a      R6
-                         write and a read in one cycle, partial strobes, SLVERR for
-                         read-only registers, bad opcodes and a full queue, DECERR, and
-                         COUNTS after every command
-+test=reset_core         rst_core_n in mid-traffic with rows and samples in flight,      R5, S5
-                         register resets, the factor clear, the dropped rows of the cut
-                         frame and the lost samples (the open interval then counts only
-                         the two samples sent after the reset), and accesses in the
-                         first cycle after release
-+test=reset_cfg          rst_cfg_n right after a SOLVE is written, then with a read      R6
-                         pending and with a write pending; the SOLVE runs exactly once
-                         and no stale response follows
-+test=reset_imu          rst_imu_n during a burst of samples; the open interval is kept  R3
-                         and a later interval folds as the model says
-=======================  ==============================================================  ========
+=============================  ==============================================================  ========
+run (plusargs)                 what it shows                                                   review
+=============================  ==============================================================  ========
++test=workload                 84 rows fill the factor, then 14 dense rows of 22 beats         R2, R11
+                               follow. The mean cycles per row from dense row 3 to dense row
+                               12 gives ``FIGURE row_cycles N``. The window holds an even
+                               number of rows because two rows in flight may finish as a
+                               pair, and the last two rows are left out because they drain
+                               with no row behind them. The run also gives the activity for
+                               power.
++test=sparse                   the case R = [[2,0,1],[0,2,0],[0,0,2]], x = [1,0,0] at states   R1
+                               40 and 60, rows with late first columns and fill-in, a zero
+                               row, a row with a bad beat order and a row outside a frame
++test=zero_pivot               negative x(j) into empty diagonals, directly and after          R8
+                               fill-in, and a zero x(j) over an empty diagonal
++test=imu_block                IMU samples closing an interval, DELTA_DATA of every term, the  S1
+                               residual and rotation registers, and a KEYFRAME with its IMU
+                               block
++test=marginalize              six keyframes, so the oldest is marginalized, with KEYFRAME     R7
+                               before the frame-start row in frames 0, 2 and 4 and after it
+                               in frames 1, 3 and 5, and IMU blocks in frames 1 and 5
++test=solve                    SOLVE, SOLVE_APPLY and SOLVE with inc_tready low in 30% and     R15
+                               50% of cycles, and rows that arrive during a solve and fold
+                               after it
++test=cfg                      back-to-back writes and reads, AW and W in either order, a      R6
+                               write and a read in one cycle, partial strobes, SLVERR for
+                               read-only registers, bad opcodes and a full queue, DECERR, and
+                               COUNTS after every command
++test=reset_core               rst_core_n in mid-traffic with rows and samples in flight,      R5, S5
+                               register resets, the factor clear, the dropped rows of the cut
+                               frame and the lost samples (the open interval then counts only
+                               the two samples sent after the reset), and accesses in the
+                               first cycle after release
++test=reset_cfg                rst_cfg_n right after a SOLVE is written, then with a read      R6
+                               pending and with a write pending; the SOLVE runs exactly once
+                               and no stale response follows
++test=reset_imu                rst_imu_n during a burst of samples; the open interval is kept  R3
+                               and a later interval folds as the model says
++test=solve_open_frame         SOLVE written while frame A is open, after 87 of its 91 rows    S2
+                               have folded and with nothing in flight: for 4,000 cycles no
+                               increment beat arrives and STATUS shows the SOLVE queued, not
+                               running. A's last four rows (two dense, the last with
+                               frame_end) then arrive with B's frame-start row and two dense
+                               rows behind them, B's KEYFRAME queued behind the SOLVE, and
+                               the increments must be those of exactly A's rows; the
+                               generator requires them to differ from a solve that stops
+                               before the frame-end row, one at the SOLVE's write and one
+                               that also takes B's frame-start row. Then SOLVE_APPLY while
+                               B's dense rows are in flight and its frame-end row is still to
+                               come, with C's KEYFRAME and frame-start row behind it; the
+                               last SOLVE shows that z was cleared after B's frame-end row
+                               and before C's rows
++test=staging_full_keyframe    a frame-start row waits for its KEYFRAME while 20 dense rows    S3
+                               of its frame fill the staging ring behind it (21 slots, every
+                               word of every slot holding data) and four more rows wait at
+                               the port: ``FULL`` requires exactly 21 rows taken and
+                               meas_tready low, at once and again when IMU interval 0 has
+                               closed about 22,000 cycles later, and STATUS shows the row
+                               waiting. The KEYFRAME then folds the IMU block of interval 0,
+                               whose words go to the reserved S1 words 126 to 245 while the
+                               ring is full; every row folds, ERROR stays 0, and the
+                               following SOLVE matches the model, which the generator
+                               requires to differ from the same traffic without the block
+=============================  ==============================================================  ========
 
 Status registers that the block updates a few cycles after an event (ROWS, COUNTS,
 TRACK, DROPPED, ERROR and STATUS after a fold or a solve) are read with ``POLL`` and a

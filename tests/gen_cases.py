@@ -252,6 +252,11 @@ class Case:
             self.step("INC %x" % self.pending_inc)
             self.pending_inc = 0
 
+    def beats_so_far(self):
+        """Every increment beat the model has streamed has arrived, and no other."""
+        self.wait_increments()
+        self.step("BEATS %x" % len(self.inc))
+
     def wait_rows_folded(self, limit_per_row=8000):
         rows = self.model.read(ROWS)[0]
         self.step("POLL %x ffffffff %x %x" % (ROWS, rows, 20000 + limit_per_row * max(rows, 1)))
@@ -854,6 +859,173 @@ def case_reset_imu():
     return case
 
 
+def model_increments(steps):
+    """Increment beats of a bare model fed ("cmd", word) and ("rows", rows) steps in order."""
+    model = Srif()
+    for kind, arg in steps:
+        if kind == "cmd":
+            model.write(COMMAND, arg)
+        else:
+            for row in arg:
+                model.meas_row(row.beats())
+    return model.inc_beats()
+
+
+def case_solve_open_frame():
+    """SOLVE and SOLVE_APPLY written while rows of the open frame still arrive."""
+    case = Case("solve_open_frame", 111)
+    rng = case.random
+    case.limit(200_000)
+
+    # frame A: priors on every state, then three sparse rows; two more sparse rows and
+    # two dense rows, the last with frame_end, come after the SOLVE
+    a_head = [prior_row(state, 1 << 22, random_entry(rng), exponent=1) for state in range(STATES)]
+    a_head += [sparse_row(rng, [s, s + 3, s + 9, STATES]) for s in (5, 30, 61)]
+    a_tail = [sparse_row(rng, [12, 40, 77, STATES]), sparse_row(rng, [2, 50, 83, STATES]),
+              dense_row(rng), dense_row(rng)]
+    frame_a = number_tracks(mark_frame(a_head + a_tail), 0xB00)
+    # frame B, whose frame-start row is staged behind A's frame-end row
+    b_head = [sparse_row(rng, [15, 21, 29, 78, STATES]), dense_row(rng), dense_row(rng)]
+    b_tail = [sparse_row(rng, [16, 44, 70, STATES]), sparse_row(rng, [3, 27, 81, STATES])]
+    frame_b = number_tracks(mark_frame(b_head + b_tail), 0xB80)
+    # frame C, queued behind B's frame-end row while the SOLVE_APPLY waits
+    frame_c = [sparse_row(rng, [30, 33, 41, 79, STATES]), sparse_row(rng, [31, 60, 82, STATES]),
+               sparse_row(rng, [1, 35, 75, STATES])]
+    frame_c = number_tracks(mark_frame(frame_c), 0xBC0)
+    n_head = len(a_head)
+
+    # Part 1: SOLVE while A is open and nothing is in flight. It must not run until A's
+    # frame-end row has folded, and B's frame-start row (queued behind it with its
+    # KEYFRAME) must not enter it.
+    case.write(COMMAND, keyframe(0))
+    case.rows(frame_a[:n_head])
+    case.step("WAIT_MEAS")
+    case.wait_rows_folded()
+    case.step("MARK solve_open")
+    case.write(COMMAND, SOLVE)
+    case.idle(4000)
+    case.beats_so_far()
+    case.read(STATUS, 0x1FFF)
+    case.read(ROWS)
+    case.write(COMMAND, keyframe(5))
+    case.read(STATUS, 0x1FFF)
+    case.read(COUNTS)
+    case.rows(frame_a[n_head:] + frame_b[:len(b_head)])
+    case.wait_increments()
+    first = case.inc[-42:]
+
+    # Part 2: SOLVE_APPLY while B's dense rows are in flight and its frame-end row is still
+    # to come, then C's KEYFRAME and frame-start row behind it.
+    case.write(COMMAND, SOLVE_APPLY)
+    case.idle(2000)
+    case.beats_so_far()
+    case.read(STATUS, 0x1FFD)
+    case.write(COMMAND, keyframe(5))
+    case.rows(frame_b[len(b_head):] + frame_c)
+    case.wait_increments()
+    applied = case.inc[-42:]
+    case.step("WAIT_MEAS")
+    case.wait_rows_folded()
+    case.wait_idle()
+    case.check(ROWS)
+    case.check(TRACK)
+    case.check(ERROR)
+    final = case.solve(SOLVE)
+    case.check(COUNTS)
+
+    # The model's result does not depend on when the SOLVE is written inside the frame ...
+    kf0, kf5 = keyframe(0), keyframe(5)
+    later = model_increments([("cmd", kf0), ("rows", frame_a), ("cmd", SOLVE)])
+    if later != first:
+        raise AssertionError("solve_open_frame: SOLVE after the frame-end row gives other increments")
+    # ... and the run tells a solve that stops short or runs on from the right one.
+    short = model_increments([("cmd", kf0), ("rows", frame_a[:-1]), ("cmd", SOLVE)])
+    no_end = model_increments([("cmd", kf0), ("rows", frame_a[:n_head]), ("cmd", SOLVE)])
+    on = model_increments([("cmd", kf0), ("rows", frame_a), ("cmd", kf5),
+                           ("rows", frame_b[:1]), ("cmd", SOLVE)])
+    if first in (short, no_end, on):
+        raise AssertionError("solve_open_frame: the first solve does not depend on its rows")
+    steps = [("cmd", kf0), ("rows", frame_a), ("cmd", SOLVE), ("cmd", kf5)]
+    b_short = model_increments(steps + [("rows", frame_b[:-1]), ("cmd", SOLVE_APPLY)])[42:]
+    b_on = model_increments(steps + [("rows", frame_b), ("cmd", kf5), ("rows", frame_c[:1]),
+                                     ("cmd", SOLVE_APPLY)])[42:]
+    if applied in (b_short, b_on):
+        raise AssertionError("solve_open_frame: SOLVE_APPLY does not depend on its rows")
+    # z is cleared after B's frame-end row and before C's rows: C's rows alone make the last z
+    c_early = model_increments(steps + [("rows", frame_b), ("cmd", kf5), ("rows", frame_c[:1]),
+                                        ("cmd", SOLVE_APPLY), ("rows", frame_c[1:]),
+                                        ("cmd", SOLVE)])[84:]
+    if final == c_early:
+        raise AssertionError("solve_open_frame: the last solve does not show where z was cleared")
+    return case
+
+
+def case_staging_full_keyframe():
+    """A frame-start row waits for KEYFRAME with the staging ring full behind it."""
+    case = Case("staging_full_keyframe", 112)
+    rng = case.random
+    case.limit(400_000)
+    case.write(GRAVITY + 8, mant(-GRAVITY_Z))
+
+    # frame 0: the first keyframe and priors on every state
+    case.write(COMMAND, keyframe(0))
+    frame0 = [prior_row(state, 1 << 22, random_entry(rng), exponent=1) for state in range(STATES)]
+    frame0.append(sparse_row(rng, [4, 9, 77, STATES]))
+    case.rows(number_tracks(mark_frame(frame0), 0xC00))
+
+    # interval 0 closes while the ring fills
+    case.gap(15, 20)
+    case.samples(imu_interval(rng, 2))
+    write_imu_factor_inputs(case, rng)
+    case.step("WAIT_MEAS")
+    folded = case.wait_rows_folded()
+
+    # frame 1 without its KEYFRAME: the frame-start row and 20 dense rows fill the 21 slots
+    # (every staging word of a slot carries data), and four multi-beat rows wait at the port
+    slots = 21
+    frame1 = [dense_row(rng) for _ in range(slots)]
+    frame1 += [sparse_row(rng, [s, s + 20, s + 40, STATES]) for s in (16, 20, 25)]
+    frame1.append(sparse_row(rng, [18, 22, 80, STATES]))
+    frame1 = number_tracks(mark_frame(frame1), 0xC80)
+    case.rows(frame1)
+    case.step("FULL %x %x" % (folded + slots, 3000))
+    case.read(STATUS, 0x1FFD)
+    case.read(ROWS)
+    case.read(ERROR)
+
+    # the ring stays full until the interval is closed and the command comes
+    case.step("WAIT_IMU")
+    case.poll(INTERVALS, 0x1FF, SAMPLE_CYCLES * 3)
+    case.step("FULL %x %x" % (folded + slots, 100))
+    case.read(STATUS, 0x1FFD)
+    case.step("MARK keyframe")
+    case.write(COMMAND, keyframe(0))
+    case.step("WAIT_MEAS")
+    case.wait_rows_folded()
+    case.wait_idle()
+    case.check(ERROR)
+    case.check(STATUS, STATUS_HELD)
+    case.check(TRACK)
+    result = case.solve(SOLVE)
+    case.check(COUNTS)
+    case.check(ROWS)
+
+    # The IMU block and every staged row reach the increments, so a lost block, a row
+    # overwritten by block words or a lost row shows in the solve.
+    other = Case("staging_full_noblock", 112)
+    other.model.write(GRAVITY + 8, mant(-GRAVITY_Z))
+    other.model.write(COMMAND, keyframe(0))
+    for row in frame0:
+        other.model.meas_row(row.beats())
+    other.model.write(COMMAND, keyframe(5))
+    for row in frame1:
+        other.model.meas_row(row.beats())
+    other.model.write(COMMAND, SOLVE)
+    if other.model.inc_beats()[-42:] == result:
+        raise AssertionError("staging_full_keyframe: the IMU block does not change the increments")
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "sparse": case_sparse,
@@ -865,6 +1037,8 @@ CASES = {
     "reset_core": case_reset_core,
     "reset_cfg": case_reset_cfg,
     "reset_imu": case_reset_imu,
+    "solve_open_frame": case_solve_open_frame,
+    "staging_full_keyframe": case_staging_full_keyframe,
 }
 
 
