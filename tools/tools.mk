@@ -37,3 +37,7 @@ run_equiv = cd $(1) && $(EQCHECK) --config in/job.yaml > equiv.log 2>&1 \
 
 # SIMULATION
 run_sim = $(POPPY) sim -f $(1) --top $(2) --seed $(3)
+
+# Gate-level netlists run with the cells' specify blocks off, on two threads.
+# $(1) file list, $(2) top, $(3) seed
+run_gate_sim = $(POPPY) sim -nospecify --threads 2 -f $(1) --top $(2) --seed $(3)
