@@ -213,6 +213,30 @@ check-slvt-bad: $(FLOW)/place_detail.odb
 
 .PHONY: reset-x reset-x-bad check-slvt check-slvt-bad
 
+# SCAN SHIFT
+# Every chain of the final netlist shifts a flush and a pattern in
+# simulation, checked against its traced length and polarity.
+SCAN_SIM = $(call run_gate_sim,files.f,scan_shift_tb,1)
+
+scan-sim: $(FLOW)/final.odb scripts/scan_shift.py
+	$(PYTHON) scripts/scan_shift.py --netlist $(FLOW)/final.v --chains $(FLOW)/scan_chains.txt \
+	    --out $(FLOW)/scan_sim --simulate '$(SCAN_SIM)'
+
+# The check must refuse chain 5 with its first and last SI swapped, its last
+# SI tied low and its last SE tied low, and the shift itself must fail each time.
+scan-sim-bad: $(FLOW)/final.odb scripts/scan_shift.py tests/cases/scan_bad/make_bad_netlist.py
+	mkdir -p $(FLOW)/scan_bad
+	for mode in swap tie enable; do \
+	    $(PYTHON) tests/cases/scan_bad/make_bad_netlist.py --chains $(FLOW)/scan_chains.txt --chain 5 --mode $$mode \
+	        $(FLOW)/final.v > $(FLOW)/scan_bad/$$mode.v || exit 1; \
+	    ! $(PYTHON) scripts/scan_shift.py --netlist $(FLOW)/scan_bad/$$mode.v --chains $(FLOW)/scan_chains.txt \
+	        --out $(FLOW)/scan_bad/$$mode --simulate '$(SCAN_SIM)' > $(FLOW)/scan_bad/$$mode.log || exit 1; \
+	    grep '^chain  5 ' $(FLOW)/scan_bad/$$mode.log; \
+	    grep -q '^chain  5 .* shift [0-9]* wrong' $(FLOW)/scan_bad/$$mode.log || exit 1; \
+	done
+
+.PHONY: scan-sim scan-sim-bad
+
 # CONTINUOUS INTEGRATION
 ci: model-check signoff-sources ci-flow equiv early place check-floorplan check-floorplan-bad check-stage-bad
 

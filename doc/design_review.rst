@@ -117,12 +117,12 @@ Second review
      - serious
      - a solve at the head of the queue runs after 600 of 1,500 rows, or waits for a frame-start row that never comes
      - ``frame_end`` flag; a solve covers every row up to the last frame-end row and none after
-     - open: no run yet writes SOLVE while the frame's rows still arrive
+     - bench run solve_open_frame
    * - S3
      - serious
      - a frame-start row waits with S1 full and S0 holding 58 free words; the IMU block needs 120 and the array hangs
      - S1 words 126 to 245 are reserved for the IMU block and never given to rows
-     - open: no run yet fills the staging ring while a frame-start row waits
+     - bench run staging_full_keyframe
    * - S4
      - serious
      - rst_imu_n asserted just before a clk_core edge clears some pointer bits on this edge and some on the next, so the FIFO looks non-empty
