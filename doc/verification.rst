@@ -250,5 +250,6 @@ What the cases leave out
   because the number of its beats that arrive after the release depends on timing.
 - A write whose response is still pending when rst_cfg_n falls may or may not have taken
   effect, so reset_cfg never reads that register again.
-- A SOLVE written while rows of the open frame are still arriving is not used, because
-  the interface note leaves the fold of those rows open (see Where requests meet).
+- A SOLVE written while rows of the open frame are still arriving is run only in
+  solve_open_frame, with every row of that frame already accepted or idle at the port,
+  so a solve that meets a row in the middle of its beats is not run.

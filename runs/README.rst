@@ -29,6 +29,7 @@ run         stage reached    WNS (ps)  TNS (ps)   hold     overflow  DRC    area
             placement
 9           detailed         -47.1     -146.7     -29.1    n/a       n/a    29,998      148,334  ``scan_chains.rst``
             placement
+10          GDS              +21.5     0          +10.1    0         0      30,772      157,181  ``first_route.rst``
 ==========  ===============  ========  =========  =======  ========  =====  ==========  =======  =======================
 
 DRC is not counted before routing. Up to run 5 the worst setup path is an AXI4-Lite
@@ -45,6 +46,10 @@ as follows:
   the clock tree in and out of the synthesis estimate.
 - Run 8 took the RTL of 07:01 with both settings. Equivalence of its stitched netlist
   to the RTL was proved, and the early sign-off run passed on it.
+- Run 10 took the RTL of run 9 to GDS with the clock tree, routing and a hold
+  repair on the routed design; timing is that of the repair stage's
+  extraction, at SS and FF, with propagated clocks. Its picture is
+  ``routed.png``.
 - Run 9 took the same RTL with 44 scan chains in place of 20 (``scan_chains.rst``). Its
   picture is ``placed.png``.
 
