@@ -262,18 +262,19 @@ def main():
     # through them.
     def reached(net):
         found = []
+        frontier = [net]
         for depth in range(16):
             buffers = []
-            for owner, pin in placed.nets.get(net, []):
-                master = placed.components.get(owner, ("",))[0]
-                if owner != "PIN" and pin == "A" and re.match(r"(BUF|HB)", master):
-                    buffers.append(net_of.get((owner, "Y")))
-                else:
-                    found.append((owner, pin))
+            for current in frontier:
+                for owner, pin in placed.nets.get(current, []):
+                    master = placed.components.get(owner, ("",))[0]
+                    if owner != "PIN" and pin == "A" and re.match(r"(BUF|HB)", master):
+                        buffers.append(net_of.get((owner, "Y")))
+                    else:
+                        found.append((owner, pin))
             if not buffers:
                 break
-            net = buffers[0]
-            found += [item for other in buffers[1:] for item in placed.nets.get(other, [])]
+            frontier = buffers
         return found
 
     port_net = {pin: net for net, pins in placed.nets.items() for owner, pin in pins if owner == "PIN"}
