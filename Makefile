@@ -237,6 +237,50 @@ scan-sim-bad: $(FLOW)/final.odb scripts/scan_shift.py tests/cases/scan_bad/make_
 
 .PHONY: scan-sim scan-sim-bad
 
+# HAND-OFF VIEWS
+# Timing models are written one corner a session, from the constraints
+# without their driving cells. The slow sessions also write the constraints
+# as applied, and the functional one the abstract, netlist and parasitics.
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := ss ff tt
+SHIFT_CORNERS := ss ff
+VIEW_INPUTS := $(FLOW)/final.odb flow/views.tcl flow/rc.tcl $(SETTINGS)
+
+views: $(VIEWS)/srif.gds $(VIEWS)/srif.lef $(VIEWS)/srif.v $(VIEWS)/srif.spef $(VIEWS)/srif.pins \
+       $(VIEWS)/srif_func.sdc $(VIEWS)/srif_shift.sdc \
+       $(VIEW_CORNERS:%=$(VIEWS)/srif_%.lib) $(SHIFT_CORNERS:%=$(VIEWS)/srif_shift_%.lib)
+
+$(VIEWS)/%_no_drivers.sdc: constraints/%.sdc scripts/sdc_without_drivers.py
+	mkdir -p $(VIEWS)
+	$(PYTHON) scripts/sdc_without_drivers.py $< --out $@
+
+$(VIEWS)/srif_ss.lib $(VIEWS)/srif_func.sdc $(VIEWS)/srif.spef $(VIEWS)/srif.lef $(VIEWS)/srif.v &: \
+        $(VIEW_INPUTS) $(VIEWS)/func_no_drivers.sdc | $(FLOW)/logs
+	CORNER=ss MODE=func VIEWS_DIR=$(VIEWS) SDC_FILE=$(VIEWS)/func_no_drivers.sdc \
+	    $(call run_layout,flow/views.tcl,views_func_ss)
+
+$(VIEWS)/srif_shift_ss.lib $(VIEWS)/srif_shift.sdc &: $(VIEW_INPUTS) $(VIEWS)/shift_no_drivers.sdc | $(FLOW)/logs
+	CORNER=ss MODE=shift VIEWS_DIR=$(VIEWS) SDC_FILE=$(VIEWS)/shift_no_drivers.sdc \
+	    $(call run_layout,flow/views.tcl,views_shift_ss)
+
+$(VIEWS)/srif_shift_%.lib: $(VIEW_INPUTS) $(VIEWS)/shift_no_drivers.sdc | $(FLOW)/logs
+	CORNER=$* MODE=shift VIEWS_DIR=$(VIEWS) SDC_FILE=$(VIEWS)/shift_no_drivers.sdc \
+	    $(call run_layout,flow/views.tcl,views_shift_$*)
+
+$(VIEWS)/srif_%.lib: $(VIEW_INPUTS) $(VIEWS)/func_no_drivers.sdc | $(FLOW)/logs
+	CORNER=$* MODE=func VIEWS_DIR=$(VIEWS) SDC_FILE=$(VIEWS)/func_no_drivers.sdc \
+	    $(call run_layout,flow/views.tcl,views_func_$*)
+
+$(VIEWS)/srif.gds: $(FLOW)/final.gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/srif.pins: $(FLOW)/final.def scripts/pin_order.py
+	mkdir -p $(VIEWS)
+	$(PYTHON) scripts/pin_order.py $< --out $@
+
+.PHONY: views
+
 # CONTINUOUS INTEGRATION
 ci: model-check signoff-sources ci-flow equiv early place check-floorplan check-floorplan-bad check-stage-bad
 

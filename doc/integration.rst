@@ -1,0 +1,239 @@
+Chachalaca-SRIF integration
+===========================
+
+Chachalaca-SRIF is delivered to the camera SoC as one hard block, ``srif``, of
+299.7 x 199.8 um on ASAP7. It holds its eight SRAM macros, three clock domains and its
+own power grid, routes its signals on M2 to M7 and takes its supplies on M9. This note
+gives what chip integration needs beyond the ports and registers of the Chachalaca-SRIF
+interface note.
+
+Figures marked "run 10" come from the views built from run 10's final database
+(``final.odb``). The block is not signed off yet, so every figure is to be filled again
+from the final run.
+
+Views
+-----
+
+``make views`` builds the hand-off set into ``build/views/`` from the flow's final
+database, DEF and GDS.
+
+=====================  ============================================================
+file                   content
+=====================  ============================================================
+``srif.gds``           the layout, as merged by the flow
+``srif.lef``           abstract: outline, signal pins, M9 supply pins, obstructions
+``srif.v``             netlist, without taps and fillers
+``srif.spef``          parasitics of the routed block
+``srif_ss.lib``        timing model, functional mode, SS (0.63 V, 100 C)
+``srif_tt.lib``        timing model, functional mode, TT (0.70 V, 25 C)
+``srif_ff.lib``        timing model, functional mode, FF (0.77 V, 0 C)
+``srif_shift_ss.lib``  timing model, scan shift mode, SS
+``srif_shift_ff.lib``  timing model, scan shift mode, FF
+``srif_func.sdc``      the block's functional constraints as applied at SS
+``srif_shift.sdc``     the block's shift constraints as applied at SS
+``srif.pins``          pin order, one line a pin (section Pins)
+=====================  ============================================================
+
+Each timing model is written in a layout session of its own, with only that corner's
+libraries loaded. With the slow libraries loaded beside the fast ones, the fast model
+would take the slow clock-to-output delays and hide hold misses at the SoC level. In run
+10 the functional models give 432 ps at SS and 254 ps at FF from clk_core to
+``meas_tready`` at the smallest clock slew and load of their tables.
+
+Every session extracts the routed wires with the platform's extraction rules and reads
+them back before the constraints. The kit has one set of rules, so the same parasitics
+serve every corner. The clock tree is marked as built before the constraints are read, so
+the port budgets count from each clock's mean arrival at the block's registers, and the
+clocks are propagated.
+
+The constraints that the models are made from are the block's own, less the
+``set_driving_cell`` commands. A driving cell would be counted into every input arc of
+the model, and the SoC already times its own drivers. The filtered copy is made at build
+time, and ``srif_func.sdc`` and ``srif_shift.sdc`` are written from it, with every port
+delay expanded and its reference register named.
+
+Points to note when the models are used:
+
+- The model writer leaves out exceptions given with ``-through`` or ``-to``. The
+  functional models therefore still carry clock-to-output arcs on ``scan_out``, which
+  carries no functional data. Set a false path to ``srif/scan_out*`` in functional mode.
+- The reset pins carry the block's 1,000 ps bound on the reset paths as a setup arc
+  against their domain clocks, and no hold arc (section Resets).
+- The abstract leaves the keep-out open on M1 to M4 (section Keep-out).
+
+Pins
+----
+
+Pins are placed by interface, one interface to an edge where it fits. ``srif.pins``
+lists them. Its first line is a comment that names the columns, and every other line
+holds a pin's name, its edge (``N``, ``E``, ``S`` or ``W``), its layer and the position
+of its centre along the edge in um. The position is counted from the die's west edge for
+north and south pins and from its south edge for east and west pins. Lines are sorted by
+edge in the order N, E, S, W and then by position. The supply pins are left out, since
+they are straps over the whole block. ``scripts/pin_order.py`` writes the file from the
+final DEF and fails on any signal pin that does not lie on exactly one die edge.
+
+=====  ==================================================  ======  =====  ===============
+edge   ports                                               layers  pins   along edge (um)
+=====  ==================================================  ======  =====  ===============
+N      ``scan_en``, ``scan_mode``, ``scan_in``,            M5      90     130.4 - 215.8
+       ``scan_out``
+E      ``inc_*``                                           M4      67     50.5 - 82.1
+S      ``clk_core``                                        M5      1      64.7
+S      ``meas_*``                                          M5      147    139.4 - 195.5
+W      ``clk_cfg``, ``clk_imu``, ``rst_*``                 M4, M6  5      87.1 - 88.0
+W      ``imu_*``                                           M4, M6  162    88.3 - 126.9
+W      ``cfg_*``                                           M4, M6  114    127.2 - 154.3
+=====  ==================================================  ======  =====  ===============
+
+The positions are those of run 10. On the west edge the pins alternate between M4 and
+M6, 0.24 um apart.
+
+Clocks
+------
+
+========  ======  ===============  ============================================
+clock     edge    frequency        source
+========  ======  ===============  ============================================
+clk_core  south   900 MHz          SoC clock
+clk_cfg   west    450 MHz          SoC divider, clk_core divided by 2
+clk_imu   west    200 MHz          sensor hub, asynchronous to both others
+========  ======  ===============  ============================================
+
+clk_cfg and clk_core cross inside the block as synchronous clocks. A toggle flop on
+clk_cfg, sampled in clk_core, marks each clk_cfg cycle, and the configuration strobes are
+qualified by it, so the two clocks must keep their phase.
+
+Alignment of clk_cfg
+~~~~~~~~~~~~~~~~~~~~
+
+Every rising edge of clk_cfg must arrive at the ``clk_cfg`` pin within +-20 ps of the
+rising edge of clk_core that it was divided from, as seen at the ``clk_core`` pin. The
+window holds at every corner and includes the SoC's own variation on both clock paths.
+The block's functional constraints carry it as a source latency of -20 ps early and
++20 ps late on clk_cfg (``constraints/func.sdc``, group CLOCKS), and the block is timed
+against that window.
+
+The block matches its own trees. The clk_cfg tree is delayed at its root by a chain of
+buffers until its mean insertion delay equals that of the clk_core tree at SS
+(``flow/cts.tcl``). The SoC must therefore balance the two pins to each other and not
+to the block's registers. A clock tree tool that takes the models' clock tree paths as
+sink delays would move clk_cfg by the difference between the two trees, so that
+difference must be taken out for this pair. The insertion delays themselves are in the
+models (``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin), for the
+SoC's timing of its own paths to and from the block.
+
+Mean clock arrival at the block's registers in run 10, from the pin, midway between
+early and late:
+
+======  =============  ============  ============  =======================
+corner  clk_core (ps)  clk_cfg (ps)  clk_imu (ps)  clk_cfg - clk_core (ps)
+======  =============  ============  ============  =======================
+SS      305.9          320.1         81.2          +14.2
+TT      231.6          235.8         61.1          +4.2
+FF      189.7          186.2         50.0          -3.5
+======  =============  ============  ============  =======================
+
+The balance was made on estimated wires, and the routed trees differ by up to 14.2 ps.
+The block's constraints time its crossings with that difference and the +-20 ps window
+together.
+
+clk_imu
+~~~~~~~
+
+clk_imu has no phase relation to the other clocks. IMU samples cross inside the block
+through a four-entry FIFO with Gray-coded pointers, and the ``imu_*`` ports are
+synchronous to clk_imu at the pins. At the SoC level clk_imu belongs in an asynchronous
+clock group with clk_core and clk_cfg.
+
+Resets
+------
+
+``rst_core_n``, ``rst_cfg_n`` and ``rst_imu_n`` are active low and may be asserted and
+released asynchronously to every clock. Each domain that uses a reset takes it through a
+reset synchronizer of its own (two asynchronously cleared flops, then two plain flops),
+so the SoC needs no synchronizer. The release takes effect only on that domain's clock
+edges, so the clock must run. What each reset clears, and when the ports see it, is
+given in the Chachalaca-SRIF interface note, section Resets of one domain.
+
+The block's constraints bound the paths from the reset pins to their synchronizers at
+1,000 ps and give them no hold check. The SoC can time its reset drivers against that
+bound or set them false.
+
+Keep-out
+--------
+
+The north-east corner of the block, a quarter of the width by a third of the height, is
+reserved for the SoC's process and thermal monitor. In run 10 it spans x 224.775 to
+299.7 um and y 133.11 to 199.8 um (74.9 x 66.7 um, its south edge on a row boundary).
+The block puts no cell, macro or rail there and routes nothing below M5. Its M5, M6,
+M8 and M9 supply straps and some of its signal wires above M4 cross it.
+
+The abstract shows M1 to M4 open over the corner, because the block's own routing
+blockages there are removed before it is written. Its outline is still the full
+rectangle, so the SoC's floorplan must allow the monitor to overlap the block's outline
+in that corner.
+
+Power
+-----
+
+VDD and VSS are M9 pins, 12 straps each, 1.6 um wide at a 25 um pitch for each rail and
+1.07 to 198.73 um high. The M8 mesh below them has the same width and pitch. The block
+has no supply ring and no other supply pins.
+
+The SoC's bumps stand over the block at a 50 um pitch for each rail, staggered, so every
+other M9 strap of a rail lies under a bump. Each bump must land on the straps beneath it
+through a pad of 16 um, because the block's 3% budget for IR drop on each rail assumes
+feed points over that width (Chachalaca-SRIF plan, section Floorplan, Power grid and IR
+drop). A single feed point at each bump is expected to exceed that budget.
+
+The block's power and IR drop at each corner are to be filled from the final sign-off
+run. Run 10 placed no decap cells.
+
+Scan and test modes
+-------------------
+
+The block has full scan in 44 chains, each within one clock domain. The kit's scan flop
+has only an inverted output, so a chain inverts from flop to flop.
+
+=======  ========  =============  =======================================
+chains   clock     flops a chain  ports
+=======  ========  =============  =======================================
+0 to 40  clk_core  581 to 582     ``scan_in[40:0]``, ``scan_out[40:0]``
+41, 42   clk_imu   328 to 329     ``scan_in[42:41]``, ``scan_out[42:41]``
+43       clk_cfg   155            ``scan_in[43]``, ``scan_out[43]``
+=======  ========  =============  =======================================
+
+The chain lengths are those of run 10.
+
+===========  =========  =======  ====================================================
+mode         scan_mode  scan_en  use
+===========  =========  =======  ====================================================
+functional   0          0        normal operation, ``scan_in`` held low
+shift        1          1        all three clock pins driven from one 100 MHz source
+===========  =========  =======  ====================================================
+
+``scan_mode`` holds the synchronized resets released and opens every clock gate.
+In functional mode the SoC must hold ``scan_en``, ``scan_mode`` and ``scan_in`` low, and
+``scan_out`` carries no functional data. In shift mode every port has a budget of
+2,500 ps in a 10 ns cycle against the mean arrival of clk_core, and the shift models and
+``srif_shift.sdc`` give the timing. No capture-mode constraints exist yet, so at-speed
+capture is not covered by the views.
+
+Timing status
+-------------
+
+Worst slack at the block's registers in the sessions that wrote the run 10 views:
+
+======  =====================  ====================  ===============
+corner  functional setup (ps)  functional hold (ps)  shift hold (ps)
+======  =====================  ====================  ===============
+SS      +15.4                  +19.5                 -224.2
+TT      +137.2                 +11.5                 not run
+FF      +205.1                 +8.2                  -144.5
+======  =====================  ====================  ===============
+
+Shift-mode hold is not closed inside the block. The worst ends are the clk_core flops
+that take data from the clk_imu FIFO, which the shift constraints time against clk_imu as
+one clock, and the removal checks of the core reset synchronizer. The figures of the
+final views are to be filled from the final run.
