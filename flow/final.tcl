@@ -4,7 +4,7 @@ set_thread_count $threads
 define_corners slow fast
 foreach lib $lib_files { read_liberty -corner slow $lib }
 foreach lib $fast_lib_files { read_liberty -corner fast $lib }
-read_db $flow_dir/route_repair.odb
+read_db $flow_dir/route_shift.odb
 
 source flow/rc.tcl
 set ::clock_tree_built 1
@@ -26,7 +26,12 @@ set markers [detailed_route -check_only -output_drc $report_dir/final_drc.rpt]
 puts "final wiring faults $opens"
 
 # ROUTED TIMING
+# Timing sees the extracted wires only once they are read back, and each
+# corner takes its own copy.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $flow_dir/final.spef
+read_spef -corner slow $flow_dir/final.spef
+read_spef -corner fast $flow_dir/final.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

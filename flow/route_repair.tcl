@@ -19,6 +19,9 @@ set_propagated_clock [all_clocks]
 # because the macro clock pins and the clk_cfg root chain gain wire delay.
 set report_dir $flow_dir/reports
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $flow_dir/route_detail.spef
+read_spef -corner slow $flow_dir/route_detail.spef
+read_spef -corner fast $flow_dir/route_detail.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -33,6 +36,9 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $repor
 
 # REPORTS
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $flow_dir/route_repair.spef
+read_spef -corner slow $flow_dir/route_repair.spef
+read_spef -corner fast $flow_dir/route_repair.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
