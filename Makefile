@@ -78,10 +78,13 @@ $(FLOW)/cts_tree.odb: $(FLOW)/place_detail.odb flow/cts.tcl flow/rc.tcl $(SETTIN
 $(FLOW)/cts.odb: $(FLOW)/cts_tree.odb flow/cts_repair.tcl flow/rc.tcl $(SETTINGS) $(SDC_FUNC)
 	$(call run_layout,flow/cts_repair.tcl,cts_repair)
 
-cts: $(FLOW)/cts.odb
+$(FLOW)/cts_shift.odb: $(FLOW)/cts.odb flow/cts_shift.tcl flow/rc.tcl $(SETTINGS) $(SDC_SHIFT)
+	$(call run_layout,flow/cts_shift.tcl,cts_shift)
+
+cts: $(FLOW)/cts_shift.odb
 
 # ROUTING
-$(FLOW)/route_global.odb: $(FLOW)/cts.odb flow/route_global.tcl flow/rc.tcl $(SETTINGS) $(SDC_FUNC)
+$(FLOW)/route_global.odb: $(FLOW)/cts_shift.odb flow/route_global.tcl flow/rc.tcl $(SETTINGS) $(SDC_FUNC)
 	$(call run_layout,flow/route_global.tcl,route_global)
 
 $(FLOW)/route_detail.odb: $(FLOW)/route_global.odb flow/route_detail.tcl
@@ -90,8 +93,29 @@ $(FLOW)/route_detail.odb: $(FLOW)/route_global.odb flow/route_detail.tcl
 $(FLOW)/route_repair.odb: $(FLOW)/route_detail.odb flow/route_repair.tcl flow/rc.tcl $(SDC_FUNC)
 	$(call run_layout,flow/route_repair.tcl,route_repair)
 
-$(FLOW)/final.odb: $(FLOW)/route_repair.odb flow/final.tcl flow/rc.tcl
+$(FLOW)/route_shift.odb: $(FLOW)/route_repair.odb flow/route_shift.tcl flow/rc.tcl $(SDC_SHIFT)
+	$(call run_layout,flow/route_shift.tcl,route_shift)
+
+$(FLOW)/final.odb: $(FLOW)/route_shift.odb flow/final.tcl flow/rc.tcl $(SDC_FUNC)
 	$(call run_layout,flow/final.tcl,final)
+
+# CLOCK REPORT
+# Insertion delay and skew per clock over registers and macro clock pins,
+# one corner a session. The bad case is the placed design, which has no tree.
+report-clocks: $(FLOW)/final.odb flow/report_clocks.tcl
+	CORNER=ss $(call run_layout,flow/report_clocks.tcl,report_clocks_ss)
+	CORNER=ff $(call run_layout,flow/report_clocks.tcl,report_clocks_ff)
+	cat $(FLOW)/reports/clocks_final_ss.txt $(FLOW)/reports/clocks_final_ff.txt
+
+report-clocks-bad: $(FLOW)/place_detail.odb flow/report_clocks.tcl
+	if CORNER=ss STAGE=place_detail THREADS=$(THREADS) FLOW_DIR=$(FLOW) $(LAYPNR) -exit flow/report_clocks.tcl \
+	        > $(FLOW)/logs/report_clocks_bad.log 2>&1; then \
+	    echo "clock report passed a design without a tree"; exit 1; \
+	else \
+	    grep MISS $(FLOW)/reports/clocks_place_detail_ss.txt; \
+	fi
+
+.PHONY: report-clocks report-clocks-bad
 
 # GDS MERGE
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7

@@ -32,9 +32,17 @@ source /opt/signoff/sdc.tcl
 # PORTS
 set data_in [get_ports {meas_tdata* meas_tuser* meas_tlast meas_tvalid inc_tready imu_data* imu_valid
                         cfg_awaddr* cfg_awvalid cfg_wdata* cfg_wstrb* cfg_wvalid cfg_bready
-                        cfg_araddr* cfg_arvalid cfg_rready rst_core_n rst_cfg_n rst_imu_n scan_in*}]
+                        cfg_araddr* cfg_arvalid cfg_rready scan_in*}]
 set outside [at_mean_arrival clk_core]
 set_input_delay {*}$outside -max 2500 $data_in
 set_input_delay {*}$outside -min 0 $data_in
 set_output_delay {*}$outside -max 2500 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# RESET INPUTS
+# As in functional operation, the resets are asserted asynchronously and
+# reach only the first two flops of each reset synchronizer. The tester holds
+# them released for the whole shift.
+set reset_in [get_ports {rst_core_n rst_cfg_n rst_imu_n}]
+set_max_delay 1000 -ignore_clock_latency -from $reset_in
+set_false_path -hold -from $reset_in

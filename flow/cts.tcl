@@ -68,34 +68,36 @@ dict for {pin root} $macro_pins {
     puts "macro clock [[$pin getInst] getName] on [$best getName], [expr {$best_distance / 1000.0}] um from its driver"
 }
 
-# CLK_CFG AGAINST CLK_CORE
-# The two clocks cross as one, so the small clk_cfg tree is delayed at its
-# root by a chain of buffers until its mean register latency at SS lies
-# within half a buffer of clk_core's.
+# ROOT DELAY AGAINST CLK_CORE
+# clk_cfg crosses with clk_core as one clock, and in shift the tester drives
+# all three clock pins from one source. The smaller clk_cfg and clk_imu
+# trees are therefore delayed at their roots by a chain of buffers until
+# each mean register latency at SS lies within half a buffer of clk_core's.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc latency_gap {} {
-    expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival clk_cfg slow]}
+proc balance_root {block clock} {
+    set gap [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival $clock slow]}]
+    set port_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+    set location [list [expr {[$port_box xMax] / 1000.0 + 3.0}] [expr {[$port_box yMin] / 1000.0}]]
+    set step 15.0
+    set count 0
+    while {$gap > $step / 2 && $count < 40} {
+        set net [get_nets -of_objects [get_ports $clock]]
+        insert_buffer -net $net -buffer_cell BUFx4_ASAP7_75t_L -location $location \
+            -buffer_name ${clock}_balance -net_name ${clock}_balance
+        incr count
+        estimate_parasitics -placement
+        set next [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival $clock slow]}]
+        set step [expr {$gap - $next}]
+        set gap $next
+    }
+    puts "$clock latency gap to clk_core after $count buffers: [format %.1f $gap] ps at SS"
 }
 
-set gap [latency_gap]
-set port_box [[lindex [[$block findBTerm clk_cfg] getBPins] 0] getBBox]
-set location [list [expr {[$port_box xMax] / 1000.0 + 3.0}] [expr {[$port_box yMin] / 1000.0}]]
-set step 15.0
-set count 0
-while {$gap > $step / 2 && $count < 40} {
-    set net [get_nets -of_objects [get_ports clk_cfg]]
-    insert_buffer -net $net -buffer_cell BUFx4_ASAP7_75t_L -location $location \
-        -buffer_name clk_cfg_balance -net_name clk_cfg_balance
-    incr count
-    estimate_parasitics -placement
-    set next [latency_gap]
-    set step [expr {$gap - $next}]
-    set gap $next
-}
-puts "clk_cfg latency gap to clk_core after $count buffers: [format %.1f $gap] ps at SS"
+balance_root $block clk_cfg
+balance_root $block clk_imu
 detailed_placement
 
 # CHECKPOINT
