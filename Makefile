@@ -195,11 +195,22 @@ bench:
 
 # The checks that need only the sources, with the mutants once the bench passes.
 signoff-sources:
-	signoff run signoff/srif.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-sources -j $(THREADS)
+	signoff run signoff/srif.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-sources -j $(THREADS)
 
-# Every check of the command on what the flow has built so far.
-signoff:
-	signoff run signoff/srif.toml --out $(BUILD)/signoff -j $(THREADS)
+# WHOLE SIGN-OFF
+# Everything from the RTL to GDS and the views, the project's own checks with
+# their bad cases, and then the sign-off command. Three jobs keep the
+# command's memory under the machine's 47 GB.
+SIGNOFF_JOBS := 3
+OWN_CHECKS := check-floorplan check-floorplan-bad check-slvt check-slvt-bad scan-sim scan-sim-bad \
+              reset-x reset-x-bad report-clocks report-clocks-bad
+
+own-checks: $(OWN_CHECKS)
+
+signoff: views
+	$(MAKE) -k own-checks; own=$$?; \
+	signoff run signoff/srif.toml --out $(BUILD)/signoff -j $(SIGNOFF_JOBS); command=$$?; \
+	echo "own checks exit $$own, sign-off exit $$command"; test $$own -eq 0 -a $$command -eq 0
 
 # RESET CHECK
 # A four-state run from X through the power-up reset and each domain's reset
@@ -308,4 +319,4 @@ $(VIEWS)/srif.pins: $(FLOW)/final.def scripts/pin_order.py
 # CONTINUOUS INTEGRATION
 ci: model-check signoff-sources ci-flow equiv early place check-floorplan check-floorplan-bad check-stage-bad
 
-.PHONY: cases model-check bench signoff-sources signoff ci
+.PHONY: cases model-check bench signoff-sources signoff own-checks ci
