@@ -400,7 +400,11 @@ module srif_backsub #(
       wb_bank <= row_bank;
       wb_addr <= row_store_addr;
       wb_data <= asm_low;
-      wb_data[32*int'(row_store_lane) +: 32] <= {res_exp, res_mant};
+      for (int lane = 0; lane < 4; lane++) begin
+        if (row_store_lane == 2'(lane)) begin
+          wb_data[32*lane +: 32] <= {res_exp, res_mant};
+        end
+      end
     end else if (ret_has_z) begin
       wb_bank <= rd_bank_q[2];
       wb_addr <= rd_addr_q[2];

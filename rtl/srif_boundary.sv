@@ -1893,7 +1893,9 @@ module srif_boundary #(
           hh_sum <= hh_sum + 52'(mac_product);
         end
       end
-      if (mac_out_valid && (hh_state == HH_UPDATES || hh_state == HH_UPDATES_WAIT)) begin
+      // Writes past the end of an array are skipped explicitly, because
+      // synthesis otherwise wraps the index where the language drops the write.
+      if (mac_out_valid && (hh_state == HH_UPDATES || hh_state == HH_UPDATES_WAIT) && mac_out_index != 4'd15) begin
         hh_entry[mac_out_index] <= sat24(rnd_shift(64'(mac_product), 6'(hh_width)));
       end
       case (hh_state)
@@ -1935,7 +1937,9 @@ module srif_boundary #(
           end
           if (bd_stg_rvalid) begin
             for (int lane = 0; lane < 5; lane++) begin
-              hh_entry[5 * int'(hh_word_seen) + lane] <= read24(bd_stg_rdata[lane*24 +: 24]);
+              if (5 * int'(hh_word_seen) + lane < 15) begin
+                hh_entry[5 * int'(hh_word_seen) + lane] <= read24(bd_stg_rdata[lane*24 +: 24]);
+              end
             end
             if (hh_word_seen == 2'd0) begin
               hh_exp_b <= 10'(signed'(bd_stg_rdata[127:120]));
@@ -2044,10 +2048,12 @@ module srif_boundary #(
               hh_coef[0] <= r_coef_r;
               hh_new_diag <= r_diag;
               hh_new_exp <= f2_new_exp;
-            end else begin
+            end else if (hh_result_count < 4'd8) begin
               hh_coef[2 * int'(hh_result_count)] <= r_coef_r;
             end
-            hh_coef[2 * int'(hh_result_count) + 1] <= r_sin_r;
+            if (hh_result_count < 4'd8) begin
+              hh_coef[2 * int'(hh_result_count) + 1] <= r_sin_r;
+            end
             if (hh_result_count == 4'd7) begin
               hh_state <= HH_DENOM;
             end

@@ -675,9 +675,17 @@ module srif_rotation_cell #(
     if (read_word_pending || read_move_pending || read_ext_pending || hh_read_pending) begin
       rword <= bank_rdata;
     end else if (hh_state == HH_LANE && hh_column == hh_row) begin
-      rword[hh_lane*24 +: 24] <= hh_diag;
+      for (int lane = 0; lane < 5; lane++) begin
+        if (hh_lane == 3'(lane)) begin
+          rword[lane*24 +: 24] <= hh_diag;
+        end
+      end
     end else if (hh_stage_valid[4] && hh_stage_mode[4] == MODE_FINAL_R) begin
-      rword[hh_lane*24 +: 24] <= result;
+      for (int lane = 0; lane < 5; lane++) begin
+        if (hh_lane == 3'(lane)) begin
+          rword[lane*24 +: 24] <= result;
+        end
+      end
     end
   end
 
