@@ -66,8 +66,9 @@ set north_pin_step 0.96
 set rail_pitch 0.54
 set strap_m5 {0.12 0.072 5.4 0.300}
 set strap_m6 {0.288 0.096 5.4 0.513}
-set mesh_m8 {1.6 1.0 25.0 4.0}
-set mesh_m9 {1.6 1.0 25.0 4.0}
+set strap_m7 {0.544 0.456 10.8 2.0}
+set mesh_m8 {1.6 1.0 12.5 4.0}
+set mesh_m9 {1.6 1.0 12.5 4.0}
 set cut_pitch_m6_m8 0.078
 set cut_pitch_m8_m9 0.114
 
