@@ -131,6 +131,9 @@ step                          action
 ``RESET DOMAIN N``            hold rst_core_n, rst_cfg_n or rst_imu_n (DOMAIN core, cfg or
                               imu) low for N edges of its clock; the next step starts in the
                               first cycle after the release
+``IMU_RESET N``               hand the next sample to the IMU driver and pull rst_imu_n low
+                              50 ps before the clk_imu edge that takes it, for N edges; the
+                              sample must be taken on that edge
 ``STALL P``                   inc_tready low in P percent of cycles from now on
 ``GAP P N``                   P percent of beats preceded by an idle cycle, and N clk_imu
                               cycles between samples
@@ -170,10 +173,21 @@ run (plusargs)                 what it shows                                    
                                40 and 60, rows with late first columns and fill-in, a zero
                                row, a row with a bad beat order and a row outside a frame
 +test=zero_pivot               negative x(j) into empty diagonals, directly and after          R8
-                               fill-in, and a zero x(j) over an empty diagonal
+                               fill-in, and a zero x(j) over an empty diagonal. A second
+                               frame fills every diagonal, then sends three pairs of rows,
+                               each to an idle block: a row from column 41, 42 or 39 ahead
+                               of a row from column 0, with columns 66, 70, 74, 78 and 82
+                               zero. The cells fall behind one another by different
+                               amounts, so cell 3 takes a skip pair while the rotate pair
+                               on the same x entry still waits in its word register, and
+                               cells 0 and 3 work the one-pair packets of the last pivots
+                               back to back on one store entry
 +test=imu_block                IMU samples closing an interval, DELTA_DATA of every term, the  S1
                                residual and rotation registers, and a KEYFRAME with its IMU
-                               block
+                               block. Ten intervals of one sample each then take the slots
+                               in turn and wrap twice, with INTERVALS compared after each,
+                               so every slot is opened while the others hold closed
+                               intervals
 +test=marginalize              six keyframes, so the oldest is marginalized, with KEYFRAME     R7
                                before the frame-start row in frames 0, 2 and 4 and after it
                                in frames 1, 3 and 5, and IMU blocks in frames 1 and 5
@@ -193,7 +207,12 @@ run (plusargs)                 what it shows                                    
                                pending and with a write pending; the SOLVE runs exactly once
                                and no stale response follows
 +test=reset_imu                rst_imu_n during a burst of samples; the open interval is kept  R3
-                               and a later interval folds as the model says
+                               and a later interval folds as the model says. Then, with
+                               preintegration idle and two samples in the open interval,
+                               rst_imu_n falls just before the edge that takes a third
+                               (``IMU_RESET``). That sample is in the FIFO at the reset, so
+                               INTERVALS must still count two, and the interval's deltas
+                               after one more sample must be those of the model
 +test=solve_open_frame         SOLVE written while frame A is open, after 87 of its 91 rows    S2
                                have folded and with nothing in flight: for 4,000 cycles no
                                increment beat arrives and STATUS shows the SOLVE queued, not
@@ -242,10 +261,12 @@ pivot pair taken to its broadcast, and every run carries it.
 What the cases leave out
 ------------------------
 
-- The samples of an interval cut by an IMU reset depend on how many preintegration had
-  taken from the FIFO, which the ports do not show. reset_imu therefore checks that
-  interval's index and the closed-interval mask, not its sample count or deltas, and
-  folds only an interval that was closed without a reset.
+- The samples of an interval cut by an IMU reset in a burst depend on how many
+  preintegration had taken from the FIFO, which the ports do not show. reset_imu
+  therefore checks that interval's index and the closed-interval mask, not its sample
+  count or deltas, and folds only an interval that was closed without a reset. Its last
+  reset comes with preintegration idle and the FIFO empty, so there the count and the
+  deltas are checked.
 - After a core reset, the rows of the cut frame are dropped without a check of DROPPED,
   because the number of its beats that arrive after the release depends on timing.
 - A write whose response is still pending when rst_cfg_n falls may or may not have taken
@@ -253,3 +274,13 @@ What the cases leave out
 - A SOLVE written while rows of the open frame are still arriving is run only in
   solve_open_frame, with every row of that frame already accepted or idle at the port,
   so a solve that meets a row in the middle of its beats is not run.
+- In the cases, a pair waits for an earlier pair on the same store entry only in cells 0
+  and 3. Cell 1 has no more pairs than any other cell on any pivot, so it does not fall
+  behind the cells whose pivot pairs it waits for, and no case makes it wait.
+- The clear of x(j) when pivot j is rotated does not show at the ports, because no later
+  packet of the row reads x(j) and the next load of the slot clears the store.
+- The IMU link's start latch is run only through pin resets, which clear both sides. A
+  clear of the read side alone, after which the latch would stay set while the write side
+  runs, cannot be made from the pins.
+- scan_mode is held low in every run. With it high the clock gates are forced open, which
+  the ports do not show, since every register behind a gate has its own load condition.

@@ -270,6 +270,13 @@ class Case:
         getattr(self.model, "reset_" + domain)()
         self._collect()
 
+    def reset_imu_on_sample(self, word, edges):
+        """rst_imu_n falls just before the edge that takes word, so the block drops it."""
+        self.imu.append(word)
+        self.step("IMU_RESET %x" % edges)
+        self.model.reset_imu()
+        self._collect()
+
     def solve(self, command=SOLVE):
         before = len(self.inc)
         self.write(COMMAND, command)
@@ -462,7 +469,7 @@ def case_sparse():
 def case_zero_pivot():
     case = Case("zero_pivot", 103)
     rng = case.random
-    case.limit(100_000)
+    case.limit(300_000)
     case.write(COMMAND, keyframe(0))
     empty = {10, 33, 50, 83}
     rows = []
@@ -494,13 +501,42 @@ def case_zero_pivot():
     case.wait_rows_folded()
     case.solve(SOLVE)
     case.check(ROWS)
+
+    # Second frame: on a factor with every diagonal filled, a row that starts late runs
+    # ahead of a row that starts at column 0, so the cells work both at once and fall
+    # behind by different amounts. Columns 66, 70, 74, 78 and 82 stay zero, so their
+    # pivots skip and the skip pair reads x from the store while the rotate pair before
+    # it may not have started yet. The last pivots give one pair a packet on one entry.
+    case.write(COMMAND, keyframe(5))
+    case.check(ERROR)
+    case.gap(0, 0)
+    skipped = {66, 70, 74, 78, 82}
+
+    def row_from(first):
+        return Row({col: random_entry(rng) for col in range(first, COLUMNS) if col not in skipped})
+
+    rows = [prior_row(state, 1 << 22, random_entry(rng), exponent=1) for state in range(STATES)]
+    rows += [row_from(0), row_from(0)]
+    # Each pair starts with the block idle, so the distance between its rows is set by
+    # the late row's first column alone. 41 reaches a skip pair, 42 and 39 the last pivots.
+    pairs = [[row_from(first), row_from(0)] for first in (41, 42, 39)]
+    number_tracks(mark_frame(rows + [row for pair in pairs for row in pair]), 0x380)
+    case.rows(rows)
+    case.step("WAIT_MEAS")
+    case.wait_rows_folded()
+    for pair in pairs:
+        case.rows(pair)
+        case.step("WAIT_MEAS")
+        case.wait_rows_folded()
+    case.solve(SOLVE)
+    case.check(ROWS)
     return case
 
 
 def case_imu_block():
     case = Case("imu_block", 104)
     rng = case.random
-    case.limit(600_000)
+    case.limit(1_200_000)
     case.read(IMU_DT)
     for index in range(6):
         case.write(BIAS + 4 * index, mant(random_entry(rng, 100, 3000)))
@@ -537,6 +573,14 @@ def case_imu_block():
     case.check(ERROR)
     case.solve(SOLVE)
     case.check(COUNTS)
+
+    # ten intervals of one sample each take the slots in turn, so every slot is opened
+    # while the others hold closed intervals, and the open slot wraps twice
+    for _ in range(10):
+        case.samples(imu_interval(rng, 1))
+        case.step("WAIT_IMU")
+        case.poll(INTERVALS, 0xFFFFFFFF, SAMPLE_CYCLES * 2)
+    read_deltas(case, 4, [15])
     return case
 
 
@@ -856,6 +900,19 @@ def case_reset_imu():
     case.solve(SOLVE)
     case.check(ROWS)
     case.check(ERROR)
+
+    # a sample taken on the clk_imu edge just after rst_imu_n falls is dropped, and the
+    # open interval keeps the two samples it had
+    case.samples(imu_interval(rng, 2, close=False))
+    case.step("WAIT_IMU")
+    case.poll(INTERVALS, 0xFFFFFFFF, SAMPLE_CYCLES * 3)
+    case.reset_imu_on_sample(imu_interval(rng, 1, close=False)[0], 10)
+    case.idle(SAMPLE_CYCLES)
+    case.read(INTERVALS)
+    case.samples(imu_interval(rng, 1))
+    case.step("WAIT_IMU")
+    case.poll(INTERVALS, 0xFFFFFFFF, SAMPLE_CYCLES * 3)
+    read_deltas(case, 3)
     return case
 
 
