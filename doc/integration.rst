@@ -7,8 +7,8 @@ own power grid, routes its signals on M2 to M7 and takes its supplies on M9. Thi
 gives what chip integration needs beyond the ports and registers of the Chachalaca-SRIF
 interface note.
 
-Figures marked "run 10" come from the views built from run 10's final database
-(``final.odb``). The block is not signed off yet, so every figure is to be filled again
+Figures come from the views built from run 12's final database (``final.odb``), unless
+marked otherwise. The block is not signed off yet, so every figure is to be filled again
 from the final run.
 
 Views
@@ -86,7 +86,7 @@ W      ``imu_*``                                           M4, M6  162    88.3 -
 W      ``cfg_*``                                           M4, M6  114    127.2 - 154.3
 =====  ==================================================  ======  =====  ===============
 
-The positions are those of run 10. On the west edge the pins alternate between M4 and
+The positions are those of runs 10 to 12, which share the floorplan. On the west edge the pins alternate between M4 and
 M6, 0.24 um apart.
 
 Clocks
@@ -123,20 +123,24 @@ difference must be taken out for this pair. The insertion delays themselves are 
 models (``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin), for the
 SoC's timing of its own paths to and from the block.
 
-Mean clock arrival at the block's registers in run 10, from the pin, midway between
-early and late:
+Mean clock arrival at the block's registers in run 12, from the pin, midway between
+early and late, as the view sessions measure it (constraints without driving cells):
 
 ======  =============  ============  ============  =======================
 corner  clk_core (ps)  clk_cfg (ps)  clk_imu (ps)  clk_cfg - clk_core (ps)
 ======  =============  ============  ============  =======================
-SS      305.9          320.1         81.2          +14.2
-TT      231.6          235.8         61.1          +4.2
-FF      189.7          186.2         50.0          -3.5
+SS      332.4          370.2         358.5         +37.8
+TT      245.7          272.9         265.0         +27.2
+FF      196.8          215.2         209.8         +18.4
 ======  =============  ============  ============  =======================
 
-The balance was made on estimated wires, and the routed trees differ by up to 14.2 ps.
-The block's constraints time its crossings with that difference and the +-20 ps window
-together.
+The balance is made on estimated wires with the constraints' port driver (BUFx4) on
+every clock pin. With that driver the routed gap is +19.5 ps at SS and +12.0 ps at FF
+(``make report-clocks``), so the routed clk_cfg root chain lands later than it was
+balanced. Without the driver the clk_core pin, which drives the largest root buffer,
+gains about 18 ps more than clk_cfg, so the gap above is larger. The block's crossings
+are timed with either figure and the +-20 ps window together, and meet setup and hold
+in both the flow's sessions and the view sessions.
 
 clk_imu
 ~~~~~~~
@@ -164,10 +168,10 @@ Keep-out
 --------
 
 The north-east corner of the block, a quarter of the width by a third of the height, is
-reserved for the SoC's process and thermal monitor. In run 10 it spans x 224.775 to
+reserved for the SoC's process and thermal monitor. In runs 10 to 12 it spans x 224.775 to
 299.7 um and y 133.11 to 199.8 um (74.9 x 66.7 um, its south edge on a row boundary).
-The block puts no cell, macro or rail there and routes nothing below M5. Its M5, M6,
-M8 and M9 supply straps and some of its signal wires above M4 cross it.
+The block puts no cell, macro or rail there and routes nothing below M5. Its M5 to M9
+supply straps and some of its signal wires above M4 cross it.
 
 The abstract shows M1 to M4 open over the corner, because the block's own routing
 blockages there are removed before it is written. Its outline is still the full
@@ -177,18 +181,19 @@ in that corner.
 Power
 -----
 
-VDD and VSS are M9 pins, 12 straps each, 1.6 um wide at a 25 um pitch for each rail and
-1.07 to 198.73 um high. The M8 mesh below them has the same width and pitch. The block
-has no supply ring and no other supply pins.
+VDD and VSS are M9 pins, 24 straps each, 1.6 um wide at a 12.5 um pitch for each rail
+and 1.07 to 198.73 um high. The M8 mesh below them has the same width and pitch. The
+block has no supply ring and no other supply pins.
 
 The SoC's bumps stand over the block at a 50 um pitch for each rail, staggered, so every
-other M9 strap of a rail lies under a bump. Each bump must land on the straps beneath it
+fourth M9 strap of a rail lies under a bump. Each bump must land on the strap beneath it
 through a pad of 16 um, because the block's 3% budget for IR drop on each rail assumes
-feed points over that width (Chachalaca-SRIF plan, section Floorplan, Power grid and IR
-drop). A single feed point at each bump is expected to exceed that budget.
+feed points over that length (Chachalaca-SRIF plan, section Floorplan, Power grid and IR
+drop).
 
-The block's power and IR drop at each corner are to be filled from the final sign-off
-run. Run 10 placed no decap cells.
+Sign-off puts the block at 74.8 mW at TT with the workload's activity, and its static
+drop from those feed points at 1.1% on VDD and 1.3% on VSS on the trial layout of the
+present grid. The SoC's own drop adds to these. No decap cells are placed.
 
 Scan and test modes
 -------------------
@@ -204,7 +209,7 @@ chains   clock     flops a chain  ports
 43       clk_cfg   155            ``scan_in[43]``, ``scan_out[43]``
 =======  ========  =============  =======================================
 
-The chain lengths are those of run 10.
+The chain lengths are those of run 12.
 
 ===========  =========  =======  ====================================================
 mode         scan_mode  scan_en  use
@@ -223,17 +228,16 @@ capture is not covered by the views.
 Timing status
 -------------
 
-Worst slack at the block's registers in the sessions that wrote the run 10 views:
+Worst slack at the block's registers in the sessions that wrote the run 12 views:
 
-======  =====================  ====================  ===============
+======  =====================  ====================  ==================
 corner  functional setup (ps)  functional hold (ps)  shift hold (ps)
-======  =====================  ====================  ===============
-SS      +15.4                  +19.5                 -224.2
-TT      +137.2                 +11.5                 not run
-FF      +205.1                 +8.2                  -144.5
-======  =====================  ====================  ===============
+======  =====================  ====================  ==================
+SS      +36.3                  +34.4                 +30.4
+TT      +195.4                 +20.6                 not run
+FF      +267.2                 +13.6                 +13.6
+======  =====================  ====================  ==================
 
-Shift-mode hold is not closed inside the block. The worst ends are the clk_core flops
-that take data from the clk_imu FIFO, which the shift constraints time against clk_imu as
-one clock, and the removal checks of the core reset synchronizer. The figures of the
-final views are to be filled from the final run.
+In run 10 shift hold failed by 224.2 ps at SS. The clk_imu tree is now delayed at its
+root to clk_core's insertion delay, since one tester clock drives both in shift, and
+the flow repairs hold on the shift constraints after the tree and after routing.

@@ -41,7 +41,7 @@ edge snapped down to a row boundary (74.9 x 66.7 um at the present outline). It 
 placement blockage and routing blockages on M1 to M4, so no cell, macro or rail lies
 there and no wire below M5 crosses it. The rows that reach it end 2 um short of its west
 edge, and the row just below it loses its east end too, because its upper rail would
-otherwise lie half inside the blocked M1 and M2. The M5, M6, M8 and M9 straps run over it.
+otherwise lie half inside the blocked M1 and M2. The M5 to M9 straps run over it.
 
 Macros
 ~~~~~~
@@ -101,21 +101,27 @@ M1, M2     0.018 um followpins on every row        cell rails, none in the keep-
 M5         0.12 um straps, 5.4 um pitch            over the core and the macros, with
                                                    vias onto the macros' M4 supply bars
 M6         0.288 um straps, 5.4 um pitch           over the core and the macros
-M8, M9     1.6 um mesh, 25 um pitch for each rail  bump connection, M9 pins for sign-off
+M7         0.544 um straps, 10.8 um pitch          join M6 to M8, which run alike
+M8, M9     1.6 um mesh, 12.5 um pitch for each     bump connection, M9 pins for sign-off
+           rail
 =========  ======================================  ===================================
 
-Signals route on M2 to M7 only, and no supply strap is drawn on M7. The vias from M6 to
-M8 and from M8 to M9 take a cut pitch of 0.078 and 0.114 um, because the default via
-arrays above M6 break the kit's cut spacing. M8 and M9 have no resistance in the
+Signals route on M2 to M7, and the M7 straps take about a tenth of M7's tracks. M6 and
+M8 both run east-west, so without M7 they meet only where straps happen to overlap, and
+pdngen then joins them with wide cuts that break the V6 spacing rule. The vias from M6
+to M7 and M7 to M8 take a cut pitch of 0.078 um and those from M8 to M9 0.114 um,
+because the default via arrays above M6 break the kit's cut spacing. M8 and M9 have no resistance in the
 platform's RC tables, so ``flow/rc.tcl`` gives them the values of the extraction rules.
 
 The SoC's bumps stand over the block at a 50 um pitch for each rail, staggered, so every
 other M9 strap of a rail lies under a bump. Each bump is modelled as a 16 um pad of feed
 points on the straps under it, because single feed points per bump are expected to read
-4 to 5% at this density. The power estimate is 29 mW in the macros and 60 to 80 mW in all
-(about 2 W/mm2), against an IR limit of 3% of the supply on each rail. This flow does not
-analyse IR drop; sign-off does. At 2.5 times the planned cell count the power estimate is
-likely low, so the drop needs checking as soon as the design is routed.
+4 to 5% at this density. The power estimate was 29 mW in the macros and 60 to 80 mW in all,
+against an IR limit of 3% of the supply on each rail. This flow does not analyse IR drop;
+sign-off does. Sign-off puts the routed block at 74.8 mW at TT with the workload's
+activity. The first grid (no M7, mesh at 25 um) dropped 5.1% on each rail in run 11,
+and the present one 1.1% on VDD and 1.3% on VSS on the same trial layout
+(``runs/first_signoff.rst``).
 
 Timing budgets
 ~~~~~~~~~~~~~~
