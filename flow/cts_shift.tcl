@@ -24,7 +24,10 @@ estimate_parasitics -placement
 report_worst_slack -min -digits 1
 
 # REPAIR
+# The scan inputs are constant in functional mode, so only here do their
+# long nets to the first flop of each chain get their slew repaired.
 set hold_margin 10
+repair_design
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

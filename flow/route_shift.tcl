@@ -22,6 +22,7 @@ read_spef -corner fast $flow_dir/route_repair.spef
 report_worst_slack -min -digits 1
 
 global_route -start_incremental
+repair_design
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental
