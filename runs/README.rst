@@ -30,6 +30,12 @@ run         stage reached    WNS (ps)  TNS (ps)   hold     overflow  DRC    area
 9           detailed         -47.1     -146.7     -29.1    n/a       n/a    29,998      148,334  ``scan_chains.rst``
             placement
 10          GDS              +21.5     0          +10.1    0         0      30,772      157,181  ``first_route.rst``
+11          GDS, whole       +11.3     0          +13.0    0         2,726  31,218      163,694  ``first_signoff.rst``
+            sign-off
+12          GDS, whole       +36.3     0          +13.6    0         0      31,157      163,045  ``first_signoff.rst``
+            sign-off
+13          GDS, slack and   +35.7     0          +12.8    0         n/a    31,182      163,159  ``first_signoff.rst``
+            electrical
 ==========  ===============  ========  =========  =======  ========  =====  ==========  =======  =======================
 
 DRC is not counted before routing. Up to run 5 the worst setup path is an AXI4-Lite
@@ -47,11 +53,29 @@ as follows:
 - Run 8 took the RTL of 07:01 with both settings. Equivalence of its stitched netlist
   to the RTL was proved, and the early sign-off run passed on it.
 - Run 10 took the RTL of run 9 to GDS with the clock tree, routing and a hold
-  repair on the routed design; timing is that of the repair stage's
-  extraction, at SS and FF, with propagated clocks. Its picture is
-  ``routed.png``.
+  repair on the routed design.
+- Run 11 took the RTL of commit 25d796f (the frozen RTL) to GDS with clk_imu balanced
+  to clk_core, hold repaired on the shift constraints after the tree and after routing,
+  and the extracted wires read back for each corner. Its timing is the final stage's,
+  at SS and FF on the routed extraction, and the whole sign-off run is recorded in
+  ``first_signoff.rst``.
+- Run 12 took the same RTL with M7 power straps and the M8/M9 mesh at 12.5 um for each
+  rail, after run 11 missed the IR drop limit. Its picture is ``routed.png``.
+- Run 13 took the same RTL and grid with a slew repair in both shift stages, after run
+  12's one electrical miss; only sign-off's slack and electrical checks were run on it.
+- Run 10's routed figures (+21.5 and +10.1 ps) were timed without the extracted wires,
+  which the repair stage never read back. The one-corner view sessions of run 10 read
+  setup +15.4 ps and hold +8.2 ps at FF.
 - Run 9 took the same RTL with 44 scan chains in place of 20 (``scan_chains.rst``). Its
   picture is ``placed.png``.
 
 The cell counts of the trial synthesis by unit, and why NUM_CELLS stays 4, are in
 ``trial_synthesis.rst``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 25d796f (2026-12-22), the RTL of run 11. From then on an RTL
+change needs a reason from a sign-off report, the review table or a failing test, and
+the reason goes into its commit message and into the record of the run that takes it.
+Testbench, constraints and flow scripts may still change.
