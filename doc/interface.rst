@@ -144,7 +144,6 @@ BIAS[3..5]      accelerometer bias, scale of the accel fields
 RESIDUAL[i]     mantissa of residual entry i, value ``m * 2^(RESIDUAL_EXP - 22)``
 RESIDUAL_EXP    8-bit two's complement exponent shared by the 15 residual entries
 ROT_I[i]        rotation matrix entry, LSB 2^-22, row-major (world from body)
-GRAVITY[i]      gravity in the world frame, scale of the accel fields
 DELTA_DATA      the selected term as a mantissa ``m`` in bits 23:0 and an exponent ``e``
                 in bits 31:24, value ``m * 2^(e - 22)``. Rotation terms are unitless,
                 velocity is in m/s, position in m and the interval length in s
@@ -203,7 +202,6 @@ addr       name            acc   fields
 0x120+4i   RESIDUAL[i]     RW    [23:0] IMU factor residual, i = 0..14
 0x15C      RESIDUAL_EXP    RW    [7:0] exponent of RESIDUAL
 0x160+4i   ROT_I[i]        RW    [23:0] previous keyframe's nominal rotation, row-major, i = 0..8
-0x184+4i   GRAVITY[i]      RW    [23:0] gravity in the world frame, i = 0..2
 0x1C0      INTERVALS       RO    [2:0] index of the open interval, [8:3] closed-interval mask,
                                  [31:16] samples in the open interval
 0x1C4      DELTA_SEL       RW    [2:0] interval, [12:8] term

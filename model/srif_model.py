@@ -175,7 +175,6 @@ def register_values(regs):
         "residual": [stored[0x120 + 4 * i] for i in range(15)],
         "residual_exp": stored[0x15C],
         "rot_i": [stored[0x160 + 4 * i] for i in range(9)],
-        "gravity": [stored[0x184 + 4 * i] for i in range(3)],
         "delta_sel": (select & 0x7) | (((select >> 8) & 0x1F) << 3),
     }
 

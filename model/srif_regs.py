@@ -27,7 +27,6 @@ REGISTERS += [(0x104 + 4 * i, "BIAS%d" % i, "RW", 0x00FFFFFF, 0) for i in range(
 REGISTERS += [(0x120 + 4 * i, "RESIDUAL%d" % i, "RW", 0x00FFFFFF, 0) for i in range(15)]
 REGISTERS += [(0x15C, "RESIDUAL_EXP", "RW", 0x000000FF, 0)]
 REGISTERS += [(0x160 + 4 * i, "ROT_I%d" % i, "RW", 0x00FFFFFF, 0) for i in range(9)]
-REGISTERS += [(0x184 + 4 * i, "GRAVITY%d" % i, "RW", 0x00FFFFFF, 0) for i in range(3)]
 REGISTERS += [
     (0x1C0, "INTERVALS", "RO", 0xFFFF01FF, 0),
     (0x1C4, "DELTA_SEL", "RW", 0x00001F07, 0),

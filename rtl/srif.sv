@@ -151,7 +151,6 @@ module srif #(
   logic [359:0] reg_residual;
   logic [7:0]   reg_residual_exp;
   logic [215:0] reg_rot_i;
-  logic [71:0]  reg_gravity;
   logic [7:0]   reg_delta_sel;
 
   assign err_set = {ev_no_interval, ev_frame_order, err_row_format, 2'b00};
@@ -195,7 +194,6 @@ module srif #(
     .reg_residual      (reg_residual),
     .reg_residual_exp  (reg_residual_exp),
     .reg_rot_i         (reg_rot_i),
-    .reg_gravity       (reg_gravity),
     .reg_delta_sel     (reg_delta_sel)
   );
 
@@ -221,7 +219,6 @@ module srif #(
     .reg_residual     (reg_residual),
     .reg_residual_exp (reg_residual_exp),
     .reg_rot_i        (reg_rot_i),
-    .reg_gravity      (reg_gravity),
     .reg_delta_sel    (reg_delta_sel),
     .delta_data       (delta_data),
     .intervals_status (intervals_status),

@@ -51,7 +51,6 @@ module srif_cfg #(
   output logic [359:0] reg_residual,
   output logic [7:0]   reg_residual_exp,
   output logic [215:0] reg_rot_i,
-  output logic [71:0]  reg_gravity,
   output logic [7:0]   reg_delta_sel     // [2:0] interval, [7:3] term
 );
 
@@ -59,7 +58,7 @@ module srif_cfg #(
   localparam logic [1:0]  RESP_SLVERR = 2'd2;
   localparam logic [1:0]  RESP_DECERR = 2'd3;
   localparam logic [23:0] IMU_DT_RESET = 24'h10624E;
-  localparam int          PARAM_REGS  = 34;
+  localparam int          PARAM_REGS  = 31;
 
   // CFG DOMAIN
 
@@ -351,7 +350,7 @@ module srif_cfg #(
           dec_param = offset - 6'd1;
         end else if (offset == 6'd23) begin
           dec_reg = RG_RESIDUAL_EXP;
-        end else if (offset >= 6'd24 && offset <= 6'd35) begin
+        end else if (offset >= 6'd24 && offset <= 6'd32) begin
           dec_reg   = RG_PARAM24;
           dec_param = offset - 6'd2;
         end else if (offset == 6'd48) begin
@@ -578,9 +577,6 @@ module srif_cfg #(
     end
     for (int i = 0; i < 9; i++) begin
       reg_rot_i[24*i +: 24] = param24[22 + i];
-    end
-    for (int i = 0; i < 3; i++) begin
-      reg_gravity[24*i +: 24] = param24[31 + i];
     end
   end
 

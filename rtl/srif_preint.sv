@@ -21,10 +21,6 @@ module srif_preint (
   input  logic [359:0] reg_residual,
   input  logic [7:0]   reg_residual_exp,
   input  logic [215:0] reg_rot_i,
-  /* verilator lint_off UNUSEDSIGNAL */
-  // Gravity cancels from the Jacobians once the deltas stand in for the velocities.
-  input  logic [71:0]  reg_gravity,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [7:0]   reg_delta_sel,
   output logic [31:0]  delta_data,
   output logic [31:0]  intervals_status,

@@ -26,7 +26,7 @@ BIAS = 0x104
 RESIDUAL = 0x120
 RESIDUAL_EXP = 0x15C
 ROT_I = 0x160
-GRAVITY = 0x184
+UNMAPPED = 0x184          # first word after ROT_I
 INTERVALS = 0x1C0
 DELTA_SEL = 0x1C4
 DELTA_DATA = 0x1C8
@@ -540,9 +540,6 @@ def case_imu_block():
     case.read(IMU_DT)
     for index in range(6):
         case.write(BIAS + 4 * index, mant(random_entry(rng, 100, 3000)))
-    case.write(GRAVITY + 0, 0)
-    case.write(GRAVITY + 4, 0)
-    case.write(GRAVITY + 8, mant(-GRAVITY_Z))
 
     # first keyframe, slot 0, no IMU factor
     case.write(COMMAND, keyframe(0))
@@ -712,7 +709,8 @@ def case_cfg():
     case.write_order(BIAS + 4, rng.randrange(1 << 24), 2)
     case.read(BIAS)
     case.read(BIAS + 4)
-    case.write_read(GRAVITY, rng.randrange(1 << 24), GRAVITY)
+    case.write(UNMAPPED, rng.randrange(1 << 24), expect=DECERR)
+    case.read(UNMAPPED)
     case.write_read(RESIDUAL_EXP, 0x5A, RESIDUAL_EXP)
 
     # partial strobes write nothing
@@ -1022,7 +1020,6 @@ def case_staging_full_keyframe():
     case = Case("staging_full_keyframe", 112)
     rng = case.random
     case.limit(400_000)
-    case.write(GRAVITY + 8, mant(-GRAVITY_Z))
 
     # frame 0: the first keyframe and priors on every state
     case.write(COMMAND, keyframe(0))
@@ -1070,7 +1067,6 @@ def case_staging_full_keyframe():
     # The IMU block and every staged row reach the increments, so a lost block, a row
     # overwritten by block words or a lost row shows in the solve.
     other = Case("staging_full_noblock", 112)
-    other.model.write(GRAVITY + 8, mant(-GRAVITY_Z))
     other.model.write(COMMAND, keyframe(0))
     for row in frame0:
         other.model.meas_row(row.beats())

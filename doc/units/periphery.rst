@@ -184,7 +184,6 @@ output                 width   contents
 ``reg_residual``       360     RESIDUAL[i] in bits 24i + 23:24i
 ``reg_residual_exp``   8       RESIDUAL_EXP
 ``reg_rot_i``          216     ROT_I[i] in bits 24i + 23:24i
-``reg_gravity``        72      GRAVITY[i] in bits 24i + 23:24i
 ``reg_delta_sel``      8       DELTA_SEL interval in bits 2:0, term in bits 7:3
 =====================  ======  ===================================================
 

@@ -25,7 +25,6 @@ reg_bias            144    in   BIAS[0..5], entry i in bits 24i+23:24i
 reg_residual        360    in   RESIDUAL[0..14], entry i in bits 24i+23:24i
 reg_residual_exp    8      in   RESIDUAL_EXP
 reg_rot_i           216    in   ROT_I[0..8], row-major
-reg_gravity         72     in   GRAVITY[0..2], not read (see IMU block)
 reg_delta_sel       8      in   [2:0] interval, [7:3] term
 delta_data          32     out  DELTA_DATA
 intervals_status    32     out  INTERVALS
@@ -242,7 +241,8 @@ The block is ``W [J r]``, where ``r`` is RESIDUAL and ``J`` holds the Jacobians 
 velocity and position errors in the world frame. At the linearization point the deltas stand
 in for the nominal states, ``Ri' Rj = dR``, ``Ri'(vj - vi - g T) = dv`` and
 ``Ri'(pj - pi - vi T - g T^2/2) = dp``, and the right Jacobians are identity. Gravity then
-drops out of every Jacobian, so GRAVITY is not read.
+drops out of every Jacobian, so the unit needs no gravity register. The host
+removes gravity from the residual that it writes.
 
 ===========  ==========  ==========  ======  ======  ======  ======  ======  ======
 rows         phi_i       v_i         p_i     bg_i    ba_i    phi_j   v_j     p_j

@@ -62,7 +62,6 @@ module tb;
   logic [359:0] reg_residual;
   logic [7:0]   reg_residual_exp;
   logic [215:0] reg_rot_i;
-  logic [71:0]  reg_gravity;
   logic [7:0]   reg_delta_sel;
 
   srif_cfg #(.NUM_CELLS(4)) dut (
@@ -73,7 +72,7 @@ module tb;
     .cmd_valid, .cmd_data, .cmd_ready,
     .status, .err_set, .cnt_cmd_done, .cnt_row_folded, .cnt_frame_started, .cnt_zero_row,
     .last_track, .intervals_status, .delta_data,
-    .reg_imu_dt, .reg_bias, .reg_residual, .reg_residual_exp, .reg_rot_i, .reg_gravity,
+    .reg_imu_dt, .reg_bias, .reg_residual, .reg_residual_exp, .reg_rot_i,
     .reg_delta_sel
   );
 

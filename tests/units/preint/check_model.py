@@ -34,7 +34,7 @@ def registers():
     bias = [fixed(BIAS[i], pm.EXP_GYRO if i < 3 else pm.EXP_ACCEL) for i in range(6)]
     res = [fixed(0.001 * (i - 7), -4) for i in range(15)]
     return {"imu_dt": pm.IMU_DT_RESET, "bias": bias, "rot_i": rot, "residual": res,
-            "residual_exp": (-4) & 0xFF, "gravity": [0, 0, 0], "delta_sel": 0}
+            "residual_exp": (-4) & 0xFF, "delta_sel": 0}
 
 
 def skew(v):

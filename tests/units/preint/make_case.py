@@ -29,7 +29,6 @@ def varying_samples(count, seed):
 def main(outdir):
     os.makedirs(outdir, exist_ok=True)
     regs = check_model.registers()
-    regs["gravity"] = [check_model.fixed(g, pm.EXP_ACCEL) for g in (0.0, 0.0, -9.81)]
     samples = [check_model.sample_word(k == FIRST - 1) for k in range(FIRST)]
     samples += varying_samples(SECOND, 7)
     samples += [w & ~(1 << 152) for w in varying_samples(OPEN, 9)]
@@ -55,7 +54,7 @@ def main(outdir):
         blocks += unit.block(3, dict(regs, residual_exp=exponent))
 
     values = [regs["imu_dt"]] + regs["bias"] + regs["residual"] + [regs["residual_exp"]]
-    values += regs["rot_i"] + regs["gravity"]
+    values += regs["rot_i"]
     with open(os.path.join(outdir, "regs.hex"), "w") as f:
         f.writelines("%06x\n" % (v & 0xFFFFFF) for v in values)
     with open(os.path.join(outdir, "samples.hex"), "w") as f:

@@ -7,7 +7,7 @@ module tb;
   localparam int SAMPLES = 46;
   localparam int FIRST = 20;
   localparam int SECOND = 35;
-  localparam int REGS = 35;
+  localparam int REGS = 32;
   localparam int BLOCK_WORDS = 120;
   localparam int TIMEOUT = 2000000;
 
@@ -28,7 +28,6 @@ module tb;
   logic [359:0] reg_residual;
   logic [7:0] reg_residual_exp;
   logic [215:0] reg_rot_i;
-  logic [71:0] reg_gravity;
   logic [7:0] reg_delta_sel = 8'd0;
   logic [31:0] delta_data;
   logic [31:0] intervals_status;
@@ -55,7 +54,6 @@ module tb;
     .reg_residual     (reg_residual),
     .reg_residual_exp (reg_residual_exp),
     .reg_rot_i        (reg_rot_i),
-    .reg_gravity      (reg_gravity),
     .reg_delta_sel    (reg_delta_sel),
     .delta_data       (delta_data),
     .intervals_status (intervals_status),
@@ -213,9 +211,6 @@ module tb;
     reg_residual_exp = regs_mem[22][7:0];
     for (int i = 0; i < 9; i++) begin
       reg_rot_i[24 * i +: 24] = regs_mem[23 + i];
-    end
-    for (int i = 0; i < 3; i++) begin
-      reg_gravity[24 * i +: 24] = regs_mem[32 + i];
     end
 
     repeat (20) @(negedge clk);
