@@ -32,9 +32,9 @@ foreach file $lib_files {
 set dont_use_cells {*_ASAP7_75t_R *xp33* DFFHQx4* DFFLQ* DHL* DLL* ICG* DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL}
 
 # OUTLINE
-# Derived in the floorplan note from the first synthesis of the full design.
-set core_rows 732
-set core_sites 5510
+# Derived in the floorplan note from the synthesis of the signed-off RTL.
+set core_rows 717
+set core_sites 5398
 set core_space 1.08
 
 # KEEP-OUT

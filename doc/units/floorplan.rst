@@ -12,26 +12,27 @@ Outline
 
 The outline is sized for 53% utilization of the core less the keep-out, counting
 standard cells, taps and macros, with the die at 1.5:1. The first estimate of the plan
-was 238 x 159 um for 58,000 cells. We derived it again with ``scripts/outline.py`` from
-the first synthesis in which every unit was complete:
+was 238 x 159 um for 58,000 cells. The outline in use is derived with
+``scripts/outline.py`` (``make outline``) from the synthesis of the RTL that is signed
+off, after the GRAVITY registers left the map (commit 533364f):
 
 ====================================  ==============
 item                                  value
 ====================================  ==============
-cells after synthesis                 145,796
-standard cell area                    18,530 um2
+cells after synthesis                 140,208
+standard cell area                    17,411 um2
 macro area (six 256x128, two 256x64)  9,831 um2
-taps and end caps                     about 170 um2
-core less keep-out at 53%             53,900 um2
-core (keep-out is 1/12 of the die)    58,800 um2
-core rows and sites                   732 x 5,510
-core                                  297.54 x 197.64 um
-die (1.08 um core margin)             299.70 x 199.80 um
+taps and end caps                     about 167 um2
+core rows and sites                   717 x 5,398
+core                                  291.49 x 193.59 um
+die (1.08 um core margin)             293.65 x 195.75 um
+die area                              57,483 um2
 ====================================  ==============
 
-The count is 2.5 times the plan's. The boundary cell alone has 42,000 cells, and each
-rotation cell about 15,700 (the plan had 10,000 and 4,500), so the outline is derived
-once more from the synthesis of the frozen RTL.
+The count is 2.4 times the plan's. The boundary cell alone has 41,800 cells, and each
+rotation cell about 16,200 (the plan had 10,000 and 4,500). The earlier outline of
+732 x 5,510 rows and sites came from the first complete synthesis (145,796 cells) and
+gave 51.1% in run 13, below the target, so it was derived again.
 
 Keep-out
 ~~~~~~~~
