@@ -748,3 +748,54 @@ e_x'. Two negative runs must fail and do. With ``--arrival-skip`` the check deci
 on the value of x(j) at arrival, and fails with R'R(2,2) = 4.8 and a sparse-row miss of
 4e-2. ``--fixed-x-exponent`` holds x at its arrival exponent, which is the first row of the
 table.
+
+Accuracy of the increments
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``model/check_accuracy.py`` (``make accuracy``, in CI) runs every case of the bench that
+streams increments through the model and repeats each fold, block fold, move and solve on
+a double-precision factor. The bench holds the RTL to the model bit for bit, so the
+figures hold for the RTL on these cases. The block is folded there row by row, which gives
+the same factor as the reflections up to rounding. States that the rows leave exactly
+unobserved take no increment on both sides; the check finds them by the rank of the
+information matrix modulo a 61-bit prime.
+
+The bound follows from the number format. A rounded entry is within u = 2^-22 of its row's
+scale, because a diagonal is normalized into [2^21, 2^22). With gamma = n u for n = 84, the
+fold and the back-substitution each contribute gamma, so for every solve
+
+    max |d - d_ref| <= 2 n u max( |R^-1| (|R| |d_ref| + |z|) )
+
+where R and z are the double-precision factor over the observed states. The right side
+grows with the case's own conditioning. An observed state whose diagonal in double
+precision is below 10^-12 of its column leaves the reference undecided, and the check
+fails on it.
+
+=========================  =======  ==========  ==========  =============================
+solve                      max |d|  error       bound       result
+=========================  =======  ==========  ==========  =============================
+workload                   1.22     8.3e-6      8.9e-4      pass
+sparse                     0.48     9.8e-7      9.0e-5      pass
+zero_pivot, both solves    1.33     2.6e-6      1.3e-4      pass
+imu_block                  0.48     0.75        1.8e-2      miss (41 times the bound)
+reset_imu                  0.43     0.77        1.5e-2      miss
+staging_full_keyframe, 1   0.49     1.3         3.8e-2      miss
+marginalize, both solves   9e23     9e23        1e20        reference undecided
+=========================  =======  ==========  ==========  =============================
+
+Every other solve passes with at most 0.4 of its bound. The misses are listed in the
+check, which fails when a listed solve passes, so that a fix also removes its entry.
+
+The misses come from two rules of the arithmetic. The block fold keeps every block
+entry at the one block exponent e_b. When a pivot's block entries are large against its
+factor row, as where an IMU factor of weight 2^17 meets a prior of weight 2, the updated
+entries of later columns are small differences of large terms and keep only one or two
+bits at e_b. The x exponent of a row fold never falls either, so a row in flight has the
+same weakness. In the model, letting the x exponent fall to the larger fit of its two
+input rows (the rule that the factor row already uses) and folding the 15 block rows
+through the Givens path, each at its own exponent, brings every case within its bound
+(imu_block 1.7e-4 against 1.8e-2). That replaces the Householder updates that the plan
+prescribes for the block (Chachalaca-SRIF plan, opening section) and changes the boundary's coefficient
+rules, so it needs the design review of a changed architecture before it goes into the
+RTL.
+The trials are recorded in the run notes (runs/accuracy.rst).

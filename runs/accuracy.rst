@@ -1,0 +1,71 @@
+Increment accuracy against a double-precision solve
+===================================================
+
+The IMU block case streamed increments that differed from a double-precision solve of the
+same rows by 0.75, against a largest increment of 0.48. We added the accuracy check of the
+array note (section Accuracy of the increments, ``make accuracy``) and ran it on the model
+at commit 533364f, which matches the RTL bit for bit on every bench case.
+
+Result on the frozen arithmetic
+-------------------------------
+
+Every solve without an IMU block passes at 0.4 of its bound or less. The three cases that
+fold a block miss by 34 to 52 times, and the marginalization case leaves the reference
+itself undecided (two observed states with a double-precision diagonal below 10^-12 of its
+column), so no figure there can be judged.
+
+::
+
+    case                   solve    max |d|      error      bound    ratio
+    imu_block                  0      0.483      0.748     0.0182     41.2  listed: miss
+    reset_imu                  0      0.426      0.773     0.0148     52.3  listed: miss
+    staging_full_keyframe      0      0.494        1.3     0.0384     33.9  listed: miss
+    workload                   0       1.22   8.28e-06   0.000888  0.00933  pass
+    solve_open_frame           2      0.034    1.1e-06   2.77e-06    0.398  pass
+
+The check fails with ``--no-listed-misses`` on imu_block, and on the workload case when one
+increment is moved by 2^14 LSB (``make accuracy-bad``).
+
+Cause
+-----
+
+In the imu_block case the rotation rows of the block weigh about 2^17 against priors of 2
+on the first keyframe. After the pivots of the first keyframe, the block entries of the
+second keyframe's columns are differences of terms near 2^17 that come out near 2. The
+block fold keeps every block entry at the block exponent (23 here), so those entries keep
+one or two bits, and the second keyframe's factor rows come out at exponent 23 with
+diagonal mantissas of 1 and 2. The x exponent of a row fold never falls either, so a row
+in flight loses the same bits.
+
+Attempts
+--------
+
+All three were made on the model, with the check on every case.
+
+============================================  ================  ===========  ========
+attempt                                       imu_block error   ratio        cases
+============================================  ================  ===========  ========
+frozen arithmetic                             0.748             41.2         3 miss
+1. row exponent of the block pivot from the   0.748             41.2         3 miss
+   fit of its inputs, not floored at e_b
+2. block rows folded as rows (Givens), each   0.296             16.3         3 miss
+   at its own exponent
+3. as 2, and the x exponent may fall to the   1.7e-4            0.0093       all pass
+   larger fit of its two input rows
+============================================  ================  ===========  ========
+
+Attempt 1 changes nothing, because the precision is already gone in the block entries.
+Attempt 2 removes the block exponent but not the x exponent rule, so the rows of the block
+lose the bits in flight. Attempt 3 passes every case that the reference decides
+(reset_imu 3.3e-4 at ratio 0.022, staging_full_keyframe 9.4e-4 at 0.025).
+
+What is open
+------------
+
+Attempt 3 replaces the Householder updates of the block fold, which the plan prescribes,
+with Givens rotations of the block rows, and changes the x exponent rule of the boundary's
+coefficients. Both change the architecture, so they need the design review of the plan
+before the RTL changes, and neither is in the RTL. Householder updates with per-row block
+exponents and row pivoting were not modelled. The marginalization case needs a reference
+that resolves its near-unobserved states before its figure means anything. The accuracy
+misses stay in signoff/pending under ``imu_block_accuracy``.
