@@ -40,7 +40,9 @@ in flight loses the same bits.
 Attempts
 --------
 
-All three were made on the model, with the check on every case.
+All were made on the model, with the check on every case. Attempts 1 to 5 are bit-exact
+rules that the RTL could take; the last row is a floating-point emulation that shows what
+a Householder fold can reach at all.
 
 ============================================  ================  ===========  ========
 attempt                                       imu_block error   ratio        cases
@@ -52,6 +54,14 @@ frozen arithmetic                             0.748             41.2         3 m
    at its own exponent
 3. as 2, and the x exponent may fall to the   1.7e-4            0.0093       all pass
    larger fit of its two input rows
+4. Householder with row pivoting: the block   359               2.0e4        3 miss
+   row with the largest pivot entry changes
+   places with the factor row, which then
+   keeps its own exponent in the block
+5. as 4, and every block row takes the        312               1.7e4        3 miss
+   exponent of its largest updated entry
+   after each pivot (a measuring pass)
+emulation of 5 with unbounded mantissas       2.0e-4            0.011        all pass
 ============================================  ================  ===========  ========
 
 Attempt 1 changes nothing, because the precision is already gone in the block entries.
@@ -59,13 +69,24 @@ Attempt 2 removes the block exponent but not the x exponent rule, so the rows of
 lose the bits in flight. Attempt 3 passes every case that the reference decides
 (reset_imu 3.3e-4 at ratio 0.022, staging_full_keyframe 9.4e-4 at 0.025).
 
+Attempts 4 and 5 keep the Householder updates. Row pivoting removes the cancellation, as
+the emulation shows, but the exchanged factor row then takes in the heavy row's entries,
+scaled by its old diagonal over the new pivot. Where the heavy row's entries exceed its
+pivot entry by up to 2^10, as in the position rows of this block, the row grows by that
+much and saturates at its own exponent (4). Renormalizing the rows after each pivot (5)
+moves the limit to G, the 24-bit scaled g of the rank-one update, which saturates once g
+exceeds n + |D| by about four. A fixed-point Householder fold therefore needs row
+pivoting, block row exponents that rise and fall, and a G with an exponent of its own or
+wider update multipliers.
+
 What is open
 ------------
 
 Attempt 3 replaces the Householder updates of the block fold, which the plan prescribes,
 with Givens rotations of the block rows, and changes the x exponent rule of the boundary's
-coefficients. Both change the architecture, so they need the design review of the plan
-before the RTL changes, and neither is in the RTL. Householder updates with per-row block
-exponents and row pivoting were not modelled. The marginalization case needs a reference
+coefficients. The Householder route of attempts 4 and 5 needs a new number format for the
+block (row exponents and a G with its own exponent) and a new update pass in the cells.
+Either changes the architecture, so it needs the design review of the plan before the RTL
+changes, and neither is in the RTL. The marginalization case needs a reference
 that resolves its near-unobserved states before its figure means anything. The accuracy
 misses stay in signoff/pending under ``imu_block_accuracy``.

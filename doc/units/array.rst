@@ -795,7 +795,8 @@ same weakness. In the model, letting the x exponent fall to the larger fit of it
 input rows (the rule that the factor row already uses) and folding the 15 block rows
 through the Givens path, each at its own exponent, brings every case within its bound
 (imu_block 1.7e-4 against 1.8e-2). That replaces the Householder updates that the plan
-prescribes for the block (Chachalaca-SRIF plan, opening section) and changes the boundary's coefficient
-rules, so it needs the design review of a changed architecture before it goes into the
-RTL.
-The trials are recorded in the run notes (runs/accuracy.rst).
+prescribes for the block (Chachalaca-SRIF plan, opening section). Keeping the
+reflections needs row pivoting, block row exponents that rise and fall, and a G with an
+exponent of its own, because with 24-bit G the exchanged row saturates. Either way the
+architecture changes, so it needs the design review of a changed architecture before it
+goes into the RTL. The trials are recorded in the run notes (runs/accuracy.rst).
