@@ -799,4 +799,4 @@ prescribes for the block (Chachalaca-SRIF plan, opening section). Keeping the
 reflections needs row pivoting, block row exponents that rise and fall, and a G with an
 exponent of its own, because with 24-bit G the exchanged row saturates. Either way the
 architecture changes, so it needs the design review of a changed architecture before it
-goes into the RTL. The trials are recorded in the run notes (runs/accuracy.rst).
+goes into the RTL. The trials are in the run record Increment accuracy against a double-precision solve.
