@@ -16,8 +16,10 @@ run_synth = THREADS=$(THREADS) $(GATESYN) --run-record $(1)/run.json tools/synth
 
 # LAYOUT
 # $(1) stage script, $(2) log name; further settings come in the environment
-run_layout = THREADS=$(THREADS) FLOW_DIR=$(FLOW) $(LAYPNR) -exit $(1) > $(FLOW)/logs/$(2).log 2>&1 \
-	|| { tail -20 $(FLOW)/logs/$(2).log; exit 1; }
+run_layout = $(call run_layout_status,$(1),$(2)) || { tail -20 $(FLOW)/logs/$(2).log; exit 1; }
+
+# A run that is expected to fail leaves its exit status to the caller.
+run_layout_status = THREADS=$(THREADS) FLOW_DIR=$(FLOW) $(LAYPNR) -exit $(1) > $(FLOW)/logs/$(2).log 2>&1
 
 # A stage check also fails on a constraint that names nothing. The layout
 # tool reports those as warnings only, so its log is searched for them.
