@@ -8,6 +8,8 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 SETTINGS := flow/settings.tcl
+LAYOUT_FUNC := flow/rc.tcl $(SETTINGS) $(SDC_FUNC)
+LAYOUT_SHIFT := flow/rc.tcl $(SETTINGS) $(SDC_SHIFT)
 
 include tools/tools.mk
 
@@ -16,13 +18,55 @@ include tools/tools.mk
 
 all: placed-report check-floorplan
 
+# CONTENT STAMPS
+# A stage reruns when the content of its inputs changes, not their dates, so
+# a fresh checkout beside a restored build folder redoes nothing. The stage
+# macro makes the outputs depend on a stamp, and order-only on the upstream
+# outputs, and the stage's own rule keeps just its recipe. The stamp holds
+# the listed make variables, the sums of the input files and the sum of each
+# upstream stamp, and it is rewritten only when that text changes.
+#
+# STAGE.built keeps the text that the outputs were last built from. A stamp
+# that returns to it takes the date of the oldest output, so an edit that is
+# undone, or one seen only by make -n, costs no run. The stamp lines run
+# under make -n too, or make would take every stamp as new.
+STAMPS = $(FLOW)/stamps
+
+# $(1) stage, $(2) outputs, $(3) upstream stages, $(4) input files, $(5) make variables
+define stage
+output.$(1) := $(firstword $(2))
+$(2): $(STAMPS)/$(1).in | $(foreach up,$(3),$(output.$(up)))
+
+$(STAMPS)/$(1).in: $(3:%=$(STAMPS)/%.in) FORCE | $(STAMPS)
+	@+$$(file >$$@.new,$$(foreach name,$(5),$$(name)=$$($$(name))))
+	@+sha256sum $(4) >> $$@.new $(3:%=&& sha256sum < $(STAMPS)/%.in >> $$@.new)
+	@+oldest=$$$$(ls -tr $(2) 2>/dev/null | head -1); built=$(STAMPS)/$(1).built; \
+	if [ -n "$$$$oldest" ] && [ -e $$@ ] && ! [ $$@ -nt $$$$oldest ]; then cp $$@ $$$$built; fi; \
+	if [ -n "$$$$oldest" ] && cmp -s $$@.new $$$$built; then mv $$@.new $$@ && touch -r $$$$oldest $$@; \
+	elif cmp -s $$@.new $$@; then rm $$@.new; \
+	else mv $$@.new $$@; fi
+endef
+
 $(FLOW)/logs:
 	mkdir -p $@
+
+$(STAMPS):
+	+mkdir -p $@
+
+FORCE:
+
+.PHONY: FORCE
+
+# A failed recipe must not leave an output that is newer than its stamp.
+.DELETE_ON_ERROR:
 
 # SYNTHESIS
 synth: $(FLOW)/synth/srif.v
 
-$(FLOW)/synth/srif.v: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl | $(FLOW)/logs
+SYNTH_INPUTS = $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl scripts/cell_counts.py
+
+$(eval $(call stage,synth,$(FLOW)/synth/srif.v,,$(SYNTH_INPUTS),run_synth PYTHON))
+$(FLOW)/synth/srif.v: | $(FLOW)/logs
 	rm -rf $(FLOW)/synth && mkdir -p $(FLOW)/synth
 	$(call run_synth,$(FLOW)/synth,$(SDC_FUNC),$(RTL_FILES))
 	$(PYTHON) scripts/cell_counts.py --netlist $@ > $(FLOW)/synth/unit_cells.txt
@@ -37,29 +81,36 @@ outline: $(FLOW)/synth/srif.v
 floorplan: $(FLOW)/floorplan.odb
 pdn: $(FLOW)/pdn.odb
 
-$(FLOW)/floorplan.odb: $(FLOW)/synth/srif.v flow/floorplan.tcl $(SETTINGS) $(SDC_FUNC)
-	NETLIST=$< $(call run_layout,flow/floorplan.tcl,floorplan)
+$(eval $(call stage,floorplan,$(FLOW)/floorplan.odb,synth,flow/floorplan.tcl $(SETTINGS) $(SDC_FUNC),run_layout))
+$(FLOW)/floorplan.odb:
+	NETLIST=$(FLOW)/synth/srif.v $(call run_layout,flow/floorplan.tcl,floorplan)
 
-$(FLOW)/pdn.odb: $(FLOW)/floorplan.odb flow/pdn.tcl $(SETTINGS)
+$(eval $(call stage,pdn,$(FLOW)/pdn.odb,floorplan,flow/pdn.tcl $(SETTINGS),run_layout))
+$(FLOW)/pdn.odb:
 	$(call run_layout,flow/pdn.tcl,pdn)
 
 # PLACEMENT
-$(FLOW)/scan_swap.odb: $(FLOW)/pdn.odb flow/scan_swap.tcl
+$(eval $(call stage,scan_swap,$(FLOW)/scan_swap.odb,pdn,flow/scan_swap.tcl $(SETTINGS),run_layout))
+$(FLOW)/scan_swap.odb:
 	$(call run_layout,flow/scan_swap.tcl,scan_swap)
 
-$(FLOW)/place_global.odb: $(FLOW)/scan_swap.odb flow/place_global.tcl flow/rc.tcl $(SETTINGS)
+$(eval $(call stage,place_global,$(FLOW)/place_global.odb,scan_swap,flow/place_global.tcl $(LAYOUT_FUNC),run_layout))
+$(FLOW)/place_global.odb:
 	$(call run_layout,flow/place_global.tcl,place_global)
 
-$(FLOW)/scan_stitch.odb: $(FLOW)/place_global.odb flow/scan_stitch.tcl $(SETTINGS)
+$(eval $(call stage,scan_stitch,$(FLOW)/scan_stitch.odb,place_global,flow/scan_stitch.tcl $(SETTINGS),run_layout))
+$(FLOW)/scan_stitch.odb:
 	$(call run_layout,flow/scan_stitch.tcl,scan_stitch)
 	cat $(FLOW)/scan_chains.txt
 
-$(FLOW)/place_detail.odb: $(FLOW)/scan_stitch.odb flow/place_detail.tcl flow/rc.tcl
+$(eval $(call stage,place_detail,$(FLOW)/place_detail.odb,scan_stitch,flow/place_detail.tcl $(LAYOUT_FUNC),run_layout))
+$(FLOW)/place_detail.odb:
 	$(call run_layout,flow/place_detail.tcl,place_detail)
 
 place: $(FLOW)/place_detail.odb
 
-$(FLOW)/reports/placed_wns.txt: $(FLOW)/place_detail.odb flow/report_placed.tcl flow/rc.tcl
+$(eval $(call stage,report_placed,$(FLOW)/reports/placed_wns.txt,place_detail,flow/report_placed.tcl $(LAYOUT_FUNC),run_layout))
+$(FLOW)/reports/placed_wns.txt:
 	$(call run_layout,flow/report_placed.tcl,report_placed)
 
 placed-report: $(FLOW)/reports/placed_wns.txt
@@ -68,35 +119,44 @@ placed-report: $(FLOW)/reports/placed_wns.txt
 
 picture: $(FLOW)/placed.png
 
-$(FLOW)/placed.png: $(FLOW)/place_detail.odb scripts/picture.py
+$(eval $(call stage,picture,$(FLOW)/placed.png,place_detail,scripts/picture.py $(SETTINGS),KLAYOUT_PYTHON))
+$(FLOW)/placed.png:
 	$(KLAYOUT_PYTHON) scripts/picture.py --settings $(SETTINGS) --def $(FLOW)/place_detail.def --out $@
 
 # CLOCK TREE
-$(FLOW)/cts_tree.odb: $(FLOW)/place_detail.odb flow/cts.tcl flow/rc.tcl $(SETTINGS) $(SDC_FUNC)
+$(eval $(call stage,cts_tree,$(FLOW)/cts_tree.odb,place_detail,flow/cts.tcl $(LAYOUT_FUNC),run_layout))
+$(FLOW)/cts_tree.odb:
 	$(call run_layout,flow/cts.tcl,cts)
 
-$(FLOW)/cts.odb: $(FLOW)/cts_tree.odb flow/cts_repair.tcl flow/rc.tcl $(SETTINGS) $(SDC_FUNC)
+$(eval $(call stage,cts,$(FLOW)/cts.odb,cts_tree,flow/cts_repair.tcl $(LAYOUT_FUNC),run_layout))
+$(FLOW)/cts.odb:
 	$(call run_layout,flow/cts_repair.tcl,cts_repair)
 
-$(FLOW)/cts_shift.odb: $(FLOW)/cts.odb flow/cts_shift.tcl flow/rc.tcl $(SETTINGS) $(SDC_SHIFT)
+$(eval $(call stage,cts_shift,$(FLOW)/cts_shift.odb,cts,flow/cts_shift.tcl $(LAYOUT_SHIFT),run_layout))
+$(FLOW)/cts_shift.odb:
 	$(call run_layout,flow/cts_shift.tcl,cts_shift)
 
 cts: $(FLOW)/cts_shift.odb
 
 # ROUTING
-$(FLOW)/route_global.odb: $(FLOW)/cts_shift.odb flow/route_global.tcl flow/rc.tcl $(SETTINGS) $(SDC_FUNC)
+$(eval $(call stage,route_global,$(FLOW)/route_global.odb,cts_shift,flow/route_global.tcl $(LAYOUT_FUNC),run_layout))
+$(FLOW)/route_global.odb:
 	$(call run_layout,flow/route_global.tcl,route_global)
 
-$(FLOW)/route_detail.odb: $(FLOW)/route_global.odb flow/route_detail.tcl
+$(eval $(call stage,route_detail,$(FLOW)/route_detail.odb,route_global,flow/route_detail.tcl $(LAYOUT_FUNC),run_layout))
+$(FLOW)/route_detail.odb:
 	$(call run_layout,flow/route_detail.tcl,route_detail)
 
-$(FLOW)/route_repair.odb: $(FLOW)/route_detail.odb flow/route_repair.tcl flow/rc.tcl $(SDC_FUNC)
+$(eval $(call stage,route_repair,$(FLOW)/route_repair.odb,route_detail,flow/route_repair.tcl $(LAYOUT_FUNC),run_layout))
+$(FLOW)/route_repair.odb:
 	$(call run_layout,flow/route_repair.tcl,route_repair)
 
-$(FLOW)/route_shift.odb: $(FLOW)/route_repair.odb flow/route_shift.tcl flow/rc.tcl $(SDC_SHIFT)
+$(eval $(call stage,route_shift,$(FLOW)/route_shift.odb,route_repair,flow/route_shift.tcl $(LAYOUT_SHIFT),run_layout))
+$(FLOW)/route_shift.odb:
 	$(call run_layout,flow/route_shift.tcl,route_shift)
 
-$(FLOW)/final.odb: $(FLOW)/route_shift.odb flow/final.tcl flow/rc.tcl $(SDC_FUNC)
+$(eval $(call stage,final,$(FLOW)/final.odb,route_shift,flow/final.tcl $(LAYOUT_FUNC),run_layout))
+$(FLOW)/final.odb:
 	$(call run_layout,flow/final.tcl,final)
 
 # CLOCK REPORT
@@ -108,8 +168,7 @@ report-clocks: $(FLOW)/final.odb flow/report_clocks.tcl
 	cat $(FLOW)/reports/clocks_final_ss.txt $(FLOW)/reports/clocks_final_ff.txt
 
 report-clocks-bad: $(FLOW)/place_detail.odb flow/report_clocks.tcl
-	if CORNER=ss STAGE=place_detail THREADS=$(THREADS) FLOW_DIR=$(FLOW) $(LAYPNR) -exit flow/report_clocks.tcl \
-	        > $(FLOW)/logs/report_clocks_bad.log 2>&1; then \
+	if CORNER=ss STAGE=place_detail $(call run_layout_status,flow/report_clocks.tcl,report_clocks_bad); then \
 	    echo "clock report passed a design without a tree"; exit 1; \
 	else \
 	    grep MISS $(FLOW)/reports/clocks_place_detail_ss.txt; \
@@ -124,7 +183,8 @@ LEF_FILES = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5
 GDS_FILES = $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds \
 	asap7sc7p5t_28_R_220121a.gds)
 
-$(FLOW)/final.gds: $(FLOW)/final.odb scripts/gds_merge.py
+$(eval $(call stage,gds,$(FLOW)/final.gds,final,scripts/gds_merge.py,KLAYOUT_PYTHON PLATFORM_DIR LEF_FILES GDS_FILES))
+$(FLOW)/final.gds:
 	$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $(FLOW)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    $(addprefix --lef ,$(LEF_FILES)) $(addprefix --gds ,$(GDS_FILES)) --allow-empty 'fakeram_.*' --out $@
 
@@ -207,8 +267,11 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-slvt check-slvt-bad scan
 
 own-checks: $(OWN_CHECKS)
 
+# The sub-make has a line of its own, because make -n runs every line that
+# names it and would otherwise start the sign-off command too.
 signoff: views
-	$(MAKE) -k own-checks; own=$$?; \
+	$(MAKE) -k own-checks; echo $$? > $(BUILD)/own_checks.exit
+	own=$$(cat $(BUILD)/own_checks.exit); \
 	signoff run signoff/srif.toml --out $(BUILD)/signoff -j $(SIGNOFF_JOBS); command=$$?; \
 	echo "own checks exit $$own, sign-off exit $$command"; test $$own -eq 0 -a $$command -eq 0
 
@@ -220,20 +283,28 @@ RESET_X_DIR = $(BUILD)/reset_x
 RESET_X_FILES = $(RTL_FILES) tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v \
 	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/srif_reset_x_tb.sv
 
-reset-x:
+# A failed run leaves no log, because of .DELETE_ON_ERROR. A kept log is
+# read again by the check until the inputs change.
+$(eval $(call stage,reset_x,$(RESET_X_DIR)/run.log,,$(RESET_X_FILES),run_sim))
+$(eval $(call stage,reset_x_bad,$(RESET_X_DIR)/bad.log,,$(RESET_X_FILES),run_sim))
+
+$(RESET_X_DIR)/run.log:
 	mkdir -p $(RESET_X_DIR)
 	printf '%s\n' $(RESET_X_FILES) > $(RESET_X_DIR)/files.f
-	$(call run_sim,$(RESET_X_DIR)/files.f,srif_reset_x_tb,1) > $(RESET_X_DIR)/run.log 2>&1 \
-	    || { tail -30 $(RESET_X_DIR)/run.log; exit 1; }
-	grep '^RESET-X' $(RESET_X_DIR)/run.log
-	tail -1 $(RESET_X_DIR)/run.log | grep -qx 'RESET-X PASS'
+	$(call run_sim,$(RESET_X_DIR)/files.f,srif_reset_x_tb,1) > $@ 2>&1 || { tail -30 $@; exit 1; }
 
-reset-x-bad:
+reset-x: $(RESET_X_DIR)/run.log
+	grep '^RESET-X' $<
+	tail -1 $< | grep -qx 'RESET-X PASS'
+
+$(RESET_X_DIR)/bad.log:
 	mkdir -p $(RESET_X_DIR)
 	printf '%s\n' +skip_reset=cfg $(RESET_X_FILES) > $(RESET_X_DIR)/files_bad.f
-	! $(call run_sim,$(RESET_X_DIR)/files_bad.f,srif_reset_x_tb,1) > $(RESET_X_DIR)/bad.log 2>&1
-	grep '^RESET-X' $(RESET_X_DIR)/bad.log | head -8
-	tail -1 $(RESET_X_DIR)/bad.log | grep -q '^RESET-X FAIL'
+	! $(call run_sim,$(RESET_X_DIR)/files_bad.f,srif_reset_x_tb,1) > $@ 2>&1
+
+reset-x-bad: $(RESET_X_DIR)/bad.log
+	grep '^RESET-X' $< | head -8
+	tail -1 $< | grep -q '^RESET-X FAIL'
 
 # SLVT SHARE
 check-slvt: $(FLOW)/final.odb
@@ -252,22 +323,35 @@ check-slvt-bad: $(FLOW)/place_detail.odb
 # Every chain of the final netlist shifts a flush and a pattern in
 # simulation, checked against its traced length and polarity.
 SCAN_SIM = $(call run_gate_sim,files.f,scan_shift_tb,1)
+SCAN_MODELS = tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v \
+	$(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/*.v)
 
-scan-sim: $(FLOW)/final.odb scripts/scan_shift.py
+# As with the reset run, only the logs of runs that ended as expected are kept.
+$(eval $(call stage,scan_sim,$(FLOW)/scan_sim.log,final,scripts/scan_shift.py $(SCAN_MODELS),PYTHON SCAN_SIM))
+$(FLOW)/scan_sim.log:
 	$(PYTHON) scripts/scan_shift.py --netlist $(FLOW)/final.v --chains $(FLOW)/scan_chains.txt \
-	    --out $(FLOW)/scan_sim --simulate '$(SCAN_SIM)'
+	    --out $(FLOW)/scan_sim --simulate '$(SCAN_SIM)' > $@ || { cat $@; exit 1; }
+
+scan-sim: $(FLOW)/scan_sim.log
+	cat $<
 
 # The check must refuse chain 5 with its first and last SI swapped, its last
 # SI tied low and its last SE tied low, and the shift itself must fail each time.
-scan-sim-bad: $(FLOW)/final.odb scripts/scan_shift.py tests/cases/scan_bad/make_bad_netlist.py
+SCAN_BAD_LOGS = $(addprefix $(FLOW)/scan_bad/,swap.log tie.log enable.log)
+SCAN_BAD_INPUTS = scripts/scan_shift.py tests/cases/scan_bad/make_bad_netlist.py $(SCAN_MODELS)
+
+$(eval $(call stage,scan_bad,$(SCAN_BAD_LOGS),final,$(SCAN_BAD_INPUTS),PYTHON SCAN_SIM))
+$(FLOW)/scan_bad/%.log:
 	mkdir -p $(FLOW)/scan_bad
-	for mode in swap tie enable; do \
-	    $(PYTHON) tests/cases/scan_bad/make_bad_netlist.py --chains $(FLOW)/scan_chains.txt --chain 5 --mode $$mode \
-	        $(FLOW)/final.v > $(FLOW)/scan_bad/$$mode.v || exit 1; \
-	    ! $(PYTHON) scripts/scan_shift.py --netlist $(FLOW)/scan_bad/$$mode.v --chains $(FLOW)/scan_chains.txt \
-	        --out $(FLOW)/scan_bad/$$mode --simulate '$(SCAN_SIM)' > $(FLOW)/scan_bad/$$mode.log || exit 1; \
-	    grep '^chain  5 ' $(FLOW)/scan_bad/$$mode.log; \
-	    grep -q '^chain  5 .* shift [0-9]* wrong' $(FLOW)/scan_bad/$$mode.log || exit 1; \
+	$(PYTHON) tests/cases/scan_bad/make_bad_netlist.py --chains $(FLOW)/scan_chains.txt --chain 5 --mode $* \
+	    $(FLOW)/final.v > $(FLOW)/scan_bad/$*.v
+	! $(PYTHON) scripts/scan_shift.py --netlist $(FLOW)/scan_bad/$*.v --chains $(FLOW)/scan_chains.txt \
+	    --out $(FLOW)/scan_bad/$* --simulate '$(SCAN_SIM)' > $@
+
+scan-sim-bad: $(SCAN_BAD_LOGS)
+	for log in $^; do \
+	    grep '^chain  5 ' $$log; \
+	    grep -q '^chain  5 .* shift [0-9]* wrong' $$log || exit 1; \
 	done
 
 .PHONY: scan-sim scan-sim-bad
@@ -279,30 +363,41 @@ scan-sim-bad: $(FLOW)/final.odb scripts/scan_shift.py tests/cases/scan_bad/make_
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := ss ff tt
 SHIFT_CORNERS := ss ff
-VIEW_INPUTS := $(FLOW)/final.odb flow/views.tcl flow/rc.tcl $(SETTINGS)
 
 views: $(VIEWS)/srif.gds $(VIEWS)/srif.lef $(VIEWS)/srif.v $(VIEWS)/srif.spef $(VIEWS)/srif.pins \
        $(VIEWS)/srif_func.sdc $(VIEWS)/srif_shift.sdc \
        $(VIEW_CORNERS:%=$(VIEWS)/srif_%.lib) $(SHIFT_CORNERS:%=$(VIEWS)/srif_shift_%.lib)
 
-$(VIEWS)/%_no_drivers.sdc: constraints/%.sdc scripts/sdc_without_drivers.py
-	mkdir -p $(VIEWS)
-	$(PYTHON) scripts/sdc_without_drivers.py $< --out $@
+$(eval $(call stage,func_no_drivers,$(VIEWS)/func_no_drivers.sdc,,$(SDC_FUNC) scripts/sdc_without_drivers.py,PYTHON))
+$(eval $(call stage,shift_no_drivers,$(VIEWS)/shift_no_drivers.sdc,,$(SDC_SHIFT) scripts/sdc_without_drivers.py,PYTHON))
 
-$(VIEWS)/srif_ss.lib $(VIEWS)/srif_func.sdc $(VIEWS)/srif.spef $(VIEWS)/srif.lef $(VIEWS)/srif.v &: \
-        $(VIEW_INPUTS) $(VIEWS)/func_no_drivers.sdc | $(FLOW)/logs
+$(VIEWS)/%_no_drivers.sdc:
+	mkdir -p $(VIEWS)
+	$(PYTHON) scripts/sdc_without_drivers.py constraints/$*.sdc --out $@
+
+# Every session of a mode shares one stamp.
+VIEW_INPUTS := flow/views.tcl flow/rc.tcl $(SETTINGS)
+FUNC_VIEWS = $(addprefix $(VIEWS)/,srif_ss.lib srif_func.sdc srif.spef srif.lef srif.v)
+FUNC_LIBS = $(patsubst %,$(VIEWS)/srif_%.lib,$(filter-out ss,$(VIEW_CORNERS)))
+SHIFT_VIEWS = $(VIEWS)/srif_shift_ss.lib $(VIEWS)/srif_shift.sdc
+SHIFT_LIBS = $(patsubst %,$(VIEWS)/srif_shift_%.lib,$(filter-out ss,$(SHIFT_CORNERS)))
+
+$(eval $(call stage,views_func,$(FUNC_VIEWS) $(FUNC_LIBS),final func_no_drivers,$(VIEW_INPUTS),run_layout))
+$(eval $(call stage,views_shift,$(SHIFT_VIEWS) $(SHIFT_LIBS),final shift_no_drivers,$(VIEW_INPUTS),run_layout))
+
+$(FUNC_VIEWS) &: | $(FLOW)/logs
 	CORNER=ss MODE=func VIEWS_DIR=$(VIEWS) SDC_FILE=$(VIEWS)/func_no_drivers.sdc \
 	    $(call run_layout,flow/views.tcl,views_func_ss)
 
-$(VIEWS)/srif_shift_ss.lib $(VIEWS)/srif_shift.sdc &: $(VIEW_INPUTS) $(VIEWS)/shift_no_drivers.sdc | $(FLOW)/logs
+$(SHIFT_VIEWS) &: | $(FLOW)/logs
 	CORNER=ss MODE=shift VIEWS_DIR=$(VIEWS) SDC_FILE=$(VIEWS)/shift_no_drivers.sdc \
 	    $(call run_layout,flow/views.tcl,views_shift_ss)
 
-$(VIEWS)/srif_shift_%.lib: $(VIEW_INPUTS) $(VIEWS)/shift_no_drivers.sdc | $(FLOW)/logs
+$(VIEWS)/srif_shift_%.lib: | $(FLOW)/logs
 	CORNER=$* MODE=shift VIEWS_DIR=$(VIEWS) SDC_FILE=$(VIEWS)/shift_no_drivers.sdc \
 	    $(call run_layout,flow/views.tcl,views_shift_$*)
 
-$(VIEWS)/srif_%.lib: $(VIEW_INPUTS) $(VIEWS)/func_no_drivers.sdc | $(FLOW)/logs
+$(VIEWS)/srif_%.lib: | $(FLOW)/logs
 	CORNER=$* MODE=func VIEWS_DIR=$(VIEWS) SDC_FILE=$(VIEWS)/func_no_drivers.sdc \
 	    $(call run_layout,flow/views.tcl,views_func_$*)
 
@@ -310,9 +405,10 @@ $(VIEWS)/srif.gds: $(FLOW)/final.gds
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/srif.pins: $(FLOW)/final.def scripts/pin_order.py
+$(eval $(call stage,pins,$(VIEWS)/srif.pins,final,scripts/pin_order.py,PYTHON))
+$(VIEWS)/srif.pins:
 	mkdir -p $(VIEWS)
-	$(PYTHON) scripts/pin_order.py $< --out $@
+	$(PYTHON) scripts/pin_order.py $(FLOW)/final.def --out $@
 
 .PHONY: views
 
