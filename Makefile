@@ -147,7 +147,13 @@ $(eval $(call stage,route_detail,$(FLOW)/route_detail.odb,route_global,flow/rout
 $(FLOW)/route_detail.odb:
 	$(call run_layout,flow/route_detail.tcl,route_detail)
 
-$(eval $(call stage,route_repair,$(FLOW)/route_repair.odb,route_detail,flow/route_repair.tcl $(LAYOUT_FUNC),run_layout))
+# The clk_cfg and clk_imu roots are trimmed on the extracted wires before the
+# routed repair, which then times the trimmed tree.
+$(eval $(call stage,route_balance,$(FLOW)/route_balance.odb,route_detail,flow/route_balance.tcl $(LAYOUT_FUNC),run_layout))
+$(FLOW)/route_balance.odb:
+	$(call run_layout,flow/route_balance.tcl,route_balance)
+
+$(eval $(call stage,route_repair,$(FLOW)/route_repair.odb,route_balance,flow/route_repair.tcl $(LAYOUT_FUNC),run_layout))
 $(FLOW)/route_repair.odb:
 	$(call run_layout,flow/route_repair.tcl,route_repair)
 

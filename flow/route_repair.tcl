@@ -4,7 +4,7 @@ set_thread_count $threads
 define_corners slow fast
 foreach lib $lib_files { read_liberty -corner slow $lib }
 foreach lib $fast_lib_files { read_liberty -corner fast $lib }
-read_db $flow_dir/route_detail.odb
+read_db $flow_dir/route_balance.odb
 
 source flow/rc.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -18,10 +18,8 @@ set_propagated_clock [all_clocks]
 # crossing reads up to 50 ps worse on extracted wires than on global routes,
 # because the macro clock pins and the clk_cfg root chain gain wire delay.
 set report_dir $flow_dir/reports
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/route_detail.spef
-read_spef -corner slow $flow_dir/route_detail.spef
-read_spef -corner fast $flow_dir/route_detail.spef
+read_spef -corner slow $flow_dir/route_balance.spef
+read_spef -corner fast $flow_dir/route_balance.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
