@@ -256,6 +256,16 @@ cases:
 model-check:
 	$(PYTHON) model/check_fold.py
 
+# INCREMENT ACCURACY
+# Every bench solve against a double-precision solve of the same rows. The
+# bad case moves one increment of the workload case by 2^14 LSB.
+accuracy:
+	$(PYTHON) model/check_accuracy.py
+
+accuracy-bad:
+	! $(PYTHON) model/check_accuracy.py --corrupt workload workload
+	! $(PYTHON) model/check_accuracy.py --no-listed-misses imu_block
+
 bench:
 	signoff run signoff/srif.toml --only lock,design,bench --out $(BUILD)/signoff-bench -j $(THREADS)
 
@@ -419,6 +429,6 @@ $(VIEWS)/srif.pins:
 .PHONY: views
 
 # CONTINUOUS INTEGRATION
-ci: model-check signoff-sources ci-flow equiv early place check-floorplan check-floorplan-bad check-stage-bad
+ci: model-check accuracy accuracy-bad signoff-sources ci-flow equiv early place check-floorplan check-floorplan-bad check-stage-bad
 
-.PHONY: cases model-check bench signoff-sources signoff own-checks ci
+.PHONY: cases model-check accuracy accuracy-bad bench signoff-sources signoff own-checks ci
