@@ -279,7 +279,7 @@ signoff-sources:
 # command's memory under the machine's 47 GB.
 SIGNOFF_JOBS := 3
 OWN_CHECKS := check-floorplan check-floorplan-bad check-slvt check-slvt-bad scan-sim scan-sim-bad \
-              reset-x reset-x-bad report-clocks report-clocks-bad
+              reset-x reset-x-bad report-clocks report-clocks-bad accuracy accuracy-bad
 
 own-checks: $(OWN_CHECKS)
 
