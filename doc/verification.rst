@@ -181,7 +181,11 @@ run (plusargs)                 what it shows                                    
                                amounts, so cell 3 takes a skip pair while the rotate pair
                                on the same x entry still waits in its word register, and
                                cells 0 and 3 work the one-pair packets of the last pivots
-                               back to back on one store entry
+                               back to back on one store entry. The late rows of these
+                               pairs take slot 1. A third frame sends one row from column
+                               0 and then the same three kinds of pair, so the late rows
+                               take slot 0 and cells 0 and 3 wait on a store entry of
+                               slot 0 too
 +test=imu_block                IMU samples closing an interval, DELTA_DATA of every term, the  S1
                                residual and rotation registers, and a KEYFRAME with its IMU
                                block. Ten intervals of one sample each then take the slots
@@ -275,12 +279,84 @@ What the cases leave out
   solve_open_frame, with every row of that frame already accepted or idle at the port,
   so a solve that meets a row in the middle of its beats is not run.
 - In the cases, a pair waits for an earlier pair on the same store entry only in cells 0
-  and 3. Cell 1 has no more pairs than any other cell on any pivot, so it does not fall
-  behind the cells whose pivot pairs it waits for, and no case makes it wait.
+  and 3, in both slots and only in zero_pivot. Cells 1 and 2 never wait (see mutant 17
+  below).
 - The clear of x(j) when pivot j is rotated does not show at the ports, because no later
-  packet of the row reads x(j) and the next load of the slot clears the store.
-- The IMU link's start latch is run only through pin resets, which clear both sides. A
-  clear of the read side alone, after which the latch would stay set while the write side
-  runs, cannot be made from the pins.
-- scan_mode is held low in every run. With it high the clock gates are forced open, which
-  the ports do not show, since every register behind a gate has its own load condition.
+  packet of the row reads x(j) and the next load of the slot writes every entry (see
+  mutant 16 below).
+- The IMU link's start latch is run only through pin resets, which clear both sides (see
+  mutant 8 below).
+- scan_mode is held low in every run, as the interface requires in functional mode.
+
+Mutant check
+------------
+
+The sign-off's mutant check draws 30 mutants over all modules and 20 more in control
+logic. The runs above catch 26 of the 30 and 18 of the 20. We examined each survivor
+against the ports. For five of them no port can see the change while scan_mode is low,
+and for mutant 17 we found no way to make it show. The numbers are those of the check's
+own list.
+
+======  =================================  ===============================================
+mutant  place                              change
+======  =================================  ===============================================
+8       srif_imu_link.sv:66                ``wr_start`` no longer requires ``!wr_run``
+9       srif.sv:102                        ``cg_force`` of cell 0 ignores scan_mode
+16      srif_rotation_cell.sv:975          cell 1 never clears entry 20 of slot 1
+17      srif_rotation_cell.sv:758          ``prev_slot`` of cell 1 stuck at 1
+90      srif_rotation_cell.sv:657          ``read_ext_pending`` of cell 2 ignores
+                                           ``mv_active``
+94      srif_rotation_cell.sv:1405         ``hh_stage_valid`` of cell 0 has no reset
+======  =================================  ===============================================
+
+Mutant 8 lets the write side of the IMU link use up its latch of the read side's clear
+while it is already running, where the design keeps the latch set. This differs at a port
+only after a read-side clear that the write side does not share, followed by a write-side
+clear alone. Either pin reset clears both sides. The write side's clear rises on the third
+clk_imu edge after a pin falls. The read side's alive level falls at least three core
+cycles after the pin and sets the latch through three clk_imu edges, so the latch is set
+no earlier than the write side's clear, and the write side has left its run state before
+the latch could be used. One-sided clears need scan_mode raised while a reset is in
+its synchronizers, so that it masks one domain's synchronized reset after the other's has
+acted. The interface holds scan_mode low in functional mode and does not define a change of
+mode during a reset, so the bench does not try it. Note that after a write-side clear
+alone, imu_ready stays low until the next pin reset in the design as well.
+
+Mutant 9 leaves the store gates of cell 0 to their enables when scan_mode is high, and
+changes nothing while it is low. The enable of a slot's gate is the OR of every condition
+under which an entry of the slot is written (a load, an x write, the x(j) clear and a
+Householder vector write), so an open gate clocks no entry that would change.
+
+Mutant 16 compares entry 20 with ``ws_zero_m | 1``, which is never 20, so the clear of
+entry 20 of slot 1 in cell 1 is lost and no other entry is cleared. Entry 20 holds column
+81, the last column of cell 1, and is cleared when pivot 81 writes its diagonal. After that
+no packet of the row has a lane in cell 1. The block fold keeps its vector in entries 0 to
+11 of slot 1, and the next load of the slot writes every entry, since its 17 words carry
+all 85 columns.
+
+Mutant 17 drops the wait of a pair behind an earlier pair of slot 0 on the same entry in
+cell 1. A rotate packet covers every column of the bank past the pivot, so pairs of two
+packets of one slot meet on one entry only where the bank has one column left. In cell 1
+that is entry 20 in the packets of pivots 77 to 80. The second pair comes within six
+cycles of the first only if cell 1 starts the first one about 13 cycles after the holder
+of the next pivot (cell 2, 3 or 0) sent its pivot pair, because the next packet is
+broadcast about 18 cycles after that pair. Cell 1 has no more lanes than cells 0, 2 and 3
+in any packet, so it does not fall behind them unless its own pair and word stalls make up
+the difference. No case makes cell 1 wait, and neither did about 1,600 further orderings
+of two to four rows on a full factor and on a diagonal one, with late first columns and
+zero columns. We count it as out of reach of the ports, although this is not proved.
+
+Mutant 90 lets a solve read during a move load cell 2's word register. A SOLVE starts only
+at the head of the command queue, and the back-substitution's ext requests are gated by
+the solve state. A move belongs to the KEYFRAME at the head of the queue, which is taken
+off only when its frame opens after the move and the block fold, and the SOLVE ahead of it
+has left at its ``bs_done``. The two therefore never overlap.
+
+Mutant 94 lets the Householder pipe of cell 0 keep shifting in reset. Its input depends on
+``hh_state`` alone, which the reset sets to idle in its first cycle, so the pipe is empty
+four cycles later. The synchronized reset lasts at least 18 cycles, and what the last
+stages write in the meantime (the word register, the output lanes, the partial sum) is
+written again before any later use.
+
+The third frame of zero_pivot catches the same change as mutant 17 in cells 0 and 3,
+where the second frame alone did not.

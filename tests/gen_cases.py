@@ -530,7 +530,31 @@ def case_zero_pivot():
         case.wait_rows_folded()
     case.solve(SOLVE)
     case.check(ROWS)
+    store_waits_slot0(case)
     return case
+
+
+def store_waits_slot0(case):
+    """Third frame of zero_pivot: the pairs of the second frame again, late rows in slot 0."""
+    rng = case.random
+    skipped = {66, 70, 74, 78, 82}
+
+    def row_from(first):
+        return Row({col: random_entry(rng) for col in range(first, COLUMNS) if col not in skipped})
+
+    # The second frame puts every late row in slot 1, so its store waits are all of slot 1.
+    # One row ahead of the pairs moves the late rows to slot 0, where cells 0 and 3 then
+    # wait on an entry as well.
+    case.write(COMMAND, keyframe(5))
+    lead = [row_from(0)]
+    pairs = [[row_from(first), row_from(0)] for first in (41, 42, 39)]
+    number_tracks(mark_frame(lead + [row for pair in pairs for row in pair]), 0x3C0)
+    for rows in [lead] + pairs:
+        case.rows(rows)
+        case.step("WAIT_MEAS")
+        case.wait_rows_folded()
+    case.solve(SOLVE)
+    case.check(ROWS)
 
 
 def case_imu_block():
