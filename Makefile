@@ -278,6 +278,8 @@ signoff-sources:
 # their bad cases, and then the sign-off command. Three jobs keep the
 # command's memory under the machine's 47 GB.
 SIGNOFF_JOBS := 3
+# A run of record passes --record here, which rewrites runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-floorplan-bad check-slvt check-slvt-bad scan-sim scan-sim-bad \
               reset-x reset-x-bad report-clocks report-clocks-bad accuracy accuracy-bad
 
@@ -288,7 +290,7 @@ own-checks: $(OWN_CHECKS)
 signoff: views
 	$(MAKE) -k own-checks; echo $$? > $(BUILD)/own_checks.exit
 	own=$$(cat $(BUILD)/own_checks.exit); \
-	signoff run signoff/srif.toml --out $(BUILD)/signoff -j $(SIGNOFF_JOBS); command=$$?; \
+	signoff run signoff/srif.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff -j $(SIGNOFF_JOBS); command=$$?; \
 	echo "own checks exit $$own, sign-off exit $$command"; test $$own -eq 0 -a $$command -eq 0
 
 # RESET CHECK
