@@ -36,6 +36,8 @@ run         stage reached    WNS (ps)  TNS (ps)   hold     overflow  DRC    area
             sign-off
 13          GDS, slack and   +35.7     0          +12.8    0         n/a    31,182      163,159  ``first_signoff.rst``
             electrical
+14          GDS              +32.5     0          +12.6    0         n/a    31,066      161,863
+15          GDS              +32.5     0          +12.6    0         n/a    31,066      161,863  ``clock_balance.rst``
 ==========  ===============  ========  =========  =======  ========  =====  ==========  =======  =======================
 
 DRC is not counted before routing. Up to run 5 the worst setup path is an AXI4-Lite
@@ -63,6 +65,11 @@ as follows:
   rail, after run 11 missed the IR drop limit. Its picture is ``routed.png``.
 - Run 13 took the same RTL and grid with a slew repair in both shift stages, after run
   12's one electrical miss; only sign-off's slack and electrical checks were run on it.
+- Run 14 took the RTL of commit 533364f (the GRAVITY registers removed) at the outline
+  derived again from its synthesis (717 rows of 5,398 sites, 53.0% at the floorplan).
+- Run 15 took the same RTL with the routed root balance stage. On this layout the
+  stage found clk_cfg at -6.5 ps (SS) and -15.2 ps (FF) from clk_core and changed no
+  buffer, so its figures are run 14's.
 - Run 10's routed figures (+21.5 and +10.1 ps) were timed without the extracted wires,
   which the repair stage never read back. The one-corner view sessions of run 10 read
   setup +15.4 ps and hold +8.2 ps at FF.
@@ -79,3 +86,7 @@ The RTL is frozen at commit 25d796f (2026-12-22), the RTL of run 11. From then o
 change needs a reason from a sign-off report, the review table or a failing test, and
 the reason goes into its commit message and into the record of the run that takes it.
 Testbench, constraints and flow scripts may still change.
+
+After the freeze, commit 533364f took the GRAVITY registers out of the configuration
+slave and the preintegration port, because no unit read them and every register must
+serve the function. Run 14 is the first run with that RTL.

@@ -136,3 +136,8 @@ Not checked
 - clk_imu sits at +10.4 ps (SS) and +8.2 ps (FF). A finer trim than a whole
   BUFx4 stage, such as a different cell at the head of the chain, was not
   tried, since its 40 ps bound leaves ample room.
+
+On the layout of run 15 (the outline derived again, commit 97f9d78) the stage found
+clk_cfg at -6.5 ps at SS and -15.2 ps at FF from clk_core, and clk_imu at +7.6 and
+-5.8 ps, and left both chains as they were, since no whole buffer brought the worse
+corner closer.
