@@ -12,7 +12,10 @@ switch $corner {
     default { error "CORNER is ss, ff or tt, not $corner" }
 }
 foreach lib $corner_libs { read_liberty $lib }
-read_db $flow_dir/final.odb
+# The ECO's views come from its own database and extraction rules.
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
+set rules [expr {[info exists ::env(RCX_RULES)] ? $::env(RCX_RULES) : "$platform_dir/rcx_patterns.rules"}]
+read_db $flow_dir/$stage.odb
 source flow/rc.tcl
 
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
@@ -25,10 +28,10 @@ set stem [expr {$mode eq "func" ? "srif_$corner" : "srif_${mode}_$corner"}]
 set main [expr {$corner eq "ss"}]
 
 # PARASITICS
-# The kit has one set of extraction rules, so every session extracts the
-# same wires. Only the slow functional session keeps its file.
+# Every session extracts the same wires with the same rules. Only the slow
+# functional session keeps its file.
 set spef [expr {$main && $mode eq "func" ? "$views_dir/srif.spef" : "$views_dir/$stem.spef"}]
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $rules
 write_spef $spef
 read_spef $spef
 if {$spef ne "$views_dir/srif.spef"} { file delete $spef }
