@@ -275,7 +275,8 @@ signoff-sources:
 
 # WHOLE SIGN-OFF
 # Everything from the RTL to GDS and the views, the project's own checks with
-# their bad cases, and then the sign-off command. Three jobs keep the
+# their bad cases, the kit-release ECO on the routed database with its own
+# checks, and then the sign-off command on both databases. Three jobs keep the
 # command's memory under the machine's 47 GB.
 SIGNOFF_JOBS := 3
 # A run of record passes --record here, which rewrites runs/signoff.csv.
@@ -287,11 +288,14 @@ own-checks: $(OWN_CHECKS)
 
 # The sub-make has a line of its own, because make -n runs every line that
 # names it and would otherwise start the sign-off command too.
-signoff: views
-	$(MAKE) -k own-checks; echo $$? > $(BUILD)/own_checks.exit
+signoff: views views-eco
+	$(MAKE) -k own-checks $(ECO_CHECKS); echo $$? > $(BUILD)/own_checks.exit
 	own=$$(cat $(BUILD)/own_checks.exit); \
 	signoff run signoff/srif.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff -j $(SIGNOFF_JOBS); command=$$?; \
-	echo "own checks exit $$own, sign-off exit $$command"; test $$own -eq 0 -a $$command -eq 0
+	signoff run signoff/srif_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-eco -j $(SIGNOFF_JOBS) \
+	    -D flow=$(FLOW) -D release=$(RELEASE_DIR) -D start=$(FLOW); eco=$$?; \
+	echo "own checks exit $$own, sign-off exit $$command, ECO sign-off exit $$eco"; \
+	test $$own -eq 0 -a $$command -eq 0 -a $$eco -eq 0
 
 # RESET CHECK
 # A four-state run from X through the power-up reset and each domain's reset
@@ -434,3 +438,177 @@ $(VIEWS)/srif.pins:
 ci: model-check accuracy accuracy-bad signoff-sources ci-flow equiv early place check-floorplan check-floorplan-bad check-stage-bad
 
 .PHONY: cases model-check accuracy accuracy-bad bench signoff-sources signoff own-checks ci
+
+# KIT RELEASE
+# Banned cells, remap table, raised layer RC and extraction rules, derived
+# from the installed kit. release.tcl is written last, so it stands for the
+# folder. The bad cases are damaged copies of the kit, each of which the
+# derivation must refuse with its own message.
+RELEASE_DIR := $(BUILD)/kit_release
+KIT_BAD := $(BUILD)/kit_bad
+KIT_FILES = $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules \
+	$(foreach flavour,L SL R,$(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_*.lef)) \
+	$(foreach vt,LVT SLVT RVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*))
+
+kit-release: $(RELEASE_DIR)/release.tcl
+
+$(eval $(call stage,kit_release,$(RELEASE_DIR)/release.tcl,,scripts/kit_release.py $(KIT_FILES),PYTHON))
+$(RELEASE_DIR)/release.tcl:
+	$(PYTHON) scripts/kit_release.py --out $(RELEASE_DIR)
+
+# $(1) damage, $(2) text that the refusal must hold
+kit_bad = $(PYTHON) tests/cases/kit_bad/make_bad_kit.py --mode $(1) --out $(KIT_BAD)/$(1) && \
+	! $(PYTHON) scripts/kit_release.py --platform $(KIT_BAD)/$(1) --out $(KIT_BAD)/$(1)/out 2> $(KIT_BAD)/$(1).log && \
+	cat $(KIT_BAD)/$(1).log && grep -q '$(2)' $(KIT_BAD)/$(1).log
+
+kit-release-bad:
+	$(call kit_bad,missing_layer,no capacitance rows found for Metal 4)
+	$(call kit_bad,bad_row,row of 3 values)
+	$(call kit_bad,missing_rc,layer M3 has no capacitance)
+	$(call kit_bad,cut_lef,has no END)
+
+# KIT RELEASE ECO
+# The release taken on the signed-off routed layout, $(FLOW)/final.odb, which
+# the stages above still build. Repair settings of the layout tool's own come
+# from its hook in tools/.
+ECO_REPAIR_HOOK ?= tools/hooks/eco_repair.tcl
+ECO_SCRIPTS := flow/eco_common.tcl flow/eco_rc.tcl flow/rc.tcl $(SETTINGS)
+
+$(eval $(call stage,eco_swap,$(FLOW)/eco_swap.odb,final kit_release,flow/eco_swap.tcl $(ECO_SCRIPTS),run_layout RELEASE_DIR))
+$(FLOW)/eco_swap.odb:
+	RELEASE_DIR=$(RELEASE_DIR) $(call run_layout,flow/eco_swap.tcl,eco_swap)
+	cat $(FLOW)/reports/eco_swap.txt
+
+$(eval $(call stage,eco_repair,$(FLOW)/eco_repair.odb,eco_swap,flow/eco_repair.tcl $(ECO_SCRIPTS) $(ECO_REPAIR_HOOK) \
+	$(SDC_FUNC),run_layout RELEASE_DIR ECO_REPAIR_HOOK))
+$(FLOW)/eco_repair.odb:
+	RELEASE_DIR=$(RELEASE_DIR) ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK) $(call run_layout,flow/eco_repair.tcl,eco_repair)
+	cat $(FLOW)/reports/eco_repair.txt
+
+$(eval $(call stage,eco_shift,$(FLOW)/eco_shift.odb,eco_repair,flow/eco_shift.tcl $(ECO_SCRIPTS) $(SDC_SHIFT),run_layout RELEASE_DIR))
+$(FLOW)/eco_shift.odb:
+	RELEASE_DIR=$(RELEASE_DIR) $(call run_layout,flow/eco_shift.tcl,eco_shift)
+
+$(eval $(call stage,eco_final,$(FLOW)/eco_final.odb,eco_shift,flow/eco_final.tcl $(ECO_SCRIPTS) $(SDC_FUNC),run_layout RELEASE_DIR))
+$(FLOW)/eco_final.odb:
+	RELEASE_DIR=$(RELEASE_DIR) $(call run_layout,flow/eco_final.tcl,eco_final)
+
+$(eval $(call stage,eco_gds,$(FLOW)/eco_final.gds,eco_final,scripts/gds_merge.py,KLAYOUT_PYTHON PLATFORM_DIR LEF_FILES GDS_FILES))
+$(FLOW)/eco_final.gds:
+	$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $(FLOW)/eco_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(addprefix --lef ,$(LEF_FILES)) $(addprefix --gds ,$(GDS_FILES)) --allow-empty 'fakeram_.*' --out $@
+
+eco: $(FLOW)/eco_final.gds
+
+# ECO TIMING
+# WNS, TNS and worst hold in both modes, one corner a session: the signed-off
+# layout with the kit's rules and with the raised ones, and the ECO's layout
+# with the raised ones.
+ECO_TIMING := final:kit final:release eco_final:release
+
+$(eval $(call stage,eco_timing,$(FLOW)/reports/eco_timing.txt,eco_final,flow/eco_timing.tcl $(LAYOUT_FUNC) $(SDC_SHIFT),run_layout RELEASE_DIR ECO_TIMING))
+$(FLOW)/reports/eco_timing.txt:
+	rm -f $@.new
+	for run in $(ECO_TIMING); do stage=$${run%%:*}; rules=$${run##*:}; \
+	    for mode in func shift; do for corner in ss ff; do \
+	        name=$${stage}_$${rules}_$${mode}_$${corner}; \
+	        STAGE=$$stage RULES=$$rules MODE=$$mode CORNER=$$corner RELEASE_DIR=$(RELEASE_DIR) \
+	            $(call run_layout,flow/eco_timing.tcl,timing_$$name); \
+	        cat $(FLOW)/reports/timing_$$name.txt >> $@.new; \
+	    done; done; done
+	mv $@.new $@
+
+eco-timing: $(FLOW)/reports/eco_timing.txt
+	cat $<
+
+# ECO CHECKS
+# No banned master in the ECO's layout or netlist, and every macro where the
+# signed-off layout has it. The bad cases are the signed-off layout and
+# netlist themselves, and the ECO's layout with a macro moved by one site or
+# mirrored.
+eco-check: $(FLOW)/eco_final.odb $(RELEASE_DIR)/release.tcl scripts/check_eco.py
+	$(PYTHON) scripts/check_eco.py banned --list $(RELEASE_DIR)/banned_cells.txt --def $(FLOW)/eco_final.def \
+	    --netlist $(FLOW)/eco_final.v
+	$(PYTHON) scripts/check_eco.py macros --start $(FLOW)/final.def --def $(FLOW)/eco_final.def
+
+eco-check-bad: $(FLOW)/eco_final.odb $(RELEASE_DIR)/release.tcl scripts/check_eco.py
+	mkdir -p $(FLOW)/eco_bad
+	! $(PYTHON) scripts/check_eco.py banned --list $(RELEASE_DIR)/banned_cells.txt --def $(FLOW)/final.def \
+	    > $(FLOW)/eco_bad/banned_def.txt
+	tail -1 $(FLOW)/eco_bad/banned_def.txt
+	grep -q '^FAIL banned masters' $(FLOW)/eco_bad/banned_def.txt
+	! $(PYTHON) scripts/check_eco.py banned --list $(RELEASE_DIR)/banned_cells.txt --netlist $(FLOW)/final.v \
+	    > $(FLOW)/eco_bad/banned_netlist.txt
+	tail -1 $(FLOW)/eco_bad/banned_netlist.txt
+	grep -q '^FAIL banned masters' $(FLOW)/eco_bad/banned_netlist.txt
+	for mode in move turn; do \
+	    $(PYTHON) tests/cases/eco_bad/make_bad_def.py --mode $$mode $(FLOW)/eco_final.def > $(FLOW)/eco_bad/$$mode.def || exit 1; \
+	    ! $(PYTHON) scripts/check_eco.py macros --start $(FLOW)/final.def --def $(FLOW)/eco_bad/$$mode.def \
+	        > $(FLOW)/eco_bad/$$mode.txt || exit 1; \
+	    cat $(FLOW)/eco_bad/$$mode.txt; \
+	    grep -q '^FAIL macros' $(FLOW)/eco_bad/$$mode.txt || exit 1; \
+	done
+
+# ECO SCAN SHIFT
+# Every chain of the signed-off layout shifts through the ECO's netlist, which
+# the sign-off's equivalence compares with scan held off.
+$(eval $(call stage,eco_scan_sim,$(FLOW)/eco_scan_sim.log,eco_final,scripts/scan_shift.py $(SCAN_MODELS),PYTHON SCAN_SIM))
+$(FLOW)/eco_scan_sim.log:
+	$(PYTHON) scripts/scan_shift.py --netlist $(FLOW)/eco_final.v --chains $(FLOW)/scan_chains.txt \
+	    --out $(FLOW)/eco_scan_sim --simulate '$(SCAN_SIM)' > $@ || { cat $@; exit 1; }
+
+eco-scan-sim: $(FLOW)/eco_scan_sim.log
+	tail -1 $<
+
+# ECO SIGN-OFF
+# Two jobs, since the layout holds 180,000 cells.
+eco-signoff: $(FLOW)/eco_final.gds
+	signoff run signoff/srif_eco.toml --out $(BUILD)/signoff-eco -j 2 \
+	    -D flow=$(FLOW) -D release=$(RELEASE_DIR) -D start=$(FLOW)
+
+.PHONY: kit-release kit-release-bad eco eco-timing eco-check eco-check-bad eco-scan-sim eco-signoff
+
+# ECO HAND-OFF VIEWS
+# The same views from the ECO's database, extracted with the release's rules.
+VIEWS_ECO := $(BUILD)/views_eco
+ECO_RULES = $(RELEASE_DIR)/rcx_patterns.rules
+ECO_VIEW_SETTINGS = STAGE=eco_final RCX_RULES=$(ECO_RULES) VIEWS_DIR=$(VIEWS_ECO)
+FUNC_VIEWS_ECO = $(addprefix $(VIEWS_ECO)/,srif_ss.lib srif_func.sdc srif.spef srif.lef srif.v)
+FUNC_LIBS_ECO = $(patsubst %,$(VIEWS_ECO)/srif_%.lib,$(filter-out ss,$(VIEW_CORNERS)))
+SHIFT_VIEWS_ECO = $(VIEWS_ECO)/srif_shift_ss.lib $(VIEWS_ECO)/srif_shift.sdc
+SHIFT_LIBS_ECO = $(patsubst %,$(VIEWS_ECO)/srif_shift_%.lib,$(filter-out ss,$(SHIFT_CORNERS)))
+
+views-eco: $(VIEWS_ECO)/srif.gds $(VIEWS_ECO)/srif.pins $(FUNC_VIEWS_ECO) $(FUNC_LIBS_ECO) \
+           $(SHIFT_VIEWS_ECO) $(SHIFT_LIBS_ECO)
+
+$(eval $(call stage,views_eco_func,$(FUNC_VIEWS_ECO) $(FUNC_LIBS_ECO),eco_final kit_release func_no_drivers,$(VIEW_INPUTS),run_layout))
+$(eval $(call stage,views_eco_shift,$(SHIFT_VIEWS_ECO) $(SHIFT_LIBS_ECO),eco_final kit_release shift_no_drivers,$(VIEW_INPUTS),run_layout))
+
+$(FUNC_VIEWS_ECO) &: | $(FLOW)/logs
+	CORNER=ss MODE=func $(ECO_VIEW_SETTINGS) SDC_FILE=$(VIEWS)/func_no_drivers.sdc \
+	    $(call run_layout,flow/views.tcl,views_eco_func_ss)
+
+$(SHIFT_VIEWS_ECO) &: | $(FLOW)/logs
+	CORNER=ss MODE=shift $(ECO_VIEW_SETTINGS) SDC_FILE=$(VIEWS)/shift_no_drivers.sdc \
+	    $(call run_layout,flow/views.tcl,views_eco_shift_ss)
+
+$(VIEWS_ECO)/srif_shift_%.lib: | $(FLOW)/logs
+	CORNER=$* MODE=shift $(ECO_VIEW_SETTINGS) SDC_FILE=$(VIEWS)/shift_no_drivers.sdc \
+	    $(call run_layout,flow/views.tcl,views_eco_shift_$*)
+
+$(VIEWS_ECO)/srif_%.lib: | $(FLOW)/logs
+	CORNER=$* MODE=func $(ECO_VIEW_SETTINGS) SDC_FILE=$(VIEWS)/func_no_drivers.sdc \
+	    $(call run_layout,flow/views.tcl,views_eco_func_$*)
+
+$(VIEWS_ECO)/srif.gds: $(FLOW)/eco_final.gds
+	mkdir -p $(VIEWS_ECO)
+	cp $< $@
+
+$(eval $(call stage,pins_eco,$(VIEWS_ECO)/srif.pins,eco_final,scripts/pin_order.py,PYTHON))
+$(VIEWS_ECO)/srif.pins:
+	mkdir -p $(VIEWS_ECO)
+	$(PYTHON) scripts/pin_order.py $(FLOW)/eco_final.def --out $@
+
+ECO_CHECKS := kit-release-bad eco-check eco-check-bad eco-scan-sim
+
+.PHONY: views-eco
