@@ -159,6 +159,56 @@ for {set round 1} {$round <= 3} {incr round} {
     print_figures $figures "root offsets on the extracted wires, after round $round"
 }
 
+# CLOCK PIN SLEW
+# The tree aims at 70 ps at its sinks on estimated wires, and a routed leaf
+# net came out at 98 ps at SS (65 ps at typical, over the 60 ps that the
+# specification allows there). Typical runs at about two thirds of SS on
+# these nets, so every clock buffer whose sinks see more than 80 ps at SS on
+# the extracted wires takes the next larger clock buffer, and its nets are
+# routed again.
+set clock_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set slew_aim 80.0
+
+proc slow_clock_drivers {aim sizes} {
+    set drivers [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew <= $aim} continue
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        set inst [get_property $driver instance]
+        set master [get_property [get_property $inst liberty_cell] name]
+        if {[lsearch $sizes $master] < 0 || $master eq [lindex $sizes end]} {
+            puts [format "clock pin %s at %.1f ps, driven by %s (%s), not resized" [get_full_name $pin] $slew \
+                      [get_full_name $inst] $master]
+            continue
+        }
+        dict set drivers [get_full_name $inst] $master
+    }
+    return $drivers
+}
+
+set resized 0
+for {set round 1} {$round <= 3} {incr round} {
+    set drivers [slow_clock_drivers $slew_aim $clock_sizes]
+    if {![dict size $drivers]} break
+    global_route -start_incremental
+    dict for {name master} $drivers {
+        set larger [lindex $clock_sizes [expr {[lsearch $clock_sizes $master] + 1}]]
+        puts "round $round: $name $master -> $larger"
+        replace_cell [get_cells $name] $larger
+        incr resized
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $report_dir/route_balance_drc.rpt -verbose 1
+    read_extraction
+}
+set worst_clock_slew 0.0
+foreach pin [all_registers -clock_pins] {
+    set worst_clock_slew [expr {max($worst_clock_slew, [get_property $pin slew_max])}]
+}
+puts [format "clock buffers resized %d, worst register clock pin slew at SS %.1f ps" $resized $worst_clock_slew]
+
 # REPORTS
 puts [format "%-8s %-5s %9s %9s %7s" clock corner before_ps after_ps buffers]
 foreach clock $clocks length $chain_before {

@@ -141,3 +141,22 @@ On the layout of run 15 (the outline derived again, commit 97f9d78) the stage fo
 clk_cfg at -6.5 ps at SS and -15.2 ps at FF from clk_core, and clk_imu at +7.6 and
 -5.8 ps, and left both chains as they were, since no whole buffer brought the worse
 corner closer.
+
+Clock pin slew
+--------------
+
+The whole sign-off run of run 16 failed its clock check at typical:
+
+::
+
+    FAIL  clocks       20 of 22 items passed
+            fail slew/func/TT: 65.349 ps (at most 60), u_preint.word_addr_q[6]$_SDFFE_PP0P_/CLK; 6 of 24613 pins over
+
+The leaf buffer clkbuf_leaf_72_u_preint__01266_ (BUFx4) drives 28.7 fF at the new
+outline, and its sinks see 97.7 ps at SS on the extracted wires against the tree's aim
+of 70 ps on estimated ones. The same stage now also takes every clock buffer whose
+register clock pins see more than 80 ps at SS (about 53 ps at typical) to the next
+larger clock buffer, with an incremental reroute of its nets, for up to three rounds.
+On run 16's detailed route it resized two leaves (BUFx4 to BUFx6f, BUFx6f to BUFx8);
+the worst register clock pin came to 73.6 ps at SS and 52.5 ps at typical, and the
+final stage's setup (+32.5 ps) and hold (+12.6 ps) did not move.
