@@ -276,9 +276,9 @@ signoff-sources:
 # WHOLE SIGN-OFF
 # Everything from the RTL to GDS and the views, the project's own checks with
 # their bad cases, the kit-release ECO on the routed database with its own
-# checks, and then the sign-off command on both databases. Three jobs keep the
-# command's memory under the machine's 47 GB.
-SIGNOFF_JOBS := 3
+# checks, and then the sign-off command on both databases side by side. Two
+# jobs each keep the two runs' memory under the machine's 47 GB.
+SIGNOFF_JOBS := 2
 # A run of record passes --record here, which rewrites runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-floorplan-bad check-slvt check-slvt-bad scan-sim scan-sim-bad \
@@ -291,9 +291,12 @@ own-checks: $(OWN_CHECKS)
 signoff: views views-eco
 	$(MAKE) -k own-checks $(ECO_CHECKS); echo $$? > $(BUILD)/own_checks.exit
 	own=$$(cat $(BUILD)/own_checks.exit); \
-	signoff run signoff/srif.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff -j $(SIGNOFF_JOBS); command=$$?; \
+	signoff run signoff/srif.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff -j $(SIGNOFF_JOBS) \
+	    > $(BUILD)/signoff.log 2>&1 & original=$$!; \
 	signoff run signoff/srif_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-eco -j $(SIGNOFF_JOBS) \
-	    -D flow=$(FLOW) -D release=$(RELEASE_DIR) -D start=$(FLOW); eco=$$?; \
+	    -D flow=$(FLOW) -D release=$(RELEASE_DIR) -D start=$(FLOW) > $(BUILD)/signoff-eco.log 2>&1 & eco=$$!; \
+	wait $$original; command=$$?; wait $$eco; eco=$$?; \
+	cat $(BUILD)/signoff.log $(BUILD)/signoff-eco.log; \
 	echo "own checks exit $$own, sign-off exit $$command, ECO sign-off exit $$eco"; \
 	test $$own -eq 0 -a $$command -eq 0 -a $$eco -eq 0
 
