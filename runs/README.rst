@@ -38,6 +38,8 @@ run         stage reached    WNS (ps)  TNS (ps)   hold     overflow  DRC    area
             electrical
 14          GDS              +32.5     0          +12.6    0         n/a    31,066      161,863
 15          GDS              +32.5     0          +12.6    0         n/a    31,066      161,863  ``clock_balance.rst``
+16          GDS, whole       +40.4     0          +12.4    0         0      31,066      161,863  ``release_signoff.rst``
+            sign-off
 ==========  ===============  ========  =========  =======  ========  =====  ==========  =======  =======================
 
 DRC is not counted before routing. Up to run 5 the worst setup path is an AXI4-Lite
@@ -70,6 +72,10 @@ as follows:
 - Run 15 took the same RTL with the routed root balance stage. On this layout the
   stage found clk_cfg at -6.5 ps (SS) and -15.2 ps (FF) from clk_core and changed no
   buffer, so its figures are run 14's.
+- Run 16 is ``make signoff`` as one command from a clean clone of 69b9994 with an empty
+  build folder, the same layout as run 15 (eight threads repeat it exactly). Its timing
+  is sign-off's (setup at SS, hold at FF). Its one failure, clock pin slew at typical,
+  is repaired by the balance stage from commit 5e583b6 on.
 - Run 10's routed figures (+21.5 and +10.1 ps) were timed without the extracted wires,
   which the repair stage never read back. The one-corner view sessions of run 10 read
   setup +15.4 ps and hold +8.2 ps at FF.
