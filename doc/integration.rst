@@ -2,14 +2,15 @@ Chachalaca-SRIF integration
 ===========================
 
 Chachalaca-SRIF is delivered to the camera SoC as one hard block, ``srif``, of
-299.7 x 199.8 um on ASAP7. It holds its eight SRAM macros, three clock domains and its
+293.7 x 195.8 um on ASAP7. It holds its eight SRAM macros, three clock domains and its
 own power grid, routes its signals on M2 to M7 and takes its supplies on M9. This note
 gives what chip integration needs beyond the ports and registers of the Chachalaca-SRIF
 interface note.
 
-Figures come from the views built from run 12's final database (``final.odb``), unless
-marked otherwise. The block is not signed off yet, so every figure is to be filled again
-from the final run.
+Two databases are built from one checkout: the original routed block and the same block
+after the kit's late release, taken as an ECO (section Kit-release ECO). Figures come
+from the views of run 16's final database (``final.odb``) unless marked otherwise. The
+block is not signed off yet, so every figure is to be filled again from the final run.
 
 Views
 -----
@@ -123,22 +124,23 @@ difference must be taken out for this pair. The insertion delays themselves are 
 models (``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin), for the
 SoC's timing of its own paths to and from the block.
 
-Mean clock arrival at the block's registers in run 12, from the pin, midway between
+Mean clock arrival at the block's registers in run 16, from the pin, midway between
 early and late, as the view sessions measure it (constraints without driving cells):
 
 ======  =============  ============  ============  =======================
 corner  clk_core (ps)  clk_cfg (ps)  clk_imu (ps)  clk_cfg - clk_core (ps)
 ======  =============  ============  ============  =======================
-SS      332.4          370.2         358.5         +37.8
-TT      245.7          272.9         265.0         +27.2
-FF      196.8          215.2         209.8         +18.4
+SS      322.6          328.5         342.9         +5.9
+TT      244.7          241.6         252.6         -3.1
+FF      200.6          190.2         199.7         -10.4
 ======  =============  ============  ============  =======================
 
-The balance is made on estimated wires with the constraints' port driver (BUFx4) on
-every clock pin. With that driver the routed gap is +19.5 ps at SS and +12.0 ps at FF
-(``make report-clocks``), so the routed clk_cfg root chain lands later than it was
-balanced. Without the driver the clk_core pin, which drives the largest root buffer,
-gains about 18 ps more than clk_cfg, so the gap above is larger. The block's crossings
+The chains are balanced on estimated wires after the tree and trimmed by whole buffers
+on the routed, extracted wires before the routed repair (``flow/route_balance.tcl``),
+with the constraints' port driver (BUFx4) on every clock pin. With that driver the
+routed gap is -6.4 ps at SS and -15.2 ps at FF (``make report-clocks``). Without the
+driver the clk_core pin, which drives the largest root buffer, gains more than clk_cfg,
+which gives the figures above. The block's crossings
 are timed with either figure and the +-20 ps window together, and meet setup and hold
 in both the flow's sessions and the view sessions.
 
@@ -168,8 +170,8 @@ Keep-out
 --------
 
 The north-east corner of the block, a quarter of the width by a third of the height, is
-reserved for the SoC's process and thermal monitor. In runs 10 to 12 it spans x 224.775 to
-299.7 um and y 133.11 to 199.8 um (74.9 x 66.7 um, its south edge on a row boundary).
+reserved for the SoC's process and thermal monitor. From run 14 on it spans x 220.24 to
+293.65 um and y 130.41 to 195.75 um (73.4 x 65.3 um, its south edge on a row boundary).
 The block puts no cell, macro or rail there and routes nothing below M5. Its M5 to M9
 supply straps and some of its signal wires above M4 cross it.
 
@@ -181,8 +183,8 @@ in that corner.
 Power
 -----
 
-VDD and VSS are M9 pins, 24 straps each, 1.6 um wide at a 12.5 um pitch for each rail
-and 1.07 to 198.73 um high. The M8 mesh below them has the same width and pitch. The
+VDD and VSS are M9 pins, 23 straps each, 1.6 um wide at a 12.5 um pitch for each rail
+and 1.07 to 194.68 um high. The M8 mesh below them has the same width and pitch. The
 block has no supply ring and no other supply pins.
 
 The SoC's bumps stand over the block at a 50 um pitch for each rail, staggered, so every
@@ -191,9 +193,8 @@ through a pad of 16 um, because the block's 3% budget for IR drop on each rail a
 feed points over that length (Chachalaca-SRIF plan, section Floorplan, Power grid and IR
 drop).
 
-Sign-off puts the block at 74.8 mW at TT with the workload's activity, and its static
-drop from those feed points at 1.1% on VDD and 1.3% on VSS on the trial layout of the
-present grid. The SoC's own drop adds to these. No decap cells are placed.
+Sign-off puts the block at 74.6 mW at TT with the workload's activity, and its static
+drop from those feed points at 1.00% on VDD and 1.41% on VSS (run 16). The SoC's own drop adds to these. No decap cells are placed.
 
 Scan and test modes
 -------------------
@@ -228,16 +229,44 @@ capture is not covered by the views.
 Timing status
 -------------
 
-Worst slack at the block's registers in the sessions that wrote the run 12 views:
+Worst slack at the block's registers in the sessions that wrote the run 16 views:
 
 ======  =====================  ====================  ==================
 corner  functional setup (ps)  functional hold (ps)  shift hold (ps)
 ======  =====================  ====================  ==================
-SS      +36.3                  +34.4                 +30.4
-TT      +195.4                 +20.6                 not run
-FF      +267.2                 +13.6                 +13.6
+SS      +32.5                  +19.8                 +19.8
+TT      +210.7                 +14.9                 not run
+FF      +264.6                 +9.0                  +8.5
 ======  =====================  ====================  ==================
 
 In run 10 shift hold failed by 224.2 ps at SS. The clk_imu tree is now delayed at its
 root to clk_core's insertion delay, since one tester clock drives both in shift, and
 the flow repairs hold on the shift constraints after the tree and after routing.
+
+Kit-release ECO
+---------------
+
+The kit's late release bans the xp33 and xp5 drives of every cell and every SLVT flop,
+and raises the wire capacitance of M2 to M5 by 12%. ``make eco`` takes it as an ECO on
+the routed block (Kit release ECO note), and ``make views-eco`` writes the same set of
+views as above into ``build/views_eco/``, extracted with the raised capacitance.
+
+What the ECO changes, in run 17:
+
+- 54,021 cells take an allowed drive of the same function, and 12,894 instances of
+  families that exist only at xp5 become two allowed cells each.
+- The repair resizes 18,650 cells and adds 8,944, so the block holds 183,839 standard
+  cells and 12.9% of them are SLVT.
+- Wires of the changed nets are routed again, and fillers are placed anew.
+
+What stays: the outline, every pin with its layer and place (``srif.pins`` is the same
+file), the eight macros with their places and orientations, the power grid, the clock
+roots and the keep-out. The sign-off configuration of the ECO holds these to the
+original layout.
+
+The ECO's database meets hold (+13.0 ps at FF) but misses setup at SS by 5.8 ps on the
+boundary's normalizer, so neither database is signed off. The SoC should take the
+original views for floorplanning and pin planning, which the ECO keeps, and the ECO's
+views once the SoC moves to the kit's release, because only they use allowed cells and
+the raised capacitance.
+
