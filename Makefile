@@ -488,7 +488,12 @@ $(FLOW)/eco_repair.odb:
 	RELEASE_DIR=$(RELEASE_DIR) ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK) $(call run_layout,flow/eco_repair.tcl,eco_repair)
 	cat $(FLOW)/reports/eco_repair.txt
 
-$(eval $(call stage,eco_shift,$(FLOW)/eco_shift.odb,eco_repair,flow/eco_shift.tcl $(ECO_SCRIPTS) $(SDC_SHIFT),run_layout RELEASE_DIR))
+$(eval $(call stage,eco_skew,$(FLOW)/eco_skew.odb,eco_repair,flow/eco_skew.tcl $(ECO_SCRIPTS) $(ECO_REPAIR_HOOK) \
+	$(SDC_FUNC),run_layout RELEASE_DIR ECO_REPAIR_HOOK))
+$(FLOW)/eco_skew.odb:
+	RELEASE_DIR=$(RELEASE_DIR) ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK) $(call run_layout,flow/eco_skew.tcl,eco_skew)
+
+$(eval $(call stage,eco_shift,$(FLOW)/eco_shift.odb,eco_skew,flow/eco_shift.tcl $(ECO_SCRIPTS) $(SDC_SHIFT),run_layout RELEASE_DIR))
 $(FLOW)/eco_shift.odb:
 	RELEASE_DIR=$(RELEASE_DIR) $(call run_layout,flow/eco_shift.tcl,eco_shift)
 

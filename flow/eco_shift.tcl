@@ -1,5 +1,5 @@
 source flow/eco_common.tcl
-read_db $flow_dir/eco_repair.odb
+read_db $flow_dir/eco_skew.odb
 source flow/eco_rc.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use [concat $dont_use_cells $release_banned]
@@ -8,8 +8,8 @@ read_sdc constraints/shift.sdc
 set_propagated_clock [all_clocks]
 
 # SHIFT HOLD ON RAISED WIRES
-read_spef -corner slow $flow_dir/eco_repair.spef
-read_spef -corner fast $flow_dir/eco_repair.spef
+read_spef -corner slow $flow_dir/eco_skew.spef
+read_spef -corner fast $flow_dir/eco_skew.spef
 report_worst_slack -min -digits 1
 
 set before [eco_places]
