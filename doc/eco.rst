@@ -109,6 +109,9 @@ swap            ``flow/eco_swap.tcl``     fillers out, swaps and remaps, legaliz
                                           incremental global route, detailed route
 repair          ``flow/eco_repair.tcl``   functional setup, hold, slew and capacitance
                                           on the raised extraction, in up to three rounds
+skew            ``flow/eco_skew.tcl``     one clock buffer ahead of registers that stay
+                                          short while their onward paths have slack,
+                                          then one repair round
 shift           ``flow/eco_shift.tcl``    shift-mode hold on the raised extraction
 final           ``flow/eco_final.tcl``    fill, wiring checks, reports, database, DEF
                                           and netlist
@@ -122,7 +125,8 @@ holds the steps that every stage repeats. The banned masters join the flow's
 Before each legalization, every cell that kept its master and place is set ``LOCKED``,
 and it is set ``PLACED`` again afterwards. Only new, resized and remapped cells then
 move. Note that the repair itself may move a cell for shorter wires before that, and
-that a locked cell is not resized, so the locks are set around the legalizer alone. Each net on a cell that changed or moved loses its detailed wires, so that the
+that a locked cell is not resized, so the locks are set around the legalizer alone. Each net on a cell that changed or
+moved loses its detailed wires, so that the
 router connects it to the new pin shapes, and the incremental global route gives its
 guides. Where the detailed router stops on a pin without access (DRT-1231), the stage
 removes every signal wire, keeps the global routes and routes again once.
@@ -134,6 +138,13 @@ stage, so a round repairs, legalizes and routes again, and up to three rounds ru
 while setup or hold misses. Settings that only the layout tool knows are not in the
 stage script. They come from the tool's hook, ``tools/hooks/eco_repair.tcl``, which the
 make rules name in ``ECO_REPAIR_HOOK``.
+
+The repair stops a few picoseconds short on the boundary's normalizer registers
+(``u_boundary.a_norm_d``), whose 44-stage paths start at registers clocked about 60 ps
+later than they are. The skew step takes every register within 5 ps of failing whose
+paths onward keep at least 25 ps, and puts one BUFx4 clock buffer (about 15 ps at SS)
+ahead of its clock pin on its leaf net, then repairs setup and hold once more and routes
+the changed nets.
 
 The final stage writes ``eco_final.odb``, ``eco_final.def`` and ``eco_final.v`` (taps
 and fillers left out, as in ``final.v``), and ``make eco`` merges
