@@ -255,8 +255,9 @@ What the ECO changes, in run 17:
 
 - 54,021 cells take an allowed drive of the same function, and 12,894 instances of
   families that exist only at xp5 become two allowed cells each.
-- The repair resizes 18,650 cells and adds 8,944, so the block holds 183,839 standard
-  cells and 12.9% of them are SLVT.
+- The repair resizes 18,004 cells and adds 13,763, and two clock buffers delay the clock
+  of 13 registers of the boundary's normalizer, so the block holds 188,732 standard
+  cells and 16.5% of them are SLVT.
 - Wires of the changed nets are routed again, and fillers are placed anew.
 
 What stays: the outline, every pin with its layer and place (``srif.pins`` is the same
@@ -264,9 +265,8 @@ file), the eight macros with their places and orientations, the power grid, the 
 roots and the keep-out. The sign-off configuration of the ECO holds these to the
 original layout.
 
-The ECO's database meets hold (+13.0 ps at FF) but misses setup at SS by 5.8 ps on the
-boundary's normalizer, so neither database is signed off. The SoC should take the
-original views for floorplanning and pin planning, which the ECO keeps, and the ECO's
-views once the SoC moves to the kit's release, because only they use allowed cells and
-the raised capacitance.
-
+The ECO's database meets setup (+10.0 ps at SS) and hold (+13.0 ps at FF) with the
+raised capacitance in the flow's timing; neither database is signed off yet. The SoC
+should take the original views for floorplanning and pin planning, which the ECO keeps,
+and the ECO's views once the SoC moves to the kit's release, because only they use
+allowed cells and the raised capacitance.

@@ -40,7 +40,7 @@ run         stage reached    WNS (ps)  TNS (ps)   hold     overflow  DRC    area
 15          GDS              +32.5     0          +12.6    0         n/a    31,066      161,863  ``clock_balance.rst``
 16          GDS, whole       +40.4     0          +12.4    0         0      31,066      161,863  ``release_signoff.rst``
             sign-off
-17          ECO, GDS         -5.8      -20.0      +13.0    0         n/a    36,448      183,839  ``eco_release.rst``
+17          ECO, GDS         +10.0     0          +13.0    0         n/a    36,909      188,732  ``eco_release.rst``
 ==========  ===============  ========  =========  =======  ========  =====  ==========  =======  =======================
 
 DRC is not counted before routing. Up to run 5 the worst setup path is an AXI4-Lite
@@ -77,8 +77,9 @@ as follows:
   build folder, the same layout as run 15 (eight threads repeat it exactly). Its timing
   is sign-off's (setup at SS, hold at FF). Its one failure, clock pin slew at typical,
   is repaired by the balance stage from commit 5e583b6 on.
-- Run 17 is the kit-release ECO on run 16's routed database, timed with the raised
-  capacitance, one corner a session (setup and its TNS at SS, hold at FF).
+- Run 17 is the kit-release ECO, with its useful-skew step, on run 16's routed database
+  after the clock leaf repair (commit 468905b), timed with the raised capacitance, one
+  corner a session (setup and its TNS at SS, hold at FF).
 - Run 10's routed figures (+21.5 and +10.1 ps) were timed without the extracted wires,
   which the repair stage never read back. The one-corner view sessions of run 10 read
   setup +15.4 ps and hold +8.2 ps at FF.

@@ -1,8 +1,9 @@
 Kit-release ECO on the signed-off layout
 ========================================
 
-Run 17 takes the kit's late release as an ECO (``make eco``, commit cd3c63c) on the
-routed database of runs 15 and 16, which eight threads repeat exactly. The derivation
+Run 17 takes the kit's late release as an ECO (``make eco``, commit 468905b) on the
+routed database of run 16 with its clock leaves resized for slew (the layout that run 18
+repeats at eight threads). The derivation
 bans 28 masters that the layout uses, all xp5 drives; the layout held no xp33 cell and
 no SLVT sequential cell, because the flow's own list of unused cells already bars them.
 The stages swap and remap, legalize with the unchanged cells locked, repair with the
@@ -27,9 +28,9 @@ layout and extraction rules                  mode   corner  WNS     TNS    hold
                                              func   FF      +260.4  0      +12.7
                                              shift  SS      +974.3  0      +20.4
                                              shift  FF      +987.5  0      +12.7
-(c) ECO layout after repair, raised rules    func   SS      -5.8    -20.0  +29.3
-                                             func   FF      +241.9  0      +13.0
-                                             shift  SS      +974.5  0      +29.3
+(c) ECO layout after repair, raised rules    func   SS      +10.0   0      +29.1
+                                             func   FF      +236.5  0      +13.0
+                                             shift  SS      +974.5  0      +29.1
                                              shift  FF      +987.7  0      +13.0
 ===========================================  =====  ======  ======  =====  =====
 
@@ -43,25 +44,33 @@ change                             instances
 drive swaps                        54,021
 remapped instances                 12,894
 cells added by the remaps          12,894
-cells changed by the repair        18,650
-cells added by the repair          8,944
+cells changed by the repair        18,004
+cells added by the repair          13,763
+clock buffers added for skew       2
 cells removed                      0
-standard cells after the ECO       183,839
-SLVT share after the ECO           12.9%
+standard cells after the ECO       188,732
+SLVT share after the ECO           16.5%
 =================================  =========
 
 Setup
 -----
 
-The repair ran three rounds (-28.0, -7.8 and -5.8 ps at SS) and stopped with 13
-endpoints short, all ``u_boundary.a_norm_d``. The worst path runs 44 stages, every one
-SLVT, from ``u_boundary.hh_exp_d[4]``, and its capture clock arrives 62 ps before its
-launch clock. The repair reports that further steps cost more area than they gain. With
-the area price of a setup step at 10 (the trial's setting) it stopped at -11.7 ps and at
-40 it stops at -5.8 ps, with 47% of the core still free. The miss stands in
-signoff/pending as ``srif_eco:slack``.
+The repair ran two rounds (-38.3 and +0.1 ps at SS on its own extraction). Its short
+endpoints are the boundary's normalizer registers ``u_boundary.a_norm_d``: the worst
+path runs 44 stages, every one SLVT, from ``u_boundary.hh_exp_d[4]``, and its launch
+clock arrives 62 ps after the capture clock. The repair reports that further steps cost
+more area than they gain, although 47% of the core is free.
 
-The own checks pass: no banned master among the 645,800 components of the ECO's DEF or in its netlist,
+Before this run, the ECO on run 15's layout stopped at -11.7 ps with the repair's area
+price at 10 and at -5.8 ps (TNS -20 ps) at 40, after three rounds. The useful-skew step
+(``flow/eco_skew.tcl``) then puts one clock buffer ahead of the 13 registers within 5 ps
+of failing whose onward paths keep at least 25 ps (their worst was +71.5 ps), on two
+leaf nets. On run 15's layout it took setup from -5.8 to +6.6 ps; here it gives +10.0 ps
+at SS with hold unchanged.
+
+The own checks pass: no banned master among the 631,557 components of the ECO's DEF
+or in its netlist,
 the eight macros where the start has them, and scan shift through every chain of the
 ECO netlist. Their bad cases fail as they must (the start's DEF and netlist hold 66,915
-banned instances of 28 masters; a moved and a mirrored macro are refused).
+banned instances of 28 masters; a moved and a mirrored macro are refused). The ECO's
+sign-off runs in run 18, beside the original's.
