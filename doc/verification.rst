@@ -16,6 +16,12 @@ them with::
     python3 tests/gen_cases.py            # every case
     python3 tests/gen_cases.py solve cfg  # some cases
 
+Because the bench compares against the model bit for bit, it says nothing of how close
+the model's increments are to the filter's exact answer. ``make accuracy`` measures that
+for every solve of the cases against a double-precision solve of the same rows (array
+note, section Accuracy of the increments). The three cases with an IMU block miss its
+bound and are listed as misses there.
+
 Building and running
 --------------------
 
