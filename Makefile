@@ -276,9 +276,10 @@ signoff-sources:
 # WHOLE SIGN-OFF
 # Everything from the RTL to GDS and the views, the project's own checks with
 # their bad cases, the kit-release ECO on the routed database with its own
-# checks, and then the sign-off command on both databases side by side. Two
-# jobs each keep the two runs' memory under the machine's 47 GB.
-SIGNOFF_JOBS := 2
+# checks, and then the sign-off command on both databases, one after the
+# other. The command itself holds up to 18 GB on this design, and two runs side
+# by side ran out of the machine's 47 GB, so the runs take turns at three jobs.
+SIGNOFF_JOBS := 3
 # A run of record passes --record here, which rewrites runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-floorplan-bad check-slvt check-slvt-bad scan-sim scan-sim-bad \
@@ -291,12 +292,9 @@ own-checks: $(OWN_CHECKS)
 signoff: views views-eco
 	$(MAKE) -k own-checks $(ECO_CHECKS); echo $$? > $(BUILD)/own_checks.exit
 	own=$$(cat $(BUILD)/own_checks.exit); \
-	signoff run signoff/srif.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff -j $(SIGNOFF_JOBS) \
-	    > $(BUILD)/signoff.log 2>&1 & original=$$!; \
+	signoff run signoff/srif.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff -j $(SIGNOFF_JOBS); command=$$?; \
 	signoff run signoff/srif_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-eco -j $(SIGNOFF_JOBS) \
-	    -D flow=$(FLOW) -D release=$(RELEASE_DIR) -D start=$(FLOW) > $(BUILD)/signoff-eco.log 2>&1 & eco=$$!; \
-	wait $$original; command=$$?; wait $$eco; eco=$$?; \
-	cat $(BUILD)/signoff.log $(BUILD)/signoff-eco.log; \
+	    -D flow=$(FLOW) -D release=$(RELEASE_DIR) -D start=$(FLOW); eco=$$?; \
 	echo "own checks exit $$own, sign-off exit $$command, ECO sign-off exit $$eco"; \
 	test $$own -eq 0 -a $$command -eq 0 -a $$eco -eq 0
 
