@@ -70,3 +70,30 @@ listed), frozen (the original design freezes nothing). DRC covers 120 of 600 win
 its 102,407 markers in the 15 rules that stock blocks break too are not judged. Paths
 and power that touch the SRAM macros rest on their typical-only views and are estimates.
 The routed picture (``routed.png``) is run 16's.
+
+Run 18
+------
+
+Run 18 is ``make signoff`` as one command from a clean clone of 468905b, with the clock
+leaf repair and the ECO's useful-skew step, and both sign-off runs side by side at two
+jobs each. The flow, the ECO, both sets of views and every own check passed (own checks
+exit 0): the clock report at -6.4 ps (SS) and -15.2 ps (FF), SLVT 1.87%, scan shift
+through 44 chains, the reset run, the accuracy check with its listed misses, no banned
+master in the ECO's DEF and netlist, the macros unchanged, and the ECO netlist's scan
+shift. Both views hold the same pin file.
+
+The machine ran out of memory twice, and the kernel stopped the sign-off command: the
+ECO's run after its grid check (with a CI run beside it), and the original's after 110
+minutes, with 18 checks passed and none failed (lock, design, size, structure,
+crossings, lvs, equiv, placement, grid, power, rtl, coverage, electrical, parasitics,
+slack, corners, bench, macros). Its clocks, gatesim, ir, routing, drc, mutants, goals,
+sdc, constrained, exceptions and record checks did not run, so run 18 gives no verdict
+for the original database, and make signoff now runs the two sign-offs in turn.
+
+The clock pin slew that failed run 16 was measured on run 18's final database with the
+typical libraries and its own extraction, outside the sign-off command: the worst
+register clock pin is 52.5 ps (gen_cells[0].u_cell.rword[59]), under the 60 ps bar. The
+sign-off command has not judged it.
+
+The ECO's sign-off was started again by hand on the same clone and build at four jobs
+(``signoff run signoff/srif_eco.toml --record``).
