@@ -74,3 +74,17 @@ the eight macros where the start has them, and scan shift through every chain of
 ECO netlist. Their bad cases fail as they must (the start's DEF and netlist hold 66,915
 banned instances of 28 masters; a moved and a mirrored macro are refused). The ECO's
 sign-off runs in run 18, beside the original's.
+
+Sign-off
+--------
+
+The ECO's whole sign-off run (``signoff run signoff/srif_eco.toml --record``, four
+jobs) was started by hand on run 18's clone and build after the kernel stopped the one
+that ``make signoff`` had started. When this record was written it had passed 26 checks
+and failed none: lock, size, design, structure, placement, grid, crossings, bench,
+coverage, frozen (pins, pin order and outline equal to the start's), equiv, lvs, power,
+electrical, parasitics, slack, corners, macros, rtl, constrained, exceptions, clocks,
+sdc, ir, gatesim and routing. Antenna (the kit has no rules) and rebuilt (no view
+listed) are not applicable. Its slack at the raised capacitance is +16.6 ps setup at SS
+and +12.9 ps hold at FF, and its clock pin slew at typical passes. DRC, mutants, goals
+and record had not finished, so the run has no verdict yet.
