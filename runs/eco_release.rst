@@ -79,12 +79,15 @@ Sign-off
 --------
 
 The ECO's whole sign-off run (``signoff run signoff/srif_eco.toml --record``, four
-jobs) was started by hand on run 18's clone and build after the kernel stopped the one
-that ``make signoff`` had started. When this record was written it had passed 26 checks
-and failed none: lock, size, design, structure, placement, grid, crossings, bench,
-coverage, frozen (pins, pin order and outline equal to the start's), equiv, lvs, power,
-electrical, parasitics, slack, corners, macros, rtl, constrained, exceptions, clocks,
-sdc, ir, gatesim and routing. Antenna (the kit has no rules) and rebuilt (no view
-listed) are not applicable. Its slack at the raised capacitance is +16.6 ps setup at SS
-and +12.9 ps hold at FF, and its clock pin slew at typical passes. DRC, mutants, goals
-and record had not finished, so the run has no verdict yet.
+jobs) was started by hand on run 18's clone (468905b) and build after the kernel stopped
+the one that ``make signoff`` had started. It took 1 hour 55 minutes:
+
+::
+
+    SIGNOFF PASS srif_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Frozen (pins, pin order and outline equal to the start's), macros, slack (+16.6 ps setup
+at SS, +12.9 ps hold at FF on the raised extraction), clocks (slew at typical included),
+electrical, IR, DRC, LVS, gate-level 24 of 24, mutants and goals pass. Its figures are
+the ``srif_eco`` rows of ``runs/signoff.csv``. Not applicable: antenna (the kit has no
+rules), rebuilt and faults (none listed), levels, and record (first figures written).
