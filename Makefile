@@ -618,3 +618,30 @@ $(VIEWS_ECO)/srif.pins:
 ECO_CHECKS := kit-release-bad eco-check eco-check-bad eco-scan-sim
 
 .PHONY: views-eco
+
+# RELEASE
+# Run after make signoff, on the same build: it rebuilds nothing, and fails if
+# a hand-off file is missing. It lists the sha256 of every hand-off file of
+# both databases, then applies the release bars to both configurations, one
+# run after the other, each with its own folder. Any open item fails a run.
+HANDOFF_FILES := srif.gds srif.lef srif.v srif.spef srif.pins srif_func.sdc srif_shift.sdc \
+                 $(VIEW_CORNERS:%=srif_%.lib) $(SHIFT_CORNERS:%=srif_shift_%.lib)
+RELEASE_OUT := $(BUILD)/release
+
+release-sums:
+	mkdir -p $(RELEASE_OUT)
+	cd $(BUILD) && sha256sum $(addprefix views/,$(HANDOFF_FILES)) $(addprefix views_eco/,$(HANDOFF_FILES)) \
+	    > release/SHA256SUMS.new
+	mv $(RELEASE_OUT)/SHA256SUMS.new $(RELEASE_OUT)/SHA256SUMS
+	cat $(RELEASE_OUT)/SHA256SUMS
+
+release: release-sums
+	signoff run signoff/srif.toml --release --out $(RELEASE_OUT)/srif -j $(SIGNOFF_JOBS) \
+	    > $(RELEASE_OUT)/srif.log 2>&1; original=$$?; \
+	signoff run signoff/srif_eco.toml --release --out $(RELEASE_OUT)/srif_eco -j $(SIGNOFF_JOBS) \
+	    -D flow=$(FLOW) -D release=$(RELEASE_DIR) -D start=$(FLOW) > $(RELEASE_OUT)/srif_eco.log 2>&1; eco=$$?; \
+	tail -3 $(RELEASE_OUT)/srif.log $(RELEASE_OUT)/srif_eco.log; \
+	echo "release sign-off exit $$original, ECO release sign-off exit $$eco"; \
+	test $$original -eq 0 -a $$eco -eq 0
+
+.PHONY: release release-sums
