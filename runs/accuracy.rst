@@ -40,9 +40,11 @@ in flight loses the same bits.
 Attempts
 --------
 
-All were made on the model, with the check on every case. Attempts 1 to 5 are bit-exact
-rules that the RTL could take; the last row is a floating-point emulation that shows what
-a Householder fold can reach at all.
+All were made on the model, with the check on every case. Attempts 1 to 6 are bit-exact
+rules that the RTL could take, and ``model/block_fold_trials.py ATTEMPT`` reruns each of
+them (the figures below are from that script at the commit that added attempt 6). The
+emulation row is a floating-point emulation of attempt 5, made once outside the
+repository, which showed what a Householder fold can reach at all.
 
 ============================================  ================  ===========  ========
 attempt                                       imu_block error   ratio        cases
@@ -62,6 +64,10 @@ frozen arithmetic                             0.748             41.2         3 m
    exponent of its largest updated entry
    after each pivot (a measuring pass)
 emulation of 5 with unbounded mantissas       2.0e-4            0.011        all pass
+6. as 5, and G carries an exponent of its     1.2e-4            0.0068       all pass
+   own (the product u_i G is shifted by it)
+6a. as 6 without the measuring pass           2.41              133          3 miss
+6b. as 6 without row pivoting                 0.632             34.8         3 miss
 ============================================  ================  ===========  ========
 
 Attempt 1 changes nothing, because the precision is already gone in the block entries.
@@ -79,14 +85,21 @@ exceeds n + |D| by about four. A fixed-point Householder fold therefore needs ro
 pivoting, block row exponents that rise and fall, and a G with an exponent of its own or
 wider update multipliers.
 
+Attempt 6 keeps the reflections and passes every case that the reference decides
+(reset_imu 1.8e-4 at ratio 0.012, staging_full_keyframe 6.0e-4 at 0.016), and every other
+solve keeps its figure. G needed a shift of at most 9 bits there, and none in 2,189 of the
+2,212 column updates of the three block cases. Attempts 6a and 6b show that each of its
+rules is needed.
+
 What is open
 ------------
 
 Attempt 3 replaces the Householder updates of the block fold, which the plan prescribes,
-with Givens rotations of the block rows, and changes the x exponent rule of the boundary's
-coefficients. The Householder route of attempts 4 and 5 needs a new number format for the
-block (row exponents and a G with its own exponent) and a new update pass in the cells.
-Either changes the architecture, so it needs the design review of the plan before the RTL
-changes, and neither is in the RTL. The marginalization case needs a reference
+with Givens rotations of the block rows, so it is not taken. Attempt 6 keeps them but
+changes the block's number format (a row exponent per block row and a G with an exponent
+of its own) and the array's schedule (a measuring pass before each update pass, about
+16,600 more cycles a block). Its rules stand in the note Block fold with row pivoting,
+which goes through the design review of a changed architecture before the model and the
+RTL take it. Neither holds it at release 1.0. The marginalization case needs a reference
 that resolves its near-unobserved states before its figure means anything. The accuracy
 misses stay in signoff/pending under ``imu_block_accuracy``.

@@ -795,8 +795,10 @@ same weakness. In the model, letting the x exponent fall to the larger fit of it
 input rows (the rule that the factor row already uses) and folding the 15 block rows
 through the Givens path, each at its own exponent, brings every case within its bound
 (imu_block 1.7e-4 against 1.8e-2). That replaces the Householder updates that the plan
-prescribes for the block (Chachalaca-SRIF plan, opening section). Keeping the
-reflections needs row pivoting, block row exponents that rise and fall, and a G with an
-exponent of its own, because with 24-bit G the exchanged row saturates. Either way the
-architecture changes, so it needs the design review of a changed architecture before it
-goes into the RTL. The trials are in the run record Increment accuracy against a double-precision solve.
+prescribes for the block (Chachalaca-SRIF plan, opening section), so it is not taken.
+The reflections are kept by the rules of the note Block fold with row pivoting: row
+pivoting, a row exponent per block row set by a measuring pass before each update pass,
+and a G with an exponent of its own. In the model they bring imu_block to 1.2e-4. They
+change the block's number format and the array's schedule, so they go through the design
+review of a changed architecture before the model and the RTL take them. The trials are in
+the run record Increment accuracy against a double-precision solve.
