@@ -35,6 +35,7 @@ ATTEMPTS = {
     "6": "as 5, and G carries an exponent of its own",
     "6a": "as 6 without the measuring pass",
     "6b": "as 6 without row pivoting",
+    "7": "as 6, with the denominator at the root's own exponent and u_i normalized row by row",
 }
 
 
@@ -106,7 +107,7 @@ def pivot_key(value, exponent):
     return exponent - shift, abs(value) << shift
 
 
-def hh_params_pivoting(d, e_d, b, e_rows, pivoting=True):
+def hh_params_pivoting(d, e_d, b, e_rows, pivoting=True, root_denominator=False, row_widths=False):
     """hh_params with a row exponent per block row, and the largest pivot entry moved to the factor row."""
     d = sat24(d)
     b = [sat24(v) for v in b]
@@ -146,12 +147,21 @@ def hh_params_pivoting(d, e_d, b, e_rows, pivoting=True):
         c0 = coef(lane_product(d, e_d, core), core, big, e_d - e_new)
         g0 = sat24(c0 + sign * rnd_shift(COEF_ONE, e_new - e_d))
         denominator = sat24(diag + rnd_shift(abs(d), e_new - e_d))
-    m_inv, e_inv = reciprocal(denominator, e_new)
+    e_denominator = e_new
+    if root_denominator:
+        # The denominator n + |D| at the root's own exponent, so that it keeps 22 bits
+        # when the floor sets e_new.
+        e_denominator = big + 1 - core["k"]
+        root = sat24(rnd_shift(core["u0"] * core["t"], 23 + core["k"] + e_denominator - big))
+        denominator = root if d == 0 else sat24(root + rnd_shift(abs(d), e_denominator - e_d))
+    m_inv, e_inv = reciprocal(denominator, e_denominator)
     width = max(abs(v) for v in b).bit_length()
-    updates = [sat24(rnd_shift(v * m_inv, width)) for v in b]
+    widths = [abs(v).bit_length() if row_widths and v else width for v in b]
+    updates = [sat24(rnd_shift(v * m_inv, w)) for v, w in zip(b, widths)]
     g_shift = max(0, min(63, 44 - width - e_new - e_inv))
     return {"op": "hh", "diag": diag, "e_new": e_new, "e_rows": e_rows, "swap": swap,
-            "c0": c0, "coefs": coefs, "g0": g0, "updates": updates, "g_shift": g_shift}
+            "c0": c0, "coefs": coefs, "g0": g0, "updates": updates, "g_shift": g_shift,
+            "u_shifts": [width - w for w in widths]}
 
 
 def update_pivoting(params, r, column, g_exponent):
@@ -172,18 +182,19 @@ def update_pivoting(params, r, column, g_exponent):
         G_SHIFTS[extra] = G_SHIFTS.get(extra, 0) + 1
     else:
         g = sat24(rnd_shift(g_wide, params["g_shift"]))
-    return r_new, [(a << COEF_FRAC) - ((u * g) << extra) for a, u in zip(column, params["updates"])]
+    return r_new, [(a << COEF_FRAC) - rnd_shift((u * g) << extra, shift)
+                   for a, u, shift in zip(column, params["updates"], params["u_shifts"])]
 
 
 def fold_block_pivoting(self, block, e_b, slot, trace=None, renormalize=False, g_exponent=False,
-                        pivoting=True):
+                        pivoting=True, refined=False):
     b = [[from_bits(block[i][q], 24) for q in range(COLUMNS)] for i in range(ROWS)]
     e_rows = [from_bits(e_b, 8)] * ROWS
     columns = [block_column(q, slot) for q in range(COLUMNS)]
     for q in range(COLUMNS - 1):
         j = columns[q]
         params = hh_params_pivoting(self.r[j][j], self.exp[j], [b[i][q] for i in range(ROWS)], e_rows,
-                                    pivoting)
+                                    pivoting, refined, refined)
         if params["op"] == "skip":
             continue
         e_rows = params["e_rows"]
@@ -227,13 +238,15 @@ def main():
         srif_array.Factor.fold_block = fold_block_as_rows
     if attempt == "3":
         srif_array.givens = givens_falling
-    if attempt.startswith(("4", "5", "6")):
-        renormalize = attempt in ("5", "6", "6b")
-        g_exponent = attempt.startswith("6")
+    if attempt.startswith(("4", "5", "6", "7")):
+        renormalize = attempt in ("5", "6", "6b", "7")
+        g_exponent = attempt.startswith(("6", "7"))
         pivoting = attempt != "6b"
+        refined = attempt == "7"
         srif_array.Factor.fold_block = (
             lambda self, block, e_b, slot, trace=None:
-            fold_block_pivoting(self, block, e_b, slot, trace, renormalize, g_exponent, pivoting))
+            fold_block_pivoting(self, block, e_b, slot, trace, renormalize, g_exponent, pivoting,
+                                refined))
     sys.argv = [sys.argv[0]] + sys.argv[2:]
     status = check_accuracy.main()
     if G_SHIFTS:

@@ -68,6 +68,9 @@ emulation of 5 with unbounded mantissas       2.0e-4            0.011        all
    own (the product u_i G is shifted by it)
 6a. as 6 without the measuring pass           2.41              133          3 miss
 6b. as 6 without row pivoting                 0.632             34.8         3 miss
+7. as 6, with the denominator at the root's   9.7e-5            0.0053       all pass
+   own exponent and u_i normalized row by
+   row (after the review)
 ============================================  ================  ===========  ========
 
 Attempt 1 changes nothing, because the precision is already gone in the block entries.
@@ -91,15 +94,21 @@ solve keeps its figure. G needed a shift of at most 9 bits there, and none in 2,
 2,212 column updates of the three block cases. Attempts 6a and 6b show that each of its
 rules is needed.
 
+The review of these rules (Chachalaca-SRIF design review, section Review of the block fold
+with row pivoting) found that the denominator was still formed from the rounded diagonal
+and that one W for all rows leaves the heavy rows' u_i with a few bits beside a light
+exchanged row. Attempt 7 fixes both and brings imu_block to 9.7e-5, reset_imu to 1.4e-4
+(ratio 0.0097) and staging_full_keyframe to 5.9e-4 (0.015).
+
 What is open
 ------------
 
 Attempt 3 replaces the Householder updates of the block fold, which the plan prescribes,
 with Givens rotations of the block rows, so it is not taken. Attempt 6 keeps them but
 changes the block's number format (a row exponent per block row and a G with an exponent
-of its own) and the array's schedule (a measuring pass before each update pass, about
+of its own, as attempt 7 refines them) and the array's schedule (a measuring pass before each update pass, about
 16,600 more cycles a block). Its rules stand in the note Block fold with row pivoting,
-which goes through the design review of a changed architecture before the model and the
-RTL take it. Neither holds it at release 1.0. The marginalization case needs a reference
+which has had the design review of a changed architecture and was fixed after it. The
+model and the RTL take it next. Neither holds it at release 1.0. The marginalization case needs a reference
 that resolves its near-unobserved states before its figure means anything. The accuracy
 misses stay in signoff/pending under ``imu_block_accuracy``.

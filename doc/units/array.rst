@@ -798,7 +798,8 @@ through the Givens path, each at its own exponent, brings every case within its 
 prescribes for the block (Chachalaca-SRIF plan, opening section), so it is not taken.
 The reflections are kept by the rules of the note Block fold with row pivoting: row
 pivoting, a row exponent per block row set by a measuring pass before each update pass,
-and a G with an exponent of its own. In the model they bring imu_block to 1.2e-4. They
-change the block's number format and the array's schedule, so they go through the design
-review of a changed architecture before the model and the RTL take them. The trials are in
+and a G with an exponent of its own. In the model they bring imu_block to 9.7e-5. They
+change the block's number format and the array's schedule, so they had the design review
+of a changed architecture (Chachalaca-SRIF design review, section Review of the block fold
+with row pivoting) and are not yet in the model or the RTL. The trials are in
 the run record Increment accuracy against a double-precision solve.
