@@ -283,7 +283,8 @@ SIGNOFF_JOBS := 3
 # A run of record passes --record here, which rewrites runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-floorplan-bad check-slvt check-slvt-bad scan-sim scan-sim-bad \
-              reset-x reset-x-bad report-clocks report-clocks-bad accuracy accuracy-bad
+              reset-x reset-x-bad report-clocks report-clocks-bad accuracy accuracy-bad \
+              check-views check-views-bad
 
 own-checks: $(OWN_CHECKS)
 
@@ -434,6 +435,39 @@ $(VIEWS)/srif.pins:
 	$(PYTHON) scripts/pin_order.py $(FLOW)/final.def --out $@
 
 .PHONY: views
+
+# VIEW CHECK
+# The abstract, Liberty, netlist and pin order of each database against its
+# routed DEF. The bad copies move one pin of the abstract by 1 um, rename one
+# pin of a Liberty file and put one pin of the order file on another layer,
+# and each must be refused for that reason.
+VIEW_LIBS = $(VIEW_CORNERS:%=srif_%.lib) $(SHIFT_CORNERS:%=srif_shift_%.lib)
+VIEWS_BAD := $(BUILD)/views_bad
+check_views = $(PYTHON) scripts/check_views.py --def $(1) --lef $(2)/srif.lef \
+	--lib $(addprefix $(2)/,$(VIEW_LIBS)) --netlist $(2)/srif.v --pins $(2)/srif.pins
+
+check-views: views views-eco
+	$(call check_views,$(FLOW)/final.def,$(VIEWS))
+	$(call check_views,$(FLOW)/eco_final.def,$(VIEWS_ECO))
+
+check-views-bad: views
+	rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
+	cp $(addprefix $(VIEWS)/,srif.lef srif.v srif.pins $(VIEW_LIBS)) $(VIEWS_BAD)/
+	awk '/^  PIN inc_tvalid$$/ {pin = 1} pin && $$1 == "RECT" {$$2 += 1; pin = 0} {print}' \
+	    $(VIEWS)/srif.lef > $(VIEWS_BAD)/srif.lef
+	! $(call check_views,$(FLOW)/final.def,$(VIEWS_BAD)) > $(VIEWS_BAD)/moved.log
+	grep -q 'LEF pin inc_tvalid: shapes differ' $(VIEWS_BAD)/moved.log
+	cp $(VIEWS)/srif.lef $(VIEWS_BAD)/srif.lef
+	sed 's/pin("inc_tlast")/pin("inc_tlast_x")/' $(VIEWS)/srif_tt.lib > $(VIEWS_BAD)/srif_tt.lib
+	! $(call check_views,$(FLOW)/final.def,$(VIEWS_BAD)) > $(VIEWS_BAD)/renamed.log
+	grep -q 'srif_tt.lib: 1 pins missing (inc_tlast)' $(VIEWS_BAD)/renamed.log
+	cp $(VIEWS)/srif_tt.lib $(VIEWS_BAD)/srif_tt.lib
+	awk '$$1 == "meas_tvalid" {$$3 = "M9"} {print}' $(VIEWS)/srif.pins > $(VIEWS_BAD)/srif.pins
+	! $(call check_views,$(FLOW)/final.def,$(VIEWS_BAD)) > $(VIEWS_BAD)/layer.log
+	grep -q 'pin order meas_tvalid: layer M9' $(VIEWS_BAD)/layer.log
+	@echo "check-views-bad: the moved pin, the renamed pin and the wrong layer were each refused"
+
+.PHONY: check-views check-views-bad
 
 # CONTINUOUS INTEGRATION
 ci: model-check accuracy accuracy-bad signoff-sources ci-flow equiv early place check-floorplan check-floorplan-bad check-stage-bad
