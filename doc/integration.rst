@@ -35,6 +35,11 @@ file                   content
 ``srif.pins``          pin order, one line a pin (section Pins)
 =====================  ============================================================
 
+``make check-views`` holds both sets to their routed DEF: the abstract's size and every
+pin shape, and the same signal pins with the same directions in the five timing models,
+the netlist and the pin order, with the layer of each pin. ``make release`` lists the
+sha256 of every file above for both databases in ``build/release/SHA256SUMS``.
+
 Each timing model is written in a layout session of its own, with only that corner's
 libraries loaded. With the slow libraries loaded beside the fast ones, the fast model
 would take the slow clock-to-output delays and hide hold misses at the SoC level. In run
