@@ -156,7 +156,7 @@ still to be made, and the last column says which.
    * - B1
      - serious
      - after a core reset d = 0 at every pivot; at the fifteenth pivot the last live block row wins, the column is then all zero and the skip rule sends nothing, so the state loses its information
-     - skip only when d and every b_i are zero; an exchange that leaves no live row is sent with zero c_i and u_i
+     - the skip is decided on the block entries before the exchange; an exchange that leaves no live row is still sent, with zero c_i and u_i
      - model: attempt 7 on reset_imu (1.4e-4 against 1.5e-2); bench: fold after core reset, to be made
    * - B2
      - serious

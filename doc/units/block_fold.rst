@@ -31,7 +31,8 @@ Pivot choice
 ------------
 
 For pivot p, the candidates are d = R(p,p) at e_d and the block entries b_i at e_i. The
-pivot is skipped only when d and every b_i are zero. A non-zero candidate v at exponent e
+pivot is skipped when every b_i is zero, because d then wins and nothing is reflected. A
+non-zero candidate v at exponent e
 is ranked by e - s and then by abs(v) 2^s, where s is the left shift that brings abs(v) to
 23 bits and -2^23 is read as -(2^23 - 1). The candidate of highest rank wins. d wins a
 tie, and between block rows the lowest index wins.
