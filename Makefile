@@ -674,7 +674,7 @@ release: release-sums
 	    > $(RELEASE_OUT)/srif.log 2>&1; original=$$?; \
 	signoff run signoff/srif_eco.toml --release --out $(RELEASE_OUT)/srif_eco -j $(SIGNOFF_JOBS) \
 	    -D flow=$(FLOW) -D release=$(RELEASE_DIR) -D start=$(FLOW) > $(RELEASE_OUT)/srif_eco.log 2>&1; eco=$$?; \
-	tail -3 $(RELEASE_OUT)/srif.log $(RELEASE_OUT)/srif_eco.log; \
+	tail -n 3 $(RELEASE_OUT)/srif.log $(RELEASE_OUT)/srif_eco.log; \
 	echo "release sign-off exit $$original, ECO release sign-off exit $$eco"; \
 	test $$original -eq 0 -a $$eco -eq 0
 
