@@ -9,8 +9,12 @@ interface note.
 
 Two databases are built from one checkout: the original routed block and the same block
 after the kit's late release, taken as an ECO (section Kit-release ECO). Figures come
-from the views of run 16's final database (``final.odb``) unless marked otherwise. The
-block is not signed off yet, so every figure is to be filled again from the final run.
+from the views of run 16's final database (``final.odb``) unless marked otherwise. Run
+19's layout is run 16's flow with the clock leaf repair of the routed balance stage
+(161,871 cells against 161,863). Release 1.0 (commit 8384e66, run 19) holds both databases, each with SIGNOFF
+PASS, and the run record Release 1.0 lists the sha256 of every view. Its one open item is
+the accuracy of the increments after an IMU block fold (README, section What is closed
+and what is open).
 
 Views
 -----

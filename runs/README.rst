@@ -43,6 +43,8 @@ run         stage reached    WNS (ps)  TNS (ps)   hold     overflow  DRC    area
 17          ECO, GDS         +10.0     0          +13.0    0         n/a    36,909      188,732  ``eco_release.rst``
 18          GDS and ECO,     +40.4     0          +12.4    0         n/a    31,066      161,871  ``release_signoff.rst``
             sign-off cut
+19          GDS and ECO,     +40.4     0          +12.4    0         0      31,066      161,871  ``release_1_0.rst``
+            whole sign-off
 ==========  ===============  ========  =========  =======  ========  =====  ==========  =======  =======================
 
 DRC is not counted before routing. Up to run 5 the worst setup path is an AXI4-Lite
@@ -85,6 +87,10 @@ as follows:
 - Run 18 is ``make signoff`` from a clean clone of 468905b (clock leaf repair, ECO with
   useful skew). Both sign-off runs were stopped by the machine running out of memory;
   the 18 checks of the original that ran passed, with its slack figures in the table.
+- Run 19 is ``make signoff`` from a clean clone of 8384e66, release 1.0, with ``make
+  release`` on the same build. Both databases gave SIGNOFF PASS, in make signoff and
+  with ``--release``. The ECO's figures are +16.6 ps setup at SS and +12.9 ps hold at FF
+  with the raised capacitance, on 188,732 cells.
 - Run 10's routed figures (+21.5 and +10.1 ps) were timed without the extracted wires,
   which the repair stage never read back. The one-corner view sessions of run 10 read
   setup +15.4 ps and hold +8.2 ps at FF.
