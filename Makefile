@@ -258,13 +258,14 @@ model-check:
 
 # INCREMENT ACCURACY
 # Every bench solve against a double-precision solve of the same rows. The
-# bad case moves one increment of the workload case by 2^14 LSB.
+# bad cases move one increment of the workload case by 2^14 LSB, and fold the
+# IMU block by the rules of release 1.0 (every block row at one exponent).
 accuracy:
 	$(PYTHON) model/check_accuracy.py
 
 accuracy-bad:
 	! $(PYTHON) model/check_accuracy.py --corrupt workload workload
-	! $(PYTHON) model/check_accuracy.py --no-listed-misses imu_block
+	! $(PYTHON) model/block_fold_trials.py 0 imu_block
 
 bench:
 	signoff run signoff/srif.toml --only lock,design,bench --out $(BUILD)/signoff-bench -j $(THREADS)

@@ -27,6 +27,7 @@ ROWS = srif_array.HH_ENTRIES
 G_SHIFTS = {}
 COLUMNS = srif_array.BLOCK_COLUMNS
 ATTEMPTS = {
+    "0": "the rules of release 1.0: every block row at the one block exponent",
     "1": "pivot row exponent from the fit of its inputs, not floored at the block exponent",
     "2": "block rows folded as rows (Givens), each at its own exponent",
     "3": "as 2, and the x exponent may fall to the larger fit of its two input rows",
@@ -37,6 +38,58 @@ ATTEMPTS = {
     "6b": "as 6 without row pivoting",
     "7": "as 6, with the denominator at the root's own exponent and u_i normalized row by row",
 }
+
+
+# ATTEMPT 0
+
+def hh_params_block_exponent(d, e_d, b, e_b):
+    d = sat24(d)
+    b = [sat24(v) for v in b]
+    if all(v == 0 for v in b):
+        return {"op": "skip"}
+    total, big = align_squares(d, e_d, sum(v * v for v in b), e_b)
+    core = rsqrt_core(total)
+    floor = e_b if d == 0 else max(e_d, e_b)
+    e_new = arith.new_exponent(big, core["k"], floor)
+    diag = diag_of(core, big, e_new)
+    coefs = [coef(lane_product(v, e_b, core), core, big, e_b - e_new) for v in b]
+    if d == 0:
+        c0 = 0
+        g0 = 0
+        denominator = diag
+    else:
+        sign = 1 if d > 0 else -1
+        c0 = coef(lane_product(d, e_d, core), core, big, e_d - e_new)
+        g0 = sat24(c0 + sign * rnd_shift(COEF_ONE, e_new - e_d))
+        denominator = sat24(diag + rnd_shift(abs(d), e_new - e_d))
+    m_inv, e_inv = reciprocal(denominator, e_new)
+    width = max(abs(v) for v in b).bit_length()
+    updates = [sat24(rnd_shift(v * m_inv, width)) for v in b]
+    g_shift = max(0, min(63, 44 - width - e_new - e_inv))
+    return {"op": "hh", "diag": diag, "e_new": e_new, "c0": c0, "g0": g0, "coefs": coefs,
+            "updates": updates, "g_shift": g_shift}
+
+
+def fold_block_exponent(self, block, e_b, slot, trace=None):
+    b = [[from_bits(block[i][q], 24) for q in range(COLUMNS)] for i in range(ROWS)]
+    e_b = from_bits(e_b, 8)
+    columns = [block_column(q, slot) for q in range(COLUMNS)]
+    for q in range(COLUMNS - 1):
+        j = columns[q]
+        params = BLOCK_PARAMS[0](self.r[j][j], self.exp[j], [b[i][q] for i in range(ROWS)], e_b)
+        if params["op"] == "skip":
+            continue
+        for later in range(q + 1, COLUMNS):
+            r = sat24(self.r[j][columns[later]])
+            column = [sat24(b[i][later]) for i in range(ROWS)]
+            partial = sum(c * a for c, a in zip(params["coefs"], column))
+            self.r[j][columns[later]] = sat24(rnd_shift(params["c0"] * r + partial, COEF_FRAC))
+            g = sat24(rnd_shift(params["g0"] * r + partial, params["g_shift"]))
+            for i in range(ROWS):
+                b[i][later] = sat24(rnd_shift((column[i] << COEF_FRAC) - params["updates"][i] * g, COEF_FRAC))
+        self.r[j][j] = params["diag"]
+        self.exp[j] = params["e_new"]
+    return b
 
 
 # ATTEMPT 1
@@ -61,7 +114,8 @@ def hh_params_fit(d, e_d, b, e_b):
         arith.new_exponent = saved
 
 
-original_hh_params = arith.hh_params
+original_hh_params = hh_params_block_exponent
+BLOCK_PARAMS = [hh_params_block_exponent]
 
 
 # ATTEMPTS 2 AND 3
@@ -232,8 +286,10 @@ def main():
                  + ", ".join(f"{key} ({text})" for key, text in ATTEMPTS.items()))
     attempt = sys.argv[1]
     print(f"attempt {attempt}: {ATTEMPTS[attempt]}")
+    if attempt in ("0", "1"):
+        srif_array.Factor.fold_block = fold_block_exponent
     if attempt == "1":
-        srif_array.hh_params = hh_params_fit
+        BLOCK_PARAMS[0] = hh_params_fit
     if attempt in ("2", "3"):
         srif_array.Factor.fold_block = fold_block_as_rows
     if attempt == "3":

@@ -32,9 +32,6 @@ DOUBLE_RESOLUTION = 1e-12
 # Solves whose increments miss the bound on the present arithmetic. Each entry
 # must still miss, so that a fix also removes it from this table.
 LISTED_MISSES = {
-    ("imu_block", 0): "block fold at one block exponent",
-    ("reset_imu", 0): "block fold at one block exponent",
-    ("staging_full_keyframe", 0): "block fold at one block exponent",
     ("marginalize", 0): "near-unobserved states that double precision cannot resolve",
     ("marginalize", 1): "near-unobserved states that double precision cannot resolve",
 }

@@ -78,34 +78,73 @@ class Factor:
             x_exp = coefs["e_x_new"]
         return x, x_exp
 
-    def fold_block(self, block_mant, block_exp, columns):
-        """Householder fold of a block over the given columns, in order."""
+    def fold_block(self, block_mant, block_exp, columns, rules):
+        """Householder fold of a block over the given columns, in order.
+
+        Returns the block and the row exponents that it ends at.
+        """
+        if rules.release_block:
+            return self.fold_block_release(block_mant, block_exp, columns)
         rows = len(block_mant)
         block = [list(r) for r in block_mant]
+        e_rows = [block_exp] * rows
         for q, p in enumerate(columns[:-1]):
             pivot = [block[i][p] for i in range(rows)]
-            params = arith.hh_params(self.mant[p][p], self.exp[p], pivot, block_exp)
+            params = arith.hh_params(self.mant[p][p], self.exp[p], pivot, e_rows)
             if params["op"] == "skip":
                 continue
-            for k in columns[q + 1:]:
-                bcol = [block[i][k] for i in range(rows)]
-                r_new, b_new = arith.hh_update(params, params["vector"], self.mant[p][k], bcol)
+            results = {k: arith.hh_update(params, self.mant[p][k], [block[i][k] for i in range(rows)])
+                       for k in columns[q + 1:]}
+            e_rows = list(params["e_rows"])
+            deltas = []
+            for i in range(rows):
+                length = max(abs(wide[i]).bit_length() for _, wide, _ in results.values())
+                delta, _ = arith.hh_row_shift(length, e_rows[i])
+                deltas.append(delta)
+                e_rows[i] += delta
+            for k, (r_new, wide, _) in results.items():
                 self.mant[p][k] = r_new
                 for i in range(rows):
-                    block[i][k] = b_new[i]
+                    block[i][k] = arith.hh_write(wide[i], deltas[i])
             self.mant[p][p] = params["diag"]
             self.exp[p] = params["e_new"]
             for i in range(rows):
                 block[i][p] = 0
-        return block
+        return block, e_rows
+
+    def fold_block_release(self, block_mant, block_exp, columns):
+        """The block fold of release 1.0: no pivoting, every block row stays at block_exp."""
+        from block_fold_trials import hh_params_block_exponent
+        rows = len(block_mant)
+        block = [list(r) for r in block_mant]
+        for q, p in enumerate(columns[:-1]):
+            params = hh_params_block_exponent(self.mant[p][p], self.exp[p], [block[i][p] for i in range(rows)],
+                                              block_exp)
+            if params["op"] == "skip":
+                continue
+            for k in columns[q + 1:]:
+                r = arith.sat24(self.mant[p][k])
+                column = [arith.sat24(block[i][k]) for i in range(rows)]
+                partial = sum(c * a for c, a in zip(params["coefs"], column))
+                self.mant[p][k] = arith.sat24(arith.rnd_shift(params["c0"] * r + partial, arith.COEF_FRAC))
+                g = arith.sat24(arith.rnd_shift(params["g0"] * r + partial, params["g_shift"]))
+                for i in range(rows):
+                    wide = (column[i] << arith.COEF_FRAC) - params["updates"][i] * g
+                    block[i][k] = arith.sat24(arith.rnd_shift(wide, arith.COEF_FRAC))
+            self.mant[p][p] = params["diag"]
+            self.exp[p] = params["e_new"]
+            for i in range(rows):
+                block[i][p] = 0
+        return block, [block_exp] * rows
 
 
 class Rules:
     """The fold rules under test, with the wrong ones that the negative checks use."""
 
-    def __init__(self, arrival_skip=False, fixed_x_exponent=False):
+    def __init__(self, arrival_skip=False, fixed_x_exponent=False, release_block=False):
         self.arrival_skip = arrival_skip
         self.fixed_x_exponent = fixed_x_exponent
+        self.release_block = release_block
         self.saturated = 0
 
     def givens(self, d, e_d, x, e_x):
@@ -128,6 +167,12 @@ def gram(rows):
 def relative_miss(before, after):
     scale = max(np.max(np.abs(before)), 1e-30)
     return float(np.max(np.abs(after - before)) / scale)
+
+
+def scaled_miss(before, after):
+    """Largest change of an entry (i, j) against sqrt(M(i,i) M(j,j)) of the matrix before."""
+    diag = np.sqrt(np.maximum(np.diag(before), 1e-300))
+    return float(np.max(np.abs(after - before) / np.outer(diag, diag)))
 
 
 def random_row(rng, width, first, density, headroom):
@@ -165,23 +210,35 @@ def review_case(rules):
     return float((r.T @ r)[2, 2])
 
 
-def block_case(rng, factor, slot):
+def block_case(rng, factor, slot, rules, heavy=0):
+    """Fold a block of entries in (-1, 1) into the factor.
+
+    With heavy > 0, one block row's entry in the first pivot column is 2^heavy times the
+    factor's diagonal there. The change of R'R + B'B is then measured against the
+    diagonal of each entry, because the heavy row's square hides every other entry from
+    relative_miss.
+    """
     columns = [arith.block_column(q, slot) for q in range(40)]
     vals = [[0.0] * WIDTH for _ in range(arith.HH_ENTRIES)]
     for i in range(arith.HH_ENTRIES):
         for k in columns:
             vals[i][k] = rng.uniform(-1.0, 1.0)
+    if heavy:
+        first = columns[0]
+        diag = value(factor.mant[first][first], factor.exp[first])
+        vals[rng.randrange(arith.HH_ENTRIES)][first] = rng.choice([-1.0, 1.0]) * abs(diag) * 2.0 ** heavy
     exp = exponent_for([v for row in vals for v in row]) + 1
     block = [quantize(row, exp) for row in vals]
     dense_block = np.array([[value(m, exp) for m in row] for row in block])
     before = gram(factor.dense()) + gram(dense_block)
-    residual = factor.fold_block(block, exp, columns)
-    dense_res = np.array([[value(m, exp) for m in row] for row in residual])
+    residual, e_rows = factor.fold_block(block, exp, columns, rules)
+    dense_res = np.array([[value(m, e) for m in row] for row, e in zip(residual, e_rows)])
     after = gram(factor.dense()) + gram(dense_res)
     pivots = columns[:-1]
     leftover = float(np.max(np.abs(dense_res[:, pivots])))
     positive = all(factor.mant[p][p] > 0 for p in pivots)
-    return relative_miss(before, after), leftover, positive
+    miss = scaled_miss(before, after) if heavy else relative_miss(before, after)
+    return miss, leftover, positive
 
 
 def coefficient_errors(rng, count):
@@ -232,9 +289,11 @@ def main():
                         help="decide skips on the arrival value of x(j) (wrong rule, for the negative test)")
     parser.add_argument("--fixed-x-exponent", action="store_true",
                         help="keep x at its arrival exponent (wrong rule, for the negative test)")
+    parser.add_argument("--release-block", action="store_true",
+                        help="fold the blocks by the rules of release 1.0 (wrong rule, for the negative test)")
     args = parser.parse_args()
     rng = random.Random(args.seed)
-    rules = Rules(args.arrival_skip, args.fixed_x_exponent)
+    rules = Rules(args.arrival_skip, args.fixed_x_exponent, args.release_block)
     misses = 0
 
     # COEFFICIENT ACCURACY
@@ -272,7 +331,7 @@ def main():
             block_factor = factor
 
     # IMU BLOCK
-    miss, leftover, positive = block_case(rng, block_factor, 3)
+    miss, leftover, positive = block_case(rng, block_factor, 3, rules)
     print(f"block fold: worst relative change {miss:.3g}, largest pivot leftover {leftover:.3g}")
     if miss > args.tolerance or leftover != 0.0 or not positive:
         print("MISS block fold")
@@ -285,6 +344,14 @@ def main():
     print(f"rows into an empty factor from column 40: worst relative change {swap:.3g}")
     if swap > args.tolerance or not diag_ok:
         print("MISS empty factor")
+        misses += 1
+
+    # HEAVY ROW AT THE FIRST PIVOT
+    miss, leftover, positive = block_case(rng, block_factor, 3, rules, heavy=17)
+    print(f"block fold led by a row 2^17 times the factor: worst change against the diagonal {miss:.3g}, "
+          f"largest pivot leftover {leftover:.3g}")
+    if miss > args.tolerance or leftover != 0.0 or not positive:
+        print("MISS heavy block fold")
         misses += 1
 
     print(f"saturated entries of R and x: {rules.saturated}")

@@ -9,8 +9,10 @@ SEED_FIRST = 32
 SEED_LAST = 127
 
 HH_ENTRIES = 15
-HH_VECTOR_PACKETS = 7
-HH_VECTOR_LEN = 5 * HH_VECTOR_PACKETS
+HH_VECTOR_PACKETS = 8
+HH_VECTOR_LEN = 35
+UPDATE_LIMIT = (1 << 62) - 1
+SHIFT_BIAS = 20
 
 
 # ROUNDING AND RANGE
@@ -336,99 +338,181 @@ def reciprocal(m, e):
 
 # HOUSEHOLDER
 
-def hh_params(d, e_d, b, e_b):
-    """Householder parameters for pivot p of the block fold.
+def pivot_rank(value, exponent):
+    """Rank of a pivot candidate: its normalized exponent, then its normalized magnitude."""
+    shift = lead_shift(value)
+    return exponent - shift, abs(value) << shift
 
-    d = R(p,p) at e_d; b = the 15 block entries of the pivot column at the
-    block exponent e_b. With sigma = sign(d) (+1 for d >= 0), n the column norm
-    and D = d 2^(e_d - 22), the reflection maps the column onto +n e0 (the
-    reflected factor row is negated where needed), so for every later column
-    k with a0 = R(p,k) and a_i the block entries of column k:
+
+def hh_params(d, e_d, b, e_rows):
+    """Householder parameters for pivot p of the block fold, with row pivoting.
+
+    d = R(p,p) at e_d; b = the 15 block entries of the pivot column, entry i at
+    its own row exponent e_rows[i]. With sigma = sign(d), n the column norm and
+    D = d 2^(e_d - 22), the reflection maps the column onto +n e0, so for every
+    later column k with a0 = R(p,k) and a_i the block entries of column k:
 
         R'(p,k) = (D a0 + sum b_i a_i) / n
         g       = R'(p,k) + sigma a0
         B'(i,k) = a_i - b_i g / (n + |D|)
 
     Bit rules:
-    - skip when every b_i == 0.
-    - S, E = align_squares(d, e_d, sum b_i^2, e_b); core = rsqrt_core(S);
-      floor = max(e_d, e_b), or e_b when d == 0; e_new = new_exponent(E, k,
-      floor); diag = diag_of(core).
-    - c0 = coef(d, e_d - e_new) (0 when d == 0); c_i = coef(b_i, e_b - e_new).
-    - g0 = sat24(c0 + sigma * rnd_shift(2^20, e_new - e_d)), or 0 when d == 0.
-    - m = sat24(diag + rnd_shift(|d|, e_new - e_d)) (diag when d == 0);
-      (m_inv, e_inv) = reciprocal(m, e_new).
-    - W = bit length of max |b_i|; u_i = sat24(rnd_shift(b_i * m_inv, W)),
-      which puts the largest |u_i| in [2^20, 2^22]; u_i stands for
-      b_i 2^(e_b-22) / (n + |D|) * 2^(20 + L) with L = 24 - e_b - e_inv - W.
-    - g_shift = clamp(44 - W - e_new - e_inv, 0, 63), the shift that brings
-      the cell's g accumulator to the scale of u (g 2^(22 - e_b - L)).
+    - skip when every b_i == 0 (decided before the exchange).
+    - The candidate of highest pivot_rank wins; d wins a tie, then the lowest
+      row index. A winning block row t is exchanged with the factor row: d and
+      b_t, e_d and e_t. After the exchange d is never zero.
+    - Live rows have b_i != 0 after the exchange. e_rest is their largest
+      exponent and squares = sum rnd_shift(b_i^2, min(63, 2 (e_rest - e_i))).
+    - S, E = align_squares(d, e_d, squares, e_rest); core = rsqrt_core(S);
+      floor = max(e_d, e_rest), or e_d with no live row; e_new and diag as
+      for a rotation.
+    - c0 = coef(d, e_d - e_new), c_i = coef(b_i, e_i - e_new),
+      g0 = sat24(c0 + sigma rnd_shift(2^20, e_new - e_d)).
+    - The denominator is formed at the root's own exponent
+      e_m = sat_exp(E + 1 - k): m = sat24(diag_of(e_m) + rnd_shift(|d|, e_m - e_d)),
+      (m_inv, e_inv) = reciprocal(m, e_m).
+    - W_i is the bit length of |b_i| and W the largest; u_i =
+      sat24(rnd_shift(b_i m_inv, W_i)), and the cells shift u_i G by
+      u_shift_i = W - W_i (0 for a zero b_i).
+    - g_shift = clamp(44 - W - e_new - e_inv, 0, 63).
 
-    The vector as broadcast (35 entries, seven packets of five) is
-    [c0, c_0..c_14, g0, u_0..u_14, g_shift, 0, 0].
+    The vector packets 0 to 6 carry [c0, c_0..c_14, g0, u_0..u_14, g_shift, 0, 0],
+    and packet 7 the field of hh_shape_field.
     """
     d = sat24(d)
     b = [sat24(v) for v in b]
-    if len(b) != HH_ENTRIES:
-        raise ValueError("block column needs 15 entries")
+    e_rows = list(e_rows)
+    if len(b) != HH_ENTRIES or len(e_rows) != HH_ENTRIES:
+        raise ValueError("block column needs 15 entries and 15 exponents")
     if all(v == 0 for v in b):
-        return {"op": "skip", "diag": d, "e_new": e_d, "vector": [0] * HH_VECTOR_LEN}
-    squares = sum(v * v for v in b)
-    total, big = align_squares(d, e_d, squares, e_b)
+        return {"op": "skip", "diag": d, "e_new": e_d, "e_rows": e_rows, "swap": None}
+
+    best = pivot_rank(d, e_d) if d != 0 else None
+    swap = None
+    for i, v in enumerate(b):
+        if v != 0 and (best is None or pivot_rank(v, e_rows[i]) > best):
+            best = pivot_rank(v, e_rows[i])
+            swap = i
+    if swap is not None:
+        d, b[swap] = b[swap], d
+        e_d, e_rows[swap] = e_rows[swap], e_d
+
+    live = [i for i in range(HH_ENTRIES) if b[i] != 0]
+    e_rest = max(e_rows[i] for i in live) if live else 0
+    squares = sum(rnd_shift(b[i] * b[i], min(63, 2 * (e_rest - e_rows[i]))) for i in live)
+    total, big = align_squares(d, e_d, squares, e_rest)
     core = rsqrt_core(total)
-    floor = e_b if d == 0 else max(e_d, e_b)
+    floor = max(e_d, e_rest) if live else e_d
     e_new = new_exponent(big, core["k"], floor)
     diag = diag_of(core, big, e_new)
-    coefs = [coef(lane_product(v, e_b, core), core, big, e_b - e_new) for v in b]
-    if d == 0:
-        c0 = 0
-        g0 = 0
-        denom = diag
-    else:
-        sigma = 1 if d > 0 else -1
-        c0 = coef(lane_product(d, e_d, core), core, big, e_d - e_new)
-        g0 = sat24(c0 + sigma * rnd_shift(COEF_ONE, e_new - e_d))
-        denom = sat24(diag + rnd_shift(abs(d), e_new - e_d))
-    m_inv, e_inv = reciprocal(denom, e_new)
-    width = max(abs(v) for v in b).bit_length()
-    updates = [sat24(rnd_shift(v * m_inv, width)) for v in b]
+    coefs = [coef(lane_product(v, e, core), core, big, e - e_new) for v, e in zip(b, e_rows)]
+
+    sigma = 1 if d > 0 else -1
+    c0 = coef(lane_product(d, e_d, core), core, big, e_d - e_new)
+    g0 = sat24(c0 + sigma * rnd_shift(COEF_ONE, e_new - e_d))
+    e_root = sat_exp(big + 1 - core["k"])
+    root = diag_of(core, big, e_root)
+    denom = sat24(root + rnd_shift(abs(d), e_root - e_d))
+    m_inv, e_inv = reciprocal(denom, e_root)
+
+    widths = [abs(v).bit_length() for v in b]
+    width = max(widths)
+    updates = [sat24(rnd_shift(v * m_inv, w)) for v, w in zip(b, widths)]
+    u_shifts = [width - w if v else 0 for v, w in zip(b, widths)]
     g_shift = max(0, min(63, 44 - width - e_new - e_inv))
     vector = [c0] + coefs + [g0] + updates + [g_shift, 0, 0]
-    return {"op": "hh", "diag": diag, "e_new": e_new, "e_b": e_b,
-            "c0": c0, "g0": g0, "coefs": coefs, "updates": updates,
-            "denom": denom, "m_inv": m_inv, "e_inv": e_inv, "core": core,
-            "big": big, "total": total, "vector": vector}
+    return {"op": "hh", "diag": diag, "e_new": e_new, "e_rows": e_rows, "swap": swap,
+            "d": d, "e_d": e_d, "c0": c0, "g0": g0, "coefs": coefs, "updates": updates,
+            "u_shifts": u_shifts, "g_shift": g_shift, "live": live, "e_rest": e_rest,
+            "squares": squares, "root": root, "e_root": e_root, "denom": denom,
+            "m_inv": m_inv, "e_inv": e_inv, "core": core, "big": big, "total": total,
+            "vector": vector, "shape": hh_shape_field(u_shifts, swap)}
 
 
-def hh_update(params, vector, r, bcol):
-    """Householder update of one later block column k in a rotation cell.
+def hh_shape_field(u_shifts, swap):
+    """Vector packet 7: u_shift_i in bits 5i+4:5i, the exchanged row t in bits 78:75 and
+    the exchange flag in bit 79."""
+    field = 0
+    for i, shift in enumerate(u_shifts):
+        field |= shift << (5 * i)
+    if swap is not None:
+        field |= (swap << 75) | (1 << 79)
+    return field
 
-    vector is the 35-entry broadcast [c0, c_0..c_14, g0, u_0..u_14, g_shift, 0, 0];
-    r = R(p,k) at the old row exponent, bcol = the 15 block entries of
-    column k at e_b. With P_i = c_i * a_i summed exactly:
 
-        acc_R = c0 * r + sum P_i       R'(p,k) = sat24(rnd_shift(acc_R, 20))
-        acc_G = g0 * r + sum P_i       G       = sat24(rnd_shift(acc_G, g_shift))
-        B'(i,k) = sat24(rnd_shift(a_i * 2^20 - u_i * G, 20))
+def hh_g(g_wide, g_shift):
+    """G with its own exponent: the smallest h with |rnd_shift(g_wide, g_shift + h)| < 2^23."""
+    h = 0
+    while abs(rnd_shift(g_wide, g_shift + h)) >= 1 << 23:
+        h += 1
+    return rnd_shift(g_wide, g_shift + h), h
 
-    R'(p,k) is at the new row exponent of the update packet; B' stays at e_b.
-    A skipped pivot (params op 'skip') leaves both unchanged.
+
+def hh_update(params, r, bcol):
+    """Both passes of one later block column k in a rotation cell, before the write.
+
+    r = R(p,k) at the old row exponent, bcol = the 15 block entries of column k,
+    each at its row's exponent, all read with the -2^23 rule. With an exchange,
+    r and a_t change places first. Then, every product exact:
+
+        P        = sum c_i a_i
+        R'(p,k)  = sat24(rnd_shift(c0 r + P, 20))           at e_new
+        G, h     = hh_g(g0 r + P, g_shift)
+        w_i      = a_i 2^20 - clamp62(rnd_shift(u_i G 2^h, u_shift_i))
+
+    clamp62 limits the update term to +-(2^62 - 1), so |w_i| < 2^63. Returns
+    (R'(p,k), [w_0 .. w_14], h). The measuring pass keeps the bit lengths of the
+    w_i, and the update pass writes hh_write(w_i, delta_i).
     """
     r = sat24(r)
     bcol = [sat24(v) for v in bcol]
-    if params is not None and params.get("op") == "skip":
-        return r, list(bcol)
-    c0 = vector[0]
-    coefs = vector[1:16]
-    g0 = vector[16]
-    updates = vector[17:32]
-    partial = sum(c * a for c, a in zip(coefs, bcol))
-    acc_r = c0 * r + partial
-    acc_g = g0 * r + partial
-    r_new = sat24(rnd_shift(acc_r, COEF_FRAC))
-    g = sat24(rnd_shift(acc_g, vector[32]))
-    b_new = [sat24(rnd_shift((a << COEF_FRAC) - u * g, COEF_FRAC)) for a, u in zip(bcol, updates)]
-    return r_new, b_new
+    if params["swap"] is not None:
+        t = params["swap"]
+        r, bcol[t] = bcol[t], r
+    partial = sum(c * a for c, a in zip(params["coefs"], bcol))
+    r_new = sat24(rnd_shift(params["c0"] * r + partial, COEF_FRAC))
+    g, h = hh_g(params["g0"] * r + partial, params["g_shift"])
+    wide = []
+    for a, u, shift in zip(bcol, params["updates"], params["u_shifts"]):
+        term = rnd_shift((u * g) << h, shift)
+        term = max(-UPDATE_LIMIT, min(UPDATE_LIMIT, term))
+        wide.append((a << COEF_FRAC) - term)
+    return r_new, wide, h
+
+
+def hh_row_shift(length, e_row):
+    """Exponent step of a block row from the bit length of its largest w_i.
+
+    0 for a row with nothing left (length 0); otherwise clamp(length - 42, -20, 43), so that
+    the largest entry comes back with one bit of headroom, and then cut to the exponent
+    range. Returns (delta, cut).
+    """
+    if length == 0:
+        return 0, False
+    delta = max(-20, min(43, length - 42))
+    kept = min(EXP_MAX - e_row, max(EXP_MIN - e_row, delta))
+    return kept, kept != delta
+
+
+def hh_write(wide, delta):
+    """Block entry written by the update pass: sat24(rnd_shift(w_i, 20 + delta_i))."""
+    return sat24(rnd_shift(wide, COEF_FRAC + delta))
+
+
+def hh_shift_field(deltas):
+    """Update packet lanes 0 to 3: delta_i + 20 in bits 6i+5:6i."""
+    field = 0
+    for i, delta in enumerate(deltas):
+        field |= (delta + SHIFT_BIAS) << (6 * i)
+    return field
+
+
+def hh_length_field(lengths):
+    """Measure packet: bit length L_i of row i in bits 6i+5:6i."""
+    field = 0
+    for i, length in enumerate(lengths):
+        field |= length << (6 * i)
+    return field
 
 
 # BROADCAST PACKING

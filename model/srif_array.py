@@ -1,5 +1,5 @@
-from srif_arith import (HH_ENTRIES, block_column, from_bits, givens, hh_params, hh_update,
-                        rotate, to_bits)
+from srif_arith import (HH_ENTRIES, block_column, from_bits, givens, hh_params, hh_row_shift,
+                        hh_update, hh_write, rotate, to_bits)
 
 ROWS = 84
 COLUMNS = 85
@@ -57,6 +57,8 @@ class Factor:
     def clear(self):
         self.r = [[0] * COLUMNS for _ in range(ROWS)]
         self.exp = [0] * ROWS
+        self.block_cut = False
+        self.block_rows = [0] * HH_ENTRIES
 
     # ROW FOLD
     def fold_row(self, entries, exponent, first, trace=None):
@@ -93,36 +95,62 @@ class Factor:
 
     # BLOCK FOLD
     def fold_block(self, block, e_b, slot, trace=None):
-        """Fold the IMU block (15 rows by 40 block columns at exponent e_b).
+        """Fold the IMU block (15 rows by 40 block columns, all at exponent e_b).
 
-        Block column q is R column block_column(q, slot). Pivots are block
-        columns 0 to 38 in order; each later block column is updated with
-        hh_update, and the pivot row takes the new diagonal and exponent. The
-        other entries of a pivot row keep their mantissas, since the factor is
-        zero there (keyframe slots after the new one). The block columns are
-        returned as the cells leave them in S1: a pivot column keeps the
-        values of its last update.
+        Block column q is R column block_column(q, slot). Every block row takes
+        e_b at the first pivot and keeps its own exponent from then on. For each
+        pivot column 0 to 38 that is not skipped, hh_params picks the pivot
+        row, the measuring pass runs hh_update over every later block column
+        and keeps the bit length of each row's largest w_i, each row's
+        exponent steps by hh_row_shift, and the update pass writes
+        hh_write(w_i, delta_i). The pivot row takes the new diagonal and
+        exponent; its other entries keep their mantissas, since the factor is
+        zero there. Returns the block columns as the cells leave them in S1 (a
+        pivot column keeps its values from before its own pivot) and sets
+        block_rows to the final row exponents. A cut by the exponent range
+        sets block_cut. trace, when a list, gets one record per pivot column.
         """
         b = [[from_bits(block[i][q], 24) for q in range(BLOCK_COLUMNS)] for i in range(HH_ENTRIES)]
-        e_b = from_bits(e_b, 8)
+        e_rows = [from_bits(e_b, 8)] * HH_ENTRIES
         columns = [block_column(q, slot) for q in range(BLOCK_COLUMNS)]
         for q in range(BLOCK_COLUMNS - 1):
             j = columns[q]
-            pivot_column = [b[i][q] for i in range(HH_ENTRIES)]
-            params = hh_params(self.r[j][j], self.exp[j], pivot_column, e_b)
+            params = hh_params(self.r[j][j], self.exp[j], [b[i][q] for i in range(HH_ENTRIES)], e_rows)
+            record = {"pivot": q, "row": j, "params": params, "diag_in": self.r[j][j],
+                      "exp_in": self.exp[j], "e_rows_in": list(e_rows)}
             if trace is not None:
-                trace.append({"pivot": q, "row": j, "params": params,
-                              "diag_in": self.r[j][j], "exp_in": self.exp[j]})
+                trace.append(record)
             if params["op"] == "skip":
                 continue
+            results = {}
             for later in range(q + 1, BLOCK_COLUMNS):
                 k = columns[later]
-                column = [b[i][later] for i in range(HH_ENTRIES)]
-                self.r[j][k], column = hh_update(params, params["vector"], self.r[j][k], column)
+                results[later] = hh_update(params, self.r[j][k], [b[i][later] for i in range(HH_ENTRIES)])
+
+            # Measuring pass
+            lengths_by_column = {columns[later]: [abs(w).bit_length() for w in wide]
+                                 for later, (_, wide, _) in results.items()}
+            lengths = [max(column[i] for column in lengths_by_column.values())
+                       for i in range(HH_ENTRIES)]
+            e_rows = list(params["e_rows"])
+            deltas = []
+            for i in range(HH_ENTRIES):
+                delta, cut = hh_row_shift(lengths[i], e_rows[i])
+                self.block_cut |= cut
+                deltas.append(delta)
+                e_rows[i] += delta
+
+            # Update pass
+            for later, (r_new, wide, _) in results.items():
+                self.r[j][columns[later]] = r_new
                 for i in range(HH_ENTRIES):
-                    b[i][later] = column[i]
+                    b[i][later] = hh_write(wide[i], deltas[i])
             self.r[j][j] = params["diag"]
             self.exp[j] = params["e_new"]
+            record.update({"lengths_by_column": lengths_by_column, "lengths": lengths,
+                           "deltas": deltas, "e_rows_out": list(e_rows),
+                           "g_exponents": {columns[later]: h for later, (_, _, h) in results.items()}})
+        self.block_rows = e_rows
         return b
 
     # MOVE

@@ -15,7 +15,7 @@ REGISTERS = [
     (0x000, "ID", "RO", 0xFFFFFFFF, 0x53524946),
     (0x004, "PARAMS", "RO", 0xFFFFFFFF, NUM_CELLS | (84 << 8) | (5 << 16)),
     (0x008, "STATUS", "RO", 0x00001FFF, 0),
-    (0x00C, "ERROR", "W1C", 0x0000001F, 0),
+    (0x00C, "ERROR", "W1C", 0x0000003F, 0),
     (0x010, "COMMAND", "WO", 0x0000070F, 0),
     (0x014, "COUNTS", "RO", 0xFFFFFFFF, 0),
     (0x018, "ROWS", "RO", 0xFFFFFFFF, 0),
@@ -57,7 +57,7 @@ class RegisterFile:
 
     def raise_errors(self, mask):
         """err_set pulse: bits 2 and 3 also count a dropped row each."""
-        self.error |= mask & 0x1F
+        self.error |= mask & 0x3F
         self.dropped = (self.dropped + ((mask >> 2) & 1) + ((mask >> 3) & 1)) & 0xFFFF
 
     def write(self, addr, data, strb=0xF):
@@ -69,7 +69,7 @@ class RegisterFile:
         if strb != 0xF or access == "RO":
             return SLVERR
         if access == "W1C":
-            self.error &= ~data & 0x1F
+            self.error &= ~data & 0x3F
             return OKAY
         if name == "COMMAND":
             opcode = data & 0xF

@@ -135,7 +135,7 @@ module srif #(
   logic [6:0]   cmd_data;
   logic         cmd_ready;
   logic [12:0]  status;
-  logic [4:0]   err_set;
+  logic [5:0]   err_set;
   logic         ev_cmd_done;
   logic         ev_row_folded;
   logic         ev_frame_started;
@@ -153,7 +153,7 @@ module srif #(
   logic [215:0] reg_rot_i;
   logic [7:0]   reg_delta_sel;
 
-  assign err_set = {ev_no_interval, ev_frame_order, err_row_format, 2'b00};
+  assign err_set = {blk_cut, ev_no_interval, ev_frame_order, err_row_format, 2'b00};
 
   srif_cfg #(.NUM_CELLS(N)) u_cfg (
     .clk_cfg           (clk_cfg),
@@ -396,6 +396,9 @@ module srif #(
   logic [8*N-1:0]     pp_x_exp;
   logic [2*N-1:0]     cell_slot_busy;
   logic [N-1:0]       cell_idle;
+  logic [N-1:0]       ms_valid;
+  logic [90*N-1:0]    ms_length;
+  logic               blk_cut;
   logic [23:0]        rcp_m;
   logic [7:0]         rcp_e;
   logic               rcp_out_valid;
@@ -431,6 +434,9 @@ module srif #(
     .blk_start      (blk_start),
     .blk_slot       (blk_slot),
     .blk_done       (blk_done),
+    .blk_cut        (blk_cut),
+    .ms_valid       (ms_valid),
+    .ms_length      (ms_length),
     .bd_stg_req     (bd_stg_req),
     .bd_stg_we      (bd_stg_we),
     .bd_stg_addr    (bd_stg_addr),
@@ -498,6 +504,8 @@ module srif #(
       .mv_in_col       (mv_col[7*SOURCE +: 7]),
       .mv_in_data      (mv_data[128*SOURCE +: 128]),
       .blk_slot        (blk_slot),
+      .ms_valid        (ms_valid[c]),
+      .ms_length       (ms_length[90*c +: 90]),
       .cell_stg_req    (cell_stg_req[c]),
       .cell_stg_we     (cell_stg_we[c]),
       .cell_stg_addr   (cell_stg_addr[8*c +: 8]),

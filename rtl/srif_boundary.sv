@@ -26,6 +26,11 @@ module srif_boundary #(
   input  logic                   blk_start,
   input  logic [2:0]             blk_slot,
   output logic                   blk_done,
+  output logic                   blk_cut,       // a block row exponent was cut to its range
+
+  // MEASURE PACKETS
+  input  logic [NUM_CELLS-1:0]    ms_valid,
+  input  logic [NUM_CELLS*90-1:0] ms_length,
 
   // CELL STATUS
   input  logic [NUM_CELLS-1:0]   cell_full,
@@ -60,16 +65,18 @@ module srif_boundary #(
 );
 
   // CONSTANTS
-  localparam logic [2:0] OP_ROTATE    = 3'd0;
-  localparam logic [2:0] OP_SKIP      = 3'd1;
-  localparam logic [2:0] OP_START     = 3'd2;
-  localparam logic [2:0] OP_HH_VECTOR = 3'd3;
-  localparam logic [2:0] OP_HH_UPDATE = 3'd4;
-  localparam logic [2:0] OP_HH_DONE   = 3'd5;
+  localparam logic [2:0] OP_ROTATE     = 3'd0;
+  localparam logic [2:0] OP_SKIP       = 3'd1;
+  localparam logic [2:0] OP_START      = 3'd2;
+  localparam logic [2:0] OP_HH_VECTOR  = 3'd3;
+  localparam logic [2:0] OP_HH_UPDATE  = 3'd4;
+  localparam logic [2:0] OP_HH_DONE    = 3'd5;
+  localparam logic [2:0] OP_HH_MEASURE = 3'd6;
 
-  localparam logic [1:0] MODE_GIV = 2'd0;
-  localparam logic [1:0] MODE_RCP = 2'd1;
-  localparam logic [1:0] MODE_HH  = 2'd2;
+  localparam logic [1:0] MODE_GIV   = 2'd0;
+  localparam logic [1:0] MODE_RCP   = 2'd1;
+  localparam logic [1:0] MODE_HH    = 2'd2;
+  localparam logic [1:0] MODE_PROBE = 2'd3;   // normalized in stage A, result unused
 
   localparam logic signed [23:0] MANT_MAX = 24'sh7fffff;
   localparam logic signed [23:0] COEF_ONE = 24'sh100000;
@@ -138,6 +145,15 @@ module srif_boundary #(
         return count;
       end
       count = count + 5'd1;
+    end
+    return 5'd0;
+  endfunction
+
+  function automatic logic [4:0] bit_length23(input logic [22:0] magnitude);
+    for (int bit_index = 22; bit_index >= 0; bit_index--) begin
+      if (magnitude[bit_index]) begin
+        return 5'(bit_index + 1);
+      end
     end
     return 5'd0;
   endfunction
@@ -290,6 +306,7 @@ module srif_boundary #(
   // HOUSEHOLDER INJECTION (driven by the block fold sequencer below)
   logic                   inj_valid;
   logic [1:0]             inj_mode;
+  logic [4:0]             inj_tag;            // carried in the pivot field
   logic signed [23:0]     inj_lane_d;
   logic [7:0]             inj_exp_d;
   logic signed [23:0]     inj_lane_x;
@@ -337,6 +354,7 @@ module srif_boundary #(
     if (inj_valid) begin
       sel_valid = 1'b1;
       sel_mode = inj_mode;
+      sel_pivot = 7'(inj_tag);
       sel_lane_d = inj_lane_d;
       sel_exp_d = inj_exp_d;
       sel_lane_x = inj_lane_x;
@@ -1582,7 +1600,7 @@ module srif_boundary #(
   end
 
   // BLOCK FOLD SEQUENCER
-  typedef enum logic [4:0] {
+  typedef enum logic [5:0] {
     HH_IDLE,
     HH_PAIR_WAIT,
     HH_READ,
@@ -1591,18 +1609,28 @@ module srif_boundary #(
     HH_SETTLE,
     HH_FETCH,
     HH_FETCH_WAIT,
+    HH_RANK,
+    HH_RANK_LAST,
+    HH_EXCHANGE,
     HH_SQUARES,
     HH_SQUARES_WAIT,
     HH_NORM,
     HH_BIG,
+    HH_ALIGN,
     HH_TOTAL,
-    HH_INJECT,
-    HH_COLLECT,
+    HH_ROOT,
     HH_DENOM,
+    HH_ROOT_WAIT,
+    HH_INJECT,
+    HH_SIGMA,
+    HH_G0,
     HH_RCP_WAIT,
     HH_UPDATES,
     HH_UPDATES_WAIT,
     HH_VECTOR,
+    HH_MEASURE,
+    HH_MEASURE_WAIT,
+    HH_STEP,
     HH_UPDATE,
     HH_DONE,
     HH_DONE_DRAIN
@@ -1615,144 +1643,283 @@ module srif_boundary #(
   logic [6:0]             hh_pivot;
   logic [1:0]             hh_word_sent;
   logic [1:0]             hh_word_seen;
-  logic signed [23:0]     hh_entry [15];
-  logic signed [9:0]      hh_exp_b;
-  logic [22:0]            hh_entry_or;
-  logic [22:0]            hh_entry_mag [15];
-  logic signed [23:0]     hh_diag_in;
-  logic signed [9:0]      hh_exp_d;
+  logic                   hh_nonzero;         // a block entry of the column is not zero
   logic [4:0]             hh_count;
-  logic [3:0]             hh_result_count;
+  logic [4:0]             hh_result_count;
   logic [2:0]             hh_wait;
+  logic [1:0]             hh_denom_step;      // root awaited, sum due, reciprocal due, sent
+
+  // The data registers below have no reset, since each is written before it is read.
+  logic signed [23:0]     hh_entry [15];      // b_i, then u_i, then the shift field of row i
+  logic [7:0]             hh_row_exp [15];    // e_i, kept for the whole fold
+  logic signed [23:0]     hh_diag_in;
+  logic [7:0]             hh_exp_d;
+  logic                   hh_live;            // a block entry is left after the exchange
+  logic [7:0]             hh_rest_top;        // e_rest
   logic [51:0]            hh_sum;
   logic [45:0]            hh_diag_square;
-  logic signed [23:0]     hh_coef [16];
-  logic signed [23:0]     hh_new_diag;
-  logic signed [9:0]      hh_new_exp;
-  logic signed [23:0]     hh_g0;
-  logic signed [23:0]     hh_m_inv;
-  logic signed [9:0]      hh_e_inv;
-  logic [5:0]             hh_g_shift;
-  logic [4:0]             hh_width;
-  logic [2:0]             hh_packet;
   logic [51:0]            hh_rest;
   logic [5:0]             hh_align_d;
   logic [5:0]             hh_align_r;
   logic signed [9:0]      hh_rest_exp;
+  logic signed [23:0]     hh_coef [16];
+  logic signed [23:0]     hh_new_diag;
+  logic signed [9:0]      hh_new_exp;
+  logic signed [23:0]     hh_g0;              // the root at e_m until the denominator is formed
+  logic signed [23:0]     hh_m_inv;           // abs(d) at e_m, then the denominator, then m_inv
+  logic signed [9:0]      hh_e_inv;           // e_m until the reciprocal returns
+  logic [4:0]             hh_max_width;       // W
+  logic [5:0]             hh_length;          // largest L_i of one row over the cells
+  logic                   hh_cut;
 
-  // Multiply-accumulate unit for the block fold: squares and update-vector products.
-  // Operands are registered first, because they come through wide selects.
+  // ITEMS OF THE PIVOT COLUMN
+  // Item 0 is d and item i + 1 is block row i. One select serves every pass.
+  logic signed [23:0]     item_values [16];
+  logic [7:0]             item_exps [16];
+  logic signed [23:0]     hh_item;
+  logic [7:0]             hh_item_exp;
+  logic [22:0]            hh_item_mag;
+  logic [4:0]             hh_item_width;      // W_i, bit length of abs(b_i)
+
+  always_comb begin
+    item_values[0] = hh_diag_in;
+    item_exps[0] = hh_exp_d;
+    for (int entry = 0; entry < 15; entry++) begin
+      item_values[1 + entry] = hh_entry[entry];
+      item_exps[1 + entry] = hh_row_exp[entry];
+    end
+  end
+
+  assign hh_item = item_values[hh_count[3:0]];
+  assign hh_item_exp = item_exps[hh_count[3:0]];
+  assign hh_item_mag = hh_item[23] ? 23'(-hh_item) : hh_item[22:0];
+  assign hh_item_width = bit_length23(hh_item_mag);
+
+  // PIVOT SEARCH
+  // Candidates go through stage A of the pipeline as probes, which normalizes them, and
+  // are ranked one a cycle as they leave it. A later candidate wins only with a higher
+  // rank, so d wins a tie, then the lowest row.
+  logic                   rank2_live;
+  logic [31:0]            rank2_key;          // normalized exponent, then normalized magnitude
+  logic                   rank2_wins;
+  logic                   best_valid;
+  logic [3:0]             best_index;         // item of the winner
+  logic [31:0]            best_key;
+  logic [3:0]             best_next;
+
+  assign rank2_live = a_valid && (a_mode == MODE_PROBE) && !a_pivot[4] && a_mag_x[22];
+  assign rank2_key = {~a_norm_exp_x[9], a_norm_exp_x[8:0], a_mag_x[21:0]};
+  assign best_next = rank2_wins ? a_pivot[3:0] : best_index;
+
+  always_comb begin
+    rank2_wins = 1'b0;
+    if (rank2_live) begin
+      if (!best_valid || rank2_key > best_key) begin
+        rank2_wins = 1'b1;
+      end
+    end
+  end
+
+  // The live rows after the exchange are the candidates other than the winner, so the
+  // largest and second largest exponent of the candidates give e_rest.
+  logic                   top_valid;
+  logic [3:0]             top_index;
+  logic [7:0]             top_exp;
+  logic                   next_valid;
+  logic [7:0]             next_exp;
+
+  // MULTIPLY-ACCUMULATE UNIT
+  // Squares and update-vector products, and abs(d) 2^22 for the denominator. The operands
+  // are registered first, because they come through the item select. The partial products
+  // are summed and shifted right by s - 1 in one stage, and mac_rounded is the rounded
+  // halving of that. A shift of 0 doubles the product instead, so that the halving gives
+  // it back.
   logic                   mac_in_valid;
-  logic [3:0]             mac_in_index;
+  logic [3:0]             mac_in_row;
+  logic [5:0]             mac_in_shift;
   logic signed [23:0]     mac_a;
-  logic signed [23:0]     mac_b;
+  logic [23:0]            mac_b;
   logic                   mac_op_valid;
-  logic [3:0]             mac_op_index;
+  logic [3:0]             mac_op_row;
+  logic [5:0]             mac_op_shift;
   logic signed [23:0]     mac_op_a;
-  logic signed [23:0]     mac_op_b;
+  logic [23:0]            mac_op_b;
   logic                   mac_mid_valid;
-  logic [3:0]             mac_mid_index;
+  logic [3:0]             mac_mid_row;
+  logic [5:0]             mac_mid_less;       // s - 1
+  logic                   mac_mid_double;     // s = 0
   logic signed [32:0]     mac_part0;
   logic signed [32:0]     mac_part1;
   logic signed [32:0]     mac_part2;
-  logic                   mac_out_valid;
-  logic [3:0]             mac_out_index;
   logic signed [47:0]     mac_product;
+  logic                   mac_out_valid;
+  logic [3:0]             mac_out_row;
+  logic signed [47:0]     mac_out;
+  logic signed [46:0]     mac_rounded;
+  logic                   mac_busy;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       mac_op_valid <= 1'b0;
       mac_mid_valid <= 1'b0;
       mac_out_valid <= 1'b0;
-      mac_op_index <= 4'd0;
-      mac_mid_index <= 4'd0;
-      mac_out_index <= 4'd0;
-      mac_op_a <= 24'sd0;
-      mac_op_b <= 24'sd0;
-      mac_part0 <= 33'sd0;
-      mac_part1 <= 33'sd0;
-      mac_part2 <= 33'sd0;
-      mac_product <= 48'sd0;
     end else begin
       mac_op_valid <= mac_in_valid;
       mac_mid_valid <= mac_op_valid;
       mac_out_valid <= mac_mid_valid;
-      mac_op_index <= mac_in_index;
-      mac_mid_index <= mac_op_index;
-      mac_out_index <= mac_mid_index;
-      if (mac_in_valid) begin
-        mac_op_a <= mac_a;
-        mac_op_b <= mac_b;
+    end
+  end
+
+  assign mac_product = 48'(mac_part0) + (48'(mac_part1) <<< 8) + (48'(mac_part2) <<< 16);
+
+  always_ff @(posedge clk) begin
+    mac_op_row <= mac_in_row;
+    mac_op_a <= mac_a;
+    mac_op_b <= mac_b;
+    mac_op_shift <= mac_in_shift;
+    mac_mid_row <= mac_op_row;
+    mac_out_row <= mac_mid_row;
+    mac_part0 <= 33'(mac_op_a) * signed'({25'd0, mac_op_b[7:0]});
+    mac_part1 <= 33'(mac_op_a) * signed'({25'd0, mac_op_b[15:8]});
+    mac_part2 <= 33'(mac_op_a) * signed'({25'd0, mac_op_b[23:16]});
+    mac_mid_less <= mac_op_shift - 6'd1;
+    mac_mid_double <= (mac_op_shift == 6'd0);
+    mac_out <= mac_mid_double ? (mac_product <<< 1) : (mac_product >>> mac_mid_less);
+  end
+
+  assign mac_rounded = 47'((mac_out + 48'sd1) >>> 1);
+  assign mac_busy = mac_op_valid || mac_mid_valid || mac_out_valid;
+
+  // ROW EXPONENT STEP
+  // One row a cycle: the largest L_i over the cells is registered, and the row's step is
+  // taken in the next cycle, when the item select is at that row. L_i is at most 63, so
+  // L_i - 42 never reaches the upper limit of 43.
+  logic [5:0]             cell_length [NUM_CELLS];
+  logic [5:0]             step_max;
+  logic signed [6:0]      step_measured;
+  logic signed [9:0]      step_sum;
+  logic                   step_cut;
+  logic signed [9:0]      step_exp;
+  logic [5:0]             step_field;
+
+  always_comb begin
+    step_max = 6'd0;
+    for (int cell_index = 0; cell_index < NUM_CELLS; cell_index++) begin
+      cell_length[cell_index] = 6'd0;
+      for (int entry = 0; entry < 15; entry++) begin
+        if (hh_count[3:0] == 4'(entry)) begin
+          cell_length[cell_index] = ms_length[cell_index*90 + entry*6 +: 6];
+        end
       end
-      if (mac_op_valid) begin
-        mac_part0 <= 33'(mac_op_a) * signed'({25'd0, mac_op_b[7:0]});
-        mac_part1 <= 33'(mac_op_a) * signed'({25'd0, mac_op_b[15:8]});
-        mac_part2 <= 33'(mac_op_a) * signed'({25'd0, mac_op_b[23:16]});
-      end
-      if (mac_mid_valid) begin
-        mac_product <= 48'(mac_part0) + (48'(mac_part1) <<< 8) + (48'(mac_part2) <<< 16);
+      if (cell_length[cell_index] > step_max) begin
+        step_max = cell_length[cell_index];
       end
     end
   end
 
-  logic signed [23:0]     hh_norm_diag;
-  logic [4:0]             hh_diag_shift;
+  always_comb begin
+    if (hh_length == 6'd0) begin
+      step_measured = 7'sd0;
+    end else if (hh_length < 6'd22) begin
+      step_measured = -7'sd20;
+    end else begin
+      step_measured = 7'(hh_length) - 7'sd42;
+    end
+  end
+
+  assign step_sum = 10'(signed'(hh_item_exp)) + 10'(step_measured);
+  assign step_cut = (step_sum > 10'sd127) || (step_sum < -10'sd128);
+  assign step_exp = sat_exp(12'(step_sum));
+  assign step_field = 6'(step_exp - 10'(signed'(hh_item_exp)) + 10'sd20);
+
+  // SEQUENCER DATAPATH
+  logic signed [9:0]      hh_exp_d_wide;
   logic [5:0]             hh_sum_length;
   logic [4:0]             hh_rest_shift;
-  logic signed [9:0]      hh_norm_exp_d;
   logic signed [9:0]      hh_big_next;
-  logic                   hh_zero_column;
-  logic signed [23:0]     hh_sigma_term;
-  logic signed [23:0]     hh_diag_term;
-  logic signed [23:0]     hh_abs_diag;
-  logic [6:0]             hh_new_shift;
+  logic signed [9:0]      hh_floor_next;
+  logic signed [23:0]     hh_sigma_shifted;
   logic [6:0]             hh_gap;
   logic [5:0]             hh_gap_amount;
+  logic [6:0]             hh_g_shift;
+  logic signed [9:0]      hh_square_gap;
+  logic [5:0]             hh_square_shift;
+  logic [6:0]             hh_denom_shift;
+  logic [4:0]             hh_shape_step;
+  logic signed [2:0]      hh_total_k;
 
-  always_comb begin
-    hh_entry_or = 23'd0;
-    for (int entry = 0; entry < 15; entry++) begin
-      hh_entry_mag[entry] = hh_entry[entry][23] ? 23'(-hh_entry[entry]) : hh_entry[entry][22:0];
-      hh_entry_or = hh_entry_or | hh_entry_mag[entry];
-    end
-  end
-
-  assign hh_diag_shift = lead_shift(hh_diag_in);
-  assign hh_norm_diag = hh_diag_in <<< hh_diag_shift;
-  assign hh_norm_exp_d = hh_exp_d - 10'(hh_diag_shift);
+  assign hh_exp_d_wide = 10'(signed'(hh_exp_d));
   assign hh_sum_length = bit_length52(hh_sum);
   assign hh_rest_shift = (hh_sum_length >= 6'd46) ? 5'd0 : 5'((6'd46 - hh_sum_length) >> 1);
-  assign hh_zero_column = (hh_entry_or == 23'd0);
-  assign hh_abs_diag = hh_diag_in[23] ? -hh_diag_in : hh_diag_in;
-  assign hh_gap = clamp_shift(12'(hh_new_exp - hh_exp_d));
+  assign hh_gap = clamp_shift(12'(hh_new_exp - hh_exp_d_wide));
   assign hh_gap_amount = hh_gap[6] ? 6'd0 : hh_gap[5:0];
-  assign hh_sigma_term = 24'(rnd_shift(64'sd1048576, hh_gap_amount));
-  assign hh_diag_term = 24'(rnd_shift(64'(hh_abs_diag), hh_gap_amount));
+  assign hh_sigma_shifted = 24'(rnd_shift(64'sd1048576, hh_gap_amount));
+  assign hh_g_shift = clamp_shift(12'sd44 - 12'(hh_max_width) - 12'(hh_new_exp) - 12'(hh_e_inv));
 
+  // hh_big holds the normalized exponent of d until the larger one is taken.
+  assign hh_big_next = hh_live ? max10(hh_big, hh_rest_exp) : hh_big;
+  assign hh_floor_next = hh_live ? max10(hh_exp_d_wide, 10'(signed'(hh_rest_top))) : hh_exp_d_wide;
+
+  // Squares of rows below e_rest are rounded to it. Rows without an entry give zero.
+  assign hh_square_gap = 10'(signed'(hh_rest_top)) - 10'(signed'(hh_item_exp));
+  assign hh_square_shift = (hh_square_gap >= 10'sd32) ? 6'd63
+                         : (hh_square_gap > 10'sd0) ? {hh_square_gap[4:0], 1'b0} : 6'd0;
+
+  // k of the root, as stage N finds it, for e_m = E + 1 - k
   always_comb begin
-    if (hh_diag_in == 24'sd0) begin
-      hh_big_next = hh_rest_exp;
+    if (hh_total[50]) begin
+      hh_total_k = -3'sd3;
+    end else if (hh_total[49] || hh_total[48]) begin
+      hh_total_k = -3'sd2;
+    end else if (hh_total[47] || hh_total[46]) begin
+      hh_total_k = -3'sd1;
     end else begin
-      hh_big_next = max10(hh_norm_exp_d, hh_rest_exp);
+      hh_total_k = 3'sd0;
     end
   end
 
-  assign hh_new_shift = clamp_shift(12'sd44 - 12'(hh_width) - 12'(hh_new_exp) - 12'(hh_e_inv));
+  // abs(d) 2^22 shifted by e_m - e_d + 22 gives abs(d) at e_m, also where e_m is below e_d.
+  // The shift is at least 1, because e_m is at least e_d - z_d + 1.
+  assign hh_denom_shift = clamp_shift(12'(hh_e_inv) - 12'(hh_exp_d_wide) + 12'sd22);
+
+  // W - W_i for a row with an entry
+  assign hh_shape_step = (hh_item_width == 5'd0) ? 5'd0 : hh_max_width - hh_item_width;
 
   // Vector as broadcast: c0, c_0..c_14, g0, u_0..u_14, g_shift, 0, 0. The u entries
   // overwrite the block entries they were formed from.
-  logic signed [23:0]     hh_vector [35];
+  logic signed [23:0]     hh_vector [40];
+  logic [119:0]           hh_shape;
+  logic [89:0]            hh_shift_field;
 
   always_comb begin
-    hh_vector[0] = hh_coef[0];
-    for (int entry = 0; entry < 15; entry++) begin
-      hh_vector[1 + entry] = hh_coef[1 + entry];
-      hh_vector[17 + entry] = hh_entry[entry];
+    for (int entry = 0; entry < 40; entry++) begin
+      hh_vector[entry] = 24'sd0;
+    end
+    for (int entry = 0; entry < 16; entry++) begin
+      hh_vector[entry] = hh_coef[entry];
     end
     hh_vector[16] = hh_g0;
-    hh_vector[32] = 24'(hh_g_shift);
-    hh_vector[33] = 24'sd0;
-    hh_vector[34] = 24'sd0;
+    for (int entry = 0; entry < 15; entry++) begin
+      hh_vector[17 + entry] = hh_entry[entry];
+    end
+    hh_vector[32] = hh_g_shift[6] ? 24'sd0 : 24'(hh_g_shift[5:0]);
+  end
+
+  // Packet 7: W - W_i of every row, shifted in during the update products, the exchanged
+  // row and its flag. The squares registers are free by then and hold the row fields.
+  always_comb begin
+    hh_shape = 120'd0;
+    hh_shape[74:0] = {hh_rest[22:0], hh_sum};
+    if (best_index != 4'd0) begin
+      hh_shape[78:75] = best_index - 4'd1;
+      hh_shape[79] = 1'b1;
+    end
+  end
+
+  always_comb begin
+    for (int entry = 0; entry < 15; entry++) begin
+      hh_shift_field[entry*6 +: 6] = hh_entry[entry][5:0];
+    end
   end
 
   always_comb begin
@@ -1768,16 +1935,27 @@ module srif_boundary #(
       HH_VECTOR: begin
         hh_bc_request = 1'b1;
         hh_bc_op = OP_HH_VECTOR;
-        hh_bc_pivot = 7'(hh_packet);
-        hh_bc_exp = hh_exp_b[7:0];
-        for (int lane = 0; lane < 5; lane++) begin
-          hh_bc_data[lane*24 +: 24] = hh_vector[int'(hh_packet) * 5 + lane];
+        hh_bc_pivot = 7'(hh_count[2:0]);
+        if (hh_count[2:0] == 3'd7) begin
+          hh_bc_data = hh_shape;
+        end else begin
+          for (int lane = 0; lane < 5; lane++) begin
+            hh_bc_data[lane*24 +: 24] = hh_vector[int'(hh_count[2:0]) * 5 + lane];
+          end
         end
+      end
+      // Each cell lowers its measure valid when it takes the update of the pivot before,
+      // so the next measure waits until every one is low.
+      HH_MEASURE: begin
+        hh_bc_request = !(|ms_valid);
+        hh_bc_op = OP_HH_MEASURE;
+        hh_bc_exp = hh_new_exp[7:0];
       end
       HH_UPDATE: begin
         hh_bc_request = 1'b1;
         hh_bc_op = OP_HH_UPDATE;
         hh_bc_data[119:96] = hh_new_diag;
+        hh_bc_data[89:0] = hh_shift_field;
         hh_bc_exp = hh_new_exp[7:0];
       end
       HH_DONE: begin
@@ -1793,61 +1971,286 @@ module srif_boundary #(
 
   always_comb begin
     mac_in_valid = 1'b0;
-    mac_in_index = hh_count[3:0];
+    mac_in_row = hh_count[3:0] - 4'd1;
+    mac_in_shift = 6'd0;
     mac_a = 24'sd0;
-    mac_b = 24'sd0;
-    if (hh_state == HH_SQUARES) begin
-      mac_in_valid = 1'b1;
-      if (hh_count == 5'd15) begin
-        mac_a = hh_norm_diag[23] ? -hh_norm_diag : hh_norm_diag;
-        mac_b = mac_a;
-      end else begin
-        mac_a = 24'(hh_entry_mag[hh_count[3:0]]);
-        mac_b = mac_a;
+    mac_b = 24'd0;
+    case (hh_state)
+      HH_SQUARES: begin
+        mac_in_valid = 1'b1;
+        mac_in_shift = hh_square_shift;
+        mac_a = 24'(hh_item_mag);
+        mac_b = 24'(hh_item_mag);
       end
-    end else if (hh_state == HH_UPDATES) begin
-      mac_in_valid = 1'b1;
-      mac_a = hh_entry[hh_count[3:0]];
-      mac_b = hh_m_inv;
-    end
+      HH_DENOM: begin
+        mac_in_valid = 1'b1;
+        mac_in_shift = hh_denom_shift[6] ? 6'd1 : hh_denom_shift[5:0];
+        mac_a = 24'(hh_item_mag);
+        mac_b = 24'h400000;
+      end
+      HH_UPDATES: begin
+        mac_in_valid = 1'b1;
+        mac_in_shift = 6'(hh_item_width);
+        mac_a = hh_item;
+        mac_b = hh_m_inv;
+      end
+      default: begin
+        mac_in_valid = 1'b0;
+      end
+    endcase
   end
+
+  // Probes for the pivot search and for the square of d (tag 16) go first. Then the root
+  // pass (floor at -128) and one coefficient pass per item, each with d in lane d and the
+  // item in lane x at its own exponent. The reciprocal of the denominator takes the first
+  // free slot once the root has come back.
+  logic                   hh_rcp_slot;
+
+  assign hh_rcp_slot = (hh_denom_step == 2'd2);
 
   always_comb begin
     inj_valid = 1'b0;
     inj_mode = MODE_HH;
-    inj_lane_d = 24'sd0;
-    inj_exp_d = 8'd0;
-    inj_lane_x = 24'sd0;
-    inj_exp_x = hh_exp_b[7:0];
-    if (hh_state == HH_INJECT) begin
+    inj_tag = hh_count;
+    inj_lane_d = hh_diag_in;
+    inj_exp_d = hh_exp_d;
+    inj_lane_x = hh_item;
+    inj_exp_x = hh_item_exp;
+    if (hh_state == HH_RANK) begin
       inj_valid = 1'b1;
-      inj_lane_x = hh_entry[2 * hh_count[2:0]];
-      if (hh_count[2:0] == 3'd0) begin
-        inj_lane_d = hh_diag_in;
-        inj_exp_d = hh_exp_d[7:0];
-      end else begin
-        inj_lane_d = hh_entry[2 * hh_count[2:0] - 1];
-        inj_exp_d = hh_exp_b[7:0];
-      end
-    end else if (hh_state == HH_DENOM) begin
+      inj_mode = MODE_PROBE;
+    end else if (hh_state == HH_SQUARES) begin
+      inj_valid = (hh_count == 5'd1);
+      inj_mode = MODE_PROBE;
+      inj_tag = 5'd16;
+    end else if (hh_rcp_slot && (hh_state == HH_INJECT || hh_state == HH_SIGMA || hh_state == HH_G0
+                                 || hh_state == HH_RCP_WAIT)) begin
       inj_valid = 1'b1;
       inj_mode = MODE_RCP;
-      inj_exp_d = hh_new_exp[7:0];
+      inj_lane_d = hh_m_inv;
+      inj_exp_d = hh_e_inv[7:0];
       inj_lane_x = 24'sh400000;
-      if (hh_diag_in == 24'sd0) begin
-        inj_lane_d = hh_new_diag;
-      end else begin
-        inj_lane_d = sat24(64'(hh_new_diag) + 64'(hh_diag_term));
+    end else if (hh_state == HH_ROOT || (hh_state == HH_INJECT && hh_count != 5'd16)) begin
+      inj_valid = 1'b1;
+    end
+  end
+
+  // WRITE PORTS OF THE ROW REGISTERS
+  // The exchange and the row step write the row of the item select, the update products
+  // the row that went through the multiplier with them.
+  logic                   entry_write;
+  logic [3:0]             entry_row;
+  logic signed [23:0]     entry_data;
+  logic                   exp_write;
+  logic [7:0]             exp_data;
+
+  always_comb begin
+    entry_write = 1'b0;
+    entry_row = hh_count[3:0] - 4'd1;
+    entry_data = hh_diag_in;
+    exp_write = 1'b0;
+    exp_data = hh_exp_d;
+    case (hh_state)
+      HH_EXCHANGE: begin
+        entry_write = (hh_count != 5'd0);
+        exp_write = (hh_count != 5'd0);
+      end
+      HH_UPDATES, HH_UPDATES_WAIT: begin
+        entry_write = mac_out_valid;
+        entry_row = mac_out_row;
+        entry_data = sat24(64'(mac_rounded));
+      end
+      HH_STEP: begin
+        entry_write = (hh_count != 5'd0);
+        entry_data = 24'(step_field);
+        exp_write = (hh_count != 5'd0);
+        exp_data = step_exp[7:0];
+      end
+      default: begin
+        entry_write = 1'b0;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < 15; entry++) begin
+      if (hh_state == HH_READ_WAIT && bd_stg_rvalid && int'(hh_word_seen) == entry / 5) begin
+        hh_entry[entry] <= read24(bd_stg_rdata[(entry % 5)*24 +: 24]);
+      end else if (entry_write && entry_row == 4'(entry)) begin
+        hh_entry[entry] <= entry_data;
+      end
+      // The block exponent loads every row exponent at column 0. From then on the rows
+      // keep their own, and the exponent bits of the S1 words are stale.
+      if (hh_state == HH_READ_WAIT && bd_stg_rvalid && hh_word_seen == 2'd0 && hh_column == 6'd0) begin
+        hh_row_exp[entry] <= bd_stg_rdata[127:120];
+      end else if (exp_write && entry_row == 4'(entry)) begin
+        hh_row_exp[entry] <= exp_data;
       end
     end
   end
 
+  // SEQUENCER DATA
+  always_ff @(posedge clk) begin
+    // Pivot search
+    if (rank2_wins) begin
+      best_valid <= 1'b1;
+      best_index <= a_pivot[3:0];
+      best_key <= rank2_key;
+    end
+    if (rank2_live) begin
+      if (!top_valid) begin
+        top_valid <= 1'b1;
+        top_index <= a_pivot[3:0];
+        top_exp <= a_exp_x[7:0];
+      end else if (a_exp_x > 10'(signed'(top_exp))) begin
+        next_valid <= 1'b1;
+        next_exp <= top_exp;
+        top_index <= a_pivot[3:0];
+        top_exp <= a_exp_x[7:0];
+      end else if (!next_valid || a_exp_x > 10'(signed'(next_exp))) begin
+        next_valid <= 1'b1;
+        next_exp <= a_exp_x[7:0];
+      end
+    end
+
+    // Square and normalized exponent of d, from its probe
+    if (b2_valid && b2_mode == MODE_PROBE && b2_pivot[4]) begin
+      hh_diag_square <= b2_sq_d;
+      hh_big <= b2_norm_exp_d;
+    end
+
+    // Root pass first, then the coefficient passes of items 0 to 15
+    if (r_hh_entry) begin
+      if (hh_result_count == 5'd0) begin
+        hh_g0 <= r_diag;
+      end else begin
+        hh_coef[hh_result_count[3:0] - 4'd1] <= r_sin_r;
+      end
+      if (hh_result_count == 5'd1) begin
+        hh_new_diag <= r_diag;
+        hh_new_exp <= f2_new_exp;
+      end
+    end
+
+    case (hh_state)
+      HH_PAIR_WAIT, HH_FETCH_WAIT: begin
+        if (hh_pair_valid) begin
+          hh_diag_in <= read24(hh_pair_diag);
+          hh_exp_d <= hh_pair_exp;
+        end
+      end
+
+      HH_CHECK: begin
+        best_valid <= 1'b0;
+        best_index <= 4'd0;
+        top_valid <= 1'b0;
+        next_valid <= 1'b0;
+        next_exp <= 8'd0;
+      end
+
+      // Row t and the factor row change places.
+      HH_EXCHANGE: begin
+        hh_diag_in <= hh_item;
+        hh_exp_d <= hh_item_exp;
+        if (best_index == top_index) begin
+          hh_live <= next_valid;
+          hh_rest_top <= next_exp;
+        end else begin
+          hh_live <= 1'b1;
+          hh_rest_top <= top_exp;
+        end
+        hh_sum <= 52'd0;
+        hh_max_width <= 5'd0;
+      end
+
+      HH_SQUARES: begin
+        if (hh_item_width > hh_max_width) begin
+          hh_max_width <= hh_item_width;
+        end
+      end
+
+      HH_NORM: begin
+        hh_rest <= hh_sum << (2 * hh_rest_shift);
+        hh_rest_exp <= 10'(signed'(hh_rest_top)) - 10'(hh_rest_shift);
+      end
+
+      HH_BIG: begin
+        hh_big <= hh_big_next;
+        hh_floor <= -10'sd128;
+        hh_align_d <= 6'(clamp_shift((12'(hh_big_next) - 12'(hh_big)) <<< 1));
+        hh_align_r <= 6'(clamp_shift((12'(hh_big_next) - 12'(hh_rest_exp)) <<< 1));
+      end
+
+      HH_ALIGN: begin
+        hh_diag_square <= 46'(rnd_shift(64'(hh_diag_square), hh_align_d));
+        hh_rest <= hh_live ? 52'(rnd_shift(64'(hh_rest), hh_align_r)) : 52'd0;
+      end
+
+      HH_TOTAL: begin
+        hh_total <= 52'(hh_diag_square) + hh_rest;
+      end
+
+      HH_ROOT: begin
+        hh_e_inv <= sat_exp(12'(hh_big) + 12'sd1 - 12'(hh_total_k));
+      end
+
+      // The root pass needs the floor at -128 in stage N. The real floor is set in the cycle
+      // that pass is in stage N, because no other pass is in the pipeline then.
+      HH_ROOT_WAIT: begin
+        if (n_valid && n_mode == MODE_HH) begin
+          hh_floor <= hh_floor_next;
+        end
+      end
+
+      HH_SIGMA: begin
+        hh_g0 <= hh_sigma_shifted;
+      end
+
+      HH_G0: begin
+        if (hh_diag_in[23]) begin
+          hh_g0 <= sat24(64'(hh_coef[0]) - 64'(hh_g0));
+        end else begin
+          hh_g0 <= sat24(64'(hh_coef[0]) + 64'(hh_g0));
+        end
+      end
+
+      HH_UPDATES: begin
+        {hh_rest[22:0], hh_sum} <= {hh_shape_step, hh_rest[22:0], hh_sum[51:5]};
+      end
+
+      HH_STEP: begin
+        hh_length <= step_max;
+      end
+
+      default: begin
+      end
+    endcase
+
+    // Denominator: abs(d) at e_m comes from the multiplier long before the root.
+    if (mac_out_valid && (hh_state == HH_ROOT_WAIT || hh_state == HH_INJECT)) begin
+      hh_m_inv <= 24'(mac_rounded);
+    end
+    if (hh_denom_step == 2'd1) begin
+      hh_m_inv <= sat24(64'(hh_g0) + 64'(hh_m_inv));
+    end
+    if (r_hh_rcp) begin
+      hh_m_inv <= r_rcp_m;
+      hh_e_inv <= 10'(signed'(r_rcp_e));
+    end
+
+    if (mac_out_valid && (hh_state == HH_SQUARES || hh_state == HH_SQUARES_WAIT)) begin
+      hh_sum <= hh_sum + 52'(mac_rounded);
+    end
+  end
+
+  // SEQUENCER CONTROL
   always_ff @(posedge clk) begin
     if (rst) begin
       hh_state <= HH_IDLE;
       hh_have_pair <= 1'b0;
       blk_active <= 1'b0;
       blk_done <= 1'b0;
+      blk_cut <= 1'b0;
       bd_stg_req <= 1'b0;
       bd_stg_addr <= 8'd0;
       hh_column <= 6'd0;
@@ -1855,49 +2258,30 @@ module srif_boundary #(
       hh_pivot <= 7'd0;
       hh_word_sent <= 2'd0;
       hh_word_seen <= 2'd0;
-      hh_exp_b <= 10'sd0;
-      hh_diag_in <= 24'sd0;
-      hh_exp_d <= 10'sd0;
+      hh_nonzero <= 1'b0;
       hh_count <= 5'd0;
-      hh_result_count <= 4'd0;
+      hh_result_count <= 5'd0;
       hh_wait <= 3'd0;
-      hh_sum <= 52'd0;
-      hh_diag_square <= 46'd0;
-      hh_total <= 52'd0;
-      hh_big <= 10'sd0;
-      hh_floor <= 10'sd0;
-      hh_rest <= 52'd0;
-      hh_align_d <= 6'd0;
-      hh_align_r <= 6'd0;
-      hh_rest_exp <= 10'sd0;
-      hh_new_diag <= 24'sd0;
-      hh_new_exp <= 10'sd0;
-      hh_g0 <= 24'sd0;
-      hh_m_inv <= 24'sd0;
-      hh_e_inv <= 10'sd0;
-      hh_g_shift <= 6'd0;
-      hh_width <= 5'd0;
-      hh_packet <= 3'd0;
-      for (int entry = 0; entry < 15; entry++) begin
-        hh_entry[entry] <= 24'sd0;
-      end
-      for (int entry = 0; entry < 16; entry++) begin
-        hh_coef[entry] <= 24'sd0;
-      end
+      hh_denom_step <= 2'd0;
+      hh_cut <= 1'b0;
     end else begin
       blk_done <= 1'b0;
-      if (mac_out_valid && (hh_state == HH_SQUARES || hh_state == HH_SQUARES_WAIT)) begin
-        if (mac_out_index == 4'd15) begin
-          hh_diag_square <= 46'(mac_product);
-        end else begin
-          hh_sum <= hh_sum + 52'(mac_product);
-        end
+      blk_cut <= 1'b0;
+
+      if (r_hh_entry) begin
+        hh_result_count <= hh_result_count + 5'd1;
       end
-      // Writes past the end of an array are skipped explicitly, because
-      // synthesis otherwise wraps the index where the language drops the write.
-      if (mac_out_valid && (hh_state == HH_UPDATES || hh_state == HH_UPDATES_WAIT) && mac_out_index != 4'd15) begin
-        hh_entry[mac_out_index] <= sat24(rnd_shift(64'(mac_product), 6'(hh_width)));
+
+      // The root is the first result. The denominator is formed in the next cycle, and its
+      // reciprocal goes into the next free injection slot.
+      if (hh_denom_step == 2'd0 && r_hh_entry && hh_result_count == 5'd0) begin
+        hh_denom_step <= 2'd1;
+      end else if (hh_denom_step == 2'd1) begin
+        hh_denom_step <= 2'd2;
+      end else if (hh_denom_step == 2'd2 && inj_valid && inj_mode == MODE_RCP) begin
+        hh_denom_step <= 2'd3;
       end
+
       case (hh_state)
         HH_IDLE: begin
           if (blk_start) begin
@@ -1911,8 +2295,6 @@ module srif_boundary #(
 
         HH_PAIR_WAIT: begin
           if (hh_pair_valid) begin
-            hh_diag_in <= read24(hh_pair_diag);
-            hh_exp_d <= 10'(signed'(hh_pair_exp));
             hh_have_pair <= 1'b1;
             hh_state <= HH_READ;
           end
@@ -1922,6 +2304,7 @@ module srif_boundary #(
           hh_pivot <= (hh_column < 6'd30) ? 7'(7'd15 * 7'(hh_slot) + 7'(hh_column)) : 7'(7'd45 + 7'(hh_column));
           hh_word_sent <= 2'd0;
           hh_word_seen <= 2'd0;
+          hh_nonzero <= 1'b0;
           bd_stg_req <= 1'b1;
           bd_stg_addr <= 8'd126 + 8'd3 * 8'(hh_column);
           hh_state <= HH_READ_WAIT;
@@ -1936,13 +2319,8 @@ module srif_boundary #(
             bd_stg_addr <= bd_stg_addr + 8'd1;
           end
           if (bd_stg_rvalid) begin
-            for (int lane = 0; lane < 5; lane++) begin
-              if (5 * int'(hh_word_seen) + lane < 15) begin
-                hh_entry[5 * int'(hh_word_seen) + lane] <= read24(bd_stg_rdata[lane*24 +: 24]);
-              end
-            end
-            if (hh_word_seen == 2'd0) begin
-              hh_exp_b <= 10'(signed'(bd_stg_rdata[127:120]));
+            if (bd_stg_rdata[119:0] != 120'd0) begin
+              hh_nonzero <= 1'b1;
             end
             hh_word_seen <= hh_word_seen + 2'd1;
             if (hh_word_seen == 2'd2) begin
@@ -1951,12 +2329,12 @@ module srif_boundary #(
           end
         end
 
-        // A zero block column is skipped, and the next column starts with a start packet
-        // once every cell has finished, because its block entries may still be updating.
+        // A zero block column is skipped, before any exchange, and the next column starts
+        // with a start packet once every cell has finished, because its block entries may
+        // still be updating.
         HH_CHECK: begin
           hh_count <= 5'd0;
-          hh_sum <= 52'd0;
-          if (hh_zero_column) begin
+          if (!hh_nonzero) begin
             hh_have_pair <= 1'b0;
             if (hh_column == 6'd38) begin
               hh_state <= HH_DONE;
@@ -1966,7 +2344,7 @@ module srif_boundary #(
               hh_state <= HH_SETTLE;
             end
           end else if (hh_have_pair) begin
-            hh_state <= HH_SQUARES;
+            hh_state <= HH_RANK;
           end else begin
             hh_state <= HH_FETCH;
           end
@@ -1988,10 +2366,26 @@ module srif_boundary #(
 
         HH_FETCH_WAIT: begin
           if (hh_pair_valid) begin
-            hh_diag_in <= read24(hh_pair_diag);
-            hh_exp_d <= 10'(signed'(hh_pair_exp));
-            hh_state <= HH_SQUARES;
+            hh_state <= HH_RANK;
           end
+        end
+
+        HH_RANK: begin
+          hh_count <= hh_count + 5'd1;
+          if (hh_count == 5'd15) begin
+            hh_state <= HH_RANK_LAST;
+          end
+        end
+
+        // The last candidate is ranked in this cycle, and the select moves to the winner.
+        HH_RANK_LAST: begin
+          hh_count <= 5'(best_next);
+          hh_state <= HH_EXCHANGE;
+        end
+
+        HH_EXCHANGE: begin
+          hh_count <= 5'd1;
+          hh_state <= HH_SQUARES;
         end
 
         HH_SQUARES: begin
@@ -2002,106 +2396,117 @@ module srif_boundary #(
         end
 
         HH_SQUARES_WAIT: begin
-          if (mac_out_valid && mac_out_index == 4'd15) begin
+          if (!mac_busy) begin
             hh_state <= HH_NORM;
           end
         end
 
         HH_NORM: begin
-          hh_rest <= hh_sum << (2 * hh_rest_shift);
-          hh_rest_exp <= hh_exp_b - 10'(hh_rest_shift);
-          hh_width <= 5'(bit_length52(52'(hh_entry_or)));
           hh_state <= HH_BIG;
         end
 
         HH_BIG: begin
-          hh_big <= hh_big_next;
-          hh_floor <= (hh_diag_in == 24'sd0) ? hh_exp_b : max10(hh_exp_d, hh_exp_b);
-          hh_align_d <= 6'(clamp_shift((12'(hh_big_next) - 12'(hh_norm_exp_d)) <<< 1));
-          hh_align_r <= 6'(clamp_shift((12'(hh_big_next) - 12'(hh_rest_exp)) <<< 1));
+          hh_state <= HH_ALIGN;
+        end
+
+        HH_ALIGN: begin
           hh_state <= HH_TOTAL;
         end
 
         HH_TOTAL: begin
-          if (hh_diag_in == 24'sd0) begin
-            hh_total <= 52'(rnd_shift(64'(hh_rest), hh_align_r));
-          end else begin
-            hh_total <= 52'(rnd_shift(64'(hh_diag_square), hh_align_d))
-                        + 52'(rnd_shift(64'(hh_rest), hh_align_r));
-          end
+          hh_result_count <= 5'd0;
+          hh_denom_step <= 2'd0;
           hh_count <= 5'd0;
-          hh_result_count <= 4'd0;
-          hh_state <= HH_INJECT;
+          hh_state <= HH_ROOT;
         end
 
-        HH_INJECT: begin
-          hh_count <= hh_count + 5'd1;
-          if (hh_count == 5'd7) begin
-            hh_state <= HH_COLLECT;
-          end
+        HH_ROOT: begin
+          hh_state <= HH_DENOM;
         end
 
-        HH_COLLECT: begin
-          if (r_hh_entry) begin
-            hh_result_count <= hh_result_count + 4'd1;
-            if (hh_result_count == 4'd0) begin
-              hh_coef[0] <= r_coef_r;
-              hh_new_diag <= r_diag;
-              hh_new_exp <= f2_new_exp;
-            end else if (hh_result_count < 4'd8) begin
-              hh_coef[2 * int'(hh_result_count)] <= r_coef_r;
-            end
-            if (hh_result_count < 4'd8) begin
-              hh_coef[2 * int'(hh_result_count) + 1] <= r_sin_r;
-            end
-            if (hh_result_count == 4'd7) begin
-              hh_state <= HH_DENOM;
-            end
-          end
-        end
-
+        // abs(d) at e_m, with the select at item 0
         HH_DENOM: begin
-          if (hh_diag_in == 24'sd0) begin
-            hh_coef[0] <= 24'sd0;
-            hh_g0 <= 24'sd0;
-          end else if (hh_diag_in[23]) begin
-            hh_g0 <= sat24(64'(hh_coef[0]) - 64'(hh_sigma_term));
-          end else begin
-            hh_g0 <= sat24(64'(hh_coef[0]) + 64'(hh_sigma_term));
+          hh_state <= HH_ROOT_WAIT;
+        end
+
+        HH_ROOT_WAIT: begin
+          if (n_valid && n_mode == MODE_HH) begin
+            hh_state <= HH_INJECT;
           end
+        end
+
+        // A coefficient pass waits while the reciprocal takes the slot.
+        HH_INJECT: begin
+          if (!hh_rcp_slot && hh_count != 5'd16) begin
+            hh_count <= hh_count + 5'd1;
+          end
+          if (hh_count == 5'd16 && hh_result_count > 5'd1) begin
+            hh_state <= HH_SIGMA;
+          end
+        end
+
+        HH_SIGMA: begin
+          hh_state <= HH_G0;
+        end
+
+        HH_G0: begin
           hh_state <= HH_RCP_WAIT;
         end
 
         HH_RCP_WAIT: begin
           if (r_hh_rcp) begin
-            hh_m_inv <= r_rcp_m;
-            hh_e_inv <= 10'(signed'(r_rcp_e));
-            hh_count <= 5'd0;
+            hh_count <= 5'd1;
             hh_state <= HH_UPDATES;
           end
         end
 
         HH_UPDATES: begin
-          hh_g_shift <= hh_new_shift[6] ? 6'd0 : hh_new_shift[5:0];
           hh_count <= hh_count + 5'd1;
-          if (hh_count == 5'd14) begin
+          if (hh_count == 5'd15) begin
             hh_state <= HH_UPDATES_WAIT;
           end
         end
 
+        // Every coefficient is in by now. The check keeps the order explicit.
         HH_UPDATES_WAIT: begin
-          if (mac_out_valid && mac_out_index == 4'd14) begin
-            hh_packet <= 3'd0;
+          if (!mac_busy && hh_result_count == 5'd17) begin
+            hh_count <= 5'd0;
             hh_state <= HH_VECTOR;
           end
         end
 
         HH_VECTOR: begin
           if (hh_send) begin
-            hh_packet <= hh_packet + 3'd1;
-            if (hh_packet == 3'd6) begin
-              hh_state <= HH_UPDATE;
+            hh_count <= hh_count + 5'd1;
+            if (hh_count == 5'd7) begin
+              hh_state <= HH_MEASURE;
             end
+          end
+        end
+
+        HH_MEASURE: begin
+          if (hh_send) begin
+            hh_state <= HH_MEASURE_WAIT;
+          end
+        end
+
+        HH_MEASURE_WAIT: begin
+          if (&ms_valid) begin
+            hh_count <= 5'd0;
+            hh_cut <= 1'b0;
+            hh_state <= HH_STEP;
+          end
+        end
+
+        // A cut is shown for one cycle before the update packet.
+        HH_STEP: begin
+          hh_count <= hh_count + 5'd1;
+          if (hh_count != 5'd0 && step_cut) begin
+            hh_cut <= 1'b1;
+          end
+          if (hh_count == 5'd15) begin
+            blk_cut <= hh_cut || step_cut;
+            hh_state <= HH_UPDATE;
           end
         end
 

@@ -36,7 +36,7 @@ module srif_cfg #(
 
   // STATUS AND EVENTS
   input  logic [12:0]  status,
-  input  logic [4:0]   err_set,
+  input  logic [5:0]   err_set,
   input  logic         cnt_cmd_done,
   input  logic         cnt_row_folded,
   input  logic         cnt_frame_started,
@@ -401,7 +401,7 @@ module srif_cfg #(
   logic [7:0]  residual_exp;
   logic [2:0]  delta_interval;
   logic [4:0]  delta_term;
-  logic [4:0]  error_bits;
+  logic [5:0]  error_bits;
   logic [15:0] cmds_accepted;
   logic [15:0] cmds_completed;
   logic [31:0] rows_folded;
@@ -450,11 +450,11 @@ module srif_cfg #(
   end
 
   // ERRORS AND COUNTS
-  logic [4:0] error_clear;
-  logic [4:0] error_raise;
+  logic [5:0] error_clear;
+  logic [5:0] error_raise;
 
-  assign error_clear = (sel_store && sel_reg == RG_ERROR) ? sel_wdata[4:0] : 5'd0;
-  assign error_raise = err_set | {3'd0, cmd_bad_op, cmd_overflow};
+  assign error_clear = (sel_store && sel_reg == RG_ERROR) ? sel_wdata[5:0] : 6'd0;
+  assign error_raise = err_set | {4'd0, cmd_bad_op, cmd_overflow};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -500,7 +500,7 @@ module srif_cfg #(
       RG_ID:           read_value = 32'h53524946;
       RG_PARAMS:       read_value = {12'd0, 4'd5, 8'd84, 4'd0, 4'(NUM_CELLS)};
       RG_STATUS:       read_value = {19'd0, status};
-      RG_ERROR:        read_value = {27'd0, error_bits};
+      RG_ERROR:        read_value = {26'd0, error_bits};
       RG_COUNTS:       read_value = {cmds_completed, cmds_accepted};
       RG_ROWS:         read_value = rows_folded;
       RG_TRACK:        read_value = {frames_started, last_track};

@@ -54,6 +54,8 @@ module srif_rotation_cell #(
 
   // BLOCK FOLD
   input  logic [2:0]   blk_slot,
+  output logic         ms_valid,
+  output logic [89:0]  ms_length,
   output logic         cell_stg_req,
   output logic         cell_stg_we,
   output logic [7:0]   cell_stg_addr,
@@ -84,14 +86,18 @@ module srif_rotation_cell #(
   localparam logic [2:0] OP_VECTOR = 3'd3;
   localparam logic [2:0] OP_UPDATE = 3'd4;
   localparam logic [2:0] OP_DONE   = 3'd5;
+  localparam logic [2:0] OP_MEASURE = 3'd6;
 
-  // Householder vector as broadcast: c0, c_i, g0, u_i, then padding.
+  // Householder vector as broadcast: c0, c_i, g0, u_i, g_shift, then padding. Packet 7
+  // carries the shape field instead of entries.
   localparam int VEC_C0 = 0;
   localparam int VEC_C  = 1;
   localparam int VEC_G0 = 16;
   localparam int VEC_U  = 17;
   localparam int VEC_G_SHIFT = 32;
   localparam int VEC_LAST = 32;         // entries 33 and 34 are padding
+  localparam int VEC_SHAPE = 7;         // vector packet of the shape field
+  localparam int BLOCK_ROWS = 15;
   localparam int BLOCK_BASE = 126;      // S1 word of block column 0
 
   // TABLES
@@ -200,6 +206,17 @@ module srif_rotation_cell #(
       return 24'h800001;
     end
     return value;
+  endfunction
+
+  function automatic logic [5:0] bit_length(input logic [62:0] value);
+    logic [5:0] length;
+    length = '0;
+    for (int b = 0; b < 63; b++) begin
+      if (value[b]) begin
+        length = 6'(b + 1);
+      end
+    end
+    return length;
   endfunction
 
   function automatic logic [23:0] lane_of(input logic [119:0] word, input logic [2:0] lane);
@@ -430,24 +447,29 @@ module srif_rotation_cell #(
   localparam logic [3:0] HH_DOT_WAIT  = 4'd5;
   localparam logic [3:0] HH_DOT_ISSUE = 4'd6;
   localparam logic [3:0] HH_FINAL     = 4'd7;
-  localparam logic [3:0] HH_G_WAIT    = 4'd8;
-  localparam logic [3:0] HH_UPD_READ  = 4'd9;
-  localparam logic [3:0] HH_UPD_WAIT  = 4'd10;
-  localparam logic [3:0] HH_UPD_ISSUE = 4'd11;
-  localparam logic [3:0] HH_UPD_WRITE = 4'd12;
-  localparam logic [3:0] HH_PAIR      = 4'd13;
-  localparam logic [3:0] HH_ROW_WRITE = 4'd14;
+  localparam logic [3:0] HH_UPD_READ  = 4'd8;
+  localparam logic [3:0] HH_UPD_WAIT  = 4'd9;
+  localparam logic [3:0] HH_UPD_ROWS  = 4'd10;
+  localparam logic [3:0] HH_UPD_WRITE = 4'd11;
+  localparam logic [3:0] HH_PAIR      = 4'd12;
+  localparam logic [3:0] HH_ROW_WRITE = 4'd13;
+  localparam logic [3:0] HH_FINISH    = 4'd14;
 
-  localparam logic [2:0] MODE_FIRST   = 3'd0;  // first product of a dot product
-  localparam logic [2:0] MODE_ACC     = 3'd1;
-  localparam logic [2:0] MODE_FINAL_R = 3'd2;  // partial + c0 r
-  localparam logic [2:0] MODE_FINAL_G = 3'd3;  // partial + g0 r, rounded by the G shift
-  localparam logic [2:0] MODE_UPDATE  = 3'd4;  // a_i 2^20 - u_i G
+  localparam logic [1:0] MODE_ACC     = 2'd0;  // c_i a_i into the dot product
+  localparam logic [1:0] MODE_FINAL_R = 2'd1;  // partial + c0 r
+  localparam logic [1:0] MODE_FINAL_G = 2'd2;  // partial + g0 r, kept exact
+
+  localparam int LAST_COLUMN = CELL + NUM_CELLS * (MCOUNT - 1);
+  localparam int TERM_BIAS   = 28;             // product placement in the shifter, the largest h
 
   logic [3:0]    hh_state;
+  logic [3:0]    hh_next;
+  logic          hh_clear;             // the adder clears the dot product
   logic [6:0]    hh_row;
   logic [7:0]    hh_exp;
   logic [23:0]   hh_diag;
+  logic          hh_measure;           // measuring pass: no bank or S1 writes
+  logic          hh_take_measure;
   logic [7:0]    hh_addr;
   logic [2:0]    hh_words_left;
   logic [MW-1:0] hh_m;
@@ -455,47 +477,76 @@ module srif_rotation_cell #(
   logic [2:0]    hh_last_lane;
   logic [6:0]    hh_column;
   logic          hh_in_block;
+  logic          hh_work_lane;
   logic [6:0]    hh_block_first;
   logic [7:0]    hh_block_word;
   logic [7:0]    hh_stg_base;
   logic [6:0]    hh_next_pivot;
   logic          hh_pair_column;
   logic [1:0]    hh_part;
+  logic [1:0]    hh_dot_first;
+  logic [1:0]    hh_dot_last;
   logic [2:0]    hh_issue;
+  logic [3:0]    hh_step;
   logic          hh_issue_valid;
-  logic [2:0]    hh_issue_mode;
-  logic [5:0]    hh_issue_vector;
+  logic [1:0]    hh_issue_mode;
+  logic [5:0]    hh_entry;             // store entry of the vector operand
   logic [23:0]   hh_issue_data;
+  logic [2:0]    hh_pick_lane;
+  logic [23:0]   hh_pick_value;
+  logic [23:0]   hh_block_value;       // a_i after the exchange
   logic [23:0]   hh_r;
   logic [23:0]   hh_g;
+  logic [4:0]    hh_h;
   logic          hh_g_ready;
+  logic [5:0]    hh_g_shift;
+  logic [4:0]    hh_u_shift [BLOCK_ROWS];
+  logic          hh_swap;
+  logic [3:0]    hh_swap_row;
+  logic [1:0]    hh_swap_part;
+  logic [2:0]    hh_swap_lane;
+  logic [5:0]    hh_length [BLOCK_ROWS];
   logic [127:0]  hh_stg_word;
   logic          hh_vec_write;
   logic          hh_start;
+  logic          hh_idle;
   logic signed [52:0] hh_partial;
   logic [4:1]    hh_stage_valid;
-  logic [2:0]    hh_stage_mode [1:4];
-  logic [2:0]    hh_stage_lane [1:4];
-  logic          hh_pipe_busy;
+  logic [1:0]    hh_stage_mode  [1:4];
 
-  logic          hh_ws_advance;
+  // Row schedule of the update phase, one row every two steps
+  logic          hh_term_load;         // shift of the next u_i G into the shift register
+  logic          hh_term_step;         // u_i G through the shifter into the term register
+  logic          hh_diff_step;         // w_i in the adder
+  logic          hh_out_load;          // write shift of w_i into the shift register
+  logic          hh_out_step;          // w_i measured or rounded for the write
+  logic [3:0]    hh_term_row;
+  logic [2:0]    hh_out_lane;
+  logic [5:0]    hh_write_shift;       // 20 + delta_i of the row in the adder
+  logic          hh_length_clock;
+  logic          hh_length_enable;
+  logic          hh_shape_clock;
+  logic          hh_shape_load;
+  logic [5:0]    hh_sign_length;       // bit length of w_i, or of G before rounding, less the sign
+  logic [5:0]    hh_w_length;
+
   logic          hh_read_pending;
   logic          hh_mul_active;
   logic [23:0]   hh_operand_a;
   logic [23:0]   hh_operand_b;
   logic          hh_add_active;
-  logic          hh_product_mask;
-  logic signed [52:0] hh_addend;
-  logic signed [52:0] hh_round_half;
+  logic signed [64:0] hh_addend;
+  logic signed [64:0] hh_product_term;
+  logic signed [64:0] hh_round_half;
   logic [5:0]    hh_shift;
-  logic [5:0]    hh_g_shift;
-  logic          hh_idle;
   logic          hh_bank_req;
   logic          hh_bank_we;
   logic [7:0]    hh_bank_addr;
   logic [127:0]  hh_bank_wdata;
   logic          hh_bank_grant;
   logic          hh_pair_fire;
+  logic          hh_later;             // this bank holds a block column after p
+  logic          hh_row_done;
 
   // HAZARDS
   // A bank read must not pass a write of the same word that is still being assembled.
@@ -597,8 +648,13 @@ module srif_rotation_cell #(
             ws_step_done = 1'b1;
           end
         end
-        OP_VECTOR, OP_UPDATE, OP_DONE: begin
-          ws_step_done = hh_ws_advance;
+        OP_VECTOR, OP_DONE: begin
+          ws_step_done = hh_idle;
+        end
+        // The measure and update packets stay in the queue for their whole pass, so
+        // that the pass reads the pivot, the new exponent, diagonal and row shifts there.
+        OP_MEASURE, OP_UPDATE: begin
+          ws_step_done = (hh_state == HH_FINISH);
         end
         default: begin
           ws_step_done = 1'b1;
@@ -778,8 +834,8 @@ module srif_rotation_cell #(
 
   always_comb begin
     if (hh_mul_active) begin
-      store_read_slot = (hh_issue_vector >= 6'(MCOUNT));
-      store_read_m    = store_read_slot ? MW'(hh_issue_vector - 6'(MCOUNT)) : MW'(hh_issue_vector);
+      store_read_slot = (hh_entry >= 6'(MCOUNT));
+      store_read_m    = store_read_slot ? MW'(hh_entry - 6'(MCOUNT)) : MW'(hh_entry);
     end else if (ls_fire) begin
       store_read_slot = rword_slot;
       store_read_m    = ls_m;
@@ -844,7 +900,8 @@ module srif_rotation_cell #(
   logic signed [36:0] product_low;
   logic signed [35:0] product_high;
   logic signed [47:0] product;
-  logic signed [47:0] product_prev;
+  logic signed [63:0] product_prev;    // also the update term 2 T_i of the block fold
+  logic signed [63:0] term_limited;
 
   always_ff @(posedge clk) begin
     product_low  <= $signed(operand_a) * $signed({1'b0, operand_b[11:0]});
@@ -853,31 +910,33 @@ module srif_rotation_cell #(
 
   always_ff @(posedge clk) begin
     product      <= (48'(product_high) <<< 12) + 48'(product_low);
-    product_prev <= product;
+    product_prev <= hh_term_step ? term_limited : 64'(product);
   end
 
   // ADDER AND ROUNDING
-  logic signed [52:0] addend;
-  logic signed [52:0] round_half;
-  logic signed [52:0] product_term;
-  logic signed [52:0] sum;
+  // The sum is 65 bits wide for the block fold, which forms 2 w_i in it. The shifter also
+  // takes the product, placed TERM_BIAS + 1 bits up, so that a right shift by
+  // TERM_BIAS + u_shift_i - h gives the update term at twice its weight.
+  logic signed [64:0] addend;
+  logic signed [64:0] round_half;
+  logic signed [64:0] product_term;
+  logic signed [64:0] sum;
   logic [5:0]         shift;
   logic [5:0]         sum_shift;
-  logic signed [52:0] sum_shifted;
+  logic signed [75:0] shift_in;
+  logic signed [75:0] sum_shifted;
   logic [23:0]        sum_saturated;
 
   always_comb begin
-    addend       = 53'(product_prev);
-    round_half   = 53'sd1 <<< (COEF_FRAC - 1);
+    addend       = 65'(product_prev);
+    round_half   = 65'sd1 <<< (COEF_FRAC - 1);
     shift        = 6'(COEF_FRAC);
-    product_term = 53'(product);
+    product_term = 65'(product);
     if (hh_add_active) begin
-      addend     = hh_addend;
-      round_half = hh_round_half;
-      shift      = hh_shift;
-      if (hh_product_mask) begin
-        product_term = '0;
-      end
+      addend       = hh_addend;
+      round_half   = hh_round_half;
+      product_term = hh_product_term;
+      shift        = hh_shift;
     end
   end
 
@@ -886,12 +945,13 @@ module srif_rotation_cell #(
     sum_shift <= shift;
   end
 
-  assign sum_shifted = sum >>> sum_shift;
+  assign shift_in    = hh_term_step ? {product[46:0], 29'd0} : 76'(sum);
+  assign sum_shifted = shift_in >>> sum_shift;
 
   always_comb begin
-    if (sum_shifted > 53'sd8388607) begin
+    if (sum_shifted > 76'sd8388607) begin
       sum_saturated = 24'h7fffff;
-    end else if (sum_shifted < -53'sd8388607) begin
+    end else if (sum_shifted < -76'sd8388607) begin
       sum_saturated = 24'h800001;
     end else begin
       sum_saturated = sum_shifted[23:0];
@@ -899,6 +959,23 @@ module srif_rotation_cell #(
   end
 
   assign result = sum_saturated;
+
+  // Update term limit: T_i beyond +-(2^62 - 1) is cut, here at twice its weight.
+  logic term_over;
+  logic term_under;
+
+  assign term_over  = !sum_shifted[75] && (sum_shifted[74:63] != '0);
+  assign term_under = sum_shifted[75] && !((&sum_shifted[74:63]) && (sum_shifted[62:0] != '0));
+
+  always_comb begin
+    if (term_over) begin
+      term_limited = 64'sh7fff_ffff_ffff_fffe;
+    end else if (term_under) begin
+      term_limited = -64'sh7fff_ffff_ffff_fffe;
+    end else begin
+      term_limited = sum_shifted[63:0];
+    end
+  end
 
   // PAIR TAGS
   // At most two pairs are between phase 0 and write-back, so two tag registers alternate.
@@ -1084,8 +1161,8 @@ module srif_rotation_cell #(
   always_ff @(posedge clk) begin
     if (result_r_valid) begin
       out_word[tag_lane[stage_tag[7]]] <= result;
-    end else if (hh_stage_valid[4] && hh_stage_mode[4] == MODE_UPDATE) begin
-      out_word[hh_stage_lane[4]] <= result;
+    end else if (hh_out_step && !hh_measure) begin
+      out_word[hh_out_lane] <= result;
     end
   end
 
@@ -1337,252 +1414,528 @@ module srif_rotation_cell #(
   end
 
   // HOUSEHOLDER
-  // Pivot p of the block fold: every word of row p in this bank is read, each block column
-  // k > p in it is updated against the broadcast vector, and the word is written back at
-  // the new row exponent. The holder of the next pivot column updates that column first
-  // and then sends its pivot pair, so the boundary can read it from S1.
+  // Pivot p of the block fold runs over every word of row p in this bank twice, once for
+  // hh_measure and once for hh_update. For each block column k > p in a word, the three S1
+  // words are read for the dot product, R'(p,k) and G follow, and the S1 words are read
+  // again for the 15 wide values w_i. The measuring pass keeps the bit length of each row
+  // and writes nothing. The update pass writes B'(i,k) to S1 and the row words at the new
+  // exponent. In the update pass the holder of the next pivot column updates that column
+  // first and then sends its pivot pair, so the boundary can read it from S1.
+  assign hh_row          = queue_pivot[ws_index];
+  assign hh_exp          = queue_exp[ws_index];
+  assign hh_diag         = queue_data[ws_index][119:96];
+  assign hh_take_measure = (queue_op[ws_index] == OP_MEASURE);
+  assign hh_later        = (7'(LAST_COLUMN) > hh_row);
   assign hh_block_first = 7'(blk_slot) * 7'd15;
   assign hh_column      = 7'(CELL) + 7'(NUM_CELLS) * 7'(hh_m + MW'(hh_lane));
   assign hh_in_block    = ((hh_column >= hh_block_first) && (hh_column < hh_block_first + 7'd30))
                        || (hh_column >= 7'd75);
+  assign hh_work_lane   = hh_in_block && (hh_column != hh_row);
   assign hh_block_word  = (hh_column >= 7'd75) ? 8'(hh_column) - 8'd45 : 8'(hh_column - hh_block_first);
   assign hh_stg_base    = 8'(BLOCK_BASE) + hh_block_word * 8'd3;
   assign hh_next_pivot  = (hh_row + 7'd1 == hh_block_first + 7'd30) ? 7'd75 : hh_row + 7'd1;
-  assign hh_pair_column = (hh_column == hh_next_pivot) && (hh_next_pivot <= 7'd83);
+  assign hh_pair_column = (hh_column == hh_next_pivot) && (hh_next_pivot <= 7'd83) && !hh_measure;
   assign hh_last_lane   = last_lane_of(hh_m);
-  assign hh_pipe_busy   = (hh_stage_valid != '0);
-  assign hh_idle        = (hh_state == HH_IDLE) && !hh_pipe_busy;
+  assign hh_idle        = (hh_state == HH_IDLE);
 
   // Packets of the block fold wait in order until the pivot before them is finished.
-  assign hh_vec_write  = ws_valid && (queue_op[ws_index] == OP_VECTOR) && hh_idle;
-  assign hh_start      = ws_valid && (queue_op[ws_index] == OP_UPDATE) && hh_idle;
-  assign hh_ws_advance = hh_idle;
-  assign hh_pair_fire  = (hh_state == HH_PAIR) && !pp_busy;
+  assign hh_vec_write = ws_valid && (queue_op[ws_index] == OP_VECTOR) && hh_idle;
+  assign hh_start     = ws_valid && (queue_op[ws_index] == OP_MEASURE || queue_op[ws_index] == OP_UPDATE) && hh_idle;
+  assign hh_pair_fire = (hh_state == HH_PAIR) && !pp_busy;
 
-  // The G shift rides in vector entry 32 and is kept aside, as it is needed at the adder.
+  // VECTOR REGISTERS
+  // The G shift rides in vector entry 32 and is kept aside for the rounding of G.
   always_ff @(posedge clk) begin
     if (hh_vec_write && queue_pivot[ws_index][2:0] == 3'(VEC_G_SHIFT / 5)) begin
       hh_g_shift <= queue_data[ws_index][(VEC_G_SHIFT % 5)*24 +: 6];
     end
   end
 
-  // Product issue: vector entry, data operand and accumulation mode.
+  // Shape field
+  assign hh_shape_load = hh_vec_write && queue_pivot[ws_index][2:0] == 3'(VEC_SHAPE);
+
+  srif_clock_gate u_shape_gate (
+    .clk         (clk),
+    .enable      (hh_shape_load),
+    .test_enable (cg_force),
+    .clk_gated   (hh_shape_clock)
+  );
+
+  // The exchanged row t is kept as its S1 word part and lane.
+  assign hh_swap_row = queue_data[ws_index][78:75];
+
+  always_ff @(posedge hh_shape_clock) begin
+    for (int i = 0; i < BLOCK_ROWS; i++) begin
+      hh_u_shift[i] <= queue_data[ws_index][5*i +: 5];
+    end
+    hh_swap <= queue_data[ws_index][79];
+    if (hh_swap_row >= 4'd10) begin
+      hh_swap_part <= 2'd2;
+      hh_swap_lane <= 3'(hh_swap_row - 4'd10);
+    end else if (hh_swap_row >= 4'd5) begin
+      hh_swap_part <= 2'd1;
+      hh_swap_lane <= 3'(hh_swap_row - 4'd5);
+    end else begin
+      hh_swap_part <= 2'd0;
+      hh_swap_lane <= 3'(hh_swap_row);
+    end
+  end
+
+  // DOT PRODUCT ORDER
+  // With an exchange the part that holds row t is read last, so that a_t, the new a0, is
+  // still in the S1 word register for the two final products.
+  function automatic logic [1:0] next_part(input logic [1:0] part);
+    return (part == 2'd2) ? 2'd0 : part + 2'd1;
+  endfunction
+
+  function automatic logic [3:0] part_row(input logic [1:0] part, input logic [2:0] lane);
+    return 4'(part) * 4'd5 + 4'(lane);
+  endfunction
+
+  assign hh_dot_first = hh_swap ? next_part(hh_swap_part) : 2'd0;
+  assign hh_dot_last  = hh_swap ? hh_swap_part : 2'd2;
+
+  // ROW SCHEDULE
+  // Steps 0 to 14 of a part: u_i G is issued at step 2i, its shift is set at 2i + 2, the
+  // term goes through the shifter at 2i + 3, w_i is formed in the adder at 2i + 4 and
+  // measured or rounded at 2i + 6. The shifter takes terms in odd steps and results in
+  // even ones, so the term register is used in the step after it is loaded.
+  logic       hh_rows_run;
+  logic [2:0] hh_half;
+
+  assign hh_half      = hh_step[3:1];
+  assign hh_rows_run  = (hh_state == HH_UPD_ROWS) && (hh_step != 4'd0 || hh_g_ready);
+  assign hh_term_load = hh_rows_run && !hh_step[0] && hh_step >= 4'd2 && hh_step <= 4'd10;
+  assign hh_out_load  = hh_rows_run && hh_step[0] && hh_step >= 4'd5;
+  assign hh_out_step  = (hh_state == HH_UPD_ROWS) && !hh_step[0] && hh_step >= 4'd6;
+  assign hh_term_row  = part_row(hh_part, hh_half - 3'd1);
+  assign hh_out_lane  = hh_half - 3'd3;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hh_term_step <= 1'b0;
+    end else begin
+      hh_term_step <= hh_term_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hh_state != HH_UPD_ROWS) begin
+      hh_step <= '0;
+    end else if (hh_rows_run) begin
+      hh_step <= hh_step + 4'd1;
+    end
+  end
+
+  // PRODUCT ISSUE
+  // With the exchange flag set, r and a_t change places before any product is formed.
   always_comb begin
-    hh_issue_valid  = 1'b0;
-    hh_issue_mode   = MODE_ACC;
-    hh_issue_vector = '0;
-    hh_issue_data   = '0;
+    hh_issue_valid = 1'b0;
+    hh_issue_mode  = MODE_ACC;
+    hh_issue_data  = hh_block_value;
     case (hh_state)
       HH_DOT_ISSUE: begin
-        hh_issue_valid  = 1'b1;
-        hh_issue_mode   = (hh_part == 2'd0 && hh_issue == 3'd0) ? MODE_FIRST : MODE_ACC;
-        hh_issue_vector = 6'(VEC_C) + 6'(hh_part) * 6'd5 + 6'(hh_issue);
-        hh_issue_data   = read24(lane_of(hh_stg_word[119:0], hh_issue));
+        hh_issue_valid = 1'b1;
       end
       HH_FINAL: begin
-        hh_issue_valid  = 1'b1;
-        hh_issue_mode   = (hh_issue == 3'd0) ? MODE_FINAL_R : MODE_FINAL_G;
-        hh_issue_vector = (hh_issue == 3'd0) ? 6'(VEC_C0) : 6'(VEC_G0);
-        hh_issue_data   = hh_r;
+        hh_issue_valid = 1'b1;
+        hh_issue_mode  = (hh_issue == 3'd0) ? MODE_FINAL_R : MODE_FINAL_G;
+        hh_issue_data  = hh_swap ? hh_pick_value : hh_r;
       end
-      HH_UPD_ISSUE: begin
-        hh_issue_valid  = 1'b1;
-        hh_issue_mode   = MODE_UPDATE;
-        hh_issue_vector = 6'(VEC_U) + 6'(hh_part) * 6'd5 + 6'(hh_issue);
-        hh_issue_data   = -hh_g;
+      HH_UPD_ROWS: begin
+        hh_issue_valid = hh_rows_run && !hh_step[0] && hh_step <= 4'd8;
+        hh_issue_data  = hh_g;
       end
       default: begin
       end
     endcase
   end
 
+  // Lane of the S1 word in the next step: the product of a dot product step, a_t for the
+  // final products, a_i for w_i in the step after an odd row step.
+  always_ff @(posedge clk) begin
+    case (hh_next)
+      HH_DOT_ISSUE: begin
+        hh_pick_lane <= (hh_state == HH_DOT_ISSUE) ? hh_issue + 3'd1 : 3'd0;
+      end
+      HH_FINAL: begin
+        hh_pick_lane <= hh_swap_lane;
+      end
+      default: begin
+        hh_pick_lane <= 3'((hh_step - 4'd3) >> 1);
+      end
+    endcase
+  end
+
+  assign hh_pick_value  = read24(lane_of(hh_stg_word[119:0], hh_pick_lane));
+  assign hh_block_value = (hh_swap && hh_part == hh_swap_part && hh_pick_lane == hh_swap_lane) ? hh_r : hh_pick_value;
+
   assign hh_mul_active = hh_issue_valid;
   assign hh_operand_a  = store_read;
   assign hh_operand_b  = hh_issue_data;
 
+  // Vector entry of the next product
+  always_ff @(posedge clk) begin
+    case (hh_state)
+      HH_DOT_READ, HH_DOT_WAIT: begin
+        hh_entry <= 6'(VEC_C) + 6'(part_row(hh_part, 3'd0));
+      end
+      HH_DOT_ISSUE: begin
+        hh_entry <= (hh_issue == 3'd4 && hh_part == hh_dot_last) ? 6'(VEC_C0) : hh_entry + 6'd1;
+      end
+      HH_FINAL: begin
+        hh_entry <= 6'(VEC_G0);
+      end
+      HH_UPD_READ, HH_UPD_WAIT: begin
+        hh_entry <= 6'(VEC_U) + 6'(part_row(hh_part, 3'd0));
+      end
+      HH_UPD_ROWS: begin
+        if (hh_issue_valid) begin
+          hh_entry <= hh_entry + 6'd1;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // Products of the dot product and the final pair, three cycles to the adder
   always_ff @(posedge clk) begin
     if (rst) begin
       hh_stage_valid <= '0;
     end else begin
-      hh_stage_valid <= {hh_stage_valid[3:1], hh_issue_valid};
+      hh_stage_valid <= {hh_stage_valid[3:1], hh_issue_valid && (hh_state != HH_UPD_ROWS)};
     end
   end
 
   always_ff @(posedge clk) begin
     hh_stage_mode[1] <= hh_issue_mode;
-    hh_stage_lane[1] <= hh_issue;
     for (int i = 2; i <= 4; i++) begin
       hh_stage_mode[i] <= hh_stage_mode[i-1];
-      hh_stage_lane[i] <= hh_stage_lane[i-1];
     end
   end
 
-  // Adder control, three cycles after issue. Between products the sum is held.
-  assign hh_add_active   = (hh_state != HH_IDLE) || hh_pipe_busy;
-  assign hh_product_mask = !hh_stage_valid[3];
+  // G
+  // G = rnd_shift(g0 a0 + P, g_shift + h) for the smallest h that brings abs(G) below
+  // 2^23. With L the bit length of g0 a0 + P less its sign, h is max(0, L - 23 - g_shift)
+  // or one more. The sum is rounded once at g_shift plus the first, and a result of
+  // +-2^23 stands for +-2^22 at the second.
+  logic              hh_g_first;
+  logic              hh_g_round;
+  logic              hh_g_take;
+  logic signed [7:0] hh_g_top;
+  logic              hh_g_over;
+
+  assign hh_sign_length = bit_length(sum[63:1] ^ {63{sum[64]}});
+  assign hh_g_first     = hh_stage_valid[4] && hh_stage_mode[4] == MODE_FINAL_G;
+  assign hh_g_top       = $signed({2'b00, hh_sign_length}) - 8'sd22;
+  assign hh_g_over      = sum_shifted[23] && (sum_shifted[22:0] == '0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hh_g_round <= 1'b0;
+      hh_g_take  <= 1'b0;
+    end else begin
+      hh_g_round <= hh_g_first;
+      hh_g_take  <= hh_g_round;
+    end
+  end
+
+  // G is loaded in both steps, the first value being of no use.
+  logic hh_g_clock;
+
+  srif_clock_gate u_g_gate (
+    .clk         (clk),
+    .enable      (hh_g_first || hh_g_take),
+    .test_enable (cg_force),
+    .clk_gated   (hh_g_clock)
+  );
+
+  always_ff @(posedge hh_g_clock) begin
+    if (hh_g_first) begin
+      hh_h <= (hh_g_top > $signed({2'b00, hh_g_shift})) ? 5'(hh_g_top - $signed({2'b00, hh_g_shift})) : 5'd0;
+    end else begin
+      hh_h <= hh_h + 5'(hh_g_over);
+    end
+    if (hh_g_over) begin
+      hh_g <= sum_shifted[75] ? 24'hc00000 : 24'h400000;
+    end else begin
+      hh_g <= sum_shifted[23:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hh_g_ready <= 1'b0;
+    end else if (hh_g_take) begin
+      hh_g_ready <= 1'b1;
+    end else if (hh_state == HH_LANE) begin
+      hh_g_ready <= 1'b0;
+    end
+  end
+
+  // ADDER CONTROL
+  // Between products the sum is held. A new column starts from zero.
+  logic       hh_round_on;
+  logic [5:0] hh_round_exp;
+  logic       hh_sign_power;
 
   always_comb begin
-    hh_addend     = sum;
-    hh_round_half = '0;
-    hh_shift      = 6'(COEF_FRAC);
+    hh_addend       = sum;
+    hh_product_term = '0;
+    hh_shift        = sum_shift;
+    hh_round_on     = 1'b0;
+    hh_round_exp    = 6'(COEF_FRAC - 1);
+    if (hh_clear) begin
+      hh_addend = '0;
+    end
     if (hh_stage_valid[3]) begin
-      case (hh_stage_mode[3])
-        MODE_FIRST: begin
-          hh_addend = '0;
-        end
-        MODE_FINAL_R: begin
-          hh_round_half = 53'sd1 <<< (COEF_FRAC - 1);
-        end
-        MODE_FINAL_G: begin
-          hh_addend     = hh_partial;
-          hh_round_half = (hh_g_shift == 6'd0) ? 53'sd0 : 53'sd1 <<< (hh_g_shift - 6'd1);
-          hh_shift      = hh_g_shift;
-        end
-        MODE_UPDATE: begin
-          hh_addend     = 53'($signed(read24(lane_of(hh_stg_word[119:0], hh_stage_lane[3])))) <<< COEF_FRAC;
-          hh_round_half = 53'sd1 <<< (COEF_FRAC - 1);
-        end
-        default: begin
-        end
-      endcase
+      hh_product_term = 65'(product);
+      if (hh_stage_mode[3] == MODE_FINAL_R) begin
+        hh_round_on = 1'b1;
+        hh_shift    = 6'(COEF_FRAC);
+      end else if (hh_stage_mode[3] == MODE_FINAL_G) begin
+        hh_addend = 65'(hh_partial);
+      end
+    end
+    if (hh_g_first) begin
+      hh_shift = (hh_g_top > $signed({2'b00, hh_g_shift})) ? hh_g_top[5:0] : hh_g_shift;
+    end
+    if (hh_g_round) begin
+      hh_round_on  = (sum_shift != '0);
+      hh_round_exp = sum_shift - 6'd1;
+    end
+    if (hh_term_load) begin
+      hh_shift = 6'(TERM_BIAS) + 6'(hh_u_shift[hh_term_row]) - 6'(hh_h);
+    end
+    // 2 w_i = a_i 2^21 - 2 T_i, and for the write 2^(20 + delta_i) is added, so that
+    // one shift by 21 + delta_i gives rnd_shift(w_i, 20 + delta_i).
+    if (hh_diff_step) begin
+      hh_addend       = {{20{hh_block_value[23]}}, hh_block_value, 20'd0, 1'b1};
+      hh_product_term = ~65'(product_prev);
+      hh_round_on     = !hh_measure && (hh_write_shift != '0);
+      hh_round_exp    = hh_write_shift;
+    end
+    if (hh_out_load) begin
+      hh_shift = hh_write_shift + 6'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (hh_stage_valid[3] && hh_stage_mode[3] == MODE_FINAL_R) begin
-      hh_partial <= sum;
-    end
+  assign hh_round_half = hh_round_on ? (65'sd1 <<< hh_round_exp) : '0;
+
+  // COLUMN REGISTERS
+  // The dot product P, r and the S1 word each run on a gated clock.
+  logic hh_partial_clock;
+  logic hh_r_clock;
+  logic hh_word_clock;
+
+  srif_clock_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (hh_stage_valid[3] && hh_stage_mode[3] == MODE_FINAL_R),
+    .test_enable (cg_force),
+    .clk_gated   (hh_partial_clock)
+  );
+
+  srif_clock_gate u_r_gate (
+    .clk         (clk),
+    .enable      (hh_state == HH_LANE && hh_work_lane),
+    .test_enable (cg_force),
+    .clk_gated   (hh_r_clock)
+  );
+
+  srif_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      ((hh_state == HH_DOT_WAIT || hh_state == HH_UPD_WAIT) && cell_stg_rvalid),
+    .test_enable (cg_force),
+    .clk_gated   (hh_word_clock)
+  );
+
+  always_ff @(posedge hh_partial_clock) begin
+    hh_partial <= 53'(sum);
   end
 
-  always_ff @(posedge clk) begin
-    if (hh_state == HH_LANE && hh_in_block && hh_column != hh_row) begin
-      hh_r <= read24(lane_of(rword[119:0], hh_lane));
-    end
+  always_ff @(posedge hh_r_clock) begin
+    hh_r <= read24(lane_of(rword[119:0], hh_lane));
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      hh_g_ready <= 1'b0;
-    end else if (hh_stage_valid[4] && hh_stage_mode[4] == MODE_FINAL_G) begin
-      hh_g_ready <= 1'b1;
-      hh_g       <= result;
-    end else if (hh_state == HH_UPD_READ) begin
-      hh_g_ready <= 1'b0;
-    end
+  always_ff @(posedge hh_word_clock) begin
+    hh_stg_word <= cell_stg_rdata;
   end
 
-  always_ff @(posedge clk) begin
-    if ((hh_state == HH_DOT_WAIT || hh_state == HH_UPD_WAIT) && cell_stg_rvalid) begin
-      hh_stg_word <= cell_stg_rdata;
-    end
-  end
+  // MEASURE
+  // w_i is sum[64:1]. Its bit length is that of w_i less the sign, and one more for a
+  // negative power of two.
+  assign hh_sign_power = sum[64] && (&(~sum[63:1] | sum[64:2]));
+  assign hh_w_length   = hh_sign_length + 6'(hh_sign_power);
 
-  // Sequence of a pivot
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      hh_state <= HH_IDLE;
+  // ROW REGISTERS
+  // The 15 six-bit fields hold the maxima L_i in the measuring pass and the row shifts
+  // 20 + delta_i in the update pass, both loaded from bits 89:0 of the packet as the pass
+  // starts (the measure packet carries zeros there). They turn by one row with every row
+  // of a column, so that the row in hand is always at index 0. The rows of a column come
+  // in order, and a column has all 15 of them.
+  assign hh_length_enable = hh_start || (hh_measure ? hh_out_step : hh_out_load);
+  assign hh_write_shift   = hh_length[0];
+
+  srif_clock_gate u_length_gate (
+    .clk         (clk),
+    .enable      (hh_length_enable),
+    .test_enable (cg_force),
+    .clk_gated   (hh_length_clock)
+  );
+
+  always_ff @(posedge hh_length_clock) begin
+    if (hh_start) begin
+      for (int i = 0; i < BLOCK_ROWS; i++) begin
+        hh_length[i] <= queue_data[ws_index][6*i +: 6];
+      end
     end else begin
-      case (hh_state)
-        HH_IDLE: begin
-          if (hh_start && queue_words[ws_index] != 3'd0) begin
-            hh_state <= HH_ROW_READ;
-          end
-        end
-        HH_ROW_READ: begin
-          if (hh_bank_grant) begin
-            hh_state <= HH_ROW_WAIT;
-          end
-        end
-        HH_ROW_WAIT: begin
-          hh_state <= HH_LANE;
-        end
-        HH_LANE: begin
-          if (hh_in_block && hh_column != hh_row) begin
-            hh_state <= HH_DOT_READ;
-          end else if (hh_lane == hh_last_lane) begin
-            hh_state <= HH_ROW_WRITE;
-          end
-        end
-        HH_DOT_READ: begin
-          if (cell_stg_gnt) begin
-            hh_state <= HH_DOT_WAIT;
-          end
-        end
-        HH_DOT_WAIT: begin
-          if (cell_stg_rvalid) begin
-            hh_state <= HH_DOT_ISSUE;
-          end
-        end
-        HH_DOT_ISSUE: begin
-          if (hh_issue == 3'd4) begin
-            hh_state <= (hh_part == 2'd2) ? HH_FINAL : HH_DOT_READ;
-          end
-        end
-        HH_FINAL: begin
-          if (hh_issue == 3'd1) begin
-            hh_state <= HH_G_WAIT;
-          end
-        end
-        HH_G_WAIT: begin
-          if (hh_g_ready) begin
-            hh_state <= HH_UPD_READ;
-          end
-        end
-        HH_UPD_READ: begin
-          if (cell_stg_gnt) begin
-            hh_state <= HH_UPD_WAIT;
-          end
-        end
-        HH_UPD_WAIT: begin
-          if (cell_stg_rvalid) begin
-            hh_state <= HH_UPD_ISSUE;
-          end
-        end
-        HH_UPD_ISSUE: begin
-          if (hh_issue == 3'd4) begin
-            hh_state <= HH_UPD_WRITE;
-          end
-        end
-        HH_UPD_WRITE: begin
-          if (!hh_pipe_busy && cell_stg_gnt) begin
-            if (hh_part != 2'd2) begin
-              hh_state <= HH_UPD_READ;
-            end else if (hh_pair_column) begin
-              hh_state <= HH_PAIR;
-            end else if (hh_lane == hh_last_lane) begin
-              hh_state <= HH_ROW_WRITE;
-            end else begin
-              hh_state <= HH_LANE;
-            end
-          end
-        end
-        HH_PAIR: begin
-          if (hh_pair_fire) begin
-            hh_state <= (hh_lane == hh_last_lane) ? HH_ROW_WRITE : HH_LANE;
-          end
-        end
-        HH_ROW_WRITE: begin
-          if (hh_bank_grant) begin
-            hh_state <= (hh_words_left == 3'd1) ? HH_IDLE : HH_ROW_READ;
-          end
-        end
-        default: begin
-          hh_state <= HH_IDLE;
-        end
-      endcase
+      for (int i = 0; i < BLOCK_ROWS - 1; i++) begin
+        hh_length[i] <= hh_length[i+1];
+      end
+      if (hh_measure && hh_w_length > hh_length[0]) begin
+        hh_length[BLOCK_ROWS-1] <= hh_w_length;
+      end else begin
+        hh_length[BLOCK_ROWS-1] <= hh_length[0];
+      end
     end
   end
+
+  // The length field is held from the end of the measuring pass until the update packet
+  // is taken. A cell without a block column after p holds zeros at once.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ms_valid <= 1'b0;
+    end else if (hh_start) begin
+      ms_valid <= hh_take_measure && !hh_later;
+    end else if (hh_state == HH_FINISH && hh_measure) begin
+      ms_valid <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < BLOCK_ROWS; i++) begin
+      ms_length[6*i +: 6] = hh_length[i];
+    end
+  end
+
+  // SEQUENCE OF A PIVOT
+  logic hh_part_done;
+
+  assign hh_part_done = ((hh_state == HH_UPD_ROWS) && hh_step == 4'd14 && hh_measure)
+                     || ((hh_state == HH_UPD_WRITE) && cell_stg_gnt);
+
+  always_comb begin
+    hh_next = hh_state;
+    case (hh_state)
+      HH_IDLE: begin
+        if (hh_start) begin
+          hh_next = (queue_words[ws_index] == 3'd0 || (hh_take_measure && !hh_later)) ? HH_FINISH : HH_ROW_READ;
+        end
+      end
+      HH_ROW_READ: begin
+        if (hh_bank_grant) begin
+          hh_next = HH_ROW_WAIT;
+        end
+      end
+      HH_ROW_WAIT: begin
+        hh_next = HH_LANE;
+      end
+      HH_LANE: begin
+        if (hh_work_lane) begin
+          hh_next = HH_DOT_READ;
+        end else if (hh_lane == hh_last_lane) begin
+          hh_next = HH_ROW_WRITE;
+        end
+      end
+      HH_DOT_READ: begin
+        if (cell_stg_gnt) begin
+          hh_next = HH_DOT_WAIT;
+        end
+      end
+      HH_DOT_WAIT: begin
+        if (cell_stg_rvalid) begin
+          hh_next = HH_DOT_ISSUE;
+        end
+      end
+      HH_DOT_ISSUE: begin
+        if (hh_issue == 3'd4) begin
+          hh_next = (hh_part == hh_dot_last) ? HH_FINAL : HH_DOT_READ;
+        end
+      end
+      HH_FINAL: begin
+        if (hh_issue == 3'd1) begin
+          hh_next = HH_UPD_READ;
+        end
+      end
+      HH_UPD_READ: begin
+        if (cell_stg_gnt) begin
+          hh_next = HH_UPD_WAIT;
+        end
+      end
+      HH_UPD_WAIT: begin
+        if (cell_stg_rvalid) begin
+          hh_next = HH_UPD_ROWS;
+        end
+      end
+      HH_UPD_ROWS, HH_UPD_WRITE: begin
+        if (hh_state == HH_UPD_ROWS && hh_step == 4'd14 && !hh_measure) begin
+          hh_next = HH_UPD_WRITE;
+        end else if (hh_part_done) begin
+          if (hh_part != 2'd2) begin
+            hh_next = HH_UPD_READ;
+          end else if (hh_pair_column) begin
+            hh_next = HH_PAIR;
+          end else if (hh_lane == hh_last_lane) begin
+            hh_next = HH_ROW_WRITE;
+          end else begin
+            hh_next = HH_LANE;
+          end
+        end
+      end
+      HH_PAIR: begin
+        if (hh_pair_fire) begin
+          hh_next = (hh_lane == hh_last_lane) ? HH_ROW_WRITE : HH_LANE;
+        end
+      end
+      HH_ROW_WRITE: begin
+        if (hh_row_done) begin
+          hh_next = (hh_words_left != 3'd1) ? HH_ROW_READ : HH_FINISH;
+        end
+      end
+      default: begin
+        hh_next = HH_IDLE;
+      end
+    endcase
+  end
+
+  // The adder takes its block fold inputs and clears the dot product on registered
+  // selects, as they fan out over all 65 bits.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hh_state      <= HH_IDLE;
+      hh_add_active <= 1'b0;
+      hh_clear      <= 1'b0;
+      hh_diff_step  <= 1'b0;
+    end else begin
+      hh_state      <= hh_next;
+      hh_add_active <= (hh_next != HH_IDLE);
+      hh_clear      <= (hh_next == HH_LANE);
+      hh_diff_step  <= (hh_state == HH_UPD_ROWS) && hh_step[0] && hh_step >= 4'd3 && hh_step <= 4'd11;
+    end
+  end
+
+  // The measuring pass leaves the row word unwritten.
+  assign hh_row_done = (hh_state == HH_ROW_WRITE) && (hh_measure || hh_bank_grant);
 
   // Position within the row, the block column and its product count.
   always_ff @(posedge clk) begin
     if (hh_state == HH_IDLE) begin
-      hh_row        <= queue_pivot[ws_index];
-      hh_exp        <= queue_exp[ws_index];
-      hh_diag       <= queue_data[ws_index][119:96];
+      hh_measure    <= hh_take_measure;
       hh_addr       <= queue_base[ws_index];
       hh_m          <= queue_first[ws_index];
       hh_words_left <= queue_words[ws_index];
-    end else if (hh_state == HH_ROW_WRITE && hh_bank_grant) begin
+    end else if (hh_row_done) begin
       hh_addr       <= hh_addr + 8'd1;
       hh_m          <= hh_m + MW'(5);
       hh_words_left <= hh_words_left - 3'd1;
@@ -1595,35 +1948,32 @@ module srif_rotation_cell #(
         hh_lane <= '0;
       end
       HH_LANE: begin
-        hh_part  <= '0;
         hh_issue <= '0;
-        if (!(hh_in_block && hh_column != hh_row) && hh_lane != hh_last_lane) begin
+        hh_part  <= hh_dot_first;
+        if (!hh_work_lane && hh_lane != hh_last_lane) begin
           hh_lane <= hh_lane + 3'd1;
         end
       end
-      HH_DOT_ISSUE, HH_UPD_ISSUE: begin
+      HH_DOT_ISSUE: begin
         hh_issue <= (hh_issue == 3'd4) ? 3'd0 : hh_issue + 3'd1;
-        if (hh_issue == 3'd4 && hh_state == HH_DOT_ISSUE && hh_part != 2'd2) begin
-          hh_part <= hh_part + 2'd1;
-        end
-        if (hh_issue == 3'd4 && hh_state == HH_DOT_ISSUE && hh_part == 2'd2) begin
-          hh_part <= '0;
+        if (hh_issue == 3'd4) begin
+          hh_part <= (hh_part == hh_dot_last) ? 2'd0 : next_part(hh_part);
         end
       end
       HH_FINAL: begin
         hh_issue <= (hh_issue == 3'd1) ? 3'd0 : hh_issue + 3'd1;
       end
-      HH_PAIR: begin
-        if (hh_pair_fire && hh_lane != hh_last_lane) begin
-          hh_lane <= hh_lane + 3'd1;
-        end
-      end
-      HH_UPD_WRITE: begin
-        if (!hh_pipe_busy && cell_stg_gnt) begin
+      HH_UPD_ROWS, HH_UPD_WRITE: begin
+        if (hh_part_done) begin
           hh_part <= hh_part + 2'd1;
           if (hh_part == 2'd2 && !hh_pair_column && hh_lane != hh_last_lane) begin
             hh_lane <= hh_lane + 3'd1;
           end
+        end
+      end
+      HH_PAIR: begin
+        if (hh_pair_fire && hh_lane != hh_last_lane) begin
+          hh_lane <= hh_lane + 3'd1;
         end
       end
       default: begin
@@ -1632,13 +1982,12 @@ module srif_rotation_cell #(
   end
 
   // Bank and staging requests
-  assign hh_bank_req   = (hh_state == HH_ROW_READ) || (hh_state == HH_ROW_WRITE);
+  assign hh_bank_req   = (hh_state == HH_ROW_READ) || (hh_state == HH_ROW_WRITE && !hh_measure);
   assign hh_bank_we    = (hh_state == HH_ROW_WRITE);
   assign hh_bank_addr  = hh_addr;
   assign hh_bank_wdata = {hh_exp, rword[119:0]};
 
-  assign cell_stg_req   = (hh_state == HH_DOT_READ) || (hh_state == HH_UPD_READ)
-                       || ((hh_state == HH_UPD_WRITE) && !hh_pipe_busy);
+  assign cell_stg_req   = (hh_state == HH_DOT_READ) || (hh_state == HH_UPD_READ) || (hh_state == HH_UPD_WRITE);
   assign cell_stg_we    = (hh_state == HH_UPD_WRITE);
   assign cell_stg_addr  = hh_stg_base + 8'(hh_part);
   assign cell_stg_wdata = {hh_stg_word[127:120], out_word[4], out_word[3], out_word[2], out_word[1], out_word[0]};

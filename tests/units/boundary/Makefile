@@ -15,24 +15,27 @@ ARRAY   := $(ROOT)/rtl/srif_boundary.sv $(ROOT)/rtl/srif_rotation_cell.sv $(ROOT
            $(ROOT)/rtl/srif_clock_gate.sv $(ROOT)/tb/models/fakeram_256x128.v $(HERE)/icg_model.sv \
            $(HERE)/tb_array.sv
 
-.PHONY: all vectors model lint verilator fourstate array array-fourstate array-dense negative clean
+.PHONY: all vectors array-vectors model lint verilator fourstate array array-fourstate array-dense negative clean
 
 all: model lint verilator fourstate array
 
-vectors:
+vectors: array-vectors
 	python3 $(HERE)/gen_vectors.py --out $(VECTORS) --seed $(SEED)
+
+array-vectors:
 	python3 $(HERE)/gen_array.py --out $(VECTORS) --seed $(SEED)
 
 model:
 	cd $(ROOT)/model && python3 check_fold.py --seed $(SEED)
 
-# The boundary cell with the four rotation cells, against the array model.
-array: vectors
+# The boundary cell with the four rotation cells, against the array model: rows, then
+# IMU blocks after the rows, after a core reset and from loaded factors.
+array: array-vectors
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --assert +define+FAKERAM_IDLE_X \
 	  --top-module tb -Mdir $(BUILD)/array_obj $(ARRAY) -o tb_array
 	$(BUILD)/array_obj/tb_array +vectors=$(VECTORS)
 
-array-fourstate: vectors
+array-fourstate: array-vectors
 	printf '%s\n' +define+FAKERAM_IDLE_X $(ARRAY) > $(BUILD)/array_files.f
 	cd $(BUILD) && $(call run_sim,$(BUILD)/array_files.f,tb,$(SEED)) +vectors=$(VECTORS)
 
@@ -76,6 +79,8 @@ negative: vectors
 	$(call mutant_fails,round,s/s1_base - 24'(rnd_shift(64'(s1_seed_product), 6'd17))/s1_base - 24'(64'(s1_seed_product) >> 17)/)
 	$(call mutant_fails,order,s/(progress\[1 - slot\] > cand_order\[slot\])/(progress[1 - slot] >= cand_order[slot])/)
 	$(call mutant_fails,budget,s/assert (f2_age <= 5'd2);/assert (f2_age <= 5'd1);/)
+	cd $(ROOT)/model && ! python3 check_fold.py --seed $(SEED) --release-block
+	$(call mutant_fails,tie,s/if (!best_valid || rank2_key > best_key) begin/if (!best_valid || rank2_key >= best_key) begin/)
 	@echo "negative checks failed as they should"
 
 clean:

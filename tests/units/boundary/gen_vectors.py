@@ -7,6 +7,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "..", "model"))
 
 import srif_arith as arith  # noqa: E402
+import srif_array  # noqa: E402
 
 OPS = {"rotate": 0, "skip": 1}
 
@@ -105,6 +106,8 @@ def write_reciprocals(path, rng, count):
             out.write(f"{hex24(m)} {hex8(e)} {hex24(m_inv)} {hex8(e_inv)}\n")
 
 
+# IMU BLOCKS
+
 def block_entry(rng, scale):
     kind = rng.randrange(10)
     if kind == 0:
@@ -114,34 +117,195 @@ def block_entry(rng, scale):
     return rng.randint(-scale, scale)
 
 
-def write_block(path, rng, slot):
+def pivot_rank(value, exponent):
+    shift = arith.lead_shift(value)
+    return exponent - shift, abs(value) << shift
+
+
+def random_factor(rng, base, empty_rows, scale):
+    factor = srif_array.Factor()
+    for j in range(srif_array.ROWS):
+        if j in empty_rows:
+            continue
+        spread = 40 if rng.random() < 0.15 else 6
+        factor.exp[j] = arith.sat_exp(base + rng.randint(-spread, spread))
+        row_scale = 2 * scale + 1 if rng.random() < 0.3 else scale
+        for k in range(j, srif_array.COLUMNS):
+            factor.r[j][k] = block_entry(rng, row_scale)
+    return factor
+
+
+def block_case(rng, kind, slot):
+    """Factor, block and e_b of one fold, each kind built for some of the cases.
+
+    general: exponents near 0, an empty factor row and one block entry at column 0
+    (the exchange leaves no live row), column 3 zero (skipped), and a row of entries
+    -1, 0 and 1, whose step is held at -20.
+    low: exponents near -120, two block rows tied at column 0 and a row of small
+    entries, whose exponent is cut at -128.
+    high: exponents near 127, d tied with a block row at column 0 and a block row
+    at full scale, whose exponent is cut at 127.
+    tiny: small entries at exponents near -128, so that the root's own exponent is
+    cut at -128, an exchange without a live row at column 0 as in general, and the
+    last two columns zero (skipped before hh_done).
+    """
+    columns = [arith.block_column(q, slot) for q in range(srif_array.BLOCK_COLUMNS)]
+    base = {"general": 0, "low": -120, "high": 124, "tiny": -124}[kind]
+    scale = (1 << 9) - 1 if kind == "tiny" else (1 << 22) - 1
+    empty_rows = {j for j in columns if rng.random() < 0.25}
+    if kind in ("general", "tiny"):
+        empty_rows.add(columns[0])
+    else:
+        empty_rows.discard(columns[0])
+    factor = random_factor(rng, base, empty_rows, scale)
+    block = [[block_entry(rng, scale) for _ in columns] for _ in range(arith.HH_ENTRIES)]
+    pivot = columns[0]
+    if kind == "general":
+        e_b = rng.randint(-3, 3)
+        lone = rng.randrange(arith.HH_ENTRIES)
+        block[(lone + 1) % arith.HH_ENTRIES] = [rng.choice([-1, 0, 1]) for _ in columns]
+        for i in range(arith.HH_ENTRIES):
+            block[i][0] = -(1 << 23) if i == lone else 0
+            block[i][3] = 0
+        for q in range(3):
+            factor.r[columns[q]][columns[3]] = 0
+    elif kind == "low":
+        e_b = -118
+        factor.exp[pivot] = e_b
+        factor.r[pivot][pivot] = 1 << 18
+        for i in range(arith.HH_ENTRIES):
+            block[i][0] = rng.randint(-(1 << 18), 1 << 18)
+        block[4][0] = 3 << 20
+        block[9][0] = -(3 << 20)
+        block[12] = [rng.randint(-255, 255) for _ in columns]
+    elif kind == "tiny":
+        e_b = -128
+        lone = rng.randrange(arith.HH_ENTRIES)
+        for i in range(arith.HH_ENTRIES):
+            block[i][0] = rng.randint(1, scale) if i == lone else 0
+        for q in (37, 38):
+            for i in range(arith.HH_ENTRIES):
+                block[i][q] = 0
+            for row in columns[:q]:
+                factor.r[row][columns[q]] = 0
+    else:
+        # 2^22 + 12344 at 125 and 2^20 + 3086 at 127 have the same rank.
+        e_b = 127
+        factor.exp[pivot] = 125
+        factor.r[pivot][pivot] = (1 << 22) + 12344
+        for i in range(arith.HH_ENTRIES):
+            block[i][0] = rng.randint(-(1 << 20) + 1, (1 << 20) - 1)
+        block[6][0] = (1 << 20) + 3086
+        block[11] = [rng.choice([1, -1]) * rng.randint(1 << 22, (1 << 23) - 1) for _ in columns]
+        block[11][0] = rng.randint(-255, 255)
+    return factor, block, e_b
+
+
+def cell_lengths(record, num_cells):
+    lengths = [[0] * arith.HH_ENTRIES for _ in range(num_cells)]
+    for column, values in record["lengths_by_column"].items():
+        cell = lengths[column % num_cells]
+        for i, value in enumerate(values):
+            cell[i] = max(cell[i], value)
+    return lengths
+
+
+def column_cases(record, column):
+    """Names of the cases that one pivot column shows."""
+    params = record["params"]
+    cases = set()
+    if params["op"] == "skip":
+        return {"skip"}
+    d, e_d = record["diag_in"], record["exp_in"]
+    e_rows = record["e_rows_in"]
+    if params["swap"] is not None:
+        cases.add("exchange")
+        if not params["live"]:
+            cases.add("exchange without live row")
+    if d == 0:
+        cases.add("d zero")
+    ranks = [pivot_rank(v, e) for v, e in zip(column, e_rows) if v != 0]
+    if d != 0 and pivot_rank(d, e_d) in ranks and pivot_rank(d, e_d) >= max(ranks):
+        cases.add("d tied with a block row")
+    best = max(ranks)
+    if ranks.count(best) > 1 and (d == 0 or pivot_rank(d, e_d) < best):
+        cases.add("block rows tied")
+    if len({params["e_rows"][i] for i in params["live"]}) > 1:
+        cases.add("live rows at different exponents")
+    # The boundary finds e_rest from the largest and second largest candidate exponent.
+    if params["live"]:
+        if params["e_rest"] < params["e_d"]:
+            cases.add("e_rest below the pivot row")
+        elif params["e_rest"] > params["e_d"]:
+            cases.add("e_rest above the pivot row")
+        else:
+            cases.add("e_rest at the pivot row")
+    if params["big"] + 1 - params["core"]["k"] < arith.EXP_MIN:
+        cases.add("root exponent cut at -128")
+    if params["e_root"] < params["e_d"]:
+        cases.add("d shifted left to the root exponent")
+    for length, e_row in zip(record["lengths"], params["e_rows"]):
+        if length == 0:
+            cases.add("row with nothing left")
+        elif length < 22:
+            cases.add("row step held at -20")
+        delta, cut = arith.hh_row_shift(length, e_row)
+        if cut:
+            cases.add("cut at 127" if e_row + delta == arith.EXP_MAX else "cut at -128")
+    return cases
+
+
+BLOCK_CASES = ["exchange", "exchange without live row", "d zero", "skip", "d tied with a block row",
+               "block rows tied", "live rows at different exponents", "root exponent cut at -128",
+               "d shifted left to the root exponent", "cut at 127", "cut at -128",
+               "e_rest below the pivot row", "e_rest above the pivot row", "e_rest at the pivot row",
+               "row with nothing left", "row step held at -20"]
+
+
+def write_blocks(path, rng, num_cells):
+    seen = set()
     with open(path, "w") as out:
-        out.write(f"{slot:x}\n")
-        for q in range(39):
-            pivot = arith.block_column(q, slot)
-            e_b = rng.choice([rng.randint(-4, 4), rng.randint(-128, 127)])
-            zero = q in (3, 17) or rng.random() < 0.05
-            scale = (1 << 22) - 1 if rng.random() < 0.7 else (1 << rng.randint(1, 21))
-            entries = [0] * 15 if zero else [block_entry(rng, scale) for _ in range(15)]
-            if q == 5:
-                d = 0
-            elif q == 6:
-                d = -rng.randint(1 << 21, (1 << 22) - 1)
-            else:
-                d = pick_mantissa(rng)
-            e_d = rng.choice([e_b + rng.randint(-3, 3), pick_exponent(rng)])
-            e_d = max(-128, min(127, e_d))
-            out.write(f"{pivot:x} {hex24(d)} {hex8(e_d)} {hex8(e_b)} {int(zero):x}\n")
-            for word in range(3):
-                lanes = entries[5 * word:5 * word + 5]
-                out.write(f"{(arith.to_bits(e_b, 8) << 120) | arith.pack_lanes(lanes):032x}\n")
-            params = arith.hh_params(arith.read24(d), e_d, [arith.read24(v) for v in entries], e_b)
-            if zero:
-                continue
-            vector = params["vector"]
-            for packet in range(7):
-                out.write(f"{arith.pack_lanes(vector[5 * packet:5 * packet + 5]):030x}\n")
-            out.write(f"{hex24(params['diag'])} {hex8(params['e_new'])}\n")
+        kinds = ["general", "low", "high", "tiny"]
+        out.write(f"{len(kinds):x}\n")
+        for kind, slot in zip(kinds, rng.sample(range(4), len(kinds))):
+            factor, block, e_b = block_case(rng, kind, slot)
+            trace = []
+            fields = [[arith.to_bits(v, 24) for v in row] for row in block]
+            left = factor.fold_block(fields, arith.to_bits(e_b, 8), slot, trace)
+            out.write(f"{slot:x}\n")
+            for q, record in enumerate(trace):
+                params = record["params"]
+                raw = [arith.to_bits(left[i][q], 24) for i in range(arith.HH_ENTRIES)]
+                column = [arith.read24(v) for v in raw]
+                seen |= column_cases(record, column)
+                skip = params["op"] == "skip"
+                cut = any(arith.hh_row_shift(length, e_row)[1]
+                          for length, e_row in zip(record.get("lengths", []), params["e_rows"]))
+                out.write(f"{record['row']:x} {hex24(record['diag_in'])} {hex8(record['exp_in'])} "
+                          f"{int(skip):x} {int(cut):x}\n")
+                # The first word of column 0 carries e_b. The other exponent bytes are stale, so
+                # they are random here.
+                for word in range(3):
+                    exponent = e_b if (q, word) == (0, 0) else rng.randint(-128, 127)
+                    data = 0
+                    for lane in range(5):
+                        data |= raw[5 * word + lane] << (24 * lane)
+                    out.write(f"{(arith.to_bits(exponent, 8) << 120) | data:032x}\n")
+                if skip:
+                    continue
+                vector = params["vector"]
+                for packet in range(arith.HH_VECTOR_PACKETS - 1):
+                    out.write(f"{arith.pack_lanes(vector[5 * packet:5 * packet + 5]):030x}\n")
+                out.write(f"{params['shape']:030x}\n")
+                lengths = cell_lengths(record, num_cells)
+                if [max(cell[i] for cell in lengths) for i in range(arith.HH_ENTRIES)] != record["lengths"]:
+                    sys.exit(f"{kind} block column {q}: the cells' lengths do not give the model's")
+                out.write(" ".join(f"{arith.hh_length_field(cell):023x}" for cell in lengths) + "\n")
+                update = (arith.to_bits(params["diag"], 24) << 96) | arith.hh_shift_field(record["deltas"])
+                out.write(f"{update:030x} {hex8(params['e_new'])}\n")
+    missing = [case for case in BLOCK_CASES if case not in seen]
+    if missing:
+        sys.exit(f"the block folds never showed: {', '.join(missing)}")
 
 
 def main():
@@ -154,7 +318,7 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     write_rows(os.path.join(args.out, "rows.hex"), rng, args.rows)
     write_reciprocals(os.path.join(args.out, "rcp.hex"), rng, 400)
-    write_block(os.path.join(args.out, "block.hex"), rng, rng.randint(0, 3))
+    write_blocks(os.path.join(args.out, "block.hex"), rng, srif_array.NUM_CELLS)
 
 
 if __name__ == "__main__":

@@ -1,4 +1,4 @@
-// Boundary cell with the four rotation cells, folding rows and an IMU block against the array model.
+// Boundary cell with the four rotation cells, folding rows and IMU blocks against the array model.
 `timescale 1ns / 1ps
 
 module tb;
@@ -49,6 +49,11 @@ module tb;
   logic            blk_start;
   logic [2:0]      blk_slot;
   logic            blk_done;
+  logic            blk_cut;
+  logic [N-1:0]    ms_valid;
+  logic [N*90-1:0] ms_length;
+  logic [N-1:0]    ms_valid_seen = '0;
+  logic [89:0]     ms_held [N];
   logic            bd_stg_req;
   logic            bd_stg_we;
   logic [7:0]      bd_stg_addr;
@@ -90,6 +95,9 @@ module tb;
     .blk_start      (blk_start),
     .blk_slot       (blk_slot),
     .blk_done       (blk_done),
+    .blk_cut        (blk_cut),
+    .ms_valid       (ms_valid),
+    .ms_length      (ms_length),
     .cell_full      (cell_full),
     .cell_slot_busy (cell_slot_busy),
     .cell_idle      (cell_idle),
@@ -156,6 +164,8 @@ module tb;
       .mv_in_col       (mv_col[7*SOURCE +: 7]),
       .mv_in_data      (mv_data[128*SOURCE +: 128]),
       .blk_slot        (blk_slot),
+      .ms_valid        (ms_valid[c]),
+      .ms_length       (ms_length[90*c +: 90]),
       .cell_stg_req    (cell_stg_req[c]),
       .cell_stg_we     (cell_stg_we[c]),
       .cell_stg_addr   (cell_stg_addr[8*c +: 8]),
@@ -233,18 +243,59 @@ module tb;
   int     row_first_col [64];
   int     row_exponent [64];
   logic [119:0] row_word [64][17];
-  logic [127:0] prior [N][256];
-  logic [127:0] want_rows [N][256];
-  logic [127:0] want_block [N][256];
-  logic [127:0] s1_before [120];
-  logic [127:0] s1_after [120];
-  int     block_slot;
+
+  localparam int BLOCKS = 16;
+  localparam int KEEP = 0;
+  localparam int RESET = 1;
+  localparam int LOAD = 2;
+
+  int     block_count;
+  int     block_start [BLOCKS];
+  int     block_slot [BLOCKS];
+  int     block_pivots [BLOCKS];
+  int     block_cuts [BLOCKS];
+  string  block_name [BLOCKS];
+  // Bank images: the prior, after the rows, and the start and end of each block case
+  localparam int PRIOR = 0;
+  localparam int AFTER_ROWS = 1;
+  logic [127:0] image [2 + 2 * BLOCKS][N][256];
+
+  function automatic int start_image(input int b);
+    return 2 + 2 * b;
+  endfunction
+
+  function automatic int end_image(input int b);
+    return 3 + 2 * b;
+  endfunction
+
+  logic [127:0] s1_before [BLOCKS][120];
+  logic [127:0] s1_after [BLOCKS][120];
+  int     block_column [BLOCKS][39];
+  logic [89:0] want_shift [BLOCKS][39];
+  logic [89:0] want_length [BLOCKS][39][N];
+
+  task automatic read_image(input string name, input int index);
+    int fd;
+    int code;
+    fd = $fopen({vector_dir, "/", name}, "r");
+    if (fd == 0) begin
+      $fatal(1, "cannot open %s", name);
+    end
+    for (int c = 0; c < N; c++) begin
+      for (int w = 0; w < 256; w++) begin
+        code = $fscanf(fd, "%h", image[index][c][w]);
+      end
+    end
+    $fclose(fd);
+  endtask
 
   task automatic load_vectors();
     int fd;
     int code;
     int value_a;
     int value_b;
+    int value_c;
+    int value_d;
     fd = $fopen({vector_dir, "/array_rows.hex"}, "r");
     code = $fscanf(fd, "%h", row_count);
     for (int row = 0; row < row_count; row++) begin
@@ -256,36 +307,51 @@ module tb;
       end
     end
     $fclose(fd);
-    fd = $fopen({vector_dir, "/array_prior.hex"}, "r");
-    for (int c = 0; c < N; c++) begin
-      for (int w = 0; w < 256; w++) begin
-        code = $fscanf(fd, "%h", prior[c][w]);
+    read_image("array_prior.hex", PRIOR);
+    read_image("array_after_rows.hex", AFTER_ROWS);
+
+    // Block cases: start, slot, folded pivots, cut pulses and name, the S1 words, then for
+    // each folded pivot its block column, shift field and the length field of every cell
+    fd = $fopen({vector_dir, "/array_blocks.hex"}, "r");
+    if (fd == 0) begin
+      $fatal(1, "cannot open array_blocks.hex");
+    end
+    code = $fscanf(fd, "%h", block_count);
+    if (code != 1 || block_count < 1 || block_count > BLOCKS) begin
+      $fatal(1, "array_blocks.hex: %0d block cases, the bench holds 1 to %0d", block_count, BLOCKS);
+    end
+    for (int b = 0; b < block_count; b++) begin
+      code = $fscanf(fd, "%h %h %h %h %s", value_a, value_b, value_c, value_d, block_name[b]);
+      if (code != 5) begin
+        $fatal(1, "array_blocks.hex: no header for block case %0d", b);
+      end
+      block_start[b] = value_a;
+      block_slot[b] = value_b;
+      block_pivots[b] = value_c;
+      block_cuts[b] = value_d;
+      for (int w = 0; w < 120; w++) begin
+        code = $fscanf(fd, "%h %h", s1_before[b][w], s1_after[b][w]);
+      end
+      for (int n = 0; n < block_pivots[b]; n++) begin
+        code = $fscanf(fd, "%h %h", block_column[b][n], want_shift[b][n]);
+        for (int c = 0; c < N; c++) begin
+          code = $fscanf(fd, "%h", want_length[b][n][c]);
+        end
+        if (code != 1) begin
+          $fatal(1, "array_blocks.hex: pivot %0d of block case %s cut short", n, block_name[b]);
+        end
       end
     end
     $fclose(fd);
-    fd = $fopen({vector_dir, "/array_after_rows.hex"}, "r");
-    for (int c = 0; c < N; c++) begin
-      for (int w = 0; w < 256; w++) begin
-        code = $fscanf(fd, "%h", want_rows[c][w]);
+    for (int b = 0; b < block_count; b++) begin
+      if (block_start[b] == LOAD) begin
+        read_image($sformatf("array_start_%0d.hex", b), start_image(b));
       end
+      read_image($sformatf("array_after_%0d.hex", b), end_image(b));
     end
-    $fclose(fd);
-    fd = $fopen({vector_dir, "/array_after_block.hex"}, "r");
-    for (int c = 0; c < N; c++) begin
-      for (int w = 0; w < 256; w++) begin
-        code = $fscanf(fd, "%h", want_block[c][w]);
-      end
-    end
-    $fclose(fd);
-    fd = $fopen({vector_dir, "/array_block.hex"}, "r");
-    code = $fscanf(fd, "%h", block_slot);
-    for (int w = 0; w < 120; w++) begin
-      code = $fscanf(fd, "%h %h", s1_before[w], s1_after[w]);
-    end
-    $fclose(fd);
   endtask
 
-  task automatic compare_banks(input string what, input logic [127:0] want [N][256]);
+  task automatic compare_banks(input string what, input int index);
     int misses;
     misses = 0;
     ext_we = 1'b0;
@@ -297,11 +363,11 @@ module tb;
       end
       if (w >= 2) begin
         for (int c = 0; c < N; c++) begin
-          if (ext_rdata[128*c +: 128] !== want[c][w - 2]) begin
+          if (ext_rdata[128*c +: 128] !== image[index][c][w - 2]) begin
             misses++;
             if (misses < 6) begin
               $display("MISS %s: bank %0d word %0d got %032h want %032h", what, c, w - 2,
-                       ext_rdata[128*c +: 128], want[c][w - 2]);
+                       ext_rdata[128*c +: 128], image[index][c][w - 2]);
             end
           end
         end
@@ -313,6 +379,171 @@ module tb;
     $display("%s: %0d bank words differ", what, misses);
   endtask
 
+  task automatic load_banks(input int index);
+    for (int w = 0; w < 256; w++) begin
+      @(negedge clk);
+      ext_valid = '1;
+      ext_we = 1'b1;
+      for (int c = 0; c < N; c++) begin
+        ext_addr[8*c +: 8] = 8'(w);
+        ext_wdata[128*c +: 128] = image[index][c][w];
+      end
+    end
+    @(negedge clk);
+    ext_valid = '0;
+    ext_we = 1'b0;
+  endtask
+
+  task automatic clear_banks();
+    @(negedge clk);
+    clr_start = 1'b1;
+    @(negedge clk);
+    clr_start = 1'b0;
+    wait (&clr_done);
+  endtask
+
+  // BLOCK MONITORS
+  string phase = "rows";
+
+  // Every hh_update shift field and every measure packet is compared in pivot order.
+  localparam logic [2:0] OP_HH_UPDATE = 3'd4;
+  localparam logic [2:0] OP_HH_MEASURE = 3'd6;
+
+  int current = -1;
+  int cut_cycles = 0;
+  int unknown_cycles = 0;
+  int stream_misses = 0;
+  int measures_seen = 0;
+  int updates_seen = 0;
+  int answers_seen [N];
+  int measure_base;
+  int update_base;
+  int answer_base [N];
+
+  task automatic stream_miss(input string what, input int index, input logic [89:0] got, input logic [89:0] want);
+    stream_misses++;
+    if (stream_misses < 6) begin
+      if (current < 0 || index >= block_pivots[current]) begin
+        $display("MISS %s: %s outside the folded pivots", phase, what);
+      end else begin
+        $display("MISS %s, block column %0d: %s got %023h want %023h", phase, block_column[current][index], what,
+                 got, want);
+      end
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      if ($isunknown({blk_cut, ms_valid})) begin
+        unknown_cycles <= unknown_cycles + 1;
+      end
+      if (blk_cut === 1'b1) begin
+        cut_cycles <= cut_cycles + 1;
+      end
+      if (bc_valid && bc_op == OP_HH_MEASURE) begin
+        measures_seen <= measures_seen + 1;
+      end
+      if (bc_valid && bc_op == OP_HH_UPDATE) begin
+        if (current < 0 || updates_seen - update_base >= block_pivots[current]) begin
+          stream_miss("hh_update", updates_seen - update_base, bc_data[89:0], '0);
+        end else if (bc_data[89:0] !== want_shift[current][updates_seen - update_base]) begin
+          stream_miss("shift field", updates_seen - update_base, bc_data[89:0],
+                      want_shift[current][updates_seen - update_base]);
+        end
+        updates_seen <= updates_seen + 1;
+      end
+      // A measure packet is a level from the end of the measuring pass to the
+      // update, so it is counted at its rising edge and must hold its value.
+      for (int c = 0; c < N; c++) begin
+        if (ms_valid[c] === 1'b1 && ms_valid_seen[c] && ms_length[90*c +: 90] !== ms_held[c]) begin
+          stream_miss($sformatf("cell %0d held ms_length", c), answers_seen[c] - answer_base[c],
+                      ms_length[90*c +: 90], ms_held[c]);
+        end
+        ms_valid_seen[c] <= (ms_valid[c] === 1'b1);
+        ms_held[c] <= ms_length[90*c +: 90];
+        if (ms_valid[c] === 1'b1 && !ms_valid_seen[c]) begin
+          if (current < 0 || answers_seen[c] - answer_base[c] >= block_pivots[current]) begin
+            stream_miss($sformatf("cell %0d measure packet", c), answers_seen[c] - answer_base[c],
+                        ms_length[90*c +: 90], '0);
+          end else if (ms_length[90*c +: 90] !== want_length[current][answers_seen[c] - answer_base[c]][c]) begin
+            stream_miss($sformatf("cell %0d ms_length", c), answers_seen[c] - answer_base[c], ms_length[90*c +: 90],
+                        want_length[current][answers_seen[c] - answer_base[c]][c]);
+          end
+          answers_seen[c] <= answers_seen[c] + 1;
+        end
+      end
+    end
+  end
+
+  task automatic count_check(input string what, input int got, input int want);
+    if (got != want) begin
+      errors++;
+      $display("MISS %s: %0d %s, want %0d", phase, got, what, want);
+    end
+  endtask
+
+  task automatic fold_block(input int b);
+    int misses;
+    int cuts_before;
+    int start_cycle;
+    phase = {"block ", block_name[b]};
+    case (block_start[b])
+      RESET: begin
+        // Core reset: the array is reset and every bank word cleared.
+        @(negedge clk);
+        rst = 1'b1;
+        repeat (20) @(negedge clk);
+        rst = 1'b0;
+        clear_banks();
+      end
+      LOAD: load_banks(start_image(b));
+      default: ;
+    endcase
+    for (int w = 0; w < 120; w++) begin
+      s1[126 + w] = s1_before[b][w];
+    end
+    current = b;
+    cuts_before = cut_cycles;
+    measure_base = measures_seen;
+    update_base = updates_seen;
+    for (int c = 0; c < N; c++) begin
+      answer_base[c] = answers_seen[c];
+    end
+    @(negedge clk);
+    blk_slot = 3'(block_slot[b]);
+    blk_start = 1'b1;
+    start_cycle = cycle;
+    @(negedge clk);
+    blk_start = 1'b0;
+    wait (blk_done);
+    $display("%s: %0d pivots folded in %0d cycles", phase, block_pivots[b], cycle - start_cycle);
+    repeat (10) @(negedge clk);
+    wait (&cell_idle);
+    compare_banks(phase, end_image(b));
+
+    misses = 0;
+    for (int w = 0; w < 120; w++) begin
+      if (s1[126 + w] !== s1_after[b][w]) begin
+        misses++;
+        if (misses < 6) begin
+          $display("MISS %s: S1 word %0d got %032h want %032h", phase, 126 + w, s1[126 + w], s1_after[b][w]);
+        end
+      end
+    end
+    $display("%s: %0d S1 words differ", phase, misses);
+    errors += misses;
+
+    // blk_cut is a one-cycle pulse for each pivot that cuts a row shift
+    count_check("cycles of blk_cut", cut_cycles - cuts_before, block_cuts[b]);
+    count_check("hh_measure packets", measures_seen - measure_base, block_pivots[b]);
+    count_check("hh_update packets", updates_seen - update_base, block_pivots[b]);
+    for (int c = 0; c < N; c++) begin
+      count_check($sformatf("measure packets of cell %0d", c), answers_seen[c] - answer_base[c], block_pivots[b]);
+    end
+    current = -1;
+    phase = "between blocks";
+  endtask
+
   // ROW SEQUENCE
   // Rows alternate between the slots; a slot is loaded only when its last row is done.
   logic [1:0] in_flight;
@@ -321,6 +552,7 @@ module tb;
 
   int         cycle = 0;
   int         done_cycle [64];
+  int         cut_total;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -368,26 +600,9 @@ module tb;
     @(negedge clk);
     rst = 1'b0;
 
-    // Clear the banks.
-    @(negedge clk);
-    clr_start = 1'b1;
-    @(negedge clk);
-    clr_start = 1'b0;
-    wait (&clr_done);
-
-    // Load the starting factor through the bank ports (zero unless the case has a prior).
-    for (int w = 0; w < 256; w++) begin
-      @(negedge clk);
-      ext_valid = '1;
-      ext_we = 1'b1;
-      for (int c = 0; c < N; c++) begin
-        ext_addr[8*c +: 8] = 8'(w);
-        ext_wdata[128*c +: 128] = prior[c][w];
-      end
-    end
-    @(negedge clk);
-    ext_valid = '0;
-    ext_we = 1'b0;
+    // Clear the banks and load the starting factor (zero unless the case has a prior).
+    clear_banks();
+    load_banks(PRIOR);
 
     // Fold the rows, two in flight.
     for (int row = 0; row < row_count; row++) begin
@@ -425,28 +640,24 @@ module tb;
     end
     repeat (10) @(negedge clk);
     wait (&cell_idle);
-    compare_banks("rows", want_rows);
+    compare_banks("rows", AFTER_ROWS);
 
-    // Fold the IMU block.
-    for (int w = 0; w < 120; w++) begin
-      s1[126 + w] = s1_before[w];
+    cut_total = 0;
+    for (int b = 0; b < block_count; b++) begin
+      fold_block(b);
+      cut_total += block_cuts[b];
     end
-    @(negedge clk);
-    blk_slot = 3'(block_slot);
-    blk_start = 1'b1;
-    @(negedge clk);
-    blk_start = 1'b0;
-    wait (blk_done);
-    repeat (10) @(negedge clk);
-    wait (&cell_idle);
-    compare_banks("block", want_block);
-    for (int w = 0; w < 120; w++) begin
-      if (s1[126 + w] !== s1_after[w]) begin
-        errors++;
-        if (errors < 10) begin
-          $display("MISS S1 word %0d got %032h want %032h", 126 + w, s1[126 + w], s1_after[w]);
-        end
-      end
+    if (cut_cycles != cut_total) begin
+      errors++;
+      $display("MISS blk_cut high for %0d cycles in the run, want %0d", cut_cycles, cut_total);
+    end
+    if (unknown_cycles != 0) begin
+      errors++;
+      $display("MISS blk_cut or ms_valid unknown in %0d cycles", unknown_cycles);
+    end
+    if (stream_misses != 0) begin
+      errors += stream_misses;
+      $display("%0d shift fields and measure packets differ", stream_misses);
     end
 
     if (errors == 0) begin
@@ -460,7 +671,7 @@ module tb;
 
   initial begin
     #2000000;
-    $display("FAIL timeout, %0d rows done", rows_done);
+    $display("FAIL timeout, %0d rows done, in %s", rows_done, phase);
     $fatal(1, "timeout");
   end
 

@@ -6,6 +6,7 @@ module tb;
   localparam int N = 4;
   localparam int MAX_ROWS = 64;
   localparam int MAX_PAIRS = 84;
+  localparam int MAX_BLOCKS = 4;
 
   // CLOCK AND RESET
   logic clk = 1'b0;
@@ -29,6 +30,9 @@ module tb;
   logic            blk_start;
   logic [2:0]      blk_slot;
   logic            blk_done;
+  logic            blk_cut;
+  logic [N-1:0]    ms_valid;
+  logic [N*90-1:0] ms_length;
   logic [N-1:0]    cell_full;
   logic [2*N-1:0]  cell_slot_busy;
   logic [N-1:0]    cell_idle;
@@ -72,6 +76,9 @@ module tb;
     .blk_start      (blk_start),
     .blk_slot       (blk_slot),
     .blk_done       (blk_done),
+    .blk_cut        (blk_cut),
+    .ms_valid       (ms_valid),
+    .ms_length      (ms_length),
     .cell_full      (cell_full),
     .cell_slot_busy (cell_slot_busy),
     .cell_idle      (cell_idle),
@@ -121,16 +128,18 @@ module tb;
   logic [23:0] rcp_want_m [1024];
   logic [7:0]  rcp_want_e [1024];
 
-  int          blk_slot_value;
-  int          blk_pivot [39];
-  logic [23:0] blk_d [39];
-  logic [7:0]  blk_ed [39];
-  logic [7:0]  blk_eb [39];
-  int          blk_zero [39];
-  logic [127:0] blk_word [117];
-  logic [119:0] blk_vector [39][7];
-  logic [23:0] blk_diag [39];
-  logic [7:0]  blk_new_exp [39];
+  int           blk_count;
+  int           blk_slot_value [MAX_BLOCKS];
+  int           blk_pivot [MAX_BLOCKS][39];
+  logic [23:0]  blk_d [MAX_BLOCKS][39];
+  logic [7:0]   blk_ed [MAX_BLOCKS][39];
+  int           blk_zero [MAX_BLOCKS][39];
+  int           blk_cut_want [MAX_BLOCKS][39];
+  logic [127:0] blk_word [MAX_BLOCKS][117];
+  logic [119:0] blk_vector [MAX_BLOCKS][39][8];
+  logic [89:0]  blk_measure [MAX_BLOCKS][39][N];
+  logic [119:0] blk_update [MAX_BLOCKS][39];
+  logic [7:0]   blk_new_exp [MAX_BLOCKS][39];
 
   task automatic load_vectors();
     int fd;
@@ -140,6 +149,7 @@ module tb;
     int value_b;
     int value_c;
     int value_d;
+    int value_e;
     int op;
     logic [119:0] data;
     int exp_value;
@@ -176,24 +186,30 @@ module tb;
     $fclose(fd);
 
     fd = $fopen({vector_dir, "/block.hex"}, "r");
-    code = $fscanf(fd, "%h", blk_slot_value);
-    for (int q = 0; q < 39; q++) begin
-      code = $fscanf(fd, "%h %h %h %h %h", value_a, value_b, value_c, value_d, op);
-      blk_pivot[q] = value_a;
-      blk_d[q] = 24'(value_b);
-      blk_ed[q] = 8'(value_c);
-      blk_eb[q] = 8'(value_d);
-      blk_zero[q] = op;
-      for (int word = 0; word < 3; word++) begin
-        code = $fscanf(fd, "%h", blk_word[3 * q + word]);
-      end
-      if (op == 0) begin
-        for (int packet = 0; packet < 7; packet++) begin
-          code = $fscanf(fd, "%h", blk_vector[q][packet]);
+    code = $fscanf(fd, "%h", blk_count);
+    for (int block = 0; block < blk_count; block++) begin
+      code = $fscanf(fd, "%h", blk_slot_value[block]);
+      for (int q = 0; q < 39; q++) begin
+        code = $fscanf(fd, "%h %h %h %h %h", value_a, value_b, value_c, value_d, value_e);
+        blk_pivot[block][q] = value_a;
+        blk_d[block][q] = 24'(value_b);
+        blk_ed[block][q] = 8'(value_c);
+        blk_zero[block][q] = value_d;
+        blk_cut_want[block][q] = value_e;
+        for (int word = 0; word < 3; word++) begin
+          code = $fscanf(fd, "%h", blk_word[block][3 * q + word]);
         end
-        code = $fscanf(fd, "%h %h", value_a, value_b);
-        blk_diag[q] = 24'(value_a);
-        blk_new_exp[q] = 8'(value_b);
+        if (value_d == 0) begin
+          for (int packet = 0; packet < 8; packet++) begin
+            code = $fscanf(fd, "%h", blk_vector[block][q][packet]);
+          end
+          for (int cell_index = 0; cell_index < N; cell_index++) begin
+            code = $fscanf(fd, "%h", blk_measure[block][q][cell_index]);
+          end
+          code = $fscanf(fd, "%h %h", data, exp_value);
+          blk_update[block][q] = data;
+          blk_new_exp[block][q] = 8'(exp_value);
+        end
       end
     end
     $fclose(fd);
@@ -328,11 +344,17 @@ module tb;
   endtask
 
   // BLOCK MODEL
-  // Expected packets: 0 start, 1..7 vector packets, 8 update, 9 hh_done.
-  int   blk_kind [400];
-  int   blk_col [400];
+  // Expected packets: 0 start, 1..8 vector packets 0 to 7, 9 hh_measure, 10 hh_update, 11 hh_done.
+  localparam int KIND_START = 0;
+  localparam int KIND_MEASURE = 9;
+  localparam int KIND_UPDATE = 10;
+  localparam int KIND_DONE = 11;
+
+  int   blk_kind [500];
+  int   blk_col [500];
   int   blk_total = 0;
   int   blk_next = 0;
+  int   blk_index = 0;
   logic blk_phase = 1'b0;
   logic blk_done_seen = 1'b0;
   logic blk_kick = 1'b0;
@@ -341,20 +363,48 @@ module tb;
   int   stg_pipe_addr [2];
   logic stg_pipe_valid [2];
 
+  // Measure answers. Each cell raises its level after hh_measure, in random order and
+  // delay, holds it with its lengths, and drops it when it takes hh_update from its queue.
+  // Now and then a drop comes late, past the next column's vector packets.
+  logic ms_pending [N];
+  logic ms_level [N];
+  logic ms_dropping [N];
+  int   ms_due [N];
+  int   ms_drop_due [N];
+  int   ms_q = 0;
+  int   late_drops = 0;
+  int   measure_waits = 0;
+  logic cut_open = 1'b0;
+  int   cut_pulses = 0;
+  int   cut_columns = 0;
+  int   pair_cycle = 0;
+  int   ready_cycle = 0;
+  logic measure_ready = 1'b0;
+  int   last_answer = 0;
+  int   column_count = 0;
+  int   column_cycles = 0;
+  int   block_begin = 0;
+  int   block_cycles [MAX_BLOCKS];
+  int   column_min = 1000000;
+  int   column_max = 0;
+  int   answer_min = 1000000;
+  int   answer_max = 0;
+
   task automatic plan_block();
     logic need_start;
     need_start = 1'b1;
     blk_total = 0;
+    blk_next = 0;
     for (int q = 0; q < 39; q++) begin
-      if (blk_zero[q] != 0) begin
+      if (blk_zero[blk_index][q] != 0) begin
         need_start = 1'b1;
       end else begin
         if (need_start) begin
-          blk_kind[blk_total] = 0;
+          blk_kind[blk_total] = KIND_START;
           blk_col[blk_total] = q;
           blk_total++;
         end
-        for (int step = 1; step <= 8; step++) begin
+        for (int step = 1; step <= KIND_UPDATE; step++) begin
           blk_kind[blk_total] = step;
           blk_col[blk_total] = q;
           blk_total++;
@@ -362,7 +412,7 @@ module tb;
         need_start = 1'b0;
       end
     end
-    blk_kind[blk_total] = 9;
+    blk_kind[blk_total] = KIND_DONE;
     blk_col[blk_total] = 39;
     blk_total++;
   endtask
@@ -379,34 +429,114 @@ module tb;
     q = blk_col[blk_next];
     kind = blk_kind[blk_next];
     blk_next++;
-    if (kind == 9) begin
-      if (bc_op != 3'd5) begin
-        fail($sformatf("block: op %0d, want hh_done", bc_op));
+    if (bc_slot != 1'b0 || bc_xexp != 8'd0) begin
+      fail($sformatf("block %0d q %0d: slot %0d x exp %02h, want 0", blk_index, q, bc_slot, bc_xexp));
+    end
+    if (kind == KIND_DONE) begin
+      if (bc_op != 3'd5 || bc_pivot != 7'd0 || bc_data != 120'd0 || bc_exp != 8'd0) begin
+        fail($sformatf("block %0d: op %0d pivot %0d, want hh_done", blk_index, bc_op, bc_pivot));
       end
       idle_left = 3;
-    end else if (kind == 0) begin
-      if (bc_op != 3'd2 || int'(bc_pivot) != blk_pivot[q]) begin
-        fail($sformatf("block q %0d: op %0d pivot %0d, want start %0d", q, bc_op, bc_pivot, blk_pivot[q]));
+    end else if (kind == KIND_START) begin
+      if (bc_op != 3'd2 || int'(bc_pivot) != blk_pivot[blk_index][q] || bc_data != 120'd0 || bc_exp != 8'd0) begin
+        fail($sformatf("block %0d q %0d: op %0d pivot %0d, want start %0d", blk_index, q, bc_op, bc_pivot,
+                       blk_pivot[blk_index][q]));
       end
       fetch_due = cycle + 2 + ($urandom % 4);
       fetch_q = q;
-    end else if (kind <= 7) begin
-      if (bc_op != 3'd3 || int'(bc_pivot) != kind - 1 || bc_data != blk_vector[q][kind - 1]
-          || bc_exp != blk_eb[q]) begin
-        fail($sformatf("block q %0d vector %0d: op %0d data %030h exp %02h, want %030h exp %02h", q,
-                       kind - 1, bc_op, bc_data, bc_exp, blk_vector[q][kind - 1], blk_eb[q]));
+    end else if (kind < KIND_MEASURE) begin
+      if (bc_op != 3'd3 || int'(bc_pivot) != kind - 1 || bc_data != blk_vector[blk_index][q][kind - 1]
+          || bc_exp != 8'd0) begin
+        fail($sformatf("block %0d q %0d vector %0d: op %0d pivot %0d data %030h exp %02h, want %030h exp 00",
+                       blk_index, q, kind - 1, bc_op, bc_pivot, bc_data, bc_exp, blk_vector[blk_index][q][kind - 1]));
       end
+    end else if (kind == KIND_MEASURE) begin
+      if (bc_op != 3'd6 || int'(bc_pivot) != blk_pivot[blk_index][q] || bc_data != 120'd0
+          || bc_exp != blk_new_exp[blk_index][q]) begin
+        fail($sformatf("block %0d q %0d measure: op %0d pivot %0d data %030h exp %02h, want exp %02h", blk_index,
+                       q, bc_op, bc_pivot, bc_data, bc_exp, blk_new_exp[blk_index][q]));
+      end
+      for (int cell_index = 0; cell_index < N; cell_index++) begin
+        if (ms_level[cell_index]) begin
+          fail($sformatf("block %0d q %0d: hh_measure while cell %0d still holds its last measure", blk_index, q,
+                         cell_index));
+        end
+      end
+      // The boundary's own time runs from the pair until it is ready to send hh_measure.
+      column_cycles += ready_cycle - pair_cycle;
+      if (ready_cycle - pair_cycle < column_min) begin
+        column_min = ready_cycle - pair_cycle;
+      end
+      if (ready_cycle - pair_cycle > column_max) begin
+        column_max = ready_cycle - pair_cycle;
+      end
+      measure_ready = 1'b0;
+      ms_q = q;
+      for (int cell_index = 0; cell_index < N; cell_index++) begin
+        ms_pending[cell_index] = 1'b1;
+        ms_due[cell_index] = cycle + 1 + ($urandom % 12);
+      end
+      cut_open = 1'b1;
+      cut_pulses = 0;
     end else begin
-      if (bc_op != 3'd4 || int'(bc_pivot) != blk_pivot[q] || bc_data[119:96] != blk_diag[q]
-          || bc_data[95:0] != 96'd0 || bc_exp != blk_new_exp[q]) begin
-        fail($sformatf("block q %0d update: op %0d pivot %0d diag %06h exp %02h, want diag %06h exp %02h", q,
-                       bc_op, bc_pivot, bc_data[119:96], bc_exp, blk_diag[q], blk_new_exp[q]));
+      if (bc_op != 3'd4 || int'(bc_pivot) != blk_pivot[blk_index][q] || bc_data != blk_update[blk_index][q]
+          || bc_exp != blk_new_exp[blk_index][q]) begin
+        fail($sformatf("block %0d q %0d update: op %0d pivot %0d data %030h exp %02h, want %030h exp %02h",
+                       blk_index, q, bc_op, bc_pivot, bc_data, bc_exp, blk_update[blk_index][q],
+                       blk_new_exp[blk_index][q]));
+      end
+      for (int cell_index = 0; cell_index < N; cell_index++) begin
+        if (!ms_level[cell_index]) begin
+          fail($sformatf("block %0d q %0d: update before the measure of cell %0d", blk_index, q, cell_index));
+        end
+        ms_dropping[cell_index] = 1'b1;
+        if ($urandom % 16 == 0) begin
+          ms_drop_due[cell_index] = cycle + 150 + ($urandom % 150);
+          late_drops++;
+        end else begin
+          ms_drop_due[cell_index] = cycle + 1 + ($urandom % 4);
+        end
+      end
+      if (cut_pulses != blk_cut_want[blk_index][q]) begin
+        fail($sformatf("block %0d q %0d: %0d blk_cut pulses, want %0d", blk_index, q, cut_pulses,
+                       blk_cut_want[blk_index][q]));
+      end
+      cut_columns += cut_pulses;
+      cut_open = 1'b0;
+      column_count++;
+      column_cycles += cycle - last_answer;
+      if (cycle - last_answer < answer_min) begin
+        answer_min = cycle - last_answer;
+      end
+      if (cycle - last_answer > answer_max) begin
+        answer_max = cycle - last_answer;
       end
       idle_left = 3 + ($urandom % 10);
       // The holder of the next pivot column answers the update with its pair.
       if (q < 38) begin
         fetch_due = cycle + 4 + ($urandom % 8);
         fetch_q = q + 1;
+      end
+    end
+  endtask
+
+  task automatic drive_measures();
+    for (int cell_index = 0; cell_index < N; cell_index++) begin
+      if (ms_dropping[cell_index] && cycle >= ms_drop_due[cell_index]) begin
+        ms_level[cell_index] = 1'b0;
+        ms_dropping[cell_index] = 1'b0;
+      end
+      if (ms_pending[cell_index] && cycle >= ms_due[cell_index]) begin
+        ms_level[cell_index] = 1'b1;
+        ms_pending[cell_index] = 1'b0;
+        last_answer = cycle;
+      end
+      // The lengths are garbage while the level is low.
+      ms_valid[cell_index] = ms_level[cell_index];
+      if (ms_level[cell_index]) begin
+        ms_length[cell_index*90 +: 90] = blk_measure[blk_index][ms_q][cell_index];
+      end else begin
+        ms_length[cell_index*90 +: 90] = {26'($urandom), $urandom, $urandom};
       end
     end
   endtask
@@ -461,6 +591,26 @@ module tb;
           fail("blk_done early");
         end
         blk_done_seen = 1'b1;
+        block_cycles[blk_index] = cycle - block_begin;
+      end
+
+      // The boundary holds hh_measure back while a cell still shows the last measure.
+      if (blk_phase && dut.hh_state == dut.HH_MEASURE) begin
+        if (!measure_ready) begin
+          measure_ready = 1'b1;
+          ready_cycle = cycle;
+        end
+        if (|ms_valid) begin
+          measure_waits++;
+        end
+      end
+
+      // A cut shows between the last measure packet and the update of its column.
+      if (blk_cut) begin
+        if (!cut_open) begin
+          fail("blk_cut outside a measuring pass");
+        end
+        cut_pulses++;
       end
 
       // Next cycle's inputs.
@@ -470,7 +620,7 @@ module tb;
       blk_kick = 1'b0;
       bd_stg_gnt = 1'b0;
       bd_stg_rvalid = stg_pipe_valid[1];
-      bd_stg_rdata = stg_pipe_valid[1] ? blk_word[stg_pipe_addr[1] - 126] : 128'd0;
+      bd_stg_rdata = stg_pipe_valid[1] ? blk_word[blk_index][stg_pipe_addr[1] - 126] : 128'd0;
       stg_pipe_valid[1] = stg_pipe_valid[0];
       stg_pipe_addr[1] = stg_pipe_addr[0];
       stg_pipe_valid[0] = 1'b0;
@@ -508,18 +658,22 @@ module tb;
 
       drive_pairs();
 
+      // The slot and x lanes of a block pair carry nothing, so they are random here.
       if (blk_phase && fetch_due >= 0 && cycle >= fetch_due) begin
         int owner;
-        owner = blk_pivot[fetch_q] % N;
+        owner = blk_pivot[blk_index][fetch_q] % N;
         pp_valid[owner] = 1'b1;
-        pp_slot[owner] = 1'b0;
-        pp_pivot[owner*7 +: 7] = 7'(blk_pivot[fetch_q]);
-        pp_diag[owner*24 +: 24] = blk_d[fetch_q];
-        pp_diag_exp[owner*8 +: 8] = blk_ed[fetch_q];
-        pp_x[owner*24 +: 24] = 24'd0;
-        pp_x_exp[owner*8 +: 8] = 8'd0;
+        pp_slot[owner] = 1'($urandom);
+        pp_pivot[owner*7 +: 7] = 7'(blk_pivot[blk_index][fetch_q]);
+        pp_diag[owner*24 +: 24] = blk_d[blk_index][fetch_q];
+        pp_diag_exp[owner*8 +: 8] = blk_ed[blk_index][fetch_q];
+        pp_x[owner*24 +: 24] = 24'($urandom);
+        pp_x_exp[owner*8 +: 8] = 8'($urandom);
         fetch_due = -1;
+        pair_cycle = cycle;
       end
+
+      drive_measures();
 
       // Cell queues fill now and then, and cells stay busy a few cycles after each packet.
       if (full_left > 0) begin
@@ -562,6 +716,15 @@ module tb;
     row_older = 1'b0;
     blk_start = 1'b0;
     blk_slot = 3'd0;
+    ms_valid = '0;
+    ms_length = '0;
+    for (int cell_index = 0; cell_index < N; cell_index++) begin
+      ms_pending[cell_index] = 1'b0;
+      ms_level[cell_index] = 1'b0;
+      ms_dropping[cell_index] = 1'b0;
+      ms_due[cell_index] = 0;
+      ms_drop_due[cell_index] = 0;
+    end
     cell_full = '0;
     cell_slot_busy = '0;
     cell_idle = '1;
@@ -597,15 +760,20 @@ module tb;
       fail($sformatf("only %0d of %0d rows done", rows_done, row_count));
     end
 
-    // IMU block.
-    repeat (5) @(negedge clk);
-    blk_phase = 1'b1;
-    plan_block();
-    blk_slot = 3'(blk_slot_value);
-    blk_kick = 1'b1;
-    wait (blk_done_seen || cycle > 400000);
-    if (!blk_done_seen) begin
-      fail("no blk_done");
+    // IMU blocks, one after the other. Each starts from its own block exponent.
+    for (int block = 0; block < blk_count; block++) begin
+      repeat (5) @(negedge clk);
+      blk_index = block;
+      blk_phase = 1'b1;
+      blk_done_seen = 1'b0;
+      plan_block();
+      blk_slot = 3'(blk_slot_value[block]);
+      blk_kick = 1'b1;
+      block_begin = cycle;
+      wait (blk_done_seen || cycle > 400000 * (block + 1));
+      if (!blk_done_seen) begin
+        fail($sformatf("no blk_done for block %0d", block));
+      end
     end
     repeat (5) @(negedge clk);
 
@@ -614,8 +782,20 @@ module tb;
     if (order_holds == 0 || full_holds == 0) begin
       fail("the order rule or cell_full was never exercised");
     end
-    $display("boundary unit: %0d checks (%0d block packets), %0d rows, %0d reciprocals, %0d misses", checks,
-             block_checks, rows_done, rcp_seen, errors);
+    $display("block column: pair to hh_measure ready %0d to %0d cycles, last measure to hh_update %0d to %0d, %0d cycles a column in the boundary",
+             column_min, column_max, answer_min, answer_max, column_cycles / column_count);
+    for (int block = 0; block < blk_count; block++) begin
+      $display("block %0d: %0d cycles from blk_start to blk_done", block, block_cycles[block]);
+    end
+    $display("measure drops: %0d late, hh_measure held back for them in %0d cycles", late_drops, measure_waits);
+    if (measure_waits == 0) begin
+      fail("hh_measure was never held back by a late drop");
+    end
+    if (cut_columns == 0) begin
+      fail("no block row exponent was cut");
+    end
+    $display("boundary unit: %0d checks (%0d block packets, %0d columns with a cut), %0d rows, %0d reciprocals, %0d misses",
+             checks, block_checks, cut_columns, rows_done, rcp_seen, errors);
     if (errors == 0) begin
       $display("PASS");
     end else begin

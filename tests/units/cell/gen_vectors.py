@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import copy
 import os
 import random
 import sys
@@ -7,12 +8,54 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "..", "model"))
 
-from srif_arith import block_column, to_bits  # noqa: E402
+import srif_array  # noqa: E402
+from srif_arith import (SHIFT_BIAS, block_column, hh_length_field, hh_shift_field, hh_update,  # noqa: E402
+                        read24, rnd_shift, to_bits)
 from srif_array import BLOCK_COLUMNS, COLUMNS, Factor, coefficient_lanes  # noqa: E402
 
-OP_CODE = {"rotate": 0, "skip": 1, "start": 2, "vector": 3, "update": 4, "done": 5}
+OP_CODE = {"rotate": 0, "skip": 1, "start": 2, "vector": 3, "update": 4, "done": 5, "measure": 6}
 BLOCK_BASE = 126
 BOUNDARY_LATENCY = 12
+MEASURE_LATENCY = 4
+
+
+class UpdateLog:
+    """Operands of every column update of the model's block folds, in order."""
+
+    def __enter__(self):
+        self.calls = []
+        self.update = srif_array.hh_update
+
+        def record(params, r, bcol):
+            self.calls.append((params, r, list(bcol)))
+            return self.update(params, r, bcol)
+
+        srif_array.hh_update = record
+        return self
+
+    def __exit__(self, *exc):
+        srif_array.hh_update = self.update
+
+
+def g_wide(params, r, bcol):
+    """g0 r + P of one column, after the exchange."""
+    r = read24(r)
+    bcol = [read24(v) for v in bcol]
+    if params["swap"] is not None:
+        t = params["swap"]
+        r, bcol[t] = bcol[t], r
+    return params["g0"] * r + sum(c * a for c, a in zip(params["coefs"], bcol))
+
+
+def g_carry(params, r, bcol):
+    """G rounds up to 2^23 at the shift given by the bit length of g0 r + P.
+
+    Only a positive G can do so in a way that shows. A G of -2^23 still fits 24 bits and
+    gives the same products as -2^22 one bit lower.
+    """
+    value = g_wide(params, r, bcol)
+    shift = max(params["g_shift"], abs(value).bit_length() - 23)
+    return rnd_shift(value, shift) == 1 << 23
 
 
 def dense_row(rng, exponent=2):
@@ -34,6 +77,10 @@ class Writer:
         self.events = []
         self.pairs = []
         self.pair_count = [0, 0]
+        self.measures = []
+        self.measure_count = 0
+        self.seen = {"exchange": 0, "exchange_no_live": 0, "g_exponent": 0, "g_carry": 0, "row_shifts": 0,
+                     "left_terms": 0, "lowest_shift": 0, "power_lengths": 0}
         self.images = 0
         self.stages = 0
         self.slot_next = 0
@@ -122,7 +169,10 @@ class Writer:
                 self.stage[BLOCK_BASE + 3 * q + w] = word
                 self.events.append("S %02x %032x" % (BLOCK_BASE + 3 * q + w, word))
         trace = []
-        result = self.factor.fold_block(block, e_b, slot, trace)
+        with UpdateLog() as log:
+            result = self.factor.fold_block(block, e_b, slot, trace)
+        self.seen["g_carry"] += sum(1 for call in log.calls if g_carry(*call))
+        self._count_powers(trace, log.calls)
         columns = [block_column(q, slot) for q in range(BLOCK_COLUMNS)]
         have_pair = False
         for q, record in enumerate(trace):
@@ -141,8 +191,22 @@ class Writer:
                 data = 0
                 for lane in range(5):
                     data |= to_bits(vector[5 * packet + lane], 24) << (24 * lane)
-                self._packet("vector", packet, e_b, data, need if packet == 0 else 0)
-            self._packet("update", columns[q], params["e_new"], to_bits(params["diag"], 24) << 96, 0)
+                self._packet("vector", packet, 0, data, need if packet == 0 else 0)
+            self._packet("vector", 7, 0, params["shape"], 0)
+
+            # Every cell answers the measure with the lengths of its own columns.
+            self._packet("measure", columns[q], params["e_new"], 0, 0)
+            by_column = record["lengths_by_column"]
+            for cell in range(self.num_cells):
+                own = [by_column[k] for k in by_column if k % self.num_cells == cell]
+                lengths = [max((column[i] for column in own), default=0) for i in range(15)]
+                self.measures.append("%x %023x" % (cell, hh_length_field(lengths)))
+            self.measure_count += 1
+            self.events.append("A %x %x" % (self.measure_count, MEASURE_LATENCY))
+
+            update = (to_bits(params["diag"], 24) << 96) | hh_shift_field(record["deltas"])
+            self._packet("update", columns[q], params["e_new"], update, 0)
+            self._count(record)
             # The holder of the next pivot column answers the update on its own.
             have_pair = q + 1 < len(trace)
             if have_pair:
@@ -161,6 +225,34 @@ class Writer:
                 handle.write("%032x\n" % self.stage[address])
         self.events.append("T %d" % self.stages)
         self.stages += 1
+
+    def _count(self, record):
+        params = record["params"]
+        if params["swap"] is not None:
+            self.seen["exchange"] += 1
+            if not params["live"]:
+                self.seen["exchange_no_live"] += 1
+        self.seen["g_exponent"] += sum(1 for h in record["g_exponents"].values() if h)
+        if len(set(record["deltas"])) > 1:
+            self.seen["row_shifts"] += 1
+        # Update terms shifted left (u_shift_i below h), and rows written without rounding
+        for h in record["g_exponents"].values():
+            self.seen["left_terms"] += sum(1 for u, shift in zip(params["updates"], params["u_shifts"])
+                                           if u and shift < h)
+        self.seen["lowest_shift"] += sum(1 for delta, u in zip(record["deltas"], params["updates"])
+                                         if delta == -SHIFT_BIAS and u)
+
+    def _count_powers(self, trace, calls):
+        """Row maxima L_i that come from a w_i of -2^k, which is one bit longer than its sign."""
+        calls = iter(calls)
+        for q, record in enumerate(trace):
+            if record["params"]["op"] == "skip":
+                continue
+            for _ in range(q + 1, BLOCK_COLUMNS):
+                _, wide, _ = hh_update(*next(calls))
+                for w, length in zip(wide, record["lengths"]):
+                    if w < 0 and (-w) & (-w - 1) == 0 and (-w).bit_length() == length:
+                        self.seen["power_lengths"] += 1
 
     def rows(self, rows, skip_zero_words=False):
         """Fold rows two at a time in flight, interleaved by the ordering rule."""
@@ -194,11 +286,47 @@ class Writer:
             self.events.append(older[i][1])
             i += 1
 
+    def tune_carry(self, entries, exponent, block, e_b, slot):
+        """Move one later entry of a row so that G of its column rounds up to 2^23, if it can.
+
+        The row is folded from its first non-zero entry into an empty factor row, which it
+        takes exactly, and that row is a pivot row of the block fold. g0 r + P of each later
+        column is affine in the row's entry there, so the entry of one column is set to bring
+        it just below a power of two.
+        """
+        first = min(k for k in range(COLUMNS) if entries[k])
+        probe = copy.deepcopy(self.factor)
+        probe.fold_row(entries, exponent, first)
+        trace = []
+        with UpdateLog() as log:
+            probe.fold_block(block, e_b, slot, trace)
+        calls = iter(log.calls)
+        columns = [block_column(q, slot) for q in range(BLOCK_COLUMNS)]
+        for q, record in enumerate(trace):
+            if record["params"]["op"] == "skip":
+                continue
+            for later in range(q + 1, BLOCK_COLUMNS):
+                params, r, bcol = next(calls)
+                column = columns[later]
+                if record["row"] != first or not entries[column]:
+                    continue
+                weight = params["g0"] if params["swap"] is None else params["coefs"][params["swap"]]
+                base = g_wide(params, r, bcol) - weight * entries[column]
+                for level in range(params["g_shift"], 30):
+                    aim = round(((1 << (23 + level)) - (1 << (level - 2)) - base) / weight)
+                    for moved in (aim - 1, aim, aim + 1):
+                        if abs(moved) < 1 << 23 and g_carry(params, moved, bcol):
+                            entries[column] = moved
+                            return True
+        return False
+
     def write(self):
         with open(os.path.join(self.folder, "events.txt"), "w") as handle:
             handle.write("\n".join(self.events + ["Q"]) + "\n")
         with open(os.path.join(self.folder, "pairs.txt"), "w") as handle:
             handle.write("\n".join(self.pairs) + "\n")
+        with open(os.path.join(self.folder, "measures.txt"), "w") as handle:
+            handle.write("".join(line + "\n" for line in self.measures))
 
 
 def main():
@@ -251,15 +379,43 @@ def main():
     writer.dump()
 
     # BLOCK FOLD, FIRST COLUMN ZERO
+    # The block exponent lies above most factor rows, so block rows win pivots from full rows.
+    # Rows 13 and 14 hold only -1, 0 and 1, so that at the first pivot their largest w_i stays
+    # below 2^22 and they are written with the lowest row shift, 0. Row 13 is zero in that
+    # pivot column, so its largest w_i is -2^20 exactly.
     block = [[rng.randint(-(1 << 21), 1 << 21) for _ in range(40)] for _ in range(15)]
+    block[13] = [-1 if q % 2 == 0 else 0 for q in range(40)]
+    block[14] = [((q + 1) % 3) - 1 for q in range(40)]
     for i in range(15):
         block[i][0] = 0
-    writer.block(block, 1, 1)
+    writer.block(block, 6, 1)
     writer.dump()
 
     # MOVE
     writer.move()
     writer.dump()
+
+    # BLOCK FOLD INTO THE EMPTY KEYFRAME
+    # Rows 60 to 74 are empty after the move, so block rows take their pivots. Row 62 gets a
+    # small diagonal under a heavy row, which pushes G past 24 bits. The row exponent is the
+    # highest that lets one of its entries bring G to a carry.
+    entries = [0] * COLUMNS
+    entries[62] = rng.randint(1 << 7, 1 << 8)
+    for k in range(63, 71):
+        entries[k] = rng.randint(-(1 << 21), 1 << 21)
+    block = [[rng.randint(-(1 << 21), 1 << 21) for _ in range(40)] for _ in range(14)]
+    block.append([0] * 40)
+    exponent = next(e for e in range(18, 9, -1) if writer.tune_carry(entries, e, block, 1, 3))
+    writer.rows([(entries, exponent, 62)])
+    writer.block(block, 1, 3)
+    writer.dump()
+    print("block folds: %(exchange)d exchanges, %(exchange_no_live)d without a live row, "
+          "%(g_exponent)d columns with h > 0, %(g_carry)d with G rounded up to 2^23, "
+          "%(row_shifts)d pivots with unequal row shifts, %(left_terms)d update terms shifted left, "
+          "%(lowest_shift)d live rows at the lowest row shift, %(power_lengths)d row lengths from "
+          "a w_i of -2^k" % writer.seen)
+    for feature in writer.seen:
+        assert writer.seen[feature], "no pivot of the block folds has " + feature
 
     # FOLDS AFTER THE MOVE, WITH PARTIAL LOADS
     rows = [sparse_row(rng, [5, 20, 50, 70, 84], 2), dense_row(rng, 1), sparse_row(rng, [62, 74, 76])]

@@ -4,6 +4,7 @@ module tb #(
 );
 
   localparam int MAX_PAIRS = 4096;
+  localparam int MAX_MEASURES = 128;
 
   // CLOCK AND RESET
   logic clk = 1'b0;
@@ -48,6 +49,8 @@ module tb #(
   logic [127:0]     ext_wdata;
   logic [127:0]     ext_rdata   [N];
   logic [2:0]       blk_slot;
+  logic [N-1:0]     ms_valid;
+  logic [89:0]      ms_length   [N];
 
   int               cell_errors [N];
   logic             compare_now;
@@ -137,6 +140,8 @@ module tb #(
       .mv_in_col      (mv_out_col[SOURCE]),
       .mv_in_data     (mv_out_data[SOURCE]),
       .blk_slot       (blk_slot),
+      .ms_valid       (ms_valid[c]),
+      .ms_length      (ms_length[c]),
       .cell_stg_req   (stg_req[c]),
       .cell_stg_we    (stg_we[c]),
       .cell_stg_addr  (stg_addr[c]),
@@ -263,6 +268,104 @@ module tb #(
     end
   end
 
+  // EXPECTED MEASURE PACKETS
+  // One per cell and hh_measure, in the order of the packets.
+  logic [89:0] expect_length [N][MAX_MEASURES];
+  int          expect_measures [N];
+  int          measure_count [N];
+  int          measure_errors;
+
+  initial begin
+    int fd;
+    int index;
+    logic [89:0] field;
+    string folder;
+    for (int c = 0; c < N; c++) begin
+      expect_measures[c] = 0;
+    end
+    if (!$value$plusargs("vectors=%s", folder)) begin
+      folder = ".";
+    end
+    fd = $fopen({folder, "/measures.txt"}, "r");
+    if (fd == 0) begin
+      $display("FAIL cell array: no measures.txt in %s", folder);
+      $error("no measure vectors");
+      $finish;
+    end
+    while ($fscanf(fd, "%h %h", index, field) == 2) begin
+      if (expect_measures[index] == MAX_MEASURES) begin
+        $display("FAIL cell array: more than %0d measure packets for cell %0d", MAX_MEASURES, index);
+        $error("too many measure vectors");
+        $finish;
+      end
+      expect_length[index][expect_measures[index]] = field;
+      expect_measures[index] = expect_measures[index] + 1;
+    end
+    $fclose(fd);
+  end
+
+  // ms_valid is a level: it rises at the end of the measuring pass, ms_length stays put
+  // while it is high, and it falls when the cell takes the update packet, which is at
+  // most UPDATE_TAKE cycles after its broadcast here.
+  localparam int UPDATE_TAKE = 3;
+
+  logic [N-1:0] ms_before;
+  logic [89:0]  ms_held [N];
+  int           updates_sent;
+  int           update_age;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      updates_sent <= 0;
+      update_age   <= 0;
+    end else if (bc_valid && bc_op == 3'd4) begin
+      updates_sent <= updates_sent + 1;
+      update_age   <= 0;
+    end else begin
+      update_age <= update_age + 1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      for (int c = 0; c < N; c++) begin
+        measure_count[c] <= 0;
+      end
+      ms_before      <= '0;
+      measure_errors <= 0;
+    end else begin
+      ms_before <= ms_valid;
+      for (int c = 0; c < N; c++) begin
+        automatic int n = measure_count[c];
+        if (ms_valid[c] && !ms_before[c]) begin
+          if (n >= expect_measures[c] || ms_length[c] !== expect_length[c][n]) begin
+            $display("MEASURE MISMATCH cell %0d #%0d: %023x, expected %023x", c, n, ms_length[c],
+                     n < expect_measures[c] ? expect_length[c][n] : 90'd0);
+            measure_errors <= measure_errors + 1;
+          end
+          if (updates_sent != n) begin
+            $display("MEASURE EARLY cell %0d #%0d: %0d update packets sent", c, n, updates_sent);
+            measure_errors <= measure_errors + 1;
+          end
+          ms_held[c]       <= ms_length[c];
+          measure_count[c] <= n + 1;
+        end else if (ms_valid[c] && ms_length[c] !== ms_held[c]) begin
+          $display("MEASURE CHANGED cell %0d #%0d at %0t: %023x, held %023x", c, n - 1, $time, ms_length[c],
+                   ms_held[c]);
+          measure_errors <= measure_errors + 1;
+        end
+        if (!ms_valid[c] && ms_before[c] && updates_sent != n) begin
+          $display("MEASURE DROPPED cell %0d #%0d at %0t before its update packet", c, n - 1, $time);
+          measure_errors <= measure_errors + 1;
+        end
+        if (ms_valid[c] && ms_before[c] && updates_sent == n && update_age >= UPDATE_TAKE) begin
+          $display("MEASURE KEPT cell %0d #%0d at %0t after its update packet", c, n - 1, $time);
+          measure_errors <= measure_errors + 1;
+        end
+      end
+    end
+  end
+
   // DRIVER
   int cycle;
   int packets;
@@ -305,6 +408,7 @@ module tb #(
     int address;
     int errors;
     int busy;
+    int count;
     logic [127:0] word;
 
     cycle = 0;
@@ -424,6 +528,21 @@ module tb #(
       end else if (command == "B") begin
         void'($fscanf(fd, "%h", slot));
         blk_slot = 3'(slot);
+        $display("BLOCK slot %0d from cycle %0d", slot, cycle);
+      end else if (command == "A") begin
+        // The update waits for the measure packet of every cell.
+        void'($fscanf(fd, "%h %h", count, latency));
+        busy = 1;
+        while (busy != 0) begin
+          @(negedge clk);
+          busy = 0;
+          for (int c = 0; c < N; c++) begin
+            if (measure_count[c] < count) begin
+              busy = 1;
+            end
+          end
+        end
+        wait_cycles(latency);
       end else if (command == "S") begin
         void'($fscanf(fd, "%h %h", address, word));
         stage_mem[address] = word;
@@ -476,9 +595,17 @@ module tb #(
     $fclose(fd);
     wait_idle();
 
-    errors = pair_errors;
+    errors = pair_errors + measure_errors;
     for (int c = 0; c < N; c++) begin
       errors = errors + cell_errors[c];
+      if (measure_count[c] != expect_measures[c]) begin
+        $display("MEASURE COUNT cell %0d: %0d of %0d", c, measure_count[c], expect_measures[c]);
+        errors = errors + 1;
+      end
+      if (ms_valid[c]) begin
+        $display("MEASURE HELD cell %0d at the end", c);
+        errors = errors + 1;
+      end
     end
     for (int s = 0; s < 2; s++) begin
       if (pair_count[s] != expect_count[s]) begin

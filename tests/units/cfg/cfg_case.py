@@ -59,7 +59,7 @@ def generate(path, seed, steps):
         elif pick < 0.75:
             write(rng.choice([reg[0] for reg in srif_regs.REGISTERS if reg[2] == "RO"]), rng.getrandbits(32))
         elif pick < 0.80:
-            mask = rng.getrandbits(5)
+            mask = rng.getrandbits(6)
             regs.raise_errors(mask)
             lines.append("ERR %x" % mask)
         elif pick < 0.84:

@@ -49,7 +49,7 @@ module tb;
   logic [6:0]   cmd_data;
   logic         cmd_ready;
   logic [12:0]  status = '0;
-  logic [4:0]   err_set = '0;
+  logic [5:0]   err_set = '0;
   logic         cnt_cmd_done = 1'b0;
   logic         cnt_row_folded = 1'b0;
   logic         cnt_frame_started = 1'b0;
@@ -213,7 +213,7 @@ module tb;
     end
   endtask
 
-  task automatic pulse_core(input logic [4:0] mask, input logic events);
+  task automatic pulse_core(input logic [5:0] mask, input logic events);
     @(negedge clk_core);
     err_set           = mask;
     cnt_cmd_done      = events;
@@ -328,9 +328,9 @@ module tb;
         repeat (3) @(posedge clk_cfg);
       end else if (op == "ERR") begin
         void'($fscanf(file, "%h", a));
-        pulse_core(a[4:0], 1'b0);
+        pulse_core(a[5:0], 1'b0);
       end else if (op == "EV") begin
-        pulse_core(5'd0, 1'b1);
+        pulse_core(6'd0, 1'b1);
       end else begin
         fail($sformatf("unknown step %s", op));
         break;
