@@ -270,7 +270,7 @@ core_rst_imu         clk_imu     rst_core_n, clears the FIFO write side
 DFT
 ---
 
-Full scan with the kit's mux-D scan flops, 44 chains of at most 600 flops, each within one clock domain. The
+Full scan with the kit's mux-D scan flops, 44 chains of at most 620 flops, each within one clock domain. The
 swap runs after the floorplan and the stitch by location after the first global
 placement. Reset synchronizer flops are not scanned. ``scan_mode`` holds the synchronized
 resets released and sets every clock gate's test enable. In shift mode all three clock

@@ -84,5 +84,5 @@ set async_inputs {rst_core_n rst_cfg_n rst_imu_n}
 
 # SCAN
 set scan_chains 44
-set scan_chain_max 600
+set scan_chain_max 620
 set sync_first_stage {*sync_meta*}
