@@ -141,8 +141,8 @@ The note Block fold with row pivoting changes the block's number format and the 
 schedule, so it was reviewed in the same way by a reviewer who had only the requirements,
 the note and the sections of the array note that it changes. The reviewer worked each case
 with a literal model of the rules and a double-precision reflection. The note was then
-fixed. Its rules are not yet in the model or the RTL, so the covering runs of the bench are
-still to be made, and the last column says which.
+fixed, and its rules then went into the model and the RTL. The last column names the
+bench cases that cover each finding.
 
 .. list-table::
    :header-rows: 1
@@ -157,27 +157,27 @@ still to be made, and the last column says which.
      - serious
      - after a core reset d = 0 at every pivot; at the fifteenth pivot the last live block row wins, the column is then all zero and the skip rule sends nothing, so the state loses its information
      - the skip is decided on the block entries before the exchange; an exchange that leaves no live row is still sent, with zero c_i and u_i
-     - model: attempt 7 on reset_imu (1.4e-4 against 1.5e-2); bench: fold after core reset, to be made
+     - accuracy check on reset_imu (1.4e-4 against 1.5e-2); array bench case reset (d = 0 at every pivot, an exchange that leaves no live row)
    * - B2
      - serious
      - "live rows" read as all 15: a zero pivot entry in a row at exponent 30 sets e_new = 30 and the diagonal to 0 instead of 0.32
      - live rows are those with b_i non-zero after the exchange
-     - model: attempt 7 (uses that reading); bench case with a structural zero, to be made
+     - array bench case zero (a zero pivot entry in a row 16 exponents above e_new)
    * - B3
      - serious
      - one W for rows at different exponents: the exchanged prior row sets W = 22, u_2 keeps 10 bits and B'(2,k) is off by 701 LSB; rows 20 exponents apart need h = 17, beyond a 4-bit h
      - u_i normalized row by row, with its shift in the vector; h is an 8-bit field and is not cut
-     - model: attempt 7 against 6 (imu_block 9.7e-5 against 1.2e-4); bench case with h above 8, to be made
+     - accuracy check (imu_block 9.7e-5, attempt 6 gave 1.2e-4); array bench case spread (h up to 17)
    * - B4
      - serious
      - d = 5, b = 3, later entries 2^22 and -2^21 at exponent 0: the denominator from the floored diagonal is 11 against 10.83, B'(1,k) is off by 28,572 LSB and the column loses 1% of its norm
      - the denominator is formed at the root's own exponent
-     - model: attempt 7; bench case with the floor setting e_new, to be made
+     - array bench case floor (e_new 0, root at -19); floating-point fold check, block led by a row 2^17 times heavier
    * - B5
      - serious
      - about 110 bits a pivot (15 bit lengths back, 15 shifts out, the exchanged row) have no packet; the update sum needs 63 bits against the cell's 53; the S1 exponent bits are stale
      - measure and shift packets, a 63-bit update sum, exponents held in the boundary from the first pivot
-     - RTL and unit benches, to be made
+     - cell and boundary unit benches (every measure and shift packet bit for bit); array bench
    * - B6
      - minor
      - the block fold, move and solve take 48,100 cycles, so rows at the old limit of 3,880 give a 6.518 ms frame
@@ -187,14 +187,14 @@ still to be made, and the last column says which.
      - minor
      - the shift formula gives -20 for a row with no later entries, against the text's "keeps its exponent"
      - L_i = 0 gives a shift of 0
-     - model: attempt 7 (keeps the exponent)
+     - model; cell bench (cells without a later column answer with zeros)
    * - B8
      - minor
      - -2^23 and 2^23 - 1 in two block rows at one exponent tie, and the two choices give different bits
      - the lowest row index wins
-     - model: attempt 7 (lowest index); bench tie case, to be made
+     - array bench case tie; boundary bench (d tied with a row, two rows tied)
    * - B9
      - minor
      - e_i = 120 with L_i = 61 cuts the shift at 7, and the row saturates without a flag
-     - the cell flags the column in the status
-     - bench case with an exponent cut at 127, to be made
+     - the boundary pulses ``blk_cut`` and ERROR[5] keeps it
+     - array bench case cut (one row cut at 127, one pulse); boundary bench (cuts at 127 and -128)

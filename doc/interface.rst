@@ -191,7 +191,8 @@ addr       name            acc   fields
                                  [4] solving, [7:5] queued commands, [10:8] keyframes held,
                                  [11] frame-start row waiting for a command, [12] idle
 0x00C      ERROR           W1C   [0] command queue overflow, [1] bad opcode, [2] row_format,
-                                 [3] frame_order, [4] keyframe with no closed interval
+                                 [3] frame_order, [4] keyframe with no closed interval,
+                                 [5] block row exponent cut
 0x010      COMMAND         WO    [3:0] opcode, [10:8] interval index (KEYFRAME)
 0x014      COUNTS          RO    [15:0] commands accepted, [31:16] commands completed
 0x018      ROWS            RO    rows folded since core reset
@@ -239,7 +240,10 @@ code    name          action
 
 The residual, rotation and gravity registers are read when a KEYFRAME command starts its
 IMU block, so the host writes them before it writes the command. A KEYFRAME that names an
-interval that is not closed sets ``ERROR[4]`` and folds no IMU factor.
+interval that is not closed sets ``ERROR[4]`` and folds no IMU factor. ``ERROR[5]`` is set
+when the IMU block fold could not give a block row the exponent that its entries need,
+because the exponent would pass -128 or 127. The entries of that row are then saturated or
+rounded off, and the fold goes on. The bench's cases never set it.
 
 Where requests meet
 -------------------

@@ -130,7 +130,9 @@ Throughput
 Pivot j rotates 84 - j pairs over the cells, and bank 0 also holds z, so cell 0 rotates
 924 pairs of a dense row, 3,696 cycles at four cycles a pair. The limit is 3,880 cycles a
 row (6.5 ms x 900 MHz / 1,500 rows, less about 30,000 cycles a frame for the IMU block,
-the move and the solve), which leaves about 180 cycles a row for stalls. The testbench's
+the move and the solve), which leaves about 180 cycles a row for stalls. The block fold
+with row pivoting takes up to 41,500 cycles, so with the move and the solve the frame
+leaves 3,863 cycles a row. The limits keep 3,880, and ``signoff/pending`` lists that. The testbench's
 dense-row run prints ``FIGURE row_cycles N``, the mean over an even number of dense rows
 after the first two, leaving out the last two, which finish early with nothing behind
 them. Rows finish in pairs, so an odd window would count one pair's gap twice.

@@ -111,3 +111,8 @@ Testbench, constraints and flow scripts may still change.
 After the freeze, commit 533364f took the GRAVITY registers out of the configuration
 slave and the preintegration port, because no unit read them and every register must
 serve the function. Run 14 is the first run with that RTL.
+
+After release 1.0, commit abf5acd changed the boundary cell and the rotation cells to the
+block fold with row pivoting, because the increment accuracy check failed on the three
+bench cases that fold an IMU block (imu_block 0.75 against a bound of 0.018). The record
+is ``accuracy.rst``, section Fix in the RTL. No whole sign-off run has taken that RTL yet.

@@ -100,15 +100,49 @@ and that one W for all rows leaves the heavy rows' u_i with a few bits beside a 
 exchanged row. Attempt 7 fixes both and brings imu_block to 9.7e-5, reset_imu to 1.4e-4
 (ratio 0.0097) and staging_full_keyframe to 5.9e-4 (0.015).
 
+Fix in the RTL
+--------------
+
+Attempt 3 replaces the Householder updates of the block fold, which the plan prescribes,
+with Givens rotations of the block rows, so it was not taken. Attempt 7 keeps them. Its
+rules stand in the note Block fold with row pivoting, which had the design review of a
+changed architecture and was fixed after it, and commit abf5acd put them into the model's
+main path and the RTL after release 1.0.
+
+The first RTL with these rules, a pipelined 64-bit update path in each cell and four
+copies of the measure packets in the boundary, matched the model but synthesized to
+163,544 cells and 29,314 flops. That is over the 150,000 cells that the limits allow, and
+its floorplan utilization was 58.6%. We rebuilt both units to share their datapaths over
+more cycles. The cells form G and h once a column in their existing adder and work one
+row every two cycles through one 64-bit shifter and a 65-bit adder. The boundary runs the
+pivot candidates through its pipeline's first stage and takes the cells' measure packets
+as held levels, one row a cycle, with no copy.
+
+::
+
+    synthesis of the whole block     cells     flops
+    release 1.0                      140,200   24,613
+    first RTL of the fix             163,544   29,314
+    commit abf5acd                   141,825   25,487
+
+On abf5acd ``make accuracy`` passes with no IMU block miss, and the bench holds the RTL to
+the model bit for bit on every case (top-level bench 17 of 17 items, the cell, boundary
+and array benches, both simulators). The block fold of 39 pivots takes 38,400 to 41,500
+cycles in the array bench, against 16,600 before. The flow through placement gives 53.6%
+utilization at the floorplan, and the clk_core scan chains grew to 601 flops, so the
+chain limit rose to 620.
+
+::
+
+    case                   solve    max |d|      error      bound    ratio
+    imu_block                  0      0.483   9.65e-05     0.0182  0.00531  pass
+    reset_imu                  0      0.426   0.000144     0.0148  0.00974  pass
+    staging_full_keyframe      0      0.494    0.00059     0.0384   0.0154  pass
+
 What is open
 ------------
 
-Attempt 3 replaces the Householder updates of the block fold, which the plan prescribes,
-with Givens rotations of the block rows, so it is not taken. Attempt 6 keeps them but
-changes the block's number format (a row exponent per block row and a G with an exponent
-of its own, as attempt 7 refines them) and the array's schedule (a measuring pass before each update pass, about
-16,600 more cycles a block). Its rules stand in the note Block fold with row pivoting,
-which has had the design review of a changed architecture and was fixed after it. The
-model and the RTL take it next. Neither holds it at release 1.0. The marginalization case needs a reference
-that resolves its near-unobserved states before its figure means anything. The accuracy
-misses stay in signoff/pending under ``imu_block_accuracy``.
+No whole sign-off run has taken this RTL. The marginalization case needs a reference that
+resolves its near-unobserved states before its figure means anything (``signoff/pending``,
+``marginalize_accuracy``). The update term's limit of 2^62 - 1 is never reached on any
+bench.

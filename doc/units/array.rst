@@ -31,6 +31,7 @@ mv_out_col           7      destination column of lane 0 of the ring word
 mv_out_data          128    ring word (the cell's bank word register)
 mv_in_*              1-128  ring input from cell (c + 15) mod N
 blk_slot             3      newest keyframe slot s of the block fold (sequencer)
+ms_valid, ms_length  1, 90  measure packet of the block fold, out, held until the update
 cell_stg_*           1-128  staging client for block columns in S1
 ext_*                1-128  bank port for the solve, ``ext_rdata`` two cycles after a read
 ===================  =====  ===========================================================
@@ -201,42 +202,47 @@ packet        cell action
 start         ``bc_pivot`` = p; the holder of p sends R(p,p) with its exponent as
               a pivot pair once the pivot before is finished (``pp_x`` and
               ``pp_x_exp`` carry no meaning)
-hh_vector     ``bc_pivot`` = packet index 0 to 6; vector entry v goes into store
-              slot 0 at m = v for v below the cell's column count and into slot
-              1 after that, entry 32 (the G shift) also into its own register,
-              and the padding entries 33 and 34 are dropped
+hh_vector     ``bc_pivot`` = packet index 0 to 7; for packets 0 to 6, vector entry
+              v goes into store slot 0 at m = v for v below the cell's column
+              count and into slot 1 after that, entry 32 (the G shift) also into
+              its own register, and the padding entries 33 and 34 are dropped;
+              packet 7 (u shifts, exchanged row and exchange flag) goes into
+              registers
+hh_measure    ``bc_pivot`` = p; the measuring pass over row p, then ``ms_valid``
+              high with the row maxima on ``ms_length`` until the hh_update
 hh_update     ``bc_pivot`` = p, ``bc_exp`` = new row exponent, lane 4 = new
-              diagonal; the cell updates row p and its block columns k > p
+              diagonal, bits 89:0 the row shifts; the update pass over row p
 hh_done       end of the block; the cell only keeps it in order
 ============  ==================================================================
 
-A vector, update or done packet waits in the queue until the cell has finished the pivot
-before it. The holder of the next pivot column (p + 1, or 75 after 15s + 29, up to 83)
-updates that column first, because it is its first block column after p. Once the three S1
-writes of that column have been granted it sends the column's pivot pair (R with its
-exponent, ``pp_x`` = 0, ``pp_slot`` = 0) without being asked, and then goes on with its
-other columns. The boundary reads the column from S1 after that pair.
+A vector, measure, update or done packet waits in the queue until the cell has finished
+the pivot before it. In the update pass the holder of the next pivot column (p + 1, or 75
+after 15s + 29, up to 83) updates that column first, because it is its first block column
+after p. Once the three S1 writes of that column have been granted it sends the column's
+pivot pair (R with its exponent, ``pp_x`` = 0, ``pp_slot`` = 0) without being asked, and
+then goes on with its other columns. The boundary reads the column from S1 after that pair.
 
-For an update the cell reads every word of row p in its bank in turn. The diagonal lane
-takes the new diagonal, a block column k > p is updated as below, and other lanes keep
-their mantissas (they are zero in a real factor, as the keyframe slots after the new one are
-empty). Each word is written back with the new exponent. Column k is block column
-q = k - 15s for k < 75 and q = k - 45 otherwise, at S1 words 126 + 3q to 128 + 3q, and the
-block columns are 15s to 15s + 29 and 75 to 84 (s is ``blk_slot``).
+Both passes read every word of row p in the bank in turn and work each block column k > p
+in it. Column k is block column q = k - 15s for k < 75 and q = k - 45 otherwise, at S1
+words 126 + 3q to 128 + 3q, and the block columns are 15s to 15s + 29 and 75 to 84 (s is
+``blk_slot``). For one column, with a0 = R(p,k), a_i the 15 block entries (a0 and a_t
+exchanged first when the exchange flag is set) and the rules of section Householder
+parameters:
 
-For one column with a0 = R(p,k), a_i the 15 block entries and the vector
-[c0, c_0..c_14, g0, u_0..u_14, g_shift, 0, 0]:
+#. The three S1 words are read and the 15 products c_i a_i are summed exactly.
+#. R'(p,k) goes into the row word, and G and h are formed from P + g0 a0.
+#. The three S1 words are read again and w_i is formed for each row. The measuring pass
+   keeps the largest bit length of each row and writes nothing. The update pass writes
+   B'(i,k) = sat24(rnd_shift(w_i, 20 + delta_i)) with the word's own exponent bits, which
+   no longer mean anything during the fold.
 
-#. The three S1 words are read and the 15 products c_i a_i are summed exactly in 53 bits.
-#. R'(p,k) = sat24(rnd_shift(partial + c0 a0, 20)) goes into the row word, and
-   G = sat24(rnd_shift(partial + g0 a0, g_shift)) with g_shift from 0 to 63.
-#. The three S1 words are read again and B'(i,k) = sat24(rnd_shift(a_i 2^20 - u_i G, 20))
-   is written back with the word's own exponent bits.
-
-Operands are read with the -2^23 rule, and rnd_shift by 0 leaves the value as it is. The
-pivot column itself is not written in S1 at its own pivot. The local store holds the
-vector during the block fold, so rows are loaded only after it. The bench's block of
-39 pivots took about 16,600 cycles with four cells and a full factor.
+In the update pass each row word is written back with the new exponent. The diagonal lane
+takes the new diagonal, and lanes outside the block keep their mantissas (they are zero in
+a real factor, as the keyframe slots after the new one are empty). The measure packet
+holds L_i in bits 6i + 5 to 6i, zero for a cell without a block column after p. Operands
+are read with the -2^23 rule. The pivot column itself is not written in S1 at its own
+pivot. The local store holds the vector during the block fold, so rows are loaded only
+after it.
 
 Solve port
 ~~~~~~~~~~
@@ -253,11 +259,13 @@ With a full factor and the bench's boundary (12 cycles from a pivot pair to the 
 needs it), dense rows take about 3,780 cycles each, against 3,696 for the 924 pairs of
 cell 0 and the limit of 3,880.
 
-Cell 0 synthesizes to about 16,000 cells with 3,314 registers (LVT, SS, 1.111 ns, before
-scan), cell 3 to about 15,700 with 3,266, and cell 0 to about 14,400 when synthesis infers
-clock gates for the enabled registers. The longest path is the first multiplier stage,
-which meets the clock by the synthesis estimate. The registers are mainly the store (1,072), the packet queue (628), the word registers and
-the write-back queue (about 650) and the arithmetic pipeline (about 380). This is far
+In the synthesis of the whole block (LVT first, SS, 1.111 ns, before scan) cell 0 has
+17,364 cells and 3,491 registers and cell 2 16,886 and 3,419. The block fold with row
+pivoting added about 900 cells and 170 registers to each cell (section Block fold). The
+registers are mainly the store (1,072), the packet queue (628), the word registers and
+the write-back queue (about 650), the arithmetic pipeline (about 380) and the block fold's
+row fields, shape field and wide term (about 300). The cell's worst path meets the clock
+with about 6 ps to spare by the synthesis estimate. This is far
 above the 4,500 cells planned for a cell, so four cells alone take more than the block's
 planned 50,000.
 
@@ -313,7 +321,14 @@ writes two words and reads eight through the solve port. The rows start in a cle
 factor, so the first ones swap and then skip, and 80 dense rows fill the factor before the
 block fold and the move. Four pairs of rows follow in which the later row starts at column
 68 right after the earlier row's packet for that pivot, so the start pair reads R(68, 68)
-while the new diagonal is still in the write-back queue, at each of its four places. The
+while the new diagonal is still in the write-back queue, at each of its four places. Two
+block folds run through the cells, one into the full factor and one after the move into
+the emptied rows. The bench checks every measure packet of every cell, that it holds its
+value until the update and falls within three cycles of it, and the S1 words after each
+fold. The generator stops unless the folds hold exchanges (35 at seed 1), an exchange that
+leaves no live row, columns with h above 0 (up to 10), update terms shifted left, a G
+that rounds up to 2^23 and rows whose shifts differ. The first fold takes 39,070 cycles.
+The update term's limit of 2^62 - 1 is never reached, so a broken limit goes unnoticed. The
 bench also checks that a cell's ``cell_slot_busy`` is high in the cycle after a packet of
 that slot is in its queue. ``make`` in that folder lints the cell and runs the bench under
 Verilator and the four-state simulator, and ``make dense`` measures dense rows.
@@ -361,6 +376,9 @@ row_older           1       slot of the earlier row while both are in flight (ch
 row_done            2       one-cycle pulse per row, bit s for slot s
 blk_start           1       fold the IMU block of newest slot ``blk_slot``
 blk_done            1       one-cycle pulse at the end of the block fold
+blk_cut             1       one-cycle pulse when a block row's exponent step is cut
+ms_valid            N       cell c has finished the measuring pass (a level)
+ms_length           N x 90  cell c's row maxima L_i while ``ms_valid`` is high
 cell_full           N       no broadcast in a cycle in which any bit is set
 cell_slot_busy      2N      bit 2c+s: cell c still has packets of slot s
 cell_idle           N       cell c has nothing queued or in progress
@@ -485,43 +503,60 @@ where s is ``blk_slot``. The boundary handles each column in turn:
    the next pivot column sends that pair on its own once it has updated that column in S1,
    and the boundary waits for it.
 #. It reads S1 words 126 + 3q to 128 + 3q through the staging port, lanes 0 to 4 of word w
-   giving block rows 5w to 5w + 4, and takes the block exponent e_b from bits 127:120 of the
-   first word.
+   giving block rows 5w to 5w + 4. At column 0 every row exponent e_i takes the block
+   exponent e_b from bits 127:120 of the first word. After that the exponent bits of S1
+   are not read.
 #. If all 15 entries are zero the column is skipped. No packet is sent, the pair received
    for it is dropped, and the boundary waits until every cell is idle (after four cycles)
    before it reads the next column, because that column may still be under update.
-#. Otherwise it forms ``hh_params`` (below) and broadcasts seven hh_vector packets and one
-   hh_update packet, then goes on with the next column.
+#. Otherwise it picks the pivot row, forms ``hh_params`` (section Householder parameters),
+   broadcasts eight hh_vector packets and one hh_measure packet, and waits for the measure
+   packet of every cell.
+#. It takes the largest L_i over the cells, steps each row exponent, raises ``blk_cut``
+   for one cycle if a step was cut by the exponent range, and broadcasts the hh_update
+   packet. Then it goes on with the next column.
 
 After column 38 it broadcasts hh_done, waits four cycles and until every cell is idle, and
 pulses ``blk_done``. The packets of the block fold are:
 
-===========  ===================  ============================================================
-op           bc_pivot             bc_data, bc_exp
-===========  ===================  ============================================================
-start        p                    0, 0
-hh_vector    packet n, 0 to 6     vector entries 5n to 5n + 4 in lanes 0 to 4; e_b
-hh_update    p                    new R(p,p) in lane 4, lanes 0 to 3 zero; new row exponent
-hh_done      0                    0, 0
-===========  ===================  ============================================================
+===========  ======  ===================  ===================================================
+op           code    bc_pivot             bc_data, bc_exp
+===========  ======  ===================  ===================================================
+start        2       p                    0, 0
+hh_vector    3       packet n, 0 to 7     packets 0 to 6: vector entries 5n to 5n + 4 in
+                                          lanes 0 to 4; packet 7: the shape field; 0
+hh_update    4       p                    bits 89:0 the shift field, new R(p,p) in bits
+                                          119:96; new row exponent
+hh_done      5       0                    0, 0
+hh_measure   6       p                    0, new row exponent
+===========  ======  ===================  ===================================================
 
 ``bc_slot`` is 0 for every block packet. The 35-entry vector is
-[c0, c_0 .. c_14, g0, u_0 .. u_14, g_shift, 0, 0], as defined in section Arithmetic.
+[c0, c_0 .. c_14, g0, u_0 .. u_14, g_shift, 0, 0]. The shape field holds u_shift_i in bits
+5i + 4 to 5i, the exchanged row t in bits 78 to 75 and the exchange flag in bit 79. The
+shift field holds delta_i + 20 in bits 6i + 5 to 6i.
 
-The parameters are formed by a small sequencer beside the pipeline. One multiplier
-accumulates the squares of the 15 block entries and of the normalized d, the aligned sum S
-enters the pipeline at stage C for eight passes (lanes (d, b_0), (b_1, b_2) .. (b_13, b_14)),
-whose row coefficients are c0 and c_0 to c_14, and the first pass also gives the new
-diagonal and exponent. The denominator then goes through the pipeline as a reciprocal, and
-the same multiplier forms u_0 to u_14. A column takes about 100 cycles in the boundary,
-from its pivot pair to its update packet.
+The parameters are formed by a small sequencer beside the pipeline. The 16 candidates go
+through stage A as probe tokens, which normalizes them, and are ranked one a cycle with one
+key register. The same pass keeps the largest and second-largest candidate exponent,
+which gives e_rest after the exchange. The squares, the aligned denominator and the u_i
+go through the block fold's multiplier, each product with its own rounding shift, and
+the row widths W_i are formed again from the held b_i where they are needed. One root
+pass with the floor at -128 and 16 single-lane coefficient passes then enter the pipeline
+at stage C, and the denominator's reciprocal takes the first free injection slot. A
+column takes 98 to 117 cycles from its pivot pair to the hh_measure packet. Once every
+cell holds its measure packet, the boundary steps one row a cycle (18 to 22 cycles to the
+hh_update).
 
 Size
 ~~~~
 
 Trial synthesis of the boundary cell alone (SS, LVT first, 1.111 ns, 33 ps uncertainty,
-300 ps on the ports, before scan) gives 41,300 cells with 5,237 registers. The estimate of
-the layout meets the clock with 5 ps to spare, and 18 percent of the cells are SLVT. The x
+300 ps on the ports, before scan) gave 41,300 cells with 5,237 registers before the block
+fold with row pivoting. The estimate of the layout met the clock with 5 ps to spare, and 18
+percent of the cells were SLVT. In the synthesis of the whole block the boundary now has
+40,305 cells and 5,424 registers, fewer cells than before, because the block fold's
+squares, denominator and updates share one multiplier. The x
 exponent adds about 100 registers, and its path into stage S1 arrives at 969 ps, under the
 1,053 ps of the row exponent beside it. The latest paths are the first stages of the
 multipliers and the align and add of stage C. The cells are mostly the 34 partial
@@ -540,28 +575,40 @@ half a minute. ``make array-fourstate`` runs the second under the four-state sim
 - ``tb_boundary.sv`` plays the sequencer and the cells. ``gen_vectors.py`` writes 26 rows
   of pivot pairs (random pairs with zero, negative, unnormalized and saturated mantissas and
   exponents up to -128 and 127, the review case as pairs of pivots 81 to 83, and two pairs
-  of an empty start that saturated sX with the x exponent held), 400 reciprocals and an
-  IMU block with two zero columns, each with the expected packet from
-  ``model/srif_arith.py``. The bench keeps two rows in flight, answers each packet with the
-  next pair after one to five cycles, fills the cell queues at random and models the busy
-  and idle bits and the staging port. It compares every packet and reciprocal bit for bit,
-  checks the order rule on every packet of the later row, checks that nothing goes out
-  while a cell is full and that ``row_done`` and ``blk_done`` come after the cells are done,
-  and fails when neither an order hold nor a full-cell hold happened. Seed 1 gives 1,277
-  checked packets and results, 2 results held by the order rule and 97 by a full cell, and
-  15 to 19 cycles from pair to broadcast (7 and 85 under the four-state simulator).
+  of an empty start that saturated sX with the x exponent held), 400 reciprocals and four
+  block folds run through ``Factor.fold_block``, with every packet expected from the model.
+  The generator stops unless the folds hold an exchange, an exchange that leaves no live
+  row, a zero d, a skipped column, d tied with a row and two rows tied, live rows at
+  different exponents, a root exponent cut at -128, cuts at 127 and at -128, and the other
+  cases that its assertions name. The bench keeps two rows in flight, answers each packet
+  with the next pair after one to five cycles, fills the cell queues at random and models
+  the busy and idle bits, the staging port and the cells' measure packets (held levels,
+  answered in random order and delay). It compares every packet and reciprocal bit for
+  bit, checks the order rule on every packet of the later row, checks that nothing goes
+  out while a cell is full, that ``row_done`` and ``blk_done`` come after the cells are
+  done, that no hh_update comes before every measure packet and that ``blk_cut`` pulses
+  once for each pivot with a cut. Seed 1 gives 2,516 checks (1,539 block packets, 102
+  columns with a cut), and 15 to 20 cycles from pair to broadcast.
 - ``tb_array.sv`` connects the boundary cell with the four rotation cells and their banks,
   a model of S1 and a sequencer that loads and starts rows into both slots. ``gen_array.py``
-  gives ten rows into a cleared factor and an IMU block, and the bank images and S1 words
-  from ``model/srif_array.py``. After the rows and after the block every bank word is read
-  back through the solve port and compared, and the block's S1 words too.
-  ``make array-dense`` folds 16 dense rows into a full factor loaded through the bank ports
-  and gives 3,740 cycles a row (rows 3 to 16, rows loaded as soon as their slot is done).
-- ``make negative`` must fail six times and does: the float check with skips decided on
-  the arrival value and with x held at its arrival exponent, the bench with x held at its
-  arrival exponent (157 misses), with the seed rounding made a truncation (149 misses),
-  with the order rule one pivot early (78 misses), and with the budget assertion one cycle
-  tighter (the assertion fires).
+  gives ten rows into a cleared factor and an IMU block, then seven more block folds, each
+  built from the model for one finding of the review of the block fold (design review,
+  section Review of the block fold with row pivoting): exchanges at the first and the last
+  block column, a fold after a core reset, a structural zero, the floor setting e_new,
+  rows at spread exponents with h up to 17, a tie between two block rows, and a row cut at
+  127. The generator stops when a case no longer holds its condition. After every fold
+  every bank word is read back through the solve port and compared, with the block's S1
+  words, every measure and shift field and the ``blk_cut`` pulses. A block of 39 pivots
+  takes 38,400 to 41,500 cycles. ``make array-dense`` folds 16 dense rows into a full
+  factor loaded through the bank ports and gives 3,740 cycles a row (rows 3 to 16, rows
+  loaded as soon as their slot is done).
+- ``make negative`` must fail eight times and does: the float check with skips decided on
+  the arrival value, with x held at its arrival exponent and with the block fold of release
+  1.0 (a block led by a row 2^17 times heavier than the factor, 0.071 against 2e-5), the
+  bench with x held at its arrival exponent (157 misses), with the seed rounding made a
+  truncation (191 misses), with the order rule one pivot early (78 misses), with the
+  budget assertion one cycle tighter (the assertion fires), and with a tie won by the
+  later candidate (301 misses).
 
 Arithmetic
 ----------
@@ -688,37 +735,51 @@ gives (2^23 - 1, 127).
 Householder parameters
 ~~~~~~~~~~~~~~~~~~~~~~
 
-For pivot p, d = R(p,p) at e_d and the block entries b_0 .. b_14 at e_b, let n be the norm
-of the pivot column and sigma = sign(d) (+1 for d >= 0). The reflection takes the column to
-+n e0, so for a later column k with a0 = R(p,k) and block entries a_i:
+The block fold follows the note Block fold with row pivoting, which had its own design
+review. Every block row i has its own exponent e_i, which is e_b at the first pivot and is
+then kept in the boundary. For pivot p, d = R(p,p) at e_d and the block entries b_0 .. b_14
+at e_0 .. e_14, let n be the norm of the pivot column and sigma = sign(d). The reflection
+takes the column to +n e0, so for a later column k with a0 = R(p,k) and block entries a_i:
 
 - R'(p,k) = (D a0 + sum b_i a_i) / n,
 - g = R'(p,k) + sigma a0,
 - B'(i,k) = a_i - b_i g / (n + abs(D)).
 
-Bit rules:
+Bit rules, all in ``hh_params`` of ``model/srif_arith.py``:
 
-- All b_i zero: skip.
-- S and E from the aligned sum of d and sum b_i^2, floor = max(e_d, e_b) (e_b when d = 0),
-  e_new = min(127, max(E + 1 - k, floor)), diag = sat24(rnd_shift(U0 T, 23 + k + e_new - E)).
-- c0 = coef(d, e_d - e_new) (0 when d = 0), c_i = coef(b_i, e_b - e_new).
-- g0 = sat24(c0 + sigma rnd_shift(2^20, e_new - e_d)) (0 when d = 0).
-- The denominator m = sat24(diag + rnd_shift(abs(d), e_new - e_d)) (diag when d = 0) goes
-  through the reciprocal, giving (m_inv, e_inv).
-- W is the bit length of the largest abs(b_i), u_i = sat24(rnd_shift(b_i m_inv, W)), so the
-  largest abs(u_i) lies in [2^20, 2^22].
+- All b_i zero: skip. This is decided before the exchange.
+- The candidate of highest rank (e - s, abs(v) 2^s), s = lead_shift(v), becomes the
+  pivot. d wins a tie, then the lowest row index. A winning row t is exchanged with the
+  factor row, d with b_t and e_d with e_t, so d is never zero after it.
+- Live rows have b_i non-zero after the exchange. e_rest is their largest exponent, and
+  the squares are summed as rnd_shift(b_i^2, min(63, 2 (e_rest - e_i))).
+- S and E from the aligned sum of d and the squares at e_rest, floor = max(e_d, e_rest)
+  (e_d with no live row), e_new = min(127, max(E + 1 - k, floor)), diag =
+  sat24(rnd_shift(U0 T, 23 + k + e_new - E)).
+- c0 = coef(d, e_d - e_new), c_i = coef(b_i, e_i - e_new), g0 = sat24(c0 + sigma
+  rnd_shift(2^20, e_new - e_d)).
+- The denominator is formed at the root's own exponent e_m = sat_exp(E + 1 - k): m =
+  sat24(root + rnd_shift(abs(d), e_m - e_d)), where root is the diagonal at e_m. It goes
+  through the reciprocal at e_m, giving (m_inv, e_inv).
+- W_i is the bit length of abs(b_i) and W the largest. u_i = sat24(rnd_shift(b_i m_inv,
+  W_i)), and the cells shift u_i G by u_shift_i = W - W_i.
 - g_shift = min(63, max(0, 44 - W - e_new - e_inv)).
 
-The cell's update of one later column, with every product exact:
+The cell's two passes over one later column, with every product exact and r and a_t
+exchanged first where a row was exchanged:
 
 - P = sum c_i a_i over the 15 block entries,
 - R'(p,k) = sat24(rnd_shift(P + c0 a0, 20)), at e_new,
-- G = sat24(rnd_shift(P + g0 a0, g_shift)),
-- B'(i,k) = sat24(rnd_shift(a_i 2^20 - u_i G, 20)), at e_b, which stays fixed for the whole
-  block fold.
+- G = rnd_shift(P + g0 a0, g_shift + h), with h the smallest shift that brings abs(G)
+  below 2^23,
+- w_i = a_i 2^20 - rnd_shift(u_i G 2^h, u_shift_i), the second term limited to
+  +-(2^62 - 1).
 
-G carries g at the scale of the u_i, so it saturates only when the update of the block is
-itself beyond the range of e_b.
+The measuring pass keeps L_i, the largest bit length of abs(w_i) over all later columns of
+all cells. The row then moves to e_i + delta_i, delta_i = clamp(L_i - 42, -20, 43) cut to
+the exponent range (0 for L_i = 0), and the update pass writes B'(i,k) =
+sat24(rnd_shift(w_i, 20 + delta_i)). The largest entry of each row so comes back with
+one bit of headroom, whatever the reflection took out of it.
 
 Floating-point check
 ~~~~~~~~~~~~~~~~~~~~
@@ -777,29 +838,18 @@ solve                      max |d|  error       bound       result
 workload                   1.22     8.3e-6      8.9e-4      pass
 sparse                     0.48     9.8e-7      9.0e-5      pass
 zero_pivot, both solves    1.33     2.6e-6      1.3e-4      pass
-imu_block                  0.48     0.75        1.8e-2      miss (41 times the bound)
-reset_imu                  0.43     0.77        1.5e-2      miss
-staging_full_keyframe, 1   0.49     1.3         3.8e-2      miss
+imu_block                  0.48     9.7e-5      1.8e-2      pass
+reset_imu                  0.43     1.4e-4      1.5e-2      pass
+staging_full_keyframe, 1   0.49     5.9e-4      3.8e-2      pass
 marginalize, both solves   9e23     9e23        1e20        reference undecided
 =========================  =======  ==========  ==========  =============================
 
-Every other solve passes with at most 0.4 of its bound. The misses are listed in the
-check, which fails when a listed solve passes, so that a fix also removes its entry.
-
-The misses come from two rules of the arithmetic. The block fold keeps every block
-entry at the one block exponent e_b. When a pivot's block entries are large against its
-factor row, as where an IMU factor of weight 2^17 meets a prior of weight 2, the updated
-entries of later columns are small differences of large terms and keep only one or two
-bits at e_b. The x exponent of a row fold never falls either, so a row in flight has the
-same weakness. In the model, letting the x exponent fall to the larger fit of its two
-input rows (the rule that the factor row already uses) and folding the 15 block rows
-through the Givens path, each at its own exponent, brings every case within its bound
-(imu_block 1.7e-4 against 1.8e-2). That replaces the Householder updates that the plan
-prescribes for the block (Chachalaca-SRIF plan, opening section), so it is not taken.
-The reflections are kept by the rules of the note Block fold with row pivoting: row
-pivoting, a row exponent per block row set by a measuring pass before each update pass,
-and a G with an exponent of its own. In the model they bring imu_block to 9.7e-5. They
-change the block's number format and the array's schedule, so they had the design review
-of a changed architecture (Chachalaca-SRIF design review, section Review of the block fold
-with row pivoting) and are not yet in the model or the RTL. The trials are in
-the run record Increment accuracy against a double-precision solve.
+Every solve that has a reference passes with at most 0.4 of its bound. The marginalize
+case is a listed miss of the check, which fails when a listed solve passes, so that a fix
+also removes its entry. With the block fold of release 1.0, in which every block row
+stays at the one block exponent e_b, the three IMU block cases missed by 34 to 52 times
+(imu_block 0.75). ``make accuracy-bad`` reruns that fold (``model/block_fold_trials.py 0``)
+and must fail. The trials that led to the present rules are in the run record Increment
+accuracy against a double-precision solve. The x exponent of a row fold still never falls, so the
+entries of a row in flight that cancel keep fewer bits. No bench case takes a row beyond
+its bound that way, but no case is built to provoke it either.

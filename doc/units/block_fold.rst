@@ -7,8 +7,8 @@ all 15 block rows at the one block exponent e_b, forms the denominator from the 
 diagonal and G in 24 bits. On the bench's IMU block cases the increments then miss the
 accuracy bound by 34 to 52 times (run record Increment accuracy against a double-precision
 solve). The fold below keeps the reflections and changes the number format of the block
-and the schedule of each pivot. Release 1.0 does not contain it: the model and the RTL
-still hold the rules of the array note.
+and the schedule of each pivot. Release 1.0 does not contain it. The model, the RTL and the
+array note (sections Householder parameters and Block fold) hold these rules after it.
 
 Every block row i carries its own exponent e_i, the largest pivot candidate becomes the
 factor row, and each reflection is applied twice, once to measure the rows and once to
@@ -51,12 +51,13 @@ The live rows are those with b_i non-zero after the exchange. Only they enter th
 squares and the floor.
 
 - e_rest is the largest e_i of the live rows, and the sum of squares is
-  sum rnd_shift(b_i^2, 2 (e_rest - e_i)).
+  sum rnd_shift(b_i^2, min(63, 2 (e_rest - e_i))).
+- After the exchange d is never zero, because a zero d loses to any non-zero entry.
 - c_i = coef(b_i, e_i - e_new) for each row.
-- The floor of e_new is max(e_d, e_rest), or e_rest when d = 0.
-- The denominator n + abs(D) is formed at the root's own exponent e_m = E + 1 - k, not at
-  e_new: m = sat24(rnd_shift(U0 T, 24) + rnd_shift(abs(d), e_m - e_d)) (the first term alone
-  when d = 0), and (m_inv, e_inv) is its reciprocal. When the floor sets e_new, the rounded
+- The floor of e_new is max(e_d, e_rest), or e_d when no row is live.
+- The denominator n + abs(D) is formed at the root's own exponent e_m = sat_exp(E + 1 - k),
+  not at e_new: m = sat24(root + rnd_shift(abs(d), e_m - e_d)), where root is the diagonal
+  at e_m (rnd_shift(U0 T, 24) unless e_m is cut), and (m_inv, e_inv) is its reciprocal. When the floor sets e_new, the rounded
   diagonal keeps only a few bits, and a denominator formed from it tilts the reflection.
 - Each u_i is normalized by the bit length W_i of its own b_i, u_i = sat24(rnd_shift(b_i
   m_inv, W_i)), and the vector carries the shift W - W_i for each row, W being the largest
@@ -71,49 +72,112 @@ Each cell forms, for every later block column k that it holds, the wide values
 
     w_i(k) = a_i 2^20 - rnd_shift(u_i G(k) 2^h, W - W_i)
 
-exactly (63 bits signed), and keeps for each row the bit length L_i of the largest
-abs(w_i(k)). Nothing is written. G(k) is described under Update pass. The cells return
-their 15 L_i (6 bits each) to the boundary in a measure packet on the pivot pair path, and
-the boundary takes the largest L_i over all cells. For a row with L_i = 0 the shift
+exactly, the second term limited to +-(2^62 - 1), and keeps for each row the bit length
+L_i of the largest abs(w_i(k)). Nothing is written. G(k) is described under Update pass.
+The cells return their 15 L_i (6 bits each) to the boundary in a measure packet, and the
+boundary takes the largest L_i over all cells. For a row with L_i = 0 the shift
 delta_i is 0. Otherwise
 
     delta_i = min(127 - e_i, max(-128 - e_i, max(-20, min(43, L_i - 42))))
 
 so that the largest entry of each row comes back with one bit of headroom. The new
 exponents are e_i + delta_i. A row whose shift is cut by the limits of the exponent
-saturates, and the cell flags the column in the status, as for h.
+saturates, and the boundary raises ``blk_cut``, which ERROR[5] keeps.
 
 Update pass
 -----------
 
-The boundary broadcasts a shift packet with the 15 delta_i (7 bits each), t and the
-exchange flag. The cells then repeat the same products and write:
+The boundary broadcasts the hh_update packet with the 15 delta_i (section Packets). The
+cells then repeat the same products and write:
 
 - R'(p,k) = sat24(rnd_shift(P + c0 a0, 20)) at e_new, as before,
 - B'(i,k) = sat24(rnd_shift(w_i(k), 20 + delta_i)).
 
 G carries an exponent of its own. G(k) = rnd_shift(P + g0 a0, g_shift + h), where h is the
 smallest shift that brings abs(G(k)) below 2^23. On the bench's three IMU block cases h
-reached 9 and was 0 in 2,189 of 2,212 column updates. The rows' exponents may lie up to 255
-apart, so h is an 8-bit field and is not cut.
+reached 9 and was 0 in 2,189 of 2,212 column updates. h is not cut. It is at most 28,
+because P + g0 a0 is below 2^51.
+
+Packets
+-------
+
+The broadcast keeps its fields. Block packets carry ``bc_slot`` = 0 and ``bc_xexp`` = 0.
+
+===========  ======  ===================  ===================================================
+op           code    bc_pivot             bc_data, bc_exp
+===========  ======  ===================  ===================================================
+start        2       p                    0, 0
+hh_vector    3       packet n, 0 to 7     packets 0 to 6: vector entries 5n to 5n + 4 in lanes
+                                          0 to 4; packet 7: the shape field; bc_exp 0
+hh_update    4       p                    bits 89:0 the shift field, bits 119:96 the new
+                                          R(p,p); the new row exponent
+hh_done      5       0                    0, 0
+hh_measure   6       p                    0, the new row exponent
+===========  ======  ===================  ===================================================
+
+The vector of packets 0 to 6 is [c0, c_0 .. c_14, g0, u_0 .. u_14, g_shift, 0, 0] as
+before. The shape field holds W - W_i for row i in bits 5i + 4 to 5i, the exchanged row t
+in bits 78 to 75 and the exchange flag in bit 79. The shift field holds delta_i + 20 for
+row i in bits 6i + 5 to 6i, which is 0 to 41. A cell loads its row fields from bits 89:0
+of the hh_measure and hh_update packets, so the zero data of hh_measure clears the maxima.
+Both packets stay in the cell's queue for their whole pass.
+
+Every cell answers each hh_measure packet with exactly one measure packet. It raises
+``ms_valid`` at the end of the measuring pass and drives ``ms_length`` from its row maxima,
+which hold L_i in bits 6i + 5 to 6i. Both stay as they are until the cell takes the
+hh_update packet, when ``ms_valid`` falls. A cell without a block column after p answers
+at once with zeros. The boundary waits until every ``ms_valid`` is high, then takes the
+largest L_i over the cells one row a cycle, steps that row's exponent and sends the
+hh_update after the last row. It holds the next hh_measure back until every ``ms_valid``
+has fallen. A cell takes a block packet only after it has finished the pivot before, so
+the measure packet of pivot p always follows the update pass of pivot p - 1.
+
+Per pivot the boundary sends packets 0 to 7, hh_measure and hh_update. The holder of the
+next pivot column sends that column's pivot pair unasked after the S1 writes of the update
+pass, as before.
+
+Widths
+------
+
+- P, c0 a0 + P and g0 a0 + P are below 2^51 and are kept exactly.
+- G needs no saturation. h is at most 28, because G(k) exceeds 2^23 only while g_shift +
+  h < 28.
+- The update term rnd_shift(u_i G 2^h, W - W_i) is limited to +-(2^62 - 1), so w_i fits
+  64 bits and L_i is at most 63. The limit is never reached on the bench. With L_i at most
+  63, delta_i lies in -20 to 21.
+- The write shift 20 + delta_i is 0 to 41.
+- The root exponent is e_m = sat_exp(E + 1 - k), and the shift of abs(d) to it, e_m - e_d, can
+  be negative (a left shift of up to 21 bits, for a d with leading zeros).
+- The boundary raises ``blk_cut`` for one cycle when a row shift is cut by the exponent
+  range, and ERROR[5] keeps it.
 
 Cost
 ----
 
+The figures are from the array bench (boundary, four cells and their banks) and from a
+synthesis of the whole block.
+
 - Cycles: the measuring pass reads every later column once more and runs the same
-  products without writes, and each pivot waits for the measure packets of every cell and
-  for the shift packet. The array's part of the block fold grows from about 16,600 cycles
-  to about 33,200 plus up to 1,500 for the waits, with four cells and a full factor.
+  products without writes, and the cells work one row every two cycles through their
+  adder. A block of 39 pivots takes 38,400 to 41,500 cycles against about 16,600 before.
+  The boundary takes 98 to 117 cycles from a pivot pair to the hh_measure packet and 18 to
+  22 from the last measure packet to the hh_update.
 - Frame: the plan splits 6.5 ms as 1,500 rows at 3,880 cycles and 30,000 cycles for the IMU
-  block, the move and the solve. With the block fold at 34,700 and the move and solve at
-  13,400, the rest of the frame is 48,100 cycles, so rows may take at most 3,868 cycles. The
-  bench's dense rows take about 3,780 (6.35 ms a frame). The per-row limit and the per-frame
-  allowance both change in the plan and in the bench's assertions.
-- Boundary: a pivot search over 16 candidates, 15 exponent registers, an aligner for
-  squares at 15 exponents, the maximum over the cells' L_i, and the shift packet.
-- Rotation cell: the exchange of one lane per column, a leading-bit count on G with an
-  8-bit shift of the product, a 63-bit update sum, 15 bit-length maxima, the measure packet
-  and a write shift per row.
+  block, the move and the solve. With the block fold at 41,500 and the move and solve at
+  13,400, the rest of the frame is 54,900 cycles, so rows may take at most 3,863 cycles. The
+  bench's dense rows take 3,748 (6.31 ms a frame with the block). The limits still name
+  3,880, which no longer keeps the frame within 6.5 ms, and ``signoff/pending`` says so.
+- Boundary: 40,305 cells and 5,424 flops against 41,781 and 5,231 before. The pivot search
+  runs the 16 candidates through stage A one a cycle. Squares, denominator and u_i share
+  the block fold's multiplier with a rounding shift for each product. The row step runs one
+  row a cycle from the cells' measure packets, with no copy of them.
+- Rotation cell: 16,886 to 17,364 cells and 3,419 to 3,491 flops against 16,035 to 16,551
+  and 3,249 to 3,321 before. G and h are formed once a column in the existing adder, the
+  rows go through one 64-bit shifter and a 65-bit adder, and 15 six-bit row fields hold the
+  maxima in the measuring pass and the shifts in the update pass. Six clock gates hold the
+  new registers.
+- Whole block: 141,825 cells and 25,487 flops at synthesis against 140,200 and 24,613
+  before.
 - Recurrence: the 18-cycle diagonal recurrence of row folds does not change. The block
   fold is not on it.
 
