@@ -33,7 +33,9 @@ clock_tree_synthesis -buf_list $clock_buffers -max_sink_slew 70 -max_skew 25
 # MACROS ON THE REGISTER TREE
 # A leaf of the macro's own clock is a net that the tree built from that
 # clock's net (named after it), or that net itself, and that reaches registers. Nets behind
-# other clock gates are named after those gates and are not taken.
+# other clock gates are named after those gates and are not taken. A clock gate is
+# sequential too, but a net that drives only gates and buffers lies a level or more above
+# the leaves, and a macro hung there ran 100 ps early, so gates do not count.
 proc leaf_nets {block root} {
     regsub -all {[^A-Za-z0-9_]} $root _ key
     set leaves {}
@@ -42,7 +44,8 @@ proc leaf_nets {block root} {
         set built [expr {[string match clknet_* $name] && [string range $name end-[string length $key] end] eq "_$key"}]
         if {!$built && $name ne $root} continue
         foreach term [$net getITerms] {
-            if {[$term isInputSignal] && [[[$term getInst] getMaster] isSequential]} {
+            set master [[$term getInst] getMaster]
+            if {[$term isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
                 lappend leaves $net
                 break
             }
