@@ -54,21 +54,28 @@ proc leaf_nets {block root} {
     return $leaves
 }
 
+# Among the leaves within 20 um of the nearest, the macro takes the one whose
+# driver switches earliest on placement estimates, because its clock pin and
+# wire make it the latest sink of a leaf.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 dict for {pin root} $macro_pins {
     set box [$pin getBBox]
-    set best ""
-    set best_distance 1e18
+    set candidates {}
     foreach net [leaf_nets $block $root] {
-        lassign [[[$net getFirstOutput] getInst] getLocation] x y
+        set driver [[$net getFirstOutput] getInst]
+        lassign [$driver getLocation] x y
         set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
-        if {$distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
+        set output [get_pins -of_objects [get_cells [$driver getName]] -filter "direction == output"]
+        lappend candidates [list $distance [get_property $output arrival_max_rise] $net]
     }
-    if {$best eq ""} { error "no leaf of $root for [[$pin getInst] getName]" }
+    if {$candidates eq ""} { error "no leaf of $root for [[$pin getInst] getName]" }
+    set nearest [lindex [lsort -real -index 0 $candidates] 0 0]
+    set near [lmap candidate $candidates { expr {[lindex $candidate 0] <= $nearest + 20000 ? $candidate : [continue]} }]
+    lassign [lindex [lsort -real -index 1 $near] 0] distance arrival best
     $pin connect $best
-    puts "macro clock [[$pin getInst] getName] on [$best getName], [expr {$best_distance / 1000.0}] um from its driver"
+    puts "macro clock [[$pin getInst] getName] on [$best getName], [expr {$distance / 1000.0}] um from its driver, which switches at [format %.1f $arrival] ps"
 }
 
 # ROOT DELAY AGAINST CLK_CORE
