@@ -5,6 +5,25 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 
+# SETUP AFTER THE SHIFT REPAIR
+# The shift stage sizes cells against the shift constraints, and on the RTL
+# with the block fold it took a setup upsize back on a back-substitution path
+# (NAND2x1p5 to NAND2x1, -52.8 ps at SS). Func setup is repaired once more on
+# the routed wires before the fillers go in.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use [concat $dont_use_cells $release_banned]
+read_extracted $flow_dir/eco_shift.spef
+set setup [sta::worst_slack -max]
+if {$setup < 0} {
+    set before [eco_places]
+    global_route -start_incremental
+    repair_timing -setup -setup_margin 5
+    set changes [eco_legalize $before]
+    global_route -end_incremental
+    eco_detailed_route $report_dir/eco_final_repair_drc.rpt
+    puts [format "setup %.1f before the repair after the shift stage: %s" $setup $changes]
+}
+
 # FILLERS
 # As in the signed-off layout, each flavour takes fillers of its own implant
 # and no decaps are placed. FILLERxp5 stays allowed (see the ECO note), so
