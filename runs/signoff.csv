@@ -1,18 +1,18 @@
 name,figure,value
 srif,bench_row_cycles,3748
-srif,cell_area_um2,21038.1
+srif,cell_area_um2,21567.1
 srif,core_area_um2,56429.9
 srif,die_area_um2,57482.4
 srif,excepted_endpoints,424
 srif,exceptions,14
-srif,hold_slack_ns,0.012404
+srif,hold_slack_ns,0.012855
 srif,max_delays_ns,1
 srif,period_ns,1.111
-srif,power_mw,74.6356
-srif,setup_slack_ns,0.040405
-srif,synth_cells,140200
-srif,timed_endpoints,100550
-srif,wire_length_um,1.16021e+06
+srif,power_mw,74.0018
+srif,setup_slack_ns,0.048546
+srif,synth_cells,141825
+srif,timed_endpoints,104118
+srif,wire_length_um,1.22374e+06
 srif_eco,bench_row_cycles,3748
 srif_eco,cell_area_um2,26881.2
 srif_eco,core_area_um2,56429.9
