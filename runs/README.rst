@@ -98,6 +98,8 @@ as follows:
   The original database gave SIGNOFF PASS. The ECO database failed setup by 34.9 ps,
   and that run was stopped after 24 checks. Its placed cells were not counted; the area
   column is ``report_design_area`` at the final stage.
+- Run 20b rebuilt run 20's ECO stages with the setup repair of 4b6bd86 and ran only the
+  sign-off command's slack check on the ECO database: +12.4 ps setup, +12.8 ps hold.
 - Run 10's routed figures (+21.5 and +10.1 ps) were timed without the extracted wires,
   which the repair stage never read back. The one-corner view sessions of run 10 read
   setup +15.4 ps and hold +8.2 ps at FF.

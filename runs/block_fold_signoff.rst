@@ -95,8 +95,20 @@ The flow's own timing of the ECO database was -0.5 ps after the skew stage and -
 after the shift stage, whose repair sized a back-substitution NAND2x1p5 down to NAND2x1
 against the shift constraints. Commit 4b6bd86 repairs func setup once more in the final
 ECO stage. On a rebuild of the same database the flow then gives +5.0 ps setup and +12.9
-ps hold. Sign-off's worst ECO path is a different one, the first stage of the boundary's
-block fold multiplier, which the flow times at +11.3 ps on the repaired database and
-sign-off timed at -34.9 ps on the one before. The flow and sign-off therefore disagree by
-about 45 ps on the ECO at the raised capacitance. The ECO sign-off has not been run on the
-repaired database, so the ECO is not signed off, and ``signoff/pending`` says so.
+ps hold. Sign-off's worst ECO path on the database before the repair was a different one, the
+first stage of the boundary's block fold multiplier, which the flow times at +11.3 ps on
+the repaired database.
+
+Run 20b rebuilt the ECO stages of run 20's build with 4b6bd86 and ran the sign-off
+command's slack check alone on the ECO database::
+
+    signoff run signoff/srif_eco.toml --only slack
+    figures: period_ns=1.111 setup_slack_ns=0.012396 hold_slack_ns=0.012827
+    FAIL  slack  42 of 43 items passed
+      fail pending/*: nothing fails under the pending row srif_eco:slack: remove the row
+
+Every timing item passed, at +12.4 ps setup and +12.8 ps hold with the raised
+capacitance. The one failure is the pending row, which came out afterwards. The other
+checks of the ECO configuration have not been run on this database, so the ECO of the
+present RTL is still not signed off as a whole (``eco_whole_signoff`` in
+``signoff/pending``).
