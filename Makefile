@@ -277,10 +277,15 @@ signoff-sources:
 # WHOLE SIGN-OFF
 # Everything from the RTL to GDS and the views, the project's own checks with
 # their bad cases, the kit-release ECO on the routed database with its own
-# checks, and then the sign-off command on both databases, one after the
-# other. The command itself holds up to 18 GB on this design, and two runs side
-# by side ran out of the machine's 47 GB, so the runs take turns at three jobs.
+# checks, and then the sign-off command on both databases. The command itself
+# holds up to 18 GB on this design, and two runs side by side ran out of the
+# machine's 47 GB, so by default the runs take turns at three jobs (about five
+# hours in all). On a machine with at least 32 GB of swap as well,
+# SIGNOFF_SIDE_BY_SIDE=1 starts both runs at once, still at three jobs each,
+# which halves the time; the results are the same, each run being a
+# separate command with its own folder.
 SIGNOFF_JOBS := 3
+SIGNOFF_SIDE_BY_SIDE ?= 0
 # A run of record passes --record here, which rewrites runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-floorplan-bad check-slvt check-slvt-bad scan-sim scan-sim-bad \
@@ -289,14 +294,24 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-slvt check-slvt-bad scan
 
 own-checks: $(OWN_CHECKS)
 
+SIGNOFF_MAIN = signoff run signoff/srif.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff -j $(SIGNOFF_JOBS)
+SIGNOFF_ECO = signoff run signoff/srif_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-eco -j $(SIGNOFF_JOBS) \
+	    -D flow=$(FLOW) -D release=$(RELEASE_DIR) -D start=$(FLOW)
+
 # The sub-make has a line of its own, because make -n runs every line that
 # names it and would otherwise start the sign-off command too.
 signoff: views views-eco
 	$(MAKE) -k own-checks $(ECO_CHECKS); echo $$? > $(BUILD)/own_checks.exit
 	own=$$(cat $(BUILD)/own_checks.exit); \
-	signoff run signoff/srif.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff -j $(SIGNOFF_JOBS); command=$$?; \
-	signoff run signoff/srif_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-eco -j $(SIGNOFF_JOBS) \
-	    -D flow=$(FLOW) -D release=$(RELEASE_DIR) -D start=$(FLOW); eco=$$?; \
+	if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ]; then \
+	    $(SIGNOFF_MAIN) > $(BUILD)/signoff.out 2>&1 & main=$$!; \
+	    $(SIGNOFF_ECO) > $(BUILD)/signoff-eco.out 2>&1 & ecorun=$$!; \
+	    wait $$main; command=$$?; wait $$ecorun; eco=$$?; \
+	    cat $(BUILD)/signoff.out $(BUILD)/signoff-eco.out; \
+	else \
+	    $(SIGNOFF_MAIN); command=$$?; \
+	    $(SIGNOFF_ECO); eco=$$?; \
+	fi; \
 	echo "own checks exit $$own, sign-off exit $$command, ECO sign-off exit $$eco"; \
 	test $$own -eq 0 -a $$command -eq 0 -a $$eco -eq 0
 
