@@ -328,7 +328,20 @@ value until the update and falls within three cycles of it, and the S1 words aft
 fold. The generator stops unless the folds hold exchanges (35 at seed 1), an exchange that
 leaves no live row, columns with h above 0 (up to 10), update terms shifted left, a G
 that rounds up to 2^23 and rows whose shifts differ. The first fold takes 39,070 cycles.
-The update term's limit of 2^62 - 1 is never reached, so a broken limit goes unnoticed. The
+The update term's limit of 2^62 - 1 is reached by a third block fold, after the folds with
+partial loads, since the folds before it keep every w_i within 55 bits at seed 1. It takes
+packets given directly at pivot column 35 (R column 80), each field within its range, and
+sends none for the pivots after it, so the four later columns it writes, one in each cell,
+are the S1 words the bench compares. Its update terms pass the limit in both signs in every
+column, 12 of each sign at seed 1, from just past it to past 2^63, and four of each sign
+stay just inside it. The expected values come from ``hh_update``, ``hh_row_shift`` and
+``hh_write``, and the generator stops unless terms of both signs are cut, just past, far
+past and just inside the limit, and unless a limit lowered by 2^20 changes written entries
+of both signs. The bench is seen to fail with the limit lowered by 2^20 (``make limit-bad``,
+four S1 words), and also with only the positive or only the negative limit lowered, with the
+test for a term past the limit blind to bit 63 of the doubled term and with it one bit
+early. A cut w_i is written with a shift of at least 40, so a limit lowered by less than
+2^20 - 1 (2^62 - 8, say) still goes unnoticed. The
 bench also checks that a cell's ``cell_slot_busy`` is high in the cycle after a packet of
 that slot is in its queue. ``make`` in that folder lints the cell and runs the bench under
 Verilator and the four-state simulator, and ``make dense`` measures dense rows.

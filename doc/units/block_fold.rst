@@ -143,8 +143,10 @@ Widths
 - G needs no saturation. h is at most 28, because G(k) exceeds 2^23 only while g_shift +
   h < 28.
 - The update term rnd_shift(u_i G 2^h, W - W_i) is limited to +-(2^62 - 1), so w_i fits
-  64 bits and L_i is at most 63. The limit is never reached on the bench. With L_i at most
-  63, delta_i lies in -20 to 21.
+  64 bits and L_i is at most 63. The bench's consistent folds do not reach the limit, so the
+  cell bench adds a block fold with packets given directly whose update terms pass it in
+  both signs (array note, section Testbench), and the bench is seen to fail with the limit
+  lowered by 2^20 (``make limit-bad``). With L_i at most 63, delta_i lies in -20 to 21.
 - The write shift 20 + delta_i is 0 to 41.
 - The root exponent is e_m = sat_exp(E + 1 - k), and the shift of abs(d) to it, e_m - e_d, can
   be negative (a left shift of up to 21 bits, for a d with leading zeros).

@@ -7,11 +7,18 @@ include $(ROOT)/tools/tools.mk
 CELLS   ?= 4
 VECTORS := $(BUILD)/vectors
 export PYTHONDONTWRITEBYTECODE := 1
-SOURCES := $(ROOT)/rtl/srif_rotation_cell.sv $(ROOT)/rtl/srif_sram_256x128.sv \
+# The cell under test; limit-bad points it at a broken copy.
+CELL_RTL ?= $(ROOT)/rtl/srif_rotation_cell.sv
+OBJ     ?= $(BUILD)/obj
+# limit-bad: the update term limit lowered by 2^20, written at twice its weight as the cell holds it.
+# A cut w_i is written with a shift of at least 40, so no change below 2^20 - 1 can show.
+LIMIT_BAD := $(BUILD)/limit_bad
+LIMIT_SED ?= s/64'sh7fff_ffff_ffff_fffe/64'sh7fff_ffff_ffdf_fffe/
+SOURCES := $(CELL_RTL) $(ROOT)/rtl/srif_sram_256x128.sv \
            $(ROOT)/rtl/srif_clock_gate.sv $(ROOT)/tb/models/fakeram_256x128.v \
            $(HERE)/icg_model.sv $(HERE)/tb_cell.sv
 
-.PHONY: all vectors lint verilator fourstate dense clean
+.PHONY: all vectors lint verilator fourstate dense limit-bad clean
 
 all: lint verilator fourstate
 
@@ -20,13 +27,13 @@ vectors:
 
 lint:
 	verilator --lint-only -Wall --top-module srif_rotation_cell \
-	  $(ROOT)/rtl/srif_rotation_cell.sv $(ROOT)/rtl/srif_sram_256x128.sv $(ROOT)/rtl/srif_clock_gate.sv \
+	  $(CELL_RTL) $(ROOT)/rtl/srif_sram_256x128.sv $(ROOT)/rtl/srif_clock_gate.sv \
 	  $(ROOT)/tb/models/fakeram_256x128.v $(HERE)/icg_model.sv -Wno-DECLFILENAME
 
 verilator: vectors
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style +define+FAKERAM_IDLE_X \
-	  -GN=$(CELLS) --top-module tb -Mdir $(BUILD)/obj $(SOURCES) -o tb_cell
-	$(BUILD)/obj/tb_cell +vectors=$(VECTORS)
+	  -GN=$(CELLS) --top-module tb -Mdir $(OBJ) $(SOURCES) -o tb_cell
+	$(OBJ)/tb_cell +vectors=$(VECTORS)
 
 fourstate: vectors
 	printf '%s\n' +define+FAKERAM_IDLE_X $(SOURCES) > $(BUILD)/files.f
@@ -34,7 +41,21 @@ fourstate: vectors
 
 dense: verilator
 	python3 $(HERE)/gen_vectors.py --out $(BUILD)/dense --seed $(SEED) --dense 8
-	$(BUILD)/obj/tb_cell +vectors=$(BUILD)/dense
+	$(OBJ)/tb_cell +vectors=$(BUILD)/dense
+
+# The bench must fail on a copy of the cell changed by LIMIT_SED. This passes only when the
+# bench reports its failure.
+limit-bad:
+	mkdir -p $(LIMIT_BAD)
+	sed -e "$(LIMIT_SED)" $(ROOT)/rtl/srif_rotation_cell.sv > $(LIMIT_BAD)/srif_rotation_cell.sv
+	@if cmp -s $(ROOT)/rtl/srif_rotation_cell.sv $(LIMIT_BAD)/srif_rotation_cell.sv; then \
+	  echo "limit-bad: LIMIT_SED changes nothing in the cell"; exit 1; fi
+	-$(MAKE) -f $(HERE)/Makefile BUILD=$(BUILD) CELLS=$(CELLS) SEED=$(SEED) \
+	  CELL_RTL=$(LIMIT_BAD)/srif_rotation_cell.sv OBJ=$(LIMIT_BAD)/obj verilator > $(LIMIT_BAD)/bench.log 2>&1
+	@grep -E "MISMATCH|FAIL cell array" $(LIMIT_BAD)/bench.log | head -20
+	@if grep -q "FAIL cell array" $(LIMIT_BAD)/bench.log && ! grep -q "PASS cell array" $(LIMIT_BAD)/bench.log; \
+	then echo "limit-bad: the bench fails on the broken limit, as it must"; \
+	else echo "limit-bad: the bench did not fail on the broken limit (see $(LIMIT_BAD)/bench.log)"; exit 1; fi
 
 clean:
-	rm -rf $(BUILD)/obj $(VECTORS) $(BUILD)/dense $(BUILD)/files.f
+	rm -rf $(OBJ) $(VECTORS) $(BUILD)/dense $(BUILD)/files.f $(LIMIT_BAD)

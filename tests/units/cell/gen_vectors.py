@@ -8,9 +8,11 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "..", "model"))
 
+import srif_arith  # noqa: E402
 import srif_array  # noqa: E402
-from srif_arith import (SHIFT_BIAS, block_column, hh_length_field, hh_shift_field, hh_update,  # noqa: E402
-                        read24, rnd_shift, to_bits)
+from srif_arith import (EXP_MAX, EXP_MIN, HH_ENTRIES, MANT_MAX, SHIFT_BIAS, UPDATE_LIMIT,  # noqa: E402
+                        block_column, hh_length_field, hh_shape_field, hh_shift_field, hh_update,
+                        hh_write, read24, rnd_shift, to_bits)
 from srif_array import BLOCK_COLUMNS, COLUMNS, Factor, coefficient_lanes  # noqa: E402
 
 OP_CODE = {"rotate": 0, "skip": 1, "start": 2, "vector": 3, "update": 4, "done": 5, "measure": 6}
@@ -35,6 +37,103 @@ class UpdateLog:
 
     def __exit__(self, *exc):
         srif_array.hh_update = self.update
+
+
+class CraftedPivots:
+    """Pivot columns of the next block fold take the given parameters instead of hh_params.
+
+    pivots maps a pivot column to its parameters, or to None for a skip (no packets, as for a
+    column without a block entry). The array model folds the block as usual: every other
+    pivot column comes from hh_params, and hh_update, hh_row_shift and hh_write run on the
+    given parameters as on any others, so every expected value still comes from the model.
+    """
+
+    def __init__(self, pivots):
+        self.pivots = pivots
+
+    def __enter__(self):
+        self.hh_params = srif_array.hh_params
+        self.calls = 0
+
+        def choose(d, e_d, b, e_rows):
+            pivot = self.calls
+            self.calls += 1
+            if pivot not in self.pivots:
+                return self.hh_params(d, e_d, b, e_rows)
+            if self.pivots[pivot] is None:
+                return {"op": "skip", "diag": d, "e_new": e_d, "e_rows": list(e_rows), "swap": None}
+            return dict(self.pivots[pivot], e_rows=list(e_rows))
+
+        srif_array.hh_params = choose
+        return self
+
+    def __exit__(self, *exc):
+        srif_array.hh_params = self.hh_params
+
+
+def crafted_params(c0, coefs, g0, updates, u_shifts, g_shift, diag, e_new):
+    """Fields of a pivot without an exchange, as hh_params gives them, each in its packet range.
+
+    The vector entries are 24-bit mantissas, g_shift is 0 to 63, u_shift_i is W - W_i (0 to
+    22, and 0 for a zero u_i), the diagonal is positive and e_new is an 8-bit exponent.
+    """
+    vector = [c0] + list(coefs) + [g0] + list(updates) + [g_shift, 0, 0]
+    if (len(coefs) != HH_ENTRIES or len(updates) != HH_ENTRIES or len(u_shifts) != HH_ENTRIES
+            or any(abs(v) > MANT_MAX for v in vector + [diag]) or not 0 <= g_shift <= 63
+            or any(not 0 <= s <= 22 or (s and not u) for s, u in zip(u_shifts, updates))
+            or diag <= 0 or not EXP_MIN <= e_new <= EXP_MAX):
+        sys.exit("crafted pivot: a field is out of its packet range")
+    return {"op": "hh", "diag": diag, "e_new": e_new, "swap": None, "c0": c0, "g0": g0,
+            "coefs": list(coefs), "updates": list(updates), "u_shifts": list(u_shifts),
+            "g_shift": g_shift, "live": [i for i, u in enumerate(updates) if u],
+            "vector": vector, "shape": hh_shape_field(u_shifts, None)}
+
+
+# The least lowering of the update term limit that a written block entry shows. A cut w_i
+# lies within 2^43 of 2^62, so it is written with a shift of at least 40, and a_i 2^20 moves
+# it in steps of 2^20.
+LIMIT_STEP = 1 << 20
+
+
+def wide_at_limit(limit, params, r, bcol):
+    """The w_i of hh_update with the update term limited to +-limit instead of UPDATE_LIMIT."""
+    saved = srif_arith.UPDATE_LIMIT
+    srif_arith.UPDATE_LIMIT = limit
+    try:
+        return hh_update(params, r, bcol)[1]
+    finally:
+        srif_arith.UPDATE_LIMIT = saved
+
+
+def limit_terms(record, calls):
+    """Update terms of one pivot at the limit, by sign of the term, from the model alone.
+
+    Each column update of the pivot is run again with the limit lifted, which shows the
+    entries that the limit cuts and the sign of their term, and with the limit lowered by
+    LIMIT_STEP, which shows the cut entries whose written value depends on the limit. A term
+    just past the limit leaves a w_i of at most 63 bits without it, a term far past it more.
+    A term just inside is not cut and leaves a w_i of 62 bits, of the opposite sign, since
+    a_i 2^20 is below 2^43.
+    """
+    seen = {sign: {"cut": 0, "just past": 0, "far past": 0, "just inside": 0, "written": 0}
+            for sign in "+-"}
+    for params, r, bcol in calls:
+        if params is not record["params"]:
+            continue
+        wide = hh_update(params, r, bcol)[1]
+        lifted = wide_at_limit(1 << 100, params, r, bcol)
+        lowered = wide_at_limit(UPDATE_LIMIT - LIMIT_STEP, params, r, bcol)
+        for i, delta in enumerate(record["deltas"]):
+            if lifted[i] == wide[i]:
+                if abs(wide[i]).bit_length() == 62:
+                    seen["+" if wide[i] < 0 else "-"]["just inside"] += 1
+                continue
+            count = seen["+" if lifted[i] < wide[i] else "-"]
+            count["cut"] += 1
+            count["just past" if abs(lifted[i]).bit_length() <= 63 else "far past"] += 1
+            if hh_write(lowered[i], delta) != hh_write(wide[i], delta):
+                count["written"] += 1
+    return seen
 
 
 def g_wide(params, r, bcol):
@@ -171,6 +270,7 @@ class Writer:
         trace = []
         with UpdateLog() as log:
             result = self.factor.fold_block(block, e_b, slot, trace)
+        self.trace = trace
         self.seen["g_carry"] += sum(1 for call in log.calls if g_carry(*call))
         self._count_powers(trace, log.calls)
         columns = [block_column(q, slot) for q in range(BLOCK_COLUMNS)]
@@ -421,6 +521,48 @@ def main():
     rows = [sparse_row(rng, [5, 20, 50, 70, 84], 2), dense_row(rng, 1), sparse_row(rng, [62, 74, 76])]
     writer.rows(rows, skip_zero_words=True)
     writer.dump()
+
+    # BLOCK FOLD WITH UPDATE TERMS PAST THE LIMIT
+    # The folds above keep every w_i far from the limit of 2^62 - 1 (within 55 bits at seed 1),
+    # so pivot column 35 (R column 80) takes packets given directly. Block columns 0 to 34 are
+    # zero and skip, and pivots 36 to 38 send no packets, as for a skipped column, so the block
+    # columns 36 to 39 that the bench compares in S1 are those this pivot writes, each in its
+    # own cell. With c_0 = 1, g_shift = 0 and row 0 near 2^22 in every later column, G 2^h is
+    # near 2^42, so in every column u_i = +-2^22 puts the term past the limit in both signs,
+    # +-3 2^19 just past it (below 2^63) and +-(2^22 - 1) shifted by 1 near or past 2^63, while
+    # rows 7 and 8 stay just inside it. Rows 1 and 2 are cut in every column and keep the shift
+    # delta_i = 20, and their entries, +-(2^19 - 1) modulo 2^20, put each written value at a
+    # rounding step, so a limit lowered by 2^20 changes it.
+    block = [[0] * BLOCK_COLUMNS for _ in range(15)]
+    for i in range(15):
+        block[i][35] = rng.randint(-(1 << 21), 1 << 21)
+    later = range(36, BLOCK_COLUMNS)
+    fixed = {0: [(1 << 22) - 1, (3 << 20) + 7, (5 << 20) - 3, (1 << 22) + 12345],
+             1: [(1 << 19) - 1, (3 << 19) - 1, (5 << 19) - 1, (7 << 19) - 1],
+             2: [1 - (1 << 19), 1 - (3 << 19), 1 - (5 << 19), 1 - (7 << 19)]}
+    for i in range(15):
+        for n, q in enumerate(later):
+            block[i][q] = fixed[i][n] if i in fixed else rng.randint(-(1 << 21), 1 << 21)
+    updates = [0, 1 << 22, -(1 << 22), 3 << 19, -(3 << 19), (1 << 22) - 1, 1 - (1 << 22), 3 << 18,
+               -(3 << 19), 0] + [rng.randint(-(1 << 12), 1 << 12) for _ in range(5)]
+    u_shifts = [0, 0, 0, 0, 0, 1, 1, 0, 1, 0] + [rng.randint(0, 22) for _ in range(5)]
+    coefs = [1 << 20] + [rng.randint(-255, 255) for _ in range(14)]
+    params = crafted_params(c0=1 << 19, coefs=coefs, g0=1 << 10, updates=updates, u_shifts=u_shifts,
+                            g_shift=0, diag=3 << 20, e_new=2)
+    with CraftedPivots({35: params, 36: None, 37: None, 38: None}), UpdateLog() as log:
+        writer.block(block, 0, 0)
+    writer.dump()
+    seen = limit_terms(writer.trace[35], log.calls)
+    print("update term limit: " + ", ".join(
+        "%s: %d cut (%d just past, %d far past), %d just inside, %d written values that show a "
+        "limit lower by 2^20" % (sign, count["cut"], count["just past"], count["far past"],
+                                 count["just inside"], count["written"])
+        for sign, count in seen.items()))
+    for sign, count in seen.items():
+        for feature, value in count.items():
+            if not value:
+                sys.exit("limit case: no %s update term is %s" % (sign, feature))
+
     writer.ext_check([0, 1, 37, 100, 223])
     writer.events.append("Y 25 %032x" % 0x7f0123456789abcdef0011223344556677)
     writer.events.append("Y ff %032x" % 0x80fedcba98765432100123456789abcdef)
