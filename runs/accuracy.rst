@@ -144,5 +144,6 @@ What is open
 
 No whole sign-off run has taken this RTL. The marginalization case needs a reference that
 resolves its near-unobserved states before its figure means anything (``signoff/pending``,
-``marginalize_accuracy``). The update term's limit of 2^62 - 1 is never reached on any
-bench.
+``marginalize_accuracy``). The update term's limit of 2^62 - 1 was reached on no bench at
+the time. Since commit 09ad124 the cell bench reaches it in both signs with packets given
+directly, and fails on a limit lowered by 2^20 (array note, section Testbench).
