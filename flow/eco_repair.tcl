@@ -27,7 +27,10 @@ set totals [dict create changed 0 added 0 removed 0 moved 0 kept_moved 0 rewired
 for {set round 1} {$round <= 3} {incr round} {
     set before [eco_places]
     global_route -start_incremental
-    repair_design
+    # The repair sees global-route wires, which read up to 1.5% below the
+    # extracted ones at the raised capacitance: without a margin three drivers
+    # stayed 0.03 to 0.4 fF over their limit after routing.
+    repair_design -cap_margin 10
     repair_timing -setup -setup_margin 5
     repair_timing -hold -hold_margin 10
     set changes [eco_legalize $before]
