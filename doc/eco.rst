@@ -113,8 +113,9 @@ skew            ``flow/eco_skew.tcl``     one clock buffer ahead of registers th
                                           short while their onward paths have slack,
                                           then one repair round
 shift           ``flow/eco_shift.tcl``    shift-mode hold on the raised extraction
-final           ``flow/eco_final.tcl``    fill, wiring checks, reports, database, DEF
-                                          and netlist
+final           ``flow/eco_final.tcl``    setup once more where the shift stage's
+                                          sizing left it short, fill, wiring checks,
+                                          reports, database, DEF and netlist
 timing          ``flow/eco_timing.tcl``   setup and hold, one mode and corner a session
 ==============  ========================  ==============================================
 
@@ -133,7 +134,10 @@ removes every signal wire, keeps the global routes and routes again once.
 
 The repair works as the routed repair of the flow does: ``repair_design``, then setup
 with a 5 ps margin and hold with a 10 ps margin, both corners loaded, on the wires
-extracted with the raised rules. The swapped cells are larger and the remaps add a
+extracted with the raised rules. ``repair_design`` takes a 10% capacitance margin,
+because it judges loads on the incremental global route, which reads up to 1.5% below
+the extraction. Without the margin three drivers stayed up to 0.4 fF over their limit,
+and sign-off failed one of them at FF (run 21). The swapped cells are larger and the remaps add a
 stage, so a round repairs, legalizes and routes again, and up to three rounds run
 while setup or hold misses. Settings that only the layout tool knows are not in the
 stage script. They come from the tool's hook, ``tools/hooks/eco_repair.tcl``, which the
