@@ -47,6 +47,9 @@ run         stage reached    WNS (ps)  TNS (ps)   hold     overflow  DRC    area
             whole sign-off
 20          GDS and ECO,     +48.5     0          +12.9    0         0      31,595      n/a      ``block_fold_signoff.rst``
             whole sign-off
+21          GDS and ECO,     +48.5     0          +12.9    0         0      31,595      166,135  ``whole_signoff.rst``
+            whole sign-off
+21b         ECO, sign-off    +9.6      0          +10.8    n/a       0      36,477      180,501  ``whole_signoff.rst``
 ==========  ===============  ========  =========  =======  ========  =====  ==========  =======  =======================
 
 DRC is not counted before routing. Up to run 5 the worst setup path is an AXI4-Lite
@@ -100,6 +103,13 @@ as follows:
   column is ``report_design_area`` at the final stage.
 - Run 20b rebuilt run 20's ECO stages with the setup repair of 4b6bd86 and ran only the
   sign-off command's slack check on the ECO database: +12.4 ps setup, +12.8 ps hold.
+- Run 21 is ``make signoff`` from a clean clone of 5e11b5f, with both sign-off runs side
+  by side (``SIGNOFF_SIDE_BY_SIDE=1``). The original database, the same as run 20's, gave
+  SIGNOFF PASS with every own check passing. The ECO run failed capacitance at FF by
+  0.13 fF and was stopped.
+- Run 21b rebuilt the ECO stages of run 21's build with the capacitance margin of
+  0d2f699 and ran the ECO sign-off again: SIGNOFF PASS, +9.6 ps setup at SS and +10.8
+  ps hold at FF with the raised capacitance.
 - Run 10's routed figures (+21.5 and +10.1 ps) were timed without the extracted wires,
   which the repair stage never read back. The one-corner view sessions of run 10 read
   setup +15.4 ps and hold +8.2 ps at FF.

@@ -112,3 +112,6 @@ capacitance. The one failure is the pending row, which came out afterwards. The 
 checks of the ECO configuration have not been run on this database, so the ECO of the
 present RTL is still not signed off as a whole (``eco_whole_signoff`` in
 ``signoff/pending``).
+
+Run 21 (``whole_signoff.rst``) ran the whole ECO sign-off on this database. It failed one
+capacitance item, and after the fix of commit 0d2f699 the ECO signed off (run 21b).
