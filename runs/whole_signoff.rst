@@ -12,9 +12,9 @@ ECO views and checks at commit 0d2f699, which redid only the ECO stages and thei
 and ran the sign-off command on the ECO database again, with the same arguments as
 ``make signoff``.
 
-The clone had no lock folder beside it, so both runs report the lock check as not
-applicable. ``signoff run --only lock`` from the working tree at the same limits passed
-for both configurations (2 of 2 and 1 of 1 items).
+Both runs report the lock check as not applicable, because the command found no locked
+limits to compare from the clone's folder. ``signoff run --only lock`` from the working
+tree, at the same limits, passed for both configurations (2 of 2 and 1 of 1 items).
 
 Verdicts
 --------
