@@ -605,6 +605,19 @@ eco-check-bad: $(FLOW)/eco_final.odb $(RELEASE_DIR)/release.tcl scripts/check_ec
 	    grep -q '^FAIL macros' $(FLOW)/eco_bad/$$mode.txt || exit 1; \
 	done
 
+# ECO SLVT SHARE
+# The share check of the final layout, on the ECO's layout. Its bad case is the
+# ECO's layout with 30% of its cells renamed to SLVT.
+check-slvt-eco: $(FLOW)/eco_final.odb
+	$(PYTHON) scripts/check_slvt.py $(FLOW)/eco_final.def
+
+check-slvt-eco-bad: $(FLOW)/eco_final.odb
+	mkdir -p $(FLOW)/eco_bad
+	$(PYTHON) tests/cases/slvt_bad/make_slvt_def.py $(FLOW)/eco_final.def > $(FLOW)/eco_bad/slvt.def
+	! $(PYTHON) scripts/check_slvt.py $(FLOW)/eco_bad/slvt.def > $(FLOW)/eco_bad/slvt.txt
+	cat $(FLOW)/eco_bad/slvt.txt
+	grep -q '^FAIL SLVT share' $(FLOW)/eco_bad/slvt.txt
+
 # ECO SCAN SHIFT
 # Every chain of the signed-off layout shifts through the ECO's netlist, which
 # the sign-off's equivalence compares with scan held off.
@@ -622,7 +635,8 @@ eco-signoff: $(FLOW)/eco_final.gds
 	signoff run signoff/srif_eco.toml --out $(BUILD)/signoff-eco -j 2 \
 	    -D flow=$(FLOW) -D release=$(RELEASE_DIR) -D start=$(FLOW)
 
-.PHONY: kit-release kit-release-bad eco eco-timing eco-check eco-check-bad eco-scan-sim eco-signoff
+.PHONY: kit-release kit-release-bad eco eco-timing eco-check eco-check-bad check-slvt-eco check-slvt-eco-bad \
+	eco-scan-sim eco-signoff
 
 # ECO HAND-OFF VIEWS
 # The same views from the ECO's database, extracted with the release's rules.
@@ -665,7 +679,7 @@ $(VIEWS_ECO)/srif.pins:
 	mkdir -p $(VIEWS_ECO)
 	$(PYTHON) scripts/pin_order.py $(FLOW)/eco_final.def --out $@
 
-ECO_CHECKS := kit-release-bad eco-check eco-check-bad eco-scan-sim
+ECO_CHECKS := kit-release-bad eco-check eco-check-bad check-slvt-eco check-slvt-eco-bad eco-scan-sim
 
 .PHONY: views-eco
 
