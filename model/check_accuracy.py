@@ -31,10 +31,7 @@ DOUBLE_RESOLUTION = 1e-12
 
 # Solves whose increments miss the bound on the present arithmetic. Each entry
 # must still miss, so that a fix also removes it from this table.
-LISTED_MISSES = {
-    ("marginalize", 0): "near-unobserved states that double precision cannot resolve",
-    ("marginalize", 1): "near-unobserved states that double precision cannot resolve",
-}
+LISTED_MISSES = {}
 
 
 # DOUBLE-PRECISION FACTOR

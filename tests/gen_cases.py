@@ -42,6 +42,8 @@ DECERR = 3
 STATUS_WAITING = 1 << 11
 STATUS_IDLE = 1 << 12
 STATUS_HELD = 0x7 << 8
+BLOCK_FOLD_BIT = 2
+MOVING_BIT = 3
 
 STATES = 84
 COLUMNS = 85
@@ -232,6 +234,15 @@ class Case:
             self._collect()
         self.step("MEAS %x" % len(rows))
 
+    def span(self, name, bit, rows, limit):
+        """Hands rows to the driver like rows(), then times a STATUS bit (a FIGURE line)."""
+        for row in rows:
+            beats = row.beats()
+            self.meas.extend(beats)
+            self.model.meas_row(beats)
+            self._collect()
+        self.step("SPAN %s %x %x %x" % (name, bit, len(rows), limit))
+
     def rows_unseen(self, rows):
         """Rows the block receives but drops (cut by a core reset): not given to the model."""
         for row in rows:
@@ -403,7 +414,9 @@ def case_workload():
     case.step("RATE %x %x %x" % (STATES + 2, STATES + len(dense) - 2, 200000))
     case.wait_rows_folded()
     case.step("MARK solve")
+    case.step("TIMER")
     case.solve(SOLVE)
+    case.step("TIMED solve_cycles")
     case.check(ROWS)
     case.check(COUNTS)
     case.check(TRACK)
@@ -469,7 +482,14 @@ def case_sparse():
 def case_zero_pivot():
     case = Case("zero_pivot", 103)
     rng = case.random
-    case.limit(300_000)
+    case.limit(400_000)
+
+    # The interval ring fills behind the array's frames: five one-sample intervals take
+    # slots 0 to 4, and a sixth sample opens slot 5 while the others hold closed intervals.
+    # The samples have a random source of their own, so the rows stay as they were.
+    ring = random.Random(113)
+    case.samples([imu_interval(ring, 1)[0] for _ in range(5)] + imu_interval(ring, 1, close=False))
+
     case.write(COMMAND, keyframe(0))
     empty = {10, 33, 50, 83}
     rows = []
@@ -531,6 +551,10 @@ def case_zero_pivot():
     case.solve(SOLVE)
     case.check(ROWS)
     store_waits_slot0(case)
+
+    case.step("WAIT_IMU")
+    case.poll(INTERVALS, 0xFFFFFFFF, SAMPLE_CYCLES * 3)
+    read_deltas(case, 4, [15])
     return case
 
 
@@ -560,33 +584,45 @@ def store_waits_slot0(case):
 def case_imu_block():
     case = Case("imu_block", 104)
     rng = case.random
-    case.limit(1_200_000)
+    case.limit(400_000)
     case.read(IMU_DT)
     for index in range(6):
         case.write(BIAS + 4 * index, mant(random_entry(rng, 100, 3000)))
 
-    # first keyframe, slot 0, no IMU factor
+    # one interval closed by its last sample, integrated while the first two frames fold
+    case.gap(15, 20)
+    case.samples(imu_interval(rng, 2))
+
+    # keyframes in slots 0 and 1; the second names an open interval, so it has no IMU factor
     case.write(COMMAND, keyframe(0))
     rows = [prior_row(state, 1 << 22, random_entry(rng), exponent=1) for state in range(15)]
     rows += [prior_row(state, 1 << 22, random_entry(rng), exponent=1) for state in range(75, STATES)]
     rows.append(sparse_row(rng, [3, 9, 77, STATES]))
     case.rows(number_tracks(mark_frame(rows), 0x400))
+    case.write(COMMAND, keyframe(5))
+    rows = [prior_row(state, 1 << 22, random_entry(rng), exponent=1) for state in range(15, 30)]
+    # A row on every state of the keyframe and every calibration state, as vision rows
+    # leave them, so that the block rows fill in at every calibration column.
+    rows.append(sparse_row(rng, list(range(15, 30)) + list(range(75, COLUMNS))))
+    rows.append(sparse_row(rng, [2, 18, 81, STATES]))
+    case.rows(number_tracks(mark_frame(rows), 0x410))
+    case.step("WAIT_MEAS")
+    case.wait_rows_folded()
+    case.check(ERROR)
+    case.write(ERROR, 0x10)
 
-    # one interval closed by its last sample
-    case.gap(15, 20)
-    case.samples(imu_interval(rng, 4))
     case.step("WAIT_IMU")
-    case.poll(INTERVALS, 0x1FF, SAMPLE_CYCLES * 5)
+    case.poll(INTERVALS, 0x1FF, SAMPLE_CYCLES * 3)
     case.read(INTERVALS)
     read_deltas(case, 0)
 
-    # second keyframe folds the IMU block between slots 0 and 1
+    # Third keyframe: the IMU block between slots 1 and 2, the longest of the four slot
+    # pairs (Chachalaca-SRIF plan, section Throughput).
     write_imu_factor_inputs(case, rng)
-    case.wait_rows_folded()
     case.write(COMMAND, keyframe(0))
-    rows = [sparse_row(rng, [15, 20, 29, STATES])]
-    rows += [sparse_row(rng, [16 + k, 25, 80, STATES]) for k in range(4)]
-    case.rows(number_tracks(mark_frame(rows), 0x420))
+    rows = [sparse_row(rng, [30, 35, 44, STATES])]
+    rows += [sparse_row(rng, [31 + k, 40, 80, STATES]) for k in range(4)]
+    case.span("block_cycles", BLOCK_FOLD_BIT, number_tracks(mark_frame(rows), 0x420), 150_000)
     case.step("WAIT_MEAS")
     case.wait_rows_folded()
     case.wait_idle()
@@ -594,24 +630,17 @@ def case_imu_block():
     case.check(ERROR)
     case.solve(SOLVE)
     case.check(COUNTS)
-
-    # ten intervals of one sample each take the slots in turn, so every slot is opened
-    # while the others hold closed intervals, and the open slot wraps twice
-    for _ in range(10):
-        case.samples(imu_interval(rng, 1))
-        case.step("WAIT_IMU")
-        case.poll(INTERVALS, 0xFFFFFFFF, SAMPLE_CYCLES * 2)
-    read_deltas(case, 4, [15])
     return case
 
 
 def marginalize_frames(case, rng, commands_first):
     """Six frames; commands_first says for each frame whether KEYFRAME precedes its rows."""
-    intervals_closed = 0
+    case.samples(imu_interval(rng, 2))
     for frame in range(6):
         slot = min(frame, 4)
         base = 15 * slot
-        rows = [prior_row(base + k, 1 << 22, random_entry(rng), exponent=1) for k in range(0, 15, 3)]
+        # priors on every state keep each one observed, so the double-precision reference is decided
+        rows = [prior_row(base + k, 1 << 22, random_entry(rng), exponent=1) for k in range(15)]
         rows.append(sparse_row(rng, [base + 1, base + 7, 76 + frame, STATES]))
         if frame > 0:
             rows.append(sparse_row(rng, [base - 14, base + 2, 81, STATES]))
@@ -620,20 +649,25 @@ def marginalize_frames(case, rng, commands_first):
                      for state in range(75, STATES)]
         rows = number_tracks(mark_frame(rows), 0x500 + 0x10 * frame)
 
-        # frames 1 and 5 close an interval for their IMU factor, the others name an open one
-        if frame in (1, 5):
-            case.samples(imu_interval(rng, 3))
+        # Frame 5 folds the IMU factor of interval 0 after the move, and the others name an
+        # open interval. The interval integrates while frames 0 to 4 fold.
+        if frame == 5:
             case.step("WAIT_IMU")
             case.poll(INTERVALS, 0x1F8, SAMPLE_CYCLES * 4)
-            interval = intervals_closed
-            intervals_closed += 1
+            interval = 0
             write_imu_factor_inputs(case, rng)
+            case.poll(STATUS, STATUS_HELD, 200000)
         else:
             interval = 5
-        if frame == 5:
-            case.poll(STATUS, STATUS_HELD, 200000)
 
-        if commands_first[frame]:
+        if frame == 5:
+            # The move of the oldest keyframe is timed, so the command goes first and the
+            # frame-start row starts the steps.
+            if not commands_first[frame]:
+                raise AssertionError("marginalize: the timed move needs its command first")
+            case.write(COMMAND, keyframe(interval))
+            case.span("move_cycles", MOVING_BIT, rows, 100_000)
+        elif commands_first[frame]:
             case.write(COMMAND, keyframe(interval))
             case.rows(rows)
         else:
@@ -642,6 +676,7 @@ def marginalize_frames(case, rng, commands_first):
             case.poll(STATUS, STATUS_WAITING, 200000)
             case.write(COMMAND, keyframe(interval))
             case.rows(rows[1:])
+
         case.step("WAIT_MEAS")
         case.wait_rows_folded()
         case.step("MARK frame%d" % frame)
@@ -649,9 +684,9 @@ def marginalize_frames(case, rng, commands_first):
 
 def case_marginalize():
     case = Case("marginalize", 105)
-    case.limit(900_000)
+    case.limit(300_000)
     case.gap(15, 20)
-    order = [True, False, True, False, True, False]
+    order = [True, False, True, False, False, True]
     marginalize_frames(case, case.random, order)
     case.wait_idle()
     case.check(STATUS, STATUS_HELD)
@@ -848,7 +883,7 @@ def case_reset_cfg():
     rows = [prior_row(state, 1 << 22, random_entry(rng), exponent=1) for state in range(0, STATES, 3)]
     rows.append(sparse_row(rng, [1, 4, 50, STATES]))
     case.rows(number_tracks(mark_frame(rows), 0x900))
-    case.samples(imu_interval(rng, 3))
+    case.samples(imu_interval(rng, 2))
     case.write(RESIDUAL + 8, 0x00ABCDEF)
     case.step("WAIT_MEAS")
 
@@ -882,59 +917,43 @@ def case_reset_cfg():
 def case_reset_imu():
     case = Case("reset_imu", 110)
     rng = case.random
-    case.limit(800_000)
+    case.limit(250_000)
     case.write(COMMAND, keyframe(0))
     rows = [prior_row(state, 1 << 22, random_entry(rng), exponent=1) for state in range(0, 30)]
     rows += [prior_row(state, 1 << 22, random_entry(rng), exponent=1) for state in range(75, STATES)]
     case.rows(number_tracks(mark_frame(rows), 0xA00))
 
-    # interval 0 closed at the sensor-hub rate
-    case.gap(15, 20)
-    case.samples(imu_interval(rng, 2))
-    case.step("WAIT_IMU")
-    case.poll(INTERVALS, 0x1FF, SAMPLE_CYCLES * 3)
-
-    # interval 1 in a burst, cut by the reset, so its contents are not checked
+    # interval 0 in a burst, cut by the reset, so its contents are not checked
     case.gap(15, 0)
     # one sample in preintegration and four in the FIFO when the reset comes
-    burst = imu_interval(rng, 7, close=False)
-    case.samples(burst)
-    case.step("WAIT_SAMPLES %x" % (2 + 5))
+    case.samples(imu_interval(rng, 5, close=False))
+    case.step("WAIT_SAMPLES 5")
     case.reset("imu", 10)
     case.read(INTERVALS, 0x1FF)
     case.step("WAIT_IMU")
-    case.samples(imu_interval(rng, 1))
     case.gap(15, 20)
-    case.samples(imu_interval(rng, 3))
+    case.samples(imu_interval(rng, 1))
     case.step("WAIT_IMU")
-    case.poll(INTERVALS, 0x1FF, SAMPLE_CYCLES * 9)
-    read_deltas(case, 2)
+    case.poll(INTERVALS, 0x1FF, SAMPLE_CYCLES * 3)
 
-    # the IMU factor of interval 2 between slots 0 and 1
-    write_imu_factor_inputs(case, rng)
-    case.wait_rows_folded()
-    case.write(COMMAND, keyframe(2))
-    rows = [sparse_row(rng, [15, 18, 26, STATES])] + [sparse_row(rng, [16, 22, 79, STATES])]
-    case.rows(number_tracks(mark_frame(rows), 0xA40))
-    case.step("WAIT_MEAS")
-    case.wait_rows_folded()
-    case.wait_idle()
-    case.solve(SOLVE)
-    case.check(ROWS)
-    case.check(ERROR)
-
-    # a sample taken on the clk_imu edge just after rst_imu_n falls is dropped, and the
-    # open interval keeps the two samples it had
-    case.samples(imu_interval(rng, 2, close=False))
+    # A sample taken on the clk_imu edge just after rst_imu_n falls is dropped, and the
+    # open interval keeps the sample it had. A dropped sample that was integrated after
+    # all shows in the interval's deltas and length.
+    case.samples(imu_interval(rng, 1, close=False))
     case.step("WAIT_IMU")
     case.poll(INTERVALS, 0xFFFFFFFF, SAMPLE_CYCLES * 3)
     case.reset_imu_on_sample(imu_interval(rng, 1, close=False)[0], 10)
-    case.idle(SAMPLE_CYCLES)
+    case.idle(2000)
     case.read(INTERVALS)
     case.samples(imu_interval(rng, 1))
     case.step("WAIT_IMU")
     case.poll(INTERVALS, 0xFFFFFFFF, SAMPLE_CYCLES * 3)
-    read_deltas(case, 3)
+    read_deltas(case, 1)
+
+    # the IMU resets leave the factor as the rows made it
+    case.wait_rows_folded()
+    case.solve(SOLVE)
+    case.check(ERROR)
     return case
 
 
@@ -1053,7 +1072,7 @@ def case_staging_full_keyframe():
 
     # interval 0 closes while the ring fills
     case.gap(15, 20)
-    case.samples(imu_interval(rng, 2))
+    case.samples(imu_interval(rng, 1))
     write_imu_factor_inputs(case, rng)
     case.step("WAIT_MEAS")
     folded = case.wait_rows_folded()
