@@ -127,15 +127,53 @@ boundary section gives the final table.
 Throughput
 ~~~~~~~~~~
 
+A frame is a KEYFRAME command and its steps, the frame's rows, and a solve. The frame
+must take under 6.5 ms at 900 MHz, 5,850,000 clk_core cycles, with 1,500 rows:
+
+    frame_cycles = block_cycles + move_cycles + solve_cycles + 1500 row_cycles
+
 Pivot j rotates 84 - j pairs over the cells, and bank 0 also holds z, so cell 0 rotates
-924 pairs of a dense row, 3,696 cycles at four cycles a pair. The limit is 3,880 cycles a
-row (6.5 ms x 900 MHz / 1,500 rows, less about 30,000 cycles a frame for the IMU block,
-the move and the solve), which leaves about 180 cycles a row for stalls. The block fold
-with row pivoting takes up to 41,500 cycles, so with the move and the solve the frame
-leaves 3,863 cycles a row. The limits keep 3,880, and ``signoff/pending`` lists that. The testbench's
-dense-row run prints ``FIGURE row_cycles N``, the mean over an even number of dense rows
-after the first two, leaving out the last two, which finish early with nothing behind
-them. Rows finish in pairs, so an odd window would count one pair's gap twice.
+924 pairs of a dense row, 3,696 cycles at four cycles a pair. The plan's per-row figure is
+3,880 cycles (6.5 ms x 900 MHz / 1,500 rows, less about 30,000 cycles a frame for the IMU
+block, the move and the solve). The block fold with row pivoting made the IMU block
+longer than that allowance, so the frame is judged by the sum above, and 3,880 stays as
+the per-row bound.
+
+The testbench prints each term as a ``FIGURE`` line:
+
+============  ================  ==========================================================
+figure        run               counted
+============  ================  ==========================================================
+row_cycles    workload          the mean over an even number of dense rows after the first
+                                two, leaving out the last two, which finish early with
+                                nothing behind them (rows finish in pairs, so an odd
+                                window would count one pair's gap twice)
+block_cycles  imu_block         STATUS bit 2 (block fold), from ``pi_start`` to
+                                ``blk_done``: the block program of preintegration and the
+                                array's fold of the block, for the block between slots 1
+                                and 2
+move_cycles   marginalize       STATUS bit 3 (moving), the move of the oldest keyframe's
+                                15 states when five are held
+solve_cycles  workload          from the SOLVE write to the increment beat with
+                                ``inc_tlast``, on a factor of 84 observed states, with
+                                ``inc_tready`` high
+============  ================  ==========================================================
+
+STATUS is read back to back during a span, one read every 12 clk_core cycles at most, so
+block_cycles and move_cycles are exact to within 12 cycles. A span whose bit is already
+set at the first read fails the run.
+
+The block fold visits the 39 pivot columns of the two slots and the calibration states,
+and each pivot works on the later block columns that every cell holds. Columns go to the
+cells by their number modulo four, so the slot pair decides how many later block columns
+the busiest cell has at each pivot. Measured with every pivot taken, the block takes
+61,152 cycles between slots 0 and 1, 62,148 between 1 and 2, 61,944 between 2 and 3 and
+58,848 between 3 and 4, the steady state after a move, and a calibration row dense or
+sparse made no difference. The pair 1 and 2 is the longest, so imu_block folds its block
+there.
+
+A long RTL run (``make frame``) streams one whole frame of 1,500 dense rows after five
+keyframes, with the move, the IMU block and the solve, and measures it end to end.
 
 Internal interfaces
 -------------------

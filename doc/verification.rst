@@ -148,6 +148,12 @@ step                          action
                               ``FIGURE row_cycles`` with the mean cycles per row between
                               them; fail if LAST is not reached in N core cycles
 ``IDLE N``                    wait N core cycles
+``SPAN NAME BIT N LIMIT``      hand the next N rows to the row driver, then read STATUS back
+                              to back and print ``FIGURE NAME`` with the cycles from the
+                              first read with BIT set to the first with it clear; fail if
+                              BIT is set at the first read or does not fall within LIMIT
+``TIMER``                     start a cycle count
+``TIMED NAME``                print ``FIGURE NAME`` with the cycles since ``TIMER``
 ``MARK NAME``                 print ``MARK NAME`` and the cycle, for the run record
 ``END``                       wait 200 core cycles, then check that every row, sample and
                               increment beat is accounted for
@@ -173,7 +179,8 @@ run (plusargs)                 what it shows                                    
                                12 gives ``FIGURE row_cycles N``. The window holds an even
                                number of rows because two rows in flight may finish as a
                                pair, and the last two rows are left out because they drain
-                               with no row behind them. The run also gives the activity for
+                               with no row behind them. The solve that follows gives
+                               ``FIGURE solve_cycles``. The run also gives the activity for
                                power.
 +test=sparse                   the case R = [[2,0,1],[0,2,0],[0,0,2]], x = [1,0,0] at states   R1
                                40 and 60, rows with late first columns and fill-in, a zero
@@ -191,16 +198,22 @@ run (plusargs)                 what it shows                                    
                                pairs take slot 1. A third frame sends one row from column
                                0 and then the same three kinds of pair, so the late rows
                                take slot 0 and cells 0 and 3 wait on a store entry of
-                               slot 0 too
-+test=imu_block                IMU samples closing an interval, DELTA_DATA of every term, the  S1
-                               residual and rotation registers, and a KEYFRAME with its IMU
-                               block. Ten intervals of one sample each then take the slots
-                               in turn and wrap twice, with INTERVALS compared after each,
-                               so every slot is opened while the others hold closed
-                               intervals
+                               slot 0 too. Behind these frames, five one-sample intervals
+                               take slots 0 to 4 and a sixth sample opens slot 5, so slot 5
+                               is opened while every other slot holds a closed interval;
+                               INTERVALS and the length of interval 4 are compared at the
+                               end
++test=imu_block                two IMU samples closing an interval while keyframes fill        S1
+                               slots 0 and 1, DELTA_DATA of every term, the residual and
+                               rotation registers, and a KEYFRAME whose IMU block folds
+                               between slots 1 and 2, the longest slot pair, with a row that
+                               ties slot 1 to every calibration state. The block gives
+                               ``FIGURE block_cycles``
 +test=marginalize              six keyframes, so the oldest is marginalized, with KEYFRAME     R7
-                               before the frame-start row in frames 0, 2 and 4 and after it
-                               in frames 1, 3 and 5, and IMU blocks in frames 1 and 5
+                               before the frame-start row in frames 0, 2 and 5 and after it
+                               in frames 1, 3 and 4, priors on every state, and the IMU
+                               block of frame 5 after the move. The move gives
+                               ``FIGURE move_cycles``
 +test=solve                    SOLVE, SOLVE_APPLY and SOLVE with inc_tready low in 30% and     R15
                                50% of cycles, and rows that arrive during a solve and fold
                                after it
@@ -216,13 +229,15 @@ run (plusargs)                 what it shows                                    
 +test=reset_cfg                rst_cfg_n right after a SOLVE is written, then with a read      R6
                                pending and with a write pending; the SOLVE runs exactly once
                                and no stale response follows
-+test=reset_imu                rst_imu_n during a burst of samples; the open interval is kept  R3
-                               and a later interval folds as the model says. Then, with
-                               preintegration idle and two samples in the open interval,
-                               rst_imu_n falls just before the edge that takes a third
++test=reset_imu                rst_imu_n during a burst of samples, with one sample in         R3
+                               preintegration and four in the FIFO; the open interval is
+                               kept and closes with the next sample. Then, with
+                               preintegration idle and one sample in the open interval,
+                               rst_imu_n falls just before the edge that takes a second
                                (``IMU_RESET``). That sample is in the FIFO at the reset, so
-                               INTERVALS must still count two, and the interval's deltas
-                               after one more sample must be those of the model
+                               INTERVALS must still count one, and the interval's deltas
+                               and length after one more sample must be those of the model.
+                               A solve then shows the factor untouched
 +test=solve_open_frame         SOLVE written while frame A is open, after 87 of its 91 rows    S2
                                have folded and with nothing in flight: for 4,000 cycles no
                                increment beat arrives and STATUS shows the SOLVE queued, not
@@ -241,8 +256,8 @@ run (plusargs)                 what it shows                                    
                                of its frame fill the staging ring behind it (21 slots, every
                                word of every slot holding data) and four more rows wait at
                                the port: ``FULL`` requires exactly 21 rows taken and
-                               meas_tready low, at once and again when IMU interval 0 has
-                               closed about 22,000 cycles later, and STATUS shows the row
+                               meas_tready low, at once and again when IMU interval 0 (one
+                               sample) has closed, and STATUS shows the row
                                waiting. The KEYFRAME then folds the IMU block of interval 0,
                                whose words go to the reserved S1 words 126 to 245 while the
                                ring is full; every row folds, ERROR stays 0, and the
@@ -255,10 +270,13 @@ TRACK, DROPPED, ERROR and STATUS after a fold or a solve) are read with ``POLL``
 limit of 5,000 cycles, so the check does not depend on that latency. Reads in the first
 cycle after a reset use ``R``.
 
-IMU preintegration takes tens of thousands of core cycles a sample, which is well inside
-the 1 kHz sample rate but long for simulation. The cases therefore send only a few samples
-an interval and poll INTERVALS with a limit of 60,000 cycles for each sample and one more
-for the close.
+IMU preintegration takes about 19,000 core cycles a sample and 26,000 to close an
+interval, which is well inside the 1 kHz sample rate but long for simulation. Gate-level
+runs and mutants repeat every run many times, so the cases send one or two samples an
+interval, integrate them while the array folds rows where they can, and wait for no
+time that checks nothing. The twelve runs take about 1.31 million core cycles together,
+the longest (zero_pivot, with the interval slots) 241,000. INTERVALS is polled with a
+limit of 60,000 cycles for each sample and one more for the close.
 
 The generator checks the model too. In marginalize it replays the traffic with every
 KEYFRAME ahead of its frame-start row and requires the same increments. In solve it
@@ -292,6 +310,12 @@ What the cases leave out
   mutant 16 below).
 - The IMU link's start latch is run only through pin resets, which clear both sides (see
   mutant 8 below).
+- The open interval never wraps from slot 5 to slot 0 at the top level, because that
+  takes a sixth closed interval, 45,000 cycles more in the longest run. The unit
+  testbench of preintegration writes slots 0 and 1 again after the wrap.
+- IMU blocks are folded between slots 1 and 2 (imu_block), 3 and 4 (marginalize, after
+  the move) and 0 and 1 (staging_full_keyframe). The block between slots 2 and 3 is
+  folded only in the measurement of the four slot pairs (``make block-slots``).
 - scan_mode is held low in every run, as the interface requires in functional mode.
 
 Mutant check
