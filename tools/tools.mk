@@ -43,3 +43,17 @@ run_sim = $(POPPY) sim -f $(1) --top $(2) --seed $(3)
 # Gate-level netlists run with the cells' specify blocks off, on two threads.
 # $(1) file list, $(2) top, $(3) seed
 run_gate_sim = $(POPPY) sim -nospecify --threads 2 -f $(1) --top $(2) --seed $(3)
+
+# A testbench built once as a two-state program, for runs that are too long
+# for the four-state simulator. The build log is kept in the build folder.
+# $(1) build folder, $(2) top, $(3) sources, $(4) cell libraries
+build_bench = mkdir -p $(1) && $(POPPY) verilate --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 \
+	--top-module $(2) -Mdir $(1) $(3) $(addprefix -v ,$(4)) > $(1)/build.log 2>&1 \
+	|| { tail -20 $(1)/build.log; exit 1; }
+
+# $(1) build folder, $(2) top, $(3) plusargs
+run_bench = $(1)/V$(2) +verilator+quiet $(3)
+
+# The testbench's own lines of a run's log. Even when quiet, the program
+# prints a line of its own at $finish, which starts with a dash.
+bench_lines = grep -v '^- ' $(1)
