@@ -270,6 +270,29 @@ accuracy-bad:
 bench:
 	signoff run signoff/srif.toml --only lock,design,bench --out $(BUILD)/signoff-bench -j $(THREADS)
 
+# FRAME RUN
+# A KEYFRAME with its move and IMU block, 1,500 dense rows at full rate and a
+# solve, timed from the command's write to the last increment beat against 6.5 ms
+# at 900 MHz. The run takes a few minutes, so it stays out of CI and sign-off.
+FRAME_DIR = $(BUILD)/frame
+FRAME_ROWS := 1500
+FRAME_PERIOD_NS := 1.111
+FRAME_LIMIT := 5850000
+DESIGN_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FRAME_SOURCES = tb/srif_tb.sv $(DESIGN_RTL) tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
+FRAME_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+FRAME_PLUSARGS = +test=frame +case_dir=$(FRAME_DIR)/cases +period_ns=$(FRAME_PERIOD_NS)
+
+frame:
+	rm -rf $(FRAME_DIR) && mkdir -p $(FRAME_DIR)
+	$(PYTHON) tests/cases/frame/make_frame.py --rows $(FRAME_ROWS) --out $(FRAME_DIR)/cases
+	$(call build_bench,$(FRAME_DIR)/obj,srif_tb,$(FRAME_SOURCES),$(FRAME_CELLS))
+	$(call run_bench,$(FRAME_DIR)/obj,srif_tb,$(FRAME_PLUSARGS)) > $(FRAME_DIR)/run.log 2>&1 \
+	    || { tail -30 $(FRAME_DIR)/run.log; exit 1; }
+	$(call bench_lines,$(FRAME_DIR)/run.log) | tail -1 | grep -qx 'BENCH PASS' || { tail -30 $(FRAME_DIR)/run.log; exit 1; }
+	$(PYTHON) scripts/frame_cycles.py --rows $(FRAME_ROWS) --period-ns $(FRAME_PERIOD_NS) --limit $(FRAME_LIMIT) \
+	    $(FRAME_DIR)/run.log > $(FRAME_DIR)/cycles.txt; status=$$?; cat $(FRAME_DIR)/cycles.txt; exit $$status
+
 # The checks that need only the sources, with the mutants once the bench passes.
 signoff-sources:
 	signoff run signoff/srif.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-sources -j $(THREADS)
@@ -488,7 +511,7 @@ check-views-bad: views
 # CONTINUOUS INTEGRATION
 ci: model-check accuracy accuracy-bad signoff-sources ci-flow equiv early place check-floorplan check-floorplan-bad check-stage-bad
 
-.PHONY: cases model-check accuracy accuracy-bad bench signoff-sources signoff own-checks ci
+.PHONY: cases model-check accuracy accuracy-bad bench frame signoff-sources signoff own-checks ci
 
 # KIT RELEASE
 # Banned cells, remap table, raised layer RC and extraction rules, derived
