@@ -286,6 +286,39 @@ SOLVE to stream different ones, since z is then cleared.
 An assertion in the boundary cell's RTL holds the recurrence to 18 cycles (R12), from each
 pivot pair taken to its broadcast, and every run carries it.
 
+Frame run
+---------
+
+``make frame`` times one whole frame against the frame limit of the plan (section
+Throughput): 1,500 rows in 6.5 ms at 900 MHz, or 5,850,000 clk_core cycles. Its case is
+written into ``build/frame/cases`` by ``tests/cases/frame/make_frame.py`` and is not
+committed. Five small frames of priors first fill the keyframe slots, and the samples
+sent during each frame close the interval that the next KEYFRAME names. With the block
+idle, the measured KEYFRAME then moves the oldest keyframe out and folds the IMU block of
+interval 4. The frame's 1,500 dense rows follow at full rate (``GAP 0 0``), and a SOLVE
+is written while they stream, so it starts as soon as the frame-end row has folded.
+inc_tready stays high.
+
+The bench is built with the simulator's two-state compile and runs at
+``+period_ns=1.111``, with every increment beat checked against the model as in the other
+runs. The target passes when the run ends with ``BENCH PASS`` and the frame takes fewer
+cycles than the limit. It prints the frame's cycles and three parts, taken from the
+``MARK`` lines:
+
+============================  ==========================  ==================================
+part                          from                        to
+============================  ==========================  ==================================
+keyframe to first row folded  the KEYFRAME write          ROWS counts the frame-start row
+rows after the first          ROWS counts the             ROWS counts the frame-end row
+                              frame-start row
+solve                         ROWS counts the frame-end   the last increment beat
+                              row
+============================  ==========================  ==================================
+
+ROWS is polled over AXI4-Lite, so the split between the parts is exact only to one poll,
+a few core cycles. The run takes about four minutes, so it is left out of CI and
+sign-off.
+
 What the cases leave out
 ------------------------
 
