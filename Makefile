@@ -293,6 +293,25 @@ frame:
 	$(PYTHON) scripts/frame_cycles.py --rows $(FRAME_ROWS) --period-ns $(FRAME_PERIOD_NS) --limit $(FRAME_LIMIT) \
 	    $(FRAME_DIR)/run.log > $(FRAME_DIR)/cycles.txt; status=$$?; cat $(FRAME_DIR)/cycles.txt; exit $$status
 
+# BLOCK FOLD BY SLOT PAIR
+# The IMU block between each pair of neighbouring keyframe slots, with and
+# without a row on the calibration states, timed by its STATUS bit. The
+# longest pair is the one that imu_block folds.
+BLOCK_SLOTS_DIR = $(BUILD)/block_slots
+
+block-slots:
+	rm -rf $(BLOCK_SLOTS_DIR) && mkdir -p $(BLOCK_SLOTS_DIR)
+	$(PYTHON) tests/cases/block_slots/make_block_slots.py --out $(BLOCK_SLOTS_DIR)/cases > $(BLOCK_SLOTS_DIR)/cases.txt
+	$(call build_bench,$(BLOCK_SLOTS_DIR)/obj,srif_tb,$(FRAME_SOURCES),$(FRAME_CELLS))
+	for name in $$(cat $(BLOCK_SLOTS_DIR)/cases.txt); do \
+	    log=$(BLOCK_SLOTS_DIR)/$$name.log; \
+	    $(call run_bench,$(BLOCK_SLOTS_DIR)/obj,srif_tb,+test=$$name +case_dir=$(BLOCK_SLOTS_DIR)/cases +period_ns=$(FRAME_PERIOD_NS)) \
+	        > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    $(call bench_lines,$$log) | tail -1 | grep -qx 'BENCH PASS' || { tail -20 $$log; exit 1; }; \
+	    figure=$$(grep -x 'FIGURE block_cycles [0-9]*' $$log) || { echo "no block_cycles in $$log"; exit 1; }; \
+	    echo "$$name $${figure#FIGURE }"; \
+	done
+
 # The checks that need only the sources, with the mutants once the bench passes.
 signoff-sources:
 	signoff run signoff/srif.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-sources -j $(THREADS)
@@ -511,7 +530,7 @@ check-views-bad: views
 # CONTINUOUS INTEGRATION
 ci: model-check accuracy accuracy-bad signoff-sources ci-flow equiv early place check-floorplan check-floorplan-bad check-stage-bad
 
-.PHONY: cases model-check accuracy accuracy-bad bench frame signoff-sources signoff own-checks ci
+.PHONY: cases model-check accuracy accuracy-bad bench frame block-slots signoff-sources signoff own-checks ci
 
 # KIT RELEASE
 # Banned cells, remap table, raised layer RC and extraction rules, derived
