@@ -729,7 +729,8 @@ ECO_CHECKS := kit-release-bad eco-check eco-check-bad check-slvt-eco check-slvt-
 # Run after make signoff, on the same build: it rebuilds nothing, and fails if
 # a hand-off file is missing. It lists the sha256 of every hand-off file of
 # both databases, then applies the release bars to both configurations, one
-# run after the other, each with its own folder. Any open item fails a run.
+# run after the other, each with its own folder, or side by side as make
+# signoff does with SIGNOFF_SIDE_BY_SIDE=1. Any open item fails a run.
 HANDOFF_FILES := srif.gds srif.lef srif.v srif.spef srif.pins srif_func.sdc srif_shift.sdc \
                  $(VIEW_CORNERS:%=srif_%.lib) $(SHIFT_CORNERS:%=srif_shift_%.lib)
 RELEASE_OUT := $(BUILD)/release
@@ -741,11 +742,19 @@ release-sums:
 	mv $(RELEASE_OUT)/SHA256SUMS.new $(RELEASE_OUT)/SHA256SUMS
 	cat $(RELEASE_OUT)/SHA256SUMS
 
+RELEASE_MAIN = signoff run signoff/srif.toml --release --out $(RELEASE_OUT)/srif -j $(SIGNOFF_JOBS)
+RELEASE_ECO = signoff run signoff/srif_eco.toml --release --out $(RELEASE_OUT)/srif_eco -j $(SIGNOFF_JOBS) \
+	    -D flow=$(FLOW) -D release=$(RELEASE_DIR) -D start=$(FLOW)
+
 release: release-sums
-	signoff run signoff/srif.toml --release --out $(RELEASE_OUT)/srif -j $(SIGNOFF_JOBS) \
-	    > $(RELEASE_OUT)/srif.log 2>&1; original=$$?; \
-	signoff run signoff/srif_eco.toml --release --out $(RELEASE_OUT)/srif_eco -j $(SIGNOFF_JOBS) \
-	    -D flow=$(FLOW) -D release=$(RELEASE_DIR) -D start=$(FLOW) > $(RELEASE_OUT)/srif_eco.log 2>&1; eco=$$?; \
+	if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ]; then \
+	    $(RELEASE_MAIN) > $(RELEASE_OUT)/srif.log 2>&1 & main=$$!; \
+	    $(RELEASE_ECO) > $(RELEASE_OUT)/srif_eco.log 2>&1 & ecorun=$$!; \
+	    wait $$main; original=$$?; wait $$ecorun; eco=$$?; \
+	else \
+	    $(RELEASE_MAIN) > $(RELEASE_OUT)/srif.log 2>&1; original=$$?; \
+	    $(RELEASE_ECO) > $(RELEASE_OUT)/srif_eco.log 2>&1; eco=$$?; \
+	fi; \
 	tail -n 3 $(RELEASE_OUT)/srif.log $(RELEASE_OUT)/srif_eco.log; \
 	echo "release sign-off exit $$original, ECO release sign-off exit $$eco"; \
 	test $$original -eq 0 -a $$eco -eq 0
