@@ -8,13 +8,20 @@ gives what chip integration needs beyond the ports and registers of the Chachala
 interface note.
 
 Two databases are built from one checkout: the original routed block and the same block
-after the kit's late release, taken as an ECO (section Kit-release ECO). Figures come
-from the views of run 16's final database (``final.odb``) unless marked otherwise. Run
-19's layout is run 16's flow with the clock leaf repair of the routed balance stage
-(161,871 cells against 161,863). Release 1.0 (commit 8384e66, run 19) holds both databases, each with SIGNOFF
-PASS, and the run record Release 1.0 lists the sha256 of every view. Its one open item is
-the accuracy of the increments after an IMU block fold (README, section What is closed
-and what is open).
+after the kit's late release, taken as an ECO (section Kit-release ECO). The SoC takes
+both from release 1.1, commit 1bd5fce. Release 1.0 (commit 8384e66, run 19) is
+superseded because its IMU block fold missed the increment accuracy bound of the
+specification, by 34 to 52 times on the three bench cases that fold an IMU block. Release
+1.1 folds the block with row pivoting in the boundary and rotation cells (Block fold with
+row pivoting note). Its ports, pin order and outline are those of release 1.0, and its
+timing models hold the same pins and arcs with other values (section Changes from
+release 1.0).
+
+Figures come from run 22, release 1.1, and its views unless marked otherwise. Run 22 is
+``make signoff`` from a clean clone of 1bd5fce with an empty build folder. Apart from the
+time stamps in the GDS headers, its original views are the same files as those of run 21
+and its ECO views the same as those of run 21b, and those runs gave SIGNOFF PASS for the
+two databases.
 
 Views
 -----
@@ -41,14 +48,17 @@ file                   content
 
 ``make check-views`` holds both sets to their routed DEF: the abstract's size and every
 pin shape, and the same signal pins with the same directions in the five timing models,
-the netlist and the pin order, with the layer of each pin. ``make release`` lists the
-sha256 of every file above for both databases in ``build/release/SHA256SUMS``.
+the netlist and the pin order, with the layer of each pin. Both sets of run 22 pass it.
+``make release`` lists the sha256 of every file above for both databases in
+``build/release/SHA256SUMS``.
 
 Each timing model is written in a layout session of its own, with only that corner's
 libraries loaded. With the slow libraries loaded beside the fast ones, the fast model
-would take the slow clock-to-output delays and hide hold misses at the SoC level. In run
-10 the functional models give 432 ps at SS and 254 ps at FF from clk_core to
-``meas_tready`` at the smallest clock slew and load of their tables.
+would take the slow clock-to-output delays and hide hold misses at the SoC level. Every
+output has two clock-to-output arcs, and the early one is the group with an
+``sdf_cond``. In run 22 the functional models give 706 ps at SS and 397 ps at FF from
+clk_core to ``meas_tready`` on the late arc, and 464 ps and 267 ps on the early arc, at
+the smallest clock slew and load of their tables.
 
 Every session extracts the routed wires with the platform's extraction rules and reads
 them back before the constraints. The kit has one set of rules, so the same parasitics
@@ -86,9 +96,9 @@ final DEF and fails on any signal pin that does not lie on exactly one die edge.
 =====  ==================================================  ======  =====  ===============
 edge   ports                                               layers  pins   along edge (um)
 =====  ==================================================  ======  =====  ===============
-N      ``scan_en``, ``scan_mode``, ``scan_in``,            M5      90     130.4 - 215.8
+N      ``scan_en``, ``scan_mode``, ``scan_in``,            M5      90     125.8 - 211.3
        ``scan_out``
-E      ``inc_*``                                           M4      67     50.5 - 82.1
+E      ``inc_*``                                           M4      67     49.1 - 80.8
 S      ``clk_core``                                        M5      1      64.7
 S      ``meas_*``                                          M5      147    139.4 - 195.5
 W      ``clk_cfg``, ``clk_imu``, ``rst_*``                 M4, M6  5      87.1 - 88.0
@@ -96,8 +106,9 @@ W      ``imu_*``                                           M4, M6  162    88.3 -
 W      ``cfg_*``                                           M4, M6  114    127.2 - 154.3
 =====  ==================================================  ======  =====  ===============
 
-The positions are those of runs 10 to 12, which share the floorplan. On the west edge the pins alternate between M4 and
-M6, 0.24 um apart.
+The positions are those of run 22, and release 1.0 has the same pin order file. The pins
+stand 0.96 um apart on the north edge, 0.48 um on the east edge and 0.384 um on the
+south edge. On the west edge they alternate between M4 and M6, 0.22 to 0.26 um apart.
 
 Clocks
 ------
@@ -131,27 +142,28 @@ to the block's registers. A clock tree tool that takes the models' clock tree pa
 sink delays would move clk_cfg by the difference between the two trees, so that
 difference must be taken out for this pair. The insertion delays themselves are in the
 models (``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin), for the
-SoC's timing of its own paths to and from the block.
+SoC's timing of its own paths to and from the block. Section Changes from release 1.0
+gives them for both releases.
 
-Mean clock arrival at the block's registers in run 16, from the pin, midway between
+Mean clock arrival at the block's registers in run 22, from the pin, midway between
 early and late, as the view sessions measure it (constraints without driving cells):
 
 ======  =============  ============  ============  =======================
 corner  clk_core (ps)  clk_cfg (ps)  clk_imu (ps)  clk_cfg - clk_core (ps)
 ======  =============  ============  ============  =======================
-SS      322.6          328.5         342.9         +5.9
-TT      244.7          241.6         252.6         -3.1
-FF      200.6          190.2         199.7         -10.4
+SS      296.0          316.1         310.9         +20.1
+TT      220.7          233.2         229.8         +12.5
+FF      178.1          184.5         182.0         +6.4
 ======  =============  ============  ============  =======================
 
 The chains are balanced on estimated wires after the tree and trimmed by whole buffers
 on the routed, extracted wires before the routed repair (``flow/route_balance.tcl``),
 with the constraints' port driver (BUFx4) on every clock pin. With that driver the
-routed gap is -6.4 ps at SS and -15.2 ps at FF (``make report-clocks``). Without the
-driver the clk_core pin, which drives the largest root buffer, gains more than clk_cfg,
-which gives the figures above. The block's crossings
-are timed with either figure and the +-20 ps window together, and meet setup and hold
-in both the flow's sessions and the view sessions.
+routed gap in run 22 is +0.7 ps at SS and -0.3 ps at FF (``make report-clocks``).
+Without the driver the clk_core pin, which drives the largest root buffer, gains more
+than clk_cfg, which gives the figures above. The block's crossings are timed with either
+figure and the +-20 ps window together, and meet setup and hold in both the flow's
+sessions and the view sessions.
 
 clk_imu
 ~~~~~~~
@@ -179,10 +191,10 @@ Keep-out
 --------
 
 The north-east corner of the block, a quarter of the width by a third of the height, is
-reserved for the SoC's process and thermal monitor. From run 14 on it spans x 220.24 to
-293.65 um and y 130.41 to 195.75 um (73.4 x 65.3 um, its south edge on a row boundary).
-The block puts no cell, macro or rail there and routes nothing below M5. Its M5 to M9
-supply straps and some of its signal wires above M4 cross it.
+reserved for the SoC's process and thermal monitor. In run 22, as from run 14 on, it
+spans x 220.24 to 293.65 um and y 130.41 to 195.75 um (73.4 x 65.3 um, its south edge on
+a row boundary). The block puts no cell, macro or rail there and routes nothing below
+M5. Its M5 to M9 supply straps and some of its signal wires above M4 cross it.
 
 The abstract shows M1 to M4 open over the corner, because the block's own routing
 blockages there are removed before it is written. Its outline is still the full
@@ -202,8 +214,10 @@ through a pad of 16 um, because the block's 3% budget for IR drop on each rail a
 feed points over that length (Chachalaca-SRIF plan, section Floorplan, Power grid and IR
 drop).
 
-Sign-off puts the block at 74.6 mW at TT with the workload's activity, and its static
-drop from those feed points at 1.00% on VDD and 1.41% on VSS (run 16). The SoC's own drop adds to these. No decap cells are placed.
+Sign-off of run 21 puts the block at 74.0 mW at TT with the workload's activity, and its
+static drop from those feed points at 1.33% on VDD and 1.32% on VSS. These figures come
+from sign-off, not from the views, and were not measured again on run 22, whose layout
+gives the same views. The SoC's own drop adds to these. No decap cells are placed.
 
 Scan and test modes
 -------------------
@@ -214,12 +228,12 @@ has only an inverted output, so a chain inverts from flop to flop.
 =======  ========  =============  =======================================
 chains   clock     flops a chain  ports
 =======  ========  =============  =======================================
-0 to 40  clk_core  581 to 582     ``scan_in[40:0]``, ``scan_out[40:0]``
+0 to 40  clk_core  600 to 601     ``scan_in[40:0]``, ``scan_out[40:0]``
 41, 42   clk_imu   328 to 329     ``scan_in[42:41]``, ``scan_out[42:41]``
 43       clk_cfg   155            ``scan_in[43]``, ``scan_out[43]``
 =======  ========  =============  =======================================
 
-The chain lengths are those of run 12.
+The chain lengths are those of run 22.
 
 ===========  =========  =======  ====================================================
 mode         scan_mode  scan_en  use
@@ -238,14 +252,14 @@ capture is not covered by the views.
 Timing status
 -------------
 
-Worst slack at the block's registers in the sessions that wrote the run 16 views:
+Worst slack at the block's registers in the sessions that wrote the run 22 views:
 
 ======  =====================  ====================  ==================
 corner  functional setup (ps)  functional hold (ps)  shift hold (ps)
 ======  =====================  ====================  ==================
-SS      +32.5                  +19.8                 +19.8
-TT      +210.7                 +14.9                 not run
-FF      +264.6                 +9.0                  +8.5
+SS      +33.6                  +32.5                 +4.2
+TT      +202.5                 +21.2                 not run
+FF      +255.2                 +13.1                 +1.5
 ======  =====================  ====================  ==================
 
 In run 10 shift hold failed by 224.2 ps at SS. The clk_imu tree is now delayed at its
@@ -260,13 +274,14 @@ and raises the wire capacitance of M2 to M5 by 12%. ``make eco`` takes it as an 
 the routed block (Kit release ECO note), and ``make views-eco`` writes the same set of
 views as above into ``build/views_eco/``, extracted with the raised capacitance.
 
-What the ECO changes, in run 17:
+What the ECO changes, in run 22:
 
-- 54,021 cells take an allowed drive of the same function, and 12,894 instances of
+- 55,278 cells take an allowed drive of the same function, and 13,675 instances of
   families that exist only at xp5 become two allowed cells each.
-- The repair resizes 18,004 cells and adds 13,763, and two clock buffers delay the clock
-  of 13 registers of the boundary's normalizer, so the block holds 188,732 standard
-  cells and 16.5% of them are SLVT.
+- The repair resizes 3,245 cells and adds 417. The useful-skew step puts nine clock
+  buffers ahead of 13 registers and adds 167 hold buffers, the shift stage adds 98 hold
+  buffers and the final stage resizes one cell for setup. The block holds 180,501
+  standard cells (166,135 in the original) and 3.2% of them are SLVT.
 - Wires of the changed nets are routed again, and fillers are placed anew.
 
 What stays: the outline, every pin with its layer and place (``srif.pins`` is the same
@@ -274,8 +289,133 @@ file), the eight macros with their places and orientations, the power grid, the 
 roots and the keep-out. The sign-off configuration of the ECO holds these to the
 original layout.
 
-The ECO's database meets setup (+10.0 ps at SS) and hold (+13.0 ps at FF) with the
-raised capacitance in the flow's timing; neither database is signed off yet. The SoC
+In run 22 the ECO's database meets setup (+5.0 ps at SS) and hold (+11.4 ps at FF) with
+the raised capacitance, both in the flow's timing and in the sessions that wrote its
+views. In those sessions its shift hold is +5.8 ps at SS and +9.1 ps at FF. The SoC
 should take the original views for floorplanning and pin planning, which the ECO keeps,
 and the ECO's views once the SoC moves to the kit's release, because only they use
 allowed cells and the raised capacitance.
+
+Changes from release 1.0
+------------------------
+
+We rebuilt release 1.0 from commit 8384e66 with ``make views views-eco`` at eight threads
+in an empty build folder, and compared its views with those of run 22. Every rebuilt file
+has the sha256 that the run record Release 1.0 lists, except the two GDS files, whose
+headers carry the time they were written. For every other file the comparison below is
+therefore with release 1.0's own views. The GDS files were not compared.
+
+Each view was compared for both databases, release 1.0 against release 1.1:
+
+=========================  ==============================  ===============================
+view and item              compared                        result
+=========================  ==============================  ===============================
+``srif.pins``              the whole file                  identical (same sha256)
+``srif.lef`` outline       ``SIZE``                        identical (293.652 x 195.75 um)
+``srif.lef`` pins          name, direction, use, layer     identical (588 pins)
+                           and rectangles of every pin
+``srif.lef`` obstructions  rectangles by layer             M1, M8 and M9 identical, M2 to
+                                                           M7 differ
+keep-out                   blockages of the routed DEF     identical
+``srif.v``                 port list and declarations      identical (39 declarations)
+Liberty, five files        pins, bus types, directions     identical (586 pins)
+                           and clock pins
+Liberty arcs               related pin, type and early     identical (1,039 in func and
+                           or late group of every arc      1,127 in shift models)
+Liberty values             table entries                   differ (tables below)
+=========================  ==============================  ===============================
+
+The obstructions differ because the block is placed and routed anew. The share of the
+die that the abstract blocks on any layer from M2 to M7 moves by at most 3.8 points (M6
+of the ECO, 71.6% to 67.9%). The netlists hold 166,135 standard cells in the original
+and 180,501 in the ECO, against 161,871 and 188,732 in release 1.0. The register map
+gains ``ERROR[5]`` (Chachalaca-SRIF interface note, section Registers).
+
+The clock tree paths of the models, rising, at the smallest clock slew, in ps. The shift
+models carry the same values.
+
+========  ======  ========  ========  ========  ========  ========
+clock     corner  database  min 1.0   min 1.1   max 1.0   max 1.1
+========  ======  ========  ========  ========  ========  ========
+clk_core  SS      original  295.7     278.6     362.9     335.5
+clk_cfg   SS      original  323.5     310.0     332.7     321.2
+clk_imu   SS      original  336.0     304.9     348.9     316.7
+clk_core  FF      original  184.3     164.4     221.8     204.3
+clk_cfg   FF      original  187.4     181.5     192.8     187.4
+clk_imu   FF      original  196.1     178.7     203.1     185.0
+clk_core  SS      ECO       296.6     281.2     368.5     380.4
+clk_cfg   SS      ECO       325.5     311.2     334.8     322.6
+clk_imu   SS      ECO       337.0     306.9     350.4     318.9
+clk_core  FF      ECO       186.9     165.4     225.2     223.0
+clk_cfg   FF      ECO       188.3     182.1     194.1     188.0
+clk_imu   FF      ECO       197.0     179.7     204.0     186.0
+========  ======  ========  ========  ========  ========  ========
+
+The ``minimum_period`` of clk_core at SS is 1,077.4 ps in the original model (1,078.5 ps
+in release 1.0) and 1,106.0 ps in the ECO's (1,101.0 ps), against the 1,111 ps period.
+
+The gap of clk_cfg to clk_core at the registers, in ps:
+
+================================================  ======  ============  ============
+measurement                                       corner  release 1.0   release 1.1
+================================================  ======  ============  ============
+with the port driver (``make report-clocks``)     SS      -6.4          +0.7
+                                                  FF      -15.2         -0.3
+view sessions, without driver (section Alignment  SS      +5.9          +20.1
+of clk_cfg)                                       TT      -3.1          +12.5
+                                                  FF      -10.4         +6.4
+================================================  ======  ============  ============
+
+Arcs of a few ports for each interface, in ps, at the smallest clock slew and the
+smallest load or data slew of each table. A clock-to-output figure is the latest of the
+late arcs at SS and the earliest of the early arcs at FF. A setup figure at SS and a hold
+figure at FF are the largest constraint. The reset pins have only a setup arc, given at
+both corners. Each figure is the worst over rise and fall and over the bits of a bus. The
+scan ports are those of the clk_core chains in the shift models. Original database:
+
+===============  ========  ================  ======  ======  ======  ======
+port             clock     arc               SS 1.0  SS 1.1  FF 1.0  FF 1.1
+===============  ========  ================  ======  ======  ======  ======
+``cfg_rdata``    clk_cfg   clock to output   509.4   454.6   251.9   237.0
+``cfg_arvalid``  clk_cfg   setup, hold       128.4   81.4    110.6   106.0
+``cfg_wdata``    clk_cfg   setup, hold       -43.1   -25.5   116.8   104.3
+``imu_ready``    clk_imu   clock to output   558.3   542.4   266.2   257.0
+``imu_valid``    clk_imu   setup, hold       427.5   371.9   143.1   122.8
+``imu_data``     clk_imu   setup, hold       -67.2   -29.4   160.0   139.5
+``meas_tready``  clk_core  clock to output   721.1   706.2   290.7   267.4
+``meas_tvalid``  clk_core  setup, hold       124.8   189.5   153.5   130.6
+``meas_tdata``   clk_core  setup, hold       -73.3   -35.2   169.1   140.6
+``inc_tvalid``   clk_core  clock to output   574.3   590.9   328.2   317.0
+``inc_tdata``    clk_core  clock to output   557.7   622.4   240.1   265.8
+``inc_tready``   clk_core  setup, hold       11.6    11.3    150.6   99.2
+``rst_core_n``   clk_core  setup             -276.8  -265.2  -171.4  -163.9
+``scan_out``     clk_core  clock to output   745.3   799.1   252.9   228.4
+``scan_in``      clk_core  setup, hold       24.8    0.2     169.6   155.7
+===============  ========  ================  ======  ======  ======  ======
+
+ECO database:
+
+===============  ========  ================  ======  ======  ======  ======
+port             clock     arc               SS 1.0  SS 1.1  FF 1.0  FF 1.1
+===============  ========  ================  ======  ======  ======  ======
+``cfg_rdata``    clk_cfg   clock to output   513.6   459.0   253.2   238.2
+``cfg_arvalid``  clk_cfg   setup, hold       262.2   165.2   109.2   98.0
+``cfg_wdata``    clk_cfg   setup, hold       -28.1   -8.6    112.2   103.4
+``imu_ready``    clk_imu   clock to output   565.2   545.1   271.9   261.4
+``imu_valid``    clk_imu   setup, hold       616.8   552.7   134.9   115.4
+``imu_data``     clk_imu   setup, hold       -32.6   6.2     155.7   136.0
+``meas_tready``  clk_core  clock to output   720.6   736.8   288.8   271.8
+``meas_tvalid``  clk_core  setup, hold       171.9   294.7   151.8   127.1
+``meas_tdata``   clk_core  setup, hold       -60.5   -22.7   159.6   138.8
+``inc_tvalid``   clk_core  clock to output   593.7   613.1   338.8   331.7
+``inc_tdata``    clk_core  clock to output   603.7   642.6   243.5   269.9
+``inc_tready``   clk_core  setup, hold       47.3    69.8    153.7   73.3
+``rst_core_n``   clk_core  setup             -280.2  -268.5  -173.1  -165.6
+``scan_out``     clk_core  clock to output   777.7   839.2   260.9   230.5
+``scan_in``      clk_core  setup, hold       39.5    28.4    163.1   149.5
+===============  ========  ================  ======  ======  ======  ======
+
+Pin capacitances moved as well. At SS clk_core has 9.5 fF (5.7 fF in release 1.0), and
+the largest data input is ``scan_mode`` with 23.2 fF (30.4 fF), in the original models.
+The clk_core scan chains hold 600 to 601 flops instead of 579 to 580, so a pattern
+takes 601 shift cycles.
