@@ -20,8 +20,9 @@ release 1.0).
 Figures come from run 22, release 1.1, and its views unless marked otherwise. Run 22 is
 ``make signoff`` from a clean clone of 1bd5fce with an empty build folder. Apart from the
 time stamps in the GDS headers, its original views are the same files as those of run 21
-and its ECO views the same as those of run 21b, and those runs gave SIGNOFF PASS for the
-two databases.
+and its ECO views the same as those of run 21b. Run 22 gave SIGNOFF PASS for both
+databases, with the locked limits judged and every own check passing (run record
+Release 1.1).
 
 Views
 -----
@@ -214,10 +215,9 @@ through a pad of 16 um, because the block's 3% budget for IR drop on each rail a
 feed points over that length (Chachalaca-SRIF plan, section Floorplan, Power grid and IR
 drop).
 
-Sign-off of run 21 puts the block at 74.0 mW at TT with the workload's activity, and its
-static drop from those feed points at 1.33% on VDD and 1.32% on VSS. These figures come
-from sign-off, not from the views, and were not measured again on run 22, whose layout
-gives the same views. The SoC's own drop adds to these. No decap cells are placed.
+Sign-off of run 22 puts the block at 74.0 mW at TT with the workload's activity, and its
+static drop from those feed points at 1.33% on VDD and 1.32% on VSS (75.9 mW, 1.40% and
+1.34% for the ECO's database). The SoC's own drop adds to these. No decap cells are placed.
 
 Scan and test modes
 -------------------
