@@ -845,24 +845,26 @@ grows with the case's own conditioning. An observed state whose diagonal in doub
 precision is below 10^-12 of its column leaves the reference undecided, and the check
 fails on it.
 
-=========================  =======  ==========  ==========  =============================
+=========================  =======  ==========  ==========  ======
 solve                      max |d|  error       bound       result
-=========================  =======  ==========  ==========  =============================
+=========================  =======  ==========  ==========  ======
 workload                   1.22     8.3e-6      8.9e-4      pass
 sparse                     0.48     9.8e-7      9.0e-5      pass
-zero_pivot, both solves    1.33     2.6e-6      1.3e-4      pass
-imu_block                  0.48     9.7e-5      1.8e-2      pass
-reset_imu                  0.43     1.4e-4      1.5e-2      pass
-staging_full_keyframe, 1   0.49     5.9e-4      3.8e-2      pass
-marginalize, both solves   9e23     9e23        1e20        reference undecided
-=========================  =======  ==========  ==========  =============================
+zero_pivot, three solves   1.33     4.1e-6      1.3e-4      pass
+imu_block                  0.50     9.1e-4      4.5e-2      pass
+marginalize, both solves   0.50     1.8e-4      3.2e-2      pass
+staging_full_keyframe, 1   0.49     4.9e-6      1.9e-4      pass
+=========================  =======  ==========  ==========  ======
 
-Every solve that has a reference passes with at most 0.4 of its bound. The marginalize
-case is a listed miss of the check, which fails when a listed solve passes, so that a fix
-also removes its entry. With the block fold of release 1.0, in which every block row
-stays at the one block exponent e_b, the three IMU block cases missed by 34 to 52 times
-(imu_block 0.75). ``make accuracy-bad`` reruns that fold (``model/block_fold_trials.py 0``)
-and must fail. The trials that led to the present rules are in the run record Increment
-accuracy against a double-precision solve. The x exponent of a row fold still never falls, so the
+These are the cases of release 1.1 (commit 1bd5fce). Every solve passes with at most 0.4
+of its bound, and no solve is listed as a miss. The marginalize case has a prior on every
+state, so its reference is decided. Before that, two nearly unobserved states left it
+undecided and the case was a listed miss. The check fails when a listed solve passes, so
+that a fix also removes its entry. With the block fold of release 1.0, in which every
+block row stays at the one block exponent e_b, the IMU block cases missed by 34 to 52
+times on the cases of that release, and imu_block of release 1.1 misses by 19 times.
+``make accuracy-bad`` reruns that fold (``model/block_fold_trials.py 0``) and must fail.
+The trials that led to the present rules are in the run record Increment accuracy against
+a double-precision solve. The x exponent of a row fold still never falls, so the
 entries of a row in flight that cancel keep fewer bits. No bench case takes a row beyond
 its bound that way, but no case is built to provoke it either.
