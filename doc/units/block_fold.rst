@@ -164,11 +164,11 @@ synthesis of the whole block.
   adder. A block of 39 pivots takes 38,400 to 41,500 cycles against about 16,600 before.
   The boundary takes 98 to 117 cycles from a pivot pair to the hh_measure packet and 18 to
   22 from the last measure packet to the hh_update.
-- Frame: the plan splits 6.5 ms as 1,500 rows at 3,880 cycles and 30,000 cycles for the IMU
-  block, the move and the solve. With the block fold at 41,500 and the move and solve at
-  13,400, the rest of the frame is 54,900 cycles, so rows may take at most 3,863 cycles. The
-  bench's dense rows take 3,748 (6.31 ms a frame with the block). The limits still name
-  3,880, which no longer keeps the frame within 6.5 ms, and ``signoff/pending`` says so.
+- Frame: the plan split 6.5 ms as 1,500 rows at 3,880 cycles and 30,000 cycles for the IMU
+  block, the move and the solve. The block now takes 62,148 cycles between slots 1 and 2
+  with preintegration's block program, so the frame is judged as a whole (Chachalaca-SRIF
+  plan, section Throughput): 62,148 + 420 + 7,072 + 1,500 x 3,748 = 5,691,640 cycles,
+  6.32 ms, against 5,850,000.
 - Boundary: 40,305 cells and 5,424 flops against 41,781 and 5,231 before. The pivot search
   runs the 16 candidates through stage A one a cycle. Squares, denominator and u_i share
   the block fold's multiplier with a rounding shift for each product. The row step runs one
