@@ -50,6 +50,9 @@ run         stage reached    WNS (ps)  TNS (ps)   hold     overflow  DRC    area
 21          GDS and ECO,     +48.5     0          +12.9    0         0      31,595      166,135  ``whole_signoff.rst``
             whole sign-off
 21b         ECO, sign-off    +9.6      0          +10.8    n/a       0      36,477      180,501  ``whole_signoff.rst``
+22          GDS and ECO,     +48.5     0          +12.9    0         0      31,595      166,135  ``release_1_1.rst``
+            release
+22, ECO     ECO, release     +9.6      0          +10.8    n/a       0      36,477      180,501  ``release_1_1.rst``
 ==========  ===============  ========  =========  =======  ========  =====  ==========  =======  =======================
 
 DRC is not counted before routing. Up to run 5 the worst setup path is an AXI4-Lite
@@ -110,6 +113,11 @@ as follows:
 - Run 21b rebuilt the ECO stages of run 21's build with the capacitance margin of
   0d2f699 and ran the ECO sign-off again: SIGNOFF PASS, +9.6 ps setup at SS and +10.8
   ps hold at FF with the raised capacitance.
+- Run 22 is release 1.1: ``make signoff`` from a clean clone of 1bd5fce placed beside
+  the locked limits, with both sign-off runs side by side, then ``make release`` on the
+  same build. Both databases gave SIGNOFF PASS with the lock judged and every own check
+  passing. Its layouts are those of runs 21 and 21b, file for file apart from the GDS
+  time stamps.
 - Run 10's routed figures (+21.5 and +10.1 ps) were timed without the extracted wires,
   which the repair stage never read back. The one-corner view sessions of run 10 read
   setup +15.4 ps and hold +8.2 ps at FF.
