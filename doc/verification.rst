@@ -148,7 +148,7 @@ step                          action
                               ``FIGURE row_cycles`` with the mean cycles per row between
                               them; fail if LAST is not reached in N core cycles
 ``IDLE N``                    wait N core cycles
-``SPAN NAME BIT N LIMIT``      hand the next N rows to the row driver, then read STATUS back
+``SPAN NAME BIT N LIMIT``     hand the next N rows to the row driver, then read STATUS back
                               to back and print ``FIGURE NAME`` with the cycles from the
                               first read with BIT set to the first with it clear; fail if
                               BIT is set at the first read or does not fall within LIMIT
