@@ -402,7 +402,7 @@ bd_stg_we           1       always 0 (the boundary only reads)
 bd_stg_wdata        128     always 0
 bd_stg_rvalid       1       read data valid, two cycles after a grant
 bd_stg_rdata        128     read data
-rcp_valid           1       1 / (rcp_m 2^(rcp_e - 22)) wanted, one per cycle at most
+rcp_valid           1       1 / (rcp_m 2^(rcp_e - 22)) wanted, one per 16 cycles at most
 rcp_out_*           1+24+8  the result, 15 cycles after ``rcp_valid``, in request order
 ==================  ======  ==============================================================
 
@@ -462,19 +462,20 @@ cycle  stage   work
 =====  ======  ==================================================================
 1              bank read in the cell
 2              carry, into the intake register of the slot
-3      A       select one intake register, lead shift of d and x
-4-5    B       squares of the normalized d and x, 2-stage multipliers
+3      A       select one intake register whose multiplier cycles are free, lead
+               shift of d and x
+4-5    B       squares of the normalized d and x on multipliers 1 and 2
 6      C       align and add, S in [2^44, 2^51)
 7      N       even normalization (k, radicand m24) and seed table read
 8      S1      seed interpolation product, row exponent e_new, x exponent e_x'
 9      S2      seed Y0, the five output shifts
-10-11  W       Y0^2 with d Y0, x Y0 and m24 Y0 beside it
-12-13  T       m24 Q, Newton factor T
-14-15  F       final products of d, x and m24 lanes with T
+10-11  W       Y0^2 on multiplier 1, d Y0 on multiplier 2, x Y0 on multiplier 3
+12-13  T       m24 Q on multiplier 1 and the Newton factor T, m24 Y0 on multiplier 2
+14-15  F       final products of the d, x and m24 lanes with T on multipliers 1 to 3
 16     R       round, fold the exponent difference, saturate, into the broadcast
                registers or the hold register
 17             broadcast (``bc_valid``), cells take the packet
-18             spare, used by a pair that waited at the intake
+18             spare, used by a pair that waited one cycle at the intake
 =====  ======  ==================================================================
 
 The seed table has 96 entries, indexed by bits 23:17 of the radicand (32 to 127), each a
@@ -487,9 +488,62 @@ most 16 cycles after its ``pp_valid``. Results that are held by the order rule o
 ``cell_full`` are not checked. A result of the later row that loses the broadcast cycle to
 the earlier row is held, and counts as held by the order rule.
 
-Every 24x24 multiplier is split at bits 8 and 16 of its second operand, into three 24x8
-products in its first stage that are added (with the rounding constant where there is one)
-in its second.
+Multiplier sharing
+~~~~~~~~~~~~~~~~~~
+
+The pipeline has three multipliers, each a signed 25-bit operand times an unsigned 24-bit
+one. The second operand is split at bits 8 and 16 into three 25x8 partial products, which
+are registered in the multiplier's first stage and added in its second with the constant of
+the product that uses it (zero, the rounding constant 2^22 of a shift by 23, or the Newton
+constant with the radicand negated, so that the sum is 3 2^45 - m24 Q plus its rounding
+constant). The results land in the registers of the stage that asked for them, so every
+product, rounding and saturation is the same as with one multiplier a product. Release 1.1
+had ten multipliers in the pipeline, one for each product, so that a pair could enter every
+cycle.
+
+A pair needs far less than one entry a cycle:
+
+- A slot has at most one pair on its way, and its next pair only comes after the broadcast
+  of its present pivot (cycle 17), when the pair before has left the multipliers (cycle 15),
+  and after the holder of the next column has rotated its first pair and read the diagonal.
+  At the end of a row (pivots 80 to 83) each cell holds one column or none, and the spacing
+  is still set by that loop and not by the row width.
+- Two rows are in flight, so at most two pairs are in the pipeline at once, and they can
+  arrive in the same cycle or at any distance.
+- A reciprocal is asked for once per row of the solve, and back-substitution uses the
+  result before it asks for the next, so requests are at least 16 cycles apart. The
+  sequencer grants the solve only while no row or block is in flight.
+- The block fold sends its probes, the root pass and the 16 coefficient passes of a column
+  through the pipeline while no row is in flight.
+
+For one token the multipliers are used in these first-stage cycles, counted from stage A
+in cycle 3:
+
+==========  ===============================  =========================================
+multiplier  pair or reciprocal               block fold
+==========  ===============================  =========================================
+1           4 (d^2), 10, 12, 14              probe of d: 4; root and coefficient
+                                             passes: 10, 12, 14
+2           4 (x^2), 10, 12, 14              passes: 10, 12, 14
+3           10, 14                           passes: 10, 14
+==========  ===============================  =========================================
+
+All cycles of one token are even, so two tokens that enter stage A an odd number of cycles
+apart never use a multiplier in the same cycle. The intake keeps a reservation register of
+twelve bits for each multiplier, and a token enters stage A only when none of its cycles is
+taken. A pair can therefore wait at the intake only for the other slot's pair, and then for
+one cycle: either both arrived together and the second goes one cycle later, or the second
+arrived an even number of cycles (2 to 10) after the first entered and goes one cycle later,
+at an odd distance. The longest path of a pair is thus the same as in release 1.1,
+``bc_valid`` in cycle 18 at most. Probes of the pivot search use no multiplier and enter
+one a cycle as before. The 17 passes of a column enter two every six cycles, so a column
+takes about 34 cycles more than in release 1.1, about 1,300 cycles a block, against the
+158,000 cycles that the frame has to spare (section Throughput of the plan). A reciprocal
+never meets a reservation, because requests are far apart and no pair runs beside them. An
+assertion checks that a reciprocal enters stage A in the cycle after its request, so its
+result still comes 15 cycles after ``rcp_valid``. The reservation registers run on the free
+clock and clear with the core reset, together with the valid bits, so a core reset in the
+middle of a pair leaves no multiplier cycle taken.
 
 The valid bits of the pipeline run on the free clock with reset. The data registers have
 no reset and run on a clock gated by ``srif_clock_gate``, enabled while a pair, a
@@ -577,6 +631,10 @@ products of the eleven 24-bit multipliers (ten in the pipeline, one in the block
 the seed product, and about ten 64-bit rounding shifters. This is four times the planned
 10,000 cells, because every multiply of the recurrence needs its own multiplier to accept a
 pair every cycle within 18 cycles.
+
+The pipeline needs only three multipliers (section Multiplier sharing), so seven of the
+ten go, with their partial-product registers and the delay registers of the m24 Y0 lane.
+The boundary is planned at no more than 22,000 cells at synthesis.
 
 Unit tests
 ~~~~~~~~~~
