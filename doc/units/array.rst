@@ -496,7 +496,11 @@ one. The second operand is split at bits 8 and 16 into three 25x8 partial produc
 are registered in the multiplier's first stage and added in its second with the constant of
 the product that uses it (zero, the rounding constant 2^22 of a shift by 23, or the Newton
 constant with the radicand negated, so that the sum is 3 2^45 - m24 Q plus its rounding
-constant). The results land in the registers of the stage that asked for them, so every
+constant). The stage that produces an operand selects it into the multiplier's own operand
+register, and the constant's select is registered beside the partial products, so the
+first stage starts from a register as it did with one multiplier a product. The first
+stages were the boundary's latest paths in release 1.1, and this keeps the selection off
+them. The results land in the registers of the stage that asked for them, so every
 product, rounding and saturation is the same as with one multiplier a product. Release 1.1
 had ten multipliers in the pipeline, one for each product, so that a pair could enter every
 cycle.
@@ -513,8 +517,10 @@ A pair needs far less than one entry a cycle:
 - A reciprocal is asked for once per row of the solve, and back-substitution uses the
   result before it asks for the next, so requests are at least 16 cycles apart. The
   sequencer grants the solve only while no row or block is in flight.
-- The block fold sends its probes, the root pass and the 16 coefficient passes of a column
-  through the pipeline while no row is in flight.
+- The block fold sends its probes, the root pass, the 16 coefficient passes and the
+  reciprocal of the denominator of a column through the pipeline while no row is in flight.
+  All of them enter at the intake (stage A), and the passes take the block's own sum at
+  stage C in place of the squares.
 
 For one token the multipliers are used in these first-stage cycles, counted from stage A
 in cycle 3:
@@ -522,11 +528,14 @@ in cycle 3:
 ==========  ===============================  =========================================
 multiplier  pair or reciprocal               block fold
 ==========  ===============================  =========================================
-1           4 (d^2), 10, 12, 14              probe of d: 4; root and coefficient
-                                             passes: 10, 12, 14
+1           4 (d^2), 10, 12, 14              probe of d (tag 16): 4; root and
+                                             coefficient passes: 10, 12, 14
 2           4 (x^2), 10, 12, 14              passes: 10, 12, 14
 3           10, 14                           passes: 10, 14
 ==========  ===============================  =========================================
+
+The reciprocal of the denominator is a reciprocal token and takes the first column. The
+probe of d is the only probe that uses a multiplier.
 
 All cycles of one token are even, so two tokens that enter stage A an odd number of cycles
 apart never use a multiplier in the same cycle. The intake keeps a reservation register of
@@ -535,13 +544,25 @@ taken. A pair can therefore wait at the intake only for the other slot's pair, a
 one cycle: either both arrived together and the second goes one cycle later, or the second
 arrived an even number of cycles (2 to 10) after the first entered and goes one cycle later,
 at an odd distance. The longest path of a pair is thus the same as in release 1.1,
-``bc_valid`` in cycle 18 at most. Probes of the pivot search use no multiplier and enter
-one a cycle as before. The 17 passes of a column enter two every six cycles, so a column
-takes about 34 cycles more than in release 1.1, about 1,300 cycles a block, against the
-158,000 cycles that the frame has to spare (section Throughput of the plan). A reciprocal
-never meets a reservation, because requests are far apart and no pair runs beside them. An
-assertion checks that a reciprocal enters stage A in the cycle after its request, so its
-result still comes 15 cycles after ``rcp_valid``. The reservation registers run on the free
+``bc_valid`` in cycle 18 at most. The other probes of the pivot search use no multiplier and
+enter one a cycle as before.
+
+In the block fold the passes enter two every six cycles. The reciprocal of the denominator
+is ready while they enter (about 15 cycles after the root pass) and meets their
+reservations, so it takes priority: no pass is issued from the cycle it is ready until it
+has entered, about eight cycles later. Its result then comes back long before the last pass
+has entered, whereas in release 1.1 it came after, so the result is kept as a level from
+its arrival until the next column, and the update products start once it is set. A
+column takes about 34 cycles more than in release 1.1, and the three-entry packet queue of
+the cells about five more, about 1,500 cycles a block in all, against the 158,000 cycles
+that the frame has to spare (section Throughput of the plan). With the passes first the
+reciprocal would wait until the last pass, about 43 cycles a column.
+
+A reciprocal of the solve never meets a reservation, because back-substitution waits for
+each result and then takes at least ten more steps before its next request, and no pair
+or block token runs beside the solve. An assertion checks that a request on ``rcp_valid``
+enters stage A in the cycle after it arrives, so its result still comes 15 cycles after
+``rcp_valid``. The reservation registers run on the free
 clock and clear with the core reset, together with the valid bits, so a core reset in the
 middle of a pair leaves no multiplier cycle taken.
 
@@ -628,13 +649,14 @@ exponent adds about 100 registers, and its path into stage S1 arrives at 969 ps,
 1,053 ps of the row exponent beside it. The latest paths are the first stages of the
 multipliers and the align and add of stage C. The cells are mostly the 34 partial
 products of the eleven 24-bit multipliers (ten in the pipeline, one in the block fold) and
-the seed product, and about ten 64-bit rounding shifters. This is four times the planned
-10,000 cells, because every multiply of the recurrence needs its own multiplier to accept a
-pair every cycle within 18 cycles.
+the seed product, and about ten 64-bit rounding shifters. Release 1.1 gave every
+multiply of the recurrence its own multiplier, so that a pair could enter every cycle.
 
 The pipeline needs only three multipliers (section Multiplier sharing), so seven of the
 ten go, with their partial-product registers and the delay registers of the m24 Y0 lane.
-The boundary is planned at no more than 22,000 cells at synthesis.
+The operand registers and selects of the three that stay come on top. The boundary is
+planned at no more than 22,000 cells at synthesis, which the seven multipliers alone may
+not reach, so the count is taken from synthesis as soon as the sharing is in place.
 
 Unit tests
 ~~~~~~~~~~
