@@ -44,11 +44,19 @@ work never holds it up.
 Packet queue
 ~~~~~~~~~~~~
 
-Broadcast packets enter a four-entry queue and are worked strictly in order. The table
+Broadcast packets enter a three-entry queue and are worked strictly in order. The table
 lookups for the packet's row are done on entry. ``cell_full`` is a register that is set
-when the queue will hold three or more packets in the next cycle. A boundary that decides
-on ``cell_full`` one cycle ahead of its registered broadcast can still send one more packet,
-and the fourth entry takes it.
+when the queue will hold two or more packets in the next cycle. The boundary decides on
+``cell_full`` one cycle ahead of its registered broadcast, so while ``cell_full`` is low the
+queue holds at most one packet, and the two packets that the boundary can still send take
+the second and third entries.
+
+Three entries keep the multiplier busy. The cell needs only the packet in hand and the
+next one, because the word sequencer reads the first word of the next packet at phase 0 of
+the last pair of the packet before. After a pop, ``cell_full`` falls in the next cycle and a
+new packet is in the queue three cycles after the pop, which is within the four cycles of
+the pair that the waiting packet starts. Only a run of packets with at most one pair in the
+cell can lose a cycle. A fourth entry would hold a packet that no engine can start yet.
 
 Two sequencers work the queue. The word sequencer takes packets in order and issues the
 bank reads of each row word, the pivot pairs of skip and start packets, and the Householder
@@ -118,14 +126,22 @@ pair in flight, and the pairs of a cell leave in packet order.
 Ordering and hazards
 ~~~~~~~~~~~~~~~~~~~~
 
-The bank has one port. The pair read has priority, then a finished word, then the next word
-read, then the Householder engine. Solve accesses, the move and the clear take the port
-outright. These rules keep the result equal to working the packets one at a time:
+The bank has one port. The pair read has priority, then a finished word, then a word that
+holds only the diagonal, then the next word read, then the Householder engine. Solve
+accesses, the move and the clear take the port outright. These rules keep the result equal
+to working the packets one at a time:
 
 - A bank read waits while a write of the same word is pending, that is while the word is
   being assembled or waits for the port. Words are written in the order they were read.
-- A pair reads x(k) from the store at phase 0, and x'(k) is written five cycles later. A pair
-  of the same slot and entry waits until six cycles after the phase 0 of the pair before it.
+- A finished word is written straight from the output word and its descriptor. The next
+  word's first result comes at least four cycles after the last result of this one, and
+  only a pair read (one cycle) can hold the write back, so the output word is still intact
+  when the write is granted. This relies on solve accesses, the move and the clear never
+  coming while a row is in flight.
+- A pair reads x(k) from the store at phase 0 and again at phase 3, and x'(k) is written
+  five cycles after phase 0. A pair of the same slot and entry waits until six cycles after
+  the phase 0 of the pair before it. The x read of a skip or start pair waits while a pair
+  is in phase 3.
 - The word sequencer runs ahead of the pairs, so the x read of a skip or start pair
   waits while any earlier pair of the same slot and entry is in the pipeline, in the word
   register or in a word read on its way from the bank.
@@ -144,9 +160,11 @@ exponent on every load word. The sequencer loads a slot only while ``cell_slot_b
 that slot is low.
 
 The store is two slots of 24-bit entries with an 8-bit exponent each, one clock gate per
-slot (``srif_clock_gate``, test enable ``cg_force``). The gate opens for a load of the
-slot, an x write, the x(j) clear and a Householder vector write. The two exponents run on
-the free clock, so the broadcast does not reach the gate enables.
+entry (``srif_clock_gate``, test enable ``cg_force``). An entry's gate opens for a load word
+that holds its lane, a load with ``ld_first``, its x write, its x(j) clear and its
+Householder vector write, and its data input takes the first of these in that order
+(zero for a clear). The two exponents run on the free clock, so the broadcast does not
+reach the gate enables.
 
 Clear
 ~~~~~
@@ -186,6 +204,10 @@ No source word is overwritten before it is read. Destination row r occupies word
 to base(r + 1) - 1 of its bank, and every source word still to be read belongs to a row of
 r + 15 or above, which starts at base(r + 15) >= base(r + 1). Each bank is read and
 written only by its own cell, so the ring needs no handshake.
+
+Rows follow each other in the bank, so the source words of rows 15 to 74 are read from
+consecutive addresses starting at base(15), and the destination words of rows 0 to 74 are
+written to consecutive addresses starting at 0. Two address counters step through them.
 
 The move takes sum over r of 2 W(r) cycles (about 400 at N = 4) plus the zero rows, and
 requires the cell to be idle at ``mv_start``.
@@ -250,6 +272,8 @@ Solve port
 While ``ext_valid`` is high the solve owns the bank port. The address and data go to the
 macro in the same cycle, and read data is registered into the word register, so
 ``ext_rdata`` holds the word from the second cycle after the read until the next bank read.
+In the block fold the new diagonal is put into the row word only as it is written, so
+``ext_rdata`` carries no meaning then.
 The sequencer grants the port only while no row, block or move is in flight.
 
 Throughput and size
@@ -257,17 +281,54 @@ Throughput and size
 
 With a full factor and the bench's boundary (12 cycles from a pivot pair to the packet that
 needs it), dense rows take about 3,780 cycles each, against 3,696 for the 924 pairs of
-cell 0 and the limit of 3,880.
+cell 0 and the limit of 3,880. With the boundary cell the array takes 3,719 cycles a row
+(section Boundary cell).
 
-In the synthesis of the whole block (LVT first, SS, 1.111 ns, before scan) cell 0 has
-17,364 cells and 3,491 registers and cell 2 16,886 and 3,419. The block fold with row
-pivoting added about 900 cells and 170 registers to each cell (section Block fold). The
-registers are mainly the store (1,072), the packet queue (628), the word registers and
-the write-back queue (about 650), the arithmetic pipeline (about 380) and the block fold's
-row fields, shape field and wide term (about 300). The cell's worst path meets the clock
-with about 6 ps to spare by the synthesis estimate. This is far
-above the 4,500 cells planned for a cell, so four cells alone take more than the block's
-planned 50,000.
+ASAP7 has no flop with an enable, so a register that keeps its value between writes needs
+a multiplexer that feeds its output back. Every register group of the cell that is written
+as one therefore runs on a clock gate of its own, which removes that multiplexer and leaves
+the data input to choose among the real writers. None of these groups has a reset, and
+``cg_force`` opens every gate during core reset.
+
+======================================  =====================  ===============================
+register group                          gates in a cell        gate opens for
+======================================  =====================  ===============================
+store entry                             2 ``MCOUNT``           a write of the entry
+packet queue entry                      3                      a broadcast into it
+write-back descriptor                   3                      the word read
+output word lane                        5                      an R result or S1 value
+bank word register lane, exponent       5, 1                   a read, or R'(p,k) in the lane
+move calibration entry                  ``NCALIB``             its lane in the source word
+word read and word register tags        2                      the word read, its read data
+pair operands, pair tags                1, 2                   the start of a pair
+pivot pair row, x, diagonal             3                      their writes
+block fold row position                 1                      idle, or a row word written
+block fold shape, G, P, r, S1 word,     6                      their writes (section Block
+row fields                                                     fold)
+======================================  =====================  ===============================
+
+In the synthesis of the whole block (LVT first, SS, 1.111 ns, before scan) the cells come
+to these counts:
+
+=====  ===================  ===================
+cell   cells                registers
+=====  ===================  ===================
+0      14,156 (was 17,364)  3,086 (was 3,491)
+1      13,891 (was 17,066)  3,014 (was 3,419)
+2      13,849 (was 16,886)  3,014 (was 3,419)
+3      14,062 (was 17,226)  3,038 (was 3,443)
+=====  ===================  ===================
+
+The registers of cell 0 are mainly the store (1,072), the packet queue (480), the
+block fold's row fields, shape field, wide term and S1 word (474), the arithmetic pipeline
+(381), the output word and the write-back descriptors (262) and the bank word register
+with its tags (165). Cell 0 has 405 registers fewer than before: one packet queue entry
+(157), the write-back register and one descriptor (183), the held copies of -R and x (48)
+and the move's address pipeline (16 net). The other 2,800 cells came mostly from the hold
+multiplexers that the gates removed and from the read multiplexers of the shorter queues.
+The synthesis estimate of the whole block still meets the clock, with its latest path in
+the boundary cell. This is still far above the 4,500 cells planned for a cell, so four
+cells alone take more than the block's planned 50,000.
 
 Array model
 -----------
@@ -321,7 +382,7 @@ writes two words and reads eight through the solve port. The rows start in a cle
 factor, so the first ones swap and then skip, and 80 dense rows fill the factor before the
 block fold and the move. Four pairs of rows follow in which the later row starts at column
 68 right after the earlier row's packet for that pivot, so the start pair reads R(68, 68)
-while the new diagonal is still in the write-back queue, at each of its four places. Two
+while the new diagonal is still in the write-back queue, at each of its three places. Two
 block folds run through the cells, one into the full factor and one after the move into
 the emptied rows. The bench checks every measure packet of every cell, that it holds its
 value until the update and falls within three cycles of it, and the S1 words after each
@@ -343,15 +404,20 @@ test for a term past the limit blind to bit 63 of the doubled term and with it o
 early. A cut w_i is written with a shift of at least 40, so a limit lowered by less than
 2^20 - 1 (2^62 - 8, say) still goes unnoticed. The
 bench also checks that a cell's ``cell_slot_busy`` is high in the cycle after a packet of
-that slot is in its queue. ``make`` in that folder lints the cell and runs the bench under
-Verilator and the four-state simulator, and ``make dense`` measures dense rows.
+that slot is in its queue, that no packet enters a full queue, and that a finished word is
+written before the next word's first result reaches the output word. With ``+lookahead``
+the driver decides on ``cell_full`` of the cycle before, as the boundary does, and sends
+packets on consecutive cycles, so the queues run full (253,757 cycles at seed 1), and the
+run fails if no queue was ever full. ``make`` in that folder lints the cell and runs the
+bench under Verilator, again with ``+lookahead`` (``make lookahead``) and under the
+four-state simulator, and ``make dense`` measures dense rows.
 ``CELLS=5`` runs the same bench with five cells, and ``SEED`` changes the data. The bench
 is seen to fail on a broken rounding constant, on a broken move ring, on a cell that
 keeps the load exponent of x (6,914 pair errors), and on the live entries of the packet and
-write-back queues counted in three bits, which misses every entry past the wrap of the
-two-bit index (the start pair then reads the old diagonal, and a slot reads as idle with
-its last packet still queued). Over the bench's rows, 164 of the 3,850 rotate packets raise
-the x exponent.
+write-back queues counted without the wrap of the entry index (the start pair then reads
+the old diagonal, and a slot reads as idle with its last packet still queued). The
+lookahead run fails with ``cell_full`` set only at three packets, when the queue
+overflows. Over the bench's rows, 164 of the 3,850 rotate packets raise the x exponent.
 
 These are weak or unchecked:
 
@@ -363,6 +429,12 @@ These are weak or unchecked:
 - At N = 6 the block fold fails, because the vector does not fit the store (a listed miss
   of the bench with ``CELLS=6``). Rows, clear and move pass there.
 - A reset in the middle of a fold is not run at this level.
+- Writing a finished word straight from the output word, reading x again at phase 3 and
+  sharing the R lane select with the block fold rely on the cell's neighbours: no solve
+  access, move or clear while a row is in flight, no load of a slot with pairs in flight
+  and no block fold packet before the rows are done. The benches only show that these
+  hold in the runs they make, and a cell driven against them can write wrong words where
+  the earlier cell could still be right.
 
 Boundary cell
 -------------
@@ -693,8 +765,11 @@ half a minute. ``make array-fourstate`` runs the second under the four-state sim
   every bank word is read back through the solve port and compared, with the block's S1
   words, every measure and shift field and the ``blk_cut`` pulses. A block of 39 pivots
   takes 38,400 to 41,500 cycles. ``make array-dense`` folds 16 dense rows into a full
-  factor loaded through the bank ports and gives 3,740 cycles a row (rows 3 to 16, rows
-  loaded as soon as their slot is done).
+  factor loaded through the bank ports and gives 3,719 cycles a row (rows 3 to 16, rows
+  loaded as soon as their slot is done). In every run the bench checks that no rotation
+  cell takes a packet into a full queue and that every finished word is written before
+  the next word's first result, and it prints the cycles with a full queue (115,114 in
+  ``array-dense``).
 - ``make negative`` must fail eight times and does: the float check with skips decided on
   the arrival value, with x held at its arrival exponent and with the block fold of release
   1.0 (a block led by a row 2^17 times heavier than the factor, 0.071 against 2e-5), the
