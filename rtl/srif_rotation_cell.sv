@@ -79,6 +79,9 @@ module srif_rotation_cell #(
   localparam int NCALIB  = MCOUNT - MCALIB;
   localparam int MW      = 5;                                             // store index width, NUM_CELLS >= 3
   localparam int COEF_FRAC = 20;                                          // fraction bits of a coefficient
+  // Both queues have three entries, which the index arithmetic below assumes.
+  localparam int QUEUE_DEPTH = 3;                                         // packets
+  localparam int DESC_DEPTH  = 3;                                         // words between read and write-back
 
   localparam logic [2:0] OP_ROTATE = 3'd0;
   localparam logic [2:0] OP_SKIP   = 3'd1;
@@ -230,6 +233,16 @@ module srif_rotation_cell #(
     endcase
   endfunction
 
+  // Entry index after the given one, in a queue of three.
+  function automatic logic [1:0] next_entry(input logic [1:0] index);
+    return (index == 2'd2) ? 2'd0 : index + 2'd1;
+  endfunction
+
+  // Entries from the read index to the given one, in a queue of three.
+  function automatic logic [1:0] entry_distance(input logic [1:0] index, input logic [1:0] read);
+    return (index >= read) ? index - read : index + 2'd3 - read;
+  endfunction
+
   // PACKET QUEUE
   // Table lookups are done on entry, so the engines start a packet without a setup cycle.
   logic [2:0]    queue_op     [4];
@@ -242,27 +255,27 @@ module srif_rotation_cell #(
   logic [2:0]    queue_words  [4];
   logic          queue_diag   [4];  // this bank holds the pivot column
   logic          queue_pair   [4];  // this cell sends the next pivot pair
-  logic [3:0]    queue_lanes_busy;  // words issued whose pairs have not all started
+  logic [QUEUE_DEPTH-1:0] queue_lanes_busy;  // words issued whose pairs have not all started
 
-  logic [2:0]    queue_wr_ptr;
-  logic [2:0]    queue_rd_ptr;
-  logic [2:0]    queue_count;
+  logic [1:0]    queue_wr_ptr;
+  logic [1:0]    queue_rd_ptr;
+  logic [1:0]    queue_count;
+  logic [1:0]    queue_count_next;
   logic          queue_push;
   logic          queue_pop;
   logic [1:0]    head;
-  logic [3:0]    queue_live;
+  logic [QUEUE_DEPTH-1:0] queue_live;
 
   logic [6:0]    enq_next_pivot;
   logic          enq_pair;
 
   assign queue_push = bc_valid;
-  assign head = queue_rd_ptr[1:0];
+  assign head = queue_rd_ptr;
   assign enq_next_pivot = bc_pivot + 7'd1;
 
-  // The distance from the read pointer is taken in two bits, so that it wraps with the entry index.
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      queue_live[i] = ({1'b0, 2'(i) - queue_rd_ptr[1:0]} < queue_count);
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      queue_live[i] = (entry_distance(2'(i), queue_rd_ptr) < queue_count);
     end
   end
 
@@ -276,20 +289,68 @@ module srif_rotation_cell #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_op[queue_wr_ptr[1:0]]    <= bc_op;
-      queue_slot[queue_wr_ptr[1:0]]  <= bc_slot;
-      queue_pivot[queue_wr_ptr[1:0]] <= bc_pivot;
-      queue_data[queue_wr_ptr[1:0]]  <= bc_data;
-      queue_exp[queue_wr_ptr[1:0]]   <= bc_exp;
-      queue_base[queue_wr_ptr[1:0]]  <= base_of(bc_pivot);
-      queue_first[queue_wr_ptr[1:0]] <= first_of(bc_pivot);
-      queue_words[queue_wr_ptr[1:0]] <= words_of(bc_pivot);
-      queue_diag[queue_wr_ptr[1:0]]  <= hold_of(bc_pivot) && (bc_op == OP_ROTATE);
-      queue_pair[queue_wr_ptr[1:0]]  <= enq_pair;
+  // Each entry runs on its own gated clock, so an entry takes the broadcast without a hold path.
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : gen_queue
+    logic          entry_clock;
+    logic [2:0]    entry_op;
+    logic          entry_slot;
+    logic [6:0]    entry_pivot;
+    logic [119:0]  entry_data;
+    logic [7:0]    entry_exp;
+    logic [7:0]    entry_base;
+    logic [MW-1:0] entry_first;
+    logic [2:0]    entry_words;
+    logic          entry_diag;
+    logic          entry_pair;
+
+    srif_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (queue_push && queue_wr_ptr == 2'(i)),
+      .test_enable (cg_force),
+      .clk_gated   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_op    <= bc_op;
+      entry_slot  <= bc_slot;
+      entry_pivot <= bc_pivot;
+      entry_data  <= bc_data;
+      entry_exp   <= bc_exp;
+      entry_base  <= base_of(bc_pivot);
+      entry_first <= first_of(bc_pivot);
+      entry_words <= words_of(bc_pivot);
+      entry_diag  <= hold_of(bc_pivot) && (bc_op == OP_ROTATE);
+      entry_pair  <= enq_pair;
     end
+
+    assign queue_op[i]    = entry_op;
+    assign queue_slot[i]  = entry_slot;
+    assign queue_pivot[i] = entry_pivot;
+    assign queue_data[i]  = entry_data;
+    assign queue_exp[i]   = entry_exp;
+    assign queue_base[i]  = entry_base;
+    assign queue_first[i] = entry_first;
+    assign queue_words[i] = entry_words;
+    assign queue_diag[i]  = entry_diag;
+    assign queue_pair[i]  = entry_pair;
   end
+
+  // Entry indices are two bits wide, so index 3 is given the fields of entry 2 and no read
+  // of the queue is undefined.
+  assign queue_op[3]    = queue_op[2];
+  assign queue_slot[3]  = queue_slot[2];
+  assign queue_pivot[3] = queue_pivot[2];
+  assign queue_data[3]  = queue_data[2];
+  assign queue_exp[3]   = queue_exp[2];
+  assign queue_base[3]  = queue_base[2];
+  assign queue_first[3] = queue_first[2];
+  assign queue_words[3] = queue_words[2];
+  assign queue_diag[3]  = queue_diag[2];
+  assign queue_pair[3]  = queue_pair[2];
+
+  // The boundary decides on cell_full a cycle ahead of its registered broadcast, so with
+  // cell_full low the queue holds at most one packet and takes two more.
+  assign queue_count_next = queue_count + 2'(queue_push) - 2'(queue_pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -298,14 +359,19 @@ module srif_rotation_cell #(
       queue_count  <= '0;
       cell_full    <= 1'b0;
     end else begin
-      queue_wr_ptr <= queue_wr_ptr + 3'(queue_push);
-      queue_rd_ptr <= queue_rd_ptr + 3'(queue_pop);
-      queue_count  <= queue_count + 3'(queue_push) - 3'(queue_pop);
-      cell_full    <= (queue_count + 3'(queue_push) - 3'(queue_pop)) >= 3'd3;
+      if (queue_push) begin
+        queue_wr_ptr <= next_entry(queue_wr_ptr);
+      end
+      if (queue_pop) begin
+        queue_rd_ptr <= next_entry(queue_rd_ptr);
+      end
+      queue_count <= queue_count_next;
+      cell_full   <= (queue_count_next >= 2'd2);
     end
   end
 
   // BANK PORT SIGNALS
+  logic         normal_port;           // no clear, move or solve access owns the port
   logic         bank_ce;
   logic         bank_we;
   logic [7:0]   bank_addr;
@@ -319,9 +385,8 @@ module srif_rotation_cell #(
   logic         mv_read;
 
   // WORD SEQUENCER STATE
-  logic [2:0]    ws_ptr;
   logic [1:0]    ws_index;
-  logic [2:0]    ws_offset;
+  logic [1:0]    ws_offset;            // packets from the queue head to the word sequencer
   logic          ws_valid;
   logic [2:0]    ws_word;
   logic          ws_advance;
@@ -336,8 +401,9 @@ module srif_rotation_cell #(
   logic          ws_diag_only;
   logic          ws_diag_only_fire;
   logic          ws_pair_fire;
-  logic [6:0]    ws_pair_pivot;
-  logic [7:0]    ws_pair_addr;
+  logic [1:0]    pair_index;           // queue entry of the next pivot pair
+  logic [6:0]    pair_pivot;
+  logic [7:0]    pair_addr;
   logic [MW-1:0] ws_pair_m;
   logic          ws_zero;
   logic          ws_zero_slot;
@@ -368,6 +434,7 @@ module srif_rotation_cell #(
 
   logic          pair_active;
   logic [1:0]    pair_phase;
+  logic          x_phase;              // phase 3, which reads x from the store again
   logic [1:0]    pair_pkt;
   logic          pair_last_of_packet;
   logic          ls_fire;
@@ -401,22 +468,18 @@ module srif_rotation_cell #(
   logic [23:0]   desc_diag      [4];
   logic [2:0]    desc_last_lane [4];
   logic          desc_slot      [4];
-  logic [2:0]    desc_wr_ptr;
-  logic [2:0]    desc_rd_ptr;
+  logic [1:0]    desc_wr_ptr;
+  logic [1:0]    desc_rd_ptr;
+  logic [1:0]    desc_count;
   logic          desc_full;
   logic          desc_push;
   logic          desc_pop;
-  logic [3:0]    desc_live;
+  logic [DESC_DEPTH-1:0] desc_live;
   logic [1:0]    desc_head;
 
   logic [23:0]   out_word [5];
   logic          complete_pending;
-  logic          wq_valid;
-  logic [7:0]    wq_addr;
-  logic [127:0]  wq_data;
-  logic          wq_slot;
-  logic          wq_grant;
-  logic          wq_load_complete;
+  logic          complete_grant;
 
   // LOCAL STORE
   logic [MCOUNT*24-1:0] store_view [2];
@@ -547,6 +610,7 @@ module srif_rotation_cell #(
   logic          hh_pair_fire;
   logic          hh_later;             // this bank holds a block column after p
   logic          hh_row_done;
+  logic          hh_diag_word;         // the row word in hand holds the pivot column
 
   // HAZARDS
   // A bank read must not pass a write of the same word that is still being assembled.
@@ -554,9 +618,9 @@ module srif_rotation_cell #(
   logic pp_write_pending;
 
   always_comb begin
-    ws_write_pending = wq_valid && (wq_addr == ws_addr);
-    pp_write_pending = wq_valid && (wq_addr == pp_d_addr);
-    for (int i = 0; i < 4; i++) begin
+    ws_write_pending = 1'b0;
+    pp_write_pending = 1'b0;
+    for (int i = 0; i < DESC_DEPTH; i++) begin
       if (desc_live[i] && (desc_addr[i] == ws_addr)) begin
         ws_write_pending = 1'b1;
       end
@@ -566,15 +630,14 @@ module srif_rotation_cell #(
     end
   end
 
-  // The distance from the read pointer is taken in two bits, so that it wraps with the entry index.
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      desc_live[i] = ({1'b0, 2'(i) - desc_rd_ptr[1:0]} < (desc_wr_ptr - desc_rd_ptr));
+    for (int i = 0; i < DESC_DEPTH; i++) begin
+      desc_live[i] = (entry_distance(2'(i), desc_rd_ptr) < desc_count);
     end
   end
 
-  assign desc_full = (desc_wr_ptr - desc_rd_ptr) == 3'd4;
-  assign desc_head = desc_rd_ptr[1:0];
+  assign desc_full = (desc_count == 2'(DESC_DEPTH));
+  assign desc_head = desc_rd_ptr;
 
   // An x entry is written five cycles after phase 0 of its pair.
   assign x_hazard_ls = prev_valid && (prev_slot == rword_slot) && (prev_m == ls_m) && (prev_age <= 3'd5);
@@ -600,8 +663,6 @@ module srif_rotation_cell #(
   end
 
   // WORD SEQUENCER
-  assign ws_index     = ws_ptr[1:0];
-  assign ws_offset    = ws_ptr - queue_rd_ptr;
   assign ws_valid     = (ws_offset < queue_count) && !clr_active && !mv_active;
   assign ws_addr      = queue_base[ws_index] + 8'(ws_word);
   assign ws_m         = queue_first[ws_index] + MW'(ws_word) * MW'(5);
@@ -610,16 +671,22 @@ module srif_rotation_cell #(
   assign ws_last_word = (ws_word + 3'd1 == queue_words[ws_index]);
   assign ws_diag_only = ws_diag_word && (ws_last_lane == 3'd0);
 
-  // Pivot pair of a skip or start packet: the row of the pair and its store index.
+  // Store index of the x of a skip or start pair.
+  assign ws_pair_m = (queue_op[ws_index] == OP_START) ? queue_first[ws_index]
+                                                      : queue_first[ws_index] + MW'(queue_diag[ws_index]);
+
+  // Row and first word of a pivot pair: the lane sequencer's packet for the first lane of a
+  // rotate packet, else the word sequencer's, which also holds the update packet of the
+  // block fold. Row p + 1 starts where row p ends.
+  assign pair_index = (ls_fire && ls_pair_lane) ? rword_pkt : ws_index;
+
   always_comb begin
-    if (queue_op[ws_index] == OP_START) begin
-      ws_pair_pivot = queue_pivot[ws_index];
-      ws_pair_addr  = queue_base[ws_index];
-      ws_pair_m     = queue_first[ws_index];
+    if (queue_op[pair_index] == OP_START) begin
+      pair_pivot = queue_pivot[pair_index];
+      pair_addr  = queue_base[pair_index];
     end else begin
-      ws_pair_pivot = queue_pivot[ws_index] + 7'd1;
-      ws_pair_addr  = queue_base[ws_index] + 8'(queue_words[ws_index]);
-      ws_pair_m     = queue_first[ws_index] + MW'(queue_diag[ws_index]);
+      pair_pivot = queue_pivot[pair_index] + 7'd1;
+      pair_addr  = queue_base[pair_index] + 8'(queue_words[pair_index]);
     end
   end
 
@@ -634,7 +701,7 @@ module srif_rotation_cell #(
           if (queue_words[ws_index] == 3'd0) begin
             ws_step_done = 1'b1;
           end else if (ws_diag_only) begin
-            ws_diag_only_fire = !complete_pending && (!wq_valid || wq_grant) && !ws_write_pending;
+            ws_diag_only_fire = normal_port && !pp_read_ready && !complete_pending && !ws_write_pending;
             ws_step_done = ws_diag_only_fire;
           end else begin
             ws_read_req = !desc_full && !read_word_pending && (!rword_valid || ls_consume) && !ws_write_pending;
@@ -642,7 +709,7 @@ module srif_rotation_cell #(
         end
         OP_SKIP, OP_START: begin
           if (queue_pair[ws_index]) begin
-            ws_pair_fire = !pp_busy && !ls_fire && !x_hazard_ws && !ls_pair_waiting && hh_idle;
+            ws_pair_fire = !pp_busy && !ls_fire && !x_phase && !x_hazard_ws && !ls_pair_waiting && hh_idle;
             ws_step_done = ws_pair_fire;
           end else begin
             ws_step_done = 1'b1;
@@ -670,13 +737,21 @@ module srif_rotation_cell #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ws_ptr  <= '0;
-      ws_word <= '0;
+      ws_index <= '0;
+      ws_word  <= '0;
     end else if (ws_advance) begin
-      ws_ptr  <= ws_ptr + 3'd1;
-      ws_word <= '0;
+      ws_index <= next_entry(ws_index);
+      ws_word  <= '0;
     end else if (ws_read_grant) begin
       ws_word <= ws_word + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ws_offset <= '0;
+    end else begin
+      ws_offset <= ws_offset + 2'(ws_advance) - 2'(queue_pop);
     end
   end
 
@@ -685,7 +760,7 @@ module srif_rotation_cell #(
     if (rst) begin
       queue_lanes_busy <= '0;
     end else begin
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
         if (ws_read_grant && ws_index == 2'(i)) begin
           queue_lanes_busy[i] <= 1'b1;
         end else if (pair_active && pair_phase == 2'd3 && pair_last_of_packet && pair_pkt == 2'(i)) begin
@@ -695,7 +770,10 @@ module srif_rotation_cell #(
     end
   end
 
-  assign queue_pop = (queue_count != 3'd0) && (ws_offset != 3'd0) && !queue_lanes_busy[head];
+  logic [3:0] head_busy_slots;         // index 3 as for the queue fields
+
+  assign head_busy_slots = {queue_lanes_busy[2], queue_lanes_busy};
+  assign queue_pop = (queue_count != 2'd0) && (ws_offset != 2'd0) && !head_busy_slots[head];
 
   // READ TRACKING
   always_ff @(posedge clk) begin
@@ -714,36 +792,70 @@ module srif_rotation_cell #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ws_read_grant) begin
-      read_pkt        <= ws_index;
-      read_slot       <= queue_slot[ws_index];
-      read_m          <= ws_m;
-      read_first_lane <= ws_diag_word ? 3'd1 : 3'd0;
-      read_last_lane  <= ws_last_lane;
-      read_last_word  <= ws_last_word;
-      read_pair_word  <= queue_pair[ws_index] && (ws_word == 3'd0);
-    end
+  logic read_clock;
+
+  srif_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (ws_read_grant),
+    .test_enable (cg_force),
+    .clk_gated   (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    read_pkt        <= ws_index;
+    read_slot       <= queue_slot[ws_index];
+    read_m          <= ws_m;
+    read_first_lane <= ws_diag_word ? 3'd1 : 3'd0;
+    read_last_lane  <= ws_last_lane;
+    read_last_word  <= ws_last_word;
+    read_pair_word  <= queue_pair[ws_index] && (ws_word == 3'd0);
   end
 
   // BANK WORD REGISTER
-  always_ff @(posedge clk) begin
-    if (read_word_pending || read_move_pending || read_ext_pending || hh_read_pending) begin
-      rword <= bank_rdata;
-    end else if (hh_state == HH_LANE && hh_column == hh_row) begin
-      for (int lane = 0; lane < 5; lane++) begin
-        if (hh_lane == 3'(lane)) begin
-          rword[lane*24 +: 24] <= hh_diag;
-        end
-      end
-    end else if (hh_stage_valid[4] && hh_stage_mode[4] == MODE_FINAL_R) begin
-      for (int lane = 0; lane < 5; lane++) begin
-        if (hh_lane == 3'(lane)) begin
-          rword[lane*24 +: 24] <= result;
-        end
-      end
+  // Five lane gates and one for the exponent. A lane takes the read data, or in the block
+  // fold R'(p,k).
+  logic rword_read;
+  logic rword_result;
+
+  assign rword_read   = read_word_pending || read_move_pending || read_ext_pending || hh_read_pending;
+  assign rword_result = hh_stage_valid[4] && (hh_stage_mode[4] == MODE_FINAL_R);
+
+  for (genvar l = 0; l < 5; l++) begin : gen_rword_lane
+    logic        lane_clock;
+    logic [23:0] lane_next;
+    logic [23:0] lane_word;
+
+    srif_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rword_read || (rword_result && hh_lane == 3'(l))),
+      .test_enable (cg_force),
+      .clk_gated   (lane_clock)
+    );
+
+    assign lane_next = rword_read ? bank_rdata[l*24 +: 24] : result;
+
+    always_ff @(posedge lane_clock) begin
+      lane_word <= lane_next;
     end
+
+    assign rword[l*24 +: 24] = lane_word;
   end
+
+  logic       rword_exp_clock;
+  logic [7:0] rword_exp;
+
+  srif_clock_gate u_rword_exp_gate (
+    .clk         (clk),
+    .enable      (rword_read),
+    .test_enable (cg_force),
+    .clk_gated   (rword_exp_clock)
+  );
+
+  always_ff @(posedge rword_exp_clock) begin
+    rword_exp <= bank_rdata[127:120];
+  end
+
+  assign rword[127:120] = rword_exp;
 
   assign ext_rdata = rword;
 
@@ -757,15 +869,27 @@ module srif_rotation_cell #(
     end
   end
 
+  logic rword_info_clock;
+
+  srif_clock_gate u_rword_info_gate (
+    .clk         (clk),
+    .enable      (read_word_pending),
+    .test_enable (cg_force),
+    .clk_gated   (rword_info_clock)
+  );
+
+  always_ff @(posedge rword_info_clock) begin
+    rword_pkt       <= read_pkt;
+    rword_slot      <= read_slot;
+    rword_m         <= read_m;
+    rword_last_lane <= read_last_lane;
+    rword_last_word <= read_last_word;
+    rword_pair_word <= read_pair_word;
+  end
+
   always_ff @(posedge clk) begin
     if (read_word_pending) begin
-      rword_pkt       <= read_pkt;
-      rword_slot      <= read_slot;
-      rword_m         <= read_m;
-      rword_last_lane <= read_last_lane;
-      rword_last_word <= read_last_word;
-      rword_pair_word <= read_pair_word;
-      ls_lane         <= read_first_lane;
+      ls_lane <= read_first_lane;
     end else if (ls_fire) begin
       ls_lane <= ls_lane + 3'd1;
     end
@@ -777,6 +901,7 @@ module srif_rotation_cell #(
   assign ls_fire         = rword_valid && !pair_active && !x_hazard_ls && !(ls_pair_lane && pp_busy);
   assign ls_consume      = ls_fire && (ls_lane == rword_last_lane);
   assign ls_pair_waiting = (rword_valid && ls_pair_lane) || (read_word_pending && read_pair_word);
+  assign x_phase         = pair_active && (pair_phase == 2'd3);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -791,11 +916,21 @@ module srif_rotation_cell #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ls_fire) begin
-      pair_pkt            <= rword_pkt;
-      pair_last_of_packet <= rword_last_word && (ls_lane == rword_last_lane);
-    end
+  // Operands and tags of the pair being started, on the clock of ls_fire.
+  logic pair_clock;
+
+  srif_clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (ls_fire),
+    .test_enable (cg_force),
+    .clk_gated   (pair_clock)
+  );
+
+  always_ff @(posedge pair_clock) begin
+    pair_pkt            <= rword_pkt;
+    pair_last_of_packet <= rword_last_word && (ls_lane == rword_last_lane);
+    prev_slot           <= rword_slot;
+    prev_m              <= ls_m;
   end
 
   always_ff @(posedge clk) begin
@@ -810,19 +945,13 @@ module srif_rotation_cell #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ls_fire) begin
-      prev_slot <= rword_slot;
-      prev_m    <= ls_m;
-    end
-  end
-
   // OPERAND SELECT
   // Phase 0 multiplies cX by x from the store, phase 1 sX by -R, phase 2 cR by R and
-  // phase 3 sR by x, so the x result comes first and the pivot pair leaves early.
+  // phase 3 sR by x, so the x result comes first and the pivot pair leaves early. R is
+  // held once and negated in phase 1. Phase 3 reads x from the store again, which is safe
+  // because x'(k) is written only at phase 0 + 5 and the pair before on the same entry
+  // has written its own by phase 0. A skip or start pair read waits for phase 3 to pass.
   logic [23:0] r_hold;
-  logic [23:0] r_negated;
-  logic [23:0] x_hold;
   logic [23:0] x_operand;
   logic [23:0] r_operand;
   logic [23:0] operand_coef;
@@ -839,6 +968,9 @@ module srif_rotation_cell #(
     end else if (ls_fire) begin
       store_read_slot = rword_slot;
       store_read_m    = ls_m;
+    end else if (x_phase) begin
+      store_read_slot = prev_slot;
+      store_read_m    = prev_m;
     end else begin
       store_read_slot = queue_slot[ws_index];
       store_read_m    = ws_pair_m;
@@ -855,14 +987,12 @@ module srif_rotation_cell #(
   end
 
   assign x_operand = read24(store_read);
-  assign r_operand = read24(lane_of(rword[119:0], ls_lane));
+  // The block fold works on the bank word register only while no row word is in it, so
+  // its r and the pair's R share one lane select.
+  assign r_operand = read24(lane_of(rword[119:0], (hh_state == HH_LANE) ? hh_lane : ls_lane));
 
-  always_ff @(posedge clk) begin
-    if (ls_fire) begin
-      r_hold    <= r_operand;
-      r_negated <= -r_operand;
-      x_hold    <= x_operand;
-    end
+  always_ff @(posedge pair_clock) begin
+    r_hold <= r_operand;
   end
 
   always_comb begin
@@ -877,11 +1007,11 @@ module srif_rotation_cell #(
     if (ls_fire) begin
       operand_data = x_operand;
     end else if (pair_phase == 2'd1) begin
-      operand_data = r_negated;
+      operand_data = -r_hold;
     end else if (pair_phase == 2'd2) begin
       operand_data = r_hold;
     end else begin
-      operand_data = x_hold;
+      operand_data = x_operand;
     end
   end
 
@@ -993,42 +1123,58 @@ module srif_rotation_cell #(
 
   always_ff @(posedge clk) begin
     stage_tag <= {stage_tag[6:1], tag_sel};
-    if (ls_fire) begin
-      tag_slot[tag_sel] <= rword_slot;
-      tag_m[tag_sel]    <= ls_m;
-      tag_lane[tag_sel] <= ls_lane;
-      tag_last[tag_sel] <= (ls_lane == rword_last_lane);
-      tag_pair[tag_sel] <= ls_pair_lane;
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : gen_tag
+    logic          tag_clock;
+    logic          entry_slot;
+    logic [MW-1:0] entry_m;
+    logic [2:0]    entry_lane;
+    logic          entry_last;
+    logic          entry_pair;
+
+    srif_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (ls_fire && tag_sel == 1'(i)),
+      .test_enable (cg_force),
+      .clk_gated   (tag_clock)
+    );
+
+    always_ff @(posedge tag_clock) begin
+      entry_slot <= rword_slot;
+      entry_m    <= ls_m;
+      entry_lane <= ls_lane;
+      entry_last <= (ls_lane == rword_last_lane);
+      entry_pair <= ls_pair_lane;
     end
+
+    assign tag_slot[i] = entry_slot;
+    assign tag_m[i]    = entry_m;
+    assign tag_lane[i] = entry_lane;
+    assign tag_last[i] = entry_last;
+    assign tag_pair[i] = entry_pair;
   end
 
   assign result_x_valid = stage_valid[5];
   assign result_r_valid = stage_valid[7];
 
   // STORE
-  logic [1:0] store_clock;
-  logic [1:0] store_enable;
-
+  // Every entry runs on its own gated clock, so its data input only chooses among the
+  // writers, in their order of priority, and needs no hold path.
   for (genvar s = 0; s < 2; s++) begin : gen_slot
     logic [7:0]  slot_exp;
-    logic [23:0] slot_x [MCOUNT];
+    logic        slot_load;
+    logic        slot_result;
+    logic        slot_zero;
 
-    assign store_enable[s] = (ld_valid && ld_slot == 1'(s))
-                          || (result_x_valid && tag_slot[stage_tag[5]] == 1'(s))
-                          || (ws_zero && ws_zero_slot == 1'(s))
-                          || hh_vec_write;
-
-    srif_clock_gate u_store_gate (
-      .clk         (clk),
-      .enable      (store_enable[s]),
-      .test_enable (cg_force),
-      .clk_gated   (store_clock[s])
-    );
+    assign slot_load   = ld_valid && ld_slot == 1'(s);
+    assign slot_result = result_x_valid && tag_slot[stage_tag[5]] == 1'(s);
+    assign slot_zero   = ws_zero && ws_zero_slot == 1'(s);
 
     // The x exponent runs on the free clock, so the broadcast stays off the store's gate
-    // enable. A rotate packet sets it on entry, which is before the pair that reports it.
+    // enables. A rotate packet sets it on entry, which is before the pair that reports it.
     always_ff @(posedge clk) begin
-      if (ld_valid && ld_slot == 1'(s)) begin
+      if (slot_load) begin
         slot_exp <= ld_exp;
       end else if (bc_valid && bc_op == OP_ROTATE && bc_slot == 1'(s)) begin
         slot_exp <= bc_xexp;
@@ -1042,21 +1188,47 @@ module srif_rotation_cell #(
       localparam int LANE   = COLUMN % 5;
       localparam int VECTOR = MCOUNT * s + m;  // vector entry kept here in a block fold
 
-      always_ff @(posedge store_clock[s]) begin
-        if (ld_valid && ld_slot == 1'(s) && ld_col0 == 7'(COLUMN - LANE)) begin
-          slot_x[m] <= ld_data[LANE*24 +: 24];
-        end else if (ld_valid && ld_slot == 1'(s) && ld_first) begin
-          slot_x[m] <= '0;
-        end else if (result_x_valid && tag_slot[stage_tag[5]] == 1'(s) && tag_m[stage_tag[5]] == MW'(m)) begin
-          slot_x[m] <= result;
-        end else if (ws_zero && ws_zero_slot == 1'(s) && ws_zero_m == MW'(m)) begin
-          slot_x[m] <= '0;
-        end else if (hh_vec_write && VECTOR <= VEC_LAST && queue_pivot[ws_index][2:0] == 3'(VECTOR / 5)) begin
-          slot_x[m] <= queue_data[ws_index][(VECTOR % 5)*24 +: 24];
-        end
+      logic        take_load;
+      logic        take_clear;
+      logic        take_result;
+      logic        take_zero;
+      logic        take_vector;
+      logic        entry_clock;
+      logic [23:0] entry_next;
+      logic [23:0] entry_x;
+
+      assign take_load   = slot_load && ld_col0 == 7'(COLUMN - LANE);
+      assign take_clear  = slot_load && ld_first;
+      assign take_result = slot_result && tag_m[stage_tag[5]] == MW'(m);
+      assign take_zero   = slot_zero && ws_zero_m == MW'(m);
+      assign take_vector = hh_vec_write && VECTOR <= VEC_LAST && queue_pivot[ws_index][2:0] == 3'(VECTOR / 5);
+
+      srif_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (take_load || take_clear || take_result || take_zero || take_vector),
+        .test_enable (cg_force),
+        .clk_gated   (entry_clock)
+      );
+
+      // One-hot selects in the writers' order of priority, so that each bit is a single
+      // and-or. A clear selects nothing and writes zero.
+      logic pick_load;
+      logic pick_result;
+      logic pick_vector;
+
+      assign pick_load   = take_load;
+      assign pick_result = !take_load && !take_clear && take_result;
+      assign pick_vector = !take_load && !take_clear && !take_result && !take_zero && VECTOR <= VEC_LAST;
+
+      assign entry_next = ({24{pick_load}} & ld_data[LANE*24 +: 24])
+                        | ({24{pick_result}} & result)
+                        | ({24{pick_vector}} & queue_data[ws_index][(VECTOR % 5)*24 +: 24]);
+
+      always_ff @(posedge entry_clock) begin
+        entry_x <= entry_next;
       end
 
-      assign store_view[s][m*24 +: 24] = slot_x[m];
+      assign store_view[s][m*24 +: 24] = entry_x;
     end
   end
 
@@ -1100,31 +1272,67 @@ module srif_rotation_cell #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The pair's row and read address, and its x, each on a gated clock. A rotate packet's
+  // pair takes its x from the rounding stage later.
+  logic pp_row_clock;
+  logic pp_x_clock;
+  logic pp_x_write;
+
+  assign pp_x_write = !(ls_fire && ls_pair_lane)
+                   && (ws_pair_fire || hh_pair_fire || (result_x_valid && tag_pair[stage_tag[5]]));
+
+  srif_clock_gate u_pp_row_gate (
+    .clk         (clk),
+    .enable      ((ls_fire && ls_pair_lane) || ws_pair_fire || hh_pair_fire),
+    .test_enable (cg_force),
+    .clk_gated   (pp_row_clock)
+  );
+
+  srif_clock_gate u_pp_x_gate (
+    .clk         (clk),
+    .enable      (pp_x_write),
+    .test_enable (cg_force),
+    .clk_gated   (pp_x_clock)
+  );
+
+  always_ff @(posedge pp_row_clock) begin
     if (ls_fire && ls_pair_lane) begin
       pp_slot   <= rword_slot;
-      pp_pivot  <= queue_pivot[rword_pkt] + 7'd1;
-      pp_d_addr <= queue_base[rword_pkt] + 8'(queue_words[rword_pkt]);
+      pp_pivot  <= pair_pivot;
+      pp_d_addr <= pair_addr;
     end else if (ws_pair_fire) begin
       pp_slot   <= queue_slot[ws_index];
-      pp_pivot  <= ws_pair_pivot;
-      pp_d_addr <= ws_pair_addr;
-      pp_x      <= store_read;
-    end else if (hh_pair_fire) begin
+      pp_pivot  <= pair_pivot;
+      pp_d_addr <= pair_addr;
+    end else begin
       pp_slot   <= 1'b0;
       pp_pivot  <= hh_column;
-      pp_d_addr <= base_of(hh_column);
-      pp_x      <= '0;
-    end else if (result_x_valid && tag_pair[stage_tag[5]]) begin
+      pp_d_addr <= (hh_next_pivot == hh_row + 7'd1) ? pair_addr : base_of(7'd75);
+    end
+  end
+
+  always_ff @(posedge pp_x_clock) begin
+    if (ws_pair_fire) begin
+      pp_x <= store_read;
+    end else if (hh_pair_fire) begin
+      pp_x <= '0;
+    end else begin
       pp_x <= result;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pair_pending) begin
-      pp_diag     <= bank_rdata[23:0];
-      pp_diag_exp <= bank_rdata[127:120];
-    end
+  logic pp_diag_clock;
+
+  srif_clock_gate u_pp_diag_gate (
+    .clk         (clk),
+    .enable      (read_pair_pending),
+    .test_enable (cg_force),
+    .clk_gated   (pp_diag_clock)
+  );
+
+  always_ff @(posedge pp_diag_clock) begin
+    pp_diag     <= bank_rdata[23:0];
+    pp_diag_exp <= bank_rdata[127:120];
   end
 
   assign pp_valid = pp_x_ok && pp_d_ok;
@@ -1132,51 +1340,103 @@ module srif_rotation_cell #(
 
   // WORD DESCRIPTORS
   assign desc_push = ws_read_grant;
-  assign desc_pop  = wq_load_complete;
+  assign desc_pop  = complete_grant;
 
-  always_ff @(posedge clk) begin
-    if (desc_push) begin
-      desc_addr[desc_wr_ptr[1:0]]      <= ws_addr;
-      desc_exp[desc_wr_ptr[1:0]]       <= queue_exp[ws_index];
-      desc_diag_en[desc_wr_ptr[1:0]]   <= ws_diag_word;
-      desc_diag[desc_wr_ptr[1:0]]      <= queue_data[ws_index][119:96];
-      desc_last_lane[desc_wr_ptr[1:0]] <= ws_last_lane;
-      desc_slot[desc_wr_ptr[1:0]]      <= queue_slot[ws_index];
+  for (genvar i = 0; i < DESC_DEPTH; i++) begin : gen_desc
+    logic        entry_clock;
+    logic [7:0]  entry_addr;
+    logic [7:0]  entry_exp;
+    logic        entry_diag_en;
+    logic [23:0] entry_diag;
+    logic [2:0]  entry_last_lane;
+    logic        entry_slot;
+
+    srif_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (desc_push && desc_wr_ptr == 2'(i)),
+      .test_enable (cg_force),
+      .clk_gated   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_addr      <= ws_addr;
+      entry_exp       <= queue_exp[ws_index];
+      entry_diag_en   <= ws_diag_word;
+      entry_diag      <= queue_data[ws_index][119:96];
+      entry_last_lane <= ws_last_lane;
+      entry_slot      <= queue_slot[ws_index];
     end
+
+    assign desc_addr[i]      = entry_addr;
+    assign desc_exp[i]       = entry_exp;
+    assign desc_diag_en[i]   = entry_diag_en;
+    assign desc_diag[i]      = entry_diag;
+    assign desc_last_lane[i] = entry_last_lane;
+    assign desc_slot[i]      = entry_slot;
   end
+
+  // Index 3 as for the packet queue
+  assign desc_addr[3]      = desc_addr[2];
+  assign desc_exp[3]       = desc_exp[2];
+  assign desc_diag_en[3]   = desc_diag_en[2];
+  assign desc_diag[3]      = desc_diag[2];
+  assign desc_last_lane[3] = desc_last_lane[2];
+  assign desc_slot[3]      = desc_slot[2];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       desc_wr_ptr <= '0;
       desc_rd_ptr <= '0;
+      desc_count  <= '0;
     end else begin
-      desc_wr_ptr <= desc_wr_ptr + 3'(desc_push);
-      desc_rd_ptr <= desc_rd_ptr + 3'(desc_pop);
+      if (desc_push) begin
+        desc_wr_ptr <= next_entry(desc_wr_ptr);
+      end
+      if (desc_pop) begin
+        desc_rd_ptr <= next_entry(desc_rd_ptr);
+      end
+      desc_count <= desc_count + 2'(desc_push) - 2'(desc_pop);
     end
   end
 
   // RESULT ASSEMBLY
   logic [127:0] complete_word;
 
-  always_ff @(posedge clk) begin
-    if (result_r_valid) begin
-      out_word[tag_lane[stage_tag[7]]] <= result;
-    end else if (hh_out_step && !hh_measure) begin
-      out_word[hh_out_lane] <= result;
+  // Both writers of a lane take the rounding stage, so a lane needs only its gate.
+  for (genvar l = 0; l < 5; l++) begin : gen_out_lane
+    logic        lane_clock;
+    logic        lane_write;
+    logic [23:0] lane_word;
+
+    assign lane_write = result_r_valid ? (tag_lane[stage_tag[7]] == 3'(l))
+                                       : (hh_out_step && !hh_measure && hh_out_lane == 3'(l));
+
+    srif_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (lane_write),
+      .test_enable (cg_force),
+      .clk_gated   (lane_clock)
+    );
+
+    always_ff @(posedge lane_clock) begin
+      lane_word <= result;
     end
+
+    assign out_word[l] = lane_word;
   end
 
+  // A finished word is written straight from the output word. The next word's first
+  // result comes at least four cycles after the last one, and only a one-cycle pair read
+  // can hold the write back, so the lanes are still in place when it is granted.
   always_ff @(posedge clk) begin
     if (rst) begin
       complete_pending <= 1'b0;
     end else if (result_r_valid && tag_last[stage_tag[7]]) begin
       complete_pending <= 1'b1;
-    end else if (wq_load_complete) begin
+    end else if (complete_grant) begin
       complete_pending <= 1'b0;
     end
   end
-
-  assign wq_load_complete = complete_pending && (!wq_valid || wq_grant);
 
   always_comb begin
     complete_word = '0;
@@ -1187,28 +1447,6 @@ module srif_rotation_cell #(
       end else if (3'(l) <= desc_last_lane[desc_head]) begin
         complete_word[l*24 +: 24] = out_word[l];
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      wq_valid <= 1'b0;
-    end else if (wq_load_complete || ws_diag_only_fire) begin
-      wq_valid <= 1'b1;
-    end else if (wq_grant) begin
-      wq_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (wq_load_complete) begin
-      wq_addr <= desc_addr[desc_head];
-      wq_data <= complete_word;
-      wq_slot <= desc_slot[desc_head];
-    end else if (ws_diag_only_fire) begin
-      wq_addr <= ws_addr;
-      wq_data <= {queue_exp[ws_index], 96'd0, queue_data[ws_index][119:96]};
-      wq_slot <= queue_slot[ws_index];
     end
   end
 
@@ -1240,8 +1478,8 @@ module srif_rotation_cell #(
   logic          mv_phase;             // 0 read slot, 1 write slot
   logic          mv_steps;             // stepping through rows 0 to 59
   logic          mv_zeroing;           // clearing rows 60 to 74
-  logic [7:0]    mv_zero_addr;
-  logic [7:0]    mv_zero_end;
+  logic [7:0]    mv_read_addr;
+  logic [7:0]    mv_write_addr;
   logic [1:0]    mv_drain;
   logic [127:0]  mv_wdata;
   logic [6:0]    mv_src_row;
@@ -1250,13 +1488,11 @@ module srif_rotation_cell #(
   // Step information, delayed to the cycles of read data, ring and write.
   logic          mv_now_read;
   logic          mv_now_write;
-  logic [7:0]    mv_now_addr;
   logic [MW-1:0] mv_now_src_m;
   logic [MW-1:0] mv_now_dst_m;
   logic          mv_now_first;
   logic          mv_info_read   [1:3];
   logic          mv_info_write  [1:3];
-  logic [7:0]    mv_info_addr   [1:3];
   logic [MW-1:0] mv_info_src_m  [1:3];
   logic [MW-1:0] mv_info_dst_m  [1:3];
   logic          mv_info_first  [1:3];
@@ -1269,7 +1505,6 @@ module srif_rotation_cell #(
 
   assign mv_now_read  = mv_steps && !mv_phase && (mv_word < words_of(mv_src_row));
   assign mv_now_write = mv_steps && !mv_phase && (mv_word < words_of(7'(mv_row)));
-  assign mv_now_addr  = base_of(7'(mv_row)) + 8'(mv_word);
   assign mv_now_src_m = first_of(mv_src_row) + MW'(mv_word) * MW'(5);
   assign mv_now_dst_m = first_of(7'(mv_row)) + MW'(mv_word) * MW'(5);
   assign mv_now_first = (mv_word == 3'd0);
@@ -1291,12 +1526,10 @@ module srif_rotation_cell #(
   end
 
   always_ff @(posedge clk) begin
-    mv_info_addr[1]  <= mv_now_addr;
     mv_info_src_m[1] <= mv_now_src_m;
     mv_info_dst_m[1] <= mv_now_dst_m;
     mv_info_first[1] <= mv_now_first;
     for (int i = 2; i <= 3; i++) begin
-      mv_info_addr[i]  <= mv_info_addr[i-1];
       mv_info_src_m[i] <= mv_info_src_m[i-1];
       mv_info_dst_m[i] <= mv_info_dst_m[i-1];
       mv_info_first[i] <= mv_info_first[i-1];
@@ -1343,7 +1576,7 @@ module srif_rotation_cell #(
         mv_zeroing <= 1'b1;
       end
     end else if (mv_zeroing) begin
-      if (mv_zero_addr + 8'd1 >= mv_zero_end) begin
+      if (mv_write_addr + 8'd1 >= base_of(7'd75)) begin
         mv_zeroing <= 1'b0;
         mv_active  <= 1'b0;
         mv_done    <= 1'b1;
@@ -1351,14 +1584,21 @@ module srif_rotation_cell #(
     end
   end
 
-  assign mv_zero_end = base_of(7'd75);
-  assign mv_read     = mv_now_read;
+  assign mv_read = mv_now_read;
 
+  // Rows follow each other in the bank, so the source words of rows 15 to 74 are read and
+  // the words of rows 0 to 74 written at consecutive addresses, from base(15) and from 0.
   always_ff @(posedge clk) begin
     if (mv_start) begin
-      mv_zero_addr <= base_of(7'd60);
-    end else if (mv_zeroing) begin
-      mv_zero_addr <= mv_zero_addr + 8'd1;
+      mv_read_addr  <= base_of(7'd15);
+      mv_write_addr <= '0;
+    end else begin
+      if (mv_read) begin
+        mv_read_addr <= mv_read_addr + 8'd1;
+      end
+      if (mv_zeroing || mv_info_write[3]) begin
+        mv_write_addr <= mv_write_addr + 8'd1;
+      end
     end
   end
 
@@ -1384,18 +1624,40 @@ module srif_rotation_cell #(
 
   // Calibration entries and the row exponent are kept from the own source row.
   always_ff @(posedge clk) begin
-    if (mv_info_read[2]) begin
-      if (mv_info_first[2]) begin
-        mv_exp <= rword[127:120];
-      end
+    if (mv_info_read[2] && mv_info_first[2]) begin
+      mv_exp <= rword[127:120];
+    end
+  end
+
+  for (genvar c = 0; c < NCALIB; c++) begin : gen_calib
+    logic        entry_clock;
+    logic        entry_take;
+    logic [23:0] entry_next;
+    logic [23:0] entry_value;
+
+    always_comb begin
+      entry_take = 1'b0;
+      entry_next = rword[23:0];
       for (int l = 0; l < 5; l++) begin
-        for (int c = 0; c < NCALIB; c++) begin
-          if (mv_info_src_m[2] + MW'(l) == MW'(MCALIB + c)) begin
-            mv_calib[c] <= rword[l*24 +: 24];
-          end
+        if (mv_info_src_m[2] + MW'(l) == MW'(MCALIB + c)) begin
+          entry_take = mv_info_read[2];
+          entry_next = rword[l*24 +: 24];
         end
       end
     end
+
+    srif_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_take),
+      .test_enable (cg_force),
+      .clk_gated   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_value <= entry_next;
+    end
+
+    assign mv_calib[c] = entry_value;
   end
 
   always_comb begin
@@ -1755,7 +2017,7 @@ module srif_rotation_cell #(
   end
 
   always_ff @(posedge hh_r_clock) begin
-    hh_r <= read24(lane_of(rword[119:0], hh_lane));
+    hh_r <= r_operand;
   end
 
   always_ff @(posedge hh_word_clock) begin
@@ -1928,14 +2190,33 @@ module srif_rotation_cell #(
   // The measuring pass leaves the row word unwritten.
   assign hh_row_done = (hh_state == HH_ROW_WRITE) && (hh_measure || hh_bank_grant);
 
-  // Position within the row, the block column and its product count.
+  // The pivot column can only be lane 0 of the first row word, and no product reads it,
+  // so the new diagonal goes into the row word as it is written.
   always_ff @(posedge clk) begin
+    if (rst || hh_row_done) begin
+      hh_diag_word <= 1'b0;
+    end else if (hh_state == HH_LANE && hh_column == hh_row) begin
+      hh_diag_word <= 1'b1;
+    end
+  end
+
+  // Position within the row, the block column and its product count.
+  logic hh_row_clock;
+
+  srif_clock_gate u_hh_row_gate (
+    .clk         (clk),
+    .enable      (hh_state == HH_IDLE || hh_row_done),
+    .test_enable (cg_force),
+    .clk_gated   (hh_row_clock)
+  );
+
+  always_ff @(posedge hh_row_clock) begin
     if (hh_state == HH_IDLE) begin
       hh_measure    <= hh_take_measure;
       hh_addr       <= queue_base[ws_index];
       hh_m          <= queue_first[ws_index];
       hh_words_left <= queue_words[ws_index];
-    end else if (hh_row_done) begin
+    end else begin
       hh_addr       <= hh_addr + 8'd1;
       hh_m          <= hh_m + MW'(5);
       hh_words_left <= hh_words_left - 3'd1;
@@ -1985,7 +2266,7 @@ module srif_rotation_cell #(
   assign hh_bank_req   = (hh_state == HH_ROW_READ) || (hh_state == HH_ROW_WRITE && !hh_measure);
   assign hh_bank_we    = (hh_state == HH_ROW_WRITE);
   assign hh_bank_addr  = hh_addr;
-  assign hh_bank_wdata = {hh_exp, rword[119:0]};
+  assign hh_bank_wdata = {hh_exp, rword[119:24], hh_diag_word ? hh_diag : rword[23:0]};
 
   assign cell_stg_req   = (hh_state == HH_DOT_READ) || (hh_state == HH_UPD_READ) || (hh_state == HH_UPD_WRITE);
   assign cell_stg_we    = (hh_state == HH_UPD_WRITE);
@@ -1995,13 +2276,12 @@ module srif_rotation_cell #(
   // BANK PORT
   // Priority: pivot pair read, then a finished word, then the next word read, then the
   // block fold engine. Clear, move and solve accesses take the port outright.
-  logic normal_port;
-
-  assign normal_port   = !clr_active && !mv_active && !ext_valid;
-  assign pp_read_grant = normal_port && pp_read_ready;
-  assign wq_grant      = normal_port && wq_valid && !pp_read_ready;
-  assign ws_read_grant = normal_port && ws_read_req && !pp_read_ready && !wq_valid;
-  assign hh_bank_grant = normal_port && hh_bank_req && !pp_read_ready && !wq_valid && !ws_read_req;
+  assign normal_port    = !clr_active && !mv_active && !ext_valid;
+  assign pp_read_grant  = normal_port && pp_read_ready;
+  assign complete_grant = normal_port && complete_pending && !pp_read_ready;
+  assign ws_read_grant  = normal_port && ws_read_req && !pp_read_ready && !complete_pending;
+  assign hh_bank_grant  = normal_port && hh_bank_req && !pp_read_ready && !complete_pending && !ws_read_req
+                       && !ws_diag_only_fire;
 
   always_comb begin
     bank_ce    = 1'b0;
@@ -2016,15 +2296,15 @@ module srif_rotation_cell #(
       if (mv_zeroing) begin
         bank_ce   = 1'b1;
         bank_we   = 1'b1;
-        bank_addr = mv_zero_addr;
+        bank_addr = mv_write_addr;
       end else if (mv_info_write[3]) begin
         bank_ce    = 1'b1;
         bank_we    = 1'b1;
-        bank_addr  = mv_info_addr[3];
+        bank_addr  = mv_write_addr;
         bank_wdata = mv_wdata;
       end else if (mv_read) begin
         bank_ce   = 1'b1;
-        bank_addr = base_of(mv_src_row) + 8'(mv_word);
+        bank_addr = mv_read_addr;
       end
     end else if (ext_valid) begin
       bank_ce    = 1'b1;
@@ -2034,11 +2314,16 @@ module srif_rotation_cell #(
     end else if (pp_read_grant) begin
       bank_ce   = 1'b1;
       bank_addr = pp_d_addr;
-    end else if (wq_grant) begin
+    end else if (complete_grant) begin
       bank_ce    = 1'b1;
       bank_we    = 1'b1;
-      bank_addr  = wq_addr;
-      bank_wdata = wq_data;
+      bank_addr  = desc_addr[desc_head];
+      bank_wdata = complete_word;
+    end else if (ws_diag_only_fire) begin
+      bank_ce    = 1'b1;
+      bank_we    = 1'b1;
+      bank_addr  = ws_addr;
+      bank_wdata = {queue_exp[ws_index], 96'd0, queue_data[ws_index][119:96]};
     end else if (ws_read_grant) begin
       bank_ce   = 1'b1;
       bank_addr = ws_addr;
@@ -2065,7 +2350,7 @@ module srif_rotation_cell #(
   logic       pipe_busy;
 
   assign pipe_busy = rword_valid || read_word_pending || pair_active || (stage_valid != '0)
-                  || complete_pending || (desc_wr_ptr != desc_rd_ptr);
+                  || complete_pending || (desc_count != 2'd0);
 
   always_comb begin
     busy_now = '0;
@@ -2073,12 +2358,12 @@ module srif_rotation_cell #(
       if (bc_valid && bc_slot == 1'(s) && bc_op <= OP_START) begin
         busy_now[s] = 1'b1;
       end
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
         if (queue_live[i] && queue_slot[i] == 1'(s) && queue_op[i] <= OP_START) begin
           busy_now[s] = 1'b1;
         end
       end
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < DESC_DEPTH; i++) begin
         if (desc_live[i] && desc_slot[i] == 1'(s)) begin
           busy_now[s] = 1'b1;
         end
@@ -2091,14 +2376,14 @@ module srif_rotation_cell #(
       if ((rword_valid && rword_slot == 1'(s)) || (read_word_pending && read_slot == 1'(s))) begin
         busy_now[s] = 1'b1;
       end
-      if ((wq_valid && wq_slot == 1'(s)) || (pp_busy && pp_slot == 1'(s))) begin
+      if (pp_busy && pp_slot == 1'(s)) begin
         busy_now[s] = 1'b1;
       end
     end
   end
 
-  assign idle_now = (queue_count == 3'd0) && !bc_valid && !clr_active && !clr_start && !mv_active && !mv_start
-                 && !pipe_busy && !wq_valid && !pp_busy && hh_idle;
+  assign idle_now = (queue_count == 2'd0) && !bc_valid && !clr_active && !clr_start && !mv_active && !mv_start
+                 && !pipe_busy && !pp_busy && hh_idle;
 
   always_ff @(posedge clk) begin
     if (rst) begin
