@@ -402,6 +402,33 @@ module tb;
     wait (&clr_done);
   endtask
 
+  // CELL QUEUE MONITORS
+  // The boundary decides on cell_full a cycle ahead of its broadcast, so a cell's packet
+  // queue fills to its last entry and must never take a packet with no entry free. A
+  // finished word is written from the cell's output word, which the next word's first
+  // result would overwrite, so the write must be granted by then.
+  int queue_full_cycles = 0;
+  int cell_misses = 0;
+
+  for (genvar c = 0; c < N; c++) begin : gen_monitor
+    always @(posedge clk) begin
+      if (!rst) begin
+        if (gen_cells[c].u_cell.queue_count == 2'd3) begin
+          queue_full_cycles <= queue_full_cycles + 1;
+          if (bc_valid && !gen_cells[c].u_cell.queue_pop) begin
+            cell_misses <= cell_misses + 1;
+            $display("MISS cell %0d took a packet into a full queue at %0t", c, $time);
+          end
+        end
+        if (gen_cells[c].u_cell.complete_pending && gen_cells[c].u_cell.result_r_valid
+            && !gen_cells[c].u_cell.complete_grant) begin
+          cell_misses <= cell_misses + 1;
+          $display("MISS cell %0d overwrote a finished word before its write at %0t", c, $time);
+        end
+      end
+    end
+  end
+
   // BLOCK MONITORS
   string phase = "rows";
 
@@ -659,6 +686,8 @@ module tb;
       errors += stream_misses;
       $display("%0d shift fields and measure packets differ", stream_misses);
     end
+    $display("cell queues: %0d cycles full, %0d misses", queue_full_cycles, cell_misses);
+    errors += cell_misses;
 
     if (errors == 0) begin
       $display("PASS");

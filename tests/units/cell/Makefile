@@ -18,9 +18,9 @@ SOURCES := $(CELL_RTL) $(ROOT)/rtl/srif_sram_256x128.sv \
            $(ROOT)/rtl/srif_clock_gate.sv $(ROOT)/tb/models/fakeram_256x128.v \
            $(HERE)/icg_model.sv $(HERE)/tb_cell.sv
 
-.PHONY: all vectors lint verilator fourstate dense limit-bad clean
+.PHONY: all vectors lint verilator lookahead fourstate dense limit-bad clean
 
-all: lint verilator fourstate
+all: lint verilator lookahead fourstate
 
 vectors:
 	python3 $(HERE)/gen_vectors.py --out $(VECTORS) --seed $(SEED) --cells $(CELLS)
@@ -34,6 +34,10 @@ verilator: vectors
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style +define+FAKERAM_IDLE_X \
 	  -GN=$(CELLS) --top-module tb -Mdir $(OBJ) $(SOURCES) -o tb_cell
 	$(OBJ)/tb_cell +vectors=$(VECTORS)
+
+# The boundary's timing of cell_full, with packets on consecutive cycles: every queue entry in use.
+lookahead: verilator
+	$(OBJ)/tb_cell +vectors=$(VECTORS) +lookahead
 
 fourstate: vectors
 	printf '%s\n' +define+FAKERAM_IDLE_X $(SOURCES) > $(BUILD)/files.f

@@ -470,8 +470,8 @@ def main():
     # LATER ROWS STARTING AT A PIVOT OF THE EARLIER ROW
     # Each start packet follows the earlier row's packet for column 68 at once, so the holder of
     # column 68 reads R(68, 68) while its new diagonal is still on the way to the bank. At four
-    # cells a repeat adds 55 word reads in that cell, an odd number, so over four repeats the
-    # word takes every place in the cell's write-back queue.
+    # cells a repeat adds 55 word reads in that cell, which is not a multiple of three, so over
+    # four repeats the word takes every place in the cell's three-entry write-back queue.
     rows = []
     for _ in range(4):
         rows += [sparse_row(rng, list(range(55, 85)), 2), sparse_row(rng, list(range(68, 85)), 2)]

@@ -5,6 +5,7 @@ module tb #(
 
   localparam int MAX_PAIRS = 4096;
   localparam int MAX_MEASURES = 128;
+  localparam int QUEUE_DEPTH = 3;       // packet queue entries of the cell
 
   // CLOCK AND RESET
   logic clk = 1'b0;
@@ -53,6 +54,7 @@ module tb #(
   logic [89:0]      ms_length   [N];
 
   int               cell_errors [N];
+  int               queue_full_cycles = 0;
   logic             compare_now;
   logic [127:0]     expect_image [N*256];
   logic [127:0]     expect_stage [120];
@@ -171,6 +173,33 @@ module tb #(
       end
     end
 
+    // QUEUE DEPTH
+    // A packet that arrives at a full queue with no entry leaving in that cycle would
+    // overwrite one still in use.
+    always @(posedge clk) begin
+      if (!rst && bc_valid && u_cell.queue_count == 2'(QUEUE_DEPTH) && !u_cell.queue_pop) begin
+        if (cell_errors[c] < 8) begin
+          $display("QUEUE OVERFLOW cell %0d at %0t", c, $time);
+        end
+        cell_errors[c] = cell_errors[c] + 1;
+      end
+      if (!rst && u_cell.queue_count == 2'(QUEUE_DEPTH)) begin
+        queue_full_cycles = queue_full_cycles + 1;
+      end
+    end
+
+    // WRITE-BACK
+    // A finished word is written from the output word, so the write must be granted before
+    // the next word's first result overwrites a lane.
+    always @(posedge clk) begin
+      if (!rst && u_cell.complete_pending && u_cell.result_r_valid && !u_cell.complete_grant) begin
+        if (cell_errors[c] < 8) begin
+          $display("WRITE-BACK LATE cell %0d at %0t", c, $time);
+        end
+        cell_errors[c] = cell_errors[c] + 1;
+      end
+    end
+
     // SLOT BUSY
     // A row packet of a slot in the queue keeps that slot busy one cycle later.
     logic [1:0] queued;
@@ -180,9 +209,9 @@ module tb #(
     always_comb begin
       queued = '0;
       entry = '0;
-      for (int n = 0; n < 4; n++) begin
-        entry = u_cell.queue_rd_ptr[1:0] + 2'(n);
-        if (3'(n) < u_cell.queue_count && u_cell.queue_op[entry] <= 3'd2) begin
+      for (int n = 0; n < QUEUE_DEPTH; n++) begin
+        entry = 2'((u_cell.queue_rd_ptr + n) % QUEUE_DEPTH);
+        if (n < u_cell.queue_count && u_cell.queue_op[entry] <= 3'd2) begin
           queued[u_cell.queue_slot[entry]] = 1'b1;
         end
       end
@@ -367,9 +396,18 @@ module tb #(
   end
 
   // DRIVER
+  // With +lookahead the driver decides on cell_full of the cycle before, as the boundary
+  // does, and sends packets on consecutive cycles, which fills the queue to its last entry.
   int cycle;
   int packets;
   int first_packet_cycle;
+  bit lookahead;
+  bit sent_last;
+  logic full_before = 1'b0;
+
+  always @(posedge clk) begin
+    full_before <= |cell_full;
+  end
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -444,8 +482,13 @@ module tb #(
     rst = 1'b0;
     wait_cycles(2);
 
+    lookahead = $test$plusargs("lookahead");
+    sent_last = 1'b0;
     fd = $fopen({folder, "/events.txt"}, "r");
     while ($fscanf(fd, "%s", command) == 1) begin
+      if (command != "P") begin
+        sent_last = 1'b0;
+      end
       if (command == "Q") begin
         break;
       end else if (command == "C") begin
@@ -491,9 +534,11 @@ module tb #(
         if (pair_count[dep_slot] < dep_count) begin
           while (pair_count[dep_slot] < dep_count) @(negedge clk);
           wait_cycles(latency);
+          @(negedge clk);
+        end else if (!(lookahead && sent_last)) begin
+          @(negedge clk);
         end
-        @(negedge clk);
-        while (|cell_full) @(negedge clk);
+        while (lookahead ? full_before : |cell_full) @(negedge clk);
         if (packets == 0) begin
           first_packet_cycle = cycle;
         end
@@ -507,6 +552,7 @@ module tb #(
         packets  = packets + 1;
         @(negedge clk);
         bc_valid = 1'b0;
+        sent_last = 1'b1;
       end else if (command == "D") begin
         void'($fscanf(fd, "%d", number));
         wait_idle();
@@ -613,7 +659,12 @@ module tb #(
         errors = errors + 1;
       end
     end
-    $display("packets %0d, cycles %0d", packets, cycle - first_packet_cycle);
+    $display("packets %0d, cycles %0d, %0d cycles with a full queue", packets, cycle - first_packet_cycle,
+             queue_full_cycles);
+    if (lookahead && queue_full_cycles == 0) begin
+      $display("LOOKAHEAD no queue was ever full");
+      errors = errors + 1;
+    end
     if (errors == 0) begin
       $display("PASS cell array");
     end else begin
