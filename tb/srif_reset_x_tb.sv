@@ -9,8 +9,28 @@ module srif_reset_x_tb;
   localparam int HOLD_CYCLES   = 64;    // clk_core cycles of the power-up reset
   localparam int WINDOW_CYCLES = 300;   // clk_core cycles checked after each release
   localparam int MAX_REPORTS   = 40;
-  localparam int GATES         = 3 + 2 * CELLS;
   localparam int MACROS        = 4 + CELLS;
+
+  // Clock gates of a rotation cell: 32 for its queues, word registers and block fold, one
+  // for each store entry and one for each calibration entry kept by the move.
+  function automatic int cell_gates(input int index);
+    int columns;
+    int calibration;
+    columns = (85 - index + CELLS - 1) / CELLS;
+    calibration = columns - (75 - index + CELLS - 1) / CELLS;
+    return 32 + 2 * columns + calibration;
+  endfunction
+
+  function automatic int cell_gate_base(input int index);
+    int base;
+    base = 0;
+    for (int c = 0; c < index; c++) begin
+      base += cell_gates(c);
+    end
+    return base;
+  endfunction
+
+  localparam int GATES = 3 + cell_gate_base(CELLS);
 
   // RUN OPTIONS
   // +skip_reset=core, cfg or imu leaves that pin high at power-up, which the
@@ -220,23 +240,68 @@ module srif_reset_x_tb;
   assign macro_ce[3] = dut.u_preint.u_term1.ce;
   assign macro_we[3] = dut.u_preint.u_term1.we;
 
+  // Probe K of cell c: the gate at PATH below the cell, and its name for the reports.
+  `define CELL_GATE(K, PATH, NAME) \
+    assign gate_enable[K] = dut.gen_cells[c].u_cell.PATH.enable; \
+    assign gate_test[K]   = dut.gen_cells[c].u_cell.PATH.test_enable; \
+    initial gate_name[K] = $sformatf("gen_cells[%0d].u_cell.%s", c, NAME);
+
   for (genvar c = 0; c < CELLS; c++) begin : gen_probe
-    for (genvar s = 0; s < 2; s++) begin : gen_slot
-      assign gate_enable[3 + 2 * c + s] = dut.gen_cells[c].u_cell.gen_slot[s].u_store_gate.enable;
-      assign gate_test[3 + 2 * c + s]   = dut.gen_cells[c].u_cell.gen_slot[s].u_store_gate.test_enable;
+    localparam int BASE    = 3 + cell_gate_base(c);
+    localparam int COLUMNS = (85 - c + CELLS - 1) / CELLS;
+    localparam int CALIB   = cell_gates(c) - 32 - 2 * COLUMNS;
+
+    `CELL_GATE(BASE + 0, u_read_gate, "u_read_gate")
+    `CELL_GATE(BASE + 1, u_rword_info_gate, "u_rword_info_gate")
+    `CELL_GATE(BASE + 2, u_pair_gate, "u_pair_gate")
+    `CELL_GATE(BASE + 3, u_pp_diag_gate, "u_pp_diag_gate")
+    `CELL_GATE(BASE + 4, u_pp_row_gate, "u_pp_row_gate")
+    `CELL_GATE(BASE + 5, u_pp_x_gate, "u_pp_x_gate")
+    `CELL_GATE(BASE + 6, u_hh_row_gate, "u_hh_row_gate")
+    `CELL_GATE(BASE + 7, u_rword_exp_gate, "u_rword_exp_gate")
+    `CELL_GATE(BASE + 8, u_shape_gate, "u_shape_gate")
+    `CELL_GATE(BASE + 9, u_g_gate, "u_g_gate")
+    `CELL_GATE(BASE + 10, u_partial_gate, "u_partial_gate")
+    `CELL_GATE(BASE + 11, u_r_gate, "u_r_gate")
+    `CELL_GATE(BASE + 12, u_word_gate, "u_word_gate")
+    `CELL_GATE(BASE + 13, u_length_gate, "u_length_gate")
+
+    for (genvar i = 0; i < 3; i++) begin : gen_queue
+      `CELL_GATE(BASE + 14 + i, gen_queue[i].u_gate, $sformatf("gen_queue[%0d].u_gate", i))
+      `CELL_GATE(BASE + 17 + i, gen_desc[i].u_gate, $sformatf("gen_desc[%0d].u_gate", i))
     end
+
+    for (genvar l = 0; l < 5; l++) begin : gen_lane
+      `CELL_GATE(BASE + 20 + l, gen_out_lane[l].u_gate, $sformatf("gen_out_lane[%0d].u_gate", l))
+      `CELL_GATE(BASE + 25 + l, gen_rword_lane[l].u_gate, $sformatf("gen_rword_lane[%0d].u_gate", l))
+    end
+
+    for (genvar i = 0; i < 2; i++) begin : gen_tag
+      `CELL_GATE(BASE + 30 + i, gen_tag[i].u_gate, $sformatf("gen_tag[%0d].u_gate", i))
+    end
+
+    for (genvar s = 0; s < 2; s++) begin : gen_slot
+      for (genvar m = 0; m < COLUMNS; m++) begin : gen_entry
+        `CELL_GATE(BASE + 32 + COLUMNS * s + m, gen_slot[s].gen_entry[m].u_gate,
+                   $sformatf("gen_slot[%0d].gen_entry[%0d].u_gate", s, m))
+      end
+    end
+
+    for (genvar i = 0; i < CALIB; i++) begin : gen_calib
+      `CELL_GATE(BASE + 32 + 2 * COLUMNS + i, gen_calib[i].u_gate, $sformatf("gen_calib[%0d].u_gate", i))
+    end
+
     assign macro_ce[4 + c] = dut.gen_cells[c].u_cell.u_bank.ce;
     assign macro_we[4 + c] = dut.gen_cells[c].u_cell.u_bank.we;
   end
+
+  `undef CELL_GATE
 
   initial begin
     gate_name[0] = "u_preint.u_gate";
     gate_name[1] = "u_boundary.u_clock_gate";
     gate_name[2] = "u_backsub.u_cg";
     for (int c = 0; c < CELLS; c++) begin
-      for (int s = 0; s < 2; s++) begin
-        gate_name[3 + 2 * c + s] = $sformatf("gen_cells[%0d].u_cell.gen_slot[%0d].u_store_gate", c, s);
-      end
       macro_name[4 + c] = $sformatf("gen_cells[%0d].u_cell.u_bank", c);
     end
     macro_name[0] = "u_ingest.u_stage0";
