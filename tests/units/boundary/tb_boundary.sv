@@ -544,6 +544,7 @@ module tb;
   // STIMULUS AND CHECKS, ONE CYCLE AT A TIME
   int rcp_sent = 0;
   int rcp_seen = 0;
+  int rcp_due = 0;
   logic rcp_phase = 1'b0;
 
   always @(negedge clk) begin
@@ -630,11 +631,13 @@ module tb;
         stg_pipe_addr[0] = int'(bd_stg_addr);
       end
 
-      if (rcp_phase && rcp_sent < rcp_count) begin
+      // Requests come at least 16 cycles apart, mostly at exactly 16.
+      if (rcp_phase && rcp_sent < rcp_count && cycle >= rcp_due) begin
         rcp_valid = 1'b1;
         rcp_m = rcp_in_m[rcp_sent];
         rcp_e = rcp_in_e[rcp_sent];
         rcp_sent++;
+        rcp_due = cycle + 16 + (($urandom % 4 == 0) ? ($urandom % 8) : 0);
       end
 
       if (rows_phase) begin
@@ -747,9 +750,9 @@ module tb;
     @(negedge clk);
     rst = 1'b0;
 
-    // Reciprocals, one every cycle.
+    // Reciprocals at the fastest rate of the solve.
     rcp_phase = 1'b1;
-    wait (rcp_seen == rcp_count || cycle > 5000);
+    wait (rcp_seen == rcp_count || cycle > 30 * rcp_count + 1000);
     rcp_phase = 1'b0;
 
     // Rows, two in flight.
