@@ -123,16 +123,37 @@ module srif_boundary #(
     return {1'b0, amount[5:0]};
   endfunction
 
+  // rnd_shift of a value that is never negative, on its own width.
+  function automatic logic [51:0] rnd_shift_wide(input logic [51:0] value, input logic [5:0] shift);
+    logic [51:0] partial;
+    if (shift == 6'd0) begin
+      return value;
+    end
+    partial = value >> (shift - 6'd1);
+    return 52'((53'(partial) + 53'd1) >> 1);
+  endfunction
+
   // Round a lane product onto the coefficient grid. A shift at or below zero saturates.
+  // clamp_shift never gives a zero shift with bit 6 low, so s - 1 needs no zero case.
   function automatic logic signed [23:0] round_coef(input logic signed [47:0] product,
                                                     input logic [6:0] shift);
+    logic signed [47:0] partial;
+    logic signed [48:0] rounded;
     if (shift[6]) begin
       if (product == 48'sd0) begin
         return 24'sd0;
       end
       return product[47] ? -MANT_MAX : MANT_MAX;
     end
-    return sat24(rnd_shift(64'(product), shift[5:0]));
+    partial = product >>> (shift[5:0] - 6'd1);
+    rounded = (49'(partial) + 49'sd1) >>> 1;
+    if (rounded > 49'sd8388607) begin
+      return MANT_MAX;
+    end
+    if (rounded < -49'sd8388607) begin
+      return -MANT_MAX;
+    end
+    return rounded[23:0];
   endfunction
 
   function automatic logic [4:0] lead_shift(input logic signed [23:0] value);
@@ -304,6 +325,7 @@ module srif_boundary #(
   end
 
   // HOUSEHOLDER INJECTION (driven by the block fold sequencer below)
+  logic                   inj_want;
   logic                   inj_valid;
   logic [1:0]             inj_mode;
   logic [4:0]             inj_tag;            // carried in the pivot field
@@ -312,22 +334,47 @@ module srif_boundary #(
   logic signed [23:0]     inj_lane_x;
   logic [7:0]             inj_exp_x;
 
+  // MULTIPLIER RESERVATION
+  // Bit i of a multiplier's field is its first stage i cycles from now, bit 0 the present
+  // cycle. A token that enters stage A now uses its multipliers 1, 7, 9 and 11 cycles later.
+  localparam logic [11:0] USE_ALL   = 12'b1010_1000_0010;
+  localparam logic [11:0] USE_LATE  = 12'b1010_1000_0000;
+  localparam logic [11:0] USE_ENDS  = 12'b1000_1000_0000;
+  localparam logic [11:0] USE_FIRST = 12'b0000_0000_0010;
+
+  // Fields of multipliers 3, 2 and 1, high to low.
+  function automatic logic [35:0] mult_needs(input logic [1:0] mode, input logic square_probe);
+    case (mode)
+      MODE_GIV, MODE_RCP: return {USE_ENDS, USE_ALL, USE_ALL};
+      MODE_HH:            return {USE_ENDS, USE_LATE, USE_LATE};
+      default:            return square_probe ? {24'd0, USE_FIRST} : 36'd0;
+    endcase
+  endfunction
+
+  logic [35:0]            mult_taken;
+  logic [35:0]            mult_claim;
+  logic [35:0]            mult_next;
+  logic                   inj_fits;
+  logic                   rcp_fits;
+  logic                   pair_fits;
+
+  assign inj_fits = !(|(mult_needs(inj_mode, inj_tag[4]) & mult_taken));
+  assign rcp_fits = !(|(mult_needs(MODE_RCP, 1'b0) & mult_taken));
+  assign pair_fits = !(|(mult_needs(MODE_GIV, 1'b0) & mult_taken));
+  assign inj_valid = inj_want && inj_fits;
+
   // STAGE A: SELECT AND NORMALIZE LANES
+  // The lanes are chosen before the reservation is known, so only the valid bit waits for
+  // it. A block fold that wants the intake holds it even while its token does not fit.
+  logic                   pair_slot;
   logic [1:0]             pick;
   logic                   take_pair;
+  logic                   take_rcp;
 
-  always_comb begin
-    pick = 2'b00;
-    if (!inj_valid && !rcp_pend_valid) begin
-      if (pend_valid[0] && !(pend_valid[1] && pend_waited[1] && !pend_waited[0])) begin
-        pick = 2'b01;
-      end else if (pend_valid[1]) begin
-        pick = 2'b10;
-      end
-    end
-  end
-
-  assign take_pair = |pick;
+  assign pair_slot = !(pend_valid[0] && !(pend_valid[1] && pend_waited[1] && !pend_waited[0]));
+  assign take_rcp = rcp_pend_valid && !inj_want && rcp_fits;
+  assign take_pair = (|pend_valid) && !inj_want && !rcp_pend_valid && pair_fits;
+  assign pick = take_pair ? (pair_slot ? 2'b10 : 2'b01) : 2'b00;
 
   logic                   sel_valid;
   logic [1:0]             sel_mode;
@@ -351,8 +398,8 @@ module srif_boundary #(
     sel_exp_x = 8'd0;
     sel_to_hh = 1'b0;
     sel_age = 5'd0;
-    if (inj_valid) begin
-      sel_valid = 1'b1;
+    if (inj_want) begin
+      sel_valid = inj_fits;
       sel_mode = inj_mode;
       sel_pivot = 7'(inj_tag);
       sel_lane_d = inj_lane_d;
@@ -361,20 +408,36 @@ module srif_boundary #(
       sel_exp_x = inj_exp_x;
       sel_to_hh = 1'b1;
     end else if (rcp_pend_valid) begin
-      sel_valid = 1'b1;
+      sel_valid = rcp_fits;
       sel_mode = MODE_RCP;
       sel_lane_d = rcp_pend_m;
       sel_exp_d = rcp_pend_e;
       sel_lane_x = rcp_pend_m[23] ? -24'sh400000 : 24'sh400000;
-    end else if (take_pair) begin
-      sel_valid = 1'b1;
-      sel_slot = pick[1];
-      sel_pivot = pend_pivot[pick[1]];
-      sel_lane_d = pend_diag[pick[1]];
-      sel_exp_d = pend_diag_exp[pick[1]];
-      sel_lane_x = pend_x[pick[1]];
-      sel_exp_x = pend_x_exp[pick[1]];
-      sel_age = pend_age[pick[1]];
+    end else begin
+      sel_valid = take_pair;
+      sel_slot = pair_slot;
+      sel_pivot = pend_pivot[pair_slot];
+      sel_lane_d = pend_diag[pair_slot];
+      sel_exp_d = pend_diag_exp[pair_slot];
+      sel_lane_x = pend_x[pair_slot];
+      sel_exp_x = pend_x_exp[pair_slot];
+      sel_age = pend_age[pair_slot];
+    end
+  end
+
+  assign mult_claim = sel_valid ? mult_needs(sel_mode, sel_pivot[4]) : 36'd0;
+
+  always_comb begin
+    for (int unit = 0; unit < 3; unit++) begin
+      mult_next[unit*12 +: 12] = (mult_taken[unit*12 +: 12] | mult_claim[unit*12 +: 12]) >> 1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mult_taken <= 36'd0;
+    end else begin
+      mult_taken <= mult_next;
     end
   end
 
@@ -426,6 +489,14 @@ module srif_boundary #(
     a_exp_x <= 10'(signed'(sel_exp_x));
   end
 
+  // SHARED MULTIPLIERS
+  // Index 0 is multiplier 1. The sums are read by the stage registers of every use.
+  logic signed [24:0]     mult_a [3];
+  logic [23:0]            mult_b [3];
+  logic signed [32:0]     mult_part [3][3];
+  logic signed [48:0]     mult_const [3];
+  logic signed [48:0]     mult_sum [3];
+
   // STAGE B: SQUARES AND ALIGNMENT SHIFTS
   logic [22:0]            a_mag_d;
   logic [22:0]            a_mag_x;
@@ -468,12 +539,6 @@ module srif_boundary #(
   logic signed [9:0]      b1_big;
   logic [6:0]             b1_align_d;
   logic [6:0]             b1_align_x;
-  logic [31:0]            b1_sq_d_part0;
-  logic [31:0]            b1_sq_d_part1;
-  logic [31:0]            b1_sq_d_part2;
-  logic [31:0]            b1_sq_x_part0;
-  logic [31:0]            b1_sq_x_part1;
-  logic [31:0]            b1_sq_x_part2;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -503,12 +568,6 @@ module srif_boundary #(
     b1_big <= a_big;
     b1_align_d <= clamp_shift((12'(a_big) - 12'(a_norm_exp_d)) <<< 1);
     b1_align_x <= clamp_shift((12'(a_big) - 12'(a_norm_exp_x)) <<< 1);
-    b1_sq_d_part0 <= 32'(a_mag_d) * 32'(a_mag_d[7:0]);
-    b1_sq_d_part1 <= 32'(a_mag_d) * 32'(a_mag_d[15:8]);
-    b1_sq_d_part2 <= 32'(a_mag_d) * 32'(a_mag_d[22:16]);
-    b1_sq_x_part0 <= 32'(a_mag_x) * 32'(a_mag_x[7:0]);
-    b1_sq_x_part1 <= 32'(a_mag_x) * 32'(a_mag_x[15:8]);
-    b1_sq_x_part2 <= 32'(a_mag_x) * 32'(a_mag_x[22:16]);
   end
 
   logic                   b2_valid;
@@ -562,8 +621,8 @@ module srif_boundary #(
     b2_big <= b1_big;
     b2_align_d <= b1_align_d;
     b2_align_x <= b1_align_x;
-    b2_sq_d <= 46'(b1_sq_d_part0) + (46'(b1_sq_d_part1) << 8) + (46'(b1_sq_d_part2) << 16);
-    b2_sq_x <= 46'(b1_sq_x_part0) + (46'(b1_sq_x_part1) << 8) + (46'(b1_sq_x_part2) << 16);
+    b2_sq_d <= mult_sum[0][45:0];
+    b2_sq_x <= mult_sum[1][45:0];
   end
 
   // STAGE C: ALIGN AND ADD
@@ -574,8 +633,8 @@ module srif_boundary #(
   logic [51:0]            b2_part_x;
   logic [51:0]            b2_total;
 
-  assign b2_part_d = b2_align_d[6] ? 52'(b2_sq_d) : 52'(rnd_shift(64'(b2_sq_d), b2_align_d[5:0]));
-  assign b2_part_x = b2_align_x[6] ? 52'(b2_sq_x) : 52'(rnd_shift(64'(b2_sq_x), b2_align_x[5:0]));
+  assign b2_part_d = b2_align_d[6] ? 52'(b2_sq_d) : rnd_shift_wide(52'(b2_sq_d), b2_align_d[5:0]);
+  assign b2_part_x = b2_align_x[6] ? 52'(b2_sq_x) : rnd_shift_wide(52'(b2_sq_x), b2_align_x[5:0]);
   assign b2_total = b2_part_d + ((b2_mode == MODE_RCP) ? 52'd0 : b2_part_x);
 
   logic                   c_valid;
@@ -630,7 +689,7 @@ module srif_boundary #(
   // STAGE N: EVEN NORMALIZATION AND SEED TABLE
   logic signed [2:0]      c_k;
   logic [5:0]             c_norm_shift;
-  logic [63:0]            c_rounded;
+  logic [51:0]            c_rounded;
   logic [23:0]            c_radicand;
   logic [6:0]             c_index;
 
@@ -647,8 +706,8 @@ module srif_boundary #(
   end
 
   assign c_norm_shift = 6'(22 - 2 * int'(c_k));
-  assign c_rounded = 64'(rnd_shift(64'(c_total), c_norm_shift));
-  assign c_radicand = (c_rounded > 64'hffffff) ? 24'hffffff : c_rounded[23:0];
+  assign c_rounded = rnd_shift_wide(c_total, c_norm_shift);
+  assign c_radicand = (c_rounded > 52'hffffff) ? 24'hffffff : c_rounded[23:0];
   assign c_index = (c_radicand[23:17] < 7'd32) ? 7'd0 : c_radicand[23:17] - 7'd32;
 
   logic                   n_valid;
@@ -898,18 +957,7 @@ module srif_boundary #(
   logic [6:0]             w1_shift_cx;
   logic [6:0]             w1_shift_sx;
   logic [6:0]             w1_shift_diag;
-  logic [31:0]            w1_sq_part0;
-  logic [31:0]            w1_sq_part1;
-  logic [31:0]            w1_sq_part2;
-  logic signed [32:0]     w1_d_part0;
-  logic signed [32:0]     w1_d_part1;
-  logic signed [32:0]     w1_d_part2;
-  logic signed [32:0]     w1_x_part0;
-  logic signed [32:0]     w1_x_part1;
-  logic signed [32:0]     w1_x_part2;
-  logic [31:0]            w1_u_part0;
-  logic [31:0]            w1_u_part1;
-  logic [31:0]            w1_u_part2;
+  logic [23:0]            w1_seed;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -938,18 +986,7 @@ module srif_boundary #(
     w1_shift_cx <= s2_shift_cx;
     w1_shift_sx <= s2_shift_sx;
     w1_shift_diag <= s2_shift_diag;
-    w1_sq_part0 <= 32'(s2_seed) * 32'(s2_seed[7:0]);
-    w1_sq_part1 <= 32'(s2_seed) * 32'(s2_seed[15:8]);
-    w1_sq_part2 <= 32'(s2_seed) * 32'(s2_seed[23:16]);
-    w1_d_part0 <= 33'(s2_norm_d) * signed'({25'd0, s2_seed[7:0]});
-    w1_d_part1 <= 33'(s2_norm_d) * signed'({25'd0, s2_seed[15:8]});
-    w1_d_part2 <= 33'(s2_norm_d) * signed'({25'd0, s2_seed[23:16]});
-    w1_x_part0 <= 33'(s2_norm_x) * signed'({25'd0, s2_seed[7:0]});
-    w1_x_part1 <= 33'(s2_norm_x) * signed'({25'd0, s2_seed[15:8]});
-    w1_x_part2 <= 33'(s2_norm_x) * signed'({25'd0, s2_seed[23:16]});
-    w1_u_part0 <= 32'(s2_radicand) * 32'(s2_seed[7:0]);
-    w1_u_part1 <= 32'(s2_radicand) * 32'(s2_seed[15:8]);
-    w1_u_part2 <= 32'(s2_radicand) * 32'(s2_seed[23:16]);
+    w1_seed <= s2_seed;
   end
 
   logic                   w2_valid;
@@ -971,10 +1008,10 @@ module srif_boundary #(
   logic [6:0]             w2_shift_cx;
   logic [6:0]             w2_shift_sx;
   logic [6:0]             w2_shift_diag;
+  logic [23:0]            w2_seed;
   logic [23:0]            w2_square;
   logic signed [23:0]     w2_lane_d;
   logic signed [23:0]     w2_lane_x;
-  logic [23:0]            w2_lane_u;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1003,10 +1040,10 @@ module srif_boundary #(
     w2_shift_cx <= w1_shift_cx;
     w2_shift_sx <= w1_shift_sx;
     w2_shift_diag <= w1_shift_diag;
-    w2_square <= 24'(rnd_shift(64'(w1_sq_part0) + (64'(w1_sq_part1) << 8) + (64'(w1_sq_part2) << 16), 6'd23));
-    w2_lane_d <= 24'(rnd_shift(64'(w1_d_part0) + (64'(w1_d_part1) <<< 8) + (64'(w1_d_part2) <<< 16), 6'd23));
-    w2_lane_x <= 24'(rnd_shift(64'(w1_x_part0) + (64'(w1_x_part1) <<< 8) + (64'(w1_x_part2) <<< 16), 6'd23));
-    w2_lane_u <= 24'(rnd_shift(64'(w1_u_part0) + (64'(w1_u_part1) << 8) + (64'(w1_u_part2) << 16), 6'd23));
+    w2_seed <= w1_seed;
+    w2_square <= mult_sum[0][46:23];
+    w2_lane_d <= mult_sum[1][46:23];
+    w2_lane_x <= mult_sum[2][46:23];
   end
 
   // STAGE T: NEWTON CORRECTION
@@ -1030,10 +1067,6 @@ module srif_boundary #(
   logic [6:0]             t1_shift_diag;
   logic signed [23:0]     t1_lane_d;
   logic signed [23:0]     t1_lane_x;
-  logic [23:0]            t1_lane_u;
-  logic [31:0]            t1_p_part0;
-  logic [31:0]            t1_p_part1;
-  logic [31:0]            t1_p_part2;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1063,10 +1096,6 @@ module srif_boundary #(
     t1_shift_diag <= w2_shift_diag;
     t1_lane_d <= w2_lane_d;
     t1_lane_x <= w2_lane_x;
-    t1_lane_u <= w2_lane_u;
-    t1_p_part0 <= 32'(w2_radicand) * 32'(w2_square[7:0]);
-    t1_p_part1 <= 32'(w2_radicand) * 32'(w2_square[15:8]);
-    t1_p_part2 <= 32'(w2_radicand) * 32'(w2_square[23:16]);
   end
 
   logic                   t2_valid;
@@ -1091,9 +1120,6 @@ module srif_boundary #(
   logic signed [23:0]     t2_lane_x;
   logic [23:0]            t2_lane_u;
   logic [23:0]            t2_correction;
-
-  // T = rnd_shift(3 * 2^45 - P, 23), with the rounding constant folded into the subtraction.
-  localparam logic [63:0] NEWTON_THREE = (64'd3 << 45) + (64'd1 << 22);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1123,8 +1149,8 @@ module srif_boundary #(
     t2_shift_diag <= t1_shift_diag;
     t2_lane_d <= t1_lane_d;
     t2_lane_x <= t1_lane_x;
-    t2_lane_u <= t1_lane_u;
-    t2_correction <= 24'((NEWTON_THREE - 64'(t1_p_part0) - (64'(t1_p_part1) << 8) - (64'(t1_p_part2) << 16)) >> 23);
+    t2_lane_u <= mult_sum[1][46:23];
+    t2_correction <= mult_sum[0][46:23];
   end
 
   // STAGE F: FINAL PRODUCTS
@@ -1146,15 +1172,6 @@ module srif_boundary #(
   logic [6:0]             f1_shift_cx;
   logic [6:0]             f1_shift_sx;
   logic [6:0]             f1_shift_diag;
-  logic signed [32:0]     f1_d_part0;
-  logic signed [32:0]     f1_d_part1;
-  logic signed [32:0]     f1_d_part2;
-  logic signed [32:0]     f1_x_part0;
-  logic signed [32:0]     f1_x_part1;
-  logic signed [32:0]     f1_x_part2;
-  logic [31:0]            f1_u_part0;
-  logic [31:0]            f1_u_part1;
-  logic [31:0]            f1_u_part2;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1182,15 +1199,6 @@ module srif_boundary #(
     f1_shift_cx <= t2_shift_cx;
     f1_shift_sx <= t2_shift_sx;
     f1_shift_diag <= t2_shift_diag;
-    f1_d_part0 <= 33'(t2_lane_d) * signed'({25'd0, t2_correction[7:0]});
-    f1_d_part1 <= 33'(t2_lane_d) * signed'({25'd0, t2_correction[15:8]});
-    f1_d_part2 <= 33'(t2_lane_d) * signed'({25'd0, t2_correction[23:16]});
-    f1_x_part0 <= 33'(t2_lane_x) * signed'({25'd0, t2_correction[7:0]});
-    f1_x_part1 <= 33'(t2_lane_x) * signed'({25'd0, t2_correction[15:8]});
-    f1_x_part2 <= 33'(t2_lane_x) * signed'({25'd0, t2_correction[23:16]});
-    f1_u_part0 <= 32'(t2_lane_u) * 32'(t2_correction[7:0]);
-    f1_u_part1 <= 32'(t2_lane_u) * 32'(t2_correction[15:8]);
-    f1_u_part2 <= 32'(t2_lane_u) * 32'(t2_correction[23:16]);
   end
 
   logic                   f2_valid;
@@ -1241,9 +1249,92 @@ module srif_boundary #(
     f2_shift_cx <= f1_shift_cx;
     f2_shift_sx <= f1_shift_sx;
     f2_shift_diag <= f1_shift_diag;
-    f2_prod_d <= 48'(f1_d_part0) + (48'(f1_d_part1) <<< 8) + (48'(f1_d_part2) <<< 16);
-    f2_prod_x <= 48'(f1_x_part0) + (48'(f1_x_part1) <<< 8) + (48'(f1_x_part2) <<< 16);
-    f2_prod_u <= 48'(f1_u_part0) + (48'(f1_u_part1) << 8) + (48'(f1_u_part2) << 16);
+    f2_prod_d <= mult_sum[0][47:0];
+    f2_prod_x <= mult_sum[1][47:0];
+    f2_prod_u <= mult_sum[2][47:0];
+  end
+
+  // MULTIPLIER USES
+  // Each use is decoded from the token in its stage, exactly as the token reserved it, so a
+  // token that reserved nothing in a cycle never drives a multiplier.
+  logic                   use_square_d;       // d^2 on 1, tokens in stage B
+  logic                   use_square_x;       // x^2 on 2
+  logic [2:0]             use_seed;           // Y0^2, d Y0 and x Y0 on 1 to 3, stage W
+  logic [1:0]             use_newton;         // m24 Q and m24 Y0 on 1 and 2, stage T
+  logic [2:0]             use_final;          // d T, x T and u T on 1 to 3, stage F
+  logic                   sum_seed;
+  logic                   sum_newton;
+
+  // The uses are registered a stage ahead, one copy a multiplier, so the operand selects
+  // start at a register with a small load. The same uses one cycle later pick the constant
+  // of the sum.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      use_square_d <= 1'b0;
+      use_square_x <= 1'b0;
+      use_seed <= 3'b000;
+      use_newton <= 2'b00;
+      use_final <= 3'b000;
+      sum_seed <= 1'b0;
+      sum_newton <= 1'b0;
+    end else begin
+      use_square_d <= sel_valid && (sel_mode == MODE_GIV || sel_mode == MODE_RCP
+                                    || (sel_mode == MODE_PROBE && sel_pivot[4]));
+      use_square_x <= sel_valid && (sel_mode == MODE_GIV || sel_mode == MODE_RCP);
+      use_seed <= {3{s1_valid && (s1_mode != MODE_PROBE)}};
+      use_newton <= {2{w1_valid && (w1_mode != MODE_PROBE)}};
+      use_final <= {3{t1_valid && (t1_mode != MODE_PROBE)}};
+      sum_seed <= use_seed[0];
+      sum_newton <= use_newton[0];
+    end
+  end
+
+  // OPERANDS
+  // Unused inputs are zero. The Newton product takes the radicand negated, so its constant
+  // gives 3 2^45 - m24 Q with the rounding of the shift by 23.
+  always_comb begin
+    mult_a[0] = ({25{use_square_d}} & 25'(a_mag_d))
+              | ({25{use_seed[0]}} & 25'(s2_seed))
+              | ({25{use_newton[0]}} & -25'(w2_radicand))
+              | ({25{use_final[0]}} & 25'(t2_lane_d));
+    mult_b[0] = ({24{use_square_d}} & 24'(a_mag_d))
+              | ({24{use_seed[0]}} & s2_seed)
+              | ({24{use_newton[0]}} & w2_square)
+              | ({24{use_final[0]}} & t2_correction);
+    mult_a[1] = ({25{use_square_x}} & 25'(a_mag_x))
+              | ({25{use_seed[1]}} & 25'(s2_norm_d))
+              | ({25{use_newton[1]}} & 25'(w2_radicand))
+              | ({25{use_final[1]}} & 25'(t2_lane_x));
+    mult_b[1] = ({24{use_square_x}} & 24'(a_mag_x))
+              | ({24{use_seed[1]}} & s2_seed)
+              | ({24{use_newton[1]}} & w2_seed)
+              | ({24{use_final[1]}} & t2_correction);
+    mult_a[2] = ({25{use_seed[2]}} & 25'(s2_norm_x))
+              | ({25{use_final[2]}} & 25'(t2_lane_u));
+    mult_b[2] = ({24{use_seed[2]}} & s2_seed)
+              | ({24{use_final[2]}} & t2_correction);
+  end
+
+  // Three 25x8 partial products a multiplier, summed with the constant in the next cycle.
+  always_ff @(posedge clk_pipe) begin
+    for (int unit = 0; unit < 3; unit++) begin
+      for (int part = 0; part < 3; part++) begin
+        mult_part[unit][part] <= mult_a[unit] * signed'({1'b0, mult_b[unit][part*8 +: 8]});
+      end
+    end
+  end
+
+  localparam logic signed [48:0] ROUND_23 = 49'sd1 <<< 22;
+  localparam logic signed [48:0] NEWTON_THREE = (49'sd3 <<< 45) + ROUND_23;
+
+  always_comb begin
+    mult_const[0] = sum_newton ? NEWTON_THREE : (sum_seed ? ROUND_23 : 49'sd0);
+    mult_const[1] = (sum_seed || sum_newton) ? ROUND_23 : 49'sd0;
+    mult_const[2] = sum_seed ? ROUND_23 : 49'sd0;
+    for (int unit = 0; unit < 3; unit++) begin
+      mult_sum[unit] = 49'(mult_part[unit][0]) + (49'(mult_part[unit][1]) <<< 8)
+                     + (49'(mult_part[unit][2]) <<< 16) + mult_const[unit];
+    end
   end
 
   // STAGE R: ROUND AND FOLD THE EXPONENT DIFFERENCE
@@ -1289,7 +1380,7 @@ module srif_boundary #(
   assign r_rcp_exp = f2_new_exp;
 
   always_comb begin
-    r_rcp_m = sat24(rnd_shift(64'(f2_prod_x), 6'd23));
+    r_rcp_m = round_coef(f2_prod_x, 7'd23);
     r_rcp_e = r_rcp_exp[7:0];
     if (f2_zero) begin
       r_rcp_m = MANT_MAX;
@@ -1566,7 +1657,7 @@ module srif_boundary #(
         pend_age[slot] <= 5'd0;
       end
     end else begin
-      rcp_pend_valid <= rcp_valid;
+      rcp_pend_valid <= rcp_valid || (rcp_pend_valid && !take_rcp);
       for (int slot = 0; slot < 2; slot++) begin
         if (arrive[slot]) begin
           pend_valid[slot] <= 1'b1;
@@ -1593,7 +1684,7 @@ module srif_boundary #(
         pend_x_exp[slot] <= arrive_x_exp[slot];
       end
     end
-    if (rcp_valid) begin
+    if (rcp_valid && !(rcp_pend_valid && !take_rcp)) begin
       rcp_pend_m <= read24(rcp_m);
       rcp_pend_e <= rcp_e;
     end
@@ -1648,6 +1739,7 @@ module srif_boundary #(
   logic [4:0]             hh_result_count;
   logic [2:0]             hh_wait;
   logic [1:0]             hh_denom_step;      // root awaited, sum due, reciprocal due, sent
+  logic                   hh_rcp_back;        // the reciprocal has returned
 
   // The data registers below have no reset, since each is written before it is read.
   logic signed [23:0]     hh_entry [15];      // b_i, then u_i, then the shift field of row i
@@ -1977,7 +2069,7 @@ module srif_boundary #(
     mac_b = 24'd0;
     case (hh_state)
       HH_SQUARES: begin
-        mac_in_valid = 1'b1;
+        mac_in_valid = squares_step;
         mac_in_shift = hh_square_shift;
         mac_a = 24'(hh_item_mag);
         mac_b = 24'(hh_item_mag);
@@ -2009,7 +2101,7 @@ module srif_boundary #(
   assign hh_rcp_slot = (hh_denom_step == 2'd2);
 
   always_comb begin
-    inj_valid = 1'b0;
+    inj_want = 1'b0;
     inj_mode = MODE_HH;
     inj_tag = hh_count;
     inj_lane_d = hh_diag_in;
@@ -2017,23 +2109,28 @@ module srif_boundary #(
     inj_lane_x = hh_item;
     inj_exp_x = hh_item_exp;
     if (hh_state == HH_RANK) begin
-      inj_valid = 1'b1;
+      inj_want = 1'b1;
       inj_mode = MODE_PROBE;
     end else if (hh_state == HH_SQUARES) begin
-      inj_valid = (hh_count == 5'd1);
+      inj_want = (hh_count == 5'd1);
       inj_mode = MODE_PROBE;
       inj_tag = 5'd16;
     end else if (hh_rcp_slot && (hh_state == HH_INJECT || hh_state == HH_SIGMA || hh_state == HH_G0
                                  || hh_state == HH_RCP_WAIT)) begin
-      inj_valid = 1'b1;
+      inj_want = 1'b1;
       inj_mode = MODE_RCP;
       inj_lane_d = hh_m_inv;
       inj_exp_d = hh_e_inv[7:0];
       inj_lane_x = 24'sh400000;
     end else if (hh_state == HH_ROOT || (hh_state == HH_INJECT && hh_count != 5'd16)) begin
-      inj_valid = 1'b1;
+      inj_want = 1'b1;
     end
   end
+
+  // The square probe holds the squares pass until multiplier 1 is free for it.
+  logic                   squares_step;
+
+  assign squares_step = (hh_count != 5'd1) || inj_valid;
 
   // WRITE PORTS OF THE ROW REGISTERS
   // The exchange and the row step write the row of the item select, the update products
@@ -2182,8 +2279,8 @@ module srif_boundary #(
       end
 
       HH_ALIGN: begin
-        hh_diag_square <= 46'(rnd_shift(64'(hh_diag_square), hh_align_d));
-        hh_rest <= hh_live ? 52'(rnd_shift(64'(hh_rest), hh_align_r)) : 52'd0;
+        hh_diag_square <= 46'(rnd_shift_wide(52'(hh_diag_square), hh_align_d));
+        hh_rest <= hh_live ? rnd_shift_wide(hh_rest, hh_align_r) : 52'd0;
       end
 
       HH_TOTAL: begin
@@ -2263,6 +2360,7 @@ module srif_boundary #(
       hh_result_count <= 5'd0;
       hh_wait <= 3'd0;
       hh_denom_step <= 2'd0;
+      hh_rcp_back <= 1'b0;
       hh_cut <= 1'b0;
     end else begin
       blk_done <= 1'b0;
@@ -2280,6 +2378,12 @@ module srif_boundary #(
         hh_denom_step <= 2'd2;
       end else if (hh_denom_step == 2'd2 && inj_valid && inj_mode == MODE_RCP) begin
         hh_denom_step <= 2'd3;
+      end
+
+      // Passes now enter two every six cycles, so the reciprocal can return while the last
+      // coefficient passes are still being injected.
+      if (r_hh_rcp) begin
+        hh_rcp_back <= 1'b1;
       end
 
       case (hh_state)
@@ -2371,9 +2475,11 @@ module srif_boundary #(
         end
 
         HH_RANK: begin
-          hh_count <= hh_count + 5'd1;
-          if (hh_count == 5'd15) begin
-            hh_state <= HH_RANK_LAST;
+          if (inj_valid) begin
+            hh_count <= hh_count + 5'd1;
+            if (hh_count == 5'd15) begin
+              hh_state <= HH_RANK_LAST;
+            end
           end
         end
 
@@ -2389,9 +2495,11 @@ module srif_boundary #(
         end
 
         HH_SQUARES: begin
-          hh_count <= hh_count + 5'd1;
-          if (hh_count == 5'd15) begin
-            hh_state <= HH_SQUARES_WAIT;
+          if (squares_step) begin
+            hh_count <= hh_count + 5'd1;
+            if (hh_count == 5'd15) begin
+              hh_state <= HH_SQUARES_WAIT;
+            end
           end
         end
 
@@ -2416,12 +2524,15 @@ module srif_boundary #(
         HH_TOTAL: begin
           hh_result_count <= 5'd0;
           hh_denom_step <= 2'd0;
+          hh_rcp_back <= 1'b0;
           hh_count <= 5'd0;
           hh_state <= HH_ROOT;
         end
 
         HH_ROOT: begin
-          hh_state <= HH_DENOM;
+          if (inj_valid) begin
+            hh_state <= HH_DENOM;
+          end
         end
 
         // abs(d) at e_m, with the select at item 0
@@ -2435,9 +2546,9 @@ module srif_boundary #(
           end
         end
 
-        // A coefficient pass waits while the reciprocal takes the slot.
+        // A coefficient pass waits while the reciprocal has the slot, and for free multipliers.
         HH_INJECT: begin
-          if (!hh_rcp_slot && hh_count != 5'd16) begin
+          if (inj_valid && inj_mode == MODE_HH) begin
             hh_count <= hh_count + 5'd1;
           end
           if (hh_count == 5'd16 && hh_result_count > 5'd1) begin
@@ -2454,7 +2565,7 @@ module srif_boundary #(
         end
 
         HH_RCP_WAIT: begin
-          if (r_hh_rcp) begin
+          if (r_hh_rcp || hh_rcp_back) begin
             hh_count <= 5'd1;
             hh_state <= HH_UPDATES;
           end
@@ -2565,6 +2676,20 @@ module srif_boundary #(
     end
     if (!rst && row_start) begin
       assert (!row_active[row_slot]);
+    end
+    if (!rst && rcp_pend_valid) begin
+      assert (take_rcp);
+    end
+
+    // A multiplier serves at most one use a cycle, the one that its reservation holds.
+    if (!rst) begin
+      assert (mult_taken[0] == (use_square_d || use_seed[0] || use_newton[0] || use_final[0]));
+      assert (mult_taken[12] == (use_square_x || use_seed[1] || use_newton[1] || use_final[1]));
+      assert (mult_taken[24] == (use_seed[2] || use_final[2]));
+      assert (3'(use_square_d) + 3'(use_seed[0]) + 3'(use_newton[0]) + 3'(use_final[0]) <= 3'd1);
+    end
+    if (!rst && rcp_valid) begin
+      assert (!rcp_pend_valid || take_rcp);
     end
     if (!rst && row_start && row_active[!row_slot] && !send_last[!row_slot]) begin
       assert (row_older == !row_slot);
