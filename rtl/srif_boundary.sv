@@ -327,6 +327,7 @@ module srif_boundary #(
   // HOUSEHOLDER INJECTION (driven by the block fold sequencer below)
   logic                   inj_want;
   logic                   inj_valid;
+  logic                   mac_in_valid;       // block fold multiply, issued to multiplier 3
   logic [1:0]             inj_mode;
   logic [4:0]             inj_tag;            // carried in the pivot field
   logic signed [23:0]     inj_lane_d;
@@ -425,7 +426,9 @@ module srif_boundary #(
     end
   end
 
-  assign mult_claim = sel_valid ? mult_needs(sel_mode, sel_pivot[4]) : 36'd0;
+  // The block fold's multiply-accumulate unit takes multiplier 3 one cycle after it issues.
+  assign mult_claim = (sel_valid ? mult_needs(sel_mode, sel_pivot[4]) : 36'd0)
+                    | (mac_in_valid ? {10'd0, 1'b1, 25'd0} : 36'd0);
 
   always_comb begin
     for (int unit = 0; unit < 3; unit++) begin
@@ -496,6 +499,9 @@ module srif_boundary #(
   logic signed [32:0]     mult_part [3][3];
   logic signed [48:0]     mult_const [3];
   logic signed [48:0]     mult_sum [3];
+  logic                   mac_op_valid;       // block fold operands for multiplier 3
+  logic signed [23:0]     mac_op_a;
+  logic [23:0]            mac_op_b;
 
   // STAGE B: SQUARES AND ALIGNMENT SHIFTS
   logic [22:0]            a_mag_d;
@@ -1310,9 +1316,11 @@ module srif_boundary #(
               | ({24{use_newton[1]}} & w2_seed)
               | ({24{use_final[1]}} & t2_correction);
     mult_a[2] = ({25{use_seed[2]}} & 25'(s2_norm_x))
-              | ({25{use_final[2]}} & 25'(t2_lane_u));
+              | ({25{use_final[2]}} & 25'(t2_lane_u))
+              | ({25{mac_op_valid}} & 25'(mac_op_a));
     mult_b[2] = ({24{use_seed[2]}} & s2_seed)
-              | ({24{use_final[2]}} & t2_correction);
+              | ({24{use_final[2]}} & t2_correction)
+              | ({24{mac_op_valid}} & mac_op_b);
   end
 
   // Three 25x8 partial products a multiplier, summed with the constant in the next cycle.
@@ -1822,27 +1830,22 @@ module srif_boundary #(
 
   // MULTIPLY-ACCUMULATE UNIT
   // Squares and update-vector products, and abs(d) 2^22 for the denominator. The operands
-  // are registered first, because they come through the item select. The partial products
-  // are summed and shifted right by s - 1 in one stage, and mac_rounded is the rounded
-  // halving of that. A shift of 0 doubles the product instead, so that the halving gives
-  // it back.
-  logic                   mac_in_valid;
+  // are registered first, because they come through the item select, and multiplier 3
+  // takes them from there. Its sum is shifted right by s - 1 in the next stage, and
+  // mac_rounded is the rounded halving of that. A shift of 0 doubles the product instead,
+  // so that the halving gives it back.
   logic [3:0]             mac_in_row;
   logic [5:0]             mac_in_shift;
   logic signed [23:0]     mac_a;
   logic [23:0]            mac_b;
-  logic                   mac_op_valid;
   logic [3:0]             mac_op_row;
   logic [5:0]             mac_op_shift;
-  logic signed [23:0]     mac_op_a;
-  logic [23:0]            mac_op_b;
   logic                   mac_mid_valid;
   logic [3:0]             mac_mid_row;
   logic [5:0]             mac_mid_less;       // s - 1
   logic                   mac_mid_double;     // s = 0
-  logic signed [32:0]     mac_part0;
-  logic signed [32:0]     mac_part1;
-  logic signed [32:0]     mac_part2;
+  logic                   mac_fits;
+  logic                   squares_step;
   logic signed [47:0]     mac_product;
   logic                   mac_out_valid;
   logic [3:0]             mac_out_row;
@@ -1862,7 +1865,9 @@ module srif_boundary #(
     end
   end
 
-  assign mac_product = 48'(mac_part0) + (48'(mac_part1) <<< 8) + (48'(mac_part2) <<< 16);
+  // The product comes from multiplier 3, which an operation reserves one cycle ahead.
+  assign mac_fits = !mult_taken[25];
+  assign mac_product = mult_sum[2][47:0];
 
   always_ff @(posedge clk) begin
     mac_op_row <= mac_in_row;
@@ -1871,9 +1876,6 @@ module srif_boundary #(
     mac_op_shift <= mac_in_shift;
     mac_mid_row <= mac_op_row;
     mac_out_row <= mac_mid_row;
-    mac_part0 <= 33'(mac_op_a) * signed'({25'd0, mac_op_b[7:0]});
-    mac_part1 <= 33'(mac_op_a) * signed'({25'd0, mac_op_b[15:8]});
-    mac_part2 <= 33'(mac_op_a) * signed'({25'd0, mac_op_b[23:16]});
     mac_mid_less <= mac_op_shift - 6'd1;
     mac_mid_double <= (mac_op_shift == 6'd0);
     mac_out <= mac_mid_double ? (mac_product <<< 1) : (mac_product >>> mac_mid_less);
@@ -2075,13 +2077,13 @@ module srif_boundary #(
         mac_b = 24'(hh_item_mag);
       end
       HH_DENOM: begin
-        mac_in_valid = 1'b1;
+        mac_in_valid = mac_fits;
         mac_in_shift = hh_denom_shift[6] ? 6'd1 : hh_denom_shift[5:0];
         mac_a = 24'(hh_item_mag);
         mac_b = 24'h400000;
       end
       HH_UPDATES: begin
-        mac_in_valid = 1'b1;
+        mac_in_valid = mac_fits;
         mac_in_shift = 6'(hh_item_width);
         mac_a = hh_item;
         mac_b = hh_m_inv;
@@ -2112,7 +2114,7 @@ module srif_boundary #(
       inj_want = 1'b1;
       inj_mode = MODE_PROBE;
     end else if (hh_state == HH_SQUARES) begin
-      inj_want = (hh_count == 5'd1);
+      inj_want = (hh_count == 5'd1) && mac_fits;
       inj_mode = MODE_PROBE;
       inj_tag = 5'd16;
     end else if (hh_rcp_slot && (hh_state == HH_INJECT || hh_state == HH_SIGMA || hh_state == HH_G0
@@ -2127,10 +2129,9 @@ module srif_boundary #(
     end
   end
 
-  // The square probe holds the squares pass until multiplier 1 is free for it.
-  logic                   squares_step;
-
-  assign squares_step = (hh_count != 5'd1) || inj_valid;
+  // The squares pass steps when multiplier 3 is free for the row's square and, with the
+  // first row, multiplier 1 for the square probe of d.
+  assign squares_step = mac_fits && ((hh_count != 5'd1) || inj_valid);
 
   // WRITE PORTS OF THE ROW REGISTERS
   // The exchange and the row step write the row of the item select, the update products
@@ -2312,7 +2313,9 @@ module srif_boundary #(
       end
 
       HH_UPDATES: begin
-        {hh_rest[22:0], hh_sum} <= {hh_shape_step, hh_rest[22:0], hh_sum[51:5]};
+        if (mac_fits) begin
+          {hh_rest[22:0], hh_sum} <= {hh_shape_step, hh_rest[22:0], hh_sum[51:5]};
+        end
       end
 
       HH_STEP: begin
@@ -2537,7 +2540,9 @@ module srif_boundary #(
 
         // abs(d) at e_m, with the select at item 0
         HH_DENOM: begin
-          hh_state <= HH_ROOT_WAIT;
+          if (mac_fits) begin
+            hh_state <= HH_ROOT_WAIT;
+          end
         end
 
         HH_ROOT_WAIT: begin
@@ -2572,9 +2577,11 @@ module srif_boundary #(
         end
 
         HH_UPDATES: begin
-          hh_count <= hh_count + 5'd1;
-          if (hh_count == 5'd15) begin
-            hh_state <= HH_UPDATES_WAIT;
+          if (mac_fits) begin
+            hh_count <= hh_count + 5'd1;
+            if (hh_count == 5'd15) begin
+              hh_state <= HH_UPDATES_WAIT;
+            end
           end
         end
 
@@ -2665,7 +2672,7 @@ module srif_boundary #(
   assign pipe_busy = (|pp_valid) || rcp_valid || inj_valid || (|pend_valid) || rcp_pend_valid
                      || a_valid || b1_valid || b2_valid || c_valid || n_valid || s1_valid
                      || s2_valid || w1_valid || w2_valid || t1_valid || t2_valid || f1_valid
-                     || f2_valid;
+                     || f2_valid || mac_op_valid;
 
   // RECURRENCE CHECK
   // A pair that is neither held nor waiting on a full cell is broadcast within 16 cycles
@@ -2685,7 +2692,8 @@ module srif_boundary #(
     if (!rst) begin
       assert (mult_taken[0] == (use_square_d || use_seed[0] || use_newton[0] || use_final[0]));
       assert (mult_taken[12] == (use_square_x || use_seed[1] || use_newton[1] || use_final[1]));
-      assert (mult_taken[24] == (use_seed[2] || use_final[2]));
+      assert (mult_taken[24] == (use_seed[2] || use_final[2] || mac_op_valid));
+      assert (2'(use_seed[2]) + 2'(use_final[2]) + 2'(mac_op_valid) <= 2'd1);
       assert (3'(use_square_d) + 3'(use_seed[0]) + 3'(use_newton[0]) + 3'(use_final[0]) <= 3'd1);
     end
     if (!rst && rcp_valid) begin
