@@ -245,6 +245,51 @@ module tb;
     end
   end
 
+  // INTAKE WAITS
+  // Every pair that enters stage A is checked against the reservation rule: it waits one
+  // cycle exactly when the other slot's pair entered in its first possible cycle or an even
+  // 2 to 10 cycles before it, and never longer. A pair counts as open from its arrival to
+  // its broadcast.
+  logic pair_open [2];
+  int   spacing_seen [13];
+  int   entered_at [2];
+  int   pair_entries = 0;
+  int   pair_waits = 0;
+  int   tie_waits = 0;
+  int   budget_edge = 0;
+
+  task automatic check_intake();
+    int slot;
+    int first;
+    int gap;
+    logic want_wait;
+    if (dut.take_pair) begin
+      slot = int'(dut.pair_slot);
+      first = cycle - (int'(dut.sel_age) - 1);
+      gap = first - entered_at[1 - slot];
+      want_wait = (gap == 0) || (gap >= 2 && gap <= 10 && gap % 2 == 0);
+      pair_entries++;
+      if (dut.sel_age > 5'd2) begin
+        fail($sformatf("slot %0d pair waited %0d cycles at the intake", slot, dut.sel_age - 1));
+      end else if ((dut.sel_age == 5'd2) != want_wait) begin
+        fail($sformatf("slot %0d pair waited %0d cycles, the other slot entered %0d cycles before its first chance",
+                       slot, dut.sel_age - 1, gap));
+      end
+      if (dut.sel_age == 5'd2) begin
+        pair_waits++;
+        if (gap == 0) begin
+          tie_waits++;
+        end
+      end
+      entered_at[slot] = cycle;
+      checks++;
+    end
+    // A fresh result at the limit of the budget assertion: it waited and goes straight out.
+    if (dut.row_send && dut.cand_fresh[dut.row_send_slot] && dut.f2_age == 5'd2) begin
+      budget_edge++;
+    end
+  endtask
+
   // PAIR SCHEDULE
   // Each slot has at most one pair on its way, sent by the cell that holds the pivot column.
   int   due_at [2];
@@ -262,6 +307,7 @@ module tb;
   int   sent_at [2];
   int   latency_min = 1000;
   int   latency_max = 0;
+  int   spacing_next = 0;
 
   task automatic drive_pairs();
     logic [N-1:0] used;
@@ -285,6 +331,10 @@ module tb;
           pp_x_exp[owner*8 +: 8] = pair_ex[due_row[slot]][index];
           due_live[slot] = 1'b0;
           sent_at[slot] = cycle;
+          if (pair_open[1 - slot] && cycle - sent_at[1 - slot] <= 12) begin
+            spacing_seen[cycle - sent_at[1 - slot]]++;
+          end
+          pair_open[slot] = 1'b1;
         end
       end
     end
@@ -300,6 +350,9 @@ module tb;
     if (!slot_live[slot]) begin
       fail($sformatf("packet for idle slot %0d", slot));
       return;
+    end
+    if (bc_op != 3'd2) begin
+      pair_open[slot] = 1'b0;
     end
     if (bc_op == 3'd2) begin
       pivot_seen = int'(bc_pivot) - 1;
@@ -340,6 +393,15 @@ module tb;
       due_pivot[slot] = pivot_seen + 1;
       due_row[slot] = row;
       due_at[slot] = cycle + 1 + ($urandom % 5);
+      // Half the time the pair is set a chosen distance after the other slot's pair, which
+      // is held back where needed, so that every distance from 0 to 12 cycles comes up.
+      if (due_live[1 - slot] && ($urandom % 2 == 0)) begin
+        if (due_at[1 - slot] < cycle + 1) begin
+          due_at[1 - slot] = cycle + 1;
+        end
+        due_at[slot] = due_at[1 - slot] + spacing_next;
+        spacing_next = (spacing_next + 1 + ($urandom % 3 == 0 ? 1 : 0)) % 13;
+      end
     end
   endtask
 
@@ -545,10 +607,13 @@ module tb;
   int rcp_sent = 0;
   int rcp_seen = 0;
   int rcp_due = 0;
+  int rcp_asked_at [1024];
   logic rcp_phase = 1'b0;
 
   always @(negedge clk) begin
     if (!rst) begin
+      check_intake();
+
       // Broadcast checks, on what the DUT launched at the last edge.
       if (bc_valid) begin
         if (full_seen) begin
@@ -566,6 +631,10 @@ module tb;
           fail($sformatf("reciprocal %0d of %06h e %02h: got %06h %02h, want %06h %02h", rcp_seen,
                          rcp_in_m[rcp_seen], rcp_in_e[rcp_seen], rcp_out_m, rcp_out_e,
                          rcp_want_m[rcp_seen], rcp_want_e[rcp_seen]));
+        end
+        if (cycle - rcp_asked_at[rcp_seen] != 15) begin
+          fail($sformatf("reciprocal %0d came %0d cycles after its request, want 15", rcp_seen,
+                         cycle - rcp_asked_at[rcp_seen]));
         end
         checks++;
         rcp_seen++;
@@ -636,6 +705,7 @@ module tb;
         rcp_valid = 1'b1;
         rcp_m = rcp_in_m[rcp_sent];
         rcp_e = rcp_in_e[rcp_sent];
+        rcp_asked_at[rcp_sent] = cycle;
         rcp_sent++;
         rcp_due = cycle + 16 + (($urandom % 4 == 0) ? ($urandom % 8) : 0);
       end
@@ -738,7 +808,12 @@ module tb;
     rcp_m = '0;
     rcp_e = '0;
     full_seen = 1'b0;
+    for (int gap = 0; gap < 13; gap++) begin
+      spacing_seen[gap] = 0;
+    end
     for (int slot = 0; slot < 2; slot++) begin
+      pair_open[slot] = 1'b0;
+      entered_at[slot] = -100;
       due_live[slot] = 1'b0;
       slot_live[slot] = 1'b0;
       slot_sent_last[slot] = 1'b0;
@@ -784,6 +859,20 @@ module tb;
              latency_min, latency_max, order_holds, full_holds);
     if (order_holds == 0 || full_holds == 0) begin
       fail("the order rule or cell_full was never exercised");
+    end
+    $display("pair spacing: %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d pairs at 0 to 12 cycles after the other slot's",
+             spacing_seen[0], spacing_seen[1], spacing_seen[2], spacing_seen[3], spacing_seen[4], spacing_seen[5],
+             spacing_seen[6], spacing_seen[7], spacing_seen[8], spacing_seen[9], spacing_seen[10], spacing_seen[11],
+             spacing_seen[12]);
+    $display("intake: %0d pairs, %0d waited one cycle (%0d on a tie), %0d fresh results at the budget limit",
+             pair_entries, pair_waits, tie_waits, budget_edge);
+    for (int gap = 0; gap < 13; gap++) begin
+      if (spacing_seen[gap] == 0) begin
+        fail($sformatf("no pair came %0d cycles after the other slot's", gap));
+      end
+    end
+    if (tie_waits == 0 || pair_waits == tie_waits || budget_edge == 0) begin
+      fail("a wait on a tie, a wait on a reservation or a result at the budget limit never came up");
     end
     $display("block column: pair to hh_measure ready %0d to %0d cycles, last measure to hh_update %0d to %0d, %0d cycles a column in the boundary",
              column_min, column_max, answer_min, answer_max, column_cycles / column_count);
