@@ -575,7 +575,8 @@ stages were the boundary's latest paths in release 1.1, and this keeps the selec
 them. The results land in the registers of the stage that asked for them, so every
 product, rounding and saturation is the same as with one multiplier a product. Release 1.1
 had ten multipliers in the pipeline, one for each product, so that a pair could enter every
-cycle.
+cycle, and an eleventh in the block fold. The block fold's multiply-accumulate unit now
+uses multiplier 3 as well (section Block fold).
 
 A pair needs far less than one entry a cycle:
 
@@ -603,7 +604,8 @@ multiplier  pair or reciprocal               block fold
 1           4 (d^2), 10, 12, 14              probe of d (tag 16): 4; root and
                                              coefficient passes: 10, 12, 14
 2           4 (x^2), 10, 12, 14              passes: 10, 12, 14
-3           10, 14                           passes: 10, 14
+3           10, 14                           passes: 10, 14; a multiply-accumulate
+                                             operation: the cycle after it issues
 ==========  ===============================  =========================================
 
 The reciprocal of the denominator is a reciprocal token and takes the first column. The
@@ -611,9 +613,14 @@ probe of d is the only probe that uses a multiplier.
 
 All cycles of one token are even, so two tokens that enter stage A an odd number of cycles
 apart never use a multiplier in the same cycle. The intake keeps a reservation register of
-twelve bits for each multiplier, and a token enters stage A only when none of its cycles is
-taken. A pair can therefore wait at the intake only for the other slot's pair, and then for
-one cycle: either both arrived together and the second goes one cycle later, or the second
+twelve bits for each multiplier. Bit i stands for the multiplier's first stage i cycles
+ahead, so bit 0 is the present cycle, and a token enters stage A only when none of its
+cycles is taken. The lanes of stage A are selected before the reservation is known, and
+only the valid bit waits for it. The block fold holds the intake while it wants it, even in
+a cycle in which its token does not fit, which costs nothing because no pair runs beside it.
+
+A pair can therefore wait at the intake only for the other slot's pair, and then for one
+cycle: either both arrived together and the second goes one cycle later, or the second
 arrived an even number of cycles (2 to 10) after the first entered and goes one cycle later,
 at an odd distance. The longest path of a pair is thus the same as in release 1.1,
 ``bc_valid`` in cycle 18 at most. The other probes of the pivot search use no multiplier and
@@ -637,6 +644,29 @@ enters stage A in the cycle after it arrives, so its result still comes 15 cycle
 ``rcp_valid``. The reservation registers run on the free
 clock and clear with the core reset, together with the valid bits, so a core reset in the
 middle of a pair leaves no multiplier cycle taken.
+
+Each use of a multiplier is decoded from the mode of the token in the stage that feeds it,
+with the decode registered one stage ahead and one copy for each multiplier to keep the
+operand selects fast. The unused operand inputs are zero. A token that reserved nothing in
+a cycle therefore never drives a multiplier, and the one that reserved it is not disturbed.
+Every stage register of a use loads the multiplier's sum in every cycle, and a token reads
+only the results of the uses it reserved. An assertion compares bit 0 of each reservation
+register with the decoded uses and allows at most one use a cycle.
+
+The reservations follow the table, which covers more than some tokens read:
+
+- A reciprocal reads d^2, Y0^2, m24 Q, x Y0 and the x lane product. It reserves every cycle
+  of a pair, which costs nothing, because requests are at least 16 cycles apart.
+- A root or coefficient pass reads Y0^2, m24 Q, m24 Y0, x Y0 and the x and m24 lane
+  products, so cycle 14 on multiplier 1 and cycle 10 on multiplier 2 are spare. Two passes
+  conflict at distances of 2 and 4 cycles with or without them, so they change no spacing.
+- The probe of d reads only the square of d.
+
+The 17 passes of a column enter two every six cycles. In the unit testbench a column takes
+137 to 156 cycles from its pivot pair to the hh_measure packet, against 98 to 117 in release
+1.1. The cells' own passes hide most of that: a block of 39 pivots in the array testbench
+takes about 300 cycles more, and the imu_block case of the top-level testbench takes
+62,184 cycles against 62,148.
 
 The valid bits of the pipeline run on the free clock with reset. The data registers have
 no reset and run on a clock gated by ``srif_clock_gate``, enabled while a pair, a
@@ -700,35 +730,40 @@ The parameters are formed by a small sequencer beside the pipeline. The 16 candi
 through stage A as probe tokens, which normalizes them, and are ranked one a cycle with one
 key register. The same pass keeps the largest and second-largest candidate exponent,
 which gives e_rest after the exchange. The squares, the aligned denominator and the u_i
-go through the block fold's multiplier, each product with its own rounding shift, and
-the row widths W_i are formed again from the held b_i where they are needed. One root
-pass with the floor at -128 and 16 single-lane coefficient passes then enter the pipeline
-at stage C, and the denominator's reciprocal takes the first free injection slot. A
-column takes 98 to 117 cycles from its pivot pair to the hh_measure packet. Once every
-cell holds its measure packet, the boundary steps one row a cycle (18 to 22 cycles to the
-hh_update).
+go through the block fold's multiply-accumulate unit, each product with its own rounding
+shift, and the row widths W_i are formed again from the held b_i where they are needed. The
+unit registers its operands and multiplies them on multiplier 3 of the pipeline in the next
+cycle, which it reserves when it issues. The squares pass, the denominator and the update
+pass wait for a free cycle of multiplier 3, and only the update pass can meet a taken one,
+from the last coefficient passes. One root pass with the floor at -128 and 16 single-lane
+coefficient passes then enter the pipeline at stage C, and the denominator's reciprocal
+takes the first free injection slot. The reciprocal can return while coefficient passes are
+still entering, so a flag keeps its return until the sequencer waits for it. A column takes
+137 to 156 cycles from its pivot pair to the hh_measure packet. Once every cell holds its
+measure packet, the boundary steps one row a cycle (18 to 22 cycles to the hh_update).
 
 Size
 ~~~~
 
-Trial synthesis of the boundary cell alone (SS, LVT first, 1.111 ns, 33 ps uncertainty,
-300 ps on the ports, before scan) gave 41,300 cells with 5,237 registers before the block
-fold with row pivoting. The estimate of the layout met the clock with 5 ps to spare, and 18
-percent of the cells were SLVT. In the synthesis of the whole block the boundary now has
-40,305 cells and 5,424 registers, fewer cells than before, because the block fold's
-squares, denominator and updates share one multiplier. The x
-exponent adds about 100 registers, and its path into stage S1 arrives at 969 ps, under the
-1,053 ps of the row exponent beside it. The latest paths are the first stages of the
-multipliers and the align and add of stage C. The cells are mostly the 34 partial
-products of the eleven 24-bit multipliers (ten in the pipeline, one in the block fold) and
-the seed product, and about ten 64-bit rounding shifters. Release 1.1 gave every
-multiply of the recurrence its own multiplier, so that a pair could enter every cycle.
+In the synthesis of the whole block the boundary has 28,789 cells and 4,745 registers,
+against 40,305 and 5,424 in release 1.1. The estimate of the layout meets the clock of
+1,111 ps with 5 ps to spare. The latest path of the block now runs from a use register of
+multiplier 1 through its operand select into a partial product. In trial syntheses of the
+boundary alone the rounding of stage R into the hold registers, the operand selects and the
+align and add of stage C all end within a few picoseconds of the clock.
 
-The pipeline needs only three multipliers (section Multiplier sharing), so seven of the
-ten go, with their partial-product registers and the delay registers of the m24 Y0 lane.
-The operand registers and selects of the three that stay come on top. The boundary is
-planned at no more than 22,000 cells at synthesis, which the seven multipliers alone may
-not reach, so the count is taken from synthesis as soon as the sharing is in place.
+Seven of the ten pipeline multipliers went with their partial-product registers and sums,
+and so did the block fold's own multiplier. The m24 lane lost its two delay registers in
+stages W and T, and the seed gained two, because stage T needs it for m24 Y0. The
+rounding shifts work on the widths of their values instead of 64 bits.
+
+This misses the planned 22,000 cells by about 6,800. Trial syntheses of the boundary alone
+(SS, LVT first, 1.111 ns, 33 ps uncertainty, 300 ps on the ports, before scan) put each
+shared multiplier with its registers and sum at about 1,300 cells, the rounding of stage R
+at about 1,200 and the seed table at about 500. Of the registers, about 2,200 carry the
+token fields through the stages, 864 hold the block fold's rows, row exponents and
+coefficients, and 240 the two hold registers. The rest of the 22,000 would have to come
+from the pipeline's fields and the block fold's registers, not from the multipliers.
 
 Unit tests
 ~~~~~~~~~~
@@ -745,15 +780,24 @@ half a minute. ``make array-fourstate`` runs the second under the four-state sim
   The generator stops unless the folds hold an exchange, an exchange that leaves no live
   row, a zero d, a skipped column, d tied with a row and two rows tied, live rows at
   different exponents, a root exponent cut at -128, cuts at 127 and at -128, and the other
-  cases that its assertions name. The bench keeps two rows in flight, answers each packet
-  with the next pair after one to five cycles, fills the cell queues at random and models
-  the busy and idle bits, the staging port and the cells' measure packets (held levels,
-  answered in random order and delay). It compares every packet and reciprocal bit for
-  bit, checks the order rule on every packet of the later row, checks that nothing goes
-  out while a cell is full, that ``row_done`` and ``blk_done`` come after the cells are
-  done, that no hh_update comes before every measure packet and that ``blk_cut`` pulses
-  once for each pivot with a cut. Seed 1 gives 2,516 checks (1,539 block packets, 102
-  columns with a cut), and 15 to 20 cycles from pair to broadcast.
+  cases that its assertions name. The bench asks for the reciprocals at least 16 cycles
+  apart. It keeps two rows in flight and answers each packet with the next pair after one
+  to five cycles, and half the time it places that pair a chosen 0 to 12 cycles after the
+  other slot's next pair, holding that one back where needed. It fills the cell queues at
+  random and models the busy and idle bits, the staging port and the cells' measure
+  packets (held levels, answered in random order and delay). It compares every packet and
+  reciprocal bit for bit and checks that each reciprocal comes 15 cycles after its
+  request. It checks every pair that enters stage A against the reservation rule: a wait
+  of one cycle exactly when the other slot's pair entered in its first possible cycle or
+  an even 2 to 10 cycles before it, and never more. It also checks the order rule on every
+  packet of the later row, that nothing goes out while a cell is full, that ``row_done``
+  and ``blk_done`` come after the cells are done, that no hh_update comes before every
+  measure packet and that ``blk_cut`` pulses once for each pivot with a cut. The run fails
+  unless every distance from 0 to 12 cycles, a wait on a tie, a wait on a reservation and
+  a fresh result at the limit of the budget assertion occur. Seed 1 gives 3,093 checks
+  (1,539 block packets, 577 pair entries, 102 columns with a cut), 85 pairs that waited
+  one cycle (3 of them on a tie), 75 results at the budget limit and 15 to 19 cycles from
+  pair to broadcast.
 - ``tb_array.sv`` connects the boundary cell with the four rotation cells and their banks,
   a model of S1 and a sequencer that loads and starts rows into both slots. ``gen_array.py``
   gives ten rows into a cleared factor and an IMU block, then seven more block folds, each
@@ -764,12 +808,11 @@ half a minute. ``make array-fourstate`` runs the second under the four-state sim
   127. The generator stops when a case no longer holds its condition. After every fold
   every bank word is read back through the solve port and compared, with the block's S1
   words, every measure and shift field and the ``blk_cut`` pulses. A block of 39 pivots
-  takes 38,400 to 41,500 cycles. ``make array-dense`` folds 16 dense rows into a full
-  factor loaded through the bank ports and gives 3,719 cycles a row (rows 3 to 16, rows
+  takes 38,700 to 41,800 cycles. ``make array-dense`` folds 16 dense rows into a full
+  factor loaded through the bank ports and gives 3,741 cycles a row (rows 3 to 16, rows
   loaded as soon as their slot is done). In every run the bench checks that no rotation
   cell takes a packet into a full queue and that every finished word is written before
-  the next word's first result, and it prints the cycles with a full queue (115,114 in
-  ``array-dense``).
+  the next word's first result, and it prints the cycles with a full queue.
 - ``make negative`` must fail eight times and does: the float check with skips decided on
   the arrival value, with x held at its arrival exponent and with the block fold of release
   1.0 (a block led by a row 2^17 times heavier than the factor, 0.071 against 2e-5), the
