@@ -94,6 +94,17 @@ module srif_boundary #(
     return value[23:0];
   endfunction
 
+  // sat24 of a sum or difference of two entries, on its own width
+  function automatic logic signed [23:0] sat24_sum(input logic signed [24:0] value);
+    if (value > 25'sd8388607) begin
+      return MANT_MAX;
+    end
+    if (value < -25'sd8388607) begin
+      return -MANT_MAX;
+    end
+    return value[23:0];
+  endfunction
+
   function automatic logic signed [23:0] read24(input logic [23:0] field);
     if (field == 24'h800000) begin
       return -MANT_MAX;
@@ -536,8 +547,6 @@ module srif_boundary #(
   logic [4:0]             b1_age;
   logic signed [23:0]     b1_norm_d;
   logic signed [23:0]     b1_norm_x;
-  logic [4:0]             b1_shift_x;
-  logic [4:0]             b1_shift_d;
   logic signed [9:0]      b1_exp_d;
   logic signed [9:0]      b1_exp_x;
   logic signed [9:0]      b1_norm_exp_d;
@@ -565,8 +574,6 @@ module srif_boundary #(
     b1_age <= a_age;
     b1_norm_d <= a_norm_d;
     b1_norm_x <= a_norm_x;
-    b1_shift_x <= a_shift_x;
-    b1_shift_d <= a_shift_d;
     b1_exp_d <= a_exp_d;
     b1_exp_x <= a_exp_x;
     b1_norm_exp_d <= a_norm_exp_d;
@@ -587,8 +594,6 @@ module srif_boundary #(
   logic [4:0]             b2_age;
   logic signed [23:0]     b2_norm_d;
   logic signed [23:0]     b2_norm_x;
-  logic [4:0]             b2_shift_x;
-  logic [4:0]             b2_shift_d;
   logic signed [9:0]      b2_exp_d;
   logic signed [9:0]      b2_exp_x;
   logic signed [9:0]      b2_norm_exp_d;
@@ -618,8 +623,6 @@ module srif_boundary #(
     b2_age <= b1_age;
     b2_norm_d <= b1_norm_d;
     b2_norm_x <= b1_norm_x;
-    b2_shift_x <= b1_shift_x;
-    b2_shift_d <= b1_shift_d;
     b2_exp_d <= b1_exp_d;
     b2_exp_x <= b1_exp_x;
     b2_norm_exp_d <= b1_norm_exp_d;
@@ -654,8 +657,6 @@ module srif_boundary #(
   logic [4:0]             c_age;
   logic signed [23:0]     c_norm_d;
   logic signed [23:0]     c_norm_x;
-  logic [4:0]             c_shift_x;
-  logic [4:0]             c_shift_d;
   logic signed [9:0]      c_exp_d;
   logic signed [9:0]      c_exp_x;
   logic signed [9:0]      c_norm_exp_d;
@@ -682,8 +683,6 @@ module srif_boundary #(
     c_age <= b2_age;
     c_norm_d <= b2_norm_d;
     c_norm_x <= b2_norm_x;
-    c_shift_x <= b2_shift_x;
-    c_shift_d <= b2_shift_d;
     c_exp_d <= b2_exp_d;
     c_exp_x <= b2_exp_x;
     c_norm_exp_d <= b2_norm_exp_d;
@@ -727,8 +726,6 @@ module srif_boundary #(
   logic [4:0]             n_age;
   logic signed [23:0]     n_norm_d;
   logic signed [23:0]     n_norm_x;
-  logic [4:0]             n_shift_x;
-  logic [4:0]             n_shift_d;
   logic signed [9:0]      n_exp_d;
   logic signed [9:0]      n_exp_x;
   logic signed [9:0]      n_norm_exp_d;
@@ -759,8 +756,6 @@ module srif_boundary #(
     n_age <= c_age;
     n_norm_d <= c_norm_d;
     n_norm_x <= c_norm_x;
-    n_shift_x <= c_shift_x;
-    n_shift_d <= c_shift_d;
     n_exp_d <= c_exp_d;
     n_exp_x <= c_exp_x;
     n_norm_exp_d <= c_norm_exp_d;
@@ -826,8 +821,6 @@ module srif_boundary #(
   logic [4:0]             s1_age;
   logic signed [23:0]     s1_norm_d;
   logic signed [23:0]     s1_norm_x;
-  logic [4:0]             s1_shift_x;
-  logic [4:0]             s1_shift_d;
   logic signed [9:0]      s1_exp_d;
   logic signed [9:0]      s1_exp_x;
   logic signed [9:0]      s1_norm_exp_d;
@@ -859,8 +852,6 @@ module srif_boundary #(
     s1_age <= n_age;
     s1_norm_d <= n_norm_d;
     s1_norm_x <= n_norm_x;
-    s1_shift_x <= n_shift_x;
-    s1_shift_d <= n_shift_d;
     s1_exp_d <= n_exp_d;
     s1_exp_x <= n_exp_x;
     s1_norm_exp_d <= n_norm_exp_d;
@@ -881,11 +872,15 @@ module srif_boundary #(
   assign s1_seed = s1_base - 24'(rnd_shift(64'(s1_seed_product), 6'd17));
 
   // Skip and swap results need only the raw inputs, so they are formed here and travel alone.
+  // The raw inputs are read back from the slot's intake register, which keeps them until the
+  // slot's next pair arrives after this one's broadcast.
+  logic signed [23:0]     s1_raw_d;
   logic signed [23:0]     s1_raw_x;
   logic signed [23:0]     s1_special;
 
-  assign s1_raw_x = s1_norm_x >>> s1_shift_x;
-  assign s1_special = s1_skip ? (s1_norm_d >>> s1_shift_d) : (s1_raw_x[23] ? -s1_raw_x : s1_raw_x);
+  assign s1_raw_d = pend_diag[s1_slot];
+  assign s1_raw_x = pend_x[s1_slot];
+  assign s1_special = s1_skip ? s1_raw_d : (s1_raw_x[23] ? -s1_raw_x : s1_raw_x);
   assign s1_base_shift = 12'sd25 - 12'(s1_k) + 12'(s1_big);
 
   logic                   s2_valid;
@@ -2306,9 +2301,9 @@ module srif_boundary #(
 
       HH_G0: begin
         if (hh_diag_in[23]) begin
-          hh_g0 <= sat24(64'(hh_coef[0]) - 64'(hh_g0));
+          hh_g0 <= sat24_sum(25'(hh_coef[0]) - 25'(hh_g0));
         end else begin
-          hh_g0 <= sat24(64'(hh_coef[0]) + 64'(hh_g0));
+          hh_g0 <= sat24_sum(25'(hh_coef[0]) + 25'(hh_g0));
         end
       end
 
@@ -2331,7 +2326,7 @@ module srif_boundary #(
       hh_m_inv <= 24'(mac_rounded);
     end
     if (hh_denom_step == 2'd1) begin
-      hh_m_inv <= sat24(64'(hh_g0) + 64'(hh_m_inv));
+      hh_m_inv <= sat24_sum(25'(hh_g0) + 25'(hh_m_inv));
     end
     if (r_hh_rcp) begin
       hh_m_inv <= r_rcp_m;
