@@ -461,6 +461,14 @@ module srif_boundary #(
   assign sel_shift_d = lead_shift(sel_lane_d);
   assign sel_shift_x = lead_shift(sel_lane_x);
 
+  // The normalized magnitudes are registered too, so the squares of stage B start at a
+  // register and not behind a negation.
+  logic [22:0]            sel_mag_d;
+  logic [22:0]            sel_mag_x;
+
+  assign sel_mag_d = (sel_lane_d[23] ? 23'(-sel_lane_d) : sel_lane_d[22:0]) << sel_shift_d;
+  assign sel_mag_x = (sel_lane_x[23] ? 23'(-sel_lane_x) : sel_lane_x[22:0]) << sel_shift_x;
+
   // Pipeline valid bits and tags run on the free clock, the data on the gated clock.
   logic                   a_valid;
   logic [1:0]             a_mode;
@@ -473,6 +481,8 @@ module srif_boundary #(
   logic [4:0]             a_age;
   logic signed [23:0]     a_norm_d;
   logic signed [23:0]     a_norm_x;
+  logic [22:0]            a_mag_d;
+  logic [22:0]            a_mag_x;
   logic [4:0]             a_shift_d;
   logic [4:0]             a_shift_x;
   logic signed [9:0]      a_exp_d;
@@ -497,6 +507,8 @@ module srif_boundary #(
     a_age <= sel_age;
     a_norm_d <= sel_lane_d <<< sel_shift_d;
     a_norm_x <= sel_lane_x <<< sel_shift_x;
+    a_mag_d <= sel_mag_d;
+    a_mag_x <= sel_mag_x;
     a_shift_d <= sel_shift_d;
     a_shift_x <= sel_shift_x;
     a_exp_d <= 10'(signed'(sel_exp_d));
@@ -514,15 +526,18 @@ module srif_boundary #(
   logic signed [23:0]     mac_op_a;
   logic [23:0]            mac_op_b;
 
+  // BLOCK FOLD SQUARES (formed by the sequencer below)
+  logic [45:0]            hh_diag_square;
+  logic [51:0]            hh_rest;
+  logic [5:0]             hh_align_d;
+  logic [5:0]             hh_align_r;
+  logic                   hh_live;            // a block entry is left after the exchange
+
   // STAGE B: SQUARES AND ALIGNMENT SHIFTS
-  logic [22:0]            a_mag_d;
-  logic [22:0]            a_mag_x;
   logic signed [9:0]      a_norm_exp_d;
   logic signed [9:0]      a_norm_exp_x;
   logic signed [9:0]      a_big;
 
-  assign a_mag_d = a_norm_d[23] ? 23'(-a_norm_d) : a_norm_d[22:0];
-  assign a_mag_x = a_norm_x[23] ? 23'(-a_norm_x) : a_norm_x[22:0];
   assign a_norm_exp_d = a_exp_d - 10'(a_shift_d);
   assign a_norm_exp_x = a_exp_x - 10'(a_shift_x);
 
@@ -602,7 +617,7 @@ module srif_boundary #(
   logic [6:0]             b2_align_d;
   logic [6:0]             b2_align_x;
   logic [45:0]            b2_sq_d;
-  logic [45:0]            b2_sq_x;
+  logic [51:0]            b2_sq_x;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -628,14 +643,19 @@ module srif_boundary #(
     b2_norm_exp_d <= b1_norm_exp_d;
     b2_norm_exp_x <= b1_norm_exp_x;
     b2_big <= b1_big;
-    b2_align_d <= b1_align_d;
-    b2_align_x <= b1_align_x;
-    b2_sq_d <= mult_sum[0][45:0];
-    b2_sq_x <= mult_sum[1][45:0];
+    // Root and coefficient passes bring the block fold's squares unaligned, and stage C
+    // aligns and adds them as it does for a pair.
+    b2_align_d <= (b1_mode == MODE_HH) ? {1'b0, hh_align_d} : b1_align_d;
+    b2_align_x <= (b1_mode == MODE_HH) ? {1'b0, hh_align_r} : b1_align_x;
+    b2_sq_d <= (b1_mode == MODE_HH) ? hh_diag_square : mult_sum[0][45:0];
+    if (b1_mode == MODE_HH) begin
+      b2_sq_x <= hh_live ? hh_rest : 52'd0;
+    end else begin
+      b2_sq_x <= 52'(mult_sum[1][45:0]);
+    end
   end
 
   // STAGE C: ALIGN AND ADD
-  logic [51:0]            hh_total;
   logic signed [9:0]      hh_big;
   logic signed [9:0]      hh_floor;
   logic [51:0]            b2_part_d;
@@ -643,7 +663,7 @@ module srif_boundary #(
   logic [51:0]            b2_total;
 
   assign b2_part_d = b2_align_d[6] ? 52'(b2_sq_d) : rnd_shift_wide(52'(b2_sq_d), b2_align_d[5:0]);
-  assign b2_part_x = b2_align_x[6] ? 52'(b2_sq_x) : rnd_shift_wide(52'(b2_sq_x), b2_align_x[5:0]);
+  assign b2_part_x = b2_align_x[6] ? b2_sq_x : rnd_shift_wide(b2_sq_x, b2_align_x[5:0]);
   assign b2_total = b2_part_d + ((b2_mode == MODE_RCP) ? 52'd0 : b2_part_x);
 
   logic                   c_valid;
@@ -688,7 +708,7 @@ module srif_boundary #(
     c_norm_exp_d <= b2_norm_exp_d;
     c_norm_exp_x <= b2_norm_exp_x;
     c_big <= (b2_mode == MODE_HH) ? hh_big : b2_big;
-    c_total <= (b2_mode == MODE_HH) ? hh_total : b2_total;
+    c_total <= b2_total;
   end
 
   // STAGE N: EVEN NORMALIZATION AND SEED TABLE
@@ -1710,8 +1730,7 @@ module srif_boundary #(
     HH_SQUARES_WAIT,
     HH_NORM,
     HH_BIG,
-    HH_ALIGN,
-    HH_TOTAL,
+    HH_PASSES,
     HH_ROOT,
     HH_DENOM,
     HH_ROOT_WAIT,
@@ -1749,13 +1768,8 @@ module srif_boundary #(
   logic [7:0]             hh_row_exp [15];    // e_i, kept for the whole fold
   logic signed [23:0]     hh_diag_in;
   logic [7:0]             hh_exp_d;
-  logic                   hh_live;            // a block entry is left after the exchange
   logic [7:0]             hh_rest_top;        // e_rest
   logic [51:0]            hh_sum;
-  logic [45:0]            hh_diag_square;
-  logic [51:0]            hh_rest;
-  logic [5:0]             hh_align_d;
-  logic [5:0]             hh_align_r;
   logic signed [9:0]      hh_rest_exp;
   logic signed [23:0]     hh_coef [16];
   logic signed [23:0]     hh_new_diag;
@@ -1935,7 +1949,6 @@ module srif_boundary #(
   logic [5:0]             hh_square_shift;
   logic [6:0]             hh_denom_shift;
   logic [4:0]             hh_shape_step;
-  logic signed [2:0]      hh_total_k;
 
   assign hh_exp_d_wide = 10'(signed'(hh_exp_d));
   assign hh_sum_length = bit_length52(hh_sum);
@@ -1953,19 +1966,6 @@ module srif_boundary #(
   assign hh_square_gap = 10'(signed'(hh_rest_top)) - 10'(signed'(hh_item_exp));
   assign hh_square_shift = (hh_square_gap >= 10'sd32) ? 6'd63
                          : (hh_square_gap > 10'sd0) ? {hh_square_gap[4:0], 1'b0} : 6'd0;
-
-  // k of the root, as stage N finds it, for e_m = E + 1 - k
-  always_comb begin
-    if (hh_total[50]) begin
-      hh_total_k = -3'sd3;
-    end else if (hh_total[49] || hh_total[48]) begin
-      hh_total_k = -3'sd2;
-    end else if (hh_total[47] || hh_total[46]) begin
-      hh_total_k = -3'sd1;
-    end else begin
-      hh_total_k = 3'sd0;
-    end
-  end
 
   // abs(d) 2^22 shifted by e_m - e_d + 22 gives abs(d) at e_m, also where e_m is below e_d.
   // The shift is at least 1, because e_m is at least e_d - z_d + 1.
@@ -2274,24 +2274,13 @@ module srif_boundary #(
         hh_align_r <= 6'(clamp_shift((12'(hh_big_next) - 12'(hh_rest_exp)) <<< 1));
       end
 
-      HH_ALIGN: begin
-        hh_diag_square <= 46'(rnd_shift_wide(52'(hh_diag_square), hh_align_d));
-        hh_rest <= hh_live ? rnd_shift_wide(hh_rest, hh_align_r) : 52'd0;
-      end
-
-      HH_TOTAL: begin
-        hh_total <= 52'(hh_diag_square) + hh_rest;
-      end
-
-      HH_ROOT: begin
-        hh_e_inv <= sat_exp(12'(hh_big) + 12'sd1 - 12'(hh_total_k));
-      end
-
       // The root pass needs the floor at -128 in stage N. The real floor is set in the cycle
-      // that pass is in stage N, because no other pass is in the pipeline then.
+      // that pass is in stage N, because no other pass is in the pipeline then, and
+      // e_m = E + 1 - k is taken from the same stage.
       HH_ROOT_WAIT: begin
         if (n_valid && n_mode == MODE_HH) begin
           hh_floor <= hh_floor_next;
+          hh_e_inv <= sat_exp(12'(n_norm_exp));
         end
       end
 
@@ -2322,7 +2311,7 @@ module srif_boundary #(
     endcase
 
     // Denominator: abs(d) at e_m comes from the multiplier long before the root.
-    if (mac_out_valid && (hh_state == HH_ROOT_WAIT || hh_state == HH_INJECT)) begin
+    if (mac_out_valid && hh_state == HH_INJECT) begin
       hh_m_inv <= 24'(mac_rounded);
     end
     if (hh_denom_step == 2'd1) begin
@@ -2512,14 +2501,10 @@ module srif_boundary #(
         end
 
         HH_BIG: begin
-          hh_state <= HH_ALIGN;
+          hh_state <= HH_PASSES;
         end
 
-        HH_ALIGN: begin
-          hh_state <= HH_TOTAL;
-        end
-
-        HH_TOTAL: begin
+        HH_PASSES: begin
           hh_result_count <= 5'd0;
           hh_denom_step <= 2'd0;
           hh_rcp_back <= 1'b0;
@@ -2529,6 +2514,12 @@ module srif_boundary #(
 
         HH_ROOT: begin
           if (inj_valid) begin
+            hh_state <= HH_ROOT_WAIT;
+          end
+        end
+
+        HH_ROOT_WAIT: begin
+          if (n_valid && n_mode == MODE_HH) begin
             hh_state <= HH_DENOM;
           end
         end
@@ -2536,12 +2527,6 @@ module srif_boundary #(
         // abs(d) at e_m, with the select at item 0
         HH_DENOM: begin
           if (mac_fits) begin
-            hh_state <= HH_ROOT_WAIT;
-          end
-        end
-
-        HH_ROOT_WAIT: begin
-          if (n_valid && n_mode == MODE_HH) begin
             hh_state <= HH_INJECT;
           end
         end
