@@ -663,7 +663,7 @@ The reservations follow the table, which covers more than some tokens read:
 - The probe of d reads only the square of d.
 
 The 17 passes of a column enter two every six cycles. In the unit testbench a column takes
-137 to 156 cycles from its pivot pair to the hh_measure packet, against 98 to 117 in release
+135 to 154 cycles from its pivot pair to the hh_measure packet, against 98 to 117 in release
 1.1. The cells' own passes hide most of that: a block of 39 pivots in the array testbench
 takes about 300 cycles more, and the imu_block case of the top-level testbench takes
 62,184 cycles against 62,148.
@@ -736,34 +736,48 @@ unit registers its operands and multiplies them on multiplier 3 of the pipeline 
 cycle, which it reserves when it issues. The squares pass, the denominator and the update
 pass wait for a free cycle of multiplier 3, and only the update pass can meet a taken one,
 from the last coefficient passes. One root pass with the floor at -128 and 16 single-lane
-coefficient passes then enter the pipeline at stage C, and the denominator's reciprocal
-takes the first free injection slot. The reciprocal can return while coefficient passes are
-still entering, so a flag keeps its return until the sequencer waits for it. A column takes
-137 to 156 cycles from its pivot pair to the hh_measure packet. Once every cell holds its
-measure packet, the boundary steps one row a cycle (18 to 22 cycles to the hh_update).
+coefficient passes then enter the pipeline. Each brings the square of d and the sum of the
+rest into stage B unaligned, with their alignment shifts, and stage C aligns and adds them
+as it does for a pair. The root pass gives e_m in stage N, and the denominator abs(d) at
+e_m is formed after that. Its reciprocal takes the first free injection slot. The
+reciprocal can return while coefficient passes are still entering, so a flag keeps its
+return until the sequencer waits for it. A column takes 135 to 154 cycles from its pivot
+pair to the hh_measure packet. Once every cell holds its measure packet, the boundary steps
+one row a cycle (18 to 22 cycles to the hh_update).
 
 Size
 ~~~~
 
-In the synthesis of the whole block the boundary has 28,789 cells and 4,745 registers,
+In the synthesis of the whole block the boundary has 27,649 cells and 4,712 registers,
 against 40,305 and 5,424 in release 1.1. The estimate of the layout meets the clock of
-1,111 ps with 5 ps to spare. The latest path of the block now runs from a use register of
-multiplier 1 through its operand select into a partial product. In trial syntheses of the
-boundary alone the rounding of stage R into the hold registers, the operand selects and the
-align and add of stage C all end within a few picoseconds of the clock.
+1,111 ps with 4 ps to spare, and the latest path of the block lies in a rotation cell. In
+a trial synthesis of the boundary alone (SS, LVT first, 1.111 ns, 33 ps uncertainty, 300 ps
+on the ports, before scan) the sum and shift of the multiply-accumulate unit on multiplier 3, the align and add of stage C and the rounding of stage R into the hold
+registers all end within 5 ps of the clock.
 
-Seven of the ten pipeline multipliers went with their partial-product registers and sums,
-and so did the block fold's own multiplier. The m24 lane lost its two delay registers in
-stages W and T, and the seed gained two, because stage T needs it for m24 Y0. The
-rounding shifts work on the widths of their values instead of 64 bits.
+The cells went down in these steps:
 
-This misses the planned 22,000 cells by about 6,800. Trial syntheses of the boundary alone
-(SS, LVT first, 1.111 ns, 33 ps uncertainty, 300 ps on the ports, before scan) put each
-shared multiplier with its registers and sum at about 1,300 cells, the rounding of stage R
-at about 1,200 and the seed table at about 500. Of the registers, about 2,200 carry the
-token fields through the stages, 864 hold the block fold's rows, row exponents and
-coefficients, and 240 the two hold registers. The rest of the 22,000 would have to come
-from the pipeline's fields and the block fold's registers, not from the multipliers.
+- Seven of the ten pipeline multipliers went with their partial-product registers and
+  sums, and so did the block fold's own multiplier. The m24 lane lost its two delay
+  registers in stages W and T, and the seed gained two, because stage T needs it for
+  m24 Y0.
+- The rounding shifts work on the widths of their values instead of 64 bits.
+- Skip and swap results take the raw d and x from the slot's intake register, which holds
+  them until the slot's next pair arrives after the broadcast, so the lead shift amounts
+  no longer travel down the pipeline.
+- Stage C aligns the block fold's squares, so the fold's two alignment shifts and its
+  total go.
+
+This misses the planned 22,000 cells by about 5,600. Counting the cells in the fan-in of
+each register of that trial netlist (27,059 cells), with a cell shared by several registers
+split between them, gives about 7,300 for
+the block fold's sequencer, rows, coefficients and multiply-accumulate unit, 5,100 for the
+token fields and exponent logic of the stages, 5,000 for the rounding of stage R with the
+broadcast and hold registers, 4,600 for the three multipliers up to their partial products
+and 1,050 more for their sums, 1,250 for the seed table and product, 1,200 for stage C and
+860 for the intake. The multipliers are no longer the largest part, and the rest of the
+saving would have to come from the block fold and from the fields that the pipeline
+carries.
 
 Unit tests
 ~~~~~~~~~~
