@@ -2664,23 +2664,54 @@ module srif_boundary #(
     if (!rst && row_start) begin
       assert (!row_active[row_slot]);
     end
+    if (!rst && row_start && row_active[!row_slot] && !send_last[!row_slot]) begin
+      assert (row_older == !row_slot);
+    end
+  end
+
+  // INTAKE CHECKS
+  // Skip and swap results read the raw pair back from the intake register, so a slot's next
+  // pair must not arrive before the broadcast of the one before. A reciprocal enters stage
+  // A in the cycle after its request, and no request finds the one before still waiting.
+  logic [1:0]             pair_in_flight;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pair_in_flight <= 2'b00;
+    end else begin
+      for (int slot = 0; slot < 2; slot++) begin
+        if (arrive[slot]) begin
+          pair_in_flight[slot] <= 1'b1;
+        end else if (send_hit[slot] && !cand_start[slot]) begin
+          pair_in_flight[slot] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 2; slot++) begin
+      if (!rst && arrive[slot]) begin
+        assert (!pair_in_flight[slot]);
+      end
+    end
     if (!rst && rcp_pend_valid) begin
       assert (take_rcp);
-    end
-
-    // A multiplier serves at most one use a cycle, the one that its reservation holds.
-    if (!rst) begin
-      assert (mult_taken[0] == (use_square_d || use_seed[0] || use_newton[0] || use_final[0]));
-      assert (mult_taken[12] == (use_square_x || use_seed[1] || use_newton[1] || use_final[1]));
-      assert (mult_taken[24] == (use_seed[2] || use_final[2] || mac_op_valid));
-      assert (2'(use_seed[2]) + 2'(use_final[2]) + 2'(mac_op_valid) <= 2'd1);
-      assert (3'(use_square_d) + 3'(use_seed[0]) + 3'(use_newton[0]) + 3'(use_final[0]) <= 3'd1);
     end
     if (!rst && rcp_valid) begin
       assert (!rcp_pend_valid || take_rcp);
     end
-    if (!rst && row_start && row_active[!row_slot] && !send_last[!row_slot]) begin
-      assert (row_older == !row_slot);
+  end
+
+  // MULTIPLIER CHECK
+  // A multiplier serves at most one use a cycle, the one that its reservation holds.
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (mult_taken[0] == (use_square_d || use_seed[0] || use_newton[0] || use_final[0]));
+      assert (mult_taken[12] == (use_square_x || use_seed[1] || use_newton[1] || use_final[1]));
+      assert (mult_taken[24] == (use_seed[2] || use_final[2] || mac_op_valid));
+      assert (3'(use_square_d) + 3'(use_seed[0]) + 3'(use_newton[0]) + 3'(use_final[0]) <= 3'd1);
+      assert (2'(use_seed[2]) + 2'(use_final[2]) + 2'(mac_op_valid) <= 2'd1);
     end
   end
 
