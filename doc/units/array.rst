@@ -485,7 +485,9 @@ A slot has at most one pair on its way, because its next pair is only sent after
 broadcast of its current pivot. Each slot has one intake register. A pair of slot s is
 written there in the cycle its ``pp_valid`` is seen, and one intake register a cycle enters
 the pipeline. When both slots wait, the one that waited longer goes first, and on a tie slot
-0 goes first. Two pairs of one slot in flight at once are a protocol error.
+0 goes first. Two pairs of one slot in flight at once are a protocol error, and an
+assertion checks for it, because skip and swap results read the raw pair back from the
+intake register in stage S1.
 
 The pipeline never stalls. A result that cannot be broadcast in the cycle it leaves the
 pipeline goes into the hold register of its slot. Each cycle the boundary picks one packet
