@@ -128,7 +128,12 @@ $(eval $(call stage,cts_tree,$(FLOW)/cts_tree.odb,place_detail,flow/cts.tcl $(LA
 $(FLOW)/cts_tree.odb:
 	$(call run_layout,flow/cts.tcl,cts)
 
-$(eval $(call stage,cts,$(FLOW)/cts.odb,cts_tree,flow/cts_repair.tcl $(LAYOUT_FUNC),run_layout))
+$(eval $(call stage,scan_restitch,$(FLOW)/scan_restitch.odb,cts_tree,flow/scan_restitch.tcl $(LAYOUT_SHIFT),run_layout))
+$(FLOW)/scan_restitch.odb:
+	$(call run_layout,flow/scan_restitch.tcl,scan_restitch)
+	cat $(FLOW)/scan_chains_tree.txt
+
+$(eval $(call stage,cts,$(FLOW)/cts.odb,scan_restitch,flow/cts_repair.tcl $(LAYOUT_FUNC),run_layout))
 $(FLOW)/cts.odb:
 	$(call run_layout,flow/cts_repair.tcl,cts_repair)
 
@@ -411,7 +416,7 @@ SCAN_MODELS = tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v \
 # As with the reset run, only the logs of runs that ended as expected are kept.
 $(eval $(call stage,scan_sim,$(FLOW)/scan_sim.log,final,scripts/scan_shift.py $(SCAN_MODELS),PYTHON SCAN_SIM))
 $(FLOW)/scan_sim.log:
-	$(PYTHON) scripts/scan_shift.py --netlist $(FLOW)/final.v --chains $(FLOW)/scan_chains.txt \
+	$(PYTHON) scripts/scan_shift.py --netlist $(FLOW)/final.v --chains $(FLOW)/scan_chains_tree.txt \
 	    --out $(FLOW)/scan_sim --simulate '$(SCAN_SIM)' > $@ || { cat $@; exit 1; }
 
 scan-sim: $(FLOW)/scan_sim.log
@@ -425,9 +430,9 @@ SCAN_BAD_INPUTS = scripts/scan_shift.py tests/cases/scan_bad/make_bad_netlist.py
 $(eval $(call stage,scan_bad,$(SCAN_BAD_LOGS),final,$(SCAN_BAD_INPUTS),PYTHON SCAN_SIM))
 $(FLOW)/scan_bad/%.log:
 	mkdir -p $(FLOW)/scan_bad
-	$(PYTHON) tests/cases/scan_bad/make_bad_netlist.py --chains $(FLOW)/scan_chains.txt --chain 5 --mode $* \
+	$(PYTHON) tests/cases/scan_bad/make_bad_netlist.py --chains $(FLOW)/scan_chains_tree.txt --chain 5 --mode $* \
 	    $(FLOW)/final.v > $(FLOW)/scan_bad/$*.v
-	! $(PYTHON) scripts/scan_shift.py --netlist $(FLOW)/scan_bad/$*.v --chains $(FLOW)/scan_chains.txt \
+	! $(PYTHON) scripts/scan_shift.py --netlist $(FLOW)/scan_bad/$*.v --chains $(FLOW)/scan_chains_tree.txt \
 	    --out $(FLOW)/scan_bad/$* --simulate '$(SCAN_SIM)' > $@
 
 scan-sim-bad: $(SCAN_BAD_LOGS)
@@ -665,7 +670,7 @@ check-slvt-eco-bad: $(FLOW)/eco_final.odb
 # the sign-off's equivalence compares with scan held off.
 $(eval $(call stage,eco_scan_sim,$(FLOW)/eco_scan_sim.log,eco_final,scripts/scan_shift.py $(SCAN_MODELS),PYTHON SCAN_SIM))
 $(FLOW)/eco_scan_sim.log:
-	$(PYTHON) scripts/scan_shift.py --netlist $(FLOW)/eco_final.v --chains $(FLOW)/scan_chains.txt \
+	$(PYTHON) scripts/scan_shift.py --netlist $(FLOW)/eco_final.v --chains $(FLOW)/scan_chains_tree.txt \
 	    --out $(FLOW)/eco_scan_sim --simulate '$(SCAN_SIM)' > $@ || { cat $@; exit 1; }
 
 eco-scan-sim: $(FLOW)/eco_scan_sim.log

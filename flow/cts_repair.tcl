@@ -4,7 +4,7 @@ set_thread_count $threads
 define_corners slow fast
 foreach lib $lib_files { read_liberty -corner slow $lib }
 foreach lib $fast_lib_files { read_liberty -corner fast $lib }
-read_db $flow_dir/cts_tree.odb
+read_db $flow_dir/scan_restitch.odb
 
 source flow/rc.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -155,7 +155,21 @@ within each clock domain: every domain gets one chain, further chains go to the 
 whose chains are longest, and within a domain the flops are cut into strips by x and each
 strip is walked by y. No chain ends on the first stage of a synchronizer. The RTL ties
 ``scan_out`` low, and the stitch replaces each tie with the last flop of its chain.
-``build/flow/scan_chains.txt`` lists the chains.
+``build/flow/scan_chains.txt`` lists these chains, which the placement checks and the
+equivalence check read.
+
+The chains are stitched again once the clock tree is built (``flow/scan_restitch.tcl``),
+because a link between flops on different clock leaves needs hold buffers whenever its
+capture clock comes later than its launch clock. Each chain keeps its ports and its
+domain. A domain's leaves are taken in order of their mean x and cut into chains of equal
+length, and within a chain the leaves follow each other from the latest mean clock
+arrival to the earliest, each walked by y. Scan-only buffers that the placement repairs
+left on the old links are removed. In the first routed run with the gated rotation cells,
+50% of the 15,000 links that changed leaf missed hold by the 10 ps repair margin, against
+16 of the 8,100 links within one leaf, and the layout took 19,884 hold buffers. With the
+chains stitched leaf by leaf, 1,834 links change leaf and the layout takes about 5,000
+(run 23 of the run table). ``build/flow/scan_chains_tree.txt`` lists the final chains,
+which the scan shift runs read.
 
 Checks
 ~~~~~~
