@@ -198,3 +198,82 @@ bench cases that cover each finding.
      - e_i = 120 with L_i = 61 cuts the shift at 7, and the row saturates without a flag
      - the boundary pulses ``blk_cut`` and ERROR[5] keeps it
      - array bench case cut (one row cut at 127, one pulse); boundary bench (cuts at 127 and -128)
+
+Review of the area recovery
+---------------------------
+
+The plan's change for the area recovery (the boundary's coefficient pipeline on three
+shared multipliers, and the rotation cells with gated register groups and three-entry
+queues) was reviewed before the RTL by a reviewer who had no part in it and who had the
+requirements and the changed sections of the array note. The reviewer worked the cases
+with the reservation table and the cells' queue rules: back-to-back pairs of two rows at
+columns 80 to 83, a reciprocal request meeting pairs, a block fold column, a core reset in
+the middle of a pair, the queue's almost-full margin against the broadcast latency and the
+cycle budgets. The plan was fixed where the last column but one says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - A1
+     - serious
+     - block fold column: with three multipliers the reciprocal of the denominator returns while the coefficient passes are still entering, before the step that waits for it, so a result kept as a one-cycle pulse is lost and the column never ends
+     - the reciprocal's result is kept as a level from its arrival until the next column, and the update products start once it is set
+     - boundary bench (four block folds from the model, every packet compared); array bench (eight block folds); bench case imu_block
+   * - A2
+     - moderate
+     - the denominator's reciprocal is ready while passes enter two every six cycles, finds their cycles reserved and waits; the rule that a reciprocal enters stage A in the cycle after its request then fails
+     - the denominator's reciprocal takes priority over the passes, which wait until it has entered; the entry assertion covers only requests on ``rcp_valid``, which never meet a reservation
+     - boundary bench (400 reciprocals, each result 15 cycles after its request); intake assertions of the boundary in every bench run
+   * - A3
+     - moderate
+     - operands selected among several stages in front of each shared multiplier lengthen its first stage, which was already the boundary's latest path in release 1.1
+     - each multiplier has its own operand registers, loaded by the stage that uses it, and the constant select is registered beside the partial products
+     - synthesis estimate (met by 5 ps); routed run 23 (setup +29.7 ps at SS)
+   * - A4
+     - moderate
+     - the enable of each packet queue entry's clock gate decodes ``bc_valid`` and the write pointer, so the broadcast from the boundary reaches a gate enable, whose setup comes early
+     - none in the RTL. The enables were timed in routed run 23 instead: the queue gate enables have +408.7 ps at SS and the worst gate enable of the block +89.2 ps, so the broadcast does not bind there. The review's alternative (open the free entry's gate every cycle) would clock the entries while idle
+     - routed run 23, timing of every clock gate enable
+   * - A5
+     - moderate
+     - about 250 new clock gates split the register tree into many small leaves, so more scan links join flops on different leaves, and hold buffers and the clock tree grow
+     - the scan chains are stitched again after the clock tree, leaf by leaf from the latest arrival to the earliest (Floorplan note, section Scan)
+     - run 23: hold buffers 19,884 before the new stitch, about 5,000 after; gate-level scan shift on every chain
+   * - A6
+     - minor
+     - with the reciprocal first a block fold column takes about 34 cycles more, and the three-entry queue about 5 more, about 1,500 cycles a block
+     - none needed; the frame keeps 158,000 cycles of margin
+     - bench case imu_block (block_cycles 62,184 against 62,148); frame formula
+   * - A7
+     - minor
+     - a three-entry queue's pointers no longer wrap by themselves, so a 2-bit pointer reaches the unused index 3
+     - the packet and write-back queue pointers wrap explicitly from 2 to 0
+     - cell bench queue monitors; array bench (no packet into a full queue)
+   * - A8
+     - minor
+     - a write-back descriptor lives 12 cycles from the word read to its write, and the write can be held two cycles by pair reads
+     - three descriptors, and the finished word is written from the output word while the next word's first result is at least four cycles away
+     - array bench check that every finished word is written before the next word's first result
+   * - A9
+     - minor
+     - the Size section still argued for eleven multipliers and 42,000 cells
+     - rewritten with the sharing and the counts taken from synthesis
+     - plan, section Size
+   * - A10
+     - minor
+     - the text named two entry points of the pipeline and left open which probe uses a multiplier
+     - one entry point (stage A), and only the probe of d uses a multiplier
+     - plan, section Multiplier sharing
+
+The reviewer also worked seven cases that the plan survived: two pairs arriving 0 to 12
+cycles apart wait at most one cycle; reciprocals of the solve come more than 16 cycles
+apart; the three-entry queue never overflows on the dense workload (3,719 cycles a row in
+the array bench); a core reset in the middle of a pair leaves no multiplier cycle taken;
+the frame comes to about 5,693,200 cycles against 5,850,000; the Newton schedule keeps its
+products on even cycles; and dropping the negated-r register changes no result.
