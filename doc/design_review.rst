@@ -234,17 +234,17 @@ cycle budgets. The plan was fixed where the last column but one says so.
      - moderate
      - operands selected among several stages in front of each shared multiplier lengthen its first stage, which was already the boundary's latest path in release 1.1
      - each multiplier has its own operand registers, loaded by the stage that uses it, and the constant select is registered beside the partial products
-     - synthesis estimate (met by 5 ps); routed run 23 (setup +29.7 ps at SS)
+     - synthesis estimate (met by 5 ps); routed run 24 (setup +29.7 ps at SS)
    * - A4
      - moderate
      - the enable of each packet queue entry's clock gate decodes ``bc_valid`` and the write pointer, so the broadcast from the boundary reaches a gate enable, whose setup comes early
-     - none in the RTL. The enables were timed in routed run 23 instead: the queue gate enables have +408.7 ps at SS and the worst gate enable of the block +89.2 ps, so the broadcast does not bind there. The review's alternative (open the free entry's gate every cycle) would clock the entries while idle
-     - routed run 23, timing of every clock gate enable
+     - none in the RTL. The enables were timed in routed run 24 instead: the queue gate enables have +408.7 ps at SS and the worst gate enable of the block +89.2 ps, so the broadcast does not bind there. The review's alternative (open the free entry's gate every cycle) would clock the entries while idle
+     - routed run 24, timing of every clock gate enable
    * - A5
      - moderate
      - about 250 new clock gates split the register tree into many small leaves, so more scan links join flops on different leaves, and hold buffers and the clock tree grow
      - the scan chains are stitched again after the clock tree, leaf by leaf from the latest arrival to the earliest (Floorplan note, section Scan)
-     - run 23: hold buffers 19,884 before the new stitch, about 5,000 after; gate-level scan shift on every chain
+     - runs 23 and 24: 19,884 hold buffers before the new stitch, 4,952 after; gate-level scan shift on every chain
    * - A6
      - minor
      - with the reciprocal first a block fold column takes about 34 cycles more, and the three-entry queue about 5 more, about 1,500 cycles a block

@@ -167,8 +167,8 @@ arrival to the earliest, each walked by y. Scan-only buffers that the placement 
 left on the old links are removed. In the first routed run with the gated rotation cells,
 50% of the 15,000 links that changed leaf missed hold by the 10 ps repair margin, against
 16 of the 8,100 links within one leaf, and the layout took 19,884 hold buffers. With the
-chains stitched leaf by leaf, 1,834 links change leaf and the layout takes about 5,000
-(run 23 of the run table). ``build/flow/scan_chains_tree.txt`` lists the final chains,
+chains stitched leaf by leaf, 1,834 links change leaf and the layout takes 4,952
+(runs 23 and 24 of the run table). ``build/flow/scan_chains_tree.txt`` lists the final chains,
 which the scan shift runs read.
 
 Checks
