@@ -1428,15 +1428,23 @@ module srif_boundary #(
   always_ff @(posedge clk) begin
     if (rst) begin
       rcp_out_valid <= 1'b0;
-      rcp_out_m <= 24'd0;
-      rcp_out_e <= 8'd0;
     end else begin
       rcp_out_valid <= r_solve_rcp;
-      if (r_solve_rcp) begin
-        rcp_out_m <= r_rcp_m;
-        rcp_out_e <= r_rcp_e;
-      end
     end
+  end
+
+  logic                   rcp_out_clock;
+
+  srif_clock_gate u_rcp_out_gate (
+    .clk         (clk),
+    .enable      (r_solve_rcp),
+    .test_enable (cg_force),
+    .clk_gated   (rcp_out_clock)
+  );
+
+  always_ff @(posedge rcp_out_clock) begin
+    rcp_out_m <= r_rcp_m;
+    rcp_out_e <= r_rcp_e;
   end
 
   // BROADCAST ORDER
@@ -1552,29 +1560,36 @@ module srif_boundary #(
   always_ff @(posedge clk) begin
     if (rst) begin
       bc_valid <= 1'b0;
-      bc_op <= 3'd0;
-      bc_slot <= 1'b0;
-      bc_pivot <= 7'd0;
-      bc_data <= 120'd0;
-      bc_exp <= 8'd0;
-      bc_xexp <= 8'd0;
     end else begin
       bc_valid <= row_send || hh_send;
-      if (row_send) begin
-        bc_op <= cand_op[row_send_slot];
-        bc_slot <= row_send_slot;
-        bc_pivot <= cand_pivot[row_send_slot];
-        bc_data <= cand_data[row_send_slot];
-        bc_exp <= cand_exp[row_send_slot];
-        bc_xexp <= cand_xexp[row_send_slot];
-      end else if (hh_send) begin
-        bc_op <= hh_bc_op;
-        bc_slot <= 1'b0;
-        bc_pivot <= hh_bc_pivot;
-        bc_data <= hh_bc_data;
-        bc_exp <= hh_bc_exp;
-        bc_xexp <= 8'd0;
-      end
+    end
+  end
+
+  // The packet fields are only read with bc_valid, so they keep no reset.
+  logic                   bc_clock;
+
+  srif_clock_gate u_bc_gate (
+    .clk         (clk),
+    .enable      (row_send || hh_send),
+    .test_enable (cg_force),
+    .clk_gated   (bc_clock)
+  );
+
+  always_ff @(posedge bc_clock) begin
+    if (row_send) begin
+      bc_op <= cand_op[row_send_slot];
+      bc_slot <= row_send_slot;
+      bc_pivot <= cand_pivot[row_send_slot];
+      bc_data <= cand_data[row_send_slot];
+      bc_exp <= cand_exp[row_send_slot];
+      bc_xexp <= cand_xexp[row_send_slot];
+    end else begin
+      bc_op <= hh_bc_op;
+      bc_slot <= 1'b0;
+      bc_pivot <= hh_bc_pivot;
+      bc_data <= hh_bc_data;
+      bc_exp <= hh_bc_exp;
+      bc_xexp <= 8'd0;
     end
   end
 
@@ -1608,11 +1623,6 @@ module srif_boundary #(
         start_first[slot] <= 7'd0;
         progress[slot] <= 8'd0;
         drain_wait[slot] <= 2'd0;
-        hold_op[slot] <= 3'd0;
-        hold_pivot[slot] <= 7'd0;
-        hold_data[slot] <= 120'd0;
-        hold_exp[slot] <= 8'd0;
-        hold_xexp[slot] <= 8'd0;
       end
     end else begin
       row_done <= 2'b00;
@@ -1658,16 +1668,43 @@ module srif_boundary #(
 
         if (cand_fresh[slot] && !send_hit[slot]) begin
           hold_valid[slot] <= 1'b1;
-          hold_op[slot] <= cand_op[slot];
-          hold_pivot[slot] <= cand_pivot[slot];
-          hold_data[slot] <= cand_data[slot];
-          hold_exp[slot] <= cand_exp[slot];
-          hold_xexp[slot] <= cand_xexp[slot];
         end else if (send_hit[slot] && hold_valid[slot] && !cand_start[slot]) begin
           hold_valid[slot] <= 1'b0;
         end
       end
     end
+  end
+
+  // HOLD REGISTERS
+  // A fresh result that is not sent goes into its slot's hold register on a gated clock.
+  for (genvar slot = 0; slot < 2; slot++) begin : gen_hold
+    logic                 hold_clock;
+    logic [2:0]           entry_op;
+    logic [6:0]           entry_pivot;
+    logic [119:0]         entry_data;
+    logic [7:0]           entry_exp;
+    logic [7:0]           entry_xexp;
+
+    srif_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (cand_fresh[slot] && !send_hit[slot]),
+      .test_enable (cg_force),
+      .clk_gated   (hold_clock)
+    );
+
+    always_ff @(posedge hold_clock) begin
+      entry_op <= r_op;
+      entry_pivot <= f2_pivot;
+      entry_data <= r_data;
+      entry_exp <= r_new_exp;
+      entry_xexp <= r_new_xexp;
+    end
+
+    assign hold_op[slot] = entry_op;
+    assign hold_pivot[slot] = entry_pivot;
+    assign hold_data[slot] = entry_data;
+    assign hold_exp[slot] = entry_exp;
+    assign hold_xexp[slot] = entry_xexp;
   end
 
   // PAIR AND RECIPROCAL INTAKE REGISTERS
@@ -1697,20 +1734,48 @@ module srif_boundary #(
     end
   end
 
-  always_ff @(posedge clk_pipe) begin
-    for (int slot = 0; slot < 2; slot++) begin
-      if (arrive[slot]) begin
-        pend_pivot[slot] <= arrive_pivot[slot];
-        pend_diag[slot] <= read24(arrive_diag[slot]);
-        pend_diag_exp[slot] <= arrive_diag_exp[slot];
-        pend_x[slot] <= read24(arrive_x[slot]);
-        pend_x_exp[slot] <= arrive_x_exp[slot];
-      end
+  for (genvar slot = 0; slot < 2; slot++) begin : gen_pend
+    logic                 pend_clock;
+    logic [6:0]           entry_pivot;
+    logic signed [23:0]   entry_diag;
+    logic [7:0]           entry_diag_exp;
+    logic signed [23:0]   entry_x;
+    logic [7:0]           entry_x_exp;
+
+    srif_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (arrive[slot]),
+      .test_enable (cg_force),
+      .clk_gated   (pend_clock)
+    );
+
+    always_ff @(posedge pend_clock) begin
+      entry_pivot <= arrive_pivot[slot];
+      entry_diag <= read24(arrive_diag[slot]);
+      entry_diag_exp <= arrive_diag_exp[slot];
+      entry_x <= read24(arrive_x[slot]);
+      entry_x_exp <= arrive_x_exp[slot];
     end
-    if (rcp_valid && !(rcp_pend_valid && !take_rcp)) begin
-      rcp_pend_m <= read24(rcp_m);
-      rcp_pend_e <= rcp_e;
-    end
+
+    assign pend_pivot[slot] = entry_pivot;
+    assign pend_diag[slot] = entry_diag;
+    assign pend_diag_exp[slot] = entry_diag_exp;
+    assign pend_x[slot] = entry_x;
+    assign pend_x_exp[slot] = entry_x_exp;
+  end
+
+  logic                   rcp_pend_clock;
+
+  srif_clock_gate u_rcp_pend_gate (
+    .clk         (clk),
+    .enable      (rcp_valid && !(rcp_pend_valid && !take_rcp)),
+    .test_enable (cg_force),
+    .clk_gated   (rcp_pend_clock)
+  );
+
+  always_ff @(posedge rcp_pend_clock) begin
+    rcp_pend_m <= read24(rcp_m);
+    rcp_pend_e <= rcp_e;
   end
 
   // BLOCK FOLD SEQUENCER
@@ -2165,30 +2230,57 @@ module srif_boundary #(
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < 15; entry++) begin
-      if (hh_state == HH_READ_WAIT && bd_stg_rvalid && int'(hh_word_seen) == entry / 5) begin
-        hh_entry[entry] <= read24(bd_stg_rdata[(entry % 5)*24 +: 24]);
-      end else if (entry_write && entry_row == 4'(entry)) begin
-        hh_entry[entry] <= entry_data;
-      end
-      // The block exponent loads every row exponent at column 0. From then on the rows
-      // keep their own, and the exponent bits of the S1 words are stale.
-      if (hh_state == HH_READ_WAIT && bd_stg_rvalid && hh_word_seen == 2'd0 && hh_column == 6'd0) begin
-        hh_row_exp[entry] <= bd_stg_rdata[127:120];
-      end else if (exp_write && entry_row == 4'(entry)) begin
-        hh_row_exp[entry] <= exp_data;
-      end
+  // The block exponent loads every row exponent at column 0. From then on the rows keep
+  // their own, and the exponent bits of the S1 words are stale.
+  logic                   word_in;
+  logic                   exp_load;
+
+  assign word_in = (hh_state == HH_READ_WAIT) && bd_stg_rvalid;
+  assign exp_load = word_in && (hh_word_seen == 2'd0) && (hh_column == 6'd0);
+
+  for (genvar entry = 0; entry < 15; entry++) begin : gen_row
+    logic                 entry_clock;
+    logic                 exp_clock;
+
+    srif_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      ((word_in && int'(hh_word_seen) == entry / 5) || (entry_write && entry_row == 4'(entry))),
+      .test_enable (cg_force),
+      .clk_gated   (entry_clock)
+    );
+
+    srif_clock_gate u_exp_gate (
+      .clk         (clk),
+      .enable      (exp_load || (exp_write && entry_row == 4'(entry))),
+      .test_enable (cg_force),
+      .clk_gated   (exp_clock)
+    );
+
+    logic signed [23:0]   entry_value;
+    logic [7:0]           entry_exp;
+
+    always_ff @(posedge entry_clock) begin
+      entry_value <= word_in ? read24(bd_stg_rdata[(entry % 5)*24 +: 24]) : entry_data;
     end
+
+    always_ff @(posedge exp_clock) begin
+      entry_exp <= word_in ? bd_stg_rdata[127:120] : exp_data;
+    end
+
+    assign hh_entry[entry] = entry_value;
+    assign hh_row_exp[entry] = entry_exp;
   end
 
   // SEQUENCER DATA
+  logic                   diag_probe;
+
+  assign diag_probe = b2_valid && (b2_mode == MODE_PROBE) && b2_pivot[4];
+
   always_ff @(posedge clk) begin
     // Pivot search
     if (rank2_wins) begin
       best_valid <= 1'b1;
       best_index <= a_pivot[3:0];
-      best_key <= rank2_key;
     end
     if (rank2_live) begin
       if (!top_valid) begin
@@ -2206,33 +2298,12 @@ module srif_boundary #(
       end
     end
 
-    // Square and normalized exponent of d, from its probe
-    if (b2_valid && b2_mode == MODE_PROBE && b2_pivot[4]) begin
-      hh_diag_square <= b2_sq_d;
+    // Normalized exponent of d, from its probe
+    if (diag_probe) begin
       hh_big <= b2_norm_exp_d;
     end
 
-    // Root pass first, then the coefficient passes of items 0 to 15
-    if (r_hh_entry) begin
-      if (hh_result_count == 5'd0) begin
-        hh_g0 <= r_diag;
-      end else begin
-        hh_coef[hh_result_count[3:0] - 4'd1] <= r_sin_r;
-      end
-      if (hh_result_count == 5'd1) begin
-        hh_new_diag <= r_diag;
-        hh_new_exp <= f2_new_exp;
-      end
-    end
-
     case (hh_state)
-      HH_PAIR_WAIT, HH_FETCH_WAIT: begin
-        if (hh_pair_valid) begin
-          hh_diag_in <= read24(hh_pair_diag);
-          hh_exp_d <= hh_pair_exp;
-        end
-      end
-
       HH_CHECK: begin
         best_valid <= 1'b0;
         best_index <= 4'd0;
@@ -2241,10 +2312,7 @@ module srif_boundary #(
         next_exp <= 8'd0;
       end
 
-      // Row t and the factor row change places.
       HH_EXCHANGE: begin
-        hh_diag_in <= hh_item;
-        hh_exp_d <= hh_item_exp;
         if (best_index == top_index) begin
           hh_live <= next_valid;
           hh_rest_top <= next_exp;
@@ -2252,7 +2320,6 @@ module srif_boundary #(
           hh_live <= 1'b1;
           hh_rest_top <= top_exp;
         end
-        hh_sum <= 52'd0;
         hh_max_width <= 5'd0;
       end
 
@@ -2260,11 +2327,6 @@ module srif_boundary #(
         if (hh_item_width > hh_max_width) begin
           hh_max_width <= hh_item_width;
         end
-      end
-
-      HH_NORM: begin
-        hh_rest <= hh_sum << (2 * hh_rest_shift);
-        hh_rest_exp <= 10'(signed'(hh_rest_top)) - 10'(hh_rest_shift);
       end
 
       HH_BIG: begin
@@ -2275,30 +2337,10 @@ module srif_boundary #(
       end
 
       // The root pass needs the floor at -128 in stage N. The real floor is set in the cycle
-      // that pass is in stage N, because no other pass is in the pipeline then, and
-      // e_m = E + 1 - k is taken from the same stage.
+      // that pass is in stage N, because no other pass is in the pipeline then.
       HH_ROOT_WAIT: begin
         if (n_valid && n_mode == MODE_HH) begin
           hh_floor <= hh_floor_next;
-          hh_e_inv <= sat_exp(12'(n_norm_exp));
-        end
-      end
-
-      HH_SIGMA: begin
-        hh_g0 <= hh_sigma_shifted;
-      end
-
-      HH_G0: begin
-        if (hh_diag_in[23]) begin
-          hh_g0 <= sat24_sum(25'(hh_coef[0]) - 25'(hh_g0));
-        end else begin
-          hh_g0 <= sat24_sum(25'(hh_coef[0]) + 25'(hh_g0));
-        end
-      end
-
-      HH_UPDATES: begin
-        if (mac_fits) begin
-          {hh_rest[22:0], hh_sum} <= {hh_shape_step, hh_rest[22:0], hh_sum[51:5]};
         end
       end
 
@@ -2309,22 +2351,226 @@ module srif_boundary #(
       default: begin
       end
     endcase
+  end
 
-    // Denominator: abs(d) at e_m comes from the multiplier long before the root.
-    if (mac_out_valid && hh_state == HH_INJECT) begin
-      hh_m_inv <= 24'(mac_rounded);
-    end
-    if (hh_denom_step == 2'd1) begin
-      hh_m_inv <= sat24_sum(25'(hh_g0) + 25'(hh_m_inv));
-    end
-    if (r_hh_rcp) begin
-      hh_m_inv <= r_rcp_m;
-      hh_e_inv <= 10'(signed'(r_rcp_e));
-    end
+  // GATED SEQUENCER REGISTERS
+  // The pivot entry d, taken from the pivot pair and then from row t at the exchange
+  logic                   diag_in_clock;
+  logic                   diag_in_pair;
 
-    if (mac_out_valid && (hh_state == HH_SQUARES || hh_state == HH_SQUARES_WAIT)) begin
+  assign diag_in_pair = (hh_state == HH_PAIR_WAIT || hh_state == HH_FETCH_WAIT) && hh_pair_valid;
+
+  srif_clock_gate u_diag_in_gate (
+    .clk         (clk),
+    .enable      (diag_in_pair || hh_state == HH_EXCHANGE),
+    .test_enable (cg_force),
+    .clk_gated   (diag_in_clock)
+  );
+
+  always_ff @(posedge diag_in_clock) begin
+    if (hh_state == HH_EXCHANGE) begin
+      hh_diag_in <= hh_item;
+      hh_exp_d <= hh_item_exp;
+    end else begin
+      hh_diag_in <= read24(hh_pair_diag);
+      hh_exp_d <= hh_pair_exp;
+    end
+  end
+
+  // Squares: the sum of the rows, then its shift in of the row fields for packet 7
+  logic                   sum_clock;
+  logic                   sum_square;
+  logic                   sum_shift;
+
+  assign sum_square = mac_out_valid && (hh_state == HH_SQUARES || hh_state == HH_SQUARES_WAIT);
+  assign sum_shift = (hh_state == HH_UPDATES) && mac_fits;
+
+  srif_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (hh_state == HH_EXCHANGE || sum_square || sum_shift),
+    .test_enable (cg_force),
+    .clk_gated   (sum_clock)
+  );
+
+  always_ff @(posedge sum_clock) begin
+    if (hh_state == HH_EXCHANGE) begin
+      hh_sum <= 52'd0;
+    end else if (sum_shift) begin
+      hh_sum <= {hh_rest[4:0], hh_sum[51:5]};
+    end else begin
       hh_sum <= hh_sum + 52'(mac_rounded);
     end
+  end
+
+  // Only the low bits of hh_rest take the row fields, so its two parts have their own gates.
+  logic                   rest_clock;
+  logic                   rest_low_clock;
+  logic [51:0]            rest_norm;
+  logic [51:23]           rest_high;
+  logic [22:0]            rest_low;
+
+  assign rest_norm = hh_sum << (2 * hh_rest_shift);
+
+  srif_clock_gate u_rest_gate (
+    .clk         (clk),
+    .enable      (hh_state == HH_NORM),
+    .test_enable (cg_force),
+    .clk_gated   (rest_clock)
+  );
+
+  srif_clock_gate u_rest_low_gate (
+    .clk         (clk),
+    .enable      (hh_state == HH_NORM || sum_shift),
+    .test_enable (cg_force),
+    .clk_gated   (rest_low_clock)
+  );
+
+  always_ff @(posedge rest_clock) begin
+    rest_high <= rest_norm[51:23];
+    hh_rest_exp <= 10'(signed'(hh_rest_top)) - 10'(hh_rest_shift);
+  end
+
+  always_ff @(posedge rest_low_clock) begin
+    if (sum_shift) begin
+      rest_low <= {hh_shape_step, rest_low[22:5]};
+    end else begin
+      rest_low <= rest_norm[22:0];
+    end
+  end
+
+  assign hh_rest = {rest_high, rest_low};
+
+  // Square of d from its probe
+  logic                   square_clock;
+
+  srif_clock_gate u_square_gate (
+    .clk         (clk),
+    .enable      (diag_probe),
+    .test_enable (cg_force),
+    .clk_gated   (square_clock)
+  );
+
+  always_ff @(posedge square_clock) begin
+    hh_diag_square <= b2_sq_d;
+  end
+
+  // Results of the root pass (first) and of the coefficient passes of items 0 to 15
+  for (genvar entry = 0; entry < 16; entry++) begin : gen_coef
+    logic                 coef_clock;
+    logic signed [23:0]   coef_value;
+
+    srif_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (r_hh_entry && hh_result_count != 5'd0 && hh_result_count[3:0] - 4'd1 == 4'(entry)),
+      .test_enable (cg_force),
+      .clk_gated   (coef_clock)
+    );
+
+    always_ff @(posedge coef_clock) begin
+      coef_value <= r_sin_r;
+    end
+
+    assign hh_coef[entry] = coef_value;
+  end
+
+  logic                   new_diag_clock;
+
+  srif_clock_gate u_new_diag_gate (
+    .clk         (clk),
+    .enable      (r_hh_entry && hh_result_count == 5'd1),
+    .test_enable (cg_force),
+    .clk_gated   (new_diag_clock)
+  );
+
+  always_ff @(posedge new_diag_clock) begin
+    hh_new_diag <= r_diag;
+    hh_new_exp <= f2_new_exp;
+  end
+
+  // g0: the root at e_m, then sigma, then g0 itself
+  logic                   g0_clock;
+  logic                   g0_root;
+
+  assign g0_root = r_hh_entry && (hh_result_count == 5'd0);
+
+  srif_clock_gate u_g0_gate (
+    .clk         (clk),
+    .enable      (g0_root || hh_state == HH_SIGMA || hh_state == HH_G0),
+    .test_enable (cg_force),
+    .clk_gated   (g0_clock)
+  );
+
+  always_ff @(posedge g0_clock) begin
+    if (hh_state == HH_SIGMA) begin
+      hh_g0 <= hh_sigma_shifted;
+    end else if (hh_state == HH_G0) begin
+      if (hh_diag_in[23]) begin
+        hh_g0 <= sat24_sum(25'(hh_coef[0]) - 25'(hh_g0));
+      end else begin
+        hh_g0 <= sat24_sum(25'(hh_coef[0]) + 25'(hh_g0));
+      end
+    end else begin
+      hh_g0 <= r_diag;
+    end
+  end
+
+  // Denominator: abs(d) at e_m comes from the multiplier long before the root, g0 is added
+  // once the root is in, and the reciprocal replaces it.
+  logic                   m_inv_clock;
+  logic                   m_inv_abs;
+
+  assign m_inv_abs = mac_out_valid && (hh_state == HH_INJECT);
+
+  srif_clock_gate u_m_inv_gate (
+    .clk         (clk),
+    .enable      (m_inv_abs || hh_denom_step == 2'd1 || r_hh_rcp),
+    .test_enable (cg_force),
+    .clk_gated   (m_inv_clock)
+  );
+
+  always_ff @(posedge m_inv_clock) begin
+    if (r_hh_rcp) begin
+      hh_m_inv <= r_rcp_m;
+    end else if (hh_denom_step == 2'd1) begin
+      hh_m_inv <= sat24_sum(25'(hh_g0) + 25'(hh_m_inv));
+    end else begin
+      hh_m_inv <= 24'(mac_rounded);
+    end
+  end
+
+  // e_m = E + 1 - k from the root pass in stage N, then the reciprocal's exponent
+  logic                   e_inv_clock;
+  logic                   e_inv_root;
+
+  assign e_inv_root = (hh_state == HH_ROOT_WAIT) && n_valid && (n_mode == MODE_HH);
+
+  srif_clock_gate u_e_inv_gate (
+    .clk         (clk),
+    .enable      (e_inv_root || r_hh_rcp),
+    .test_enable (cg_force),
+    .clk_gated   (e_inv_clock)
+  );
+
+  always_ff @(posedge e_inv_clock) begin
+    if (r_hh_rcp) begin
+      hh_e_inv <= 10'(signed'(r_rcp_e));
+    end else begin
+      hh_e_inv <= sat_exp(12'(n_norm_exp));
+    end
+  end
+
+  // Key of the best candidate so far
+  logic                   best_clock;
+
+  srif_clock_gate u_best_gate (
+    .clk         (clk),
+    .enable      (rank2_wins),
+    .test_enable (cg_force),
+    .clk_gated   (best_clock)
+  );
+
+  always_ff @(posedge best_clock) begin
+    best_key <= rank2_key;
   end
 
   // SEQUENCER CONTROL
