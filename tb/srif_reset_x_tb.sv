@@ -30,7 +30,11 @@ module srif_reset_x_tb;
     return base;
   endfunction
 
-  localparam int GATES = 3 + cell_gate_base(CELLS);
+  // Clock gates of the boundary cell besides its pipeline gate: the broadcast, reciprocal
+  // and intake registers, two hold registers, and 58 for the block fold.
+  localparam int BOUNDARY_GATES = 63;
+  localparam int BOUNDARY_BASE  = 3 + cell_gate_base(CELLS);
+  localparam int GATES = BOUNDARY_BASE + BOUNDARY_GATES;
 
   // RUN OPTIONS
   // +skip_reset=core, cfg or imu leaves that pin high at power-up, which the
@@ -296,6 +300,42 @@ module srif_reset_x_tb;
   end
 
   `undef CELL_GATE
+
+  // Probe K of the boundary cell
+  `define BOUNDARY_GATE(K, PATH, NAME) \
+    assign gate_enable[BOUNDARY_BASE + K] = dut.u_boundary.PATH.enable; \
+    assign gate_test[BOUNDARY_BASE + K]   = dut.u_boundary.PATH.test_enable; \
+    initial gate_name[BOUNDARY_BASE + K] = {"u_boundary.", NAME};
+
+  `BOUNDARY_GATE(0, u_bc_gate, "u_bc_gate")
+  `BOUNDARY_GATE(1, u_rcp_out_gate, "u_rcp_out_gate")
+  `BOUNDARY_GATE(2, u_rcp_pend_gate, "u_rcp_pend_gate")
+  `BOUNDARY_GATE(3, u_diag_in_gate, "u_diag_in_gate")
+  `BOUNDARY_GATE(4, u_sum_gate, "u_sum_gate")
+  `BOUNDARY_GATE(5, u_rest_gate, "u_rest_gate")
+  `BOUNDARY_GATE(6, u_rest_low_gate, "u_rest_low_gate")
+  `BOUNDARY_GATE(7, u_square_gate, "u_square_gate")
+  `BOUNDARY_GATE(8, u_new_diag_gate, "u_new_diag_gate")
+  `BOUNDARY_GATE(9, u_g0_gate, "u_g0_gate")
+  `BOUNDARY_GATE(10, u_m_inv_gate, "u_m_inv_gate")
+  `BOUNDARY_GATE(11, u_e_inv_gate, "u_e_inv_gate")
+  `BOUNDARY_GATE(12, u_best_gate, "u_best_gate")
+
+  for (genvar s = 0; s < 2; s++) begin : gen_boundary_slot
+    `BOUNDARY_GATE(13 + s, gen_pend[s].u_gate, $sformatf("gen_pend[%0d].u_gate", s))
+    `BOUNDARY_GATE(15 + s, gen_hold[s].u_gate, $sformatf("gen_hold[%0d].u_gate", s))
+  end
+
+  for (genvar i = 0; i < 15; i++) begin : gen_boundary_row
+    `BOUNDARY_GATE(17 + i, gen_row[i].u_entry_gate, $sformatf("gen_row[%0d].u_entry_gate", i))
+    `BOUNDARY_GATE(32 + i, gen_row[i].u_exp_gate, $sformatf("gen_row[%0d].u_exp_gate", i))
+  end
+
+  for (genvar i = 0; i < 16; i++) begin : gen_boundary_coef
+    `BOUNDARY_GATE(47 + i, gen_coef[i].u_gate, $sformatf("gen_coef[%0d].u_gate", i))
+  end
+
+  `undef BOUNDARY_GATE
 
   initial begin
     gate_name[0] = "u_preint.u_gate";
