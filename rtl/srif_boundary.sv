@@ -181,6 +181,12 @@ module srif_boundary #(
     return 5'd0;
   endfunction
 
+  // The normalized lane from its sign and normalized magnitude. No lane is -2^23, which
+  // read24 and the saturation of every other source rule out.
+  function automatic logic signed [23:0] signed_lane(input logic [23:0] field);
+    return field[23] ? -24'(field[22:0]) : 24'(field[22:0]);
+  endfunction
+
   function automatic logic [4:0] bit_length23(input logic [22:0] magnitude);
     for (int bit_index = 22; bit_index >= 0; bit_index--) begin
       if (magnitude[bit_index]) begin
@@ -350,15 +356,17 @@ module srif_boundary #(
   // Bit i of a multiplier's field is its first stage i cycles from now, bit 0 the present
   // cycle. A token that enters stage A now uses its multipliers 1, 7, 9 and 11 cycles later.
   localparam logic [11:0] USE_ALL   = 12'b1010_1000_0010;
-  localparam logic [11:0] USE_LATE  = 12'b1010_1000_0000;
+  localparam logic [11:0] USE_STEP  = 12'b1010_1010_0010;   // USE_ALL and the seed product
+  localparam logic [11:0] USE_PASS  = 12'b0010_1010_0000;
+  localparam logic [11:0] USE_LATE  = 12'b1010_0000_0000;
   localparam logic [11:0] USE_ENDS  = 12'b1000_1000_0000;
   localparam logic [11:0] USE_FIRST = 12'b0000_0000_0010;
 
   // Fields of multipliers 3, 2 and 1, high to low.
   function automatic logic [35:0] mult_needs(input logic [1:0] mode, input logic square_probe);
     case (mode)
-      MODE_GIV, MODE_RCP: return {USE_ENDS, USE_ALL, USE_ALL};
-      MODE_HH:            return {USE_ENDS, USE_LATE, USE_LATE};
+      MODE_GIV, MODE_RCP: return {USE_ENDS, USE_ALL, USE_STEP};
+      MODE_HH:            return {USE_ENDS, USE_LATE, USE_PASS};
       default:            return square_probe ? {24'd0, USE_FIRST} : 36'd0;
     endcase
   endfunction
@@ -374,6 +382,24 @@ module srif_boundary #(
   assign rcp_fits = !(|(mult_needs(MODE_RCP, 1'b0) & mult_taken));
   assign pair_fits = !(|(mult_needs(MODE_GIV, 1'b0) & mult_taken));
   assign inj_valid = inj_want && inj_fits;
+
+  // TOKEN FILE ENTRIES
+  localparam int FILE_ENTRIES = 3;
+
+  logic [1:0]             file_next;
+  logic                   file_take;
+  logic                   file_out_write;
+
+  logic [23:0]            lane_norm_d [4];    // sign and normalized magnitude
+  logic [23:0]            lane_norm_x [4];
+  logic signed [9:0]      out_new_exp [4];
+  logic [7:0]             out_new_xexp [4];
+  logic                   out_neg [4];
+  logic [6:0]             out_shift_cr [4];
+  logic [6:0]             out_shift_sr [4];
+  logic [6:0]             out_shift_cx [4];
+  logic [6:0]             out_shift_sx [4];
+  logic [6:0]             out_shift_diag [4];
 
   // STAGE A: SELECT AND NORMALIZE LANES
   // The lanes are chosen before the reservation is known, so only the valid bit waits for
@@ -391,7 +417,7 @@ module srif_boundary #(
   logic                   sel_valid;
   logic [1:0]             sel_mode;
   logic                   sel_slot;
-  logic [6:0]             sel_pivot;
+  logic [4:0]             sel_tag;
   logic signed [23:0]     sel_lane_d;
   logic [7:0]             sel_exp_d;
   logic signed [23:0]     sel_lane_x;
@@ -403,7 +429,7 @@ module srif_boundary #(
     sel_valid = 1'b0;
     sel_mode = MODE_GIV;
     sel_slot = 1'b0;
-    sel_pivot = 7'd0;
+    sel_tag = 5'd0;
     sel_lane_d = 24'sd0;
     sel_exp_d = 8'd0;
     sel_lane_x = 24'sd0;
@@ -413,7 +439,7 @@ module srif_boundary #(
     if (inj_want) begin
       sel_valid = inj_fits;
       sel_mode = inj_mode;
-      sel_pivot = 7'(inj_tag);
+      sel_tag = inj_tag;
       sel_lane_d = inj_lane_d;
       sel_exp_d = inj_exp_d;
       sel_lane_x = inj_lane_x;
@@ -428,7 +454,6 @@ module srif_boundary #(
     end else begin
       sel_valid = take_pair;
       sel_slot = pair_slot;
-      sel_pivot = pend_pivot[pair_slot];
       sel_lane_d = pend_diag[pair_slot];
       sel_exp_d = pend_diag_exp[pair_slot];
       sel_lane_x = pend_x[pair_slot];
@@ -438,7 +463,7 @@ module srif_boundary #(
   end
 
   // The block fold's multiply-accumulate unit takes multiplier 3 one cycle after it issues.
-  assign mult_claim = (sel_valid ? mult_needs(sel_mode, sel_pivot[4]) : 36'd0)
+  assign mult_claim = (sel_valid ? mult_needs(sel_mode, sel_tag[4]) : 36'd0)
                     | (mac_in_valid ? {10'd0, 1'b1, 25'd0} : 36'd0);
 
   always_comb begin
@@ -473,20 +498,21 @@ module srif_boundary #(
   logic                   a_valid;
   logic [1:0]             a_mode;
   logic                   a_slot;
-  logic [6:0]             a_pivot;
+  logic [4:0]             a_tag;              // block fold item, 16 for the probe of d
   logic                   a_to_hh;
   logic                   a_skip;
   logic                   a_swap;
   logic                   a_zero;
   logic [4:0]             a_age;
-  logic signed [23:0]     a_norm_d;
-  logic signed [23:0]     a_norm_x;
   logic [22:0]            a_mag_d;
   logic [22:0]            a_mag_x;
   logic [4:0]             a_shift_d;
   logic [4:0]             a_shift_x;
   logic signed [9:0]      a_exp_d;
   logic signed [9:0]      a_exp_x;
+  logic                   a_zero_d;           // lane d is zero
+  logic                   a_zero_x;
+  logic [1:0]             a_entry;            // token file entry
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -499,27 +525,28 @@ module srif_boundary #(
   always_ff @(posedge clk_pipe) begin
     a_mode <= sel_mode;
     a_slot <= sel_slot;
-    a_pivot <= sel_pivot;
+    a_tag <= sel_tag;
     a_to_hh <= sel_to_hh;
     a_skip <= (sel_mode == MODE_GIV) && (sel_lane_x == 24'sd0);
     a_swap <= (sel_mode == MODE_GIV) && (sel_lane_d == 24'sd0) && (sel_lane_x != 24'sd0);
     a_zero <= (sel_mode == MODE_RCP) && (sel_lane_d == 24'sd0);
     a_age <= sel_age;
-    a_norm_d <= sel_lane_d <<< sel_shift_d;
-    a_norm_x <= sel_lane_x <<< sel_shift_x;
     a_mag_d <= sel_mag_d;
     a_mag_x <= sel_mag_x;
     a_shift_d <= sel_shift_d;
     a_shift_x <= sel_shift_x;
     a_exp_d <= 10'(signed'(sel_exp_d));
     a_exp_x <= 10'(signed'(sel_exp_x));
+    a_zero_d <= (sel_lane_d == 24'sd0);
+    a_zero_x <= (sel_lane_x == 24'sd0);
+    a_entry <= file_next;
   end
 
   // SHARED MULTIPLIERS
   // Index 0 is multiplier 1. The sums are read by the stage registers of every use.
   logic signed [24:0]     mult_a [3];
   logic [23:0]            mult_b [3];
-  logic signed [32:0]     mult_part [3][3];
+  logic signed [36:0]     mult_part [3][2];
   logic signed [48:0]     mult_const [3];
   logic signed [48:0]     mult_sum [3];
   logic                   mac_op_valid;       // block fold operands for multiplier 3
@@ -529,8 +556,8 @@ module srif_boundary #(
   // BLOCK FOLD SQUARES (formed by the sequencer below)
   logic [45:0]            hh_diag_square;
   logic [51:0]            hh_rest;
-  logic [5:0]             hh_align_d;
-  logic [5:0]             hh_align_r;
+  logic                   hh_align_side;      // the sum of the rows is the one shifted
+  logic [5:0]             hh_align;
   logic                   hh_live;            // a block entry is left after the exchange
 
   // STAGE B: SQUARES AND ALIGNMENT SHIFTS
@@ -542,9 +569,9 @@ module srif_boundary #(
   assign a_norm_exp_x = a_exp_x - 10'(a_shift_x);
 
   always_comb begin
-    if (a_mode == MODE_RCP || a_norm_x == 24'sd0) begin
+    if (a_mode == MODE_RCP || a_zero_x) begin
       a_big = a_norm_exp_d;
-    end else if (a_norm_d == 24'sd0) begin
+    end else if (a_zero_d) begin
       a_big = a_norm_exp_x;
     end else begin
       a_big = max10(a_norm_exp_d, a_norm_exp_x);
@@ -553,15 +580,14 @@ module srif_boundary #(
 
   logic                   b1_valid;
   logic [1:0]             b1_mode;
+  logic [1:0]             b1_entry;
   logic                   b1_slot;
-  logic [6:0]             b1_pivot;
+  logic                   b1_probe_d;         // probe of d (tag 16)
   logic                   b1_to_hh;
   logic                   b1_skip;
   logic                   b1_swap;
   logic                   b1_zero;
   logic [4:0]             b1_age;
-  logic signed [23:0]     b1_norm_d;
-  logic signed [23:0]     b1_norm_x;
   logic signed [9:0]      b1_exp_d;
   logic signed [9:0]      b1_exp_x;
   logic signed [9:0]      b1_norm_exp_d;
@@ -580,15 +606,14 @@ module srif_boundary #(
 
   always_ff @(posedge clk_pipe) begin
     b1_mode <= a_mode;
+    b1_entry <= a_entry;
     b1_slot <= a_slot;
-    b1_pivot <= a_pivot;
+    b1_probe_d <= a_tag[4];
     b1_to_hh <= a_to_hh;
     b1_skip <= a_skip;
     b1_swap <= a_swap;
     b1_zero <= a_zero;
     b1_age <= a_age;
-    b1_norm_d <= a_norm_d;
-    b1_norm_x <= a_norm_x;
     b1_exp_d <= a_exp_d;
     b1_exp_x <= a_exp_x;
     b1_norm_exp_d <= a_norm_exp_d;
@@ -598,26 +623,43 @@ module srif_boundary #(
     b1_align_x <= clamp_shift((12'(a_big) - 12'(a_norm_exp_x)) <<< 1);
   end
 
+  // Root and coefficient passes bring the block fold's squares unaligned, and stage C
+  // aligns and adds them as it does for a pair. The larger square is never shifted.
+  logic [5:0]             b1_shift_d;
+  logic [5:0]             b1_shift_x;
+  logic                   b1_side;            // the x square is the one shifted
+  logic [51:0]            b1_term_d;
+  logic [51:0]            b1_term_x;
+
+  assign b1_shift_d = (b1_mode == MODE_HH) ? (hh_align_side ? 6'd0 : hh_align)
+                    : (b1_align_d[6] ? 6'd0 : b1_align_d[5:0]);
+  assign b1_shift_x = (b1_mode == MODE_HH) ? (hh_align_side ? hh_align : 6'd0)
+                    : (b1_align_x[6] ? 6'd0 : b1_align_x[5:0]);
+
+  // A probe keeps the square of d on the unshifted side, where the block fold takes it.
+  assign b1_side = (b1_mode != MODE_PROBE) && (b1_shift_x != 6'd0);
+  assign b1_term_d = (b1_mode == MODE_HH) ? 52'(hh_diag_square) : 52'(mult_sum[0][45:0]);
+  assign b1_term_x = (b1_mode == MODE_HH) ? (hh_live ? hh_rest : 52'd0)
+                   : (b1_mode == MODE_RCP) ? 52'd0 : 52'(mult_sum[1][45:0]);
+
   logic                   b2_valid;
   logic [1:0]             b2_mode;
+  logic [1:0]             b2_entry;
   logic                   b2_slot;
-  logic [6:0]             b2_pivot;
+  logic                   b2_probe_d;
   logic                   b2_to_hh;
   logic                   b2_skip;
   logic                   b2_swap;
   logic                   b2_zero;
   logic [4:0]             b2_age;
-  logic signed [23:0]     b2_norm_d;
-  logic signed [23:0]     b2_norm_x;
   logic signed [9:0]      b2_exp_d;
   logic signed [9:0]      b2_exp_x;
   logic signed [9:0]      b2_norm_exp_d;
   logic signed [9:0]      b2_norm_exp_x;
   logic signed [9:0]      b2_big;
-  logic [6:0]             b2_align_d;
-  logic [6:0]             b2_align_x;
-  logic [45:0]            b2_sq_d;
-  logic [51:0]            b2_sq_x;
+  logic [5:0]             b2_align;
+  logic [51:0]            b2_small;           // the square that stage C shifts
+  logic [51:0]            b2_large;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -629,54 +671,45 @@ module srif_boundary #(
 
   always_ff @(posedge clk_pipe) begin
     b2_mode <= b1_mode;
+    b2_entry <= b1_entry;
     b2_slot <= b1_slot;
-    b2_pivot <= b1_pivot;
+    b2_probe_d <= b1_probe_d;
     b2_to_hh <= b1_to_hh;
     b2_skip <= b1_skip;
     b2_swap <= b1_swap;
     b2_zero <= b1_zero;
     b2_age <= b1_age;
-    b2_norm_d <= b1_norm_d;
-    b2_norm_x <= b1_norm_x;
     b2_exp_d <= b1_exp_d;
     b2_exp_x <= b1_exp_x;
     b2_norm_exp_d <= b1_norm_exp_d;
     b2_norm_exp_x <= b1_norm_exp_x;
     b2_big <= b1_big;
-    // Root and coefficient passes bring the block fold's squares unaligned, and stage C
-    // aligns and adds them as it does for a pair.
-    b2_align_d <= (b1_mode == MODE_HH) ? {1'b0, hh_align_d} : b1_align_d;
-    b2_align_x <= (b1_mode == MODE_HH) ? {1'b0, hh_align_r} : b1_align_x;
-    b2_sq_d <= (b1_mode == MODE_HH) ? hh_diag_square : mult_sum[0][45:0];
-    if (b1_mode == MODE_HH) begin
-      b2_sq_x <= hh_live ? hh_rest : 52'd0;
-    end else begin
-      b2_sq_x <= 52'(mult_sum[1][45:0]);
-    end
+    b2_align <= b1_side ? b1_shift_x : b1_shift_d;
+    b2_small <= b1_side ? b1_term_x : b1_term_d;
+    b2_large <= b1_side ? b1_term_d : b1_term_x;
   end
 
   // STAGE C: ALIGN AND ADD
+  // The smaller square is shifted, with its rounding bit as the carry into the sum.
   logic signed [9:0]      hh_big;
   logic signed [9:0]      hh_floor;
-  logic [51:0]            b2_part_d;
-  logic [51:0]            b2_part_x;
+  logic [63:0]            b2_small_wide;
+  logic                   b2_half;
   logic [51:0]            b2_total;
 
-  assign b2_part_d = b2_align_d[6] ? 52'(b2_sq_d) : rnd_shift_wide(52'(b2_sq_d), b2_align_d[5:0]);
-  assign b2_part_x = b2_align_x[6] ? b2_sq_x : rnd_shift_wide(b2_sq_x, b2_align_x[5:0]);
-  assign b2_total = b2_part_d + ((b2_mode == MODE_RCP) ? 52'd0 : b2_part_x);
+  assign b2_small_wide = 64'(b2_small);
+  assign b2_half = (b2_align != 6'd0) && b2_small_wide[b2_align - 6'd1];
+  assign b2_total = b2_large + (b2_small >> b2_align) + 52'(b2_half);
 
   logic                   c_valid;
   logic [1:0]             c_mode;
+  logic [1:0]             c_entry;
   logic                   c_slot;
-  logic [6:0]             c_pivot;
   logic                   c_to_hh;
   logic                   c_skip;
   logic                   c_swap;
   logic                   c_zero;
   logic [4:0]             c_age;
-  logic signed [23:0]     c_norm_d;
-  logic signed [23:0]     c_norm_x;
   logic signed [9:0]      c_exp_d;
   logic signed [9:0]      c_exp_x;
   logic signed [9:0]      c_norm_exp_d;
@@ -694,15 +727,13 @@ module srif_boundary #(
 
   always_ff @(posedge clk_pipe) begin
     c_mode <= b2_mode;
+    c_entry <= b2_entry;
     c_slot <= b2_slot;
-    c_pivot <= b2_pivot;
     c_to_hh <= b2_to_hh;
     c_skip <= b2_skip;
     c_swap <= b2_swap;
     c_zero <= b2_zero;
     c_age <= b2_age;
-    c_norm_d <= b2_norm_d;
-    c_norm_x <= b2_norm_x;
     c_exp_d <= b2_exp_d;
     c_exp_x <= b2_exp_x;
     c_norm_exp_d <= b2_norm_exp_d;
@@ -731,21 +762,20 @@ module srif_boundary #(
   end
 
   assign c_norm_shift = 6'(22 - 2 * int'(c_k));
-  assign c_rounded = rnd_shift_wide(c_total, c_norm_shift);
+  // The shift is 22 to 28, and its rounding bit is added as a carry.
+  assign c_rounded = (c_total >> c_norm_shift) + 52'(c_total[c_norm_shift - 6'd1]);
   assign c_radicand = (c_rounded > 52'hffffff) ? 24'hffffff : c_rounded[23:0];
   assign c_index = (c_radicand[23:17] < 7'd32) ? 7'd0 : c_radicand[23:17] - 7'd32;
 
   logic                   n_valid;
   logic [1:0]             n_mode;
+  logic [1:0]             n_entry;
   logic                   n_slot;
-  logic [6:0]             n_pivot;
   logic                   n_to_hh;
   logic                   n_skip;
   logic                   n_swap;
   logic                   n_zero;
   logic [4:0]             n_age;
-  logic signed [23:0]     n_norm_d;
-  logic signed [23:0]     n_norm_x;
   logic signed [9:0]      n_exp_d;
   logic signed [9:0]      n_exp_x;
   logic signed [9:0]      n_norm_exp_d;
@@ -767,15 +797,13 @@ module srif_boundary #(
 
   always_ff @(posedge clk_pipe) begin
     n_mode <= c_mode;
+    n_entry <= c_entry;
     n_slot <= c_slot;
-    n_pivot <= c_pivot;
     n_to_hh <= c_to_hh;
     n_skip <= c_skip;
     n_swap <= c_swap;
     n_zero <= c_zero;
     n_age <= c_age;
-    n_norm_d <= c_norm_d;
-    n_norm_x <= c_norm_x;
     n_exp_d <= c_exp_d;
     n_exp_x <= c_exp_x;
     n_norm_exp_d <= c_norm_exp_d;
@@ -788,7 +816,7 @@ module srif_boundary #(
     n_step <= SEED_STEP[int'(c_index) * 17 +: 17];
   end
 
-  // STAGE S1: SEED PRODUCT AND ROW EXPONENT
+  // STAGE S1: ROW EXPONENT
   logic signed [9:0]      n_norm_exp;
   logic signed [9:0]      n_fit_d;
   logic signed [9:0]      n_fit_x;
@@ -832,15 +860,13 @@ module srif_boundary #(
 
   logic                   s1_valid;
   logic [1:0]             s1_mode;
+  logic [1:0]             s1_entry;
   logic                   s1_slot;
-  logic [6:0]             s1_pivot;
   logic                   s1_to_hh;
   logic                   s1_skip;
   logic                   s1_swap;
   logic                   s1_zero;
   logic [4:0]             s1_age;
-  logic signed [23:0]     s1_norm_d;
-  logic signed [23:0]     s1_norm_x;
   logic signed [9:0]      s1_exp_d;
   logic signed [9:0]      s1_exp_x;
   logic signed [9:0]      s1_norm_exp_d;
@@ -851,7 +877,6 @@ module srif_boundary #(
   logic signed [9:0]      s1_new_xexp;
   logic [23:0]            s1_radicand;
   logic [23:0]            s1_base;
-  logic [33:0]            s1_seed_product;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -863,15 +888,13 @@ module srif_boundary #(
 
   always_ff @(posedge clk_pipe) begin
     s1_mode <= n_mode;
+    s1_entry <= n_entry;
     s1_slot <= n_slot;
-    s1_pivot <= n_pivot;
     s1_to_hh <= n_to_hh;
     s1_skip <= n_skip;
     s1_swap <= n_swap;
     s1_zero <= n_zero;
     s1_age <= n_age;
-    s1_norm_d <= n_norm_d;
-    s1_norm_x <= n_norm_x;
     s1_exp_d <= n_exp_d;
     s1_exp_x <= n_exp_x;
     s1_norm_exp_d <= n_norm_exp_d;
@@ -882,31 +905,24 @@ module srif_boundary #(
     s1_new_xexp <= n_new_xexp;
     s1_radicand <= n_radicand;
     s1_base <= n_base;
-    s1_seed_product <= 34'(n_step) * 34'(n_radicand[16:0]);
   end
 
   // STAGE S2: SEED AND OUTPUT SHIFTS
   logic [23:0]            s1_seed;
   logic signed [11:0]     s1_base_shift;
 
+  // The seed product was formed on multiplier 1 from the stage N registers.
+  logic [33:0]            s1_seed_product;
+
+  assign s1_seed_product = mult_sum[0][33:0];
   assign s1_seed = s1_base - 24'(rnd_shift(64'(s1_seed_product), 6'd17));
 
-  // Skip and swap results need only the raw inputs, so they are formed here and travel alone.
-  // The raw inputs are read back from the slot's intake register, which keeps them until the
-  // slot's next pair arrives after this one's broadcast.
-  logic signed [23:0]     s1_raw_d;
-  logic signed [23:0]     s1_raw_x;
-  logic signed [23:0]     s1_special;
-
-  assign s1_raw_d = pend_diag[s1_slot];
-  assign s1_raw_x = pend_x[s1_slot];
-  assign s1_special = s1_skip ? s1_raw_d : (s1_raw_x[23] ? -s1_raw_x : s1_raw_x);
   assign s1_base_shift = 12'sd25 - 12'(s1_k) + 12'(s1_big);
 
   logic                   s2_valid;
   logic [1:0]             s2_mode;
+  logic [1:0]             s2_entry;
   logic                   s2_slot;
-  logic [6:0]             s2_pivot;
   logic                   s2_to_hh;
   logic                   s2_skip;
   logic                   s2_swap;
@@ -914,17 +930,8 @@ module srif_boundary #(
   logic [4:0]             s2_age;
   logic signed [23:0]     s2_norm_d;
   logic signed [23:0]     s2_norm_x;
-  logic signed [9:0]      s2_new_exp;
-  logic [7:0]             s2_new_xexp;
-  logic signed [23:0]     s2_special;
-  logic                   s2_neg;
   logic [23:0]            s2_radicand;
   logic [23:0]            s2_seed;
-  logic [6:0]             s2_shift_cr;
-  logic [6:0]             s2_shift_sr;
-  logic [6:0]             s2_shift_cx;
-  logic [6:0]             s2_shift_sx;
-  logic [6:0]             s2_shift_diag;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -936,48 +943,116 @@ module srif_boundary #(
 
   always_ff @(posedge clk_pipe) begin
     s2_mode <= s1_mode;
+    s2_entry <= s1_entry;
     s2_slot <= s1_slot;
-    s2_pivot <= s1_pivot;
     s2_to_hh <= s1_to_hh;
     s2_skip <= s1_skip;
     s2_swap <= s1_swap;
     s2_zero <= s1_zero;
     s2_age <= s1_age;
-    s2_norm_d <= s1_norm_d;
-    s2_norm_x <= s1_norm_x;
-    s2_new_exp <= s1_new_exp;
-    s2_new_xexp <= s1_new_xexp[7:0];
-    s2_special <= s1_special;
-    s2_neg <= s1_norm_x[23];
+    s2_norm_d <= signed_lane(lane_norm_d[s1_entry]);
+    s2_norm_x <= signed_lane(lane_norm_x[s1_entry]);
     s2_radicand <= s1_radicand;
     s2_seed <= s1_seed;
-    s2_shift_cr <= clamp_shift(s1_base_shift - 12'(s1_norm_exp_d) - 12'(s1_exp_d) + 12'(s1_new_exp));
-    s2_shift_sr <= clamp_shift(s1_base_shift - 12'(s1_norm_exp_x) - 12'(s1_exp_x) + 12'(s1_new_exp));
-    s2_shift_cx <= clamp_shift(s1_base_shift - 12'(s1_norm_exp_d) - 12'(s1_exp_x) + 12'(s1_new_xexp));
-    s2_shift_sx <= clamp_shift(s1_base_shift - 12'(s1_norm_exp_x) - 12'(s1_exp_d) + 12'(s1_new_xexp));
-    s2_shift_diag <= clamp_shift(12'sd23 + 12'(s1_k) + 12'(s1_new_exp) - 12'(s1_big));
   end
+
+  // TOKEN FILE
+  // A token with lanes takes an entry at the intake. Its normalized lanes are written there
+  // and read on the way into stage S2, and the output shifts and exponents that stage S1
+  // forms are written on the way into S2 and read on the way into stage R, so neither
+  // travels through the stages between. The multiplier reservations let at most three
+  // tokens with lanes enter within seven cycles, so an entry is free again by its next turn.
+  assign file_take = sel_valid && (sel_mode != MODE_PROBE);
+  assign file_out_write = s1_valid && (s1_mode != MODE_PROBE);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      file_next <= 2'd0;
+    end else if (file_take) begin
+      file_next <= (file_next == 2'(FILE_ENTRIES - 1)) ? 2'd0 : file_next + 2'd1;
+    end
+  end
+
+  for (genvar entry = 0; entry < FILE_ENTRIES; entry++) begin : gen_file
+    logic                 lane_clock;
+    logic                 out_clock;
+    logic [23:0]          entry_norm_d;
+    logic [23:0]          entry_norm_x;
+    logic signed [9:0]    entry_new_exp;
+    logic [7:0]           entry_new_xexp;
+    logic                 entry_neg;
+    logic [6:0]           entry_shift_cr;
+    logic [6:0]           entry_shift_sr;
+    logic [6:0]           entry_shift_cx;
+    logic [6:0]           entry_shift_sx;
+    logic [6:0]           entry_shift_diag;
+
+    srif_clock_gate u_lane_gate (
+      .clk         (clk),
+      .enable      (file_take && file_next == 2'(entry)),
+      .test_enable (cg_force),
+      .clk_gated   (lane_clock)
+    );
+
+    srif_clock_gate u_out_gate (
+      .clk         (clk),
+      .enable      (file_out_write && s1_entry == 2'(entry)),
+      .test_enable (cg_force),
+      .clk_gated   (out_clock)
+    );
+
+    always_ff @(posedge lane_clock) begin
+      entry_norm_d <= {sel_lane_d[23], sel_mag_d};
+      entry_norm_x <= {sel_lane_x[23], sel_mag_x};
+    end
+
+    always_ff @(posedge out_clock) begin
+      entry_new_exp <= s1_new_exp;
+      entry_new_xexp <= s1_new_xexp[7:0];
+      entry_neg <= lane_norm_x[s1_entry][23];
+      entry_shift_cr <= clamp_shift(s1_base_shift - 12'(s1_norm_exp_d) - 12'(s1_exp_d) + 12'(s1_new_exp));
+      entry_shift_sr <= (s1_mode == MODE_RCP) ? 7'd23
+                    : clamp_shift(s1_base_shift - 12'(s1_norm_exp_x) - 12'(s1_exp_x) + 12'(s1_new_exp));
+      entry_shift_cx <= clamp_shift(s1_base_shift - 12'(s1_norm_exp_d) - 12'(s1_exp_x) + 12'(s1_new_xexp));
+      entry_shift_sx <= clamp_shift(s1_base_shift - 12'(s1_norm_exp_x) - 12'(s1_exp_d) + 12'(s1_new_xexp));
+      entry_shift_diag <= clamp_shift(12'sd23 + 12'(s1_k) + 12'(s1_new_exp) - 12'(s1_big));
+    end
+
+    assign lane_norm_d[entry] = entry_norm_d;
+    assign lane_norm_x[entry] = entry_norm_x;
+    assign out_new_exp[entry] = entry_new_exp;
+    assign out_new_xexp[entry] = entry_new_xexp;
+    assign out_neg[entry] = entry_neg;
+    assign out_shift_cr[entry] = entry_shift_cr;
+    assign out_shift_sr[entry] = entry_shift_sr;
+    assign out_shift_cx[entry] = entry_shift_cx;
+    assign out_shift_sx[entry] = entry_shift_sx;
+    assign out_shift_diag[entry] = entry_shift_diag;
+  end
+
+  // Entry 3 is never taken, and reads of it give entry 2.
+  assign lane_norm_d[3] = lane_norm_d[2];
+  assign lane_norm_x[3] = lane_norm_x[2];
+  assign out_new_exp[3] = out_new_exp[2];
+  assign out_new_xexp[3] = out_new_xexp[2];
+  assign out_neg[3] = out_neg[2];
+  assign out_shift_cr[3] = out_shift_cr[2];
+  assign out_shift_sr[3] = out_shift_sr[2];
+  assign out_shift_cx[3] = out_shift_cx[2];
+  assign out_shift_sx[3] = out_shift_sx[2];
+  assign out_shift_diag[3] = out_shift_diag[2];
 
   // STAGE W: NEWTON PRODUCTS WITH THE LANE PRODUCTS BESIDE THEM
   logic                   w1_valid;
   logic [1:0]             w1_mode;
+  logic [1:0]             w1_entry;
   logic                   w1_slot;
-  logic [6:0]             w1_pivot;
   logic                   w1_to_hh;
   logic                   w1_skip;
   logic                   w1_swap;
   logic                   w1_zero;
   logic [4:0]             w1_age;
-  logic signed [9:0]      w1_new_exp;
-  logic [7:0]             w1_new_xexp;
-  logic signed [23:0]     w1_special;
-  logic                   w1_neg;
   logic [23:0]            w1_radicand;
-  logic [6:0]             w1_shift_cr;
-  logic [6:0]             w1_shift_sr;
-  logic [6:0]             w1_shift_cx;
-  logic [6:0]             w1_shift_sx;
-  logic [6:0]             w1_shift_diag;
   logic [23:0]            w1_seed;
 
   always_ff @(posedge clk) begin
@@ -990,45 +1065,28 @@ module srif_boundary #(
 
   always_ff @(posedge clk_pipe) begin
     w1_mode <= s2_mode;
+    w1_entry <= s2_entry;
     w1_slot <= s2_slot;
-    w1_pivot <= s2_pivot;
     w1_to_hh <= s2_to_hh;
     w1_skip <= s2_skip;
     w1_swap <= s2_swap;
     w1_zero <= s2_zero;
     w1_age <= s2_age;
-    w1_new_exp <= s2_new_exp;
-    w1_new_xexp <= s2_new_xexp;
-    w1_special <= s2_special;
-    w1_neg <= s2_neg;
     w1_radicand <= s2_radicand;
-    w1_shift_cr <= s2_shift_cr;
-    w1_shift_sr <= s2_shift_sr;
-    w1_shift_cx <= s2_shift_cx;
-    w1_shift_sx <= s2_shift_sx;
-    w1_shift_diag <= s2_shift_diag;
     w1_seed <= s2_seed;
   end
 
   logic                   w2_valid;
   logic [1:0]             w2_mode;
+  logic [1:0]             w2_entry;
   logic                   w2_slot;
-  logic [6:0]             w2_pivot;
   logic                   w2_to_hh;
   logic                   w2_skip;
   logic                   w2_swap;
   logic                   w2_zero;
   logic [4:0]             w2_age;
-  logic signed [9:0]      w2_new_exp;
-  logic [7:0]             w2_new_xexp;
-  logic signed [23:0]     w2_special;
-  logic                   w2_neg;
   logic [23:0]            w2_radicand;
-  logic [6:0]             w2_shift_cr;
-  logic [6:0]             w2_shift_sr;
-  logic [6:0]             w2_shift_cx;
-  logic [6:0]             w2_shift_sx;
-  logic [6:0]             w2_shift_diag;
+  logic signed [24:0]     w2_radicand_neg;    // for the Newton product, negated a stage early
   logic [23:0]            w2_seed;
   logic [23:0]            w2_square;
   logic signed [23:0]     w2_lane_d;
@@ -1044,23 +1102,15 @@ module srif_boundary #(
 
   always_ff @(posedge clk_pipe) begin
     w2_mode <= w1_mode;
+    w2_entry <= w1_entry;
     w2_slot <= w1_slot;
-    w2_pivot <= w1_pivot;
     w2_to_hh <= w1_to_hh;
     w2_skip <= w1_skip;
     w2_swap <= w1_swap;
     w2_zero <= w1_zero;
     w2_age <= w1_age;
-    w2_new_exp <= w1_new_exp;
-    w2_new_xexp <= w1_new_xexp;
-    w2_special <= w1_special;
-    w2_neg <= w1_neg;
     w2_radicand <= w1_radicand;
-    w2_shift_cr <= w1_shift_cr;
-    w2_shift_sr <= w1_shift_sr;
-    w2_shift_cx <= w1_shift_cx;
-    w2_shift_sx <= w1_shift_sx;
-    w2_shift_diag <= w1_shift_diag;
+    w2_radicand_neg <= -25'(w1_radicand);
     w2_seed <= w1_seed;
     w2_square <= mult_sum[0][46:23];
     w2_lane_d <= mult_sum[1][46:23];
@@ -1070,22 +1120,13 @@ module srif_boundary #(
   // STAGE T: NEWTON CORRECTION
   logic                   t1_valid;
   logic [1:0]             t1_mode;
+  logic [1:0]             t1_entry;
   logic                   t1_slot;
-  logic [6:0]             t1_pivot;
   logic                   t1_to_hh;
   logic                   t1_skip;
   logic                   t1_swap;
   logic                   t1_zero;
   logic [4:0]             t1_age;
-  logic signed [9:0]      t1_new_exp;
-  logic [7:0]             t1_new_xexp;
-  logic signed [23:0]     t1_special;
-  logic                   t1_neg;
-  logic [6:0]             t1_shift_cr;
-  logic [6:0]             t1_shift_sr;
-  logic [6:0]             t1_shift_cx;
-  logic [6:0]             t1_shift_sx;
-  logic [6:0]             t1_shift_diag;
   logic signed [23:0]     t1_lane_d;
   logic signed [23:0]     t1_lane_x;
 
@@ -1099,44 +1140,26 @@ module srif_boundary #(
 
   always_ff @(posedge clk_pipe) begin
     t1_mode <= w2_mode;
+    t1_entry <= w2_entry;
     t1_slot <= w2_slot;
-    t1_pivot <= w2_pivot;
     t1_to_hh <= w2_to_hh;
     t1_skip <= w2_skip;
     t1_swap <= w2_swap;
     t1_zero <= w2_zero;
     t1_age <= w2_age;
-    t1_new_exp <= w2_new_exp;
-    t1_new_xexp <= w2_new_xexp;
-    t1_special <= w2_special;
-    t1_neg <= w2_neg;
-    t1_shift_cr <= w2_shift_cr;
-    t1_shift_sr <= w2_shift_sr;
-    t1_shift_cx <= w2_shift_cx;
-    t1_shift_sx <= w2_shift_sx;
-    t1_shift_diag <= w2_shift_diag;
     t1_lane_d <= w2_lane_d;
     t1_lane_x <= w2_lane_x;
   end
 
   logic                   t2_valid;
   logic [1:0]             t2_mode;
+  logic [1:0]             t2_entry;
   logic                   t2_slot;
-  logic [6:0]             t2_pivot;
   logic                   t2_to_hh;
   logic                   t2_skip;
   logic                   t2_swap;
   logic                   t2_zero;
   logic [4:0]             t2_age;
-  logic signed [9:0]      t2_new_exp;
-  logic [7:0]             t2_new_xexp;
-  logic signed [23:0]     t2_special;
-  logic                   t2_neg;
-  logic [6:0]             t2_shift_cr;
-  logic [6:0]             t2_shift_sr;
-  logic [6:0]             t2_shift_cx;
-  logic [6:0]             t2_shift_sx;
-  logic [6:0]             t2_shift_diag;
   logic signed [23:0]     t2_lane_d;
   logic signed [23:0]     t2_lane_x;
   logic [23:0]            t2_lane_u;
@@ -1152,22 +1175,13 @@ module srif_boundary #(
 
   always_ff @(posedge clk_pipe) begin
     t2_mode <= t1_mode;
+    t2_entry <= t1_entry;
     t2_slot <= t1_slot;
-    t2_pivot <= t1_pivot;
     t2_to_hh <= t1_to_hh;
     t2_skip <= t1_skip;
     t2_swap <= t1_swap;
     t2_zero <= t1_zero;
     t2_age <= t1_age;
-    t2_new_exp <= t1_new_exp;
-    t2_new_xexp <= t1_new_xexp;
-    t2_special <= t1_special;
-    t2_neg <= t1_neg;
-    t2_shift_cr <= t1_shift_cr;
-    t2_shift_sr <= t1_shift_sr;
-    t2_shift_cx <= t1_shift_cx;
-    t2_shift_sx <= t1_shift_sx;
-    t2_shift_diag <= t1_shift_diag;
     t2_lane_d <= t1_lane_d;
     t2_lane_x <= t1_lane_x;
     t2_lane_u <= mult_sum[1][46:23];
@@ -1177,22 +1191,13 @@ module srif_boundary #(
   // STAGE F: FINAL PRODUCTS
   logic                   f1_valid;
   logic [1:0]             f1_mode;
+  logic [1:0]             f1_entry;
   logic                   f1_slot;
-  logic [6:0]             f1_pivot;
   logic                   f1_to_hh;
   logic                   f1_skip;
   logic                   f1_swap;
   logic                   f1_zero;
   logic [4:0]             f1_age;
-  logic signed [9:0]      f1_new_exp;
-  logic [7:0]             f1_new_xexp;
-  logic signed [23:0]     f1_special;
-  logic                   f1_neg;
-  logic [6:0]             f1_shift_cr;
-  logic [6:0]             f1_shift_sr;
-  logic [6:0]             f1_shift_cx;
-  logic [6:0]             f1_shift_sx;
-  logic [6:0]             f1_shift_diag;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1204,22 +1209,13 @@ module srif_boundary #(
 
   always_ff @(posedge clk_pipe) begin
     f1_mode <= t2_mode;
+    f1_entry <= t2_entry;
     f1_slot <= t2_slot;
-    f1_pivot <= t2_pivot;
     f1_to_hh <= t2_to_hh;
     f1_skip <= t2_skip;
     f1_swap <= t2_swap;
     f1_zero <= t2_zero;
     f1_age <= t2_age;
-    f1_new_exp <= t2_new_exp;
-    f1_new_xexp <= t2_new_xexp;
-    f1_special <= t2_special;
-    f1_neg <= t2_neg;
-    f1_shift_cr <= t2_shift_cr;
-    f1_shift_sr <= t2_shift_sr;
-    f1_shift_cx <= t2_shift_cx;
-    f1_shift_sx <= t2_shift_sx;
-    f1_shift_diag <= t2_shift_diag;
   end
 
   logic                   f2_valid;
@@ -1233,7 +1229,6 @@ module srif_boundary #(
   logic [4:0]             f2_age;
   logic signed [9:0]      f2_new_exp;
   logic [7:0]             f2_new_xexp;
-  logic signed [23:0]     f2_special;
   logic                   f2_neg;
   logic [6:0]             f2_shift_cr;
   logic [6:0]             f2_shift_sr;
@@ -1255,21 +1250,19 @@ module srif_boundary #(
   always_ff @(posedge clk_pipe) begin
     f2_mode <= f1_mode;
     f2_slot <= f1_slot;
-    f2_pivot <= f1_pivot;
     f2_to_hh <= f1_to_hh;
     f2_skip <= f1_skip;
     f2_swap <= f1_swap;
     f2_zero <= f1_zero;
     f2_age <= f1_age;
-    f2_new_exp <= f1_new_exp;
-    f2_new_xexp <= f1_new_xexp;
-    f2_special <= f1_special;
-    f2_neg <= f1_neg;
-    f2_shift_cr <= f1_shift_cr;
-    f2_shift_sr <= f1_shift_sr;
-    f2_shift_cx <= f1_shift_cx;
-    f2_shift_sx <= f1_shift_sx;
-    f2_shift_diag <= f1_shift_diag;
+    f2_new_exp <= out_new_exp[f1_entry];
+    f2_new_xexp <= out_new_xexp[f1_entry];
+    f2_neg <= out_neg[f1_entry];
+    f2_shift_cr <= out_shift_cr[f1_entry];
+    f2_shift_sr <= out_shift_sr[f1_entry];
+    f2_shift_cx <= out_shift_cx[f1_entry];
+    f2_shift_sx <= out_shift_sx[f1_entry];
+    f2_shift_diag <= out_shift_diag[f1_entry];
     f2_prod_d <= mult_sum[0][47:0];
     f2_prod_x <= mult_sum[1][47:0];
     f2_prod_u <= mult_sum[2][47:0];
@@ -1280,11 +1273,13 @@ module srif_boundary #(
   // token that reserved nothing in a cycle never drives a multiplier.
   logic                   use_square_d;       // d^2 on 1, tokens in stage B
   logic                   use_square_x;       // x^2 on 2
+  logic                   use_step;           // seed product on 1, stage N
   logic [2:0]             use_seed;           // Y0^2, d Y0 and x Y0 on 1 to 3, stage W
   logic [1:0]             use_newton;         // m24 Q and m24 Y0 on 1 and 2, stage T
   logic [2:0]             use_final;          // d T, x T and u T on 1 to 3, stage F
   logic                   sum_seed;
   logic                   sum_newton;
+  logic                   sum_lane;           // the constant of multiplier 2
 
   // The uses are registered a stage ahead, one copy a multiplier, so the operand selects
   // start at a register with a small load. The same uses one cycle later pick the constant
@@ -1293,20 +1288,26 @@ module srif_boundary #(
     if (rst) begin
       use_square_d <= 1'b0;
       use_square_x <= 1'b0;
+      use_step <= 1'b0;
       use_seed <= 3'b000;
       use_newton <= 2'b00;
       use_final <= 3'b000;
       sum_seed <= 1'b0;
       sum_newton <= 1'b0;
+      sum_lane <= 1'b0;
     end else begin
       use_square_d <= sel_valid && (sel_mode == MODE_GIV || sel_mode == MODE_RCP
-                                    || (sel_mode == MODE_PROBE && sel_pivot[4]));
+                                    || (sel_mode == MODE_PROBE && sel_tag[4]));
       use_square_x <= sel_valid && (sel_mode == MODE_GIV || sel_mode == MODE_RCP);
-      use_seed <= {3{s1_valid && (s1_mode != MODE_PROBE)}};
+      use_step <= c_valid && (c_mode != MODE_PROBE);
+      use_seed <= {s1_valid && (s1_mode != MODE_PROBE), s1_valid && (s1_mode == MODE_GIV || s1_mode == MODE_RCP),
+                   s1_valid && (s1_mode != MODE_PROBE)};
       use_newton <= {2{w1_valid && (w1_mode != MODE_PROBE)}};
-      use_final <= {3{t1_valid && (t1_mode != MODE_PROBE)}};
+      use_final <= {t1_valid && (t1_mode != MODE_PROBE), t1_valid && (t1_mode != MODE_PROBE),
+                    t1_valid && (t1_mode == MODE_GIV || t1_mode == MODE_RCP)};
       sum_seed <= use_seed[0];
       sum_newton <= use_newton[0];
+      sum_lane <= use_seed[1] || use_newton[1];
     end
   end
 
@@ -1315,10 +1316,12 @@ module srif_boundary #(
   // gives 3 2^45 - m24 Q with the rounding of the shift by 23.
   always_comb begin
     mult_a[0] = ({25{use_square_d}} & 25'(a_mag_d))
+              | ({25{use_step}} & 25'(n_step))
               | ({25{use_seed[0]}} & 25'(s2_seed))
-              | ({25{use_newton[0]}} & -25'(w2_radicand))
+              | ({25{use_newton[0]}} & w2_radicand_neg)
               | ({25{use_final[0]}} & 25'(t2_lane_d));
     mult_b[0] = ({24{use_square_d}} & 24'(a_mag_d))
+              | ({24{use_step}} & 24'(n_radicand[16:0]))
               | ({24{use_seed[0]}} & s2_seed)
               | ({24{use_newton[0]}} & w2_square)
               | ({24{use_final[0]}} & t2_correction);
@@ -1338,11 +1341,11 @@ module srif_boundary #(
               | ({24{mac_op_valid}} & mac_op_b);
   end
 
-  // Three 25x8 partial products a multiplier, summed with the constant in the next cycle.
+  // Two 25x12 partial products a multiplier, summed with the constant in the next cycle.
   always_ff @(posedge clk_pipe) begin
     for (int unit = 0; unit < 3; unit++) begin
-      for (int part = 0; part < 3; part++) begin
-        mult_part[unit][part] <= mult_a[unit] * signed'({1'b0, mult_b[unit][part*8 +: 8]});
+      for (int part = 0; part < 2; part++) begin
+        mult_part[unit][part] <= mult_a[unit] * signed'({1'b0, mult_b[unit][part*12 +: 12]});
       end
     end
   end
@@ -1352,11 +1355,10 @@ module srif_boundary #(
 
   always_comb begin
     mult_const[0] = sum_newton ? NEWTON_THREE : (sum_seed ? ROUND_23 : 49'sd0);
-    mult_const[1] = (sum_seed || sum_newton) ? ROUND_23 : 49'sd0;
+    mult_const[1] = sum_lane ? ROUND_23 : 49'sd0;
     mult_const[2] = sum_seed ? ROUND_23 : 49'sd0;
     for (int unit = 0; unit < 3; unit++) begin
-      mult_sum[unit] = 49'(mult_part[unit][0]) + (49'(mult_part[unit][1]) <<< 8)
-                     + (49'(mult_part[unit][2]) <<< 16) + mult_const[unit];
+      mult_sum[unit] = 49'(mult_part[unit][0]) + (49'(mult_part[unit][1]) <<< 12) + mult_const[unit];
     end
   end
 
@@ -1372,13 +1374,28 @@ module srif_boundary #(
   logic signed [23:0]     r_rcp_m;
   logic [7:0]             r_rcp_e;
   logic signed [9:0]      r_rcp_exp;
+  logic signed [23:0]     r_raw_d;
+  logic signed [23:0]     r_raw_x;
+  logic signed [23:0]     r_special;
+
+  // Skip and swap results and the pivot of a pair are read back from the slot's intake
+  // register, which keeps them until the slot's next pair arrives after this one's broadcast.
+  assign r_raw_d = pend_diag[f2_slot];
+  assign r_raw_x = pend_x[f2_slot];
+  assign r_special = f2_skip ? r_raw_d : (r_raw_x[23] ? -r_raw_x : r_raw_x);
+  assign f2_pivot = pend_pivot[f2_slot];
 
 
+
+  // A reciprocal takes its mantissa from the sR lane, which it gives a shift of 23.
+  logic signed [23:0]     r_lane_sr;
+
+  assign r_lane_sr = round_coef(f2_prod_x, f2_shift_sr);
 
   always_comb begin
     r_op = OP_ROTATE;
     r_coef_r = round_coef(f2_prod_d, f2_shift_cr);
-    r_sin_r = round_coef(f2_prod_x, f2_shift_sr);
+    r_sin_r = r_lane_sr;
     r_coef_x = round_coef(f2_prod_d, f2_shift_cx);
     r_sin_x = round_coef(f2_prod_x, f2_shift_sx);
     r_diag = round_coef(48'(f2_prod_u), f2_shift_diag);
@@ -1390,20 +1407,20 @@ module srif_boundary #(
       r_sin_r = 24'sd0;
       r_coef_x = COEF_ONE;
       r_sin_x = 24'sd0;
-      r_diag = f2_special;
+      r_diag = r_special;
     end else if (f2_swap) begin
       r_coef_r = 24'sd0;
       r_sin_r = f2_neg ? -COEF_ONE : COEF_ONE;
       r_coef_x = 24'sd0;
       r_sin_x = 24'sd0;
-      r_diag = f2_special;
+      r_diag = r_special;
     end
   end
 
   assign r_rcp_exp = f2_new_exp;
 
   always_comb begin
-    r_rcp_m = round_coef(f2_prod_x, 7'd23);
+    r_rcp_m = r_lane_sr;
     r_rcp_e = r_rcp_exp[7:0];
     if (f2_zero) begin
       r_rcp_m = MANT_MAX;
@@ -1451,7 +1468,6 @@ module srif_boundary #(
   // A slot holds at most one result, because its next pair only comes after its broadcast.
   logic [1:0]             hold_valid;
   logic [2:0]             hold_op [2];
-  logic [6:0]             hold_pivot [2];
   logic [119:0]           hold_data [2];
   logic [7:0]             hold_exp [2];
   logic [7:0]             hold_xexp [2];
@@ -1491,11 +1507,11 @@ module srif_boundary #(
       end else if (hold_valid[slot]) begin
         cand_valid[slot] = 1'b1;
         cand_op[slot] = hold_op[slot];
-        cand_pivot[slot] = hold_pivot[slot];
+        cand_pivot[slot] = pend_pivot[slot];
         cand_data[slot] = hold_data[slot];
         cand_exp[slot] = hold_exp[slot];
         cand_xexp[slot] = hold_xexp[slot];
-        cand_order[slot] = 8'(hold_pivot[slot]) + 8'd1;
+        cand_order[slot] = 8'(pend_pivot[slot]) + 8'd1;
       end else if (r_row && (f2_slot == slot[0])) begin
         cand_valid[slot] = 1'b1;
         cand_fresh[slot] = 1'b1;
@@ -1679,8 +1695,7 @@ module srif_boundary #(
   // A fresh result that is not sent goes into its slot's hold register on a gated clock.
   for (genvar slot = 0; slot < 2; slot++) begin : gen_hold
     logic                 hold_clock;
-    logic [2:0]           entry_op;
-    logic [6:0]           entry_pivot;
+    logic                 entry_skip;
     logic [119:0]         entry_data;
     logic [7:0]           entry_exp;
     logic [7:0]           entry_xexp;
@@ -1693,15 +1708,13 @@ module srif_boundary #(
     );
 
     always_ff @(posedge hold_clock) begin
-      entry_op <= r_op;
-      entry_pivot <= f2_pivot;
+      entry_skip <= f2_skip;
       entry_data <= r_data;
       entry_exp <= r_new_exp;
       entry_xexp <= r_new_xexp;
     end
 
-    assign hold_op[slot] = entry_op;
-    assign hold_pivot[slot] = entry_pivot;
+    assign hold_op[slot] = entry_skip ? OP_SKIP : OP_ROTATE;
     assign hold_data[slot] = entry_data;
     assign hold_exp[slot] = entry_exp;
     assign hold_xexp[slot] = entry_xexp;
@@ -1881,9 +1894,9 @@ module srif_boundary #(
   logic [31:0]            best_key;
   logic [3:0]             best_next;
 
-  assign rank2_live = a_valid && (a_mode == MODE_PROBE) && !a_pivot[4] && a_mag_x[22];
+  assign rank2_live = a_valid && (a_mode == MODE_PROBE) && !a_tag[4] && a_mag_x[22];
   assign rank2_key = {~a_norm_exp_x[9], a_norm_exp_x[8:0], a_mag_x[21:0]};
-  assign best_next = rank2_wins ? a_pivot[3:0] : best_index;
+  assign best_next = rank2_wins ? a_tag[3:0] : best_index;
 
   always_comb begin
     rank2_wins = 1'b0;
@@ -2026,6 +2039,13 @@ module srif_boundary #(
   // hh_big holds the normalized exponent of d until the larger one is taken.
   assign hh_big_next = hh_live ? max10(hh_big, hh_rest_exp) : hh_big;
   assign hh_floor_next = hh_live ? max10(hh_exp_d_wide, 10'(signed'(hh_rest_top))) : hh_exp_d_wide;
+
+  // Alignment shifts of the squares of d and of the rows, at most one of them nonzero
+  logic [5:0]             hh_align_diag;
+  logic [5:0]             hh_align_rest;
+
+  assign hh_align_diag = 6'(clamp_shift((12'(hh_big_next) - 12'(hh_big)) <<< 1));
+  assign hh_align_rest = 6'(clamp_shift((12'(hh_big_next) - 12'(hh_rest_exp)) <<< 1));
 
   // Squares of rows below e_rest are rounded to it. Rows without an entry give zero.
   assign hh_square_gap = 10'(signed'(hh_rest_top)) - 10'(signed'(hh_item_exp));
@@ -2274,23 +2294,23 @@ module srif_boundary #(
   // SEQUENCER DATA
   logic                   diag_probe;
 
-  assign diag_probe = b2_valid && (b2_mode == MODE_PROBE) && b2_pivot[4];
+  assign diag_probe = b2_valid && (b2_mode == MODE_PROBE) && b2_probe_d;
 
   always_ff @(posedge clk) begin
     // Pivot search
     if (rank2_wins) begin
       best_valid <= 1'b1;
-      best_index <= a_pivot[3:0];
+      best_index <= a_tag[3:0];
     end
     if (rank2_live) begin
       if (!top_valid) begin
         top_valid <= 1'b1;
-        top_index <= a_pivot[3:0];
+        top_index <= a_tag[3:0];
         top_exp <= a_exp_x[7:0];
       end else if (a_exp_x > 10'(signed'(top_exp))) begin
         next_valid <= 1'b1;
         next_exp <= top_exp;
-        top_index <= a_pivot[3:0];
+        top_index <= a_tag[3:0];
         top_exp <= a_exp_x[7:0];
       end else if (!next_valid || a_exp_x > 10'(signed'(next_exp))) begin
         next_valid <= 1'b1;
@@ -2332,8 +2352,8 @@ module srif_boundary #(
       HH_BIG: begin
         hh_big <= hh_big_next;
         hh_floor <= -10'sd128;
-        hh_align_d <= 6'(clamp_shift((12'(hh_big_next) - 12'(hh_big)) <<< 1));
-        hh_align_r <= 6'(clamp_shift((12'(hh_big_next) - 12'(hh_rest_exp)) <<< 1));
+        hh_align_side <= (hh_align_rest != 6'd0);
+        hh_align <= (hh_align_rest != 6'd0) ? hh_align_rest : hh_align_diag;
       end
 
       // The root pass needs the floor at -128 in stage N. The real floor is set in the cycle
@@ -2451,7 +2471,7 @@ module srif_boundary #(
   );
 
   always_ff @(posedge square_clock) begin
-    hh_diag_square <= b2_sq_d;
+    hh_diag_square <= b2_small[45:0];
   end
 
   // Results of the root pass (first) and of the coefficient passes of items 0 to 15
@@ -2949,14 +2969,60 @@ module srif_boundary #(
     end
   end
 
+  // ALIGNMENT CHECK
+  // Stage C shifts only one of the two squares.
+  always_ff @(posedge clk) begin
+    if (!rst && b1_valid) begin
+      assert (b1_shift_d == 6'd0 || b1_shift_x == 6'd0);
+    end
+  end
+
+  // LANE CHECK
+  // The token file keeps a lane as sign and magnitude, which cannot hold -2^23.
+  always_ff @(posedge clk) begin
+    if (!rst && file_take) begin
+      assert (sel_lane_d != -24'sh800000 && sel_lane_x != -24'sh800000);
+    end
+  end
+
+  // TOKEN FILE CHECK
+  // An entry is written again only in or after the cycle in which its token reads it.
+  logic [FILE_ENTRIES-1:0] lane_live;
+  logic [FILE_ENTRIES-1:0] out_live;
+  logic                    file_out_read;
+
+  assign file_out_read = f1_valid && (f1_mode != MODE_PROBE);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_live <= '0;
+      out_live <= '0;
+    end else begin
+      for (int entry = 0; entry < FILE_ENTRIES; entry++) begin
+        if (file_take && file_next == 2'(entry)) begin
+          assert (!lane_live[entry] || (file_out_write && s1_entry == 2'(entry)));
+          lane_live[entry] <= 1'b1;
+        end else if (file_out_write && s1_entry == 2'(entry)) begin
+          lane_live[entry] <= 1'b0;
+        end
+        if (file_out_write && s1_entry == 2'(entry)) begin
+          assert (!out_live[entry] || (file_out_read && f1_entry == 2'(entry)));
+          out_live[entry] <= 1'b1;
+        end else if (file_out_read && f1_entry == 2'(entry)) begin
+          out_live[entry] <= 1'b0;
+        end
+      end
+    end
+  end
+
   // MULTIPLIER CHECK
   // A multiplier serves at most one use a cycle, the one that its reservation holds.
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (mult_taken[0] == (use_square_d || use_seed[0] || use_newton[0] || use_final[0]));
+      assert (mult_taken[0] == (use_square_d || use_step || use_seed[0] || use_newton[0] || use_final[0]));
       assert (mult_taken[12] == (use_square_x || use_seed[1] || use_newton[1] || use_final[1]));
       assert (mult_taken[24] == (use_seed[2] || use_final[2] || mac_op_valid));
-      assert (3'(use_square_d) + 3'(use_seed[0]) + 3'(use_newton[0]) + 3'(use_final[0]) <= 3'd1);
+      assert (3'(use_square_d) + 3'(use_step) + 3'(use_seed[0]) + 3'(use_newton[0]) + 3'(use_final[0]) <= 3'd1);
       assert (2'(use_seed[2]) + 2'(use_final[2]) + 2'(mac_op_valid) <= 2'd1);
     end
   end
