@@ -31,8 +31,9 @@ module srif_reset_x_tb;
   endfunction
 
   // Clock gates of the boundary cell besides its pipeline gate: the broadcast, reciprocal
-  // and intake registers, two hold registers, and 58 for the block fold.
-  localparam int BOUNDARY_GATES = 63;
+  // and intake registers, two hold registers, six for the token file and 58 for the block
+  // fold.
+  localparam int BOUNDARY_GATES = 69;
   localparam int BOUNDARY_BASE  = 3 + cell_gate_base(CELLS);
   localparam int GATES = BOUNDARY_BASE + BOUNDARY_GATES;
 
@@ -333,6 +334,11 @@ module srif_reset_x_tb;
 
   for (genvar i = 0; i < 16; i++) begin : gen_boundary_coef
     `BOUNDARY_GATE(47 + i, gen_coef[i].u_gate, $sformatf("gen_coef[%0d].u_gate", i))
+  end
+
+  for (genvar i = 0; i < 3; i++) begin : gen_boundary_file
+    `BOUNDARY_GATE(63 + i, gen_file[i].u_lane_gate, $sformatf("gen_file[%0d].u_lane_gate", i))
+    `BOUNDARY_GATE(66 + i, gen_file[i].u_out_gate, $sformatf("gen_file[%0d].u_out_gate", i))
   end
 
   `undef BOUNDARY_GATE
