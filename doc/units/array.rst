@@ -486,8 +486,8 @@ broadcast of its current pivot. Each slot has one intake register. A pair of slo
 written there in the cycle its ``pp_valid`` is seen, and one intake register a cycle enters
 the pipeline. When both slots wait, the one that waited longer goes first, and on a tie slot
 0 goes first. Two pairs of one slot in flight at once are a protocol error, and an
-assertion checks for it, because skip and swap results read the raw pair back from the
-intake register in stage S1.
+assertion checks for it, because skip and swap results and the pivot of every result read
+the pair back from the intake register in stage R and while the result is held.
 
 The pipeline never stalls. A result that cannot be broadcast in the cycle it leaves the
 pipeline goes into the hold register of its slot. Each cycle the boundary picks one packet
@@ -540,8 +540,9 @@ cycle  stage   work
                shift of d and x
 4-5    B       squares of the normalized d and x on multipliers 1 and 2
 6      C       align and add, S in [2^44, 2^51)
-7      N       even normalization (k, radicand m24) and seed table read
-8      S1      seed interpolation product, row exponent e_new, x exponent e_x'
+7      N       even normalization (k, radicand m24), seed table read, seed
+               interpolation product on multiplier 1
+8      S1      row exponent e_new, x exponent e_x'
 9      S2      seed Y0, the five output shifts
 10-11  W       Y0^2 on multiplier 1, d Y0 on multiplier 2, x Y0 on multiplier 3
 12-13  T       m24 Q on multiplier 1 and the Newton factor T, m24 Y0 on multiplier 2
@@ -556,6 +557,21 @@ The seed table has 96 entries, indexed by bits 23:17 of the radicand (32 to 127)
 24-bit base and a 17-bit step, 3,936 bits in all. The table is built at elaboration from
 integer square roots by the same definition as the model, so it needs no generated file.
 
+Stage C shifts only the smaller of the two squares, because the larger one sets the common
+exponent. The squares are put in order at the end of stage B, and the rounding bit of the
+shift goes into the sum as its carry, so stage C has one shifter and one adder. An assertion
+checks that at most one of the two alignment shifts is nonzero.
+
+The normalized lanes, the five output shifts and the two new exponents are each used in
+only one stage, and they are kept in a token file of three entries instead of travelling
+down the pipeline. A token that uses the multipliers takes the next entry when it enters
+stage A, and its lanes are written there as sign and magnitude. They are read into the
+stage S2 registers for the products of stage W, and the shifts and exponents that stage S1
+forms are written into the same entry on the way into S2 and read into the stage R
+registers. The token carries only the two-bit entry number. The multiplier reservations let
+at most three such tokens enter stage A within seven cycles, so an entry is free again by
+the time it is taken next, which an assertion checks.
+
 An immediate assertion checks the budget. A fresh result that goes straight to the
 broadcast must have waited at most one cycle at the intake, which puts its ``bc_valid`` at
 most 16 cycles after its ``pp_valid``. Results that are held by the order rule or by
@@ -566,11 +582,12 @@ Multiplier sharing
 ~~~~~~~~~~~~~~~~~~
 
 The pipeline has three multipliers, each a signed 25-bit operand times an unsigned 24-bit
-one. The second operand is split at bits 8 and 16 into three 25x8 partial products, which
+one. The second operand is split at bit 12 into two 25x12 partial products, which
 are registered in the multiplier's first stage and added in its second with the constant of
 the product that uses it (zero, the rounding constant 2^22 of a shift by 23, or the Newton
 constant with the radicand negated, so that the sum is 3 2^45 - m24 Q plus its rounding
-constant). The stage that produces an operand selects it into the multiplier's own operand
+constant). The negated radicand is registered in stage W, so the negation stays off the
+first stage. The stage that produces an operand selects it into the multiplier's own operand
 register, and the constant's select is registered beside the partial products, so the
 first stage starts from a register as it did with one multiplier a product. The first
 stages were the boundary's latest paths in release 1.1, and this keeps the selection off
@@ -578,7 +595,8 @@ them. The results land in the registers of the stage that asked for them, so eve
 product, rounding and saturation is the same as with one multiplier a product. Release 1.1
 had ten multipliers in the pipeline, one for each product, so that a pair could enter every
 cycle, and an eleventh in the block fold. The block fold's multiply-accumulate unit now
-uses multiplier 3 as well (section Block fold).
+uses multiplier 3 as well (section Block fold), and the 17x17 seed interpolation product of
+stage N uses multiplier 1.
 
 A pair needs far less than one entry a cycle:
 
@@ -603,9 +621,9 @@ in cycle 3:
 ==========  ===============================  =========================================
 multiplier  pair or reciprocal               block fold
 ==========  ===============================  =========================================
-1           4 (d^2), 10, 12, 14              probe of d (tag 16): 4; root and
-                                             coefficient passes: 10, 12, 14
-2           4 (x^2), 10, 12, 14              passes: 10, 12, 14
+1           4 (d^2), 8 (seed product), 10,   probe of d (tag 16): 4; root and
+            12, 14                           coefficient passes: 8, 10, 12
+2           4 (x^2), 10, 12, 14              passes: 12, 14
 3           10, 14                           passes: 10, 14; a multiply-accumulate
                                              operation: the cycle after it issues
 ==========  ===============================  =========================================
@@ -660,20 +678,42 @@ The reservations follow the table, which covers more than some tokens read:
 - A reciprocal reads d^2, Y0^2, m24 Q, x Y0 and the x lane product. It reserves every cycle
   of a pair, which costs nothing, because requests are at least 16 cycles apart.
 - A root or coefficient pass reads Y0^2, m24 Q, m24 Y0, x Y0 and the x and m24 lane
-  products, so cycle 14 on multiplier 1 and cycle 10 on multiplier 2 are spare. Two passes
-  conflict at distances of 2 and 4 cycles with or without them, so they change no spacing.
+  products, and it reserves only those and its seed product. The products of the d lane in
+  cycle 10 on multiplier 2 and cycle 14 on multiplier 1 are not formed for it. Two passes
+  conflict at distances of 2 and 4 cycles, as they did before the seed product moved onto
+  multiplier 1, so the spacing of the passes is unchanged.
 - The probe of d reads only the square of d.
 
 The 17 passes of a column enter two every six cycles. In the unit testbench a column takes
-135 to 154 cycles from its pivot pair to the hh_measure packet, against 98 to 117 in release
+137 to 156 cycles from its pivot pair to the hh_measure packet, against 98 to 117 in release
 1.1. The cells' own passes hide most of that: a block of 39 pivots in the array testbench
 takes about 300 cycles more, and the imu_block case of the top-level testbench takes
-62,184 cycles against 62,148.
+62,340 cycles against 62,148.
 
-The valid bits of the pipeline run on the free clock with reset. The data registers have
-no reset and run on a clock gated by ``srif_clock_gate``, enabled while a pair, a
-reciprocal or a Householder entry is anywhere in the pipeline or its intake. ``cg_force``
-drives the gate's test enable.
+The valid bits of the pipeline run on the free clock with reset. The data registers of the
+stages have no reset and run on a clock gated by ``srif_clock_gate``, enabled while a pair,
+a reciprocal or a Householder entry is anywhere in the pipeline or its intake. As in the
+rotation cells, every other register group that keeps its value between writes runs on a
+clock gate of its own, so that its data input only chooses among the real writers. These
+groups have no reset either, and ``cg_force`` opens every gate during core reset.
+
+==================================  ======  ====================================================
+register group                      gates   gate opens for
+==================================  ======  ====================================================
+pipeline stages                     1       a token anywhere in the pipeline or its intake
+pair intake register                2       a pair of its slot
+reciprocal intake register          1       a request that is not held back
+token file lanes, shifts            3, 3    the entry taken at stage A, written before S2
+hold register                       2       a fresh result of its slot that is not sent
+broadcast fields                    1       a broadcast
+reciprocal result                   1       a result of the solve
+block row entry, row exponent       15, 15  the S1 read of its word, its writes in the fold
+coefficient                         16      the coefficient pass of its item
+d and its exponent, g0, new R(p,p)  3       their writes (section Block fold)
+denominator, its exponent           2       their writes
+sum of squares, normalized rest     3       their writes, the row fields in the update pass
+square of d, best candidate key     2       the probe of d, a better candidate
+==================================  ======  ====================================================
 
 Reciprocals
 ~~~~~~~~~~~
@@ -743,21 +783,31 @@ rest into stage B unaligned, with their alignment shifts, and stage C aligns and
 as it does for a pair. The root pass gives e_m in stage N, and the denominator abs(d) at
 e_m is formed after that. Its reciprocal takes the first free injection slot. The
 reciprocal can return while coefficient passes are still entering, so a flag keeps its
-return until the sequencer waits for it. A column takes 135 to 154 cycles from its pivot
+return until the sequencer waits for it. A column takes 137 to 156 cycles from its pivot
 pair to the hh_measure packet. Once every cell holds its measure packet, the boundary steps
 one row a cycle (18 to 22 cycles to the hh_update).
 
 Size
 ~~~~
 
-In the synthesis of the whole block the boundary has 27,649 cells and 4,712 registers,
+In the synthesis of the whole block the boundary has 22,044 cells and 4,090 registers,
 against 40,305 and 5,424 in release 1.1. The estimate of the layout meets the clock of
-1,111 ps with 4 ps to spare, and the latest path of the block lies in a rotation cell. In
+1,111 ps with 1 ps to spare, and the latest path of the block lies in a rotation cell. In
 a trial synthesis of the boundary alone (SS, LVT first, 1.111 ns, 33 ps uncertainty, 300 ps
-on the ports, before scan) the sum and shift of the multiply-accumulate unit on multiplier 3, the align and add of stage C and the rounding of stage R into the hold
-registers all end within 5 ps of the clock.
+on the ports, before scan) it has 21,680 cells, and the read-back of a special result from
+the intake register into the broadcast register, the lane selection of stage A and the sum
+of the denominator end within 7 ps of the clock.
 
-The cells went down in these steps:
+===========================================================  ======  =========
+step                                                         cells   registers
+===========================================================  ======  =========
+release 1.1                                                  40,305  5,424
+three shared multipliers, narrow rounding, intake read-back  27,733  4,713
+held register groups on clock gates of their own             24,826  4,712
+one shift in stage C, token file, shared seed product        22,044  4,090
+===========================================================  ======  =========
+
+The first step took these changes:
 
 - Seven of the ten pipeline multipliers went with their partial-product registers and
   sums, and so did the block fold's own multiplier. The m24 lane lost its two delay
@@ -770,16 +820,33 @@ The cells went down in these steps:
 - Stage C aligns the block fold's squares, so the fold's two alignment shifts and its
   total go.
 
-This misses the planned 22,000 cells by about 5,600. Counting the cells in the fan-in of
-each register of that trial netlist (27,059 cells), with a cell shared by several registers
-split between them, gives about 7,300 for
-the block fold's sequencer, rows, coefficients and multiply-accumulate unit, 5,100 for the
-token fields and exponent logic of the stages, 5,000 for the rounding of stage R with the
-broadcast and hold registers, 4,600 for the three multipliers up to their partial products
-and 1,050 more for their sums, 1,250 for the seed table and product, 1,200 for stage C and
-860 for the intake. The multipliers are no longer the largest part, and the rest of the
-saving would have to come from the block fold and from the fields that the pipeline
-carries.
+The clock gates removed the hold multiplexers of the block fold's rows, row exponents and
+coefficients, of its sequencer values, of the hold, intake and broadcast registers and of
+the reciprocal result, and the resets of the data among them. The last step took these:
+
+- Stage C has one shifter and no separate rounding increment (section Coefficient
+  pipeline), about 600 cells.
+- The special results of skip and swap and the pivot are read from the intake register in
+  stage R, and the hold registers keep a skip flag for the packet code, so these no longer
+  travel from stage S1, about 500 cells.
+- Each multiplier forms two 25x12 partial products instead of three 25x8, about 450 cells.
+- The token file replaces the copies of the lanes in stages A to S1 and of the shifts and
+  exponents in stages S2 to F, about 400 cells.
+- The seed product runs on multiplier 1, about 400 cells. A reciprocal takes its mantissa
+  from the rounding of the sR lane with a shift of 23, and the Newton product's negated
+  radicand is registered a stage early, which eased the multipliers' first stage.
+
+This misses the planned 22,000 cells by 44. Counting the cells in the fan-in of each
+register of the block's netlist, with a cell shared by several registers split between
+them, gives about 5,900 for the block fold's sequencer, rows, coefficients and
+multiply-accumulate unit, 5,000 for the stage registers and exponent logic of the
+pipeline, 4,500 for the three multipliers, 3,700 for the rounding of stage R with the
+broadcast, hold and reciprocal result registers, 860 for the token file, 650 for the intake
+and 610 for stage C. The boundary also holds 129 tie cells for its constant staging write
+port. Near the clock the synthesis rebuilds paths differently after small changes, and the
+boundary's count moved by up to 200 cells between equivalent versions of the last step.
+The rounding of stage R is the largest part left that a pair needs, and five of its
+roundings are needed in the same cycle.
 
 Unit tests
 ~~~~~~~~~~
@@ -824,8 +891,8 @@ half a minute. ``make array-fourstate`` runs the second under the four-state sim
   127. The generator stops when a case no longer holds its condition. After every fold
   every bank word is read back through the solve port and compared, with the block's S1
   words, every measure and shift field and the ``blk_cut`` pulses. A block of 39 pivots
-  takes 38,700 to 41,800 cycles. ``make array-dense`` folds 16 dense rows into a full
-  factor loaded through the bank ports and gives 3,741 cycles a row (rows 3 to 16, rows
+  takes 38,900 to 42,000 cycles. ``make array-dense`` folds 16 dense rows into a full
+  factor loaded through the bank ports and gives 3,719 cycles a row (rows 3 to 16, rows
   loaded as soon as their slot is done). In every run the bench checks that no rotation
   cell takes a packet into a full queue and that every finished word is written before
   the next word's first result, and it prints the cycles with a full queue.
