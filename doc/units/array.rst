@@ -435,6 +435,13 @@ These are weak or unchecked:
   and no block fold packet before the rows are done. The benches only show that these
   hold in the runs they make, and a cell driven against them can write wrong words where
   the earlier cell could still be right.
+- The boundary's broadcast fields (all but ``bc_valid``) and ``rcp_out_m`` and
+  ``rcp_out_e`` have no reset and read as X until the first packet or result. The cells and
+  the solve read them only with their valid bits, which the reset check shows, but a reader
+  that samples them without the valid bit would take X.
+- The mutants of the boundary's ``make negative`` are line edits of the RTL. A renamed line
+  stops that target at its check that the edit changed the file, and the mutant must then be
+  written again.
 
 Boundary cell
 -------------
