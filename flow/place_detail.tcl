@@ -21,6 +21,9 @@ foreach port [get_ports {scan_in* scan_out*}] {
             -buffer_name scan_port_buffer -net_name scan_port_net
     }
 }
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match scan_port_buffer* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
 
 # REPAIR
 # The scan enable and the chain nets are new since global placement, so

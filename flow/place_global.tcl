@@ -15,6 +15,17 @@ set_dont_use $dont_use_cells
 # known cell at each pin and repairs keep the port's load off the logic.
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 
+# The port buffers are kept from every later repair, which otherwise may
+# remove one and leave a port on logic (rst_core_n after the tree in run 24).
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq "BUFx2_ASAP7_75t_L"} { $inst setDoNotTouch 1 }
+    }
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement

@@ -180,8 +180,17 @@ foreach index $chain_index {
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} { [$inst findITerm SI] disconnect }
 }
+# The scan_out buffers are kept from repairs, so they are released for the
+# move of their input and kept again after it.
+set kept {}
 foreach index $chain_index {
     set tail [dict get $chain_tail $index]
+    if {![catch {$tail getInst} inst]} {
+        if {[$inst isDoNotTouch]} {
+            $inst setDoNotTouch 0
+            lappend kept $inst
+        }
+    }
     $tail disconnect
 }
 set removed 0
@@ -244,6 +253,7 @@ foreach index $chain_index {
     puts $report [format "%2d %-8s %4d %s %s" $index [dict get $chain_port $index] [llength $names] [lindex $names 0] [lindex $names end]]
 }
 close $report
+foreach inst $kept { $inst setDoNotTouch 1 }
 puts "scan restitch: $links links, $leaf_changes change leaf, $later of them to a later clock; $removed scan-only buffers removed"
 
 # CHECKPOINT
