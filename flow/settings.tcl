@@ -33,8 +33,8 @@ set dont_use_cells {*_ASAP7_75t_R *xp33* DFFHQx4* DFFLQ* DHL* DLL* ICG* DFF*_ASA
 
 # OUTLINE
 # Derived in the floorplan note from the synthesis of the signed-off RTL.
-set core_rows 717
-set core_sites 5398
+set core_rows 675
+set core_sites 5082
 set core_space 1.08
 
 # KEEP-OUT

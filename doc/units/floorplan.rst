@@ -13,32 +13,34 @@ Outline
 The outline is sized for 53% utilization of the core less the keep-out, counting
 standard cells, taps and macros, with the die at 1.5:1. The first estimate of the plan
 was 238 x 159 um for 58,000 cells. The outline in use is derived with
-``scripts/outline.py`` (``make outline``) from the synthesis of the RTL that is signed
-off, after the GRAVITY registers left the map (commit 533364f):
+``scripts/outline.py`` (``make outline``) from the synthesis of the RTL of release 1.2,
+after the area recovery in the boundary and rotation cells:
 
-====================================  ==============
-item                                  value
-====================================  ==============
-cells after synthesis                 140,208
-standard cell area                    17,411 um2
-macro area (six 256x128, two 256x64)  9,831 um2
-taps and end caps                     about 167 um2
-core rows and sites                   717 x 5,398
-core                                  291.49 x 193.59 um
-die (1.08 um core margin)             293.65 x 195.75 um
-die area                              57,483 um2
-====================================  ==============
+====================================  ==============  ==============
+item                                  release 1.2     release 1.1
+====================================  ==============  ==============
+cells after synthesis                 111,533         140,208
+standard cell area                    14,303 um2      17,411 um2
+macro area (six 256x128, two 256x64)  9,831 um2       9,831 um2
+taps and end caps                     about 157 um2   about 167 um2
+core rows and sites                   675 x 5,082     717 x 5,398
+core                                  274.43 x        291.49 x
+                                      182.25 um       193.59 um
+die (1.08 um core margin)             276.59 x        293.65 x
+                                      184.41 um       195.75 um
+die area                              51,006 um2      57,483 um2
+====================================  ==============  ==============
 
-The count is 2.4 times the plan's. The boundary cell alone has 41,800 cells, and each
-rotation cell about 16,200 (the plan had 10,000 and 4,500). The earlier outline of
-732 x 5,510 rows and sites came from the first complete synthesis (145,796 cells) and
-gave 51.1% in run 13, below the target, so it was derived again.
+The count is still more than twice the plan's 50,000, because four rotation cells are the
+least that meets the frame and the boundary keeps its 18-cycle recurrence (plan, section
+Size). The macros, the channels and the pins follow the new outline by the rules below,
+with the same edges and pin order, and the floorplan check passes at 53.0% (run 26).
 
 Keep-out
 ~~~~~~~~
 
 The keep-out is the north-east quarter of the width by a third of the height, its south
-edge snapped down to a row boundary (74.9 x 66.7 um at the present outline). It holds a
+edge snapped down to a row boundary (69.1 x 61.6 um at the present outline). It holds a
 placement blockage and routing blockages on M1 to M4, so no cell, macro or rail lies
 there and no wire below M5 crosses it. The rows that reach it end 2 um short of its west
 edge, and the row just below it loses its east end too, because its upper rail would
