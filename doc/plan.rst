@@ -320,13 +320,32 @@ Size
 ----
 
 The first estimate was about 50,500 cells before scan, tree and repair. Trial synthesis
-counts 140,476 cells with 24,689 flops, and run 9 places 148,334, so the planned size is
+counted 140,476 cells with 24,689 flops, and run 9 placed 148,334, so the planned size was
 corrected to about 150,000 cells as placed (the limits plan 100,000 and allow 1.5 times
-that at synthesis). The boundary cell (42,000, eleven pipelined multipliers for the
-18-cycle recurrence) and the four rotation cells (16,000 each, two staged rows and the
-Householder engine) take three quarters. The counts by unit and the reasons are in the
-run record "Trial synthesis and the number of rotation cells". The outline follows the
-corrected size (section Floorplan).
+that at synthesis). Release 1.1 placed 166,135. The boundary cell (40,305 at synthesis,
+eleven multipliers) and the four rotation cells (about 17,100 each) took three quarters.
+The counts by unit and the reasons are in the run record "Trial synthesis and the number
+of rotation cells".
+
+Release 1.2 recovers area without a change of function or interface. The boundary shares
+three multipliers among the products of its pipeline (section Multiplier sharing of the
+array note), and both the boundary and the rotation cells run each register group that is
+written as one on a clock gate of its own, since ASAP7 has no flop with an enable. The
+targets and the results of run 26 are:
+
+==========================  ==============  ==============  =============
+item                        target          release 1.2     release 1.1
+==========================  ==============  ==============  =============
+boundary cell, synthesis    22,000          22,044          40,305
+each rotation cell          14,500          13,901 to       16,886 to
+                                            14,326          17,364
+whole block, synthesis      120,000         111,525         141,825
+whole block, placed         135,000         125,601         166,135
+==========================  ==============  ==============  =============
+
+The boundary misses its target by 44 cells after three attempts, and stands as an open
+item of the project with its best figure. Four rotation cells remain the least that meets
+the frame, and the outline follows the new size (section Floorplan).
 
 Unit sections
 -------------
