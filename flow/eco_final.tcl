@@ -24,6 +24,48 @@ if {$setup < 0} {
     puts [format "setup %.1f before the repair after the shift stage: %s" $setup $changes]
 }
 
+# CLOCK PIN SLEW
+# The raised capacitance slows the routed leaf nets too. In run 27 one leaf
+# of the preintegration unit (BUFx8, nine sinks) reached 61.8 ps at typical,
+# over the 60 ps allowed there, although the routed balance stage had held
+# it to 80 ps at SS on the kit's rules. Leaf buffers whose sinks exceed the
+# same aim on the raised rules take the next larger clock buffer.
+set clock_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set slew_aim 80.0
+set drivers [dict create]
+foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $slew_aim} continue
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set inst [get_property $driver instance]
+    set master [get_property [get_property $inst liberty_cell] name]
+    if {[lsearch $clock_sizes $master] < 0 || $master eq [lindex $clock_sizes end]} {
+        puts [format "clock pin %s at %.1f ps, driven by %s (%s), not resized" [get_full_name $pin] $slew \
+                  [get_full_name $inst] $master]
+        continue
+    }
+    dict set drivers [get_full_name $inst] $master
+}
+if {[dict size $drivers]} {
+    set before [eco_places]
+    global_route -start_incremental
+    dict for {name master} $drivers {
+        set larger [lindex $clock_sizes [expr {[lsearch $clock_sizes $master] + 1}]]
+        puts "clock pin slew: $name $master -> $larger"
+        replace_cell [get_cells $name] $larger
+    }
+    set changes [eco_legalize $before]
+    global_route -end_incremental
+    eco_detailed_route $report_dir/eco_final_clock_drc.rpt
+    read_extracted $flow_dir/eco_shift.spef
+    puts "clock pin slew: [dict size $drivers] leaf buffers resized, $changes"
+}
+set worst_clock_slew 0.0
+foreach pin [all_registers -clock_pins] {
+    set worst_clock_slew [expr {max($worst_clock_slew, [get_property $pin slew_max])}]
+}
+puts [format "worst register clock pin slew at SS %.1f ps" $worst_clock_slew]
+
 # FILLERS
 # As in the signed-off layout, each flavour takes fillers of its own implant
 # and no decaps are placed. FILLERxp5 stays allowed (see the ECO note), so
