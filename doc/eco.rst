@@ -115,7 +115,7 @@ skew            ``flow/eco_skew.tcl``     one clock buffer ahead of registers th
 shift           ``flow/eco_shift.tcl``    shift-mode hold on the raised extraction
 final           ``flow/eco_final.tcl``    setup once more where the shift stage's
                                           sizing left it short, the next larger clock
-                                          buffer on each leaf whose sinks pass 80 ps
+                                          buffer on each leaf whose sinks pass 70 ps
                                           at SS on the raised extraction, fill, wiring
                                           checks, reports, database, DEF and netlist
 timing          ``flow/eco_timing.tcl``   setup and hold, one mode and corner a session

@@ -25,13 +25,12 @@ if {$setup < 0} {
 }
 
 # CLOCK PIN SLEW
-# The raised capacitance slows the routed leaf nets too. In run 27 one leaf
-# of the preintegration unit (BUFx8, nine sinks) reached 61.8 ps at typical,
-# over the 60 ps allowed there, although the routed balance stage had held
-# it to 80 ps at SS on the kit's rules. Leaf buffers whose sinks exceed the
-# same aim on the raised rules take the next larger clock buffer.
+# The raised capacitance slows the routed leaf nets too, so leaf buffers
+# whose sinks exceed the aim of the routed balance stage on the raised rules
+# take the next larger clock buffer. In run 27 one leaf of the
+# preintegration unit reached 61.8 ps at typical in the ECO.
 set clock_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set slew_aim 80.0
+set slew_aim 70.0
 set drivers [dict create]
 foreach pin [all_registers -clock_pins] {
     set slew [get_property $pin slew_max]

@@ -162,12 +162,13 @@ for {set round 1} {$round <= 3} {incr round} {
 # CLOCK PIN SLEW
 # The tree aims at 70 ps at its sinks on estimated wires, and a routed leaf
 # net came out at 98 ps at SS (65 ps at typical, over the 60 ps that the
-# specification allows there). Typical runs at about two thirds of SS on
-# these nets, so every clock buffer whose sinks see more than 80 ps at SS on
-# the extracted wires takes the next larger clock buffer, and its nets are
-# routed again.
+# specification allows there). Every clock buffer whose sinks see more than
+# the aim at SS on the extracted wires takes the next larger clock buffer,
+# and its nets are routed again. Typical runs at two thirds to 0.77 of SS on
+# these nets: in run 27 a leaf held to 79.9 ps at SS read 61.5 ps at typical
+# in sign-off, so the aim is 70 ps.
 set clock_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set slew_aim 80.0
+set slew_aim 70.0
 
 proc slow_clock_drivers {aim sizes} {
     set drivers [dict create]
