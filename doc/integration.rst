@@ -17,6 +17,11 @@ row pivoting note). Its ports, pin order and outline are those of release 1.0, a
 timing models hold the same pins and arcs with other values (section Changes from
 release 1.0).
 
+Release 1.2 shrinks the block to 276.6 x 184.4 um with the same ports, pin order and
+modes (section Changes in release 1.2). Its release run has not been made, so the SoC
+keeps release 1.1 until it passes, and the figures of that section come from the views of
+run 27, which run 28 changes only by the size of seven leaf clock buffers.
+
 Figures come from run 22, release 1.1, and its views unless marked otherwise. Run 22 is
 ``make signoff`` from a clean clone of 1bd5fce with an empty build folder. Apart from the
 time stamps in the GDS headers, its original views are the same files as those of run 21
@@ -295,6 +300,115 @@ views. In those sessions its shift hold is +5.8 ps at SS and +9.1 ps at FF. The 
 should take the original views for floorplanning and pin planning, which the ECO keeps,
 and the ECO's views once the SoC moves to the kit's release, because only they use
 allowed cells and the raised capacitance.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 recovers area in the boundary and rotation cells and shrinks the outline to
+53% utilization (run record Area recovery for release 1.2). Its ports, registers, pin
+order, pin edges and layers, clocks, constraints and modes are those of release 1.1. The
+figures of this section compare release 1.1's views, rebuilt from 1bd5fce with ``make
+views views-eco`` in an empty build folder, with the views of run 27. The release run will
+give them again from its own views. Every rebuilt
+release 1.1 file that was checked has the sha256 that the run record Release 1.1 lists.
+``scripts/compare_views.py`` prints the tables.
+
+The SoC must take these changes:
+
+- The outline is 276.588 x 184.41 um (was 293.652 x 195.75 um), and the keep-out is the
+  north-east 69.1 x 61.6 um of it.
+- Pins keep their order, edge and layer. West and south pins stay where they were. Every
+  north pin moves 12.768 um west and every east pin 3.792 um south, because those edges
+  are placed from the die's corners.
+- The timing models keep their pins, bus types, directions and arcs (1,039 arcs in the
+  functional models and 1,127 in the shift models), and their values change (tables
+  below).
+- The clk_core scan chains hold 528 to 529 flops (600 to 601 in release 1.1), so a
+  pattern takes 529 shift cycles.
+
+=======  ====  ================  ================
+edge     pins  release 1.1 (um)  release 1.2 (um)
+=======  ====  ================  ================
+north    90    125.8 - 211.3     113.1 - 198.5
+east     67    49.1 - 80.8       45.3 - 77.0
+south    148   64.7 - 195.5      64.7 - 195.5
+west     281   87.1 - 154.3      87.1 - 154.3
+=======  ====  ================  ================
+
+The clock tree paths of the models, rising, at the smallest clock slew, in ps. The clock
+trees are longer, because the gated register groups put a clock gate and its own buffers
+under most leaves of the core's tree.
+
+========  ======  ========  ========  ========  ========  ========
+clock     corner  database  min 1.1   min 1.2   max 1.1   max 1.2
+========  ======  ========  ========  ========  ========  ========
+clk_core  SS      original  278.6     292.8     335.5     351.3
+clk_cfg   SS      original  310.0     328.4     321.2     339.3
+clk_imu   SS      original  304.9     330.4     316.7     343.2
+clk_core  FF      original  164.4     171.6     204.3     209.0
+clk_cfg   FF      original  181.5     193.1     187.4     198.1
+clk_imu   FF      original  178.7     193.6     185.0     201.5
+clk_core  SS      ECO       281.2     295.2     380.4     355.8
+clk_cfg   SS      ECO       311.2     329.7     322.6     340.7
+clk_imu   SS      ECO       306.9     331.8     318.9     344.4
+clk_core  FF      ECO       165.4     173.3     223.0     210.6
+clk_cfg   FF      ECO       182.1     193.7     188.0     198.7
+clk_imu   FF      ECO       179.7     194.2     186.0     202.1
+========  ======  ========  ========  ========  ========  ========
+
+The ``minimum_period`` of clk_core at SS is 1,073.8 ps in the original model (1,077.4 ps
+in release 1.1) and 1,105.9 ps in the ECO's (1,106.0 ps). At SS the clk_core pin has
+12.5 fF (9.5 fF), clk_cfg 1.0 fF (1.1 fF) and clk_imu 0.9 fF (1.1 fF), and the largest
+data input is now ``scan_en`` with 9.9 fF (``scan_mode`` had 23.2 fF) in the original
+models.
+
+Arcs of the same ports as in section Changes from release 1.0, measured the same way, in
+ps. Original database:
+
+===============  ========  ================  ======  ======  ======  ======
+port             clock     arc               SS 1.1  SS 1.2  FF 1.1  FF 1.2
+===============  ========  ================  ======  ======  ======  ======
+``cfg_rdata``    clk_cfg   clock to output   454.6   497.7   237.0   243.2
+``cfg_arvalid``  clk_cfg   setup, hold       81.4    118.5   106.0   114.2
+``cfg_wdata``    clk_cfg   setup, hold       -25.5   -45.9   104.3   114.7
+``imu_ready``    clk_imu   clock to output   542.4   551.4   257.0   265.0
+``imu_valid``    clk_imu   setup, hold       371.9   536.5   122.8   150.8
+``imu_data``     clk_imu   setup, hold       -29.4   -57.1   139.5   148.9
+``meas_tready``  clk_core  clock to output   706.2   773.4   267.4   275.5
+``meas_tvalid``  clk_core  setup, hold       189.5   161.2   130.6   132.6
+``meas_tdata``   clk_core  setup, hold       -35.2   30.2    140.6   146.1
+``inc_tvalid``   clk_core  clock to output   590.9   495.2   317.0   250.7
+``inc_tdata``    clk_core  clock to output   622.4   521.9   265.8   236.3
+``inc_tready``   clk_core  setup, hold       11.3    30.1    99.2    102.2
+``rst_core_n``   clk_core  setup             -265.2  -229.1  -163.9  -142.5
+``scan_out``     clk_core  clock to output   799.1   703.6   228.4   226.8
+``scan_in``      clk_core  setup, hold       0.2     106.4   155.7   145.8
+===============  ========  ================  ======  ======  ======  ======
+
+ECO database:
+
+===============  ========  ================  ======  ======  ======  ======
+port             clock     arc               SS 1.1  SS 1.2  FF 1.1  FF 1.2
+===============  ========  ================  ======  ======  ======  ======
+``cfg_rdata``    clk_cfg   clock to output   459.0   500.9   238.2   244.2
+``cfg_arvalid``  clk_cfg   setup, hold       165.2   231.5   98.0    100.6
+``cfg_wdata``    clk_cfg   setup, hold       -8.6    -28.4   103.4   113.6
+``imu_ready``    clk_imu   clock to output   545.1   557.9   261.4   269.9
+``imu_valid``    clk_imu   setup, hold       552.7   836.7   115.4   134.9
+``imu_data``     clk_imu   setup, hold       6.2     -33.1   136.0   144.3
+``meas_tready``  clk_core  clock to output   736.8   794.4   271.8   277.0
+``meas_tvalid``  clk_core  setup, hold       294.7   226.1   127.1   127.9
+``meas_tdata``   clk_core  setup, hold       -22.7   44.5    138.8   142.3
+``inc_tvalid``   clk_core  clock to output   613.1   508.8   331.7   254.9
+``inc_tdata``    clk_core  clock to output   642.6   562.9   269.9   240.0
+``inc_tready``   clk_core  setup, hold       69.8    54.2    73.3    98.7
+``rst_core_n``   clk_core  setup             -268.5  -228.0  -165.6  -141.8
+``scan_out``     clk_core  clock to output   839.2   746.2   230.5   232.1
+``scan_in``      clk_core  setup, hold       28.4    129.9   149.5   147.0
+===============  ========  ================  ======  ======  ======  ======
+
+The ``imu_valid`` setup arc grows most, by 165 ps (284 ps in the ECO). It still leaves
+4.4 ns of the 5 ns clk_imu period in the original model and 4.2 ns in the ECO's.
 
 Changes from release 1.0
 ------------------------

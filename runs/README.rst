@@ -53,6 +53,14 @@ run         stage reached    WNS (ps)  TNS (ps)   hold     overflow  DRC    area
 22          GDS and ECO,     +48.5     0          +12.9    0         0      31,595      166,135  ``release_1_1.rst``
             release
 22, ECO     ECO, release     +9.6      0          +10.8    n/a       0      36,477      180,501  ``release_1_1.rst``
+23          GDS              +8.8      0          +12.4    n/a       n/a    n/a         146,643  ``area_recovery.rst``
+24          GDS              +29.7     0          +12.6    0         0      28,031      132,228  ``area_recovery.rst``
+25          GDS              +25.7     0          +13.1    0         0      27,409      126,488  ``area_recovery.rst``
+26          GDS              +39.6     0          +12.5    0         0      27,362      125,601  ``area_recovery.rst``
+27          GDS and ECO,     +39.6     0          +12.5    0         0      27,362      125,601  ``area_recovery.rst``
+            whole sign-off
+28          GDS and ECO,     +39.6     0          +12.5    0         n/a    27,360      125,556  ``area_recovery.rst``
+            clock check
 ==========  ===============  ========  =========  =======  ========  =====  ==========  =======  =======================
 
 DRC is not counted before routing. Up to run 5 the worst setup path is an AXI4-Lite
@@ -118,6 +126,19 @@ as follows:
   same build. Both databases gave SIGNOFF PASS with the lock judged and every own check
   passing. Its layouts are those of runs 21 and 21b, file for file apart from the GDS
   time stamps.
+- Runs 23 to 27 are the area recovery of release 1.2 (``area_recovery.rst``). Run 23 took
+  the gated rotation cells and the first boundary attempt at an outline of 683 x 5,142,
+  run 24 added the scan stitch by leaf after the clock tree, run 25 took the final RTL at
+  the outline derived from it (675 x 5,082), and run 26 kept the port buffers from the
+  repairs. Their timing is the flow's final report. Run 23's build was not kept, so its
+  overflow, DRC and area are not known.
+- Run 27 is ``make signoff`` with ``--record`` from a clean clone of 4689a1f placed beside
+  the locked limits, both sign-off runs side by side. Its layout is run 26's, and its
+  timing in the table is the flow's. Both sign-off runs failed the clock pin slew at
+  typical on one pin, and the ECO run does not count as clean (``area_recovery.rst``).
+- Run 28 took run 27's design with the clock pin slew aim of 70 ps at SS in the routed
+  balance stage and the ECO's final stage (commit 19ae3ac), in a work build. Only the
+  sign-off command's clock check was run on it.
 - Run 10's routed figures (+21.5 and +10.1 ps) were timed without the extracted wires,
   which the repair stage never read back. The one-corner view sessions of run 10 read
   setup +15.4 ps and hold +8.2 ps at FF.
@@ -138,6 +159,10 @@ Testbench, constraints and flow scripts may still change.
 After the freeze, commit 533364f took the GRAVITY registers out of the configuration
 slave and the preintegration port, because no unit read them and every register must
 serve the function. Run 14 is the first run with that RTL.
+
+Release 1.2 changes the RTL of the boundary and rotation cells for the size targets of the
+plan (section Size). The function, the interfaces and the locked testbench stay those of
+release 1.1, and run 23 is the first run with the new RTL.
 
 After release 1.0, commit abf5acd changed the boundary cell and the rotation cells to the
 block fold with row pivoting, because the increment accuracy check failed on the three
