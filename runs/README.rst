@@ -138,7 +138,7 @@ as follows:
   typical on one pin, and the ECO run does not count as clean (``area_recovery.rst``).
 - Run 28 took run 27's design with the clock pin slew aim of 70 ps at SS in the routed
   balance stage and the ECO's final stage (commit 19ae3ac), in a work build. Only the
-  sign-off command's clock check was run on it.
+  sign-off command's clock check was run on it, and it passed for both databases.
 - Run 10's routed figures (+21.5 and +10.1 ps) were timed without the extracted wires,
   which the repair stage never read back. The one-corner view sessions of run 10 read
   setup +15.4 ps and hold +8.2 ps at FF.

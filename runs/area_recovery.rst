@@ -72,7 +72,8 @@ Runs
   ECO's final stage. Seven leaf buffers take the next larger size, the worst register
   clock pin comes to 65.4 ps at SS (66.0 ps in the ECO), and the design keeps +39.6 ps
   of setup and +12.5 ps of hold (ECO: +5.4 and +12.5 ps) on 125,556 cells. Only the
-  sign-off command's clock check was run on it (below).
+  sign-off command's clock check was run on it, and it passes for both databases
+  (below).
 
 The global route of run 26 finds 979 gcell edges over their adjusted capacity by 1,013
 tracks, all with free tracks (run 22: 333 edges and 336 tracks), and detailed routing ends
@@ -151,7 +152,15 @@ run wrote ``runs/signoff.csv`` in its clone, which is not taken, since both runs
 
 The clock pin is the one that the routed balance stage had held to 79.9 ps at SS, where
 the stage assumed typical at two thirds of SS. Commit 19ae3ac lowers the aim to 70 ps
-and adds the step to the ECO (run 28). The sign-off command's clock check on run 28 had not ended when this record was written, so the fix is not yet judged by sign-off.
+and adds the step to the ECO (run 28). The sign-off command's clock check alone
+(``--only clocks``, own output folders) passes on run 28 for both databases::
+
+    PASS  clocks       22 of 22 items passed, 3808 s
+    SIGNOFF PARTIAL srif (not signed off): 1 passed
+    PASS  clocks       22 of 22 items passed, 3087 s
+    SIGNOFF PARTIAL srif_eco (not signed off): 1 passed
+
+No other check was run on run 28.
 
 The mutant check misses its 85% by one mutant. Survivors 9, 10, 17 and 23 lie in logic of
 release 1.2 that the locked testbench does not reach, and survivor 8 in the unchanged IMU
