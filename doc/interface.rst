@@ -69,7 +69,8 @@ bits       field         use
 95:72      entry 3       column ``first_col + 3``
 103:96     exponent      row exponent, read from the first beat of the row
 110:104    first_col     first column of this beat, 0 to 84
-111        frame_start   first row of a frame; read from the first beat of the row
+111        frame_start   first row of a frame; set in the first beat of the row only,
+                         0 in its later beats
 112        frame_end     last row of a frame; read from the first beat of the row
 127:113    reserved      must be 0
 =========  ============  ============================================================
