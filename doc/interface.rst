@@ -205,7 +205,7 @@ addr       name            acc   fields
 0x15C      RESIDUAL_EXP    RW    [7:0] exponent of RESIDUAL
 0x160+4i   ROT_I[i]        RW    [23:0] previous keyframe's nominal rotation, row-major, i = 0..8
 0x1C0      INTERVALS       RO    [2:0] index of the open interval, [8:3] closed-interval mask,
-                                 [31:16] samples in the open interval
+                                 [31:16] samples integrated into the open interval
 0x1C4      DELTA_SEL       RW    [2:0] interval, [12:8] term
 0x1C8      DELTA_DATA      RO    [23:0] mantissa, [31:24] exponent of the selected term
 =========  ==============  ====  ==========================================================

@@ -56,7 +56,7 @@ IMU_DT and BIAS are read while a sample's program runs, and RESIDUAL, RESIDUAL_E
 while a block is formed, so they must not change during that time.
 
 INTERVALS gives the open index in bits 2:0, the closed mask in bits 8:3 and the number of
-samples taken into the open interval in bits 31:16.
+samples integrated into the open interval in bits 31:16.
 
 Number format
 ~~~~~~~~~~~~~
