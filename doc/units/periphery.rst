@@ -246,8 +246,8 @@ Arithmetic
 ^^^^^^^^^^
 
 The row exponent cancels out of the sum, so the sum is kept relative to the row. Let
-``eref`` be the largest exponent of the non-zero d found so far in the solve, and -10 when
-there is none. The 80-bit accumulator has its LSB at 2^(eref - 44) times the row scale, and
+``eref`` be the larger of -10 and the largest exponent of the non-zero d found so far in
+the solve. The 80-bit accumulator has its LSB at 2^(eref - 44) times the row scale, and
 its terms are::
 
     T(p, q) = (((p * 2^33) >> u) + 1) >> 1,  u = min(127, max(0, q + 10))
