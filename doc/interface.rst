@@ -289,5 +289,8 @@ rst_imu_n      Empties the IMU FIFO on both sides and holds imu_ready low; the o
 No port accepts a transfer while the logic behind it is in reset. A port sees a reset
 through its own domain's reset synchronizer, so its ready falls a few of its clock edges
 after the reset pin (the AXI4-Lite readies are flops and fall on the first clk_cfg edge
-after the slave sees the reset). An access in the first cycle after a reset ends is either
-accepted normally or held off by its ready signal.
+after the slave sees the reset). A reset pin must stay low until every ready that it
+lowers has fallen: ``rst_core_n`` for at least 8 clk_core cycles and 4 clk_imu cycles,
+``rst_imu_n`` for at least 4 clk_imu cycles and ``rst_cfg_n`` for at least 5 clk_cfg
+cycles. An access in the first cycle after a reset ends is either accepted normally or
+held off by its ready signal.
