@@ -85,6 +85,8 @@ bits       field         use
 - ``meas_tready`` is low during core reset and while the staging memories are full.
 - Every mantissa of a row must lie below 2^22 in magnitude (one bit of headroom), which the
   front end gets by its choice of the row exponent. The fold saturates otherwise.
+- Columns of keyframe slots that are not open when the row folds must be zero; a
+  frame-start row folds after its KEYFRAME has opened its slot.
 
 Frames
 ~~~~~~
