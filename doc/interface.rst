@@ -274,6 +274,7 @@ Resets of one domain
 reset          effect
 =============  =====================================================================
 rst_core_n     Clears the command queue, staging, rows in flight, the keyframe map,
+               the six interval slots (INTERVALS reads 0 and no interval is closed),
                counters and every RW register; the IMU FIFO is emptied and imu_ready is
                low. The factor banks are then cleared (256 cycles), so R and z are
                discarded. Rows may be staged during the clear; the first one accepted is
