@@ -241,8 +241,8 @@ code    name          action
                       rounding once the host applies d
 ======  ============  ==========================================================
 
-The residual, rotation and gravity registers are read when a KEYFRAME command starts its
-IMU block, so the host writes them before it writes the command. A KEYFRAME that names an
+The residual and rotation registers are read when a KEYFRAME command starts its IMU
+block, so the host writes them before it writes the command. A KEYFRAME that names an
 interval that is not closed sets ``ERROR[4]`` and folds no IMU factor. ``ERROR[5]`` is set
 when the IMU block fold could not give a block row the exponent that its entries need,
 because the exponent would pass -128 or 127. The entries of that row are then saturated or
