@@ -69,7 +69,8 @@ bits       field         use
 95:72      entry 3       column ``first_col + 3``
 103:96     exponent      row exponent, read from the first beat of the row
 110:104    first_col     first column of this beat, 0 to 84
-111        frame_start   first row of a frame; read from the first beat of the row
+111        frame_start   first row of a frame; set in the first beat of the row only,
+                         0 in its later beats
 112        frame_end     last row of a frame; read from the first beat of the row
 127:113    reserved      must be 0
 =========  ============  ============================================================
@@ -84,6 +85,8 @@ bits       field         use
 - ``meas_tready`` is low during core reset and while the staging memories are full.
 - Every mantissa of a row must lie below 2^22 in magnitude (one bit of headroom), which the
   front end gets by its choice of the row exponent. The fold saturates otherwise.
+- Columns of keyframe slots that are not open when the row folds must be zero; a
+  frame-start row folds after its KEYFRAME has opened its slot.
 
 Frames
 ~~~~~~
@@ -204,7 +207,7 @@ addr       name            acc   fields
 0x15C      RESIDUAL_EXP    RW    [7:0] exponent of RESIDUAL
 0x160+4i   ROT_I[i]        RW    [23:0] previous keyframe's nominal rotation, row-major, i = 0..8
 0x1C0      INTERVALS       RO    [2:0] index of the open interval, [8:3] closed-interval mask,
-                                 [31:16] samples in the open interval
+                                 [31:16] samples integrated into the open interval
 0x1C4      DELTA_SEL       RW    [2:0] interval, [12:8] term
 0x1C8      DELTA_DATA      RO    [23:0] mantissa, [31:24] exponent of the selected term
 =========  ==============  ====  ==========================================================
@@ -238,8 +241,8 @@ code    name          action
                       rounding once the host applies d
 ======  ============  ==========================================================
 
-The residual, rotation and gravity registers are read when a KEYFRAME command starts its
-IMU block, so the host writes them before it writes the command. A KEYFRAME that names an
+The residual and rotation registers are read when a KEYFRAME command starts its IMU
+block, so the host writes them before it writes the command. A KEYFRAME that names an
 interval that is not closed sets ``ERROR[4]`` and folds no IMU factor. ``ERROR[5]`` is set
 when the IMU block fold could not give a block row the exponent that its entries need,
 because the exponent would pass -128 or 127. The entries of that row are then saturated or
@@ -271,6 +274,7 @@ Resets of one domain
 reset          effect
 =============  =====================================================================
 rst_core_n     Clears the command queue, staging, rows in flight, the keyframe map,
+               the six interval slots (INTERVALS reads 0 and no interval is closed),
                counters and every RW register; the IMU FIFO is emptied and imu_ready is
                low. The factor banks are then cleared (256 cycles), so R and z are
                discarded. Rows may be staged during the clear; the first one accepted is
@@ -288,5 +292,8 @@ rst_imu_n      Empties the IMU FIFO on both sides and holds imu_ready low; the o
 No port accepts a transfer while the logic behind it is in reset. A port sees a reset
 through its own domain's reset synchronizer, so its ready falls a few of its clock edges
 after the reset pin (the AXI4-Lite readies are flops and fall on the first clk_cfg edge
-after the slave sees the reset). An access in the first cycle after a reset ends is either
-accepted normally or held off by its ready signal.
+after the slave sees the reset). A reset pin must stay low until every ready that it
+lowers has fallen: ``rst_core_n`` for at least 8 clk_core cycles and 4 clk_imu cycles,
+``rst_imu_n`` for at least 4 clk_imu cycles and ``rst_cfg_n`` for at least 5 clk_cfg
+cycles. An access in the first cycle after a reset ends is either accepted normally or
+held off by its ready signal.
