@@ -206,8 +206,8 @@ def fit_exponent(e_row, e_norm, big, k):
     is below 2^(e_norm - E + k + 1) in magnitude, and never above 1, so a row
     at e_row times it fits from e_row + min(0, e_norm - E + k + 1). For the new
     factor row, each input row is scaled by its own pivot entry (c for R, s for
-    x). For the new x, the factor row is scaled by s, so e_row = e_d and e_norm
-    is the normalized exponent of x(j).
+    x). For the new x, the incoming row is scaled by c and the factor row by
+    s, so the pairs are (e_x, e_dn) and (e_d, e_xn).
     """
     return e_row + min(0, e_norm - big + k + 1)
 
@@ -257,8 +257,9 @@ def givens(d, e_d, x, e_x):
     - otherwise S, E = align_squares(d, e_d, x^2, e_x), core = rsqrt_core(S),
       with the lane products of d and x, floor = the larger fit_exponent of
       the two rows, e_new = new_exponent(E, k, floor),
-        e_x_new = min(127, max(e_x, fit_exponent(e_d, e_xn, E, k)))
-      for e_xn the normalized exponent of x, and
+        e_x_new = min(127, max(fit_exponent(e_x, e_dn, E, k),
+                               fit_exponent(e_d, e_xn, E, k)))
+      for e_dn and e_xn the normalized exponents of d and x, and
         cR = coef(d, e_d - e_new)   sR = coef(x, e_x - e_new)
         cX = coef(d, e_x - e_x_new) sX = coef(x, e_d - e_x_new)
         diag = diag_of(core)
@@ -267,10 +268,11 @@ def givens(d, e_d, x, e_x):
     r = sqrt(D^2 + X^2): cR ~ c 2^(20 + e_d - e_new), sR ~ s 2^(20 + e_x - e_new),
     cX ~ c 2^(20 + e_x - e_x_new), sX ~ s 2^(20 + e_d - e_x_new).
 
-    The x exponent rises only when the factor row, scaled by s, would not fit
-    at e_x (the same test that fit_exponent makes for the factor row), and it
-    never falls. So cX <= c 2^20, and sX stays within 2^20 up to rounding
-    unless e_x_new is clamped at 127. Every x entry k > j is rotated by the
+    The new x takes the fit test of the new factor row with the roles of the
+    rows exchanged, since the incoming row enters it scaled by c and the
+    factor row scaled by s. It falls when c is small and rises when s R would
+    not fit at e_x, and cX and sX stay within 2^20 up to rounding unless
+    e_x_new is clamped at 127. Every x entry k > j is rotated by the
     same packet, so all of them move to e_x_new together.
     """
     d = sat24(d)
@@ -288,7 +290,8 @@ def givens(d, e_d, x, e_x):
     xy = lane_product(x, e_x, core)
     floor = max(fit_exponent(e_d, dy[1], big, core["k"]), fit_exponent(e_x, xy[1], big, core["k"]))
     e_new = new_exponent(big, core["k"], floor)
-    e_x_new = sat_exp(max(e_x, fit_exponent(e_d, xy[1], big, core["k"])))
+    e_x_new = sat_exp(max(fit_exponent(e_x, dy[1], big, core["k"]),
+                          fit_exponent(e_d, xy[1], big, core["k"])))
     return {"op": "rotate",
             "cR": coef(dy, core, big, e_d - e_new),
             "sR": coef(xy, core, big, e_x - e_new),

@@ -782,6 +782,7 @@ module srif_boundary #(
   logic signed [9:0]      n_norm_exp_x;
   logic signed [9:0]      n_big;
   logic signed [9:0]      n_factor_base;
+  logic signed [9:0]      n_incoming_base;
   logic signed [2:0]      n_k;
   logic [23:0]            n_radicand;
   logic [23:0]            n_base;
@@ -810,6 +811,7 @@ module srif_boundary #(
     n_norm_exp_x <= c_norm_exp_x;
     n_big <= c_big;
     n_factor_base <= c_exp_d + c_norm_exp_x - c_big;
+    n_incoming_base <= c_exp_x + c_norm_exp_d - c_big;
     n_k <= c_k;
     n_radicand <= c_radicand;
     n_base <= SEED_BASE[int'(c_index) * 24 +: 24];
@@ -825,6 +827,7 @@ module srif_boundary #(
   logic signed [9:0]      n_head_d;
   logic signed [9:0]      n_head_x;
   logic signed [9:0]      n_fit_factor;
+  logic signed [9:0]      n_fit_incoming;
   logic signed [9:0]      n_new_xexp;
 
   assign n_norm_exp = n_big + 10'sd1 - 10'(n_k);
@@ -834,9 +837,11 @@ module srif_boundary #(
   assign n_fit_x = n_exp_x + ((n_head_x < 10'sd0) ? n_head_x : 10'sd0);
   assign n_floor = (n_mode == MODE_HH) ? hh_floor : max10(n_fit_d, n_fit_x);
 
-  // The factor row enters x scaled by s, so x moves up when that product does not fit.
-  // The exponent sum without k is formed a stage early to keep this path short.
+  // The new x holds the factor row scaled by s and the incoming row scaled by c, and
+  // takes the lowest exponent at which both fit. The exponent sums without k are formed
+  // a stage early to keep this path short.
   assign n_fit_factor = (n_head_x < 10'sd0) ? n_factor_base + 10'(n_k) + 10'sd1 : n_exp_d;
+  assign n_fit_incoming = (n_head_d < 10'sd0) ? n_incoming_base + 10'(n_k) + 10'sd1 : n_exp_x;
 
   always_comb begin
     if (n_mode == MODE_RCP) begin
@@ -854,7 +859,7 @@ module srif_boundary #(
     if (n_skip || n_swap) begin
       n_new_xexp = n_exp_x;
     end else begin
-      n_new_xexp = sat_exp(12'(max10(n_exp_x, n_fit_factor)));
+      n_new_xexp = sat_exp(12'(max10(n_fit_incoming, n_fit_factor)));
     end
   end
 

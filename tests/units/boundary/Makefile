@@ -69,13 +69,15 @@ define mutant_fails
 endef
 
 # Each of these must fail: the skip decided on the arrival value, x held at its arrival
-# exponent (in the float check and in the boundary), one rounding of the seed made a
+# exponent (in the float check and in the boundary), x kept from falling below its
+# arrival exponent, one rounding of the seed made a
 # truncation, the order rule off by one pivot, and the recurrence assertion tightened by
 # one cycle.
 negative: vectors
 	cd $(ROOT)/model && ! python3 check_fold.py --seed $(SEED) --arrival-skip
 	cd $(ROOT)/model && ! python3 check_fold.py --seed $(SEED) --fixed-x-exponent
-	$(call mutant_fails,xexp,s/n_new_xexp = sat_exp(12'(max10(n_exp_x, n_fit_factor)));/n_new_xexp = n_exp_x;/)
+	$(call mutant_fails,xexp,s/n_new_xexp = sat_exp(12'(max10(n_fit_incoming, n_fit_factor)));/n_new_xexp = n_exp_x;/)
+	$(call mutant_fails,xfloor,s/max10(n_fit_incoming, n_fit_factor)/max10(n_exp_x, n_fit_factor)/)
 	$(call mutant_fails,round,s/s1_base - 24'(rnd_shift(64'(s1_seed_product), 6'd17))/s1_base - 24'(64'(s1_seed_product) >> 17)/)
 	$(call mutant_fails,order,s/(progress\[1 - slot\] > cand_order\[slot\])/(progress[1 - slot] >= cand_order[slot])/)
 	$(call mutant_fails,budget,s/assert (f2_age <= 5'd2);/assert (f2_age <= 5'd1);/)
