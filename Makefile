@@ -263,14 +263,16 @@ model-check:
 
 # INCREMENT ACCURACY
 # Every bench solve against a double-precision solve of the same rows. The
-# bad cases move one increment of the workload case by 2^14 LSB, and fold the
-# IMU block by the rules of release 1.0 (every block row at one exponent).
+# bad cases move one increment of the workload case by 2^14 LSB, fold the
+# IMU block by the rules of release 1.0 (every block row at one exponent), and
+# fold rows far heavier than the factor with an x exponent that never falls.
 accuracy:
 	$(PYTHON) model/check_accuracy.py
 
 accuracy-bad:
 	! $(PYTHON) model/check_accuracy.py --corrupt workload workload
 	! $(PYTHON) model/block_fold_trials.py 0 imu_block
+	! $(PYTHON) model/check_accuracy.py --x-never-falls heavy_rows
 
 bench:
 	signoff run signoff/srif.toml --only lock,design,bench --out $(BUILD)/signoff-bench -j $(THREADS)
@@ -317,6 +319,23 @@ block-slots:
 	    echo "$$name $${figure#FIGURE }"; \
 	done
 
+# CASES BEYOND THE SIGN-OFF BENCH
+# The sign-off command runs at most twelve bench cases, which are the ones in
+# design.json. These cases run on the same testbench here, each against the
+# increments and reads of the reference model.
+EXTRA_CASES := heavy_rows heavy_rows_shrink
+EXTRA_DIR = $(BUILD)/extra_cases
+
+extra-cases:
+	rm -rf $(EXTRA_DIR) && mkdir -p $(EXTRA_DIR)
+	$(call build_bench,$(EXTRA_DIR)/obj,srif_tb,$(FRAME_SOURCES),$(FRAME_CELLS))
+	for name in $(EXTRA_CASES); do \
+	    log=$(EXTRA_DIR)/$$name.log; \
+	    $(call run_bench,$(EXTRA_DIR)/obj,srif_tb,+test=$$name) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    $(call bench_lines,$$log) | tail -1 | grep -qx 'BENCH PASS' || { tail -20 $$log; exit 1; }; \
+	    echo "$$name: BENCH PASS"; \
+	done
+
 # The checks that need only the sources, with the mutants once the bench passes.
 signoff-sources:
 	signoff run signoff/srif.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-sources -j $(THREADS)
@@ -337,7 +356,7 @@ SIGNOFF_SIDE_BY_SIDE ?= 0
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-floorplan-bad check-slvt check-slvt-bad scan-sim scan-sim-bad \
               reset-x reset-x-bad report-clocks report-clocks-bad accuracy accuracy-bad \
-              check-views check-views-bad
+              extra-cases check-views check-views-bad
 
 own-checks: $(OWN_CHECKS)
 
@@ -533,9 +552,9 @@ check-views-bad: views
 .PHONY: check-views check-views-bad
 
 # CONTINUOUS INTEGRATION
-ci: model-check accuracy accuracy-bad signoff-sources ci-flow equiv early place check-floorplan check-floorplan-bad check-stage-bad
+ci: model-check accuracy accuracy-bad signoff-sources extra-cases ci-flow equiv early place check-floorplan check-floorplan-bad check-stage-bad
 
-.PHONY: cases model-check accuracy accuracy-bad bench frame block-slots signoff-sources signoff own-checks ci
+.PHONY: cases model-check accuracy accuracy-bad bench extra-cases frame block-slots signoff-sources signoff own-checks ci
 
 # KIT RELEASE
 # Banned cells, remap table, raised layer RC and extraction rules, derived

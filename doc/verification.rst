@@ -19,8 +19,8 @@ them with::
 Because the bench compares against the model bit for bit, it says nothing of how close
 the model's increments are to the filter's exact answer. ``make accuracy`` measures that
 for every solve of the cases against a double-precision solve of the same rows (array
-note, section Accuracy of the increments). The three cases with an IMU block miss its
-bound and are listed as misses there.
+note, section Accuracy of the increments). A solve that misses its bound is listed there
+as a miss.
 
 Building and running
 --------------------
@@ -285,6 +285,28 @@ SOLVE to stream different ones, since z is then cleared.
 
 An assertion in the boundary cell's RTL holds the recurrence to 18 cycles (R12), from each
 pivot pair taken to its broadcast, and every run carries it.
+
+Cases beyond the sign-off bench
+-------------------------------
+
+The sign-off command runs at most twelve bench runs, which are the ones above. ``make
+extra-cases`` (in CI and in the own checks of ``make signoff``) builds the same testbench
+and runs these cases too, each of which must end on ``BENCH PASS``:
+
+=============================  ==============================================================
+run (plusargs)                 what it shows
+=============================  ==============================================================
++test=heavy_rows               84 dense rows at exponent 0, whose mantissas take 15 to 21
+                               bits, fill the factor, and 10 such rows at exponent 16 fold
+                               into it, then SOLVE. The x exponent of a heavy row must fall
+                               to the factor's size at the pivot where it takes over a
+                               factor row. An x exponent that never falls gives other
+                               increments (the bench fails 18 checks) and misses the accuracy
+                               bound by 88 times.
++test=heavy_rows_shrink        the same with other random rows, whose rows in flight keep a
+                               grid coarser than their entries; a listed miss of the
+                               accuracy check
+=============================  ==============================================================
 
 Frame run
 ---------

@@ -10,6 +10,8 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 sys.path.insert(0, os.path.join(ROOT, "tests"))
 
 import gen_cases  # noqa: E402
+import srif_arith  # noqa: E402
+import srif_array  # noqa: E402
 import srif_model  # noqa: E402
 from srif_arith import block_column, from_bits  # noqa: E402
 
@@ -31,7 +33,9 @@ DOUBLE_RESOLUTION = 1e-12
 
 # Solves whose increments miss the bound on the present arithmetic. Each entry
 # must still miss, so that a fix also removes it from this table.
-LISTED_MISSES = {}
+LISTED_MISSES = {
+    ("heavy_rows_shrink", 0): "the rows in flight keep a grid coarser than their entries",
+}
 
 
 # DOUBLE-PRECISION FACTOR
@@ -203,6 +207,23 @@ def fixed_increments(beats):
     return d
 
 
+def givens_x_never_falls(d, e_d, x, e_x):
+    """Givens coefficients with e_x' = max(e_x, fit_s(e_d)), the rule of release 1.1."""
+    coefs = srif_arith.givens(d, e_d, x, e_x)
+    if coefs["op"] != "rotate" or srif_arith.sat24(d) == 0:
+        return coefs
+    d = srif_arith.sat24(d)
+    x = srif_arith.sat24(x)
+    total, big = srif_arith.align_squares(d, e_d, x * x, e_x)
+    core = srif_arith.rsqrt_core(total)
+    d_lane = srif_arith.lane_product(d, e_d, core)
+    x_lane = srif_arith.lane_product(x, e_x, core)
+    e_x_new = srif_arith.sat_exp(max(e_x, srif_arith.fit_exponent(e_d, x_lane[1], big, core["k"])))
+    return dict(coefs, e_x_new=e_x_new,
+                cX=srif_arith.coef(d_lane, core, big, e_x - e_x_new),
+                sX=srif_arith.coef(x_lane, core, big, e_d - e_x_new))
+
+
 def run_case(name):
     """Every solve of a case, in the order the case's models make them."""
     RecordingFactor.solves = []
@@ -225,7 +246,11 @@ def main():
     parser.add_argument("--no-listed-misses", action="store_true")
     parser.add_argument("--corrupt", metavar="CASE",
                         help="add 2^14 LSB to the first non-zero increment of the case's first solve")
+    parser.add_argument("--x-never-falls", action="store_true",
+                        help="fold with an x exponent that never falls below the row's own")
     args = parser.parse_args()
+    if args.x_never_falls:
+        srif_array.givens = givens_x_never_falls
     listed = {} if args.no_listed_misses else LISTED_MISSES
     names = args.cases or list(gen_cases.CASES)
 

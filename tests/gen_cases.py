@@ -1122,6 +1122,40 @@ def case_staging_full_keyframe():
     return case
 
 
+def wide_row(rng, exponent=0, **flags):
+    """A dense row whose mantissas take 15 to 21 bits, evenly."""
+    entries = {}
+    for col in range(COLUMNS):
+        bits = rng.randrange(15, 22)
+        magnitude = rng.randrange(1 << (bits - 1), 1 << bits)
+        entries[col] = magnitude if rng.random() < 0.5 else -magnitude
+    return Row(entries, exponent=exponent, dense=True, **flags)
+
+
+def heavy_rows_case(name, seed):
+    """84 rows at exponent 0 fill the factor, then 10 rows at exponent 16 fold into it."""
+    case = Case(name, seed)
+    rng = case.random
+    case.limit(600_000)
+    case.write(COMMAND, keyframe(7))
+    rows = [wide_row(rng) for _ in range(STATES)] + [wide_row(rng, exponent=16) for _ in range(10)]
+    case.rows(mark_frame(rows))
+    case.wait_rows_folded()
+    case.solve(SOLVE)
+    case.check(ROWS)
+    case.check(COUNTS)
+    return case
+
+
+def case_heavy_rows():
+    return heavy_rows_case("heavy_rows", 8)
+
+
+def case_heavy_rows_shrink():
+    """Rows whose entries shrink in flight while their x exponent stays put."""
+    return heavy_rows_case("heavy_rows_shrink", 22)
+
+
 CASES = {
     "workload": case_workload,
     "sparse": case_sparse,
@@ -1135,6 +1169,8 @@ CASES = {
     "reset_imu": case_reset_imu,
     "solve_open_frame": case_solve_open_frame,
     "staging_full_keyframe": case_staging_full_keyframe,
+    "heavy_rows": case_heavy_rows,
+    "heavy_rows_shrink": case_heavy_rows_shrink,
 }
 
 

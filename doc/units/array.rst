@@ -903,11 +903,11 @@ half a minute. ``make array-fourstate`` runs the second under the four-state sim
   loaded as soon as their slot is done). In every run the bench checks that no rotation
   cell takes a packet into a full queue and that every finished word is written before
   the next word's first result, and it prints the cycles with a full queue.
-- ``make negative`` must fail eight times and does: the float check with skips decided on
+- ``make negative`` must fail nine times and does: the float check with skips decided on
   the arrival value, with x held at its arrival exponent and with the block fold of release
   1.0 (a block led by a row 2^17 times heavier than the factor, 0.071 against 2e-5), the
-  bench with x held at its arrival exponent (157 misses), with the seed rounding made a
-  truncation (191 misses), with the order rule one pivot early (78 misses), with the
+  bench with x held at its arrival exponent (347 misses), with x kept from falling below
+  its arrival exponent (190 misses), with the seed rounding made a truncation (194 misses), with the order rule one pivot early (78 misses), with the
   budget assertion one cycle tighter (the assertion fires), and with a tie won by the
   later candidate (301 misses).
 
@@ -977,9 +977,9 @@ For pivot j with d = R(j,j) at e_d and x = x(j) at e_x:
   puts the new diagonal in [2^21, 2^22). fit(e) is the lowest exponent at which that input
   row, times its coefficient, still fits, so the row exponent falls only when the row's own
   coefficient is small.
-- The incoming row's x exponent becomes e_x' = min(127, max(e_x, fit_s(e_d))), with
-  fit_s(e_d) = e_d + min(0, e_xn - E + k + 1) for the normalized exponent e_xn of x. A skip
-  and a swap keep e_x.
+- The incoming row's x exponent becomes e_x' = min(127, max(fit_c(e_x), fit_s(e_d))), with
+  fit_c(e_x) = e_x + min(0, e_dn - E + k + 1) and fit_s(e_d) = e_d + min(0, e_xn - E + k + 1)
+  for the normalized exponents e_dn of d and e_xn of x. A skip and a swap keep e_x.
 - cR = coef(d, e_d - e_new), sR = coef(x, e_x - e_new), cX = coef(d, e_x - e_x'),
   sX = coef(x, e_d - e_x') and diag = sat24(rnd_shift(U0 T, 23 + k + e_new - E)).
 
@@ -988,9 +988,14 @@ c 2^(20 + e_d - e_new), s 2^(20 + e_x - e_new), c 2^(20 + e_x - e_x') and
 s 2^(20 + e_d - e_x'). All four stay within 2^20 up to rounding, unless e_x' is clamped
 at 127.
 
-The x exponent follows the same fit test as the new factor row. The factor row enters x'
-scaled by s, so x moves to a higher exponent when s R would not fit at e_x, and keeps e_x
-otherwise. It never falls, so cX is at most c. We need this because a row swapped into an
+The x exponent takes the fit test of the new factor row with the roles of the two rows
+exchanged. The incoming row enters x' scaled by c and the factor row scaled by s, so x
+moves up when s R would not fit at e_x and moves down when c is small.
+
+The fall is needed when the incoming row is far heavier than factor row j. Then c is small
+and both terms of x' are of the factor row's size, so at the heavy row's exponent x' would
+keep only the few bits above that grid, and every later pivot of the row would carry the
+loss into the factor. The rise is needed because a row swapped into an
 empty factor row keeps its own exponent. A row whose leading entry is far below its largest
 entry then leaves a small diagonal at a large exponent, and a later row with x(j) far above
 that diagonal gets s near 1, so x' takes over the large entries of the factor row. With e_x
@@ -1001,8 +1006,8 @@ cleared after every core reset, so the first rows after a reset meet this case.
 Every x entry k > j of the row is rotated by the same packet, so all of them move to e_x'
 together, and x(j) becomes zero. The boundary broadcasts e_x' in ``bc_xexp``, every cell
 takes it as the slot's x exponent, and the pairs of later pivots carry it in ``pp_x_exp``.
-The boundary forms e_x' in stage S1 beside e_new, with the sum e_d + e_xn - E formed one
-stage earlier, and folds it into the cX and sX shifts of stage S2, so the recurrence keeps
+The boundary forms e_x' in stage S1 beside e_new, with the sums e_d + e_xn - E and
+e_x + e_dn - E formed one stage earlier, and folds it into the cX and sX shifts of stage S2, so the recurrence keeps
 its 18 cycles.
 
 A rule that also covered the sum of the two terms of x' would need one more bit at nearly
@@ -1018,12 +1023,14 @@ Entries still saturate in these cases:
   (largest mantissa below 2^22) for this reason.
 - sX, when e_x' is clamped at 127.
 
-Because e_x' never falls, a row whose entries shrink during its fold keeps the coarser
-grid for the rest of the fold. This costs precision, not range. It matters where a factor
-row has a small diagonal against its own exponent, as the block fold leaves in empty
-keyframe rows when the block's largest entries are far above those of the pivot column. A
-row that pivots on such a row takes x' at that high exponent, and its small entries are
-lost.
+The rule bounds each term of x' as if both input rows were at full scale on their grids.
+A row whose entries are well below its grid, because they cancel or because the factor
+rows it meets have entries well below their diagonals, keeps that coarser grid for the
+rest of the fold. No unit knows the largest entry of a row in flight when the next
+coefficients are formed, so the array cannot renormalize it. This costs precision, not
+range. The case heavy_rows_shrink shows it: after its first pivots the heavy rows keep
+entries of 13 to 15 bits for the rest of the fold, and its solve misses the bound (section
+Accuracy of the increments).
 
 Reciprocal
 ~~~~~~~~~~
@@ -1101,10 +1108,10 @@ seed 1              dense,       sparse,      dense,        sparse,       satura
                     prior        prior        cleared       cleared       entries
 ==================  ===========  ===========  ============  ============  ===========
 x exponent held     1.4e-6       1.0e-6       6.7e-7        1.4e-1        14
-x exponent e_x'     1.4e-6       5.8e-7       7.0e-7        6.0e-7        0
+x exponent e_x'     1.4e-6       9.3e-7       7.0e-7        5.0e-7        0
 ==================  ===========  ===========  ============  ============  ===========
 
-The block gives 5.9e-7. With the x exponent held, seeds 2 and 3 give 15 and 9.5 percent on
+The block gives 6.5e-7. With the x exponent held, seeds 2 and 3 give 15 and 9.5 percent on
 the sparse rows into the cleared factor (57 and 74 saturated entries), and both pass with
 e_x'. Two negative runs must fail and do. With ``--arrival-skip`` the check decides skips
 on the value of x(j) at arrival, and fails with R'R(2,2) = 4.8 and a sparse-row miss of
@@ -1133,26 +1140,32 @@ grows with the case's own conditioning. An observed state whose diagonal in doub
 precision is below 10^-12 of its column leaves the reference undecided, and the check
 fails on it.
 
-=========================  =======  ==========  ==========  ======
+=========================  =======  ==========  ==========  ===========
 solve                      max |d|  error       bound       result
-=========================  =======  ==========  ==========  ======
+=========================  =======  ==========  ==========  ===========
 workload                   1.22     8.3e-6      8.9e-4      pass
 sparse                     0.48     9.8e-7      9.0e-5      pass
-zero_pivot, three solves   1.33     4.1e-6      1.3e-4      pass
+zero_pivot, three solves   1.33     4.3e-6      1.4e-4      pass
 imu_block                  0.50     9.1e-4      4.5e-2      pass
 marginalize, both solves   0.50     1.8e-4      3.2e-2      pass
 staging_full_keyframe, 1   0.49     4.9e-6      1.9e-4      pass
-=========================  =======  ==========  ==========  ======
+heavy_rows                 0.71     9.4e-4      4.4e-3      pass
+heavy_rows_shrink          0.44     2.5e-2      3.3e-3      listed miss
+=========================  =======  ==========  ==========  ===========
 
-These are the cases of release 1.1 (commit 1bd5fce). Every solve passes with at most 0.4
-of its bound, and no solve is listed as a miss. The marginalize case has a prior on every
-state, so its reference is decided. Before that, two nearly unobserved states left it
-undecided and the case was a listed miss. The check fails when a listed solve passes, so
-that a fix also removes its entry. With the block fold of release 1.0, in which every
-block row stays at the one block exponent e_b, the IMU block cases missed by 34 to 52
-times on the cases of that release, and imu_block of release 1.1 misses by 19 times.
-``make accuracy-bad`` reruns that fold (``model/block_fold_trials.py 0``) and must fail.
-The trials that led to the present rules are in the run record Increment accuracy against
-a double-precision solve. The x exponent of a row fold still never falls, so the
-entries of a row in flight that cancel keep fewer bits. No bench case takes a row beyond
-its bound that way, but no case is built to provoke it either.
+These figures are from ``make accuracy`` on the present arithmetic. The two heavy cases
+fold 84 dense rows at exponent 0, whose mantissas take 15 to 21 bits, and then 10 such rows
+at exponent 16, and solve. heavy_rows passes at 0.22 of its bound. heavy_rows_shrink (other
+random rows) misses by 7.5 times because its rows in flight keep a coarser grid than their
+entries (section Givens coefficients). It is listed, and the check fails when a listed
+solve passes, so that a fix also removes its entry. In a model trial that renormalizes x to
+its largest entry after every pivot, which the array cannot do, it comes to 0.09 of the
+bound. Every other solve passes with at most 0.4 of its bound.
+
+The marginalize case has a prior on every state, so its reference is decided. With the block
+fold of release 1.0, in which every block row stays at the one block exponent e_b, the IMU
+block cases missed by 34 to 52 times on the cases of that release, and imu_block of release
+1.1 misses by 19 times. ``make accuracy-bad`` reruns that fold (``model/block_fold_trials.py
+0``) and must fail. It also folds heavy_rows with an x exponent that never falls below the
+row's own, which misses by 88 times and must fail. The trials that led to the present rules
+are in the run record Increment accuracy against a double-precision solve.
