@@ -84,10 +84,14 @@ class Ingest:
             if row["bad"]:
                 return
             nonzero = [k for k in range(LAST_COL) if row["entries"][k] != 0]
-            if not nonzero:
+            if nonzero:
+                row["first"] = nonzero[0]
+            else:
+                # A zero row is staged only for its flags, with first column 84.
                 self.zero_rows += 1
-                return
-            row["first"] = nonzero[0]
+                if not (row["fs"] or row["fe"]):
+                    return
+                row["first"] = LAST_COL
             self.staged.append(row)
 
 

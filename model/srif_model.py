@@ -117,6 +117,11 @@ class Srif:
                         self._solve(head[0] == OP_SOLVE_APPLY)
                         continue
                     return
+                if row.empty:
+                    self.staged.popleft()
+                    if row.frame_end:
+                        self.in_frame = False
+                    continue
                 if self.in_frame:
                     self._fold(self.staged.popleft())
                     continue
@@ -129,8 +134,10 @@ class Srif:
             return
 
     def _fold(self, row):
-        self.factor.fold_row(row)
         self.in_frame = not row.frame_end
+        if row.empty:
+            return
+        self.factor.fold_row(row)
         self.regs.rows = (self.regs.rows + 1) & 0xFFFFFFFF
         self.regs.last_track = row.track & 0xFFFF
 
@@ -186,6 +193,7 @@ class IngestPort:
     def __init__(self):
         import srif_ingest
         self.unit = srif_ingest.Ingest()
+        self.last_col = srif_ingest.LAST_COL
 
     def beat(self, tdata, tuser, tlast):
         unit = self.unit
@@ -197,6 +205,7 @@ class IngestPort:
         for staged in unit.staged:
             events.append(("row", SimpleNamespace(
                 frame_start=bool(staged["fs"]), frame_end=bool(staged["fe"]),
+                empty=staged["first"] == self.last_col,
                 track=staged["track"], first=staged["first"], exp=staged["exp"],
                 entries=list(staged["entries"]), staged=staged)))
         unit.staged = []

@@ -35,7 +35,8 @@ class FakeFactor:
 
 class FakeIngest:
     def beat(self, tdata, tuser, tlast):
-        row = SimpleNamespace(frame_start=bool(tdata & 1), frame_end=bool(tdata & 2), track=tuser)
+        row = SimpleNamespace(frame_start=bool(tdata & 1), frame_end=bool(tdata & 2), track=tuser,
+                              empty=False)
         return [("row", row)]
 
 
