@@ -317,6 +317,23 @@ block-slots:
 	    echo "$$name $${figure#FIGURE }"; \
 	done
 
+# CASES BEYOND THE SIGN-OFF RUNS
+# The sign-off command takes at most twelve bench runs, and the twelve locked
+# cases fill them, so a later case runs here on the same bench and RTL.
+EXTRA_CASES := zero_row_flags
+EXTRA_DIR = $(BUILD)/extra_cases
+
+extra-cases:
+	rm -rf $(EXTRA_DIR) && mkdir -p $(EXTRA_DIR)
+	$(call build_bench,$(EXTRA_DIR)/obj,srif_tb,$(FRAME_SOURCES),$(FRAME_CELLS))
+	for name in $(EXTRA_CASES); do \
+	    log=$(EXTRA_DIR)/$$name.log; \
+	    $(call run_bench,$(EXTRA_DIR)/obj,srif_tb,+test=$$name +period_ns=$(FRAME_PERIOD_NS)) \
+	        > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    $(call bench_lines,$$log) | tail -1 | grep -qx 'BENCH PASS' || { tail -20 $$log; exit 1; }; \
+	    grep -x "case $$name done at cycle [0-9]*" $$log; \
+	done
+
 # The checks that need only the sources, with the mutants once the bench passes.
 signoff-sources:
 	signoff run signoff/srif.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-sources -j $(THREADS)
@@ -533,9 +550,9 @@ check-views-bad: views
 .PHONY: check-views check-views-bad
 
 # CONTINUOUS INTEGRATION
-ci: model-check accuracy accuracy-bad signoff-sources ci-flow equiv early place check-floorplan check-floorplan-bad check-stage-bad
+ci: model-check accuracy accuracy-bad signoff-sources extra-cases ci-flow equiv early place check-floorplan check-floorplan-bad check-stage-bad
 
-.PHONY: cases model-check accuracy accuracy-bad bench frame block-slots signoff-sources signoff own-checks ci
+.PHONY: cases model-check accuracy accuracy-bad bench frame block-slots extra-cases signoff-sources signoff own-checks ci
 
 # KIT RELEASE
 # Banned cells, remap table, raised layer RC and extraction rules, derived

@@ -1122,6 +1122,96 @@ def case_staging_full_keyframe():
     return case
 
 
+def zero_row(rng, starts=None, **flags):
+    """A row with no non-zero entry in columns 0 to 83, only a right-hand side."""
+    row = Row({STATES: random_entry(rng)}, **flags)
+    if starts is not None:
+        row.starts = starts
+    return row
+
+
+def case_zero_row_flags():
+    """Zero rows that carry frame_start or frame_end, before and after a core reset."""
+    case = Case("zero_row_flags", 113)
+    rng = case.random
+
+    # Part A: the second frame ends on a zero row, and the third frame follows its SOLVE
+    case.limit(150_000)
+    case.write(COMMAND, keyframe(0))
+    rows = [prior_row(state, 1 << 22, random_entry(rng), exponent=1) for state in range(3)]
+    case.rows(number_tracks(mark_frame(rows), 0x900))
+    case.step("WAIT_MEAS")
+    case.wait_rows_folded()
+    case.solve(SOLVE)
+
+    case.write(COMMAND, keyframe(0))
+    rows = [sparse_row(rng, [0, 4, 9, STATES], frame_start=True),
+            zero_row(rng),
+            prior_row(3, 1 << 22, random_entry(rng), exponent=1),
+            zero_row(rng, frame_end=True)]
+    case.rows(number_tracks(rows, 0x910))
+    case.solve(SOLVE)
+    case.check(ROWS)
+    case.check(DROPPED)
+
+    case.write(COMMAND, keyframe(0))
+    case.rows(number_tracks([sparse_row(rng, [1, 5, 70, STATES], frame_start=True, frame_end=True)],
+                            0x920))
+    case.solve(SOLVE)
+
+    # a zero frame-end row outside a frame has no frame to end and is only counted
+    case.rows(number_tracks([zero_row(rng, starts=[0, 40, 84], frame_end=True)], 0x930))
+    case.step("WAIT_MEAS")
+    case.wait_idle(20_000)
+    case.check(ROWS)
+    case.check(COUNTS)
+    case.check(DROPPED)
+    case.check(TRACK)
+    case.check(ERROR)
+    case.write(ERROR, 0x1F)
+
+    # Part B: the first frame after a core reset starts on a zero row
+    case.reset("core", 40)
+    case.limit(300_000)
+    case.gap(10, 20)
+    case.samples(imu_interval(rng, 2))
+    case.write(COMMAND, keyframe(0))
+    rows = [zero_row(rng, starts=[0, 25, 81], frame_start=True)]
+    rows += [prior_row(state, 1 << 22, random_entry(rng), exponent=1) for state in (0, 7)]
+    rows.append(sparse_row(rng, [2, 8, 14, 76, STATES], frame_end=True))
+    case.rows(number_tracks(rows, 0xA00))
+    case.step("WAIT_MEAS")
+    case.wait_rows_folded()
+    case.check(DROPPED)
+    case.check(ERROR)
+    case.solve(SOLVE)
+
+    # a zero frame-start row whose KEYFRAME folds the IMU block of interval 0
+    write_imu_factor_inputs(case, rng)
+    case.step("WAIT_IMU")
+    case.poll(INTERVALS, 0x1FF, SAMPLE_CYCLES * 3)
+    case.write(COMMAND, keyframe(0))
+    rows = [zero_row(rng, frame_start=True),
+            sparse_row(rng, [16, 20, 28, STATES]),
+            sparse_row(rng, [3, 17, 79, STATES], frame_end=True)]
+    case.rows(number_tracks(rows, 0xA10))
+    case.solve(SOLVE)
+
+    # one zero row with both flags is a whole frame
+    case.write(COMMAND, keyframe(0))
+    case.rows(number_tracks([zero_row(rng, frame_start=True, frame_end=True)], 0xA20))
+    case.solve(SOLVE_APPLY)
+    case.step("WAIT_MEAS")
+    case.wait_idle(20_000)
+    case.check(ROWS)
+    case.check(COUNTS)
+    case.check(DROPPED)
+    case.check(TRACK)
+    case.check(ERROR)
+    case.check(STATUS)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "sparse": case_sparse,
@@ -1135,6 +1225,7 @@ CASES = {
     "reset_imu": case_reset_imu,
     "solve_open_frame": case_solve_open_frame,
     "staging_full_keyframe": case_staging_full_keyframe,
+    "zero_row_flags": case_zero_row_flags,
 }
 
 
