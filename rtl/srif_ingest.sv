@@ -273,7 +273,9 @@ module srif_ingest (
         if (beat_last) begin
           row_active <= 1'b0;
           row_start  <= 1'b1;
-          if (!(row_bad || do_error) && (nz_found || merge_nz)) begin
+          // A zero row is still staged when it carries a frame flag, so the
+          // sequencer sees the flag. Its header names column 84 as first.
+          if (!(row_bad || do_error) && (nz_found || merge_nz || row_fs || row_fe)) begin
             phase <= PH_FLUSH;
           end
         end
@@ -338,7 +340,7 @@ module srif_ingest (
     wr_load_data   = '0;
     wr_load_data[127:120] = row_exp;
     if (do_header) begin
-      wr_load_data[30:24] = first_nz;
+      wr_load_data[30:24] = nz_found ? first_nz : 7'(LAST_COL);
       wr_load_data[31]    = row_fs;
       wr_load_data[32]    = row_fe;
       wr_load_data[48:33] = row_track;

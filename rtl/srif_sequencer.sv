@@ -304,6 +304,7 @@ module srif_sequencer #(
   logic [6:0]    hdr_first;
   logic [15:0]   hdr_track;
   logic [7:0]    hdr_exp;
+  logic          hdr_empty;                 // zero row, staged for its flags
   logic          in_frame;
   logic [2:0]    keyframes;
   logic [NUM_CELLS-1:0] move_seen;
@@ -315,6 +316,7 @@ module srif_sequencer #(
 
   assign move_merged  = move_seen | mv_done;
   assign fold_allowed = ~clearing & (solve_state == S_IDLE);
+  assign hdr_empty    = (hdr_first == 7'd84);
   assign head_index   = (ring_head >= 5'd14) ? 4'(ring_head - 5'd14) : ring_head[3:0];
 
   assign loader_req  = (loader_state == L_HDR_READ) | (loader_state == L_LOAD);
@@ -392,6 +394,12 @@ module srif_sequencer #(
           if (hdr_frame_start) begin
             if (head_keyframe & fold_allowed) begin
               loader_state <= L_DRAIN;
+            end
+          end else if (hdr_empty) begin
+            ring_pop     <= 1'b1;
+            loader_state <= L_DROP;
+            if (hdr_frame_end) begin
+              in_frame <= 1'b0;
             end
           end else if (~in_frame) begin
             ring_pop       <= 1'b1;
@@ -473,7 +481,13 @@ module srif_sequencer #(
           issue_word       <= 5'd1;
           recv_word        <= 5'd0;
           recv_col         <= 7'd0;
-          loader_state     <= L_LOAD;
+          if (hdr_empty) begin
+            ring_pop     <= 1'b1;
+            in_frame     <= ~hdr_frame_end;
+            loader_state <= L_POP_WAIT;
+          end else begin
+            loader_state <= L_LOAD;
+          end
         end
 
         // ROW LOAD
