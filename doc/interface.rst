@@ -80,7 +80,10 @@ bits       field         use
   row's track record.
 - A beat whose ``first_col`` is above 84, or not above the previous beat's by four, sets
   ``ERROR.row_format`` and the whole row is dropped.
-- A row of zeros (no non-zero entry in columns 0 to 83) is counted and dropped.
+- A row of zeros (no non-zero entry in columns 0 to 83) is counted in DROPPED[31:16],
+  folds nothing and never sets ``ERROR.frame_order``. Its frame flags still take effect:
+  with ``frame_start`` it takes its KEYFRAME and opens the frame, and with ``frame_end`` it
+  ends the frame in progress.
 - ``meas_tready`` is low during core reset and while the staging memories are full.
 - Every mantissa of a row must lie below 2^22 in magnitude (one bit of headroom), which the
   front end gets by its choice of the row exponent. The fold saturates otherwise.

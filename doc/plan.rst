@@ -85,7 +85,7 @@ Row header (word 0 of a slot):
 bits      field
 ========  ================================================
 23:0      reserved, 0
-30:24     first non-zero column f (0 to 83)
+30:24     first non-zero column f (0 to 83), or 84 for a zero row with a frame flag
 31        frame_start
 32        frame_end
 48:33     track id

@@ -286,6 +286,29 @@ SOLVE to stream different ones, since z is then cleared.
 An assertion in the boundary cell's RTL holds the recurrence to 18 cycles (R12), from each
 pivot pair taken to its broadcast, and every run carries it.
 
+Cases beyond the sign-off runs
+------------------------------
+
+The sign-off command takes at most twelve bench runs, and the twelve cases above fill
+them. ``make extra-cases`` builds the same bench on the RTL of design.json and runs the
+cases that follow, each of which must end on ``BENCH PASS``. CI runs it too.
+
+=============================  ==============================================================
+case                           what it shows
+=============================  ==============================================================
+zero_row_flags                 zero rows with frame flags. Part A ends its second frame on a
+                               zero frame-end row, with a flagless zero row inside the
+                               frame, and its SOLVE must run. A one-row frame follows, then
+                               a zero frame-end row outside any frame, which sets no
+                               ERROR bit. After a core reset, part B opens its first frame
+                               on a zero frame-start row, whose three rows must fold, and
+                               its second on one whose KEYFRAME folds the IMU block of
+                               interval 0. A zero row with both flags is the third frame.
+                               ROWS, COUNTS, DROPPED, TRACK and ERROR are read after each
+                               part, and every SOLVE is compared. The limits are 150,000
+                               cycles for part A and 300,000 for part B
+=============================  ==============================================================
+
 Frame run
 ---------
 

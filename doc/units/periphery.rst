@@ -28,7 +28,7 @@ port                               dir     use
 ``ring_head[4:0]``                 out     slot of the oldest staged row
 ``ring_pop``                       in      the head row has been loaded
 ``err_row_format``                 out     one-cycle pulse per row dropped for its format
-``zero_row``                       out     one-cycle pulse per all-zero row dropped
+``zero_row``                       out     one-cycle pulse per all-zero row
 =================================  ======  ==================================================
 
 Beats enter a two-entry skid buffer. ``meas_tready`` is high when the core is out of reset,
@@ -47,9 +47,11 @@ oldest beat:
 - Staging words are written in increasing order. A word is written as soon as the beats
   have moved past its columns, with zeros for columns that no beat carried, and after
   ``meas_tlast`` the remaining words up to word 17 are written as zeros.
-- A row with no non-zero entry in columns 0 to 83 is dropped with one ``zero_row`` pulse.
-  Otherwise the header is written last, with the first non-zero column f, and the row is
-  committed (``ring_count`` rises) in the cycle the header reaches the memory.
+- A row with no non-zero entry in columns 0 to 83 gives one ``zero_row`` pulse and is
+  dropped. A zero row that carries frame_start or frame_end is staged like any other row
+  instead, with f = 84, so that the sequencer sees its flags.
+- The header is written last, with the first non-zero column f, and the row is committed
+  (``ring_count`` rises) in the cycle the header reaches the memory.
 
 After a core reset the unpacker discards beats until it sees a beat that starts a row and
 carries frame_start. The first beat after reset counts as the start of a row, and so does

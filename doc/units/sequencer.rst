@@ -37,13 +37,15 @@ Rows
 
 The loader takes the ring head whenever ``ring_count`` is not zero. Slot ``q`` of the ring
 starts at word 18q of S0 for q < 14 and at word 18(q - 14) of S1 otherwise. The loader
-reads word 0 of the slot, decodes the header and then does one of three things:
+reads word 0 of the slot, decodes the header and then does one of four things:
 
 ===========================================  =================================================
 header and state                             action
 ===========================================  =================================================
 frame_start                                  wait until KEYFRAME is at the queue head and no
                                              solve runs, then run the keyframe steps and fold
+no frame_start, first column 84 (zero row)   pop without loading, and end the frame if the
+                                             row carries frame_end
 no frame_start, inside a frame               wait for the next local-store slot, then fold
 no frame_start, outside a frame              pop without loading, ``ev_frame_order`` pulse
 ===========================================  =================================================
@@ -54,7 +56,12 @@ bits 127:120 and ``ld_first`` on word 1. Every word is loaded even when the row 
 late, because ``ld_first`` clears the local-store slot. After the last word the loader
 raises ``row_start`` with ``row_slot``, ``row_first`` (header bits 30:24) and
 ``row_older`` (the other slot), and ``ring_pop`` in the same cycle. The row is inside a
-frame from the cycle of its ``row_start`` until a row with frame_end starts.
+frame from the cycle of its ``row_start`` until a row with frame_end starts or a zero row
+with frame_end is popped.
+
+A header with first column 84 is a zero row that ingest staged only for its frame flags.
+It never raises ``row_start``, so it gives no ``ev_row_folded`` and leaves ``last_track``
+as it is.
 
 Local-store slots are used in turn, 0 then 1. A slot is busy from its ``row_start`` until
 its ``row_done`` bit, and a row waits while its slot is still busy, so at most two rows are
@@ -79,7 +86,8 @@ order. Each step waits for the one before it to finish.
    waits for ``blk_done``.
 #. Open: the held count rises by one, ``ev_frame_started`` (TRACK[31:16]) and
    ``ev_cmd_done`` pulse, and the command leaves the queue.
-#. The frame-start row folds as above.
+#. The frame-start row folds as above. A zero frame-start row is popped without a load
+   instead, and the frame stays open unless the row also carries frame_end.
 
 The first keyframe after reset skips the move and the IMU block.
 
@@ -87,11 +95,11 @@ Solve
 ~~~~~
 
 A SOLVE or SOLVE_APPLY at the queue head starts when all of these hold: the clear is done,
-no row is inside a frame (the last row started carried frame_end, or none has started
-since reset), neither slot is busy, and the loader is not loading a row or running
-keyframe steps. The loader may still read a header and drop a row during the solve, but
-no row can fold, because a frame-start row needs KEYFRAME at the head and no other row is
-inside a frame. The sequencer pulses ``bs_start``, holds ``bs_apply`` high for the whole
+no frame is open (the last row started, or zero row popped, carried frame_end, or none
+has started since reset), neither slot is busy, and the loader is not loading a row or
+running keyframe steps. The loader may still read a header and drop a row during the
+solve, but no row can fold, because a frame-start row needs KEYFRAME at the head and no
+other row is inside a frame. The sequencer pulses ``bs_start``, holds ``bs_apply`` high for the whole
 solve when the opcode is 3, and waits for ``bs_done``.
 
 Back-substitution owns the cells' bank ports and the boundary's reciprocal while the solve
