@@ -323,7 +323,7 @@ block-slots:
 # The sign-off command runs at most twelve bench cases, which are the ones in
 # design.json. These cases run on the same testbench here, each against the
 # increments and reads of the reference model.
-EXTRA_CASES := heavy_rows heavy_rows_shrink
+EXTRA_CASES := heavy_rows heavy_rows_shrink zero_row_flags
 EXTRA_DIR = $(BUILD)/extra_cases
 
 extra-cases:
@@ -331,9 +331,10 @@ extra-cases:
 	$(call build_bench,$(EXTRA_DIR)/obj,srif_tb,$(FRAME_SOURCES),$(FRAME_CELLS))
 	for name in $(EXTRA_CASES); do \
 	    log=$(EXTRA_DIR)/$$name.log; \
-	    $(call run_bench,$(EXTRA_DIR)/obj,srif_tb,+test=$$name) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    $(call run_bench,$(EXTRA_DIR)/obj,srif_tb,+test=$$name +period_ns=$(FRAME_PERIOD_NS)) \
+	        > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	    $(call bench_lines,$$log) | tail -1 | grep -qx 'BENCH PASS' || { tail -20 $$log; exit 1; }; \
-	    echo "$$name: BENCH PASS"; \
+	    grep -x "case $$name done at cycle [0-9]*" $$log; \
 	done
 
 # The checks that need only the sources, with the mutants once the bench passes.

@@ -291,7 +291,8 @@ Cases beyond the sign-off bench
 
 The sign-off command runs at most twelve bench runs, which are the ones above. ``make
 extra-cases`` (in CI and in the own checks of ``make signoff``) builds the same testbench
-and runs these cases too, each of which must end on ``BENCH PASS``:
+on the RTL of design.json and runs these cases too, each of which must end on ``BENCH
+PASS``:
 
 =============================  ==============================================================
 run (plusargs)                 what it shows
@@ -301,11 +302,22 @@ run (plusargs)                 what it shows
                                into it, then SOLVE. The x exponent of a heavy row must fall
                                to the factor's size at the pivot where it takes over a
                                factor row. An x exponent that never falls gives other
-                               increments (the bench fails 18 checks) and misses the accuracy
-                               bound by 88 times.
+                               increments (the bench fails 18 checks) and misses the
+                               accuracy bound by 88 times.
 +test=heavy_rows_shrink        the same with other random rows, whose rows in flight keep a
                                grid coarser than their entries; a listed miss of the
                                accuracy check
++test=zero_row_flags           zero rows with frame flags. Part A ends its second frame on a
+                               zero frame-end row, with a flagless zero row inside the
+                               frame, and its SOLVE must run. A one-row frame follows, then
+                               a zero frame-end row outside any frame, which sets no ERROR
+                               bit. After a core reset, part B opens its first frame on a
+                               zero frame-start row, whose three rows must fold, and its
+                               second on one whose KEYFRAME folds the IMU block of interval
+                               0. A zero row with both flags is the third frame. ROWS,
+                               COUNTS, DROPPED, TRACK and ERROR are read after each part,
+                               and every SOLVE is compared. The limits are 150,000 cycles
+                               for part A and 300,000 for part B
 =============================  ==============================================================
 
 Frame run
