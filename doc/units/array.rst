@@ -1131,7 +1131,7 @@ information matrix modulo a 61-bit prime.
 
 The bound follows from the number format. A rounded entry is within u = 2^-22 of its row's
 scale, because a diagonal is normalized into [2^21, 2^22). With gamma = n u for n = 84, the
-fold and the back-substitution each contribute gamma, so for every solve
+fold and the back-substitution each contribute gamma, so for every solve::
 
     max |d - d_ref| <= 2 n u max( |R^-1| (|R| |d_ref| + |z|) )
 
@@ -1140,18 +1140,18 @@ grows with the case's own conditioning. An observed state whose diagonal in doub
 precision is below 10^-12 of its column leaves the reference undecided, and the check
 fails on it.
 
-=========================  =======  ==========  ==========  ===========
-solve                      max |d|  error       bound       result
-=========================  =======  ==========  ==========  ===========
-workload                   1.22     8.3e-6      8.9e-4      pass
-sparse                     0.48     9.8e-7      9.0e-5      pass
-zero_pivot, three solves   1.33     4.3e-6      1.4e-4      pass
-imu_block                  0.50     9.1e-4      4.5e-2      pass
-marginalize, both solves   0.50     1.8e-4      3.2e-2      pass
-staging_full_keyframe, 1   0.49     4.9e-6      1.9e-4      pass
-heavy_rows                 0.71     9.4e-4      4.4e-3      pass
-heavy_rows_shrink          0.44     2.5e-2      3.3e-3      listed miss
-=========================  =======  ==========  ==========  ===========
+=========================  =========  ==========  ==========  ===========
+solve                      largest d  error       bound       result
+=========================  =========  ==========  ==========  ===========
+workload                   1.22       8.3e-6      8.9e-4      pass
+sparse                     0.48       9.8e-7      9.0e-5      pass
+zero_pivot, three solves   1.33       4.3e-6      1.4e-4      pass
+imu_block                  0.50       9.1e-4      4.5e-2      pass
+marginalize, both solves   0.50       1.8e-4      3.2e-2      pass
+staging_full_keyframe, 1   0.49       4.9e-6      1.9e-4      pass
+heavy_rows                 0.71       9.4e-4      4.4e-3      pass
+heavy_rows_shrink          0.44       2.5e-2      3.3e-3      listed miss
+=========================  =========  ==========  ==========  ===========
 
 These figures are from ``make accuracy`` on the present arithmetic. The two heavy cases
 fold 84 dense rows at exponent 0, whose mantissas take 15 to 21 bits, and then 10 such rows
