@@ -59,6 +59,76 @@ if {[dict size $drivers]} {
     read_extracted $flow_dir/eco_shift.spef
     puts "clock pin slew: [dict size $drivers] leaf buffers resized, $changes"
 }
+
+# LEAF SPLIT
+# A leaf whose buffer is already the largest clock buffer is split instead.
+# Its slowest sink, and every sink nearer to that sink than to the buffer,
+# move to a new buffer of the same size at their centre, fed from the leaf's
+# own input. In run 29 one leaf joined the clock pin of a bank to ingest and
+# rotation cell registers 45 um of wire away, and an ingest register read
+# 68 ps at typical in the ECO.
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set slowest [dict create]
+foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $slew_aim} continue
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set inst [get_property $driver instance]
+    if {[get_property [get_property $inst liberty_cell] name] ne [lindex $clock_sizes end]} continue
+    set name [get_full_name $inst]
+    if {[dict exists $slowest $name] && [lindex [dict get $slowest $name] 2] >= $slew} continue
+    dict set slowest $name [list $inst $pin $slew]
+}
+if {[dict size $slowest]} {
+    set block [ord::get_db_block]
+    set buffer_master [[ord::get_db] findMaster [lindex $clock_sizes end]]
+    set before [eco_places]
+    global_route -start_incremental
+    set index 0
+    dict for {name entry} $slowest {
+        lassign $entry inst pin slew
+        set leaf [sta::sta_to_db_inst $inst]
+        set output_net [[$leaf findITerm Y] getNet]
+        lassign [pin_centre [$leaf findITerm Y]] leaf_x leaf_y
+        lassign [pin_centre [sta::sta_to_db_pin $pin]] far_x far_y
+        set moved {}
+        set sum_x 0
+        set sum_y 0
+        foreach iterm [$output_net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [pin_centre $iterm] x y
+            if {abs($x - $far_x) + abs($y - $far_y) < abs($x - $leaf_x) + abs($y - $leaf_y)} {
+                lappend moved $iterm
+                incr sum_x $x
+                incr sum_y $y
+            }
+        }
+        set split_net [odb::dbNet_create $block clknet_split_$index]
+        $split_net setSigType CLOCK
+        set split [odb::dbInst_create $block $buffer_master clkbuf_split_$index]
+        [$split findITerm A] connect [[$leaf findITerm A] getNet]
+        [$split findITerm Y] connect $split_net
+        foreach iterm $moved {
+            $iterm disconnect
+            $iterm connect $split_net
+        }
+        $split setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+        $split setPlacementStatus PLACED
+        puts [format "leaf split: %d sinks of %s to clkbuf_split_%d, slowest %s at %.1f ps" [llength $moved] \
+                  $name $index [get_full_name $pin] $slew]
+        incr index
+    }
+    set changes [eco_legalize $before]
+    global_route -end_incremental
+    eco_detailed_route $report_dir/eco_final_split_drc.rpt
+    read_extracted $flow_dir/eco_shift.spef
+    puts "leaf split: $index leaves split, $changes"
+}
+
 set worst_clock_slew 0.0
 foreach pin [all_registers -clock_pins] {
     set worst_clock_slew [expr {max($worst_clock_slew, [get_property $pin slew_max])}]
