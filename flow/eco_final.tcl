@@ -5,24 +5,9 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 
-# SETUP AFTER THE SHIFT REPAIR
-# The shift stage sizes cells against the shift constraints, and on the RTL
-# with the block fold it took a setup upsize back on a back-substitution path
-# (NAND2x1p5 to NAND2x1, -52.8 ps at SS). Func setup is repaired once more on
-# the routed wires before the fillers go in.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use [concat $dont_use_cells $release_banned]
 read_extracted $flow_dir/eco_shift.spef
-set setup [sta::worst_slack -max]
-if {$setup < 0} {
-    set before [eco_places]
-    global_route -start_incremental
-    repair_timing -setup -setup_margin 5
-    set changes [eco_legalize $before]
-    global_route -end_incremental
-    eco_detailed_route $report_dir/eco_final_repair_drc.rpt
-    puts [format "setup %.1f before the repair after the shift stage: %s" $setup $changes]
-}
 
 # CLOCK PIN SLEW
 # The raised capacitance slows the routed leaf nets too, so leaf buffers
@@ -134,6 +119,24 @@ foreach pin [all_registers -clock_pins] {
     set worst_clock_slew [expr {max($worst_clock_slew, [get_property $pin slew_max])}]
 }
 puts [format "worst register clock pin slew at SS %.1f ps" $worst_clock_slew]
+
+# SETUP AFTER THE SHIFT REPAIR AND THE CLOCK STEPS
+# The shift stage sizes cells against the shift constraints, and on the RTL
+# with the block fold it took a setup upsize back on a back-substitution path
+# (NAND2x1p5 to NAND2x1, -52.8 ps at SS). A split leaf brings its sinks' clock
+# earlier, which in run 29 cost the data inputs of a bank 7.2 ps. Func setup
+# is repaired once more on the routed wires before the fillers go in.
+set setup [sta::worst_slack -max]
+if {$setup < 0} {
+    set before [eco_places]
+    global_route -start_incremental
+    repair_timing -setup -setup_margin 5
+    set changes [eco_legalize $before]
+    global_route -end_incremental
+    eco_detailed_route $report_dir/eco_final_repair_drc.rpt
+    read_extracted $flow_dir/eco_shift.spef
+    puts [format "setup %.1f before the repair after the shift stage: %s" $setup $changes]
+}
 
 # FILLERS
 # As in the signed-off layout, each flavour takes fillers of its own implant
