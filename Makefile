@@ -264,8 +264,9 @@ model-check:
 # INCREMENT ACCURACY
 # Every bench solve against a double-precision solve of the same rows. The
 # bad cases move one increment of the workload case by 2^14 LSB, fold the
-# IMU block by the rules of release 1.0 (every block row at one exponent), and
-# fold rows far heavier than the factor with an x exponent that never falls.
+# IMU block by the rules of release 1.0 (every block row at one exponent),
+# fold rows far heavier than the factor with an x exponent that never falls,
+# and fold rows that shrink in flight without the row's headroom.
 accuracy:
 	$(PYTHON) model/check_accuracy.py
 
@@ -273,6 +274,7 @@ accuracy-bad:
 	! $(PYTHON) model/check_accuracy.py --corrupt workload workload
 	! $(PYTHON) model/block_fold_trials.py 0 imu_block
 	! $(PYTHON) model/check_accuracy.py --x-never-falls heavy_rows
+	! $(PYTHON) model/check_accuracy.py --no-headroom heavy_rows_shrink
 
 bench:
 	signoff run signoff/srif.toml --only lock,design,bench --out $(BUILD)/signoff-bench -j $(THREADS)

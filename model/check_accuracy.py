@@ -33,9 +33,7 @@ DOUBLE_RESOLUTION = 1e-12
 
 # Solves whose increments miss the bound on the present arithmetic. Each entry
 # must still miss, so that a fix also removes it from this table.
-LISTED_MISSES = {
-    ("heavy_rows_shrink", 0): "the rows in flight keep a grid coarser than their entries",
-}
+LISTED_MISSES = {}
 
 
 # DOUBLE-PRECISION FACTOR
@@ -207,7 +205,7 @@ def fixed_increments(beats):
     return d
 
 
-def givens_x_never_falls(d, e_d, x, e_x):
+def givens_x_never_falls(d, e_d, x, e_x, headroom=0):
     """Givens coefficients with e_x' = max(e_x, fit_s(e_d)), the rule of release 1.1."""
     coefs = srif_arith.givens(d, e_d, x, e_x)
     if coefs["op"] != "rotate" or srif_arith.sat24(d) == 0:
@@ -248,9 +246,13 @@ def main():
                         help="add 2^14 LSB to the first non-zero increment of the case's first solve")
     parser.add_argument("--x-never-falls", action="store_true",
                         help="fold with an x exponent that never falls below the row's own")
+    parser.add_argument("--no-headroom", action="store_true",
+                        help="fold with the row in flight always taken at full size on its grid")
     args = parser.parse_args()
     if args.x_never_falls:
         srif_array.givens = givens_x_never_falls
+    if args.no_headroom:
+        srif_array.row_headroom = lambda entries: 0
     listed = {} if args.no_listed_misses else LISTED_MISSES
     names = args.cases or list(gen_cases.CASES)
 

@@ -65,7 +65,7 @@ class Factor:
             probe = arrival[j] if rules.arrival_skip else x[j]
             if probe == 0:
                 continue
-            coefs = rules.givens(self.mant[j][j], self.exp[j], x[j], x_exp)
+            coefs = rules.givens(self.mant[j][j], self.exp[j], x[j], x_exp, arith.row_headroom(x))
             if coefs["op"] == "skip":
                 continue
             row = self.mant[j]
@@ -147,8 +147,8 @@ class Rules:
         self.release_block = release_block
         self.saturated = 0
 
-    def givens(self, d, e_d, x, e_x):
-        coefs = arith.givens(d, e_d, x, e_x)
+    def givens(self, d, e_d, x, e_x, headroom=0):
+        coefs = arith.givens(d, e_d, x, e_x, headroom)
         if not self.fixed_x_exponent or coefs["op"] == "skip" or d == 0:
             return coefs
         # x kept at its arrival exponent: cX = c 2^20, sX = s 2^(20 + e_d - e_x)

@@ -240,11 +240,32 @@ def coef(lane, core, big, scale):
 
 # GIVENS
 
-def givens(d, e_d, x, e_x):
+def row_headroom(entries):
+    """Bits by which a row in flight lies below its grid, 0 to 2.
+
+    f(v) = v xor its sign bits is |v| for v >= 0 and |v| - 1 otherwise. With L the
+    bit length of the OR of f over the row's entries, the row is taken to lie
+    min(2, max(0, 20 - L)) bits lower, which keeps three bits of headroom on
+    the lower grid for the sum of the two terms of the next rotation.
+    """
+    bits = 0
+    for value in entries:
+        bits |= (value ^ (-1 if value < 0 else 0)) & ((1 << 23) - 1)
+    if bits >> 19:
+        return 0
+    if bits >> 18:
+        return 1
+    return 2
+
+
+def givens(d, e_d, x, e_x, headroom=0):
     """Givens coefficients for pivot j.
 
     d = R(j,j) with row exponent e_d, x = the row's current x(j) with the
-    row's current x exponent e_x (both read with read24). The result carries
+    row's current x exponent e_x (both read with read24), and headroom, the
+    bits by which the row's entries lie below their grid (row_headroom). The
+    fit tests take the incoming row at e_x - headroom, while x itself stays at
+    e_x for the coefficients. The result carries
     e_new, the new exponent of factor row j, and e_x_new, the exponent of the
     row's entries x(k), k > j, after the rotation. Rules:
 
@@ -288,9 +309,10 @@ def givens(d, e_d, x, e_x):
     core = rsqrt_core(total)
     dy = lane_product(d, e_d, core)
     xy = lane_product(x, e_x, core)
-    floor = max(fit_exponent(e_d, dy[1], big, core["k"]), fit_exponent(e_x, xy[1], big, core["k"]))
+    e_size = e_x - headroom
+    floor = max(fit_exponent(e_d, dy[1], big, core["k"]), fit_exponent(e_size, xy[1], big, core["k"]))
     e_new = new_exponent(big, core["k"], floor)
-    e_x_new = sat_exp(max(fit_exponent(e_x, dy[1], big, core["k"]),
+    e_x_new = sat_exp(max(fit_exponent(e_size, dy[1], big, core["k"]),
                           fit_exponent(e_d, xy[1], big, core["k"])))
     return {"op": "rotate",
             "cR": coef(dy, core, big, e_d - e_new),

@@ -1,4 +1,4 @@
-from srif_arith import (HH_ENTRIES, block_column, from_bits, givens, hh_params, hh_row_shift,
+from srif_arith import (HH_ENTRIES, block_column, from_bits, givens, hh_params, hh_row_shift, row_headroom,
                         hh_update, hh_write, rotate, to_bits)
 
 ROWS = 84
@@ -76,7 +76,7 @@ class Factor:
             trace.append({"op": "start", "pivot": first,
                           "pair": self._pair(first, x, e_x)})
         for j in range(first, ROWS):
-            coef = givens(self.r[j][j], self.exp[j], x[j], e_x)
+            coef = givens(self.r[j][j], self.exp[j], x[j], e_x, row_headroom(x))
             if coef["op"] == "rotate":
                 for k in range(j + 1, COLUMNS):
                     self.r[j][k], x[k] = rotate(coef, self.r[j][k], x[k])
