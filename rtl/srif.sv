@@ -395,6 +395,7 @@ module srif #(
   logic [24*N-1:0]    pp_x;
   logic [8*N-1:0]     pp_x_exp;
   logic [2*N-1:0]     cell_slot_busy;
+  logic [4*N-1:0]     cell_x_size;
   logic [N-1:0]       cell_idle;
   logic [N-1:0]       ms_valid;
   logic [90*N-1:0]    ms_length;
@@ -430,6 +431,7 @@ module srif #(
     .row_older      (row_older),
     .row_done       (row_done),
     .cell_slot_busy (cell_slot_busy),
+    .cell_x_size    (cell_x_size),
     .cell_idle      (cell_idle),
     .blk_start      (blk_start),
     .blk_slot       (blk_slot),
@@ -492,6 +494,7 @@ module srif #(
       .ld_data         (ld_data),
       .ld_exp          (ld_exp),
       .cell_slot_busy  (cell_slot_busy[2*c +: 2]),
+      .cell_x_size     (cell_x_size[4*c +: 4]),
       .cell_idle       (cell_idle[c]),
       .clr_start       (clr_start),
       .clr_done        (clr_done[c]),

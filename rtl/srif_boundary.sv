@@ -35,6 +35,7 @@ module srif_boundary #(
   // CELL STATUS
   input  logic [NUM_CELLS-1:0]   cell_full,
   input  logic [2*NUM_CELLS-1:0] cell_slot_busy,
+  input  logic [4*NUM_CELLS-1:0] cell_x_size,
   input  logic [NUM_CELLS-1:0]   cell_idle,
 
   // BROADCAST
@@ -304,6 +305,7 @@ module srif_boundary #(
   logic [7:0]             rcp_pend_e;
 
   logic [1:0]             arrive;
+  logic [1:0]             slot_busy;
   logic [6:0]             arrive_pivot [2];
   logic [23:0]            arrive_diag [2];
   logic [7:0]             arrive_diag_exp [2];
@@ -401,6 +403,25 @@ module srif_boundary #(
   logic [6:0]             out_shift_sx [4];
   logic [6:0]             out_shift_diag [4];
 
+  // ROW HEADROOM
+  // A pair waits at the intake until no cell has work of its slot left, so that the size
+  // bits of every cell cover the whole row in flight. Its fit tests then take the row
+  // up to two bits below its grid.
+  logic [1:0]             size_big;
+  logic [1:0]             size_mid;
+  logic [1:0]             pair_headroom [2];
+
+  always_comb begin
+    size_big = 2'b00;
+    size_mid = 2'b00;
+    for (int cell_index = 0; cell_index < NUM_CELLS; cell_index++) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        size_mid[slot] = size_mid[slot] | cell_x_size[4 * cell_index + 2 * slot];
+        size_big[slot] = size_big[slot] | cell_x_size[4 * cell_index + 2 * slot + 1];
+      end
+    end
+  end
+
   // STAGE A: SELECT AND NORMALIZE LANES
   // The lanes are chosen before the reservation is known, so only the valid bit waits for
   // it. A block fold that wants the intake holds it even while its token does not fit.
@@ -409,9 +430,11 @@ module srif_boundary #(
   logic                   take_pair;
   logic                   take_rcp;
 
-  assign pair_slot = !(pend_valid[0] && !(pend_valid[1] && pend_waited[1] && !pend_waited[0]));
+  logic [1:0] pend_ready;
+  assign pend_ready = pend_valid & ~slot_busy;
+  assign pair_slot = !(pend_ready[0] && !(pend_ready[1] && pend_waited[1] && !pend_waited[0]));
   assign take_rcp = rcp_pend_valid && !inj_want && rcp_fits;
-  assign take_pair = (|pend_valid) && !inj_want && !rcp_pend_valid && pair_fits;
+  assign take_pair = (|pend_ready) && !inj_want && !rcp_pend_valid && pair_fits;
   assign pick = take_pair ? (pair_slot ? 2'b10 : 2'b01) : 2'b00;
 
   logic                   sel_valid;
@@ -783,6 +806,8 @@ module srif_boundary #(
   logic signed [9:0]      n_big;
   logic signed [9:0]      n_factor_base;
   logic signed [9:0]      n_incoming_base;
+  logic signed [9:0]      n_exp_size;
+  logic signed [9:0]      c_exp_size;
   logic signed [2:0]      n_k;
   logic [23:0]            n_radicand;
   logic [23:0]            n_base;
@@ -811,12 +836,15 @@ module srif_boundary #(
     n_norm_exp_x <= c_norm_exp_x;
     n_big <= c_big;
     n_factor_base <= c_exp_d + c_norm_exp_x - c_big;
-    n_incoming_base <= c_exp_x + c_norm_exp_d - c_big;
+    n_incoming_base <= c_exp_size + c_norm_exp_d - c_big;
+    n_exp_size <= c_exp_size;
     n_k <= c_k;
     n_radicand <= c_radicand;
     n_base <= SEED_BASE[int'(c_index) * 24 +: 24];
     n_step <= SEED_STEP[int'(c_index) * 17 +: 17];
   end
+
+  assign c_exp_size = (c_mode == MODE_GIV) ? c_exp_x - 10'(pair_headroom[c_slot]) : c_exp_x;
 
   // STAGE S1: ROW EXPONENT
   logic signed [9:0]      n_norm_exp;
@@ -834,14 +862,14 @@ module srif_boundary #(
   assign n_head_d = n_norm_exp_d - n_big + 10'(n_k) + 10'sd1;
   assign n_head_x = n_norm_exp_x - n_big + 10'(n_k) + 10'sd1;
   assign n_fit_d = n_exp_d + ((n_head_d < 10'sd0) ? n_head_d : 10'sd0);
-  assign n_fit_x = n_exp_x + ((n_head_x < 10'sd0) ? n_head_x : 10'sd0);
+  assign n_fit_x = n_exp_size + ((n_head_x < 10'sd0) ? n_head_x : 10'sd0);
   assign n_floor = (n_mode == MODE_HH) ? hh_floor : max10(n_fit_d, n_fit_x);
 
   // The new x holds the factor row scaled by s and the incoming row scaled by c, and
-  // takes the lowest exponent at which both fit. The exponent sums without k are formed
-  // a stage early to keep this path short.
+  // takes the lowest exponent at which both fit, the incoming row taken at its size. The
+  // exponent sums without k are formed a stage early to keep this path short.
   assign n_fit_factor = (n_head_x < 10'sd0) ? n_factor_base + 10'(n_k) + 10'sd1 : n_exp_d;
-  assign n_fit_incoming = (n_head_d < 10'sd0) ? n_incoming_base + 10'(n_k) + 10'sd1 : n_exp_x;
+  assign n_fit_incoming = (n_head_d < 10'sd0) ? n_incoming_base + 10'(n_k) + 10'sd1 : n_exp_size;
 
   always_comb begin
     if (n_mode == MODE_RCP) begin
@@ -1617,7 +1645,6 @@ module srif_boundary #(
   // ROW BOOKKEEPING
   logic [1:0]             send_hit;
   logic [1:0]             send_last;
-  logic [1:0]             slot_busy;
 
   always_comb begin
     slot_busy = 2'b00;
@@ -1733,6 +1760,7 @@ module srif_boundary #(
       rcp_pend_valid <= 1'b0;
       for (int slot = 0; slot < 2; slot++) begin
         pend_age[slot] <= 5'd0;
+        pair_headroom[slot] <= 2'd0;
       end
     end else begin
       rcp_pend_valid <= rcp_valid || (rcp_pend_valid && !take_rcp);
@@ -1742,9 +1770,10 @@ module srif_boundary #(
           pend_waited[slot] <= 1'b0;
           pend_age[slot] <= 5'd1;
         end else if (pick[slot]) begin
+          pair_headroom[slot] <= size_big[slot] ? 2'd0 : (size_mid[slot] ? 2'd1 : 2'd2);
           pend_valid[slot] <= 1'b0;
           pend_waited[slot] <= 1'b0;
-        end else if (pend_valid[slot]) begin
+        end else if (pend_ready[slot]) begin
           pend_waited[slot] <= 1'b1;
           pend_age[slot] <= pend_age[slot] + 5'd1;
         end

@@ -36,6 +36,7 @@ module srif_rotation_cell #(
 
   // STATUS
   output logic [1:0]   cell_slot_busy,
+  output logic [3:0]   cell_x_size,
   output logic         cell_idle,
 
   // CLEAR
@@ -1158,6 +1159,26 @@ module srif_rotation_cell #(
   assign result_x_valid = stage_valid[5];
   assign result_r_valid = stage_valid[7];
 
+  // Size bits of a value: bit 1 for a magnitude of 2^19 or more, bit 0 for 2^18 or more,
+  // with a negative value taken as its complement.
+  function automatic logic [1:0] size_bits(input logic [5:0] top);
+    logic [4:0] magnitude;
+    magnitude = top[4:0] ^ {5{top[5]}};
+    return {|magnitude[4:1], |magnitude};
+  endfunction
+
+  logic [1:0] load_size;
+  logic [1:0] result_size;
+
+  always_comb begin
+    load_size = 2'b00;
+    for (int lane = 0; lane < 5; lane++) begin
+      load_size = load_size | size_bits(ld_data[lane*24+18 +: 6]);
+    end
+  end
+
+  assign result_size = size_bits(result[23:18]);
+
   // STORE
   // Every entry runs on its own gated clock, so its data input only chooses among the
   // writers, in their order of priority, and needs no hold path.
@@ -1182,6 +1203,28 @@ module srif_rotation_cell #(
     end
 
     assign store_exp[s] = slot_exp;
+
+    // ROW SIZE
+    // Whether any entry reaches 2^19 or 2^18 in magnitude, over the load words since the
+    // first and the x results since the slot's last rotate packet. That packet only comes
+    // once no cell has work of the slot left, so these cover every entry of the row.
+    logic [1:0] slot_size;
+    logic       slot_clear;
+    logic [1:0] slot_next;
+
+    assign slot_clear = (slot_load && ld_first) || (bc_valid && bc_op == OP_ROTATE && bc_slot == 1'(s));
+    assign slot_next  = (slot_clear ? 2'b00 : slot_size) | (slot_load ? load_size : 2'b00)
+                      | (slot_result ? result_size : 2'b00);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        slot_size <= 2'b00;
+      end else if (slot_load || slot_result || slot_clear) begin
+        slot_size <= slot_next;
+      end
+    end
+
+    assign cell_x_size[2*s +: 2] = slot_size;
 
     for (genvar m = 0; m < MCOUNT; m++) begin : gen_entry
       localparam int COLUMN = CELL + NUM_CELLS * m;

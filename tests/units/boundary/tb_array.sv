@@ -34,6 +34,7 @@ module tb;
   logic [119:0]    ld_data;
   logic [7:0]      ld_exp;
   logic [2*N-1:0]  cell_slot_busy;
+  logic [4*N-1:0]  cell_x_size;
   logic [N-1:0]    cell_idle;
   logic            clr_start;
   logic [N-1:0]    clr_done;
@@ -100,6 +101,7 @@ module tb;
     .ms_length      (ms_length),
     .cell_full      (cell_full),
     .cell_slot_busy (cell_slot_busy),
+    .cell_x_size    (cell_x_size),
     .cell_idle      (cell_idle),
     .bc_valid       (bc_valid),
     .bc_op          (bc_op),
@@ -152,6 +154,7 @@ module tb;
       .ld_data         (ld_data),
       .ld_exp          (ld_exp),
       .cell_slot_busy  (cell_slot_busy[2*c +: 2]),
+      .cell_x_size     (cell_x_size[4*c +: 4]),
       .cell_idle       (cell_idle[c]),
       .clr_start       (clr_start),
       .clr_done        (clr_done[c]),

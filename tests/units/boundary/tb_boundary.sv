@@ -35,6 +35,10 @@ module tb;
   logic [N*90-1:0] ms_length;
   logic [N-1:0]    cell_full;
   logic [2*N-1:0]  cell_slot_busy;
+  logic [4*N-1:0]  cell_x_size;
+
+  // Every row reads as full size, so the fit tests take no headroom and the vectors hold.
+  assign cell_x_size = '1;
   logic [N-1:0]    cell_idle;
   logic            bc_valid;
   logic [2:0]      bc_op;
@@ -81,6 +85,7 @@ module tb;
     .ms_length      (ms_length),
     .cell_full      (cell_full),
     .cell_slot_busy (cell_slot_busy),
+    .cell_x_size    (cell_x_size),
     .cell_idle      (cell_idle),
     .bc_valid       (bc_valid),
     .bc_op          (bc_op),
@@ -258,24 +263,41 @@ module tb;
   int   tie_waits = 0;
   int   budget_edge = 0;
 
+  // A pair's first chance is the first cycle in which it is at the intake and no cell is
+  // busy with its slot.
+  int   ready_since [2];
+  logic ready_seen [2] = '{1'b0, 1'b0};
+
   task automatic check_intake();
     int slot;
     int first;
     int gap;
+    int waited;
     logic want_wait;
+    for (int other = 0; other < 2; other++) begin
+      if (dut.pend_ready[other] && !ready_seen[other]) begin
+        ready_seen[other] = 1'b1;
+        ready_since[other] = cycle;
+      end
+    end
     if (dut.take_pair) begin
       slot = int'(dut.pair_slot);
-      first = cycle - (int'(dut.sel_age) - 1);
+      first = ready_since[slot];
+      waited = cycle - first;
+      ready_seen[slot] = 1'b0;
       gap = first - entered_at[1 - slot];
       want_wait = (gap == 0) || (gap >= 2 && gap <= 10 && gap % 2 == 0);
       pair_entries++;
-      if (dut.sel_age > 5'd2) begin
-        fail($sformatf("slot %0d pair waited %0d cycles at the intake", slot, dut.sel_age - 1));
-      end else if ((dut.sel_age == 5'd2) != want_wait) begin
-        fail($sformatf("slot %0d pair waited %0d cycles, the other slot entered %0d cycles before its first chance",
-                       slot, dut.sel_age - 1, gap));
+      if (int'(dut.sel_age) != waited + 1) begin
+        fail($sformatf("slot %0d pair aged %0d at the intake after %0d ready cycles", slot, dut.sel_age, waited));
       end
-      if (dut.sel_age == 5'd2) begin
+      if (waited > 1) begin
+        fail($sformatf("slot %0d pair waited %0d cycles at the intake", slot, waited));
+      end else if ((waited == 1) != want_wait) begin
+        fail($sformatf("slot %0d pair waited %0d cycles, the other slot entered %0d cycles before its first chance",
+                       slot, waited, gap));
+      end
+      if (waited == 1) begin
         pair_waits++;
         if (gap == 0) begin
           tie_waits++;
@@ -612,8 +634,6 @@ module tb;
 
   always @(negedge clk) begin
     if (!rst) begin
-      check_intake();
-
       // Broadcast checks, on what the DUT launched at the last edge.
       if (bc_valid) begin
         if (full_seen) begin
@@ -767,6 +787,9 @@ module tb;
         idle_left--;
       end
       cell_idle = (idle_left > 0) ? 4'b1101 : 4'b1111;
+
+      // The intake now sees the busy bits that the next edge takes.
+      #0 check_intake();
     end
   end
 
