@@ -121,8 +121,10 @@ packet that stands for pivot f - 1 under the same rule.
 Recurrence budget
 ~~~~~~~~~~~~~~~~~
 
-From the read of R(j+1, j+1) to the coefficients at every cell, at most 18 cycles. The
-boundary section gives the final table.
+From the read of R(j+1, j+1), or from the end of the row's previous rotation in every cell
+where that comes later, to the coefficients at every cell, at most 18 cycles. The wait for
+the previous rotation gives the boundary the size of the row in flight (array note, section
+Givens coefficients). The boundary section gives the final table.
 
 Throughput
 ~~~~~~~~~~

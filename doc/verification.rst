@@ -284,7 +284,8 @@ requires SOLVE_APPLY to stream the same increments as the SOLVE before it, and t
 SOLVE to stream different ones, since z is then cleared.
 
 An assertion in the boundary cell's RTL holds the recurrence to 18 cycles (R12), from each
-pivot pair taken to its broadcast, and every run carries it.
+pivot pair that is ready at the intake (its slot has no work left in any cell) to its
+broadcast, and every run carries it.
 
 Cases beyond the sign-off bench
 -------------------------------
@@ -304,9 +305,10 @@ run (plusargs)                 what it shows
                                factor row. An x exponent that never falls gives other
                                increments (the bench fails 18 checks) and misses the
                                accuracy bound by 88 times.
-+test=heavy_rows_shrink        the same with other random rows, whose rows in flight keep a
-                               grid coarser than their entries; a listed miss of the
-                               accuracy check
++test=heavy_rows_shrink        the same with other random rows, whose heavy rows shrink to
+                               13 to 15 bits within their first pivots. Without the headroom
+                               of the row in flight the solve misses the accuracy bound by
+                               7.5 times.
 +test=zero_row_flags           zero rows with frame flags. Part A ends its second frame on a
                                zero frame-end row, with a flagless zero row inside the
                                frame, and its SOLVE must run. A one-row frame follows, then

@@ -23,6 +23,8 @@ bc_*, cell_full      1-120  broadcast in, queue almost full out (section Broadca
 pp_*                 1-24   pivot pair out (section Pivot pairs)
 ld_*                 1-120  row loads in (section Loads)
 cell_slot_busy       2      packets of a slot queued or in progress, registered
+cell_x_size          4      size bits of slot s in bits 2s+1 (an entry reaches 2^19) and 2s
+                            (2^18), registered
 cell_idle            1      nothing queued, in progress, clearing or moving, registered
 clr_start, clr_done  1      bank clear
 mv_start, mv_done    1      move pass
@@ -281,8 +283,9 @@ Throughput and size
 
 With a full factor and the bench's boundary (12 cycles from a pivot pair to the packet that
 needs it), dense rows take about 3,780 cycles each, against 3,696 for the 924 pairs of
-cell 0 and the limit of 3,880. With the boundary cell the array takes 3,719 cycles a row
-(section Boundary cell).
+cell 0 and the limit of 3,880. With the boundary cell, whose pairs wait for the previous
+rotation of their row to finish in every cell, the array takes 3,833 cycles a row (section
+Boundary cell).
 
 ASAP7 has no flop with an enable, so a register that keeps its value between writes needs
 a multiplexer that feeds its output back. Every register group of the cell that is written
@@ -473,6 +476,7 @@ ms_valid            N       cell c has finished the measuring pass (a level)
 ms_length           N x 90  cell c's row maxima L_i while ``ms_valid`` is high
 cell_full           N       no broadcast in a cycle in which any bit is set
 cell_slot_busy      2N      bit 2c+s: cell c still has packets of slot s
+cell_x_size         4N      cell c's size bits in bits 4c+3:4c
 cell_idle           N       cell c has nothing queued or in progress
 bc_*                        broadcast, registered
 bd_stg_req          1       read request to S1, held until ``bd_stg_gnt``
@@ -490,8 +494,9 @@ Pair intake and order
 
 A slot has at most one pair on its way, because its next pair is only sent after the
 broadcast of its current pivot. Each slot has one intake register. A pair of slot s is
-written there in the cycle its ``pp_valid`` is seen, and one intake register a cycle enters
-the pipeline. When both slots wait, the one that waited longer goes first, and on a tie slot
+written there in the cycle its ``pp_valid`` is seen. It is ready once no cell shows
+``cell_slot_busy`` for slot s, so that the cells' size bits cover the whole row, and one
+ready intake register a cycle enters the pipeline with the headroom of its slot. When both slots wait, the one that waited longer goes first, and on a tie slot
 0 goes first. Two pairs of one slot in flight at once are a protocol error, and an
 assertion checks for it, because skip and swap results and the pivot of every result read
 the pair back from the intake register in stage R and while the result is held.
@@ -580,8 +585,9 @@ at most three such tokens enter stage A within seven cycles, so an entry is free
 the time it is taken next, which an assertion checks.
 
 An immediate assertion checks the budget. A fresh result that goes straight to the
-broadcast must have waited at most one cycle at the intake, which puts its ``bc_valid`` at
-most 16 cycles after its ``pp_valid``. Results that are held by the order rule or by
+broadcast must have waited at most one ready cycle at the intake, which puts its
+``bc_valid`` at most 16 cycles after the later of its ``pp_valid`` and the cycle its slot
+became ready. Results that are held by the order rule or by
 ``cell_full`` are not checked. A result of the later row that loses the broadcast cycle to
 the earlier row is held, and counts as held by the order rule.
 
@@ -899,7 +905,7 @@ half a minute. ``make array-fourstate`` runs the second under the four-state sim
   every bank word is read back through the solve port and compared, with the block's S1
   words, every measure and shift field and the ``blk_cut`` pulses. A block of 39 pivots
   takes 38,900 to 42,000 cycles. ``make array-dense`` folds 16 dense rows into a full
-  factor loaded through the bank ports and gives 3,719 cycles a row (rows 3 to 16, rows
+  factor loaded through the bank ports and gives 3,833 cycles a row (rows 3 to 16, rows
   loaded as soon as their slot is done). In every run the bench checks that no rotation
   cell takes a packet into a full queue and that every finished word is written before
   the next word's first result, and it prints the cycles with a full queue.
@@ -977,9 +983,13 @@ For pivot j with d = R(j,j) at e_d and x = x(j) at e_x:
   puts the new diagonal in [2^21, 2^22). fit(e) is the lowest exponent at which that input
   row, times its coefficient, still fits, so the row exponent falls only when the row's own
   coefficient is small.
-- The incoming row's x exponent becomes e_x' = min(127, max(fit_c(e_x), fit_s(e_d))), with
-  fit_c(e_x) = e_x + min(0, e_dn - E + k + 1) and fit_s(e_d) = e_d + min(0, e_xn - E + k + 1)
+- The incoming row's x exponent becomes e_x' = min(127, max(fit_c(e_x - h), fit_s(e_d))),
+  with fit_c(e) = e + min(0, e_dn - E + k + 1) and fit_s(e_d) = e_d + min(0, e_xn - E + k + 1)
   for the normalized exponents e_dn of d and e_xn of x. A skip and a swap keep e_x.
+- h is the headroom of the row in flight, 0 to 2. With L the bit length of the OR of
+  abs(v) over the row's entries (abs(v) - 1 for a negative v), h = min(2, max(0, 20 - L)).
+  The new factor row's floor takes the incoming row at e_x - h too, as
+  max(fit(e_d), fit(e_x - h)).
 - cR = coef(d, e_d - e_new), sR = coef(x, e_x - e_new), cX = coef(d, e_x - e_x'),
   sX = coef(x, e_d - e_x') and diag = sat24(rnd_shift(U0 T, 23 + k + e_new - E)).
 
@@ -1023,14 +1033,23 @@ Entries still saturate in these cases:
   (largest mantissa below 2^22) for this reason.
 - sX, when e_x' is clamped at 127.
 
-The rule bounds each term of x' as if both input rows were at full scale on their grids.
-A row whose entries are well below its grid, because they cancel or because the factor
-rows it meets have entries well below their diagonals, keeps that coarser grid for the
-rest of the fold. No unit knows the largest entry of a row in flight when the next
-coefficients are formed, so the array cannot renormalize it. This costs precision, not
-range. The case heavy_rows_shrink shows it: after its first pivots the heavy rows keep
-entries of 13 to 15 bits for the rest of the fold, and its solve misses the bound (section
-Accuracy of the increments).
+The fit tests bound each term as if the input row filled its grid. A row in flight whose
+entries lie well below its grid, because they cancel or because the factor rows it meets
+have entries well below their diagonals, would keep that coarser grid for the rest of the
+fold, and the factor rows it enters would take it too. The headroom h lets the row's grid
+follow its size instead. x stays at e_x in the store, and only the two fit tests take it h
+bits lower, so cX and sR grow by at most 2^h and stay within the Q3.20 range. The row keeps
+three bits of headroom on the lower grid, two of them for the sum of the two terms of the
+next rotation, because one bit was seen to saturate that sum in the workload case. h is at
+most 2 at each pivot, and a row that shrinks faster follows over the next pivots.
+
+h needs every entry of the row as the previous rotation left it, so a pair waits at the
+boundary's intake until no cell has work of its slot left (section Pair intake and order).
+Each cell keeps two size bits per slot, whether any entry reaches 2^19 or 2^18 in
+magnitude, over the x results since the slot's last rotate packet and the load words since
+the first. The boundary ORs them over the cells. heavy_rows_shrink, whose heavy rows
+shrink to 13 to 15 bits within their first pivots, meets its bound at 0.19 of it with the
+headroom and misses by 7.5 times without (section Accuracy of the increments).
 
 Reciprocal
 ~~~~~~~~~~
@@ -1108,10 +1127,10 @@ seed 1              dense,       sparse,      dense,        sparse,       satura
                     prior        prior        cleared       cleared       entries
 ==================  ===========  ===========  ============  ============  ===========
 x exponent held     1.4e-6       1.0e-6       6.7e-7        1.4e-1        14
-x exponent e_x'     1.4e-6       9.3e-7       7.0e-7        5.0e-7        0
+x exponent e_x'     1.2e-6       3.8e-7       7.0e-7        5.0e-7        0
 ==================  ===========  ===========  ============  ============  ===========
 
-The block gives 6.5e-7. With the x exponent held, seeds 2 and 3 give 15 and 9.5 percent on
+The block gives 7.5e-7. With the x exponent held, seeds 2 and 3 give 15 and 9.5 percent on
 the sparse rows into the cleared factor (57 and 74 saturated entries), and both pass with
 e_x'. Two negative runs must fail and do. With ``--arrival-skip`` the check decides skips
 on the value of x(j) at arrival, and fails with R'R(2,2) = 4.8 and a sparse-row miss of
@@ -1143,29 +1162,27 @@ fails on it.
 =========================  =========  ==========  ==========  ===========
 solve                      largest d  error       bound       result
 =========================  =========  ==========  ==========  ===========
-workload                   1.22       8.3e-6      8.9e-4      pass
+workload                   1.22       8.1e-6      8.9e-4      pass
 sparse                     0.48       9.8e-7      9.0e-5      pass
 zero_pivot, three solves   1.33       4.3e-6      1.4e-4      pass
 imu_block                  0.50       9.1e-4      4.5e-2      pass
 marginalize, both solves   0.50       1.8e-4      3.2e-2      pass
-staging_full_keyframe, 1   0.49       4.9e-6      1.9e-4      pass
-heavy_rows                 0.71       9.4e-4      4.4e-3      pass
-heavy_rows_shrink          0.44       2.5e-2      3.3e-3      listed miss
+staging_full_keyframe, 1   0.49       4.8e-6      1.9e-4      pass
+heavy_rows                 0.71       1.6e-4      4.4e-3      pass
+heavy_rows_shrink          0.44       6.4e-4      3.3e-3      pass
 =========================  =========  ==========  ==========  ===========
 
 These figures are from ``make accuracy`` on the present arithmetic. The two heavy cases
 fold 84 dense rows at exponent 0, whose mantissas take 15 to 21 bits, and then 10 such rows
-at exponent 16, and solve. heavy_rows passes at 0.22 of its bound. heavy_rows_shrink (other
-random rows) misses by 7.5 times because its rows in flight keep a coarser grid than their
-entries (section Givens coefficients). It is listed, and the check fails when a listed
-solve passes, so that a fix also removes its entry. In a model trial that renormalizes x to
-its largest entry after every pivot, which the array cannot do, it comes to 0.09 of the
-bound. Every other solve passes with at most 0.4 of its bound.
+at exponent 16, and solve, with two sets of random rows. Every solve passes with at most 0.4
+of its bound, and no solve is listed as a miss. The check fails when a listed solve
+passes, so that a fix also removes its entry.
 
 The marginalize case has a prior on every state, so its reference is decided. With the block
 fold of release 1.0, in which every block row stays at the one block exponent e_b, the IMU
 block cases missed by 34 to 52 times on the cases of that release, and imu_block of release
 1.1 misses by 19 times. ``make accuracy-bad`` reruns that fold (``model/block_fold_trials.py
 0``) and must fail. It also folds heavy_rows with an x exponent that never falls below the
-row's own, which misses by 88 times and must fail. The trials that led to the present rules
+row's own, which misses by 88 times, and heavy_rows_shrink without the headroom of the row
+in flight, which misses by 7.5 times, and both must fail. The trials that led to the present rules
 are in the run record Increment accuracy against a double-precision solve.
