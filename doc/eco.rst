@@ -113,11 +113,14 @@ skew            ``flow/eco_skew.tcl``     one clock buffer ahead of registers th
                                           short while their onward paths have slack,
                                           then one repair round
 shift           ``flow/eco_shift.tcl``    shift-mode hold on the raised extraction
-final           ``flow/eco_final.tcl``    setup once more where the shift stage's
-                                          sizing left it short, the next larger clock
-                                          buffer on each leaf whose sinks pass 70 ps
-                                          at SS on the raised extraction, fill, wiring
-                                          checks, reports, database, DEF and netlist
+final           ``flow/eco_final.tcl``    the next larger clock buffer on each leaf
+                                          whose sinks pass 70 ps at SS on the raised
+                                          extraction, and a second buffer for the far
+                                          sinks of a leaf that is already the largest,
+                                          then setup once more where the shift stage
+                                          or the clock steps left it short, fill,
+                                          wiring checks, reports, database, DEF and
+                                          netlist
 timing          ``flow/eco_timing.tcl``   setup and hold, one mode and corner a session
 ==============  ========================  ==============================================
 
