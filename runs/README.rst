@@ -61,6 +61,17 @@ run         stage reached    WNS (ps)  TNS (ps)   hold     overflow  DRC    area
             whole sign-off
 28          GDS and ECO,     +39.6     0          +12.5    0         n/a    27,360      125,556  ``area_recovery.rst``
             clock check
+29          GDS and ECO,     +40.0     0          +12.2    0         0      27,414      126,029  ``row_fold_fixes.rst``
+            whole sign-off
+29, ECO     ECO, whole       n/a       n/a        n/a      n/a       0      n/a         n/a      ``row_fold_fixes.rst``
+            sign-off
+30, ECO     ECO with a       +5.4      0          +12.1    n/a       0      31,032      137,315  ``row_fold_fixes.rst``
+            split leaf,
+            three checks
+31          GDS and ECO,     +26.4     0          +13.4    0         0      27,382      126,105  ``row_fold_fixes.rst``
+            whole sign-off
+31, ECO     ECO, whole       +13.9     0          +13.1    n/a       0      32,130      150,369  ``row_fold_fixes.rst``
+            sign-off
 ==========  ===============  ========  =========  =======  ========  =====  ==========  =======  =======================
 
 DRC is not counted before routing. Up to run 5 the worst setup path is an AXI4-Lite
@@ -139,6 +150,19 @@ as follows:
 - Run 28 took run 27's design with the clock pin slew aim of 70 ps at SS in the routed
   balance stage and the ECO's final stage (commit 19ae3ac), in a work build. Only the
   sign-off command's clock check was run on it, and it passed for both databases.
+- Run 29 is ``make signoff`` with ``--record`` from a clean clone of 8b8d009 placed beside
+  the locked limits, with the x exponent of the row fold that may fall and the frame
+  flags of zero rows (``row_fold_fixes.rst``). Its ECO stage log was overwritten when run
+  30 redid that stage on the same build, so the table has no ECO timing for it. Its ECO
+  sign-off read +16.3 ps of setup at SS and +12.0 ps of hold on the raised rules, and
+  failed the clock pin slew at typical on two ingest registers.
+- Run 30 redid the ECO from its final stage on run 29's build at commit b64b1fd, with a
+  split clock leaf, and ran the ECO's own checks and the sign-off command's clock, slack
+  and electrical checks on it, which passed. Its whole ECO sign-off was stopped for run 31.
+- Run 31 is ``make signoff`` with ``--record`` and ``SIGNOFF_JOBS=6`` from a clean clone of
+  e75b90e placed beside the locked limits, with the headroom of the row in flight and the
+  split clock leaf in the ECO. Both databases gave SIGNOFF OPEN, with only the mutant bar
+  open. Its sign-off figures are in ``runs/signoff.csv``.
 - Run 10's routed figures (+21.5 and +10.1 ps) were timed without the extracted wires,
   which the repair stage never read back. The one-corner view sessions of run 10 read
   setup +15.4 ps and hold +8.2 ps at FF.
