@@ -266,7 +266,8 @@ model-check:
 # bad cases move one increment of the workload case by 2^14 LSB, fold the
 # IMU block by the rules of release 1.0 (every block row at one exponent),
 # fold rows far heavier than the factor with an x exponent that never falls,
-# and fold rows that shrink in flight without the row's headroom.
+# fold rows that shrink in flight without the row's headroom, and fold rows far
+# below their grid with the row's grid falling at most two bits a pivot.
 accuracy:
 	$(PYTHON) model/check_accuracy.py
 
@@ -275,6 +276,7 @@ accuracy-bad:
 	! $(PYTHON) model/block_fold_trials.py 0 imu_block
 	! $(PYTHON) model/check_accuracy.py --x-never-falls heavy_rows
 	! $(PYTHON) model/check_accuracy.py --no-headroom heavy_rows_shrink
+	! $(PYTHON) model/check_accuracy.py --headroom-cap 2 short_mantissas
 
 bench:
 	signoff run signoff/srif.toml --only lock,design,bench --out $(BUILD)/signoff-bench -j $(THREADS)
@@ -325,7 +327,7 @@ block-slots:
 # The sign-off command runs at most twelve bench cases, which are the ones in
 # design.json. These cases run on the same testbench here, each against the
 # increments and reads of the reference model.
-EXTRA_CASES := heavy_rows heavy_rows_shrink zero_row_flags
+EXTRA_CASES := heavy_rows heavy_rows_shrink zero_row_flags short_mantissas
 EXTRA_DIR = $(BUILD)/extra_cases
 
 extra-cases:

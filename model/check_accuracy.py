@@ -248,11 +248,16 @@ def main():
                         help="fold with an x exponent that never falls below the row's own")
     parser.add_argument("--no-headroom", action="store_true",
                         help="fold with the row in flight always taken at full size on its grid")
+    parser.add_argument("--headroom-cap", type=int, metavar="BITS",
+                        help="let the grid of the row in flight fall at most BITS bits a pivot")
     args = parser.parse_args()
     if args.x_never_falls:
         srif_array.givens = givens_x_never_falls
     if args.no_headroom:
-        srif_array.row_headroom = lambda entries: 0
+        srif_array.row_headroom = lambda entries, e_x: 0
+    if args.headroom_cap is not None:
+        srif_array.row_headroom = lambda entries, e_x: min(args.headroom_cap,
+                                                            srif_arith.row_headroom(entries, e_x))
     listed = {} if args.no_listed_misses else LISTED_MISSES
     names = args.cases or list(gen_cases.CASES)
 

@@ -65,7 +65,7 @@ class Factor:
             probe = arrival[j] if rules.arrival_skip else x[j]
             if probe == 0:
                 continue
-            coefs = rules.givens(self.mant[j][j], self.exp[j], x[j], x_exp, arith.row_headroom(x))
+            coefs = rules.givens(self.mant[j][j], self.exp[j], x[j], x_exp, arith.row_headroom(x, x_exp))
             if coefs["op"] == "skip":
                 continue
             row = self.mant[j]

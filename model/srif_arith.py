@@ -240,99 +240,99 @@ def coef(lane, core, big, scale):
 
 # GIVENS
 
-def row_headroom(entries):
-    """Bits by which a row in flight lies below its grid, 0 to 2.
+def row_headroom(entries, e_x=0):
+    """Bits by which a row in flight lies below its grid, 0 to 20.
 
     f(v) = v xor its sign bits is |v| for v >= 0 and |v| - 1 otherwise. With L the
-    bit length of the OR of f over the row's entries, the row is taken to lie
-    min(2, max(0, 20 - L)) bits lower, which keeps three bits of headroom on
-    the lower grid for the sum of the two terms of the next rotation.
+    bit length of the OR of f over the row's entries, the row is taken
+    max(0, 20 - L) bits lower, so that its largest entry has three bits of
+    headroom on the lower grid for the sum of the two terms of the next
+    rotation. The shift stops where e_x - h would pass -128.
     """
     bits = 0
     for value in entries:
         bits |= (value ^ (-1 if value < 0 else 0)) & ((1 << 23) - 1)
-    if bits >> 19:
-        return 0
-    if bits >> 18:
-        return 1
-    return 2
+    return max(0, min(20 - bits.bit_length(), e_x - EXP_MIN))
 
 
 def givens(d, e_d, x, e_x, headroom=0):
     """Givens coefficients for pivot j.
 
     d = R(j,j) with row exponent e_d, x = the row's current x(j) with the
-    row's current x exponent e_x (both read with read24), and headroom, the
-    bits by which the row's entries lie below their grid (row_headroom). The
-    fit tests take the incoming row at e_x - headroom, while x itself stays at
-    e_x for the coefficients. The result carries
-    e_new, the new exponent of factor row j, and e_x_new, the exponent of the
-    row's entries x(k), k > j, after the rotation. Rules:
+    row's current x exponent e_x (both read with read24), and headroom h, the
+    bits by which the row's entries lie below their grid (row_headroom). A
+    rotation takes every x entry of the row shifted left by h, which puts the
+    row on the grid e_x - h, and the result carries that shift as x_shift.
+    e_new is the new exponent of factor row j, and e_x_new the exponent of the
+    row's entries x(k), k > j, after the rotation. With e_h = e_x - h:
 
     - skip when x == 0: op 'skip', cR = cX = 2^20, sR = sX = 0, diag = d,
-      e_new = e_d, e_x_new = e_x (the cells leave both rows alone).
+      e_new = e_d, e_x_new = e_x, no shift (the cells leave both rows alone).
     - swap when d == 0 and x != 0: op 'rotate', cR = 0, sR = sign(x) * 2^20,
-      cX = 0, sX = 0, diag = |x|, e_new = e_x_new = e_x. A zero diagonal only
-      occurs on a zero factor row, so the row takes x exactly and x becomes
-      zero.
+      cX = 0, sX = 0, diag = |x| 2^h, e_new = e_x_new = e_h. A zero diagonal
+      only occurs on a zero factor row, so the row takes x exactly, on the
+      row's own grid, and x becomes zero.
     - otherwise S, E = align_squares(d, e_d, x^2, e_x), core = rsqrt_core(S),
       with the lane products of d and x, floor = the larger fit_exponent of
       the two rows, e_new = new_exponent(E, k, floor),
-        e_x_new = min(127, max(fit_exponent(e_x, e_dn, E, k),
+        e_x_new = min(127, max(fit_exponent(e_h, e_dn, E, k),
                                fit_exponent(e_d, e_xn, E, k)))
       for e_dn and e_xn the normalized exponents of d and x, and
-        cR = coef(d, e_d - e_new)   sR = coef(x, e_x - e_new)
-        cX = coef(d, e_x - e_x_new) sX = coef(x, e_d - e_x_new)
+        cR = coef(d, e_d - e_new)   sR = coef(x, e_h - e_new)
+        cX = coef(d, e_h - e_x_new) sX = coef(x, e_d - e_x_new)
         diag = diag_of(core)
 
     With c = D / r and s = X / r for D = d 2^(e_d-22), X = x 2^(e_x-22),
-    r = sqrt(D^2 + X^2): cR ~ c 2^(20 + e_d - e_new), sR ~ s 2^(20 + e_x - e_new),
-    cX ~ c 2^(20 + e_x - e_x_new), sX ~ s 2^(20 + e_d - e_x_new).
+    r = sqrt(D^2 + X^2): cR ~ c 2^(20 + e_d - e_new), sR ~ s 2^(20 + e_h - e_new),
+    cX ~ c 2^(20 + e_h - e_x_new), sX ~ s 2^(20 + e_d - e_x_new).
 
     The new x takes the fit test of the new factor row with the roles of the
     rows exchanged, since the incoming row enters it scaled by c and the
     factor row scaled by s. It falls when c is small and rises when s R would
-    not fit at e_x, and cX and sX stay within 2^20 up to rounding unless
-    e_x_new is clamped at 127. Every x entry k > j is rotated by the
+    not fit at e_h, and all four coefficients stay within 2^20 up to rounding
+    unless e_x_new is clamped at 127. Every x entry k > j is rotated by the
     same packet, so all of them move to e_x_new together.
     """
     d = sat24(d)
     x = sat24(x)
     if x == 0:
         return {"op": "skip", "cR": COEF_ONE, "sR": 0, "cX": COEF_ONE, "sX": 0,
-                "diag": d, "e_new": e_d, "e_x_new": e_x}
+                "diag": d, "e_new": e_d, "e_x_new": e_x, "x_shift": 0}
+    e_size = e_x - headroom
     if d == 0:
         sign = 1 if x > 0 else -1
         return {"op": "rotate", "cR": 0, "sR": sign * COEF_ONE, "cX": 0, "sX": 0,
-                "diag": abs(x), "e_new": e_x, "e_x_new": e_x}
+                "diag": abs(x) << headroom, "e_new": e_size, "e_x_new": e_size,
+                "x_shift": headroom}
     total, big = align_squares(d, e_d, x * x, e_x)
     core = rsqrt_core(total)
     dy = lane_product(d, e_d, core)
     xy = lane_product(x, e_x, core)
-    e_size = e_x - headroom
     floor = max(fit_exponent(e_d, dy[1], big, core["k"]), fit_exponent(e_size, xy[1], big, core["k"]))
     e_new = new_exponent(big, core["k"], floor)
     e_x_new = sat_exp(max(fit_exponent(e_size, dy[1], big, core["k"]),
                           fit_exponent(e_d, xy[1], big, core["k"])))
     return {"op": "rotate",
             "cR": coef(dy, core, big, e_d - e_new),
-            "sR": coef(xy, core, big, e_x - e_new),
-            "cX": coef(dy, core, big, e_x - e_x_new),
+            "sR": coef(xy, core, big, e_size - e_new),
+            "cX": coef(dy, core, big, e_size - e_x_new),
             "sX": coef(xy, core, big, e_d - e_x_new),
             "diag": diag_of(core, big, e_new),
             "e_new": e_new,
-            "e_x_new": e_x_new}
+            "e_x_new": e_x_new,
+            "x_shift": headroom}
 
 
 def rotate(coef, r, x):
     """Element operation of a rotation cell on the pair (R(j,k), x(k)).
 
     r_new = sat24(rnd_shift(cR*r + sR*x, 20)), at the new row exponent e_new;
-    x_new = sat24(rnd_shift(cX*x - sX*r, 20)), at the new x exponent e_x_new.
-    Inputs are read with read24 semantics (sat24).
+    x_new = sat24(rnd_shift(cX*x - sX*r, 20)), at the new x exponent e_x_new,
+    with x read with read24 semantics (sat24) and shifted left by the packet's
+    x_shift, and r read with read24 semantics.
     """
     r = sat24(r)
-    x = sat24(x)
+    x = sat24(x) << coef.get("x_shift", 0)
     r_new = sat24(rnd_shift(coef["cR"] * r + coef["sR"] * x, COEF_FRAC))
     x_new = sat24(rnd_shift(coef["cX"] * x - coef["sX"] * r, COEF_FRAC))
     return r_new, x_new

@@ -76,7 +76,7 @@ class Factor:
             trace.append({"op": "start", "pivot": first,
                           "pair": self._pair(first, x, e_x)})
         for j in range(first, ROWS):
-            coef = givens(self.r[j][j], self.exp[j], x[j], e_x, row_headroom(x))
+            coef = givens(self.r[j][j], self.exp[j], x[j], e_x, row_headroom(x, e_x))
             if coef["op"] == "rotate":
                 for k in range(j + 1, COLUMNS):
                     self.r[j][k], x[k] = rotate(coef, self.r[j][k], x[k])

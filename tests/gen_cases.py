@@ -1156,6 +1156,43 @@ def case_heavy_rows_shrink():
     return heavy_rows_case("heavy_rows_shrink", 22)
 
 
+def short_row(rng, exponent, **flags):
+    """A dense row whose mantissas take 2 to 8 bits, column 84 too."""
+    entries = {}
+    for col in range(COLUMNS):
+        bits = rng.randrange(2, 9)
+        magnitude = rng.randrange(1 << (bits - 1), 1 << bits)
+        entries[col] = magnitude if rng.random() < 0.5 else -magnitude
+    return Row(entries, exponent=exponent, dense=True, **flags)
+
+
+def short_mantissas_case(name, seed):
+    """84 rows at exponent 0 fill the factor, then 10 rows at exponent 20 with short mantissas."""
+    case = Case(name, seed)
+    rng = case.random
+    case.limit(800_000)
+
+    # four empty frames, so that five slots are open
+    for _ in range(4):
+        case.write(COMMAND, keyframe(7))
+        case.rows([Row({}, frame_start=True, frame_end=True)])
+    case.step("WAIT_MEAS")
+    case.wait_idle()
+
+    case.write(COMMAND, keyframe(7))
+    rows = [wide_row(rng) for _ in range(STATES)] + [short_row(rng, 20) for _ in range(10)]
+    case.rows(mark_frame(rows))
+    case.wait_rows_folded()
+    case.solve(SOLVE)
+    case.check(ROWS)
+    case.check(COUNTS)
+    return case
+
+
+def case_short_mantissas():
+    return short_mantissas_case("short_mantissas", 27)
+
+
 def zero_row(rng, starts=None, **flags):
     """A row with no non-zero entry in columns 0 to 83, only a right-hand side."""
     row = Row({STATES: random_entry(rng)}, **flags)
@@ -1262,6 +1299,7 @@ CASES = {
     "heavy_rows": case_heavy_rows,
     "heavy_rows_shrink": case_heavy_rows_shrink,
     "zero_row_flags": case_zero_row_flags,
+    "short_mantissas": case_short_mantissas,
 }
 
 
