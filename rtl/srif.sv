@@ -386,6 +386,7 @@ module srif #(
   logic [119:0]       bc_data;
   logic [7:0]         bc_exp;
   logic [7:0]         bc_xexp;
+  logic [4:0]         bc_xshift;
   logic [N-1:0]       cell_full;
   logic [N-1:0]       pp_valid;
   logic [N-1:0]       pp_slot;
@@ -395,7 +396,7 @@ module srif #(
   logic [24*N-1:0]    pp_x;
   logic [8*N-1:0]     pp_x_exp;
   logic [2*N-1:0]     cell_slot_busy;
-  logic [4*N-1:0]     cell_x_size;
+  logic [40*N-1:0]    cell_x_size;
   logic [N-1:0]       cell_idle;
   logic [N-1:0]       ms_valid;
   logic [90*N-1:0]    ms_length;
@@ -417,6 +418,7 @@ module srif #(
     .bc_data        (bc_data),
     .bc_exp         (bc_exp),
     .bc_xexp        (bc_xexp),
+    .bc_xshift      (bc_xshift),
     .cell_full      (cell_full),
     .pp_valid       (pp_valid),
     .pp_slot        (pp_slot),
@@ -479,6 +481,7 @@ module srif #(
       .bc_data         (bc_data),
       .bc_exp          (bc_exp),
       .bc_xexp         (bc_xexp),
+      .bc_xshift       (bc_xshift),
       .cell_full       (cell_full[c]),
       .pp_valid        (pp_valid[c]),
       .pp_slot         (pp_slot[c]),
@@ -494,7 +497,7 @@ module srif #(
       .ld_data         (ld_data),
       .ld_exp          (ld_exp),
       .cell_slot_busy  (cell_slot_busy[2*c +: 2]),
-      .cell_x_size     (cell_x_size[4*c +: 4]),
+      .cell_x_size     (cell_x_size[40*c +: 40]),
       .cell_idle       (cell_idle[c]),
       .clr_start       (clr_start),
       .clr_done        (clr_done[c]),

@@ -35,7 +35,7 @@ module srif_boundary #(
   // CELL STATUS
   input  logic [NUM_CELLS-1:0]   cell_full,
   input  logic [2*NUM_CELLS-1:0] cell_slot_busy,
-  input  logic [4*NUM_CELLS-1:0] cell_x_size,
+  input  logic [40*NUM_CELLS-1:0] cell_x_size,
   input  logic [NUM_CELLS-1:0]   cell_idle,
 
   // BROADCAST
@@ -46,6 +46,7 @@ module srif_boundary #(
   output logic [119:0]           bc_data,
   output logic [7:0]             bc_exp,
   output logic [7:0]             bc_xexp,
+  output logic [4:0]             bc_xshift,
 
   // STAGING CLIENT
   output logic                   bd_stg_req,
@@ -195,6 +196,13 @@ module srif_boundary #(
       end
     end
     return 5'd0;
+  endfunction
+
+  // The shift stops where the row's exponent would pass -128.
+  function automatic logic [4:0] headroom_in_range(input logic [4:0] headroom, input logic [7:0] exponent);
+    logic [7:0] limit;
+    limit = {~exponent[7], exponent[6:0]};
+    return (limit < 8'(headroom)) ? limit[4:0] : headroom;
   endfunction
 
   function automatic logic [5:0] bit_length52(input logic [51:0] value);
@@ -405,19 +413,23 @@ module srif_boundary #(
 
   // ROW HEADROOM
   // A pair waits at the intake until no cell has work of its slot left, so that the size
-  // bits of every cell cover the whole row in flight. Its fit tests then take the row
-  // up to two bits below its grid.
-  logic [1:0]             size_big;
-  logic [1:0]             size_mid;
-  logic [1:0]             pair_headroom [2];
+  // bits of every cell cover the whole row in flight. The rotation then shifts the row up
+  // by its headroom, 20 less the bit length of its largest entry.
+  logic [19:0]            size_bits [2];
+  logic [4:0]             size_headroom [2];
+  logic [4:0]             pair_headroom [2];
 
   always_comb begin
-    size_big = 2'b00;
-    size_mid = 2'b00;
-    for (int cell_index = 0; cell_index < NUM_CELLS; cell_index++) begin
-      for (int slot = 0; slot < 2; slot++) begin
-        size_mid[slot] = size_mid[slot] | cell_x_size[4 * cell_index + 2 * slot];
-        size_big[slot] = size_big[slot] | cell_x_size[4 * cell_index + 2 * slot + 1];
+    for (int slot = 0; slot < 2; slot++) begin
+      size_bits[slot] = 20'd0;
+      for (int cell_index = 0; cell_index < NUM_CELLS; cell_index++) begin
+        size_bits[slot] = size_bits[slot] | cell_x_size[40 * cell_index + 20 * slot +: 20];
+      end
+      size_headroom[slot] = 5'd20;
+      for (int bit_index = 0; bit_index < 20; bit_index++) begin
+        if (size_bits[slot][bit_index]) begin
+          size_headroom[slot] = 5'(19 - bit_index);
+        end
       end
     end
   end
@@ -877,15 +889,17 @@ module srif_boundary #(
     end else if (n_skip) begin
       n_new_exp = n_exp_d;
     end else if (n_swap) begin
-      n_new_exp = n_exp_x;
+      n_new_exp = n_exp_size;
     end else begin
       n_new_exp = sat_exp(12'(max10(n_norm_exp, n_floor)));
     end
   end
 
   always_comb begin
-    if (n_skip || n_swap) begin
+    if (n_skip) begin
       n_new_xexp = n_exp_x;
+    end else if (n_swap) begin
+      n_new_xexp = n_exp_size;
     end else begin
       n_new_xexp = sat_exp(12'(max10(n_fit_incoming, n_fit_factor)));
     end
@@ -901,7 +915,7 @@ module srif_boundary #(
   logic                   s1_zero;
   logic [4:0]             s1_age;
   logic signed [9:0]      s1_exp_d;
-  logic signed [9:0]      s1_exp_x;
+  logic signed [9:0]      s1_exp_size;
   logic signed [9:0]      s1_norm_exp_d;
   logic signed [9:0]      s1_norm_exp_x;
   logic signed [9:0]      s1_big;
@@ -929,7 +943,7 @@ module srif_boundary #(
     s1_zero <= n_zero;
     s1_age <= n_age;
     s1_exp_d <= n_exp_d;
-    s1_exp_x <= n_exp_x;
+    s1_exp_size <= n_exp_size;
     s1_norm_exp_d <= n_norm_exp_d;
     s1_norm_exp_x <= n_norm_exp_x;
     s1_big <= n_big;
@@ -1045,8 +1059,8 @@ module srif_boundary #(
       entry_neg <= lane_norm_x[s1_entry][23];
       entry_shift_cr <= clamp_shift(s1_base_shift - 12'(s1_norm_exp_d) - 12'(s1_exp_d) + 12'(s1_new_exp));
       entry_shift_sr <= (s1_mode == MODE_RCP) ? 7'd23
-                    : clamp_shift(s1_base_shift - 12'(s1_norm_exp_x) - 12'(s1_exp_x) + 12'(s1_new_exp));
-      entry_shift_cx <= clamp_shift(s1_base_shift - 12'(s1_norm_exp_d) - 12'(s1_exp_x) + 12'(s1_new_xexp));
+                    : clamp_shift(s1_base_shift - 12'(s1_norm_exp_x) - 12'(s1_exp_size) + 12'(s1_new_exp));
+      entry_shift_cx <= clamp_shift(s1_base_shift - 12'(s1_norm_exp_d) - 12'(s1_exp_size) + 12'(s1_new_xexp));
       entry_shift_sx <= clamp_shift(s1_base_shift - 12'(s1_norm_exp_x) - 12'(s1_exp_d) + 12'(s1_new_xexp));
       entry_shift_diag <= clamp_shift(12'sd23 + 12'(s1_k) + 12'(s1_new_exp) - 12'(s1_big));
     end
@@ -1410,12 +1424,14 @@ module srif_boundary #(
   logic signed [23:0]     r_raw_d;
   logic signed [23:0]     r_raw_x;
   logic signed [23:0]     r_special;
+  logic signed [23:0]     r_raw_abs_x;
 
   // Skip and swap results and the pivot of a pair are read back from the slot's intake
   // register, which keeps them until the slot's next pair arrives after this one's broadcast.
   assign r_raw_d = pend_diag[f2_slot];
   assign r_raw_x = pend_x[f2_slot];
-  assign r_special = f2_skip ? r_raw_d : (r_raw_x[23] ? -r_raw_x : r_raw_x);
+  assign r_raw_abs_x = r_raw_x[23] ? -r_raw_x : r_raw_x;
+  assign r_special = f2_skip ? r_raw_d : (r_raw_abs_x <<< pair_headroom[f2_slot]);
   assign f2_pivot = pend_pivot[f2_slot];
 
 
@@ -1632,6 +1648,7 @@ module srif_boundary #(
       bc_data <= cand_data[row_send_slot];
       bc_exp <= cand_exp[row_send_slot];
       bc_xexp <= cand_xexp[row_send_slot];
+      bc_xshift <= (cand_op[row_send_slot] == OP_ROTATE) ? pair_headroom[row_send_slot] : 5'd0;
     end else begin
       bc_op <= hh_bc_op;
       bc_slot <= 1'b0;
@@ -1639,6 +1656,7 @@ module srif_boundary #(
       bc_data <= hh_bc_data;
       bc_exp <= hh_bc_exp;
       bc_xexp <= 8'd0;
+      bc_xshift <= 5'd0;
     end
   end
 
@@ -1760,7 +1778,7 @@ module srif_boundary #(
       rcp_pend_valid <= 1'b0;
       for (int slot = 0; slot < 2; slot++) begin
         pend_age[slot] <= 5'd0;
-        pair_headroom[slot] <= 2'd0;
+        pair_headroom[slot] <= 5'd0;
       end
     end else begin
       rcp_pend_valid <= rcp_valid || (rcp_pend_valid && !take_rcp);
@@ -1770,7 +1788,7 @@ module srif_boundary #(
           pend_waited[slot] <= 1'b0;
           pend_age[slot] <= 5'd1;
         end else if (pick[slot]) begin
-          pair_headroom[slot] <= size_big[slot] ? 2'd0 : (size_mid[slot] ? 2'd1 : 2'd2);
+          pair_headroom[slot] <= headroom_in_range(size_headroom[slot], pend_x_exp[slot]);
           pend_valid[slot] <= 1'b0;
           pend_waited[slot] <= 1'b0;
         end else if (pend_ready[slot]) begin

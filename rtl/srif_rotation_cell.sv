@@ -15,6 +15,7 @@ module srif_rotation_cell #(
   input  logic [119:0] bc_data,
   input  logic [7:0]   bc_exp,
   input  logic [7:0]   bc_xexp,
+  input  logic [4:0]   bc_xshift,
   output logic         cell_full,
 
   // PIVOT PAIR
@@ -36,7 +37,7 @@ module srif_rotation_cell #(
 
   // STATUS
   output logic [1:0]   cell_slot_busy,
-  output logic [3:0]   cell_x_size,
+  output logic [39:0]  cell_x_size,
   output logic         cell_idle,
 
   // CLEAR
@@ -251,6 +252,7 @@ module srif_rotation_cell #(
   logic [6:0]    queue_pivot  [4];
   logic [119:0]  queue_data   [4];
   logic [7:0]    queue_exp    [4];
+  logic [4:0]    queue_shift  [4];  // left shift of the row's x entries
   logic [7:0]    queue_base   [4];  // first word of the packet row
   logic [MW-1:0] queue_first  [4];  // store index of lane 0 of that row
   logic [2:0]    queue_words  [4];
@@ -298,6 +300,7 @@ module srif_rotation_cell #(
     logic [6:0]    entry_pivot;
     logic [119:0]  entry_data;
     logic [7:0]    entry_exp;
+    logic [4:0]    entry_shift;
     logic [7:0]    entry_base;
     logic [MW-1:0] entry_first;
     logic [2:0]    entry_words;
@@ -317,6 +320,7 @@ module srif_rotation_cell #(
       entry_pivot <= bc_pivot;
       entry_data  <= bc_data;
       entry_exp   <= bc_exp;
+      entry_shift <= bc_xshift;
       entry_base  <= base_of(bc_pivot);
       entry_first <= first_of(bc_pivot);
       entry_words <= words_of(bc_pivot);
@@ -329,6 +333,7 @@ module srif_rotation_cell #(
     assign queue_pivot[i] = entry_pivot;
     assign queue_data[i]  = entry_data;
     assign queue_exp[i]   = entry_exp;
+    assign queue_shift[i] = entry_shift;
     assign queue_base[i]  = entry_base;
     assign queue_first[i] = entry_first;
     assign queue_words[i] = entry_words;
@@ -954,6 +959,7 @@ module srif_rotation_cell #(
   // has written its own by phase 0. A skip or start pair read waits for phase 3 to pass.
   logic [23:0] r_hold;
   logic [23:0] x_operand;
+  logic [23:0] x_shifted;
   logic [23:0] r_operand;
   logic [23:0] operand_coef;
   logic [23:0] operand_data;
@@ -1005,14 +1011,15 @@ module srif_rotation_cell #(
       default: coef_lane = 2'd1;
     endcase
     operand_coef = queue_data[coef_pkt][coef_lane*24 +: 24];
+    x_shifted = x_operand << queue_shift[coef_pkt];
     if (ls_fire) begin
-      operand_data = x_operand;
+      operand_data = x_shifted;
     end else if (pair_phase == 2'd1) begin
       operand_data = -r_hold;
     end else if (pair_phase == 2'd2) begin
       operand_data = r_hold;
     end else begin
-      operand_data = x_operand;
+      operand_data = x_shifted;
     end
   end
 
@@ -1159,25 +1166,29 @@ module srif_rotation_cell #(
   assign result_x_valid = stage_valid[5];
   assign result_r_valid = stage_valid[7];
 
-  // Size bits of a value: bit 1 for a magnitude of 2^19 or more, bit 0 for 2^18 or more,
-  // with a negative value taken as its complement.
-  function automatic logic [1:0] size_bits(input logic [5:0] top);
-    logic [4:0] magnitude;
-    magnitude = top[4:0] ^ {5{top[5]}};
-    return {|magnitude[4:1], |magnitude};
+  // Size bits of a value: bit i is set for a magnitude of 2^i or more, with a negative
+  // value taken as its complement, so the OR over a row gives its bit length up to 20.
+  function automatic logic [19:0] size_bits(input logic [23:0] value);
+    logic [22:0] magnitude;
+    logic [19:0] bits;
+    magnitude = value[22:0] ^ {23{value[23]}};
+    for (int bit_index = 0; bit_index < 20; bit_index++) begin
+      bits[bit_index] = |(magnitude >> bit_index);
+    end
+    return bits;
   endfunction
 
-  logic [1:0] load_size;
-  logic [1:0] result_size;
+  logic [19:0] load_size;
+  logic [19:0] result_size;
 
   always_comb begin
-    load_size = 2'b00;
+    load_size = 20'd0;
     for (int lane = 0; lane < 5; lane++) begin
-      load_size = load_size | size_bits(ld_data[lane*24+18 +: 6]);
+      load_size = load_size | size_bits(ld_data[lane*24 +: 24]);
     end
   end
 
-  assign result_size = size_bits(result[23:18]);
+  assign result_size = size_bits(result[23:0]);
 
   // STORE
   // Every entry runs on its own gated clock, so its data input only chooses among the
@@ -1205,26 +1216,26 @@ module srif_rotation_cell #(
     assign store_exp[s] = slot_exp;
 
     // ROW SIZE
-    // Whether any entry reaches 2^19 or 2^18 in magnitude, over the load words since the
-    // first and the x results since the slot's last rotate packet. That packet only comes
-    // once no cell has work of the slot left, so these cover every entry of the row.
-    logic [1:0] slot_size;
-    logic       slot_clear;
-    logic [1:0] slot_next;
+    // The bit length of the row's largest entry, over the load words since the first and
+    // the x results since the slot's last rotate packet. That packet only comes once no
+    // cell has work of the slot left, so these cover every entry of the row.
+    logic [19:0] slot_size;
+    logic        slot_clear;
+    logic [19:0] slot_next;
 
     assign slot_clear = (slot_load && ld_first) || (bc_valid && bc_op == OP_ROTATE && bc_slot == 1'(s));
-    assign slot_next  = (slot_clear ? 2'b00 : slot_size) | (slot_load ? load_size : 2'b00)
-                      | (slot_result ? result_size : 2'b00);
+    assign slot_next  = (slot_clear ? 20'd0 : slot_size) | (slot_load ? load_size : 20'd0)
+                      | (slot_result ? result_size : 20'd0);
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        slot_size <= 2'b00;
+        slot_size <= 20'd0;
       end else if (slot_load || slot_result || slot_clear) begin
         slot_size <= slot_next;
       end
     end
 
-    assign cell_x_size[2*s +: 2] = slot_size;
+    assign cell_x_size[20*s +: 20] = slot_size;
 
     for (genvar m = 0; m < MCOUNT; m++) begin : gen_entry
       localparam int COLUMN = CELL + NUM_CELLS * m;
