@@ -2972,9 +2972,10 @@ module srif_boundary #(
                      || s2_valid || w1_valid || w2_valid || t1_valid || t2_valid || f1_valid
                      || f2_valid || mac_op_valid;
 
-  // RECURRENCE CHECK
+  // PIPELINE LATENCY CHECK
   // A pair that is neither held nor waiting on a full cell is broadcast within 16 cycles
-  // of its arrival, which keeps the recurrence within 18 cycles with bank read and carry.
+  // of the first cycle its slot has no work left in any cell. The wait for that work comes
+  // on top, so the recurrence from the diagonal read is not bounded here.
   always_ff @(posedge clk) begin
     if (!rst && row_send && cand_fresh[row_send_slot]) begin
       assert (f2_age <= 5'd2);
