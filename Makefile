@@ -271,6 +271,14 @@ model-check:
 accuracy:
 	$(PYTHON) model/check_accuracy.py
 
+# Random consistent frames that leave states weakly observed: the least diagonal,
+# against its column, at which every solve meets the bound. It takes about two
+# minutes, so it stays out of CI.
+WEAK_SETS := 200
+
+accuracy-weak:
+	$(PYTHON) model/check_accuracy.py --weak-frames $(WEAK_SETS)
+
 accuracy-bad:
 	! $(PYTHON) model/check_accuracy.py --corrupt workload workload
 	! $(PYTHON) model/block_fold_trials.py 0 imu_block

@@ -129,7 +129,8 @@ class DoubleFactor:
 
     def solve(self):
         """Increments by back-substitution, zero for an unobserved state, the bound's scale,
-        and the observed states whose diagonal double precision cannot resolve."""
+        the observed states whose diagonal double precision cannot resolve, and the least
+        diagonal of an observed state against the largest entry of its column."""
         r = self.r[:, :STATES]
         z = self.r[:, STATES]
         live = np.zeros(STATES, dtype=bool)
@@ -140,13 +141,16 @@ class DoubleFactor:
                 d[i] = (z[i] - r[i, i + 1:] @ d[i + 1:]) / r[i, i]
         active = np.flatnonzero(live)
         if active.size == 0:
-            return d, 0.0, []
+            return d, 0.0, [], 1.0
         column_peak = np.abs(r).max(axis=0)
+        least = float(min(abs(r[i, i]) / column_peak[i] for i in active))
         unresolved = [int(i) for i in active if abs(r[i, i]) <= DOUBLE_RESOLUTION * column_peak[i]]
+        if unresolved:
+            return d, float("inf"), unresolved, least
         ra = r[np.ix_(active, active)]
         inverse = np.linalg.inv(ra)
         scale = np.abs(inverse) @ (np.abs(ra) @ np.abs(d[active]) + np.abs(z[active]))
-        return d, float(scale.max()), unresolved
+        return d, float(scale.max()), unresolved, least
 
 
 # RECORDING PORT
@@ -182,8 +186,8 @@ class RecordingFactor(srif_model.FactorPort):
 
     def solve(self, apply):
         beats = super().solve(apply)
-        reference, scale, unresolved = self.double.solve()
-        RecordingFactor.solves.append((fixed_increments(beats), reference, scale, unresolved))
+        reference, scale, unresolved, least = self.double.solve()
+        RecordingFactor.solves.append((fixed_increments(beats), reference, scale, unresolved, least))
         if apply:
             self.double.r[:, STATES] = 0.0
             self.double.exact.clear_z()
@@ -222,6 +226,74 @@ def givens_x_never_falls(d, e_d, x, e_x, headroom=0):
                 sX=srif_arith.coef(x_lane, core, big, e_d - e_x_new))
 
 
+def consistent_row(rng, remaining, first, density):
+    """A row over columns first to 83 whose column-84 entry agrees with the increments."""
+    exponent = rng.randint(-6, 6)
+    entries = {}
+    for col in range(first, STATES):
+        if col == first or rng.random() < density:
+            entries[col] = gen_cases.random_entry(rng, 1 << 14, 1 << 21)
+    value = sum(m * remaining[col] for col, m in entries.items())
+    entries[STATES] = int(max(-(2 ** 23 - 1), min(2 ** 23 - 1, round(value))))
+    return gen_cases.Row(entries, exponent=exponent)
+
+
+def weak_frames_case(seed):
+    """Five random frames of consistent rows, each followed by SOLVE_APPLY.
+
+    Frames of 2 to 30 rows from first columns 0 to 27, dense or at 30% density, leave
+    some states weakly observed, with a diagonal far below the largest entry of its
+    column. Every row agrees with one set of increments, so the rows are consistent.
+    """
+    case = gen_cases.Case("weak_frames_%d" % seed, seed)
+    rng = case.random
+    remaining = [rng.uniform(-1.0, 1.0) * 2.0 ** -5 for _ in range(STATES)]
+    for _ in range(5):
+        case.write(gen_cases.COMMAND, gen_cases.keyframe(7))
+        density = 1.0 if rng.random() < 0.5 else 0.3
+        rows = [consistent_row(rng, remaining, rng.randint(0, 27), density)
+                for _ in range(rng.randint(2, 30))]
+        case.rows(gen_cases.mark_frame(rows))
+        applied = fixed_increments(case.solve(gen_cases.SOLVE_APPLY))
+        remaining = [r - a for r, a in zip(remaining, applied)]
+    return case
+
+
+def weak_frames(sets):
+    """Each solve's smallest diagonal against its column, and whether it meets the bound."""
+    results = []
+    undecided = []
+    for seed in range(1, sets + 1):
+        name = "weak_frames_%d" % seed
+        gen_cases.CASES[name] = lambda seed=seed: weak_frames_case(seed)
+        for fixed, reference, scale, unresolved, least in run_case(name):
+            if unresolved:
+                undecided.append(name)
+                continue
+            error = float(np.abs(fixed - reference).max())
+            bound = BOUND_FACTOR * UNIT * scale
+            results.append((least, error / bound if bound > 0 else 0.0, name))
+        del gen_cases.CASES[name]
+    results.sort()
+    print("%-16s %12s %10s" % ("case", "least diag", "error/bound"))
+    for least, ratio, name in results:
+        print("%-16s %12.3g %10.3g  %s" % (name, least, ratio, "pass" if ratio <= 1 else "MISS"))
+    if undecided:
+        print("%d solves left undecided by double precision: %s" % (len(undecided), " ".join(undecided)))
+    misses = [least for least, ratio, _ in results if ratio > 1]
+    if not misses:
+        print("no solve missed the bound; least diagonal of all solves %.3g" % results[0][0])
+        return 0
+    worst = max(misses)
+    power = 10.0 ** np.floor(np.log10(worst))
+    threshold = min(step * power for step in (1, 2, 5, 10) if step * power > worst)
+    above = [ratio for least, ratio, _ in results if least >= threshold]
+    print("%d of %d solves missed, the largest least diagonal of a miss %.3g; at %.2g and above "
+          "%d solves, the worst at %.3g of its bound" % (len(misses), len(results), worst, threshold,
+                                                        len(above), max(above) if above else 0.0))
+    return 0
+
+
 def run_case(name):
     """Every solve of a case, in the order the case's models make them."""
     RecordingFactor.solves = []
@@ -250,7 +322,12 @@ def main():
                         help="fold with the row in flight always taken at full size on its grid")
     parser.add_argument("--headroom-cap", type=int, metavar="BITS",
                         help="let the grid of the row in flight fall at most BITS bits a pivot")
+    parser.add_argument("--weak-frames", type=int, metavar="SETS",
+                        help="fold SETS random sets of weakly observed frames and report the least "
+                             "diagonal at which every solve meets the bound")
     args = parser.parse_args()
+    if args.weak_frames:
+        return weak_frames(args.weak_frames)
     if args.x_never_falls:
         srif_array.givens = givens_x_never_falls
     if args.no_headroom:
@@ -269,7 +346,7 @@ def main():
         if not solves:
             print("%-22s streams no increments" % name)
             continue
-        for index, (fixed, reference, scale, unresolved) in enumerate(solves):
+        for index, (fixed, reference, scale, unresolved, least) in enumerate(solves):
             if args.corrupt == name and index == 0:
                 state = int(np.flatnonzero(fixed)[0])
                 fixed[state] += 2.0 ** 14 * 2.0 ** (np.floor(np.log2(abs(fixed[state]))) - 22)
