@@ -12,7 +12,7 @@ import srif_arith  # noqa: E402
 import srif_array  # noqa: E402
 from srif_arith import (EXP_MAX, EXP_MIN, HH_ENTRIES, MANT_MAX, SHIFT_BIAS, UPDATE_LIMIT,  # noqa: E402
                         block_column, hh_length_field, hh_shape_field, hh_shift_field, hh_update,
-                        hh_write, read24, rnd_shift, to_bits)
+                        hh_write, read24, rnd_shift, row_headroom, to_bits)
 from srif_array import BLOCK_COLUMNS, COLUMNS, Factor, coefficient_lanes  # noqa: E402
 
 OP_CODE = {"rotate": 0, "skip": 1, "start": 2, "vector": 3, "update": 4, "done": 5, "measure": 6}
@@ -37,6 +37,29 @@ class UpdateLog:
 
     def __exit__(self, *exc):
         srif_array.hh_update = self.update
+
+
+class SizeLog:
+    """Size bits of the row in flight at every pivot of the model's row folds, in order.
+
+    Bit i is set when some entry v of the row has f(v) >= 2^i, for i below 20. The bits are
+    taken from row_headroom itself, which gives 20 less their count when the exponent does
+    not stop the shift.
+    """
+
+    def __enter__(self):
+        self.sizes = []
+        self.headroom = srif_array.row_headroom
+
+        def record(entries, e_x=0):
+            self.sizes.append((1 << (20 - self.headroom(entries, EXP_MAX))) - 1)
+            return self.headroom(entries, e_x)
+
+        srif_array.row_headroom = record
+        return self
+
+    def __exit__(self, *exc):
+        srif_array.row_headroom = self.headroom
 
 
 class CraftedPivots:
@@ -161,6 +184,10 @@ def dense_row(rng, exponent=2):
     return [rng.randint(-(1 << 22), 1 << 22) for _ in range(COLUMNS)], exponent, 0
 
 
+def short_row(rng, bits, exponent=20):
+    return [rng.randint(-(1 << bits), 1 << bits) for _ in range(COLUMNS)], exponent, 0
+
+
 def sparse_row(rng, columns, exponent=1):
     entries = [0] * COLUMNS
     for k in columns:
@@ -180,6 +207,7 @@ class Writer:
         self.measure_count = 0
         self.seen = {"exchange": 0, "exchange_no_live": 0, "g_exponent": 0, "g_carry": 0, "row_shifts": 0,
                      "left_terms": 0, "lowest_shift": 0, "power_lengths": 0}
+        self.shifts = {"rotate": 0, "swap": 0, "largest": 0}
         self.images = 0
         self.stages = 0
         self.slot_next = 0
@@ -222,40 +250,50 @@ class Writer:
                                                      to_bits(exponent, 8), data))
         return lines
 
-    def _packets(self, slot, trace):
+    def _packets(self, slot, trace, sizes):
         """Packets of one row with their pivot pair dependency counts."""
         packets = []
         base_count = self.pair_count[slot]
         first = trace[0]["pivot"]
         for record in trace:
             if record["op"] == "start":
-                line = (first - 1, "P %x %x %02x %02x %02x %030x %x %x %x" % (
-                    OP_CODE["start"], slot, first, 0, 0, 0, slot, 0, 0))
+                line = (first - 1, "P %x %x %02x %02x %02x %030x %02x %x %x %x" % (
+                    OP_CODE["start"], slot, first, 0, 0, 0, 0, slot, 0, 0))
             else:
                 j = record["pivot"]
                 coef = record["coef"]
                 need = base_count + (j - first + 1)
                 data = coefficient_lanes(coef) if record["op"] == "rotate" else 0
-                line = (j, "P %x %x %02x %02x %02x %030x %x %x %x" % (
+                line = (j, "P %x %x %02x %02x %02x %030x %02x %x %x %x" % (
                     OP_CODE[record["op"]], slot, j, to_bits(coef["e_new"], 8), to_bits(coef["e_x_new"], 8),
-                    data, slot, need, BOUNDARY_LATENCY))
+                    data, coef["x_shift"], slot, need, BOUNDARY_LATENCY))
+                self._count_shift(coef)
             packets.append(line)
+
+        # The pair of pivot j is answered at the size of the row as givens takes it there.
         for record in trace:
             pair = record["pair"]
             if pair is None:
                 continue
-            self._pair(slot, pair["pivot"], pair["diag"], pair["diag_exp"], pair["x"], pair["x_exp"], 1)
+            self._pair(slot, pair["pivot"], pair["diag"], pair["diag_exp"], pair["x"], pair["x_exp"], 1,
+                       sizes[pair["pivot"] - first])
         return packets
 
-    def _pair(self, slot, pivot, diag, diag_exp, x, x_exp, care):
-        self.pairs.append("%x %02x %06x %02x %06x %02x %x" % (
-            slot, pivot, to_bits(diag, 24), to_bits(diag_exp, 8), to_bits(x, 24), to_bits(x_exp, 8), care))
+    def _count_shift(self, coef):
+        if coef["op"] != "rotate" or not coef["x_shift"]:
+            return
+        self.shifts["swap" if coef["cR"] == 0 and coef["cX"] == 0 else "rotate"] += 1
+        self.shifts["largest"] = max(self.shifts["largest"], coef["x_shift"])
+
+    def _pair(self, slot, pivot, diag, diag_exp, x, x_exp, care, size=0):
+        self.pairs.append("%x %02x %06x %02x %06x %02x %x %05x" % (
+            slot, pivot, to_bits(diag, 24), to_bits(diag_exp, 8), to_bits(x, 24), to_bits(x_exp, 8), care, size))
         self.pair_count[slot] += 1
 
     def _packet(self, op, pivot, exp_value, data, need):
         latency = BOUNDARY_LATENCY if need else 0
-        self.events.append("P %x 0 %02x %02x 00 %030x 0 %x %x" % (OP_CODE[op], pivot, to_bits(exp_value, 8),
-                                                                 data, need, latency))
+        self.events.append("P %x 0 %02x %02x 00 %030x 00 0 %x %x" % (OP_CODE[op], pivot, to_bits(exp_value, 8),
+                                                                    data, need, latency))
 
     def block(self, block, e_b, slot):
         """Householder fold of an IMU block kept in S1, with the packet order of the boundary."""
@@ -361,10 +399,11 @@ class Writer:
             slot = self.slot_next
             self.slot_next ^= 1
             trace = []
-            self.factor.fold_row(entries, exponent, first, trace)
+            with SizeLog() as log:
+                self.factor.fold_row(entries, exponent, first, trace)
             self.events.append("W %x" % slot)
             self.events.extend(self._loads(slot, entries, exponent, skip_zero_words))
-            in_flight.append(self._packets(slot, trace))
+            in_flight.append(self._packets(slot, trace, log.sizes))
             if len(in_flight) == 2:
                 self._interleave(*in_flight)
                 in_flight = []
@@ -562,6 +601,16 @@ def main():
         for feature, value in count.items():
             if not value:
                 sys.exit("limit case: no %s update term is %s" % (sign, feature))
+
+    # SHORT ROWS
+    # Dense rows of 2 to 8 bit mantissas at exponent 20 lie far below their grid, so their
+    # rotations shift x up by many bits.
+    writer.rows([short_row(rng, bits) for bits in (2, 3, 5, 8)])
+    writer.dump()
+    print("row folds: %(rotate)d rotations and %(swap)d swaps with x shifted up, by up to %(largest)d bits"
+          % writer.shifts)
+    if not writer.shifts["rotate"] or not writer.shifts["swap"]:
+        sys.exit("no rotation or no swap of the row folds shifts x up")
 
     writer.ext_check([0, 1, 37, 100, 223])
     writer.events.append("Y 25 %032x" % 0x7f0123456789abcdef0011223344556677)

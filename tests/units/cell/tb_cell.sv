@@ -21,6 +21,7 @@ module tb #(
   logic [119:0]     bc_data;
   logic [7:0]       bc_exp;
   logic [7:0]       bc_xexp;
+  logic [4:0]       bc_xshift;
   logic [N-1:0]     cell_full;
   logic [N-1:0]     pp_valid;
   logic [N-1:0]     pp_slot;
@@ -36,6 +37,7 @@ module tb #(
   logic [119:0]     ld_data;
   logic [7:0]       ld_exp;
   logic [1:0]       slot_busy   [N];
+  logic [39:0]      x_size      [N];
   logic [N-1:0]     cell_idle;
   logic             clr_start;
   logic [N-1:0]     clr_done;
@@ -115,6 +117,7 @@ module tb #(
       .bc_data        (bc_data),
       .bc_exp         (bc_exp),
       .bc_xexp        (bc_xexp),
+      .bc_xshift      (bc_xshift),
       .cell_full      (cell_full[c]),
       .pp_valid       (pp_valid[c]),
       .pp_slot        (pp_slot[c]),
@@ -130,6 +133,7 @@ module tb #(
       .ld_data        (ld_data),
       .ld_exp         (ld_exp),
       .cell_slot_busy (slot_busy[c]),
+      .cell_x_size    (x_size[c]),
       .cell_idle      (cell_idle[c]),
       .clr_start      (clr_start),
       .clr_done       (clr_done[c]),
@@ -241,6 +245,7 @@ module tb #(
   logic [23:0] expect_x     [2][MAX_PAIRS];
   logic [7:0]  expect_xexp  [2][MAX_PAIRS];
   logic        expect_care  [2][MAX_PAIRS];
+  logic [19:0] expect_size  [2][MAX_PAIRS];
   int          expect_count [2];
   int          pair_count   [2];
   int          pair_errors;
@@ -254,6 +259,7 @@ module tb #(
     int x;
     int xexp;
     int care;
+    int size;
     string folder;
     expect_count[0] = 0;
     expect_count[1] = 0;
@@ -261,8 +267,9 @@ module tb #(
       folder = ".";
     end
     fd = $fopen({folder, "/pairs.txt"}, "r");
-    while ($fscanf(fd, "%h %h %h %h %h %h %h", slot, pivot, diag, dexp, x, xexp, care) == 7) begin
+    while ($fscanf(fd, "%h %h %h %h %h %h %h %h", slot, pivot, diag, dexp, x, xexp, care, size) == 8) begin
       expect_care[slot][expect_count[slot]]  = 1'(care);
+      expect_size[slot][expect_count[slot]]  = 20'(size);
       expect_pivot[slot][expect_count[slot]] = 7'(pivot);
       expect_diag[slot][expect_count[slot]]  = 24'(diag);
       expect_dexp[slot][expect_count[slot]]  = 8'(dexp);
@@ -296,6 +303,39 @@ module tb #(
       end
     end
   end
+
+  // ROW SIZE
+  // The boundary takes the size bits of a slot, ORed over the cells, once its pair is in and
+  // no cell has work of the slot left. They must then give the row in flight as the model
+  // holds it at that pivot.
+  int size_checks = 0;
+  int size_errors = 0;
+  int row_pairs = 0;
+
+  function automatic logic slot_in_use(input int slot);
+    for (int c = 0; c < N; c++) begin
+      if (slot_busy[c][slot]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic check_size(input int slot, input int index);
+    logic [19:0] size;
+    size = '0;
+    for (int c = 0; c < N; c++) begin
+      size = size | x_size[c][20*slot +: 20];
+    end
+    size_checks++;
+    if (size !== expect_size[slot][index]) begin
+      size_errors++;
+      if (size_errors < 8) begin
+        $display("SIZE MISMATCH slot %0d pair #%0d pivot %0d at %0t: %05x, expected %05x", slot, index,
+                 expect_pivot[slot][index], $time, size, expect_size[slot][index]);
+      end
+    end
+  endtask
 
   // EXPECTED MEASURE PACKETS
   // One per cell and hh_measure, in the order of the packets.
@@ -436,6 +476,7 @@ module tb #(
     int pivot;
     int exp_value;
     int xexp_value;
+    int xshift_value;
     logic [119:0] data;
     int dep_slot;
     int dep_count;
@@ -459,6 +500,7 @@ module tb #(
     bc_data = '0;
     bc_exp = '0;
     bc_xexp = '0;
+    bc_xshift = '0;
     ld_valid = 1'b0;
     ld_slot = 1'b0;
     ld_first = 1'b0;
@@ -529,14 +571,25 @@ module tb #(
         @(negedge clk);
         ld_valid = 1'b0;
       end else if (command == "P") begin
-        void'($fscanf(fd, "%h %h %h %h %h %h %h %h %h", op, slot, pivot, exp_value, xexp_value, data, dep_slot, dep_count,
-                      latency));
-        if (pair_count[dep_slot] < dep_count) begin
+        void'($fscanf(fd, "%h %h %h %h %h %h %h %h %h %h", op, slot, pivot, exp_value, xexp_value, data, xshift_value,
+                      dep_slot, dep_count, latency));
+        // A rotate or skip packet also waits, as at the boundary, until no cell has work of
+        // its slot left.
+        if (pair_count[dep_slot] < dep_count || (op <= 1 && dep_count > 0 && slot_in_use(slot))) begin
           while (pair_count[dep_slot] < dep_count) @(negedge clk);
+          while (op <= 1 && dep_count > 0 && slot_in_use(slot)) @(negedge clk);
+          if (op <= 1 && dep_count > 0) begin
+            check_size(dep_slot, dep_count - 1);
+          end
           wait_cycles(latency);
           @(negedge clk);
-        end else if (!(lookahead && sent_last)) begin
-          @(negedge clk);
+        end else begin
+          if (op <= 1 && dep_count > 0) begin
+            check_size(dep_slot, dep_count - 1);
+          end
+          if (!(lookahead && sent_last)) begin
+            @(negedge clk);
+          end
         end
         while (lookahead ? full_before : |cell_full) @(negedge clk);
         if (packets == 0) begin
@@ -548,6 +601,7 @@ module tb #(
         bc_pivot = 7'(pivot);
         bc_exp   = 8'(exp_value);
         bc_xexp  = 8'(xexp_value);
+        bc_xshift = 5'(xshift_value);
         bc_data  = data;
         packets  = packets + 1;
         @(negedge clk);
@@ -641,7 +695,17 @@ module tb #(
     $fclose(fd);
     wait_idle();
 
-    errors = pair_errors + measure_errors;
+    for (int s = 0; s < 2; s++) begin
+      for (int n = 0; n < expect_count[s]; n++) begin
+        row_pairs += int'(expect_care[s][n]);
+      end
+    end
+    $display("row size: %0d of %0d row pairs checked, %0d mismatches", size_checks, row_pairs, size_errors);
+    errors = pair_errors + measure_errors + size_errors;
+    if (size_checks != row_pairs) begin
+      $display("SIZE COUNT %0d checks for %0d row pairs", size_checks, row_pairs);
+      errors = errors + 1;
+    end
     for (int c = 0; c < N; c++) begin
       errors = errors + cell_errors[c];
       if (measure_count[c] != expect_measures[c]) begin
