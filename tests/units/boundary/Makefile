@@ -71,8 +71,9 @@ endef
 # Each of these must fail: the skip decided on the arrival value, x held at its arrival
 # exponent (in the float check and in the boundary), x kept from falling below its
 # arrival exponent, one rounding of the seed made a
-# truncation, the order rule off by one pivot, and the recurrence assertion tightened by
-# one cycle.
+# truncation, the order rule off by one pivot, the recurrence assertion tightened by
+# one cycle, the sR or the cX shift taken at the unshifted x exponent, no x shift in the
+# packet, the swap's diagonal left unshifted, and the shift not stopped at exponent -128.
 negative: vectors
 	cd $(ROOT)/model && ! python3 check_fold.py --seed $(SEED) --arrival-skip
 	cd $(ROOT)/model && ! python3 check_fold.py --seed $(SEED) --fixed-x-exponent
@@ -81,6 +82,11 @@ negative: vectors
 	$(call mutant_fails,round,s/s1_base - 24'(rnd_shift(64'(s1_seed_product), 6'd17))/s1_base - 24'(64'(s1_seed_product) >> 17)/)
 	$(call mutant_fails,order,s/(progress\[1 - slot\] > cand_order\[slot\])/(progress[1 - slot] >= cand_order[slot])/)
 	$(call mutant_fails,budget,s/assert (f2_age <= 5'd2);/assert (f2_age <= 5'd1);/)
+	$(call mutant_fails,shift_sr,s/12'(s1_norm_exp_x) - 12'(s1_exp_size)/12'(s1_norm_exp_x) - 12'(s1_exp_size) - 12'(pair_headroom[s1_slot])/)
+	$(call mutant_fails,shift_cx,s/12'(s1_norm_exp_d) - 12'(s1_exp_size)/12'(s1_norm_exp_d) - 12'(s1_exp_size) - 12'(pair_headroom[s1_slot])/)
+	$(call mutant_fails,shift_packet,s/bc_xshift <= (cand_op\[row_send_slot\] == OP_ROTATE) ? pair_headroom\[row_send_slot\] : 5'd0;/bc_xshift <= 5'd0;/)
+	$(call mutant_fails,swap_diag,s/(r_raw_abs_x <<< pair_headroom\[f2_slot\])/r_raw_abs_x/)
+	$(call mutant_fails,shift_stop,s/return (limit < 8'(headroom)) ? limit\[4:0\] : headroom;/return headroom;/)
 	cd $(ROOT)/model && ! python3 check_fold.py --seed $(SEED) --release-block
 	$(call mutant_fails,tie,s/if (!best_valid || rank2_key > best_key) begin/if (!best_valid || rank2_key >= best_key) begin/)
 	@echo "negative checks failed as they should"

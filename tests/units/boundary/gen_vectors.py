@@ -42,6 +42,20 @@ def pick_exponent(rng):
     return rng.randint(-6, 6)
 
 
+def pick_size_pair(rng):
+    """A pair with a row in flight far below its grid: x and the row's largest entry.
+
+    x is small, and half the time it is the row's largest entry. A quarter of the pairs
+    sit near exponent -128, where the shift stops early.
+    """
+    width = rng.randint(0, 19)
+    x = rng.choice([1, -1]) * rng.randint(1, 1 << width)
+    d = 0 if rng.random() < 0.2 else pick_mantissa(rng, allow_zero=False)
+    e_x = rng.randint(-128, -110) if rng.random() < 0.25 else pick_exponent(rng)
+    largest = 0 if rng.random() < 0.5 else rng.choice([1, -1]) * rng.randint(0, 1 << rng.randint(width, 22))
+    return (d, pick_exponent(rng), x, e_x, [x, largest])
+
+
 def review_pairs():
     # R = [[2,0,1],[0,2,0],[0,0,2]], x = [1,0,0] placed at pivots 81..83.
     mant = [[1 << 21, 0, 1 << 20, 0], [0, 1 << 21, 0, 0], [0, 0, 1 << 21, 0]]
@@ -50,8 +64,8 @@ def review_pairs():
     x_exp = 1
     pairs = []
     for j in range(3):
-        pairs.append((mant[j][j], exps[j], x[j], x_exp))
-        coefs = arith.givens(mant[j][j], exps[j], x[j], x_exp)
+        pairs.append((mant[j][j], exps[j], x[j], x_exp, list(x)))
+        coefs = arith.givens(mant[j][j], exps[j], x[j], x_exp, arith.row_headroom(x, x_exp))
         if coefs["op"] == "skip":
             continue
         for k in range(j + 1, 4):
@@ -65,7 +79,15 @@ def review_pairs():
 
 def empty_start_pairs():
     # Small diagonals left by swaps into a cleared factor, met by rows at a lower exponent.
-    return [(389704, 4, -3938773, -4), (529741, 3, 5384697, -4)]
+    return [(389704, 4, -3938773, -4, [-3938773]), (529741, 3, 5384697, -4, [5384697])]
+
+
+def size_bits(entries):
+    """Size bits of a row in flight, from the headroom that the exponent does not stop."""
+    return (1 << (20 - arith.row_headroom(entries, arith.EXP_MAX))) - 1
+
+
+SIZE_CASES = ["rotation shifted", "swap shifted", "shift stopped at -128", "shift of 20"]
 
 
 def write_rows(path, rng, count):
@@ -80,19 +102,34 @@ def write_rows(path, rng, count):
             first = rng.randint(60, 83)
         pairs = []
         for _ in range(first, 84):
+            if rng.random() < 0.3:
+                pairs.append(pick_size_pair(rng))
+                continue
             d = pick_mantissa(rng)
             x = pick_mantissa(rng)
-            pairs.append((d, pick_exponent(rng), x, pick_exponent(rng)))
+            pairs.append((d, pick_exponent(rng), x, pick_exponent(rng), [arith.from_bits(x, 24)]))
         rows.append((first, pairs))
+    seen = {case: 0 for case in SIZE_CASES}
     with open(path, "w") as out:
         out.write(f"{len(rows):x}\n")
         for first, pairs in rows:
             out.write(f"{first:x}\n")
-            for d, e_d, x, e_x in pairs:
-                coefs = arith.givens(arith.read24(d), e_d, arith.read24(x), e_x)
+            for d, e_d, x, e_x, entries in pairs:
+                headroom = arith.row_headroom(entries, e_x)
+                coefs = arith.givens(arith.read24(d), e_d, arith.read24(x), e_x, headroom)
                 data = arith.pack_lanes([coefs["cR"], coefs["sR"], coefs["cX"], coefs["sX"], coefs["diag"]])
                 out.write(f"{hex24(d)} {hex8(e_d)} {hex24(x)} {hex8(e_x)} "
-                          f"{OPS[coefs['op']]:x} {data:030x} {hex8(coefs['e_new'])} {hex8(coefs['e_x_new'])}\n")
+                          f"{OPS[coefs['op']]:x} {data:030x} {hex8(coefs['e_new'])} {hex8(coefs['e_x_new'])} "
+                          f"{size_bits(entries):05x} {coefs['x_shift']:02x}\n")
+                if coefs["x_shift"]:
+                    seen["swap shifted" if arith.read24(d) == 0 else "rotation shifted"] += 1
+                    seen["shift of 20"] += coefs["x_shift"] == 20
+                if headroom < arith.row_headroom(entries, arith.EXP_MAX) and arith.read24(x):
+                    seen["shift stopped at -128"] += 1
+    print("row pairs: " + ", ".join(f"{number} {case}" for case, number in seen.items()))
+    missing = [case for case, number in seen.items() if not number]
+    if missing:
+        sys.exit(f"the row pairs never showed: {', '.join(missing)}")
 
 
 def write_reciprocals(path, rng, count):

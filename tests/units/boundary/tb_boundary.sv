@@ -35,10 +35,7 @@ module tb;
   logic [N*90-1:0] ms_length;
   logic [N-1:0]    cell_full;
   logic [2*N-1:0]  cell_slot_busy;
-  logic [4*N-1:0]  cell_x_size;
-
-  // Every row reads as full size, so the fit tests take no headroom and the vectors hold.
-  assign cell_x_size = '1;
+  logic [40*N-1:0] cell_x_size;
   logic [N-1:0]    cell_idle;
   logic            bc_valid;
   logic [2:0]      bc_op;
@@ -47,6 +44,7 @@ module tb;
   logic [119:0]    bc_data;
   logic [7:0]      bc_exp;
   logic [7:0]      bc_xexp;
+  logic [4:0]      bc_xshift;
   logic            bd_stg_req;
   logic            bd_stg_we;
   logic [7:0]      bd_stg_addr;
@@ -94,6 +92,7 @@ module tb;
     .bc_data        (bc_data),
     .bc_exp         (bc_exp),
     .bc_xexp        (bc_xexp),
+    .bc_xshift      (bc_xshift),
     .bd_stg_req     (bd_stg_req),
     .bd_stg_we      (bd_stg_we),
     .bd_stg_addr    (bd_stg_addr),
@@ -126,6 +125,8 @@ module tb;
   logic [119:0] want_data [MAX_ROWS][MAX_PAIRS];
   logic [7:0]  want_exp [MAX_ROWS][MAX_PAIRS];
   logic [7:0]  want_xexp [MAX_ROWS][MAX_PAIRS];
+  logic [19:0] pair_size [MAX_ROWS][MAX_PAIRS];
+  logic [4:0]  want_xshift [MAX_ROWS][MAX_PAIRS];
 
   int          rcp_count;
   logic [23:0] rcp_in_m [1024];
@@ -159,14 +160,19 @@ module tb;
     logic [119:0] data;
     int exp_value;
     int xexp_value;
+    int size_value;
+    int xshift_value;
     fd = $fopen({vector_dir, "/rows.hex"}, "r");
     code = $fscanf(fd, "%h", row_count);
     for (int row = 0; row < row_count; row++) begin
       code = $fscanf(fd, "%h", first);
       row_first_col[row] = first;
       for (int pivot = first; pivot < 84; pivot++) begin
-        code = $fscanf(fd, "%h %h %h %h %h %h %h %h", value_a, value_b, value_c, value_d, op, data, exp_value,
-                       xexp_value);
+        code = $fscanf(fd, "%h %h %h %h %h %h %h %h %h %h", value_a, value_b, value_c, value_d, op, data, exp_value,
+                       xexp_value, size_value, xshift_value);
+        if (code != 10) begin
+          $fatal(1, "rows.hex: row %0d pivot %0d cut short", row, pivot);
+        end
         pair_d[row][pivot - first] = 24'(value_a);
         pair_ed[row][pivot - first] = 8'(value_b);
         pair_x[row][pivot - first] = 24'(value_c);
@@ -175,6 +181,8 @@ module tb;
         want_data[row][pivot - first] = data;
         want_exp[row][pivot - first] = 8'(exp_value);
         want_xexp[row][pivot - first] = 8'(xexp_value);
+        pair_size[row][pivot - first] = 20'(size_value);
+        want_xshift[row][pivot - first] = 5'(xshift_value);
       end
     end
     $fclose(fd);
@@ -262,6 +270,7 @@ module tb;
   int   pair_waits = 0;
   int   tie_waits = 0;
   int   budget_edge = 0;
+  int   shifted_packets = 0;
 
   // A pair's first chance is the first cycle in which it is at the intake and no cell is
   // busy with its slot.
@@ -330,6 +339,7 @@ module tb;
   int   latency_min = 1000;
   int   latency_max = 0;
   int   spacing_next = 0;
+  logic [19:0] slot_size [2] = '{20'd0, 20'd0};
 
   task automatic drive_pairs();
     logic [N-1:0] used;
@@ -351,6 +361,7 @@ module tb;
           pp_diag_exp[owner*8 +: 8] = pair_ed[due_row[slot]][index];
           pp_x[owner*24 +: 24] = pair_x[due_row[slot]][index];
           pp_x_exp[owner*8 +: 8] = pair_ex[due_row[slot]][index];
+          slot_size[slot] = pair_size[due_row[slot]][index];
           due_live[slot] = 1'b0;
           sent_at[slot] = cycle;
           if (pair_open[1 - slot] && cycle - sent_at[1 - slot] <= 12) begin
@@ -394,10 +405,13 @@ module tb;
       if (pivot_seen != slot_last[slot] + 1) begin
         fail($sformatf("slot %0d pivot %0d after %0d", slot, pivot_seen, slot_last[slot]));
       end else if (bc_op != want_op[row][index] || bc_data != want_data[row][index]
-                   || bc_exp != want_exp[row][index] || bc_xexp != want_xexp[row][index]) begin
-        fail($sformatf("row %0d pivot %0d: got op %0d data %030h exp %02h x exp %02h, want op %0d data %030h exp %02h x exp %02h",
-                       row, pivot_seen, bc_op, bc_data, bc_exp, bc_xexp, want_op[row][index],
-                       want_data[row][index], want_exp[row][index], want_xexp[row][index]));
+                   || bc_exp != want_exp[row][index] || bc_xexp != want_xexp[row][index]
+                   || bc_xshift != want_xshift[row][index]) begin
+        fail($sformatf("row %0d pivot %0d: got op %0d data %030h exp %02h x exp %02h shift %0d, want op %0d data %030h exp %02h x exp %02h shift %0d",
+                       row, pivot_seen, bc_op, bc_data, bc_exp, bc_xexp, bc_xshift, want_op[row][index],
+                       want_data[row][index], want_exp[row][index], want_xexp[row][index], want_xshift[row][index]));
+      end else if (bc_xshift != 5'd0) begin
+        shifted_packets++;
       end
     end
     if (slot != older_slot && slot_live[older_slot] && !slot_sent_last[older_slot]) begin
@@ -788,6 +802,23 @@ module tb;
       end
       cell_idle = (idle_left > 0) ? 4'b1101 : 4'b1111;
 
+      // Size bits of the row in flight. While a slot is busy the cells have only part of
+      // its results, so they show a shorter row. Otherwise one cell at random shows the
+      // whole row and the others a part of it.
+      for (int slot = 0; slot < 2; slot++) begin
+        int holder;
+        holder = $urandom % N;
+        for (int cell_index = 0; cell_index < N; cell_index++) begin
+          if (busy_left[slot] > 0) begin
+            cell_x_size[40*cell_index + 20*slot +: 20] = slot_size[slot] >> (1 + ($urandom % 20));
+          end else if (cell_index == holder) begin
+            cell_x_size[40*cell_index + 20*slot +: 20] = slot_size[slot];
+          end else begin
+            cell_x_size[40*cell_index + 20*slot +: 20] = slot_size[slot] >> ($urandom % 21);
+          end
+        end
+      end
+
       // The intake now sees the busy bits that the next edge takes.
       #0 check_intake();
     end
@@ -823,6 +854,7 @@ module tb;
     end
     cell_full = '0;
     cell_slot_busy = '0;
+    cell_x_size = '0;
     cell_idle = '1;
     bd_stg_gnt = 1'b0;
     bd_stg_rvalid = 1'b0;
@@ -896,6 +928,10 @@ module tb;
     end
     if (tie_waits == 0 || pair_waits == tie_waits || budget_edge == 0) begin
       fail("a wait on a tie, a wait on a reservation or a result at the budget limit never came up");
+    end
+    $display("row in flight: %0d rotate packets with x shifted up", shifted_packets);
+    if (shifted_packets == 0) begin
+      fail("no rotate packet shifted x up");
     end
     $display("block column: pair to hh_measure ready %0d to %0d cycles, last measure to hh_update %0d to %0d, %0d cycles a column in the boundary",
              column_min, column_max, answer_min, answer_max, column_cycles / column_count);
