@@ -23,7 +23,7 @@ vectors: array-vectors
 	python3 $(HERE)/gen_vectors.py --out $(VECTORS) --seed $(SEED)
 
 array-vectors:
-	python3 $(HERE)/gen_array.py --out $(VECTORS) --seed $(SEED)
+	python3 $(HERE)/gen_array.py --out $(VECTORS) --seed $(SEED) --short 4
 
 model:
 	cd $(ROOT)/model && python3 check_fold.py --seed $(SEED)
@@ -39,9 +39,10 @@ array-fourstate: array-vectors
 	printf '%s\n' +define+FAKERAM_IDLE_X $(ARRAY) > $(BUILD)/array_files.f
 	cd $(BUILD) && $(call run_sim,$(BUILD)/array_files.f,tb,$(SEED)) +vectors=$(VECTORS)
 
-# Dense rows into a full factor, two in flight: cycles a row.
+# Dense rows into a full factor, two in flight: cycles a row and the diagonal recurrence.
+DENSE_ROWS ?= 64
 array-dense: array
-	python3 $(HERE)/gen_array.py --out $(BUILD)/dense --seed $(SEED) --rows 16 --dense --prior
+	python3 $(HERE)/gen_array.py --out $(BUILD)/dense --seed $(SEED) --rows $(DENSE_ROWS) --dense --prior
 	$(BUILD)/array_obj/tb_array +vectors=$(BUILD)/dense
 
 lint:

@@ -40,6 +40,12 @@ def random_row(rng, dense):
     return entries, exponent, first
 
 
+def short_row(rng):
+    # Mantissas of 2 to 8 bits at exponent 20 lie far below their grid.
+    bits = rng.randint(2, 8)
+    return [rng.randint(-(1 << bits), 1 << bits) for _ in range(COLUMNS)], 20, 0
+
+
 def fill_prior(rng, factor, exponent):
     for j in range(COLUMNS - 1):
         factor.exp[j] = exponent
@@ -280,6 +286,8 @@ def main():
     parser.add_argument("--rows", type=int, default=10)
     parser.add_argument("--dense", action="store_true", help="dense rows from column 0 only")
     parser.add_argument("--prior", action="store_true", help="start from a full factor loaded into the banks")
+    parser.add_argument("--short", type=int, default=0,
+                        help="rows of short mantissas, half before the others and half after them")
     args = parser.parse_args()
     rng = random.Random(args.seed)
     os.makedirs(args.out, exist_ok=True)
@@ -289,11 +297,23 @@ def main():
     write_image(os.path.join(args.out, "array_prior.hex"), factor)
 
     # ROWS
+    # Short rows into empty factor rows swap with x shifted up, and after the others they
+    # rotate with it.
+    shifted = {"rotate": 0, "swap": 0}
+    lead = args.short // 2
     with open(os.path.join(args.out, "array_rows.hex"), "w") as out:
-        out.write(f"{args.rows:x}\n")
-        for _ in range(args.rows):
-            entries, exponent, first = random_row(rng, args.dense)
-            factor.fold_row(entries, exponent, first)
+        out.write(f"{args.rows + args.short:x}\n")
+        for index in range(args.rows + args.short):
+            if lead <= index < lead + args.rows:
+                entries, exponent, first = random_row(rng, args.dense)
+            else:
+                entries, exponent, first = short_row(rng)
+            trace = []
+            factor.fold_row(entries, exponent, first, trace)
+            for record in trace:
+                coef = record.get("coef")
+                if record["op"] == "rotate" and coef["x_shift"]:
+                    shifted["swap" if coef["cR"] == coef["cX"] == coef["sX"] == 0 else "rotate"] += 1
             out.write(f"{first:x} {to_bits(exponent, 8):02x}\n")
             for w in range(17):
                 data = 0
@@ -301,6 +321,9 @@ def main():
                     data |= to_bits(value, 24) << (24 * lane)
                 out.write(f"{data:030x}\n")
     write_image(os.path.join(args.out, "array_after_rows.hex"), factor)
+    print(f"rows: {shifted['rotate']} rotations and {shifted['swap']} swaps shift x up")
+    if args.short > 1 and not (shifted["rotate"] and shifted["swap"]):
+        sys.exit("gen_array.py: the short rows give no rotation or no swap that shifts x up")
 
     # IMU BLOCKS
     # The first block follows the rows, the others start from a factor of their own.

@@ -4,6 +4,7 @@
 module tb;
 
   localparam int N = 4;
+  localparam int MAX_ROWS = 256;
 
   // CLOCK AND RESET
   logic clk = 1'b0;
@@ -19,6 +20,7 @@ module tb;
   logic [119:0]    bc_data;
   logic [7:0]      bc_exp;
   logic [7:0]      bc_xexp;
+  logic [4:0]      bc_xshift;
   logic [N-1:0]    cell_full;
   logic [N-1:0]    pp_valid;
   logic [N-1:0]    pp_slot;
@@ -34,7 +36,7 @@ module tb;
   logic [119:0]    ld_data;
   logic [7:0]      ld_exp;
   logic [2*N-1:0]  cell_slot_busy;
-  logic [4*N-1:0]  cell_x_size;
+  logic [40*N-1:0] cell_x_size;
   logic [N-1:0]    cell_idle;
   logic            clr_start;
   logic [N-1:0]    clr_done;
@@ -110,6 +112,7 @@ module tb;
     .bc_data        (bc_data),
     .bc_exp         (bc_exp),
     .bc_xexp        (bc_xexp),
+    .bc_xshift      (bc_xshift),
     .bd_stg_req     (bd_stg_req),
     .bd_stg_we      (bd_stg_we),
     .bd_stg_addr    (bd_stg_addr),
@@ -139,6 +142,7 @@ module tb;
       .bc_data         (bc_data),
       .bc_exp          (bc_exp),
       .bc_xexp         (bc_xexp),
+      .bc_xshift       (bc_xshift),
       .cell_full       (cell_full[c]),
       .pp_valid        (pp_valid[c]),
       .pp_slot         (pp_slot[c]),
@@ -154,7 +158,7 @@ module tb;
       .ld_data         (ld_data),
       .ld_exp          (ld_exp),
       .cell_slot_busy  (cell_slot_busy[2*c +: 2]),
-      .cell_x_size     (cell_x_size[4*c +: 4]),
+      .cell_x_size     (cell_x_size[40*c +: 40]),
       .cell_idle       (cell_idle[c]),
       .clr_start       (clr_start),
       .clr_done        (clr_done[c]),
@@ -243,9 +247,9 @@ module tb;
   string  vector_dir;
   int     errors = 0;
   int     row_count;
-  int     row_first_col [64];
-  int     row_exponent [64];
-  logic [119:0] row_word [64][17];
+  int     row_first_col [MAX_ROWS];
+  int     row_exponent [MAX_ROWS];
+  logic [119:0] row_word [MAX_ROWS][17];
 
   localparam int BLOCKS = 16;
   localparam int KEEP = 0;
@@ -301,6 +305,9 @@ module tb;
     int value_d;
     fd = $fopen({vector_dir, "/array_rows.hex"}, "r");
     code = $fscanf(fd, "%h", row_count);
+    if (code != 1 || row_count < 1 || row_count > MAX_ROWS) begin
+      $fatal(1, "array_rows.hex: %0d rows, the bench holds 1 to %0d", row_count, MAX_ROWS);
+    end
     for (int row = 0; row < row_count; row++) begin
       code = $fscanf(fd, "%h %h", value_a, value_b);
       row_first_col[row] = value_a;
@@ -581,7 +588,7 @@ module tb;
   int         rows_done;
 
   int         cycle = 0;
-  int         done_cycle [64];
+  int         done_cycle [MAX_ROWS];
   int         cut_total;
 
   always @(posedge clk) begin
@@ -597,7 +604,106 @@ module tb;
     end
   end
 
+  // DIAGONAL RECURRENCE
+  // For every pivot pair of the row folds, from the bank read of R(j,j) (cycle 1, the cycle
+  // before pp_valid) to the end of the bc_valid cycle of pivot j's packet. The intake wait
+  // runs from the pair's first chance to enter the pipeline (cycle 3) to the first cycle in
+  // which no cell is busy with its slot. Both are measured at the ports and never fail the run.
+  localparam int BUDGET = 18;
+  localparam int LONGEST = 128;
+
+  logic pair_open [2] = '{1'b0, 1'b0};
+  logic pair_ready [2];
+  int   pair_pivot [2];
+  int   pair_cycle [2];
+  int   pair_wait [2];
+  int   recurrence_count [LONGEST + 1];
+  int   wait_count [LONGEST + 1];
+  int   recurrence_pairs = 0;
+  int   recurrence_total = 0;
+  int   recurrence_max = 0;
+  int   recurrence_over = 0;
+  int   ready_max = 0;
+  int   wait_max = 0;
+  int   waits_over_one = 0;
+  int   row_pairs = 0;
+
+  function automatic logic slot_in_use(input int slot);
+    for (int c = 0; c < N; c++) begin
+      if (cell_slot_busy[2*c + slot]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst && phase == "rows") begin
+      if (bc_valid && bc_op <= 3'd1 && pair_open[bc_slot] && int'(bc_pivot) == pair_pivot[bc_slot]) begin
+        automatic int slot = int'(bc_slot);
+        automatic int length = cycle - pair_cycle[slot] + 2;
+        recurrence_count[(length > LONGEST) ? LONGEST : length]++;
+        wait_count[(pair_wait[slot] > LONGEST) ? LONGEST : pair_wait[slot]]++;
+        recurrence_pairs++;
+        recurrence_total += length;
+        recurrence_max = (length > recurrence_max) ? length : recurrence_max;
+        recurrence_over += int'(length > BUDGET);
+        ready_max = (length - pair_wait[slot] > ready_max) ? length - pair_wait[slot] : ready_max;
+        wait_max = (pair_wait[slot] > wait_max) ? pair_wait[slot] : wait_max;
+        waits_over_one += int'(pair_wait[slot] > 1);
+        pair_open[slot] = 1'b0;
+      end
+
+      for (int slot = 0; slot < 2; slot++) begin
+        if (pair_open[slot] && !pair_ready[slot] && cycle > pair_cycle[slot] && !slot_in_use(slot)) begin
+          pair_ready[slot] = 1'b1;
+          pair_wait[slot] = cycle - pair_cycle[slot] - 1;
+        end
+      end
+
+      for (int c = 0; c < N; c++) begin
+        if (pp_valid[c]) begin
+          automatic int slot = int'(pp_slot[c]);
+          pair_open[slot] = 1'b1;
+          pair_ready[slot] = 1'b0;
+          pair_pivot[slot] = int'(pp_pivot[7*c +: 7]);
+          pair_cycle[slot] = cycle;
+          row_pairs++;
+        end
+      end
+    end
+  end
+
+  function automatic string spread_of(input int counts [LONGEST + 1]);
+    string spread;
+    spread = "";
+    for (int length = 0; length <= LONGEST; length++) begin
+      if (counts[length] != 0) begin
+        spread = {spread, $sformatf(" %0d:%0d", length, counts[length])};
+      end
+    end
+    return spread;
+  endfunction
+
+  task automatic report_recurrence();
+    $display("recurrence: %0d of %0d row pairs answered, pairs by cycles (%0d and more counted at %0d):%s",
+             recurrence_pairs, row_pairs, LONGEST, LONGEST, spread_of(recurrence_count));
+    $display("intake wait: pairs by cycles:%s", spread_of(wait_count));
+    $display("FIGURE recurrence_pairs %0d", recurrence_pairs);
+    $display("FIGURE recurrence_max %0d", recurrence_max);
+    $display("FIGURE recurrence_mean %0d.%02d", recurrence_total / ((recurrence_pairs > 0) ? recurrence_pairs : 1),
+             (100 * recurrence_total / ((recurrence_pairs > 0) ? recurrence_pairs : 1)) % 100);
+    $display("FIGURE recurrence_over_18 %0d", recurrence_over);
+    $display("FIGURE recurrence_max_less_intake_wait %0d", ready_max);
+    $display("FIGURE intake_wait_max %0d", wait_max);
+    $display("FIGURE intake_wait_over_1 %0d", waits_over_one);
+  endtask
+
   initial begin
+    for (int length = 0; length <= LONGEST; length++) begin
+      recurrence_count[length] = 0;
+      wait_count[length] = 0;
+    end
     if (!$value$plusargs("vectors=%s", vector_dir)) begin
       vector_dir = "vectors";
     end
@@ -690,6 +796,7 @@ module tb;
       $display("%0d shift fields and measure packets differ", stream_misses);
     end
     $display("cell queues: %0d cycles full, %0d misses", queue_full_cycles, cell_misses);
+    report_recurrence();
     errors += cell_misses;
 
     if (errors == 0) begin
