@@ -272,9 +272,9 @@ accuracy:
 	$(PYTHON) model/check_accuracy.py
 
 # Random consistent frames that leave states weakly observed: the least diagonal,
-# against its column, at which every solve meets the bound. It takes about two
+# against its column, at which every solve meets the bound. It takes about eight
 # minutes, so it stays out of CI.
-WEAK_SETS := 200
+WEAK_SETS := 1000
 
 accuracy-weak:
 	$(PYTHON) model/check_accuracy.py --weak-frames $(WEAK_SETS)

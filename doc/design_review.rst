@@ -79,7 +79,9 @@ First review
      - minor
      - an 8-bit seed with a full Newton step takes about 23 cycles
      - cycle allotment in the plan, with the Newton step merged with the coefficient multiplies
-     - assertion in the boundary cell
+     - assertion in the boundary cell on its pipeline's 16 cycles. The recurrence from the
+       diagonal read misses its 18 cycles, because a pair waits for the size of the row in
+       flight, and the array bench measures it (plan, section Recurrence budget)
    * - R13
      - minor
      - 69 um beside bank B0 for about 281 pins

@@ -121,10 +121,18 @@ packet that stands for pivot f - 1 under the same rule.
 Recurrence budget
 ~~~~~~~~~~~~~~~~~
 
-From the read of R(j+1, j+1), or from the end of the row's previous rotation in every cell
-where that comes later, to the coefficients at every cell, at most 18 cycles. The wait for
-the previous rotation gives the boundary the size of the row in flight (array note, section
-Givens coefficients). The boundary section gives the final table.
+From the read of R(j+1, j+1) to the coefficients at every cell, at most 18 cycles, as the
+requirements fix it. The boundary's pipeline keeps its share of the budget, 16 cycles from
+the intake to the broadcast (array note, section Coefficient pipeline).
+
+The design misses this budget. The rotation puts the row in flight on its own grid, which
+needs the size of every entry as the previous rotation left it (array note, section Givens
+coefficients), so a pivot pair waits at the boundary's intake until no cell has work of its
+slot left. Rotations early in a row take longer than the recurrence, so the wait is often
+long. In ``make array-dense`` of the boundary's unit tests (64 dense rows into a full
+factor, seed 1) 5,375 of 5,376 pivot pairs took more than 18 cycles, 74 on average and 144
+at most, with waits at the intake of up to 127 cycles. The frame still meets its bound,
+because the other row in flight keeps the cells busy during the wait (section Throughput).
 
 Throughput
 ~~~~~~~~~~
@@ -198,6 +206,7 @@ bc_data       120    rotate: cR, sR, cX, sX in lanes 0 to 3, new R(j,j) in lane 
                      hh ops: five entries
 bc_exp        8      new row exponent of R(j, .) (rotate), block data exponent (hh)
 bc_xexp       8      new exponent of the slot's x (rotate), its present one (skip), else 0
+bc_xshift     5      left shift of the slot's x entries before the rotation (rotate), else 0
 cell_full     N      a cell's packet queue can take at most one more packet; the boundary
                      stops broadcasting while any bit is set
 ============  =====  ======================================================================

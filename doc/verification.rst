@@ -283,9 +283,11 @@ KEYFRAME ahead of its frame-start row and requires the same increments. In solve
 requires SOLVE_APPLY to stream the same increments as the SOLVE before it, and the next
 SOLVE to stream different ones, since z is then cleared.
 
-An assertion in the boundary cell's RTL holds the recurrence to 18 cycles (R12), from each
+An assertion in the boundary cell's RTL holds its pipeline to 16 cycles (R12), from each
 pivot pair that is ready at the intake (its slot has no work left in any cell) to its
-broadcast, and every run carries it.
+broadcast, and every run carries it. The wait for the slot comes on top, so the recurrence
+from the diagonal read is not held to its 18 cycles. The array bench of the boundary's unit
+tests measures it (plan, section Recurrence budget).
 
 Cases beyond the sign-off bench
 -------------------------------
@@ -306,9 +308,16 @@ run (plusargs)                 what it shows
                                increments (the bench fails 18 checks) and misses the
                                accuracy bound by 88 times.
 +test=heavy_rows_shrink        the same with other random rows, whose heavy rows shrink to
-                               13 to 15 bits within their first pivots. Without the headroom
-                               of the row in flight the solve misses the accuracy bound by
-                               7.5 times.
+                               13 to 15 bits within their first pivots. Without the shift of
+                               the row in flight onto its own grid the solve misses the
+                               accuracy bound by 7.5 times.
++test=short_mantissas          after four empty frames, 84 dense rows at exponent 0, whose
+                               mantissas take 15 to 21 bits, fill the factor, and 10 dense
+                               rows at exponent 20 whose mantissas take 2 to 8 bits fold into
+                               it, then SOLVE. Each heavy row must be shifted onto its own
+                               grid before every rotation. With the row's grid falling at
+                               most two bits a pivot the bench fails 18 checks and the solve
+                               misses the accuracy bound by 1.97 times.
 +test=zero_row_flags           zero rows with frame flags. Part A ends its second frame on a
                                zero frame-end row, with a flagless zero row inside the
                                frame, and its SOLVE must run. A one-row frame follows, then

@@ -23,8 +23,8 @@ bc_*, cell_full      1-120  broadcast in, queue almost full out (section Broadca
 pp_*                 1-24   pivot pair out (section Pivot pairs)
 ld_*                 1-120  row loads in (section Loads)
 cell_slot_busy       2      packets of a slot queued or in progress, registered
-cell_x_size          4      size bits of slot s in bits 2s+1 (an entry reaches 2^19) and 2s
-                            (2^18), registered
+cell_x_size          40     size bits of slot s in bits 20s+19:20s, bit i set when an entry
+                            of the row reaches 2^i in magnitude, registered
 cell_idle            1      nothing queued, in progress, clearing or moving, registered
 clr_start, clr_done  1      bank clear
 mv_start, mv_done    1      move pass
@@ -76,7 +76,9 @@ with ``COEF_FRAC`` = 20 (section Arithmetic):
 - x'(k) = sat24(rnd_shift(cX x - sX R, 20)), at the new x exponent ``bc_xexp``,
 - R'(j,k) = sat24(rnd_shift(cR R + sR x, 20)), at the new exponent ``bc_exp``.
 
-R and x are read as operands with the rule that the code -2^23 stands for -(2^23 - 1).
+R and x are read as operands with the rule that the code -2^23 stands for -(2^23 - 1), and
+x is then shifted left by ``bc_xshift``, the headroom of the row in flight (section Givens
+coefficients). The shift is kept with the packet in the queue.
 The products are exact, the sum of two products is exact, and rnd_shift adds 2^19 and
 shifts right arithmetically. Saturation gives +-(2^23 - 1).
 
@@ -377,8 +379,9 @@ Testbench
 ``tests/units/cell`` runs all four cells against the model. ``gen_vectors.py`` writes the
 loads, the packets with the pivot pair each one waits for, the expected pivot pairs and the
 expected bank and S1 images into the build folder. The testbench plays the boundary: it
-sends a packet 12 cycles after the pair it depends on, interleaves two rows in flight by
-the ordering rule, and serves S1 with a fixed-priority model of the staging port. It checks
+sends a packet 12 cycles after the pair it depends on and once no cell is busy with its
+slot, as the boundary does, with the model's shift as ``bc_xshift``, interleaves two rows
+in flight by the ordering rule, and serves S1 with a fixed-priority model of the staging port. It checks
 every pivot pair as it arrives and every bank word after the clear, the folds, the block
 fold (and the S1 block), the move and the folds with partial loads after it, and it
 writes two words and reads eight through the solve port. The rows start in a cleared
@@ -405,12 +408,15 @@ of both signs. The bench is seen to fail with the limit lowered by 2^20 (``make 
 four S1 words), and also with only the positive or only the negative limit lowered, with the
 test for a term past the limit blind to bit 63 of the doubled term and with it one bit
 early. A cut w_i is written with a shift of at least 40, so a limit lowered by less than
-2^20 - 1 (2^62 - 8, say) still goes unnoticed. The
+2^20 - 1 (2^62 - 8, say) still goes unnoticed. Before each rotate or skip packet the
+bench compares the size bits ORed over the cells with those of the row in the model (7,941
+row pairs at seed 1), and four rows of 2 to 8 bit mantissas at the end shift x by up to 17
+bits in 45 rotations and 2 swaps. The
 bench also checks that a cell's ``cell_slot_busy`` is high in the cycle after a packet of
 that slot is in its queue, that no packet enters a full queue, and that a finished word is
 written before the next word's first result reaches the output word. With ``+lookahead``
 the driver decides on ``cell_full`` of the cycle before, as the boundary does, and sends
-packets on consecutive cycles, so the queues run full (253,757 cycles at seed 1), and the
+packets on consecutive cycles, so the queues run full (103,493 cycles at seed 1), and the
 run fails if no queue was ever full. ``make`` in that folder lints the cell and runs the
 bench under Verilator, again with ``+lookahead`` (``make lookahead``) and under the
 four-state simulator, and ``make dense`` measures dense rows.
@@ -476,7 +482,7 @@ ms_valid            N       cell c has finished the measuring pass (a level)
 ms_length           N x 90  cell c's row maxima L_i while ``ms_valid`` is high
 cell_full           N       no broadcast in a cycle in which any bit is set
 cell_slot_busy      2N      bit 2c+s: cell c still has packets of slot s
-cell_x_size         4N      cell c's size bits in bits 4c+3:4c
+cell_x_size         40N     cell c's size bits in bits 40c+39:40c
 cell_idle           N       cell c has nothing queued or in progress
 bc_*                        broadcast, registered
 bd_stg_req          1       read request to S1, held until ``bd_stg_gnt``
@@ -522,17 +528,17 @@ with slot s. A cell must therefore raise ``cell_slot_busy`` within three cycles 
 Broadcast packets of rows:
 
 ========  =======  ===============================  ========================================
-op        bc_slot  bc_pivot                         bc_data, bc_exp, bc_xexp
+op        bc_slot  bc_pivot                         bc_data, bc_exp, bc_xexp, bc_xshift
 ========  =======  ===============================  ========================================
 rotate    s        pivot j                          cR, sR, cX, sX in lanes 0 to 3, new
                                                     R(j,j) in lane 4; new row exponent; new
-                                                    x exponent
+                                                    x exponent; headroom h of the pair
 skip      s        pivot j                          lanes 2^20, 0, 2^20, 0, R(j,j); exponent
-                                                    of R(j,.); x exponent of the pair
-start     s        f, the first pivot of the row    0, 0, 0
+                                                    of R(j,.); x exponent of the pair; 0
+start     s        f, the first pivot of the row    0, 0, 0, 0
 ========  =======  ===============================  ========================================
 
-Block fold packets carry ``bc_xexp`` = 0.
+Block fold packets carry ``bc_xexp`` = 0 and ``bc_xshift`` = 0.
 
 Coefficient pipeline
 ~~~~~~~~~~~~~~~~~~~~
@@ -541,7 +547,10 @@ A pair is seen in cycle 2 of the recurrence budget (cycle 1 is the cell's bank r
 stages below are each one register stage, and the rounded result is written straight into
 the broadcast registers when the packet may go, so ``bc_valid`` is high in cycle 17 and the
 cells take the packet at the end of it. A pair that waits one cycle at the intake for the
-other slot reaches cycle 18, which uses the spare cycle of the budget.
+other slot reaches cycle 18, which uses the spare cycle of the budget. The wait at the
+intake until the slot has no work left in any cell comes on top of these cycles, so the
+recurrence exceeds 18 cycles whenever the previous rotation of the row is still running
+(plan, section Recurrence budget).
 
 =====  ======  ==================================================================
 cycle  stage   work
@@ -584,10 +593,11 @@ registers. The token carries only the two-bit entry number. The multiplier reser
 at most three such tokens enter stage A within seven cycles, so an entry is free again by
 the time it is taken next, which an assertion checks.
 
-An immediate assertion checks the budget. A fresh result that goes straight to the
-broadcast must have waited at most one ready cycle at the intake, which puts its
-``bc_valid`` at most 16 cycles after the later of its ``pp_valid`` and the cycle its slot
-became ready. Results that are held by the order rule or by
+An immediate assertion checks the pipeline's share of the budget. A fresh result that goes
+straight to the broadcast must have waited at most one ready cycle at the intake, which
+puts its ``bc_valid`` at most 16 cycles after the later of its ``pp_valid`` and the cycle
+its slot became ready. It does not bound the wait for the slot, so it does not check the
+recurrence from the diagonal read. Results that are held by the order rule or by
 ``cell_full`` are not checked. A result of the later row that loses the broadcast cycle to
 the earlier row is held, and counts as held by the order rule.
 
@@ -803,8 +813,10 @@ one row a cycle (18 to 22 cycles to the hh_update).
 Size
 ~~~~
 
-In the synthesis of the whole block the boundary has 22,044 cells and 4,090 registers,
-against 40,305 and 5,424 in release 1.1. The estimate of the layout meets the clock of
+In the synthesis of the whole block the boundary has 22,813 cells and 4,125 registers in
+run 32, against 40,305 and 5,424 in release 1.1. The last two rows of the table below are
+function that the row fold needed, and the shift of the row in flight adds the OR of the
+cells' 160 size bits, the 5-bit headroom of each slot and the shifted swap diagonal. The estimate of the layout meets the clock of
 1,111 ps with 1 ps to spare, and the latest path of the block lies in a rotation cell. In
 a trial synthesis of the boundary alone (SS, LVT first, 1.111 ns, 33 ps uncertainty, 300 ps
 on the ports, before scan) it has 21,680 cells, and the read-back of a special result from
@@ -818,6 +830,8 @@ release 1.1                                                  40,305  5,424
 three shared multipliers, narrow rounding, intake read-back  27,733  4,713
 held register groups on clock gates of their own             24,826  4,712
 one shift in stage C, token file, shared seed product        22,044  4,090
+second fit test of the row fold, two-bit headroom (run 31)   22,172
+row in flight shifted onto its own grid (run 32)             22,813  4,125
 ===========================================================  ======  =========
 
 The first step took these changes:
@@ -849,7 +863,7 @@ the reciprocal result, and the resets of the data among them. The last step took
   from the rounding of the sR lane with a shift of 23, and the Newton product's negated
   radicand is registered a stage early, which eased the multipliers' first stage.
 
-This misses the planned 22,000 cells by 44. Counting the cells in the fan-in of each
+The step to 22,044 missed the planned 22,000 cells by 44, and run 32 misses them by 813. Counting the cells in the fan-in of each
 register of the block's netlist, with a cell shared by several registers split between
 them, gives about 5,900 for the block fold's sequencer, rows, coefficients and
 multiply-accumulate unit, 5,000 for the stage registers and exponent logic of the
@@ -871,7 +885,9 @@ half a minute. ``make array-fourstate`` runs the second under the four-state sim
 - ``tb_boundary.sv`` plays the sequencer and the cells. ``gen_vectors.py`` writes 26 rows
   of pivot pairs (random pairs with zero, negative, unnormalized and saturated mantissas and
   exponents up to -128 and 127, the review case as pairs of pivots 81 to 83, and two pairs
-  of an empty start that saturated sX with the x exponent held), 400 reciprocals and four
+  of an empty start that saturated sX with the x exponent held), with three tenths of the
+  pairs on a row far below its grid (157 rotations and 35 swaps with x shifted at seed 1,
+  16 of them by the full 20 bits, and 31 where the shift stops at -128), 400 reciprocals and four
   block folds run through ``Factor.fold_block``, with every packet expected from the model.
   The generator stops unless the folds hold an exchange, an exchange that leaves no live
   row, a zero d, a skipped column, d tied with a row and two rows tied, live rows at
@@ -881,7 +897,9 @@ half a minute. ``make array-fourstate`` runs the second under the four-state sim
   to five cycles, and half the time it places that pair a chosen 0 to 12 cycles after the
   other slot's next pair, holding that one back where needed. It fills the cell queues at
   random and models the busy and idle bits, the staging port and the cells' measure
-  packets (held levels, answered in random order and delay). It compares every packet and
+  packets (held levels, answered in random order and delay). While a slot is busy the
+  cells show only part of its size bits, and once it is free one random cell shows all of
+  them. It compares every packet, ``bc_xshift`` included, and
   reciprocal bit for bit and checks that each reciprocal comes 15 cycles after its
   request. It checks every pair that enters stage A against the reservation rule: a wait
   of one cycle exactly when the other slot's pair entered in its first possible cycle or
@@ -890,10 +908,9 @@ half a minute. ``make array-fourstate`` runs the second under the four-state sim
   and ``blk_done`` come after the cells are done, that no hh_update comes before every
   measure packet and that ``blk_cut`` pulses once for each pivot with a cut. The run fails
   unless every distance from 0 to 12 cycles, a wait on a tie, a wait on a reservation and
-  a fresh result at the limit of the budget assertion occur. Seed 1 gives 3,093 checks
-  (1,539 block packets, 577 pair entries, 102 columns with a cut), 85 pairs that waited
-  one cycle (3 of them on a tie), 75 results at the budget limit and 15 to 19 cycles from
-  pair to broadcast.
+  a fresh result at the limit of the budget assertion occur. Seed 1 gives 2,937 checks
+  (499 pair entries, 89 columns with a cut), 67 pairs that waited one cycle (5 of them on
+  a tie), 53 results at the budget limit and 15 to 23 cycles from pair to broadcast.
 - ``tb_array.sv`` connects the boundary cell with the four rotation cells and their banks,
   a model of S1 and a sequencer that loads and starts rows into both slots. ``gen_array.py``
   gives ten rows into a cleared factor and an IMU block, then seven more block folds, each
@@ -901,21 +918,33 @@ half a minute. ``make array-fourstate`` runs the second under the four-state sim
   section Review of the block fold with row pivoting): exchanges at the first and the last
   block column, a fold after a core reset, a structural zero, the floor setting e_new,
   rows at spread exponents with h up to 17, a tie between two block rows, and a row cut at
-  127. The generator stops when a case no longer holds its condition. After every fold
+  127, and four rows of 2 to 8 bit mantissas among the rows, whose rotations and swaps
+  shift x. The generator stops when a case no longer holds its condition. After every fold
   every bank word is read back through the solve port and compared, with the block's S1
   words, every measure and shift field and the ``blk_cut`` pulses. A block of 39 pivots
-  takes 38,900 to 42,000 cycles. ``make array-dense`` folds 16 dense rows into a full
-  factor loaded through the bank ports and gives 3,833 cycles a row (rows 3 to 16, rows
-  loaded as soon as their slot is done). In every run the bench checks that no rotation
-  cell takes a packet into a full queue and that every finished word is written before
-  the next word's first result, and it prints the cycles with a full queue.
-- ``make negative`` must fail nine times and does: the float check with skips decided on
+  takes 38,900 to 42,000 cycles. ``make array-dense`` folds 64 dense rows
+  (``DENSE_ROWS``) into a full factor loaded through the bank ports and gives 3,833 cycles
+  a row (rows 3 to 64, rows loaded as soon as their slot is done). In every run the bench
+  checks that no rotation cell takes a packet into a full queue and that every finished
+  word is written before the next word's first result, and it prints the cycles with a
+  full queue. It also measures the recurrence of every pivot pair at the ports, from the
+  diagonal read (one cycle before ``pp_valid``) to the end of the ``bc_valid`` cycle of
+  that pivot, and the pair's wait until no cell shows its slot busy, as ``FIGURE`` lines
+  that never fail the run. At seed 1, ``make array-dense`` gives 5,375 of 5,376 pairs
+  above 18 cycles, 74 on average and 144 at most, with intake waits up to 127 cycles, and
+  ``make array`` gives 42 of 872 above 18 and 101 at most. Even a pair that does not wait
+  for its slot reaches 18 cycles, because ``cell_slot_busy`` is registered, and up to 21
+  when the order rule or ``cell_full`` holds its result.
+- ``make negative`` must fail fourteen times and does: the float check with skips decided on
   the arrival value, with x held at its arrival exponent and with the block fold of release
   1.0 (a block led by a row 2^17 times heavier than the factor, 0.071 against 2e-5), the
-  bench with x held at its arrival exponent (347 misses), with x kept from falling below
-  its arrival exponent (190 misses), with the seed rounding made a truncation (194 misses), with the order rule one pivot early (78 misses), with the
-  budget assertion one cycle tighter (the assertion fires), and with a tie won by the
-  later candidate (301 misses).
+  bench with x held at its arrival exponent (340 misses), with x kept from falling below
+  its arrival exponent (252 misses), with the seed rounding made a truncation (169 misses),
+  with the order rule one pivot early (96 misses), with the
+  budget assertion one cycle tighter (the assertion fires), with a tie won by the
+  later candidate (263 misses), with sR or cX taken at the unshifted x exponent (668 and
+  157 misses), with ``bc_xshift`` held at 0 (193), with the swap's diagonal not shifted
+  (35) and with no stop of the shift at -128 (31).
 
 Arithmetic
 ----------
@@ -970,31 +999,32 @@ place and the reciprocal within 2.5 units of 2^-22 relative. It fails above 1.5,
 Givens coefficients
 ~~~~~~~~~~~~~~~~~~~
 
-For pivot j with d = R(j,j) at e_d and x = x(j) at e_x:
+For pivot j with d = R(j,j) at e_d and x = x(j) at e_x, the row in flight has headroom h.
+With L the bit length of the OR of abs(v) over the row's entries (abs(v) - 1 for a negative
+v), h = max(0, 20 - L), cut so that e_h = e_x - h stays at -128 or above. A rotate or swap
+packet carries h in ``bc_xshift``, and every cell shifts the row's x entries left by h as it
+reads them, which puts the row on the grid e_h with three bits of headroom.
 
-- x = 0 gives a skip: cR = cX = 2^20, sR = sX = 0, diag = d, e_new = e_d. The current x(j),
-  after the fill-in of the earlier pivots, decides; the value at arrival never does.
-- d = 0 and x != 0 gives a swap: cR = cX = sX = 0, sR = sign(x) 2^20, diag = abs(x),
-  e_new = e_x. A zero diagonal belongs to a zero factor row, so the row takes x exactly, the
-  diagonal stays positive and x becomes zero.
+- x = 0 gives a skip: cR = cX = 2^20, sR = sX = 0, diag = d, e_new = e_d, and the row keeps
+  e_x with no shift. The current x(j), after the fill-in of the earlier pivots, decides;
+  the value at arrival never does.
+- d = 0 and x != 0 gives a swap: cR = cX = sX = 0, sR = sign(x) 2^20, diag = abs(x) 2^h,
+  e_new = e_x' = e_h. A zero diagonal belongs to a zero factor row, so the row takes x
+  exactly on its own grid, the diagonal stays positive and x becomes zero.
 - Otherwise S and E come from the aligned sum of d and x^2, and the new row exponent is
-  e_new = min(127, max(E + 1 - k, fit(e_d), fit(e_x))), with
+  e_new = min(127, max(E + 1 - k, fit(e_d), fit(e_h))), with
   fit(e) = e + min(0, e_n - E + k + 1) for the lane's normalized exponent e_n. E + 1 - k
   puts the new diagonal in [2^21, 2^22). fit(e) is the lowest exponent at which that input
   row, times its coefficient, still fits, so the row exponent falls only when the row's own
   coefficient is small.
-- The incoming row's x exponent becomes e_x' = min(127, max(fit_c(e_x - h), fit_s(e_d))),
+- The incoming row's x exponent becomes e_x' = min(127, max(fit_c(e_h), fit_s(e_d))),
   with fit_c(e) = e + min(0, e_dn - E + k + 1) and fit_s(e_d) = e_d + min(0, e_xn - E + k + 1)
-  for the normalized exponents e_dn of d and e_xn of x. A skip and a swap keep e_x.
-- h is the headroom of the row in flight, 0 to 2. With L the bit length of the OR of
-  abs(v) over the row's entries (abs(v) - 1 for a negative v), h = min(2, max(0, 20 - L)).
-  The new factor row's floor takes the incoming row at e_x - h too, as
-  max(fit(e_d), fit(e_x - h)).
-- cR = coef(d, e_d - e_new), sR = coef(x, e_x - e_new), cX = coef(d, e_x - e_x'),
+  for the normalized exponents e_dn of d and e_xn of x.
+- cR = coef(d, e_d - e_new), sR = coef(x, e_h - e_new), cX = coef(d, e_h - e_x'),
   sX = coef(x, e_d - e_x') and diag = sat24(rnd_shift(U0 T, 23 + k + e_new - E)).
 
 With c = D/r and s = X/r for the values D, X and r = sqrt(D^2 + X^2), these are
-c 2^(20 + e_d - e_new), s 2^(20 + e_x - e_new), c 2^(20 + e_x - e_x') and
+c 2^(20 + e_d - e_new), s 2^(20 + e_h - e_new), c 2^(20 + e_h - e_x') and
 s 2^(20 + e_d - e_x'). All four stay within 2^20 up to rounding, unless e_x' is clamped
 at 127.
 
@@ -1017,8 +1047,8 @@ Every x entry k > j of the row is rotated by the same packet, so all of them mov
 together, and x(j) becomes zero. The boundary broadcasts e_x' in ``bc_xexp``, every cell
 takes it as the slot's x exponent, and the pairs of later pivots carry it in ``pp_x_exp``.
 The boundary forms e_x' in stage S1 beside e_new, with the sums e_d + e_xn - E and
-e_x + e_dn - E formed one stage earlier, and folds it into the cX and sX shifts of stage S2, so the recurrence keeps
-its 18 cycles.
+e_h + e_dn - E formed one stage earlier, and folds it into the cX and sX shifts of stage
+S2, so the pipeline keeps its 16 cycles.
 
 A rule that also covered the sum of the two terms of x' would need one more bit at nearly
 every pivot, because c is close to 1 in most rotations. In the float check that cost the
@@ -1034,22 +1064,26 @@ Entries still saturate in these cases:
 - sX, when e_x' is clamped at 127.
 
 The fit tests bound each term as if the input row filled its grid. A row in flight whose
-entries lie well below its grid, because they cancel or because the factor rows it meets
-have entries well below their diagonals, would keep that coarser grid for the rest of the
-fold, and the factor rows it enters would take it too. The headroom h lets the row's grid
-follow its size instead. x stays at e_x in the store, and only the two fit tests take it h
-bits lower, so cX and sR grow by at most 2^h and stay within the Q3.20 range. The row keeps
-three bits of headroom on the lower grid, two of them for the sum of the two terms of the
-next rotation, because one bit was seen to saturate that sum in the workload case. h is at
-most 2 at each pivot, and a row that shrinks faster follows over the next pivots.
+entries lie well below its grid, on arrival or because they cancel, would otherwise keep
+that coarser grid for many pivots, and the lighter factor rows it takes over would lose
+the bits below it. The shift by h puts the row on its own grid before every rotation, so
+the fit tests and the coefficients see the row at its size. The row keeps three bits of
+headroom on that grid, two of them for the sum of the two terms of the rotation, because
+one bit was seen to saturate that sum in the workload case. The shifted x fits in 24 bits,
+because its largest entry lies below 2^20.
 
 h needs every entry of the row as the previous rotation left it, so a pair waits at the
 boundary's intake until no cell has work of its slot left (section Pair intake and order).
-Each cell keeps two size bits per slot, whether any entry reaches 2^19 or 2^18 in
-magnitude, over the x results since the slot's last rotate packet and the load words since
-the first. The boundary ORs them over the cells. heavy_rows_shrink, whose heavy rows
-shrink to 13 to 15 bits within their first pivots, meets its bound at 0.19 of it with the
-headroom and misses by 7.5 times without (section Accuracy of the increments).
+Each cell keeps 20 size bits per slot, bit i set when an entry reaches 2^i in magnitude,
+over the x results since the slot's last rotate packet and the load words since the first.
+The boundary ORs them over the cells, and the highest bit set gives L. This wait lengthens
+the recurrence past its 18 cycles (plan, section Recurrence budget).
+
+short_mantissas folds 10 rows at exponent 20 whose mantissas have 2 to 8 bits into a full
+factor. It meets its bound at 0.018 of it, and misses by 1.97 times when h may be at most
+2 at each pivot. heavy_rows_shrink, whose heavy rows shrink to 13 to 15 bits within their
+first pivots, meets its bound at 0.17 of it and misses by 7.5 times without the shift
+(section Accuracy of the increments).
 
 Reciprocal
 ~~~~~~~~~~
@@ -1150,14 +1184,33 @@ information matrix modulo a 61-bit prime.
 
 The bound follows from the number format. A rounded entry is within u = 2^-22 of its row's
 scale, because a diagonal is normalized into [2^21, 2^22). With gamma = n u for n = 84, the
-fold and the back-substitution each contribute gamma, so for every solve::
+fold and the back-substitution each contribute gamma, so for a solve whose rows are
+consistent and whose every observed state keeps a diagonal of at least 2 x 10^-2 of the
+largest entry of its column in double precision::
 
     max |d - d_ref| <= 2 n u max( |R^-1| (|R| |d_ref| + |z|) )
 
 where R and z are the double-precision factor over the observed states. The right side
-grows with the case's own conditioning. An observed state whose diagonal in double
-precision is below 10^-12 of its column leaves the reference undecided, and the check
-fails on it.
+grows with the case's own conditioning. Rows that disagree leave a least-squares residual,
+and the rounding of those rows acts through it with a term that grows with the square of
+the conditioning, which the bound leaves out. Below 2 x 10^-2 the rounding of a row is no
+longer small against the diagonal, a first-order bound does not hold, and the reference is
+undecided.
+
+``make accuracy-weak`` (outside CI, about eight minutes) derives that figure. It folds
+1,000 random sets of five consistent frames through the model and the double-precision
+factor, each frame 2 to 30 rows from first columns 0 to 27, dense or at 30% density, at
+row exponents -6 to 6 with mantissas of 15 to 21 bits, and SOLVE_APPLY after each. At
+commit 1590ab8, 1,137 of 4,964 solves missed the bound, none with its least diagonal above
+1.7 x 10^-2 of its column, and the 161 solves at 2 x 10^-2 and above met it with at most
+0.17 of it. Double precision left 36 more solves undecided.
+
+The check applies the bound to every solve of the table all the same, and fails only where
+double precision cannot resolve an observed diagonal (below 10^-12 of its column). The
+heavy cases have more rows than states, so their rows disagree, and imu_block, marginalize,
+staging_full_keyframe, heavy_rows, heavy_rows_shrink, short_mantissas and zero_row_flags
+hold states whose diagonals lie below 2 x 10^-2 of their columns. Their passes are outside
+the claim.
 
 =========================  =========  ==========  ==========  ===========
 solve                      largest d  error       bound       result
@@ -1167,15 +1220,17 @@ sparse                     0.48       9.8e-7      9.0e-5      pass
 zero_pivot, three solves   1.33       4.3e-6      1.4e-4      pass
 imu_block                  0.50       9.1e-4      4.5e-2      pass
 marginalize, both solves   0.50       1.8e-4      3.2e-2      pass
-staging_full_keyframe, 1   0.49       4.8e-6      1.9e-4      pass
-heavy_rows                 0.71       1.6e-4      4.4e-3      pass
-heavy_rows_shrink          0.44       6.4e-4      3.3e-3      pass
+staging_full_keyframe, 1   0.49       4.9e-6      1.9e-4      pass
+heavy_rows                 0.71       1.4e-4      4.4e-3      pass
+heavy_rows_shrink          0.44       5.6e-4      3.3e-3      pass
+short_mantissas            0.86       1.4e-4      7.4e-3      pass
 =========================  =========  ==========  ==========  ===========
 
 These figures are from ``make accuracy`` on the present arithmetic. The two heavy cases
 fold 84 dense rows at exponent 0, whose mantissas take 15 to 21 bits, and then 10 such rows
-at exponent 16, and solve, with two sets of random rows. Every solve passes with at most 0.4
-of its bound, and no solve is listed as a miss. The check fails when a listed solve
+at exponent 16, and solve, with two sets of random rows. short_mantissas folds the same
+84 rows after four empty frames and then 10 rows at exponent 20 with mantissas of 2 to 8
+bits. Every solve passes with at most 0.4 of its bound, and no solve is listed as a miss. The check fails when a listed solve
 passes, so that a fix also removes its entry.
 
 The marginalize case has a prior on every state, so its reference is decided. With the block
@@ -1183,6 +1238,7 @@ fold of release 1.0, in which every block row stays at the one block exponent e_
 block cases missed by 34 to 52 times on the cases of that release, and imu_block of release
 1.1 misses by 19 times. ``make accuracy-bad`` reruns that fold (``model/block_fold_trials.py
 0``) and must fail. It also folds heavy_rows with an x exponent that never falls below the
-row's own, which misses by 88 times, and heavy_rows_shrink without the headroom of the row
-in flight, which misses by 7.5 times, and both must fail. The trials that led to the present rules
+row's own, which misses by 88 times, heavy_rows_shrink without the shift of the row in
+flight, which misses by 7.5 times, and short_mantissas with that shift at most 2 bits a
+pivot, which misses by 1.97 times, and all three must fail. The trials that led to the present rules
 are in the run record Increment accuracy against a double-precision solve.
