@@ -72,6 +72,10 @@ run         stage reached    WNS (ps)  TNS (ps)   hold     overflow  DRC    area
             whole sign-off
 31, ECO     ECO, whole       +13.9     0          +13.1    n/a       0      32,130      150,369  ``row_fold_fixes.rst``
             sign-off
+32          GDS and ECO,     +34.9     0          +13.0    0         0      27,853      131,077  ``row_in_flight_grid.rst``
+            whole sign-off
+32, ECO     ECO, whole       +5.0      0          +12.1    n/a       0      31,653      142,960  ``row_in_flight_grid.rst``
+            sign-off
 ==========  ===============  ========  =========  =======  ========  =====  ==========  =======  =======================
 
 DRC is not counted before routing. Up to run 5 the worst setup path is an AXI4-Lite
@@ -162,7 +166,11 @@ as follows:
 - Run 31 is ``make signoff`` with ``--record`` and ``SIGNOFF_JOBS=6`` from a clean clone of
   e75b90e placed beside the locked limits, with the headroom of the row in flight and the
   split clock leaf in the ECO. Both databases gave SIGNOFF OPEN, with only the mutant bar
-  open. Its sign-off figures are in ``runs/signoff.csv``.
+  open.
+- Run 32 is ``make signoff`` with ``--record`` and ``SIGNOFF_JOBS=5`` from a clean clone of
+  1590ab8 placed beside the locked limits, with the row in flight shifted onto its own
+  grid at every rotation (``row_in_flight_grid.rst``). Both databases gave SIGNOFF OPEN,
+  with only the mutant bar open. Its sign-off figures are in ``runs/signoff.csv``.
 - Run 10's routed figures (+21.5 and +10.1 ps) were timed without the extracted wires,
   which the repair stage never read back. The one-corner view sessions of run 10 read
   setup +15.4 ps and hold +8.2 ps at FF.
