@@ -180,8 +180,8 @@ synthesis of the whole block.
   new registers.
 - Whole block: 141,825 cells and 25,487 flops at synthesis against 140,200 and 24,613
   before.
-- Recurrence: the 18-cycle diagonal recurrence of row folds does not change. The block
-  fold is not on it.
+- Recurrence: the block fold is not on the diagonal recurrence of row folds, and leaves it
+  as it is.
 
 Verification
 ------------

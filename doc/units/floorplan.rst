@@ -32,8 +32,8 @@ die area                              51,006 um2      57,483 um2
 ====================================  ==============  ==============
 
 The count is still more than twice the plan's 50,000, because four rotation cells are the
-least that meets the frame and the boundary keeps its 18-cycle recurrence (plan, section
-Size). The macros, the channels and the pins follow the new outline by the rules below,
+least that meets the frame and the boundary keeps its 16-cycle coefficient pipeline (plan,
+section Size). The macros, the channels and the pins follow the new outline by the rules below,
 with the same edges and pin order, and the floorplan check passes at 53.0% (run 26).
 
 Keep-out
