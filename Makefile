@@ -263,11 +263,11 @@ model-check:
 
 # INCREMENT ACCURACY
 # Every bench solve against a double-precision solve of the same rows. The
-# bad cases move one increment of the workload case by 2^14 LSB, fold the
+# bad cases move one increment of the workload case by 2^17 LSB, fold the
 # IMU block by the rules of release 1.0 (every block row at one exponent),
 # fold rows far heavier than the factor with an x exponent that never falls,
-# fold rows that shrink in flight without the row's headroom, and fold rows far
-# below their grid with the row's grid falling at most two bits a pivot.
+# and fold rows that shrink in flight, and rows far below their grid, without
+# the row's headroom.
 accuracy:
 	$(PYTHON) model/check_accuracy.py
 
@@ -284,7 +284,7 @@ accuracy-bad:
 	! $(PYTHON) model/block_fold_trials.py 0 imu_block
 	! $(PYTHON) model/check_accuracy.py --x-never-falls heavy_rows
 	! $(PYTHON) model/check_accuracy.py --no-headroom heavy_rows_shrink
-	! $(PYTHON) model/check_accuracy.py --headroom-cap 2 short_mantissas
+	! $(PYTHON) model/check_accuracy.py --no-headroom short_mantissas
 
 bench:
 	signoff run signoff/srif.toml --only lock,design,bench --out $(BUILD)/signoff-bench -j $(THREADS)

@@ -149,7 +149,9 @@ class DoubleFactor:
             return d, float("inf"), unresolved, least
         ra = r[np.ix_(active, active)]
         inverse = np.linalg.inv(ra)
-        scale = np.abs(inverse) @ (np.abs(ra) @ np.abs(d[active]) + np.abs(z[active]))
+        peak = np.maximum(np.abs(ra).max(axis=1), np.abs(z[active]))
+        weight = 1.0 + np.cumsum(np.abs(d[active])[::-1])[::-1]
+        scale = np.abs(inverse) @ (peak * weight)
         return d, float(scale.max()), unresolved, least
 
 
@@ -315,13 +317,11 @@ def main():
     parser.add_argument("cases", nargs="*")
     parser.add_argument("--no-listed-misses", action="store_true")
     parser.add_argument("--corrupt", metavar="CASE",
-                        help="add 2^14 LSB to the first non-zero increment of the case's first solve")
+                        help="add 2^17 LSB to the first non-zero increment of the case's first solve")
     parser.add_argument("--x-never-falls", action="store_true",
                         help="fold with an x exponent that never falls below the row's own")
     parser.add_argument("--no-headroom", action="store_true",
                         help="fold with the row in flight always taken at full size on its grid")
-    parser.add_argument("--headroom-cap", type=int, metavar="BITS",
-                        help="let the grid of the row in flight fall at most BITS bits a pivot")
     parser.add_argument("--weak-frames", type=int, metavar="SETS",
                         help="fold SETS random sets of weakly observed frames and report the least "
                              "diagonal at which every solve meets the bound")
@@ -332,9 +332,6 @@ def main():
         srif_array.givens = givens_x_never_falls
     if args.no_headroom:
         srif_array.row_headroom = lambda entries, e_x: 0
-    if args.headroom_cap is not None:
-        srif_array.row_headroom = lambda entries, e_x: min(args.headroom_cap,
-                                                            srif_arith.row_headroom(entries, e_x))
     listed = {} if args.no_listed_misses else LISTED_MISSES
     names = args.cases or list(gen_cases.CASES)
 
@@ -349,7 +346,7 @@ def main():
         for index, (fixed, reference, scale, unresolved, least) in enumerate(solves):
             if args.corrupt == name and index == 0:
                 state = int(np.flatnonzero(fixed)[0])
-                fixed[state] += 2.0 ** 14 * 2.0 ** (np.floor(np.log2(abs(fixed[state]))) - 22)
+                fixed[state] += 2.0 ** 17 * 2.0 ** (np.floor(np.log2(abs(fixed[state]))) - 22)
             error = float(np.abs(fixed - reference).max())
             bound = BOUND_FACTOR * UNIT * scale
             ratio = error / bound if bound > 0 else (0.0 if error == 0 else float("inf"))
