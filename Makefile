@@ -266,8 +266,9 @@ model-check:
 # bad cases move one increment of the workload case by 2^17 LSB, fold the
 # IMU block by the rules of release 1.0 (every block row at one exponent),
 # fold rows far heavier than the factor with an x exponent that never falls,
-# and fold rows that shrink in flight, and rows far below their grid, without
-# the row's headroom.
+# fold rows that shrink in flight with neither row at its size, fold rows far
+# below their grid without their headroom, and fold rows into factor rows far
+# below their grid without the factor row's headroom.
 accuracy:
 	$(PYTHON) model/check_accuracy.py
 
@@ -283,8 +284,9 @@ accuracy-bad:
 	! $(PYTHON) model/check_accuracy.py --corrupt workload workload
 	! $(PYTHON) model/block_fold_trials.py 0 imu_block
 	! $(PYTHON) model/check_accuracy.py --x-never-falls heavy_rows
-	! $(PYTHON) model/check_accuracy.py --no-headroom heavy_rows_shrink
+	! $(PYTHON) model/check_accuracy.py --no-headroom --no-factor-headroom heavy_rows_shrink
 	! $(PYTHON) model/check_accuracy.py --no-headroom short_mantissas
+	! $(PYTHON) model/check_accuracy.py --no-factor-headroom low_factor_rows
 
 bench:
 	signoff run signoff/srif.toml --only lock,design,bench --out $(BUILD)/signoff-bench -j $(THREADS)
@@ -335,7 +337,7 @@ block-slots:
 # The sign-off command runs at most twelve bench cases, which are the ones in
 # design.json. These cases run on the same testbench here, each against the
 # increments and reads of the reference model.
-EXTRA_CASES := heavy_rows heavy_rows_shrink zero_row_flags short_mantissas
+EXTRA_CASES := heavy_rows heavy_rows_shrink zero_row_flags short_mantissas low_factor_rows
 EXTRA_DIR = $(BUILD)/extra_cases
 
 extra-cases:

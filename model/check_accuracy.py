@@ -211,7 +211,7 @@ def fixed_increments(beats):
     return d
 
 
-def givens_x_never_falls(d, e_d, x, e_x, headroom=0):
+def givens_x_never_falls(d, e_d, x, e_x, headroom=0, factor_headroom=0):
     """Givens coefficients with e_x' = max(e_x, fit_s(e_d)), the rule of release 1.1."""
     coefs = srif_arith.givens(d, e_d, x, e_x)
     if coefs["op"] != "rotate" or srif_arith.sat24(d) == 0:
@@ -322,6 +322,8 @@ def main():
                         help="fold with an x exponent that never falls below the row's own")
     parser.add_argument("--no-headroom", action="store_true",
                         help="fold with the row in flight always taken at full size on its grid")
+    parser.add_argument("--no-factor-headroom", action="store_true",
+                        help="fold with the factor row always taken at full size on its grid")
     parser.add_argument("--weak-frames", type=int, metavar="SETS",
                         help="fold SETS random sets of weakly observed frames and report the least "
                              "diagonal at which every solve meets the bound")
@@ -330,8 +332,15 @@ def main():
         return weak_frames(args.weak_frames)
     if args.x_never_falls:
         srif_array.givens = givens_x_never_falls
-    if args.no_headroom:
-        srif_array.row_headroom = lambda entries, e_x: 0
+    if args.no_headroom or args.no_factor_headroom:
+        rule = srif_array.givens
+        keep_row = not args.no_headroom
+        keep_factor = not args.no_factor_headroom
+        srif_array.givens = lambda d, e_d, x, e_x, headroom=0, factor_headroom=0: rule(
+            d, e_d, x, e_x, headroom * keep_row, factor_headroom * keep_factor)
+    if args.no_factor_headroom:
+        srif_array.hh_params = lambda d, e_d, b, e_rows, factor_headroom=0: srif_arith.hh_params(
+            d, e_d, b, e_rows)
     listed = {} if args.no_listed_misses else LISTED_MISSES
     names = args.cases or list(gen_cases.CASES)
 

@@ -65,7 +65,8 @@ class Factor:
             probe = arrival[j] if rules.arrival_skip else x[j]
             if probe == 0:
                 continue
-            coefs = rules.givens(self.mant[j][j], self.exp[j], x[j], x_exp, arith.row_headroom(x, x_exp))
+            coefs = rules.givens(self.mant[j][j], self.exp[j], x[j], x_exp, arith.row_headroom(x, x_exp),
+                                 arith.row_headroom(self.mant[j], self.exp[j]))
             if coefs["op"] == "skip":
                 continue
             row = self.mant[j]
@@ -90,7 +91,8 @@ class Factor:
         e_rows = [block_exp] * rows
         for q, p in enumerate(columns[:-1]):
             pivot = [block[i][p] for i in range(rows)]
-            params = arith.hh_params(self.mant[p][p], self.exp[p], pivot, e_rows)
+            params = arith.hh_params(self.mant[p][p], self.exp[p], pivot, e_rows,
+                                     arith.row_headroom(self.mant[p], self.exp[p]))
             if params["op"] == "skip":
                 continue
             results = {k: arith.hh_update(params, self.mant[p][k], [block[i][k] for i in range(rows)])
@@ -147,17 +149,17 @@ class Rules:
         self.release_block = release_block
         self.saturated = 0
 
-    def givens(self, d, e_d, x, e_x, headroom=0):
-        coefs = arith.givens(d, e_d, x, e_x, headroom)
+    def givens(self, d, e_d, x, e_x, headroom=0, factor_headroom=0):
+        coefs = arith.givens(d, e_d, x, e_x, headroom, factor_headroom)
         if not self.fixed_x_exponent or coefs["op"] == "skip" or d == 0:
             return coefs
-        # x kept at its arrival exponent: cX = c 2^20, sX = s 2^(20 + e_d - e_x)
+        # x kept at its arrival exponent: cX = c 2^20, sX = s 2^(20 + e_d - g - e_x)
         total, big = arith.align_squares(d, e_d, x * x, e_x)
         core = arith.rsqrt_core(total)
         d_lane = arith.lane_product(d, e_d, core)
         x_lane = arith.lane_product(x, e_x, core)
         return dict(coefs, cX=arith.coef(d_lane, core, big, 0),
-                    sX=arith.coef(x_lane, core, big, e_d - e_x), e_x_new=e_x)
+                    sX=arith.coef(x_lane, core, big, e_d - factor_headroom - e_x), e_x_new=e_x)
 
 
 def gram(rows):

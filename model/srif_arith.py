@@ -240,22 +240,24 @@ def coef(lane, core, big, scale):
 
 # GIVENS
 
-def row_headroom(entries, e_x=0):
-    """Bits by which a row in flight lies below its grid, 0 to 20.
+def row_headroom(entries, e_row=0):
+    """Bits by which a row lies below its grid, 0 to 20.
 
     f(v) = v xor its sign bits is |v| for v >= 0 and |v| - 1 otherwise. With L the
     bit length of the OR of f over the row's entries, the row is taken
     max(0, 20 - L) bits lower, so that its largest entry has three bits of
     headroom on the lower grid for the sum of the two terms of the next
-    rotation. The shift stops where e_x - h would pass -128.
+    rotation. The shift stops where e_row - h would pass -128. Both input rows
+    of a rotation or reflection are taken this way: the row in flight over its
+    x entries, and factor row j over R(j, j..84) with z.
     """
     bits = 0
     for value in entries:
         bits |= (value ^ (-1 if value < 0 else 0)) & ((1 << 23) - 1)
-    return max(0, min(20 - bits.bit_length(), e_x - EXP_MIN))
+    return max(0, min(20 - bits.bit_length(), e_row - EXP_MIN))
 
 
-def givens(d, e_d, x, e_x, headroom=0):
+def givens(d, e_d, x, e_x, headroom=0, factor_headroom=0):
     """Givens coefficients for pivot j.
 
     d = R(j,j) with row exponent e_d, x = the row's current x(j) with the
@@ -263,28 +265,33 @@ def givens(d, e_d, x, e_x, headroom=0):
     bits by which the row's entries lie below their grid (row_headroom). A
     rotation takes every x entry of the row shifted left by h, which puts the
     row on the grid e_x - h, and the result carries that shift as x_shift.
+    The factor row is taken the same way at its own headroom g: every R(j,k)
+    is shifted left by g onto the grid e_g = e_d - g, carried as r_shift.
     e_new is the new exponent of factor row j, and e_x_new the exponent of the
     row's entries x(k), k > j, after the rotation. With e_h = e_x - h:
 
     - skip when x == 0: op 'skip', cR = cX = 2^20, sR = sX = 0, diag = d,
-      e_new = e_d, e_x_new = e_x, no shift (the cells leave both rows alone).
+      e_new = e_d, e_x_new = e_x, no shifts (the cells leave both rows alone).
     - swap when d == 0 and x != 0: op 'rotate', cR = 0, sR = sign(x) * 2^20,
       cX = 0, sX = 0, diag = |x| 2^h, e_new = e_x_new = e_h. A zero diagonal
       only occurs on a zero factor row, so the row takes x exactly, on the
-      row's own grid, and x becomes zero.
+      row's own grid, and x becomes zero. The shift of the zero factor row has
+      no effect.
     - otherwise S, E = align_squares(d, e_d, x^2, e_x), core = rsqrt_core(S),
       with the lane products of d and x, floor = the larger fit_exponent of
       the two rows, e_new = new_exponent(E, k, floor),
         e_x_new = min(127, max(fit_exponent(e_h, e_dn, E, k),
-                               fit_exponent(e_d, e_xn, E, k)))
+                               fit_exponent(e_g, e_xn, E, k)))
       for e_dn and e_xn the normalized exponents of d and x, and
-        cR = coef(d, e_d - e_new)   sR = coef(x, e_h - e_new)
-        cX = coef(d, e_h - e_x_new) sX = coef(x, e_d - e_x_new)
+        cR = coef(d, e_g - e_new)   sR = coef(x, e_h - e_new)
+        cX = coef(d, e_h - e_x_new) sX = coef(x, e_g - e_x_new)
         diag = diag_of(core)
+      The factor row's fit test takes e_g, and normalization makes S, E and
+      the lane products independent of both shifts.
 
     With c = D / r and s = X / r for D = d 2^(e_d-22), X = x 2^(e_x-22),
-    r = sqrt(D^2 + X^2): cR ~ c 2^(20 + e_d - e_new), sR ~ s 2^(20 + e_h - e_new),
-    cX ~ c 2^(20 + e_h - e_x_new), sX ~ s 2^(20 + e_d - e_x_new).
+    r = sqrt(D^2 + X^2): cR ~ c 2^(20 + e_g - e_new), sR ~ s 2^(20 + e_h - e_new),
+    cX ~ c 2^(20 + e_h - e_x_new), sX ~ s 2^(20 + e_g - e_x_new).
 
     The new x takes the fit test of the new factor row with the roles of the
     rows exchanged, since the incoming row enters it scaled by c and the
@@ -297,30 +304,32 @@ def givens(d, e_d, x, e_x, headroom=0):
     x = sat24(x)
     if x == 0:
         return {"op": "skip", "cR": COEF_ONE, "sR": 0, "cX": COEF_ONE, "sX": 0,
-                "diag": d, "e_new": e_d, "e_x_new": e_x, "x_shift": 0}
+                "diag": d, "e_new": e_d, "e_x_new": e_x, "x_shift": 0, "r_shift": 0}
     e_size = e_x - headroom
     if d == 0:
         sign = 1 if x > 0 else -1
         return {"op": "rotate", "cR": 0, "sR": sign * COEF_ONE, "cX": 0, "sX": 0,
                 "diag": abs(x) << headroom, "e_new": e_size, "e_x_new": e_size,
-                "x_shift": headroom}
+                "x_shift": headroom, "r_shift": factor_headroom}
+    e_factor = e_d - factor_headroom
     total, big = align_squares(d, e_d, x * x, e_x)
     core = rsqrt_core(total)
     dy = lane_product(d, e_d, core)
     xy = lane_product(x, e_x, core)
-    floor = max(fit_exponent(e_d, dy[1], big, core["k"]), fit_exponent(e_size, xy[1], big, core["k"]))
+    floor = max(fit_exponent(e_factor, dy[1], big, core["k"]), fit_exponent(e_size, xy[1], big, core["k"]))
     e_new = new_exponent(big, core["k"], floor)
     e_x_new = sat_exp(max(fit_exponent(e_size, dy[1], big, core["k"]),
-                          fit_exponent(e_d, xy[1], big, core["k"])))
+                          fit_exponent(e_factor, xy[1], big, core["k"])))
     return {"op": "rotate",
-            "cR": coef(dy, core, big, e_d - e_new),
+            "cR": coef(dy, core, big, e_factor - e_new),
             "sR": coef(xy, core, big, e_size - e_new),
             "cX": coef(dy, core, big, e_size - e_x_new),
-            "sX": coef(xy, core, big, e_d - e_x_new),
+            "sX": coef(xy, core, big, e_factor - e_x_new),
             "diag": diag_of(core, big, e_new),
             "e_new": e_new,
             "e_x_new": e_x_new,
-            "x_shift": headroom}
+            "x_shift": headroom,
+            "r_shift": factor_headroom}
 
 
 def rotate(coef, r, x):
@@ -328,10 +337,10 @@ def rotate(coef, r, x):
 
     r_new = sat24(rnd_shift(cR*r + sR*x, 20)), at the new row exponent e_new;
     x_new = sat24(rnd_shift(cX*x - sX*r, 20)), at the new x exponent e_x_new,
-    with x read with read24 semantics (sat24) and shifted left by the packet's
-    x_shift, and r read with read24 semantics.
+    with x and r read with read24 semantics (sat24) and shifted left by the
+    packet's x_shift and r_shift.
     """
-    r = sat24(r)
+    r = sat24(r) << coef.get("r_shift", 0)
     x = sat24(x) << coef.get("x_shift", 0)
     r_new = sat24(rnd_shift(coef["cR"] * r + coef["sR"] * x, COEF_FRAC))
     x_new = sat24(rnd_shift(coef["cX"] * x - coef["sX"] * r, COEF_FRAC))
@@ -369,11 +378,13 @@ def pivot_rank(value, exponent):
     return exponent - shift, abs(value) << shift
 
 
-def hh_params(d, e_d, b, e_rows):
+def hh_params(d, e_d, b, e_rows, factor_headroom=0):
     """Householder parameters for pivot p of the block fold, with row pivoting.
 
     d = R(p,p) at e_d; b = the 15 block entries of the pivot column, entry i at
-    its own row exponent e_rows[i]. With sigma = sign(d), n the column norm and
+    its own row exponent e_rows[i]. Factor row p is taken at its headroom g
+    (row_headroom): d becomes d 2^g at e_d - g, and the cells shift every
+    R(p,k) left by g (r_shift) before any product. With sigma = sign(d), n the column norm and
     D = d 2^(e_d - 22), the reflection maps the column onto +n e0, so for every
     later column k with a0 = R(p,k) and a_i the block entries of column k:
 
@@ -411,6 +422,8 @@ def hh_params(d, e_d, b, e_rows):
         raise ValueError("block column needs 15 entries and 15 exponents")
     if all(v == 0 for v in b):
         return {"op": "skip", "diag": d, "e_new": e_d, "e_rows": e_rows, "swap": None}
+    d <<= factor_headroom
+    e_d -= factor_headroom
 
     best = pivot_rank(d, e_d) if d != 0 else None
     swap = None
@@ -451,13 +464,14 @@ def hh_params(d, e_d, b, e_rows):
             "u_shifts": u_shifts, "g_shift": g_shift, "live": live, "e_rest": e_rest,
             "squares": squares, "root": root, "e_root": e_root, "denom": denom,
             "m_inv": m_inv, "e_inv": e_inv, "core": core, "big": big, "total": total,
-            "vector": vector, "shape": hh_shape_field(u_shifts, swap)}
+            "vector": vector, "shape": hh_shape_field(u_shifts, swap, factor_headroom),
+            "r_shift": factor_headroom}
 
 
-def hh_shape_field(u_shifts, swap):
-    """Vector packet 7: u_shift_i in bits 5i+4:5i, the exchanged row t in bits 78:75 and
-    the exchange flag in bit 79."""
-    field = 0
+def hh_shape_field(u_shifts, swap, r_shift=0):
+    """Vector packet 7: u_shift_i in bits 5i+4:5i, the exchanged row t in bits 78:75,
+    the exchange flag in bit 79 and the factor row's shift g in bits 84:80."""
+    field = r_shift << 80
     for i, shift in enumerate(u_shifts):
         field |= shift << (5 * i)
     if swap is not None:
@@ -476,9 +490,10 @@ def hh_g(g_wide, g_shift):
 def hh_update(params, r, bcol):
     """Both passes of one later block column k in a rotation cell, before the write.
 
-    r = R(p,k) at the old row exponent, bcol = the 15 block entries of column k,
-    each at its row's exponent, all read with the -2^23 rule. With an exchange,
-    r and a_t change places first. Then, every product exact:
+    r = R(p,k) at the old row exponent, shifted left by the factor row's g, bcol =
+    the 15 block entries of column k, each at its row's exponent, all read with the
+    -2^23 rule. With an exchange, r and a_t change places first. Then, every product
+    exact:
 
         P        = sum c_i a_i
         R'(p,k)  = sat24(rnd_shift(c0 r + P, 20))           at e_new
@@ -489,7 +504,7 @@ def hh_update(params, r, bcol):
     (R'(p,k), [w_0 .. w_14], h). The measuring pass keeps the bit lengths of the
     w_i, and the update pass writes hh_write(w_i, delta_i).
     """
-    r = sat24(r)
+    r = sat24(r) << params.get("r_shift", 0)
     bcol = [sat24(v) for v in bcol]
     if params["swap"] is not None:
         t = params["swap"]

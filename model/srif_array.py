@@ -76,7 +76,8 @@ class Factor:
             trace.append({"op": "start", "pivot": first,
                           "pair": self._pair(first, x, e_x)})
         for j in range(first, ROWS):
-            coef = givens(self.r[j][j], self.exp[j], x[j], e_x, row_headroom(x, e_x))
+            coef = givens(self.r[j][j], self.exp[j], x[j], e_x, row_headroom(x, e_x),
+                          row_headroom(self.r[j], self.exp[j]))
             if coef["op"] == "rotate":
                 for k in range(j + 1, COLUMNS):
                     self.r[j][k], x[k] = rotate(coef, self.r[j][k], x[k])
@@ -115,7 +116,8 @@ class Factor:
         columns = [block_column(q, slot) for q in range(BLOCK_COLUMNS)]
         for q in range(BLOCK_COLUMNS - 1):
             j = columns[q]
-            params = hh_params(self.r[j][j], self.exp[j], [b[i][q] for i in range(HH_ENTRIES)], e_rows)
+            params = hh_params(self.r[j][j], self.exp[j], [b[i][q] for i in range(HH_ENTRIES)], e_rows,
+                               row_headroom(self.r[j], self.exp[j]))
             record = {"pivot": q, "row": j, "params": params, "diag_in": self.r[j][j],
                       "exp_in": self.exp[j], "e_rows_in": list(e_rows)}
             if trace is not None:

@@ -1193,6 +1193,69 @@ def case_short_mantissas():
     return short_mantissas_case("short_mantissas", 27)
 
 
+def low_factor_rows_case(name, seed):
+    """Factor rows left far below their grid by SOLVE_APPLY, then dense rows folded into them.
+
+    The first frame's 42 rows over states 0 to 41 have short state mantissas and a
+    21-bit right-hand side, so each factor row keeps the exponent of its z. SOLVE_APPLY
+    clears z, which leaves those rows 13 bits or more below their grid. The second
+    frame's 84 rows at exponent -10 agree exactly with d(k) = 0 for k < 42 and
+    d(k) = n(k) / 128 for k >= 42, n(k) in -4 to 4 and odd for k = 83, so both the
+    first solve and the cleared z hold for them.
+    """
+    case = Case(name, seed)
+    rng = case.random
+    case.limit(800_000)
+
+    # three empty frames, so that four slots are open
+    for _ in range(3):
+        case.write(COMMAND, keyframe(7))
+        case.rows([Row({}, frame_start=True, frame_end=True)])
+    case.step("WAIT_MEAS")
+    case.wait_idle()
+
+    case.write(COMMAND, keyframe(7))
+    rows = []
+    for _ in range(42):
+        entries = {}
+        for col in range(42):
+            bits = rng.randrange(2, 9)
+            magnitude = rng.randrange(1 << (bits - 1), 1 << bits)
+            entries[col] = magnitude if rng.random() < 0.5 else -magnitude
+        magnitude = rng.randrange(1 << 20, 1 << 21)
+        entries[STATES] = magnitude if rng.random() < 0.5 else -magnitude
+        rows.append(Row(entries))
+    case.rows(mark_frame(rows))
+    case.solve(SOLVE_APPLY)
+
+    case.write(COMMAND, keyframe(7))
+    steps = [rng.randint(-4, 4) for _ in range(42, STATES - 1)] + [rng.choice([-3, -1, 1, 3])]
+    rows = []
+    for _ in range(STATES):
+        entries = {}
+        for col in range(STATES):
+            bits = rng.randrange(15, 22)
+            magnitude = rng.randrange(1 << (bits - 1), 1 << bits)
+            entries[col] = magnitude if rng.random() < 0.5 else -magnitude
+        total = sum(entries[col] * steps[col - 42] for col in range(42, STATES))
+        # move column 83 so that the sum is a multiple of 128
+        move = (-total * pow(steps[-1], -1, 128)) % 128
+        entries[STATES - 1] += move
+        total += move * steps[-1]
+        entries[STATES] = total // 128
+        rows.append(Row(entries, exponent=-10, dense=True))
+    case.rows(mark_frame(rows))
+    case.wait_rows_folded()
+    case.solve(SOLVE)
+    case.check(ROWS)
+    case.check(COUNTS)
+    return case
+
+
+def case_low_factor_rows():
+    return low_factor_rows_case("low_factor_rows", 31)
+
+
 def zero_row(rng, starts=None, **flags):
     """A row with no non-zero entry in columns 0 to 83, only a right-hand side."""
     row = Row({STATES: random_entry(rng)}, **flags)
@@ -1300,6 +1363,7 @@ CASES = {
     "heavy_rows_shrink": case_heavy_rows_shrink,
     "zero_row_flags": case_zero_row_flags,
     "short_mantissas": case_short_mantissas,
+    "low_factor_rows": case_low_factor_rows,
 }
 
 
