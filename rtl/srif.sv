@@ -301,6 +301,9 @@ module srif #(
   logic [N-1:0]         clr_done;
   logic                 bs_start;
   logic                 bs_apply;
+  logic                 bs_size_valid;
+  logic [6:0]           bs_size_row;
+  logic [4:0]           bs_size_headroom;
   logic                 bs_done;
   logic [N-1:0]         bs_ext_valid;
   logic [N-1:0]         ext_valid;
@@ -387,6 +390,7 @@ module srif #(
   logic [7:0]         bc_exp;
   logic [7:0]         bc_xexp;
   logic [4:0]         bc_xshift;
+  logic [4:0]         bc_rshift;
   logic [N-1:0]       cell_full;
   logic [N-1:0]       pp_valid;
   logic [N-1:0]       pp_slot;
@@ -397,6 +401,7 @@ module srif #(
   logic [8*N-1:0]     pp_x_exp;
   logic [2*N-1:0]     cell_slot_busy;
   logic [40*N-1:0]    cell_x_size;
+  logic [40*N-1:0]    cell_r_size;
   logic [N-1:0]       cell_idle;
   logic [N-1:0]       ms_valid;
   logic [90*N-1:0]    ms_length;
@@ -419,6 +424,7 @@ module srif #(
     .bc_exp         (bc_exp),
     .bc_xexp        (bc_xexp),
     .bc_xshift      (bc_xshift),
+    .bc_rshift      (bc_rshift),
     .cell_full      (cell_full),
     .pp_valid       (pp_valid),
     .pp_slot        (pp_slot),
@@ -434,6 +440,12 @@ module srif #(
     .row_done       (row_done),
     .cell_slot_busy (cell_slot_busy),
     .cell_x_size    (cell_x_size),
+    .cell_r_size    (cell_r_size),
+    .clr_start      (clr_start),
+    .mv_start       (mv_start),
+    .bs_size_valid  (bs_size_valid),
+    .bs_size_row    (bs_size_row),
+    .bs_size_headroom (bs_size_headroom),
     .cell_idle      (cell_idle),
     .blk_start      (blk_start),
     .blk_slot       (blk_slot),
@@ -482,6 +494,7 @@ module srif #(
       .bc_exp          (bc_exp),
       .bc_xexp         (bc_xexp),
       .bc_xshift       (bc_xshift),
+      .bc_rshift       (bc_rshift),
       .cell_full       (cell_full[c]),
       .pp_valid        (pp_valid[c]),
       .pp_slot         (pp_slot[c]),
@@ -498,6 +511,7 @@ module srif #(
       .ld_exp          (ld_exp),
       .cell_slot_busy  (cell_slot_busy[2*c +: 2]),
       .cell_x_size     (cell_x_size[40*c +: 40]),
+      .cell_r_size     (cell_r_size[40*c +: 40]),
       .cell_idle       (cell_idle[c]),
       .clr_start       (clr_start),
       .clr_done        (clr_done[c]),
@@ -534,6 +548,9 @@ module srif #(
     .cg_force      (cg_force),
     .bs_start      (bs_start),
     .bs_apply      (bs_apply),
+    .bs_size_valid (bs_size_valid),
+    .bs_size_row   (bs_size_row),
+    .bs_size_headroom (bs_size_headroom),
     .bs_done       (bs_done),
     .ext_valid     (bs_ext_valid),
     .ext_we        (ext_we),

@@ -11,6 +11,11 @@ module srif_backsub #(
   input  logic                     bs_apply,
   output logic                     bs_done,
 
+  // FACTOR ROW SIZES
+  output logic                     bs_size_valid,
+  output logic [6:0]               bs_size_row,
+  output logic [4:0]               bs_size_headroom,
+
   // BANK PORTS
   output logic [NUM_CELLS-1:0]     ext_valid,
   output logic [NUM_CELLS-1:0]     ext_we,
@@ -416,6 +421,46 @@ module srif_backsub #(
       end
     end
   end
+
+  // ROW SIZE
+  // SOLVE_APPLY clears z, so each row's headroom is measured again over its words without
+  // z: 20 less the bit length of its largest entry, a negative entry taken as its
+  // complement. The figure goes to the boundary's table as the row is committed.
+  logic [19:0] row_size;
+  logic [19:0] word_size;
+
+  always_comb begin
+    word_size = 20'd0;
+    for (int l = 0; l < 5; l++) begin
+      logic [22:0] magnitude;
+      magnitude = ret_word[24*l +: 23] ^ {23{ret_word[24*l + 23]}};
+      if (!(ret_has_z && ret_z_lane == 3'(l))) begin
+        for (int b = 0; b < 20; b++) begin
+          word_size[b] = word_size[b] | (|(magnitude >> b));
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_bs) begin
+    if (state == ST_SETUP) begin
+      row_size <= 20'd0;
+    end else if (ret_valid && ret_kind == KIND_ROW) begin
+      row_size <= row_size | word_size;
+    end
+  end
+
+  always_comb begin
+    bs_size_headroom = 5'd20;
+    for (int b = 0; b < 20; b++) begin
+      if (row_size[b]) begin
+        bs_size_headroom = 5'(19 - b);
+      end
+    end
+  end
+
+  assign bs_size_valid = (state == ST_COMMIT) && apply;
+  assign bs_size_row   = row;
 
   // SERIALIZER
   logic [2:0]         lane;

@@ -36,7 +36,15 @@ module srif_boundary #(
   input  logic [NUM_CELLS-1:0]   cell_full,
   input  logic [2*NUM_CELLS-1:0] cell_slot_busy,
   input  logic [40*NUM_CELLS-1:0] cell_x_size,
+  input  logic [40*NUM_CELLS-1:0] cell_r_size,
   input  logic [NUM_CELLS-1:0]   cell_idle,
+
+  // FACTOR ROW SIZES
+  input  logic                   clr_start,
+  input  logic                   mv_start,
+  input  logic                   bs_size_valid,
+  input  logic [6:0]             bs_size_row,
+  input  logic [4:0]             bs_size_headroom,
 
   // BROADCAST
   output logic                   bc_valid,
@@ -47,6 +55,7 @@ module srif_boundary #(
   output logic [7:0]             bc_exp,
   output logic [7:0]             bc_xexp,
   output logic [4:0]             bc_xshift,
+  output logic [4:0]             bc_rshift,
 
   // STAGING CLIENT
   output logic                   bd_stg_req,
@@ -419,6 +428,14 @@ module srif_boundary #(
   logic [4:0]             size_headroom [2];
   logic [4:0]             pair_headroom [2];
 
+  // Factor row j is taken at its own headroom in the same way. The headroom of every
+  // factor row is kept in a table, which the pick of a pair reads.
+  logic [4:0]             factor_read;
+  logic [4:0]             pair_rheadroom [2];
+  logic [1:0]             factor_wait;        // the other row's record of this pivot is due
+  logic [4:0]             hh_pair_shift;
+  logic [4:0]             hh_rshift;
+
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
       size_bits[slot] = 20'd0;
@@ -443,7 +460,7 @@ module srif_boundary #(
   logic                   take_rcp;
 
   logic [1:0] pend_ready;
-  assign pend_ready = pend_valid & ~slot_busy;
+  assign pend_ready = pend_valid & ~slot_busy & ~factor_wait;
   assign pair_slot = !(pend_ready[0] && !(pend_ready[1] && pend_waited[1] && !pend_waited[0]));
   assign take_rcp = rcp_pend_valid && !inj_want && rcp_fits;
   assign take_pair = (|pend_ready) && !inj_want && !rcp_pend_valid && pair_fits;
@@ -820,6 +837,8 @@ module srif_boundary #(
   logic signed [9:0]      n_incoming_base;
   logic signed [9:0]      n_exp_size;
   logic signed [9:0]      c_exp_size;
+  logic signed [9:0]      n_exp_factor;
+  logic signed [9:0]      c_exp_factor;
   logic signed [2:0]      n_k;
   logic [23:0]            n_radicand;
   logic [23:0]            n_base;
@@ -847,9 +866,10 @@ module srif_boundary #(
     n_norm_exp_d <= c_norm_exp_d;
     n_norm_exp_x <= c_norm_exp_x;
     n_big <= c_big;
-    n_factor_base <= c_exp_d + c_norm_exp_x - c_big;
+    n_factor_base <= c_exp_factor + c_norm_exp_x - c_big;
     n_incoming_base <= c_exp_size + c_norm_exp_d - c_big;
     n_exp_size <= c_exp_size;
+    n_exp_factor <= c_exp_factor;
     n_k <= c_k;
     n_radicand <= c_radicand;
     n_base <= SEED_BASE[int'(c_index) * 24 +: 24];
@@ -857,6 +877,7 @@ module srif_boundary #(
   end
 
   assign c_exp_size = (c_mode == MODE_GIV) ? c_exp_x - 10'(pair_headroom[c_slot]) : c_exp_x;
+  assign c_exp_factor = (c_mode == MODE_GIV) ? c_exp_d - 10'(pair_rheadroom[c_slot]) : c_exp_d;
 
   // STAGE S1: ROW EXPONENT
   logic signed [9:0]      n_norm_exp;
@@ -873,14 +894,14 @@ module srif_boundary #(
   assign n_norm_exp = n_big + 10'sd1 - 10'(n_k);
   assign n_head_d = n_norm_exp_d - n_big + 10'(n_k) + 10'sd1;
   assign n_head_x = n_norm_exp_x - n_big + 10'(n_k) + 10'sd1;
-  assign n_fit_d = n_exp_d + ((n_head_d < 10'sd0) ? n_head_d : 10'sd0);
+  assign n_fit_d = n_exp_factor + ((n_head_d < 10'sd0) ? n_head_d : 10'sd0);
   assign n_fit_x = n_exp_size + ((n_head_x < 10'sd0) ? n_head_x : 10'sd0);
   assign n_floor = (n_mode == MODE_HH) ? hh_floor : max10(n_fit_d, n_fit_x);
 
   // The new x holds the factor row scaled by s and the incoming row scaled by c, and
-  // takes the lowest exponent at which both fit, the incoming row taken at its size. The
+  // takes the lowest exponent at which both fit, both rows taken at their size. The
   // exponent sums without k are formed a stage early to keep this path short.
-  assign n_fit_factor = (n_head_x < 10'sd0) ? n_factor_base + 10'(n_k) + 10'sd1 : n_exp_d;
+  assign n_fit_factor = (n_head_x < 10'sd0) ? n_factor_base + 10'(n_k) + 10'sd1 : n_exp_factor;
   assign n_fit_incoming = (n_head_d < 10'sd0) ? n_incoming_base + 10'(n_k) + 10'sd1 : n_exp_size;
 
   always_comb begin
@@ -914,7 +935,7 @@ module srif_boundary #(
   logic                   s1_swap;
   logic                   s1_zero;
   logic [4:0]             s1_age;
-  logic signed [9:0]      s1_exp_d;
+  logic signed [9:0]      s1_exp_factor;
   logic signed [9:0]      s1_exp_size;
   logic signed [9:0]      s1_norm_exp_d;
   logic signed [9:0]      s1_norm_exp_x;
@@ -942,7 +963,7 @@ module srif_boundary #(
     s1_swap <= n_swap;
     s1_zero <= n_zero;
     s1_age <= n_age;
-    s1_exp_d <= n_exp_d;
+    s1_exp_factor <= n_exp_factor;
     s1_exp_size <= n_exp_size;
     s1_norm_exp_d <= n_norm_exp_d;
     s1_norm_exp_x <= n_norm_exp_x;
@@ -1057,11 +1078,11 @@ module srif_boundary #(
       entry_new_exp <= s1_new_exp;
       entry_new_xexp <= s1_new_xexp[7:0];
       entry_neg <= lane_norm_x[s1_entry][23];
-      entry_shift_cr <= clamp_shift(s1_base_shift - 12'(s1_norm_exp_d) - 12'(s1_exp_d) + 12'(s1_new_exp));
+      entry_shift_cr <= clamp_shift(s1_base_shift - 12'(s1_norm_exp_d) - 12'(s1_exp_factor) + 12'(s1_new_exp));
       entry_shift_sr <= (s1_mode == MODE_RCP) ? 7'd23
                     : clamp_shift(s1_base_shift - 12'(s1_norm_exp_x) - 12'(s1_exp_size) + 12'(s1_new_exp));
       entry_shift_cx <= clamp_shift(s1_base_shift - 12'(s1_norm_exp_d) - 12'(s1_exp_size) + 12'(s1_new_xexp));
-      entry_shift_sx <= clamp_shift(s1_base_shift - 12'(s1_norm_exp_x) - 12'(s1_exp_d) + 12'(s1_new_xexp));
+      entry_shift_sx <= clamp_shift(s1_base_shift - 12'(s1_norm_exp_x) - 12'(s1_exp_factor) + 12'(s1_new_xexp));
       entry_shift_diag <= clamp_shift(12'sd23 + 12'(s1_k) + 12'(s1_new_exp) - 12'(s1_big));
     end
 
@@ -1649,6 +1670,7 @@ module srif_boundary #(
       bc_exp <= cand_exp[row_send_slot];
       bc_xexp <= cand_xexp[row_send_slot];
       bc_xshift <= (cand_op[row_send_slot] == OP_ROTATE) ? pair_headroom[row_send_slot] : 5'd0;
+      bc_rshift <= (cand_op[row_send_slot] == OP_ROTATE) ? pair_rheadroom[row_send_slot] : 5'd0;
     end else begin
       bc_op <= hh_bc_op;
       bc_slot <= 1'b0;
@@ -1657,6 +1679,7 @@ module srif_boundary #(
       bc_exp <= hh_bc_exp;
       bc_xexp <= 8'd0;
       bc_xshift <= 5'd0;
+      bc_rshift <= 5'd0;
     end
   end
 
@@ -1779,6 +1802,7 @@ module srif_boundary #(
       for (int slot = 0; slot < 2; slot++) begin
         pend_age[slot] <= 5'd0;
         pair_headroom[slot] <= 5'd0;
+        pair_rheadroom[slot] <= 5'd0;
       end
     end else begin
       rcp_pend_valid <= rcp_valid || (rcp_pend_valid && !take_rcp);
@@ -1789,6 +1813,7 @@ module srif_boundary #(
           pend_age[slot] <= 5'd1;
         end else if (pick[slot]) begin
           pair_headroom[slot] <= headroom_in_range(size_headroom[slot], pend_x_exp[slot]);
+          pair_rheadroom[slot] <= headroom_in_range(factor_read, pend_diag_exp[slot]);
           pend_valid[slot] <= 1'b0;
           pend_waited[slot] <= 1'b0;
         end else if (pend_ready[slot]) begin
@@ -2140,6 +2165,7 @@ module srif_boundary #(
       hh_shape[78:75] = best_index - 4'd1;
       hh_shape[79] = 1'b1;
     end
+    hh_shape[84:80] = hh_rshift;
   end
 
   always_comb begin
@@ -2444,8 +2470,9 @@ module srif_boundary #(
       hh_diag_in <= hh_item;
       hh_exp_d <= hh_item_exp;
     end else begin
-      hh_diag_in <= read24(hh_pair_diag);
-      hh_exp_d <= hh_pair_exp;
+      hh_diag_in <= read24(hh_pair_diag) <<< hh_pair_shift;
+      hh_exp_d <= hh_pair_exp - 8'(hh_pair_shift);
+      hh_rshift <= hh_pair_shift;
     end
   end
 
@@ -2966,6 +2993,152 @@ module srif_boundary #(
   assign bd_stg_we = 1'b0;
   assign bd_stg_wdata = 128'd0;
 
+  // FACTOR ROW HEADROOM
+  // The headroom of factor row j is 20 less the bit length of its largest entry, z
+  // included. A row is recorded from the cells' size bits once no cell has work of its
+  // rotate or update packet left. The three-cycle wait covers the broadcast register and
+  // the cells' busy registers, as for a row's drain. SOLVE_APPLY clears z, so the solve
+  // measures every row again without it, and a marginalization moves the rows.
+  logic [4:0]             factor_headroom [84];
+  logic [1:0]             rec_pending;
+  logic [6:0]             rec_pivot [2];
+  logic [1:0]             rec_wait [2];
+  logic [1:0]             rec_due;
+  logic [19:0]            rec_bits [2];
+  logic [4:0]             rec_headroom [2];
+  logic                   hh_rec_pending;
+  logic [6:0]             hh_rec_pivot;
+  logic                   hh_rec_due;
+  logic                   hh_rec_point;
+  logic                   table_write;
+  logic [6:0]             table_row;
+  logic [4:0]             table_value;
+  logic [6:0]             hh_next_pivot;
+
+  function automatic logic [4:0] headroom_of(input logic [19:0] bits);
+    for (int bit_index = 19; bit_index >= 0; bit_index--) begin
+      if (bits[bit_index]) begin
+        return 5'(19 - bit_index);
+      end
+    end
+    return 5'd20;
+  endfunction
+
+  // Every cell has finished the update before: all have measured the next pivot, or idle.
+  assign hh_rec_point = ((hh_state == HH_MEASURE_WAIT) && (&ms_valid))
+                     || ((hh_state == HH_SETTLE || hh_state == HH_DONE_DRAIN) && (hh_wait == 3'd0) && (&cell_idle));
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      rec_bits[slot] = 20'd0;
+      for (int cell_index = 0; cell_index < NUM_CELLS; cell_index++) begin
+        rec_bits[slot] = rec_bits[slot] | cell_r_size[40 * cell_index + 20 * slot +: 20];
+      end
+      rec_headroom[slot] = headroom_of(rec_bits[slot]);
+      factor_wait[slot] = rec_pending[1 - slot] && (rec_pivot[1 - slot] == pend_pivot[slot]);
+    end
+    hh_rec_due = hh_rec_pending && hh_rec_point && !bs_size_valid;
+    rec_due[0] = rec_pending[0] && (rec_wait[0] == 2'd0) && !slot_busy[0] && !bs_size_valid && !hh_rec_due;
+    rec_due[1] = rec_pending[1] && (rec_wait[1] == 2'd0) && !slot_busy[1] && !bs_size_valid && !hh_rec_due
+                 && !rec_due[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rec_pending <= 2'b00;
+      hh_rec_pending <= 1'b0;
+      hh_rec_pivot <= 7'd0;
+      for (int slot = 0; slot < 2; slot++) begin
+        rec_pivot[slot] <= 7'd0;
+        rec_wait[slot] <= 2'd0;
+      end
+    end else begin
+      for (int slot = 0; slot < 2; slot++) begin
+        if (send_hit[slot] && cand_op[slot] == OP_ROTATE) begin
+          rec_pending[slot] <= 1'b1;
+          rec_pivot[slot] <= cand_pivot[slot];
+          rec_wait[slot] <= 2'd3;
+        end else begin
+          if (rec_due[slot]) begin
+            rec_pending[slot] <= 1'b0;
+          end
+          if (rec_wait[slot] != 2'd0) begin
+            rec_wait[slot] <= rec_wait[slot] - 2'd1;
+          end
+        end
+      end
+      if (hh_state == HH_UPDATE && hh_send) begin
+        hh_rec_pending <= 1'b1;
+        hh_rec_pivot <= hh_pivot;
+      end else if (hh_rec_due) begin
+        hh_rec_pending <= 1'b0;
+      end
+    end
+  end
+
+  // The solve's figure comes first, since it cannot wait. It never meets a fold.
+  always_comb begin
+    table_write = 1'b1;
+    table_row = 7'd0;
+    table_value = 5'd20;
+    if (bs_size_valid) begin
+      table_row = bs_size_row;
+      table_value = bs_size_headroom;
+    end else if (hh_rec_due) begin
+      table_row = hh_rec_pivot;
+      table_value = rec_headroom[0];
+    end else if (rec_due[0]) begin
+      table_row = rec_pivot[0];
+      table_value = rec_headroom[0];
+    end else if (rec_due[1]) begin
+      table_row = rec_pivot[1];
+      table_value = rec_headroom[1];
+    end else begin
+      table_write = 1'b0;
+    end
+  end
+
+  // Each entry runs on its own gated clock. A clear or reset empties every row, and a
+  // marginalization moves rows 15 to 74 down by 15 and empties rows 60 to 74.
+  for (genvar row = 0; row < 84; row++) begin : gen_factor_row
+    logic       entry_clock;
+    logic       entry_move;
+    logic [4:0] entry_moved;
+    logic [4:0] entry_value;
+
+    assign entry_move = mv_start && (row < 75);
+
+    if (row < 60) begin : gen_moved
+      assign entry_moved = factor_headroom[row + 15];
+    end else begin : gen_opened
+      assign entry_moved = 5'd20;
+    end
+
+    srif_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rst || clr_start || entry_move || (table_write && table_row == 7'(row))),
+      .test_enable (cg_force),
+      .clk_gated   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      if (rst || clr_start) begin
+        entry_value <= 5'd20;
+      end else if (entry_move) begin
+        entry_value <= entry_moved;
+      end else begin
+        entry_value <= table_value;
+      end
+    end
+
+    assign factor_headroom[row] = entry_value;
+  end
+
+  // The block fold's pair is for the column in hand, whose pivot is set only after it.
+  assign hh_next_pivot = (hh_column < 6'd30) ? 7'(7'd15 * 7'(hh_slot) + 7'(hh_column)) : 7'(7'd45 + 7'(hh_column));
+  assign factor_read = factor_headroom[blk_active ? hh_next_pivot : pend_pivot[pair_slot]];
+  assign hh_pair_shift = headroom_in_range(factor_read, hh_pair_exp);
+
   // CLOCK ENABLE
   assign pipe_busy = (|pp_valid) || rcp_valid || inj_valid || (|pend_valid) || rcp_pend_valid
                      || a_valid || b1_valid || b2_valid || c_valid || n_valid || s1_valid
@@ -2982,6 +3155,12 @@ module srif_boundary #(
     end
     if (!rst && row_start) begin
       assert (!row_active[row_slot]);
+    end
+    if (!rst && row_send && cand_op[row_send_slot] == OP_ROTATE) begin
+      assert (!rec_pending[row_send_slot]);
+    end
+    if (!rst && bs_size_valid) begin
+      assert (!hh_rec_pending && rec_pending == 2'b00);
     end
     if (!rst && row_start && row_active[!row_slot] && !send_last[!row_slot]) begin
       assert (row_older == !row_slot);

@@ -16,6 +16,7 @@ module srif_rotation_cell #(
   input  logic [7:0]   bc_exp,
   input  logic [7:0]   bc_xexp,
   input  logic [4:0]   bc_xshift,
+  input  logic [4:0]   bc_rshift,
   output logic         cell_full,
 
   // PIVOT PAIR
@@ -38,6 +39,7 @@ module srif_rotation_cell #(
   // STATUS
   output logic [1:0]   cell_slot_busy,
   output logic [39:0]  cell_x_size,
+  output logic [39:0]  cell_r_size,
   output logic         cell_idle,
 
   // CLEAR
@@ -253,6 +255,7 @@ module srif_rotation_cell #(
   logic [119:0]  queue_data   [4];
   logic [7:0]    queue_exp    [4];
   logic [4:0]    queue_shift  [4];  // left shift of the row's x entries
+  logic [4:0]    queue_rshift [4];  // left shift of the factor row's entries
   logic [7:0]    queue_base   [4];  // first word of the packet row
   logic [MW-1:0] queue_first  [4];  // store index of lane 0 of that row
   logic [2:0]    queue_words  [4];
@@ -301,6 +304,7 @@ module srif_rotation_cell #(
     logic [119:0]  entry_data;
     logic [7:0]    entry_exp;
     logic [4:0]    entry_shift;
+    logic [4:0]    entry_rshift;
     logic [7:0]    entry_base;
     logic [MW-1:0] entry_first;
     logic [2:0]    entry_words;
@@ -321,6 +325,7 @@ module srif_rotation_cell #(
       entry_data  <= bc_data;
       entry_exp   <= bc_exp;
       entry_shift <= bc_xshift;
+      entry_rshift <= bc_rshift;
       entry_base  <= base_of(bc_pivot);
       entry_first <= first_of(bc_pivot);
       entry_words <= words_of(bc_pivot);
@@ -334,6 +339,7 @@ module srif_rotation_cell #(
     assign queue_data[i]  = entry_data;
     assign queue_exp[i]   = entry_exp;
     assign queue_shift[i] = entry_shift;
+    assign queue_rshift[i] = entry_rshift;
     assign queue_base[i]  = entry_base;
     assign queue_first[i] = entry_first;
     assign queue_words[i] = entry_words;
@@ -382,6 +388,8 @@ module srif_rotation_cell #(
   logic         bank_we;
   logic [7:0]   bank_addr;
   logic [127:0] bank_wdata;
+  logic         row_write;        // a factor row word of a rotation or block fold update
+  logic         row_write_slot;
   logic [127:0] bank_rdata;
 
   // MODES
@@ -570,6 +578,7 @@ module srif_rotation_cell #(
   logic          hh_g_ready;
   logic [5:0]    hh_g_shift;
   logic [4:0]    hh_u_shift [BLOCK_ROWS];
+  logic [4:0]    hh_rshift;            // shift of the factor row onto its own grid
   logic          hh_swap;
   logic [3:0]    hh_swap_row;
   logic [1:0]    hh_swap_part;
@@ -995,8 +1004,9 @@ module srif_rotation_cell #(
 
   assign x_operand = read24(store_read);
   // The block fold works on the bank word register only while no row word is in it, so
-  // its r and the pair's R share one lane select.
-  assign r_operand = read24(lane_of(rword[119:0], (hh_state == HH_LANE) ? hh_lane : ls_lane));
+  // its r and the pair's R share one lane select and one shift onto the row's own grid.
+  assign r_operand = read24(lane_of(rword[119:0], (hh_state == HH_LANE) ? hh_lane : ls_lane))
+                     << ((hh_state == HH_LANE) ? hh_rshift : queue_rshift[rword_pkt]);
 
   always_ff @(posedge pair_clock) begin
     r_hold <= r_operand;
@@ -1785,6 +1795,7 @@ module srif_rotation_cell #(
       hh_u_shift[i] <= queue_data[ws_index][5*i +: 5];
     end
     hh_swap <= queue_data[ws_index][79];
+    hh_rshift <= queue_data[ws_index][84:80];
     if (hh_swap_row >= 4'd10) begin
       hh_swap_part <= 2'd2;
       hh_swap_lane <= 3'(hh_swap_row - 4'd10);
@@ -2342,6 +2353,8 @@ module srif_rotation_cell #(
     bank_we    = 1'b0;
     bank_addr  = '0;
     bank_wdata = '0;
+    row_write  = 1'b0;
+    row_write_slot = 1'b0;
     if (clr_active) begin
       bank_ce   = 1'b1;
       bank_we   = 1'b1;
@@ -2373,11 +2386,15 @@ module srif_rotation_cell #(
       bank_we    = 1'b1;
       bank_addr  = desc_addr[desc_head];
       bank_wdata = complete_word;
+      row_write  = 1'b1;
+      row_write_slot = desc_slot[desc_head];
     end else if (ws_diag_only_fire) begin
       bank_ce    = 1'b1;
       bank_we    = 1'b1;
       bank_addr  = ws_addr;
       bank_wdata = {queue_exp[ws_index], 96'd0, queue_data[ws_index][119:96]};
+      row_write  = 1'b1;
+      row_write_slot = queue_slot[ws_index];
     end else if (ws_read_grant) begin
       bank_ce   = 1'b1;
       bank_addr = ws_addr;
@@ -2386,7 +2403,40 @@ module srif_rotation_cell #(
       bank_we    = hh_bank_we;
       bank_addr  = hh_bank_addr;
       bank_wdata = hh_bank_wdata;
+      row_write  = hh_bank_we;
     end
+  end
+
+  // FACTOR ROW SIZE
+  // Size bits over the factor row words that a slot's rotation wrote since its last rotate
+  // packet, and for slot 0 also the block fold's update pass since its update packet. The
+  // boundary takes them once no cell has work of the slot left, as the headroom of the row.
+  logic [19:0] write_size;
+
+  always_comb begin
+    write_size = 20'd0;
+    for (int lane = 0; lane < 5; lane++) begin
+      write_size = write_size | size_bits(bank_wdata[lane*24 +: 24]);
+    end
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : gen_factor_size
+    logic [19:0] factor_size;
+    logic        factor_clear;
+    logic        factor_write;
+
+    assign factor_clear = bc_valid && ((bc_op == OP_ROTATE && bc_slot == 1'(s)) || (bc_op == OP_UPDATE && s == 0));
+    assign factor_write = row_write && (row_write_slot == 1'(s));
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        factor_size <= 20'd0;
+      end else if (factor_clear || factor_write) begin
+        factor_size <= (factor_clear ? 20'd0 : factor_size) | (factor_write ? write_size : 20'd0);
+      end
+    end
+
+    assign cell_r_size[20*s +: 20] = factor_size;
   end
 
   srif_sram_256x128 u_bank (
