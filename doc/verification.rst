@@ -20,7 +20,8 @@ Because the bench compares against the model bit for bit, it says nothing of how
 the model's increments are to the filter's exact answer. ``make accuracy`` measures that
 for every solve of the cases against a double-precision solve of the same rows (array
 note, section Accuracy of the increments). A solve that misses its bound is listed there
-as a miss.
+as a miss. The ratios by which the bad inputs of ``make accuracy-bad`` miss it are given
+there too.
 
 Building and running
 --------------------
@@ -305,19 +306,24 @@ run (plusargs)                 what it shows
                                into it, then SOLVE. The x exponent of a heavy row must fall
                                to the factor's size at the pivot where it takes over a
                                factor row. An x exponent that never falls gives other
-                               increments (the bench fails 18 checks) and misses the
-                               accuracy bound by 88 times.
+                               increments and misses the accuracy bound.
 +test=heavy_rows_shrink        the same with other random rows, whose heavy rows shrink to
-                               13 to 15 bits within their first pivots. Without the shift of
-                               the row in flight onto its own grid the solve misses the
-                               accuracy bound by 7.5 times.
+                               13 to 15 bits within their first pivots. With neither the
+                               row in flight nor the factor row shifted onto its own grid
+                               the solve misses the accuracy bound.
 +test=short_mantissas          after four empty frames, 84 dense rows at exponent 0, whose
                                mantissas take 15 to 21 bits, fill the factor, and 10 dense
                                rows at exponent 20 whose mantissas take 2 to 8 bits fold into
                                it, then SOLVE. Each heavy row must be shifted onto its own
-                               grid before every rotation. With the row's grid falling at
-                               most two bits a pivot the bench fails 18 checks and the solve
-                               misses the accuracy bound by 1.97 times.
+                               grid before every rotation, and without that shift the solve
+                               misses the accuracy bound.
++test=low_factor_rows          after three empty frames, 42 rows over states 0 to 41 with
+                               short mantissas and a 21-bit z, then SOLVE_APPLY, which
+                               leaves those factor rows far below their grid. 84 dense rows
+                               at exponent -10 fold into them, then SOLVE. Each factor row
+                               must be shifted onto its own grid before every rotation, and
+                               without that shift the second solve misses the accuracy
+                               bound.
 +test=zero_row_flags           zero rows with frame flags. Part A ends its second frame on a
                                zero frame-end row, with a flagless zero row inside the
                                frame, and its SOLVE must run. A one-row frame follows, then

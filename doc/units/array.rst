@@ -1003,29 +1003,35 @@ For pivot j with d = R(j,j) at e_d and x = x(j) at e_x, the row in flight has he
 With L the bit length of the OR of abs(v) over the row's entries (abs(v) - 1 for a negative
 v), h = max(0, 20 - L), cut so that e_h = e_x - h stays at -128 or above. A rotate or swap
 packet carries h in ``bc_xshift``, and every cell shifts the row's x entries left by h as it
-reads them, which puts the row on the grid e_h with three bits of headroom.
+reads them, which puts the row on the grid e_h with three bits of headroom. Factor row j
+has its own headroom g by the same rule, taken over the row's entries with z at e_d and
+cut so that e_g = e_d - g stays at -128 or above. The packet carries g in the field
+r_shift, and every cell shifts R(j,k) left by g as it reads it, which puts the factor row
+on the grid e_g. S, E and the lane products are formed from the normalized d and x, so
+neither shift changes them.
 
 - x = 0 gives a skip: cR = cX = 2^20, sR = sX = 0, diag = d, e_new = e_d, and the row keeps
-  e_x with no shift. The current x(j), after the fill-in of the earlier pivots, decides;
-  the value at arrival never does.
+  e_x. Neither row is shifted. The current x(j), after the fill-in of the earlier pivots,
+  decides; the value at arrival never does.
 - d = 0 and x != 0 gives a swap: cR = cX = sX = 0, sR = sign(x) 2^20, diag = abs(x) 2^h,
   e_new = e_x' = e_h. A zero diagonal belongs to a zero factor row, so the row takes x
-  exactly on its own grid, the diagonal stays positive and x becomes zero.
+  exactly on its own grid, the diagonal stays positive and x becomes zero. The shift by g
+  of the zero row has no effect.
 - Otherwise S and E come from the aligned sum of d and x^2, and the new row exponent is
-  e_new = min(127, max(E + 1 - k, fit(e_d), fit(e_h))), with
+  e_new = min(127, max(E + 1 - k, fit(e_g), fit(e_h))), with
   fit(e) = e + min(0, e_n - E + k + 1) for the lane's normalized exponent e_n. E + 1 - k
   puts the new diagonal in [2^21, 2^22). fit(e) is the lowest exponent at which that input
   row, times its coefficient, still fits, so the row exponent falls only when the row's own
   coefficient is small.
-- The incoming row's x exponent becomes e_x' = min(127, max(fit_c(e_h), fit_s(e_d))),
-  with fit_c(e) = e + min(0, e_dn - E + k + 1) and fit_s(e_d) = e_d + min(0, e_xn - E + k + 1)
+- The incoming row's x exponent becomes e_x' = min(127, max(fit_c(e_h), fit_s(e_g))),
+  with fit_c(e) = e + min(0, e_dn - E + k + 1) and fit_s(e) = e + min(0, e_xn - E + k + 1)
   for the normalized exponents e_dn of d and e_xn of x.
-- cR = coef(d, e_d - e_new), sR = coef(x, e_h - e_new), cX = coef(d, e_h - e_x'),
-  sX = coef(x, e_d - e_x') and diag = sat24(rnd_shift(U0 T, 23 + k + e_new - E)).
+- cR = coef(d, e_g - e_new), sR = coef(x, e_h - e_new), cX = coef(d, e_h - e_x'),
+  sX = coef(x, e_g - e_x') and diag = sat24(rnd_shift(U0 T, 23 + k + e_new - E)).
 
 With c = D/r and s = X/r for the values D, X and r = sqrt(D^2 + X^2), these are
-c 2^(20 + e_d - e_new), s 2^(20 + e_h - e_new), c 2^(20 + e_h - e_x') and
-s 2^(20 + e_d - e_x'). All four stay within 2^20 up to rounding, unless e_x' is clamped
+c 2^(20 + e_g - e_new), s 2^(20 + e_h - e_new), c 2^(20 + e_h - e_x') and
+s 2^(20 + e_g - e_x'). All four stay within 2^20 up to rounding, unless e_x' is clamped
 at 127.
 
 The x exponent takes the fit test of the new factor row with the roles of the two rows
@@ -1039,7 +1045,7 @@ loss into the factor. The rise is needed because a row swapped into an
 empty factor row keeps its own exponent. A row whose leading entry is far below its largest
 entry then leaves a small diagonal at a large exponent, and a later row with x(j) far above
 that diagonal gets s near 1, so x' takes over the large entries of the factor row. With e_x
-held for the whole fold, sX = s 2^(20 + e_d - e_x) was large or past the Q3.20 range, and
+held for the whole fold, sX = s 2^(20 + e_g - e_x) was large or past the Q3.20 range, and
 x' saturated although its entries would have fitted at a higher exponent. The factor is
 cleared after every core reset, so the first rows after a reset meet this case.
 
@@ -1079,11 +1085,23 @@ over the x results since the slot's last rotate packet and the load words since 
 The boundary ORs them over the cells, and the highest bit set gives L. This wait lengthens
 the recurrence past its 18 cycles (plan, section Recurrence budget).
 
-short_mantissas folds 10 rows at exponent 20 whose mantissas have 2 to 8 bits into a full
-factor. It meets its bound at 0.018 of it, and misses by 1.97 times when h may be at most
-2 at each pivot. heavy_rows_shrink, whose heavy rows shrink to 13 to 15 bits within their
-first pivots, meets its bound at 0.17 of it and misses by 7.5 times without the shift
-(section Accuracy of the increments).
+The factor row is shifted by g because it can lie as far below its grid. SOLVE_APPLY
+clears z, so a factor row whose z was its largest entry keeps the exponent that z set while
+its other entries lie up to 19 bits lower, and cancellation in a rotation leaves rows low
+as well. Taken at the stored exponent, such a row would keep a row in flight of about its
+own weight on the coarse grid, and the fold would lose ten bits or more.
+
+Three cases show the shifts at work (section Accuracy of the increments, figures from
+``make accuracy`` and ``make accuracy-bad`` at commit adeb3ce):
+
+- short_mantissas folds 10 rows at exponent 20 whose mantissas have 2 to 8 bits into a
+  full factor. It meets its bound at 0.0027 of it, and misses by 97 times without the
+  shift by h.
+- heavy_rows_shrink, whose heavy rows shrink to 13 to 15 bits within their first pivots,
+  meets its bound at 0.044 of it and misses by 1.9 times with neither row shifted.
+- low_factor_rows folds dense rows into factor rows that SOLVE_APPLY left 13 bits or more
+  below their grid. Its second solve meets its bound at 0.0060 of it and misses by 3.4
+  times without the shift by g.
 
 Reciprocal
 ~~~~~~~~~~
@@ -1109,6 +1127,10 @@ takes the column to +n e0, so for a later column k with a0 = R(p,k) and block en
 Bit rules, all in ``hh_params`` of ``model/srif_arith.py``:
 
 - All b_i zero: skip. This is decided before the exchange.
+- Otherwise factor row p is taken at its headroom g (section Givens coefficients). d
+  becomes d 2^g at e_d - g, which the rules below take as d and e_d, and the cells shift
+  every R(p,k) left by g as they read it. g is the field r_shift in bits 84:80 of vector
+  packet 7.
 - The candidate of highest rank (e - s, abs(v) 2^s), s = lead_shift(v), becomes the
   pivot. d wins a tie, then the lowest row index. A winning row t is exchanged with the
   factor row, d with b_t and e_d with e_t, so d is never zero after it.
@@ -1182,63 +1204,89 @@ the same factor as the reflections up to rounding. States that the rows leave ex
 unobserved take no increment on both sides; the check finds them by the rank of the
 information matrix modulo a 61-bit prime.
 
-The bound follows from the number format. A rounded entry is within u = 2^-22 of its row's
-scale, because a diagonal is normalized into [2^21, 2^22). With gamma = n u for n = 84, the
-fold and the back-substitution each contribute gamma, so for a solve whose rows are
-consistent and whose every observed state keeps a diagonal of at least 2 x 10^-2 of the
-largest entry of its column in double precision::
+The bound follows from the number format. The 24-bit entries of a factor row share one
+exponent, so each entry is rounded at the row's scale, to within about u = 2^-22 of the
+row's largest entry (z included), whatever its own size. The diagonal can lie well below
+that entry, because the fit tests keep it below 2^21 where z or an off-diagonal entry is
+far larger. With gamma = n u for n = 84, the fold and the back-substitution each
+contribute gamma, so for a solve whose rows are consistent and whose every observed state
+keeps a diagonal of at least 2 x 10^-2 of the largest entry of its column in double
+precision::
 
-    max |d - d_ref| <= 2 n u max( |R^-1| (|R| |d_ref| + |z|) )
+    max |d - d_ref| <= 2 n u max( |R^-1| s )
 
-where R and z are the double-precision factor over the observed states. The right side
-grows with the case's own conditioning. Rows that disagree leave a least-squares residual,
-and the rounding of those rows acts through it with a term that grows with the square of
-the conditioning, which the bound leaves out. Below 2 x 10^-2 the rounding of a row is no
-longer small against the diagonal, a first-order bound does not hold, and the reference is
-undecided.
+    s_i = max( max_k |R(i,k)|, |z_i| ) (1 + sum_{k >= i} |d_ref,k|)
+
+where R, z and d_ref are the double-precision factor, right-hand side and increments, and
+i and k run over the observed states. s_i is the largest magnitude in row i of [R z] times
+one plus the sum of the increments' magnitudes from state i on. The rounding of z_i acts on
+the solve directly and that of R(i,k) through d_ref,k, both at the row's scale.
+
+The right side grows with the case's own conditioning. Rows that disagree leave a
+least-squares residual, and the rounding of those rows acts through it with a term that
+grows with the square of the conditioning, which the bound leaves out. Below 2 x 10^-2 the
+rounding of a row is no longer small against the diagonal, a first-order bound does not
+hold, and the reference is undecided.
 
 ``make accuracy-weak`` (outside CI, about eight minutes) derives that figure. It folds
 1,000 random sets of five consistent frames through the model and the double-precision
 factor, each frame 2 to 30 rows from first columns 0 to 27, dense or at 30% density, at
 row exponents -6 to 6 with mantissas of 15 to 21 bits, and SOLVE_APPLY after each. At
-commit 1590ab8, 1,137 of 4,964 solves missed the bound, none with its least diagonal above
+commit adeb3ce, 644 of 4,964 solves missed the bound, none with its least diagonal above
 1.7 x 10^-2 of its column, and the 161 solves at 2 x 10^-2 and above met it with at most
-0.17 of it. Double precision left 36 more solves undecided.
+0.030 of it. Double precision left 36 more solves undecided.
 
 The check applies the bound to every solve of the table all the same, and fails only where
 double precision cannot resolve an observed diagonal (below 10^-12 of its column). The
 heavy cases have more rows than states, so their rows disagree, and imu_block, marginalize,
 staging_full_keyframe, heavy_rows, heavy_rows_shrink, short_mantissas and zero_row_flags
 hold states whose diagonals lie below 2 x 10^-2 of their columns. Their passes are outside
-the claim.
+the claim. The marginalize case has a prior on every state, so its reference is decided.
 
 =========================  =========  ==========  ==========  ===========
 solve                      largest d  error       bound       result
 =========================  =========  ==========  ==========  ===========
-workload                   1.22       8.1e-6      8.9e-4      pass
-sparse                     0.48       9.8e-7      9.0e-5      pass
-zero_pivot, three solves   1.33       4.3e-6      1.4e-4      pass
-imu_block                  0.50       9.1e-4      4.5e-2      pass
-marginalize, both solves   0.50       1.8e-4      3.2e-2      pass
-staging_full_keyframe, 1   0.49       4.9e-6      1.9e-4      pass
-heavy_rows                 0.71       1.4e-4      4.4e-3      pass
-heavy_rows_shrink          0.44       5.6e-4      3.3e-3      pass
-short_mantissas            0.86       1.4e-4      7.4e-3      pass
+workload                   1.22       8.0e-6      7.2e-3      pass
+sparse                     0.48       9.8e-7      4.0e-4      pass
+zero_pivot, three solves   1.33       4.3e-6      1.9e-3      pass
+imu_block                  0.50       9.1e-4      6.4e-1      pass
+marginalize, both solves   0.50       1.8e-4      4.6e-1      pass
+staging_full_keyframe, 1   0.49       4.9e-6      2.3e-3      pass
+heavy_rows                 0.71       1.6e-4      1.8e-2      pass
+heavy_rows_shrink          0.44       5.9e-4      1.3e-2      pass
+short_mantissas            0.86       7.5e-5      2.8e-2      pass
+low_factor_rows, 0         1.55e5     9.1e3       1.5e6       pass
+low_factor_rows, 1         0.031      5.7e-6      9.5e-4      pass
 =========================  =========  ==========  ==========  ===========
 
-These figures are from ``make accuracy`` on the present arithmetic. The two heavy cases
-fold 84 dense rows at exponent 0, whose mantissas take 15 to 21 bits, and then 10 such rows
-at exponent 16, and solve, with two sets of random rows. short_mantissas folds the same
-84 rows after four empty frames and then 10 rows at exponent 20 with mantissas of 2 to 8
-bits. Every solve passes with at most 0.4 of its bound, and no solve is listed as a miss. The check fails when a listed solve
-passes, so that a fix also removes its entry.
+These figures are from ``make accuracy`` at commit adeb3ce, and a row for several solves
+gives the largest d and error and the least bound among them. The two heavy cases fold 84
+dense rows at exponent 0, whose mantissas take 15 to 21 bits, and then 10 such rows at
+exponent 16, and solve, with two sets of random rows. short_mantissas folds the same 84
+rows after four empty frames and then 10 rows at exponent 20 with mantissas of 2 to 8
+bits. low_factor_rows opens with three empty frames, folds 42 rows over states 0 to 41 at
+exponent 0 with state mantissas of 2 to 8 bits and a 21-bit z, and solves with SOLVE_APPLY.
+It then folds 84 dense rows at exponent -10 with mantissas of 15 to 21 bits, which agree
+exactly with d = 0 on states 0 to 41 and d_k = n_k/128 on the rest, and solves. Every
+solve of ``make accuracy`` passes with at most 0.044 of its bound, and no solve is listed
+as a miss. The check fails when a listed solve passes, so that a fix also removes its
+entry.
 
-The marginalize case has a prior on every state, so its reference is decided. With the block
-fold of release 1.0, in which every block row stays at the one block exponent e_b, the IMU
-block cases missed by 34 to 52 times on the cases of that release, and imu_block of release
-1.1 misses by 19 times. ``make accuracy-bad`` reruns that fold (``model/block_fold_trials.py
-0``) and must fail. It also folds heavy_rows with an x exponent that never falls below the
-row's own, which misses by 88 times, heavy_rows_shrink without the shift of the row in
-flight, which misses by 7.5 times, and short_mantissas with that shift at most 2 bits a
-pivot, which misses by 1.97 times, and all three must fail. The trials that led to the present rules
-are in the run record Increment accuracy against a double-precision solve.
+``make accuracy-bad`` folds six inputs that must miss the bound, and at commit adeb3ce each
+of them does:
+
+=============  ==================================================================
+error / bound  input
+=============  ==================================================================
+2.2            workload, one increment of the first solve moved by 2^17 LSB
+1.33           imu_block by the rules of release 1.0, every block row at the one
+               block exponent e_b (``model/block_fold_trials.py 0``)
+21             heavy_rows with an x exponent that never falls below the row's own
+1.9            heavy_rows_shrink with neither the row in flight nor the factor
+               row shifted onto its own grid
+97             short_mantissas without the shift by h
+3.4            low_factor_rows, second solve, without the shift by g
+=============  ==================================================================
+
+The trials that led to the present rules are in the run record Increment accuracy against
+a double-precision solve.
