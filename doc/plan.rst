@@ -207,6 +207,7 @@ bc_data       120    rotate: cR, sR, cX, sX in lanes 0 to 3, new R(j,j) in lane 
 bc_exp        8      new row exponent of R(j, .) (rotate), block data exponent (hh)
 bc_xexp       8      new exponent of the slot's x (rotate), its present one (skip), else 0
 bc_xshift     5      left shift of the slot's x entries before the rotation (rotate), else 0
+bc_rshift     5      left shift of the entries of R(j, .) before the rotation (rotate), else 0
 cell_full     N      a cell's packet queue can take at most one more packet; the boundary
                      stops broadcasting while any bit is set
 ============  =====  ======================================================================
@@ -250,9 +251,9 @@ blk_start           1      sequencer to boundary: fold the IMU block, newest slo
                            ``blk_slot``
 blk_slot            3
 blk_done            1      boundary to sequencer
-mv_start            1      sequencer to cells: marginalization move pass
+mv_start            1      sequencer to cells and boundary: marginalization move pass
 mv_done             N      cells to sequencer, a level until the next mv_start
-clr_start           1      sequencer to cells: clear the bank
+clr_start           1      sequencer to cells and boundary: clear the bank
 clr_done            N      cells to sequencer, a level until the next clr_start
 ==================  =====  ==============================================================
 
@@ -275,7 +276,10 @@ per cell, ``ext_rdata[127:0]`` two cycles after a read. The boundary's reciproca
 ``rcp_valid``, ``rcp_m[23:0]``, ``rcp_e[7:0]`` in, ``rcp_out_valid``, ``rcp_out_m``,
 ``rcp_out_e`` out, 1 / R(i,i) as the model's ``reciprocal`` gives it. The sequencer
 grants both to back-substitution (``bs_start``, ``bs_apply``, ``bs_done``) only while no
-row, block or move is in flight.
+row, block or move is in flight. With SOLVE_APPLY, back-substitution gives the boundary each
+factor row's new headroom without z (``bs_size_valid``, ``bs_size_row[6:0]``,
+``bs_size_headroom[4:0]``), and the cells give it the size of the rows they write
+(``cell_r_size``, 40 bits a cell).
 
 IMU block
 ~~~~~~~~~

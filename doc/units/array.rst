@@ -25,6 +25,8 @@ ld_*                 1-120  row loads in (section Loads)
 cell_slot_busy       2      packets of a slot queued or in progress, registered
 cell_x_size          40     size bits of slot s in bits 20s+19:20s, bit i set when an entry
                             of the row reaches 2^i in magnitude, registered
+cell_r_size          40     size bits of the factor row words that slot s wrote, in bits
+                            20s+19:20s (section Factor row size), registered
 cell_idle            1      nothing queued, in progress, clearing or moving, registered
 clr_start, clr_done  1      bank clear
 mv_start, mv_done    1      move pass
@@ -76,9 +78,10 @@ with ``COEF_FRAC`` = 20 (section Arithmetic):
 - x'(k) = sat24(rnd_shift(cX x - sX R, 20)), at the new x exponent ``bc_xexp``,
 - R'(j,k) = sat24(rnd_shift(cR R + sR x, 20)), at the new exponent ``bc_exp``.
 
-R and x are read as operands with the rule that the code -2^23 stands for -(2^23 - 1), and
-x is then shifted left by ``bc_xshift``, the headroom of the row in flight (section Givens
-coefficients). The shift is kept with the packet in the queue.
+R and x are read as operands with the rule that the code -2^23 stands for -(2^23 - 1). x
+is then shifted left by ``bc_xshift``, the headroom of the row in flight, and R by
+``bc_rshift``, the headroom of factor row j (section Givens coefficients). Both shifts are
+kept with the packet in the queue.
 The products are exact, the sum of two products is exact, and rnd_shift adds 2^19 and
 shifts right arithmetically. Saturation gives +-(2^23 - 1).
 
@@ -111,6 +114,18 @@ zero. The next packet of the slot is broadcast only after the pivot pair of this
 the early update never relabels entries that a pair in flight still reports.
 
 A skip packet rotates nothing and writes nothing.
+
+Factor row size
+~~~~~~~~~~~~~~~
+
+The boundary needs the headroom of every factor row, so each cell reports the size of the
+rows it writes. For each slot the cell ORs the size bits of every factor row word it writes
+for a rotate packet of that slot (full words and words with only the diagonal), over the
+five lanes, into ``cell_r_size``. The bits clear when a rotate packet of the slot is
+broadcast. Slot 0 also takes the row words of the block fold's update pass, and clears when
+an hh_update packet is broadcast. Since every word of row j in the bank is written at
+pivot j, the bits cover the whole row once the slot's work is done, the diagonal and z
+included.
 
 Pivot pairs
 ~~~~~~~~~~~
@@ -232,8 +247,8 @@ hh_vector     ``bc_pivot`` = packet index 0 to 7; for packets 0 to 6, vector ent
               v goes into store slot 0 at m = v for v below the cell's column
               count and into slot 1 after that, entry 32 (the G shift) also into
               its own register, and the padding entries 33 and 34 are dropped;
-              packet 7 (u shifts, exchanged row and exchange flag) goes into
-              registers
+              packet 7 (u shifts, exchanged row, exchange flag and the factor
+              row's headroom g in bits 84:80) goes into registers
 hh_measure    ``bc_pivot`` = p; the measuring pass over row p, then ``ms_valid``
               high with the row maxima on ``ms_length`` until the hh_update
 hh_update     ``bc_pivot`` = p, ``bc_exp`` = new row exponent, lane 4 = new
@@ -252,8 +267,8 @@ Both passes read every word of row p in the bank in turn and work each block col
 in it. Column k is block column q = k - 15s for k < 75 and q = k - 45 otherwise, at S1
 words 126 + 3q to 128 + 3q, and the block columns are 15s to 15s + 29 and 75 to 84 (s is
 ``blk_slot``). For one column, with a0 = R(p,k), a_i the 15 block entries (a0 and a_t
-exchanged first when the exchange flag is set) and the rules of section Householder
-parameters:
+exchanged first when the exchange flag is set), a0 shifted left by g as it is read, and the
+rules of section Householder parameters:
 
 #. The three S1 words are read and the 15 products c_i a_i are summed exactly.
 #. R'(p,k) goes into the row word, and G and h are formed from P + g0 a0.
@@ -483,7 +498,12 @@ ms_length           N x 90  cell c's row maxima L_i while ``ms_valid`` is high
 cell_full           N       no broadcast in a cycle in which any bit is set
 cell_slot_busy      2N      bit 2c+s: cell c still has packets of slot s
 cell_x_size         40N     cell c's size bits in bits 40c+39:40c
+cell_r_size         40N     cell c's factor row size bits in bits 40c+39:40c
 cell_idle           N       cell c has nothing queued or in progress
+clr_start           1       bank clear, empties the factor row table
+mv_start            1       move pass, moves the factor row table with the rows
+bs_size_valid       1       factor row ``bs_size_row`` (7 bits) has headroom
+                            ``bs_size_headroom`` (5 bits), from SOLVE_APPLY
 bc_*                        broadcast, registered
 bd_stg_req          1       read request to S1, held until ``bd_stg_gnt``
 bd_stg_addr         8       S1 word
@@ -501,8 +521,10 @@ Pair intake and order
 A slot has at most one pair on its way, because its next pair is only sent after the
 broadcast of its current pivot. Each slot has one intake register. A pair of slot s is
 written there in the cycle its ``pp_valid`` is seen. It is ready once no cell shows
-``cell_slot_busy`` for slot s, so that the cells' size bits cover the whole row, and one
-ready intake register a cycle enters the pipeline with the headroom of its slot. When both slots wait, the one that waited longer goes first, and on a tie slot
+``cell_slot_busy`` for slot s, so that the cells' size bits cover the whole row, and while
+the other slot's record of the same factor row is still due (section Factor row headroom).
+One ready intake register a cycle enters the pipeline with the headroom h of its row in
+flight and the headroom g of its factor row, read from the table. When both slots wait, the one that waited longer goes first, and on a tie slot
 0 goes first. Two pairs of one slot in flight at once are a protocol error, and an
 assertion checks for it, because skip and swap results and the pivot of every result read
 the pair back from the intake register in stage R and while the result is held.
@@ -528,17 +550,44 @@ with slot s. A cell must therefore raise ``cell_slot_busy`` within three cycles 
 Broadcast packets of rows:
 
 ========  =======  ===============================  ========================================
-op        bc_slot  bc_pivot                         bc_data, bc_exp, bc_xexp, bc_xshift
+op        bc_slot  bc_pivot                         bc_data, bc_exp, bc_xexp, bc_xshift,
+                                                    bc_rshift
 ========  =======  ===============================  ========================================
 rotate    s        pivot j                          cR, sR, cX, sX in lanes 0 to 3, new
                                                     R(j,j) in lane 4; new row exponent; new
-                                                    x exponent; headroom h of the pair
+                                                    x exponent; headroom h of the pair;
+                                                    headroom g of factor row j
 skip      s        pivot j                          lanes 2^20, 0, 2^20, 0, R(j,j); exponent
-                                                    of R(j,.); x exponent of the pair; 0
-start     s        f, the first pivot of the row    0, 0, 0, 0
+                                                    of R(j,.); x exponent of the pair; 0; 0
+start     s        f, the first pivot of the row    0, 0, 0, 0, 0
 ========  =======  ===============================  ========================================
 
-Block fold packets carry ``bc_xexp`` = 0 and ``bc_xshift`` = 0.
+Block fold packets carry ``bc_xexp``, ``bc_xshift`` and ``bc_rshift`` = 0.
+
+Factor row headroom
+~~~~~~~~~~~~~~~~~~~
+
+The boundary keeps the headroom 20 - L of each of the 84 factor rows in a table, five bits
+a row, each entry on its own gated clock. It is written as follows:
+
+- A rotate packet of slot s at pivot j marks row j due. Three cycles after its broadcast,
+  in the first cycle in which no cell is busy with slot s, the OR of the cells'
+  ``cell_r_size`` for slot s gives row j. Slot 0 goes first when both are due.
+- A block fold pivot p is due from its hh_update packet. It is recorded once every cell
+  has measured the next pivot, or once all cells are idle after a skipped column or at the
+  end of the block, since a cell finishes an update before it starts the next packet.
+- SOLVE_APPLY clears z, so the back-substitution measures each row over its words without
+  z and writes the row as it commits its increment (``bs_size_valid``). It never meets a
+  fold, and an assertion checks that no record is due then.
+- A move pass shifts rows 15 to 74 down by 15 and empties rows 60 to 74. A bank clear and
+  the core reset empty every row (20).
+
+The pick of a pair reads the table at its pivot and cuts g so that e_d - g stays at -128
+or above. The later row's pair for pivot j can reach the intake while the earlier row's
+rotation at j is still under way in some cell, so it waits while the other slot's record
+of row j is due. Its packet waits for the earlier row's pivot j + 1 under the order rule
+anyway, so the wait costs the frame nothing measurable (``make frame``). The block fold
+reads the table for the pivot pair of the column in hand.
 
 Coefficient pipeline
 ~~~~~~~~~~~~~~~~~~~~
@@ -578,8 +627,9 @@ The seed table has 96 entries, indexed by bits 23:17 of the radicand (32 to 127)
 24-bit base and a 17-bit step, 3,936 bits in all. The table is built at elaboration from
 integer square roots by the same definition as the model, so it needs no generated file.
 
-Stage C shifts only the smaller of the two squares, because the larger one sets the common
-exponent. The squares are put in order at the end of stage B, and the rounding bit of the
+Stage C also takes the two rows at their size for the fit tests of stage S1, e_x - h and
+e_d - g, with h and g as the pick latched them. Stage C shifts only the smaller of the two
+squares, because the larger one sets the common exponent. The squares are put in order at the end of stage B, and the rounding bit of the
 shift goes into the sum as its carry, so stage C has one shifter and one adder. An assertion
 checks that at most one of the two alignment shifts is nonzero.
 
@@ -813,10 +863,13 @@ one row a cycle (18 to 22 cycles to the hh_update).
 Size
 ~~~~
 
-In the synthesis of the whole block the boundary has 22,813 cells and 4,125 registers in
-run 32, against 40,305 and 5,424 in release 1.1. The last two rows of the table below are
-function that the row fold needed, and the shift of the row in flight adds the OR of the
-cells' 160 size bits, the 5-bit headroom of each slot and the shifted swap diagonal. The estimate of the layout meets the clock of
+In the synthesis of the whole block the boundary has 24,494 cells and 4,603 registers in
+run 33, against 40,305 and 5,424 in release 1.1. The last three rows of the table below are
+function that the row fold needed. The shift of the row in flight adds the OR of the
+cells' 160 size bits, the 5-bit headroom of each slot and the shifted swap diagonal, and
+the shift of the factor row adds the table of 84 headrooms (420 registers on 84 clock
+gates), its read and write selects, the OR of 160 more size bits and the record logic. In
+run 32 the estimate of the layout met the clock of
 1,111 ps with 1 ps to spare, and the latest path of the block lies in a rotation cell. In
 a trial synthesis of the boundary alone (SS, LVT first, 1.111 ns, 33 ps uncertainty, 300 ps
 on the ports, before scan) it has 21,680 cells, and the read-back of a special result from
@@ -832,6 +885,7 @@ held register groups on clock gates of their own             24,826  4,712
 one shift in stage C, token file, shared seed product        22,044  4,090
 second fit test of the row fold, two-bit headroom (run 31)   22,172
 row in flight shifted onto its own grid (run 32)             22,813  4,125
+factor row shifted onto its own grid (run 33)                24,494  4,603
 ===========================================================  ======  =========
 
 The first step took these changes:
@@ -863,7 +917,7 @@ the reciprocal result, and the resets of the data among them. The last step took
   from the rounding of the sR lane with a shift of 23, and the Newton product's negated
   radicand is registered a stage early, which eased the multipliers' first stage.
 
-The step to 22,044 missed the planned 22,000 cells by 44, and run 32 misses them by 813. Counting the cells in the fan-in of each
+The step to 22,044 missed the planned 22,000 cells by 44, and run 33 misses them by 2,494. Counting the cells in the fan-in of each
 register of the block's netlist, with a cell shared by several registers split between
 them, gives about 5,900 for the block fold's sequencer, rows, coefficients and
 multiply-accumulate unit, 5,000 for the stage registers and exponent logic of the

@@ -300,8 +300,11 @@ in bits 31:0 and d(82 - 2n) in bits 63:32, with ``inc_tlast`` on beat 41. A two-
 holds them, and an even row starts only when the queue has room for the beat it finishes,
 so back-pressure on ``inc_tready`` stalls the solve between rows. With SOLVE_APPLY, the
 bank 0 word that holds z is written back with the z lane cleared in the cycle after it
-returns, while the solve reads it anyway. With an idle consumer a solve takes about 7,050
-clk_core cycles.
+returns, while the solve reads it anyway. The unit also ORs the size bits of every word of
+the row without z, and as the row commits it sends the row's new headroom, 20 less the bit
+length of its largest entry, to the boundary's factor row table (``bs_size_valid``,
+``bs_size_row``, ``bs_size_headroom``, one cycle). With an idle consumer a solve takes
+about 7,050 clk_core cycles.
 
 Limits
 ^^^^^^
