@@ -4,9 +4,9 @@ Block fold with row pivoting
 The IMU block is folded by Householder reflections, one pivot column at a time, as the
 plan prescribes. The block fold of the array note (section Householder parameters) keeps
 all 15 block rows at the one block exponent e_b, forms the denominator from the rounded
-diagonal and G in 24 bits. On the bench's IMU block cases the increments then miss the
-accuracy bound by 34 to 52 times (run record Increment accuracy against a double-precision
-solve). The fold below keeps the reflections and changes the number format of the block
+diagonal and G in 24 bits. On the bench's IMU block cases the increments then missed the
+accuracy bound of the time, which took each entry's rounding at the entry's own size, by 34
+to 52 times (run record Increment accuracy against a double-precision solve). The fold below keeps the reflections and changes the number format of the block
 and the schedule of each pivot. Release 1.0 does not contain it. The model, the RTL and the
 array note (sections Householder parameters and Block fold) hold these rules after it.
 
