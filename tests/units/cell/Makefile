@@ -18,7 +18,7 @@ SOURCES := $(CELL_RTL) $(ROOT)/rtl/srif_sram_256x128.sv \
            $(ROOT)/rtl/srif_clock_gate.sv $(ROOT)/tb/models/fakeram_256x128.v \
            $(HERE)/icg_model.sv $(HERE)/tb_cell.sv
 
-.PHONY: all vectors lint verilator lookahead fourstate dense limit-bad clean
+.PHONY: all vectors lint verilator lookahead fourstate dense limit-bad factor-bad clean
 
 all: lint verilator lookahead fourstate
 
@@ -61,5 +61,26 @@ limit-bad:
 	then echo "limit-bad: the bench fails on the broken limit, as it must"; \
 	else echo "limit-bad: the bench did not fail on the broken limit (see $(LIMIT_BAD)/bench.log)"; exit 1; fi
 
+# The bench must also fail on a cell that takes the factor row unshifted, and on one whose
+# size bits of a slot are never cleared by a rotate packet.
+FACTOR_BAD := $(BUILD)/factor_bad
+
+# $(1) folder name, $(2) sed expression
+define factor_fails
+	mkdir -p $(FACTOR_BAD)/$(1)
+	sed -e "$(2)" $(ROOT)/rtl/srif_rotation_cell.sv > $(FACTOR_BAD)/$(1)/srif_rotation_cell.sv
+	! cmp -s $(ROOT)/rtl/srif_rotation_cell.sv $(FACTOR_BAD)/$(1)/srif_rotation_cell.sv
+	-$(MAKE) -f $(HERE)/Makefile BUILD=$(BUILD) CELLS=$(CELLS) SEED=$(SEED) \
+	  CELL_RTL=$(FACTOR_BAD)/$(1)/srif_rotation_cell.sv OBJ=$(FACTOR_BAD)/$(1)/obj verilator > $(FACTOR_BAD)/$(1)/bench.log 2>&1
+	@grep -E "MISMATCH|FAIL cell array" $(FACTOR_BAD)/$(1)/bench.log | head -5
+	grep -q "FAIL cell array" $(FACTOR_BAD)/$(1)/bench.log
+	! grep -q "PASS cell array" $(FACTOR_BAD)/$(1)/bench.log
+endef
+
+factor-bad:
+	$(call factor_fails,rshift,s/ << ((hh_state == HH_LANE) ? hh_rshift : queue_rshift\[rword_pkt\]);/;/)
+	$(call factor_fails,clear,s/(bc_op == OP_ROTATE \&\& bc_slot == 1'(s)) || //)
+	@echo "factor-bad: the bench fails on both broken cells, as it must"
+
 clean:
-	rm -rf $(OBJ) $(VECTORS) $(BUILD)/dense $(BUILD)/files.f $(LIMIT_BAD)
+	rm -rf $(OBJ) $(VECTORS) $(BUILD)/dense $(BUILD)/files.f $(LIMIT_BAD) $(FACTOR_BAD)

@@ -44,15 +44,20 @@ class SizeLog:
 
     Bit i is set when some entry v of the row has f(v) >= 2^i, for i below 20. The bits are
     taken from row_headroom itself, which gives 20 less their count when the exponent does
-    not stop the shift.
+    not stop the shift. The same function sizes the factor row, so calls on a row of the
+    factor are left out.
     """
+
+    def __init__(self, factor):
+        self.factor = factor
 
     def __enter__(self):
         self.sizes = []
         self.headroom = srif_array.row_headroom
 
         def record(entries, e_x=0):
-            self.sizes.append((1 << (20 - self.headroom(entries, EXP_MAX))) - 1)
+            if not any(entries is row for row in self.factor.r):
+                self.sizes.append((1 << (20 - self.headroom(entries, EXP_MAX))) - 1)
             return self.headroom(entries, e_x)
 
         srif_array.row_headroom = record
@@ -78,11 +83,11 @@ class CraftedPivots:
         self.hh_params = srif_array.hh_params
         self.calls = 0
 
-        def choose(d, e_d, b, e_rows):
+        def choose(d, e_d, b, e_rows, factor_headroom=0):
             pivot = self.calls
             self.calls += 1
             if pivot not in self.pivots:
-                return self.hh_params(d, e_d, b, e_rows)
+                return self.hh_params(d, e_d, b, e_rows, factor_headroom)
             if self.pivots[pivot] is None:
                 return {"op": "skip", "diag": d, "e_new": e_d, "e_rows": list(e_rows), "swap": None}
             return dict(self.pivots[pivot], e_rows=list(e_rows))
@@ -160,8 +165,8 @@ def limit_terms(record, calls):
 
 
 def g_wide(params, r, bcol):
-    """g0 r + P of one column, after the exchange."""
-    r = read24(r)
+    """g0 r + P of one column, after the exchange, with r on the factor row's grid."""
+    r = read24(r) << params.get("r_shift", 0)
     bcol = [read24(v) for v in bcol]
     if params["swap"] is not None:
         t = params["swap"]
@@ -188,6 +193,15 @@ def short_row(rng, bits, exponent=20):
     return [rng.randint(-(1 << bits), 1 << bits) for _ in range(COLUMNS)], exponent, 0
 
 
+def low_row(rng, first, exponent=4):
+    """Short mantissas from column first on, with a 21-bit z that the row loses when z is cleared."""
+    entries = [0] * COLUMNS
+    for k in range(first, COLUMNS - 1):
+        entries[k] = rng.choice([-1, 1]) * rng.randint(1, 1 << rng.randint(3, 9))
+    entries[COLUMNS - 1] = rng.choice([-1, 1]) * rng.randint(1 << 20, (1 << 21) - 1)
+    return entries, exponent, first
+
+
 def sparse_row(rng, columns, exponent=1):
     entries = [0] * COLUMNS
     for k in columns:
@@ -207,7 +221,8 @@ class Writer:
         self.measure_count = 0
         self.seen = {"exchange": 0, "exchange_no_live": 0, "g_exponent": 0, "g_carry": 0, "row_shifts": 0,
                      "left_terms": 0, "lowest_shift": 0, "power_lengths": 0}
-        self.shifts = {"rotate": 0, "swap": 0, "largest": 0}
+        self.shifts = {"rotate": 0, "swap": 0, "largest": 0, "factor": 0, "largest_factor": 0, "block_factor": 0}
+        self.row_sizes = []
         self.images = 0
         self.stages = 0
         self.slot_next = 0
@@ -229,6 +244,15 @@ class Writer:
                     handle.write("%032x\n" % word)
         self.events.append("D %d" % self.images)
         self.images += 1
+
+    def clear_z(self):
+        """Clear z in every factor row through the bank port of its cell, as SOLVE_APPLY does."""
+        for j in range(len(self.factor.r)):
+            if not self.factor.r[j][COLUMNS - 1]:
+                continue
+            self.factor.r[j][COLUMNS - 1] = 0
+            bank, word, _ = srif_array.word_lane(j, COLUMNS - 1, self.num_cells)
+            self.events.append("E %x %02x %032x" % (bank, word, self.factor.bank_images()[bank][word]))
 
     def ext_check(self, addresses):
         for address in addresses:
@@ -257,17 +281,19 @@ class Writer:
         first = trace[0]["pivot"]
         for record in trace:
             if record["op"] == "start":
-                line = (first - 1, "P %x %x %02x %02x %02x %030x %02x %x %x %x" % (
-                    OP_CODE["start"], slot, first, 0, 0, 0, 0, slot, 0, 0))
+                line = (first - 1, "P %x %x %02x %02x %02x %030x %02x %02x %x %x %x" % (
+                    OP_CODE["start"], slot, first, 0, 0, 0, 0, 0, slot, 0, 0))
             else:
                 j = record["pivot"]
                 coef = record["coef"]
                 need = base_count + (j - first + 1)
                 data = coefficient_lanes(coef) if record["op"] == "rotate" else 0
-                line = (j, "P %x %x %02x %02x %02x %030x %02x %x %x %x" % (
+                line = (j, "P %x %x %02x %02x %02x %030x %02x %02x %x %x %x" % (
                     OP_CODE[record["op"]], slot, j, to_bits(coef["e_new"], 8), to_bits(coef["e_x_new"], 8),
-                    data, coef["x_shift"], slot, need, BOUNDARY_LATENCY))
+                    data, coef["x_shift"], coef["r_shift"], slot, need, BOUNDARY_LATENCY))
                 self._count_shift(coef)
+                if record["op"] == "rotate":
+                    self._row_size(slot, j)
             packets.append(line)
 
         # The pair of pivot j is answered at the size of the row as givens takes it there.
@@ -279,7 +305,19 @@ class Writer:
                        sizes[pair["pivot"] - first])
         return packets
 
+    def _row_size(self, slot, row):
+        """Size bits that each cell keeps for the words of factor row j it writes, as the row is now."""
+        sizes = [0] * self.num_cells
+        for k in range(row, COLUMNS):
+            value = self.factor.r[row][k]
+            magnitude = (value ^ (-1 if value < 0 else 0)) & ((1 << 23) - 1)
+            sizes[k % self.num_cells] |= (1 << min(20, magnitude.bit_length())) - 1
+        self.row_sizes.append("%x %02x " % (slot, row) + " ".join("%05x" % size for size in sizes))
+
     def _count_shift(self, coef):
+        if coef["op"] == "rotate" and coef["r_shift"] and coef["cR"]:
+            self.shifts["factor"] += 1
+            self.shifts["largest_factor"] = max(self.shifts["largest_factor"], coef["r_shift"])
         if coef["op"] != "rotate" or not coef["x_shift"]:
             return
         self.shifts["swap" if coef["cR"] == 0 and coef["cX"] == 0 else "rotate"] += 1
@@ -292,8 +330,8 @@ class Writer:
 
     def _packet(self, op, pivot, exp_value, data, need):
         latency = BOUNDARY_LATENCY if need else 0
-        self.events.append("P %x 0 %02x %02x 00 %030x 00 0 %x %x" % (OP_CODE[op], pivot, to_bits(exp_value, 8),
-                                                                    data, need, latency))
+        self.events.append("P %x 0 %02x %02x 00 %030x 00 00 0 %x %x" % (OP_CODE[op], pivot, to_bits(exp_value, 8),
+                                                                       data, need, latency))
 
     def block(self, block, e_b, slot):
         """Householder fold of an IMU block kept in S1, with the packet order of the boundary."""
@@ -309,6 +347,7 @@ class Writer:
         with UpdateLog() as log:
             result = self.factor.fold_block(block, e_b, slot, trace)
         self.trace = trace
+        folded = [record["row"] for record in trace if record["params"]["op"] != "skip"]
         self.seen["g_carry"] += sum(1 for call in log.calls if g_carry(*call))
         self._count_powers(trace, log.calls)
         columns = [block_column(q, slot) for q in range(BLOCK_COLUMNS)]
@@ -344,6 +383,9 @@ class Writer:
 
             update = (to_bits(params["diag"], 24) << 96) | hh_shift_field(record["deltas"])
             self._packet("update", columns[q], params["e_new"], update, 0)
+            self._row_size(0, folded.pop(0))
+            if params.get("r_shift") and record["diag_in"]:
+                self.shifts["block_factor"] += 1
             self._count(record)
             # The holder of the next pivot column answers the update on its own.
             have_pair = q + 1 < len(trace)
@@ -399,7 +441,7 @@ class Writer:
             slot = self.slot_next
             self.slot_next ^= 1
             trace = []
-            with SizeLog() as log:
+            with SizeLog(self.factor) as log:
                 self.factor.fold_row(entries, exponent, first, trace)
             self.events.append("W %x" % slot)
             self.events.extend(self._loads(slot, entries, exponent, skip_zero_words))
@@ -450,6 +492,7 @@ class Writer:
                 if record["row"] != first or not entries[column]:
                     continue
                 weight = params["g0"] if params["swap"] is None else params["coefs"][params["swap"]]
+                weight <<= params.get("r_shift", 0)
                 base = g_wide(params, r, bcol) - weight * entries[column]
                 for level in range(params["g_shift"], 30):
                     aim = round(((1 << (23 + level)) - (1 << (level - 2)) - base) / weight)
@@ -466,6 +509,8 @@ class Writer:
             handle.write("\n".join(self.pairs) + "\n")
         with open(os.path.join(self.folder, "measures.txt"), "w") as handle:
             handle.write("".join(line + "\n" for line in self.measures))
+        with open(os.path.join(self.folder, "row_sizes.txt"), "w") as handle:
+            handle.write("".join(line + "\n" for line in self.row_sizes))
 
 
 def main():
@@ -611,6 +656,23 @@ def main():
           % writer.shifts)
     if not writer.shifts["rotate"] or not writer.shifts["swap"]:
         sys.exit("no rotation or no swap of the row folds shifts x up")
+
+    # FACTOR ROWS BELOW THEIR GRID
+    # Each low row goes into its own empty factor row, whose largest entry is z until z is
+    # cleared. The block fold and the rows after it then take those rows shifted up.
+    writer.clear()
+    writer.rows([low_row(rng, first) for first in range(42)])
+    writer.clear_z()
+    writer.dump()
+    block = [[rng.randint(-(1 << 12), 1 << 12) for _ in range(40)] for _ in range(15)]
+    writer.block(block, -4, 0)
+    writer.dump()
+    writer.rows([dense_row(rng, -2) for _ in range(2)] + [short_row(rng, 6, 2) for _ in range(2)])
+    writer.dump()
+    print("factor rows below their grid: %d rotations and %d block pivots with R shifted up, by up to %d bits"
+          % (writer.shifts["factor"], writer.shifts["block_factor"], writer.shifts["largest_factor"]))
+    if not writer.shifts["factor"] or not writer.shifts["block_factor"]:
+        sys.exit("no rotation or no block pivot shifts the factor row up")
 
     writer.ext_check([0, 1, 37, 100, 223])
     writer.events.append("Y 25 %032x" % 0x7f0123456789abcdef0011223344556677)

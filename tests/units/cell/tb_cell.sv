@@ -3,8 +3,8 @@ module tb #(
   parameter int N = 4
 );
 
-  localparam int MAX_PAIRS = 4096;
-  localparam int MAX_MEASURES = 128;
+  localparam int MAX_PAIRS = 8192;
+  localparam int MAX_MEASURES = 256;
   localparam int QUEUE_DEPTH = 3;       // packet queue entries of the cell
 
   // CLOCK AND RESET
@@ -22,6 +22,7 @@ module tb #(
   logic [7:0]       bc_exp;
   logic [7:0]       bc_xexp;
   logic [4:0]       bc_xshift;
+  logic [4:0]       bc_rshift;
   logic [N-1:0]     cell_full;
   logic [N-1:0]     pp_valid;
   logic [N-1:0]     pp_slot;
@@ -38,6 +39,7 @@ module tb #(
   logic [7:0]       ld_exp;
   logic [1:0]       slot_busy   [N];
   logic [39:0]      x_size      [N];
+  logic [39:0]      r_size      [N];
   logic [N-1:0]     cell_idle;
   logic             clr_start;
   logic [N-1:0]     clr_done;
@@ -46,7 +48,7 @@ module tb #(
   logic [N-1:0]     mv_out_valid;
   logic [6:0]       mv_out_col  [N];
   logic [127:0]     mv_out_data [N];
-  logic             ext_valid;
+  logic [N-1:0]     ext_valid;
   logic             ext_we;
   logic [7:0]       ext_addr;
   logic [127:0]     ext_wdata;
@@ -118,6 +120,7 @@ module tb #(
       .bc_exp         (bc_exp),
       .bc_xexp        (bc_xexp),
       .bc_xshift      (bc_xshift),
+      .bc_rshift      (bc_rshift),
       .cell_full      (cell_full[c]),
       .pp_valid       (pp_valid[c]),
       .pp_slot        (pp_slot[c]),
@@ -134,6 +137,7 @@ module tb #(
       .ld_exp         (ld_exp),
       .cell_slot_busy (slot_busy[c]),
       .cell_x_size    (x_size[c]),
+      .cell_r_size    (r_size[c]),
       .cell_idle      (cell_idle[c]),
       .clr_start      (clr_start),
       .clr_done       (clr_done[c]),
@@ -155,7 +159,7 @@ module tb #(
       .cell_stg_gnt   (stg_gnt[c]),
       .cell_stg_rvalid(stg_rvalid[c]),
       .cell_stg_rdata (stg_rdata),
-      .ext_valid      (ext_valid),
+      .ext_valid      (ext_valid[c]),
       .ext_we         (ext_we),
       .ext_addr       (ext_addr),
       .ext_wdata      (ext_wdata),
@@ -268,6 +272,11 @@ module tb #(
     end
     fd = $fopen({folder, "/pairs.txt"}, "r");
     while ($fscanf(fd, "%h %h %h %h %h %h %h %h", slot, pivot, diag, dexp, x, xexp, care, size) == 8) begin
+      if (expect_count[slot] == MAX_PAIRS) begin
+        $display("FAIL cell array: more than %0d pivot pairs for slot %0d", MAX_PAIRS, slot);
+        $error("too many pair vectors");
+        $finish;
+      end
       expect_care[slot][expect_count[slot]]  = 1'(care);
       expect_size[slot][expect_count[slot]]  = 20'(size);
       expect_pivot[slot][expect_count[slot]] = 7'(pivot);
@@ -336,6 +345,90 @@ module tb #(
       end
     end
   endtask
+
+  // FACTOR ROW SIZE
+  // A rotate packet opens a window of its slot, and an update packet one of slot 0. By the
+  // packet that opens the slot's next window, every cell must show the size bits of the
+  // factor row words it wrote in the window, which is the row as the model left it.
+  localparam int MAX_WINDOWS = 8192;
+
+  logic [6:0]  window_row  [2][MAX_WINDOWS];
+  logic [19:0] window_size [2][MAX_WINDOWS][N];
+  int          window_count [2];
+  int          window_open [2];
+  int          window_checks = 0;
+  int          window_errors = 0;
+
+  initial begin
+    int fd;
+    int slot;
+    int row;
+    logic [19:0] size [N];
+    string folder;
+    window_count[0] = 0;
+    window_count[1] = 0;
+    if (!$value$plusargs("vectors=%s", folder)) begin
+      folder = ".";
+    end
+    fd = $fopen({folder, "/row_sizes.txt"}, "r");
+    if (fd == 0) begin
+      $display("FAIL cell array: no row_sizes.txt in %s", folder);
+      $error("no row size vectors");
+      $finish;
+    end
+    while ($fscanf(fd, "%h %h", slot, row) == 2) begin
+      for (int c = 0; c < N; c++) begin
+        if ($fscanf(fd, "%h", size[c]) != 1) begin
+          $display("FAIL cell array: row_sizes.txt line %0d of slot %0d cut short", window_count[slot], slot);
+          $error("row size vectors cut short");
+          $finish;
+        end
+      end
+      if (window_count[slot] == MAX_WINDOWS) begin
+        $display("FAIL cell array: more than %0d row size windows for slot %0d", MAX_WINDOWS, slot);
+        $error("too many row size vectors");
+        $finish;
+      end
+      window_row[slot][window_count[slot]] = 7'(row);
+      window_size[slot][window_count[slot]] = size;
+      window_count[slot] = window_count[slot] + 1;
+    end
+    $fclose(fd);
+  end
+
+  task automatic check_window(input int slot);
+    int n;
+    n = window_open[slot] - 1;
+    window_checks++;
+    for (int c = 0; c < N; c++) begin
+      if (r_size[c][20*slot +: 20] !== window_size[slot][n][c]) begin
+        window_errors++;
+        if (window_errors < 8) begin
+          $display("ROW SIZE MISMATCH cell %0d slot %0d window #%0d row %0d at %0t: %05x, expected %05x", c, slot,
+                   n, window_row[slot][n], $time, r_size[c][20*slot +: 20], window_size[slot][n][c]);
+        end
+      end
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (rst) begin
+      window_open[0] <= 0;
+      window_open[1] <= 0;
+    end else if (bc_valid && (bc_op == 3'd0 || bc_op == 3'd4)) begin
+      automatic int s = (bc_op == 3'd4) ? 0 : int'(bc_slot);
+      automatic int n = window_open[s];
+      if (n > 0) begin
+        check_window(s);
+      end
+      if (n >= window_count[s] || bc_pivot !== window_row[s][n]) begin
+        window_errors++;
+        $display("ROW SIZE WINDOW slot %0d #%0d opened by pivot %0d, expected %0d", s, n, bc_pivot,
+                 n < window_count[s] ? int'(window_row[s][n]) : -1);
+      end
+      window_open[s] <= n + 1;
+    end
+  end
 
   // EXPECTED MEASURE PACKETS
   // One per cell and hh_measure, in the order of the packets.
@@ -477,6 +570,7 @@ module tb #(
     int exp_value;
     int xexp_value;
     int xshift_value;
+    int rshift_value;
     logic [119:0] data;
     int dep_slot;
     int dep_count;
@@ -501,6 +595,7 @@ module tb #(
     bc_exp = '0;
     bc_xexp = '0;
     bc_xshift = '0;
+    bc_rshift = '0;
     ld_valid = 1'b0;
     ld_slot = 1'b0;
     ld_first = 1'b0;
@@ -509,7 +604,7 @@ module tb #(
     ld_exp = '0;
     clr_start = 1'b0;
     mv_start = 1'b0;
-    ext_valid = 1'b0;
+    ext_valid = '0;
     ext_we = 1'b0;
     ext_addr = '0;
     ext_wdata = '0;
@@ -571,8 +666,8 @@ module tb #(
         @(negedge clk);
         ld_valid = 1'b0;
       end else if (command == "P") begin
-        void'($fscanf(fd, "%h %h %h %h %h %h %h %h %h %h", op, slot, pivot, exp_value, xexp_value, data, xshift_value,
-                      dep_slot, dep_count, latency));
+        void'($fscanf(fd, "%h %h %h %h %h %h %h %h %h %h %h", op, slot, pivot, exp_value, xexp_value, data, xshift_value,
+                      rshift_value, dep_slot, dep_count, latency));
         // A rotate or skip packet also waits, as at the boundary, until no cell has work of
         // its slot left.
         if (pair_count[dep_slot] < dep_count || (op <= 1 && dep_count > 0 && slot_in_use(slot))) begin
@@ -602,6 +697,7 @@ module tb #(
         bc_exp   = 8'(exp_value);
         bc_xexp  = 8'(xexp_value);
         bc_xshift = 5'(xshift_value);
+        bc_rshift = 5'(rshift_value);
         bc_data  = data;
         packets  = packets + 1;
         @(negedge clk);
@@ -665,24 +761,37 @@ module tb #(
       end else if (command == "Y") begin
         void'($fscanf(fd, "%h %h", address, word));
         @(negedge clk);
-        ext_valid = 1'b1;
+        ext_valid = '1;
         ext_we    = 1'b1;
         ext_addr  = 8'(address);
         ext_wdata = word;
         @(negedge clk);
-        ext_valid = 1'b0;
+        ext_valid = '0;
         ext_we    = 1'b0;
         for (int c = 0; c < N; c++) begin
           expect_image[c*256 + address] = word;
         end
+      end else if (command == "E") begin
+        void'($fscanf(fd, "%h %h %h", number, address, word));
+        wait_idle();
+        @(negedge clk);
+        ext_valid = '0;
+        ext_valid[number] = 1'b1;
+        ext_we    = 1'b1;
+        ext_addr  = 8'(address);
+        ext_wdata = word;
+        @(negedge clk);
+        ext_valid = '0;
+        ext_we    = 1'b0;
+        expect_image[number*256 + address] = word;
       end else if (command == "X") begin
         void'($fscanf(fd, "%h", address));
         @(negedge clk);
-        ext_valid = 1'b1;
+        ext_valid = '1;
         ext_we    = 1'b0;
         ext_addr  = 8'(address);
         @(negedge clk);
-        ext_valid = 1'b0;
+        ext_valid = '0;
         @(negedge clk);
         for (int c = 0; c < N; c++) begin
           if (ext_rdata[c] !== expect_image[c*256 + address]) begin
@@ -701,7 +810,20 @@ module tb #(
       end
     end
     $display("row size: %0d of %0d row pairs checked, %0d mismatches", size_checks, row_pairs, size_errors);
-    errors = pair_errors + measure_errors + size_errors;
+    for (int s = 0; s < 2; s++) begin
+      if (window_open[s] > 0) begin
+        check_window(s);
+      end
+    end
+    $display("factor row size: %0d of %0d windows checked, %0d mismatches", window_checks,
+             window_count[0] + window_count[1], window_errors);
+    errors = pair_errors + measure_errors + size_errors + window_errors;
+    if (window_open[0] != window_count[0] || window_open[1] != window_count[1]
+        || window_checks != window_count[0] + window_count[1]) begin
+      $display("ROW SIZE COUNT %0d and %0d windows opened, %0d checked, for %0d and %0d expected", window_open[0],
+               window_open[1], window_checks, window_count[0], window_count[1]);
+      errors = errors + 1;
+    end
     if (size_checks != row_pairs) begin
       $display("SIZE COUNT %0d checks for %0d row pairs", size_checks, row_pairs);
       errors = errors + 1;
