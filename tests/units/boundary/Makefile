@@ -74,7 +74,12 @@ endef
 # arrival exponent, one rounding of the seed made a
 # truncation, the order rule off by one pivot, the recurrence assertion tightened by
 # one cycle, the sR or the cX shift taken at the unshifted x exponent, no x shift in the
-# packet, the swap's diagonal left unshifted, and the shift not stopped at exponent -128.
+# packet, the swap's diagonal left unshifted, the shift not stopped at exponent -128, the
+# factor row taken at its stored exponent in stage C, no factor row shift in the packet,
+# a pair let in while the other slot's record of its pivot is due, the headroom table
+# left in place by a marginalization, the solve's headroom writes ignored, the block
+# fold's pivot row left unshifted, the release 1.0 block fold, and a pivot tie won by
+# the higher block row.
 negative: vectors
 	cd $(ROOT)/model && ! python3 check_fold.py --seed $(SEED) --arrival-skip
 	cd $(ROOT)/model && ! python3 check_fold.py --seed $(SEED) --fixed-x-exponent
@@ -88,6 +93,12 @@ negative: vectors
 	$(call mutant_fails,shift_packet,s/bc_xshift <= (cand_op\[row_send_slot\] == OP_ROTATE) ? pair_headroom\[row_send_slot\] : 5'd0;/bc_xshift <= 5'd0;/)
 	$(call mutant_fails,swap_diag,s/(r_raw_abs_x <<< pair_headroom\[f2_slot\])/r_raw_abs_x/)
 	$(call mutant_fails,shift_stop,s/return (limit < 8'(headroom)) ? limit\[4:0\] : headroom;/return headroom;/)
+	$(call mutant_fails,factor_exp,s/assign c_exp_factor = (c_mode == MODE_GIV) ? c_exp_d - 10'(pair_rheadroom\[c_slot\]) : c_exp_d;/assign c_exp_factor = c_exp_d;/)
+	$(call mutant_fails,factor_packet,s/bc_rshift <= (cand_op\[row_send_slot\] == OP_ROTATE) ? pair_rheadroom\[row_send_slot\] : 5'd0;/bc_rshift <= 5'd0;/)
+	$(call mutant_fails,factor_wait,s/assign pend_ready = pend_valid & ~slot_busy & ~factor_wait;/assign pend_ready = pend_valid \& ~slot_busy;/)
+	$(call mutant_fails,table_move,s/assign entry_move = mv_start && (row < 75);/assign entry_move = 1'b0;/)
+	$(call mutant_fails,solve_write,s/^    if (bs_size_valid) begin$$/    if (1'b0) begin/)
+	$(call mutant_fails,hh_shift,s/assign hh_pair_shift = headroom_in_range(factor_read, hh_pair_exp);/assign hh_pair_shift = 5'd0;/)
 	cd $(ROOT)/model && ! python3 check_fold.py --seed $(SEED) --release-block
 	$(call mutant_fails,tie,s/if (!best_valid || rank2_key > best_key) begin/if (!best_valid || rank2_key >= best_key) begin/)
 	@echo "negative checks failed as they should"

@@ -6,8 +6,8 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "..", "model"))
 
-from srif_arith import (HH_ENTRIES, MANT_MAX, block_column, hh_length_field, hh_row_shift,  # noqa: E402
-                        hh_shift_field, pivot_rank, sat24, to_bits)
+from srif_arith import (EXP_MAX, HH_ENTRIES, MANT_MAX, block_column, hh_length_field, hh_row_shift,  # noqa: E402
+                        hh_shift_field, pivot_rank, row_headroom, sat24, to_bits)
 from srif_array import BLOCK_COLUMNS, COLUMNS, Factor  # noqa: E402
 
 BLOCK_BASE = 126
@@ -63,6 +63,15 @@ def write_image(path, factor):
         for image in factor.bank_images():
             for word in image:
                 out.write(f"{word:032x}\n")
+
+
+def write_headroom(path, factor):
+    """Headroom of every factor row, 20 less the bit length of its largest entry, before the
+    cut by its exponent. A solve writes these into the boundary's table, and the table must
+    hold them after every fold."""
+    with open(path, "w") as out:
+        for row in factor.r:
+            out.write(f"{row_headroom(row, EXP_MAX):02x}\n")
 
 
 def block_words(block, e_b):
@@ -259,6 +268,7 @@ def write_block(out, folder, index, name, factor, case, check):
     start, slot, e_b, block = case
     if start == LOAD:
         write_image(os.path.join(folder, f"array_start_{index}.hex"), factor)
+        write_headroom(os.path.join(folder, f"array_start_{index}_headroom.hex"), factor)
     trace = []
     left = factor.fold_block(block, e_b, slot, trace)
     if check is not None:
@@ -277,6 +287,7 @@ def write_block(out, folder, index, name, factor, case, check):
         fields = [hh_shift_field(record["deltas"])] + length_fields(record, factor.num_cells)
         out.write(f"{record['pivot']:x} " + " ".join(f"{field:023x}" for field in fields) + "\n")
     write_image(os.path.join(folder, f"array_after_{index}.hex"), factor)
+    write_headroom(os.path.join(folder, f"array_after_{index}_headroom.hex"), factor)
 
 
 def main():
@@ -295,6 +306,7 @@ def main():
     if args.prior:
         fill_prior(rng, factor, 2)
     write_image(os.path.join(args.out, "array_prior.hex"), factor)
+    write_headroom(os.path.join(args.out, "array_prior_headroom.hex"), factor)
 
     # ROWS
     # Short rows into empty factor rows swap with x shifted up, and after the others they
@@ -321,6 +333,7 @@ def main():
                     data |= to_bits(value, 24) << (24 * lane)
                 out.write(f"{data:030x}\n")
     write_image(os.path.join(args.out, "array_after_rows.hex"), factor)
+    write_headroom(os.path.join(args.out, "array_after_rows_headroom.hex"), factor)
     print(f"rows: {shifted['rotate']} rotations and {shifted['swap']} swaps shift x up")
     if args.short > 1 and not (shifted["rotate"] and shifted["swap"]):
         sys.exit("gen_array.py: the short rows give no rotation or no swap that shifts x up")

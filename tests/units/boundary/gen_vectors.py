@@ -87,16 +87,32 @@ def size_bits(entries):
     return (1 << (20 - arith.row_headroom(entries, arith.EXP_MAX))) - 1
 
 
-SIZE_CASES = ["rotation shifted", "swap shifted", "shift stopped at -128", "shift of 20"]
+SIZE_CASES = ["rotation shifted", "swap shifted", "shift stopped at -128", "shift of 20",
+              "factor row shifted", "factor shift stopped at -128"]
+
+FACTOR_ROWS = 84
+EMPTY_HEADROOM = 20
 
 
-def write_rows(path, rng, count):
+def headroom_in_range(headroom, exponent):
+    """The boundary's cut of a factor row's headroom, so that e_d - g stays at -128 or above."""
+    return min(headroom, exponent - arith.EXP_MIN)
+
+
+def thermometer(headroom):
+    """Size bits of a row with that headroom: bit i set for i below 20 - headroom."""
+    return (1 << (EMPTY_HEADROOM - headroom)) - 1
+
+
+def pick_recorded(rng):
+    """Headroom that the cells report for a factor row after its rotation."""
+    return 0 if rng.random() < 0.4 else rng.randint(0, EMPTY_HEADROOM)
+
+
+def random_rows(rng, count, low_first):
     rows = []
-    review = review_pairs()
-    rows.append((81, review))
-    rows.append((82, empty_start_pairs()))
     for index in range(count):
-        if index % 4 == 0:
+        if index % 4 == 0 or low_first:
             first = rng.randint(0, 83)
         else:
             first = rng.randint(60, 83)
@@ -109,23 +125,73 @@ def write_rows(path, rng, count):
             x = pick_mantissa(rng)
             pairs.append((d, pick_exponent(rng), x, pick_exponent(rng), [arith.from_bits(x, 24)]))
         rows.append((first, pairs))
+    return rows
+
+
+def write_table(out, table):
+    out.write(" ".join(f"{value:02x}" for value in table) + "\n")
+
+
+def fold_rows(out, rng, rows, table, seen):
+    """Pairs and packets of rows in their order at every pivot.
+
+    The boundary reads factor row j's headroom from its table as it takes the pair, and a
+    rotation replaces it with what the cells then report, so the rows run in order here.
+    """
+    for first, pairs in rows:
+        out.write(f"{first:x}\n")
+        for pivot, (d, e_d, x, e_x, entries) in enumerate(pairs, first):
+            headroom = arith.row_headroom(entries, e_x)
+            stored = table[pivot]
+            factor = headroom_in_range(stored, e_d)
+            coefs = arith.givens(arith.read24(d), e_d, arith.read24(x), e_x, headroom, factor)
+            recorded = pick_recorded(rng)
+            if coefs["op"] == "rotate":
+                table[pivot] = recorded
+            data = arith.pack_lanes([coefs["cR"], coefs["sR"], coefs["cX"], coefs["sX"], coefs["diag"]])
+            out.write(f"{hex24(d)} {hex8(e_d)} {hex24(x)} {hex8(e_x)} "
+                      f"{OPS[coefs['op']]:x} {data:030x} {hex8(coefs['e_new'])} {hex8(coefs['e_x_new'])} "
+                      f"{size_bits(entries):05x} {coefs['x_shift']:02x} {coefs['r_shift']:02x} "
+                      f"{thermometer(recorded):05x}\n")
+            if coefs["x_shift"]:
+                seen["swap shifted" if arith.read24(d) == 0 else "rotation shifted"] += 1
+                seen["shift of 20"] += coefs["x_shift"] == 20
+            if headroom < arith.row_headroom(entries, arith.EXP_MAX) and arith.read24(x):
+                seen["shift stopped at -128"] += 1
+            if coefs["op"] == "rotate" and coefs["r_shift"] and arith.read24(d):
+                seen["factor row shifted"] += 1
+            if factor < stored and coefs["op"] == "rotate" and arith.read24(d):
+                seen["factor shift stopped at -128"] += 1
+
+
+def marginalize(table):
+    return table[15:75] + [EMPTY_HEADROOM] * 15 + table[75:]
+
+
+def write_rows(path, rng, count):
+    """Rows, a marginalization, headroom writes of a solve, and more rows.
+
+    The file holds the early rows, the expected table after them and after the move, the
+    writes, the table after the writes, the late rows and the table after them. Every
+    rotation records a new headroom, which the bench shows on cell_r_size.
+    """
+    early = [(81, review_pairs()), (82, empty_start_pairs())] + random_rows(rng, count, False)
+    late = random_rows(rng, max(4, count // 3), True)
+    writes = [(rng.randrange(FACTOR_ROWS), rng.randint(0, EMPTY_HEADROOM)) for _ in range(40)]
+    table = [EMPTY_HEADROOM] * FACTOR_ROWS
     seen = {case: 0 for case in SIZE_CASES}
     with open(path, "w") as out:
-        out.write(f"{len(rows):x}\n")
-        for first, pairs in rows:
-            out.write(f"{first:x}\n")
-            for d, e_d, x, e_x, entries in pairs:
-                headroom = arith.row_headroom(entries, e_x)
-                coefs = arith.givens(arith.read24(d), e_d, arith.read24(x), e_x, headroom)
-                data = arith.pack_lanes([coefs["cR"], coefs["sR"], coefs["cX"], coefs["sX"], coefs["diag"]])
-                out.write(f"{hex24(d)} {hex8(e_d)} {hex24(x)} {hex8(e_x)} "
-                          f"{OPS[coefs['op']]:x} {data:030x} {hex8(coefs['e_new'])} {hex8(coefs['e_x_new'])} "
-                          f"{size_bits(entries):05x} {coefs['x_shift']:02x}\n")
-                if coefs["x_shift"]:
-                    seen["swap shifted" if arith.read24(d) == 0 else "rotation shifted"] += 1
-                    seen["shift of 20"] += coefs["x_shift"] == 20
-                if headroom < arith.row_headroom(entries, arith.EXP_MAX) and arith.read24(x):
-                    seen["shift stopped at -128"] += 1
+        out.write(f"{len(early) + len(late):x} {len(early):x} {len(writes):x}\n")
+        fold_rows(out, rng, early, table, seen)
+        write_table(out, table)
+        table = marginalize(table)
+        write_table(out, table)
+        for row, headroom in writes:
+            out.write(f"{row:02x} {headroom:02x}\n")
+            table[row] = headroom
+        write_table(out, table)
+        fold_rows(out, rng, late, table, seen)
+        write_table(out, table)
     print("row pairs: " + ", ".join(f"{number} {case}" for case, number in seen.items()))
     missing = [case for case, number in seen.items() if not number]
     if missing:
@@ -296,7 +362,7 @@ BLOCK_CASES = ["exchange", "exchange without live row", "d zero", "skip", "d tie
                "block rows tied", "live rows at different exponents", "root exponent cut at -128",
                "d shifted left to the root exponent", "cut at 127", "cut at -128",
                "e_rest below the pivot row", "e_rest above the pivot row", "e_rest at the pivot row",
-               "row with nothing left", "row step held at -20"]
+               "row with nothing left", "row step held at -20", "factor row shifted"]
 
 
 def write_blocks(path, rng, num_cells):
@@ -308,8 +374,10 @@ def write_blocks(path, rng, num_cells):
             factor, block, e_b = block_case(rng, kind, slot)
             trace = []
             fields = [[arith.to_bits(v, 24) for v in row] for row in block]
+            table = [arith.row_headroom(row, arith.EXP_MAX) for row in factor.r[:FACTOR_ROWS]]
             left = factor.fold_block(fields, arith.to_bits(e_b, 8), slot, trace)
             out.write(f"{slot:x}\n")
+            write_table(out, table)
             for q, record in enumerate(trace):
                 params = record["params"]
                 raw = [arith.to_bits(left[i][q], 24) for i in range(arith.HH_ENTRIES)]
@@ -339,7 +407,11 @@ def write_blocks(path, rng, num_cells):
                     sys.exit(f"{kind} block column {q}: the cells' lengths do not give the model's")
                 out.write(" ".join(f"{arith.hh_length_field(cell):023x}" for cell in lengths) + "\n")
                 update = (arith.to_bits(params["diag"], 24) << 96) | arith.hh_shift_field(record["deltas"])
-                out.write(f"{update:030x} {hex8(params['e_new'])}\n")
+                table[record["row"]] = arith.row_headroom(factor.r[record["row"]], arith.EXP_MAX)
+                out.write(f"{update:030x} {hex8(params['e_new'])} {thermometer(table[record['row']]):05x}\n")
+                if params["r_shift"] and record["diag_in"]:
+                    seen.add("factor row shifted")
+            write_table(out, table)
     missing = [case for case in BLOCK_CASES if case not in seen]
     if missing:
         sys.exit(f"the block folds never showed: {', '.join(missing)}")

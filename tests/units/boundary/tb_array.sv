@@ -21,6 +21,7 @@ module tb;
   logic [7:0]      bc_exp;
   logic [7:0]      bc_xexp;
   logic [4:0]      bc_xshift;
+  logic [4:0]      bc_rshift;
   logic [N-1:0]    cell_full;
   logic [N-1:0]    pp_valid;
   logic [N-1:0]    pp_slot;
@@ -37,6 +38,10 @@ module tb;
   logic [7:0]      ld_exp;
   logic [2*N-1:0]  cell_slot_busy;
   logic [40*N-1:0] cell_x_size;
+  logic [40*N-1:0] cell_r_size;
+  logic            bs_size_valid;
+  logic [6:0]      bs_size_row;
+  logic [4:0]      bs_size_headroom;
   logic [N-1:0]    cell_idle;
   logic            clr_start;
   logic [N-1:0]    clr_done;
@@ -104,6 +109,12 @@ module tb;
     .cell_full      (cell_full),
     .cell_slot_busy (cell_slot_busy),
     .cell_x_size    (cell_x_size),
+    .cell_r_size    (cell_r_size),
+    .clr_start      (clr_start),
+    .mv_start       (1'b0),
+    .bs_size_valid  (bs_size_valid),
+    .bs_size_row    (bs_size_row),
+    .bs_size_headroom (bs_size_headroom),
     .cell_idle      (cell_idle),
     .bc_valid       (bc_valid),
     .bc_op          (bc_op),
@@ -113,6 +124,7 @@ module tb;
     .bc_exp         (bc_exp),
     .bc_xexp        (bc_xexp),
     .bc_xshift      (bc_xshift),
+    .bc_rshift      (bc_rshift),
     .bd_stg_req     (bd_stg_req),
     .bd_stg_we      (bd_stg_we),
     .bd_stg_addr    (bd_stg_addr),
@@ -143,6 +155,7 @@ module tb;
       .bc_exp          (bc_exp),
       .bc_xexp         (bc_xexp),
       .bc_xshift       (bc_xshift),
+      .bc_rshift       (bc_rshift),
       .cell_full       (cell_full[c]),
       .pp_valid        (pp_valid[c]),
       .pp_slot         (pp_slot[c]),
@@ -159,6 +172,7 @@ module tb;
       .ld_exp          (ld_exp),
       .cell_slot_busy  (cell_slot_busy[2*c +: 2]),
       .cell_x_size     (cell_x_size[40*c +: 40]),
+      .cell_r_size     (cell_r_size[40*c +: 40]),
       .cell_idle       (cell_idle[c]),
       .clr_start       (clr_start),
       .clr_done        (clr_done[c]),
@@ -404,6 +418,59 @@ module tb;
     ext_we = 1'b0;
   endtask
 
+  // FACTOR ROW HEADROOM
+  // Bank words loaded through the port leave the boundary's table alone, so the headroom of
+  // every loaded row is written as a solve would write it. After every fold the table must
+  // give the rows as the model holds them.
+  localparam int TABLE_ROWS = 84;
+
+  task automatic read_headroom(input string name, output logic [4:0] headroom [TABLE_ROWS]);
+    int fd;
+    int value;
+    fd = $fopen({vector_dir, "/", name}, "r");
+    if (fd == 0) begin
+      $fatal(1, "cannot open %s", name);
+    end
+    for (int row = 0; row < TABLE_ROWS; row++) begin
+      if ($fscanf(fd, "%h", value) != 1) begin
+        $fatal(1, "%s: row %0d missing", name, row);
+      end
+      headroom[row] = 5'(value);
+    end
+    $fclose(fd);
+  endtask
+
+  task automatic load_headroom(input string name);
+    logic [4:0] headroom [TABLE_ROWS];
+    read_headroom(name, headroom);
+    for (int row = 0; row < TABLE_ROWS; row++) begin
+      @(negedge clk);
+      bs_size_valid = 1'b1;
+      bs_size_row = 7'(row);
+      bs_size_headroom = headroom[row];
+    end
+    @(negedge clk);
+    bs_size_valid = 1'b0;
+  endtask
+
+  task automatic compare_headroom(input string what, input string name);
+    logic [4:0] headroom [TABLE_ROWS];
+    int misses;
+    read_headroom(name, headroom);
+    misses = 0;
+    for (int row = 0; row < TABLE_ROWS; row++) begin
+      if (u_boundary.factor_headroom[row] !== headroom[row]) begin
+        misses++;
+        if (misses < 6) begin
+          $display("MISS %s: factor row %0d headroom %0d, want %0d", what, row, u_boundary.factor_headroom[row],
+                   headroom[row]);
+        end
+      end
+    end
+    errors += misses;
+    $display("%s: %0d factor row headrooms differ", what, misses);
+  endtask
+
   task automatic clear_banks();
     @(negedge clk);
     clr_start = 1'b1;
@@ -533,7 +600,10 @@ module tb;
         rst = 1'b0;
         clear_banks();
       end
-      LOAD: load_banks(start_image(b));
+      LOAD: begin
+        load_banks(start_image(b));
+        load_headroom($sformatf("array_start_%0d_headroom.hex", b));
+      end
       default: ;
     endcase
     for (int w = 0; w < 120; w++) begin
@@ -557,6 +627,7 @@ module tb;
     repeat (10) @(negedge clk);
     wait (&cell_idle);
     compare_banks(phase, end_image(b));
+    compare_headroom(phase, $sformatf("array_after_%0d_headroom.hex", b));
 
     misses = 0;
     for (int w = 0; w < 120; w++) begin
@@ -715,6 +786,9 @@ module tb;
     ld_data = '0;
     ld_exp = '0;
     clr_start = 1'b0;
+    bs_size_valid = 1'b0;
+    bs_size_row = 7'd0;
+    bs_size_headroom = 5'd0;
     row_start = 1'b0;
     row_slot = 1'b0;
     row_first = 7'd0;
@@ -739,6 +813,7 @@ module tb;
     // Clear the banks and load the starting factor (zero unless the case has a prior).
     clear_banks();
     load_banks(PRIOR);
+    load_headroom("array_prior_headroom.hex");
 
     // Fold the rows, two in flight.
     for (int row = 0; row < row_count; row++) begin
@@ -777,6 +852,7 @@ module tb;
     repeat (10) @(negedge clk);
     wait (&cell_idle);
     compare_banks("rows", AFTER_ROWS);
+    compare_headroom("rows", "array_after_rows_headroom.hex");
 
     cut_total = 0;
     for (int b = 0; b < block_count; b++) begin

@@ -36,6 +36,12 @@ module tb;
   logic [N-1:0]    cell_full;
   logic [2*N-1:0]  cell_slot_busy;
   logic [40*N-1:0] cell_x_size;
+  logic [40*N-1:0] cell_r_size;
+  logic            clr_start;
+  logic            mv_start;
+  logic            bs_size_valid;
+  logic [6:0]      bs_size_row;
+  logic [4:0]      bs_size_headroom;
   logic [N-1:0]    cell_idle;
   logic            bc_valid;
   logic [2:0]      bc_op;
@@ -45,6 +51,7 @@ module tb;
   logic [7:0]      bc_exp;
   logic [7:0]      bc_xexp;
   logic [4:0]      bc_xshift;
+  logic [4:0]      bc_rshift;
   logic            bd_stg_req;
   logic            bd_stg_we;
   logic [7:0]      bd_stg_addr;
@@ -84,6 +91,12 @@ module tb;
     .cell_full      (cell_full),
     .cell_slot_busy (cell_slot_busy),
     .cell_x_size    (cell_x_size),
+    .cell_r_size    (cell_r_size),
+    .clr_start      (clr_start),
+    .mv_start       (mv_start),
+    .bs_size_valid  (bs_size_valid),
+    .bs_size_row    (bs_size_row),
+    .bs_size_headroom (bs_size_headroom),
     .cell_idle      (cell_idle),
     .bc_valid       (bc_valid),
     .bc_op          (bc_op),
@@ -93,6 +106,7 @@ module tb;
     .bc_exp         (bc_exp),
     .bc_xexp        (bc_xexp),
     .bc_xshift      (bc_xshift),
+    .bc_rshift      (bc_rshift),
     .bd_stg_req     (bd_stg_req),
     .bd_stg_we      (bd_stg_we),
     .bd_stg_addr    (bd_stg_addr),
@@ -116,6 +130,8 @@ module tb;
   int     cycle = 0;
 
   int          row_count;
+  int          early_rows;
+  int          write_count;
   int          row_first_col [MAX_ROWS];
   logic [23:0] pair_d [MAX_ROWS][MAX_PAIRS];
   logic [7:0]  pair_ed [MAX_ROWS][MAX_PAIRS];
@@ -127,6 +143,19 @@ module tb;
   logic [7:0]  want_xexp [MAX_ROWS][MAX_PAIRS];
   logic [19:0] pair_size [MAX_ROWS][MAX_PAIRS];
   logic [4:0]  want_xshift [MAX_ROWS][MAX_PAIRS];
+  logic [4:0]  want_rshift [MAX_ROWS][MAX_PAIRS];
+  logic [19:0] row_written [MAX_ROWS][MAX_PAIRS];   // factor row size bits after a rotation
+
+  // Factor row headroom: the table expected after the early rows, the move, the writes and
+  // the late rows, and the writes between them
+  localparam int TABLE_ROWS = 84;
+  localparam int AFTER_EARLY = 0;
+  localparam int AFTER_MOVE = 1;
+  localparam int AFTER_WRITES = 2;
+  localparam int AFTER_LATE = 3;
+  logic [4:0]  want_table [4][TABLE_ROWS];
+  int          write_row [TABLE_ROWS];
+  int          write_value [TABLE_ROWS];
 
   int          rcp_count;
   logic [23:0] rcp_in_m [1024];
@@ -146,6 +175,21 @@ module tb;
   logic [89:0]  blk_measure [MAX_BLOCKS][39][N];
   logic [119:0] blk_update [MAX_BLOCKS][39];
   logic [7:0]   blk_new_exp [MAX_BLOCKS][39];
+  logic [19:0]  blk_written [MAX_BLOCKS][39];
+  logic [4:0]   blk_table_before [MAX_BLOCKS][TABLE_ROWS];
+  logic [4:0]   blk_table_after [MAX_BLOCKS][TABLE_ROWS];
+
+  task automatic read_table(input int fd, output logic [4:0] table_value [TABLE_ROWS]);
+    int code;
+    int value;
+    for (int row = 0; row < TABLE_ROWS; row++) begin
+      code = $fscanf(fd, "%h", value);
+      if (code != 1) begin
+        $fatal(1, "factor headroom table cut short at row %0d", row);
+      end
+      table_value[row] = 5'(value);
+    end
+  endtask
 
   task automatic load_vectors();
     int fd;
@@ -162,15 +206,29 @@ module tb;
     int xexp_value;
     int size_value;
     int xshift_value;
+    int rshift_value;
+    int written_value;
     fd = $fopen({vector_dir, "/rows.hex"}, "r");
-    code = $fscanf(fd, "%h", row_count);
+    code = $fscanf(fd, "%h %h %h", row_count, early_rows, write_count);
+    if (code != 3 || row_count > MAX_ROWS || write_count > TABLE_ROWS) begin
+      $fatal(1, "rows.hex: header gives %0d rows and %0d writes, the bench holds %0d and %0d", row_count, write_count,
+             MAX_ROWS, TABLE_ROWS);
+    end
     for (int row = 0; row < row_count; row++) begin
+      if (row == early_rows) begin
+        read_table(fd, want_table[AFTER_EARLY]);
+        read_table(fd, want_table[AFTER_MOVE]);
+        for (int index = 0; index < write_count; index++) begin
+          code = $fscanf(fd, "%h %h", write_row[index], write_value[index]);
+        end
+        read_table(fd, want_table[AFTER_WRITES]);
+      end
       code = $fscanf(fd, "%h", first);
       row_first_col[row] = first;
       for (int pivot = first; pivot < 84; pivot++) begin
-        code = $fscanf(fd, "%h %h %h %h %h %h %h %h %h %h", value_a, value_b, value_c, value_d, op, data, exp_value,
-                       xexp_value, size_value, xshift_value);
-        if (code != 10) begin
+        code = $fscanf(fd, "%h %h %h %h %h %h %h %h %h %h %h %h", value_a, value_b, value_c, value_d, op, data,
+                       exp_value, xexp_value, size_value, xshift_value, rshift_value, written_value);
+        if (code != 12) begin
           $fatal(1, "rows.hex: row %0d pivot %0d cut short", row, pivot);
         end
         pair_d[row][pivot - first] = 24'(value_a);
@@ -183,8 +241,11 @@ module tb;
         want_xexp[row][pivot - first] = 8'(xexp_value);
         pair_size[row][pivot - first] = 20'(size_value);
         want_xshift[row][pivot - first] = 5'(xshift_value);
+        want_rshift[row][pivot - first] = 5'(rshift_value);
+        row_written[row][pivot - first] = 20'(written_value);
       end
     end
+    read_table(fd, want_table[AFTER_LATE]);
     $fclose(fd);
 
     fd = $fopen({vector_dir, "/rcp.hex"}, "r");
@@ -202,6 +263,7 @@ module tb;
     code = $fscanf(fd, "%h", blk_count);
     for (int block = 0; block < blk_count; block++) begin
       code = $fscanf(fd, "%h", blk_slot_value[block]);
+      read_table(fd, blk_table_before[block]);
       for (int q = 0; q < 39; q++) begin
         code = $fscanf(fd, "%h %h %h %h %h", value_a, value_b, value_c, value_d, value_e);
         blk_pivot[block][q] = value_a;
@@ -219,11 +281,13 @@ module tb;
           for (int cell_index = 0; cell_index < N; cell_index++) begin
             code = $fscanf(fd, "%h", blk_measure[block][q][cell_index]);
           end
-          code = $fscanf(fd, "%h %h", data, exp_value);
+          code = $fscanf(fd, "%h %h %h", data, exp_value, written_value);
           blk_update[block][q] = data;
           blk_new_exp[block][q] = 8'(exp_value);
+          blk_written[block][q] = 20'(written_value);
         end
       end
+      read_table(fd, blk_table_after[block]);
     end
     $fclose(fd);
   endtask
@@ -271,6 +335,7 @@ module tb;
   int   tie_waits = 0;
   int   budget_edge = 0;
   int   shifted_packets = 0;
+  int   factor_shifted_packets = 0;
 
   // A pair's first chance is the first cycle in which it is at the intake and no cell is
   // busy with its slot.
@@ -335,11 +400,13 @@ module tb;
   int   rows_done = 0;
   int   next_row = 0;
   logic rows_phase = 1'b0;
+  int   row_limit = 0;
   int   sent_at [2];
   int   latency_min = 1000;
   int   latency_max = 0;
   int   spacing_next = 0;
   logic [19:0] slot_size [2] = '{20'd0, 20'd0};
+  logic [19:0] factor_size [2] = '{20'd0, 20'd0};
 
   task automatic drive_pairs();
     logic [N-1:0] used;
@@ -406,12 +473,17 @@ module tb;
         fail($sformatf("slot %0d pivot %0d after %0d", slot, pivot_seen, slot_last[slot]));
       end else if (bc_op != want_op[row][index] || bc_data != want_data[row][index]
                    || bc_exp != want_exp[row][index] || bc_xexp != want_xexp[row][index]
-                   || bc_xshift != want_xshift[row][index]) begin
-        fail($sformatf("row %0d pivot %0d: got op %0d data %030h exp %02h x exp %02h shift %0d, want op %0d data %030h exp %02h x exp %02h shift %0d",
-                       row, pivot_seen, bc_op, bc_data, bc_exp, bc_xexp, bc_xshift, want_op[row][index],
-                       want_data[row][index], want_exp[row][index], want_xexp[row][index], want_xshift[row][index]));
-      end else if (bc_xshift != 5'd0) begin
-        shifted_packets++;
+                   || bc_xshift != want_xshift[row][index] || bc_rshift != want_rshift[row][index]) begin
+        fail($sformatf("row %0d pivot %0d: got op %0d data %030h exp %02h x exp %02h shifts %0d %0d, want op %0d data %030h exp %02h x exp %02h shifts %0d %0d",
+                       row, pivot_seen, bc_op, bc_data, bc_exp, bc_xexp, bc_xshift, bc_rshift, want_op[row][index],
+                       want_data[row][index], want_exp[row][index], want_xexp[row][index], want_xshift[row][index],
+                       want_rshift[row][index]));
+      end else begin
+        shifted_packets += int'(bc_xshift != 5'd0);
+        factor_shifted_packets += int'(bc_rshift != 5'd0);
+      end
+      if (bc_op == 3'd0) begin
+        factor_size[slot] = row_written[row][index];
       end
     end
     if (slot != older_slot && slot_live[older_slot] && !slot_sent_last[older_slot]) begin
@@ -487,6 +559,9 @@ module tb;
   int   column_max = 0;
   int   answer_min = 1000000;
   int   answer_max = 0;
+  logic [19:0] hh_size = 20'd0;
+  int   hh_size_q = -1;
+  logic hh_size_done = 1'b1;
 
   task automatic plan_block();
     logic need_start;
@@ -601,6 +676,9 @@ module tb;
       end
       cut_columns += cut_pulses;
       cut_open = 1'b0;
+      hh_size = blk_written[blk_index][q];
+      hh_size_q = q;
+      hh_size_done = 1'b0;
       column_count++;
       column_cycles += cycle - last_answer;
       if (cycle - last_answer < answer_min) begin
@@ -617,6 +695,14 @@ module tb;
       end
     end
   endtask
+
+  function automatic logic [N-1:0] ms_level_bits();
+    logic [N-1:0] bits;
+    for (int cell_index = 0; cell_index < N; cell_index++) begin
+      bits[cell_index] = ms_level[cell_index];
+    end
+    return bits;
+  endfunction
 
   task automatic drive_measures();
     for (int cell_index = 0; cell_index < N; cell_index++) begin
@@ -746,7 +832,7 @@ module tb;
 
       if (rows_phase) begin
         for (int slot = 0; slot < 2; slot++) begin
-          if (!slot_live[slot] && next_row < row_count && !row_start) begin
+          if (!slot_live[slot] && next_row < row_limit && !row_start) begin
             row_start = 1'b1;
             row_slot = slot[0];
             row_first = 7'(row_first_col[next_row]);
@@ -802,6 +888,31 @@ module tb;
       end
       cell_idle = (idle_left > 0) ? 4'b1101 : 4'b1111;
 
+      // Factor row size bits. After a rotate packet the cells show a shorter row while the
+      // slot is busy, and then one cell at random shows the whole row. The block fold's
+      // update pass counts in slot 0 and is whole once the cells are idle or have all
+      // measured the next column.
+      if (blk_phase && !hh_size_done && (idle_left == 0 || (&ms_level_bits() && ms_q != hh_size_q))) begin
+        hh_size_done = 1'b1;
+      end
+      for (int slot = 0; slot < 2; slot++) begin
+        int holder;
+        logic [19:0] whole;
+        logic partial;
+        holder = $urandom % N;
+        whole = (blk_phase && slot == 0) ? hh_size : factor_size[slot];
+        partial = blk_phase ? (slot == 0 && !hh_size_done) : (busy_left[slot] > 0);
+        for (int cell_index = 0; cell_index < N; cell_index++) begin
+          if (partial) begin
+            cell_r_size[40*cell_index + 20*slot +: 20] = whole >> (1 + ($urandom % 20));
+          end else if (cell_index == holder) begin
+            cell_r_size[40*cell_index + 20*slot +: 20] = whole;
+          end else begin
+            cell_r_size[40*cell_index + 20*slot +: 20] = whole >> ($urandom % 21);
+          end
+        end
+      end
+
       // Size bits of the row in flight. While a slot is busy the cells have only part of
       // its results, so they show a shorter row. Otherwise one cell at random shows the
       // whole row and the others a part of it.
@@ -825,6 +936,44 @@ module tb;
   end
 
   // SEQUENCE
+  int         table_checks = 0;
+  int         table_misses = 0;
+  logic [4:0] empty_table [TABLE_ROWS];
+
+  task automatic fold_rows(input int limit);
+    row_limit = limit;
+    rows_phase = 1'b1;
+    wait (rows_done == limit || cycle > 200000);
+    rows_phase = 1'b0;
+    if (rows_done != limit) begin
+      fail($sformatf("only %0d of %0d rows done", rows_done, limit));
+    end
+    repeat (20) @(negedge clk);
+  endtask
+
+  task automatic write_headroom(input int row, input int value);
+    @(negedge clk);
+    bs_size_valid = 1'b1;
+    bs_size_row = 7'(row);
+    bs_size_headroom = 5'(value);
+    @(negedge clk);
+    bs_size_valid = 1'b0;
+    bs_size_row = 7'($urandom);
+    bs_size_headroom = 5'($urandom);
+  endtask
+
+  // The table is read inside the boundary, since only later packets show it otherwise.
+  task automatic check_table(input string when, input logic [4:0] want [TABLE_ROWS]);
+    @(negedge clk);
+    table_checks++;
+    for (int row = 0; row < TABLE_ROWS; row++) begin
+      if (dut.factor_headroom[row] !== want[row]) begin
+        table_misses++;
+        fail($sformatf("factor row %0d headroom %0d %s, want %0d", row, dut.factor_headroom[row], when, want[row]));
+      end
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("vectors=%s", vector_dir)) begin
       vector_dir = "vectors";
@@ -855,6 +1004,12 @@ module tb;
     cell_full = '0;
     cell_slot_busy = '0;
     cell_x_size = '0;
+    cell_r_size = '0;
+    clr_start = 1'b0;
+    mv_start = 1'b0;
+    bs_size_valid = 1'b0;
+    bs_size_row = '0;
+    bs_size_headroom = '0;
     cell_idle = '1;
     bd_stg_gnt = 1'b0;
     bd_stg_rvalid = 1'b0;
@@ -886,16 +1041,41 @@ module tb;
     rcp_phase = 1'b0;
 
     // Rows, two in flight.
-    rows_phase = 1'b1;
-    wait (rows_done == row_count || cycle > 200000);
-    rows_phase = 1'b0;
-    if (rows_done != row_count) begin
-      fail($sformatf("only %0d of %0d rows done", rows_done, row_count));
-    end
+    fold_rows(early_rows);
+    check_table("after the early rows", want_table[AFTER_EARLY]);
 
-    // IMU blocks, one after the other. Each starts from its own block exponent.
+    // Marginalization, then the headroom writes of a solve.
+    @(negedge clk);
+    mv_start = 1'b1;
+    @(negedge clk);
+    mv_start = 1'b0;
+    check_table("after the move", want_table[AFTER_MOVE]);
+    for (int index = 0; index < write_count; index++) begin
+      write_headroom(write_row[index], write_value[index]);
+    end
+    check_table("after the writes", want_table[AFTER_WRITES]);
+
+    fold_rows(row_count);
+    check_table("after the late rows", want_table[AFTER_LATE]);
+
+    // A bank clear empties every row.
+    @(negedge clk);
+    clr_start = 1'b1;
+    @(negedge clk);
+    clr_start = 1'b0;
+    for (int row = 0; row < TABLE_ROWS; row++) begin
+      empty_table[row] = 5'd20;
+    end
+    check_table("after the clear", empty_table);
+
+    // IMU blocks, one after the other. Each starts from its own block exponent and from the
+    // headroom of its own factor, written as a solve would.
     for (int block = 0; block < blk_count; block++) begin
       repeat (5) @(negedge clk);
+      for (int row = 0; row < TABLE_ROWS; row++) begin
+        write_headroom(row, int'(blk_table_before[block][row]));
+      end
+      check_table($sformatf("before block %0d", block), blk_table_before[block]);
       blk_index = block;
       blk_phase = 1'b1;
       blk_done_seen = 1'b0;
@@ -907,6 +1087,8 @@ module tb;
       if (!blk_done_seen) begin
         fail($sformatf("no blk_done for block %0d", block));
       end
+      repeat (20) @(negedge clk);
+      check_table($sformatf("after block %0d", block), blk_table_after[block]);
     end
     repeat (5) @(negedge clk);
 
@@ -932,6 +1114,11 @@ module tb;
     $display("row in flight: %0d rotate packets with x shifted up", shifted_packets);
     if (shifted_packets == 0) begin
       fail("no rotate packet shifted x up");
+    end
+    $display("factor rows: %0d rotate packets with R shifted up, %0d table checks, %0d entries differ", factor_shifted_packets,
+             table_checks, table_misses);
+    if (factor_shifted_packets == 0) begin
+      fail("no rotate packet shifted R up");
     end
     $display("block column: pair to hh_measure ready %0d to %0d cycles, last measure to hh_update %0d to %0d, %0d cycles a column in the boundary",
              column_min, column_max, answer_min, answer_max, column_cycles / column_count);
