@@ -81,6 +81,9 @@ def write_case(folder, seed, kind):
     d = srif_backsub.solve_values(factor.r, factor.exp)
     if kind in ("dense", "sparse", "spread"):
         print("FIGURE %s float_error %.2e" % (kind, float_error(factor, d)))
+    with open(os.path.join(folder, "headroom.hex"), "w") as handle:
+        for row in factor.r:
+            handle.write("%02x\n" % srif_arith.row_headroom(row[:srif_backsub.Z_COLUMN], srif_arith.EXP_MAX))
     beats = srif_backsub.solve(factor, apply=True)
     with open(os.path.join(folder, "inc.hex"), "w") as handle:
         for tdata, tlast in beats:

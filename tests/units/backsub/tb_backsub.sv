@@ -13,6 +13,9 @@ module tb;
   logic              bs_start = 1'b0;
   logic              bs_apply = 1'b0;
   logic              bs_done;
+  logic              bs_size_valid;
+  logic [6:0]        bs_size_row;
+  logic [4:0]        bs_size_headroom;
   logic [N-1:0]      ext_valid;
   logic [N-1:0]      ext_we;
   logic [8*N-1:0]    ext_addr;
@@ -32,6 +35,7 @@ module tb;
   srif_backsub #(.NUM_CELLS(N)) dut (
     .clk, .rst, .cg_force (rst),
     .bs_start, .bs_apply, .bs_done,
+    .bs_size_valid, .bs_size_row, .bs_size_headroom,
     .ext_valid, .ext_we, .ext_addr, .ext_wdata, .ext_rdata,
     .rcp_valid, .rcp_m, .rcp_e, .rcp_out_valid, .rcp_out_m, .rcp_out_e,
     .inc_tdata, .inc_tlast, .inc_tvalid, .inc_tready
@@ -51,6 +55,7 @@ module tb;
   logic [127:0] bank_after [N*256];
   logic [63:0]  rcp_table [4*84];
   logic [63:0]  inc_table [2*42];
+  logic [7:0]   headroom_table [84];
   int           stall_percent;
   int           burst;
 
@@ -63,6 +68,7 @@ module tb;
     $readmemh({folder, "/banks_after.hex"}, bank_after);
     $readmemh({folder, "/rcp.hex"}, rcp_table);
     $readmemh({folder, "/inc.hex"}, inc_table);
+    $readmemh({folder, "/headroom.hex"}, headroom_table);
   end
 
   // BANKS
@@ -143,11 +149,34 @@ module tb;
     end
   end
 
+  // ROW SIZES
+  // An apply solve gives every row's headroom without z as it commits the row, from the
+  // last row up. A solve that keeps z gives none.
+  logic apply_run = 1'b0;
+  int   size_count = 0;
+
+  always @(posedge clk) begin
+    if (!rst && bs_size_valid) begin
+      if (!apply_run) begin
+        fail($sformatf("row size of row %0d in a solve without apply", bs_size_row));
+      end else if (size_count >= 84) begin
+        fail($sformatf("extra row size of row %0d", bs_size_row));
+      end else if (bs_size_row !== 7'(83 - size_count)
+                   || {3'd0, bs_size_headroom} !== headroom_table[83 - size_count]) begin
+        fail($sformatf("row size %0d: row %0d headroom %0d, expected row %0d headroom %0d", size_count, bs_size_row,
+                       bs_size_headroom, 83 - size_count, headroom_table[83 - size_count]));
+      end
+      size_count <= size_count + 1;
+    end
+  end
+
   // RUN
   task automatic run_solve(logic apply);
     int cycles;
     beat_index = 0;
     rcp_index = 0;
+    size_count = 0;
+    apply_run = apply;
     @(negedge clk);
     bs_start = 1'b1;
     bs_apply = apply;
@@ -164,6 +193,7 @@ module tb;
       end
     end
     if (beat_index != 42) fail($sformatf("bs_done after %0d beats", beat_index));
+    if (size_count != (apply ? 84 : 0)) fail($sformatf("bs_done after %0d row sizes", size_count));
     @(negedge clk);
     if (bs_done) fail("bs_done longer than one cycle");
     $display("FIGURE solve_cycles %0d apply %0d stall %0d", cycles, apply, stall_percent);
