@@ -79,7 +79,7 @@ endef
 # a pair let in while the other slot's record of its pivot is due, the headroom table
 # left in place by a marginalization, the solve's headroom writes ignored, the block
 # fold's pivot row left unshifted, the release 1.0 block fold, and a pivot tie won by
-# the higher block row.
+# the later candidate.
 negative: vectors
 	cd $(ROOT)/model && ! python3 check_fold.py --seed $(SEED) --arrival-skip
 	cd $(ROOT)/model && ! python3 check_fold.py --seed $(SEED) --fixed-x-exponent
