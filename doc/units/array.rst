@@ -426,7 +426,14 @@ early. A cut w_i is written with a shift of at least 40, so a limit lowered by l
 2^20 - 1 (2^62 - 8, say) still goes unnoticed. Before each rotate or skip packet the
 bench compares the size bits ORed over the cells with those of the row in the model (7,941
 row pairs at seed 1), and four rows of 2 to 8 bit mantissas at the end shift x by up to 17
-bits in 45 rotations and 2 swaps. The
+bits in 45 rotations and 2 swaps. Each cell's ``cell_r_size`` of a slot must equal the OR
+over the words of that factor row in its bank as the model left them, checked when the
+slot's next rotate or update packet arrives (4,762 checks at seed 1). Rotations alone never
+leave a factor row below its grid, so a last section folds 42 rows of short mantissas with
+a 21-bit z into empty rows, clears z through the bank port as a solve does, and folds a
+block and four rows into them: 32 rotations and 30 block pivots take R shifted by up to 11
+bits. ``make factor-bad`` must fail on a cell without the R shift and on one whose rotate
+packets never clear the size bits, and does. The
 bench also checks that a cell's ``cell_slot_busy`` is high in the cycle after a packet of
 that slot is in its queue, that no packet enters a full queue, and that a finished word is
 written before the next word's first result reaches the output word. With ``+lookahead``
@@ -953,7 +960,12 @@ half a minute. ``make array-fourstate`` runs the second under the four-state sim
   random and models the busy and idle bits, the staging port and the cells' measure
   packets (held levels, answered in random order and delay). While a slot is busy the
   cells show only part of its size bits, and once it is free one random cell shows all of
-  them. It compares every packet, ``bc_xshift`` included, and
+  them. The bench keeps its own copy of the factor row headroom table, shows the cells' new
+size bits after every rotation (only part of them while the slot is busy) and those of the
+block fold's update pass, pulses ``mv_start`` and ``clr_start``, writes 40 rows through the
+solve's port and compares the boundary's table with its copy after each step and after
+every block (13 checks, 403 rotate packets that shift R, 29 of them stopped at -128). It
+compares every packet, ``bc_xshift`` and ``bc_rshift`` included, and
   reciprocal bit for bit and checks that each reciprocal comes 15 cycles after its
   request. It checks every pair that enters stage A against the reservation rule: a wait
   of one cycle exactly when the other slot's pair entered in its first possible cycle or
@@ -975,7 +987,12 @@ half a minute. ``make array-fourstate`` runs the second under the four-state sim
   127, and four rows of 2 to 8 bit mantissas among the rows, whose rotations and swaps
   shift x. The generator stops when a case no longer holds its condition. After every fold
   every bank word is read back through the solve port and compared, with the block's S1
-  words, every measure and shift field and the ``blk_cut`` pulses. A block of 39 pivots
+  words, every measure and shift field and the ``blk_cut`` pulses, and the boundary's
+  factor row table is compared with the model's headrooms after the rows and after every
+  block. The bank loads bypass the table, so the bench writes each loaded row's headroom
+  through the solve's port. No row of this bench lies below its grid when it is folded
+  into, so the shift of R by the real cells is seen only in the cell bench and in the
+  top-level case low_factor_rows. A block of 39 pivots
   takes 38,900 to 42,000 cycles. ``make array-dense`` folds 64 dense rows
   (``DENSE_ROWS``) into a full factor loaded through the bank ports and gives 3,833 cycles
   a row (rows 3 to 64, rows loaded as soon as their slot is done). In every run the bench
@@ -989,7 +1006,7 @@ half a minute. ``make array-fourstate`` runs the second under the four-state sim
   ``make array`` gives 42 of 872 above 18 and 101 at most. Even a pair that does not wait
   for its slot reaches 18 cycles, because ``cell_slot_busy`` is registered, and up to 21
   when the order rule or ``cell_full`` holds its result.
-- ``make negative`` must fail fourteen times and does: the float check with skips decided on
+- ``make negative`` must fail twenty times and does: the float check with skips decided on
   the arrival value, with x held at its arrival exponent and with the block fold of release
   1.0 (a block led by a row 2^17 times heavier than the factor, 0.071 against 2e-5), the
   bench with x held at its arrival exponent (340 misses), with x kept from falling below
@@ -998,7 +1015,10 @@ half a minute. ``make array-fourstate`` runs the second under the four-state sim
   budget assertion one cycle tighter (the assertion fires), with a tie won by the
   later candidate (263 misses), with sR or cX taken at the unshifted x exponent (668 and
   157 misses), with ``bc_xshift`` held at 0 (193), with the swap's diagonal not shifted
-  (35) and with no stop of the shift at -128 (31).
+  (35), with no stop of the shift at -128 (31), and, for the factor row, with stage C taking
+  e_d in place of e_d - g, with ``bc_rshift`` held at 0, without the wait for the other
+  row's record (3 misses at seed 1, a narrow margin), without the move of the table, with
+  the solve's table write ignored and with the block fold's pair not shifted.
 
 Arithmetic
 ----------

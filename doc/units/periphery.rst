@@ -372,9 +372,12 @@ imu_link       60 resets of one pin alone in mid-traffic, with full and empty FI
 backsub        five factors (dense, sparse, wide exponents, zero diagonal and -2^23
                entries, widely spread increments) against ``model/srif_backsub.py``, solve
                then solve-apply, with random and heavy back-pressure; bank images compared
-               word by word after each solve; the case generator prints the error of the
-               dense, sparse and spread solves against a floating-point solve (about
-               3e-7 of the largest increment)
+               word by word after each solve; the headroom of every row from a
+               solve-apply, in order from row 83, and none from a plain solve (``make
+               size-bad`` must fail on a solve that measures rows with z, and does);
+               the case generator prints the error of the dense, sparse and spread
+               solves against a floating-point solve (about 3e-7 of the largest
+               increment)
 wrappers       reset assertion, counted release and scan_mode; SRAM write and read back;
                synchronizer latency; clock gate enable and test enable
 =============  ===========================================================================
