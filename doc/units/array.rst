@@ -432,8 +432,10 @@ slot's next rotate or update packet arrives (4,762 checks at seed 1). Rotations 
 leave a factor row below its grid, so a last section folds 42 rows of short mantissas with
 a 21-bit z into empty rows, clears z through the bank port as a solve does, and folds a
 block and four rows into them: 32 rotations and 30 block pivots take R shifted by up to 11
-bits. ``make factor-bad`` must fail on a cell without the R shift and on one whose rotate
-packets never clear the size bits, and does. The
+bits. ``make factor-bad`` must fail on a cell without the R shift, on one whose rotate
+packets never clear the size bits and on one that inverts bit 14 of cell 1's size bits of
+slot 1 (2,309 errors), and does. The last is a mutant that the top-level bench does not
+catch (run record Factor row on its own grid). The
 bench also checks that a cell's ``cell_slot_busy`` is high in the cycle after a packet of
 that slot is in its queue, that no packet enters a full queue, and that a finished word is
 written before the next word's first result reaches the output word. With ``+lookahead``
@@ -1006,7 +1008,7 @@ compares every packet, ``bc_xshift`` and ``bc_rshift`` included, and
   ``make array`` gives 42 of 872 above 18 and 101 at most. Even a pair that does not wait
   for its slot reaches 18 cycles, because ``cell_slot_busy`` is registered, and up to 21
   when the order rule or ``cell_full`` holds its result.
-- ``make negative`` must fail twenty times and does: the float check with skips decided on
+- ``make negative`` must fail 21 times and does: the float check with skips decided on
   the arrival value, with x held at its arrival exponent and with the block fold of release
   1.0 (a block led by a row 2^17 times heavier than the factor, 0.071 against 2e-5), the
   bench with x held at its arrival exponent (340 misses), with x kept from falling below
@@ -1018,7 +1020,9 @@ compares every packet, ``bc_xshift`` and ``bc_rshift`` included, and
   (35), with no stop of the shift at -128 (31), and, for the factor row, with stage C taking
   e_d in place of e_d - g, with ``bc_rshift`` held at 0, without the wait for the other
   row's record (3 misses at seed 1, a narrow margin), without the move of the table, with
-  the solve's table write ignored and with the block fold's pair not shifted.
+  the solve's table write ignored and with the block fold's pair not shifted, and with the
+  skip flag of slot 1's hold register inverted (77 misses), a mutant that the top-level
+  bench does not catch.
 
 Arithmetic
 ----------

@@ -78,8 +78,9 @@ endef
 # factor row taken at its stored exponent in stage C, no factor row shift in the packet,
 # a pair let in while the other slot's record of its pivot is due, the headroom table
 # left in place by a marginalization, the solve's headroom writes ignored, the block
-# fold's pivot row left unshifted, the release 1.0 block fold, and a pivot tie won by
-# the later candidate.
+# fold's pivot row left unshifted, the release 1.0 block fold, the skip flag of slot 1's
+# hold register inverted (a mutant that the top-level bench misses), and a pivot tie won
+# by the later candidate.
 negative: vectors
 	cd $(ROOT)/model && ! python3 check_fold.py --seed $(SEED) --arrival-skip
 	cd $(ROOT)/model && ! python3 check_fold.py --seed $(SEED) --fixed-x-exponent
@@ -100,6 +101,7 @@ negative: vectors
 	$(call mutant_fails,solve_write,s/^    if (bs_size_valid) begin$$/    if (1'b0) begin/)
 	$(call mutant_fails,hh_shift,s/assign hh_pair_shift = headroom_in_range(factor_read, hh_pair_exp);/assign hh_pair_shift = 5'd0;/)
 	cd $(ROOT)/model && ! python3 check_fold.py --seed $(SEED) --release-block
+	$(call mutant_fails,hold_skip,s/entry_skip <= f2_skip;/entry_skip <= (slot == 1) ? !f2_skip : f2_skip;/)
 	$(call mutant_fails,tie,s/if (!best_valid || rank2_key > best_key) begin/if (!best_valid || rank2_key >= best_key) begin/)
 	@echo "negative checks failed as they should"
 

@@ -61,8 +61,9 @@ limit-bad:
 	then echo "limit-bad: the bench fails on the broken limit, as it must"; \
 	else echo "limit-bad: the bench did not fail on the broken limit (see $(LIMIT_BAD)/bench.log)"; exit 1; fi
 
-# The bench must also fail on a cell that takes the factor row unshifted, and on one whose
-# size bits of a slot are never cleared by a rotate packet.
+# The bench must also fail on a cell that takes the factor row unshifted, on one whose
+# size bits of a slot are never cleared by a rotate packet, and on one that inverts bit 14
+# of cell 1's size bits of slot 1 at every load (a mutant that the top-level bench misses).
 FACTOR_BAD := $(BUILD)/factor_bad
 
 # $(1) folder name, $(2) sed expression
@@ -80,7 +81,8 @@ endef
 factor-bad:
 	$(call factor_fails,rshift,s/ << ((hh_state == HH_LANE) ? hh_rshift : queue_rshift\[rword_pkt\]);/;/)
 	$(call factor_fails,clear,s/(bc_op == OP_ROTATE \&\& bc_slot == 1'(s)) || //)
-	@echo "factor-bad: the bench fails on both broken cells, as it must"
+	$(call factor_fails,bit14,s/factor_size <= (factor_clear ? 20'd0 : factor_size) | (factor_write ? write_size : 20'd0);/factor_size <= ((factor_clear ? 20'd0 : factor_size) | (factor_write ? write_size : 20'd0)) ^ ((s == 1 \&\& CELL == 1) ? 20'h04000 : 20'd0);/)
+	@echo "factor-bad: the bench fails on all three broken cells, as it must"
 
 clean:
 	rm -rf $(OBJ) $(VECTORS) $(BUILD)/dense $(BUILD)/files.f $(LIMIT_BAD) $(FACTOR_BAD)
