@@ -76,6 +76,10 @@ run         stage reached    WNS (ps)  TNS (ps)   hold     overflow  DRC    area
             whole sign-off
 32, ECO     ECO, whole       +5.0      0          +12.1    n/a       0      31,653      142,960  ``row_in_flight_grid.rst``
             sign-off
+33          GDS and ECO,     +9.8      0          +13.4    0         0      28,434      135,238  ``factor_row_grid.rst``
+            whole sign-off
+33, ECO     ECO, whole       +5.1      0          +12.2    n/a       0      32,334      146,944  ``factor_row_grid.rst``
+            sign-off
 ==========  ===============  ========  =========  =======  ========  =====  ==========  =======  =======================
 
 DRC is not counted before routing. Up to run 5 the worst setup path is an AXI4-Lite
@@ -170,7 +174,11 @@ as follows:
 - Run 32 is ``make signoff`` with ``--record`` and ``SIGNOFF_JOBS=5`` from a clean clone of
   1590ab8 placed beside the locked limits, with the row in flight shifted onto its own
   grid at every rotation (``row_in_flight_grid.rst``). Both databases gave SIGNOFF OPEN,
-  with only the mutant bar open. Its sign-off figures are in ``runs/signoff.csv``.
+  with only the mutant bar open.
+- Run 33 is ``make signoff`` with ``--record`` and ``SIGNOFF_JOBS=5`` from a clean clone of
+  67ba159 placed beside the locked limits, with the factor row shifted onto its own grid
+  as well (``factor_row_grid.rst``). Both databases gave SIGNOFF OPEN, with only the
+  mutant bar open. Its sign-off figures are in ``runs/signoff.csv``.
 - Run 10's routed figures (+21.5 and +10.1 ps) were timed without the extracted wires,
   which the repair stage never read back. The one-corner view sessions of run 10 read
   setup +15.4 ps and hold +8.2 ps at FF.
