@@ -388,10 +388,10 @@ What the cases leave out
   so a solve that meets a row in the middle of its beats is not run.
 - In the cases, a pair waits for an earlier pair on the same store entry only in cells 0
   and 3, in both slots and only in zero_pivot. Cells 1 and 2 never wait (see mutant 17
-  below).
+  of release 1.1's draw below).
 - The clear of x(j) when pivot j is rotated does not show at the ports, because no later
   packet of the row reads x(j) and the next load of the slot writes every entry (see
-  mutant 16 below).
+  mutant 16 of release 1.1's draw below).
 - The IMU link's start latch is run only through pin resets, which clear both sides (see
   mutant 8 below).
 - The open interval never wraps from slot 5 to slot 0 at the top level, because that
@@ -406,22 +406,38 @@ Mutant check
 ------------
 
 The sign-off's mutant check draws 30 mutants over all modules and 20 more in control
-logic. The runs above catch 26 of the 30 and 18 of the 20. We examined each survivor
-against the ports. For five of them no port can see the change while scan_mode is low,
-and for mutant 17 we found no way to make it show. The numbers are those of the check's
-own list.
+logic, and the draw follows the RTL. In run 33 (commit 67ba159) the runs above catch 23
+of the 30 and 19 of the 20, against bars of 85% and 70%, so the first bar is open
+(``signoff/pending``). The numbers are those of the check's own list for that run.
 
 ======  =================================  ===============================================
 mutant  place                              change
 ======  =================================  ===============================================
 8       srif_imu_link.sv:66                ``wr_start`` no longer requires ``!wr_run``
-9       srif.sv:102                        ``cg_force`` of cell 0 ignores scan_mode
-16      srif_rotation_cell.sv:975          cell 1 never clears entry 20 of slot 1
-17      srif_rotation_cell.sv:758          ``prev_slot`` of cell 1 stuck at 1
-90      srif_rotation_cell.sv:657          ``read_ext_pending`` of cell 2 ignores
-                                           ``mv_active``
-94      srif_rotation_cell.sv:1405         ``hh_stage_valid`` of cell 0 has no reset
+9       srif_clock_gate.sv:10              a store entry gate of cell 1 takes cell 0's
+                                           first entry clock inverted
+10      srif.sv:102                        ``cg_force`` of cell 0 ignores scan_mode
+17      srif_rotation_cell.sv:658          bit 1 of ``ls_m`` stuck at 1 in the first x
+                                           hazard compare of cell 3
+18      srif_boundary.sv:1783              the skip flag of slot 1's hold register
+                                           inverted
+23      srif_rotation_cell.sv:670          the entry compare of the second x hazard of
+                                           cell 3 inverted
+29      srif_rotation_cell.sv:2435         bit 14 of cell 1's factor row size bits of
+                                           slot 1 inverted at every load
+95      srif_rotation_cell.sv:1932         ``hh_stage_valid`` of cell 0 has no reset
+                                           (control draw)
 ======  =================================  ===============================================
+
+Mutants 9, 10, 17 and 23 lie in the gated logic of release 1.2, and the run record Area
+recovery for release 1.2 names the test changes that would catch them. Mutants 18 and 29
+lie in the logic of the factor row's headroom. No case of the locked testbench folds into
+a factor row whose largest entry lies below 2^15, which 29 needs, and by the RTL 18 can
+matter only for a held result of slot 1 that is a rotation or a shifted skip, which the
+locked cases evidently do not produce (this was not traced). The unit testbenches catch
+both: the boundary's ``make negative`` fails on 18 with 77 misses, and the cell's ``make
+factor-bad`` on 29 with 2,309 errors. The testbench is locked, so its runs stay as they
+are.
 
 Mutant 8 lets the write side of the IMU link use up its latch of the read side's clear
 while it is already running, where the design keeps the latch set. This differs at a port
@@ -436,19 +452,31 @@ acted. The interface holds scan_mode low in functional mode and does not define 
 mode during a reset, so the bench does not try it. Note that after a write-side clear
 alone, imu_ready stays low until the next pin reset in the design as well.
 
-Mutant 9 leaves the store gates of cell 0 to their enables when scan_mode is high, and
+Mutant 10 leaves the store gates of cell 0 to their enables when scan_mode is high, and
 changes nothing while it is low. The enable of a slot's gate is the OR of every condition
 under which an entry of the slot is written (a load, an x write, the x(j) clear and a
 Householder vector write), so an open gate clocks no entry that would change.
 
-Mutant 16 compares entry 20 with ``ws_zero_m | 1``, which is never 20, so the clear of
+Mutant 95 lets the Householder pipe of cell 0 keep shifting in reset. Its input depends on
+``hh_state`` alone, which the reset sets to idle in its first cycle, so the pipe is empty
+four cycles later. The synchronized reset lasts at least 18 cycles, and what the last
+stages write in the meantime (the word register, the output lanes, the partial sum) is
+written again before any later use.
+
+Survivors of release 1.1's draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's draw left three more survivors whose changes the present draw does not
+make. What follows was found on release 1.1's RTL and was not checked again since.
+
+Mutant 16 of that draw compares entry 20 with ``ws_zero_m | 1``, which is never 20, so the clear of
 entry 20 of slot 1 in cell 1 is lost and no other entry is cleared. Entry 20 holds column
 81, the last column of cell 1, and is cleared when pivot 81 writes its diagonal. After that
 no packet of the row has a lane in cell 1. The block fold keeps its vector in entries 0 to
 11 of slot 1, and the next load of the slot writes every entry, since its 17 words carry
 all 85 columns.
 
-Mutant 17 drops the wait of a pair behind an earlier pair of slot 0 on the same entry in
+Mutant 17 of that draw drops the wait of a pair behind an earlier pair of slot 0 on the same entry in
 cell 1. A rotate packet covers every column of the bank past the pivot, so pairs of two
 packets of one slot meet on one entry only where the bank has one column left. In cell 1
 that is entry 20 in the packets of pivots 77 to 80. The second pair comes within six
@@ -460,17 +488,11 @@ the difference. No case makes cell 1 wait, and neither did about 1,600 further o
 of two to four rows on a full factor and on a diagonal one, with late first columns and
 zero columns. We count it as out of reach of the ports, although this is not proved.
 
-Mutant 90 lets a solve read during a move load cell 2's word register. A SOLVE starts only
+Mutant 90 of that draw lets a solve read during a move load cell 2's word register. A SOLVE starts only
 at the head of the command queue, and the back-substitution's ext requests are gated by
 the solve state. A move belongs to the KEYFRAME at the head of the queue, which is taken
 off only when its frame opens after the move and the block fold, and the SOLVE ahead of it
 has left at its ``bs_done``. The two therefore never overlap.
 
-Mutant 94 lets the Householder pipe of cell 0 keep shifting in reset. Its input depends on
-``hh_state`` alone, which the reset sets to idle in its first cycle, so the pipe is empty
-four cycles later. The synchronized reset lasts at least 18 cycles, and what the last
-stages write in the meantime (the word register, the output lanes, the partial sum) is
-written again before any later use.
-
-The third frame of zero_pivot catches the same change as mutant 17 in cells 0 and 3,
+The third frame of zero_pivot catches the same change as that mutant 17 in cells 0 and 3,
 where the second frame alone did not.
