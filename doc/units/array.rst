@@ -945,12 +945,12 @@ Unit tests
 lint, both benches under Verilator and the first under the four-state simulator, in about
 half a minute. ``make array-fourstate`` runs the second under the four-state simulator.
 
-- ``tb_boundary.sv`` plays the sequencer and the cells. ``gen_vectors.py`` writes 26 rows
+- ``tb_boundary.sv`` plays the sequencer and the cells. ``gen_vectors.py`` writes 34 rows
   of pivot pairs (random pairs with zero, negative, unnormalized and saturated mantissas and
   exponents up to -128 and 127, the review case as pairs of pivots 81 to 83, and two pairs
   of an empty start that saturated sX with the x exponent held), with three tenths of the
-  pairs on a row far below its grid (157 rotations and 35 swaps with x shifted at seed 1,
-  16 of them by the full 20 bits, and 31 where the shift stops at -128), 400 reciprocals and four
+  pairs on a row far below its grid (222 rotations and 46 swaps with x shifted at seed 1,
+  20 of them by the full 20 bits, and 48 where the shift stops at -128), 400 reciprocals and four
   block folds run through ``Factor.fold_block``, with every packet expected from the model.
   The generator stops unless the folds hold an exchange, an exchange that leaves no live
   row, a zero d, a skipped column, d tied with a row and two rows tied, live rows at
@@ -962,12 +962,12 @@ half a minute. ``make array-fourstate`` runs the second under the four-state sim
   random and models the busy and idle bits, the staging port and the cells' measure
   packets (held levels, answered in random order and delay). While a slot is busy the
   cells show only part of its size bits, and once it is free one random cell shows all of
-  them. The bench keeps its own copy of the factor row headroom table, shows the cells' new
-size bits after every rotation (only part of them while the slot is busy) and those of the
-block fold's update pass, pulses ``mv_start`` and ``clr_start``, writes 40 rows through the
-solve's port and compares the boundary's table with its copy after each step and after
-every block (13 checks, 403 rotate packets that shift R, 29 of them stopped at -128). It
-compares every packet, ``bc_xshift`` and ``bc_rshift`` included, and
+  them. The bench keeps its own copy of the factor row headroom table, shows the cells'
+  new size bits after every rotation (only part of them while the slot is busy) and those
+  of the block fold's update pass, pulses ``mv_start`` and ``clr_start``, writes 40 rows
+  through the solve's port and compares the boundary's table with its copy after each step
+  and after every block (13 checks, 403 rotate packets that shift R, 29 of them stopped at
+  -128). It compares every packet, ``bc_xshift`` and ``bc_rshift`` included, and
   reciprocal bit for bit and checks that each reciprocal comes 15 cycles after its
   request. It checks every pair that enters stage A against the reservation rule: a wait
   of one cycle exactly when the other slot's pair entered in its first possible cycle or
@@ -976,9 +976,9 @@ compares every packet, ``bc_xshift`` and ``bc_rshift`` included, and
   and ``blk_done`` come after the cells are done, that no hh_update comes before every
   measure packet and that ``blk_cut`` pulses once for each pivot with a cut. The run fails
   unless every distance from 0 to 12 cycles, a wait on a tie, a wait on a reservation and
-  a fresh result at the limit of the budget assertion occur. Seed 1 gives 2,937 checks
-  (499 pair entries, 89 columns with a cut), 67 pairs that waited one cycle (5 of them on
-  a tie), 53 results at the budget limit and 15 to 23 cycles from pair to broadcast.
+  a fresh result at the limit of the budget assertion occur. Seed 1 gives 3,341 checks
+  (711 pair entries, 86 columns with a cut), 111 pairs that waited one cycle (2 of them on
+  a tie), 96 results at the budget limit and 15 to 23 cycles from pair to broadcast.
 - ``tb_array.sv`` connects the boundary cell with the four rotation cells and their banks,
   a model of S1 and a sequencer that loads and starts rows into both slots. ``gen_array.py``
   gives ten rows into a cleared factor and an IMU block, then seven more block folds, each
