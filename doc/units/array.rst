@@ -407,9 +407,9 @@ while the new diagonal is still in the write-back queue, at each of its three pl
 block folds run through the cells, one into the full factor and one after the move into
 the emptied rows. The bench checks every measure packet of every cell, that it holds its
 value until the update and falls within three cycles of it, and the S1 words after each
-fold. The generator stops unless the folds hold exchanges (35 at seed 1), an exchange that
-leaves no live row, columns with h above 0 (up to 10), update terms shifted left, a G
-that rounds up to 2^23 and rows whose shifts differ. The first fold takes 39,070 cycles.
+fold. The generator stops unless the folds hold exchanges (33 at seed 1), an exchange that
+leaves no live row, columns with h above 0 (8 at seed 1), update terms shifted left, a G
+that rounds up to 2^23 and rows whose shifts differ. The first fold takes 39,138 cycles.
 The update term's limit of 2^62 - 1 is reached by a third block fold, after the folds with
 partial loads, since the folds before it keep every w_i within 55 bits at seed 1. It takes
 packets given directly at pivot column 35 (R column 80), each field within its range, and
@@ -424,9 +424,9 @@ four S1 words), and also with only the positive or only the negative limit lower
 test for a term past the limit blind to bit 63 of the doubled term and with it one bit
 early. A cut w_i is written with a shift of at least 40, so a limit lowered by less than
 2^20 - 1 (2^62 - 8, say) still goes unnoticed. Before each rotate or skip packet the
-bench compares the size bits ORed over the cells with those of the row in the model (7,941
+bench compares the size bits ORed over the cells with those of the row in the model (10,944
 row pairs at seed 1), and four rows of 2 to 8 bit mantissas at the end shift x by up to 17
-bits in 45 rotations and 2 swaps. Each cell's ``cell_r_size`` of a slot must equal the OR
+bits in 40 rotations and 2 swaps. Each cell's ``cell_r_size`` of a slot must equal the OR
 over the words of that factor row in its bank as the model left them, checked when the
 slot's next rotate or update packet arrives (4,762 checks at seed 1). Rotations alone never
 leave a factor row below its grid, so a last section folds 42 rows of short mantissas with
@@ -440,7 +440,7 @@ bench also checks that a cell's ``cell_slot_busy`` is high in the cycle after a 
 that slot is in its queue, that no packet enters a full queue, and that a finished word is
 written before the next word's first result reaches the output word. With ``+lookahead``
 the driver decides on ``cell_full`` of the cycle before, as the boundary does, and sends
-packets on consecutive cycles, so the queues run full (103,493 cycles at seed 1), and the
+packets on consecutive cycles, so the queues run full (158,974 cycles at seed 1), and the
 run fails if no queue was ever full. ``make`` in that folder lints the cell and runs the
 bench under Verilator, again with ``+lookahead`` (``make lookahead``) and under the
 four-state simulator, and ``make dense`` measures dense rows.
@@ -450,7 +450,7 @@ keeps the load exponent of x (6,914 pair errors), and on the live entries of the
 write-back queues counted without the wrap of the entry index (the start pair then reads
 the old diagonal, and a slot reads as idle with its last packet still queued). The
 lookahead run fails with ``cell_full`` set only at three packets, when the queue
-overflows. Over the bench's rows, 164 of the 3,850 rotate packets raise the x exponent.
+overflows. Over the bench's rows, 214 of the 4,655 rotate packets raise the x exponent.
 
 These are weak or unchecked:
 
