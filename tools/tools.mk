@@ -54,6 +54,19 @@ build_bench = mkdir -p $(1) && $(POPPY) verilate --binary --timing -Wno-fatal --
 # $(1) build folder, $(2) top, $(3) plusargs
 run_bench = $(1)/V$(2) +verilator+quiet $(3)
 
+# The same program, built so that every variable without an initial value
+# starts from a random draw, for runs from a random power-up state.
+# $(1) build folder, $(2) top, $(3) sources, $(4) cell libraries
+build_bench_random = mkdir -p $(1) && $(POPPY) verilate --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 \
+	--x-initial unique --top-module $(2) -Mdir $(1) $(3) $(addprefix -v ,$(4)) > $(1)/build.log 2>&1 \
+	|| { tail -20 $(1)/build.log; exit 1; }
+
+# $(1) build folder, $(2) top, $(3) seed of the draw, $(4) plusargs. The RTL's
+# immediate assertions are off, because they hold only once the reset has
+# reached their domain, and these runs start from a random state before it.
+run_bench_random = $(1)/V$(2) +verilator+quiet +verilator+noassert +verilator+rand+reset+2 \
+	+verilator+seed+$(3) $(4)
+
 # The testbench's own lines of a run's log. Even when quiet, the program
 # prints a line of its own at $finish, which starts with a dash.
 bench_lines = grep -v '^- ' $(1)
