@@ -337,7 +337,8 @@ block-slots:
 # The sign-off command runs at most twelve bench cases, which are the ones in
 # design.json. These cases run on the same testbench here, each against the
 # increments and reads of the reference model.
-EXTRA_CASES := heavy_rows heavy_rows_shrink zero_row_flags short_mantissas low_factor_rows
+EXTRA_CASES := heavy_rows heavy_rows_shrink zero_row_flags short_mantissas low_factor_rows \
+               solve_stall_end reset_error_event
 EXTRA_DIR = $(BUILD)/extra_cases
 
 extra-cases:
@@ -350,6 +351,66 @@ extra-cases:
 	    $(call bench_lines,$$log) | tail -1 | grep -qx 'BENCH PASS' || { tail -20 $$log; exit 1; }; \
 	    grep -x "case $$name done at cycle [0-9]*" $$log; \
 	done
+
+# RUNS FROM RANDOM POWER-UP STATES
+# The case power_up reads every register in the first cycles after the
+# power-up reset, then folds one frame and solves. Here the bench is built so
+# that every register and memory of the design starts from a random draw
+# rather than from zero, and each seed is another draw. Every seed must end
+# on BENCH PASS.
+POWER_UP_DIR = $(BUILD)/power_up
+POWER_UP_SEEDS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
+
+# $(1) folder whose obj/ holds the program; one line a seed, then a count of
+# the seeds that failed, which is also the exit status.
+run_power_up = fails=0; for seed in $(POWER_UP_SEEDS); do \
+	    log=$(1)/seed_$$seed.log; \
+	    $(call run_bench_random,$(1)/obj,srif_tb,$$seed,+test=power_up +period_ns=$(FRAME_PERIOD_NS)) > $$log 2>&1; \
+	    if $(call bench_lines,$$log) | tail -1 | grep -qx 'BENCH PASS'; then echo "power_up seed $$seed: BENCH PASS"; \
+	    else fails=$$((fails + 1)); echo "power_up seed $$seed: $$(grep -m1 '^BENCH FAIL' $$log || tail -1 $$log)"; fi; \
+	done; echo "power_up: $$fails of $(words $(POWER_UP_SEEDS)) seeds failed"; [ $$fails -eq 0 ]
+
+power-up:
+	rm -rf $(POWER_UP_DIR) && mkdir -p $(POWER_UP_DIR)
+	$(call build_bench_random,$(POWER_UP_DIR)/obj,srif_tb,$(FRAME_SOURCES),$(FRAME_CELLS))
+	$(call run_power_up,$(POWER_UP_DIR))
+
+# ONE-LINE FAULTS
+# Each file in tests/cases/faults/ changes one line of the RTL. The bench is
+# built on a copy of the RTL with that change, and the runs named below must
+# fail on it, each with a BENCH FAIL line of the kind given: an increment beat
+# out of order or extra for the back-substitution's finish, and an ERROR read
+# that differs for the no-interval event's reset. A fault whose line is no
+# longer in the RTL stops the target.
+FAULTS_DIR = $(BUILD)/faults
+FAULT_MODELS = tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
+FAIL_BEAT := (extra )?increment beat [0-9]+:
+FAIL_ERROR := read 000c: [0-9a-f]+, expected
+
+# $(1) fault, $(2) build macro
+fault_build = $(PYTHON) scripts/apply_fault.py tests/cases/faults/$(1).txt --out $(FAULTS_DIR)/$(1) && \
+	$(call $(2),$(FAULTS_DIR)/$(1)/obj,srif_tb,tb/srif_tb.sv $$(cat $(FAULTS_DIR)/$(1)/files.txt) $(FAULT_MODELS),$(FRAME_CELLS))
+
+# $(1) fault, $(2) case, $(3) extended regular expression of the failure after the cycle
+fault_case = log=$(FAULTS_DIR)/$(1)/$(2).log; \
+	if $(call run_bench,$(FAULTS_DIR)/$(1)/obj,srif_tb,+test=$(2) +period_ns=$(FRAME_PERIOD_NS)) > $$log 2>&1; then \
+	    echo "$(1): $(2) passed"; exit 1; fi; \
+	line=$$(grep -m1 -E '^BENCH FAIL cycle [0-9]+: ' $$log) || { echo "$(1): $(2) ended without a bench failure"; tail -5 $$log; exit 1; }; \
+	echo "$$line" | grep -qE '^BENCH FAIL cycle [0-9]+: $(3)' || { echo "$(1): $(2) failed otherwise: $$line"; exit 1; }; \
+	echo "$(1): $(2): $$line"
+
+faults-bad:
+	rm -rf $(FAULTS_DIR) && mkdir -p $(FAULTS_DIR)
+	$(call fault_build,backsub_finish,build_bench)
+	$(call fault_case,backsub_finish,solve_stall_end,$(FAIL_BEAT))
+	$(call fault_build,no_interval_reset,build_bench)
+	$(call fault_case,no_interval_reset,reset_error_event,$(FAIL_ERROR))
+	mkdir -p $(FAULTS_DIR)/no_interval_random
+	$(call build_bench_random,$(FAULTS_DIR)/no_interval_random/obj,srif_tb,tb/srif_tb.sv $$(cat $(FAULTS_DIR)/no_interval_reset/files.txt) $(FAULT_MODELS),$(FRAME_CELLS))
+	dir=$(FAULTS_DIR)/no_interval_random; \
+	if { $(call run_power_up,$$dir); } > $$dir/runs.txt; then cat $$dir/runs.txt; echo "no_interval_reset: power_up passed"; exit 1; fi; \
+	cat $$dir/runs.txt; \
+	! grep '^power_up seed' $$dir/runs.txt | grep -v -E ': BENCH PASS$$|: BENCH FAIL cycle [0-9]+: $(FAIL_ERROR)'
 
 # The checks that need only the sources, with the mutants once the bench passes.
 signoff-sources:
@@ -371,7 +432,7 @@ SIGNOFF_SIDE_BY_SIDE ?= 0
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-floorplan-bad check-slvt check-slvt-bad scan-sim scan-sim-bad \
               reset-x reset-x-bad report-clocks report-clocks-bad accuracy accuracy-bad \
-              extra-cases check-views check-views-bad
+              extra-cases power-up faults-bad check-views check-views-bad
 
 own-checks: $(OWN_CHECKS)
 
@@ -567,9 +628,9 @@ check-views-bad: views
 .PHONY: check-views check-views-bad
 
 # CONTINUOUS INTEGRATION
-ci: model-check accuracy accuracy-bad signoff-sources extra-cases ci-flow equiv early place check-floorplan check-floorplan-bad check-stage-bad
+ci: model-check accuracy accuracy-bad signoff-sources extra-cases power-up faults-bad ci-flow equiv early place check-floorplan check-floorplan-bad check-stage-bad
 
-.PHONY: cases model-check accuracy accuracy-bad bench extra-cases frame block-slots signoff-sources signoff own-checks ci
+.PHONY: cases model-check accuracy accuracy-bad bench extra-cases power-up faults-bad frame block-slots signoff-sources signoff own-checks ci
 
 # KIT RELEASE
 # Banned cells, remap table, raised layer RC and extraction rules, derived

@@ -1346,6 +1346,99 @@ def case_zero_row_flags():
     return case
 
 
+# Each solve ends in the cycle in which its last beat is offered, so a consumer that is
+# mostly not ready finds the last beat waiting after the back-substitution has finished.
+STALL_END_PERCENT = 95
+
+
+def case_solve_stall_end():
+    """Solves whose last beats wait on a consumer that is ready in one cycle of twenty."""
+    case = Case("solve_stall_end", 131)
+    rng = case.random
+    case.limit(400_000)
+    case.write(COMMAND, keyframe(0))
+    rows = [prior_row(state, 1 << 22, random_entry(rng), exponent=1) for state in range(STATES)]
+    rows += [sparse_row(rng, [s, s + 2, s + 7, STATES]) for s in range(0, 77, 4)]
+    case.rows(number_tracks(mark_frame(rows), 0xB00))
+    case.step("WAIT_MEAS")
+    case.wait_rows_folded()
+    case.stall(STALL_END_PERCENT)
+    # a SOLVE leaves z as it is, so the first six stream the same increments; the last
+    # SOLVE follows the SOLVE_APPLY, which leaves z at zero
+    for command in (SOLVE, SOLVE, SOLVE, SOLVE, SOLVE, SOLVE_APPLY, SOLVE):
+        case.solve(command)
+        # a beat offered again after the solve would arrive here
+        case.idle(400)
+        case.beats_so_far()
+        case.check(COUNTS)
+        case.check(STATUS)
+    case.stall(0)
+    case.check(ERROR)
+    return case
+
+
+# Every register that the host can read, in address order.
+READABLE = ([ID, PARAMS, STATUS, ERROR, COUNTS, ROWS, TRACK, DROPPED, IMU_DT]
+            + [BIAS + 4 * i for i in range(6)] + [RESIDUAL + 4 * i for i in range(15)]
+            + [RESIDUAL_EXP] + [ROT_I + 4 * i for i in range(9)]
+            + [INTERVALS, DELTA_SEL, DELTA_DATA])
+
+
+def case_power_up():
+    """Every register after the power-up reset, then one frame and a solve; run from random start states."""
+    case = Case("power_up", 132)
+    rng = case.random
+    case.limit(60_000)
+    # the first accesses are offered in the first cycle after the release
+    # STATUS shows the factor clear that follows every core reset, so only its held bits are read
+    for addr in READABLE:
+        case.read(addr, STATUS_HELD if addr == STATUS else 0xFFFFFFFF)
+    case.wait_idle(5_000)
+    case.write(COMMAND, keyframe(0))
+    rows = [prior_row(state, 1 << 22, random_entry(rng), exponent=1) for state in range(0, STATES, 3)]
+    rows.append(sparse_row(rng, [1, 2, 40, 83, STATES]))
+    case.rows(number_tracks(mark_frame(rows), 0xC00))
+    case.step("WAIT_MEAS")
+    case.wait_rows_folded()
+    case.solve(SOLVE)
+    for addr in (STATUS, ERROR, COUNTS, ROWS, TRACK, DROPPED, INTERVALS):
+        case.check(addr)
+    return case
+
+# Core cycles from the acceptance of the KEYFRAME write to the fall of rst_core_n, one a round.
+RESET_EVENT_OFFSETS = range(0, 24)
+
+
+def case_reset_error_event():
+    """rst_core_n falls in each cycle around a KEYFRAME that finds no IMU interval; ERROR reads 0 after it."""
+    case = Case("reset_error_event", 133)
+    rng = case.random
+    case.limit(20_000 + 3_000 * len(RESET_EVENT_OFFSETS))
+    case.gap(0, 0)
+    track = 0xD00
+    for offset in RESET_EVENT_OFFSETS:
+        # the first KEYFRAME after a reset opens slot 0 and folds no block
+        case.write(COMMAND, keyframe(0))
+        case.rows(number_tracks(mark_frame([prior_row(0, 1 << 22, random_entry(rng), exponent=1)]), track))
+        case.step("WAIT_MEAS")
+        case.wait_rows_folded()
+        # the next frame-start row waits at the head of the staging ring for its KEYFRAME,
+        # whose interval holds no sample, so the block is refused with ERROR bit 4
+        case.rows(number_tracks(mark_frame([prior_row(1, 1 << 22, random_entry(rng), exponent=1)]),
+                                track + 1))
+        case.step("WAIT_MEAS")
+        case.idle(200)
+        # the write's response is left pending, so the reset can fall before the event
+        case.model.write(COMMAND, keyframe(1))
+        case.step("WP %x %x" % (COMMAND, keyframe(1)))
+        case.expect_read(ERROR, 1 << 4, 1 << 4)
+        if offset:
+            case.idle(offset)
+        case.reset("core", 40)
+        case.read(ERROR)
+        track += 2
+    return case
+
 CASES = {
     "workload": case_workload,
     "sparse": case_sparse,
@@ -1364,6 +1457,9 @@ CASES = {
     "zero_row_flags": case_zero_row_flags,
     "short_mantissas": case_short_mantissas,
     "low_factor_rows": case_low_factor_rows,
+    "solve_stall_end": case_solve_stall_end,
+    "power_up": case_power_up,
+    "reset_error_event": case_reset_error_event,
 }
 
 
