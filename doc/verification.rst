@@ -335,7 +335,86 @@ run (plusargs)                 what it shows
                                COUNTS, DROPPED, TRACK and ERROR are read after each part,
                                and every SOLVE is compared. The limits are 150,000 cycles
                                for part A and 300,000 for part B
++test=solve_stall_end          one frame of priors on every state and 20 sparse rows, then
+                               seven solves (five SOLVE, SOLVE_APPLY, SOLVE) with inc_tready
+                               high in 5% of cycles, so the last beat of each solve is still
+                               waiting when the back-substitution reaches its finish state.
+                               After each solve the bench idles 400 cycles and then requires
+                               exactly the beats of the model so far (``BEATS``), and COUNTS
+                               and STATUS are polled. A solve that ends before its last beat
+                               is taken leaves that beat offered again. The first six solves
+                               stream the same increments, since a SOLVE leaves z as it is;
+                               the last streams zeros, since SOLVE_APPLY left z at zero
++test=reset_error_event        24 rounds, each from a core reset: a KEYFRAME with a one-row
+                               frame opens slot 0, the next frame-start row waits for its
+                               KEYFRAME, and that KEYFRAME, whose interval holds no sample, is
+                               written with its response left pending (``WP``), so that the
+                               block is refused with ERROR bit 4. rst_core_n falls 0 to 23
+                               core cycles after the write is accepted, one offset a round,
+                               and ERROR must read 0 in the first cycle after each release.
+                               In one round the event and the synchronized reset fall on the
+                               same edge, so an event that the reset does not clear sets
+                               ERROR bit 4 after the release
 =============================  ==============================================================
+
+The solves of these cases are in ``make accuracy`` too.
+
+Runs from random power-up states
+--------------------------------
+
+In the other runs every register of the design starts at zero (two-state) or unknown
+(four-state), and both the reset and the four-state rules clear what a reset misses before
+it can show. Silicon starts from arbitrary values. ``make power-up`` (in CI and in the own
+checks) builds the bench so that every variable of the design without an initial value
+starts from a random draw, and runs the case power_up for 16 seeds, each of which must
+end on ``BENCH PASS``. The case reads every register the host can read in the first
+cycles after the power-up reset (STATUS only for its held bits, since the factor clear
+that follows every core reset shows there), waits for STATUS idle, folds one frame of 29
+rows and solves, and polls STATUS, ERROR, COUNTS, ROWS, TRACK, DROPPED and INTERVALS.
+The RTL's immediate assertions are off in these runs, because their guard, the
+synchronized reset, starts from a random value as well: with them on, an assertion of the
+boundary cell failed at time 0 at seeds 1 and 4 of the cfg case. The bench's own checks
+stay on. At commit d1a9496 every seed passes.
+
+One-line faults
+---------------
+
+``make faults-bad`` (in CI and in the own checks) applies each fault in
+``tests/cases/faults/`` to a copy of the RTL with ``scripts/apply_fault.py``, builds the
+bench on that copy, and requires the named runs to fail with a ``BENCH FAIL`` line of the
+given kind. A fault whose line is no longer in the RTL stops the target, and so does a
+run that passes or fails for another reason. Both faults passed every test of CI before
+these runs were added.
+
+=====================  ==================================  ===================================
+fault                  change                              runs that must fail (d1a9496)
+=====================  ==================================  ===================================
+backsub_finish         the back-substitution's finish      solve_stall_end: from beat 42, the
+                       state ends while an increment       last beat of the first solve is
+                       beat, the d store write or a bank   offered again
+                       request is still out (condition
+                       inverted)
+no_interval_reset      the sequencer's reset no longer     reset_error_event: ERROR reads
+                       clears the event of a KEYFRAME      0x10 after the release of round 9;
+                       that finds no IMU interval          power-up: ERROR reads 0x10 in the
+                                                           first cycles at seeds 2, 7, 8 and
+                                                           15, and the other 12 seeds pass
+=====================  ==================================  ===================================
+
+With the first fault, the back-substitution leaves its finish state in the first cycle,
+while its last beat still waits, and raises ``bs_done``. Its clock gate closes one cycle
+later, so the beat stays offered but a transfer no longer empties the queue, and the bench
+takes the same beat again. With inc_tready always high, as in most cases, the beat is taken
+in the first cycle of the finish state, and the beats that the bench sees do not change
+(reasoned from the RTL).
+In the case solve, at 30% and 50% of cycles not ready, the beat was evidently taken in one
+of those two cycles at the end of every solve (not traced).
+
+The second fault shows only when the event register holds 1 while the reset is applied:
+when the event falls on the edge where the synchronized reset rises, or when the register
+starts at 1 and the synchronized reset starts high, so that the register is not written
+before the reset reaches it. The second explains why about one random start in four shows
+it; this was reasoned from the RTL, not traced.
 
 Frame run
 ---------
@@ -401,6 +480,18 @@ What the cases leave out
   the move) and 0 and 1 (staging_full_keyframe). The block between slots 2 and 3 is
   folded only in the measurement of the four slot pairs (``make block-slots``).
 - scan_mode is held low in every run, as the interface requires in functional mode.
+- reset_error_event meets the event with the reset in one round only. At commit d1a9496,
+  in rounds 0 to 8 the reset reaches the sequencer before the KEYFRAME runs, in round 9
+  on the edge of the event, and in rounds 10 to 23 one to 14 cycles after it (seen with a
+  monitor bound into the sequencer in a four-state run, which is not committed). A change
+  of more than nine cycles in the latency from the write to the event can leave every
+  round out of reach; ``make faults-bad`` then fails.
+- solve_stall_end relies on the bench's draw of inc_tready. At commit d1a9496 the last
+  beat of each of its seven solves is still waiting in both of the first two cycles of the
+  finish state (seen with a monitor bound into the back-substitution, not committed); with
+  the consumer ready in 10% of cycles, three of the seven were.
+- The power-up runs draw one start state a seed, and a register without its reset shows
+  only in draws that carry it to a port: 4 of the 16 seeds for the event register above.
 
 Mutant check
 ------------
